@@ -79,22 +79,50 @@ define write_views
 	  $(LAYPNR) -exit flow/scripts/write_views.tcl > $(BUILD)/$(1)/logs/views_$(corner).log 2>&1 &&) true
 endef
 
-# $(call repair_placed,LEVEL,SLOW LIBS,FAST LIBS) repairs setup on the placed level (3_6_place_repair)
+# $(call repair_placed,LEVEL,SLOW LIBS,FAST LIBS[,LAYER RC]) repairs setup on the placed level (3_6_place_repair)
 define repair_placed
 	STAGE_ODB=$(BUILD)/$(1)/results/3_place.odb REPAIRED_ODB=$(BUILD)/$(1)/results/3_6_place_repair.odb \
-	STAGE_SDC=constraints/$(1)_func.sdc PLATFORM_DIR=$(KIT_DIR) PROJECT_ROOT=$(CURDIR) \
+	STAGE_SDC=constraints/$(1)_func.sdc PLATFORM_DIR=$(KIT_DIR) PROJECT_ROOT=$(CURDIR) $(if $(4),LAYER_RC=$(4)) \
 	SLOW_LIBS="$(STDCELL_LIB_slow) $(2)" FAST_LIBS="$(STDCELL_LIB_fast) $(3)" \
 	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/scripts/repair_placed.tcl > $(BUILD)/$(1)/logs/3_6_place_repair.log 2>&1
 	$(call write_def,$(1),3_6_place_repair)
 endef
 
-# $(call write_routed_views,LEVEL,STAGE,SDC) writes the abstract and one timing view per corner
-# from a routed stage, each corner in a session of its own
+# $(call write_routed_views,LEVEL,DATABASE,SDC) writes the abstract and one timing view per corner
+# from a routed database, each corner in a session of its own
 define write_routed_views
 	@mkdir -p $(BUILD)/$(1)/views
-	$(foreach corner,slow typ fast,FLOW_SCAN_EN_FREE=1 STAGE_ODB=$(BUILD)/$(1)/results/$(2).odb \
-	  STAGE_SDC=$(3) PLATFORM_DIR=$(KIT_DIR) VIEW_CELL=$(1) \
+	$(foreach corner,slow typ fast,FLOW_SCAN_EN_FREE=1 STAGE_ODB=$(2) \
+	  STAGE_SDC=$(3) PLATFORM_DIR=$(KIT_DIR) PROJECT_ROOT=$(CURDIR) VIEW_CELL=$(1) VIEW_CORNER=$(corner) \
+	  RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
 	  VIEW_LIBS="$(STDCELL_LIB_$(corner)) $(SRAM_LIBS_$(corner))" VIEW_LIB=$(BUILD)/$(1)/views/$(1)_$(corner).lib \
 	  $(if $(filter slow,$(corner)),VIEW_LEF=$(BUILD)/$(1)/views/$(1).lef) \
 	  $(LAYPNR) -exit flow/scripts/write_views_routed.tcl > $(BUILD)/$(1)/logs/views_routed_$(corner).log 2>&1 &&) true
+endef
+
+# $(call eco,LEVEL,SLOW LIBS,FAST LIBS,LAYER RC,SIGNAL LAYERS) repairs the routed level against
+# extracted parasitics (flow/scripts/eco_repair.tcl) in the folder eco/ beside the level's own, and
+# runs the flow's final report and GDS there. The level's hooks around detailed routing are run
+# around the ECO's route too.
+eco_dirs = WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/eco RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/eco/results \
+	LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/eco/logs REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/eco/reports \
+	OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/eco/objects
+define eco
+	@mkdir -p $(BUILD)/$(1)/eco/results $(BUILD)/$(1)/eco/logs $(BUILD)/$(1)/eco/reports $(BUILD)/$(1)/eco/objects
+	cp $(BUILD)/$(1)/results/5_route.sdc $(BUILD)/$(1)/eco/results/5_route.sdc
+	cp $(BUILD)/$(1)/results/5_route.sdc $(BUILD)/$(1)/eco/results/6_1_fill.sdc
+	ECO_INPUT_ODB=$(BUILD)/$(1)/results/6_final.odb ECO_OUTPUT_ODB=$(BUILD)/$(1)/eco/results/6_1_fill.odb \
+	ECO_SDC=constraints/$(1)_func.sdc PLATFORM_DIR=$(KIT_DIR) PROJECT_ROOT=$(CURDIR) \
+	RCX_RULES=$(KIT_DIR)/rcx_patterns.rules REPORTS_DIR=$(BUILD)/$(1)/eco/reports FLOW_SCAN_EN_FREE=1 \
+	SLOW_LIBS="$(STDCELL_LIB_slow) $(2)" FAST_LIBS="$(STDCELL_LIB_fast) $(3)" LAYER_RC=$(4) \
+	$(if $(5),ECO_SIGNAL_LAYERS=$(5)) \
+	HOLD_SLACK_MARGIN=$$(sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/$(1)/config.mk) \
+	FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/$(1)/config.mk)" \
+	ECO_PRE_ROUTE="$$(sed -n 's|^export PRE_DETAIL_ROUTE_TCL = $$(FLOW_SCRIPTS)|flow/scripts|p' flow/$(1)/config.mk)" \
+	ECO_POST_ROUTE="$$(sed -n 's|^export POST_DETAIL_ROUTE_TCL = $$(FLOW_SCRIPTS)|flow/scripts|p' flow/$(1)/config.mk)" \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/scripts/eco_repair.tcl > $(BUILD)/$(1)/eco/logs/eco.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/eco/logs/eco.log; exit 1; }
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	  PROJECT_ROOT=$(CURDIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) $(call eco_dirs,$(1)) \
+	  do-6_final.sdc do-6_report do-gds
 endef
