@@ -70,7 +70,7 @@ scan-shift-top:
 	$(call scan_sim,$(SCAN_DIR)/vfe_top,vfe_top,tests/scan/scan_shift_top_tb.sv,$(SCAN_BRANCH_NETLIST) $(SCAN_TOP_NETLIST))
 
 # The branch netlist with two chain links swapped must fail against the chains of its DEF, and so
-# must a run without its DEF.
+# must a DEF with one chain continued into another past the limit, and a run without a DEF.
 SCAN_NEGATIVE := $(SCAN_DIR)/negative
 
 scan-shift-negative:
@@ -87,6 +87,14 @@ scan-shift-negative:
 	  { cat $(SCAN_NEGATIVE)/broken.log; echo "$@: the broken chains failed without the verdict on chains 0 and 1"; exit 1; }
 	@grep "FAIL" $(SCAN_NEGATIVE)/broken.log | grep -v "^make"
 	@echo "$@: the broken netlist failed as it must"
+	@python3 tests/scan/join_chains.py --chains $(SCAN_NEGATIVE)/chains.json --def $(SCAN_BRANCH_DEF) \
+	  --head 0 --tail 1 --out $(SCAN_NEGATIVE)/vfe_branch_joined.def
+	@if $(MAKE) --no-print-directory -f tools/scan_shift.mk scan-shift-branch SCAN_DIR=$(SCAN_NEGATIVE)/joined \
+	  SCAN_BRANCH_DEF=$(SCAN_NEGATIVE)/vfe_branch_joined.def > $(SCAN_NEGATIVE)/joined.log 2>&1; then \
+	  cat $(SCAN_NEGATIVE)/joined.log; echo "$@: the joined chains passed"; exit 1; fi
+	@grep "FAULT chain 0 holds .* over 800" $(SCAN_NEGATIVE)/joined.log || \
+	  { cat $(SCAN_NEGATIVE)/joined.log; echo "$@: the joined chains failed without the limit"; exit 1; }
+	@echo "$@: the chain past the limit failed as it must"
 	@if $(MAKE) --no-print-directory -f tools/scan_shift.mk scan-shift-branch SCAN_DIR=$(SCAN_NEGATIVE)/absent \
 	  SCAN_BRANCH_DEF=$(SCAN_NEGATIVE)/absent.def > $(SCAN_NEGATIVE)/absent.log 2>&1; then \
 	  cat $(SCAN_NEGATIVE)/absent.log; echo "$@: the run without a DEF passed"; exit 1; fi
