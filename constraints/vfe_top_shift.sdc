@@ -48,3 +48,12 @@ set_input_delay {*}$ctrl_ref -max 16.0 $ctrl_in
 set_input_delay {*}$ctrl_ref -min 0.0 $ctrl_in
 set_output_delay {*}$ctrl_ref -max 16.0 $ctrl_out
 set_output_delay {*}$ctrl_ref -min 0.0 $ctrl_out
+
+# clock-domain crossings
+# No chain mixes core_clk and ctrl_clk, so no shift path runs between the two trees. The paths that
+# join the domains end on functional D inputs, which the flops ignore while scan_en is high, and in
+# the functional mode they cross through synchronizers. The core tree is about 2.5 ns later than
+# the control tree, which these paths would otherwise have to make up as hold delay. Setup between
+# the domains stays timed against the shift period.
+set_false_path -hold -from [get_clocks ctrl_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ctrl_clk]

@@ -7,6 +7,10 @@ read_db $::env(STAGE_ODB)
 set ::env(FLOW_SCAN_EN_FREE) 1
 read_sdc $::env(STAGE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYER_RC)]} {
+  set ::env(CORNERS) {slow fast}
+  source $::env(LAYER_RC)
+}
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 source $::env(PROJECT_ROOT)/flow/scripts/padding.tcl
 

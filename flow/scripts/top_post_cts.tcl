@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+source $::env(PROJECT_ROOT)/flow/scripts/top_layer_rc.tcl
 estimate_parasitics -placement
 
 # Port buffers

@@ -1,6 +1,7 @@
-# Before global routing: padding for the repairs' legalization, the routing layers and their
-# adjustments, the clock nets above the leaf level on Metal4 and Metal5, and the antenna diodes at
-# the partitions' edges
+# Before global routing: the top's wire parasitics, padding for the repairs' legalization, the
+# routing layers and their adjustments, the clock nets above the leaf level on Metal4 and Metal5,
+# and the antenna diodes at the partitions' edges
+source $::env(PROJECT_ROOT)/flow/scripts/top_layer_rc.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/padding.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/routing_layers.tcl
 

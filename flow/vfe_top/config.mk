@@ -38,7 +38,7 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/vfe_top_global_place.tcl
-export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 
 # clock tree and repair
@@ -80,4 +80,4 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # The partitions' GDS carries their SRAMs' own layout.
-export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/vfe_branch/results/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/vfe_branch/eco/results/6_final.gds
