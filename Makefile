@@ -8,6 +8,13 @@ include tools/flow.mk
 include tools/xcheck.mk
 include tools/equivalence.mk
 
+# The scan shift check reads each level's final layout, which the ECO stage writes.
+SCAN_BRANCH_NETLIST := $(BUILD)/vfe_branch/eco/results/6_final.v
+SCAN_BRANCH_DEF := $(BUILD)/vfe_branch/eco/results/6_final.def
+SCAN_TOP_NETLIST := $(BUILD)/vfe_top/eco/results/6_final.v
+SCAN_TOP_DEF := $(BUILD)/vfe_top/eco/results/6_final.def
+include tools/scan_shift.mk
+
 rtl_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
 BRANCH_RTL := $(call rtl_files,designs/vfe_branch.json)
 TOP_RTL := $(call rtl_files,design.json)
@@ -72,6 +79,15 @@ gds-branch: $(BRANCH)/6_final.gds
 $(BRANCH)/6_final.gds: $(BRANCH)/5_route.odb
 	$(call flow,vfe_branch,clean_finish do-finish do-gds)
 
+# ECO on the routed branch: the flow's last stage, on extracted parasitics
+BRANCH_ECO := $(BUILD)/vfe_branch/eco/results
+ECO_INPUTS := $(addprefix flow/scripts/,eco_repair.tcl extract_corners.tcl padding.tcl routing_layers.tcl)
+.PHONY: eco-branch eco-top
+eco-branch: $(BRANCH_ECO)/6_final.gds
+
+$(BRANCH_ECO)/6_final.gds: $(BRANCH)/6_final.gds $(ECO_INPUTS) constraints/vfe_branch_func.sdc
+	$(call eco,vfe_branch,$(SRAM_SLOW_LIBS),$(SRAM_FAST_LIBS),,)
+
 # reports and checks of the placed branch
 BRANCH_LEFS := $(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 BRANCH_CHECK := CHECK_LEFS="$(BRANCH_LEFS)" CHECK_DEF=$(BRANCH)/3_6_place_repair.def CHECK_LEVEL=vfe_branch \
@@ -90,22 +106,23 @@ check-branch: $(BRANCH)/3_6_place_repair.odb
 	$(BRANCH_CHECK) $(OPENROAD) -exit scripts/check_rails.tcl
 
 # sign-off of the routed branch, with the project's rules and rail checks on its final layout
-BRANCH_FINAL_CHECK = RULES_LEFS="$(BRANCH_LEFS)" RULES_DEF=$(BRANCH)/6_final.def \
-	CHECK_LEFS="$(BRANCH_LEFS)" CHECK_DEF=$(BRANCH)/6_final.def
+BRANCH_FINAL_CHECK = RULES_LEFS="$(BRANCH_LEFS)" RULES_DEF=$(BRANCH_ECO)/6_final.def \
+	CHECK_LEFS="$(BRANCH_LEFS)" CHECK_DEF=$(BRANCH_ECO)/6_final.def
 
-signoff-branch: $(BRANCH)/6_final.gds
+signoff-branch: $(BRANCH_ECO)/6_final.gds
 	$(BRANCH_FINAL_CHECK) $(OPENROAD) -exit -no_init scripts/check_rules.tcl
 	$(BRANCH_FINAL_CHECK) $(OPENROAD) -exit scripts/check_rails.tcl
 	signoff run signoff/vfe_branch.toml -j $(NUM_CORES)
 
-# The top is built on the branch's abstract and timing views, written from the routed database.
+# The top is built on the branch's abstract and timing views, written from the database of its ECO.
 # The SDC loses its port driving cell, which the model would otherwise count into every arc.
 views-branch: $(BRANCH_VIEWS)/vfe_branch.lef
 
-$(BRANCH_VIEWS)/vfe_branch.lef: $(BRANCH)/6_final.gds flow/scripts/write_views_routed.tcl constraints/vfe_branch_func.sdc
+$(BRANCH_VIEWS)/vfe_branch.lef: $(BRANCH_ECO)/6_final.gds flow/scripts/write_views_routed.tcl \
+	flow/scripts/extract_corners.tcl constraints/vfe_branch_func.sdc
 	@mkdir -p $(BRANCH_VIEWS)
 	grep -v '^set_driving_cell' constraints/vfe_branch_func.sdc > $(BRANCH_VIEWS)/vfe_branch_views.sdc
-	$(call write_routed_views,vfe_branch,6_final,$(BRANCH_VIEWS)/vfe_branch_views.sdc)
+	$(call write_routed_views,vfe_branch,$(BRANCH_ECO)/6_final.odb,$(BRANCH_VIEWS)/vfe_branch_views.sdc)
 
 # top, built on the branch's abstract
 synth-top: $(BUILD)/vfe_top/results/synth.v
@@ -117,7 +134,8 @@ TOP := $(BUILD)/vfe_top/results
 TOP_FLOORPLAN_INPUTS := flow/vfe_top/config.mk constraints/vfe_top_func.sdc $(BRANCH_VIEWS)/vfe_branch.lef \
 	$(addprefix flow/scripts/,tracks.tcl routing_layers.tcl vfe_top_outline.tcl vfe_top_floorplan.tcl \
 	vfe_top_macros.tcl vfe_top_pins.tcl scan_swap.tcl vfe_top_keepouts.tcl vfe_top_pdn.tcl reserved_tracks.tcl)
-TOP_PLACE_INPUTS := $(addprefix flow/scripts/,padding.tcl scan_stitch.tcl vfe_top_strip_cells.tcl vfe_top_global_place.tcl)
+TOP_PLACE_INPUTS := $(addprefix flow/scripts/,padding.tcl scan_stitch.tcl vfe_top_strip_cells.tcl vfe_top_global_place.tcl \
+	top_resize.tcl top_layer_rc.tcl)
 
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_6_place_repair.odb
@@ -131,7 +149,7 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP_PLACE_INPUTS)
 	$(call write_def,vfe_top,3_place)
 
 $(TOP)/3_6_place_repair.odb: $(TOP)/3_place.odb flow/scripts/repair_placed.tcl
-	$(call repair_placed,vfe_top,$(BRANCH_VIEWS)/vfe_branch_slow.lib,$(BRANCH_VIEWS)/vfe_branch_fast.lib)
+	$(call repair_placed,vfe_top,$(BRANCH_VIEWS)/vfe_branch_slow.lib,$(BRANCH_VIEWS)/vfe_branch_fast.lib,flow/scripts/top_layer_rc.tcl)
 
 # reports and checks of the placed top
 TOP_LEFS := $(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef $(BRANCH_VIEWS)/vfe_branch.lef
@@ -152,7 +170,7 @@ check-top: $(TOP)/3_6_place_repair.odb
 
 # clock tree of the top, balanced against the partitions' insertion delay, with setup and hold
 # repaired against the tree's own arrivals
-TOP_CTS_INPUTS := flow/vfe_top/config.mk constraints/vfe_top_func.sdc flow/scripts/top_post_cts.tcl
+TOP_CTS_INPUTS := flow/vfe_top/config.mk constraints/vfe_top_func.sdc flow/scripts/top_post_cts.tcl flow/scripts/top_layer_rc.tcl
 .PHONY: cts-top grt-top
 cts-top: $(TOP)/4_cts.odb
 
@@ -161,7 +179,7 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_CTS_INPUTS)
 	$(call write_def,vfe_top,4_cts)
 
 # Global routing is judged on its own (overflow and timing) before the detailed route starts.
-TOP_GRT_INPUTS := $(addprefix flow/scripts/,top_route.tcl top_route_clock.tcl top_antennas.tcl routing_layers.tcl)
+TOP_GRT_INPUTS := $(addprefix flow/scripts/,top_route.tcl top_route_clock.tcl top_antennas.tcl routing_layers.tcl top_layer_rc.tcl)
 grt-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_route.odb
 
@@ -178,12 +196,40 @@ gds-top: $(TOP)/6_final.gds
 $(TOP)/6_final.gds: $(TOP)/5_route.odb
 	$(call flow,vfe_top,clean_finish do-finish do-gds)
 
+# ECO on the routed top, as on the branch
+TOP_ECO := $(BUILD)/vfe_top/eco/results
+eco-top: $(TOP_ECO)/6_final.gds
+
+$(TOP_ECO)/6_final.gds: $(TOP)/6_final.gds $(ECO_INPUTS) flow/scripts/top_layer_rc.tcl constraints/vfe_top_func.sdc
+	$(call eco,vfe_top,$(BRANCH_VIEWS)/vfe_branch_slow.lib,$(BRANCH_VIEWS)/vfe_branch_fast.lib,flow/scripts/top_layer_rc.tcl,Metal1-Metal5)
+
 # later stages
 views-top:
 	@echo "$@: not part of the flow yet"; exit 1
 
-signoff:
-	@echo "signoff: run once both levels reach GDS"; exit 1
+# Sign-off of both levels from their ECO databases: the sign-off command at each level, then the
+# project's own checks. Every step runs, and the target fails at the end if any of them failed.
+TOP_FINAL_LEFS := $(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef $(BRANCH_VIEWS)/vfe_branch.lef
+TOP_FINAL_CHECK = RULES_LEFS="$(TOP_FINAL_LEFS)" RULES_DEF=$(TOP_ECO)/6_final.def \
+	RULES_PARTITIONS="vfe_branch=$(BRANCH_ECO)/6_final.def" \
+	CHECK_LEFS="$(TOP_FINAL_LEFS)" CHECK_DEF=$(TOP_ECO)/6_final.def
+
+signoff: eco-branch views-branch eco-top $(BRANCH)/3_6_place_repair.odb $(TOP)/3_6_place_repair.odb
+	@status=0; \
+	run() { echo "== $$*"; "$$@" || { echo "signoff: FAILED: $$*"; status=1; }; }; \
+	run env $(BRANCH_FINAL_CHECK) $(OPENROAD) -exit -no_init scripts/check_rules.tcl; \
+	run env $(BRANCH_FINAL_CHECK) $(OPENROAD) -exit scripts/check_rails.tcl; \
+	run env $(TOP_FINAL_CHECK) $(OPENROAD) -exit -no_init scripts/check_rules.tcl; \
+	run env $(TOP_FINAL_CHECK) $(OPENROAD) -exit scripts/check_rails.tcl; \
+	run env $(BRANCH_CHECK) $(OPENROAD) -exit scripts/check_floorplan.tcl; \
+	run env $(TOP_CHECK) $(OPENROAD) -exit scripts/check_floorplan.tcl; \
+	run signoff run signoff/vfe_branch.toml -j $(NUM_CORES); \
+	run signoff run signoff/vfe_top.toml -j $(NUM_CORES); \
+	run python3 scripts/check_ir_split.py build/signoff/vfe_branch/report.json build/signoff/vfe_top/report.json; \
+	run $(MAKE) flat-timing; \
+	run $(MAKE) scan-shift; \
+	run $(MAKE) xcheck; \
+	exit $$status
 
 clean-branch:
 	rm -rf $(BUILD)/vfe_branch
@@ -211,22 +257,22 @@ ci-checks: xcheck
 	sh tests/cases/checks/flow/run.sh
 
 flow-check-branch:
-	$(FLOW_CHECK) --level vfe_branch --flow-dir $(BUILD)/vfe_branch --lefs "$(BRANCH_LEFS)" \
+	$(FLOW_CHECK) --level vfe_branch --flow-dir $(BUILD)/vfe_branch/eco --lefs "$(BRANCH_LEFS)" \
 	  --sdc constraints/vfe_branch_func.sdc --slow-libs "$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" \
 	  --fast-libs "$(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS)" --log build/checks/flow/vfe_branch.log
 
 flow-check-top:
-	$(FLOW_CHECK) --level vfe_top --flow-dir $(BUILD)/vfe_top --lefs "$(TOP_LEFS)" \
+	$(FLOW_CHECK) --level vfe_top --flow-dir $(BUILD)/vfe_top/eco --lefs "$(TOP_LEFS)" \
 	  --sdc constraints/vfe_top_func.sdc \
 	  --slow-libs "$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(BRANCH_VIEWS)/vfe_branch_slow.lib" \
 	  --fast-libs "$(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS) $(BRANCH_VIEWS)/vfe_branch_fast.lib" --log build/checks/flow/vfe_top.log
 
-ci-branch: check-branch gds-branch
+ci-branch: check-branch eco-branch
 	signoff run signoff/vfe_branch.toml --early $(BRANCH)/3_6_place_repair.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_branch.early
 	$(MAKE) flow-check-branch
 	$(MAKE) equivalence-branch
 
-ci-top: check-top gds-top
+ci-top: check-top eco-top
 	signoff run signoff/vfe_top.toml --early $(TOP)/3_6_place_repair.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_top.early
 	$(MAKE) flow-check-top
 	$(MAKE) equivalence-top

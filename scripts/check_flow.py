@@ -12,7 +12,7 @@ import subprocess
 import sys
 
 # stages in the flow's order
-STAGES = ["2_floorplan", "3_place", "3_6_place_repair", "4_cts", "5_route"]
+STAGES = ["2_floorplan", "3_place", "3_6_place_repair", "4_cts", "5_route", "6_final"]
 ROUTED = {"5_route", "6_final"}
 CLOCK_TREE = {"4_cts", "5_route", "6_final"}
 
@@ -125,7 +125,9 @@ def main():
                        CHECK_SLOW_LIBS=args.slow_libs, CHECK_FAST_LIBS=args.fast_libs, CHECK_RC=args.rc,
                        CHECK_RCX_RULES=args.rcx_rules if routed else "",
                        CHECK_PROPAGATED="1" if stage in CLOCK_TREE else "0",
-                       CHECK_ROUTED="1" if routed else "0")
+                       CHECK_ROUTED="1" if routed else "0",
+                       CHECK_WORK=os.path.dirname(os.path.abspath(args.log)),
+                       PROJECT_ROOT=os.getcwd())
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flow_checks.tcl")
     os.makedirs(os.path.dirname(os.path.abspath(args.log)), exist_ok=True)
     with open(args.log, "w") as log:

@@ -33,13 +33,18 @@ foreach lib $::env(CHECK_FAST_LIBS) {
 
 # Parasitics come first, because the port budgets of the constraints count from the clock tree's
 # mean arrival once the tree is built.
+# A routed stage is extracted as sign-off extracts it, one SPEF a corner.
 source $::env(CHECK_RC)
-if {[env_or CHECK_RCX_RULES ""] ne ""} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(CHECK_RCX_RULES)
-} else {
-  estimate_parasitics -placement
+proc make_parasitics {} {
+  if {[env_or CHECK_RCX_RULES ""] ne ""} {
+    set ::env(RCX_RULES) $::env(CHECK_RCX_RULES)
+    source $::env(PROJECT_ROOT)/flow/scripts/extract_corners.tcl
+    extract_corners $::env(CHECK_WORK) {slow fast}
+  } else {
+    estimate_parasitics -placement
+  }
 }
+make_parasitics
 set ::clock_tree_built [env_or CHECK_PROPAGATED 0]
 puts "FLOWCHECK-SDC begin"
 read_sdc -echo $::env(CHECK_SDC)
@@ -50,11 +55,7 @@ if {$::clock_tree_built} {
 
 # The parasitics are made again, because loads that the SDC sets after them are otherwise
 # timed wrongly.
-if {[env_or CHECK_RCX_RULES ""] ne ""} {
-  extract_parasitics -ext_model_file $::env(CHECK_RCX_RULES)
-} else {
-  estimate_parasitics -placement
-}
+make_parasitics
 
 # unconstrained endpoints and other gaps in the constraints
 puts "FLOWCHECK-SETUP begin"

@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/flow/vfe_branch/results/synth.v"
-def = "build/flow/vfe_branch/results/6_final.def"
-gds = "build/flow/vfe_branch/results/6_final.gds"
+def = "build/flow/vfe_branch/eco/results/6_final.def"
+gds = "build/flow/vfe_branch/eco/results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/vfe_top/results/synth.v"
-def = "build/flow/vfe_top/results/6_final.def"
-gds = "build/flow/vfe_top/results/6_final.gds"
+def = "build/flow/vfe_top/eco/results/6_final.def"
+gds = "build/flow/vfe_top/eco/results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -17,7 +17,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "vfe_branch"
 lef = "build/flow/vfe_branch/views/vfe_branch.lef"
-gds = "build/flow/vfe_branch/results/6_final.gds"
+gds = "build/flow/vfe_branch/eco/results/6_final.gds"
 lib = { slow = "build/flow/vfe_branch/views/vfe_branch_slow.lib", typical = "build/flow/vfe_branch/views/vfe_branch_typ.lib", fast = "build/flow/vfe_branch/views/vfe_branch_fast.lib" }
 report = "build/signoff/vfe_branch/report.json"
 

@@ -1,6 +1,7 @@
 # A partition's timing view for one corner, and its abstract, from its routed database.
 # One corner per session, so that the view carries that corner's own delays, on extracted wires
-# and the built tree, from an SDC without the driving cell of the ports.
+# and the built tree, from an SDC without the driving cell of the ports. The wires are extracted as
+# sign-off extracts them at that corner.
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
@@ -9,7 +10,8 @@ set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+source $::env(PROJECT_ROOT)/flow/scripts/extract_corners.tcl
+extract_corners [file dirname $::env(VIEW_LIB)] $::env(VIEW_CORNER)
 
 # The top adds its own tree to the clock pin, so the view counts from the pin.
 set_clock_latency -source 0 [all_clocks]
