@@ -7,6 +7,7 @@ NUM_CORES ?= 8
 include tools/flow.mk
 include tools/xcheck.mk
 include tools/equivalence.mk
+include tools/flat_timing.mk
 
 # The scan shift check reads each level's final layout, which the ECO stage writes.
 SCAN_BRANCH_NETLIST := $(BUILD)/vfe_branch/eco/results/6_final.v
@@ -133,7 +134,8 @@ $(BUILD)/vfe_top/results/synth.v: $(TOP_RTL) constraints/vfe_top_func.sdc tools/
 TOP := $(BUILD)/vfe_top/results
 TOP_FLOORPLAN_INPUTS := flow/vfe_top/config.mk constraints/vfe_top_func.sdc $(BRANCH_VIEWS)/vfe_branch.lef \
 	$(addprefix flow/scripts/,tracks.tcl routing_layers.tcl vfe_top_outline.tcl vfe_top_floorplan.tcl \
-	vfe_top_macros.tcl vfe_top_pins.tcl scan_swap.tcl vfe_top_keepouts.tcl vfe_top_pdn.tcl reserved_tracks.tcl)
+	vfe_top_macros.tcl vfe_top_pins.tcl scan_swap.tcl vfe_top_keepouts.tcl vfe_top_pdn.tcl reserved_tracks.tcl \
+	vfe_top_post_pdn.tcl)
 TOP_PLACE_INPUTS := $(addprefix flow/scripts/,padding.tcl scan_stitch.tcl vfe_top_strip_cells.tcl vfe_top_global_place.tcl \
 	top_resize.tcl top_layer_rc.tcl)
 
@@ -252,7 +254,7 @@ ci-function:
 	signoff run signoff/vfe_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_top.function
 	signoff run signoff/vfe_branch.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_branch.function
 
-ci-checks: xcheck
+ci-checks: xcheck flat-timing-negative
 	bash tests/cases/checks/negative.sh
 	sh tests/cases/checks/flow/run.sh
 
@@ -276,3 +278,4 @@ ci-top: check-top eco-top
 	signoff run signoff/vfe_top.toml --early $(TOP)/3_6_place_repair.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_top.early
 	$(MAKE) flow-check-top
 	$(MAKE) equivalence-top
+	$(MAKE) scan-shift scan-shift-negative

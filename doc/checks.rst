@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-The sign-off command checks each level on its own. Four targets of the specification fall outside
+The sign-off command checks each level on its own. Five targets of the specification fall outside
 it, or between the two levels, and the project checks them with short scripts of its own. Each runs
 from the project root, prints one line per figure, and exits 0 when the figure is within its limit,
 1 on a miss, and 2 when it cannot run (a missing file, an unread report, a crash). A check that
@@ -30,6 +30,12 @@ cannot run counts as failed.
      - setup and hold WNS per corner and mode, clock insertion delay and skew at every register
        clock pin through the hierarchy
      - slack at least 0, insertion at most 5.1 ns, skew at most 0.7 ns
+   * - scan shift (``tests/scan/``, targets ``scan-shift`` and ``scan-shift-negative`` of
+       ``tools/scan_shift.mk``)
+     - each level's final netlist and routed DEF, with the kit's cell and SRAM models
+     - chains whose output does not repeat their input after exactly the traced number of flops, or
+       that hold more than 800 flops
+     - 0
    * - IR drop split (``scripts/check_ir_split.py``)
      - ``build/signoff/vfe_branch/report.json`` and ``build/signoff/vfe_top/report.json``
      - the figure ``ir_drop_pct`` of each level, and their sum
@@ -105,18 +111,61 @@ fails any partition whose abstract covers Metal5.
 Flat timing
 -----------
 
-The script runs in OpenSTA::
+``make flat-timing`` links the top's netlist with the partition's, reads each level's SPEF (the
+partition's once for each of ``u_branch0`` to ``u_branch3``) and times every corner and mode in an
+OpenSTA session of its own, four at a time, in about three minutes. It reads the netlist and SPEF
+that the sign-off command writes under ``build/signoff/LEVEL/``, because both come from one database.
+The check cannot run when a SPEF names a cell that the netlist lacks, when a loaded net has no
+parasitics, or when a SPEF is older than its netlist. Insertion delay is the latest late clock
+arrival at any flop or SRAM clock pin, partitions included, and skew is the wider spread of the late
+and of the early arrivals over those pins, so the 5% derate between early and late does not count
+as skew. Clock gate pins are not counted. ``report_clock_skew`` is printed for comparison only,
+because it includes clock gate pins and the clock uncertainty.
 
-    sta -no_init -exit scripts/flat_timing.tcl
+Scan shift
+----------
 
-By default it reads ``build/signoff/LEVEL/layout/final.v`` and
-``build/signoff/LEVEL/parasitics/CORNER.spef`` of both levels, the kit's slow and fast Liberty, and
-``constraints/vfe_top_func.sdc`` and ``constraints/vfe_top_shift.sdc``. The partition's SPEF is read
-once for each of ``u_branch0`` to ``u_branch3``. Every corner and mode runs in a session of its own,
-so that no library or constraint of another leaks into it. Insertion delay is the latest late clock
-arrival at a register clock pin, and skew is the wider of the spreads of the late and of the early
-arrivals, so the 5% OCV derate between early and late is not counted as skew. Macros are no
-registers here. The ``FLAT_`` variables at the top of the script name other inputs.
+The check shifts a pattern through every scan chain of both routed levels and compares what comes
+out with the chains that the layout holds::
+
+    make scan-shift            # scan-shift-branch and scan-shift-top
+    make scan-shift-negative
+
+Each level's chains are first traced in its routed DEF (``tests/scan/trace_chains.py``). Each
+``scan_out`` is followed back through scan inputs, buffers, delay cells and inverters to its
+``scan_in``. At the top a partition counts as the chain of its own DEF that it passes. The trace
+fails when a chain holds more than 800 flops, when a scan flop is on no chain or on two, when a
+flop or latch has no scan, or when a chain ends on another port or passes logic.
+
+The testbench then runs the level's final netlist in four states from unknown, with the kit's cell
+and SRAM models and timing checks off. ``scan_en`` and ``test_mode`` are 1, the raw resets are
+released, and one 25 MHz clock drives both clock ports. A pseudo-random pattern goes into every
+chain for 128 cycles more than the longest chain. Each ``scan_out`` must repeat its own input's
+pattern after exactly the traced number of flops, with no unknown bit from then on. A netlist that
+disagrees with its own DEF therefore fails. The cells have no delay in this run, so a race would
+show as a chain that measures short. Shift timing is left to the sign-off command's shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - lengths
+     - cycles
+     - run time
+   * - ``vfe_branch``
+     - 8
+     - 716 each
+     - 844
+     - 5 s
+   * - ``vfe_top``
+     - 40
+     - 32 partition chains of 716, 6 of 727, 1 of 726, and the control chain of 109
+     - 855
+     - 10 s
+
+The top runs on about 195,000 cells with the partitions' netlists in place. The negative target
+builds its bad inputs from the branch at run time and must see each of them fail.
 
 IR drop split
 -------------
@@ -158,13 +207,28 @@ good one passes and each bad one fails as stated in ``tests/cases/checks/README`
      - ``RULE m5_reserve 8``
    * - flat timing
      - a heavily loaded top clock net
-     - insertion 6.9 ns, exit 1
+     - insertion 7.23 ns, exit 1
    * - flat timing
      - a heavily loaded partition clock net
-     - skew 1.04 ns, exit 1
+     - skew 1.09 ns, exit 1
    * - flat timing
      - a 0.3 ns clock period
-     - setup WNS -0.94 ns, exit 1
+     - setup WNS -0.97 ns, exit 1
+   * - flat timing
+     - a hold uncertainty of 1.0 ns
+     - hold WNS -0.84 ns, exit 1
+   * - flat timing
+     - a late clock at the SRAM clock pins alone
+     - insertion 6.30 ns, exit 1
+   * - flat timing
+     - parasitics of another layout, and parasitics older than the netlist
+     - exit 2 each
+   * - scan shift
+     - the branch netlist with the scan inputs of flop 100 of chain 0 and flop 300 of chain 1 swapped
+     - chains 0 and 1 fail, and chain 1 repeats ``scan_in[0]`` after 516 flops, exit 1
+   * - scan shift
+     - the branch DEF with chain 1 continued into chain 0
+     - ``FAULT chain 0 holds 1432 flops, over 800``, exit 1
    * - IR drop split
      - partition drop 2.31%, top report without the figure
      - exit 1, and exit 2
