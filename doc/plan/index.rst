@@ -133,3 +133,11 @@ cycle after OCV and uncertainty. Read data is therefore captured at the second c
 under a multicycle path of 2, and each wrapper asserts that no access follows a read in the next cycle.
 BIST pins are tied inactive and A_DLY is tied to 1. ``scan_en`` blocks A_MEN, so shifting never writes a
 memory.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ef8115a, the last change that a report called for (three table reads
+that synthesis saw could pass the end of their tables). Every later change to ``rtl/`` needs a
+reason from a sign-off or layout report, a review finding or a failing test, stated in its commit
+message and in the run record under ``runs/`` that shows it.
