@@ -304,3 +304,25 @@ Manufacturing rules in the flow
 ``scripts/check_floorplan.tcl`` holds a placed level to these settings and to the floorplan above
 (utilization, keep-outs, pin sides, macro orientation, channels, reserved tracks, padding and scan
 chains of at most 800 flops in one clock domain).
+
+Wire parasitics and the ECO stage
+---------------------------------
+
+The kit's flow settings give Metal1 no capacitance and each via cut 2 ohm, while the extraction that
+sign-off runs gives Metal1 0.150 fF/um and each cut 20 ohm. The top routes signals on Metal1 as
+well, so its repairs use per-layer figures fitted to that extraction
+(``flow/scripts/top_layer_rc.tcl``, from ``scripts/fit_layer_rc.py``). The partition routes on
+Metal2 to Metal5 and keeps the kit's settings, where the difference is small.
+
+The channels between and beside the partitions have no rows and carry only the grid, so Metal1 to
+Metal4 are blocked over them after the grid is built. Nets between the north and south strips
+then run through the east strip, where repair can buffer them. Without the blockage one such net
+took 5.2 mm of wire through the column channel and missed the slew limit.
+
+Every level ends with an ECO stage on its routed database (``flow/scripts/eco_repair.tcl``). It
+extracts the layout as sign-off does, repairs slew, capacitance, fanout, setup and hold in the
+functional mode and then hold and removal in the shift mode, each mode in a pass of its own with
+its own SDC. Cells that stood before are locked during legalization, and only the nets of new,
+resized or moved cells are routed again. A pass repeats for up to three rounds until the extracted
+layout is clean. The partition's views and the top's GDS merge are taken from the partition's ECO
+database.

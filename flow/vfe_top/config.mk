@@ -26,7 +26,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/vfe_top_floorplan.tcl
 export MACRO_PLACE_HALO = 2 2
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/vfe_top_keepouts.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/vfe_top_pdn.tcl
-export POST_PDN_TCL = $(FLOW_SCRIPTS)/reserved_tracks.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/vfe_top_post_pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
