@@ -101,8 +101,8 @@ define write_routed_views
 endef
 
 # $(call eco,LEVEL,SLOW LIBS,FAST LIBS,LAYER RC,SIGNAL LAYERS) repairs the routed level against
-# extracted parasitics (flow/scripts/eco_repair.tcl) in the folder eco/ beside the level's own, and
-# runs the flow's final report and GDS there. The level's hooks around detailed routing are run
+# extracted parasitics (flow/scripts/eco_repair.tcl) in the folder eco/ beside the level's own, in
+# a pass for each mode, and runs the flow's final report and GDS there. The level's hooks around detailed routing are run
 # around the ECO's route too.
 eco_dirs = WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/eco RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/eco/results \
 	LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/eco/logs REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/eco/reports \
@@ -111,17 +111,21 @@ define eco
 	@mkdir -p $(BUILD)/$(1)/eco/results $(BUILD)/$(1)/eco/logs $(BUILD)/$(1)/eco/reports $(BUILD)/$(1)/eco/objects
 	cp $(BUILD)/$(1)/results/5_route.sdc $(BUILD)/$(1)/eco/results/5_route.sdc
 	cp $(BUILD)/$(1)/results/5_route.sdc $(BUILD)/$(1)/eco/results/6_1_fill.sdc
-	ECO_INPUT_ODB=$(BUILD)/$(1)/results/6_final.odb ECO_OUTPUT_ODB=$(BUILD)/$(1)/eco/results/6_1_fill.odb \
-	ECO_SDC=constraints/$(1)_func.sdc PLATFORM_DIR=$(KIT_DIR) PROJECT_ROOT=$(CURDIR) \
+	$(foreach pass,func shift,ECO_INPUT_ODB=$(BUILD)/$(1)/$(if $(filter func,$(pass)),results/6_final.odb,eco/results/6_0_eco_func.odb) \
+	ECO_OUTPUT_ODB=$(BUILD)/$(1)/eco/results/$(if $(filter func,$(pass)),6_0_eco_func.odb,6_1_fill.odb) \
+	ECO_SDC=constraints/$(1)_$(pass).sdc $(if $(filter shift,$(pass)),ECO_STEPS=hold) \
+	PLATFORM_DIR=$(KIT_DIR) PROJECT_ROOT=$(CURDIR) \
 	RCX_RULES=$(KIT_DIR)/rcx_patterns.rules REPORTS_DIR=$(BUILD)/$(1)/eco/reports FLOW_SCAN_EN_FREE=1 \
 	SLOW_LIBS="$(STDCELL_LIB_slow) $(2)" FAST_LIBS="$(STDCELL_LIB_fast) $(3)" LAYER_RC=$(4) \
 	$(if $(5),ECO_SIGNAL_LAYERS=$(5)) \
 	HOLD_SLACK_MARGIN=$$(sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/$(1)/config.mk) \
+	TOP_CLOCK_PORTS="$$(sed -n 's/^export TOP_CLOCK_PORTS = //p' flow/$(1)/config.mk)" \
 	FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/$(1)/config.mk)" \
 	ECO_PRE_ROUTE="$$(sed -n 's|^export PRE_DETAIL_ROUTE_TCL = $$(FLOW_SCRIPTS)|flow/scripts|p' flow/$(1)/config.mk)" \
 	ECO_POST_ROUTE="$$(sed -n 's|^export POST_DETAIL_ROUTE_TCL = $$(FLOW_SCRIPTS)|flow/scripts|p' flow/$(1)/config.mk)" \
-	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/scripts/eco_repair.tcl > $(BUILD)/$(1)/eco/logs/eco.log 2>&1 \
-	  || { tail -30 $(BUILD)/$(1)/eco/logs/eco.log; exit 1; }
+	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/scripts/eco_repair.tcl > $(BUILD)/$(1)/eco/logs/eco_$(pass).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/eco/logs/eco_$(pass).log; exit 1; }
+	)
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	  PROJECT_ROOT=$(CURDIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) $(call eco_dirs,$(1)) \
 	  do-6_final.sdc do-6_report do-gds
