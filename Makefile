@@ -205,6 +205,14 @@ eco-top: $(TOP_ECO)/6_final.gds
 $(TOP_ECO)/6_final.gds: $(TOP)/6_final.gds $(ECO_INPUTS) flow/scripts/top_layer_rc.tcl constraints/vfe_top_func.sdc
 	$(call eco,vfe_top,$(BRANCH_VIEWS)/vfe_branch_slow.lib,$(BRANCH_VIEWS)/vfe_branch_fast.lib,flow/scripts/top_layer_rc.tcl,Metal1-Metal5)
 
+# pictures of both routed levels, from their ECO databases
+.PHONY: picture-final
+picture-final: $(BRANCH_ECO)/6_final.gds $(TOP_ECO)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(BRANCH_LEFS)" PICTURE_DEF=$(BRANCH_ECO)/6_final.def \
+	  PICTURE_RESOLUTION=3.5 PICTURE_PNG=runs/vfe_branch_route.png $(OPENROAD) -exit flow/scripts/save_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_FINAL_LEFS)" PICTURE_DEF=$(TOP_ECO)/6_final.def \
+	  PICTURE_RESOLUTION=7 PICTURE_PNG=runs/vfe_top_route.png $(OPENROAD) -exit flow/scripts/save_picture.tcl
+
 # later stages
 views-top:
 	@echo "$@: not part of the flow yet"; exit 1
