@@ -49,12 +49,13 @@ export SKIP_REPORT_METRICS = 1
 
 # The tree starts at core_clk, in the middle of the east edge, and at ctrl_clk on the north edge.
 # IHP's fanout limit of 8 holds on clocks too, so leaf clusters take at most 8 sinks. The partitions'
-# clock pins are balanced by the insertion delay of their timing views (max_clock_tree_path), and
-# the skew bound leaves the rest of the 0.7 ns budget through the hierarchy to the partitions' own
-# trees (about 0.2 ns). CTS_ARGS replaces the flow's own options, so it repeats them.
+# clock pins are balanced by the insertion delay of their timing views (max_clock_tree_path). With
+# a skew bound of 0.3 ns the top's own registers spread over 0.58 ns once routed, and with the
+# partitions' flops 1.01 ns flat at the slow corner (route-top-5), against 0.7 ns through the
+# hierarchy, so the bound is 0.15 ns. CTS_ARGS replaces the flow's own options, so it repeats them.
 export CTS_CLUSTER_SIZE = 8
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  -max_skew 0.3
+  -max_skew 0.15
 
 # The port budgets count from the tree's mean arrival, so the SDC is read again once the tree
 # stands and timing is repaired after that (POST_CTS_TCL) in place of the flow's own repair.
