@@ -43,5 +43,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL drives scan_out low"
 
+# Clock-domain crossings between the configuration handler (ctrl_clk) and the register bus
+# master (core_clk), and the raw resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.req_n", "u_regbus.ack", "u_regbus.idle", "u_regbus.core_down"]
+reason = "four-phase handshake strobes, the bus master's idle flag and its reset flag, each into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.req_write", "u_cfg.req_wdata", "u_cfg.req_addr", "u_cfg.req_target"]
+reason = "request held stable from before req_n toggles until the acknowledge returns; the bus master takes it on the synchronized req_n edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regbus.answer_error", "u_regbus.answer_rdata"]
+reason = "answer held stable from before ack toggles until the next request; the handler takes it on the synchronized ack edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ctrl_rst_n"]
+modes = ["func"]
+reason = "raw resets, asserted at any time and released through the reset synchronizer of their own domain"
+
 [decks]
 extra_rules = false
