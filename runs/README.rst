@@ -224,3 +224,48 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 0
      - 0
      - 6,008,234 with the partitions, fill aside
+   * - `route-branch-6 <route-branch-6.rst>`_
+     - vfe_branch
+     - GDS and the ECO stage, sign-off slack, electrical and clocks pass
+     - +0.237
+     - 0.00
+     - +0.122
+     - 0
+     - 0
+     - 943,597 (86%)
+   * - `signoff-branch-2 <signoff-branch-2.rst>`_
+     - vfe_branch
+     - whole sign-off of route-branch-6 with both ECO passes: all pass but mutants (open) and record
+     - +0.081
+     - 0.00
+     - +0.122
+     - 0
+     - 0
+     - 943,597 (86%)
+   * - `route-top-4 <route-top-4.rst>`_
+     - vfe_top
+     - GDS and the ECO stage, wires fitted to the extraction; 3 slew pins, shift removal -0.005
+     - +0.112 (sign-off)
+     - 0.00
+     - -0.005 (shift removal)
+     - 0
+     - 0
+     - n/a
+   * - `route-top-5 <route-top-5.rst>`_
+     - vfe_top
+     - channels blocked, two-pass ECO; sign-off slack, electrical, clocks pass; flat skew 1.01 ns
+     - +0.085 (sign-off)
+     - 0.00
+     - +0.139
+     - 0
+     - 0
+     - n/a
+   * - `route-top-6 <route-top-6.rst>`_
+     - vfe_top
+     - tree bound 0.15 ns and the partitions' clock pins delayed; flat timing passes
+     - +0.127 (flat)
+     - 0.00
+     - +0.122 (flat)
+     - 0
+     - 0
+     - n/a
