@@ -105,6 +105,31 @@ by ``TOP_CTRL``.
 The timing and pilot loop bounds (15 cycles from the interpolator input) cannot be seen at the ports.
 They are covered by the assertions in ``timing_loop`` and ``pilot_loop``, which every run executes.
 
+Against the reference model
+---------------------------
+
+The checks above allow for the noise and the loops, so a design that is a little wrong can pass them.
+The generator therefore also runs the reference model (``model/vfe.py``, see the reference model
+chapter) over every case, with every register at its reset value except ``FIELD_SEGMENTS``, and writes
+what it gives: every equalizer sample with its cycle (``NAME.eq.hex``), and per branch and field the
+window result, 16 lags of the window and every change of the timing loop's step (``NAME.model.hex``).
+The bench compares these exactly for as long as the run gives the design nothing that the model does
+not see:
+
+* every ``eqR_`` sample, its markers and its cycle, in every cycle. The equalizer samples depend on
+  the cycle phase of the streams against the core reset, so the bench starts the streams 600 cycles
+  after the first edge that sees the core reset released, where the model starts them. A receiver's
+  comparison stops at its first phase error (the checkers' phase detectors) and at the latency pulses,
+  and starts again once both trackers are cleared by ``TOP_CTRL``. Every comparison stops for good at a
+  restart by ``BR_CTRL`` or a core reset. The config and ``reset_both`` runs start their streams too
+  late for it or before a core reset, and compare no samples;
+* in every sweep, each branch's ``PEAK_LAG``, ``PEAK_PHASE``, ``PEAK_GAIN`` and ``PEAK_ADDR`` against
+  the model's last window result, four lags of the last window through ``CORR_WINDOW`` (I and Q, a
+  different four in each field) and ``TIMING_RATE_NOW`` against the model's step in the cycles around
+  the read. These do not depend on the cycle phase, so the config run checks them too.
+
+A sample in a cycle where the model gives none, or none where it gives one, is an error as well.
+
 Runs
 ----
 
@@ -161,16 +186,18 @@ check, four runs side by side.
      - Every register of every target: reset values, writable bits, read-only and unused addresses;
        start frequency and nominal step loads; invalid targets and the reserved bit (error after 1 edge,
        no effect); answer latencies; back-pressure on ``sts_``; a header waiting during a response;
-       ``CORR_WINDOW`` before, during and after field 1's window (previous value before the correlator
-       reaches a lag, new value after, stable between windows; the peak against ``PEAK_GAIN`` and
-       ``PEAK_PHASE``).
+       ``CORR_WINDOW`` before, during, across the close of and after field 1's window (previous value
+       before the correlator reaches a lag, new value after, never another lag's value while the peak
+       is read back, stable between windows; the peak against ``PEAK_GAIN`` and ``PEAK_PHASE``).
      - interface meeting rules, registers
      - 58,000
      - 1.9
    * - ``dead_antenna``
      - dead_antenna (swap)
-     - Antenna A dead from power-up in receiver 0, B in receiver 1, transmitter 15 ppm slow. The live
-       branch is the reference, alone at weight 0x4000, without a slip.
+     - Antenna A dead from power-up in receiver 0, B in receiver 1, transmitter 15 ppm slow, and the
+       down-converter's clock 0.25% slower than a quarter of ``core_clk``: one sample in 100 reaches the
+       pins 5 cycles after the one before, so that on-time and midway samples are an odd number of
+       cycles apart now and then. The live branch is the reference, alone at weight 0x4000.
      - R6
      - 137,000
      - 2.5
@@ -199,7 +226,10 @@ check, four runs side by side.
    * - ``parity``
      - parity
      - Carrier starting at 170 degrees (receiver 0) and 190 degrees (receiver 1), an even first window
-       in one and an odd one in the other. Parity, lag 256 and the pilot's sign in every branch.
+       in one and an odd one in the other. The field syncs lie about half a symbol off the first
+       on-time samples, so that the exact magnitude moves the peak to the lag before the approximate
+       one in three branches (the parity decision of offset -1). Parity, the model's lags (255 and
+       256) and the pilot's sign in every branch.
      - R11, S1
      - 51,000
      - 1.1

@@ -2,6 +2,7 @@
 """Write the testbench's input streams and expected figures to tests/cases/."""
 
 import argparse
+import multiprocessing
 import os
 import re
 import sys
@@ -10,6 +11,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import stimulus  # noqa: E402
+import vfe  # noqa: E402
 
 FIELD_SEGMENTS = 4
 LEVEL_UNIT = 32.0          # input units per 8-VSB level unit at gain 1
@@ -54,16 +56,20 @@ def antenna(delay, phase, gain, snr_db=30.0, **extra):
 
 
 def receiver(carrier_hz, carrier_phase, lead, first_inverted, a, b, modes, reference=0,
-             start=(0, 0), slip=(0, 0), steps=()):
+             start=(0, 0), slip=(0, 0), steps=(), late=(0, 0)):
     """One receiver: its transmitter's frame, its two antennas and what its output should show.
 
     modes has one digit per field for the output field that it starts: 0 not checked, 1 branch A alone,
     2 branch B alone, 3 both. reference is the branch (0 A, 1 B) whose input count the output follows.
     steps are delay changes common to both antennas, as (field, symbols before its field sync, delta).
+    slip makes a stream one cycle later every slip samples, taken at the later instants as well, so
+    the antenna's delay grows. late delays the delivery alone in the same way: the samples are taken
+    on the regular grid of a down-converter clock a little slower than a quarter of core_clk, and
+    some reach the pins after 5 cycles instead of 4.
     """
     return dict(carrier_hz=carrier_hz, carrier_phase=carrier_phase, lead=lead,
                 first_inverted=first_inverted, antennas=(a, b), modes=modes, reference=reference,
-                start=start, slip=slip, steps=tuple(steps))
+                start=start, slip=slip, steps=tuple(steps), late=late)
 
 
 # Each case holds as few fields as its runs need: a branch locks on its third field sync, and a
@@ -89,13 +95,15 @@ CASES = {
                      antenna(1, 15.0, 0.9, 30.0), antenna(12, 140.0, 0.8, 30.0), "0000",
                      start=(1, 1)),
         )),
-    # antenna A dead in receiver 0, antenna B in receiver 1, transmitter 15 ppm slow
+    # antenna A dead in receiver 0, antenna B in receiver 1, transmitter 15 ppm slow, and a
+    # down-converter clock 0.25% slower than a quarter of core_clk, so that one sample in 100 reaches
+    # the pins 5 cycles after the one before
     "dead_antenna": dict(
         seed=303, fields=4, tail=1300, rate_ppm=15.0, copy="swap",
         receivers=(
             receiver(-500.0, 50.0, 120, False,
                      antenna(2, 0.0, 1.0, 30.0, dead=True), antenna(9, 60.0, 0.9, 30.0),
-                     "0002", reference=1),
+                     "0002", reference=1, late=(100, 100)),
         )),
     # lock dropped after the first lock: the reference in receiver 0, the other branch in receiver 1
     "lock_loss": dict(
@@ -125,14 +133,18 @@ CASES = {
                      antenna(6, 0.0, 0.9, 30.0), antenna(2, -60.0, 1.0, 30.0), "0000",
                      steps=((1, 1664, 254), (3, 1664, -256))),
         )),
-    # carrier starting at 170 and 190 degrees, an even first window in receiver 0 and an odd one in 1
+    # carrier starting at 170 and 190 degrees, an even first window in receiver 0 and an odd one in 1;
+    # the field syncs about half a symbol off the first on-time samples, where the exact magnitude
+    # moves the peak to the lag before the approximate one in branches 0, 1 and 2
     "parity": dict(
         seed=707, fields=2, tail=1000, rate_ppm=0.0, copy=None,
         receivers=(
             receiver(0.0, 170.0, 120, True,
-                     antenna(2, 0.0, 1.0, 30.0), antenna(15, 20.0, 0.85, 30.0), "00"),
+                     antenna(2, 0.0, 1.0, 30.0, shift=0.5), antenna(15, 20.0, 0.85, 30.0, shift=0.5),
+                     "00"),
             receiver(0.0, 190.0, 120, False,
-                     antenna(9, 0.0, 0.85, 30.0), antenna(1, -20.0, 1.0, 30.0), "00"),
+                     antenna(9, 0.0, 0.85, 30.0, shift=0.49), antenna(1, -20.0, 1.0, 30.0, shift=0.49),
+                     "00"),
         )),
     # stream 1 one cycle after stream 0 and one cycle later again every 2,500 samples
     "drift": dict(
@@ -180,11 +192,22 @@ def write_hex(path, header, values, digits):
             out.write(format(int(value) & mask, "0%dx" % digits) + "\n")
 
 
+def case_views(case):
+    """The receivers as the bench sees them."""
+    sources = case["receivers"]
+    if case["copy"] == "mirror":
+        return [sources[0], sources[0]]
+    if case["copy"] == "swap":
+        return [sources[0], swapped(sources[0])]
+    return [sources[0], sources[1]]
+
+
 def swapped(rx):
     swap = dict(rx)
     swap["antennas"] = (rx["antennas"][1], rx["antennas"][0])
     swap["start"] = (rx["start"][1], rx["start"][0])
     swap["slip"] = (rx["slip"][1], rx["slip"][0])
+    swap["late"] = (rx["late"][1], rx["late"][0])
     swap["reference"] = 1 - rx["reference"]
     swap["modes"] = rx["modes"].translate(str.maketrans("12", "21"))
     return swap
@@ -214,7 +237,7 @@ def build(name, case, outdir):
                   (tx.levels.astype(np.int64) + 7) // 2, 1)
         carrier = dict(offset=rx["carrier_hz"] / 129.15e6, phase=rx["carrier_phase"])
         for k, ant in enumerate(rx["antennas"]):
-            ant["delay"] = int(ant["delay"]) + (0.5 + rx["start"][k] / 4.0) / 3.0
+            ant["delay"] = int(ant["delay"]) + (0.5 + rx["start"][k] / 4.0) / 3.0 + ant.get("shift", 0.0)
             cycles = stimulus.arrival_cycles(samples, rx["start"][k], rx["slip"][k])
             position = (cycles - ant["delay"] * 12) / symbol_cycles
             delay = np.full(samples, ant["delay"])
@@ -283,7 +306,7 @@ def build(name, case, outdir):
             stream = 2 * r + k
             outages = streams[feed[k]][2]
             gain_peak, phase_peak = ideal_peak(pulse, tx, min(2, fields - 1), ant)
-            values = [rx["start"][k], rx["slip"][k], round(ant["delay"] * 65536),
+            values = [rx["start"][k], rx["slip"][k] or rx["late"][k], round(ant["delay"] * 65536),
                       round(ant["gain"] * 16384), round(gain_peak), round(phase_peak * 65536) & 0xFFFF,
                       int(bool(ant.get("dead", False))),
                       outages[0][0] if outages else 0, outages[0][1] if outages else 0,
@@ -298,6 +321,8 @@ def build(name, case, outdir):
                 start = tx.field_start[f] if f < fields else tx.field_start[0] + f * field_symbols
                 extra = sum(delta for s, delta in steps if s <= start)
                 arrival = start * symbol_cycles + (ant["delay"] + extra) * 12
+                if rx["late"][k]:
+                    arrival += (arrival - rx["start"][k]) // stimulus.CYCLES_PER_SAMPLE // rx["late"][k]
                 put(ARRIVAL_BASE + 32 * stream + f, round(arrival),
                     "stream%d field %d arrival" % (stream, f))
                 lag = 256 + extra - centre
@@ -322,6 +347,117 @@ def build(name, case, outdir):
     return samples
 
 
+# Layout of NAME.model.hex, shared with tb/vfe_tb_pkg.sv: the branch results that the reference
+# model gives for the case with every register at its reset value but FIELD_SEGMENTS. Stream K's
+# window result for field f is at PEAK_BASE + 128 K + 8 f, the lags of WINDOW_LAGS of that window
+# at WINDOW_BASE + 512 K + 32 f (I then Q), and the changes of TIMING_RATE_NOW at RATE_BASE + 256 K
+# (a count, then cycle and value pairs). NAME.eq.hex holds every equalizer sample of the model, after
+# the counts of both receivers, as cycle [63:32], segment sync [31], field sync [30], I [23:12] and
+# Q [11:0], receiver 0 first. Cycles count as the testbench does, from the edge that starts the
+# streams, which it places MODEL_EPOCH + 1 cycles after the first edge that sees the core reset
+# released.
+MODEL_EPOCH = 599
+MODEL_PEAK_BASE = 0
+MODEL_WINDOW_BASE = 512
+MODEL_RATE_BASE = 2560
+MODEL_WORDS = 3584
+MODEL_RATE_PAIRS = 127
+WINDOW_LAGS = [0, 1, 2, 100, 200, 250, 254, 255, 256, 257, 258, 300, 400, 509, 510, 511]
+
+
+def field_of(arrivals, cycle):
+    """The field whose field sync arrived last before a cycle, or -1."""
+    before = [f for f, at in enumerate(arrivals) if at < cycle]
+    return before[-1] if before else -1
+
+
+def write_model(name, outdir):
+    """Run the reference model over a case and write the branch results that it gives.
+
+    An antenna shifted off the symbol instants has its field sync between two lags, and the model's
+    window results replace the lags, peak gains and phases that the case's figures expect."""
+    prefix = os.path.join(outdir, name)
+    streams, figures = vfe.read_case(prefix, MODEL_EPOCH)
+    cycles = int(max(s[0][-1] for s in streams)) + 400
+    shift = MODEL_EPOCH - 1
+    fields = int(figures[4])
+    model = vfe.Vfe(vfe.TAPS, trace=True)
+    for target in range(1, vfe.STREAMS + 1):
+        model.write(2, target, 0x008, FIELD_SEGMENTS)
+    model.load_streams(streams)
+    rates = [[] for _ in range(vfe.STREAMS)]
+    closes = [[] for _ in range(vfe.STREAMS)]
+    idle = ((0, 0), (0, 0))
+    for cycle in range(cycles):
+        model.step(idle)
+        for k, b in enumerate(model.branches):
+            value = b.timing.step >> 8
+            if not rates[k] or rates[k][-1][1] != value:
+                rates[k].append((max(0, cycle - shift), value))
+            if len(b.corr.model.windows) > len(closes[k]):
+                closes[k].append(cycle - shift)
+
+    words = np.zeros(MODEL_WORDS, dtype=np.int64)
+    for k, b in enumerate(model.branches):
+        arrivals = [int(figures[ARRIVAL_BASE + 32 * k + f]) for f in range(fields)]
+        corr = b.corr.model
+        for (cycle, found, lag, phase, gain, _), report in zip(model.trace["peak"][k], corr.reports):
+            cycle -= shift
+            f = field_of(arrivals, cycle)
+            if f < 0:
+                continue
+            base = MODEL_PEAK_BASE + 128 * k + 8 * f
+            words[base:base + 7] = [1 | (int(found) << 1), lag, phase, gain, report["seq"] & 0x1FF,
+                                    report["field_count"], cycle]
+        for cycle, window in zip(closes[k], corr.windows):
+            f = field_of(arrivals, cycle)
+            if f < 0:
+                continue
+            base = MODEL_WINDOW_BASE + 512 * k + 32 * f
+            for j, lag in enumerate(WINDOW_LAGS):
+                words[base + 2 * j] = window["sram"][lag][0]
+                words[base + 2 * j + 1] = window["sram"][lag][1]
+            words[MODEL_PEAK_BASE + 128 * k + 8 * f] |= 4
+            words[MODEL_PEAK_BASE + 128 * k + 8 * f + 7] = cycle
+        changes = rates[k][:MODEL_RATE_PAIRS]
+        base = MODEL_RATE_BASE + 256 * k
+        words[base] = len(changes)
+        for j, (cycle, value) in enumerate(changes):
+            words[base + 1 + 2 * j] = cycle
+            words[base + 2 + 2 * j] = value
+    write_hex(prefix + ".model.hex", "generated by model/gen_cases.py from model/vfe.py, case %s" % name,
+              words, 8)
+
+    shifted = [k for k, ant in enumerate(a for rx in case_views(CASES[name]) for a in rx["antennas"])
+               if ant.get("shift", 0.0)]
+    if shifted:
+        with open(prefix + ".figures.hex") as f:
+            lines = f.read().splitlines()
+        for k in shifted:
+            for f in range(fields):
+                flags = int(words[MODEL_PEAK_BASE + 128 * k + 8 * f])
+                if flags & 1:
+                    value = int(words[MODEL_PEAK_BASE + 128 * k + 8 * f + 1]) | ((flags & 2) << 8)
+                    index = 1 + LAG_BASE + 32 * k + f
+                    lines[index] = "%08x%s" % (value, lines[index][8:])
+                if flags & 2:
+                    for j, word in ((4, 3), (5, 2)):
+                        index = 1 + STREAM_BASE + 16 * k + j
+                        value = int(words[MODEL_PEAK_BASE + 128 * k + 8 * f + word])
+                        lines[index] = "%08x%s" % (value, lines[index][8:])
+        with open(prefix + ".figures.hex", "w") as f:
+            f.write("\n".join(lines) + "\n")
+
+    samples = [len(model.trace["eq"][r]) for r in range(vfe.RECEIVERS)]
+    values = samples[:]
+    for r in range(vfe.RECEIVERS):
+        for cycle, i, q, seg, field in model.trace["eq"][r]:
+            values.append(((cycle - shift) << 32) | (seg << 31) | (field << 30) | ((i & 0xFFF) << 12)
+                          | (q & 0xFFF))
+    write_hex(prefix + ".eq.hex", "generated by model/gen_cases.py from model/vfe.py, case %s" % name,
+              values, 16)
+
+
 PULSE_TAPS = 24
 PULSE_OFFSETS = [0.05 * n for n in range(-6, 7)]
 
@@ -343,12 +479,18 @@ def main():
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
+    parser.add_argument("--jobs", type=int, default=4, help="model runs side by side")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     write_pulse(args.out)
-    for name in args.cases or sorted(CASES):
+    names = args.cases or sorted(CASES)
+    for name in names:
         samples = build(name, CASES[name], args.out)
         print("%s: %d samples" % (name, samples))
+
+    # the model takes about a minute a case
+    with multiprocessing.Pool(args.jobs) as pool:
+        pool.starmap(write_model, [(name, args.out) for name in names])
 
 
 if __name__ == "__main__":
