@@ -219,7 +219,7 @@ views-top:
 
 # Sign-off of both levels from their ECO databases: the sign-off command at each level, then the
 # project's own checks. Every step runs, and the target fails at the end if any of them failed.
-TOP_FINAL_LEFS := $(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef $(BRANCH_VIEWS)/vfe_branch.lef
+TOP_FINAL_LEFS := $(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS) $(BRANCH_VIEWS)/vfe_branch.lef
 TOP_FINAL_CHECK = RULES_LEFS="$(TOP_FINAL_LEFS)" RULES_DEF=$(TOP_ECO)/6_final.def \
 	RULES_PARTITIONS="vfe_branch=$(BRANCH_ECO)/6_final.def" \
 	CHECK_LEFS="$(TOP_FINAL_LEFS)" CHECK_DEF=$(TOP_ECO)/6_final.def
