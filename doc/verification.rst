@@ -226,10 +226,12 @@ check, four runs side by side.
    * - ``parity``
      - parity
      - Carrier starting at 170 degrees (receiver 0) and 190 degrees (receiver 1), an even first window
-       in one and an odd one in the other. The field syncs lie about half a symbol off the first
-       on-time samples, so that the exact magnitude moves the peak to the lag before the approximate
-       one in three branches (the parity decision of offset -1). Parity, the model's lags (255 and
-       256) and the pilot's sign in every branch.
+       in one and an odd one in the other. In branches 1 to 3 the field syncs lie about half a symbol
+       off the first on-time samples, so that the exact magnitude moves the peak to the lag before
+       the approximate one in branches 1 and 2 (the parity decision of offset -1). Branch 0 runs with
+       its pilot loop open (``BR_CTRL`` = 2), so its correlation keeps the carrier's 170 degrees and
+       its parity decision needs the first PN63. Parity, the model's lags (255 and 256) and the
+       pilot's sign in every branch.
      - R11, S1
      - 51,000
      - 1.1
