@@ -66,3 +66,27 @@ Three checks failed, none of them on the layout:
      - 76.7% (23 of 30), control mutants 70% (14 of 20)
    * - DRC, LVS, router violations
      - 0, clean, 0
+
+Flat timing on the sign-off netlists
+------------------------------------
+
+``make flat-timing`` on this run's netlist and SPEF of the top and those of the partition's next
+run (the same route-branch-6 layout) passed at every corner and mode:
+
+::
+
+  FLAT slow func setup_wns 0.1267 >= 0 PASS
+  FLAT slow func hold_wns 0.3191 >= 0 PASS
+  FLAT slow func insertion_core_clk 3.7409 <= 5.1 PASS
+  FLAT slow func skew_core_clk 0.4277 <= 0.7 PASS
+  FLAT fast func hold_wns 0.1218 >= 0 PASS
+  FLAT fast func skew_core_clk 0.1988 <= 0.7 PASS
+  FLAT slow shift hold_wns 0.3487 >= 0 PASS
+  FLAT fast shift hold_wns 0.1438 >= 0 PASS
+  flat_timing: PASS
+
+The project's rules check on both routed levels, with the partitions' routed DEF in place at the
+top, read 0 clock shapes off Metal4 and Metal5, 0 unpadded cells and 0 shapes on reserved Metal5
+tracks at each level. The scan shift check passed on both final netlists (8 chains of 716 flops in
+the partition, 40 chains at the top, the longest 727), and eqcheck proved both ECO netlists equal
+to the RTL.
