@@ -20,43 +20,46 @@ own.
 
 | target | goal | measured | run (commit) |
 | --- | --- | --- | --- |
-| core clock, branch | 7.742 ns, setup slack >= 0 | +0.109 ns setup, +0.079 ns hold (sign-off, routed) | route-branch-5 (aa207ad) |
-| core clock, top | 7.742 ns, setup slack >= 0 | **-2.033 ns** setup on 6 endpoints (sign-off slack check, routed) | route-top-3 (6b81e86) |
-| hold in the shift mode, top | >= 0 | **-1.511 ns** on 39 endpoints | route-top-3 (6b81e86) |
-| insertion delay, skew | <= 5.1 ns, <= 0.7 ns through the hierarchy | branch 1.73 ns, 0.159 ns; top about 3.04 ns and 0.4 ns, an estimate from the tree stage (flat timing not run) | route-branch-5, cts-top-1 |
-| throughput | >= 21.52 MS/s | 21.526 MS/s (`FIGURE output_msps`, workload run) | bench (71a1d67) |
-| size | about 138,000 cells, 12 SRAMs | **about 172,000** cells synthesized (4 x 33,741 and 36,818), 12 SRAMs | synth-branch-2, place-top-1 |
-| correlator taps | 64 to 256, nearest to 29,000 cells a partition | 64 taps, 33,741 cells | synth-branch-1 (0f21d71) |
+| core clock, branch | 7.742 ns, setup and hold slack >= 0 | +0.081 ns setup, +0.122 ns hold, both modes and every corner (sign-off) | signoff-branch-2 (f8069d4) |
+| core clock, top | 7.742 ns, setup and hold slack >= 0 | +0.326 ns setup, +0.146 ns hold, both modes and every corner (sign-off, partitions by their views) | signoff-top-1 (fd587e1) |
+| flat timing through the hierarchy | slack >= 0 | +0.127 ns setup, +0.122 ns hold (`make flat-timing`) | signoff-top-1 (77efccc) |
+| insertion delay, skew | <= 5.1 ns, <= 0.7 ns through the hierarchy | 3.74 ns and 0.43 ns at the slow corner, 1.70 ns and 0.20 ns at the fast (flat timing) | signoff-top-1 (77efccc) |
+| throughput | >= 21.52 MS/s | 21.526 MS/s (`FIGURE output_msps`, workload run) | signoff-top-1 (fd587e1) |
+| size | about 138,000 cells, 12 SRAMs | **about 200,700** cells as placed (4 x 39,247 and 43,765; sign-off counts 166,001 logic cells at all levels), 12 SRAMs | signoff-branch-2, signoff-top-1 |
+| correlator taps | 64 to 256, nearest to 29,000 cells a partition | 64 taps, 33,676 cells synthesized | route-branch-6 (ef8115a) |
 | starting utilization | 62% | 62.1% (branch) | place-branch-3 |
-| channels | <= 50 um | 10.08 um between columns, 9.6 um between rows | place-top-1 |
-| static IR drop | 2.0% branch, 1.0% top | 0.080% branch (sign-off); top not run | route-branch-5 |
-| scan | chains <= 800 flops | branch 8 chains of 716; top 7 chains on core_clk and 1 on ctrl_clk | place-branch-3, place-top-1 |
-| manufacturability rules | 0 of each | branch 0, 0, 0; top 0, 0, 0 with the partitions placed (own rules check) | route-branch-5, route-top-3 |
-| DRC, LVS | clean | branch clean (sign-off); top not run | signoff-branch-1 |
+| channels | <= 50 um | 9.6 um between columns, 10.08 um between rows | place-top-1 |
+| static IR drop | 2.0% branch, 1.0% top | 0.084% branch, 0.174% top (sign-off) | signoff-branch-2, signoff-top-1 |
+| power | reported | 218.4 mW on the workload at the typical corner, 43.3 mW a partition | signoff-top-1 |
+| scan | chains <= 800 flops, every chain shifts | branch 8 chains of 716; top 40 chains, the longest 727 (`make scan-shift`) | signoff-top-1 (77efccc) |
+| manufacturability rules | 0 of each | branch 0, 0, 0; top 0, 0, 0 with the partitions' routed DEF in place | signoff-top-1 (77efccc) |
+| DRC, LVS | clean | both levels clean (sign-off, 590 rules of the kit's deck) | signoff-branch-2, signoff-top-1 |
 | loop latencies | <= 15, <= 15, <= 10 cycles | timing loop 9, pilot loop 3 to 4, equalizer error 3 to 9 (RTL assertions, every bench run) | bench (71a1d67) |
-| equivalence | equal | both routed levels equal to their RTL (CI proof of the routed databases) | equivalence-1 (3f99edf), CI of this commit |
-| mutants, coverage | 85% of mutants, 90% of lines and branches | top 76.7% (23 of 30), branch 63.3% (19 of 30); coverage passes at the top | mutants-1 (1499dbf) |
+| equivalence | equal | both ECO netlists equal to the RTL (eqcheck) | signoff-top-1 (77efccc) |
+| coverage | 90% of lines and branches | top 97.4% and 97.1%, branch 97.9% and 96.9% | signoff-branch-2, signoff-top-1 |
+| mutants | 85% caught | **top 76.7% (23 of 30), branch 63.3% (19 of 30)** | signoff-branch-2, signoff-top-1 |
 
 
 ## What is closed and what is open
 
 The specification (`doc/plan/`, `doc/interface.rst`), the bit-exact reference model, the RTL at full
-size and the self-checking testbench are in place. The model matches the RTL cycle for cycle at the
-top's pins on six cases, and all twelve bench runs pass. Both levels go through the layout flow to
-GDS. The branch partition passes every layout check of a whole sign-off run (timing in both modes and
-at every corner, electrical, placement, routing, antennas, grid, IR drop, DRC and LVS), and the
-project's rules check reads zero at both levels.
+size and the self-checking testbench are in place. The RTL is frozen at commit ef8115a. Both levels
+go from the RTL to GDS with an ECO stage on the routed database as the flow's last step, and both
+have had a whole sign-off run. Every layout check passes at both levels: timing in both modes at
+every corner, electrical limits, clocks, placement, routing, antennas, grid, IR drop, DRC and LVS.
+The project's own checks pass on the final databases: flat timing through the hierarchy, the
+manufacturability rules, the scan shift through every chain, the four-state check after reset and
+the equivalence proofs.
 
-Open items stand in `signoff/pending`, each with its figure. The main ones:
+The design is not signed off. Open items stand in `signoff/pending`, each with its figure:
 
-- The routed top misses setup by 2.03 ns on long register-bus nets in the north strip and hold in the
-  shift mode by 1.51 ns, with 20 slew and 2 capacitance misses on the same nets. It needs a repair
-  pass on extracted parasitics and shift-mode hold repair.
-- The design is about 172,000 cells against the requirements' 138,000. The branch's logic outside the
-  correlator is about 27,600 cells, and the top's own logic 36,818 against a planned 22,000.
-- Mutants: 23 of 30 are caught at the top, short of 26.
-- The whole sign-off of the top, flat timing across the hierarchy, the scan shift simulation and the
-  power and IR drop of the top have not run. RTL freeze is not declared.
+- Mutants: 23 of 30 are caught at the top and 19 of 30 at the branch, against 85%.
+- Size: about 200,700 cells as placed against about 138,000. The partition is at the minimum of 64
+  correlator taps, and the top's own logic is 36,951 cells as synthesized against a planned 22,000.
+
+The top's first whole run also failed its `rtl` check on registers that synthesis merges or
+renames, which are now listed with the reason, and its `levels` and `record` checks, which need the
+partition's run and the top's recorded figures (`runs/signoff-top-1.rst`).
 
 
 ## Layout of the repository
@@ -66,8 +69,8 @@ Open items stand in `signoff/pending`, each with its figure. The main ones:
 | `doc/` | the specification (`doc/plan/`), the interface (`doc/interface.rst`), the design review, the verification plan and the project's own checks |
 | `rtl/` | SystemVerilog, one module per file: `common/` wrappers and shared arithmetic, `branch/` the partition, `top/` the top level |
 | `model/` | the bit-exact reference model in Python, unit by unit and chained for the whole top |
-| `tb/` | the self-checking top-level testbench; `tb/pending` lists its runs that still fail |
-| `tests/` | generated test inputs (`tests/cases/`, with their generator `model/gen_cases.py`) and the four-state check |
+| `tb/` | the self-checking top-level testbench |
+| `tests/` | generated test inputs (`tests/cases/`, with their generator `model/gen_cases.py`), the four-state check and the scan shift check |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout settings and OpenROAD scripts by level and stage |
 | `scripts/` | the project's own checks |
@@ -81,9 +84,12 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, the project's own checks, and the layout
-flow at full size at both levels as far as it goes. `make signoff` rebuilds every level from a clean
-checkout and runs the whole sign-off. The tools are the installed `signoff` command (the project's
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the project's own
+checks and their negative cases, and the layout flow at full size at both levels through detailed
+routing and the ECO stage, with the early sign-off of each placed level, the flow check, the
+equivalence proofs and the scan shift check. `make signoff` rebuilds every level from a clean
+checkout to GDS, ECOs included, and runs the whole sign-off at both levels and the project's own
+checks (rules, rails, floorplan, IR split, flat timing, scan shift, four-state). The tools are the installed `signoff` command (the project's
 sign-off; only SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts, OpenROAD, Verilator, KLayout
 and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`. The build
 writes to `build/`, which may be a link to a cache folder.
