@@ -240,24 +240,22 @@ The rules check was also run on the flow's stock ``gcd`` design on this kit, whi
 rules: it reported 51 clock shapes off Metal4 and Metal5, 5 unpadded cells of 9 and 1,266 Metal5
 shapes on reserved tracks, in under a second.
 
-What is not yet run
--------------------
+Runs on the final databases
+---------------------------
 
-The rules check, flat timing and the IR drop split read layouts and sign-off reports, and neither
-level is routed yet, so they have run only on the cases above. The unknown-value bench passes on
-``vfe_branch``. On ``vfe_top`` every control output stays known through both resets and the
-single-domain resets, but each receiver's ``eqR_i`` and ``eqR_q`` are unknown with ``eqR_valid`` high
-for about 3,000 cycles after each core reset. The time base reads the delay buffer at the default
-gap of ``REF_GAP`` (256 symbols) behind the write pointer from the first cycle, so the words that it
-reads have never been written since power-up. The check stays failed until that is changed.
+``make signoff`` runs every check above on the ECO databases of both levels, after the sign-off
+command. Their figures on route-branch-6 and route-top-6 are in ``runs/signoff-top-1.rst``: flat
+timing passes at every corner and mode (skew 0.43 ns and insertion 3.74 ns at the slow corner), the
+rules check reads 0, 0 and 0 at both levels, and the scan shift passes on every chain. The IR drop
+split reads the two sign-off reports of the same run.
 
 Flow check and equivalence
 --------------------------
 
 CI builds each level through the detailed route and then runs two more checks on what the flow left.
-Both read the latest stage of the level that has a database, in the order detailed route, clock
-tree, repaired placement and placement, so a level that does not route yet is checked as far as it
-goes.
+Both read the latest stage of the level that has a database, in the order ECO, detailed route,
+clock tree, repaired placement and placement, so a level that does not route yet is checked as far
+as it goes.
 
 The flow check runs OpenROAD on the stage's DEF with the kit's LEFs, the slow and fast Liberty and the
 level's functional SDC, read as sign-off reads it (``scan_en`` held at 0)::
@@ -266,8 +264,9 @@ level's functional SDC, read as sign-off reads it (``scan_en`` held at 0)::
       --lefs "..." --sdc constraints/vfe_branch_func.sdc --slow-libs "..." --fast-libs "..." \
       --rc RC.tcl --rcx-rules RULES --log build/checks/flow/vfe_branch.log
 
-The routed stage is extracted with the kit's rules, and an earlier stage gets parasitics estimated
-from the placement. After the clock tree the clocks are propagated, and the SDC is read after the
+The routed stage is extracted as sign-off extracts it (the kit's rules, 20 ohm a via cut, and the
+capacitance scaled by 1.12 and 0.88 at the slow and fast corners), and an earlier stage gets
+parasitics estimated from the placement. After the clock tree the clocks are propagated, and the SDC is read after the
 parasitics, because its port budgets count from the tree's mean arrival.
 
 .. list-table::
@@ -307,8 +306,7 @@ stage's database without fill and decap cells. Scan chains exist only in the lay
 outputs are taken off all three designs and ``scan_en`` is held at 0. The SRAMs are compared at
 their pins, and so is each ``vfe_branch`` of the top, as the top's flow places it as a macro with
 its timing view. Registers may be merged or moved in synthesis, so they are matched by the proof and
-not by name. Two reads past the end of a table in the branch and one in the top are unknown in the
-RTL, so in the first step an unknown value of the RTL may take any value in the netlist. The top's
+not by name. An unknown value of the RTL may take any value in the netlist in the first step. The top's
 second clock turns off the guard against new pulses on clocks and resets, so crossings are left to
 the clock-domain check. Only a proof passes. No answer within the wall-clock budget (10 minutes for
 each step) fails, as does any other exit.
