@@ -260,7 +260,7 @@ ci: ci-function ci-checks ci-branch ci-top
 
 ci-function:
 	signoff run signoff/vfe_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_top.function
-	signoff run signoff/vfe_branch.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_branch.function
+	signoff run signoff/vfe_branch.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_branch.function
 
 ci-checks: xcheck flat-timing-negative
 	bash tests/cases/checks/negative.sh
