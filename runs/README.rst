@@ -269,3 +269,30 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 0
      - 0
      - n/a
+   * - `signoff-top-1 <signoff-top-1.rst>`_
+     - vfe_top
+     - whole sign-off of route-top-6: every layout check passes; rtl, levels and record fail
+     - +0.326
+     - 0.00
+     - +0.146
+     - 0
+     - 0
+     - 6,047,392 with the partitions
+   * - `signoff-branch-3 <signoff-branch-3.rst>`_
+     - vfe_branch
+     - whole sign-off: all pass but the stale mutant row
+     - +0.081
+     - 0.00
+     - +0.122
+     - 0
+     - 0
+     - 943,597 (86%)
+   * - `signoff-branch-4 <signoff-branch-3.rst>`_
+     - vfe_branch
+     - whole sign-off: SIGNOFF PASS
+     - +0.081
+     - 0.00
+     - +0.122
+     - 0
+     - 0
+     - 943,597 (86%)
