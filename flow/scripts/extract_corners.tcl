@@ -3,6 +3,30 @@
 # via figures are a tenth of that, which hid about 3 ns on the top's long strip nets.
 # extract_corners FOLDER CORNERS: one SPEF a corner in FOLDER, each read for its corner. With a single
 # corner and no corners defined, it is read for the session's only one.
+# The SPEF writer keeps nets without a pin, whose empty connection list the SPEF reader refuses.
+proc drop_unconnected_nets {text} {
+  set kept {}
+  set block {}
+  foreach line [split $text "\n"] {
+    if {[string match {\*D_NET *} $line]} {
+      set block [list $line]
+      continue
+    }
+    if {[llength $block]} {
+      lappend block $line
+      if {$line eq "*END"} {
+        if {!([lindex $block 1] eq "*CONN" && [lindex $block 2] eq "*CAP")} {
+          lappend kept {*}$block
+        }
+        set block {}
+      }
+      continue
+    }
+    lappend kept $line
+  }
+  return [join $kept "\n"]
+}
+
 proc extract_corners {folder corners} {
   set tech [[ord::get_db] getTech]
   foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
@@ -15,7 +39,7 @@ proc extract_corners {folder corners} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $folder/extracted_typ.spef
   set source [open $folder/extracted_typ.spef]
-  set text [read $source]
+  set text [drop_unconnected_nets [read $source]]
   close $source
   set units {slow 1.12 typ 1 fast 0.88}
   foreach corner $corners {
