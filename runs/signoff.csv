@@ -13,3 +13,17 @@ vfe_branch,setup_slack_ns,0.081184
 vfe_branch,synth_cells,33676
 vfe_branch,timed_endpoints,28427
 vfe_branch,wire_length_um,1.37924e+06
+vfe_top,bench_output_msps,21.526
+vfe_top,cell_area_um2,722598
+vfe_top,core_area_um2,6.76871e+06
+vfe_top,die_area_um2,6.89267e+06
+vfe_top,excepted_endpoints,189
+vfe_top,exceptions,12
+vfe_top,hold_slack_ns,0.145891
+vfe_top,max_delays_ns,12.742
+vfe_top,period_ns,7.742
+vfe_top,power_mw,217.601
+vfe_top,setup_slack_ns,0.326042
+vfe_top,synth_cells,36951
+vfe_top,timed_endpoints,24302
+vfe_top,wire_length_um,3.21616e+06
