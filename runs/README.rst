@@ -296,3 +296,12 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 0
      - 0
      - 943,597 (86%)
+   * - `signoff-top-2 <signoff-top-2.rst>`_
+     - vfe_top
+     - whole sign-off of route-top-6: SIGNOFF PASS, figures recorded
+     - +0.326
+     - 0.00
+     - +0.146
+     - 0
+     - 0
+     - 6,047,392 with the partitions

@@ -7,8 +7,10 @@ sync, aligns the streams in delay, phase and gain, combines them and hands 12-bi
 equalizer. One branch partition (`vfe_branch`) serves each antenna stream and is placed four times in the
 top (`vfe_top`).
 
-The design is **not signed off**. The table below gives each target against the latest measured figure,
-with the run that made it.
+Both levels give SIGNOFF PASS (signoff-branch-4 and signoff-top-2, commit 366d7f2), and the project's own
+checks pass on the same databases. The size target is missed (about 200,700 cells as placed against about
+138,000) and stays open in `signoff/pending`, so the design is not fully at its targets. The table below gives
+each target against the latest measured figure, with the run that made it.
 
 ![vfe_top routed, four partitions in two rows and the east strip](runs/vfe_top_route.png)
 
@@ -20,8 +22,8 @@ own.
 
 | target | goal | measured | run (commit) |
 | --- | --- | --- | --- |
-| core clock, branch | 7.742 ns, setup and hold slack >= 0 | +0.081 ns setup, +0.122 ns hold, both modes and every corner (sign-off) | signoff-branch-2 (f8069d4) |
-| core clock, top | 7.742 ns, setup and hold slack >= 0 | +0.326 ns setup, +0.146 ns hold, both modes and every corner (sign-off, partitions by their views) | signoff-top-1 (fd587e1) |
+| core clock, branch | 7.742 ns, setup and hold slack >= 0 | +0.081 ns setup, +0.122 ns hold, both modes and every corner (sign-off) | signoff-branch-4 (366d7f2) |
+| core clock, top | 7.742 ns, setup and hold slack >= 0 | +0.326 ns setup, +0.146 ns hold, both modes and every corner (sign-off, partitions by their views) | signoff-top-2 (366d7f2) |
 | flat timing through the hierarchy | slack >= 0 | +0.127 ns setup, +0.122 ns hold (`make flat-timing`) | signoff-top-1 (77efccc) |
 | insertion delay, skew | <= 5.1 ns, <= 0.7 ns through the hierarchy | 3.74 ns and 0.43 ns at the slow corner, 1.70 ns and 0.20 ns at the fast (flat timing) | signoff-top-1 (77efccc) |
 | throughput | >= 21.52 MS/s | 21.526 MS/s (`FIGURE output_msps`, workload run) | signoff-top-1 (fd587e1) |
@@ -30,14 +32,14 @@ own.
 | starting utilization | 62% | 62.1% (branch) | place-branch-3 |
 | channels | <= 50 um | 9.6 um between columns, 10.08 um between rows | place-top-1 |
 | static IR drop | 2.0% branch, 1.0% top | 0.084% branch, 0.174% top (sign-off) | signoff-branch-2, signoff-top-1 |
-| power | reported | 218.4 mW on the workload at the typical corner, 43.3 mW a partition | signoff-top-1 |
+| power | reported | 217.6 mW on the workload at the typical corner, 43.1 mW a partition | signoff-top-2, signoff-branch-4 |
 | scan | chains <= 800 flops, every chain shifts | branch 8 chains of 716; top 40 chains, the longest 727 (`make scan-shift`) | signoff-top-1 (77efccc) |
 | manufacturability rules | 0 of each | branch 0, 0, 0; top 0, 0, 0 with the partitions' routed DEF in place | signoff-top-1 (77efccc) |
 | DRC, LVS | clean | both levels clean (sign-off, 590 rules of the kit's deck) | signoff-branch-2, signoff-top-1 |
 | loop latencies | <= 15, <= 15, <= 10 cycles | timing loop 9, pilot loop 3 to 4, equalizer error 3 to 9 (RTL assertions, every bench run) | bench (71a1d67) |
 | equivalence | equal | both ECO netlists equal to the RTL (eqcheck) | signoff-top-1 (77efccc) |
-| coverage | 90% of lines and branches | top 97.4% and 97.1%, branch 97.9% and 96.9% | signoff-branch-2, signoff-top-1 |
-| mutants | 85% caught | **top 76.7% (23 of 30), branch 63.3% (19 of 30)** | signoff-branch-2, signoff-top-1 |
+| coverage | 90% of lines and branches | top 97.4% and 97.4%, branch 97.9% and 97.5% | signoff-branch-4, signoff-top-2 (366d7f2) |
+| mutants | 85% caught | top 86.7% (26 of 30), branch 86.7% (26 of 30) | signoff-branch-4, signoff-top-2 (366d7f2) |
 
 
 ## What is closed and what is open
@@ -51,15 +53,9 @@ The project's own checks pass on the final databases: flat timing through the hi
 manufacturability rules, the scan shift through every chain, the four-state check after reset and
 the equivalence proofs.
 
-The design is not signed off. Open items stand in `signoff/pending`, each with its figure:
-
-- Mutants: 23 of 30 are caught at the top and 19 of 30 at the branch, against 85%.
-- Size: about 200,700 cells as placed against about 138,000. The partition is at the minimum of 64
-  correlator taps, and the top's own logic is 36,951 cells as synthesized against a planned 22,000.
-
-The top's first whole run also failed its `rtl` check on registers that synthesis merges or
-renames, which are now listed with the reason, and its `levels` and `record` checks, which need the
-partition's run and the top's recorded figures (`runs/signoff-top-1.rst`).
+Open in `signoff/pending`: the size. The design is about 200,700 cells as placed against about
+138,000. The partition is at the minimum of 64 correlator taps, and the top's own logic is 36,951
+cells as synthesized against a planned 22,000.
 
 
 ## Layout of the repository
