@@ -31,7 +31,7 @@ Three checks failed, none of them on the layout:
 
 - ``rtl`` pairs registers by name. The 148 registers are the valid pipelines of both sine/cosine
   generators, which synthesis merges because their stages hold the same value from reset on, and
-  the registers of both combiners' weight units, which it renames or recodes. eqcheck proves this
+  the registers of both combiners' weight units, which it renames or recodes. The equivalence proof shows this
   netlist equal to the RTL (``make equivalence-top``, both steps EQUIVALENT), so the registers are
   now listed under ``[[retimed]]`` in ``signoff/vfe_top.toml``.
 - ``levels`` reads the partition's own sign-off report. The branch's report then on disk was FAIL on
@@ -88,5 +88,5 @@ run (the same route-branch-6 layout) passed at every corner and mode:
 The project's rules check on both routed levels, with the partitions' routed DEF in place at the
 top, read 0 clock shapes off Metal4 and Metal5, 0 unpadded cells and 0 shapes on reserved Metal5
 tracks at each level. The scan shift check passed on both final netlists (8 chains of 716 flops in
-the partition, 40 chains at the top, the longest 727), and eqcheck proved both ECO netlists equal
+the partition, 40 chains at the top, the longest 727), and the equivalence proof showed both ECO netlists equal
 to the RTL.

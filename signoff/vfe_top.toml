@@ -45,7 +45,7 @@ reason = "scan chains are stitched in the layout; the RTL drives scan_out low"
 
 # The RTL check pairs registers by name. Synthesis merges the sine/cosine generators' valid
 # pipelines, whose stages hold the same value from reset on, and renames or recodes the registers of
-# the combiners' weight units; eqcheck proves the final netlist equal to the RTL with registers
+# the combiners' weight units; the equivalence proof shows the final netlist equal to the RTL with registers
 # paired by the proof (make equivalence-top).
 [[retimed]]
 registers = ["u_rx0_pt.u_sincos.valid_stage*", "u_rx1_pt.u_sincos.valid_stage*", "u_rx0_comb.u_weight.*", "u_rx1_comb.u_weight.*"]

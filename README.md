@@ -37,7 +37,7 @@ own.
 | manufacturability rules | 0 of each | branch 0, 0, 0; top 0, 0, 0 with the partitions' routed DEF in place | signoff-top-1 (77efccc) |
 | DRC, LVS | clean | both levels clean (sign-off, 590 rules of the kit's deck) | signoff-branch-2, signoff-top-1 |
 | loop latencies | <= 15, <= 15, <= 10 cycles | timing loop 9, pilot loop 3 to 4, equalizer error 3 to 9 (RTL assertions, every bench run) | bench (71a1d67) |
-| equivalence | equal | both ECO netlists equal to the RTL (eqcheck) | signoff-top-1 (77efccc) |
+| equivalence | equal | both ECO netlists proved equal to the RTL (`make equivalence-branch`, `make equivalence-top`) | signoff-top-1 (77efccc) |
 | coverage | 90% of lines and branches | top 97.4% and 97.4%, branch 97.9% and 97.5% | signoff-branch-4, signoff-top-2 (366d7f2) |
 | mutants | 85% caught | top 86.7% (26 of 30), branch 86.7% (26 of 30) | signoff-branch-4, signoff-top-2 (366d7f2) |
 
