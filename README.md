@@ -27,15 +27,15 @@ own.
 | flat timing through the hierarchy | slack >= 0 | +0.127 ns setup, +0.122 ns hold (`make flat-timing`) | signoff-top-1 (77efccc) |
 | insertion delay, skew | <= 5.1 ns, <= 0.7 ns through the hierarchy | 3.74 ns and 0.43 ns at the slow corner, 1.70 ns and 0.20 ns at the fast (flat timing) | signoff-top-1 (77efccc) |
 | throughput | >= 21.52 MS/s | 21.526 MS/s (`FIGURE output_msps`, workload run) | signoff-top-1 (fd587e1) |
-| size | about 138,000 cells, 12 SRAMs | **about 200,700** cells as placed (4 x 39,247 and 43,765; sign-off counts 166,001 logic cells at all levels), 12 SRAMs | signoff-branch-2, signoff-top-1 |
+| size | about 138,000 cells, 12 SRAMs | **about 200,700** cells as placed (4 x 39,247 and 43,765; sign-off counts 166,001 logic cells at all levels), 12 SRAMs | route-branch-6, route-top-6; counts from signoff-branch-4 and signoff-top-2 (366d7f2) |
 | correlator taps | 64 to 256, nearest to 29,000 cells a partition | 64 taps, 33,676 cells synthesized | route-branch-6 (ef8115a) |
-| starting utilization | 62% | 62.1% (branch) | place-branch-3 |
-| channels | <= 50 um | 9.6 um between columns, 10.08 um between rows | place-top-1 |
-| static IR drop | 2.0% branch, 1.0% top | 0.084% branch, 0.174% top (sign-off) | signoff-branch-2, signoff-top-1 |
-| power | reported | 217.6 mW on the workload at the typical corner, 43.1 mW a partition | signoff-top-2, signoff-branch-4 |
+| starting utilization | 62% | 62.1% (branch) | place-branch-3 (47dcd5a) |
+| channels | <= 50 um | 9.6 um between columns, 10.08 um between rows | place-top-1 (c8be0cd), unchanged in route-top-6 |
+| static IR drop | 2.0% branch, 1.0% top | 0.084% branch, 0.174% top (sign-off) | signoff-branch-4, signoff-top-2 (366d7f2) |
+| power | reported | 217.6 mW on the workload at the typical corner, 43.1 mW a partition | signoff-top-2, signoff-branch-4 (366d7f2) |
 | scan | chains <= 800 flops, every chain shifts | branch 8 chains of 716; top 40 chains, the longest 727 (`make scan-shift`) | signoff-top-1 (77efccc) |
 | manufacturability rules | 0 of each | branch 0, 0, 0; top 0, 0, 0 with the partitions' routed DEF in place | signoff-top-1 (77efccc) |
-| DRC, LVS | clean | both levels clean (sign-off, 590 rules of the kit's deck) | signoff-branch-2, signoff-top-1 |
+| DRC, LVS | clean | both levels clean (sign-off, 590 rules of the kit's deck) | signoff-branch-4, signoff-top-2 (366d7f2) |
 | loop latencies | <= 15, <= 15, <= 10 cycles | timing loop 9, pilot loop 3 to 4, equalizer error 3 to 9 (RTL assertions, every bench run) | bench (71a1d67) |
 | equivalence | equal | both ECO netlists proved equal to the RTL (`make equivalence-branch`, `make equivalence-top`) | signoff-top-1 (77efccc) |
 | coverage | 90% of lines and branches | top 97.4% and 97.4%, branch 97.9% and 97.5% | signoff-branch-4, signoff-top-2 (366d7f2) |
