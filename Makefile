@@ -64,13 +64,13 @@ $(BRANCH)/4_cts.odb: $(BRANCH)/3_place.odb $(BRANCH_CTS_INPUTS)
 	$(call write_def,vfe_branch,4_cts)
 
 # Global routing is judged on its own (overflow and timing) before the detailed route starts.
-BRANCH_GRT_INPUTS := $(addprefix flow/scripts/,branch_route.tcl branch_route_clock.tcl routing_layers.tcl)
+BRANCH_GRT_INPUTS := flow/vfe_branch/config.mk $(addprefix flow/scripts/,route.tcl route_clock.tcl padding.tcl)
 route-branch: $(BRANCH)/5_route.odb
 
 $(BRANCH)/5_1_grt.odb: $(BRANCH)/4_cts.odb $(BRANCH_GRT_INPUTS)
 	$(call flow,vfe_branch,clean_route do-5_1_grt)
 
-$(BRANCH)/5_route.odb: $(BRANCH)/5_1_grt.odb $(addprefix flow/scripts/,branch_route_detail.tcl branch_route_clock_access.tcl)
+$(BRANCH)/5_route.odb: $(BRANCH)/5_1_grt.odb $(addprefix flow/scripts/,route_detail.tcl route_clock_access.tcl)
 	$(call flow,vfe_branch,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call write_def,vfe_branch,5_route)
 
@@ -82,12 +82,13 @@ $(BRANCH)/6_final.gds: $(BRANCH)/5_route.odb
 
 # ECO on the routed branch: the flow's last stage, on extracted parasitics
 BRANCH_ECO := $(BUILD)/vfe_branch/eco/results
-ECO_INPUTS := $(addprefix flow/scripts/,eco_repair.tcl extract_corners.tcl padding.tcl routing_layers.tcl)
+ECO_INPUTS := $(addprefix flow/scripts/,eco_repair.tcl extract_corners.tcl padding.tcl routing_layers.tcl \
+	route_detail.tcl route_clock_access.tcl route_clock.tcl)
 .PHONY: eco-branch eco-top
 eco-branch: $(BRANCH_ECO)/6_final.gds
 
-$(BRANCH_ECO)/6_final.gds: $(BRANCH)/6_final.gds $(ECO_INPUTS) constraints/vfe_branch_func.sdc
-	$(call eco,vfe_branch,$(SRAM_SLOW_LIBS),$(SRAM_FAST_LIBS),,)
+$(BRANCH_ECO)/6_final.gds: $(BRANCH)/6_final.gds $(ECO_INPUTS) flow/vfe_branch/config.mk constraints/vfe_branch_func.sdc
+	$(call eco,vfe_branch,$(SRAM_SLOW_LIBS),$(SRAM_FAST_LIBS))
 
 # reports and checks of the placed branch
 BRANCH_LEFS := $(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
@@ -172,7 +173,8 @@ check-top: $(TOP)/3_6_place_repair.odb
 
 # clock tree of the top, balanced against the partitions' insertion delay, with setup and hold
 # repaired against the tree's own arrivals
-TOP_CTS_INPUTS := flow/vfe_top/config.mk constraints/vfe_top_func.sdc flow/scripts/top_post_cts.tcl flow/scripts/top_layer_rc.tcl
+TOP_CTS_INPUTS := flow/vfe_top/config.mk constraints/vfe_top_func.sdc \
+	$(addprefix flow/scripts/,post_cts.tcl top_layer_rc.tcl top_clock_pin_delay.tcl)
 .PHONY: cts-top grt-top
 cts-top: $(TOP)/4_cts.odb
 
@@ -181,14 +183,15 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_CTS_INPUTS)
 	$(call write_def,vfe_top,4_cts)
 
 # Global routing is judged on its own (overflow and timing) before the detailed route starts.
-TOP_GRT_INPUTS := $(addprefix flow/scripts/,top_route.tcl top_route_clock.tcl top_antennas.tcl routing_layers.tcl top_layer_rc.tcl)
+TOP_GRT_INPUTS := flow/vfe_top/config.mk \
+	$(addprefix flow/scripts/,route.tcl route_clock.tcl padding.tcl top_antennas.tcl top_layer_rc.tcl)
 grt-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_route.odb
 
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(TOP_GRT_INPUTS)
 	$(call flow,vfe_top,clean_route do-5_1_grt)
 
-$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(addprefix flow/scripts/,top_route_detail.tcl top_route_clock_access.tcl top_route_markers.tcl)
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(addprefix flow/scripts/,route_detail.tcl route_clock_access.tcl top_route_markers.tcl)
 	$(call flow,vfe_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call write_def,vfe_top,5_route)
 
@@ -202,8 +205,9 @@ $(TOP)/6_final.gds: $(TOP)/5_route.odb
 TOP_ECO := $(BUILD)/vfe_top/eco/results
 eco-top: $(TOP_ECO)/6_final.gds
 
-$(TOP_ECO)/6_final.gds: $(TOP)/6_final.gds $(ECO_INPUTS) flow/scripts/top_layer_rc.tcl constraints/vfe_top_func.sdc
-	$(call eco,vfe_top,$(BRANCH_VIEWS)/vfe_branch_slow.lib,$(BRANCH_VIEWS)/vfe_branch_fast.lib,flow/scripts/top_layer_rc.tcl,Metal1-Metal5)
+$(TOP_ECO)/6_final.gds: $(TOP)/6_final.gds $(ECO_INPUTS) flow/vfe_top/config.mk flow/scripts/top_layer_rc.tcl \
+	flow/scripts/top_route_markers.tcl constraints/vfe_top_func.sdc
+	$(call eco,vfe_top,$(BRANCH_VIEWS)/vfe_branch_slow.lib,$(BRANCH_VIEWS)/vfe_branch_fast.lib)
 
 # pictures of both routed levels, from their ECO databases
 .PHONY: picture-final

@@ -17,16 +17,14 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(LAYER_RC)] && $::env(LAYER_RC) ne ""} {
+if {[info exists ::env(LAYER_RC_TCL)]} {
   set ::env(CORNERS) {slow fast}
-  source $::env(LAYER_RC)
+  source $::env(LAYER_RC_TCL)
 }
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 source $::env(PROJECT_ROOT)/flow/scripts/padding.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/routing_layers.tcl
-if {[info exists ::env(ECO_SIGNAL_LAYERS)]} {
-  set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock Metal4-Metal5
-}
+set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock Metal4-Metal5
 
 # Parasitics as sign-off extracts them
 source $::env(PROJECT_ROOT)/flow/scripts/extract_corners.tcl
@@ -127,16 +125,12 @@ for {set eco_round 1} {$eco_round <= 3} {incr eco_round} {
   global_route -end_incremental
 
   # Detailed route of the touched nets, with the level's own hooks around it
-  if {[info exists ::env(ECO_PRE_ROUTE)]} {
-    foreach hook $::env(ECO_PRE_ROUTE) {
-      source $hook
-    }
+  if {[info exists ::env(PRE_DETAIL_ROUTE_TCL)]} {
+    source $::env(PRE_DETAIL_ROUTE_TCL)
   }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 30 -verbose 0
-  if {[info exists ::env(ECO_POST_ROUTE)]} {
-    foreach hook $::env(ECO_POST_ROUTE) {
-      source $hook
-    }
+  if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
+    source $::env(POST_DETAIL_ROUTE_TCL)
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 

@@ -1,18 +1,26 @@
 # After the tree: the port budgets against the tree's mean arrival, then setup and hold repair at
 # both corners and legalization with the padding in place.
 set ::clock_tree_built 1
-read_sdc $::env(BRANCH_SDC)
+read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
+if {[info exists ::env(LAYER_RC_TCL)]} {
+  source $::env(LAYER_RC_TCL)
+}
 estimate_parasitics -placement
 
 # Port buffers
-# The scan chains are stitched after the placement's port buffering, so a scan port can meet a
-# flop directly. Every port but the clock gets a buffer of its own next to its pin.
+# Every port but the clocks gets a buffer of its own next to its pin where it still meets logic
+# or a partition pin directly. The scan chains are stitched after the placement's port buffering,
+# so a scan port can meet a flop directly. The port keeps its net, whose name is the port's in the
+# netlist, and the cells move to a new one.
 set block [ord::get_db_block]
 set db [ord::get_db]
+set core [$block getCoreArea]
+set buffer_master [$db findMaster sg13g2_buf_4]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "core_clk"} continue
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || $name in $::env(CLOCK_PORTS)} continue
   set direct 0
   foreach iterm [$net getITerms] {
     if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
@@ -20,9 +28,7 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {!$direct} continue
-  # The port keeps its net, whose name is the port's in the netlist, and the cells move to a new one.
-  set name [$bterm getName]
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "port_buffer_[regsub -all {\W} $name _]"]
+  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_[regsub -all {\W} $name _]"]
   set inner_net [odb::dbNet_create $block "port_inner_[regsub -all {\W} $name _]"]
   foreach iterm [$net getITerms] {
     $iterm disconnect
@@ -36,15 +42,19 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm X] connect $net
   }
   set pin [$bterm getBBox]
-  set core [$block getCoreArea]
-  $buffer setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}] \
-    [expr {[$core yMax] - [[$buffer getMaster] getHeight]}]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "Port buffer on $name"
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+if {[info exists ::env(PARTITION_CLOCK_DELAY_TCL)]} {
+  source $::env(PARTITION_CLOCK_DELAY_TCL)
+}
 
 # tree figures before repair
 report_clock_skew
@@ -59,3 +69,4 @@ puts "== after repair"
 report_wns -max
 report_tns -max
 report_worst_slack -min
+report_clock_skew

@@ -63,15 +63,20 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 # stands and timing is repaired after that (POST_CTS_TCL) in place of the flow's own repair.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-export BRANCH_SDC = $(PROJECT_ROOT)/constraints/vfe_branch_func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+export CLOCK_PORTS = core_clk
 
 # routing
 # Global routing takes the padding and the routing layers again, so that repairs legalize around
 # padded cells and the clock nets above the leaf level stay on Metal4 and Metal5; detailed routing
 # gets the same layers on those nets by name.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/branch_route.tcl
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/branch_route_detail.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/branch_route_clock_access.tcl
+# Signals use Metal2 to Metal5, and crowded Metal2 slows detailed routing most, so global routing
+# leaves it the most room. The reserved Metal5 tracks are blockages, which it already counts.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_detail.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_clock_access.tcl
+export ROUTE_SIGNAL_LAYERS = Metal2-Metal5
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
 # Fill cells only: the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

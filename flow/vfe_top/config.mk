@@ -11,7 +11,8 @@ FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 export FLOW_SCAN_EN_FREE = 1
 
 # the partition's abstract and timing views, written from its layout
-BRANCH_VIEWS = $(PROJECT_ROOT)/build/flow/vfe_branch/views
+BUILD ?= build/flow
+BRANCH_VIEWS = $(PROJECT_ROOT)/$(BUILD)/vfe_branch/views
 export ADDITIONAL_LEFS = $(BRANCH_VIEWS)/vfe_branch.lef
 export ADDITIONAL_SLOW_LIBS = $(BRANCH_VIEWS)/vfe_branch_slow.lib
 export ADDITIONAL_FAST_LIBS = $(BRANCH_VIEWS)/vfe_branch_fast.lib
@@ -60,25 +61,41 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 # The port budgets count from the tree's mean arrival, so the SDC is read again once the tree
 # stands and timing is repaired after that (POST_CTS_TCL) in place of the flow's own repair.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
-export TOP_SDC = $(PROJECT_ROOT)/constraints/vfe_top_func.sdc
-export TOP_CLOCK_PORTS = core_clk ctrl_clk
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export LEVEL_SDC = $(SDC_FILE)
+export CLOCK_PORTS = core_clk ctrl_clk
+
+# From the tree on, the top's wires are timed with parasitics fitted to its extraction, and each
+# partition's clock pin is delayed to the top's registers once its port buffers stand.
+export LAYER_RC_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
+export PARTITION_CLOCK_DELAY_TCL = $(FLOW_SCRIPTS)/top_clock_pin_delay.tcl
 
 # routing
 # Global routing takes the padding and the routing layers again, so that repairs legalize around
 # padded cells and the clock nets above the leaf level stay on Metal4 and Metal5, and puts antenna
 # diodes at the partitions' edges. Detailed routing gets the same layers on those nets by name.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route.tcl
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_detail.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_clock_access.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_detail.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_clock_access.tcl
+export PARTITION_ANTENNAS_TCL = $(FLOW_SCRIPTS)/top_antennas.tcl
+
+# The edge strips are about 80 um high and carry every signal between the west edge, the
+# partitions and the east strip along them. On Metal2 to Metal5 at the partitions' adjustments,
+# their horizontal capacity overflowed by 26,500 tracks. The top takes Metal1 for signals too and
+# holds back capacity only on Metal2, where the cells' pins are reached, so that global routing
+# counts the tracks that are really free. The strips hold cells at 60% density, which leaves
+# detailed routing its room.
+export ROUTE_SIGNAL_LAYERS = Metal1-Metal5
+export ROUTE_LAYER_ADJUSTMENTS = Metal1 0.0 Metal2 0.2 Metal3 0.0 Metal4 0.0 Metal5 0.0
 
 # The router leaves about 40 violations beside rail jogs and pins, and stops only after several
 # rounds on them, so each antenna round took 3.5 minutes. The hook after the detailed route moves
 # those cells first and repairs antennas after that.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export ROUTE_MARKERS_TCL = $(FLOW_SCRIPTS)/top_route_markers.tcl
 
 # Fill cells only: the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # The partitions' GDS carries their SRAMs' own layout.
-export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/vfe_branch/eco/results/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/$(BUILD)/vfe_branch/eco/results/6_final.gds

@@ -1,8 +1,12 @@
-# Clock nets above the leaf level, from the clock pin through the tree's buffers, inverters and
-# clock gates, get Metal4 and Metal5 by name. A net with any other load (a register or an SRAM) is
-# a leaf net and keeps the signal layers.
+# Clock nets above the leaf level, from each of the level's clock ports through the tree's buffers,
+# inverters and clock gates, get Metal4 and Metal5 by name. A net with any other load (a register,
+# an SRAM or a partition clock pin) is a leaf net and keeps the signal layers. Antenna diodes on a
+# clock net are no load.
 set block [ord::get_db_block]
-set queue [list [[$block findBTerm core_clk] getNet]]
+set queue {}
+foreach port $::env(CLOCK_PORTS) {
+  lappend queue [[$block findBTerm $port] getNet]
+}
 set upper_nets {}
 set seen {}
 while {[llength $queue]} {
@@ -16,6 +20,7 @@ while {[llength $queue]} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
+    if {$master eq "sg13g2_antennanp"} continue
     if {!([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
           ([string match sg13g2_*lgcp_* $master] && $pin eq "CLK"))} {
       set leaf 1

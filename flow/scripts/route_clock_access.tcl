@@ -70,7 +70,13 @@ proc stray_cells {net} {
   return [lsort -unique $cells]
 }
 
-source $::env(PROJECT_ROOT)/flow/scripts/branch_route_clock.tcl
+# The router's violations beside fixed shapes go first where the level asks for it, since every
+# later route would try them again.
+if {[info exists ::env(ROUTE_MARKERS_TCL)]} {
+  source $::env(ROUTE_MARKERS_TCL)
+}
+
+source $::env(PROJECT_ROOT)/flow/scripts/route_clock.tcl
 for {set round 1} {$round <= 12} {incr round} {
   set moved {}
   foreach name $upper_nets {
@@ -118,4 +124,14 @@ for {set round 1} {$round <= 12} {incr round} {
   }
   global_route -end_incremental
   detailed_route -verbose 0
+}
+
+# Antennas, where the flow leaves them to this hook, then the router's violations once more
+if {[info exists ::env(SKIP_ANTENNA_REPAIR_POST_DRT)] && $::env(SKIP_ANTENNA_REPAIR_POST_DRT)} {
+  if {[repair_antennas]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 0
+  }
+}
+if {[info exists ::env(ROUTE_MARKERS_TCL)]} {
+  source $::env(ROUTE_MARKERS_TCL)
 }

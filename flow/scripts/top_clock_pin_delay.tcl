@@ -1,59 +1,11 @@
-# After the top's tree: the port budgets against the tree's mean arrival, then setup and hold repair
-# at both corners and legalization with the padding in place.
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-source $::env(PROJECT_ROOT)/flow/scripts/top_layer_rc.tcl
-estimate_parasitics -placement
-
-# Port buffers
-# Every port but the clocks gets a buffer of its own next to its pin where it still meets logic
-# or a partition pin directly. The port keeps its net, whose name is the port's in the netlist.
-set block [ord::get_db_block]
-set db [ord::get_db]
-set core [$block getCoreArea]
-set buffer_master [$db findMaster sg13g2_buf_4]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  set name [$bterm getName]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in $::env(TOP_CLOCK_PORTS)} continue
-  set direct 0
-  foreach iterm [$net getITerms] {
-    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      set direct 1
-    }
-  }
-  if {!$direct} continue
-  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_[regsub -all {\W} $name _]"]
-  set inner_net [odb::dbNet_create $block "port_inner_[regsub -all {\W} $name _]"]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $inner_net
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $inner_net
-  } else {
-    [$buffer findITerm A] connect $inner_net
-    [$buffer findITerm X] connect $net
-  }
-  set pin [$bterm getBBox]
-  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "Port buffer on $name"
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
-
-# Partition clock pins against the top's registers
+# Partition clock pins against the top's registers, after the tree
 # The tree builder balances each partition's clock pin by the insertion delay of its view. Once
 # routed, the partitions' flops then came about 0.4 ns ahead of the top's own registers, which made
 # 0.81 ns of skew through the hierarchy at the slow corner (route-top-6). Each partition's clock
 # pin therefore gets buffers in front of it until its flops, at the pin's arrival plus the middle of
 # the view's insertion range, reach the median arrival of the top's registers at the slow corner.
+set block [ord::get_db_block]
+
 proc view_insertion {lib_file} {
   set source [open $lib_file]
   set text [read $source]
@@ -94,18 +46,3 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 estimate_parasitics -placement
-
-# tree figures before repair
-report_clock_skew
-report_clock_latency
-
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-puts "== after repair"
-report_wns -max
-report_tns -max
-report_worst_slack -min
-report_clock_skew

@@ -1,8 +1,9 @@
-# Before detailed routing: padding for the legalization below and for the antenna diodes, and the
-# clock nets above the leaf level on Metal4 and Metal5
+# Before detailed routing: padding for the legalization below and for the antenna diodes, the
+# signal layers of the global route, and the clock nets above the leaf level on Metal4 and Metal5
 source $::env(PROJECT_ROOT)/flow/scripts/padding.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/routing_layers.tcl
-source $::env(PROJECT_ROOT)/flow/scripts/branch_route_clock.tcl
+set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock Metal4-Metal5
+source $::env(PROJECT_ROOT)/flow/scripts/route_clock.tcl
 
 # Pins under rail jogs
 # The Metal2 jogs of the rail via stacks cover about 1 um of the row above or below their rail.
