@@ -100,10 +100,15 @@ define write_routed_views
 	  $(LAYPNR) -exit flow/scripts/write_views_routed.tcl > $(BUILD)/$(1)/logs/views_routed_$(corner).log 2>&1 &&) true
 endef
 
-# $(call eco,LEVEL,SLOW LIBS,FAST LIBS,LAYER RC,SIGNAL LAYERS) repairs the routed level against
-# extracted parasitics (flow/scripts/eco_repair.tcl) in the folder eco/ beside the level's own, in
-# a pass for each mode, and runs the flow's final report and GDS there. The level's hooks around detailed routing are run
-# around the ECO's route too.
+# $(call eco,LEVEL,SLOW LIBS,FAST LIBS) repairs the routed level against extracted parasitics
+# (flow/scripts/eco_repair.tcl) in the folder eco/ beside the level's own, in a pass for each mode,
+# and runs the flow's final report and GDS there. The level's hooks around detailed routing are run
+# around the ECO's route too, with the settings from its config.mk that they read.
+ECO_SETTINGS := HOLD_SLACK_MARGIN FILL_CELLS CLOCK_PORTS ROUTE_SIGNAL_LAYERS LAYER_RC_TCL ROUTE_MARKERS_TCL \
+	SKIP_ANTENNA_REPAIR_POST_DRT PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL
+config_setting = $(shell sed -n 's|^export $(2) = ||p' flow/$(1)/config.mk | sed 's|$$(FLOW_SCRIPTS)|flow/scripts|g')
+setting_pair = $(if $(2),$(1)="$(2)")
+eco_settings = $(foreach name,$(ECO_SETTINGS),$(call setting_pair,$(name),$(call config_setting,$(1),$(name))))
 eco_dirs = WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/eco RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/eco/results \
 	LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/eco/logs REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/eco/reports \
 	OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/eco/objects
@@ -116,13 +121,7 @@ define eco
 	ECO_SDC=constraints/$(1)_$(pass).sdc $(if $(filter shift,$(pass)),ECO_STEPS=hold) \
 	PLATFORM_DIR=$(KIT_DIR) PROJECT_ROOT=$(CURDIR) \
 	RCX_RULES=$(KIT_DIR)/rcx_patterns.rules REPORTS_DIR=$(BUILD)/$(1)/eco/reports FLOW_SCAN_EN_FREE=1 \
-	SLOW_LIBS="$(STDCELL_LIB_slow) $(2)" FAST_LIBS="$(STDCELL_LIB_fast) $(3)" LAYER_RC=$(4) \
-	$(if $(5),ECO_SIGNAL_LAYERS=$(5)) \
-	HOLD_SLACK_MARGIN=$$(sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/$(1)/config.mk) \
-	TOP_CLOCK_PORTS="$$(sed -n 's/^export TOP_CLOCK_PORTS = //p' flow/$(1)/config.mk)" \
-	FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/$(1)/config.mk)" \
-	ECO_PRE_ROUTE="$$(sed -n 's|^export PRE_DETAIL_ROUTE_TCL = $$(FLOW_SCRIPTS)|flow/scripts|p' flow/$(1)/config.mk)" \
-	ECO_POST_ROUTE="$$(sed -n 's|^export POST_DETAIL_ROUTE_TCL = $$(FLOW_SCRIPTS)|flow/scripts|p' flow/$(1)/config.mk)" \
+	SLOW_LIBS="$(STDCELL_LIB_slow) $(2)" FAST_LIBS="$(STDCELL_LIB_fast) $(3)" $(call eco_settings,$(1)) \
 	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/scripts/eco_repair.tcl > $(BUILD)/$(1)/eco/logs/eco_$(pass).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/eco/logs/eco_$(pass).log; exit 1; }
 	)
