@@ -88,9 +88,11 @@ The script runs in OpenROAD on one level::
 Metal4 or Metal5. The clock network starts at the ports in ``RULES_CLOCK_PORTS`` (``core_clk`` and
 ``ctrl_clk``) and passes buffers and inverters on their ``A`` pin and clock gates on their ``CLK``
 pin. A clock net with any other load, such as a register, an SRAM or a partition clock pin, is a leaf
-net and is exempt. Pin access is accepted on the lower layers only where the shape lies wholly inside
-one of the net's pins grown by one site (0.48 um) on every side, which holds the via stack down to
-the pin and a short jog beside it. An unrouted clock net above the leaf level counts as a violation.
+net and is exempt. The clock ports are clock shapes too, so each pin shape of a port that is not on
+Metal4 or Metal5 counts. Pin access is accepted on the lower layers only where the shape lies wholly
+inside one of the net's cell pins grown by one site (0.48 um) on every side, which holds the via stack
+down to the pin and a short jog beside it. A port gets no such window. An unrouted clock net above
+the leaf level counts as a violation.
 
 ``padding`` counts cells with five or more signal pins (LEF pins that are neither power nor ground)
 that have another instance closer than one site (0.48 um) on the left or right in their row. Fill
@@ -196,6 +198,9 @@ good one passes and each bad one fails as stated in ``tests/cases/checks/README`
    * - rules
      - a Metal3 wire on a clock net above the leaf level
      - ``RULE clock_layers 1``
+   * - rules
+     - the clock port on Metal3, with a Metal3 wire and a via beside it
+     - ``RULE clock_layers 3``
    * - rules
      - two padded cells with a neighbour in the next site
      - ``RULE padding 2``

@@ -234,10 +234,11 @@ if {[catch {
   # The clock network starts at the clock ports and passes buffers and inverters on their A pin
   # and clock gates on their CLK pin. A clock net with any other load (a register, latch, SRAM or
   # partition clock pin) is a leaf net and is exempt. On every other clock net each wire must lie
-  # on Metal4 or Metal5 and each via must join those two. Pin access is the exception: a wire or
-  # via on a lower level is accepted when it lies wholly inside one of the net's pins (cell pin or
-  # port pin) grown by one site (0.48 um) on every side, which holds the via stack down to the pin
-  # and the router's short jog beside it, and nothing longer.
+  # on Metal4 or Metal5 and each via must join those two. The level's own clock ports are clock
+  # shapes too, so each of their pin shapes must lie on Metal4 or Metal5. Pin access at a cell is
+  # the exception: a wire or via on a lower level is accepted when it lies wholly inside one of the
+  # net's cell pins grown by one site (0.48 um) on every side, which holds the via stack down to the
+  # pin and the router's short jog beside it, and nothing longer. A port gets no such window.
   set clock_ports [setting RULES_CLOCK_PORTS "core_clk ctrl_clk"]
   set through_cells [setting RULES_CLOCK_CELLS "sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* sg13g2_lgcp_*"]
   set through_pins {A CLK}
@@ -293,15 +294,25 @@ if {[catch {
   }
 
   set clock_violations 0
+  foreach port $clock_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq $metal4 || $layer eq $metal5} continue
+        incr clock_violations
+        if {$clock_violations <= $report_limit} {
+          puts "  clock_layers: port $port pin on [$layer getName] at\
+            ([join [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$v / double($dbu)}}] {, }])"
+        }
+      }
+    }
+  }
   foreach net $upper_nets {
     set windows {}
     foreach iterm [$net getITerms] {
       set box [$iterm getBBox]
-      lappend windows [list [expr {[$box xMin] - $access}] [expr {[$box yMin] - $access}] \
-        [expr {[$box xMax] + $access}] [expr {[$box yMax] + $access}]]
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
       lappend windows [list [expr {[$box xMin] - $access}] [expr {[$box yMin] - $access}] \
         [expr {[$box xMax] + $access}] [expr {[$box yMax] + $access}]]
     }

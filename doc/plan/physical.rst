@@ -154,6 +154,12 @@ Pins
    * - north and south, over each partition
      - that partition's ``scan_in`` and ``scan_out`` bits, centred on its own scan pins
 
+Pins on the west and east edges are on Metal3 and those on the north and south edges on Metal4. The
+clock ports are the exception on the east edge, because every clock net above the leaf level uses
+only Metal4 and Metal5. ``core_clk`` is a Metal5 pin there, 0.84 um past a reserved Metal5 track, in
+the middle of the free band. ``ctrl_clk`` is a Metal4 pin on the north edge, and the partition's
+``core_clk`` is a Metal4 pin like all of its signal pins.
+
 Port budgets between the levels
 -------------------------------
 
@@ -264,7 +270,7 @@ of a level reaches its supply pins.
 Clock latency budget
 --------------------
 
-``core_clk`` enters in the middle of the east edge. The top's tree runs north and south through the
+``core_clk`` enters on Metal5 in the middle of the east edge. The top's tree runs north and south through the
 east strip and west along the edge strips to each partition's clock pin, which sits in the middle of
 its outer edge, and to the top's own registers. The insertion delay limit of 5.1 ns through the
 hierarchy is shared as follows.
@@ -294,7 +300,9 @@ Manufacturing rules in the flow
    * - rule
      - how the flow keeps it
    * - clock nets above the leaf level on Metal4 and Metal5
-     - ``set_routing_layers -clock Metal4-Metal5`` at both levels
+     - clock ports on Metal4 or Metal5, ``set_routing_layers -clock Metal4-Metal5`` and the upper
+       clock nets held to those layers by name at both levels, and clock cells moved after detailed
+       routing where the router still leaves such a net on a lower layer
    * - one site of padding beside every cell with five or more signal pins
      - the cells are found in the libraries by their signal pins and padded before every legalization;
        the scan flops, ``dfrbp``, ``mux4``, ``a221oi``, ``a22oi`` and the four-input gates qualify

@@ -61,8 +61,12 @@ set eq0 [ports_of {eq0_*}]
 set eq1 [ports_of {eq1_*}]
 place_row $eq0 [expr {$middle + 60.0}] $side_pitch $horizontal east
 place_row $eq1 [expr {$middle - 60.0 - [llength $eq1] * $side_pitch}] $side_pitch $horizontal east
-place_row {core_clk} $middle $side_pitch $horizontal east
 place_row {core_rst_n} [expr {$middle + 10.0 * $side_pitch}] $side_pitch $horizontal east
+
+# The chip's clock reaches the block on Metal5, as every clock net above the leaf level does, at
+# the middle of a band between two reserved Metal5 tracks (1.68 um pattern from the die origin).
+set clock_y [expr {1.68 * (int($middle / 1.68) + 0.5)}]
+place_pin -pin_name core_clk -layer Metal5 -location [list $die_width $clock_y] -force_to_die_boundary
 
 # north: the links and the control clock over the east strip
 set links [concat {ctrl_clk ctrl_rst_n} [ports_of {cfg_*}] [ports_of {sts_*}]]

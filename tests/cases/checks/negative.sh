@@ -28,6 +28,7 @@ rules() {
 }
 rules rules_clean rules_clean.def 0 "check_rules: PASS" ""
 rules rules_bad_clock rules_bad_clock.def 1 "RULE clock_layers 1" ""
+rules rules_bad_clock_port rules_bad_clock_port.def 1 "RULE clock_layers 3" ""
 rules rules_bad_padding rules_bad_padding.def 1 "RULE padding 2" ""
 rules rules_bad_m5 rules_bad_m5.def 1 "RULE m5_reserve 4" ""
 rules rules_top rules_top.def 0 "check_rules: PASS" "rules_case=$cases/rules_clean.def"
