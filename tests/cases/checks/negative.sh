@@ -36,6 +36,21 @@ rules rules_top_abstract rules_top.def 1 "RULE m5_reserve 2" ""
 rules rules_bad_top rules_bad_top.def 1 "RULE m5_reserve 8" "rules_case=$cases/rules_clean.def"
 rules rules_missing rules_absent.def 2 "cannot read" ""
 
+# abstract against the layout's free Metal5 tracks; the good abstract is made from the raw one
+abstract() {
+  name=$1 abstract_lef=$2 want=$3 pattern=$4
+  ABSTRACT_LEF=$abstract_lef CHECK_LEFS="$lef/sg13g2_tech.lef" CHECK_DEF=$cases/abstract_layout.def \
+    openroad -exit -no_init scripts/check_abstract.tcl > $out/$name.log 2>&1
+  expect $name $want "$pattern" $out/$name.log $?
+}
+python3 scripts/handoff_abstract.py --raw $cases/abstract_raw.lef --tech $lef/sg13g2_tech.lef \
+  --out $out/abstract_good.lef > $out/abstract_make.log 2>&1
+expect abstract_make 0 "7 reserved Metal5 tracks open" $out/abstract_make.log $?
+abstract abstract_good $out/abstract_good.lef 0 "check_abstract: PASS"
+abstract abstract_blanket $cases/abstract_raw.lef 1 "RULE reserved_closed 7"
+abstract abstract_leaky $cases/abstract_leaky.lef 1 "RULE open_over_layout 1"
+abstract abstract_missing $cases/abstract_absent.lef 2 "cannot read"
+
 # flat timing on the generated two-level design
 libs=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 flat() {
