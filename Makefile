@@ -217,6 +217,41 @@ picture-final: $(BRANCH_ECO)/6_final.gds $(TOP_ECO)/6_final.gds
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_FINAL_LEFS)" PICTURE_DEF=$(TOP_ECO)/6_final.def \
 	  PICTURE_RESOLUTION=7 PICTURE_PNG=runs/vfe_top_route.png $(OPENROAD) -exit flow/scripts/save_picture.tcl
 
+# Run records of both routed levels: pictures and the ten worst setup and hold paths, into runs/.
+# They are made from the final databases as they stand, which this target never rebuilds.
+include tools/records.mk
+.PHONY: records
+RECORD_WIDTH ?= 1800
+RECORD_INPUTS = $(BRANCH_ECO)/6_final.odb $(BRANCH_ECO)/6_final.def $(BRANCH)/5_route.def \
+	$(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.def $(TOP)/5_route.def \
+	$(BRANCH_VIEWS)/vfe_branch.lef $(BRANCH_VIEWS)/vfe_branch_slow.lib $(BRANCH_VIEWS)/vfe_branch_fast.lib
+RECORD_PICTURES = $(foreach level,vfe_branch vfe_top,$(foreach view,layout detail density clock,runs/$(level)_$(view).png))
+RECORD_PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_FOLDER=runs PICTURE_WIDTH=$(RECORD_WIDTH) \
+	$(OPENROAD) -exit flow/scripts/record_pictures.tcl
+
+records:
+	@for file in $(RECORD_INPUTS); do test -s $$file || { echo "records: $$file is missing"; exit 1; }; done
+	@mkdir -p build/records
+	rm -f $(RECORD_PICTURES) runs/vfe_branch_paths.txt runs/vfe_top_paths.txt
+	PICTURE_LEFS="$(BRANCH_LEFS)" PICTURE_DEF=$(BRANCH_ECO)/6_final.def RESERVED_DEF=$(BRANCH)/5_route.def \
+	  DETAIL_AREA="820 180 880 210" DENSITY_GRID=20 PICTURE_BLOCKS="u_corr u_timing u_pilot u_dbuf u_regs" \
+	  $(RECORD_PICTURE) > build/records/vfe_branch_pictures.log 2>&1
+	PICTURE_LEFS="$(TOP_FINAL_LEFS)" PICTURE_DEF=$(TOP_ECO)/6_final.def RESERVED_DEF=$(TOP)/5_route.def \
+	  PARTITION_DEF=$(BRANCH_ECO)/6_final.def DETAIL_AREA="3290 890 3350 920" DENSITY_GRID=40 \
+	  PICTURE_BLOCKS="u_rx*_comb u_rx*_pt u_rx*_tb strip_ u_cfg" \
+	  $(RECORD_PICTURE) > build/records/vfe_top_pictures.log 2>&1
+	@for picture in $(RECORD_PICTURES); do \
+	  size=$$(stat -c %s $$picture 2>/dev/null || echo 0); \
+	  if [ $$size -eq 0 ]; then echo "records: $$picture was not written"; exit 1; fi; \
+	  if [ $$size -gt 2000000 ]; then echo "records: $$picture is $$size bytes, over 2 MB (lower RECORD_WIDTH)"; exit 1; fi; \
+	  echo "records: $$picture $$size bytes"; \
+	done
+	$(call record_paths,vfe_branch,$(BRANCH_ECO)/6_final.odb,$(SRAM_SLOW_LIBS),$(SRAM_FAST_LIBS),build/records/vfe_branch/paths.txt)
+	python3 scripts/path_excerpt.py build/records/vfe_branch/paths.txt vfe_branch 10 runs/vfe_branch_paths.txt
+	$(call record_paths,vfe_top,$(TOP_ECO)/6_final.odb,$(BRANCH_VIEWS)/vfe_branch_slow.lib,$(BRANCH_VIEWS)/vfe_branch_fast.lib,build/records/vfe_top/paths.txt)
+	python3 scripts/path_excerpt.py build/records/vfe_top/paths.txt vfe_top 10 runs/vfe_top_paths.txt
+	@for level in vfe_branch vfe_top; do grep "^ 1\. " runs/$${level}_paths.txt | sed "s/^ 1\./$$level: worst/"; done
+
 # later stages
 views-top:
 	@echo "$@: not part of the flow yet"; exit 1

@@ -305,3 +305,44 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 0
      - 0
      - 6,047,392 with the partitions
+
+Pictures and path records
+-------------------------
+
+``make records`` draws the pictures below and writes the worst-path excerpts of
+`paths.rst <paths.rst>`_ from both levels' final databases, without rebuilding them. The layout
+pictures leave the signal wires out, so the cells show. Registers are coloured by block, and the
+macros and partitions carry their names. The detail pictures show one corner with every wire and
+the reserved Metal5 tracks, which are one track in four and too fine to show on the whole die. The
+top's partitions are abstracts, so their SRAMs are drawn in from the branch's own DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - picture
+     - shows
+     - run
+   * - ``vfe_branch_place.png``, ``vfe_top_place.png``
+     - placed layouts (``make picture-branch``, ``make picture-top``)
+     - the placements of commit c8be0cd
+   * - ``vfe_branch_route.png``, ``vfe_top_route.png``
+     - routed layouts with every wire (``make picture-final``)
+     - route-branch-6, route-top-6
+   * - ``vfe_branch_layout.png``, ``vfe_top_layout.png``
+     - cells, SRAMs, partitions and pins, with the registers of ``u_corr``, ``u_timing``,
+       ``u_pilot``, ``u_dbuf`` and ``u_regs`` (branch) or of ``u_rx*_comb``, ``u_rx*_pt``,
+       ``u_rx*_tb``, ``strip_*`` and ``u_cfg`` (top) in green, yellow, cyan, magenta and red
+     - records-1
+   * - ``vfe_branch_detail.png``, ``vfe_top_detail.png``
+     - the corner of the delay buffer's SRAM (branch) and the edge of ``u_branch1`` at the strip
+       (top), with Metal5 and its reserved tracks over the lower layers
+     - records-1
+   * - ``vfe_branch_density.png``, ``vfe_top_density.png``
+     - placement density without fill cells, in bins of 20 um (branch) and 40 um (top)
+     - records-1
+   * - ``vfe_branch_clock.png``, ``vfe_top_clock.png``
+     - the clock nets in cyan and their buffers and gates in red, over the registers and macros
+     - records-1
+
+Run records-1 is ``make records`` on the branch's ECO database rebuilt at commit 7686711 and on
+the top's ECO database of route-top-6. The top was timed against the views of that rebuilt branch.
