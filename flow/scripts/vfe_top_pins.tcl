@@ -65,7 +65,7 @@ place_row {core_rst_n} [expr {$middle + 10.0 * $side_pitch}] $side_pitch $horizo
 
 # The chip's clock reaches the block on Metal5, as every clock net above the leaf level does, at
 # the middle of a band between two reserved Metal5 tracks (1.68 um pattern from the die origin).
-set clock_y [expr {1.68 * (int($middle / 1.68) + 0.5)}]
+set clock_y [expr {1.68 * (int($middle / 1.68) - 0.5)}]
 place_pin -pin_name core_clk -layer Metal5 -location [list $die_width $clock_y] -force_to_die_boundary
 
 # north: the links and the control clock over the east strip
