@@ -44,12 +44,13 @@ stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL drives scan_out low"
 
 # The RTL check pairs registers by name. Synthesis merges the sine/cosine generators' valid
-# pipelines, whose stages hold the same value from reset on, and renames or recodes the registers of
-# the combiners' weight units; the equivalence proof shows the final netlist equal to the RTL with registers
-# paired by the proof (make equivalence-top).
+# pipelines, whose stages hold the same value from reset on, and recodes the state machine of each
+# combiner's weight unit together with the registers that its states load. The entries name exactly
+# the registers that the check failed to pair without them (runs/retimed-1.rst); the equivalence
+# proof shows the final netlist equal to the RTL (make equivalence-top).
 [[retimed]]
-registers = ["u_rx0_pt.u_sincos.valid_stage*", "u_rx1_pt.u_sincos.valid_stage*", "u_rx0_comb.u_weight.*", "u_rx1_comb.u_weight.*"]
-reason = "merged or recoded in synthesis; the equivalence proof of the final netlist covers them"
+registers = ["u_rx0_pt.u_sincos.valid_stage*", "u_rx1_pt.u_sincos.valid_stage*", "u_rx0_comb.u_weight.state*", "u_rx0_comb.u_weight.count*", "u_rx0_comb.u_weight.accumulator*", "u_rx0_comb.u_weight.cos_value*", "u_rx0_comb.u_weight.sin_value*", "u_rx1_comb.u_weight.state*", "u_rx1_comb.u_weight.count*", "u_rx1_comb.u_weight.accumulator*", "u_rx1_comb.u_weight.cos_value*", "u_rx1_comb.u_weight.sin_value*"]
+reason = "valid stages merged, and the weight units' state, count, accumulator, cos_value and sin_value recoded in synthesis; the equivalence proof of the final netlist covers them"
 
 # Clock-domain crossings between the configuration handler (ctrl_clk) and the register bus
 # master (core_clk), and the raw resets
@@ -73,6 +74,40 @@ scheme = "reset"
 from = ["core_rst_n", "ctrl_rst_n"]
 modes = ["func"]
 reason = "raw resets, asserted at any time and released through the reset synchronizer of their own domain"
+
+# Hand-off views for the chip, committed under handoff/ and held to the ones that make handoff
+# writes from the final databases
+[[rebuilt]]
+committed = "handoff/vfe_top.lef"
+built = "build/handoff/vfe_top.lef"
+
+[[rebuilt]]
+committed = "handoff/vfe_top_*.lib"
+built = "build/handoff/vfe_top_*.lib"
+
+[[rebuilt]]
+committed = "handoff/vfe_top_*.sdc"
+built = "build/handoff/vfe_top_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/vfe_top_*.csv"
+built = "build/handoff/vfe_top_*.csv"
+
+[[rebuilt]]
+committed = "handoff/vfe_top_*.rst"
+built = "build/handoff/vfe_top_*.rst"
+
+[[rebuilt]]
+committed = "handoff/rules_*.txt"
+built = "build/handoff/rules_*.txt"
+
+[[rebuilt]]
+committed = "handoff/check_abstract.txt"
+built = "build/handoff/check_abstract.txt"
+
+[[rebuilt]]
+committed = "handoff/model_check.txt"
+built = "build/handoff/model_check.txt"
 
 [decks]
 extra_rules = false
