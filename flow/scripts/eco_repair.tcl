@@ -44,6 +44,7 @@ report_state "before the ECO"
 # mode, in a pass of its own with its own SDC, takes hold alone. A reroute can lengthen a net past
 # a limit again, so the pass repeats, up to three rounds, until the extracted layout is clean.
 set steps [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : {design setup hold}}]
+set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : {}}]
 proc eco_clean {steps} {
   set misses 0
   if {"design" in $steps} {
@@ -79,7 +80,7 @@ for {set eco_round 1} {$eco_round <= 3} {incr eco_round} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
   }
   if {"hold" in $steps} {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations {*}$hold_options
   }
   set locked {}
   foreach inst [$block getInsts] {

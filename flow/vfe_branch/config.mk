@@ -45,7 +45,9 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 # clock tree and repair
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# Hold repair keeps 50 ps in hand. The ECO stage extracts as sign-off does and reads its hold
+# slack within 2 ps, and at 0.1 ns the repairs put about 600 delay cells on paths that met hold.
+export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS = 1
 
 # The tree starts at the partition's clock pin. IHP's fanout limit of 8 holds on clocks too, so
