@@ -104,6 +104,8 @@ endef
 # (flow/scripts/eco_repair.tcl) in the folder eco/ beside the level's own, in a pass for each mode,
 # and runs the flow's final report and GDS there. The level's hooks around detailed routing are run
 # around the ECO's route too, with the settings from its config.mk that they read.
+# laypnr's hold repair also pads ends that meet the margin narrowly, which cost about 350 delay
+# cells in the branch for no gain in slack; -hold_missed_only leaves those ends alone.
 ECO_SETTINGS := HOLD_SLACK_MARGIN FILL_CELLS CLOCK_PORTS ROUTE_SIGNAL_LAYERS LAYER_RC_TCL ROUTE_MARKERS_TCL \
 	SKIP_ANTENNA_REPAIR_POST_DRT PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL
 config_setting = $(shell sed -n 's|^export $(2) = ||p' flow/$(1)/config.mk | sed 's|$$(FLOW_SCRIPTS)|flow/scripts|g')
@@ -119,6 +121,7 @@ define eco
 	$(foreach pass,func shift,ECO_INPUT_ODB=$(BUILD)/$(1)/$(if $(filter func,$(pass)),results/6_final.odb,eco/results/6_0_eco_func.odb) \
 	ECO_OUTPUT_ODB=$(BUILD)/$(1)/eco/results/$(if $(filter func,$(pass)),6_0_eco_func.odb,6_1_fill.odb) \
 	ECO_SDC=constraints/$(1)_$(pass).sdc $(if $(filter shift,$(pass)),ECO_STEPS=hold) \
+	ECO_HOLD_OPTIONS=-hold_missed_only \
 	PLATFORM_DIR=$(KIT_DIR) PROJECT_ROOT=$(CURDIR) \
 	RCX_RULES=$(KIT_DIR)/rcx_patterns.rules REPORTS_DIR=$(BUILD)/$(1)/eco/reports FLOW_SCAN_EN_FREE=1 \
 	SLOW_LIBS="$(STDCELL_LIB_slow) $(2)" FAST_LIBS="$(STDCELL_LIB_fast) $(3)" $(call eco_settings,$(1)) \
