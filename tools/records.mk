@@ -3,12 +3,15 @@
 
 RECORD_THREADS ?= 2
 
-# $(call record_paths,LEVEL,DATABASE,SLOW LIBS,FAST LIBS,REPORT)
+# $(call record_paths,LEVEL,DATABASE,SLOW LIBS,FAST LIBS,REPORT) times the slow corner's setup and
+# the fast corner's hold, each in a session of its own, into one report
 define record_paths
 	@mkdir -p $(dir $(5))
-	STAGE_ODB=$(2) STAGE_SDC=constraints/$(1)_func.sdc PLATFORM_DIR=$(KIT_DIR) PROJECT_ROOT=$(CURDIR) \
-	RCX_RULES=$(KIT_DIR)/rcx_patterns.rules RECORD_DIR=$(dir $(5)) \
-	SLOW_LIBS="$(STDCELL_LIB_slow) $(3)" FAST_LIBS="$(STDCELL_LIB_fast) $(4)" \
-	  $(LAYPNR) -threads $(RECORD_THREADS) -exit flow/scripts/record_paths.tcl > $(5) 2>&1 \
+	rm -f $(5)
+	$(foreach corner,slow fast,STAGE_ODB=$(2) STAGE_SDC=constraints/$(1)_func.sdc PLATFORM_DIR=$(KIT_DIR) \
+	  PROJECT_ROOT=$(CURDIR) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules RECORD_DIR=$(dir $(5)) RECORD_CORNER=$(corner) \
+	  RECORD_LIBS="$(STDCELL_LIB_$(corner)) $(if $(filter slow,$(corner)),$(3),$(4))" \
+	  $(LAYPNR) -threads $(RECORD_THREADS) -exit flow/scripts/record_paths.tcl >> $(5) 2>&1 \
 	  || { tail -20 $(5); exit 1; }
+	)
 endef
