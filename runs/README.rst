@@ -344,5 +344,6 @@ top's partitions are abstracts, so their SRAMs are drawn in from the branch's ow
      - the clock nets in cyan and their buffers and gates in red, over the registers and macros
      - records-1
 
-Run records-1 is ``make records`` on the branch's ECO database rebuilt at commit 7686711 and on
-the top's ECO database of route-top-6. The top was timed against the views of that rebuilt branch.
+Run records-1 is ``make records`` on both levels' final databases as the flow rebuilt them after
+commit 7686711. Their DEFs are identical to the ones that sign-off read for route-branch-6 and
+route-top-6.

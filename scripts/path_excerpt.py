@@ -8,6 +8,7 @@ ROW = re.compile(
     r"^\s*(?:(?P<fanout>\d+)\s+(?P<cap>-?[\d.]+)\s+)?(?:(?P<slew>-?[\d.]+)\s+)?(?P<delay>-?[\d.]+)\s+"
     r"(?P<time>-?[\d.]+)\s+(?P<edge>[v^])?\s*(?P<what>.*?)\s*$")
 SECTIONS = {"setup": "== setup, slow corner", "hold": "== hold, fast corner"}
+CORNERS = {"setup": "slow", "hold": "fast"}
 CHECKS = {"setup": {"setup", "recovery"}, "hold": {"hold", "removal"}}
 
 
@@ -36,7 +37,7 @@ def pin_and_cell(what):
 def parse_path(lines):
     text = "\n".join(lines)
     fields = {}
-    for key in ("Startpoint", "Endpoint", "Path Group", "Path Type", "Corner"):
+    for key in ("Startpoint", "Endpoint", "Path Group", "Path Type"):
         match = re.search(rf"^{key}: (.*)$", text, re.M)
         if not match:
             raise ReportError(f"path without a {key} line:\n{text[:400]}")
@@ -137,7 +138,7 @@ def excerpt(number, section, path):
     wires = sum(stage["delay"] for stage in path["stages"] if stage["kind"] == "wire")
     check = path["check"] if path["check"] != "output" else section
     lines = [f"{number:2d}. {check} slack {path['slack']:+.3f} ns, group {path['Path Group']}, "
-             f"{path['Corner']} corner"]
+             f"{CORNERS[section]} corner"]
     start = path["Startpoint"]
     if "input_delay" in path:
         start += f", input delay {path['input_delay']:.3f}"
