@@ -108,7 +108,7 @@ def main():
     obstructions.append("  END")
 
     head = []
-    kept = lines[:start] + obstructions + lines[end + 1:]
+    kept = [line for line in lines[:start] if not line.startswith("# generated-by:")] + obstructions + lines[end + 1:]
     if args.header:
         head = [f"# {args.header}"]
     with open(args.out, "w") as handle:
