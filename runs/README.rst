@@ -305,6 +305,43 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 0
      - 0
      - 6,047,392 with the partitions
+   * - `size-1 <size-1.rst>`_
+     - vfe_branch
+     - ECO stage, tie cells shared after global placement; not kept
+     - +0.120 (ECO)
+     - 0.00
+     - +0.123
+     - 0
+     - 0
+     - 937,080 (85%)
+   * - `size-2 <size-2.rst>`_
+     - vfe_branch
+     - ECO stage, hold margin 0.05 ns and met ends left alone: 379 hold cells in place of 1,347
+     - +0.307 (ECO)
+     - 0.00
+     - +0.053
+     - 0
+     - 0
+     - 936,207 (85%)
+   * - `size-3 <size-3.rst>`_
+     - vfe_branch
+     - ECO stage, SRAM clock pins 0.3 ns ahead; not kept
+     - +0.312 (ECO)
+     - 0.00
+     - +0.084
+     - 0
+     - 0
+     - 937,181 (85%)
+   * - `size-4 <size-4.rst>`_
+     - vfe_branch
+     - ECO stage with repair in the late pass of global placement only; the trial without it
+       stopped in detailed routing; not kept
+     - +0.162 (ECO)
+     - 0.00
+     - +0.121
+     - 0
+     - 0
+     - 937,167 (85%)
 
 Pictures and path records
 -------------------------
