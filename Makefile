@@ -21,6 +21,13 @@ BRANCH_RTL := $(call rtl_files,designs/vfe_branch.json)
 TOP_RTL := $(call rtl_files,design.json)
 BRANCH_VIEWS := $(BUILD)/vfe_branch/views
 
+# Stages follow their inputs' content, not file dates. Each stage result depends on a stamp beside
+# it that holds the sha256 of the stage's inputs (RTL, scripts, settings, constraints and upstream
+# results), and the stamp is rewritten only when that hash changes (scripts/stage_stamp.sh).
+%.stamp: FORCE
+	@sh scripts/stage_stamp.sh $@ $(filter-out FORCE,$^)
+FORCE:
+
 .PHONY: all synth-branch floorplan-branch place-branch route-branch gds-branch views-branch
 .PHONY: synth-top floorplan-top place-top route-top gds-top views-top
 .PHONY: report-branch picture-branch check-branch report-top picture-top check-top signoff clean-branch clean-top
@@ -30,28 +37,33 @@ all: place-branch place-top
 # branch partition
 synth-branch: $(BUILD)/vfe_branch/results/synth.v
 
-$(BUILD)/vfe_branch/results/synth.v: $(BRANCH_RTL) constraints/vfe_branch_func.sdc tools/synth.tcl
+$(BUILD)/vfe_branch/results/synth.v.stamp: designs/vfe_branch.json $(BRANCH_RTL) constraints/vfe_branch_func.sdc \
+	tools/synth.tcl
+$(BUILD)/vfe_branch/results/synth.v: $(BUILD)/vfe_branch/results/synth.v.stamp
 	$(call synthesize,vfe_branch,$(BRANCH_RTL),constraints/vfe_branch_func.sdc,$(SRAM_SLOW_LIBS),)
 
-# Each stage starts again from the one before when its own scripts or settings change.
+# Each stage starts again from the one before when its own inputs change, settings included.
 BRANCH := $(BUILD)/vfe_branch/results
 BRANCH_FLOORPLAN_INPUTS := flow/vfe_branch/config.mk constraints/vfe_branch_func.sdc \
 	$(addprefix flow/scripts/,tracks.tcl routing_layers.tcl vfe_branch_outline.tcl vfe_branch_floorplan.tcl \
 	vfe_branch_pins.tcl scan_swap.tcl vfe_branch_macros.tcl vfe_branch_keepouts.tcl vfe_branch_pdn.tcl reserved_tracks.tcl)
-BRANCH_PLACE_INPUTS := $(addprefix flow/scripts/,padding.tcl scan_stitch.tcl)
+BRANCH_PLACE_INPUTS := flow/vfe_branch/config.mk $(addprefix flow/scripts/,padding.tcl scan_stitch.tcl)
 
 floorplan-branch: $(BRANCH)/2_floorplan.odb
 place-branch: $(BRANCH)/3_6_place_repair.odb
 
-$(BRANCH)/2_floorplan.odb: $(BRANCH)/synth.v $(BRANCH_FLOORPLAN_INPUTS)
+$(BRANCH)/2_floorplan.odb.stamp: $(BRANCH)/synth.v $(BRANCH_FLOORPLAN_INPUTS)
+$(BRANCH)/2_floorplan.odb: $(BRANCH)/2_floorplan.odb.stamp
 	$(call flow,vfe_branch,clean_floorplan clean_place floorplan)
 	$(call write_def,vfe_branch,2_floorplan)
 
-$(BRANCH)/3_place.odb: $(BRANCH)/2_floorplan.odb $(BRANCH_PLACE_INPUTS)
+$(BRANCH)/3_place.odb.stamp: $(BRANCH)/2_floorplan.odb $(BRANCH_PLACE_INPUTS)
+$(BRANCH)/3_place.odb: $(BRANCH)/3_place.odb.stamp
 	$(call flow,vfe_branch,clean_place place)
 	$(call write_def,vfe_branch,3_place)
 
-$(BRANCH)/3_6_place_repair.odb: $(BRANCH)/3_place.odb flow/scripts/repair_placed.tcl
+$(BRANCH)/3_6_place_repair.odb.stamp: $(BRANCH)/3_place.odb flow/scripts/repair_placed.tcl constraints/vfe_branch_func.sdc
+$(BRANCH)/3_6_place_repair.odb: $(BRANCH)/3_6_place_repair.odb.stamp
 	$(call repair_placed,vfe_branch,$(SRAM_SLOW_LIBS),$(SRAM_FAST_LIBS))
 
 # clock tree, with setup and hold repaired against the tree's own arrivals
@@ -59,7 +71,8 @@ BRANCH_CTS_INPUTS := flow/vfe_branch/config.mk constraints/vfe_branch_func.sdc f
 .PHONY: cts-branch signoff-branch
 cts-branch: $(BRANCH)/4_cts.odb
 
-$(BRANCH)/4_cts.odb: $(BRANCH)/3_place.odb $(BRANCH_CTS_INPUTS)
+$(BRANCH)/4_cts.odb.stamp: $(BRANCH)/3_place.odb $(BRANCH_CTS_INPUTS)
+$(BRANCH)/4_cts.odb: $(BRANCH)/4_cts.odb.stamp
 	$(call flow,vfe_branch,clean_cts cts)
 	$(call write_def,vfe_branch,4_cts)
 
@@ -67,17 +80,21 @@ $(BRANCH)/4_cts.odb: $(BRANCH)/3_place.odb $(BRANCH_CTS_INPUTS)
 BRANCH_GRT_INPUTS := flow/vfe_branch/config.mk $(addprefix flow/scripts/,route.tcl route_clock.tcl padding.tcl)
 route-branch: $(BRANCH)/5_route.odb
 
-$(BRANCH)/5_1_grt.odb: $(BRANCH)/4_cts.odb $(BRANCH_GRT_INPUTS)
+$(BRANCH)/5_1_grt.odb.stamp: $(BRANCH)/4_cts.odb $(BRANCH_GRT_INPUTS)
+$(BRANCH)/5_1_grt.odb: $(BRANCH)/5_1_grt.odb.stamp
 	$(call flow,vfe_branch,clean_route do-5_1_grt)
 
-$(BRANCH)/5_route.odb: $(BRANCH)/5_1_grt.odb $(addprefix flow/scripts/,route_detail.tcl route_clock_access.tcl)
+$(BRANCH)/5_route.odb.stamp: $(BRANCH)/5_1_grt.odb flow/vfe_branch/config.mk \
+	$(addprefix flow/scripts/,route_detail.tcl route_clock_access.tcl route_clock.tcl padding.tcl routing_layers.tcl)
+$(BRANCH)/5_route.odb: $(BRANCH)/5_route.odb.stamp
 	$(call flow,vfe_branch,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call write_def,vfe_branch,5_route)
 
 # final database, parasitics and the GDS with the SRAMs' own layout merged
 gds-branch: $(BRANCH)/6_final.gds
 
-$(BRANCH)/6_final.gds: $(BRANCH)/5_route.odb
+$(BRANCH)/6_final.gds.stamp: $(BRANCH)/5_route.odb flow/vfe_branch/config.mk
+$(BRANCH)/6_final.gds: $(BRANCH)/6_final.gds.stamp
 	$(call flow,vfe_branch,clean_finish do-finish do-gds)
 
 # ECO on the routed branch: the flow's last stage, on extracted parasitics
@@ -87,7 +104,9 @@ ECO_INPUTS := $(addprefix flow/scripts/,eco_repair.tcl extract_corners.tcl paddi
 .PHONY: eco-branch eco-top
 eco-branch: $(BRANCH_ECO)/6_final.gds
 
-$(BRANCH_ECO)/6_final.gds: $(BRANCH)/6_final.gds $(ECO_INPUTS) flow/vfe_branch/config.mk constraints/vfe_branch_func.sdc
+$(BRANCH_ECO)/6_final.gds.stamp: $(BRANCH)/6_final.gds $(ECO_INPUTS) flow/vfe_branch/config.mk \
+	constraints/vfe_branch_func.sdc constraints/vfe_branch_shift.sdc
+$(BRANCH_ECO)/6_final.gds: $(BRANCH_ECO)/6_final.gds.stamp
 	$(call eco,vfe_branch,$(SRAM_SLOW_LIBS),$(SRAM_FAST_LIBS))
 
 # reports and checks of the placed branch
@@ -120,8 +139,9 @@ signoff-branch: $(BRANCH_ECO)/6_final.gds
 # The SDC loses its port driving cell, which the model would otherwise count into every arc.
 views-branch: $(BRANCH_VIEWS)/vfe_branch.lef
 
-$(BRANCH_VIEWS)/vfe_branch.lef: $(BRANCH_ECO)/6_final.gds flow/scripts/write_views_routed.tcl \
+$(BRANCH_VIEWS)/vfe_branch.lef.stamp: $(BRANCH_ECO)/6_final.gds flow/scripts/write_views_routed.tcl \
 	flow/scripts/extract_corners.tcl constraints/vfe_branch_func.sdc
+$(BRANCH_VIEWS)/vfe_branch.lef: $(BRANCH_VIEWS)/vfe_branch.lef.stamp
 	@mkdir -p $(BRANCH_VIEWS)
 	grep -v '^set_driving_cell' constraints/vfe_branch_func.sdc > $(BRANCH_VIEWS)/vfe_branch_views.sdc
 	$(call write_routed_views,vfe_branch,$(BRANCH_ECO)/6_final.odb,$(BRANCH_VIEWS)/vfe_branch_views.sdc)
@@ -129,29 +149,39 @@ $(BRANCH_VIEWS)/vfe_branch.lef: $(BRANCH_ECO)/6_final.gds flow/scripts/write_vie
 # top, built on the branch's abstract
 synth-top: $(BUILD)/vfe_top/results/synth.v
 
-$(BUILD)/vfe_top/results/synth.v: $(TOP_RTL) constraints/vfe_top_func.sdc tools/synth.tcl $(BRANCH_VIEWS)/vfe_branch.lef
+# The top's stages read the partition's abstract and timing views, which are written with its abstract.
+BRANCH_VIEW_FILES := $(BRANCH_VIEWS)/vfe_branch.lef $(BRANCH_VIEWS)/vfe_branch_slow.lib $(BRANCH_VIEWS)/vfe_branch_fast.lib
+$(BRANCH_VIEWS)/vfe_branch_slow.lib $(BRANCH_VIEWS)/vfe_branch_fast.lib: $(BRANCH_VIEWS)/vfe_branch.lef ;
+
+$(BUILD)/vfe_top/results/synth.v.stamp: design.json $(TOP_RTL) constraints/vfe_top_func.sdc tools/synth.tcl \
+	$(BRANCH_VIEW_FILES)
+$(BUILD)/vfe_top/results/synth.v: $(BUILD)/vfe_top/results/synth.v.stamp
 	$(call synthesize,vfe_top,$(TOP_RTL),constraints/vfe_top_func.sdc,$(SRAM_SLOW_LIBS) $(wildcard $(BRANCH_VIEWS)/vfe_branch_slow.lib),vfe_branch)
 
 TOP := $(BUILD)/vfe_top/results
-TOP_FLOORPLAN_INPUTS := flow/vfe_top/config.mk constraints/vfe_top_func.sdc $(BRANCH_VIEWS)/vfe_branch.lef \
+TOP_FLOORPLAN_INPUTS := flow/vfe_top/config.mk constraints/vfe_top_func.sdc $(BRANCH_VIEW_FILES) \
 	$(addprefix flow/scripts/,tracks.tcl routing_layers.tcl vfe_top_outline.tcl vfe_top_floorplan.tcl \
 	vfe_top_macros.tcl vfe_top_pins.tcl scan_swap.tcl vfe_top_keepouts.tcl vfe_top_pdn.tcl reserved_tracks.tcl \
 	vfe_top_post_pdn.tcl)
-TOP_PLACE_INPUTS := $(addprefix flow/scripts/,padding.tcl scan_stitch.tcl vfe_top_strip_cells.tcl vfe_top_global_place.tcl \
+TOP_PLACE_INPUTS := flow/vfe_top/config.mk $(BRANCH_VIEW_FILES) $(addprefix flow/scripts/,padding.tcl scan_stitch.tcl vfe_top_strip_cells.tcl vfe_top_global_place.tcl \
 	top_resize.tcl top_layer_rc.tcl)
 
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_6_place_repair.odb
 
-$(TOP)/2_floorplan.odb: $(TOP)/synth.v $(TOP_FLOORPLAN_INPUTS)
+$(TOP)/2_floorplan.odb.stamp: $(TOP)/synth.v $(TOP_FLOORPLAN_INPUTS)
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.odb.stamp
 	$(call flow,vfe_top,clean_floorplan clean_place floorplan)
 	$(call write_def,vfe_top,2_floorplan)
 
-$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP_PLACE_INPUTS)
+$(TOP)/3_place.odb.stamp: $(TOP)/2_floorplan.odb $(TOP_PLACE_INPUTS)
+$(TOP)/3_place.odb: $(TOP)/3_place.odb.stamp
 	$(call flow,vfe_top,clean_place place)
 	$(call write_def,vfe_top,3_place)
 
-$(TOP)/3_6_place_repair.odb: $(TOP)/3_place.odb flow/scripts/repair_placed.tcl
+$(TOP)/3_6_place_repair.odb.stamp: $(TOP)/3_place.odb flow/scripts/repair_placed.tcl flow/scripts/top_layer_rc.tcl \
+	constraints/vfe_top_func.sdc $(BRANCH_VIEW_FILES)
+$(TOP)/3_6_place_repair.odb: $(TOP)/3_6_place_repair.odb.stamp
 	$(call repair_placed,vfe_top,$(BRANCH_VIEWS)/vfe_branch_slow.lib,$(BRANCH_VIEWS)/vfe_branch_fast.lib,flow/scripts/top_layer_rc.tcl)
 
 # reports and checks of the placed top
@@ -173,40 +203,48 @@ check-top: $(TOP)/3_6_place_repair.odb
 
 # clock tree of the top, balanced against the partitions' insertion delay, with setup and hold
 # repaired against the tree's own arrivals
-TOP_CTS_INPUTS := flow/vfe_top/config.mk constraints/vfe_top_func.sdc \
+TOP_CTS_INPUTS := flow/vfe_top/config.mk constraints/vfe_top_func.sdc $(BRANCH_VIEW_FILES) \
 	$(addprefix flow/scripts/,post_cts.tcl top_layer_rc.tcl top_clock_pin_delay.tcl)
 .PHONY: cts-top grt-top
 cts-top: $(TOP)/4_cts.odb
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_CTS_INPUTS)
+$(TOP)/4_cts.odb.stamp: $(TOP)/3_place.odb $(TOP_CTS_INPUTS)
+$(TOP)/4_cts.odb: $(TOP)/4_cts.odb.stamp
 	$(call flow,vfe_top,clean_cts cts)
 	$(call write_def,vfe_top,4_cts)
 
 # Global routing is judged on its own (overflow and timing) before the detailed route starts.
-TOP_GRT_INPUTS := flow/vfe_top/config.mk \
+TOP_GRT_INPUTS := flow/vfe_top/config.mk $(BRANCH_VIEW_FILES) \
 	$(addprefix flow/scripts/,route.tcl route_clock.tcl padding.tcl top_antennas.tcl top_layer_rc.tcl)
 grt-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_route.odb
 
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(TOP_GRT_INPUTS)
+$(TOP)/5_1_grt.odb.stamp: $(TOP)/4_cts.odb $(TOP_GRT_INPUTS)
+$(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.odb.stamp
 	$(call flow,vfe_top,clean_route do-5_1_grt)
 
-$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(addprefix flow/scripts/,route_detail.tcl route_clock_access.tcl top_route_markers.tcl)
+$(TOP)/5_route.odb.stamp: $(TOP)/5_1_grt.odb flow/vfe_top/config.mk $(BRANCH_VIEW_FILES) \
+	$(addprefix flow/scripts/,route_detail.tcl route_clock_access.tcl route_clock.tcl padding.tcl routing_layers.tcl \
+	top_route_markers.tcl)
+$(TOP)/5_route.odb: $(TOP)/5_route.odb.stamp
 	$(call flow,vfe_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call write_def,vfe_top,5_route)
 
 # final database, parasitics and the GDS with the partitions' own layout merged, SRAMs included
 gds-top: $(TOP)/6_final.gds
 
-$(TOP)/6_final.gds: $(TOP)/5_route.odb
+$(TOP)/6_final.gds.stamp: $(TOP)/5_route.odb flow/vfe_top/config.mk $(BRANCH_VIEW_FILES) $(BRANCH_ECO)/6_final.gds
+$(TOP)/6_final.gds: $(TOP)/6_final.gds.stamp
 	$(call flow,vfe_top,clean_finish do-finish do-gds)
 
 # ECO on the routed top, as on the branch
 TOP_ECO := $(BUILD)/vfe_top/eco/results
 eco-top: $(TOP_ECO)/6_final.gds
 
-$(TOP_ECO)/6_final.gds: $(TOP)/6_final.gds $(ECO_INPUTS) flow/vfe_top/config.mk flow/scripts/top_layer_rc.tcl \
-	flow/scripts/top_route_markers.tcl constraints/vfe_top_func.sdc
+$(TOP_ECO)/6_final.gds.stamp: $(TOP)/6_final.gds $(ECO_INPUTS) flow/vfe_top/config.mk flow/scripts/top_layer_rc.tcl \
+	flow/scripts/top_route_markers.tcl constraints/vfe_top_func.sdc constraints/vfe_top_shift.sdc \
+	$(BRANCH_VIEW_FILES) $(BRANCH_ECO)/6_final.gds
+$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.gds.stamp
 	$(call eco,vfe_top,$(BRANCH_VIEWS)/vfe_branch_slow.lib,$(BRANCH_VIEWS)/vfe_branch_fast.lib)
 
 # pictures of both routed levels, from their ECO databases
