@@ -29,7 +29,8 @@ define synthesize
 endef
 
 # The stock flow takes the netlist as written by synthesis and runs each stage in laypnr.
-# Stage results stay in the level's results folder, so a stage restarts from the one before.
+# Stage results stay in the level's results folder, so a stage restarts from the one before. The
+# flow's own database of the netlist is made again only when the netlist or SDC differs in content.
 flow_dirs = WORK_HOME=$(CURDIR)/$(BUILD)/$(1) RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/results \
 	LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/logs REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/reports \
 	OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/objects
@@ -37,8 +38,9 @@ flow_dirs = WORK_HOME=$(CURDIR)/$(BUILD)/$(1) RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1
 # $(call flow,LEVEL,TARGETS)
 define flow
 	@mkdir -p $(BUILD)/$(1)/results
-	if [ $(BUILD)/$(1)/results/synth.v -nt $(BUILD)/$(1)/results/1_synth.odb ]; then \
-	  rm -f $(BUILD)/$(1)/results/1_synth.odb $(BUILD)/$(1)/results/1_synth.sdc; fi
+	cmp -s $(BUILD)/$(1)/results/synth.v $(BUILD)/$(1)/results/1_2_yosys.v && \
+	  cmp -s constraints/$(1)_func.sdc $(BUILD)/$(1)/results/1_2_yosys.sdc || \
+	  rm -f $(BUILD)/$(1)/results/1_synth.odb $(BUILD)/$(1)/results/1_synth.sdc
 	cp -p $(BUILD)/$(1)/results/synth.v $(BUILD)/$(1)/results/1_2_yosys.v
 	cp -p constraints/$(1)_func.sdc $(BUILD)/$(1)/results/1_2_yosys.sdc
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
