@@ -109,39 +109,5 @@ built = "build/handoff/check_abstract.txt"
 committed = "handoff/model_check.txt"
 built = "build/handoff/model_check.txt"
 
-# Hand-off views for the chip, committed under handoff/ and held to the ones that make handoff
-# writes from the final databases
-[[rebuilt]]
-committed = "handoff/vfe_top.lef"
-built = "build/handoff/vfe_top.lef"
-
-[[rebuilt]]
-committed = "handoff/vfe_top_*.lib"
-built = "build/handoff/vfe_top_*.lib"
-
-[[rebuilt]]
-committed = "handoff/vfe_top_*.sdc"
-built = "build/handoff/vfe_top_*.sdc"
-
-[[rebuilt]]
-committed = "handoff/vfe_top_*.csv"
-built = "build/handoff/vfe_top_*.csv"
-
-[[rebuilt]]
-committed = "handoff/vfe_top_*.rst"
-built = "build/handoff/vfe_top_*.rst"
-
-[[rebuilt]]
-committed = "handoff/rules_*.txt"
-built = "build/handoff/rules_*.txt"
-
-[[rebuilt]]
-committed = "handoff/check_abstract.txt"
-built = "build/handoff/check_abstract.txt"
-
-[[rebuilt]]
-committed = "handoff/model_check.txt"
-built = "build/handoff/model_check.txt"
-
 [decks]
 extra_rules = false
