@@ -342,6 +342,16 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 0
      - 0
      - 937,167 (85%)
+   * - `handoff-1 <handoff-1.rst>`_
+     - vfe_top
+     - hand-off views from route-top-6 (``make handoff``); abstract check passes, rules check of the
+       top fails on ``core_clk`` on Metal3; views not committed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Pictures and path records
 -------------------------

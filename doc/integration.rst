@@ -1,0 +1,300 @@
+Carob-VFE integration notes
+===========================
+
+``vfe_top`` is delivered as a hard block. It holds the four branch partitions (``u_branch0`` to
+``u_branch3``) with their twelve SRAMs and the top's own logic in the edge and east strips. The chip
+places it, routes to its edge pins, connects its supply pins on TopMetal2, and routes its tuner buses
+over it on the reserved Metal5 tracks. These notes give what the engineer who places the block needs.
+
+Every figure below names its run. The hand-off views are written by ``make handoff`` from the final
+databases of both levels (the ECO results of ``vfe_branch`` and ``vfe_top``), and the figures here come
+from its first run, ``handoff-1`` (``runs/handoff-1.rst``). They are refreshed from the run on the
+final build, whose record replaces that one.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view into ``build/handoff``. It builds no stage of the flow, and stops
+when a final database is missing. The small views are committed under ``handoff/``, each with its
+generator in its first line, and the sign-off command holds each committed copy to a freshly built one
+(``[[rebuilt]]`` in ``signoff/vfe_top.toml``). The large views are rebuilt by the target and never
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - size in handoff-1
+   * - GDS, the four partitions and the SRAMs merged, fill included (a link to the ECO result that sign-off passes)
+     - ``vfe_top.gds``
+     - 103,175,578 bytes
+   * - abstract
+     - ``vfe_top.lef``
+     - 200 kB
+   * - timing model, one a corner
+     - ``vfe_top_slow.lib``, ``vfe_top_typ.lib``, ``vfe_top_fast.lib``
+     - about 0.96 MB each
+   * - netlist, antenna diodes included, fill and decap cells left out
+     - ``vfe_top.v``
+     - 5.5 MB
+   * - extracted parasitics, one a corner
+     - ``vfe_top_slow.spef``, ``vfe_top_typ.spef``, ``vfe_top_fast.spef``
+     - 82 MB each
+   * - SDC of each mode
+     - ``vfe_top_func.sdc``, ``vfe_top_shift.sdc``
+     - 4.5 kB, 3.0 kB
+   * - pin table, scan description, insertion delay
+     - ``vfe_top_pins.csv`` and ``.rst``, ``vfe_top_scan.csv`` and ``.rst``, ``vfe_top_clocks.csv``
+     - 21 kB and 41 kB, 3 kB and 5 kB, 0.2 kB
+   * - reports: rules check of both levels, abstract check, model check
+     - ``rules_vfe_branch.txt``, ``rules_vfe_top.txt``, ``check_abstract.txt``, ``model_check.txt``
+     - under 10 kB each
+
+The sizes of a run are listed in ``build/handoff/sizes.txt``.
+
+The SDC files are the committed constraints of each mode with the helper that finds the budgets'
+reference register replaced by the register it found at the slow corner, so they stand without it.
+Each timing model is written in a session of its own at its corner, on the parasitics extracted as
+sign-off extracts them, from the functional SDC without its ``set_driving_cell`` lines. The model
+counts from the clock ports, since the chip adds its own tree in front of them.
+
+Outline and orientation
+-----------------------
+
+The block is a rectangle of 3,805.92 x 1,811.04 um (handoff-1) with its origin at the lower left. It
+is meant to be placed R0 or MX. Its height is a whole number of 1.68 um steps and its origin lies on a
+reserved Metal5 track, so either orientation keeps the reserved tracks on the chip's pattern when the
+block's origin is placed on a reserved track of the chip. MX turns north into south: the pin sides below
+are for R0.
+
+Pins
+----
+
+Signal pins lie on the edges, on Metal3 on the west and east edges and on Metal4 on the north and
+south edges, 0.2 um wide (the core clock pin follows the clock layer rule, see the pin table for its
+layer).
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - ports (handoff-1)
+   * - west, 84 pins
+     - ``dc0_*`` and ``dc1_*`` beside the north strip, ``dc2_*`` and ``dc3_*`` beside the south strip
+   * - east, 78 pins
+     - ``eq0_*`` in the north half, ``core_clk`` and ``core_rst_n`` in the middle, ``eq1_*`` in the south half
+   * - north, 88 pins
+     - ``ctrl_clk``, ``ctrl_rst_n``, ``cfg_*``, ``sts_*``, ``scan_en``, ``test_mode``, the top's own scan
+       chains over the east strip, and the scan bits of ``u_branch0`` and ``u_branch1`` over them
+   * - south, 32 pins
+     - the scan bits of ``u_branch2`` and ``u_branch3``
+
+Every port, with its layer, side, centre, width, clock and budget, is in the pin table
+(``handoff/vfe_top_pins.csv``, and the same table at the end of these notes).
+
+Port budgets and clocks
+-----------------------
+
+Every port budget counts from the mean clock arrival at the block's port registers, which the SDC
+names by a reference register. The figure is the time outside the block, given as the SDC's
+``-max`` input or output delay. Every ``-min`` delay is 0, so the block never leans on the chip for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the block, max
+   * - ``dcK_i``, ``dcK_q``, ``dcK_valid``
+     - ``core_clk``
+     - 3.1 ns
+   * - ``eqR_i``, ``eqR_q``, ``eqR_valid``, ``eqR_seg_sync``, ``eqR_field_sync`` (out), ``eqR_phase_err``, ``eqR_phase_valid`` (in)
+     - ``core_clk``
+     - 5.0 ns
+   * - ``cfg_data``, ``cfg_valid``, ``sts_ready`` (in), ``cfg_ready``, ``sts_data``, ``sts_valid`` (out)
+     - ``ctrl_clk``
+     - 10.0 ns
+   * - ``scan_in``, ``scan_out`` in the functional mode (the last chain on ``ctrl_clk``)
+     - ``core_clk``
+     - 3.1 ns
+   * - ``scan_en``
+     - ``core_clk``
+     - 1.0 ns
+   * - ``core_rst_n``, ``ctrl_rst_n``
+     - none (asynchronous)
+     - 5.0 ns of wire to the reset synchronizers, no hold
+
+The chip balances the equalizer to this block. It needs the insertion delay from each clock port to the
+port registers, which the budgets count from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (1.08 V, 125 C)
+     - typical (1.2 V, 25 C)
+     - fast (1.32 V, -40 C)
+   * - ``core_clk``, mean arrival at the port registers
+     - 3.177 ns
+     - 2.097 ns
+     - 1.479 ns
+   * - ``ctrl_clk``, mean arrival at the port registers
+     - 0.544 ns
+     - 0.379 ns
+     - 0.283 ns
+
+These are from handoff-1 (``handoff/vfe_top_clocks.csv``), with the block's 5% OCV derates. The timing
+models carry the whole insertion delay in their arcs, which count from the clock port.
+
+The models were checked against the block's own timing at each corner, port by port, with each clock
+ideal at its port, every other port at 0 ns from the clock and no uncertainty (``model_check.txt``).
+The worst figures of handoff-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, worst port
+     - corner
+     - block
+     - model
+   * - port to register, setup (``cfg_data[15]``, ``ctrl_clk``)
+     - slow / typ / fast
+     - 4.835 / 2.870 / 1.817 ns
+     - 4.838 / 2.870 / 1.817 ns
+   * - port to register, hold (``dc1_valid``, ``dc1_q``, ``core_clk``)
+     - slow / typ / fast
+     - 2.595 / 1.655 / 1.153 ns
+     - 2.595 / 1.656 / 1.153 ns
+   * - register to port, latest (``scan_out[0]``, ``core_clk``)
+     - slow / typ / fast
+     - 5.892 / 3.682 / 2.434 ns
+     - 5.898 / 3.685 / 2.434 ns
+   * - register to port, earliest (``sts_data[7]``, ``cfg_ready``, ``ctrl_clk``)
+     - slow / typ / fast
+     - 1.621 / 1.021 / 0.695 ns
+     - 1.621 / 1.021 / 0.694 ns
+
+Of 556 figures a corner, 16 to 18 differ by more than 1% or 0.5 ps, the tolerance that sign-off applies
+to rebuilt Liberty. Every one of them is listed in ``model_check.txt``:
+
+- the hold requirement of each ``cfg_data`` bit (-0.07 to -0.66 ns), where the model asks for 1.5 to
+  8.6 ps more hold than the block needs,
+- the setup requirement of ``dc2_q[1]`` at the slow corner (-0.079 ns in the block, -0.077 ns in the
+  model),
+- the removal check of both raw resets, which the model leaves out because the SDC sets no hold check on
+  them.
+
+Every numeric difference is on the safe side, a larger requirement or a later arrival in the model.
+
+The model's setup and hold checks already carry the block's 5% derates, and its delay arcs carry none, so
+the chip's own cell derate applies to the model's output arcs as it does to any cell.
+
+Reserved Metal5 tracks
+----------------------
+
+One Metal5 track in four belongs to the chip: the tracks at y = k x 1.68 um from the block's origin,
+k = 0 to 1,078, across the whole width. Metal5 runs horizontally at a 0.42 um pitch from the origin.
+A reserved track is free of every Metal5 shape of the block within 0.31 um of its centre line (half
+the 0.2 um minimum width plus the 0.21 um minimum spacing), partitions and SRAMs included. The chip may
+route minimum-width signal wires on them, such as its tuner buses, and nothing else: a wider wire or a
+via pad there would break spacing to the block's own shapes.
+
+The abstract obstructs Metal1 to Metal4 and TopMetal1 over the whole outline and Metal5 between the
+reserved bands. Each Metal5 obstruction carries ``DESIGNRULEWIDTH 0.2``, so that the router keeps the
+spacing of a minimum-width wire to it, as the block's own shapes do. ``scripts/check_abstract.tcl``
+compares the abstract's open Metal5 tracks with the free ones of the routed layout (the final DEF of the
+top with each partition's own DEF in place). In handoff-1 all 1,079 reserved tracks were free in the
+layout and open in the abstract over the whole outline, and no track was open in the abstract over the
+layout's metal (``check_abstract.txt``).
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the top's TopMetal2 straps, 3.0 um wide, one pair every 60 um
+across the whole die, each joined to every TopMetal1 strap that it crosses and through them to the
+partitions' grids. The chip connects them from above. The block uses nothing above TopMetal2.
+
+The static IR drop of 3% per rail is shared as 2.0% inside a partition and 1.0% in the top. Sign-off read 0.084% in a partition and 0.174% in the top (signoff-branch-4,
+signoff-top-2). The drop of the chip's own grid up to the block's pins is not part of that budget.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (129.15 MHz, 7.742 ns) enters on the east edge and ``ctrl_clk`` (50 MHz, 20 ns) on the north
+edge. They are asynchronous to each other, and every path between them crosses through a
+synchronizer or a handshake inside the block.
+
+``core_rst_n`` and ``ctrl_rst_n`` are active low and may be asserted at any time. Each is released
+through a reset synchronizer of its own domain, at the second rising edge of the clock after the pin
+rises, so the chip needs no synchronizer of its own. Both clocks must run during a reset. The minimum
+lengths and the behaviour of one domain's reset alone are in the control chapter of the specification
+(Configuration path, resets and top integration, section Resets): ``core_rst_n`` low for at least 3
+``ctrl_clk`` periods (60 ns) and ``ctrl_rst_n`` for at least 2 (40 ns). The resets may be released in any
+order. A down-converter sample within 4 cycles of the core reset's release is dropped.
+
+Scan
+----
+
+The block has 40 scan chains, 28,109 flops in all (handoff-1). Chains 0 to 31 are the partitions' own,
+eight for each of ``u_branch0`` to ``u_branch3`` in that order, 716 flops each. Chains 32 to 38 hold
+726 or 727 flops of the top on ``core_clk``, and chain 39 the top's 109 flops on ``ctrl_clk``. No chain
+is inverted. Each chain's ports, length and clock are in the scan description
+(``handoff/vfe_top_scan.csv``).
+
+In the shift mode the tester drives one 25 MHz clock into both ``core_clk`` and ``ctrl_clk``, and
+``scan_en`` and ``test_mode`` are high. ``scan_en`` selects the scan inputs of every flop, opens every
+clock gate and keeps every SRAM from being enabled. ``test_mode`` takes the raw reset ports around the
+reset synchronizers, so that the resets are controllable in test. In the functional mode both must be
+held low. The shift SDC gives every port 16 ns outside the block at the 40 ns period.
+
+The timing models give the scan ports as the functional mode times them (``scan_en`` free), because the
+writer takes one mode. Their scan arcs were compared with the block's own timing in the shift mode
+(``model_check.txt``, the comparisons named shift), and all 160 scan figures of each corner agree
+within 1% or 0.5 ps (handoff-1).
+
+Configuration, status and registers
+-----------------------------------
+
+The block is configured and read through two 16-bit valid/ready links on ``ctrl_clk``: request packets
+on ``cfg_`` and two-word response packets on ``sts_``. The packet formats, the ordering and error rules
+and the register map of the top (target 0) and of each branch (targets 1 to 4) are specified in the
+interface specification (doc/interface.rst, sections Configuration and status links, Register bus,
+Top registers and Branch registers). The chip's host must follow one request with its response before
+it sends the next, since ``cfg_ready`` stays low until then.
+
+SRAMs and memory test
+---------------------
+
+Each partition holds three single-port SRAMs, twelve in the block: a RM_IHPSG13_1P_512x64_c2_bm_bist
+for the delay buffer and two RM_IHPSG13_1P_256x32_c2_bm_bist for the correlator. Their wrappers tie every
+BIST pin inactive (BIST enable, clock, controls, address, data and mask at 0), A_DLY to 1 and A_BM to all
+ones. No BIST port reaches the block's edge, and scan does not reach the arrays, since ``scan_en`` keeps
+every SRAM disabled.
+
+The block therefore has no structural memory test. The chip must test the memories through the
+function: the delay buffers by streams on the ``dcK_`` ports checked at the ``eqR_`` outputs, and the
+correlator SRAMs by reading back their windows through the ``CORR_WINDOW`` registers of each branch
+once the correlator has written its first window. The correlator alone writes them, so the chip
+cannot choose their data. How much of the arrays such a test covers has not been measured.
+
+What is open
+------------
+
+- The figures above are from handoff-1, whose top database is that of route-top-6 with the partition's
+  later final database and views beside it. They are to be refreshed from ``make handoff`` on the final
+  build, and the committed views written from it.
+- In handoff-1 the rules check of the top reads 3 on ``clock_layers``: that database still has
+  ``core_clk`` on Metal3, which the current check counts as a clock shape. Both partitions' and the top's
+  other rules read zero. The final build moves the pin to Metal5.
+- 16 to 18 figures a corner differ between the model and the block by more than 1%, as listed above.
+- There is no structural test of the SRAM arrays, and the coverage of a functional memory test is
+  unknown.
+- The drop of the chip's grid up to the block's supply pins is the chip's to bound.
+- The views under ``handoff/``, among them the pin table included below, are committed from the final
+  build once it passes ``make handoff``.
+
+Pin table
+---------
+
+.. include:: ../handoff/vfe_top_pins.rst
