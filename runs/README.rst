@@ -305,6 +305,24 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 0
      - 0
      - 6,047,392 with the partitions
+   * - `route-branch-7 <route-branch-7.rst>`_
+     - vfe_branch
+     - ECO on the level-neutral route and clock hooks; identical to the build before
+     - +0.153 (ECO)
+     - 0.00
+     - +0.123 (ECO)
+     - 0
+     - 0
+     - 943,597 (86%)
+   * - `route-top-7 <route-top-7.rst>`_
+     - vfe_top
+     - ECO with ``core_clk`` on Metal5 on the level-neutral hooks; rules check 0, 0, 0
+     - +0.241 (ECO)
+     - 0.00
+     - +0.135 (ECO)
+     - 2,021 after the repairs
+     - 0
+     - n/a
    * - `size-1 <size-1.rst>`_
      - vfe_branch
      - ECO stage, tie cells shared after global placement; not kept
