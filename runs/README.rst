@@ -360,6 +360,15 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 0
      - 0
      - 937,167 (85%)
+   * - `size-5 <size-5.rst>`_
+     - vfe_top
+     - ECO stage on the size-2 branch; the flow-only ``scan_en`` path to ``u_branch2`` misses
+     - -0.230 (ECO, ``scan_en`` as a core input)
+     - -0.23
+     - +0.106
+     - 0
+     - 0
+     - n/a
    * - `handoff-1 <handoff-1.rst>`_
      - vfe_top
      - hand-off views from route-top-6 (``make handoff``); abstract check passes, rules check of the

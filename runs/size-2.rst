@@ -109,4 +109,5 @@ The recovery costs hold slack, which falls from +0.123 to +0.053 ns in the funct
 fewer delay cells load the paths. Setup is the ECO's own figure, with ``scan_en`` timed as a core
 input. The clock tree, ties and repair buffers are unchanged (1,107, 904 and 3,417 against 3,411).
 
-Not run on this layout: the whole sign-off and flat timing through the hierarchy.
+Not run on this layout: the whole sign-off and flat timing through the hierarchy. The top built on
+this branch is in ``size-5.rst``.

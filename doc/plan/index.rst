@@ -493,14 +493,15 @@ function, with nothing added and nothing left out:
    * - top, own logic
      - 22,000
      - 37,000
-     - 45,400 (route-top-6)
+     - 42,700 (``runs/size-5.rst``)
    * - chip
      - 138,000
      - 171,700
-     - 198,600
+     - 195,800
 
 The layout recovered 962 cells a partition by holding hold repair to a margin of 0.05 ns and
-leaving alone the paths that already meet it (``runs/size-2.rst``). Sharing the tie cells further
+leaving alone the paths that already meet it (``runs/size-2.rst``). The top built on that branch
+is 42,704 cells (``runs/size-5.rst``). Sharing the tie cells further
 (``runs/size-1.rst``), taking the SRAM clock pins ahead of their launching flops
 (``runs/size-3.rst``) and placing without the early repair (``runs/size-4.rst``) gained little or
 nothing and were not kept.
@@ -537,7 +538,7 @@ the unit counts above.
      - about 1,200 a receiver
 
 Together these save about 24,000 cells as synthesized and about 27,000 as placed, which brings the
-chip to about 171,000 cells, still 24% above the requirements. The partition's own sine/cosine
+chip to about 169,000 cells, still 22% above the requirements. The partition's own sine/cosine
 generator stays pipelined, because the input spacing of 4 cycles leaves a folded ring no free slot,
 and the remaining excess is the correlator chain, the timing loop and the top's two receivers at
 their specified widths.
