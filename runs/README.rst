@@ -334,10 +334,11 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 937,080 (85%)
    * - `size-2 <size-2.rst>`_
      - vfe_branch
-     - ECO stage, hold margin 0.05 ns and met ends left alone: 379 hold cells in place of 1,347
-     - +0.307 (ECO)
+     - ECO stage, hold margin 0.05 ns and met ends left alone: 379 hold cells in place of 1,347;
+       sign-off slack and electrical pass
+     - +0.378 (sign-off)
      - 0.00
-     - +0.053
+     - +0.044 (sign-off)
      - 0
      - 0
      - 936,207 (85%)
@@ -362,10 +363,11 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 937,167 (85%)
    * - `size-5 <size-5.rst>`_
      - vfe_top
-     - ECO stage on the size-2 branch; the flow-only ``scan_en`` path to ``u_branch2`` misses
-     - -0.230 (ECO, ``scan_en`` as a core input)
-     - -0.23
-     - +0.106
+     - ECO stage on the size-2 branch; sign-off slack and electrical pass, the flow-only
+       ``scan_en`` path to ``u_branch2`` misses by 0.230 ns
+     - +0.251 (sign-off)
+     - 0.00
+     - +0.066 (sign-off)
      - 0
      - 0
      - n/a

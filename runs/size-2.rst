@@ -109,5 +109,22 @@ The recovery costs hold slack, which falls from +0.123 to +0.053 ns in the funct
 fewer delay cells load the paths. Setup is the ECO's own figure, with ``scan_en`` timed as a core
 input. The clock tree, ties and repair buffers are unchanged (1,107, 904 and 3,417 against 3,411).
 
-Not run on this layout: the whole sign-off and flat timing through the hierarchy. The top built on
-this branch is in ``size-5.rst``.
+``signoff run signoff/vfe_branch.toml --only slack,electrical`` on this layout passed both checks
+(42 of 42 slack items, 19 of 19 electrical items):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup, slow / typical / fast (ns)
+     - hold, slow / typical / fast (ns)
+   * - func
+     - +0.378 / +0.785 / +1.001
+     - +0.120 / +0.081 / +0.044
+   * - shift
+     - +15.773 / +16.930 / +17.597
+     - +0.213 / +0.102 / +0.044
+
+Sign-off reads 9 ps less hold than the ECO at the fast corner (+0.044 against +0.053 ns), within
+the margin. Not run on this layout: the other sign-off checks and flat timing through the
+hierarchy. The top built on this branch is in ``size-5.rst``.

@@ -61,4 +61,7 @@ than in the other build. The recovery thus costs the flow's setup figure on this
 top came out 893 cells smaller as well, mostly in repair buffers and rebuilt gates, which owes more
 to the different netlist and placement than to the branch.
 
-Not run: the whole sign-off and flat timing through the hierarchy on these layouts.
+``signoff run signoff/vfe_top.toml --only slack,electrical`` on the size-5 layout, with the size-2
+branch's views, passed both checks (48 of 48 slack items, 19 of 19 electrical items): setup +0.251 ns
+(slow, func) and hold +0.066 ns (fast, both modes). Not run: the other sign-off checks and flat
+timing through the hierarchy.
