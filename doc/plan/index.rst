@@ -453,10 +453,11 @@ Why the levels exceed the plan
 
 The architecture plan counts about 29,000 cells a partition and 22,000 for the top's own logic, as
 placed. It took the correlator at 160 taps, where the partition synthesizes to 43,008 cells
-(``runs/synth-branch-1.rst``), so the units were underestimated by about half, and the minimum
-of 64 taps does not make up for that. Flops are half the partition's cell area and 46% of the top's.
+(``runs/synth-branch-1.rst``), so the plan was a third short of what the units need, and the
+minimum of 64 taps does not make up for that. Flops are half the partition's cell area and 46% of the top's.
 
-In the partition, three fully pipelined units give one result where the data come far more slowly.
+In the partition, three fully pipelined units give a result every cycle for data that come far
+more slowly.
 The vectoring unit (4,719 cells, 1,050 flops in 19 stages) serves the peak and its two neighbours
 once per field. The sine/cosine generator (3,641 cells) gives one result a cycle for an input sample
 every 4 cycles. The interpolator (7,199 cells) holds three 16 by 17 bit multipliers of about 1,650
@@ -470,7 +471,7 @@ that placement and repair removed.
 In the top, each receiver has a combiner of about 7,300 cells (the weight unit 2,383 and two
 multipliers 2,930) and a phase tracker of about 7,500 (its own sine/cosine generator 3,719, fully
 pipelined like the partition's). The plan's 22,000 is what the two combiners and one tracker take.
-The layout adds 8,462 cells, most of them 5,491 repair buffers on the long nets of the edge strips and
+The layout adds 8,462 cells net, with 5,491 repair buffers on the long nets of the edge strips and
 3,492 gates that timing repair rebuilt on the combiners' and trackers' paths.
 
 Planned size
@@ -501,10 +502,9 @@ function, with nothing added and nothing left out:
 
 The layout recovered 962 cells a partition by holding hold repair to a margin of 0.05 ns and
 leaving alone the paths that already meet it (``runs/size-2.rst``). The top built on that branch
-is 42,704 cells (``runs/size-5.rst``). Sharing the tie cells further
-(``runs/size-1.rst``), taking the SRAM clock pins ahead of their launching flops
-(``runs/size-3.rst``) and placing without the early repair (``runs/size-4.rst``) gained little or
-nothing and were not kept.
+is 42,704 cells (``runs/size-5.rst``). Sharing the tie cells further (``runs/size-1.rst``), taking
+the SRAM clock pins ahead of their launching flops (``runs/size-3.rst``) and placing without the
+early repair (``runs/size-4.rst``) gained little or nothing and were not kept.
 
 Next step in the RTL
 ~~~~~~~~~~~~~~~~~~~~
