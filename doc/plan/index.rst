@@ -454,7 +454,8 @@ Why the levels exceed the plan
 The architecture plan counts about 29,000 cells a partition and 22,000 for the top's own logic, as
 placed. It took the correlator at 160 taps, where the partition synthesizes to 43,008 cells
 (``runs/synth-branch-1.rst``), so the plan was a third short of what the units need, and the
-minimum of 64 taps does not make up for that. Flops are half the partition's cell area and 46% of the top's.
+minimum of 64 taps does not make up for that. Flops are half the partition's cell area and 46% of
+the top's.
 
 In the partition, three fully pipelined units give a result every cycle for data that come far
 more slowly.
