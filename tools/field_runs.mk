@@ -1,0 +1,55 @@
+# Field runs: the testbench at the reset field length of 313 segments, built once in Verilator beside
+# the sign-off bench and never part of its run list. Include from the root Makefile.
+
+FIELD_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+FIELD_DIR ?= build/field
+FIELD_JOBS ?= 3
+FIELD_RUNS ?= field_fast field_slow field_dead
+FIELD_PERIOD_NS ?= 7.742
+FIELD_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+VERILATOR ?= verilator
+
+FIELD_SOURCES := $(shell python3 -c "import json; d = json.load(open('design.json')); \
+	print(' '.join(d['files'] + d['bench']['files']))")
+
+# kit models: the clock gate cell and the SRAMs' behavioral model
+FIELD_MODELS := -v $(FIELD_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	-v $(FIELD_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(FIELD_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(FIELD_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(FIELD_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+
+# The bench's stream and field buffers are sized for five fields of 313 segments, and the probe is
+# bound into every timing loop.
+FIELD_BUILD = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL \
+	--x-initial unique --x-assign unique --output-groups $(FIELD_JOBS) --output-split-cfuncs 1000 \
+	-j $(FIELD_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	-GSTREAM_WORDS=4194304 -GFIELD_WORDS=260417 --top-module vfe_tb
+
+$(FIELD_DIR)/cases/stamp: model/gen_cases.py model/stimulus.py
+	@mkdir -p $(FIELD_DIR)/cases
+	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 python3 model/gen_cases.py --field --jobs $(FIELD_JOBS) \
+	  --out $(FIELD_DIR)/cases
+	@touch $@
+
+$(FIELD_DIR)/obj/bench: $(FIELD_SOURCES) tb/timing_probe.sv design.json
+	@mkdir -p $(FIELD_DIR)
+	$(FIELD_BUILD) -Mdir $(FIELD_DIR)/obj -o bench $(FIELD_MODELS) $(FIELD_SOURCES) tb/timing_probe.sv \
+	  > $(FIELD_DIR)/build.log 2>&1 || { tail -30 $(FIELD_DIR)/build.log; exit 1; }
+
+.PHONY: field-runs field-bench field-cases
+
+field-cases: $(FIELD_DIR)/cases/stamp
+field-bench: $(FIELD_DIR)/obj/bench
+
+# One run: its log and its CPU seconds. The verdict is read from the log by the summary.
+field-run-%: $(FIELD_DIR)/obj/bench $(FIELD_DIR)/cases/stamp
+	@rm -f $(FIELD_DIR)/$*.log $(FIELD_DIR)/$*.seconds
+	-/usr/bin/time -f "%U" -o $(FIELD_DIR)/$*.seconds $(FIELD_DIR)/obj/bench +test=$* \
+	  +cases=$(FIELD_DIR)/cases +period_ns=$(FIELD_PERIOD_NS) > $(FIELD_DIR)/$*.log 2>&1
+
+field-runs: $(FIELD_DIR)/obj/bench $(FIELD_DIR)/cases/stamp
+	-$(MAKE) --no-print-directory -f $(FIELD_MAKEFILE) -j $(FIELD_JOBS) $(addprefix field-run-,$(FIELD_RUNS))
+	python3 scripts/field_summary.py --dir $(FIELD_DIR) --cases $(FIELD_DIR)/cases $(FIELD_RUNS) \
+	  > $(FIELD_DIR)/summary.txt; status=$$?; cat $(FIELD_DIR)/summary.txt; exit $$status
