@@ -56,21 +56,24 @@ def antenna(delay, phase, gain, snr_db=30.0, **extra):
 
 
 def receiver(carrier_hz, carrier_phase, lead, first_inverted, a, b, modes, reference=0,
-             start=(0, 0), slip=(0, 0), steps=(), late=(0, 0)):
+             start=(0, 0), slip=(0, 0), steps=()):
     """One receiver: its transmitter's frame, its two antennas and what its output should show.
 
     modes has one digit per field for the output field that it starts: 0 not checked, 1 branch A alone,
     2 branch B alone, 3 both. reference is the branch (0 A, 1 B) whose input count the output follows.
     steps are delay changes common to both antennas, as (field, symbols before its field sync, delta).
     slip makes a stream one cycle later every slip samples, taken at the later instants as well, so
-    the antenna's delay grows. late delays the delivery alone in the same way: the samples are taken
-    on the regular grid of a down-converter clock a little slower than a quarter of core_clk, and
-    some reach the pins after 5 cycles instead of 4.
+    the antenna's delay grows.
     """
     return dict(carrier_hz=carrier_hz, carrier_phase=carrier_phase, lead=lead,
                 first_inverted=first_inverted, antennas=(a, b), modes=modes, reference=reference,
-                start=start, slip=slip, steps=tuple(steps), late=late)
+                start=start, slip=slip, steps=tuple(steps))
 
+
+# Down-converter delivery of the irregular cases, within the interface page's limits: a clock 0.5%
+# slower than a quarter of core_clk (mean spacing 4.02 cycles), and now and then a sample held back
+# by 1 to 3 cycles, with the samples after it following at 4 cycles until the grid catches up.
+DELIVERY = dict(spacing=4.02, jitter=3, chance=0.03)
 
 # Each case holds as few fields as its runs need: a branch locks on its third field sync, and a
 # receiver combines from the next field boundary, 256 symbols after that field sync arrives. tail is
@@ -96,14 +99,14 @@ CASES = {
                      start=(1, 1)),
         )),
     # antenna A dead in receiver 0, antenna B in receiver 1, transmitter 15 ppm slow, and a
-    # down-converter clock 0.25% slower than a quarter of core_clk, so that one sample in 100 reaches
-    # the pins 5 cycles after the one before
+    # down-converter clock 0.5% slower than a quarter of core_clk, whose samples reach the pins
+    # irregularly (DELIVERY)
     "dead_antenna": dict(
-        seed=303, fields=4, tail=1300, rate_ppm=15.0, copy="swap",
+        seed=303, fields=4, tail=1300, rate_ppm=15.0, copy="swap", delivery=DELIVERY,
         receivers=(
             receiver(-500.0, 50.0, 120, False,
                      antenna(2, 0.0, 1.0, 30.0, dead=True), antenna(9, 60.0, 0.9, 30.0),
-                     "0002", reference=1, late=(100, 100)),
+                     "0002", reference=1),
         )),
     # lock dropped after the first lock: the reference in receiver 0, the other branch in receiver 1
     "lock_loss": dict(
@@ -165,6 +168,74 @@ CASES = {
 }
 
 
+# Runs at the reset field length of 313 segments, generated into build/field/cases at build time
+# (about 80 MB a case) and run without the reference model. Each antenna's on-time samples start
+# start_error symbols off at the first detector sample after its first alignment, on the side to
+# which the rate offset pushes them. rate_ppm is the symbol period's offset, so -200 is a transmitter
+# 200 ppm fast.
+FIELD_CASES = {
+    # symbol rate 200 ppm above nominal, unequal delays of both signs, every stream irregular
+    "field_fast": dict(
+        seed=1101, field_segments=313, fields=5, tail=2600, rate_ppm=-200.0, copy=None,
+        delivery=DELIVERY,
+        receivers=(
+            receiver(1100.0, 35.0, 120, False,
+                     antenna(4, 20.0, 1.0, 30.0, start_error=0.25),
+                     antenna(57, -80.0, 0.9, 29.0, start_error=0.25), "00033", start=(1, 2)),
+            receiver(-800.0, 150.0, 150, True,
+                     antenna(33, 60.0, 0.9, 30.0, start_error=0.25),
+                     antenna(6, -120.0, 1.0, 28.0, start_error=0.25), "00033", start=(3, 0)),
+        )),
+    # symbol rate 200 ppm below nominal
+    "field_slow": dict(
+        seed=1202, field_segments=313, fields=5, tail=2600, rate_ppm=200.0, copy=None,
+        delivery=DELIVERY,
+        receivers=(
+            receiver(-1150.0, -60.0, 140, True,
+                     antenna(21, 45.0, 0.9, 29.0, start_error=-0.25),
+                     antenna(2, 170.0, 1.0, 30.0, start_error=-0.25), "00033", start=(0, 3)),
+            receiver(650.0, 100.0, 120, False,
+                     antenna(9, -30.0, 1.0, 30.0, start_error=-0.25),
+                     antenna(80, 75.0, 0.9, 28.0, start_error=-0.25), "00033", start=(2, 1)),
+        )),
+    # antenna A dead in receiver 0 and B in receiver 1, symbol rate 100 ppm above nominal
+    "field_dead": dict(
+        seed=1303, field_segments=313, fields=5, tail=2600, rate_ppm=-100.0, copy="swap",
+        delivery=DELIVERY,
+        receivers=(
+            receiver(-500.0, 50.0, 120, False,
+                     antenna(2, 0.0, 1.0, 30.0, dead=True),
+                     antenna(12, 60.0, 0.9, 30.0, start_error=0.25), "00022", reference=1),
+        )),
+}
+
+# the timing loop's step after reset (TIMING_RATE), and its on-time samples while it runs at that step
+RATE_NOMINAL = 0xAAAAAB
+
+
+def ontime_position(k, start, delay, symbol_cycles):
+    """Transmitter symbol position of the branch's on-time sample k before the loop closes.
+
+    Output m (from 0) lies (m + 1) 2^24 / step - 1 inputs after the stream's first sample, and the
+    on-time samples are the even outputs."""
+    inputs = (2 * k + 1) * (1 << 24) / RATE_NOMINAL - 1
+    return (start + stimulus.CYCLES_PER_SAMPLE * inputs - 12 * delay) / symbol_cycles
+
+
+def nearest_ontime(symbol, start, delay, symbol_cycles):
+    inputs = (symbol * symbol_cycles + 12 * delay - start) / stimulus.CYCLES_PER_SAMPLE
+    return int(round(((inputs + 1) * RATE_NOMINAL / (1 << 24) - 1) / 2))
+
+
+def start_error(tx, ant, start, symbol_cycles):
+    """Timing error of the on-time sample nearest the first segment sync after field sync 1, where
+    the first detector error is taken, in symbols (positive when the sample is late)."""
+    symbol = tx.field_start[1] + stimulus.SEGMENT_SYMBOLS
+    k = nearest_ontime(symbol, start, ant["delay"], symbol_cycles)
+    position = ontime_position(k, start, ant["delay"], symbol_cycles)
+    return position - round(position)
+
+
 def ideal_peak(pulse, tx, field, antenna_entry):
     """Correlation that the branch should see: derotated, noise-free on-time samples, quantized."""
     if antenna_entry.get("dead", False):
@@ -208,7 +279,6 @@ def swapped(rx):
     swap["antennas"] = (rx["antennas"][1], rx["antennas"][0])
     swap["start"] = (rx["start"][1], rx["start"][0])
     swap["slip"] = (rx["slip"][1], rx["slip"][0])
-    swap["late"] = (rx["late"][1], rx["late"][0])
     swap["reference"] = 1 - rx["reference"]
     swap["modes"] = rx["modes"].translate(str.maketrans("12", "21"))
     return swap
@@ -219,7 +289,8 @@ def build(name, case, outdir):
     pulse = stimulus.Pulse()
     symbol_cycles = stimulus.CYCLES_PER_SYMBOL * (1 + case["rate_ppm"] * 1e-6)
     fields = case["fields"]
-    field_symbols = FIELD_SEGMENTS * stimulus.SEGMENT_SYMBOLS
+    field_segments = case.get("field_segments", FIELD_SEGMENTS)
+    field_symbols = field_segments * stimulus.SEGMENT_SYMBOLS
     sources = case["receivers"]
     longest = max(r["lead"] for r in sources) + (fields - 1) * field_symbols + case["tail"]
     samples = int(np.ceil(longest * symbol_cycles / stimulus.CYCLES_PER_SAMPLE))
@@ -230,7 +301,7 @@ def build(name, case, outdir):
     transmitters = []
     streams = []
     for r, rx in enumerate(sources):
-        tx = stimulus.Transmitter(rng, FIELD_SEGMENTS, fields, rx["lead"], rx["first_inverted"],
+        tx = stimulus.Transmitter(rng, field_segments, fields, rx["lead"], rx["first_inverted"],
                                   longest - rx["lead"] - fields * field_symbols)
         tx.levels = tx.levels[:longest]
         transmitters.append(tx)
@@ -239,6 +310,11 @@ def build(name, case, outdir):
         carrier = dict(offset=rx["carrier_hz"] / 129.15e6, phase=rx["carrier_phase"])
         for k, ant in enumerate(rx["antennas"]):
             ant["delay"] = int(ant["delay"]) + (0.5 + rx["start"][k] / 4.0) / 3.0 + ant.get("shift", 0.0)
+            if "start_error" in ant:
+                error = start_error(tx, ant, rx["start"][k], symbol_cycles) - ant["start_error"]
+                ant["delay"] += (error - round(error)) * symbol_cycles / 12
+                error = start_error(tx, ant, rx["start"][k], symbol_cycles) - ant["start_error"]
+                assert abs(error - round(error)) < 1e-6, error
             cycles = stimulus.arrival_cycles(samples, rx["start"][k], rx["slip"][k])
             position = (cycles - ant["delay"] * 12) / symbol_cycles
             delay = np.full(samples, ant["delay"])
@@ -264,13 +340,14 @@ def build(name, case, outdir):
 
     figures = np.zeros(512, dtype=np.int64)
     labels = {}
+    extras = {}
 
     def put(index, value, label):
         figures[index] = int(value)
         labels[index] = label
 
     for j, value in enumerate([1, samples, len(streams) | (0x100 if case["copy"] == "swap" else 0),
-                               FIELD_SEGMENTS, fields, round(symbol_cycles * 65536)]):
+                               field_segments, fields, round(symbol_cycles * 65536)]):
         put(j, value, GLOBAL_FIGURES[j])
 
     for r, (rx, t, feed) in enumerate(views):
@@ -306,14 +383,31 @@ def build(name, case, outdir):
         for k, ant in enumerate(rx["antennas"]):
             stream = 2 * r + k
             outages = streams[feed[k]][2]
+
+            # each stream's own delivery, as extra cycles beyond 4 before each sample
+            delivered = None
+            if case.get("delivery"):
+                assert not rx["slip"][k]
+                delivered = stimulus.delivery_cycles(np.random.default_rng([case["seed"], stream]), samples,
+                                                     rx["start"][k], **case["delivery"])
+                extras[stream] = np.diff(delivered, prepend=rx["start"][k] - stimulus.CYCLES_PER_SAMPLE) \
+                    - stimulus.CYCLES_PER_SAMPLE
             gain_peak, phase_peak = ideal_peak(pulse, tx, min(2, fields - 1), ant)
-            values = [rx["start"][k], rx["slip"][k] or rx["late"][k], round(ant["delay"] * 65536),
+            values = [rx["start"][k], rx["slip"][k], round(ant["delay"] * 65536),
                       round(ant["gain"] * 16384), round(gain_peak), round(phase_peak * 65536) & 0xFFFF,
                       int(bool(ant.get("dead", False))),
                       outages[0][0] if outages else 0, outages[0][1] if outages else 0,
                       round(2 * LEVEL_UNIT * ant["gain"] * 256), feed[k], int(ant.get("pilot_open", False))]
             for j, value in enumerate(values):
                 put(STREAM_BASE + 16 * stream + j, value, "stream%d %s" % (stream, STREAM_FIGURES[j]))
+
+            # The first window of an antenna that starts off the symbol instants sees the drift of a
+            # whole field at the nominal step.
+            drift = 0
+            if "start_error" in ant:
+                first = nearest_ontime(tx.field_start[0], rx["start"][k], ant["delay"], symbol_cycles)
+                second = nearest_ontime(tx.field_start[1], rx["start"][k], ant["delay"], symbol_cycles)
+                drift = second - first - field_symbols
 
             # field sync arrivals and the window lag that each should give
             centre = 0
@@ -322,23 +416,32 @@ def build(name, case, outdir):
                 start = tx.field_start[f] if f < fields else tx.field_start[0] + f * field_symbols
                 extra = sum(delta for s, delta in steps if s <= start)
                 arrival = start * symbol_cycles + (ant["delay"] + extra) * 12
-                if rx["late"][k]:
-                    arrival += (arrival - rx["start"][k]) // stimulus.CYCLES_PER_SAMPLE // rx["late"][k]
+                if delivered is not None:
+                    position = (arrival - rx["start"][k]) / stimulus.CYCLES_PER_SAMPLE
+                    n = min(int(position), samples - 2)
+                    arrival = delivered[n] + (position - n) * (delivered[n + 1] - delivered[n])
                 put(ARRIVAL_BASE + 32 * stream + f, round(arrival),
                     "stream%d field %d arrival" % (stream, f))
-                lag = 256 + extra - centre
+                lag = 256 + extra - centre + (drift if f == 1 else 0)
                 found = 1 <= lag <= 510
                 put(LAG_BASE + 32 * stream + f, (lag & 0x1FF) | (int(found) << 9),
                     "stream%d field %d lag" % (stream, f))
                 if found or f == 0:
                     centre = extra
 
-    packed = [0] * samples
-    for stream, (i, q, _) in enumerate(streams):
-        words = ((i & 0x3FF) << 10) | (q & 0x3FF)
-        for n in range(samples):
-            packed[n] |= int(words[n]) << (20 * stream)
-    write_hex(os.path.join(outdir, "%s.streams.hex" % name), header, packed, 5 * len(streams))
+    # A line is the file streams, ... 1 0, below the delivery nibbles of streams 3 to 0, if any,
+    # which sit above four file streams (bit 80 on).
+    columns = []
+    if extras:
+        columns = [np.char.mod("%x", extras[stream]) for stream in reversed(range(4))]
+        columns += [np.full(samples, "00000")] * (4 - len(streams))
+    columns += [np.char.mod("%05x", ((i & 0x3FF) << 10) | (q & 0x3FF)) for i, q, _ in reversed(streams)]
+    lines = columns[0]
+    for column in columns[1:]:
+        lines = np.char.add(lines, column)
+    with open(os.path.join(outdir, "%s.streams.hex" % name), "w") as out:
+        out.write("// " + header + "\n")
+        out.write("\n".join(lines.tolist()) + "\n")
 
     with open(os.path.join(outdir, "%s.figures.hex" % name), "w") as out:
         out.write("// " + header + "\n")
@@ -481,22 +584,32 @@ def write_pulse(outdir):
 
 
 def main():
+    root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
-                                                      "..", "tests", "cases"))
+    parser.add_argument("--field", action="store_true",
+                        help="the 313-segment cases, without the reference model (default --out build/field/cases)")
+    parser.add_argument("--out")
     parser.add_argument("--jobs", type=int, default=4, help="model runs side by side")
     args = parser.parse_args()
-    os.makedirs(args.out, exist_ok=True)
-    write_pulse(args.out)
-    names = args.cases or sorted(CASES)
+    table = FIELD_CASES if args.field else CASES
+    out = args.out or os.path.join(root, *(("build", "field", "cases") if args.field else ("tests", "cases")))
+    os.makedirs(out, exist_ok=True)
+    write_pulse(out)
+    names = args.cases or sorted(table)
+    if args.field:
+        with multiprocessing.Pool(args.jobs) as pool:
+            counts = pool.starmap(build, [(name, table[name], out) for name in names])
+        for name, samples in zip(names, counts):
+            print("%s: %d samples" % (name, samples))
+        return
     for name in names:
-        samples = build(name, CASES[name], args.out)
+        samples = build(name, CASES[name], out)
         print("%s: %d samples" % (name, samples))
 
     # the model takes about a minute a case
     with multiprocessing.Pool(args.jobs) as pool:
-        pool.starmap(write_model, [(name, args.out) for name in names])
+        pool.starmap(write_model, [(name, out) for name in names])
 
 
 if __name__ == "__main__":

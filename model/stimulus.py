@@ -2,7 +2,7 @@
 
 The frame follows ATSC A/53 Part 2, RF/Transmission System Characteristics, in its sections on the
 data segment sync and the data field sync. Only the field length is shortened, through the
-FIELD_SEGMENTS register, to keep simulations short.
+FIELD_SEGMENTS register, to keep simulations short, except in the field runs.
 """
 
 import numpy as np
@@ -166,6 +166,20 @@ def arrival_cycles(samples, start_cycle, slip_every):
     if slip_every:
         cycles = cycles + n // slip_every
     return cycles
+
+
+def delivery_cycles(rng, samples, start, spacing, jitter=3, chance=0.03):
+    """Core cycle in which each sample of a stream reaches the pins, from a down-converter clock of
+    its own with a mean spacing of spacing cycles (at least 4).
+
+    A sample is held back by 1 to jitter cycles past its place on that clock's grid now and then, and
+    the samples after it follow at 4 cycles until the grid has caught up again.
+    """
+    assert spacing >= CYCLES_PER_SAMPLE
+    n = np.arange(samples, dtype=np.int64)
+    grid = np.ceil(start + spacing * n).astype(np.int64)
+    held = np.where(rng.random(samples) < chance, rng.integers(1, jitter + 1, size=samples), 0)
+    return np.maximum.accumulate(grid + held - CYCLES_PER_SAMPLE * n) + CYCLES_PER_SAMPLE * n
 
 
 def antenna_stream(rng, pulse, levels, cycles, antenna, carrier, symbol_cycles, scale):

@@ -470,7 +470,9 @@ def read_case(prefix, epoch=0):
         start = figures[base + STREAM_START]
         slip = figures[base + STREAM_SLIP]
         source = figures[base + STREAM_SOURCE]
-        cycles = epoch + start + 4 * n + (n // slip if slip else 0)
+        # cycles beyond 4 before each sample of an irregular delivery, above the file streams
+        late = np.cumsum([(w >> (80 + 4 * k)) & 0xF for w in words], dtype=np.int64)
+        cycles = epoch + start + 4 * n + (n // slip if slip else 0) + late
         streams.append((cycles,) + file_streams[source])
     return streams, figures
 

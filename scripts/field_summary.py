@@ -1,0 +1,180 @@
+#!/usr/bin/env python3
+"""Verdicts and timing-loop figures of the field runs (make field-runs), from their logs."""
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+import gen_cases  # noqa: E402
+
+SEGMENT_SYMBOLS = 832
+RATE_NOMINAL = 0xAAAAAB
+STREAM_BASE = 64
+ST_START = 0
+ST_SLIP = 1
+ST_DELAY = 2
+ST_DEAD = 6
+PROBES_PER_SEGMENT = 8
+
+# The timing loop chapter's figures: a segment's mean error within PULLED_SYMBOLS after at most
+# PULL_IN_SEGMENTS from the first detector error, every segment within HOLD_SYMBOLS from
+# HOLD_FROM on, the step within STEP_PPM of the stream's rate over the last STEP_SEGMENTS, and no
+# sample past SLIP_SYMBOLS.
+PULL_IN_SEGMENTS = 8
+PULLED_SYMBOLS = 0.1
+HOLD_FROM = 10
+HOLD_SYMBOLS = 0.25
+STEP_PPM = 15.0
+STEP_SEGMENTS = 300
+SLIP_SYMBOLS = 0.45
+
+
+def read_figures(path):
+    values = []
+    with open(path) as f:
+        for line in f:
+            text = line.split("//")[0].strip()
+            if text:
+                values.append(int(text, 16))
+    return values
+
+
+def timing_error(figures, stream, inputs, acc, symbol_cycles):
+    """Symbol position error of an on-time output, in symbols, late positive."""
+    base = STREAM_BASE + 16 * stream
+    start = figures[base + ST_START]
+    slip = figures[base + ST_SLIP]
+    delay = figures[base + ST_DELAY] / 65536.0
+    u = min(((1 << 24) - acc) % (1 << 24) >> 8, 0xC000)
+    instant = inputs - 1 + 1.5 * u / 65536.0
+    cycle = start + 4 * instant + (instant / slip if slip else 0.0)
+    position = (cycle - 12 * delay) / symbol_cycles
+    return position - round(position)
+
+
+def loop_figures(figures, stream, probes, symbol_cycles):
+    """Pull-in and hold figures of one branch from its probe lines (on-time index, input, acc, step)."""
+    expected_step = (1 << 24) * 8 / symbol_cycles
+    closed = next((j for j, p in enumerate(probes) if p[3] != RATE_NOMINAL), None)
+    if closed is None or closed == 0:
+        return None
+    errors = [timing_error(figures, stream, p[1], p[2], symbol_cycles) for p in probes]
+    first_segment = probes[closed][0] // SEGMENT_SYMBOLS
+    means = {}
+    for p, e in zip(probes[closed:], errors[closed:]):
+        means.setdefault(p[0] // SEGMENT_SYMBOLS - first_segment, []).append(e)
+    segments = sorted(means)
+    mean = [sum(means[s]) / len(means[s]) for s in segments]
+    if len(mean) <= STEP_SEGMENTS:
+        return None
+    pulled = next((j for j, m in enumerate(mean) if abs(m) <= PULLED_SYMBOLS), len(mean))
+    early = errors[closed:closed + 40 * PROBES_PER_SEGMENT]
+    held = errors[closed + HOLD_FROM * PROBES_PER_SEGMENT:]
+    steps = [p[3] for p in probes[-STEP_SEGMENTS * PROBES_PER_SEGMENT:]]
+    return dict(start=errors[closed - 1], peak=max(early, key=abs), pulled=pulled, segments=len(mean),
+                hold_mean=sum(held) / len(held), hold_rms=(sum(e * e for e in held) / len(held)) ** 0.5,
+                hold_worst=max(abs(m) for m in mean[HOLD_FROM:]),
+                step_ppm=(sum(steps) / len(steps) / expected_step - 1.0) * 1e6,
+                rate_ppm=(expected_step / RATE_NOMINAL - 1.0) * 1e6,
+                slips=sum(1 for e in errors[closed:] if abs(e) > SLIP_SYMBOLS), trace=mean[:40])
+
+
+def summarize(run, folder, cases, pull_in):
+    log_path = os.path.join(folder, run + ".log")
+    lines = []
+    failures = []
+    if not os.path.isfile(log_path):
+        return ["%s: FAIL, no log" % run], 1
+    with open(log_path, errors="replace") as f:
+        text = f.read().splitlines()
+    seconds_path = os.path.join(folder, run + ".seconds")
+    seconds = None
+    if os.path.isfile(seconds_path):
+        with open(seconds_path) as f:
+            match = re.search(r"^\s*([0-9.]+)\s*$", f.read(), re.M)
+            seconds = float(match.group(1)) if match else None
+
+    # the bench's verdict
+    passed = any(line.strip() == "BENCH PASS" for line in text)
+    if not passed or any(line.startswith("BENCH FAIL") for line in text):
+        failures.append("no BENCH PASS")
+    for line in text:
+        if line.startswith("%Error") or "Assertion failed" in line or "Segmentation" in line:
+            failures.append(line.strip())
+            break
+    errors = [line for line in text if line.startswith("BENCH ERROR")]
+    cycles = next((int(m.group(1)) for m in (re.match(r"^%s: (\d+) cycles" % run, line) for line in text)
+                   if m), None)
+    lines.append("%s: %s, %s cycles, %s s of CPU" % (
+        run, "PASS" if not failures else "FAIL", cycles if cycles is not None else "?",
+        "%.0f" % seconds if seconds is not None else "?"))
+    for line in errors[:10]:
+        lines.append("  " + line)
+    for line in text:
+        if re.match(r"^rx\d (field \d+:|: \d+ fields checked)", line):
+            lines.append("  " + line)
+
+    # timing loop figures from the probe
+    # The symbol period is taken from the case itself: the figure's 16 fraction bits would move the
+    # symbol instants by about half a symbol over a run.
+    figures = read_figures(os.path.join(cases, run + ".figures.hex"))
+    symbol_cycles = 12.0 * (1 + gen_cases.FIELD_CASES[run]["rate_ppm"] * 1e-6)
+    probes = {}
+    for line in text:
+        match = re.match(r"^PROBE \S*u_branch(\d)\S* (\d+) (\d+) (\d+) (\d+)$", line)
+        if match:
+            probes.setdefault(int(match.group(1)), []).append(tuple(int(v) for v in match.groups()[1:]))
+    for stream in range(4):
+        if figures[STREAM_BASE + 16 * stream + ST_DEAD]:
+            continue
+        result = loop_figures(figures, stream, probes.get(stream, []), symbol_cycles)
+        if result is None:
+            failures.append("branch %d: no probe lines with the loop closed" % stream)
+            lines.append("  branch %d: no timing figures" % stream)
+            continue
+        lines.append("  branch %d: rate %+.0f ppm, start %+.3f symbol, peak %+.3f, within %.2f after %d "
+                     "segments; over %d segments from segment %d mean %+.3f, rms %.3f, worst segment %.3f; "
+                     "step %+.1f ppm from the rate; %d samples past %.2f" % (
+                         stream, result["rate_ppm"], result["start"], result["peak"], PULLED_SYMBOLS,
+                         result["pulled"], result["segments"], HOLD_FROM, result["hold_mean"],
+                         result["hold_rms"], result["hold_worst"], result["step_ppm"], result["slips"],
+                         SLIP_SYMBOLS))
+        lines.append("    segment means from the first error: " + " ".join("%+.2f" % m for m in result["trace"]))
+        if result["pulled"] > pull_in:
+            failures.append("branch %d pulls in after %d segments, more than %d" % (
+                stream, result["pulled"], pull_in))
+        if result["hold_worst"] > HOLD_SYMBOLS:
+            failures.append("branch %d: a segment %.3f symbol off after pull-in" % (stream, result["hold_worst"]))
+        if abs(result["step_ppm"]) > STEP_PPM:
+            failures.append("branch %d: step %+.1f ppm from the stream's rate" % (stream, result["step_ppm"]))
+        if result["slips"]:
+            failures.append("branch %d: %d samples more than %.2f symbol off" % (
+                stream, result["slips"], SLIP_SYMBOLS))
+    for failure in failures:
+        lines.append("  failed: " + failure)
+    if failures:
+        lines[0] = lines[0].replace(": PASS,", ": FAIL,")
+    return lines, 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="+")
+    parser.add_argument("--dir", required=True, help="folder of the run logs")
+    parser.add_argument("--cases", required=True, help="folder of the field cases")
+    parser.add_argument("--pull-in", type=int, default=PULL_IN_SEGMENTS,
+                        help="segments within which every branch must pull in")
+    args = parser.parse_args()
+    status = 0
+    for run in args.runs:
+        lines, failed = summarize(run, args.dir, args.cases, args.pull_in)
+        print("\n".join(lines))
+        status |= failed
+    print("FIELD RUNS %s" % ("FAIL" if status else "PASS"))
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
