@@ -317,6 +317,7 @@ signoff: eco-branch views-branch eco-top $(BRANCH)/3_6_place_repair.odb $(TOP)/3
 	run $(MAKE) flat-timing; \
 	run $(MAKE) scan-shift; \
 	run $(MAKE) xcheck; \
+	run $(MAKE) field-runs; \
 	exit $$status
 
 clean-branch:
