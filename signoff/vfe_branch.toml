@@ -8,11 +8,15 @@ synth = "build/flow/vfe_branch/results/synth.v"
 def = "build/flow/vfe_branch/eco/results/6_final.def"
 gds = "build/flow/vfe_branch/eco/results/6_final.gds"
 
+# The SRAMs are simulated with their read data valid only from the edge after the read, the
+# timing that the wrappers' two-cycle capture assumes, so that an early capture shows
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_macros.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_macros.sv"]
 
 [[mode]]
 name = "func"
