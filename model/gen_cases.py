@@ -122,7 +122,7 @@ CASES = {
             receiver(400.0, 0.0, 120, False,
                      antenna(2, 20.0, 1.0, 30.0), antenna(254, -20.0, 0.9, 30.0), "0003"),
             receiver(-600.0, 0.0, 120, True,
-                     antenna(256, 0.0, 0.9, 30.0), antenna(3, 70.0, 1.0, 30.0), "0002",
+                     antenna(256, 0.0, 0.9, 30.0), antenna(3, 75.0, 1.0, 30.0), "0002",
                      reference=1, start=(2, 2)),
         )),
     # field syncs on lags 1 and then 511 in receiver 0, on 510 and then 0 in receiver 1
@@ -138,13 +138,15 @@ CASES = {
         )),
     # carrier starting at 170 and 190 degrees, an even first window in receiver 0 and an odd one in 1;
     # the field syncs about half a symbol off the first on-time samples, where the exact magnitude
-    # moves the peak to the lag before the approximate one in branches 1 and 2, and branch 0 with its
-    # pilot loop open, so that its correlation keeps the carrier's 170 degrees
+    # moves the peak to the lag before the approximate one in branches 1 and 2 and to the lag after
+    # it in branch 0, and branch 0 with its pilot loop open, so that its correlation keeps the
+    # carrier's phase (140 degrees)
     "parity": dict(
         seed=707, fields=2, tail=1000, rate_ppm=0.0, copy=None,
         receivers=(
             receiver(0.0, 170.0, 120, True,
-                     antenna(2, 0.0, 1.0, 30.0, pilot_open=True), antenna(15, 20.0, 0.85, 30.0, shift=0.5),
+                     antenna(2, -30.0, 1.0, 30.0, pilot_open=True, shift=0.5),
+                     antenna(15, 20.0, 0.85, 30.0, shift=0.5),
                      "00"),
             receiver(0.0, 190.0, 120, False,
                      antenna(9, 0.0, 0.85, 30.0, shift=0.49), antenna(1, -20.0, 1.0, 30.0, shift=0.49),
