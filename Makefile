@@ -302,6 +302,10 @@ TOP_FINAL_CHECK = RULES_LEFS="$(TOP_FINAL_LEFS)" RULES_DEF=$(TOP_ECO)/6_final.de
 	RULES_PARTITIONS="vfe_branch=$(BRANCH_ECO)/6_final.def" \
 	CHECK_LEFS="$(TOP_FINAL_LEFS)" CHECK_DEF=$(TOP_ECO)/6_final.def
 
+# SIGNOFF_FLAGS passes options to both whole runs: the release is
+# make signoff SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
+
 signoff: eco-branch views-branch eco-top $(BRANCH)/3_6_place_repair.odb $(TOP)/3_6_place_repair.odb
 	@status=0; \
 	run() { echo "== $$*"; "$$@" || { echo "signoff: FAILED: $$*"; status=1; }; }; \
@@ -311,12 +315,14 @@ signoff: eco-branch views-branch eco-top $(BRANCH)/3_6_place_repair.odb $(TOP)/3
 	run env $(TOP_FINAL_CHECK) $(OPENROAD) -exit scripts/check_rails.tcl; \
 	run env $(BRANCH_CHECK) $(OPENROAD) -exit scripts/check_floorplan.tcl; \
 	run env $(TOP_CHECK) $(OPENROAD) -exit scripts/check_floorplan.tcl; \
-	run signoff run signoff/vfe_branch.toml -j $(NUM_CORES); \
-	run signoff run signoff/vfe_top.toml -j $(NUM_CORES); \
+	run signoff run signoff/vfe_branch.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); \
+	run $(MAKE) handoff; \
+	run signoff run signoff/vfe_top.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); \
 	run python3 scripts/check_ir_split.py build/signoff/vfe_branch/report.json build/signoff/vfe_top/report.json; \
 	run $(MAKE) flat-timing; \
 	run $(MAKE) scan-shift; \
 	run $(MAKE) xcheck; \
+	run $(MAKE) equivalence-branch equivalence-top; \
 	run $(MAKE) field-runs; \
 	exit $$status
 
