@@ -12,12 +12,9 @@ VERILATOR ?= verilator
 FIELD_SOURCES := $(shell python3 -c "import json; d = json.load(open('design.json')); \
 	print(' '.join(d['files'] + d['bench']['files']))")
 
-# kit models: the clock gate cell and the SRAMs' behavioral model
+# the kit's clock gate cell, and the SRAM macros' model that sign-off gives the bench
 FIELD_MODELS := -v $(FIELD_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-	-v $(FIELD_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-	$(FIELD_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(FIELD_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-	$(FIELD_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+	-v $(FIELD_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v tb/sram_macros.sv
 
 # The bench's stream and field buffers are sized for five fields of 313 segments, and the probe is
 # bound into every timing loop.
@@ -33,7 +30,7 @@ $(FIELD_DIR)/cases/stamp: model/gen_cases.py model/stimulus.py
 	  --out $(FIELD_DIR)/cases
 	@touch $@
 
-$(FIELD_DIR)/obj/bench: $(FIELD_SOURCES) tb/timing_probe.sv design.json
+$(FIELD_DIR)/obj/bench: $(FIELD_SOURCES) tb/sram_macros.sv tb/timing_probe.sv design.json
 	@mkdir -p $(FIELD_DIR)
 	$(FIELD_BUILD) -Mdir $(FIELD_DIR)/obj -o bench $(FIELD_MODELS) $(FIELD_SOURCES) tb/timing_probe.sv \
 	  > $(FIELD_DIR)/build.log 2>&1 || { tail -30 $(FIELD_DIR)/build.log; exit 1; }
