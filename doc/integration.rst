@@ -7,9 +7,9 @@ places it, routes to its edge pins, connects its supply pins on TopMetal2, and r
 over it on the reserved Metal5 tracks. These notes give what the engineer who places the block needs.
 
 Every figure below names its run. The hand-off views are written by ``make handoff`` from the final
-databases of both levels (the ECO results of ``vfe_branch`` and ``vfe_top``), and the figures here come
-from its first run, ``handoff-1`` (``runs/handoff-1.rst``). They are refreshed from the run on the
-final build, whose record replaces that one.
+databases of both levels (the ECO results of ``vfe_branch`` and ``vfe_top``). The figures here come
+from its run on the final build of both levels, from the layout inputs of commit 0bd9a08, which is
+``handoff-2`` (``runs/handoff-2.rst``). The committed views under ``handoff/`` are that run's.
 
 Hand-off views
 --------------
@@ -25,33 +25,34 @@ committed.
 
    * - view
      - file
-     - size in handoff-1
+     - size in handoff-2
    * - GDS, the four partitions and the SRAMs merged, fill included (a link to the ECO result that sign-off passes)
      - ``vfe_top.gds``
-     - 103,175,578 bytes
+     - 99,956,922 bytes
    * - abstract
      - ``vfe_top.lef``
-     - 200 kB
+     - 193 kB
    * - timing model, one a corner
      - ``vfe_top_slow.lib``, ``vfe_top_typ.lib``, ``vfe_top_fast.lib``
-     - about 0.96 MB each
+     - 0.95, 0.97 and 0.98 MB
    * - netlist, antenna diodes included, fill and decap cells left out
      - ``vfe_top.v``
-     - 5.5 MB
+     - 5.3 MB
    * - extracted parasitics, one a corner
      - ``vfe_top_slow.spef``, ``vfe_top_typ.spef``, ``vfe_top_fast.spef``
-     - 82 MB each
+     - 77 MB each
    * - SDC of each mode
      - ``vfe_top_func.sdc``, ``vfe_top_shift.sdc``
      - 4.5 kB, 3.0 kB
    * - pin table, scan description, insertion delay
      - ``vfe_top_pins.csv`` and ``.rst``, ``vfe_top_scan.csv`` and ``.rst``, ``vfe_top_clocks.csv``
-     - 21 kB and 41 kB, 3 kB and 5 kB, 0.2 kB
+     - 21 kB and 41 kB, 2.6 kB and 4.7 kB, 0.2 kB
    * - reports: rules check of both levels, abstract check, model check
      - ``rules_vfe_branch.txt``, ``rules_vfe_top.txt``, ``check_abstract.txt``, ``model_check.txt``
-     - under 10 kB each
+     - 1.6 kB, 2.8 kB, 3.0 kB, 9.6 kB
 
-The sizes of a run are listed in ``build/handoff/sizes.txt``.
+The sizes of a run are listed in ``build/handoff/sizes.txt``. In handoff-2 the target took 10 minutes
+on two cores.
 
 The SDC files are the committed constraints of each mode with the helper that finds the budgets'
 reference register replaced by the register it found at the slow corner, so they stand without it.
@@ -62,7 +63,7 @@ counts from the clock ports, since the chip adds its own tree in front of them.
 Outline and orientation
 -----------------------
 
-The block is a rectangle of 3,805.92 x 1,811.04 um (handoff-1) with its origin at the lower left. It
+The block is a rectangle of 3,804.96 x 1,811.04 um (handoff-2) with its origin at the lower left. It
 is meant to be placed R0 or MX. Its height is a whole number of 1.68 um steps and its origin lies on a
 reserved Metal5 track, so either orientation keeps the reserved tracks on the chip's pattern when the
 block's origin is placed on a reserved track of the chip. MX turns north into south: the pin sides below
@@ -71,15 +72,17 @@ are for R0.
 Pins
 ----
 
-Signal pins lie on the edges, on Metal3 on the west and east edges and on Metal4 on the north and
-south edges, 0.2 um wide (the core clock pin follows the clock layer rule, see the pin table for its
-layer).
+Signal pins lie on the edges, 0.2 um wide, on Metal3 on the west and east edges and on Metal4 on the
+north and south edges. ``core_clk`` is the one exception. It is a Metal5 pin in the middle of the east
+edge, centred at y = 904.68 um, 0.84 um above reserved track 538 and so halfway to the next one
+(handoff-2), because every clock net above the leaf level keeps to Metal4 and Metal5. ``ctrl_clk`` is a
+Metal4 pin on the north edge like its neighbours.
 
 .. list-table::
    :header-rows: 1
 
    * - side
-     - ports (handoff-1)
+     - ports (handoff-2)
    * - west, 84 pins
      - ``dc0_*`` and ``dc1_*`` beside the north strip, ``dc2_*`` and ``dc3_*`` beside the south strip
    * - east, 78 pins
@@ -136,20 +139,20 @@ port registers, which the budgets count from:
      - typical (1.2 V, 25 C)
      - fast (1.32 V, -40 C)
    * - ``core_clk``, mean arrival at the port registers
-     - 3.177 ns
-     - 2.097 ns
-     - 1.479 ns
+     - 2.961 ns
+     - 1.942 ns
+     - 1.368 ns
    * - ``ctrl_clk``, mean arrival at the port registers
-     - 0.544 ns
-     - 0.379 ns
-     - 0.283 ns
+     - 0.318 ns
+     - 0.219 ns
+     - 0.164 ns
 
-These are from handoff-1 (``handoff/vfe_top_clocks.csv``), with the block's 5% OCV derates. The timing
+These are from handoff-2 (``handoff/vfe_top_clocks.csv``), with the block's 5% OCV derates. The timing
 models carry the whole insertion delay in their arcs, which count from the clock port.
 
 The models were checked against the block's own timing at each corner, port by port, with each clock
 ideal at its port, every other port at 0 ns from the clock and no uncertainty (``model_check.txt``).
-The worst figures of handoff-1:
+The worst figures of handoff-2:
 
 .. list-table::
    :header-rows: 1
@@ -158,34 +161,39 @@ The worst figures of handoff-1:
      - corner
      - block
      - model
-   * - port to register, setup (``cfg_data[15]``, ``ctrl_clk``)
+   * - port to register, setup (``cfg_valid``, ``ctrl_clk``)
      - slow / typ / fast
-     - 4.835 / 2.870 / 1.817 ns
-     - 4.838 / 2.870 / 1.817 ns
-   * - port to register, hold (``dc1_valid``, ``dc1_q``, ``core_clk``)
+     - 4.057 / 2.377 / 1.471 ns
+     - 4.057 / 2.377 / 1.471 ns
+   * - port to register, hold (``dc3_i[0]``, ``dc3_i[5]``, ``dc1_i[6]``, ``core_clk``)
      - slow / typ / fast
-     - 2.595 / 1.655 / 1.153 ns
-     - 2.595 / 1.656 / 1.153 ns
-   * - register to port, latest (``scan_out[0]``, ``core_clk``)
+     - 2.810 / 1.789 / 1.246 ns
+     - 2.810 / 1.790 / 1.246 ns
+   * - register to port, latest (``scan_out[32]``, ``core_clk``)
      - slow / typ / fast
-     - 5.892 / 3.682 / 2.434 ns
-     - 5.898 / 3.685 / 2.434 ns
-   * - register to port, earliest (``sts_data[7]``, ``cfg_ready``, ``ctrl_clk``)
+     - 5.307 / 3.342 / 2.235 ns
+     - 5.311 / 3.343 / 2.236 ns
+   * - register to port, earliest (``sts_data[14]``, ``ctrl_clk``)
      - slow / typ / fast
-     - 1.621 / 1.021 / 0.695 ns
-     - 1.621 / 1.021 / 0.694 ns
+     - 1.112 / 0.682 / 0.452 ns
+     - 1.111 / 0.682 / 0.452 ns
 
-Of 556 figures a corner, 16 to 18 differ by more than 1% or 0.5 ps, the tolerance that sign-off applies
-to rebuilt Liberty. Every one of them is listed in ``model_check.txt``:
+Of 556 figures a corner, 17 (slow), 17 (typical) and 15 (fast) differ by more than 1% or 0.5 ps, the
+tolerance that sign-off applies to rebuilt Liberty, so the check reports each functional corner as
+failed. Every one of them is listed in ``model_check.txt``:
 
-- the hold requirement of each ``cfg_data`` bit (-0.07 to -0.66 ns), where the model asks for 1.5 to
-  8.6 ps more hold than the block needs,
-- the setup requirement of ``dc2_q[1]`` at the slow corner (-0.079 ns in the block, -0.077 ns in the
+- the hold requirement of 13 or 14 ``cfg_data`` bits (-0.12 to -0.57 ns), where the model asks for 1.6
+  to 8.2 ps more hold than the block needs,
+- the setup requirement of ``dc0_i[6]`` at the slow corner (-0.0578 ns in the block, -0.0566 ns in the
+  model),
+- the setup requirement of ``dc0_q[3]`` at the typical corner (0.0129 ns in the block, 0.0124 ns in the
   model),
 - the removal check of both raw resets, which the model leaves out because the SDC sets no hold check on
   them.
 
-Every numeric difference is on the safe side, a larger requirement or a later arrival in the model.
+Every numeric difference but one is on the safe side, a larger requirement or a later arrival in the
+model. The exception is ``dc0_q[3]`` at the typical corner, where the model asks for 0.5 ps less setup
+than the block, just over the 0.5 ps floor of the tolerance.
 
 The model's setup and hold checks already carry the block's 5% derates, and its delay arcs carry none, so
 the chip's own cell derate applies to the model's output arcs as it does to any cell.
@@ -204,7 +212,7 @@ The abstract obstructs Metal1 to Metal4 and TopMetal1 over the whole outline and
 reserved bands. Each Metal5 obstruction carries ``DESIGNRULEWIDTH 0.2``, so that the router keeps the
 spacing of a minimum-width wire to it, as the block's own shapes do. ``scripts/check_abstract.tcl``
 compares the abstract's open Metal5 tracks with the free ones of the routed layout (the final DEF of the
-top with each partition's own DEF in place). In handoff-1 all 1,079 reserved tracks were free in the
+top with each partition's own DEF in place). In handoff-2 all 1,079 reserved tracks were free in the
 layout and open in the abstract over the whole outline, and no track was open in the abstract over the
 layout's metal (``check_abstract.txt``).
 
@@ -215,8 +223,10 @@ The supply pins ``VDD`` and ``VSS`` are the top's TopMetal2 straps, 3.0 um wide,
 across the whole die, each joined to every TopMetal1 strap that it crosses and through them to the
 partitions' grids. The chip connects them from above. The block uses nothing above TopMetal2.
 
-The static IR drop of 3% per rail is shared as 2.0% inside a partition and 1.0% in the top. Sign-off read 0.084% in a partition and 0.174% in the top (signoff-branch-4,
-signoff-top-2). The drop of the chip's own grid up to the block's pins is not part of that budget.
+The static IR drop of 3% per rail is shared as 2.0% inside a partition and 1.0% in the top. Sign-off
+read 0.084% in a partition and 0.174% in the top (signoff-branch-4 and signoff-top-2, on the layouts
+of route-branch-6 and route-top-6). The drop of the chip's own grid up to the block's pins is not part
+of that budget.
 
 Clocks and resets
 -----------------
@@ -236,7 +246,7 @@ order. A down-converter sample within 4 cycles of the core reset's release is dr
 Scan
 ----
 
-The block has 40 scan chains, 28,109 flops in all (handoff-1). Chains 0 to 31 are the partitions' own,
+The block has 40 scan chains, 28,109 flops in all (handoff-2). Chains 0 to 31 are the partitions' own,
 eight for each of ``u_branch0`` to ``u_branch3`` in that order, 716 flops each. Chains 32 to 38 hold
 726 or 727 flops of the top on ``core_clk``, and chain 39 the top's 109 flops on ``ctrl_clk``. No chain
 is inverted. Each chain's ports, length and clock are in the scan description
@@ -251,7 +261,7 @@ held low. The shift SDC gives every port 16 ns outside the block at the 40 ns pe
 The timing models give the scan ports as the functional mode times them (``scan_en`` free), because the
 writer takes one mode. Their scan arcs were compared with the block's own timing in the shift mode
 (``model_check.txt``, the comparisons named shift), and all 160 scan figures of each corner agree
-within 1% or 0.5 ps (handoff-1).
+within 1% or 0.5 ps (handoff-2).
 
 Configuration, status and registers
 -----------------------------------
@@ -281,18 +291,15 @@ cannot choose their data. How much of the arrays such a test covers has not been
 What is open
 ------------
 
-- The figures above are from handoff-1, whose top database is that of route-top-6 with the partition's
-  later final database and views beside it. They are to be refreshed from ``make handoff`` on the final
-  build, and the committed views written from it.
-- In handoff-1 the rules check of the top reads 3 on ``clock_layers``: that database still has
-  ``core_clk`` on Metal3, which the current check counts as a clock shape. Both partitions' and the top's
-  other rules read zero. The final build moves the pin to Metal5.
-- 16 to 18 figures a corner differ between the model and the block by more than 1%, as listed above.
+- 15 to 17 figures a corner differ between the model and the block by more than the tolerance, as
+  listed above, among them the typical corner's ``dc0_q[3]`` setup requirement, 0.5 ps smaller in the
+  model.
+- The IR figures above are sign-off's on the earlier layouts (route-branch-6 and route-top-6), and
+  are to be read again on the final ones.
+- The views were not read by a chip-level flow, and the GDS was not streamed into one.
 - There is no structural test of the SRAM arrays, and the coverage of a functional memory test is
   unknown.
 - The drop of the chip's grid up to the block's supply pins is the chip's to bound.
-- The views under ``handoff/``, among them the pin table included below, are committed from the final
-  build once it passes ``make handoff``.
 
 Pin table
 ---------

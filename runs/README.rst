@@ -381,6 +381,16 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `handoff-2 <handoff-2.rst>`_
+     - vfe_top
+     - hand-off views from the final build (``make handoff``); rules and abstract checks read zero,
+       15 to 17 model figures a corner over the tolerance; views committed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Pictures and path records
 -------------------------
