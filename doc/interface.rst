@@ -113,9 +113,35 @@ receiver 1 combines streams 2 (A) and 3 (B).
 Down-converter streams
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A sample is transferred in each cycle in which ``dcK_valid`` is high. There is no ready. Samples arrive at
-most once every 4 cycles, nominally in exactly every fourth cycle, which is three samples per symbol. The
-pilot lies near 0 Hz. The nominal level is 40 input units per 8-VSB level unit, so the symbol levels
+A sample is transferred in each cycle in which ``dcK_valid`` is high. There is no ready. The down-converter
+takes three samples per transmitted symbol on a clock of its own and hands them to ``core_clk``,
+nominally in exactly every fourth cycle. The loops and the correlator advance once per sample, not per
+cycle, so the samples may arrive irregularly within these limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - limit
+   * - spacing of two samples
+     - 4 cycles or more
+   * - longest run of cycles without ``dcK_valid``
+     - 7 cycles, so a spacing of at most 8
+   * - jitter
+     - every sample arrives 0 to 3 cycles after its place on a regular grid at the stream's mean spacing
+   * - long-term rate
+     - a mean spacing of 4 cycles or more, and three samples per transmitted symbol within the timing
+       loop's range (timing loop chapter, Rate range and pull-in)
+
+Because no spacing may be shorter than 4 cycles, a stream whose mean spacing is exactly 4 cycles has no
+room for jitter: one late sample delays every later one, and the grid moves with it. Jitter therefore
+needs a down-converter clock a little slower than a quarter of ``core_clk``. For example, at a mean
+spacing of 4.02 cycles (a clock 0.5% slow) a sample held back by 3 cycles is followed by samples 4
+cycles apart until the grid has caught up, about 150 samples later. The receivers then deliver two
+samples per transmitted symbol at the stream's pace, here 0.5% below 21.525 MS/s, and the time base
+stretches one output spacing to 7 cycles about every 17 symbols.
+
+The pilot lies near 0 Hz. The nominal level is 40 input units per 8-VSB level unit, so the symbol levels
 +-1, 3, 5 and 7 lie at +-40, 120, 200 and 280 and the pilot at 50. The loops and the correlator are
 specified for 28 to 48 units per level unit. A sample that arrives while the core domain is in reset, or within 4 cycles after the
 core reset is released, is dropped.

@@ -34,7 +34,8 @@ data segment sync and the data field sync. A segment has 832 symbols and starts 
 field, then the 8-VSB mode symbols, 92 reserved symbols and the last 12 symbols of the previous field.
 PN511 and PN63 come from their generator polynomials and pre-loads, and the generator checks their
 first 16 chips against the standard's. Data symbols are random on the eight levels, and the pilot adds
-1.25 level units of DC. Fields have 4 segments (``FIELD_SEGMENTS`` = 4), so a field is 3,328 symbols.
+1.25 level units of DC. The runs of the sign-off list use fields of 4 segments (``FIELD_SEGMENTS`` = 4),
+so a field is 3,328 symbols. The field runs keep the reset length of 313 segments (260,416 symbols).
 
 The baseband signal, with the pilot at 0 Hz, is a raised-cosine pulse with the band edge's 0.31 MHz
 transition in I and its vestigial-sideband partner in Q, sampled three times per symbol. Each antenna
@@ -46,15 +47,27 @@ and the gains lie between 0.7 and 1. Samples are rounded and clipped to 10 bits.
 The delay fraction of each antenna is (1/2 + start/4)/3 of a symbol, where start is the stream's arrival
 cycle within four. That puts the symbol instants where the branch's first on-time samples fall. The
 timing loop's natural period is about 15 segments, longer than any run, so a run that started the loop
-half a symbol off would check the loop's pull-in instead of the rest of the design. The runs therefore
-do not exercise the pull-in of the timing loop.
+half a symbol off would check the loop's pull-in instead of the rest of the design. The runs of the
+sign-off list therefore do not exercise the pull-in of the timing loop. The field runs do: each of their
+antennas gets the fraction that puts its on-time samples a quarter of a symbol off the symbol instants at
+the first detector error after its first alignment, on the side to which the rate offset pushes them.
 
-Each case ``NAME`` has ``NAME.streams.hex`` (one line per sample, 20 bits per stream), one
+Every stream arrives in every fourth cycle, except in ``dead_antenna`` and the field runs. There each
+stream comes from a down-converter clock of its own, 0.5% slower than a quarter of ``core_clk`` (a mean
+spacing of 4.02 cycles), and 3% of the samples are held back by 1 to 3 cycles past their place on that
+clock's grid, the later ones following 4 cycles apart until the grid catches up. Spacings of 4 to 8
+cycles occur, within the interface page's limits, and each stream has its own pattern. The samples
+themselves are taken on the down-converter's grid, so the delivery moves no symbol.
+
+Each case ``NAME`` has ``NAME.streams.hex`` (one line per sample, 20 bits per stream, and for an
+irregular delivery 4 bits per stream from bit 80 on with the cycles beyond 4 before the sample), one
 ``NAME.rxR.symbols.hex`` per transmitter and ``NAME.figures.hex`` (expected arrivals, lags, weighting
 per field, weights, gaps, delays, parity, peak gains and phases, count ratios, each line labelled).
 ``pulse.hex`` holds the pulse for the waveform fit. ``python3 model/gen_cases.py`` writes them all,
 seeded, and reads ``TAPS`` from the design constants. Two cases give receiver 1 a copy of receiver 0's
 streams (``mirror``) or the same streams with the antennas swapped (``swap``).
+``python3 model/gen_cases.py --field`` writes the cases of the field runs into ``build/field/cases``
+from their seeds in the same file. They are about 80 MB each and are never committed.
 
 Checks
 ------
@@ -69,8 +82,13 @@ Every run checks, on both equalizer ports:
 * in each field that the case marks for checking, found from its field sync marker: the on-time I
   samples against the transmitted waveform, fitted block by block (256 symbols) over timing offsets of
   -0.30 to +0.30 symbol. Each block must lie within 0.45 level rms of the fit, at an offset inside the
-  table that moves at most 0.1 symbol from the block before, turned by at most 15 degrees, at the
-  expected scale within 8% and within 4% of the field's first block. The expected scale is 2 output
+  table that moves at most 0.1 symbol from the block before, at the expected scale within 8% and
+  within 4% of the field's first block, and turned by no more than 15 degrees beyond the range from no
+  turn to the turn that the block's timing offset stands for. The data band of 8-VSB is centred a
+  quarter of the symbol rate above the pilot, so an offset of o symbols looks like a turn of -90 o
+  degrees, and the equalizer's phase error (the checkers' phase detectors) turns the output with the
+  timing. In the field runs the fitted turn follows -90 degrees a symbol to within about 0.4 degree rms
+  over 1,017 blocks. The expected scale is 2 output
   units per input unit for one branch, and for two branches follows the weights that the ideal peak
   gains give;
 * the slicer: decisions with the scale and pilot fitted on the field sync segment, at most one third in
@@ -194,12 +212,12 @@ check, four runs side by side.
      - 1.9
    * - ``dead_antenna``
      - dead_antenna (swap)
-     - Antenna A dead from power-up in receiver 0, B in receiver 1, transmitter 15 ppm slow, and the
-       down-converter's clock 0.25% slower than a quarter of ``core_clk``: one sample in 100 reaches the
-       pins 5 cycles after the one before, so that on-time and midway samples are an odd number of
-       cycles apart now and then. The live branch is the reference, alone at weight 0x4000.
+     - Antenna A dead from power-up in receiver 0, B in receiver 1, transmitter 15 ppm slow, and every
+       stream delivered irregularly (Stimulus), so that on-time and midway samples are an odd number of
+       cycles apart now and then and the time base follows a reference 0.5% slow. The live branch is
+       the reference, alone at weight 0x4000.
      - R6
-     - 137,000
+     - 138,000
      - 2.5
    * - ``lock_loss``
      - lock_loss (mirror)
@@ -256,13 +274,80 @@ fed alike check the phase error latency (R3).
 All twelve runs pass on the RTL, from a zero start and from three random starts, in 28.6 s of CPU time
 together. The workload gives ``output_msps`` 21.527 against the goal of 21.52.
 
+Field runs
+----------
+
+Three more runs keep ``FIELD_SEGMENTS`` at its reset value of 313 and never write it. They are not in
+the sign-off list, whose runs repeat under every mutant, and have a target of their own,
+``make field-runs``. It writes the cases into ``build/field/cases``, builds the bench once in the
+simulator with its stream and field buffers sized for five such fields and a probe bound into every
+timing loop (``tb/timing_probe.sv``, which logs the sampling instant of every 104th on-time sample),
+runs the three side by side and writes ``build/field/summary.txt``. It fails unless every run ends in
+``BENCH PASS`` and every live branch meets the pull-in and hold figures of the timing loop chapter
+(Rate range and pull-in), which ``scripts/field_summary.py`` works out from the probe and the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 10 8
+
+   * - run (``+test=``)
+     - drives
+     - cycles
+     - s
+   * - ``field_fast``
+     - Both receivers with channels of their own: B later than A by 53 symbols in receiver 0 and earlier
+       by 27 in receiver 1, carriers at +1,100 Hz and 35 degrees and at -800 Hz and 150 degrees, the
+       transmitters 200 ppm fast, each antenna's on-time samples a quarter of a symbol late at its
+       first detector error, every stream delivered irregularly. Output fields 3 and 4 combined.
+     - 12,594,000
+     - 280
+   * - ``field_slow``
+     - The same at 200 ppm slow and a quarter of a symbol early, with B earlier by 19 symbols in
+       receiver 0 and later by 71 in receiver 1, carriers at -1,150 and +650 Hz.
+     - 12,599,000
+     - 278
+   * - ``field_dead``
+     - Antenna A dead in receiver 0 and B in receiver 1 (``swap``), transmitter 100 ppm fast, a quarter
+       of a symbol late, every stream delivered irregularly. The live branch alone in output fields 3
+       and 4.
+     - 12,595,000
+     - 273
+
+The seconds are the simulator's CPU time for each run in run field-1. The whole target takes about 16
+minutes on three cores (the build 8, generating the cases 3.5, the runs 4.7 side by side), so it runs in
+``make signoff`` and at a release, not in CI. ``field_slow`` and ``field_dead`` pass. ``field_fast``
+fails on two blocks of receiver 1's output field 3, which lie 0.482 and 0.454 of a level rms from the
+fit against the bound of 0.45, in a timing excursion of 0.16 to 0.18 symbol. The miss stands in
+``signoff/pending``.
+
+Each run has five field syncs. A branch acquires on the first, aligns its counter and closes its timing
+loop at the second, whose window finds the peak off lag 256 by the drift of a whole field at the
+nominal step (52 symbols at 200 ppm), and locks on the third. The runs check what every run checks
+(above): the status sweep after each field with the lock table, the lags, gains and phases and the
+receiver registers, the waveform fit and the slicer on the whole of output field 3 (1,017 blocks) and on
+the first 2,300 symbols of field 4, a segment marker every 832 symbols and the field marker exactly 313
+segments after the one before, the output count against the reference's input count at the case's ratio,
+the link protocol, and the RTL's assertions, among them the timing and pilot loop latencies.
+
+The reference model is not compared in these runs. ``model/vfe.py`` runs at about 2,950 cycles a second
+(the workload case, 130,000 cycles, on one core), so a field run of 12.6 million cycles would take some
+71 minutes a case. The equalizer samples, the window results, the ``CORR_WINDOW`` lags and
+``TIMING_RATE_NOW`` are therefore checked against the model only in the sign-off runs, at 4 segments.
+Nor do the field runs cover the phase error latency, the resets or the register map, which the sign-off
+runs check at the short length.
+
 Limits
 ------
 
-* Fields are 4 segments long; 313-segment fields are never simulated.
-* The timing loop's pull-in from an arbitrary phase, and rate offsets above 20 ppm, are left out because
-  they take more fields than the runs can afford. At field 3 the on-time samples still sit 0.0 to 0.15
-  symbol off the symbol instants, which leaves 1 to 15% slicer errors at the equalizer port.
+* Only the field runs use 313-segment fields, and they are not compared with the reference model.
+* The runs of the sign-off list start the timing loop on the symbol instants and stay within 20 ppm,
+  because a pull-in takes more fields than they can afford. At field 3 their on-time samples still sit
+  0.0 to 0.15 symbol off the symbol instants, which leaves 1 to 15% slicer errors at the equalizer port.
+  The field runs cover the pull-in from a quarter of a symbol at +-200 ppm. A start near half a symbol,
+  where the loop can settle on the neighbouring symbol, is seen only in the model.
+* The down-converter's longest allowed run without a sample (7 cycles) comes up only 22 to 33 times a
+  stream in a field run, since it needs a sample held back by 3 cycles right after a 5-cycle step of the
+  grid, and twice in ``dead_antenna``.
 * Lock is lost by command, not by a fading antenna, which would need three missed field syncs and three
   more to lock again.
 * ``FIELD_SEGMENTS`` taken at a field boundary, and gain writes during traffic, are not observed.

@@ -296,10 +296,102 @@ the signal level, so a signal 6 dB weaker halves both gains.
      - 0.019 symbol
      - +0.011 symbol
 
-Before the first alignment the phase is arbitrary, but the correlator picks the on-time sample nearest to
-the field-sync symbol, so the loop starts within half a symbol of the right phase. The detector's error
-keeps its sign up to about one symbol away, because the sync pattern holds -5 for two symbols, so the loop
-pulls in without slipping a symbol. A slip would show as wrong positions, which the selftest checks.
+Rate range and pull-in
+----------------------
+
+The loop acquires and holds a symbol-rate offset of up to +-200 ppm, measured against a third of the
+down-converter's sample rate (the stream's own clock, see the interface page). From on-time samples a
+quarter of a symbol (half a T/2 sample) off the symbol instants, at either end of that range, the mean
+timing error of a segment falls below 0.1 symbol within 8 segments (0.62 ms) of the first detector error,
+and no sample slips to the neighbouring symbol.
+
+Three things set the range. First, until the first alignment the step stays at the nominal 2/3, so the
+on-time samples drift against the symbols by the offset. The correlator predicts the next field sync one
+field after acquisition, and its window reaches 255 symbols either side of the prediction. At the reset
+field length of 313 segments (260,416 symbols) that allows 979 ppm. At 200 ppm the first window finds
+the peak 52 symbols from lag 256, and the alignment takes that up.
+
+Second, after the alignment the integrator still holds the nominal step, so the loop starts with the
+whole offset ahead of it. An offset f moves the phase by 832 f symbols a segment, 0.17 symbol at 200 ppm.
+A second-order loop of natural frequency wn meets such a frequency step with a peak phase excursion of
+about 0.58 (832 f) / wn at a damping factor near 0.43. At the lowest specified level (28 units per level unit at the down-converter,
+56 at the rotator) the gains are 56/48 of those above, wn is 0.44 radian per segment, and the excursion
+is 0.22 symbol at 200 ppm. The worst start is on the side to which the offset pushes the samples (late
+for a fast transmitter). The start error then decays while the excursion builds, so the two do not add
+fully. The error must stay below half a symbol, because beyond that the counter's labels name the
+neighbouring symbol and the loop settles on it. The detector keeps its sign up to about one symbol,
+since the sync pattern holds -5 for two symbols, so this is the limit and not the detector's range.
+
+Third, once pulled in, the PI loop holds any step in that range with no mean phase error, because the
+integrator takes up the offset (0xAAAAAB plus 2,237 units at 200 ppm).
+
+.. list-table:: Model results from a quarter-symbol start on the pushing side, level 56, 40 segments
+   :header-rows: 1
+
+   * - symbol-rate offset
+     - largest timing error after the first alignment
+     - slip
+   * - 100 ppm
+     - 0.29 symbol
+     - no
+   * - +200 ppm, -200 ppm
+     - 0.34, 0.39 symbol
+     - no
+   * - 300 ppm
+     - 0.43 symbol
+     - no
+   * - 400 ppm
+     - past 0.5 symbol
+     - yes
+
+The stated +-200 ppm is half the smallest offset in the table that slips.
+
+The correlator aligns the counter to the on-time sample nearest the field-sync symbol, and the on-time
+grid is fixed from reset, so the loop starts anywhere within half a symbol of the right phase. From a
+quarter of a symbol it never slips across the range. Close to half a symbol (0.49 in the model) it can
+settle on the neighbouring symbol instant at +-200 ppm. The labels are then one symbol off until the next
+field sync, whose window finds the peak at lag 255 or 257 and aligns the counter again, so lock comes a
+field later. That case is seen in the model only.
+
+The field runs (Verification, Field runs) measure these figures on the RTL at the reset field length,
+with a probe in each timing loop that logs the sampling instant of every 104th on-time sample. Run
+field-1 gave the following, at 28.8 and 32 input units per level unit and signal-to-noise ratios of 28
+to 30 dB. ``make field-runs`` fails when a branch pulls in later than 8 segments, has a segment mean past
+0.25 symbol from its tenth segment on, ends with its step more than 15 ppm from the offset, or has a
+sample past 0.45 symbol.
+
+.. list-table:: RTL results, run field-1, 313-segment fields, four branches a run
+   :header-rows: 1
+
+   * - run
+     - symbol-rate offset
+     - start error
+     - segments until the mean error is below 0.1 symbol
+     - after pull-in: rms error, largest segment mean
+     - step against the offset
+   * - ``field_fast``
+     - +200 ppm
+     - +0.24 to +0.25 symbol
+     - 3 to 4
+     - 0.054 to 0.063, 0.20 symbol
+     - within 0.5 ppm
+   * - ``field_slow``
+     - -200 ppm
+     - -0.23 to -0.25 symbol
+     - 4
+     - 0.055 to 0.061, 0.21 symbol
+     - within 0.6 ppm
+   * - ``field_dead``
+     - +100 ppm
+     - +0.25 symbol
+     - 2
+     - 0.059, 0.18 symbol
+     - within 0.1 ppm
+
+The error then stays within 0.25 symbol in every segment. Its rms of about 0.06 symbol is the loop's
+jitter at these levels, which the detector's noise from the data around the sync sets. The pull-in is
+quicker than the natural period (about 14 segments) suggests, because the proportional path alone takes
+up 0.40 to 0.44 of the error each segment at these levels.
 
 Verification
 ------------

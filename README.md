@@ -85,7 +85,10 @@ checks and their negative cases, and the layout flow at full size at both levels
 routing and the ECO stage, with the early sign-off of each placed level, the flow check, the
 equivalence proofs and the scan shift check. `make signoff` rebuilds every level from a clean
 checkout to GDS, ECOs included, and runs the whole sign-off at both levels and the project's own
-checks (rules, rails, floorplan, IR split, flat timing, scan shift, four-state). The tools are the installed `signoff` command (the project's
+checks (rules, rails, floorplan, IR split, flat timing, scan shift, four-state). `make field-runs` runs the
+testbench at the reset field length of 313 segments, three runs of about 12.6 million cycles with the
+timing loop's pull-in at +-200 ppm, in about 16 minutes on three cores; it is part of `make signoff`,
+not of CI (Verification, Field runs). The tools are the installed `signoff` command (the project's
 sign-off; only SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts, OpenROAD, Verilator, KLayout
 and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`. The build
 writes to `build/`, which may be a link to a cache folder.
