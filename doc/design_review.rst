@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed twice by engineers who had no part in it and worked concrete cases through it.
 Each row gives the failing case, its severity, the fix now in the specification, and the test or run that
-covers it. Rows R1 to R13 come from the first review, rows S1 to S4 from the second, and rows W1 onwards from the
-work on the specification. Run names are the
+covers it. Rows R1 to R13 come from the first review, rows S1 to S4 from the second, rows W1 onwards from the
+work on the specification, and rows V1 to V8 from the review of the signed-off layouts of commit
+366d7f2. Run names are the
 testbench runs of the verification page (``test=NAME``).
 
 .. list-table::
@@ -134,3 +135,54 @@ testbench runs of the verification page (``test=NAME``).
      - major
      - The detector subtracts a running estimate of the transitions' mean, updated once per segment.
      - timing loop model self-test at +-100 ppm; ``test=workload``
+   * - V1
+     - ``core_clk`` of ``vfe_top`` was a Metal3 pin, so the chip's clock reached the block on Metal3
+       against the rule that clock nets above the leaf level use only Metal4 and Metal5. The rules check
+       exempted a level's own ports.
+     - major
+     - ``core_clk`` is a Metal5 pin midway between two reserved tracks. ``ctrl_clk`` and the partition's
+       ``core_clk`` were already on Metal4. The rules check counts a level's own clock ports as clock
+       shapes.
+     - rules check at both levels (``make signoff``, ``make handoff``), its negative case with the old
+       Metal3 pin (``make ci-checks``), ``runs/route-top-7.rst``
+   * - V2
+     - No run had seen the reset field length of 313 segments, a timing loop acquiring from an arbitrary
+       sampling phase, or rates beyond 20 ppm.
+     - major
+     - The timing loop chapter states the rate range (+-200 ppm) and the pull-in (within 8 segments from a
+       quarter symbol off).
+     - ``make field-runs``: ``field_fast``, ``field_slow``, ``field_dead`` (``runs/field-1.rst``).
+       ``field_fast`` misses by two waveform blocks and is listed in ``signoff/pending``
+   * - V3
+     - The dead-antenna run delivered late samples on a regular grid that the interface did not state.
+     - minor
+     - The interface states the down-converter's spacing (4 to 8 cycles), lateness (0 to 3 cycles) and
+       long-term rate.
+     - ``test=dead_antenna`` and the field runs drive an irregular pattern within that statement
+   * - V4
+     - Four of 30 mutants survived at each level.
+     - minor
+     - The bench simulates the SRAMs with the read timing that the wrappers assume, reads every receiver
+       register back after each core reset, and gains cases for the lag after the candidate.
+     - sign-off mutants check at both levels (``runs/mutants-2.rst``)
+   * - V5
+     - The top's ``[[retimed]]`` entry covered every register of both weight units.
+     - minor
+     - Both levels' entries list exactly the registers that fail name pairing.
+     - sign-off ``rtl`` check (``runs/retimed-1.rst``)
+   * - V6
+     - The Makefile's stages followed file dates, so a fresh checkout over a kept build redid every stage.
+     - minor
+     - Each stage is keyed on a hash of its inputs' content.
+     - ``runs/stages-1.rst``
+   * - V7
+     - The branch and top route, clock and post-tree scripts were near-copies.
+     - minor
+     - One level-neutral set, with each level's figures in its settings.
+     - both levels rebuilt on it (``runs/route-branch-7.rst``, ``runs/route-top-7.rst``)
+   * - V8
+     - The run records had no picture a reviewer could read and no path lists.
+     - minor
+     - ``make records`` draws both levels at 1,800 pixels, their placement density and clock trees, and
+       lists the ten worst setup and hold paths of each level.
+     - ``runs/paths.rst`` and the pictures of records-2
