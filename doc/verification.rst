@@ -20,6 +20,8 @@ is tested where it stands, as ``dut.u_branch0``, by the same runs.
      - host side of the ``cfg_`` and ``sts_`` links, with a monitor of their protocol
    * - ``tb/vfe_tb_pkg.sv``
      - the figure layout of the cases and the register map
+   * - ``tb/sram_macros.sv``
+     - models of the two SRAM macros with the read timing that the wrappers assume
    * - ``model/stimulus.py``
      - the 8-VSB source and the two-antenna channel
    * - ``model/gen_cases.py``
@@ -62,7 +64,8 @@ themselves are taken on the down-converter's grid, so the delivery moves no symb
 Each case ``NAME`` has ``NAME.streams.hex`` (one line per sample, 20 bits per stream, and for an
 irregular delivery 4 bits per stream from bit 80 on with the cycles beyond 4 before the sample), one
 ``NAME.rxR.symbols.hex`` per transmitter and ``NAME.figures.hex`` (expected arrivals, lags, weighting
-per field, weights, gaps, delays, parity, peak gains and phases, count ratios, each line labelled).
+per field, weights, gaps, delays, parity, peak gains and phases, count ratios, the loops that a branch
+runs open, each line labelled).
 ``pulse.hex`` holds the pulse for the waveform fit. ``python3 model/gen_cases.py`` writes them all,
 seeded, and reads ``TAPS`` from the design constants. Two cases give receiver 1 a copy of receiver 0's
 streams (``mirror``) or the same streams with the antennas swapped (``swap``).
@@ -120,8 +123,23 @@ pulses left, within 30%, in the forward direction. A sample counts only where it
 rotation visible, and a phase is tried again until one does. Both trackers are then cleared together
 by ``TOP_CTRL``.
 
+After a core reset the bench reads every receiver register (``RX_STATUS`` to ``RX_FILL``) as well as
+the reset values of the control registers. All of them must read 0, since the receivers' status only
+changes once the time base reads a buffer, and that waits until the reference gap has been written.
+
 The timing and pilot loop bounds (15 cycles from the interpolator input) cannot be seen at the ports.
 They are covered by the assertions in ``timing_loop`` and ``pilot_loop``, which every run executes.
+
+SRAM models
+-----------
+
+Both sign-off configurations give the two SRAM macros a model of our own (``tb/sram_macros.sv``) in
+place of the kit's. Its read data appears only after the clock edge that follows the read, and until
+then the output holds the complement of the word. That is the timing that the wrappers assume when
+they capture the data two edges after the read, under a multicycle path of 2, so a capture one edge
+early, or an access in the cycle after a read, gives wrong data in every run. Writes leave the output
+alone, as the timing diagrams of the macros' datasheet show. The kit's model presents the data at the
+read edge itself, and with it an early capture would go unseen.
 
 Against the reference model
 ---------------------------
@@ -204,9 +222,11 @@ check, four runs side by side.
      - Every register of every target: reset values, writable bits, read-only and unused addresses;
        start frequency and nominal step loads; invalid targets and the reserved bit (error after 1 edge,
        no effect); answer latencies; back-pressure on ``sts_``; a header waiting during a response;
-       ``CORR_WINDOW`` before, during, across the close of and after field 1's window (previous value
-       before the correlator reaches a lag, new value after, never another lag's value while the peak
-       is read back, stable between windows; the peak against ``PEAK_GAIN`` and ``PEAK_PHASE``).
+       ``CORR_WINDOW`` of both banks of every branch before the streams start, answered within 16
+       edges while no sample passes the correlators; ``CORR_WINDOW`` before, during, across the close
+       of and after field 1's window (previous value before the correlator reaches a lag, new value
+       after, never another lag's value while the peak is read back, stable between windows; the peak
+       against ``PEAK_GAIN`` and ``PEAK_PHASE``).
      - interface meeting rules, registers
      - 58,000
      - 1.9
@@ -230,7 +250,8 @@ check, four runs side by side.
    * - ``delay_edge``
      - delay_edge
      - Delay difference +252 in receiver 0 (gap 4, combined) and -253 in receiver 1 (never combined, its
-       branch A sent back to acquisition at each lock).
+       branch A sent back to acquisition at each lock). Receiver 1's field 3 comes from branch B alone
+       at its single-branch weight, and its samples equal the model's up to the phase detector's start.
      - R8, S3
      - 137,000
      - 2.9
@@ -238,25 +259,33 @@ check, four runs side by side.
      - window_edge
      - Field syncs moved to lags 1 (receiver 0) and 510 (receiver 1) in the first window, then to lags 511
        and 0 in a locked window: found at 1 and 510, not found at 0 and 511 with the lock kept.
+       Branch 0 runs with both loops open (``BR_CTRL`` = 0) at the carrier's 170 degrees, so that its
+       on-time parity decisions need the first PN63. Its timing loop stays open because its error
+       detector would see the symbols inverted. Then a core reset while both receivers combine, after
+       which every receiver register reads 0.
      - R8, R9
-     - 131,000
+     - 133,000
      - 2.5
    * - ``parity``
      - parity
      - Carrier starting at 170 degrees (receiver 0) and 190 degrees (receiver 1), an even first window
        in one and an odd one in the other. In branches 1 to 3 the field syncs lie about half a symbol
        off the first on-time samples, so that the exact magnitude moves the peak to the lag before
-       the approximate one in branches 1 and 2 (the parity decision of offset -1). Branch 0 runs with
-       its pilot loop open (``BR_CTRL`` = 2), so its correlation keeps the carrier's 170 degrees and
-       its parity decision needs the first PN63. Parity, the model's lags (255 and 256) and the
-       pilot's sign in every branch.
+       the approximate one in branches 1 and 2 (the parity decision of offset -1), and to the lag
+       after it in branch 0 (offset +1, lag 257). Branch 0 runs with its pilot loop open
+       (``BR_CTRL`` = 2), so its correlation keeps the carrier's phase of 140 degrees and its parity
+       decision needs the first PN63. Parity, the model's lags (255 to 257) and the pilot's sign in
+       every branch.
      - R11, S1
      - 51,000
      - 1.1
    * - ``drift``
      - drift (mirror)
      - Stream 1 one cycle after stream 0 and one more cycle every 2,500 samples, so that delay-buffer
-       writes meet reads at drifting phases; output field 3 checked; the wrappers' assertions.
+       writes meet reads at drifting phases; output field 3 checked; the wrappers' assertions. After
+       field 2, every configuration register written again with the value that it holds (all but
+       ``PILOT_FREQ_HI`` and ``TIMING_RATE_HI``, whose writes load a loop), and the samples still equal
+       to the model's.
      - R5, S2
      - 137,000
      - 2.9
@@ -354,3 +383,8 @@ Limits
 * The random starts go through a first reset pulse 50 ns before the reset under test. A reset
   synchronizer that starts low gives its asynchronous resets no falling edge, and the simulator then
   leaves flops on stopped gated clocks at their start values.
+* Some of the sign-off's mutants cannot be caught by any run. Most change nothing while the inputs keep
+  the rules that the RTL's assertions state (input samples at least 4 cycles apart, one register
+  request at a time), or act only inside a reset cycle or on a port that the top leaves open. The
+  others change a parity decision only where a field sync's sums lie within the noise. The run record
+  mutants-2 gives each one with its reason.
