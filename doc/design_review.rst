@@ -163,8 +163,11 @@ testbench runs of the verification page (``test=NAME``).
      - Four of 30 mutants survived at each level.
      - minor
      - The bench simulates the SRAMs with the read timing that the wrappers assume, reads every receiver
-       register back after each core reset, and gains cases for the lag after the candidate.
-     - sign-off mutants check at both levels (``runs/mutants-2.rst``)
+       register back after each core reset, reads the correlation windows while idle, writes the
+       configuration registers again with their own values, and gains cases for the lag after the
+       candidate. The mutants that still survive are written up one by one with the reason each cannot
+       change what the ports show.
+     - sign-off mutants check at both levels, 27 of 30 caught at each (``runs/mutants-2.rst``)
    * - V5
      - The top's ``[[retimed]]`` entry covered every register of both weight units.
      - minor
