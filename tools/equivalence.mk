@@ -7,9 +7,10 @@ EQCHECK_THREADS ?= 8
 EQCHECK_WALL_S ?= 600
 EQCHECK_DIR := build/eqcheck
 
-# The last stage in the flow's order, the ECO last, whose database is no older than the one before it
-# is checked, so that a stage left from an earlier run is passed over while the flow runs again.
-EQCHECK_STAGES := results/3_place results/3_6_place_repair results/4_cts results/5_route eco/results/6_final
+# The ECO's final database is checked unless EQCHECK_STAGE names another stage. Picking the newest
+# database by date chose the placed netlist once make signoff had built the floorplan check's
+# placement after the ECO.
+EQCHECK_STAGE ?= eco/results/6_final
 
 # With MUTATE_CELL=CELL:OTHER the first CELL of the netlist becomes an OTHER with the same pins,
 # and the check must then fail.
@@ -34,12 +35,10 @@ eqcheck: eqcheck-branch eqcheck-top
 define eqcheck_level
 	@rm -rf $(EQCHECK_DIR)/$(1)
 	@mkdir -p $(EQCHECK_DIR)/$(1)/in
-	@stage=""; for name in $(EQCHECK_STAGES); do \
-	  odb=$(BUILD)/$(1)/$$name.odb; \
-	  if [ -f $$odb ] && { [ -z "$$stage" ] || ! [ $(BUILD)/$(1)/$$stage.odb -nt $$odb ]; }; then stage=$$name; fi; done; \
-	[ -n "$$stage" ] || { echo "eqcheck-$(1): no layout database in $(BUILD)/$(1)"; exit 1; }; \
-	echo "$$stage" > $(EQCHECK_DIR)/$(1)/stage; \
-	echo "eqcheck-$(1): layout netlist of $$stage"
+	@[ -f $(BUILD)/$(1)/$(EQCHECK_STAGE).odb ] || \
+	  { echo "eqcheck-$(1): cannot run: no database $(BUILD)/$(1)/$(EQCHECK_STAGE).odb"; exit 2; }; \
+	echo "$(EQCHECK_STAGE)" > $(EQCHECK_DIR)/$(1)/stage; \
+	echo "eqcheck-$(1): layout netlist of $(EQCHECK_STAGE)"
 	STAGE_ODB=$(BUILD)/$(1)/$$(cat $(EQCHECK_DIR)/$(1)/stage).odb STAGE_NETLIST=$(EQCHECK_DIR)/$(1)/in/layout_full.v \
 	  $(LAYPNR) -exit scripts/write_netlist.tcl > $(EQCHECK_DIR)/$(1)/netlist.log 2>&1
 	python3 tools/netlist_drop_outputs.py --top $(1) --port scan_out \
