@@ -40,6 +40,16 @@ cannot run counts as failed.
      - ``build/signoff/vfe_branch/report.json`` and ``build/signoff/vfe_top/report.json``
      - the figure ``ir_drop_pct`` of each level, and their sum
      - 2.0 % in the partition, 1.0 % in the top, 3.0 % together
+   * - hand-off abstract (``scripts/check_abstract.tcl``, run by ``make handoff``)
+     - the hand-off LEF of ``vfe_top``, the top's final DEF and each partition's final DEF
+     - ``RULE reserved_closed`` (reserved Metal5 tracks that the abstract closes although the layout
+       leaves them free) and ``RULE open_over_layout`` (tracks open in the abstract over metal)
+     - 0 each
+   * - hand-off timing models (``scripts/handoff_model_check.py``, run by ``make handoff``)
+     - the port figures of the block on its extracted parasitics and of its model, at each corner
+     - port figures that differ by more than 1% or 0.5 ps, the tolerance of the sign-off command for
+       rebuilt Liberty
+     - listed in ``handoff/model_check.txt``, not a failure
 
 Unknown values
 --------------
@@ -237,6 +247,12 @@ good one passes and each bad one fails as stated in ``tests/cases/checks/README`
    * - IR drop split
      - partition drop 2.31%, top report without the figure
      - exit 1, and exit 2
+   * - hand-off abstract
+     - a blanket Metal5 obstruction over the outline
+     - ``RULE reserved_closed 7``, exit 1
+   * - hand-off abstract
+     - an abstract without the strip over a wire
+     - ``RULE open_over_layout 1``, exit 1
    * - every script
      - a missing input file
      - exit 2
@@ -248,11 +264,11 @@ shapes on reserved tracks, in under a second.
 Runs on the final databases
 ---------------------------
 
-``make signoff`` runs every check above on the ECO databases of both levels, after the sign-off
-command. Their figures on route-branch-6 and route-top-6 are in ``runs/signoff-top-1.rst``: flat
-timing passes at every corner and mode (skew 0.43 ns and insertion 3.74 ns at the slow corner), the
-rules check reads 0, 0 and 0 at both levels, and the scan shift passes on every chain. The IR drop
-split reads the two sign-off reports of the same run.
+``make signoff`` runs every check above on the ECO databases of both levels, around the sign-off
+command. Their figures at the release are in ``runs/release-1.rst``: flat timing passes at every
+corner and mode (skew 0.43 ns and insertion 3.41 ns at the slow corner), the rules check reads 0, 0 and
+0 at both levels, the abstract check finds all 1,079 reserved tracks open and free, and the scan
+shift passes on every chain. The IR drop split reads the two sign-off reports of the same run.
 
 Flow check and equivalence
 --------------------------

@@ -224,8 +224,8 @@ across the whole die, each joined to every TopMetal1 strap that it crosses and t
 partitions' grids. The chip connects them from above. The block uses nothing above TopMetal2.
 
 The static IR drop of 3% per rail is shared as 2.0% inside a partition and 1.0% in the top. Sign-off
-read 0.084% in a partition and 0.174% in the top (signoff-branch-4 and signoff-top-2, on the layouts
-of route-branch-6 and route-top-6). The drop of the chip's own grid up to the block's pins is not part
+read 0.084% in a partition and 0.120% in the top in the release run (release-1, on the final
+layouts of route-8). The drop of the chip's own grid up to the block's pins is not part
 of that budget.
 
 Clocks and resets
@@ -294,8 +294,6 @@ What is open
 - 15 to 17 figures a corner differ between the model and the block by more than the tolerance, as
   listed above, among them the typical corner's ``dc0_q[3]`` setup requirement, 0.5 ps smaller in the
   model.
-- The IR figures above are sign-off's on the earlier layouts (route-branch-6 and route-top-6), and
-  are to be read again on the final ones.
 - The views were not read by a chip-level flow, and the GDS was not streamed into one.
 - There is no structural test of the SRAM arrays, and the coverage of a functional memory test is
   unknown.

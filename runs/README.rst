@@ -391,6 +391,46 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `mutants-2 <mutants-2.rst>`_
+     - both
+     - sign-off mutants check after the bench changes: 27 of 30 caught at each level (90%), 16 of 20 in
+       control logic; the survivors written up with their reasons
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `retimed-1 <retimed-1.rst>`_
+     - both
+     - sign-off ``rtl`` check without ``[[retimed]]``, then with the entries narrowed to the 148 and 90
+       registers that fail name pairing; passes at both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `route-8 <route-8.rst>`_
+     - both
+     - the final layouts from an empty build (0bd9a08), built again for the release (01cc661) with
+       identical DEF and netlist; ECO functional pass +0.307 / +0.053 ns (branch), top +0.106 ns hold
+     - +0.378 / +0.251 (sign-off)
+     - 0.00
+     - +0.044 / +0.066 (sign-off)
+     - 0
+     - 0
+     - 1,331,193 / 6,890,953 (die)
+   * - `release-1 <release-1.rst>`_
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a fresh checkout of 80c2c9f: SIGNOFF PASS at
+       both levels, project checks pass but the listed ``field_fast``; ECO netlists proved at ac1299c
+     - +0.378 / +0.251 (sign-off)
+     - 0.00
+     - +0.044 / +0.066 (sign-off)
+     - 0
+     - 0
+     - 1,331,193 / 6,890,953 (die)
 
 Pictures and path records
 -------------------------
@@ -413,7 +453,7 @@ top's partitions are abstracts, so their SRAMs are drawn in from the branch's ow
      - the placements of commit c8be0cd
    * - ``vfe_branch_route.png``, ``vfe_top_route.png``
      - routed layouts with every wire (``make picture-final``)
-     - route-branch-6, route-top-6
+     - route-8
    * - ``vfe_branch_layout.png``, ``vfe_top_layout.png``
      - cells, SRAMs, partitions and pins, with the registers of ``u_corr``, ``u_timing``,
        ``u_pilot``, ``u_dbuf`` and ``u_regs`` (branch) or of ``u_rx*_comb``, ``u_rx*_pt``,

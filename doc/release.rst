@@ -1,0 +1,119 @@
+Release 1.0
+===========
+
+Release 1.0 of Carob-VFE is commit 80c2c9f. It delivers ``vfe_top`` as a hard block for the chip,
+with the four ``vfe_branch`` partitions and their twelve SRAMs inside, on IHP SG13G2 at 7.742 ns.
+
+Deliverables
+------------
+
+The small views are committed under ``handoff/``, each with its generator named in its first line.
+The large ones are rebuilt by ``make handoff`` into ``build/handoff/`` and are never committed. The
+sizes are those of the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - size
+   * - GDS, partitions, SRAMs and fill merged
+     - ``build/handoff/vfe_top.gds``
+     - 100.0 MB
+   * - abstract, reserved Metal5 tracks open
+     - ``handoff/vfe_top.lef``
+     - 193 kB
+   * - timing models, functional mode with the scan ports' shift arcs
+     - ``handoff/vfe_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - about 0.96 MB each
+   * - constraints of each mode
+     - ``handoff/vfe_top_func.sdc``, ``handoff/vfe_top_shift.sdc``
+     - 4.5 kB, 3.0 kB
+   * - pin positions and budgets
+     - ``handoff/vfe_top_pins.csv``, ``handoff/vfe_top_pins.rst``
+     - 21 kB, 41 kB
+   * - scan description
+     - ``handoff/vfe_top_scan.csv``, ``handoff/vfe_top_scan.rst``
+     - 2.6 kB, 4.7 kB
+   * - insertion delay to the port registers
+     - ``handoff/vfe_top_clocks.csv``
+     - 244 B
+   * - rules check of both levels, abstract check, model check
+     - ``handoff/rules_vfe_branch.txt``, ``handoff/rules_vfe_top.txt``, ``handoff/check_abstract.txt``,
+       ``handoff/model_check.txt``
+     - 1.6 kB, 2.8 kB, 3.0 kB, 9.6 kB
+   * - final netlist
+     - ``build/handoff/vfe_top.v``
+     - 5.3 MB
+   * - parasitics at slow, typical and fast
+     - ``build/handoff/vfe_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - 77 MB each
+
+The sign-off command holds every committed view to the one that the release build wrote
+(``[[rebuilt]]`` in the top's configuration). ``doc/integration.rst`` tells the engineer who places the
+block how to use them.
+
+Figures against the requirements
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requirement
+     - result at the release
+   * - 129.15 MHz, setup and hold met at every corner and mode
+     - branch +0.378 / +0.044 ns, top +0.251 / +0.066 ns (sign-off); through the hierarchy
+       +0.118 / +0.051 ns (flat timing)
+   * - clock skew through the hierarchy at most 0.7 ns, insertion at most 5.1 ns
+     - 0.43 ns and 3.41 ns at the slow corner (flat timing)
+   * - output rate at least 21.52 MS/s
+     - 21.526 MS/s
+   * - static IR drop at most 2.0% (branch) and 1.0% (top)
+     - 0.084% and 0.120%
+   * - DRC, LVS, manufacturability rules
+     - clean at both levels; every rule of the project's rules check at zero
+   * - die area at RTL freeze at most 1,340,000 um2 (branch) and 6,950,000 um2 (top)
+     - 1,331,193 um2 and 6,890,953 um2
+   * - coverage at least 90% of lines and branches, 85% of mutants caught
+     - top 97.4% and 97.6%, branch 97.9% and 98.0%; mutants 90% at both levels (27 of 30), 80% in control logic
+   * - about 138,000 cells as placed, 12 SRAMs
+     - 195,844 cells, 12 SRAMs (missed, listed)
+
+Listed misses
+-------------
+
+Both stand in ``signoff/pending``.
+
+* The size is 195,844 cells as placed against about 138,000. The specification's size section gives
+  the per-unit table, the cause of each excess, the planned size corrected to 195,800 for this
+  microarchitecture at 64 correlator taps, and the RTL changes that would save about 27,000 cells.
+* The 313-segment run at +200 ppm (``field_fast``) has two blocks of one receiver's output field at
+  0.482 and 0.454 level rms from the fitted waveform, against the bench's bound of 0.45.
+
+The timing models differ from the block by more than 1% or 0.5 ps on 17, 17 and 15 of the 556 port
+figures at slow, typical and fast. Most are the ``cfg_data`` hold figures, up to 8 ps stricter in the
+model. The model has no hold arc from the raw resets, whose removal the block's SDC does not time,
+and one setup figure (``dc0_q[3]`` at typical) is 0.5 ps optimistic. ``handoff/model_check.txt``
+lists every one.
+
+What was run
+------------
+
+The release commit was checked out fresh with ``build/`` empty. Its layout stages first ran as
+``make eco-branch views-branch eco-top`` on commit 01cc661, whose layout inputs are the release
+commit's own. The stages are keyed on the content of their inputs, so ``make signoff
+SIGNOFF_FLAGS=--release`` on the release commit redid none of them. It then ran, in this order, the
+rules, rail and floorplan checks of both levels, the whole sign-off of ``vfe_branch`` with the release
+bars, ``make handoff``, the whole sign-off of ``vfe_top`` with the release bars, the IR split, flat
+timing, the scan shift check, the four-state check, the equivalence proofs and the field runs
+(``runs/release-1.rst``). Both sign-off runs passed. ``make signoff`` ended with exit 2 on the field
+runs alone, whose ``field_fast`` miss is listed. Its equivalence step proved the placed netlist in
+place of the ECO's, because the target then picked the newest database by date; the corrected
+target (commit ac1299c) proved both ECO netlists equal to the RTL on the same build. The figures recorded in ``runs/signoff.csv`` came from runs of the sign-off
+command with ``--record`` on the same layouts just before, because the command does not record in a
+release run.
+
+Not run at the release: CI (``make ci``, which runs apart from the release), ``make records`` (its pictures are of the
+same layouts, run records-2), the reference model against the 313-segment runs (too slow at 2,950
+cycles a second), the field runs from random start states or on netlists, and no chip-level flow has
+read the hand-off views.
