@@ -10,8 +10,9 @@ top (`vfe_top`).
 Release 1.0 is commit 80c2c9f. From a fresh checkout of it with `build/` empty, `make signoff`
 rebuilt both levels to GDS and the hand-off views and gave SIGNOFF PASS at both levels with the
 release bars applied (`runs/release-1.rst`). The project's own checks pass on the same databases but
-one listed field run, and the equivalence proofs of the ECO netlists ran on that build just after. Two items stay open in `signoff/pending`: the size (about 195,800 cells as placed against
-about 138,000, corrected in the specification to what this microarchitecture needs) and two waveform
+one listed field run, and the equivalence proofs of the ECO netlists ran on that build just after.
+Two items stay open in `signoff/pending`: the size (about 195,800 cells as placed against about
+138,000, corrected in the specification to what this microarchitecture needs) and two waveform
 blocks of one 313-segment field run. `doc/release.rst` lists the deliverables, the figures and what
 was run at the release.
 
@@ -27,25 +28,25 @@ own.
 | --- | --- | --- | --- |
 | core clock, branch | 7.742 ns, setup and hold slack >= 0 | +0.378 ns setup, +0.044 ns hold, both modes and every corner (sign-off) | release-1 (80c2c9f) |
 | core clock, top | 7.742 ns, setup and hold slack >= 0 | +0.251 ns setup, +0.066 ns hold, both modes and every corner (sign-off, partitions by their views) | release-1 (80c2c9f) |
-| flat timing through the hierarchy | slack >= 0 | +0.118 ns setup, +0.051 ns hold (`make flat-timing`) | release (80c2c9f) |
-| insertion delay, skew | <= 5.1 ns, <= 0.7 ns through the hierarchy | 3.41 ns and 0.43 ns at the slow corner (flat timing) | release (80c2c9f) |
+| flat timing through the hierarchy | slack >= 0 | +0.118 ns setup, +0.051 ns hold (`make flat-timing`) | release-1 (80c2c9f) |
+| insertion delay, skew | <= 5.1 ns, <= 0.7 ns through the hierarchy | 3.41 ns and 0.43 ns at the slow corner (flat timing) | release-1 (80c2c9f) |
 | throughput | >= 21.52 MS/s | 21.526 MS/s (`FIGURE output_msps`, workload run) | release-1 (80c2c9f) |
-| timing loop rate range | the transmitter's rate, at the reset field length | +-200 ppm acquired and held, pull-in within 8 segments from a quarter symbol (`make field-runs`); `field_fast` misses by two waveform blocks | field-1 (fc9cf75), release (80c2c9f) |
+| timing loop rate range | the transmitter's rate, at the reset field length | +-200 ppm acquired and held, pull-in within 8 segments from a quarter symbol (`make field-runs`); `field_fast` misses by two waveform blocks | field-1 (fc9cf75), release-1 (80c2c9f) |
 | size | about 138,000 cells, 12 SRAMs | **195,844** cells as placed (4 x 38,285 and 42,704), 12 SRAMs; planned size corrected to 195,800 in the specification | route-8 (80c2c9f), size-1 to size-5 |
 | die area at RTL freeze | <= 1,340,000 um2 branch, <= 6,950,000 um2 top | 1,331,193 um2 and 6,890,953 um2 (sign-off goals) | release-1 (80c2c9f) |
 | correlator taps | 64 to 256, nearest to 29,000 cells a partition | 64 taps, 33,676 cells synthesized | route-8 (80c2c9f) |
 | starting utilization | 62% | 62.1% (branch) | route-8 (80c2c9f) |
-| channels | <= 50 um | 9.6 um between columns, 10.08 um between rows (floorplan check) | release (80c2c9f) |
+| channels | <= 50 um | 9.6 um between columns, 10.08 um between rows (floorplan check) | release-1 (80c2c9f) |
 | static IR drop | 2.0% branch, 1.0% top | 0.084% branch, 0.120% top (sign-off) | release-1 (80c2c9f) |
 | power | reported | 216.2 mW on the workload at the typical corner, 43.1 mW a partition | release-1 (80c2c9f) |
-| scan | chains <= 800 flops, every chain shifts | branch 8 chains of 716; top 40 chains, the longest 727 (`make scan-shift`) | release (80c2c9f) |
-| manufacturability rules | 0 of each | branch 0, 0, 0; top 0, 0, 0 with the partitions' routed DEF in place, clock ports counted | release (80c2c9f) |
+| scan | chains <= 800 flops, every chain shifts | branch 8 chains of 716; top 40 chains, the longest 727 (`make scan-shift`) | release-1 (80c2c9f) |
+| manufacturability rules | 0 of each | branch 0, 0, 0; top 0, 0, 0 with the partitions' routed DEF in place, clock ports counted | release-1 (80c2c9f) |
 | DRC, LVS | clean | both levels clean (sign-off) | release-1 (80c2c9f) |
 | loop latencies | <= 15, <= 15, <= 10 cycles | timing loop 9, pilot loop 3 to 4, equalizer error 3 to 9 (RTL assertions, every bench run) | bench (71a1d67) |
 | equivalence | equal | both ECO netlists proved equal to the RTL (`make equivalence-branch`, `make equivalence-top`) | release-1, on the release build at ac1299c |
 | coverage | 90% of lines and branches | top 97.4% and 97.6%, branch 97.9% and 98.0% | release-1 (80c2c9f) |
 | mutants | 85% caught | 90% at both levels (27 of 30), 80% in control logic | release-1 (80c2c9f) |
-| hand-off views | abstract, timing model, pins, rules report | `make handoff`: abstract with the 1,079 reserved tracks open, models at three corners (17, 17 and 15 figures over 1% or 0.5 ps, one optimistic by 0.5 ps), pin table, scan description, rules zero; held by `[[rebuilt]]` | release (80c2c9f) |
+| hand-off views | abstract, timing model, pins, rules report | `make handoff`: abstract with the 1,079 reserved tracks open, models at three corners (17, 17 and 15 figures over 1% or 0.5 ps, one optimistic by 0.5 ps), pin table, scan description, rules zero; held by `[[rebuilt]]` | release-1 (80c2c9f) |
 
 
 ## What is closed and what is open
