@@ -37,9 +37,8 @@ define eqcheck_level
 	@mkdir -p $(EQCHECK_DIR)/$(1)/in
 	@[ -f $(BUILD)/$(1)/$(EQCHECK_STAGE).odb ] || \
 	  { echo "eqcheck-$(1): cannot run: no database $(BUILD)/$(1)/$(EQCHECK_STAGE).odb"; exit 2; }; \
-	echo "$(EQCHECK_STAGE)" > $(EQCHECK_DIR)/$(1)/stage; \
 	echo "eqcheck-$(1): layout netlist of $(EQCHECK_STAGE)"
-	STAGE_ODB=$(BUILD)/$(1)/$$(cat $(EQCHECK_DIR)/$(1)/stage).odb STAGE_NETLIST=$(EQCHECK_DIR)/$(1)/in/layout_full.v \
+	STAGE_ODB=$(BUILD)/$(1)/$(EQCHECK_STAGE).odb STAGE_NETLIST=$(EQCHECK_DIR)/$(1)/in/layout_full.v \
 	  $(LAYPNR) -exit scripts/write_netlist.tcl > $(EQCHECK_DIR)/$(1)/netlist.log 2>&1
 	python3 tools/netlist_drop_outputs.py --top $(1) --port scan_out \
 	  $(EQCHECK_DIR)/$(1)/in/layout_full.v $(EQCHECK_DIR)/$(1)/in/layout.v
@@ -83,7 +82,7 @@ define eqcheck_level
 	  [ $$status -ne 2 ] || echo "eqcheck-$(1) $$step: no answer within $(EQCHECK_WALL_S) s, which fails"; \
 	  [ $$status -eq 0 ] || failed=1; \
 	done; \
-	if [ $$failed -eq 0 ]; then echo "eqcheck-$(1): PASS, the $$(cat stage) netlist equals the RTL"; \
+	if [ $$failed -eq 0 ]; then echo "eqcheck-$(1): PASS, the $(EQCHECK_STAGE) netlist equals the RTL"; \
 	else echo "eqcheck-$(1): FAIL, only exit 0 of both steps passes"; exit 1; fi
 endef
 
