@@ -303,7 +303,8 @@ TOP_FINAL_CHECK = RULES_LEFS="$(TOP_FINAL_LEFS)" RULES_DEF=$(TOP_ECO)/6_final.de
 	CHECK_LEFS="$(TOP_FINAL_LEFS)" CHECK_DEF=$(TOP_ECO)/6_final.def
 
 # SIGNOFF_FLAGS passes options to both whole runs: the release is
-# make signoff SIGNOFF_FLAGS="--release --record".
+# make signoff SIGNOFF_FLAGS=--release. The record is written by runs of its own, since
+# the sign-off command refuses --record in a release run.
 SIGNOFF_FLAGS ?=
 
 signoff: eco-branch views-branch eco-top $(BRANCH)/3_6_place_repair.odb $(TOP)/3_6_place_repair.odb

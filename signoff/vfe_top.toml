@@ -9,7 +9,7 @@ def = "build/flow/vfe_top/eco/results/6_final.def"
 gds = "build/flow/vfe_top/eco/results/6_final.gds"
 
 # The SRAMs are simulated with their read data valid only from the edge after the read, the
-# timing that the wrappers' two-cycle capture assumes, so that an early capture shows
+# timing that the wrappers' two-cycle capture assumes, so that an early capture shows wrong data
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/sram_macros.sv"]
