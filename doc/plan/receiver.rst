@@ -2,12 +2,12 @@ Receiver datapath
 =================
 
 Each receiver has one time base ``time_base``, one combiner ``combiner`` and one phase tracker
-``phase_tracker``. The time base reads the delay buffers of the receiver's branch A and branch B with one
-common strobe, keeps the two read pointers on the same transmitted symbol, and follows the fill of the
+``phase_tracker``, and the two receivers share one weight unit ``comb_weight``. The time base reads the
+delay buffers of the receiver's branch A and branch B with one common strobe, keeps the two read pointers on the same transmitted symbol, and follows the fill of the
 reference buffer so that the output keeps the transmitter's rate. The combiner weights and co-phases the
-two samples and adds them. The phase tracker turns the sum by the phase that the equalizer reports and
-hands the result to the ``eqR_`` port. The model ``model/receiver.py`` implements this chapter cycle by
-cycle and bit for bit.
+two samples and adds them, with weights that the shared weight unit computes from the branches' peaks.
+The phase tracker turns the sum by the phase that the equalizer reports and hands the result to the
+``eqR_`` port. The model ``model/receiver.py`` implements this chapter cycle by cycle and bit for bit.
 
 Cycles are counted at rising edges of ``core_clk``. A signal "in cycle t" is the value that a register
 samples at the end of cycle t. All inputs named below are the values at the module pins, after the
@@ -95,7 +95,7 @@ no earlier than ``tm + 5``, so a load always precedes the strobe that reads its 
    * - ``home``
      - ``ref_gap`` limited to 4 to 508
    * - ages fresh
-     - ``peak_age`` of the reference and of the other branch both below 1024
+     - ``peak_age`` of the reference and of the other branch both below 2048
    * - ``g``
      - ``gap_ref - (age_ref - age_other)``, signed, for the other branch
    * - lock
@@ -104,8 +104,16 @@ no earlier than ``tm + 5``, so a load always precedes the strobe that reads its 
 A load "at home" sets ``rd = (wr - home) mod 512``. An alignment load sets the other branch to
 ``rd_other = (wr_other - g) mod 512``. Both branches then read the same transmitted symbol, because
 ``wr - age`` is the address of the field-sync symbol in each buffer (up to one constant that both branches
-share), so ``rd_other - (wr_other - age_other) = rd_ref - (wr_ref - age_ref)``. Since ages of 1024 or more
-are never used, and a field holds at least 3,328 symbols, both ages then belong to the same field sync.
+share), so ``rd_other - (wr_other - age_other) = rd_ref - (wr_ref - age_ref)``. Ages of 2048 or more
+are never used. A field holds at least 3,328 symbols and the two buffers of a receiver differ by at most
+508 symbols, so two ages that belong to different field syncs differ by at least 2,820, more than any
+two ages below 2048 can. Both ages then belong to the same field sync. ``peak_age`` is 12 bits and
+saturates at 4095, so bit 11 alone decides.
+
+The limit is 2048 rather than 1024 because the reference's age grows while the other branch waits for its
+own peak. At 256 taps, ``REF_GAP`` 508 and branch B 504 symbols after A, ``age_A`` is close to 1,024 at
+the decision that aligns B, and the iterative vectoring unit's result, about 60 cycles later than the
+pipelined one, would push it over and leave B never aligned.
 
 A branch is "output" while the time base requests it (``combine_X``). The time base never loads the read
 pointer of an output branch.
@@ -196,16 +204,16 @@ markers on on-time samples while some branch is active, and 0 otherwise.
 Weights
 ~~~~~~~
 
-The combiner keeps, per branch, the gain and phase of the last found peak (``peak_valid`` and
-``peak_found``). Each new peak starts the weight unit, which computes
+The weight unit keeps, per receiver and branch, the gain and phase of the last found peak (``peak_valid``
+and ``peak_found``). Each new peak marks its receiver as due, and the unit computes for that receiver
 
 - ``wA = floor(16384 * gA / (gA + gB))`` (8192 if both gains are 0) and ``wB = 16384 - wA``,
-- the cosine and sine of each phase from the tracker's ``sincos_gen`` (``cos_X``, ``sin_X``),
+- the cosine and sine of each phase from the receiver's own tracker generator (``cos_X``, ``sin_X``),
 - the single-branch complex weight ``u_X = (cos_X, -sin_X)``,
 - the two-branch complex weight ``d_X = (floor(w_X * cos_X / 16384), floor(-w_X * sin_X / 16384))``,
 
-and stores them all as the pending set in one cycle. A field boundary copies the pending set to the field
-set. The weight of a sample follows from its active flags:
+and writes them all as the receiver's pending set in one cycle. The combiner copies the pending set to its
+field set at a field boundary. The weight of a sample follows from its active flags:
 
 .. list-table::
    :header-rows: 1
@@ -246,10 +254,65 @@ first sample. At a field boundary the
 weights come from the pending set, and otherwise from the field set, so a drop within a field gives the
 remaining branch its single-branch weight of the present field on the same sample.
 
-The weight unit runs one step per cycle: a start cycle that latches the gains and phases, 15 cycles of
-restoring division, then for A and then B a sine/cosine request (held until granted), the wait for its
-result and two 15-cycle shift-and-add products, and a final cycle that writes the pending set. A peak
-that arrives while the unit runs starts it again when it is done.
+Weight unit
+~~~~~~~~~~~
+
+One ``comb_weight`` is placed in ``vfe_top`` between the two receivers. It runs one step per cycle, for
+one receiver at a time, the owner. In a start cycle the idle unit takes a due receiver as owner, clears its
+due flag and latches its two gains and phases. If both receivers are due, the one not served last goes
+first. A run then takes, counted from the start cycle c:
+
+.. list-table:: Run of the weight unit
+   :header-rows: 1
+
+   * - cycles
+     - step
+   * - c
+     - start: owner, gains and phases latched, ``gA + gB`` formed
+   * - c + 1 to c + 15
+     - restoring division, one quotient bit a cycle
+   * - c + 16 to c + 16 + wA
+     - sine/cosine request for A's phase to the owner's tracker, held until granted (wA cycles of wait)
+   * - next 8 cycles
+     - the generator's latency, the result is taken in the eighth
+   * - next 30 cycles
+     - ``wA * cos_A`` and then ``-wA * sin_A`` by shift and add, 15 cycles each
+   * - next 39 + wB cycles
+     - the same for B
+   * - c + 94 + wA + wB
+     - the owner's pending set is written
+
+A run therefore takes 95 + wA + wB cycles, and each wait is at most 3 cycles (see Rotation), so at most
+101. The tracker of the other receiver sees no request. A peak that arrives during a run marks its
+receiver due again, and only the latest peak of each branch is kept, so a receiver whose peak arrives while
+its own run is under way gets a second run with the new values.
+
+The new weights of a peak at the unit's pins in cycle p are in the pending set
+
+- from cycle p + 96 + wA + wB when the unit is idle (at most p + 102),
+- from at most p + 203 when the other receiver's run starts first,
+- from at most p + 303 in the worst case: the peak comes in the start cycle of its own receiver's run,
+  which takes the old values, the other receiver is due, and its own second run comes third.
+
+The deadline is the next field boundary of the receiver's reference, where the combiner copies the
+pending set. Weights written after it are used a field later. At ``REF_GAP`` 256 the reference's field
+boundary comes before the peak of the same field sync (810 cycles before it for receiver 0 in the
+workload case, from ``model/vfe.py``), so the weights of a field's peaks are used from the next field's
+boundary, more than 39,000 cycles after even the latest commit. The wait decides the field only where a
+commit falls close to a boundary, which a unit of its own also meets, and sharing moves that edge by at
+most one run of the other receiver, 101 cycles or under 9 symbols. In the workload case receiver 0's second peak and receiver 1's
+first come one cycle apart, so the two receivers do ask at once in normal operation. The unit's load is
+at most four runs a field, two per receiver, about 400 cycles in a field of at least 3,328 symbols
+(about 40,000 cycles).
+
+The unit has no configuration. A core reset returns it to idle with both receivers not due and both
+pending sets zero, and ``tracker_enable``, ``combine_enable`` or a reference change in mid-run have no
+effect on the run, because the generator serves requests whether or not the tracker is on.
+
+The receiver select acts only on the start cycle's loads (gains, phases, ``gA + gB``), on the request
+and result of the owner's tracker, and on the write enable of the pending sets. The division's loop, from
+the remainder through the compare and subtract with ``gA + gB`` back to the remainder, reads only the
+unit's working registers, which hold the owner's values, so no select lies on it.
 
 Arithmetic
 ~~~~~~~~~~
@@ -303,6 +366,33 @@ products ``y_i * cos``, ``y_q * sin``, ``y_q * cos`` and ``y_i * sin`` are forme
 ``theta_used`` moves to the final stage with z_i. Samples are at least 5 cycles apart, so the multiplier
 is free for the next sample.
 
+The generator also serves the weight unit's requests (``cophase_request``). It takes a new input at
+least 2 cycles after the last one, because each of its four stages holds a sample for two cycles, so a
+request is granted only in a cycle in which no combined sample can claim the first stage: no
+``comb_start`` in the cycle before, the cycle itself or the cycle after. The tracker knows ``comb_start``
+ahead from the time base's read strobe (``read_strobe``), which ``comb_start`` follows by exactly 8
+cycles, and keeps the strobes of the last 7 cycles, so that the cycle after is always known. With
+combined samples in cycles s and s + n, the free cycles are
+
+.. list-table:: Grant cycles between two combined samples
+   :header-rows: 1
+
+   * - spacing n
+     - cycles in which a request can be granted
+   * - 5
+     - s + 2, s + 3
+   * - 6
+     - s + 2, s + 3, s + 4
+   * - 7
+     - s + 2, s + 3, s + 4, s + 5
+
+The busy cycles s - 1, s and s + 1 are never more than 3 in a row, so a request waits at most 3 cycles.
+While reading is disabled there are no combined samples, and a request is granted in the cycle it is
+raised. The result comes 8 cycles after the grant with ``cophase_valid``. The main rotation's request
+keeps its cycle, so the loop's latency is unchanged. Assertions check that ``comb_start`` comes exactly 8
+cycles after ``read_strobe``, that no two inputs of the generator are less than 2 cycles apart, and that a
+grant never meets a ``comb_start``.
+
 The final stage applies what the main rotation has not caught up with. In the cycle before a sample's
 final stage the tracker computes
 
@@ -335,7 +425,8 @@ final stage, which holds every error up to 3 cycles before the sample leaves the
 Ports
 -----
 
-All three modules have ``core_clk`` and ``core_rst_n`` first. Names with ``a_`` and ``b_`` are per branch.
+All four modules have ``core_clk`` and ``core_rst_n`` first. Names with ``a_`` and ``b_`` are per branch.
+The weight unit's ports are packed arrays indexed by receiver R.
 
 .. list-table:: ``time_base``
    :header-rows: 1
@@ -412,22 +503,18 @@ All three modules have ``core_clk`` and ``core_rst_n`` first. Names with ``a_`` 
      - in
      - 1 each
      - branch markers
-   * - ``a_peak_valid``, ``a_peak_found``, ``a_peak_phase``, ``a_peak_gain``, and likewise ``b_``
-     - in
-     - 1, 1, 16, 16
-     - branch peak results
    * - ``a_combine``, ``b_combine``, ``reference_valid``, ``reference_b``
      - in
      - 1
      - time base
-   * - ``cophase_request``, ``cophase_angle``
-     - out
-     - 1, 16
-     - phase tracker
-   * - ``cophase_grant``, ``cophase_valid``, ``cophase_cos``, ``cophase_sin``
+   * - ``pending_single_a_re``, ``pending_single_a_im``, and likewise ``single_b``, ``double_a``, ``double_b``
      - in
-     - 1, 1, 16, 16
-     - phase tracker
+     - 16 each, signed
+     - the receiver's pending set in ``comb_weight``
+   * - ``pending_weight_a``, ``pending_weight_b``
+     - in
+     - 15
+     - the receiver's pending set in ``comb_weight``
    * - ``a_active``, ``b_active``
      - out
      - 1
@@ -468,6 +555,10 @@ All three modules have ``core_clk`` and ``core_rst_n`` first. Names with ``a_`` 
      - in
      - 1, 10
      - ``eqR_phase_valid``, ``eqR_phase_err`` after their port register
+   * - ``read_strobe``
+     - in
+     - 1
+     - time base ``tb_rd_strobe``
    * - ``comb_start``, ``comb_valid``, ``comb_i``, ``comb_q``, ``comb_seg_sync``, ``comb_field_sync``
      - in
      -
@@ -475,11 +566,11 @@ All three modules have ``core_clk`` and ``core_rst_n`` first. Names with ``a_`` 
    * - ``cophase_request``, ``cophase_angle``
      - in
      - 1, 16
-     - combiner
+     - weight unit, bit R of the request
    * - ``cophase_grant``, ``cophase_valid``, ``cophase_cos``, ``cophase_sin``
      - out
      - 1, 1, 16, 16
-     - combiner
+     - weight unit, index R
    * - ``eq_valid``, ``eq_i``, ``eq_q``, ``eq_seg_sync``, ``eq_field_sync``
      - out
      - 1, 12, 12, 1, 1
@@ -488,6 +579,46 @@ All three modules have ``core_clk`` and ``core_rst_n`` first. Names with ``a_`` 
      - out
      - 16
      - ``RX_PHASE``
+
+.. list-table:: ``comb_weight``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - connects to
+   * - ``a_peak_valid``, ``a_peak_found``, and likewise ``b_``
+     - in
+     - 2 (one bit per receiver)
+     - peak results of branches 2R and 2R + 1
+   * - ``a_peak_phase``, ``a_peak_gain``, and likewise ``b_``
+     - in
+     - 2 x 16
+     - peak results of branches 2R and 2R + 1
+   * - ``cophase_request``
+     - out
+     - 2
+     - bit R to phase tracker R, at most one bit set
+   * - ``cophase_angle``
+     - out
+     - 16
+     - both phase trackers
+   * - ``cophase_grant``, ``cophase_valid``
+     - in
+     - 2
+     - phase tracker R
+   * - ``cophase_cos``, ``cophase_sin``
+     - in
+     - 2 x 16, signed
+     - phase tracker R
+   * - ``pending_single_a_re`` and the other pending parts
+     - out
+     - 2 x 16, signed
+     - combiner R
+   * - ``pending_weight_a``, ``pending_weight_b``
+     - out
+     - 2 x 15
+     - combiner R
 
 The time base does not use ``buf_rd_addr`` or ``buf_rd_half``, since it keeps its own copy of the read
 pointers. They stay available to the testbench.
@@ -504,12 +635,32 @@ Latencies
      - 8
    * - ``comb_start`` to ``comb_valid`` (equal to ``SINCOS_LATENCY``)
      - 8
+   * - ``tb_rd_strobe`` at the time base to ``comb_start``
+     - 8
+   * - ``cophase_request`` to ``cophase_grant``
+     - 0 to 3
+   * - ``cophase_grant`` to ``cophase_valid``
+     - 8
+   * - start of a weight run to the pending set, with grant waits wA and wB
+     - 95 + wA + wB, at most 101
+   * - peak at ``comb_weight`` to the pending set
+     - at most 102 with the unit idle, at most 303
    * - ``comb_valid`` to ``eq_valid`` (the final stage, before the port register)
      - 8
    * - ``eqR_phase_err`` at the pin to the first output sample at the pin that carries it
      - 3 to 9, at most 10
    * - midway strobe to the loads of its symbol decision
      - 4
+
+Size
+----
+
+A trial synthesis of release 1.0's RTL (``make synth-top``) gives 2,404 and 2,385 cells for the two weight
+units, of which 223 flops per receiver (the last peaks, the due flag and the pending set) must stay per
+receiver in the shared unit. The shared unit adds the receiver select of 64 gain and phase bits at the
+start, of 34 result bits from the trackers, and the owner and last-served flags. We expect about 1,800
+cells saved. Each tracker gains 7 flops of read strobes and a few gates for its grant, about 20 cells;
+the generator's own saving is given in the pilot loop chapter.
 
 Integration
 -----------
@@ -522,7 +673,11 @@ The receiver relies on these properties of ``vfe_top``:
 - ``eqR_phase_err`` and ``eqR_phase_valid`` pass exactly one port register before ``phase_tracker``;
 - ``eq_valid``, ``eq_i``, ``eq_q`` and the markers pass exactly one port register to the pins, which is the
   output register of the final stage. Any further register breaks the 10-cycle bound;
-- ``combiner`` and ``phase_tracker`` are wired to each other by the ``cophase_`` and ``comb_`` ports.
+- ``combiner`` and ``phase_tracker`` are wired to each other by the ``comb_`` ports, ``comb_weight`` to
+  both trackers by the ``cophase_`` ports and to both combiners by the pending sets;
+- the time base's ``tb_rd_strobe`` reaches the combiner as ``comb_start`` exactly 8 cycles later: one top
+  register, the branch's input register, the delay buffer's 4-cycle read, the branch's port register and
+  the edge-strip register. ``phase_tracker`` asserts it, because its grants rely on it.
 
 The combiner's latency must equal ``SINCOS_LATENCY``; ``phase_tracker`` asserts it.
 
@@ -557,11 +712,22 @@ delay-buffer model, with the top's registers on both sides. It exits non-zero on
    * - single errors every 37 cycles at the largest gains
      - every arrival phase against the sample grid, first carrying sample at the port 3 to 9 cycles
        after the error
+   * - ``REF_GAP`` 508, B later by 504, peaks reported as late as at 256 taps with the iterative vectoring
+       unit
+     - B is aligned and combined, with ``age_A`` between 1,024 and 2,047 at the aligning decision
+   * - two receivers on one weight unit, peaks in the same cycle and during a run
+     - each pending set equals that of a unit of its own, and is written within the bounds of Weight unit
+   * - every case
+     - no grant within one cycle of a ``comb_start``
 
 The RTL assertions cover the error bound, the latency match of the combiner and ``sincos_gen``, the
-proportional step against ``pi_filter``, coinciding branch samples, and loads that never meet a strobe or
-a requested branch. The RTL was compared with the model cycle by cycle on traces of the same cases in
-Verilator, and the model was seen to fail each check of the self-test once on a broken input
-(``--inject``; ``--inject unwritten`` reads without the hold after reset). The four-state check of the top
-sees no unknown equalizer sample once the hold is in place, and saw unknown samples from cycle 39 without
-it.
+proportional step against ``pi_filter``, coinciding branch samples, loads that never meet a strobe or a
+requested branch, ``comb_start`` 8 cycles after the read strobe, generator inputs at least 2 cycles apart,
+grants away from ``comb_start``, and at most one request of the weight unit at a time. The RTL was
+compared with the model cycle by cycle on traces of the same cases in Verilator, and the model was seen
+to fail each check of the self-test once on a broken input (``--inject``; ``--inject unwritten`` reads
+without the hold after reset). The four-state check of the top sees no unknown equalizer sample once the
+hold is in place, and saw unknown samples from cycle 39 without it.
+
+The locked testbench runs at the design's 64 taps and ``REF_GAP`` 256, so it cannot reach the ages of the
+widest setting, and the self-test covers the freshness limit there.
