@@ -22,9 +22,11 @@ NONE, REF_A, REF_B = 0, 1, 2
 GAP_LOW = 4
 GAP_HIGH = 508
 WRITTEN_LIMIT = 511
-AGE_FRESH = 1024
+AGE_FRESH = 2048
 ONE = 16384
 COMB_LATENCY = 8
+STROBE_LEAD = 8
+SINCOS_SPACING = 2
 PT_ERR_W = 12
 PT_OUT_W = 24
 TWO_PI_4096 = 25736
@@ -271,11 +273,30 @@ class TimeBase:
 
 
 class WeightUnit:
-    """Sequential weight computation: division, sine/cosine requests and shift-and-add products."""
+    """Weight unit shared by the receivers: one run at a time for its owner, the due receiver not served
+    last first, with the sine/cosine requests on the owner's tracker."""
 
-    def __init__(self):
+    _open = None
+
+    @classmethod
+    def join(cls):
+        """A unit and port for a receiver made without one. Receivers made one after the other share a
+        unit in pairs, as vfe_top places receivers 0 and 1 on one unit."""
+        if cls._open is None:
+            cls._open = cls(2)
+            return cls._open, 0
+        unit, cls._open = cls._open, None
+        return unit, 1
+
+    def __init__(self, receivers=2):
+        self.receivers = receivers
         self.state = W_IDLE
         self.count = 0
+        self.owner = 0
+        self.peak_gain = [[0, 0] for _ in range(receivers)]
+        self.peak_phase = [[0, 0] for _ in range(receivers)]
+        self.due = [0] * receivers
+        self.pending = [empty_set() for _ in range(receivers)]
         self.gain = [0, 0]
         self.phase = [0, 0]
         self.remainder = 0
@@ -290,20 +311,46 @@ class WeightUnit:
         self.single = [(0, 0), (0, 0)]
         self.double = [(0, 0), (0, 0)]
         self.request = 0
+        self.collected = {}
 
-    def outputs(self):
-        return {"cophase_request": self.request, "cophase_angle": self.phase[self.select]}
+    def outputs(self, port):
+        return {"cophase_request": int(self.request and self.owner == port),
+                "cophase_angle": self.phase[self.select]}
 
-    def update(self, dirty, gains, phases, grant, cophase_valid, cos, sin):
-        """Returns (clear_dirty, commit) where commit is the new pending set or None."""
-        clear = 0
-        commit = None
+    def collect(self, port, inp, tracker):
+        """One receiver's pins in this cycle; the unit steps once every receiver has given its own."""
+        self.collected[port] = (inp, tracker)
+        if len(self.collected) == self.receivers:
+            self.update(self.collected)
+            self.collected = {}
+
+    def update(self, pins):
+        next_gain = [list(g) for g in self.peak_gain]
+        next_phase = [list(ph) for ph in self.peak_phase]
+        next_due = list(self.due)
+        captured = [0] * self.receivers
+        for r, (inp, _) in pins.items():
+            for x, name in enumerate("ab"):
+                if inp[name + "_peak_valid"] and inp[name + "_peak_found"]:
+                    next_gain[r][x] = inp[name + "_peak_gain"]
+                    next_phase[r][x] = inp[name + "_peak_phase"]
+                    captured[r] = 1
+        tracker = pins[self.owner][1]
+        grant, valid = tracker["cophase_grant"], tracker["cophase_valid"]
+        cos, sin = tracker["cophase_cos"], tracker["cophase_sin"]
+
+        pick = None
+        if self.state == W_IDLE and any(self.due):
+            due = [r for r in range(self.receivers) if self.due[r]]
+            pick = due[0] if len(due) == 1 else 1 - self.owner
+
         state = self.state
         if state == W_IDLE:
-            if dirty:
-                clear = 1
+            if pick is not None:
+                gains = self.peak_gain[pick]
+                self.owner = pick
                 self.gain = list(gains)
-                self.phase = list(phases)
+                self.phase = list(self.peak_phase[pick])
                 self.total = gains[0] + gains[1]
                 self.remainder = gains[0] >> 1
                 self.quotient = 0
@@ -330,7 +377,7 @@ class WeightUnit:
                 self.request = 0
                 self.state = W_WAIT
         elif state == W_WAIT:
-            if cophase_valid:
+            if valid:
                 self.cos = cos
                 self.sin = sin
                 self.acc = 0
@@ -359,12 +406,18 @@ class WeightUnit:
                     else:
                         self.state = W_COMMIT
         elif state == W_COMMIT:
-            commit = {
+            self.pending[self.owner] = {
                 "single": list(self.single), "double": list(self.double), "weight": list(self.weight),
             }
             self.select = 0
             self.state = W_IDLE
-        return clear, commit
+
+        for r in range(self.receivers):
+            if captured[r]:
+                next_due[r] = 1
+            elif pick == r:
+                next_due[r] = 0
+        self.peak_gain, self.peak_phase, self.due = next_gain, next_phase, next_due
 
 
 def empty_set():
@@ -387,7 +440,6 @@ class Combiner:
         self.locked = 0
         self.parity = 0
         self.status_weight = [0, 0]
-        self.pending = empty_set()
         self.field = empty_set()
         self.weights = (0, 0, 0, 0)
         self.marker1 = (0, 0)
@@ -398,10 +450,6 @@ class Combiner:
         self.acc = [0, 0]
         self.out_valid = 0
         self.out_marker = (0, 0)
-        self.gain = [0, 0]
-        self.peak_phase = [0, 0]
-        self.dirty = 0
-        self.unit = WeightUnit()
 
     def outputs(self, inp):
         out = {
@@ -415,23 +463,9 @@ class Combiner:
             "status_parity": self.parity,
             "status_weight_a": self.status_weight[0], "status_weight_b": self.status_weight[1],
         }
-        out.update(self.unit.outputs())
         return out
 
-    def update(self, inp, tb, pt):
-        # peak capture
-        next_gain, next_phase = list(self.gain), list(self.peak_phase)
-        captured = 0
-        for x, name in enumerate("ab"):
-            if inp[name + "_peak_valid"] and inp[name + "_peak_found"]:
-                next_gain[x] = inp[name + "_peak_gain"]
-                next_phase[x] = inp[name + "_peak_phase"]
-                captured = 1
-        clear, commit = self.unit.update(self.dirty, self.gain, self.peak_phase, pt["cophase_grant"],
-                                         pt["cophase_valid"], pt["cophase_cos"], pt["cophase_sin"])
-        next_dirty = 1 if captured else (0 if clear else self.dirty)
-        next_pending = commit if commit is not None else self.pending
-
+    def update(self, inp, tb, pending):
         # input stage
         next_sample, next_toggle, next_in_ontime = self.sample, self.toggle, self.in_ontime
         if inp["a_out_valid"]:
@@ -464,9 +498,9 @@ class Combiner:
                 else:
                     next_active = [self.active[x] & combine[x] for x in range(2)]
                 next_pass_b = int(tb["reference_valid"] and tb["reference_b"])
-            weight_set = self.pending if boundary else self.field
+            weight_set = pending if boundary else self.field
             if boundary:
-                next_field = self.pending
+                next_field = pending
             any_active = next_active[0] or next_active[1]
             if next_active[0] and next_active[1]:
                 ca, cb = weight_set["double"]
@@ -515,7 +549,6 @@ class Combiner:
         next_marker2 = self.marker1 if self.phase[2] else self.marker2
         next_out_marker = self.marker2 if self.phase[5] else self.out_marker
 
-        self.gain, self.peak_phase, self.dirty, self.pending = next_gain, next_phase, next_dirty, next_pending
         self.sample, self.toggle, self.in_ontime = next_sample, next_toggle, next_in_ontime
         self.active, self.field, self.weights, self.marker1 = next_active, next_field, next_weights, next_marker1
         self.weighted_a, self.weighted_b, self.locked = next_weighted_a, next_weighted_b, next_locked
@@ -541,6 +574,8 @@ class PhaseTracker:
         self.step_valid = 0
         self.tags = [0] * SINCOS_LATENCY
         self.sincos = [None] * SINCOS_LATENCY
+        self.strobes = [0] * (STROBE_LEAD - 1)
+        self.starts = [0] * (SINCOS_SPACING - 1)
         self.fifo = [0, 0]
         self.fifo_write = 0
         self.fifo_read = 0
@@ -554,8 +589,14 @@ class PhaseTracker:
         self.clamped = 0
         self.final = 0
 
+    def claimed(self, comb):
+        """A combined sample enters the generator within SINCOS_SPACING - 1 cycles of this one. Strobe
+        k cycles ago (strobes[k - 1]) starts a sample STROBE_LEAD - k cycles from now."""
+        near = [self.starts[d - 1] or self.strobes[STROBE_LEAD - d - 1] for d in range(1, SINCOS_SPACING)]
+        return bool(comb["comb_start"]) or any(near)
+
     def outputs(self, inp, comb):
-        grant = int(comb["cophase_request"] and not comb["comb_start"])
+        grant = int(comb["cophase_request"] and not self.claimed(comb))
         result = self.sincos[-1]
         aux = self.tags[-1]
         cos, sin = (result if result is not None else (0, 0))
@@ -580,7 +621,7 @@ class PhaseTracker:
         err = -signed(inp["phase_err"], 10)
         return err, pi_step(err, inp["gain_p"], PT_ERR_W, PT_OUT_W)
 
-    def update(self, inp, comb, out):
+    def update(self, inp, comb, out, read_strobe):
         enable = inp["tracker_enable"]
         valid = int(inp["phase_valid"] and enable)
         err, prop = self.proportional(inp)
@@ -643,6 +684,8 @@ class PhaseTracker:
         self.theta = next_theta
         self.delta, self.clamped = next_delta, next_clamped
         self.sincos, self.tags = next_sincos, next_tags
+        self.strobes = [read_strobe] + self.strobes[:-1]
+        self.starts = [start] + self.starts[:-1]
         self.fifo, self.fifo_write, self.fifo_read = next_fifo, next_fifo_write, next_fifo_read
         self.hold, self.theta_used = next_hold, next_theta_used
         self.z, self.v = next_z, next_v
@@ -651,9 +694,14 @@ class PhaseTracker:
 
 
 class Receiver:
-    """One receiver at the pins of its three modules; step() is one core_clk cycle."""
+    """One receiver at the pins of its three modules and its port of the weight unit; step() is one
+    core_clk cycle. The receivers that share a unit are stepped one after the other in each cycle."""
 
-    def __init__(self):
+    def __init__(self, weights=None, port=0):
+        if weights is None:
+            weights, port = WeightUnit.join()
+        self.weights = weights
+        self.port = port
         self.tb = TimeBase()
         self.comb = Combiner()
         self.pt = PhaseTracker()
@@ -661,14 +709,16 @@ class Receiver:
     def step(self, inp):
         tb_out = self.tb.outputs()
         comb_out = self.comb.outputs(inp)
+        comb_out.update(self.weights.outputs(self.port))
         pt_out = self.pt.outputs(inp, comb_out)
         out = {}
         out.update(tb_out)
         out.update(comb_out)
         out.update(pt_out)
         self.tb.update(inp, (comb_out["a_active"], comb_out["b_active"]))
-        self.comb.update(inp, tb_out, pt_out)
-        self.pt.update(inp, comb_out, pt_out)
+        self.comb.update(inp, tb_out, self.weights.pending[self.port])
+        self.pt.update(inp, comb_out, pt_out, tb_out["tb_rd_strobe"])
+        self.weights.collect(self.port, inp, pt_out)
         return out
 
 
@@ -834,7 +884,7 @@ class Scenario:
     def __init__(self, a, b, seed=1, error_rate=0.0, error_size=40, **settings):
         self.a = a
         self.b = b
-        self.rx = Receiver()
+        self.rx = Receiver(WeightUnit(1), 0)
         self.settings = settings
         self.random = random.Random(seed)
         self.error_rate = error_rate
@@ -854,6 +904,9 @@ class Scenario:
         self.unwritten_due = None
         self.unwritten_used = 0
         self.first_output = None
+        self.grants = []
+        self.starts = set()
+        self.align_ages = []
 
     def fail(self, text):
         if len(self.failures) < 10:
@@ -894,6 +947,13 @@ class Scenario:
                 self.errors.append((self.cycle, err, inp["gain_p"], inp["gain_i"]))
             if out["tb_rd_strobe"]:
                 self.strobes.append(self.cycle)
+            if out["comb_start"]:
+                self.starts.add(self.cycle)
+            if out["cophase_grant"]:
+                self.grants.append(self.cycle)
+            # ages of the snapshot behind a decision that requests B, still held when it shows
+            if out["b_combine"] and not (self.last_out or {}).get("b_combine"):
+                self.align_ages.append(tuple(self.rx.tb.snap["age"]))
             for x, name in enumerate("ab"):
                 if out[name + "_rd_load"]:
                     self.loads[x].append(self.cycle)
@@ -919,6 +979,14 @@ class Scenario:
             if n % 2 == 0 and s != 6:
                 self.fail("on-time to midway spacing %d at strobe %d" % (s, n))
         return spacings
+
+    def check_grants(self):
+        """No weight request is granted within SINCOS_SPACING - 1 cycles of a combined sample."""
+        for g in self.grants:
+            near = [g + d for d in range(1 - SINCOS_SPACING, SINCOS_SPACING) if g + d in self.starts]
+            if near:
+                self.fail("grant in cycle %d next to the combined sample of cycle %d" % (g, near[0]))
+                break
 
     def check_alignment(self):
         if self.both_samples == 0:
@@ -973,10 +1041,111 @@ def scenario_align(delay_b, cycles=260000, **kw):
     return settle(a, b, cycles, **kw)
 
 
+def weights_of(gains, phases):
+    """Pending set of a peak pair, from the formulas of the specification."""
+    total = gains[0] + gains[1]
+    weight_a = 8192 if total == 0 else (ONE * gains[0]) // total
+    weight = [weight_a, ONE - weight_a]
+    single, double = [], []
+    for x in range(2):
+        cos, sin = int(COS_TABLE[phases[x]]), int(SIN_TABLE[phases[x]])
+        single.append((cos, -sin))
+        double.append(((weight[x] * cos) >> 14, (-weight[x] * sin) >> 14))
+    return {"single": single, "double": double, "weight": weight}
+
+
+def shared_weights(break_select=False, cycles=40000, seed=5):
+    """Drive one unit with two receivers' peaks and stand-in trackers, and check every pending set
+    against the formulas and every commit against the bounds of the weight unit's schedule."""
+    rnd = random.Random(seed)
+    unit = WeightUnit(2)
+    failures = []
+    peaks = {}
+    for _ in range(40):
+        c = rnd.randrange(10, cycles - 1000)
+        peaks.setdefault(c, {})[rnd.randrange(2)] = [rnd.randrange(2)]
+    # both receivers in one cycle, and a peak in the start cycle of a run (found below)
+    peaks[20] = {0: [0, 1], 1: [0, 1]}
+    lines = [[None] * SINCOS_LATENCY for _ in range(2)]
+    latched = [{"gain": [0, 0], "phase": [0, 0]} for _ in range(2)]
+    last_peak = [None, None]
+    waiting = [[], []]
+    delays = []
+    pending_seen = [unit.pending[0], unit.pending[1]]
+    run_start = [None, None]
+    forced = False
+    for cycle in range(cycles):
+        pins = {}
+        start_now = unit.state == W_IDLE and any(unit.due)
+        for r in range(2):
+            inp = {"a_peak_valid": 0, "a_peak_found": 0, "a_peak_gain": 0, "a_peak_phase": 0,
+                   "b_peak_valid": 0, "b_peak_found": 0, "b_peak_gain": 0, "b_peak_phase": 0}
+            branches = peaks.get(cycle, {}).get(r, [])
+            if not forced and start_now and unit.due[1 - r] and unit.due[r] and r == (1 - unit.owner):
+                branches, forced = [0], True
+            for x in branches:
+                name = "ab"[x]
+                inp[name + "_peak_valid"] = inp[name + "_peak_found"] = 1
+                inp[name + "_peak_gain"] = rnd.randrange(1 << 16) if rnd.random() > 0.05 else 0
+                inp[name + "_peak_phase"] = rnd.randrange(1 << 16)
+                latched[r]["gain"][x] = inp[name + "_peak_gain"]
+                latched[r]["phase"][x] = inp[name + "_peak_phase"]
+            if branches:
+                waiting[r].append((cycle, {"gain": list(latched[r]["gain"]),
+                                           "phase": list(latched[r]["phase"])}))
+            # stand-in tracker: combined samples 6, 6, 5, 7 cycles apart, busy within one cycle of each
+            busy = (cycle % 24) in (23, 0, 1, 5, 6, 7, 11, 12, 16, 17, 18, 22)
+            out = unit.outputs(r)
+            grant = int(out["cophase_request"] and not busy)
+            result = lines[r][-1]
+            pins[r] = (inp, {"cophase_grant": grant, "cophase_valid": int(result is not None),
+                             "cophase_cos": result[0] if result else 0,
+                             "cophase_sin": result[1] if result else 0})
+            angle = out["cophase_angle"]
+            lines[r] = [(int(COS_TABLE[angle]), int(SIN_TABLE[angle])) if grant else None] + lines[r][:-1]
+        if break_select:
+            unit.owner = 0 if unit.state == W_COMMIT else unit.owner
+        unit.update(pins)
+        if start_now:
+            run_start[unit.owner] = cycle
+        for r in range(2):
+            if unit.pending[r] is not pending_seen[r]:
+                pending_seen[r] = unit.pending[r]
+                if run_start[r] is None:
+                    failures.append("receiver %d written in cycle %d before any run of its own" % (r, cycle))
+                    continue
+                done = [(p, v) for p, v in waiting[r] if p < run_start[r]]
+                if not done:
+                    failures.append("receiver %d written in cycle %d with no peak before its run" % (r, cycle))
+                    continue
+                p, values = done[-1]
+                if unit.pending[r] != weights_of(values["gain"], values["phase"]):
+                    failures.append("receiver %d pending set of cycle %d differs from the formulas" % (r, cycle))
+                for q, _ in done:
+                    delays.append((cycle + 1 - q, r, q))
+                waiting[r] = [(q, v) for q, v in waiting[r] if q >= run_start[r]]
+    for r in range(2):
+        if waiting[r]:
+            failures.append("receiver %d: peaks %s never written" % (r, [q for q, _ in waiting[r]]))
+    worst = max(d for d, _, _ in delays)
+    if worst > 303:
+        failures.append("a peak written %d cycles after it came" % worst)
+    if not forced or worst <= 203:
+        failures.append("the worst case was not reached (longest %d cycles)" % worst)
+    first = sorted(d for d, _, q in delays if q == 20)
+    if len(first) != 2 or first[0] > 102 or first[1] > 203:
+        failures.append("peaks in the same cycle written after %s cycles" % first)
+    return failures, worst, first
+
+
 def selftest(inject=None):
     results = []
+    if inject == "grant":
+        # the grant of release 1.0, which looks only at the present cycle
+        PhaseTracker.claimed = lambda self, comb: bool(comb["comb_start"])
 
     def report(name, sc, extra=""):
+        sc.check_grants()
         ok = not sc.failures
         results.append((name, ok))
         print("%-28s %s %s" % (name, "pass" if ok else "FAIL", extra))
@@ -1118,6 +1287,30 @@ def selftest(inject=None):
         sc.fail("first carrying sample at offsets %s" % sorted(phases))
     report("tracker bound", sc, "(%d samples, offsets %s)" % (checked, sorted(phases)))
 
+    # widest setting: REF_GAP 508, B 504 symbols after A, and peaks reported 525 symbols after their
+    # field sync, so that A's age at the aligning decision passes 1024 as at 256 taps with the iterative
+    # vectoring unit
+    global AGE_FRESH
+    if inject == "fresh":
+        AGE_FRESH = 1024
+    a = StandInBranch(delay=0, phase=9000, gain=3000, report_lag=525)
+    b = StandInBranch(delay=504, phase=40000, gain=1000, lock_after=3, report_lag=525)
+    sc = settle(a, b, 200000, ref_gap=508)
+    AGE_FRESH = 2048
+    sc.check_alignment()
+    ages = sc.align_ages[:1]
+    if not ages or not 1024 <= ages[0][0] < 2048:
+        sc.fail("ages at the aligning decision %s, not A's between 1024 and 2047" % ages)
+    report("widest gap d=504", sc, "(ages %s, %d combined samples)" % (ages, sc.both_samples))
+
+    # one weight unit for two receivers: peaks at once, during runs and in a run's start cycle
+    failures, worst, first = shared_weights(inject == "share")
+    print("%-28s %s (peaks in one cycle written after %s cycles, longest %d)"
+          % ("shared weight unit", "FAIL" if failures else "pass", first, worst))
+    for f in failures[:10]:
+        print("    " + f)
+    results.append(("shared weight unit", not failures))
+
     failed = [name for name, ok in results if not ok]
     print("%d of %d passed" % (len(results) - len(failed), len(results)))
     return 1 if failed else 0
@@ -1126,7 +1319,7 @@ def selftest(inject=None):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--selftest", action="store_true", help="run the self-test")
-    parser.add_argument("--inject", help="break one check on purpose: align, edge, rate, bound, unwritten")
+    parser.add_argument("--inject", help="break one check on purpose: align, edge, rate, bound, unwritten, grant, fresh, share")
     args = parser.parse_args()
     if args.selftest:
         return selftest(args.inject)
