@@ -54,9 +54,11 @@ read, so the slots never overrun at the allowed input spacing of 4 cycles or mor
 Sine and cosine generator
 -------------------------
 
-``sincos_gen`` is a rotation-mode CORDIC, fully pipelined with one result per cycle and a latency of
-``SINCOS_LATENCY`` = 8 cycles from ``in_valid`` to ``out_valid``. The iteration (direction from the
-sign of the remaining angle, shift-and-add on x and y, table arctangent on z) follows the article
+``sincos_gen`` is a rotation-mode CORDIC with a latency of ``SINCOS_LATENCY`` = 8 cycles from
+``in_valid`` to ``out_valid``. It is folded: after the input register and a fixed start step, three
+stages each hold a sample for two cycles and do two iterations in each cycle, so a new sample can enter
+every 2 cycles. The iteration (direction from the sign of the remaining angle, shift-and-add on x and
+y, table arctangent on z) follows the article
 "基於CORDIC算法的32位浮點三角超越函數之正餘弦函數的FPGA實現" (FPGA implementation of sine and cosine
 of 32-bit floating-point trigonometric functions with the CORDIC algorithm, 電子產品世界, 2020),
 section "CORDIC內部結構" (CORDIC internal structure). Its section "前置處理單元" (pre-processing unit)
@@ -72,9 +74,9 @@ Steps, for a phase p:
    [-2^13, 2^13), that is within 45 degrees. The start vector is (G, 0), (0, G), (-G, 0) or (0, -G)
    for q = 0 to 3, with G = 79594, the gain of fourteen iterations at 1.0 = 2^17. The start angle is
    z = r x 16, in 2^-20 turn.
-3. Fourteen iterations, i = 0 to 13, two in each of seven pipeline stages. With d = +1 when z is 0 or
-   more and -1 otherwise: x' = x - d (y >>> i), y' = y + d (x >>> i), z' = z - d A(i). The shifts
-   are arithmetic (floor). x, y and z are signed 19 bits.
+3. Fourteen iterations, i = 0 to 13. With d = +1 when z is 0 or more and -1 otherwise:
+   x' = x - d (y >>> i), y' = y + d (x >>> i), z' = z - d A(i). The shifts are arithmetic (floor).
+   x and y are signed 19 bits.
 4. ``cos_out`` = x >>> 3 and ``sin_out`` = y >>> 3 (bits 18:3, truncation).
 
 .. list-table:: Arctangent table A(i), 2^-20 turn
@@ -112,9 +114,207 @@ Steps, for a phase p:
      - 20
 
 Over all 65536 phases the largest error against 16384 cos and 16384 sin is 3.41 LSB (2.1 x 10^-4
-of full scale), against a bound of 8 LSB (2^-11). The outputs lie in [-16385, 16384]. The longest
-path of a stage is the first iteration's z addition, whose sign steers the second iteration's 19-bit
-x and y additions.
+of full scale), against a bound of 8 LSB (2^-11). The outputs lie in [-16385, 16384].
+
+.. list-table:: ``sincos_gen`` ports
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - meaning
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - clock, asynchronous reset (low)
+   * - ``in_valid``
+     - in
+     - 1
+     - a phase to convert in this cycle, never in two consecutive cycles
+   * - ``phase``
+     - in
+     - 16
+     - phase p, 2^-16 turn, read in the cycle of ``in_valid``
+   * - ``out_valid``
+     - out
+     - 1
+     - high exactly 8 cycles after each ``in_valid``
+   * - ``cos_out``, ``sin_out``
+     - out
+     - 16, signed
+     - result, valid only in the cycle of ``out_valid``
+
+Folded stages
+~~~~~~~~~~~~~
+
+Fourteen iterations do not fill four stages of four, and iterations 0 and 1 start from an axis
+vector, so their x and y are one of 16 constants chosen by q and the two directions. They stay a fixed
+start step, and the twelve others fill three folded stages. Stage s (1 to 3) does iterations 4s - 2
+and 4s - 1 in its first cycle, reading the register of the stage before, and iterations 4s and 4s + 1
+in its second cycle, reading its own register. Each stage's x and y adders are therefore used twice
+for every sample. The operand multiplexers select by a registered step bit, with one copy of that bit
+for each operand group (x, y, x shifted, y shifted and the second iteration's shifts), so that no
+buffer tree comes ahead of the adders. The arctangent constants are chosen by the schedule's register
+bit for the second cycle, so they are settled at the start of the cycle.
+
+The angle runs one iteration ahead of the vector. Every stage holds, for the step it does next, the
+angle z(i+1) and the sign of z(i), so both directions of a cycle come straight from registers and the
+x and y adders never wait for an angle addition. The angle adders work out z(i+2) and z(i+3) in the
+same cycle. The stage writes its own angle register after its first cycle, and the stage before
+writes it when it hands a sample over. The angle shrinks with every iteration, and over all 65536
+phases z(3) fits 17 bits, z(7) 13 bits and z(11) 9 bits, so the three stages' angle registers and
+adders are 17, 13 and 9 bits wide and never wrap (``model/pilot.py`` gives the z sequence of every
+phase).
+
+.. list-table:: Schedule of one sample, cycle 0 = ``in_valid``
+   :header-rows: 1
+
+   * - cycle
+     - works
+     - iterations
+     - writes
+   * - 0
+     - input register
+     -
+     - p
+   * - 1
+     - start step
+     - 0, 1 (and z(2), z(3))
+     - start x and y, stage 1 angle
+   * - 2
+     - stage 1, first cycle
+     - 2, 3
+     - stage 1 x, y and angle
+   * - 3
+     - stage 1, second cycle
+     - 4, 5
+     - stage 1 x and y, stage 2 angle
+   * - 4
+     - stage 2, first cycle
+     - 6, 7
+     - stage 2 x, y and angle
+   * - 5
+     - stage 2, second cycle
+     - 8, 9
+     - stage 2 x and y, stage 3 angle
+   * - 6
+     - stage 3, first cycle
+     - 10, 11
+     - stage 3 x, y and angle
+   * - 7
+     - stage 3, second cycle
+     - 12, 13
+     - stage 3 x and y
+   * - 8
+     - ``out_valid``, ``cos_out`` and ``sin_out`` from the stage 3 x and y
+     -
+     -
+
+Between its two cycles a stage holds x, y (19 bits each), the angle and one direction bit. The
+registers have no enable. Each value is read in the cycle after it is written, and the output is valid
+only in the cycle of ``out_valid``, as in a plain pipeline.
+
+Input spacing
+~~~~~~~~~~~~~
+
+An ``in_valid`` in cycle m occupies the input register in cycle m, the start step in m + 1 and stage s
+in cycles m + 2s and m + 2s + 1. Two inputs in cycles m and m + 1 would both claim stage s in cycle
+m + 2s + 1. The rule for every user is therefore: ``in_valid`` must not be high in two consecutive
+cycles. Any spacing of 2 cycles or more is accepted, in any pattern, and each result comes exactly 8
+cycles after its input. At a spacing of exactly 2, stage s does the first cycle of one sample in the
+cycle after the second cycle of the one before:
+
+.. list-table:: Samples A (cycle 0) and B (cycle 2)
+   :header-rows: 1
+
+   * - cycle
+     - start step
+     - stage 1
+     - stage 2
+     - stage 3
+   * - 1
+     - A
+     -
+     -
+     -
+   * - 2
+     -
+     - A, first
+     -
+     -
+   * - 3
+     - B
+     - A, second
+     -
+     -
+   * - 4
+     -
+     - B, first
+     - A, first
+     -
+   * - 5
+     -
+     - B, second
+     - A, second
+     -
+   * - 6
+     -
+     -
+     - B, first
+     - A, first
+   * - 7
+     -
+     -
+     - B, second
+     - A, second
+   * - 8
+     -
+     -
+     -
+     - B, first (A at the output)
+   * - 9
+     -
+     -
+     -
+     - B, second
+
+A longer spacing only adds idle cycles to every stage. An assertion in ``sincos_gen`` checks the rule at
+the input and, for each stage, that no cycle has both a first and a second claimant. If the rule is
+broken in spite of that, the earlier sample's result stays correct and the later one's is wrong.
+
+In the pilot loop the generator gets one phase per input sample, and input samples come 4 to 8 cycles
+apart (longer before the first sample and after a reset), so each stage works 2 of every 4 to 8 cycles
+and never has two claimants. At the nominal spacing of 4, stage s takes sample n + 1 in cycle
+m + 2s + 4, two cycles after it passed sample n on. Neither the generator's latency nor the pilot
+loop's changes with the folding.
+
+A reset ends every sample in flight. It clears the schedule bits, so no ``out_valid`` comes for a
+sample that entered before or during the reset, and the data registers keep whatever they held until
+the next sample overwrites them. The generator has no configuration. A write to ``PILOT_GAIN`` or a
+start frequency load in the pilot loop changes later NCO steps only, never a phase already taken.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+The pipelined generator was 3,641 cells with 398 flops as synthesized (route-branch-6). Counted by
+the registers that the gates feed, each of its middle stages of two iterations takes about 620 cells
+(x 220, y 215, angle 180), the last stage 395 and the start stage 114. The folding removes three
+middle stages and adds about 340 multiplexer bits: 76 for each stage's operands, 16 to 32 for the
+second iteration's shifts and 10 to 18 for the angle's hand-over. It keeps 236 flops: the phase (16),
+the start step's x and y (38), three stages' x and y (114), the angles (39) and directions (3), the
+schedule (8) and the step bit copies (18). A trial synthesis of the partition (``make synth-branch``)
+gives 2,331 cells with 236 flops, a saving of 1,310 cells a partition as synthesized. A folded stage's
+x and y take about 290 and 280 cells, 70 more each than a pipelined stage's, and all the angle logic
+with the start step's takes 527, against about 1,150 in the pipelined generator, because the
+narrowed angles need fewer adder bits.
+
+In the same trial synthesis the generator's worst path starts at a step bit copy and ends at a stage's
+x register, arriving at 7.255 ns (slack +0.034 ns in the synthesis estimate). The pipelined
+generator's worst path, from ``make synth-branch`` on the unchanged RTL, ran from an angle register
+to a stage's x register and arrived at 7.310 ns (slack -0.022 ns). The folded path has 41 gates after
+its register in place of 33. The folded path has more, smaller
+cells, and the step bit's multiplexer and the second iteration's shift multiplexer replace the angle
+addition that the pipelined stage had in front of its second iteration.
 
 Rotator
 -------
