@@ -282,10 +282,15 @@ A longer spacing only adds idle cycles to every stage. An assertion in ``sincos_
 the input and, for each stage, that no cycle has both a first and a second claimant. If the rule is
 broken in spite of that, the earlier sample's result stays correct and the later one's is wrong.
 
+The unit bench ``python3 tests/sincos/run.py`` compares every phase at a spacing of 2, and 65536
+random phases at spacings of 2 to 9, with ``sincos`` of the model, and checks that an input one cycle
+after the last trips both assertions.
+
 In the pilot loop the generator gets one phase per input sample, and input samples come 4 to 8 cycles
 apart (longer before the first sample and after a reset), so each stage works 2 of every 4 to 8 cycles
-and never has two claimants. At the nominal spacing of 4, stage s takes sample n + 1 in cycle
-m + 2s + 4, two cycles after it passed sample n on. Neither the generator's latency nor the pilot
+and never has two claimants. At the nominal spacing of 4, with sample n entering in cycle m,
+stage s works on sample n in cycles m + 2s and m + 2s + 1 and on sample n + 1 in m + 2s + 4 and
+m + 2s + 5, and is idle in the two cycles between. Neither the generator's latency nor the pilot
 loop's changes with the folding.
 
 A reset ends every sample in flight. It clears the schedule bits, so no ``out_valid`` comes for a
