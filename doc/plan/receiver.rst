@@ -366,10 +366,10 @@ products ``y_i * cos``, ``y_q * sin``, ``y_q * cos`` and ``y_i * sin`` are forme
 ``theta_used`` moves to the final stage with z_i. Samples are at least 5 cycles apart, so the multiplier
 is free for the next sample.
 
-The generator also serves the weight unit's requests (``cophase_request``). It takes a new input at
-least 2 cycles after the last one, because each of its four stages holds a sample for two cycles, so a
-request is granted only in a cycle in which no combined sample can claim the first stage: no
-``comb_start`` in the cycle before, the cycle itself or the cycle after. The tracker knows ``comb_start``
+The generator also serves the weight unit's requests (``cophase_request``). Its stages hold a sample for
+two cycles, so it must never take inputs in two consecutive cycles (Pilot loop chapter, section Input
+spacing). A request is therefore granted only in a cycle in which no combined sample can claim the
+generator: no ``comb_start`` in the cycle before, the cycle itself or the cycle after. The tracker knows ``comb_start``
 ahead from the time base's read strobe (``read_strobe``), which ``comb_start`` follows by exactly 8
 cycles, and keeps the strobes of the last 7 cycles, so that the cycle after is always known. With
 combined samples in cycles s and s + n, the free cycles are
@@ -656,11 +656,38 @@ Size
 ----
 
 A trial synthesis of release 1.0's RTL (``make synth-top``) gives 2,404 and 2,385 cells for the two weight
-units, of which 223 flops per receiver (the last peaks, the due flag and the pending set) must stay per
-receiver in the shared unit. The shared unit adds the receiver select of 64 gain and phase bits at the
-start, of 34 result bits from the trackers, and the owner and last-served flags. We expect about 1,800
-cells saved. Each tracker gains 7 flops of read strobes and a few gates for its grant, about 20 cells;
-the generator's own saving is given in the pilot loop chapter.
+units, 548 flops each. Of these, 223 flops per receiver (the last peaks, the due flag and the pending set)
+must stay per receiver in the shared unit, which adds the receiver select of 64 gain and phase bits at
+the start and of 34 result bits from the trackers, and the owner flag. Each tracker gains 8 flops for the
+read strobes and the spacing check and a few gates for its grant.
+
+.. list-table:: Cells as synthesized (``make synth-top``, generator still pipelined)
+   :header-rows: 1
+
+   * - unit
+     - release 1.0
+     - shared unit
+   * - weight units (``u_rxR_comb.u_weight``, then ``u_weight``)
+     - 4,789 (1,096 flops)
+     - 3,284 (772 flops)
+   * - combiners without their weight units
+     - 9,743
+     - 9,480
+   * - phase trackers
+     - 15,175
+     - 15,184
+   * - top, own cells
+     - 36,909
+     - 35,151
+
+With the folded generator of the pilot loop chapter as well, the same synthesis gives 32,838 cells for
+the top's own logic, with 2,438 and 2,432 cells in the trackers' generators.
+
+The shared unit saves 1,505 cells and the top 1,758, the rest coming from the combiners' peak inputs and
+the gates that synthesis attributes to their neighbours. Gates are counted by the registers they feed.
+On both netlists, timed by OpenSTA at the slow corner without wires, the division's path to the
+remainder arrives in 4.40 ns against 4.60 ns before, and the start's select reaches ``gA + gB`` in 4.46 ns,
+still below the division.
 
 Integration
 -----------
@@ -712,11 +739,13 @@ delay-buffer model, with the top's registers on both sides. It exits non-zero on
    * - single errors every 37 cycles at the largest gains
      - every arrival phase against the sample grid, first carrying sample at the port 3 to 9 cycles
        after the error
-   * - ``REF_GAP`` 508, B later by 504, peaks reported as late as at 256 taps with the iterative vectoring
-       unit
-     - B is aligned and combined, with ``age_A`` between 1,024 and 2,047 at the aligning decision
-   * - two receivers on one weight unit, peaks in the same cycle and during a run
-     - each pending set equals that of a unit of its own, and is written within the bounds of Weight unit
+   * - ``REF_GAP`` 508, B later by 504, peaks reported 525 symbols after their field sync
+     - B is aligned and combined, with ``age_A`` between 1,024 and 2,047 at the aligning decision (1,028)
+   * - two receivers on one weight unit with stand-in trackers, 40 peaks at random, two in one cycle and
+       one in the start cycle of its own receiver's run
+     - every pending set equals the formulas of Weights for the peaks its run took, and every peak's
+       weights are written within the bounds of Weight unit (96 and 192 cycles for the two in one cycle,
+       287 at worst)
    * - every case
      - no grant within one cycle of a ``comb_start``
 
