@@ -758,5 +758,12 @@ to fail each check of the self-test once on a broken input (``--inject``; ``--in
 without the hold after reset). The four-state check of the top sees no unknown equalizer sample once the
 hold is in place, and saw unknown samples from cycle 39 without it.
 
+The new checks were seen to fail the same way. With ``--inject grant`` (the grant of release 1.0, which
+looks only at the present cycle) 12 of the 13 self-test cases report a grant next to a combined sample,
+with ``--inject fresh`` (the limit at 1024) B is never combined at the widest gap, and with
+``--inject share`` (the owner's select broken at the commit) the shared unit's pending sets no longer match.
+With the release 1.0 grant in the RTL, the testbench's workload run stops on the tracker's assertion that
+two inputs claim the generator, at 356,244 ns.
+
 The locked testbench runs at the design's 64 taps and ``REF_GAP`` 256, so it cannot reach the ages of the
 widest setting, and the self-test covers the freshness limit there.
