@@ -260,7 +260,7 @@ Weight unit
 One ``comb_weight`` is placed in ``vfe_top`` between the two receivers. It runs one step per cycle, for
 one receiver at a time, the owner. In a start cycle the idle unit takes a due receiver as owner, clears its
 due flag and latches its two gains and phases. If both receivers are due, the one not served last goes
-first. A run then takes, counted from the start cycle c:
+first (receiver 1 after a reset). A run then takes, counted from the start cycle c:
 
 .. list-table:: Run of the weight unit
    :header-rows: 1
@@ -271,25 +271,25 @@ first. A run then takes, counted from the start cycle c:
      - start: owner, gains and phases latched, ``gA + gB`` formed
    * - c + 1 to c + 15
      - restoring division, one quotient bit a cycle
-   * - c + 16 to c + 16 + wA
-     - sine/cosine request for A's phase to the owner's tracker, held until granted (wA cycles of wait)
+   * - c + 16 to c + 16 + kA
+     - sine/cosine request for A's phase to the owner's tracker, held until granted (kA cycles of wait)
    * - next 8 cycles
      - the generator's latency, the result is taken in the eighth
    * - next 30 cycles
      - ``wA * cos_A`` and then ``-wA * sin_A`` by shift and add, 15 cycles each
-   * - next 39 + wB cycles
+   * - next 39 + kB cycles
      - the same for B
-   * - c + 94 + wA + wB
+   * - c + 94 + kA + kB
      - the owner's pending set is written
 
-A run therefore takes 95 + wA + wB cycles, and each wait is at most 3 cycles (see Rotation), so at most
+A run therefore takes 95 + kA + kB cycles, and each wait is at most 3 cycles (see Rotation), so at most
 101. The tracker of the other receiver sees no request. A peak that arrives during a run marks its
 receiver due again, and only the latest peak of each branch is kept, so a receiver whose peak arrives while
 its own run is under way gets a second run with the new values.
 
 The new weights of a peak at the unit's pins in cycle p are in the pending set
 
-- from cycle p + 96 + wA + wB when the unit is idle (at most p + 102),
+- from cycle p + 96 + kA + kB when the unit is idle (at most p + 102),
 - from at most p + 203 when the other receiver's run starts first,
 - from at most p + 303 in the worst case: the peak comes in the start cycle of its own receiver's run,
   which takes the old values, the other receiver is due, and its own second run comes third.
@@ -300,10 +300,10 @@ boundary comes before the peak of the same field sync (810 cycles before it for 
 workload case, from ``model/vfe.py``), so the weights of a field's peaks are used from the next field's
 boundary, more than 39,000 cycles after even the latest commit. The wait decides the field only where a
 commit falls close to a boundary, which a unit of its own also meets, and sharing moves that edge by at
-most one run of the other receiver, 101 cycles or under 9 symbols. In the workload case receiver 0's second peak and receiver 1's
-first come one cycle apart, so the two receivers do ask at once in normal operation. The unit's load is
-at most four runs a field, two per receiver, about 400 cycles in a field of at least 3,328 symbols
-(about 40,000 cycles).
+most one run of the other receiver, 101 cycles or under 9 symbols. In the workload case receiver 0's
+second peak and receiver 1's first come one cycle apart, so the two receivers do ask at once in normal
+operation. The unit's load is at most four runs a field, two per receiver, about 400 cycles in a field of
+at least 3,328 symbols (about 40,000 cycles).
 
 The unit has no configuration. A core reset returns it to idle with both receivers not due and both
 pending sets zero, and ``tracker_enable``, ``combine_enable`` or a reference change in mid-run have no
@@ -641,8 +641,8 @@ Latencies
      - 0 to 3
    * - ``cophase_grant`` to ``cophase_valid``
      - 8
-   * - start of a weight run to the pending set, with grant waits wA and wB
-     - 95 + wA + wB, at most 101
+   * - start of a weight run to the pending set, with grant waits kA and kB
+     - 95 + kA + kB, at most 101
    * - peak at ``comb_weight`` to the pending set
      - at most 102 with the unit idle, at most 303
    * - ``comb_valid`` to ``eq_valid`` (the final stage, before the port register)
