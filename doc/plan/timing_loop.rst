@@ -135,46 +135,197 @@ At DC all three A terms are 0 and y = 8 x, so a 12-bit input of amplitude X give
 serve I and Q. The terms of A1 and A3 without x2, and all of A2, are formed from the stored taps before
 x2 arrives, so cycle c0 only adds or subtracts x2.
 
-The products run on three data multipliers (16 by 17 bits), time-shared between I and Q: I enters in
-cycle c0 + 1 and Q one cycle later. A fourth multiplier forms m2 and then m3 for every carry. Each
-multiplier has two stages. The first forms three partial products of the 16-bit operand with 6, 6 and
-5-bit slices of the weight, and the second adds them with the addend (the x0 and rounding terms for A1,
-the rounding term for the weights). The longest paths are those partial products behind the I/Q operand
-multiplexer, the 35-bit four-operand sum of the second stage and the 24-bit negation and limit of u, each
-estimated at about 4 ns at the slow corner.
+Two multipliers (18 by 17 bits, signed by unsigned) form all the products, the weights' included. Each
+has two stages. The first forms three partial products of the 18-bit operand with 6, 6 and 5-bit slices
+of the 17-bit one, and the second adds them with the addend. Multiplier 1 adds x0 * 2^19 + 2^15 for the
+A1 products and 2^15 for the weight products, and multiplier 2 adds nothing. Both operands of a
+multiplier come straight from operand registers. These are loaded through the selects one cycle before
+the product starts, so the selects sit on short register-to-register paths and the partial products
+have no multiplexer in front of them at all. The operands are 18 bits wide because mu and m2 reach 1.27
+(17 bits unsigned).
 
-.. list-table:: Interpolator pipeline
+Every input sample owns the eight multiplier slots of the four cycles after it. For an input in cycle k
+these are k + 1 to k + 4, loaded in k to k + 3. Inputs are at least 4 cycles apart, so two inputs never
+claim the same slot at any spacing or jitter the interface allows, and the schedule below is the same for
+every input. The slots of an input hold the six products of the output that it completes, if it completes
+one, the product that gives m3 for a carry at this input, and mu squared for a carry at the next input.
+The weight products are formed for every input, whether it carries or not, and are simply not used
+after an input without a carry.
+
+.. list-table:: Multiplier slots of an input in cycle k
+   :header-rows: 1
+
+   * - slot
+     - multiplier 1
+     - multiplier 2
+     - product visible
+   * - k + 1
+     - A1 (I) x m1, with x0 (I)
+     - A2 (I) x m2
+     - k + 3
+   * - k + 2
+     - A1 (Q) x m1, with x0 (Q)
+     - A3 (I) x m3
+     - k + 4
+   * - k + 3
+     - m2 x m1 of this input (its m3)
+     - A2 (Q) x m2
+     - k + 5
+   * - k + 4
+     - mu x mu after this input (m2 of the next input)
+     - A3 (Q) x m3
+     - k + 6
+
+In the A products, m1, m2 and m3 are the weights of the carry at the input before, which is the output
+that this input completes. A1 (I) and A2 (I) are formed in cycle k from the input and go straight into
+the operand registers. A3 (I), the three Q terms and x0 (Q) wait in registers until their slots.
+
+The sum stage has two hold registers. H1 takes multiplier 1's product in k + 3 and k + 4, and H2 takes
+multiplier 2's product in k + 3 and k + 5. The sum H1 + 4 H2 + P2, with P2 multiplier 2's product, is
+registered in every cycle, and it is S for I in k + 4 and S for Q in k + 6, so the adder has the same
+three operands as before and no select. One saturation stage serves I and Q.
+
+.. list-table:: Interpolator pipeline, c0 the cycle of the input that completes the output
    :header-rows: 1
 
    * - cycle
      - I
      - Q
    * - c0
-     - A1, A2, A3, x0 registered
-     - the same
+     - A1, A2 into the operand registers, A3 held
+     - A1, A2, A3 and x0 held
    * - c0 + 1
-     - multiplier stage 1
+     - A1 and A2 products, stage 1
      -
    * - c0 + 2
-     - multiplier stage 2
-     - multiplier stage 1
+     - A1 and A2 stage 2, A3 stage 1
+     - A1 stage 1
    * - c0 + 3
-     - sum S
-     - multiplier stage 2
+     - A3 stage 2, H1 and H2 take A1 and A2
+     - A1 stage 2, A2 stage 1
    * - c0 + 4
-     - shift and saturate
      - sum S
+     - H1 takes A1, A2 stage 2, A3 stage 1
    * - c0 + 5
-     - y visible, error detector
      - shift and saturate
+     - H2 takes A2, A3 stage 2
    * - c0 + 6
+     - y visible, error detector
+     - sum S
+   * - c0 + 7
+     - labels registered
+     - shift and saturate
+   * - c0 + 8
      - ``t2_valid``, ``t2_i`` and ``t2_q`` visible
      -
 
-The weights for an output come from the carry one input earlier. The weight multiplier starts in the
-carry cycle, gives m2 two cycles later and m3 two cycles after that, and the weight registers are
-visible from the carry cycle + 5. The data multipliers first read them in c0 + 1, at least 5 cycles
-after the carry, because inputs are at least 4 cycles apart. An assertion checks that spacing.
+Farrow weights
+~~~~~~~~~~~~~~
+
+The weights of a carry at an input n are formed across two inputs' slots, and the weights unit holds
+them between uses. u and mu are registered continuously from ``acc``, which changes only with an input,
+so mu is valid from 3 cycles after an input until the next input's addition and is the mu of the next
+input's carry. The unit holds four 17-bit registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - loaded
+     - holds
+   * - ``m1_next``
+     - with every input, 2u from the accumulator before its addition
+     - m1 of that input
+   * - ``m2_square``
+     - in k + 6, from multiplier 1's rounded product
+     - m2 of the next input
+   * - ``m2``
+     - in k + 2, from ``m2_square`` or the product
+     - m2 of input k
+   * - ``m3``
+     - in k + 5, from multiplier 1's rounded product
+     - m3 of input k
+
+Multiplier 1's b operand is loaded with ``m1_next`` in k and again in k + 2 (the weight of the output,
+then that of this input's carry), holds it in k + 1 and takes mu in k + 3.
+
+Two values are taken straight from multiplier 1's product register when the next input comes exactly 4
+cycles later, because the register that keeps them is loaded in the very cycle in which they are needed.
+The table gives every input spacing s the interface allows, counted from input n in cycle k to input n + 1
+in cycle k + s. m2 of input n + 1 comes from mu squared in slot k + 4 and is read for the m3 product of
+input n + 1 in k + s + 2. m3 of input n comes from slot k + 3 and is read for output n + 1's A3 (I) product
+in k + s + 1 and for its A3 (Q) product in k + s + 3.
+
+.. list-table:: Weight hand-over between two inputs s cycles apart
+   :header-rows: 1
+
+   * - s
+     - mu squared visible
+     - read in k + s + 2 from
+     - m3 visible
+     - read in k + s + 1 from
+     - replaced
+   * - 4
+     - k + 6
+     - the product register
+     - k + 5
+     - the product register
+     - ``m2_square`` in k + 10, ``m3`` in k + 9
+   * - 5
+     - k + 6
+     - ``m2_square``
+     - k + 5
+     - ``m3``
+     - ``m2_square`` in k + 11, ``m3`` in k + 10
+   * - 6, 7, 8
+     - k + 6
+     - ``m2_square``
+     - k + 5
+     - ``m3``
+     - ``m2_square`` in k + s + 6, ``m3`` in k + s + 5
+
+Every value is replaced only after its last read: ``m2_square`` is read in k + s + 2 and replaced in
+k + s + 6, ``m3`` is read last in k + s + 3 and replaced in k + s + 5, and ``m2`` is read in k + s and
+k + s + 2 and replaced at the end of k + s + 2, after the read of that cycle. Jitter only changes s
+within 4 to 8, so these figures cover it.
+
+A reset clears the slot strobes, the output strobes, ``acc`` and ``m2_square`` (0, the m2 of an
+accumulator at 0), so products in flight are dropped and no output leaves. The first input after reset
+cannot carry, since the accumulator is 0 and the step is below 2^24. A configuration write that
+changes the step, the gains or ``loop_closed`` touches neither the accumulator nor the weights, so the
+products in flight finish unchanged. A new step takes effect at the next input's addition.
+
+The assertions check that the inputs are at least 4 cycles apart, that no slot is loaded for two
+inputs, and that the weights and held terms stay unchanged from their first read to their last.
+
+Size
+~~~~
+
+The interpolator synthesizes to 7,199 cells and the weights to 2,128 (Size, Cells by unit, run
+route-branch-6). Three 16 by 17 bit multipliers of about 1,650 cells each take most of the first, and an
+18 by 17 bit multiplier of about 1,800 most of the second. The estimate below counts what the shared
+schedule takes away and what its selects and registers add back.
+
+.. list-table:: Estimated change in cells as synthesized
+   :header-rows: 1
+
+   * - item
+     - cells
+   * - one data multiplier and the weight multiplier removed
+     - -3,450
+   * - the two remaining multipliers widened from 16 to 18-bit operands
+     - +400
+   * - operand registers (82 flops) and their selects
+     - +230
+   * - hold registers H1 and H2 (70 flops)
+     - +70
+   * - fewer held terms (76 flops in place of 120) and weight registers (68 in place of 85)
+     - -60
+   * - net
+     - about -2,800
+
+This is the 1,400 of the second multiplier and the 1,300 of the weight multiplier that the size plan
+names. The trial synthesis of the branch (``make synth-branch``) gives the figures that count.
 
 Symbol counter
 --------------
@@ -222,7 +373,7 @@ that a late sample gives a positive error:
      - if y0 was kept in the same segment: bias = (((y0 + y) >> 1) + bias) >> 1
 
 The error is signed 16 bits. The bias is signed 16 bits, resets to 0 and changes only after the second
-sample. The error is registered in c0 + 5 and is the filter's ``err_valid`` in c0 + 6. The detector runs
+sample. The error is registered in c0 + 6 and is the filter's ``err_valid`` in c0 + 7. The detector runs
 only while the counter is aligned and ``loop_closed`` is 1. Whether a sample is a detector sample is
 decided when it is issued, in c0, and an error started then always reaches the filter.
 
@@ -249,23 +400,30 @@ Latency
    * - step
      - cycles
      - visible in
-   * - interpolator (input registers, two multiplier stages, sum, saturation)
-     - 5
-     - c0 + 5
+   * - interpolator (operand registers, two multiplier stages with A3 one slot behind A1 and A2, sum,
+       saturation)
+     - 6
+     - c0 + 6
    * - error detector
      - 1
-     - c0 + 6
+     - c0 + 7
    * - loop filter
      - 2
-     - c0 + 8
+     - c0 + 9
    * - NCO step register
      - 1
-     - c0 + 9
+     - c0 + 10
 
 An input sample that completes a detector sample therefore changes the step used by every input from
-c0 + 9 on, 9 cycles after it arrived, against the limit of 15. The module asserts this count exactly,
-and separately that an update follows within 15 cycles unless the loop was opened or reloaded in between.
-The T/2 output leaves 6 cycles after c0.
+c0 + 10 on, 10 cycles after it arrived, against the limit of 15. With three multipliers it was 9, and
+the one cycle more is the A3 (I) product, which waits for the slot after A1 and A2. The module asserts
+this count exactly, and separately that an update follows within 15 cycles unless the loop was opened or
+reloaded in between.
+
+The T/2 output leaves 8 cycles after c0, two cycles after its I value, because the last Q product
+takes slot c0 + 4. At the nominal spacing (an input every 4 cycles, step 2/3) two of every three inputs
+complete an output, so the outputs leave 4 and 8 cycles apart, 6 on average. At the shortest spacing
+and the largest step every input completes one, and they leave 4 cycles apart.
 
 Gains and loop dynamics
 -----------------------
