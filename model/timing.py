@@ -28,9 +28,9 @@ RESET_GAIN_I = 11
 RESET_FIELD_SEGMENTS = 313
 
 # pipeline, cycles after the input that completes a sample
-OUTPUT_LATENCY = 6
-ERROR_LATENCY = 6
-LOOP_LATENCY = 9
+OUTPUT_LATENCY = 8
+ERROR_LATENCY = 7
+LOOP_LATENCY = 10
 ALIGN_READY = 3
 
 # synthetic signal
