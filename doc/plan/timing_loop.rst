@@ -141,7 +141,7 @@ of the 17-bit one, and the second adds them with the addend. Multiplier 1 adds x
 A1 products and 2^15 for the weight products, and multiplier 2 adds nothing. Both operands of a
 multiplier come straight from operand registers. These are loaded through the selects one cycle before
 the product starts, so the selects sit on short register-to-register paths and the partial products
-have no multiplexer in front of them at all. The operands are 18 bits wide because mu and m2 reach 1.27
+have no multiplexer in front of them. The operands are 18 bits wide because mu and m2 reach 1.27
 (17 bits unsigned).
 
 Every input sample owns the eight multiplier slots of the four cycles after it. For an input in cycle k
@@ -149,7 +149,7 @@ these are k + 1 to k + 4, loaded in k to k + 3. Inputs are at least 4 cycles apa
 claim the same slot at any spacing or jitter the interface allows, and the schedule below is the same for
 every input. The slots of an input hold the six products of the output that it completes, if it completes
 one, the product that gives m3 for a carry at this input, and mu squared for a carry at the next input.
-The weight products are formed for every input, whether it carries or not, and are simply not used
+The weight products are formed for every input, whether it carries or not, and are not used
 after an input without a carry.
 
 .. list-table:: Multiplier slots of an input in cycle k
@@ -180,10 +180,10 @@ In the A products, m1, m2 and m3 are the weights of the carry at the input befor
 that this input completes. A1 (I) and A2 (I) are formed in cycle k from the input and go straight into
 the operand registers. A3 (I), the three Q terms and x0 (Q) wait in registers until their slots.
 
-The sum stage has two hold registers. H1 takes multiplier 1's product in k + 3 and k + 4, and H2 takes
-multiplier 2's product in k + 3 and k + 5. The sum H1 + 4 H2 + P2, with P2 multiplier 2's product, is
-registered in every cycle, and it is S for I in k + 4 and S for Q in k + 6, so the adder has the same
-three operands as before and no select. One saturation stage serves I and Q.
+The sum stage has two hold registers. ``held_1`` takes multiplier 1's product in k + 3 and k + 4, and
+``held_2`` takes multiplier 2's product in k + 3 and k + 5. The sum ``held_1`` + 4 ``held_2`` + P2, with
+P2 multiplier 2's product, is registered in every cycle. It is S for I in k + 4 and S for Q in k + 6, so
+the adder has three operands as before and no select. One saturation stage serves I and Q.
 
 .. list-table:: Interpolator pipeline, c0 the cycle of the input that completes the output
    :header-rows: 1
@@ -201,14 +201,14 @@ three operands as before and no select. One saturation stage serves I and Q.
      - A1 and A2 stage 2, A3 stage 1
      - A1 stage 1
    * - c0 + 3
-     - A3 stage 2, H1 and H2 take A1 and A2
+     - A3 stage 2, ``held_1`` and ``held_2`` take A1 and A2
      - A1 stage 2, A2 stage 1
    * - c0 + 4
      - sum S
-     - H1 takes A1, A2 stage 2, A3 stage 1
+     - ``held_1`` takes A1, A2 stage 2, A3 stage 1
    * - c0 + 5
      - shift and saturate
-     - H2 takes A2, A3 stage 2
+     - ``held_2`` takes A2, A3 stage 2
    * - c0 + 6
      - y visible, error detector
      - sum S
@@ -233,7 +233,7 @@ input's carry. The unit holds four 17-bit registers:
    * - register
      - loaded
      - holds
-   * - ``m1_next``
+   * - ``m1``
      - with every input, 2u from the accumulator before its addition
      - m1 of that input
    * - ``m2_square``
@@ -246,8 +246,8 @@ input's carry. The unit holds four 17-bit registers:
      - in k + 5, from multiplier 1's rounded product
      - m3 of input k
 
-Multiplier 1's b operand is loaded with ``m1_next`` in k and again in k + 2 (the weight of the output,
-then that of this input's carry), holds it in k + 1 and takes mu in k + 3.
+Multiplier 1's b operand is loaded with ``m1`` in k and again in k + 2 (the weight of the output, then
+that of this input's carry), holds it in k + 1 and takes mu in k + 3.
 
 Two values are taken straight from multiplier 1's product register when the next input comes exactly 4
 cycles later, because the register that keeps them is loaded in the very cycle in which they are needed.
@@ -289,43 +289,60 @@ k + s + 6, ``m3`` is read last in k + s + 3 and replaced in k + s + 5, and ``m2`
 k + s + 2 and replaced at the end of k + s + 2, after the read of that cycle. Jitter only changes s
 within 4 to 8, so these figures cover it.
 
-A reset clears the slot strobes, the output strobes, ``acc`` and ``m2_square`` (0, the m2 of an
-accumulator at 0), so products in flight are dropped and no output leaves. The first input after reset
+A reset clears the slot strobes, the output strobes, ``acc``, ``m2_square``, ``m2`` and ``m3`` (0, the
+weights of an accumulator at 0), so products in flight are dropped and no output leaves. The first input after reset
 cannot carry, since the accumulator is 0 and the step is below 2^24. A configuration write that
 changes the step, the gains or ``loop_closed`` touches neither the accumulator nor the weights, so the
 products in flight finish unchanged. A new step takes effect at the next input's addition.
 
 The assertions check that the inputs are at least 4 cycles apart, that no slot is loaded for two
-inputs, and that the weights and held terms stay unchanged from their first read to their last.
+inputs, that the I and Q products of A2 and of A3 see the same m2 and m3, and that the m2 taken for an
+m3 product is the rounded square of the mu before that input.
 
 Size
 ~~~~
 
-The interpolator synthesizes to 7,199 cells and the weights to 2,128 (Size, Cells by unit, run
-route-branch-6). Three 16 by 17 bit multipliers of about 1,650 cells each take most of the first, and an
-18 by 17 bit multiplier of about 1,800 most of the second. The estimate below counts what the shared
-schedule takes away and what its selects and registers add back.
+Before the change the interpolator synthesized to 7,199 cells and the weights to 2,128 (Size, Cells by
+unit, run route-branch-6). Three 16 by 17 bit multipliers of about 1,650 cells each took most of the
+first, and an 18 by 17 bit multiplier most of the second. Sharing two multipliers removes one data
+multiplier and the weight multiplier, about 3,450 cells, and gives back the wider operands (two bits
+more on each remaining multiplier), the operand registers and their selects, and the two hold
+registers of the sum. The plan estimated about 2,800 cells net. A trial synthesis of the branch
+(``make synth-branch``, cells counted by unit as in the size table) gives:
 
-.. list-table:: Estimated change in cells as synthesized
+.. list-table:: Cells as synthesized, three multipliers and two
    :header-rows: 1
 
-   * - item
-     - cells
-   * - one data multiplier and the weight multiplier removed
-     - -3,450
-   * - the two remaining multipliers widened from 16 to 18-bit operands
-     - +400
-   * - operand registers (82 flops) and their selects
-     - +230
-   * - hold registers H1 and H2 (70 flops)
-     - +70
-   * - fewer held terms (76 flops in place of 120) and weight registers (68 in place of 85)
-     - -60
-   * - net
-     - about -2,800
+   * - unit
+     - flops before
+     - cells before
+     - flops after
+     - cells after
+   * - ``u_timing.u_interpolator``
+     - 752
+     - 7,199
+     - 709
+     - 6,160
+   * - ``u_timing.u_weights``
+     - 243
+     - 2,128
+     - 101
+     - 368
+   * - ``u_timing``, the rest
+     - 436
+     - 2,651
+     - 436
+     - 2,608
+   * - branch partition
+     - 5,728
+     - 33,679
+     - 5,543
+     - 30,804
 
-This is the 1,400 of the second multiplier and the 1,300 of the weight multiplier that the size plan
-names. The trial synthesis of the branch (``make synth-branch``) gives the figures that count.
+The timing loop saves 2,842 cells, 2,799 of them in the two units. The rest of the branch moves by a few
+dozen cells from one synthesis to the next. The longest paths of the trial synthesis are the pilot
+generator's stages, as before, followed by the second stage of multiplier 1, and no operand select is
+among them.
 
 Symbol counter
 --------------
@@ -583,15 +600,18 @@ detector sample). The runs below all match exactly.
      - 399,357
      - 66,552
      - 74
-   * - four stress runs: input spacing 4 to 7 cycles, alignments back to back and at random distances,
-       4 and 5-segment fields, the loop opened and closed, step reloads (30 cycles in a
-       row once), gains from 0 to 15, inputs large enough to saturate
-     - 160,000 each
-     - about 21,000 each
-     - 14 to 18
+   * - four stress runs: input spacing 4 cycles, 4 to 8 at random and in runs, steps from 0x400000 to
+       0xFFFFFF (every input completes an output at the largest), alignments at random distances,
+       5-segment fields, the loop opened and closed, step reloads, gains from 0 to 15, inputs at full
+       scale
+     - 40,000 once, 300,000 three times
+     - 5,399 and about 40,000 each
+     - 3, then 18 to 30
 
-All runs pass in Verilator, and the +100 ppm run and one stress run also pass in the four-state simulator
-with a check that no output is unknown after reset. In every closed-loop run the step changes exactly 9 cycles after each completing input. The assertions
-were seen to fail on a copy with the latency constant set to 10 and on a stimulus with two inputs 3 cycles
-apart.
+The closed-loop stimuli are written by ``--write-case`` and the expected outputs by ``--run``. All runs
+pass in Verilator, and the +100 ppm run and one stress run also pass in the four-state simulator with a
+check that no output is unknown after reset. In every run the step changes exactly 10 cycles after each
+completing input. The assertions were seen to fail on copies with the latency constant set to 9, with m2
+or m3 never taken straight from the product register, and with ``m2`` loaded one cycle early, and on a
+stimulus with two inputs 3 cycles apart.
 
