@@ -317,7 +317,11 @@ In the same trial synthesis the generator's worst path starts at a step bit copy
 x register, arriving at 7.255 ns (slack +0.034 ns in the synthesis estimate). The pipelined
 generator's worst path, from ``make synth-branch`` on the unchanged RTL, ran from an angle register
 to a stage's x register and arrived at 7.310 ns (slack -0.022 ns). The folded path has 41 gates after
-its register in place of 33. The folded path has more, smaller
+its register in place of 33. After placement and its setup repair (``make place-branch``, slow
+corner, ideal clocks) the folded generator's worst path, again from a step bit copy to a stage's x
+register, arrives at 6.46 ns with 0.70 ns of slack, and the pipelined generator's arrived at 6.52 ns
+with 0.63 ns. The placed generator is 2,231 cells (35,900 um2) in place of 3,497 (57,981 um2), counted
+by ``scripts/size_table.py`` on the placed DEF. The folded path has more, smaller
 cells, and the step bit's multiplexer and the second iteration's shift multiplexer replace the angle
 addition that the pipelined stage had in front of its second iteration.
 
