@@ -204,28 +204,62 @@ Vectoring
 ---------
 
 ``vector_cordic`` takes signed 16-bit x and y and gives an unsigned 17-bit magnitude and a 16-bit angle in
-2^-16 turn. It is a pipelined CORDIC in vectoring mode, with the shift-and-add iteration and arctangent
-table of the reference article on CORDIC sine and cosine (基於CORDIC算法的32位浮點三角超越函數之正餘弦函數的FPGA實現,
-section CORDIC內部結構), driven so that y goes to zero. One input is taken in every cycle.
+2^-16 turn. It is a CORDIC in vectoring mode, with the shift-and-add iteration and arctangent table of the
+reference article on CORDIC sine and cosine (基於CORDIC算法的32位浮點三角超越函數之正餘弦函數的FPGA實現,
+section CORDIC內部結構), driven so that y goes to zero. The correlator needs three vectors a field, so one
+iteration stage does all eleven iterations of a vector, one a cycle. The unit takes a vector every 12
+cycles and gives its result ``VECTOR_LATENCY`` = 14 cycles after the input.
+
+Ports
+~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - stage
+   * - port
+     - direction
+     - meaning
+   * - ``in_valid``
+     - in
+     - ``x`` and ``y`` hold a vector in this cycle, allowed only while ``in_ready`` is high
+   * - ``x``, ``y``
+     - in
+     - signed 16-bit vector
+   * - ``in_ready``
+     - out
+     - the iteration stage is free, low for the 11 cycles after each ``in_valid``
+   * - ``out_valid``
+     - out
+     - one-cycle pulse exactly ``VECTOR_LATENCY`` cycles after its ``in_valid``
+   * - ``magnitude``
+     - out
+     - unsigned 17 bits, valid with ``out_valid`` and held for 11 more cycles
+   * - ``angle``
+     - out
+     - 2^-16 turn, valid with ``out_valid`` and held for 10 more cycles
+
+Function
+~~~~~~~~
+
+The result is defined by the following steps, which the model follows literally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
      - operation
-   * - 1
+   * - fold
      - ``ax = |x|``, ``ay = |y|`` (16 bits unsigned), signs ``sx = x < 0``, ``sy = y < 0``
-   * - 2
-     - ``n`` = number of left shifts that sets bit 15 of ``ax | ay`` (0 for a zero input)
-   * - 3
-     - ``X = ax << n``, ``Y = ay << n``, ``Z = 0``
-   * - 4 to 14
+   * - normalize
+     - ``n`` = number of left shifts that sets bit 15 of ``ax | ay`` (0 for a zero input),
+       ``X = ax << n``, ``Y = ay << n``, ``Z = 0``
+   * - iterate
      - for i = 0 to 10: if ``Y >= 0`` then ``X += Y >> i``, ``Y -= X >> i``, ``Z += t[i]``, else
        ``X -= Y >> i``, ``Y += X >> i``, ``Z -= t[i]`` (both updates from the old X and Y)
-   * - 15 to 17
+   * - gain
      - ``M = (X >> 1) + (X >> 3) - (X >> 6) - (X >> 9) - (X >> 13) - (X >> 15)``, and
        ``h = ((Z + 2) >> 2) mod 2^16``
-   * - 18 and 19
+   * - unfold
      - magnitude ``M`` for n = 0, else ``((M >> (n - 1)) + 1) >> 1``; angle ``h``, ``2^15 - h``,
        ``2^15 + h`` or ``2^16 - h`` for quadrants (sx, sy) = (0, 0), (1, 0), (1, 1), (0, 1), modulo 2^16
 
@@ -237,10 +271,140 @@ The normalization gives every input the same relative precision. Over the whole 
 is within 2^-11 of the true magnitude plus half an output unit for the final rounding, and the angle is
 within 2^-11 turn. The model checks this on every input with ``|x|, |y| <= 64`` and on four million others
 spread over all magnitudes and angles. The worst errors seen are 0.45 x 2^-11 for the magnitude and
-0.35 x 2^-11 turn for the angle. The latency is ``VECTOR_LATENCY`` = 19 cycles from ``in_valid`` to
-``out_valid``.
+0.35 x 2^-11 turn for the angle.
+
+Schedule
+~~~~~~~~
+
+Cycles are counted from the cycle t of ``in_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - registers loaded at the end of the cycle
+   * - t
+     - fold and normalize into X, Y, with n, ``sx`` and the angle start value below
+   * - t + 1 to t + 11
+     - iteration i = 0 to 10 in X, Y and Z, i from a 4-bit step counter
+   * - t + 12
+     - M and n into the gain register, the unfolded angle into ``angle``; ``in_ready`` is high, so the
+       next vector can be loaded in this cycle
+   * - t + 13
+     - the shifted and rounded M into ``magnitude``
+   * - t + 14
+     - ``out_valid``
+
+While ``in_ready`` is high, X, Y, Z and the signs load from ``x`` and ``y`` in every cycle, so a vector
+needs no enable and the stage keeps nothing between uses. The gain register loads only in cycle t + 12,
+and ``magnitude`` follows it, so both hold the last result. The same holds for ``angle``.
+
+The angle's rounding and its negation are folded into Z, so the unfold step is a single flip of bit 15.
+When x and y have different signs (quadrants (1, 0) and (0, 1)), Z starts at 1 and each iteration
+subtracts where the steps above add. Otherwise Z starts at 2. Because
+``-((s + 2) >> 2) = (1 - s) >> 2`` for any sum s of arctangents, bits 17:2 of the final Z are ``h`` or
+``-h``, and bit 15 is then inverted when ``sx`` is set. This gives exactly the four quadrant cases above.
+A nonzero input leaves X at 2^15 or more from the first iteration on, so a final X of zero marks a zero
+input and forces the angle to 0.
+
+The unit asserts that ``in_valid`` comes only with ``in_ready`` and that every ``out_valid`` follows
+its ``in_valid`` by exactly ``VECTOR_LATENCY`` cycles. The core reset clears the step counter and the
+valid flags at once, so a vector in progress gives no result.
 
 The correlator vectors (16 I, 16 Q), which is exact in 16 bits for sums up to 1,792.
+
+Peak vectoring schedule
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The correlator feeds the unit as follows, in cycles after lag 511's on-time sample. The schedule is the
+same at every sample spacing that the interface allows, because nothing in it waits for a symbol. The
+window is closed, so no SRAM write can meet it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 7
+     - lag 511 at the level stage, the window closes and ``lc`` is final
+   * - 9
+     - SRAM reads of ``lc`` (its bank) and ``lc - 1`` (the other bank)
+   * - 11
+     - SRAM read of ``lc + 1`` (the bank of ``lc - 1``)
+   * - 12
+     - ``lc`` to the unit straight from its bank's read register
+   * - 13
+     - ``lc - 1`` held in the correlator
+   * - 14
+     - ``lc + 1`` held in the correlator, after it replaced ``lc - 1`` in the read register
+   * - 24 and 36
+     - ``lc - 1`` and then ``lc + 1`` to the unit from the held operands
+   * - 26, 38 and 50
+     - results of ``lc``, ``lc - 1`` and ``lc + 1``
+   * - 51
+     - the window's result is decided
+   * - 52
+     - ``peak_valid`` and ``align_valid``
+
+Each held operand is 24 bits (bits 27:16 and 11:0 of its SRAM word), 48 flops for the two. A
+``CORR_WINDOW`` read can be issued from cycle 12 on, and its data reaches the read register from cycle 16
+on, so both neighbours are held before any read-back can replace them. Read-backs are therefore never held
+off for the vectoring and keep the latency given under Latencies. Assertions check that the peak is offered
+to an idle unit, that no read-back data lands in cycles 11 to 13 (the edges before each word is taken),
+that a held operand does not change until the unit takes it, and that the unit is idle with nothing held
+when the next window closes.
+
+A test of the hold issues a ``CORR_WINDOW`` read of ``lc + 1`` and one of ``lc`` in cycle 12, the first
+cycle in which it can be issued, and further reads while the unit iterates (cycles 13 to 47), and checks
+the window result and the read-back values against the model.
+
+A reset in the middle of the schedule clears the held flags, the unit and the result logic, and no result
+is given. An ``acquire`` drops the result as before, while the unit runs to its end and stays unused. The
+threshold is compared in cycle 51, when the result is decided, so a ``PEAK_THRESHOLD`` write that reaches
+the correlator by then counts for this window. The next window closes at least a field later, so the unit
+is always idle by then.
+
+The result now comes 52 cycles after lag 511's on-time sample in place of 35, and reaches the branch pins
+(``peak_valid`` and ``peak_age``) in cycle 54. At the nominal symbol time of 12 cycles the fifth symbol
+after lag 511 is the first to see the result (the third before), and at the shortest on-time spacing of 8
+cycles the seventh. The next window must be re-centred by position 319, 64 symbols after the close, so
+57 symbols of that margin remain. The peak ages that the receiver compares grow by the added 17 cycles,
+one or two symbols at the nominal symbol time, and the freshness limit of the Receiver datapath chapter
+(section Symbol decision) must cover them.
+
+Size
+~~~~
+
+A trial synthesis of the partition (``make synth-branch``, counted by unit as in the size table of the
+specification) gives the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops before
+     - cells before
+     - flops after
+     - cells after
+   * - ``u_corr.u_vector``
+     - 1,050
+     - 4,719
+     - 124
+     - 1,629
+   * - ``u_corr``, the correlator's own logic
+     - 556
+     - 2,360
+     - 606
+     - 2,614
+   * - both
+     - 1,606
+     - 7,079
+     - 730
+     - 4,243
+
+The unit saves 3,090 cells, and the held operands with their flags and the operand select cost 254 in
+the correlator, so the partition saves about 2,840 cells as synthesized. The partition came to 31,132
+cells against 33,679, where the other units differ by synthesis alone.
 
 SRAM words and read-back
 ------------------------
@@ -286,7 +450,7 @@ Cycles are counted from the cycle in which the on-time sample is on the ``t2_`` 
    * - peak read-back: ``lc`` and ``lc - 1``, then ``lc + 1``
      - 9 and 11 after lag 511's sample
    * - ``peak_valid`` (and ``align_valid``) after lag 511's on-time sample
-     - 35
+     - 52
    * - ``rd_ack`` after ``rd_req``
      - 6 when the SRAM is free, at most 17 at the 12-cycle symbol cadence
 
