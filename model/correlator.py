@@ -12,9 +12,9 @@ WINDOW_LAGS = 512
 CORDIC_ITERATIONS = 11
 ANGLE_FRACTION = 18
 
-# one report follows lag 511 by 35 cycles, so at the 12-cycle symbol cadence
-# the next two symbols still see the old state
-REPORT_DELAY_SYMBOLS = 3
+# one report follows lag 511 by 52 cycles, so at the 12-cycle symbol cadence
+# the next four symbols still see the old state
+REPORT_DELAY_SYMBOLS = 5
 
 PN511_FIRST_CHIPS = "0000 0001 0111 1111 1100 1010 1010 1110"
 PN63_FIRST_CHIPS = "1110 0100 1011 0111"

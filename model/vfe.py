@@ -35,7 +35,7 @@ DC_PORT = 1            # dcK pin to in_ of the branch
 BRANCH_IN = 1          # branch input register to pilot_loop
 PILOT_LATENCY = pilot_model.ROT_LATENCY
 LEVEL_STAGE = 7        # on-time sample on t2_ to the correlator's level_valid
-REPORT_EDGE = 27       # level_valid of lag 511 to the edge of report_event
+REPORT_EDGE = 44       # level_valid of lag 511 to the edge of report_event
 
 # branch pins in the order of the traces
 PIN_NAMES = ("out_valid", "out_i", "out_q", "out_seg_sync", "out_field_sync", "out_parity", "out_locked",
@@ -70,8 +70,8 @@ class BranchCorrelator:
 
     A symbol is handed to the model at its level stage, 7 cycles after its on-time sample, which is
     where the RTL's search, running maximum and parity step take it. The window result that the model
-    would give three symbols later is taken from it at once and reported at the edge of report_event,
-    27 cycles after the level stage of lag 511, and an acquire at the same edge or earlier drops it.
+    would give five symbols later is taken from it at once and reported at the edge of report_event,
+    44 cycles after the level stage of lag 511, and an acquire at the same edge or earlier drops it.
     """
 
     def __init__(self, taps, threshold, field_segments):
