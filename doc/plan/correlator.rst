@@ -354,9 +354,11 @@ to an idle unit, that no read-back data lands in cycles 11 to 13 (the edges befo
 that a held operand does not change until the unit takes it, and that the unit is idle with nothing held
 when the next window closes.
 
-A test of the hold issues a ``CORR_WINDOW`` read of ``lc + 1`` and one of ``lc`` in cycle 12, the first
-cycle in which it can be issued, and further reads while the unit iterates (cycles 13 to 47), and checks
-the window result and the read-back values against the model.
+A test of the hold needs a window whose refined peak is ``lc - 1`` or ``lc + 1``, so that a lost
+operand changes the result. It issues a ``CORR_WINDOW`` read of another lag in the neighbours' bank (for
+example ``lc + 3``) so that it is issued in cycle 12, the first cycle in which it can be, and further reads
+while the unit iterates (cycles 13 to 47). The window result and every read-back value must match the
+model. A read-back of ``lc - 1`` or ``lc + 1`` itself would return the same word and show nothing.
 
 A reset in the middle of the schedule clears the held flags, the unit and the result logic, and no result
 is given. An ``acquire`` drops the result as before, while the unit runs to its end and stays unused. The
@@ -474,10 +476,20 @@ Verification
 
 ``python3 model/correlator.py --selftest`` checks the PN generators against the printed chips, the
 vectoring bound above, and the detection, lock, loss of lock and parity of the model on synthetic streams
-at 64, 160 and 256 taps. The RTL was compared with the model bit for bit in the simulator (Verilator and
-the four-state simulator) on streams of 8-level data with a field of 4 segments, random carrier phase,
+at 64, 160 and 256 taps. The RTL with the pipelined vectoring unit was compared with the model bit for
+bit in the simulator (Verilator and the four-state simulator) on streams of 8-level data with a field of 4 segments, random carrier phase,
 noise, delay jumps that put the peak at lags 156, 1, 0 and 511 and outside the window, three silent
 fields, ``acquire`` inside a window and between a window and its result, and about 200 readbacks per run,
 among them readbacks of a lag in the cycles around its write. Every window result, alignment, parity and
 readback matched at 64, 160 and 256 taps and at level units of 40, 256 and 900 t2 units. The
 correlator has not yet been synthesized on its own, so its timing rests on the adder widths given here.
+
+The iterative vectoring unit passed the branch's testbench on the regenerated cases (``signoff run
+signoff/vfe_branch.toml --only lock,design,bench``, 15 of 15 items). In that run the ``config`` test
+issues read-backs in cycle 12 (lag 300, in the peak's bank) and cycle 46 (lag 511, in the neighbours'
+bank) of its window. The ``parity`` test has windows whose refined peak is a neighbour of ``lc``. It
+fails when the neighbours are taken from the SRAM read register as the unit frees up, without the hold
+(``PEAK_LAG`` 255 where the model gives 257), and passes with it. Each new assertion was seen to fail on
+a schedule broken on purpose in a copy of the RTL: a vector offered to the busy unit, a twelfth
+iteration, ``lc - 1``'s operand loaded again in fetch[6], read-backs let out in fetch[2], and the peak
+offered one cycle early with the unit never freed.
