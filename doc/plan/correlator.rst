@@ -233,10 +233,10 @@ Ports
      - one-cycle pulse exactly ``VECTOR_LATENCY`` cycles after its ``in_valid``
    * - ``magnitude``
      - out
-     - unsigned 17 bits, valid with ``out_valid`` and held for 11 more cycles
+     - unsigned 17 bits, valid with ``out_valid`` and held for at least 11 more cycles
    * - ``angle``
      - out
-     - 2^-16 turn, valid with ``out_valid`` and held for 10 more cycles
+     - 2^-16 turn, valid with ``out_valid`` and held for at least 10 more cycles
 
 Function
 ~~~~~~~~
@@ -295,7 +295,7 @@ Cycles are counted from the cycle t of ``in_valid``.
    * - t + 14
      - ``out_valid``
 
-While ``in_ready`` is high, X, Y, Z and the signs load from ``x`` and ``y`` in every cycle, so a vector
+While ``in_ready`` is high, X, Y, Z, n and the signs load from ``x`` and ``y`` in every cycle, so a vector
 needs no enable and the stage keeps nothing between uses. The gain register loads only in cycle t + 12,
 and ``magnitude`` follows it, so both hold the last result. The same holds for ``angle``.
 
@@ -408,6 +408,12 @@ The unit saves 3,090 cells, and the held operands with their flags and the opera
 the correlator, so the partition saves about 2,840 cells as synthesized. The partition came to 31,132
 cells against 33,679, where the other units differ by synthesis alone.
 
+The iteration stage's latest path runs from the step counter through a variable shifter and an adder
+into Y. Static timing of the trial netlist at the slow corner with ideal clocks and wires, under the
+partition's functional constraints (``sta`` with ``report_checks``), puts its arrival at 5.50 ns, against
+5.27 ns for the pipelined unit's worst stage and 5.89 ns for the pilot generator's stage, the partition's
+worst. Paths through the operand select and the normalization arrive by 4.35 ns (from ``fetch[4]``).
+
 SRAM words and read-back
 ------------------------
 
@@ -485,7 +491,8 @@ readback matched at 64, 160 and 256 taps and at level units of 40, 256 and 900 t
 correlator has not yet been synthesized on its own, so its timing rests on the adder widths given here.
 
 The iterative vectoring unit passed the branch's testbench on the regenerated cases (``signoff run
-signoff/vfe_branch.toml --only lock,design,bench``, 15 of 15 items). In that run the ``config`` test
+signoff/vfe_branch.toml --only lock,design,bench``, 15 of 15 items) and the top's testbench the same
+way (``signoff/vfe_top.toml``, 16 of 16 items). In the branch run the ``config`` test
 issues read-backs in cycle 12 (lag 300, in the peak's bank) and cycle 46 (lag 511, in the neighbours'
 bank) of its window. The ``parity`` test has windows whose refined peak is a neighbour of ``lc``. It
 fails when the neighbours are taken from the SRAM read register as the unit frees up, without the hold
