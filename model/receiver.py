@@ -276,18 +276,6 @@ class WeightUnit:
     """Weight unit shared by the receivers: one run at a time for its owner, the due receiver not served
     last first, with the sine/cosine requests on the owner's tracker."""
 
-    _open = None
-
-    @classmethod
-    def join(cls):
-        """A unit and port for a receiver made without one. Receivers made one after the other share a
-        unit in pairs, as vfe_top places receivers 0 and 1 on one unit."""
-        if cls._open is None:
-            cls._open = cls(2)
-            return cls._open, 0
-        unit, cls._open = cls._open, None
-        return unit, 1
-
     def __init__(self, receivers=2):
         self.receivers = receivers
         self.state = W_IDLE
@@ -699,7 +687,7 @@ class Receiver:
 
     def __init__(self, weights=None, port=0):
         if weights is None:
-            weights, port = WeightUnit.join()
+            weights, port = WeightUnit(1), 0
         self.weights = weights
         self.port = port
         self.tb = TimeBase()

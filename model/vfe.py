@@ -308,7 +308,8 @@ class Vfe:
 
     def __init__(self, taps=TAPS, trace=False):
         self.branches = [Branch(k, taps) for k in range(STREAMS)]
-        self.receivers = [receiver_model.Receiver() for _ in range(RECEIVERS)]
+        weights = receiver_model.WeightUnit(RECEIVERS)
+        self.receivers = [receiver_model.Receiver(weights, r) for r in range(RECEIVERS)]
         self.top = dict(TOP_RESET)
         self.cycle = 0
         self.strip = [self.reset_strip() for _ in range(STREAMS)]
