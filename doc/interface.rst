@@ -515,7 +515,8 @@ registered inside the partition next to its pin.
    * - ``peak_valid``
      - out
      - 1
-     - one-cycle strobe when a window's result is ready
+     - one-cycle strobe when a window's result is ready, 54 cycles after the on-time sample of the
+       window's last lag (lag 511)
    * - ``peak_found``, ``peak_lag``, ``peak_phase``, ``peak_gain``
      - out
      - 1, 9, 16, 16

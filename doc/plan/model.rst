@@ -40,12 +40,12 @@ The pilot loop has no feedback from the rest of the design, so it runs ahead ove
 Every other unit sits in a loop (the timing loop with the correlator's alignments, the delay buffer
 with the time base) and is stepped in cycle order. The whole run is one pass over the cycles.
 
-The correlator model works symbol by symbol and reports a window three symbols after its last lag.
+The correlator model works symbol by symbol and reports a window five symbols after its last lag.
 ``BranchCorrelator`` hands each on-time sample to it in the cycle of the sample's ``level_valid``
 (7 cycles after the sample is on the ``t2_`` ports), which is where the RTL's search, running maximum
 and parity take it. It takes the window result from the model at once and applies it at the edge of
-``report_event``, 27 cycles after the level stage of lag 511, so ``peak_valid`` and ``align_valid``
-leave the correlator 35 cycles after that lag's on-time sample, and ``locked`` changes with them. An
+``report_event``, 44 cycles after the level stage of lag 511, so ``peak_valid`` and ``align_valid``
+leave the correlator 52 cycles after that lag's on-time sample, and ``locked`` changes with them. An
 ``acquire`` in the same cycle or earlier drops the result. The field parity reaches the delay-buffer
 markers two cycles after its decision is done and waited for, as ``parity_valid`` and the branch's
 parity register give it.

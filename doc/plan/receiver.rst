@@ -111,9 +111,11 @@ two ages below 2048 can. Both ages then belong to the same field sync. ``peak_ag
 saturates at 4095, so bit 11 alone decides.
 
 The limit is 2048 rather than 1024 because the reference's age grows while the other branch waits for its
-own peak. At 256 taps, ``REF_GAP`` 508 and branch B 504 symbols after A, ``age_A`` is close to 1,024 at
-the decision that aligns B, and the iterative vectoring unit's result, about 60 cycles later than the
-pipelined one, would push it over and leave B never aligned.
+own peak. At 256 taps, ``REF_GAP`` 508 and branch B 504 symbols after A, ``age_A`` is 1,023 at the
+decision that aligns B when the peaks are reported 520 symbols after the field sync, and 1,028 at 525
+(receiver self-test). The iterative vectoring unit reports the window 17 cycles later than the pipelined
+one (52 against 35 cycles after lag 511's on-time sample, 54 at the branch's pins), up to two symbols
+more at the fastest input spacing, which would push the age over 1,024 and leave B never aligned.
 
 A branch is "output" while the time base requests it (``combine_X``). The time base never loads the read
 pointer of an output branch.
