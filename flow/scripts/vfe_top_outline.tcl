@@ -1,11 +1,13 @@
 # Top outline from the partitions: two rows of two, a narrow channel between them, edge strips
 # along the north and south and the top's own logic in an east strip. The strips are sized so that
-# the top's synthesized cells fill 40% of them, which leaves room for scan, repair and the routes
-# that the strips carry.
+# the top's synthesized cells fill 30% of them, which leaves room for scan, repair and the routes
+# that the strips carry. At 40% the smaller top of release 1.1 got an east strip of 447 um, and the
+# south strip's routes to it overflowed global routing where the two meet (741 gcell edges); at 30%
+# the east strip is 710 um and 22 edges are left, which detailed routing absorbs.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set strip_density 0.4
+set strip_density 0.3
 set edge_strip 80.64
 set row_channel 10.08
 set column_channel 9.6
