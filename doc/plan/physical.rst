@@ -5,8 +5,10 @@ Both levels are laid out on IHP SG13G2 with the stock OpenROAD flow and the proj
 grid, scan and padding scripts (``flow/``). The branch partition is hardened once and placed four
 times in the top, in two rows that face each other with their SRAM strips. This chapter derives the
 outlines, the channels, the pin groups, the port budgets between the levels, the power grid and the
-clock latency budget. Figures are from the first synthesis at 64 taps (``runs/synth-branch-2.rst``)
-and move with the netlist; the scripts recompute them at every floorplan.
+clock latency budget. The outlines follow from the synthesized cell area by the rules below, which
+the floorplan scripts apply at every floorplan and ``scripts/outline.py`` applies to a netlist or a
+synthesis report ahead of the flow. Outline figures are those of release 1.0 (run route-8); the
+other figures are from the first synthesis at 64 taps (run synth-branch-2) and move with the netlist.
 
 Branch partition
 ----------------
@@ -15,25 +17,36 @@ Outline
 ~~~~~~~
 
 The SRAM strip sets the width. The three SRAMs stand side by side along the inner edge, unrotated,
-with 9.6 um between them, so the core is 784.48 + 2 x 416.64 + 2 x 10 = 1,637.76 um wide (3,412
-sites). The height follows from the starting utilization of 62%, counted as the synthesized
-netlist's cell area plus the SRAM area over the core area.
+so the core is their widths plus 10 um at each end, 784.48 + 2 x 416.64 + 2 x 10 = 1,637.76 um, on
+the 0.48 um site grid (3,412 sites). What the width leaves beside the SRAMs is shared out as two
+equal gaps on the site grid (9.6 um). The height follows from a starting utilization of 62%, counted
+as the synthesized cells and the SRAMs over the core:
+
+    rows = round(area / 0.62 / 1,637.76 um / 3.78 um)
+
+The core is that many rows of 3.78 um. The die adds 4.8 um at each side, 7.56 um below the core
+and at least 6.0 um above it, and its height is rounded up to a whole number of 1.68 um steps.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - release 1.0
    * - synthesized cells and SRAMs
-     - 807,056 um2 (SRAMs 249,080 um2)
+     - 806,118 um2 (SRAMs 249,080 um2)
    * - core
      - 1,637.76 x 793.80 um (210 rows of 3.78 um)
    * - starting utilization
-     - 62.1%
+     - 62.0%
    * - die
      - 1,647.36 x 808.08 um
    * - core margins
      - 4.8 um at the sides, 7.56 um at the inner edge, 6.72 um at the outer edge
+   * - SRAMs, lower left corners (MX)
+     - x = 4.80, 431.04 and 857.28 um, y = 7.56 um
+
+A smaller netlist keeps the width, which the SRAMs set, and loses height. At 700,000 um2, for
+example, the core has 182 rows and the die is 1,647.36 x 702.24 um.
 
 The die height is a whole number of 1.68 um steps (481), and the die origin lies on a reserved
 Metal5 track. An R0 copy and an MX copy placed on the same pattern in the top therefore both keep
@@ -120,18 +133,35 @@ pins on the south side, so the SRAM strips of both rows face each other across t
      - 80.64 um above and below the rows
      - the edge-strip registers and about 300 wires of each row's traffic
    * - east strip
-     - 479.04 um wide, full height
+     - 480.48 um wide, full height
      - the top's own logic: time bases, combiners, phase trackers, handler, bus master
    * - die
-     - 3,803.52 x 1,811.04 um
+     - 3,804.96 x 1,811.04 um
      -
 
-The east strip is sized so that the top's synthesized cells (555,756 um2) fill 40% of the three
-strips together. At half, the strips were too full for legalization, which moved cells up to
-870 um and broke the repaired nets (``runs/place-top-1.rst``). A placement blockage covers both
-partition rows and their channels, and the few cells that global placement still leaves on the
-partitions (gates that join pins of both rows) go to the nearest strip before repair. Partition rows sit on the 1.68 um pattern (92.40 and 910.56 um) and columns on the
+The rows and strips set the height. The south row sits on the first 1.68 um step above the core
+margin (11.34 um) and the south strip, at 92.40 um, and the north row one partition height and the
+row channel above it, at 910.56 um. The core ends on the row grid at least a strip above the north
+row (1,799.28 um), and the die on the next 1.68 um step above the margin. The columns take twice the
+partition width and the column channel, 3,304.32 um, from x = 10.08 um. The east strip is what the
+top's own cells need at 40% over the three strips together, and never less than 200 um:
+
+    east strip = (top cells / 0.4 - 2 x 80.64 um x 3,304.32 um) / 1,787.94 um
+
+rounded up to the site grid. For release 1.0 the top's own synthesized cells take 556,498 um2, which
+gives 480.48 um, and the die is 3,804.96 x 1,811.04 um. At half, the strips were too full for
+legalization, which moved cells up to 870 um and broke the repaired nets (run place-top-1). A
+placement blockage covers both partition rows and their channels, and the few cells that global
+placement still leaves on the partitions (gates that join pins of both rows) go to the nearest strip
+before repair. Partition rows sit on the 1.68 um pattern (92.40 and 910.56 um) and columns on the
 0.48 um track grid (10.08 and 1,667.04 um).
+
+``scripts/outline.py`` gives the same outlines and places from the release 1.0 netlists when it
+counts the cells by their LEF sizes, as the floorplan does (``--branch-netlist``, ``--top-netlist``
+and ``--lef``). From the synthesis reports (``--branch-report``, ``--top-report``), whose Liberty
+areas are 805,989 and 556,334 um2, the branch comes out the same and the top's east strip one site
+narrower (480.00 um, die 3,804.48 um wide). The partition's height moves with its own netlist and
+the top's height with the partition, while the top's width moves with the top's own cells.
 
 Pins
 ~~~~
