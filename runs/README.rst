@@ -431,6 +431,16 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 0
      - 0
      - 1,331,193 / 6,890,953 (die)
+   * - `gap-top-1 <gap-top-1.rst>`_
+     - vfe_top
+     - release 1.0 built again; sign-off slack against the flow's: the flow's extraction reads 2.4%
+       more capacitance, and the ECO's port references are picked before it
+     - +0.251 (sign-off)
+     - 0.00
+     - +0.066 (sign-off)
+     - 0
+     - 0
+     - 6,890,935 (die)
 
 Pictures and path records
 -------------------------
