@@ -152,8 +152,10 @@ rounded up to the site grid. For release 1.0 the top's own synthesized cells tak
 gives 480.48 um, and the die is 3,804.96 x 1,811.04 um. At half, the strips were too full for
 legalization, which moved cells up to 870 um and broke the repaired nets (run place-top-1). A
 placement blockage covers both partition rows and their channels, and the few cells that global
-placement still leaves on the partitions (gates that join pins of both rows) go to the nearest strip
-before repair. Partition rows sit on the 1.68 um pattern (92.40 and 910.56 um) and columns on the
+placement still leaves on the partitions (gates that join pins of both rows, and some port and
+edge-strip registers) go before repair to the strip nearest the middle of their nets. Each net
+counts once there and nets of more than 32 pins not at all, since a flop's ``scan_en`` alone would
+otherwise send it to the east strip (run repair-top-1). Partition rows sit on the 1.68 um pattern (92.40 and 910.56 um) and columns on the
 0.48 um track grid (10.08 and 1,667.04 um).
 
 ``scripts/outline.py`` gives the same outlines and places from the release 1.0 netlists when it

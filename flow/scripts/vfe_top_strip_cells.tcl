@@ -1,6 +1,6 @@
 # Global placement lets a few cells overflow onto the blocked partitions, mostly gates that join
-# pins of both rows. Each goes to the strip nearest to the mean place of its connected pins, so
-# that repair buffers its nets from where legalization will leave it.
+# pins of both rows. Each goes to the strip nearest to the middle of its nets, so that repair
+# buffers its nets from where legalization will leave it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set x0 {}
@@ -21,6 +21,7 @@ set bottom [expr {[tcl::mathfunc::min {*}$y0] - $halo}]
 set right [expr {[tcl::mathfunc::max {*}$x1] + $halo}]
 set top [expr {[tcl::mathfunc::max {*}$y1] + $halo}]
 
+set most_pins 32
 set moved 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -28,20 +29,42 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   if {!($x > $left && $x < $right && $y > $bottom && $y < $top)} continue
 
-  # mean place of the pins that this cell connects to
+  # mean of the middles of the nets that this cell connects to, one vote a net
+  # Nets with many pins (scan_en, the resets) get buffer trees of their own and stay out. Counted
+  # pin by pin, scan_en alone outweighed every other net and sent each scan flop to the east strip,
+  # the port registers of the down-converter streams included, 3.3 mm from their pins.
   set sum_x 0.0
   set sum_y 0.0
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set others {}
     foreach other [$net getITerms] {
       if {[$other getInst] eq $inst} continue
-      lassign [[$other getInst] getLocation] ox oy
-      set sum_x [expr {$sum_x + $ox}]
-      set sum_y [expr {$sum_y + $oy}]
-      incr count
+      lassign [$other getAvgXY] found ox oy
+      if {$found} {
+        lappend others [list $ox $oy]
+      } else {
+        lappend others [[$other getInst] getLocation]
+      }
     }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found bx by
+      if {$found} {
+        lappend others [list $bx $by]
+      }
+    }
+    if {![llength $others] || [llength $others] > $most_pins} continue
+    set net_x 0.0
+    set net_y 0.0
+    foreach place $others {
+      set net_x [expr {$net_x + [lindex $place 0]}]
+      set net_y [expr {$net_y + [lindex $place 1]}]
+    }
+    set sum_x [expr {$sum_x + $net_x / [llength $others]}]
+    set sum_y [expr {$sum_y + $net_y / [llength $others]}]
+    incr count
   }
   if {!$count} continue
   set mean_x [expr {$sum_x / $count}]
