@@ -431,6 +431,16 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 0
      - 0
      - 1,331,193 / 6,890,953 (die)
+   * - `repair-top-1 <repair-top-1.rst>`_
+     - vfe_top
+     - ECO stage; cells off the partitions placed by their nets' middles, the down-converter port
+       registers back at their pins; 15% less global route wire, 5,154 repair buffers against 4,256
+     - +0.292 (ECO)
+     - 0.00
+     - +0.101 (ECO)
+     - 0
+     - 0
+     - n/a
    * - `gap-top-1 <gap-top-1.rst>`_
      - vfe_top
      - release 1.0 built again; sign-off slack against the flow's: the flow's extraction reads 2.4%

@@ -8,7 +8,8 @@ outlines, the channels, the pin groups, the port budgets between the levels, the
 clock latency budget. The outlines follow from the synthesized cell area by the rules below, which
 the floorplan scripts apply at every floorplan and ``scripts/outline.py`` applies to a netlist or a
 synthesis report ahead of the flow. Outline figures are those of release 1.0 (run route-8); the
-other figures are from the first synthesis at 64 taps (run synth-branch-2) and move with the netlist.
+other figures are from the first synthesis at 64 taps (run synth-branch-2) and move with the
+netlist.
 
 Branch partition
 ----------------
@@ -155,8 +156,8 @@ placement blockage covers both partition rows and their channels, and the few ce
 placement still leaves on the partitions (gates that join pins of both rows, and some port and
 edge-strip registers) go before repair to the strip nearest the middle of their nets. Each net
 counts once there and nets of more than 32 pins not at all, since a flop's ``scan_en`` alone would
-otherwise send it to the east strip (run repair-top-1). Partition rows sit on the 1.68 um pattern (92.40 and 910.56 um) and columns on the
-0.48 um track grid (10.08 and 1,667.04 um).
+otherwise send it to the east strip (run repair-top-1). Partition rows sit on the 1.68 um pattern
+(92.40 and 910.56 um) and columns on the 0.48 um track grid (10.08 and 1,667.04 um).
 
 ``scripts/outline.py`` gives the same outlines and places from the release 1.0 netlists when it
 counts the cells by their LEF sizes, as the floorplan does (``--branch-netlist``, ``--top-netlist``
