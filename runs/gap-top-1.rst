@@ -77,6 +77,10 @@ corner, and 10 ps more come from reading the SDC before the extraction. The ECO'
 0.1 ns is therefore kept against a reference that sign-off does not use: it read +0.106 ns where
 sign-off reads +0.066 ns.
 
+The rest agrees on these paths. Both sides read the same SDC, with 5% derates early and late,
+0.233 ns of setup and 0.05 ns of hold uncertainty, and both time the partitions by their Liberty
+views rather than flat; the pessimism removed on the common clock path is 28.2 ps against 28.0 ps.
+
 The ECO's setup figure is the flow's own ``scan_en`` path (run size-5). The path record
 and sign-off hold ``scan_en`` at 0 and do not time it.
 
@@ -85,8 +89,9 @@ What was not checked
 
 Route-top-6 was not traced. Its path record (records-1) was made on rebuilt databases of
 route-top-6, while sign-off timed the layout of that run's own build, and the record does not say
-whether the two were the same layout. It cannot be rebuilt at this commit, so its 81 ps of setup
-and 66 ps of hold, both in sign-off's favour, stay unexplained beyond the two causes above. The
-flow still extracts with its own extractor. Running the ECO's and the record's extraction in
-OpenROAD, on a DEF written from the database, and picking the port references per corner after the
-extraction would close both gaps on this layout; neither is done yet.
+whether the two were the same layout. It cannot be rebuilt at this commit, so its 81 ps of setup and
+66 ps of hold, both in sign-off's favour, stay unexplained beyond the two causes above. The flow
+still extracts with its own extractor. Flat timing through the hierarchy (``make flat-timing``) was
+not run again on the rebuilt layout. Running the ECO's and the record's extraction in OpenROAD, on a
+DEF written from the database, and picking the port references per corner after the extraction would
+close both gaps on this layout; neither is done yet.
