@@ -161,7 +161,9 @@ The fix was then taken through detailed routing and the ECO (``make eco-top``, 6
      - 0
 
 With the fix the ECO's functional pass meets every path, the flow's own ``scan_en`` path included,
-while the top holds 644 cells more than in 1.0.
+while the top holds 644 cells more than in 1.0. The project's floorplan check passes on the fixed
+placement and its rules check on the final DEF (``scripts/check_floorplan.tcl``,
+``scripts/check_rules.tcl``).
 
 The fix takes 15% off the global route's wire, 126 buffers off the electrical repair and 209 gates
 off the rebuilt logic, and gains 0.22 ns of setup and 0.1 ns of hold. The buffers after global
