@@ -433,11 +433,12 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 1,331,193 / 6,890,953 (die)
    * - `repair-top-1 <repair-top-1.rst>`_
      - vfe_top
-     - ECO stage; cells off the partitions placed by their nets' middles, the down-converter port
-       registers back at their pins; 15% less global route wire, 5,154 repair buffers against 4,256
-     - +0.292 (ECO)
+     - ECO stage and sign-off slack; cells off the partitions placed by their nets' middles, the
+       down-converter port registers back at their pins; 15% less global route wire, 5,154 repair
+       buffers against 4,256
+     - +0.423 (sign-off)
      - 0.00
-     - +0.101 (ECO)
+     - +0.093 (sign-off)
      - 0
      - 0
      - n/a

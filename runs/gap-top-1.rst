@@ -63,10 +63,14 @@ but the capture clock crosses 20 tree stages, each 1 to 3 ps slower on the flow'
    flow's SPEF     10.7347 ^ u_regbus.reply_data[1]$_DFF_P_/CLK    slack 0.2898
    sign-off's SPEF 10.6940 ^ u_regbus.reply_data[1]$_DFF_P_/CLK    slack 0.2508
 
-So the flow reads a path optimistic where its capture clock is the longer one, and pessimistic
-where the launch clock is, which is why the gap can take either sign. The timers agree within 4 ps
-on the same SPEF. Sign-off also gives the contacts 22 ohm, which the flow leaves at the kit's
-value; that was not timed on its own.
+So the flow reads a path optimistic where its capture clock is the longer one, and pessimistic where
+the launch clock and the data path are, which is why the gap can take either sign. On the layout of
+repair-top-1 it takes the other one: the path record reads +0.354 ns and sign-off +0.423 ns, and the
+record's own session on sign-off's SPEF reads +0.422 ns. The worst path there
+(``u_rx0_tb.snap_wr_b[1]`` to ``u_rx0_tb.aligned[12]``) arrives 107 ps later on the flow's
+parasitics, which hold 2.1% more capacitance than sign-off's on that layout. The timers agree within
+4 ps on the same SPEF. Sign-off also gives the contacts 22 ohm, which the flow leaves at the kit's
+value, which was not timed on its own.
 
 The hold gap is in how the port budgets find their reference register. Every port delay counts
 from the register whose clock arrival is nearest the mean (``at_mean_arrival``). The ECO reads its
@@ -90,8 +94,9 @@ What was not checked
 Route-top-6 was not traced. Its path record (records-1) was made on rebuilt databases of
 route-top-6, while sign-off timed the layout of that run's own build, and the record does not say
 whether the two were the same layout. It cannot be rebuilt at this commit, so its 81 ps of setup and
-66 ps of hold, both in sign-off's favour, stay unexplained beyond the two causes above. The flow
-still extracts with its own extractor. Flat timing through the hierarchy (``make flat-timing``) was
-not run again on the rebuilt layout. Running the ECO's and the record's extraction in OpenROAD, on a
-DEF written from the database, and picking the port references per corner after the extraction would
-close both gaps on this layout; neither is done yet.
+66 ps of hold, both in sign-off's favour, were not traced on it. The extraction gives 68 ps of the
+same sign on the layout of repair-top-1. The flow still extracts with its own extractor. Flat timing
+through the hierarchy (``make flat-timing``) was not run again on the rebuilt layout. Running the
+ECO's and the record's extraction in OpenROAD, on a DEF written from the database, and picking the
+port references per corner after the extraction would close both gaps on this layout; neither is
+done yet.

@@ -159,11 +159,17 @@ The fix was then taken through detailed routing and the ECO (``make eco-top``, 6
    * - router violations
      - 0
      - 0
+   * - sign-off slack, setup / hold (ns)
+     - +0.251 / +0.066
+     - +0.423 / +0.093
 
 With the fix the ECO's functional pass meets every path, the flow's own ``scan_en`` path included,
 while the top holds 644 cells more than in 1.0. The project's floorplan check passes on the fixed
 placement and its rules check on the final DEF (``scripts/check_floorplan.tcl``,
-``scripts/check_rules.tcl``).
+``scripts/check_rules.tcl``). ``signoff run signoff/vfe_top.toml --only slack -j 4``, run in a copy
+of the project whose build folder holds the fixed top and the 1.0 partition, passed the slack check
+with +0.423 ns of setup (slow corner, ``u_rx0_tb.snap_wr_b[1]`` to ``u_rx0_tb.aligned[12]``) and
++0.093 ns of hold (fast corner, ``scan_in[29]`` to ``u_branch3/scan_in[5]``).
 
 The fix takes 15% off the global route's wire, 126 buffers off the electrical repair and 209 gates
 off the rebuilt logic, and gains 0.22 ns of setup and 0.1 ns of hold. The buffers after global
@@ -223,7 +229,7 @@ for a new partition layout, and the pins stay.
 What was not checked
 --------------------
 
-The fixed layout was not run through sign-off, whose configuration names the build's own layouts.
+The fixed layout went through sign-off's slack check only.
 The count after global routing moved by up to 1,000 buffers and 3,000 rebuilt gates between
 placements that differ in a few hundred cells, so it cannot show a gain or a loss of a few hundred
 buffers. The pin trial was not taken past global routing, and its partition was not routed. A
