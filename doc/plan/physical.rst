@@ -47,7 +47,8 @@ and at least 6.0 um above it, and its height is rounded up to a whole number of 
      - x = 4.80, 431.04 and 857.28 um, y = 7.56 um
 
 A smaller netlist keeps the width, which the SRAMs set, and loses height. At 700,000 um2, for
-example, the core has 182 rows and the die is 1,647.36 x 702.24 um.
+example, the core has 182 rows and the die is 1,647.36 x 702.24 um (``scripts/outline.py
+--branch-area 700000``).
 
 The die height is a whole number of 1.68 um steps (481), and the die origin lies on a reserved
 Metal5 track. An R0 copy and an MX copy placed on the same pattern in the top therefore both keep
@@ -150,14 +151,14 @@ top's own cells need at 40% over the three strips together, and never less than 
     east strip = (top cells / 0.4 - 2 x 80.64 um x 3,304.32 um) / 1,787.94 um
 
 rounded up to the site grid. For release 1.0 the top's own synthesized cells take 556,498 um2, which
-gives 480.48 um, and the die is 3,804.96 x 1,811.04 um. At half, the strips were too full for
-legalization, which moved cells up to 870 um and broke the repaired nets (run place-top-1). A
-placement blockage covers both partition rows and their channels, and the few cells that global
-placement still leaves on the partitions (gates that join pins of both rows, and some port and
-edge-strip registers) go before repair to the strip nearest the middle of their nets. Each net
-counts once there and nets of more than 32 pins not at all, since a flop's ``scan_en`` alone would
-otherwise send it to the east strip (run repair-top-1). Partition rows sit on the 1.68 um pattern
-(92.40 and 910.56 um) and columns on the 0.48 um track grid (10.08 and 1,667.04 um).
+gives 480.48 um, and the die is 3,804.96 x 1,811.04 um. With the strips half full, legalization
+moved cells up to 870 um and broke the repaired nets (run place-top-1). A placement blockage covers
+both partition rows and their channels, and the few cells that global placement still leaves on the
+partitions (gates that join pins of both rows, and some port and edge-strip registers) go before
+repair to the strip nearest the middle of their nets. Each net counts once there and nets of more
+than 32 pins not at all, since a flop's ``scan_en`` alone would otherwise send it to the east strip
+(run repair-top-1). Partition rows sit on the 1.68 um pattern (92.40 and 910.56 um) and columns on
+the 0.48 um track grid (10.08 and 1,667.04 um).
 
 ``scripts/outline.py`` gives the same outlines and places from the release 1.0 netlists when it
 counts the cells by their LEF sizes, as the floorplan does (``--branch-netlist``, ``--top-netlist``
