@@ -431,6 +431,27 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 0
      - 0
      - 1,331,193 / 6,890,953 (die)
+   * - `repair-top-1 <repair-top-1.rst>`_
+     - vfe_top
+     - ECO stage and sign-off slack; cells off the partitions placed by their nets' middles, the
+       down-converter port registers back at their pins; 15% less global route wire, 5,154 repair
+       buffers against 4,256
+     - +0.423 (sign-off)
+     - 0.00
+     - +0.093 (sign-off)
+     - 0
+     - 0
+     - n/a
+   * - `gap-top-1 <gap-top-1.rst>`_
+     - vfe_top
+     - release 1.0 built again; sign-off slack against the flow's: the flow's extraction reads 2.4%
+       more capacitance, and the ECO's port references are picked before it
+     - +0.251 (sign-off)
+     - 0.00
+     - +0.066 (sign-off)
+     - 0
+     - 0
+     - 6,890,935 (die)
 
 Pictures and path records
 -------------------------
