@@ -135,23 +135,27 @@ pins on the south side, so the SRAM strips of both rows face each other across t
      - 80.64 um above and below the rows
      - the edge-strip registers and about 300 wires of each row's traffic
    * - east strip
-     - 480.48 um wide, full height
+     - 710.40 um wide, full height
      - the top's own logic: time bases, combiners, phase trackers, handler, bus master
    * - die
-     - 3,804.96 x 1,811.04 um
+     - 4,034.88 x 1,577.52 um
      -
 
 The rows and strips set the height. The south row sits on the first 1.68 um step above the core
 margin (11.34 um) and the south strip, at 92.40 um, and the north row one partition height and the
-row channel above it, at 910.56 um. The core ends on the row grid at least a strip above the north
-row (1,799.28 um), and the die on the next 1.68 um step above the margin. The columns take twice the
+row channel above it, at 792.96 um. The core ends on the row grid at least a strip above the north
+row, and the die on the next 1.68 um step above the margin. The columns take twice the
 partition width and the column channel, 3,304.32 um, from x = 10.08 um. The east strip is what the
-top's own cells need at 40% over the three strips together, and never less than 200 um:
+top's own cells need at 30% over the three strips together, and never less than 200 um:
 
-    east strip = (top cells / 0.4 - 2 x 80.64 um x 3,304.32 um) / 1,787.94 um
+    east strip = (top cells / 0.3 - 2 x 80.64 um x 3,304.32 um) / core height
 
-rounded up to the site grid. For release 1.0 the top's own synthesized cells take 556,498 um2, which
-gives 480.48 um, and the die is 3,804.96 x 1,811.04 um. With the strips half full, legalization
+rounded up to the site grid. For release 1.1 the top's own synthesized cells take 490,955 um2, which
+gives 710.40 um, and the die is 4,034.88 x 1,577.52 um. Release 1.0 filled the strips to 40%, which
+gave 480.48 um for its 556,498 um2. With the smaller top of release 1.1, 40% gave an east strip of
+447 um, and the south strip's routes overflowed global routing on 741 gcell edges where they turn into
+the east strip (the router counted 408 nets across 423 tracks there). At 30% global routing leaves 22
+edges, which detailed routing clears. With the strips half full, legalization
 moved cells up to 870 um and broke the repaired nets (run place-top-1). A placement blockage covers
 both partition rows and their channels, and the few cells that global placement still leaves on the
 partitions (gates that join pins of both rows, and some port and edge-strip registers) go before
@@ -160,8 +164,8 @@ than 32 pins not at all, since a flop's ``scan_en`` alone would otherwise send i
 (run repair-top-1). Partition rows sit on the 1.68 um pattern (92.40 and 910.56 um) and columns on
 the 0.48 um track grid (10.08 and 1,667.04 um).
 
-``scripts/outline.py`` gives the same outlines and places from the release 1.0 netlists when it
-counts the cells by their LEF sizes, as the floorplan does (``--branch-netlist``, ``--top-netlist``
+``scripts/outline.py`` gives the same outlines and places from the release 1.0 netlists, with
+``--strip-density 0.4``, when it counts the cells by their LEF sizes, as the floorplan does (``--branch-netlist``, ``--top-netlist``
 and ``--lef``). From the synthesis reports (``--branch-report``, ``--top-report``), whose Liberty
 areas are 805,989 and 556,334 um2, the branch comes out the same and the top's east strip one site
 narrower (480.00 um, die 3,804.48 um wide). The partition's height moves with its own netlist and
