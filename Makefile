@@ -430,22 +430,25 @@ handoff:
 	# each mode's SDC, with the budgets' reference registers named at the slow corner
 	$(foreach mode,func shift,$(call handoff_mode,$(mode)))
 
-	# the model against the block at each corner; figures over the tolerance are listed, not fatal
+	# the model against the block at each corner; a figure over the tolerance fails the target once
+	# every view is written, and a comparison that cannot run stops it at once
 	python3 scripts/handoff_model_check.py wrapper --netlist $(HANDOFF)/vfe_top.v --top vfe_top \
 	  --out $(HANDOFF_WORK)/wrapper.v
 	$(foreach corner,slow typ fast,$(call handoff_corner_timing,$(corner)))
 	@{ echo "# $(HANDOFF_SAYS) (scripts/handoff_model_check.py): each port of the model against the block"; \
+	  misfit=0; \
 	  for corner in slow typ fast; do \
 	    python3 scripts/handoff_model_check.py compare --corner $$corner --block $(HANDOFF_WORK)/$$corner/block.txt \
 	      --model $(HANDOFF_WORK)/$$corner/model.txt --out $(HANDOFF_WORK)/$$corner/compare.csv; \
-	    [ $$? -le 1 ] || exit 2; \
+	    case $$? in 0) ;; 1) misfit=1 ;; *) exit 2 ;; esac; \
 	    python3 scripts/handoff_model_check.py compare --corner "$$corner shift" \
 	      --block $(HANDOFF_WORK)/$$corner/block_shift.txt --model $(HANDOFF_WORK)/$$corner/model_shift.txt \
 	      --out $(HANDOFF_WORK)/$$corner/compare_shift.csv; \
-	    [ $$? -le 1 ] || exit 2; \
-	  done; } > $(HANDOFF)/model_check.txt; \
+	    case $$? in 0) ;; 1) misfit=1 ;; *) exit 2 ;; esac; \
+	  done; \
+	  [ $$misfit -eq 0 ] || echo model_check >> $(HANDOFF_WORK)/failed; } > $(HANDOFF)/model_check.txt; \
 	  status=$$?; [ $$status -eq 0 ] || { cat $(HANDOFF)/model_check.txt; exit 2; }
-	@grep "^handoff_model_check\|^WORST" $(HANDOFF)/model_check.txt
+	@grep "^handoff_model_check\|^WORST\|^MISS" $(HANDOFF)/model_check.txt
 	@{ echo "# $(HANDOFF_SAYS) (scripts/handoff_views.tcl): mean clock arrival at the port registers, ns"; \
 	  echo "corner,clock,arrival_ns"; \
 	  for corner in slow typ fast; do sed "s/^/$$corner,/; s/ /,/" $(HANDOFF_WORK)/$$corner/clocks.txt; done; \
