@@ -11,6 +11,12 @@ foreach lib $::env(HANDOFF_LIBS) {
 }
 read_db $::env(HANDOFF_ODB)
 set ::clock_tree_built 1
+
+# the writer's own timing settings, from the make include
+if {[info exists ::env(HANDOFF_SETTINGS)]} {
+  eval $::env(HANDOFF_SETTINGS)
+}
+
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
