@@ -420,7 +420,10 @@ handoff:
 	ln -sf $(CURDIR)/$(TOP_ECO)/6_final.gds $(HANDOFF)/vfe_top.gds
 
 	# timing models, parasitics, netlist and abstract, a session for each corner
-	grep -v '^set_driving_cell' constraints/vfe_top_func.sdc > $(HANDOFF_WORK)/vfe_top_views.sdc
+	# The models are written without the hold exception of the raw resets, so they carry the removal
+	# arcs as the block has them. The chip waives these in its own constraints, as the hand-off SDC does.
+	grep -v -e '^set_driving_cell' -e '^set_false_path -hold -from \$$raw_resets' \
+	  constraints/vfe_top_func.sdc > $(HANDOFF_WORK)/vfe_top_views.sdc
 	@for corner in slow typ fast; do mkdir -p $(HANDOFF_WORK)/$$corner; done
 	$(foreach corner,slow typ fast,$(call handoff_corner,$(corner)))
 	rm -f $(HANDOFF_WORK)/slow/extracted_typ.spef $(HANDOFF_WORK)/fast/extracted_typ.spef
