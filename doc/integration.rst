@@ -152,7 +152,8 @@ models carry the whole insertion delay in their arcs, which count from the clock
 
 The models were checked against the block's own timing at each corner, port by port, with each clock
 ideal at its port, every other port at 0 ns from the clock and no uncertainty (``model_check.txt``).
-The worst figures of handoff-2:
+A figure that differs by more than 1% or 0.5 ps, the tolerance that sign-off applies to rebuilt
+Liberty, fails ``make handoff``. The worst figures of handoff-3:
 
 .. list-table::
    :header-rows: 1
@@ -178,22 +179,20 @@ The worst figures of handoff-2:
      - 1.112 / 0.682 / 0.452 ns
      - 1.111 / 0.682 / 0.452 ns
 
-Of 556 figures a corner, 17 (slow), 17 (typical) and 15 (fast) differ by more than 1% or 0.5 ps, the
-tolerance that sign-off applies to rebuilt Liberty, so the check reports each functional corner as
-failed. Every one of them is listed in ``model_check.txt``:
+The models carry the removal checks of both raw resets, because they are written without the SDC's
+hold exception on them. The chip must waive these checks in its own constraints, as the hand-off SDC
+does. Of 558 figures a corner, two still differ by more than the tolerance in handoff-3, so the
+target fails on the model check:
 
-- the hold requirement of 13 or 14 ``cfg_data`` bits (-0.12 to -0.57 ns), where the model asks for 1.6
-  to 8.2 ps more hold than the block needs,
 - the setup requirement of ``dc0_i[6]`` at the slow corner (-0.0578 ns in the block, -0.0566 ns in the
   model),
 - the setup requirement of ``dc0_q[3]`` at the typical corner (0.0129 ns in the block, 0.0124 ns in the
-  model),
-- the removal check of both raw resets, which the model leaves out because the SDC sets no hold check on
-  them.
+  model), 0.5 ps on the unsafe side.
 
-Every numeric difference but one is on the safe side, a larger requirement or a later arrival in the
-model. The exception is ``dc0_q[3]`` at the typical corner, where the model asks for 0.5 ps less setup
-than the block, just over the 0.5 ps floor of the tolerance.
+Both ports reach their registers through two inverters and about 1 ns of wire (0.19 to 0.54 pF), and
+the timer that writes the models reads that wire 0.4 to 1.4 ps apart from the one that times the block.
+Both figures lie near zero, so the 0.5 ps floor of the tolerance is what they exceed. The fast corner
+and all 160 scan figures of each corner agree within the tolerance.
 
 The model's setup and hold checks already carry the block's 5% derates, and its delay arcs carry none, so
 the chip's own cell derate applies to the model's output arcs as it does to any cell.
@@ -291,7 +290,7 @@ cannot choose their data. How much of the arrays such a test covers has not been
 What is open
 ------------
 
-- 15 to 17 figures a corner differ between the model and the block by more than the tolerance, as
+- Two figures differ between the model and the block by more than the tolerance (handoff-3), as
   listed above, among them the typical corner's ``dc0_q[3]`` setup requirement, 0.5 ps smaller in the
   model.
 - The views were not read by a chip-level flow, and the GDS was not streamed into one.
