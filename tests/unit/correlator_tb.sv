@@ -1,0 +1,176 @@
+// Unit bench of the correlator's vectoring of the window result, with read-backs of the window
+// issued while the candidate and its neighbours are being vectored
+module correlator_tb;
+
+  logic               core_clk = 1'b0;
+  logic               core_rst_n = 1'b0;
+  logic               scan_en = 1'b0;
+  logic               t2_valid = 1'b0;
+  logic signed [14:0] t2_i = '0;
+  logic signed [14:0] t2_q = '0;
+  logic               t2_ontime = 1'b0;
+  logic [11:0]        sym_seq = '0;
+  logic [15:0]        threshold = '0;
+  logic [9:0]         field_segments = '0;
+  logic               acquire = 1'b0;
+  logic               rd_req = 1'b0;
+  logic [9:0]         rd_addr = '0;
+  logic               rd_ack;
+  logic [15:0]        rd_data;
+  logic               align_valid;
+  logic [11:0]        align_seq;
+  logic               peak_valid;
+  logic               peak_found;
+  logic [8:0]         peak_lag;
+  logic [15:0]        peak_phase;
+  logic [15:0]        peak_gain;
+  logic [11:0]        peak_seq;
+  logic               locked;
+  logic               acquiring;
+  logic               parity_valid;
+  logic               parity;
+  logic [15:0]        field_count;
+
+  always #5 core_clk = ~core_clk;
+
+  fs_correlator dut (.*);
+
+  // longest wait for a read-back's answer
+  localparam int READ_WAIT = 64;
+
+  longint cycle = 0;
+  int     errors = 0;
+  int     reports = 0;
+  int     reads = 0;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 20) $display("correlator: cycle %0d: %s", cycle, text);
+  endtask
+
+  // expected reports in order
+  logic [53:0] want_report [$];
+
+  // read-backs waiting to be issued, and the one in flight
+  logic [9:0]  read_addr [$];
+  logic [15:0] read_value [$];
+  logic        in_flight = 1'b0;
+  logic [9:0]  flight_addr;
+  logic [15:0] flight_value;
+  int          flight_age;
+
+  initial begin
+    string line;
+    string path;
+    int    file;
+    int    report_count;
+    int    count;
+    int    kind;
+    int    value_threshold;
+    int    value_acquire;
+    int    value_segments;
+    int    fields [8];
+    int    report [5];
+
+    if (!$value$plusargs("vectors=%s", path)) $fatal(1, "correlator: no +vectors=FILE");
+    file = $fopen(path, "r");
+    if (file == 0) $fatal(1, "correlator: cannot open %s", path);
+    void'($fgets(line, file));
+    if ($fscanf(file, "%h %h %h %h %h\n", value_threshold, value_acquire, value_segments, report_count, count) != 5) begin
+      $fatal(1, "correlator: bad header in %s", path);
+    end
+    for (int index = 0; index < report_count; index++) begin
+      if ($fscanf(file, "%h %h %h %h %h\n", report[0], report[1], report[2], report[3], report[4]) != 5) begin
+        $fatal(1, "correlator: short report list");
+      end
+      want_report.push_back({report[0][0], report[1][8:0], report[2][15:0], report[3][15:0], report[4][11:0]});
+    end
+
+    threshold = value_threshold[15:0];
+    field_segments = value_segments[9:0];
+    @(negedge core_clk);
+    repeat (3) @(negedge core_clk);
+
+    for (int record = 0; record < count; record++) begin
+      if ($fscanf(file, "%h %h %h %h %h %h %h %h %h\n", kind, fields[0], fields[1], fields[2], fields[3],
+                  fields[4], fields[5], fields[6], fields[7]) != 9) begin
+        $fatal(1, "correlator: short vector file at record %0d", record);
+      end
+
+      // a reset drops the reads in flight; the threshold of the second part is zero
+      core_rst_n = kind != 1;
+      if (kind == 1) begin
+        read_addr.delete();
+        read_value.delete();
+        in_flight = 1'b0;
+        threshold = '0;
+      end
+      t2_valid = fields[0][0];
+      t2_ontime = fields[1][0];
+      t2_i = fields[2][14:0];
+      t2_q = fields[3][14:0];
+      sym_seq = fields[4][11:0];
+      if (fields[5][0]) begin
+        read_addr.push_back(fields[6][9:0]);
+        read_value.push_back(fields[7][15:0]);
+      end
+
+      // the read-back stand-in issues the next read once the last one is answered
+      rd_req = 1'b0;
+      if (!in_flight && read_addr.size() != 0 && core_rst_n) begin
+        rd_req = 1'b1;
+        rd_addr = read_addr.pop_front();
+        flight_addr = rd_addr;
+        flight_value = read_value.pop_front();
+        flight_age = 0;
+      end
+      #1;
+
+      if ($isunknown({rd_ack, peak_valid})) fail("unknown output");
+      if (rd_ack) begin
+        if (!in_flight) begin
+          fail("rd_ack without a read");
+        end else begin
+          reads++;
+          if (rd_data !== flight_value) begin
+            fail($sformatf("read-back of %h: %h, model %h", flight_addr, rd_data, flight_value));
+          end
+        end
+        in_flight = 1'b0;
+      end
+      if (in_flight) begin
+        flight_age++;
+        if (flight_age > READ_WAIT) begin
+          fail($sformatf("read-back of %h not answered within %0d cycles", flight_addr, READ_WAIT));
+          in_flight = 1'b0;
+        end
+      end
+      if (rd_req) in_flight = 1'b1;
+
+      if (peak_valid) begin
+        if (want_report.size() == 0) begin
+          fail("report beyond the model's");
+        end else begin
+          if ({peak_found, peak_lag, peak_phase, peak_gain, peak_seq} !== want_report[0]) begin
+            fail($sformatf("report found %b lag %0d phase %h gain %h seq %h, model %b %0d %h %h %h", peak_found,
+                           peak_lag, peak_phase, peak_gain, peak_seq, want_report[0][53], want_report[0][52:44],
+                           want_report[0][43:28], want_report[0][27:12], want_report[0][11:0]));
+          end
+          void'(want_report.pop_front());
+          reports++;
+        end
+      end
+
+      @(negedge core_clk);
+      cycle++;
+    end
+
+    if (want_report.size() != 0) fail($sformatf("%0d reports missing", want_report.size()));
+    if (read_addr.size() != 0 || in_flight) fail("read-backs left unanswered");
+    if (reports == 0 || reads == 0) fail("nothing checked");
+    if (errors == 0) $display("UNIT fs_correlator PASS %0d reports, %0d read-backs", reports, reads);
+    else $display("UNIT fs_correlator FAIL %0d errors, %0d reports", errors, reports);
+    $finish;
+  end
+
+endmodule
