@@ -9,6 +9,7 @@ include tools/xcheck.mk
 include tools/equivalence.mk
 include tools/flat_timing.mk
 include tools/field_runs.mk
+include tools/unit.mk
 
 # The scan shift check reads each level's final layout, which the ECO stage writes.
 SCAN_BRANCH_NETLIST := $(BUILD)/vfe_branch/eco/results/6_final.v
