@@ -48,8 +48,9 @@ module correlator_tb;
     if (errors <= 20) $display("correlator: cycle %0d: %s", cycle, text);
   endtask
 
-  // expected reports in order
+  // expected reports in order, with the cycle each is due
   logic [53:0] want_report [$];
+  longint      want_due [$];
 
   // read-backs waiting to be issued, and the one in flight
   logic [9:0]  read_addr [$];
@@ -67,23 +68,23 @@ module correlator_tb;
     int    count;
     int    kind;
     int    value_threshold;
-    int    value_acquire;
     int    value_segments;
     int    fields [8];
-    int    report [5];
+    int    report [6];
 
     if (!$value$plusargs("vectors=%s", path)) $fatal(1, "correlator: no +vectors=FILE");
     file = $fopen(path, "r");
     if (file == 0) $fatal(1, "correlator: cannot open %s", path);
     void'($fgets(line, file));
-    if ($fscanf(file, "%h %h %h %h %h\n", value_threshold, value_acquire, value_segments, report_count, count) != 5) begin
+    if ($fscanf(file, "%h %h %h %h\n", value_threshold, value_segments, report_count, count) != 4) begin
       $fatal(1, "correlator: bad header in %s", path);
     end
     for (int index = 0; index < report_count; index++) begin
-      if ($fscanf(file, "%h %h %h %h %h\n", report[0], report[1], report[2], report[3], report[4]) != 5) begin
+      if ($fscanf(file, "%h %h %h %h %h %h\n", report[0], report[1], report[2], report[3], report[4], report[5]) != 6) begin
         $fatal(1, "correlator: short report list");
       end
       want_report.push_back({report[0][0], report[1][8:0], report[2][15:0], report[3][15:0], report[4][11:0]});
+      want_due.push_back(report[5]);
     end
 
     threshold = value_threshold[15:0];
@@ -156,7 +157,9 @@ module correlator_tb;
                            peak_lag, peak_phase, peak_gain, peak_seq, want_report[0][53], want_report[0][52:44],
                            want_report[0][43:28], want_report[0][27:12], want_report[0][11:0]));
           end
+          if (cycle != want_due[0]) fail($sformatf("report %0d cycles from its due cycle", cycle - want_due[0]));
           void'(want_report.pop_front());
+          void'(want_due.pop_front());
           reports++;
         end
       end

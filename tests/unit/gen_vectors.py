@@ -18,7 +18,12 @@ import timing  # noqa: E402
 
 # latencies the units' specification states, in cycles from the input's cycle to the output's
 SINCOS_LATENCY = 8
-VECTOR_LATENCY = 19
+VECTOR_LATENCY = 14
+
+# the vectoring unit's spacing and how long its outputs hold, in cycles after out_valid
+VECTOR_SPACING = 12
+VECTOR_MAGNITUDE_HOLD = 11
+VECTOR_ANGLE_HOLD = 10
 
 
 def header(handle, unit, seed, *values):
@@ -86,7 +91,7 @@ def vector(out, seed, count, low_gap):
     rng = random.Random(seed)
     edges = [(0, 0), (1, 0), (0, 1), (-1, 0), (0, -1), (-32768, 0), (0, -32768), (-32768, -32768),
              (32767, 32767), (32767, -32768), (-32768, 32767), (16, 16), (-16, 16)]
-    gaps = any_gaps(rng, count, low_gap, low_gap + 12)
+    gaps = any_gaps(rng, count, max(low_gap, VECTOR_SPACING), max(low_gap, VECTOR_SPACING) + 12)
     records = with_resets(rng, gaps, 499)
     pairs = list(edges)
     while len(pairs) < len(records):
@@ -103,7 +108,8 @@ def vector(out, seed, count, low_gap):
     ys = [pair[1] for pair in pairs]
     magnitude, angle = correlator.vector_cordic(xs, ys)
     with open(out, "w") as handle:
-        header(handle, "vector", seed, VECTOR_LATENCY, len(records))
+        header(handle, "vector", seed, VECTOR_LATENCY, VECTOR_SPACING, VECTOR_MAGNITUDE_HOLD, VECTOR_ANGLE_HOLD,
+               len(records))
         for index, (kind, gap) in enumerate(records):
             handle.write(f"{kind:x} {gap:x} {xs[index] & 0xFFFF:04x} {ys[index] & 0xFFFF:04x} "
                          f"{int(magnitude[index]):05x} {int(angle[index]):04x}\n")
@@ -183,6 +189,8 @@ def timing_closed(run, rng, nrng, ppm, segments, field_segments, spacing):
         if sample > count // 2 and rng.random() < 0.0002:
             settings["gain_p"] = rng.randint(7, 10)
             settings["gain_i"] = rng.randint(10, 12)
+        if sample > count // 2 and rng.random() < 0.00005:
+            settings["loop_closed"] ^= 1
         out = run.clock(**inputs)
         if align:
             align_at = None
@@ -204,17 +212,22 @@ def timing_closed(run, rng, nrng, ppm, segments, field_segments, spacing):
         cycle += 1
 
 
-def timing_open(run, rng, count):
-    """Loop open: full-scale random inputs at every spacing and steps within the rate range."""
+def timing_open(run, rng, count, wide):
+    """Loop open: full-scale random inputs at every spacing. The step stays within the rate range, or
+    with wide it takes any value, up to a carry at every input."""
     gaps = sample_gaps(rng, count, 4, 8, 3)
+    nominal = timing.RATE_NOMINAL
     for gap in gaps:
         if rng.random() < 0.01:
-            nominal = int(timing.RATE_NOMINAL * (1.0 + rng.uniform(-200e-6, 200e-6)))
+            if wide:
+                nominal = rng.choice([0xFFFFFF, 0xFFFFFF - rng.getrandbits(12), rng.getrandbits(24),
+                                      0x800000 + rng.getrandbits(12), rng.getrandbits(8)])
+            else:
+                nominal = int(timing.RATE_NOMINAL * (1.0 + rng.uniform(-200e-6, 200e-6)))
             run.clock(loop_closed=0, rate_load=1, rate_nominal=nominal)
-            run.nominal = nominal
         for _ in range(gap - 1):
-            run.clock(loop_closed=0, rate_nominal=getattr(run, "nominal", timing.RATE_NOMINAL))
-        run.clock(loop_closed=0, rate_nominal=getattr(run, "nominal", timing.RATE_NOMINAL), rot_valid=1,
+            run.clock(loop_closed=0, rate_nominal=nominal)
+        run.clock(loop_closed=0, rate_nominal=nominal, rot_valid=1,
                   rot_i=rng.choice([-2048, 2047, rng.randint(-2048, 2047)]),
                   rot_q=rng.choice([-2048, 2047, rng.randint(-2048, 2047)]))
 
@@ -225,15 +238,16 @@ def timing_unit(out, seed, count, low_gap):
     body = out + ".body"
     with open(body, "w") as handle:
         run = TimingRun(handle)
-        timing_open(run, rng, count)
+        timing_open(run, rng, count, False)
+        timing_open(run, rng, count, True)
         run.reset(3)
         for _ in range(5):
             run.clock()
-        timing_closed(run, rng, nrng, rng.uniform(-200, 200), 6, 2, None)
+        timing_closed(run, rng, nrng, rng.uniform(-200, 200), 10, 2, None)
         run.reset(2)
         for _ in range(5):
             run.clock()
-        timing_closed(run, rng, nrng, rng.uniform(-200, 200), 4, 2, 4)
+        timing_closed(run, rng, nrng, rng.uniform(-200, 200), 6, 2, 4)
         lines = run.lines
     with open(out, "w") as handle:
         header(handle, "timing", seed, lines)
@@ -337,7 +351,9 @@ def tracker(out, seed, count, low_gap):
 # correlator: vectoring of the window result with read-backs of the window issued around it
 
 CORRELATOR_FIELD_SEGMENTS = 2
-CORRELATOR_READ_SPAN = 160
+CORRELATOR_REPORT_LATENCY = 52
+CORRELATOR_FIRST_READ = 12
+CORRELATOR_READ_OFFSETS = [0, 6, 11, 12, 12, 12, 13, 14, 15, 16, 17, 18, 19, 20, 22, 25, 28, 31, 35, 40, 47]
 
 
 def t2_times(rng, count):
@@ -358,14 +374,16 @@ def t2_times(rng, count):
     return times[:count]
 
 
-def correlator_part(handle, rng, nrng, symbols, threshold, stream, reads_per_window):
-    """Writes the cycles of one run from reset and returns its reports."""
+def correlator_part(handle, rng, symbols, threshold, stream, windows, first_line):
+    """Writes the cycles of one run from reset; returns its reports, each with its due line, and the
+    number of lines. Each window's read-backs start at one offset of CORRELATOR_READ_OFFSETS after lag
+    511's sample, lc + 1 and lc first, and follow one another as fast as the correlator answers."""
     model = correlator.Correlator(vfe_taps(), threshold, CORRELATOR_FIELD_SEGMENTS)
     t2_i, t2_q = stream
     times = t2_times(rng, 2 * symbols)
     events = {}
+    closes = []
     symbol = 0
-    windows = 0
     ontime = rng.randint(0, 1)
     for index, time in enumerate(times):
         if (index & 1) != ontime:
@@ -375,30 +393,34 @@ def correlator_part(handle, rng, nrng, symbols, threshold, stream, reads_per_win
             break
         seq = symbol & 0xFFF
         events[time] = (1, 1, int(t2_i[symbol]), int(t2_q[symbol]), seq)
-        closes = len(model.windows)
+        before = len(model.windows)
         model.symbol(t2_i[symbol], t2_q[symbol], seq)
-        if len(model.windows) > closes:
-            # read-backs from the closing sample on, one phase of the schedule a window
+        if len(model.windows) > before:
+            closes.append(time)
             sram = model.windows[-1]["sram"]
             lag = model.candidate_lag
-            first = windows % 7
-            for offset in range(first, CORRELATOR_READ_SPAN, 7)[:reads_per_window]:
-                read_lag = min(max(lag + rng.choice([-1, 1, 1, 0, rng.randint(-3, 3)]), 0), 511)
+            offset = CORRELATOR_READ_OFFSETS[windows % len(CORRELATOR_READ_OFFSETS)]
+            lags = [lag + 1, lag] + [lag + rng.choice([-1, 1, 0, rng.randint(-3, 3)]) for _ in range(8)]
+            for number, read_lag in enumerate(lags):
+                read_lag = min(max(read_lag, 0), 511)
                 half = rng.randint(0, 1)
                 value = int(sram[read_lag][half]) & 0xFFFF
-                events.setdefault(time + offset, (0, 0, 0, 0, 0))
-                events[time + offset] = events[time + offset][:5] + (1, read_lag * 2 + half, value)
+                cycle = time + offset + number
+                events[cycle] = events.get(cycle, (0, 0, 0, 0, 0))[:5] + (1, read_lag * 2 + half, value)
             windows += 1
         symbol += 1
-    last = max(events)
-    for cycle in range(last + 200):
+    reports = []
+    for report, close in zip(model.reports, closes):
+        reports.append(dict(report, due=first_line + close + CORRELATOR_REPORT_LATENCY))
+    lines = max(events) + 200
+    for cycle in range(lines):
         event = events.get(cycle, (0, 0, 0, 0, 0))
         if len(event) == 5:
             event = event + (0, 0, 0)
         valid, is_ontime, value_i, value_q, seq, read, address, value = event
         handle.write(f"0 {valid:x} {is_ontime:x} {value_i & 0x7FFF:x} {value_q & 0x7FFF:x} {seq:x} "
                      f"{read:x} {address:x} {value:x}\n")
-    return model.reports, last + 200
+    return reports, lines, windows
 
 
 def vfe_taps():
@@ -411,36 +433,32 @@ def vfe_taps():
 
 def correlator_unit(out, seed, count, low_gap):
     rng = random.Random(seed)
-    nrng = np.random.default_rng(seed)
     taps = vfe_taps()
     threshold = 6400 * taps // 160
     field = CORRELATOR_FIELD_SEGMENTS * correlator.SEGMENT_SYMBOLS
-    symbols = 12 * field
+    symbols = 22 * field
     body = out + ".body"
-    reports = []
-    cycles = 0
     with open(body, "w") as handle:
         stream = correlator.synthetic_stream(symbols, CORRELATOR_FIELD_SEGMENTS, rng.randint(0, field),
                                              phase=rng.uniform(-3, 3), level_unit=256, noise=0.5,
                                              seed=seed)[:2]
-        part, lines = correlator_part(handle, rng, nrng, symbols, threshold, stream, 12)
-        reports += part
-        cycles += lines
+        reports, lines, windows = correlator_part(handle, rng, symbols, threshold, stream, 0, 0)
         for _ in range(3):
             handle.write("1 0 0 0 0 0 0 0 0\n")
-        cycles += 3
-        # noise alone at a low threshold: windows at random lags, the edges among them
+        lines += 3
+
+        # noise alone at a threshold of 0: windows at random lags, the edges among them
         stream = correlator.synthetic_stream(symbols, CORRELATOR_FIELD_SEGMENTS, 0, phase=0.0,
                                              level_unit=256, noise=3.0, seed=seed + 1,
                                              silent=[(0, symbols)])[:2]
-        part, lines = correlator_part(handle, rng, nrng, symbols, 0, stream, 22)
+        part, part_lines, windows = correlator_part(handle, rng, symbols, 0, stream, windows, lines)
         reports += part
-        cycles += lines
+        lines += part_lines
     with open(out, "w") as handle:
-        header(handle, "correlator", seed, threshold, 0, CORRELATOR_FIELD_SEGMENTS, len(reports), cycles)
+        header(handle, "correlator", seed, threshold, CORRELATOR_FIELD_SEGMENTS, len(reports), lines)
         for report in reports:
             handle.write(f"{int(report['found']):x} {report['lag']:x} {report['phase']:x} {report['gain']:x} "
-                         f"{report['seq']:x}\n")
+                         f"{report['seq']:x} {report['due']:x}\n")
         with open(body) as source:
             handle.write(source.read())
     os.remove(body)

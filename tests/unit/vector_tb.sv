@@ -4,6 +4,7 @@ module vector_tb;
   logic               core_clk = 1'b0;
   logic               core_rst_n = 1'b0;
   logic               in_valid = 1'b0;
+  logic               in_ready;
   logic signed [15:0] x = '0;
   logic signed [15:0] y = '0;
   logic               out_valid;
@@ -20,9 +21,19 @@ module vector_tb;
   logic [15:0] want_angle [$];
   logic [31:0] sent [$];
   longint      cycle = 0;
+  longint      last_input = -1000;
   int          errors = 0;
   int          checked = 0;
   int          latency;
+  int          spacing;
+  int          magnitude_hold;
+  int          angle_hold;
+
+  // results that must hold after out_valid
+  longint      magnitude_until = -1;
+  longint      angle_until = -1;
+  logic [16:0] held_magnitude;
+  logic [15:0] held_angle;
 
   task automatic fail(input string text);
     errors++;
@@ -32,6 +43,11 @@ module vector_tb;
   // outputs of the current cycle, after this cycle's inputs are driven
   task automatic check_cycle();
     #1;
+    if (core_rst_n && in_ready !== (cycle - last_input >= spacing)) begin
+      fail($sformatf("in_ready %b %0d cycles after an input", in_ready, cycle - last_input));
+    end
+    if (cycle <= magnitude_until && magnitude !== held_magnitude) fail("magnitude not held");
+    if (cycle <= angle_until && angle !== held_angle) fail("angle not held");
     if ($isunknown(out_valid)) begin
       fail("out_valid unknown");
     end else if (out_valid) begin
@@ -43,6 +59,10 @@ module vector_tb;
                          want_magnitude[0], want_angle[0]));
         end
         checked++;
+        held_magnitude = magnitude;
+        held_angle = angle;
+        magnitude_until = cycle + magnitude_hold;
+        angle_until = cycle + angle_hold;
       end
     end
     if (due.size() != 0 && due[0] == cycle) begin
@@ -77,7 +97,9 @@ module vector_tb;
     file = $fopen(path, "r");
     if (file == 0) $fatal(1, "vector: cannot open %s", path);
     void'($fgets(line, file));
-    if ($fscanf(file, "%h %h\n", latency, count) != 2) $fatal(1, "vector: bad header in %s", path);
+    if ($fscanf(file, "%h %h %h %h %h\n", latency, spacing, magnitude_hold, angle_hold, count) != 5) begin
+      $fatal(1, "vector: bad header in %s", path);
+    end
 
     @(negedge core_clk);
     repeat (3) next_cycle();
@@ -96,6 +118,9 @@ module vector_tb;
         want_magnitude.delete();
         want_angle.delete();
         sent.delete();
+        magnitude_until = -1;
+        angle_until = -1;
+        last_input = -1000;
         repeat (gap) next_cycle();
         core_rst_n = 1'b1;
         continue;
@@ -105,6 +130,7 @@ module vector_tb;
       in_valid = 1'b1;
       x = value_x;
       y = value_y;
+      last_input = cycle;
       due.push_back(cycle + latency);
       want_magnitude.push_back(value_magnitude);
       want_angle.push_back(value_angle);
