@@ -74,9 +74,13 @@ def sincos(out, seed, count, low_gap):
     rng = random.Random(seed)
     edges = [0x0000, 0x1FFF, 0x2000, 0x2001, 0x3FFF, 0x4000, 0x5FFF, 0x6000, 0x7FFF, 0x8000,
              0x9FFF, 0xA000, 0xBFFF, 0xC000, 0xDFFF, 0xE000, 0xFFFF]
-    gaps = sample_gaps(rng, count // 2) + any_gaps(rng, count - count // 2, low_gap, 9)
+    # every phase once in a random order, at the pilot loop's spacing and at the unit's own
+    every = list(range(1 << 16))
+    rng.shuffle(every)
+    phases = edges + every + [rng.getrandbits(16) for _ in range(count)]
+    gaps = sample_gaps(rng, len(phases) // 2) + any_gaps(rng, len(phases) - len(phases) // 2, low_gap, 9)
     records = with_resets(rng, gaps, 997)
-    phases = edges + [rng.getrandbits(16) for _ in range(len(records))]
+    phases += [rng.getrandbits(16) for _ in range(len(records) - len(phases))]
     cos, sin = pilot.sincos(phases)
     with open(out, "w") as handle:
         header(handle, "sincos", seed, SINCOS_LATENCY, len(records))
