@@ -48,3 +48,9 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	else \
 	  tail -12 $$log; echo "unit $*: FAIL (exit $$status, log $$log)"; exit 1; \
 	fi
+
+# Each bench on a copy of its unit with a broken schedule (tests/unit/negative.py) must fail.
+.PHONY: unit-negative
+unit-negative:
+	@command -v $(POPPY) > /dev/null || { echo "unit-negative: FAIL, $(POPPY) not found"; exit 1; }
+	python3 tests/unit/negative.py
