@@ -378,10 +378,11 @@ def t2_times(rng, count):
     return times[:count]
 
 
-def correlator_part(handle, rng, symbols, threshold, stream, windows, first_line):
+def correlator_part(handle, rng, symbols, threshold, stream, windows, first_line, cut=None):
     """Writes the cycles of one run from reset; returns its reports, each with its due line, and the
     number of lines. Each window's read-backs start at one offset of CORRELATOR_READ_OFFSETS after lag
-    511's sample, lc + 1 and lc first, and follow one another as fast as the correlator answers."""
+    511's sample, lc + 1 and lc first, and follow one another as fast as the correlator answers. With
+    cut the run ends that many cycles after the last window's lag 511 sample, before its result."""
     model = correlator.Correlator(vfe_taps(), threshold, CORRELATOR_FIELD_SEGMENTS)
     t2_i, t2_q = stream
     times = t2_times(rng, 2 * symbols)
@@ -417,6 +418,9 @@ def correlator_part(handle, rng, symbols, threshold, stream, windows, first_line
     for report, close in zip(model.reports, closes):
         reports.append(dict(report, due=first_line + close + CORRELATOR_REPORT_LATENCY))
     lines = max(events) + 200
+    if cut is not None:
+        lines = closes[-1] + cut
+        reports = [report for report in reports if report["due"] < first_line + lines]
     for cycle in range(lines):
         event = events.get(cycle, (0, 0, 0, 0, 0))
         if len(event) == 5:
@@ -446,7 +450,9 @@ def correlator_unit(out, seed, count, low_gap):
         stream = correlator.synthetic_stream(symbols, CORRELATOR_FIELD_SEGMENTS, rng.randint(0, field),
                                              phase=rng.uniform(-3, 3), level_unit=256, noise=0.5,
                                              seed=seed)[:2]
-        reports, lines, windows = correlator_part(handle, rng, symbols, threshold, stream, 0, 0)
+        # a reset in the middle of the last window's vectoring drops its result
+        reports, lines, windows = correlator_part(handle, rng, symbols, threshold, stream, 0, 0,
+                                                  rng.randint(14, CORRELATOR_REPORT_LATENCY - 1))
         for _ in range(3):
             handle.write("1 0 0 0 0 0 0 0 0\n")
         lines += 3
