@@ -98,13 +98,13 @@ module correlator_tb;
         $fatal(1, "correlator: short vector file at record %0d", record);
       end
 
-      // a reset drops the reads in flight; the threshold of the second part is zero
+      // a reset drops the reads in flight and brings the next part's threshold
       core_rst_n = kind != 1;
       if (kind == 1) begin
         read_addr.delete();
         read_value.delete();
         in_flight = 1'b0;
-        threshold = '0;
+        threshold = fields[7][15:0];
       end
       t2_valid = fields[0][0];
       t2_ontime = fields[1][0];

@@ -324,7 +324,6 @@ def tracker(out, seed, count, low_gap):
                        phase_err=rng.getrandbits(10) if phase_valid else 0)
             start = int(cycle in starts)
             strobe = int(cycle + TRACKER_STROBE_LEAD in starts)
-            inp["read_strobe"] = strobe
             valid = int(cycle - TRACKER_COMB_LATENCY in starts)
             request, angle = requester.outputs()
             sample = (0, 0)
@@ -338,7 +337,7 @@ def tracker(out, seed, count, low_gap):
                         comb_seg_sync=(marker >> 0) & 1 if valid else 0,
                         comb_field_sync=(marker >> 1) & 1 if valid else 0)
             result = model.outputs(inp, comb)
-            model.update(inp, comb, result)
+            model.update(inp, comb, result, strobe)
             requester.update(result["cophase_grant"])
             values = [inp["tracker_enable"], inp["gain_p"], inp["gain_i"], phase_valid, inp["phase_err"],
                       strobe, start, valid, comb["comb_i"] & 0x3FFFF, comb["comb_q"] & 0x3FFFF, comb["comb_seg_sync"],
@@ -378,6 +377,35 @@ def t2_times(rng, count):
     return times[:count]
 
 
+def telling_lags(sram, candidate):
+    """Lags of the neighbours' bank whose word, put in place of lc - 1 or lc + 1, would change the
+    window result: a read-back of one of them shows a neighbour that was not held."""
+    magnitude, angle = correlator.vector_cordic(16 * sram[:, 0], 16 * sram[:, 1])
+    lags = [candidate, candidate - 1, candidate + 1]
+    usable = [True, candidate >= 1, candidate <= correlator.WINDOW_LAGS - 2]
+
+    def result(words):
+        best = 0
+        for k in (1, 2):
+            if usable[k] and words[best][0] < words[k][0]:
+                best = k
+        return best, words[best]
+
+    words = [(int(magnitude[lag % 512]), int(angle[lag % 512])) for lag in lags]
+    base = result(words)
+    telling = []
+    for lag in range((candidate + 1) % 2, correlator.WINDOW_LAGS, 2):
+        for k in (1, 2):
+            if not usable[k] or lag == lags[k]:
+                continue
+            changed = list(words)
+            changed[k] = (int(magnitude[lag]), int(angle[lag]))
+            if result(changed) != base:
+                telling.append(lag)
+                break
+    return telling
+
+
 def correlator_part(handle, rng, symbols, threshold, stream, windows, first_line, cut=None):
     """Writes the cycles of one run from reset; returns its reports, each with its due line, and the
     number of lines. Each window's read-backs start at one offset of CORRELATOR_READ_OFFSETS after lag
@@ -405,7 +433,10 @@ def correlator_part(handle, rng, symbols, threshold, stream, windows, first_line
             sram = model.windows[-1]["sram"]
             lag = model.candidate_lag
             offset = CORRELATOR_READ_OFFSETS[windows % len(CORRELATOR_READ_OFFSETS)]
-            lags = [lag + 1, lag] + [lag + rng.choice([-1, 1, 0, rng.randint(-3, 3)]) for _ in range(8)]
+            telling = telling_lags(sram, lag)
+            extra = [rng.choice(telling) if telling and rng.random() < 0.7
+                     else lag + rng.choice([-1, 1, 0, rng.randint(-3, 3)]) for _ in range(8)]
+            lags = [lag + 1, lag] + extra if windows % 2 else extra[:2] + [lag + 1, lag] + extra[2:]
             for number, read_lag in enumerate(lags):
                 read_lag = min(max(read_lag, 0), 511)
                 half = rng.randint(0, 1)
@@ -439,8 +470,30 @@ def vfe_taps():
     raise SystemExit("gen_vectors: TAPS not found in vfe_pkg.sv")
 
 
+def echo_stream(nrng, symbols, start):
+    """On-time samples through two paths a symbol apart, the echo a little stronger and at an angle
+    where the approximate magnitude undervalues it. The candidate lc is then the main path and the
+    window result its neighbour lc + 1, so the result depends on the held neighbour."""
+    index = np.arange(start, start + symbols)
+    levels = nrng.choice([-7.0, -5.0, -3.0, -1.0, 1.0, 3.0, 5.0, 7.0], symbols)
+    position = index % correlator.SEGMENT_SYMBOLS
+    first = (index % (CORRELATOR_FIELD_SEGMENTS * correlator.SEGMENT_SYMBOLS)) < correlator.SEGMENT_SYMBOLS
+    chips = np.where(correlator.pn511() == 1, 5.0, -5.0)
+    sync = first & (position >= 4) & (position < 515)
+    levels[sync] = chips[position[sync] - 4]
+    levels[position < 4] = np.array([5.0, -5.0, -5.0, 5.0])[position[position < 4]]
+    sent = levels + 1.25
+    received = np.exp(1j * np.radians(-20.6)) * sent
+    received[1:] += 1.054 * np.exp(1j * np.radians(133.5)) * sent[:-1]
+    received += nrng.normal(0.0, 0.05, symbols) + 1j * nrng.normal(0.0, 0.05, symbols)
+    received *= 180
+    return (np.clip(np.round(received.real), -16384, 16383).astype(np.int64),
+            np.clip(np.round(received.imag), -16384, 16383).astype(np.int64))
+
+
 def correlator_unit(out, seed, count, low_gap):
     rng = random.Random(seed)
+    nrng = np.random.default_rng(seed)
     taps = vfe_taps()
     threshold = 6400 * taps // 160
     field = CORRELATOR_FIELD_SEGMENTS * correlator.SEGMENT_SYMBOLS
@@ -464,6 +517,17 @@ def correlator_unit(out, seed, count, low_gap):
         part, part_lines, windows = correlator_part(handle, rng, symbols, 0, stream, windows, lines)
         reports += part
         lines += part_lines
+        for _ in range(3):
+            handle.write(f"1 0 0 0 0 0 0 0 {threshold:x}\n")
+        lines += 3
+
+        # two paths: the window result is the neighbour, so an operand that is not held shows
+        stream = echo_stream(nrng, symbols, rng.randint(0, field))
+        part, part_lines, windows = correlator_part(handle, rng, symbols, threshold, stream, windows, lines)
+        if sum(1 for report in part if report["offset"] != 0) < len(part) // 2:
+            raise SystemExit("gen_vectors: the two-path windows do not depend on the neighbours")
+        reports += part
+        lines += part_lines
     with open(out, "w") as handle:
         header(handle, "correlator", seed, threshold, CORRELATOR_FIELD_SEGMENTS, len(reports), lines)
         for report in reports:
@@ -480,66 +544,6 @@ WEIGHT_GRANT_WAIT = 3
 WEIGHT_PEAK_BOUND = 303
 
 
-class SharedWeight:
-    """The model's weight unit serving two receivers, the one not served last first."""
-
-    def __init__(self):
-        self.unit = receiver.WeightUnit()
-        self.gain = [[0, 0], [0, 0]]
-        self.phase = [[0, 0], [0, 0]]
-        self.due = [0, 0]
-        self.owner = None
-        self.last = None
-        self.pending = [receiver.empty_set(), receiver.empty_set()]
-        self.cycle = 0
-        self.started = 0
-
-    def outputs(self):
-        request = [0, 0]
-        if self.owner is not None and self.unit.request:
-            request[self.owner] = 1
-        return request, self.unit.outputs()["cophase_angle"]
-
-    def update(self, peaks, grant, valid, cos, sin):
-        """peaks[R][X] is (valid, found, phase, gain); returns the receiver whose set was written."""
-        next_gain = [list(g) for g in self.gain]
-        next_phase = [list(p) for p in self.phase]
-        captured = [0, 0]
-        for r in range(2):
-            for x in range(2):
-                peak_valid, found, phase, gain = peaks[r][x]
-                if peak_valid and found:
-                    next_gain[r][x] = gain
-                    next_phase[r][x] = phase
-                    captured[r] = 1
-        written = None
-        if self.unit.state == receiver.W_IDLE:
-            due = [r for r in range(2) if self.due[r]]
-            if len(due) == 2:
-                if self.last is None:
-                    raise ValueError("both receivers due before any run: the order is not specified")
-                due = [1 - self.last]
-            if due:
-                self.owner = due[0]
-                self.started = self.cycle
-                self.unit.update(1, self.gain[self.owner], self.phase[self.owner], 0, 0, 0, 0)
-                self.due[self.owner] = 0
-        else:
-            r = self.owner
-            _, commit = self.unit.update(0, self.gain[r], self.phase[r], grant[r], valid[r], cos[r], sin[r])
-            if commit is not None:
-                self.pending[r] = commit
-                self.last = r
-                self.owner = None
-                written = r
-        for r in range(2):
-            if captured[r]:
-                self.due[r] = 1
-        self.gain, self.phase = next_gain, next_phase
-        self.cycle += 1
-        return written
-
-
 def weight_peak(rng):
     found = rng.random() < 0.85
     gain = rng.choice([0, rng.getrandbits(16), rng.getrandbits(8), 0xFFFF])
@@ -549,48 +553,41 @@ def weight_peak(rng):
 def weight(out, seed, count, low_gap):
     rng = random.Random(seed)
     cycles = count * 20
-    model = SharedWeight()
+    unit = receiver.WeightUnit(2)
     waits = [None, None]
     answers = [[], []]
-    quiet = 400
     latest = [[], []]
+    started = None
     worst = 0
+    runs = 0
     with open(out, "w") as handle:
         header(handle, "weight", seed, WEIGHT_GRANT_WAIT, cycles)
         for cycle in range(cycles):
-            reset = 0
             if cycle in (cycles // 3, 2 * cycles // 3):
-                reset = 1
-            if reset:
-                model = SharedWeight()
+                unit = receiver.WeightUnit(2)
                 waits = [None, None]
                 answers = [[], []]
-                quiet = 300
                 latest = [[], []]
+                started = None
                 handle.write("1" + " 0" * 26 + "\n")
                 continue
 
-            # peaks: none until a first single one after reset, then at random, both at once now and then
+            # peaks at random, both receivers at once now and then, and in the start cycle of a run
             peaks = [[(0, 0, 0, 0), (0, 0, 0, 0)], [(0, 0, 0, 0), (0, 0, 0, 0)]]
-            if quiet:
-                quiet -= 1
-            elif model.last is None:
-                if model.owner is None and not any(model.due) and rng.random() < 0.05:
-                    peaks[rng.randint(0, 1)][rng.randint(0, 1)] = weight_peak(rng)
-            else:
-                for r in range(2):
-                    for x in range(2):
-                        if rng.random() < 0.004:
-                            peaks[r][x] = weight_peak(rng)
-                if rng.random() < 0.002:
-                    peaks[0][rng.randint(0, 1)] = weight_peak(rng)
-                    peaks[1][rng.randint(0, 1)] = weight_peak(rng)
-                if model.owner is not None and model.unit.state == receiver.W_DIVIDE and model.unit.count == 0 \
-                        and rng.random() < 0.2:
-                    peaks[model.owner][rng.randint(0, 1)] = weight_peak(rng)
+            for r in range(2):
+                for x in range(2):
+                    if rng.random() < 0.004:
+                        peaks[r][x] = weight_peak(rng)
+            if rng.random() < 0.002:
+                peaks[0][rng.randint(0, 1)] = weight_peak(rng)
+                peaks[1][rng.randint(0, 1)] = weight_peak(rng)
+            starting = unit.state == receiver.W_IDLE and any(unit.due)
+            if starting and rng.random() < 0.3:
+                peaks[rng.randint(0, 1)][rng.randint(0, 1)] = weight_peak(rng)
 
-            request, angle = model.outputs()
-            pending = [model.pending[r] for r in range(2)]
+            request = [unit.outputs(r)["cophase_request"] for r in range(2)]
+            angle = unit.outputs(0)["cophase_angle"]
+            pending = [unit.pending[r] for r in range(2)]
 
             # tracker stand-ins: grant after 0 to 3 cycles, the answer 8 cycles after the grant
             grant = [0, 0]
@@ -612,16 +609,28 @@ def weight(out, seed, count, low_gap):
                     valid[r] = 1
                     cos[r] = int(pilot.COS_TABLE[asked])
                     sin[r] = int(pilot.SIN_TABLE[asked])
+
+            pins = {}
             for r in range(2):
-                for x in range(2):
-                    if peaks[r][x][0] and peaks[r][x][1]:
+                inp = {}
+                for x, name in enumerate("ab"):
+                    peak_valid, found, phase, gain = peaks[r][x]
+                    inp.update({name + "_peak_valid": peak_valid, name + "_peak_found": found,
+                                name + "_peak_phase": phase, name + "_peak_gain": gain})
+                    if peak_valid and found:
                         latest[r].append(cycle)
-            written = model.update(peaks, grant, valid, cos, sin)
-            if written is not None:
-                # the peaks this run took are in the pending set from the next cycle
-                started = cycle - (model.cycle - 1 - model.started)
-                worst = max([worst] + [cycle + 1 - peak for peak in latest[written] if peak < started])
-                latest[written] = [peak for peak in latest[written] if peak >= started]
+                pins[r] = (inp, {"cophase_grant": grant[r], "cophase_valid": valid[r],
+                                 "cophase_cos": cos[r], "cophase_sin": sin[r]})
+            committing = unit.state == receiver.W_COMMIT
+            owner = unit.owner
+            unit.update(pins)
+            if starting:
+                started = cycle
+            if committing:
+                # the peaks its run took are in the pending set from the next cycle
+                runs += 1
+                worst = max([worst] + [cycle + 1 - peak for peak in latest[owner] if peak < started])
+                latest[owner] = [peak for peak in latest[owner] if peak >= started]
 
             values = [0]
             for x in range(2):
@@ -639,9 +648,9 @@ def weight(out, seed, count, low_gap):
                 packed = (packed << 15) | pending[r]["weight"][1]
                 values.append(packed)
             handle.write(" ".join(f"{value:x}" for value in values) + "\n")
-    print(f"weight: longest peak to pending set {worst} cycles (bound {WEIGHT_PEAK_BOUND})")
+    print(f"weight: {runs} runs, longest peak to pending set {worst} cycles (bound {WEIGHT_PEAK_BOUND})")
     if worst > WEIGHT_PEAK_BOUND:
-        raise SystemExit("gen_vectors: the reference broke the peak bound")
+        raise SystemExit("gen_vectors: the model broke the peak bound of the weight unit")
 
 
 UNITS = {"sincos": sincos, "vector": vector, "timing": timing_unit, "tracker": tracker, "correlator": correlator_unit, "weight": weight}

@@ -10,6 +10,21 @@ BREAKS = [
     ("sincos", "rtl/common/sincos_gen.sv",
      "second <= {6{age[2 + 2 * s]}};", "second <= {6{age[1 + 2 * s]}};",
      "each stage's step bit one cycle early, so its first cycle reads its own register"),
+    ("vector", "rtl/common/vector_cordic.sv",
+     "    if (finished) begin\n      scaled <=", "    if (iterating && step == LAST_STEP) begin\n      scaled <=",
+     "the gain and angle taken one cycle early, before the last iteration"),
+    ("correlator", "rtl/branch/fs_correlator.sv",
+     "before_held ? before_operand : after_operand;", "before_held ? before_operand : bank_operand[!peak_bank];",
+     "lc + 1 not held but read from its bank when the unit takes it"),
+    ("timing", "rtl/branch/farrow_weights.sv",
+     "assign m3_new = cube_valid ? weight : m3;", "assign m3_new = m3;",
+     "m3 read from its register only, which is loaded too late for the next input at a spacing of 4"),
+    ("tracker", "rtl/top/phase_tracker.sv",
+     "assign cophase_grant = cophase_request & ~claimed;", "assign cophase_grant = cophase_request & ~comb_start;",
+     "the grant looks only at the present cycle, as before the folded generator"),
+    ("weight", "rtl/top/comb_weight.sv",
+     "assign pick = due == 2'b11 ? ~owner : due[1];", "assign pick = due == 2'b11 ? owner : due[1];",
+     "with both receivers due, the one served last goes first"),
 ]
 
 
@@ -35,9 +50,14 @@ def main():
                               f"UNIT_SWAP={path}={copy}"], capture_output=True, text=True)
         verdict = [line for line in run.stdout.splitlines() if line.startswith(f"unit {bench}:")]
         caught = run.returncode != 0 and verdict and "FAIL" in verdict[-1]
-        first = next((line for line in run.stdout.splitlines() if line.startswith(f"{bench}: cycle")
-                      or "ERROR" in line), "")
-        print(f"negative {name}: {'caught' if caught else 'NOT CAUGHT'} ({what}) {first.strip()}")
+        # the bench's own verdict and first complaint, apart from the RTL's assertions
+        log = os.path.join(folder, f"{bench}.log")
+        lines = open(log).read().splitlines() if os.path.exists(log) else []
+        verdict = next((line for line in lines if line.startswith("UNIT ")), "no bench verdict")
+        first = next((line for line in lines if line.startswith(f"{bench}: cycle")), "")
+        asserted = sum(1 for line in lines if line.startswith("ERROR"))
+        print(f"negative {name}: {'caught' if caught else 'NOT CAUGHT'} ({what})")
+        print(f"  {verdict}; first: {first}; RTL assertion messages: {asserted}")
         if not caught:
             failures += 1
     return 1 if failures else 0

@@ -43,7 +43,7 @@ module vector_tb;
   // outputs of the current cycle, after this cycle's inputs are driven
   task automatic check_cycle();
     #1;
-    if (core_rst_n && in_ready !== (cycle - last_input >= spacing)) begin
+    if (core_rst_n && in_ready !== (cycle == last_input || cycle - last_input >= spacing)) begin
       fail($sformatf("in_ready %b %0d cycles after an input", in_ready, cycle - last_input));
     end
     if (cycle <= magnitude_until && magnitude !== held_magnitude) fail("magnitude not held");
