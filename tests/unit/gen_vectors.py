@@ -307,6 +307,9 @@ def tracker(out, seed, count, low_gap):
     rng = random.Random(seed)
     cycles = count * 10
     starts = comb_starts(rng, cycles)
+    # a reset in mid-stream, which the time base and weight unit see as well
+    reset_at = cycles // 2
+    starts -= set(range(reset_at - TRACKER_COMB_LATENCY, reset_at + 3 + TRACKER_STROBE_LEAD))
     model = receiver.PhaseTracker()
     requester = Requester(rng)
     enable = 1
@@ -315,6 +318,11 @@ def tracker(out, seed, count, low_gap):
     with open(out, "w") as handle:
         header(handle, "tracker", seed, TRACKER_GRANT_WAIT, cycles)
         for cycle in range(cycles):
+            if reset_at <= cycle < reset_at + 3:
+                handle.write("1" + " 0" * 24 + "\n")
+                model = receiver.PhaseTracker()
+                requester = Requester(rng)
+                continue
             if rng.random() < 0.0005:
                 enable ^= 1
             if rng.random() < 0.001:
@@ -339,7 +347,7 @@ def tracker(out, seed, count, low_gap):
             result = model.outputs(inp, comb)
             model.update(inp, comb, result, strobe)
             requester.update(result["cophase_grant"])
-            values = [inp["tracker_enable"], inp["gain_p"], inp["gain_i"], phase_valid, inp["phase_err"],
+            values = [0, inp["tracker_enable"], inp["gain_p"], inp["gain_i"], phase_valid, inp["phase_err"],
                       strobe, start, valid, comb["comb_i"] & 0x3FFFF, comb["comb_q"] & 0x3FFFF, comb["comb_seg_sync"],
                       comb["comb_field_sync"], request, angle]
             eq = result["eq_valid"]

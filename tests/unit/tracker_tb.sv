@@ -49,6 +49,7 @@ module tracker_tb;
     int    file;
     int    count;
     int    grant_wait;
+    int    kind;
     int    in_fields [14];
     int    want [10];
     int    waiting;
@@ -69,15 +70,16 @@ module tracker_tb;
     start_before = 1'b0;
 
     for (int record = 0; record < count; record++) begin
-      if ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+      if ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n", kind,
                   in_fields[0], in_fields[1], in_fields[2], in_fields[3], in_fields[4], in_fields[5],
                   in_fields[6], in_fields[7], in_fields[8], in_fields[9], in_fields[10], in_fields[11],
                   in_fields[12], in_fields[13], want[0], want[1], want[2], want[3], want[4], want[5], want[6],
-                  want[7], want[8], want[9]) != 24) begin
+                  want[7], want[8], want[9]) != 25) begin
         $fatal(1, "tracker: short vector file at record %0d", record);
       end
 
       // this cycle's inputs
+      core_rst_n = kind != 1;
       tracker_enable = in_fields[0][0];
       gain_p = in_fields[1][3:0];
       gain_i = in_fields[2][3:0];
@@ -94,8 +96,13 @@ module tracker_tb;
       cophase_angle = in_fields[13][15:0];
       #1;
 
-      // this cycle's outputs
-      if ($isunknown({cophase_grant, cophase_valid, eq_valid, status_phase})) begin
+      // this cycle's outputs; a reset drops every request and sample in flight
+      if (kind == 1) begin
+        if (cophase_valid !== 1'b0 || eq_valid !== 1'b0) fail("result during reset");
+        waiting = 0;
+        grant_before = 1'b0;
+        start_before = 1'b0;
+      end else if ($isunknown({cophase_grant, cophase_valid, eq_valid, status_phase})) begin
         fail("unknown output");
       end else begin
         if (cophase_grant !== want[0][0]) fail($sformatf("cophase_grant %b, model %b", cophase_grant, want[0][0]));
