@@ -18,6 +18,8 @@ import timing  # noqa: E402
 
 # latencies the units' specification states, in cycles from the input's cycle to the output's
 SINCOS_LATENCY = 8
+TIMING_OUTPUT_LATENCY = 8
+TIMING_LOOP_LATENCY = 10
 VECTOR_LATENCY = 14
 
 # the vectoring unit's spacing and how long its outputs hold, in cycles after out_valid
@@ -237,6 +239,9 @@ def timing_open(run, rng, count, wide):
 
 
 def timing_unit(out, seed, count, low_gap):
+    if (timing.OUTPUT_LATENCY, timing.LOOP_LATENCY) != (TIMING_OUTPUT_LATENCY, TIMING_LOOP_LATENCY):
+        raise SystemExit(f"gen_vectors: the model's timing loop latencies ({timing.OUTPUT_LATENCY}, "
+                         f"{timing.LOOP_LATENCY}) differ from the stated ones")
     rng = random.Random(seed)
     nrng = np.random.default_rng(seed)
     body = out + ".body"
@@ -254,7 +259,7 @@ def timing_unit(out, seed, count, low_gap):
         timing_closed(run, rng, nrng, rng.uniform(-200, 200), 6, 2, 4)
         lines = run.lines
     with open(out, "w") as handle:
-        header(handle, "timing", seed, lines)
+        header(handle, "timing", seed, TIMING_OUTPUT_LATENCY, lines)
         with open(body) as source:
             handle.write(source.read())
     os.remove(body)

@@ -47,16 +47,19 @@ module timing_tb;
     int    in_fields [11];
     int    want [9];
     logic [23:0] last_rate;
+    int    latency;
+    logic [31:0] inputs_before;
 
     if (!$value$plusargs("vectors=%s", path)) $fatal(1, "timing: no +vectors=FILE");
     file = $fopen(path, "r");
     if (file == 0) $fatal(1, "timing: cannot open %s", path);
     void'($fgets(line, file));
-    if ($fscanf(file, "%h\n", count) != 1) $fatal(1, "timing: bad header in %s", path);
+    if ($fscanf(file, "%h %h\n", latency, count) != 2) $fatal(1, "timing: bad header in %s", path);
 
     @(negedge core_clk);
     repeat (3) @(negedge core_clk);
     last_rate = 'x;
+    inputs_before = '0;
 
     for (int record = 0; record < count; record++) begin
       if ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n", kind,
@@ -89,6 +92,7 @@ module timing_tb;
           fail($sformatf("t2_valid %b, model %b", t2_valid, want[0][0]));
         end else if (t2_valid) begin
           samples++;
+          if (!inputs_before[latency-1]) fail($sformatf("output not %0d cycles after an input", latency));
           if (t2_i !== want[1][14:0] || t2_q !== want[2][14:0] || t2_ontime !== want[3][0]
               || sym_seq !== want[4][11:0] || sym_pos !== want[5][9:0] || seg_pos !== want[6][9:0]) begin
             fail($sformatf("sample %h %h ontime %b seq %h pos %0d seg %0d, model %h %h %b %h %0d %0d",
@@ -105,6 +109,7 @@ module timing_tb;
         last_rate = rate_now;
       end
 
+      inputs_before = {inputs_before[30:0], rot_valid && core_rst_n};
       @(negedge core_clk);
       cycle++;
     end
