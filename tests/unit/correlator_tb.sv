@@ -59,6 +59,8 @@ module correlator_tb;
   logic [9:0]  flight_addr;
   logic [15:0] flight_value;
   int          flight_age;
+  int          longest_wait = 0;
+  int          shortest_wait = 1000;
 
   initial begin
     string line;
@@ -133,6 +135,8 @@ module correlator_tb;
           fail("rd_ack without a read");
         end else begin
           reads++;
+          if (flight_age + 1 > longest_wait) longest_wait = flight_age + 1;
+          if (flight_age + 1 < shortest_wait) shortest_wait = flight_age + 1;
           if (rd_data !== flight_value) begin
             fail($sformatf("read-back of %h: %h, model %h", flight_addr, rd_data, flight_value));
           end
@@ -171,7 +175,8 @@ module correlator_tb;
     if (want_report.size() != 0) fail($sformatf("%0d reports missing", want_report.size()));
     if (read_addr.size() != 0 || in_flight) fail("read-backs left unanswered");
     if (reports == 0 || reads == 0) fail("nothing checked");
-    if (errors == 0) $display("UNIT fs_correlator PASS %0d reports, %0d read-backs", reports, reads);
+    if (errors == 0) $display("UNIT fs_correlator PASS %0d reports, %0d read-backs answered in %0d to %0d cycles",
+                              reports, reads, shortest_wait, longest_wait);
     else $display("UNIT fs_correlator FAIL %0d errors, %0d reports", errors, reports);
     $finish;
   end
