@@ -59,7 +59,6 @@ module weight_tb;
     int         fields [8];
     logic [157:0] want_pending [2];
     logic [157:0] last_pending [2];
-    int         waited [2];
 
     if (!$value$plusargs("vectors=%s", path)) $fatal(1, "weight: no +vectors=FILE");
     file = $fopen(path, "r");
@@ -71,8 +70,6 @@ module weight_tb;
     repeat (3) @(negedge core_clk);
     last_pending[0] = '0;
     last_pending[1] = '0;
-    waited[0] = 0;
-    waited[1] = 0;
 
     for (int record = 0; record < count; record++) begin
       if ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
@@ -107,8 +104,6 @@ module weight_tb;
 
       // this cycle's outputs
       if (kind == 1) begin
-        waited[0] = 0;
-        waited[1] = 0;
         if (cophase_request !== 2'b00) fail("request during reset");
       end else if ($isunknown(cophase_request)) begin
         fail("unknown request");
