@@ -483,10 +483,11 @@ def vfe_taps():
     raise SystemExit("gen_vectors: TAPS not found in vfe_pkg.sv")
 
 
-def echo_stream(nrng, symbols, start):
+def echo_stream(nrng, symbols, start, early):
     """On-time samples through two paths a symbol apart, the echo a little stronger and at an angle
     where the approximate magnitude undervalues it. The candidate lc is then the main path and the
-    window result its neighbour lc + 1, so the result depends on the held neighbour."""
+    window result its neighbour, lc + 1 or with an early echo lc - 1, so the result depends on the
+    held neighbour."""
     index = np.arange(start, start + symbols)
     levels = nrng.choice([-7.0, -5.0, -3.0, -1.0, 1.0, 3.0, 5.0, 7.0], symbols)
     position = index % correlator.SEGMENT_SYMBOLS
@@ -496,8 +497,12 @@ def echo_stream(nrng, symbols, start):
     levels[sync] = chips[position[sync] - 4]
     levels[position < 4] = np.array([5.0, -5.0, -5.0, 5.0])[position[position < 4]]
     sent = levels + 1.25
-    received = np.exp(1j * np.radians(-20.6)) * sent
-    received[1:] += 1.054 * np.exp(1j * np.radians(133.5)) * sent[:-1]
+    main = np.exp(1j * np.radians(-20.6))
+    echo = 1.054 * np.exp(1j * np.radians(133.5))
+    if early:
+        main, echo = echo, main
+    received = main * sent
+    received[1:] += echo * sent[:-1]
     received += nrng.normal(0.0, 0.05, symbols) + 1j * nrng.normal(0.0, 0.05, symbols)
     received *= 180
     return (np.clip(np.round(received.real), -16384, 16383).astype(np.int64),
@@ -530,17 +535,19 @@ def correlator_unit(out, seed, count, low_gap):
         part, part_lines, windows = correlator_part(handle, rng, symbols, 0, stream, windows, lines)
         reports += part
         lines += part_lines
-        for _ in range(3):
-            handle.write(f"1 0 0 0 0 0 0 0 {threshold:x}\n")
-        lines += 3
 
-        # two paths: the window result is the neighbour, so an operand that is not held shows
-        stream = echo_stream(nrng, symbols, rng.randint(0, field))
-        part, part_lines, windows = correlator_part(handle, rng, symbols, threshold, stream, windows, lines)
-        if sum(1 for report in part if report["offset"] != 0) < len(part) // 2:
-            raise SystemExit("gen_vectors: the two-path windows do not depend on the neighbours")
-        reports += part
-        lines += part_lines
+        # two paths: the window result is a neighbour, so an operand that is not held shows
+        for early in (False, True):
+            for _ in range(3):
+                handle.write(f"1 0 0 0 0 0 0 0 {threshold:x}\n")
+            lines += 3
+            stream = echo_stream(nrng, symbols // 2, rng.randint(0, field), early)
+            part, part_lines, windows = correlator_part(handle, rng, symbols // 2, threshold, stream, windows,
+                                                        lines)
+            if sum(1 for report in part if report["offset"] == (-1 if early else 1)) < len(part) // 2:
+                raise SystemExit("gen_vectors: the two-path windows do not depend on the neighbours")
+            reports += part
+            lines += part_lines
     with open(out, "w") as handle:
         header(handle, "correlator", seed, threshold, CORRELATOR_FIELD_SEGMENTS, len(reports), lines)
         for report in reports:
