@@ -5,8 +5,10 @@ The plan was reviewed twice by engineers who had no part in it and worked concre
 Each row gives the failing case, its severity, the fix now in the specification, and the test or run that
 covers it. Rows R1 to R13 come from the first review, rows S1 to S4 from the second, rows W1 onwards from the
 work on the specification, and rows V1 to V8 from the review of the signed-off layouts of commit
-366d7f2. Run names are the
-testbench runs of the verification page (``test=NAME``).
+366d7f2. Rows A1 to A5 come from the review of the size section's plan for release 1.1, and rows B1 to
+B4 from the review of the detailed plan that followed it, which looked for faults between the changed
+units. Run names are the testbench runs of the verification page (``test=NAME``), and the unit benches
+run with ``make unit-tests``.
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +191,76 @@ testbench runs of the verification page (``test=NAME``).
      - ``make records`` draws both levels at 1,800 pixels, their placement density and clock trees, and
        lists the ten worst setup and hold paths of each level.
      - ``runs/paths.rst`` and the pictures of records-2
+   * - A1
+     - Weight requests collide with combined samples in a folded tracker generator. The grant looked only
+       at the current cycle, so a request granted next to a combined sample gave the generator two
+       samples in one stage.
+     - serious
+     - The generator is folded in place, so its only rule is that two inputs are at least 2 cycles
+       apart. The tracker grants a request only where no combined sample starts in the cycle before, the
+       cycle itself or the cycle after, known from the time base's read strobe 8 cycles ahead. The wait
+       is at most 3 cycles, and the equalizer error still reaches the output within 10.
+     - the tracker's assertions (strobe lead, inputs apart, no sample after a grant) and the generator's
+       two-claimant assertion in every run; ``tracker_tb`` and ``sincos_tb`` unit benches; the receiver
+       model's self-test; the release 1.0 grant stops ``test=workload`` on the assertion
+   * - A2
+     - The iterative vectoring unit is busy about 19 cycles a vector while the neighbours lc - 1 and
+       lc + 1 and a ``CORR_WINDOW`` read-back replace each other in the SRAM read registers.
+     - moderate
+     - The correlator holds lc - 1 and lc + 1 in 48 flops until the unit takes them. The unit is 1,629
+       cells in trial synthesis, a saving of about 2,840 a partition.
+     - hold assertions in the correlator; ``test=parity``, whose refined peak is a neighbour; the
+       ``correlator_tb`` unit bench with read-backs of the neighbours' bank issued during the iterations
+   * - A3
+     - The plan's timing loop latency (11 to 12) disagreed with the specification and the RTL (9).
+     - minor
+     - The latency is 10 with two multipliers, stated in the timing loop chapter and asserted exactly, and
+       the model changed with it. The T/2 output leaves 8 cycles after the completing input.
+     - the latency assertion in every run (seen to fail with the constant at 9); the ``timing_tb`` unit
+       bench
+   * - A4
+     - The later window result uses up the freshness margin at the widest setting (256 taps,
+       ``REF_GAP`` 508, branch B 504 symbols after A).
+     - minor
+     - Freshness limit 2048, which still keeps both ages on one field sync (ages from different syncs
+       differ by at least 2,820).
+     - the receiver model's self-test case at the widest gap (age_A 1,028), which fails with the limit at
+       1024. The locked bench runs only at 64 taps and cannot reach this setting.
+   * - A5
+     - Larger recoveries were missed: the partition's pilot generator, one weight unit for both
+       receivers, and the Farrow weights' multiplier.
+     - moderate
+     - All three are made. The pilot generator is folded in place (a start step and three stages that
+       hold a sample two cycles, latency 8). One weight unit serves both receivers, the receiver not
+       served last first, new weights within 303 cycles of a peak at worst. The Farrow weights' two
+       products take two of the eight multiplier slots after each input.
+     - ``sincos_tb``, ``weight_tb`` and ``timing_tb`` unit benches; the generator's and the slots'
+       assertions; every bench run at both levels
+   * - B1
+     - The folded generator alone, with the tracker's old grant, gives two inputs in a row and a
+       wrongly rotated sample.
+     - critical
+     - The generator and the new grant land in one change.
+     - the generator's input assertion in every top run; ``tracker_tb``
+   * - B2
+     - The size section's savings and statements were out of date against the detailed plan.
+     - minor
+     - The size section gives the savings of the changes as made, from the trial synthesis and the
+       layouts of release 1.1.
+     - ``scripts/size_table.py`` on the new layouts (size section)
+   * - B3
+     - Latency figures contradicted each other across chapters (timing loop 9 against 10, the window
+       result about 60 cycles later against 17), and the freshness case did not surely pass 1,024.
+     - minor
+     - The chapters, the model chapter and the interface page give 10 cycles for the timing loop and a
+       window result 52 cycles after lag 511's sample (54 at the pins). The self-test case reports the
+       peaks 525 symbols after the field sync, which gives age_A 1,028.
+     - the latency assertions; the receiver self-test's widest-gap case
+   * - B4
+     - A read-back of lc + 1 during the iterations returns the same data, so it cannot show a missing
+       hold of lc + 1.
+     - minor
+     - The unit bench issues read-backs of other lags in the neighbours' bank during the iterations, and
+       runs windows whose refined peak is lc - 1 and lc + 1 apart.
+     - ``correlator_tb``, seen to fail on a copy that reads lc + 1 or lc - 1 from its bank instead of
+       holding it

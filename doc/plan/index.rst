@@ -111,7 +111,7 @@ Latency budgets
      - design
    * - interpolator input to the timing NCO update it causes
      - at most 15 cycles
-     - given in the timing loop chapter
+     - 10, given in the timing loop chapter
    * - interpolator input to the pilot NCO update it causes
      - at most 15 cycles
      - given in the pilot loop chapter
@@ -137,10 +137,11 @@ memory.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ef8115a, the last change that a report called for (three table reads
-that synthesis saw could pass the end of their tables). Every later change to ``rtl/`` needs a
-reason from a sign-off or layout report, a review finding or a failing test, stated in its commit
-message and in the run record under ``runs/`` that shows it.
+The RTL of release 1.1 is frozen at commit 6d921cb, the last of the area recovery's changes (below,
+Size), once the testbench, coverage and mutants passed on it at both levels. Release 1.0's RTL was
+frozen at commit ef8115a. Every later change to ``rtl/`` needs a reason from a sign-off or layout
+report, a review finding or a failing test, stated in its commit message and in the run record under
+``runs/`` that shows it.
 
 Size
 ----
@@ -507,39 +508,52 @@ is 42,704 cells (``runs/size-5.rst``). Sharing the tie cells further (``runs/siz
 the SRAM clock pins ahead of their launching flops (``runs/size-3.rst``) and placing without the
 early repair (``runs/size-4.rst``) gained little or nothing and were not kept.
 
-Next step in the RTL
-~~~~~~~~~~~~~~~~~~~~
+Area recovery in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table points at the units that give a result per cycle where one is needed far less often. The
-RTL is frozen, so these changes are the next step and are not made. The savings are estimates from
-the unit counts above.
+Release 1.1 replaces the units that gave a result every cycle where one is needed every 2, 4 or 12
+cycles or three times a field. Each change keeps the function bit-exact, and the chapters named below
+give its schedule at every spacing the interface allows, its latency, what it holds between uses and
+how a reset ends it. The figures are from trial syntheses of the merged RTL (``make synth-branch`` and
+``make synth-top``), counted by unit with ``scripts/size_table.py``.
 
 .. list-table::
    :header-rows: 1
 
    * - change
      - unit
-     - cells as synthesized
-     - saving
-   * - An iterative vectoring CORDIC, one stage reused for all its steps. The three vectors of a
-       field then take about 60 cycles after the window closes.
+     - cells as synthesized, 1.0
+     - cells as synthesized, 1.1
+   * - An iterative vectoring CORDIC, one iteration stage for all eleven iterations, a vector every 12
+       cycles, the neighbours held in 48 flops in the correlator (correlator chapter). The window result
+       comes 52 cycles after lag 511's on-time sample in place of 35.
      - ``u_corr.u_vector``
      - 4,719
-     - about 4,000 a partition
-   * - Two interpolator multipliers in place of three, the six products of an output in three of
-       the six cycles between outputs. The timing loop's latency rises from 11 to 12 of its 15
-       cycles.
-     - ``u_timing.u_interpolator``
-     - 7,199
-     - about 1,400 a partition
-   * - The phase tracker's generator folded onto four stages, each used twice for a sample every
-       6 cycles, with the weight unit's requests taking the free slots.
+     - 1,627
+   * - Two 18 by 17 bit multipliers for the six interpolation products and the Farrow weights' two, in
+       the eight slots after each input (timing loop chapter). The loop latency rises from 9 to 10
+       cycles, and the T/2 output leaves 8 cycles after the completing input in place of 6.
+     - ``u_timing.u_interpolator``, ``u_timing.u_weights``
+     - 9,327
+     - 6,560
+   * - The partition's sine/cosine generator folded in place, a start step and three stages that each
+       hold a sample two cycles, latency 8 and a sample every 2 cycles at most (pilot loop chapter).
+     - ``u_pilot.u_sincos``
+     - 3,641
+     - 2,367
+   * - The same generator in each phase tracker, whose weight requests are granted only where no
+       combined sample starts within a cycle, known from the read strobe 8 cycles ahead (receiver
+       chapter).
      - ``u_rxR_pt.u_sincos``
-     - 3,719
-     - about 1,200 a receiver
+     - 3,782 each
+     - 2,438 each
+   * - One weight unit for both receivers, between them in the top, the receiver not served last first
+       (receiver chapter).
+     - ``u_weight``
+     - 2,404 + 2,385
+     - 3,284
 
-Together these save about 24,000 cells as synthesized and about 27,000 as placed, which brings the
-chip to about 169,000 cells, still 22% above the requirements. The partition's own sine/cosine
-generator stays pipelined, because the input spacing of 4 cycles leaves a folded ring no free slot,
-and the remaining excess is the correlator chain, the timing loop and the top's two receivers at
-their specified widths.
+A partition goes from 33,676 to 26,734 cells as synthesized and the top's own logic from 36,951 to
+32,813. The partition's correlator chain, the timing loop's remaining datapath and the top's two
+combiners and phase trackers, at their specified widths, are what still lies above the architecture
+plan.
