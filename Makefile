@@ -349,7 +349,8 @@ ci-function:
 	signoff run signoff/vfe_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_top.function
 	signoff run signoff/vfe_branch.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_branch.function
 
-ci-checks: xcheck flat-timing-negative
+ci-checks: xcheck flat-timing-negative unit-tests unit-negative
+	python3 tests/sincos/run.py
 	bash tests/cases/checks/negative.sh
 	sh tests/cases/checks/flow/run.sh
 
