@@ -67,7 +67,7 @@ reason = "scan chains are stitched in the layout; the RTL drives scan_out low"
 # name exactly the registers that the check failed to pair without them (runs/retimed-1.rst). The
 # proof of the routed netlist against the RTL (make equivalence-branch) shows the merge exact.
 [[retimed]]
-registers = ["u_pilot.u_sincos.valid_stage*", "u_pilot.sincos_valid", "u_pilot.read_slot", "u_pilot.u_rotator.step*", "u_pilot.u_rotator.product_step*", "u_pilot.u_rotator.hold_i*", "u_pilot.u_rotator.hold_q*", "u_pilot.u_rotator.hold_cos*", "u_pilot.u_rotator.hold_sin*", "u_pilot.u_rotator.operand_a*", "u_pilot.u_rotator.operand_b*"]
+registers = ["u_pilot.sincos_valid", "u_pilot.read_slot", "u_pilot.u_rotator.step*", "u_pilot.u_rotator.product_step*", "u_pilot.u_rotator.hold_i*", "u_pilot.u_rotator.hold_q*", "u_pilot.u_rotator.hold_cos*", "u_pilot.u_rotator.hold_sin*", "u_pilot.u_rotator.operand_a*", "u_pilot.u_rotator.operand_b*"]
 reason = "synthesis merges registers that hold the same value from reset on; the equivalence proof covers them"
 
 [decks]

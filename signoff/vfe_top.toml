@@ -53,7 +53,7 @@ reason = "scan chains are stitched in the layout; the RTL drives scan_out low"
 # the registers that the check failed to pair without them (runs/retimed-1.rst); the equivalence
 # proof shows the final netlist equal to the RTL (make equivalence-top).
 [[retimed]]
-registers = ["u_rx0_pt.u_sincos.valid_stage*", "u_rx1_pt.u_sincos.valid_stage*", "u_rx0_comb.u_weight.state*", "u_rx0_comb.u_weight.count*", "u_rx0_comb.u_weight.accumulator*", "u_rx0_comb.u_weight.cos_value*", "u_rx0_comb.u_weight.sin_value*", "u_rx1_comb.u_weight.state*", "u_rx1_comb.u_weight.count*", "u_rx1_comb.u_weight.accumulator*", "u_rx1_comb.u_weight.cos_value*", "u_rx1_comb.u_weight.sin_value*"]
+registers = ["u_weight.state*", "u_weight.count*", "u_weight.accumulator*", "u_weight.cos_value*", "u_weight.sin_value*"]
 reason = "valid stages merged, and the weight units' state, count, accumulator, cos_value and sin_value recoded in synthesis; the equivalence proof of the final netlist covers them"
 
 # Clock-domain crossings between the configuration handler (ctrl_clk) and the register bus
