@@ -30,8 +30,8 @@ if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 
-set core_ref [list -clock core_clk -reference_pin [get_pins {u_rx0_comb.u_weight.double_b_im[5]$_DFFE_PP_/CLK}]]
-set ctrl_ref [list -clock ctrl_clk -reference_pin [get_pins {u_cfg.wdata[14]$_DFFE_PP_/CLK}]]
+set core_ref [list -clock core_clk -reference_pin [get_pins {strip_peak_phase[0][4]$_DFF_P_/CLK}]]
+set ctrl_ref [list -clock ctrl_clk -reference_pin [get_pins {u_cfg.req_target[1]$_DFFE_PP_/CLK}]]
 
 # down-converter streams
 set dc_in [get_ports {dc*}]

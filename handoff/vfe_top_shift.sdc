@@ -22,8 +22,8 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 
-set core_ref [list -clock core_clk -reference_pin [get_pins {u_rx0_comb.u_weight.double_b_im[5]$_DFFE_PP_/CLK}]]
-set ctrl_ref [list -clock ctrl_clk -reference_pin [get_pins {u_cfg.wdata[14]$_DFFE_PP_/CLK}]]
+set core_ref [list -clock core_clk -reference_pin [get_pins {strip_peak_phase[0][4]$_DFF_P_/CLK}]]
+set ctrl_ref [list -clock ctrl_clk -reference_pin [get_pins {u_cfg.req_target[1]$_DFFE_PP_/CLK}]]
 
 # The last chain holds the flops of the control domain.
 set chains [llength [get_ports {scan_in[*]}]]
