@@ -452,6 +452,46 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 0
      - 0
      - 6,890,935 (die)
+   * - `handoff-3 <handoff-3.rst>`_
+     - vfe_top
+     - ``make handoff`` on release 1.0 rebuilt: the target fails on a model misfit; cfg_data hold and
+       raw-reset removal mended, 1, 1 and 0 figures left over the tolerance
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `outline-top-1 <outline-top-1.rst>`_
+     - vfe_top
+     - global route of the release 1.1 netlists on five outlines; strips at 30% route, taller edge
+       strips overflow
+     - n/a
+     - n/a
+     - n/a
+     - 741 to 22 edges
+     - n/a
+     - 6,365,104 (die)
+   * - `route-9 <route-9.rst>`_
+     - both
+     - the layouts of release 1.1 from an empty build (07c94ef); ECO functional pass +0.319 / +0.052 ns
+       (branch), +0.312 / +0.101 ns (top)
+     - +0.319 / +0.312 (flow)
+     - 0.00
+     - +0.052 / +0.101 (flow)
+     - 0 / 1 edge
+     - 0
+     - 1,137,468 / 6,365,104 (die)
+   * - `field-2 <field-2.rst>`_
+     - both
+     - ``make field-runs`` on the RTL of release 1.1: ``field_fast`` misses on the same two blocks (0.481,
+       0.454), ``field_slow`` and ``field_dead`` pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Pictures and path records
 -------------------------
@@ -474,24 +514,25 @@ top's partitions are abstracts, so their SRAMs are drawn in from the branch's ow
      - the placements of commit c8be0cd
    * - ``vfe_branch_route.png``, ``vfe_top_route.png``
      - routed layouts with every wire (``make picture-final``)
-     - route-8
+     - route-9
    * - ``vfe_branch_layout.png``, ``vfe_top_layout.png``
      - cells, SRAMs, partitions and pins, with the registers of ``u_corr``, ``u_timing``,
        ``u_pilot``, ``u_dbuf`` and ``u_regs`` (branch) or of ``u_rx*_comb``, ``u_rx*_pt``,
        ``u_rx*_tb``, ``strip_*`` and ``u_cfg`` (top) in green, yellow, cyan, magenta and red
-     - records-2
+     - records-3
    * - ``vfe_branch_detail.png``, ``vfe_top_detail.png``
      - the corner of the delay buffer's SRAM (branch) and the edge of ``u_branch1`` at the strip
        (top), with Metal5 and its reserved tracks over the lower layers
-     - records-2
+     - records-3
    * - ``vfe_branch_density.png``, ``vfe_top_density.png``
      - placement density without fill cells, in bins of 20 um (branch) and 40 um (top)
-     - records-2
+     - records-3
    * - ``vfe_branch_clock.png``, ``vfe_top_clock.png``
      - the clock nets in cyan and their buffers and gates in red, over the registers and macros
-     - records-2
+     - records-3
 
-Run records-2 is ``make records`` on the final build of both levels from the layout inputs of
+Run records-3 is ``make records`` on the layouts of release 1.1 (route-9), and replaces the pictures
+and excerpts of records-2. Run records-2 was ``make records`` on the final build of both levels from the layout inputs of
 commit 0bd9a08, whose ECO stages read the figures of size-2 (branch) and size-5 (top). It took
 75 seconds on two cores. Its pictures and excerpts replace those of records-1, which was made on the
 rebuilt databases of route-branch-6 and route-top-6. The readings of both runs are compared at the
