@@ -163,12 +163,14 @@ CASES = {
                      antenna(3, 0.0, 1.0, 30.0), antenna(7, 110.0, 0.9, 30.0), "0003",
                      start=(0, 1), slip=(0, 2500)),
         )),
-    # equal gains, so that the scale stays put when one branch is dropped
+    # equal gains, so that the scale stays put when one branch is dropped. At 40 dB the peak gains
+    # of field 2 come out 6956 and 6957, a pair whose division needs bit 3 of their sum to decide
+    # one quotient bit, so the weights that the output combines with depend on it
     "drop": dict(
-        seed=909, fields=4, tail=1400, rate_ppm=0.0, copy="mirror",
+        seed=923, fields=4, tail=1400, rate_ppm=0.0, copy="mirror",
         receivers=(
             receiver(500.0, 0.0, 120, False,
-                     antenna(1, -30.0, 1.0, 30.0), antenna(19, 60.0, 1.0, 30.0), "0003"),
+                     antenna(1, -30.0, 1.0, 40.0), antenna(19, 60.0, 1.0, 40.0), "0003"),
         )),
 }
 
