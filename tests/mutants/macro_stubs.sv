@@ -1,0 +1,31 @@
+// Kit cells for the proofs: the SRAM's read data is left open, so the proof takes any value, and the
+// clock gate passes the clock, since the captured words never reach the property
+module RM_IHPSG13_1P_256x32_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [7:0]  A_ADDR,
+  input  logic [31:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [31:0] A_DOUT,
+  input  logic [31:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [7:0]  A_BIST_ADDR,
+  input  logic [31:0] A_BIST_DIN,
+  input  logic [31:0] A_BIST_BM
+);
+endmodule
+
+module sg13g2_slgcp_1 (
+  input  logic GATE,
+  input  logic SCE,
+  input  logic CLK,
+  output logic GCLK
+);
+  assign GCLK = CLK;
+endmodule

@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+"""Prove survivors of the mutant check equivalent on every input that the design's rules allow."""
+
+import argparse
+import os
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+# Each proof reads the RTL files, a copy of one of them with the edits applied, and a wrapper that
+# holds the assumptions and the assertion. The copy either holds the mutant as a module of another
+# name (the wrapper compares both) or keeps the original logic beside a shadow of the mutated
+# register. "bad" names the edits, of the wrapper or the copy, that break one assumption or add an
+# observable change, after which the proof must fail.
+PROOFS = {
+    "ted_first": dict(
+        survivor="top 26",
+        rtl=["rtl/branch/ted_segment_sync.sv"],
+        copy="rtl/branch/ted_segment_sync.sv",
+        edits=[("module ted_segment_sync (", "module ted_segment_sync_mutant ("),
+               ("if (sample_valid && sample_first) begin", "if (sample_valid) begin")],
+        wrapper="ted_first_wrap.sv",
+        bad=[("mean_valid <= sample_valid & ~sample_first & first_taken;",
+              "mean_valid <= sample_valid & ~sample_first;")],
+    ),
+    "held_seq": dict(
+        survivor="top 15",
+        rtl=["rtl/common/vfe_pkg.sv", "rtl/common/pi_filter.sv", "rtl/branch/farrow_weights.sv",
+             "rtl/branch/farrow_interpolator.sv", "rtl/branch/symbol_counter.sv",
+             "rtl/branch/ted_segment_sync.sv", "rtl/branch/timing_multiplier.sv"],
+        copy="rtl/branch/timing_loop.sv",
+        edits=[("module timing_loop (", "module timing_loop_pair ("),
+               ("  output logic [23:0]        rate_now\n);",
+                "  output logic [23:0]        rate_now,\n  output logic [11:0]        shadow_sym\n);"),
+               ("endmodule", """  logic [11:0] shadow_held;
+  logic [11:0] shadow_seen;
+
+  assign shadow_seen = shadow_held ^ 12'h040;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      shadow_held <= '0;
+      shadow_sym <= '0;
+    end else begin
+      shadow_held <= label_valid ? issued_seq : shadow_seen;
+      if (label_load) begin
+        shadow_sym <= shadow_seen;
+      end
+    end
+  end
+
+endmodule""")],
+        wrapper="held_seq_wrap.sv",
+        bad=[("recent != 3'b000", "recent[0] != 1'b0")],
+    ),
+    "readback_addr": dict(
+        survivor="top 95",
+        rtl=["rtl/common/vfe_pkg.sv", "rtl/common/vector_cordic.sv", "rtl/common/clock_gate.sv",
+             "rtl/common/sram_256x32.sv", "rtl/branch/corr_chain.sv", "rtl/branch/corr_parity.sv",
+             "tests/mutants/macro_stubs.sv"],
+        copy="rtl/branch/fs_correlator.sv",
+        edits=[("module fs_correlator", "module fs_correlator_pair"),
+               ("  output logic [15:0]        field_count\n);",
+                "  output logic [15:0]        field_count,\n  output logic               shadow_differs\n);"),
+               ("  // timing assumptions", """  logic [9:0] shadow_addr;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      shadow_addr <= '0;
+    end else if (!rd_req) begin
+      shadow_addr <= rd_addr;
+    end
+  end
+
+  assign shadow_differs = (readback_pending || readback_flight != 4'b0000) && shadow_addr != readback_addr;
+
+  // timing assumptions""")],
+        wrapper="readback_addr_wrap.sv",
+        bad=[("rd_addr == last_addr", "1'b1")],
+    ),
+}
+
+
+def build(name, proof, folder, bad):
+    os.makedirs(folder, exist_ok=True)
+    text = open(os.path.join(ROOT, proof["copy"])).read()
+    for old, new in proof["edits"]:
+        if old == "endmodule":
+            at = text.rindex(old)
+            text = text[:at] + new + text[at + len(old):]
+            continue
+        assert text.count(old) == 1, (name, old)
+        text = text.replace(old, new)
+    wrapper = open(os.path.join(HERE, proof["wrapper"])).read()
+    if bad:
+        for old, new in proof["bad"]:
+            if wrapper.count(old) == 1:
+                wrapper = wrapper.replace(old, new)
+            else:
+                assert text.count(old) == 1, (name, old)
+                text = text.replace(old, new)
+
+    with open(os.path.join(folder, "copy.sv"), "w") as out:
+        out.write(text)
+    with open(os.path.join(folder, "wrap.sv"), "w") as out:
+        out.write(wrapper)
+
+    names = []
+    for path in proof["rtl"]:
+        shutil.copy(os.path.join(ROOT, path), folder)
+        names.append(os.path.basename(path))
+    lines = ["[options]", "mode prove", "", "[engines]", "abc pdr", "", "[script]",
+             "read_slang --ignore-assertions " + " ".join(names + ["copy.sv"]),
+             "read_verilog -sv -formal wrap.sv",
+             "prep -top wrap", "setundef -undriven -anyseq", "", "[files]"] + names + ["copy.sv", "wrap.sv"]
+    with open(os.path.join(folder, "proof.sby"), "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="proofs (default: all)")
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "mutants"))
+    parser.add_argument("--bad", action="store_true", help="apply the bad edits; every proof must fail")
+    args = parser.parse_args()
+    failed = []
+    for name in args.names or sorted(PROOFS):
+        proof = PROOFS[name]
+        folder = os.path.join(args.out, name + ("_bad" if args.bad else ""))
+        shutil.rmtree(folder, ignore_errors=True)
+        build(name, proof, folder, args.bad)
+        run = subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, capture_output=True, text=True,
+                             timeout=1800)
+        status = run.stdout.strip().splitlines()[-1] if run.stdout.strip() else "no output"
+        proved = run.returncode == 0 and "DONE (PASS" in status
+        print("%-14s %-7s %s" % (name, proof["survivor"], status))
+        if proved == args.bad:
+            failed.append(name)
+    if failed:
+        print("unexpected result: " + ", ".join(failed))
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
