@@ -81,6 +81,43 @@ endmodule""")],
         wrapper="readback_addr_wrap.sv",
         bad=[("rd_addr == last_addr", "1'b1")],
     ),
+    "word_done": dict(
+        survivor="branch 4",
+        rtl=["rtl/common/vfe_pkg.sv", "rtl/common/pi_filter.sv", "rtl/branch/farrow_weights.sv",
+             "rtl/branch/farrow_interpolator.sv", "rtl/branch/symbol_counter.sv",
+             "rtl/branch/ted_segment_sync.sv", "rtl/branch/timing_multiplier.sv"],
+        copy="rtl/branch/timing_loop.sv",
+        edits=[("module timing_loop (", "module timing_loop_copy (")],
+        wrapper="word_done_wrap.sv",
+        bad=[("t2_ontime <= held_ontime;", "t2_ontime <= 1'b1;")],
+    ),
+    "lost_reset": dict(
+        survivor="branch 29, 104",
+        rtl=["rtl/common/vfe_pkg.sv", "rtl/common/clock_gate.sv", "rtl/common/pi_filter.sv",
+             "rtl/common/sincos_gen.sv", "rtl/common/sram_256x32.sv", "rtl/common/sram_512x64.sv",
+             "rtl/common/vector_cordic.sv", "rtl/branch/branch_regs.sv", "rtl/branch/corr_chain.sv",
+             "rtl/branch/corr_parity.sv", "rtl/branch/delay_buffer.sv", "rtl/branch/farrow_interpolator.sv",
+             "rtl/branch/farrow_weights.sv", "rtl/branch/fs_correlator.sv", "rtl/branch/pilot_loop.sv",
+             "rtl/branch/pilot_rotator.sv", "rtl/branch/symbol_counter.sv",
+             "rtl/branch/ted_segment_sync.sv", "rtl/branch/timing_loop.sv",
+             "rtl/branch/timing_multiplier.sv", "tests/mutants/macro_stubs.sv"],
+        copy="rtl/branch/vfe_branch.sv",
+        edits=[("module vfe_branch", "module vfe_branch_pair"),
+               ("  output logic locked\n);", "  output logic locked,\n  output logic shadow_differs\n);"),
+               ("endmodule", """  logic [8:0] shadow_lag;
+  logic       shadow_locked;
+
+  always_ff @(posedge core_clk) begin
+    shadow_lag <= held_lag;
+    shadow_locked <= corr_locked;
+  end
+
+  assign shadow_differs = shadow_lag != peak_lag || shadow_locked != locked;
+
+endmodule""")],
+        wrapper="lost_reset_wrap.sv",
+        bad=[("    if (core_rst_n) begin\n      assert (!shadow_differs);", "    if (1'b1) begin\n      assert (!shadow_differs);")],
+    ),
 }
 
 
@@ -136,7 +173,7 @@ def main():
                              timeout=1800)
         status = run.stdout.strip().splitlines()[-1] if run.stdout.strip() else "no output"
         proved = run.returncode == 0 and "DONE (PASS" in status
-        print("%-14s %-7s %s" % (name, proof["survivor"], status))
+        print("%-14s %-15s %s" % (name, proof["survivor"], status))
         if proved == args.bad:
             failed.append(name)
     if failed:
