@@ -387,4 +387,5 @@ Limits
   the rules that the RTL's assertions state (input samples at least 4 cycles apart, one register
   request at a time), or act only inside a reset cycle or on a port that the top leaves open. The
   others change a parity decision only where a field sync's sums lie within the noise. The run record
-  mutants-2 gives each one with its reason.
+  mutants-2 gives each one with its reason, and mutants-3 gives the survivors of the draw after the
+  area recovery, with a formal proof for each one shown equivalent.

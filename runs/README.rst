@@ -401,6 +401,17 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `mutants-3 <mutants-3.rst>`_
+     - both
+     - sign-off mutants check on the area recovery's draw: a richer drop case catches top mutant 1
+       (top 27 of 30, 17 of 20 in control logic; branch 27 of 30, 15 of 20), and six survivors are
+       proved equivalent with ``tests/mutants/prove.py``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `retimed-1 <retimed-1.rst>`_
      - both
      - sign-off ``rtl`` check without ``[[retimed]]``, then with the entries narrowed to the 148 and 90
