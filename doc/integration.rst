@@ -8,8 +8,61 @@ over it on the reserved Metal5 tracks. These notes give what the engineer who pl
 
 Every figure below names its run. The hand-off views are written by ``make handoff`` from the final
 databases of both levels (the ECO results of ``vfe_branch`` and ``vfe_top``). The figures here come
-from its run on the final build of both levels, from the layout inputs of commit 0bd9a08, which is
-``handoff-2`` (``runs/handoff-2.rst``). The committed views under ``handoff/`` are that run's.
+from its run on the layouts of release 1.1 (route-9, built from the layout inputs of commit 07c94ef),
+which is ``handoff-4``. The committed views under ``handoff/`` are that run's.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 rebuilt the RTL for area, with an iterative vectoring unit, a timing loop of two
+multipliers, folded sine and cosine generators and one weight unit shared by both receivers. Its layout
+has smaller partitions (1,647.36 x 690.48 um) and the top's strips at 30%. The ports, their sides and
+budgets, the clocks and the modes stay as they were. What changes for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1 (handoff-4)
+   * - outline
+     - 3,804.96 x 1,811.04 um (handoff-2)
+     - 4,034.88 x 1,577.52 um
+   * - reserved Metal5 tracks
+     - 1,079 (handoff-2)
+     - 940
+   * - ``core_clk`` pin centre
+     - y = 904.68 um, above track 538 (handoff-2)
+     - y = 787.08 um, above track 468
+   * - model figures over the tolerance, slow / typical / fast
+     - 17 / 17 / 15 (handoff-2), 1 / 1 / 0 with the mends of handoff-3
+     - 0 / 0 / 0
+   * - insertion delay of ``core_clk``, slow / typical / fast
+     - 2.961 / 1.942 / 1.368 ns (handoff-2)
+     - 2.661 / 1.749 / 1.229 ns
+   * - insertion delay of ``ctrl_clk``, slow / typical / fast
+     - 0.318 / 0.219 / 0.164 ns (handoff-2)
+     - 0.361 / 0.255 / 0.194 ns
+   * - scan flops in all, a partition chain, a top chain on ``core_clk``
+     - 28,109, 716, 726 or 727 (handoff-2)
+     - 22,585, 557 or 564, 634 or 637
+   * - power on the workload, block / partition
+     - 216.2 / 43.1 mW (release-1)
+     - 176.3 / 33.68 mW (sign-off on route-9)
+   * - static IR drop, top / partition
+     - 0.120% / 0.084% (release-1)
+     - 0.131% / 0.086% (sign-off on route-9)
+
+The new outline is still 939 steps of 1.68 um high with its origin on a reserved track, so the block
+can be placed R0 or MX on the chip's 1.68 um pattern as before. Every pin keeps its side, layer and
+width but has moved with the outline. ``core_clk`` now sits at y = 787.08 um, halfway between reserved
+tracks 468 and 469. The chip must balance the equalizer to the new insertion delays.
+
+The model check now passes at all three corners, with the mends of handoff-3 for the ``cfg_data`` hold
+figures and the raw resets' removal checks, and ``make handoff`` ends with ``handoff: PASS, the checks
+of the views read zero``. Even with those mends, release 1.0's models missed the tolerance on two setup
+figures, ``dc0_i[6]`` at the slow corner and ``dc0_q[3]`` at the typical corner, the second 0.5 ps on
+the unsafe side. Both now agree within it.
 
 Hand-off views
 --------------
@@ -25,22 +78,22 @@ committed.
 
    * - view
      - file
-     - size in handoff-2
+     - size in handoff-4
    * - GDS, the four partitions and the SRAMs merged, fill included (a link to the ECO result that sign-off passes)
      - ``vfe_top.gds``
-     - 99,956,922 bytes
+     - 88,000,484 bytes
    * - abstract
      - ``vfe_top.lef``
-     - 193 kB
+     - 182 kB
    * - timing model, one a corner
      - ``vfe_top_slow.lib``, ``vfe_top_typ.lib``, ``vfe_top_fast.lib``
-     - 0.95, 0.97 and 0.98 MB
+     - 0.97, 0.98 and 0.97 MB
    * - netlist, antenna diodes included, fill and decap cells left out
      - ``vfe_top.v``
-     - 5.3 MB
+     - 4.8 MB
    * - extracted parasitics, one a corner
      - ``vfe_top_slow.spef``, ``vfe_top_typ.spef``, ``vfe_top_fast.spef``
-     - 77 MB each
+     - 66 MB each
    * - SDC of each mode
      - ``vfe_top_func.sdc``, ``vfe_top_shift.sdc``
      - 4.5 kB, 3.0 kB
@@ -49,10 +102,9 @@ committed.
      - 21 kB and 41 kB, 2.6 kB and 4.7 kB, 0.2 kB
    * - reports: rules check of both levels, abstract check, model check
      - ``rules_vfe_branch.txt``, ``rules_vfe_top.txt``, ``check_abstract.txt``, ``model_check.txt``
-     - 1.6 kB, 2.8 kB, 3.0 kB, 9.6 kB
+     - 1.6 kB, 2.8 kB, 3.0 kB, 3.6 kB
 
-The sizes of a run are listed in ``build/handoff/sizes.txt``. In handoff-2 the target took 10 minutes
-on two cores.
+The sizes of a run are listed in ``build/handoff/sizes.txt``.
 
 The SDC files are the committed constraints of each mode with the helper that finds the budgets'
 reference register replaced by the register it found at the slow corner, so they stand without it.
@@ -63,7 +115,7 @@ counts from the clock ports, since the chip adds its own tree in front of them.
 Outline and orientation
 -----------------------
 
-The block is a rectangle of 3,804.96 x 1,811.04 um (handoff-2) with its origin at the lower left. It
+The block is a rectangle of 4,034.88 x 1,577.52 um (handoff-4) with its origin at the lower left. It
 is meant to be placed R0 or MX. Its height is a whole number of 1.68 um steps and its origin lies on a
 reserved Metal5 track, so either orientation keeps the reserved tracks on the chip's pattern when the
 block's origin is placed on a reserved track of the chip. MX turns north into south: the pin sides below
@@ -74,15 +126,15 @@ Pins
 
 Signal pins lie on the edges, 0.2 um wide, on Metal3 on the west and east edges and on Metal4 on the
 north and south edges. ``core_clk`` is the one exception. It is a Metal5 pin in the middle of the east
-edge, centred at y = 904.68 um, 0.84 um above reserved track 538 and so halfway to the next one
-(handoff-2), because every clock net above the leaf level keeps to Metal4 and Metal5. ``ctrl_clk`` is a
+edge, centred at y = 787.08 um, 0.84 um above reserved track 468 and so halfway to the next one
+(handoff-4), because every clock net above the leaf level keeps to Metal4 and Metal5. ``ctrl_clk`` is a
 Metal4 pin on the north edge like its neighbours.
 
 .. list-table::
    :header-rows: 1
 
    * - side
-     - ports (handoff-2)
+     - ports (handoff-4)
    * - west, 84 pins
      - ``dc0_*`` and ``dc1_*`` beside the north strip, ``dc2_*`` and ``dc3_*`` beside the south strip
    * - east, 78 pins
@@ -139,21 +191,23 @@ port registers, which the budgets count from:
      - typical (1.2 V, 25 C)
      - fast (1.32 V, -40 C)
    * - ``core_clk``, mean arrival at the port registers
-     - 2.961 ns
-     - 1.942 ns
-     - 1.368 ns
+     - 2.661 ns
+     - 1.749 ns
+     - 1.229 ns
    * - ``ctrl_clk``, mean arrival at the port registers
-     - 0.318 ns
-     - 0.219 ns
-     - 0.164 ns
+     - 0.361 ns
+     - 0.255 ns
+     - 0.194 ns
 
-These are from handoff-2 (``handoff/vfe_top_clocks.csv``), with the block's 5% OCV derates. The timing
+These are from handoff-4 (``handoff/vfe_top_clocks.csv``), with the block's 5% OCV derates. The timing
 models carry the whole insertion delay in their arcs, which count from the clock port.
 
 The models were checked against the block's own timing at each corner, port by port, with each clock
 ideal at its port, every other port at 0 ns from the clock and no uncertainty (``model_check.txt``).
 A figure that differs by more than 1% or 0.5 ps, the tolerance that sign-off applies to rebuilt
-Liberty, fails ``make handoff``. The worst figures of handoff-3:
+Liberty, fails ``make handoff``. In handoff-4 every figure agrees at every corner, and the largest
+difference is 8.9 ps, on the latest output of ``scan_out[29]`` at the slow corner (4.670 ns in the
+block). The worst figures of handoff-4:
 
 .. list-table::
    :header-rows: 1
@@ -162,37 +216,26 @@ Liberty, fails ``make handoff``. The worst figures of handoff-3:
      - corner
      - block
      - model
-   * - port to register, setup (``cfg_valid``, ``ctrl_clk``)
+   * - port to register, setup (``scan_en``, ``core_clk``)
      - slow / typ / fast
-     - 4.057 / 2.377 / 1.471 ns
-     - 4.057 / 2.377 / 1.471 ns
-   * - port to register, hold (``dc3_i[0]``, ``dc3_i[5]``, ``dc1_i[6]``, ``core_clk``)
+     - 3.0905 / 1.9539 / 1.2523 ns
+     - 3.0903 / 1.9542 / 1.2524 ns
+   * - port to register, hold (``dc1_q[4]``, ``dc1_q[4]``, ``dc3_q[9]``, ``core_clk``)
      - slow / typ / fast
-     - 2.810 / 1.789 / 1.246 ns
-     - 2.810 / 1.790 / 1.246 ns
-   * - register to port, latest (``scan_out[32]``, ``core_clk``)
+     - 2.3667 / 1.5007 / 1.0410 ns
+     - 2.3675 / 1.5007 / 1.0411 ns
+   * - register to port, latest (``scan_out[27]``, ``core_clk``)
      - slow / typ / fast
-     - 5.307 / 3.342 / 2.235 ns
-     - 5.311 / 3.343 / 2.236 ns
-   * - register to port, earliest (``sts_data[14]``, ``ctrl_clk``)
+     - 4.7952 / 3.1069 / 2.1438 ns
+     - 4.8034 / 3.1091 / 2.1455 ns
+   * - register to port, earliest (``sts_data[12]``, ``ctrl_clk``)
      - slow / typ / fast
-     - 1.112 / 0.682 / 0.452 ns
-     - 1.111 / 0.682 / 0.452 ns
+     - 1.2626 / 0.7803 / 0.5221 ns
+     - 1.2620 / 0.7797 / 0.5222 ns
 
 The models carry the removal checks of both raw resets, because they are written without the SDC's
 hold exception on them. The chip must waive these checks in its own constraints, as the hand-off SDC
-does. Of 558 figures a corner, two still differ by more than the tolerance in handoff-3, so the
-target fails on the model check:
-
-- the setup requirement of ``dc0_i[6]`` at the slow corner (-0.0578 ns in the block, -0.0566 ns in the
-  model),
-- the setup requirement of ``dc0_q[3]`` at the typical corner (0.0129 ns in the block, 0.0124 ns in the
-  model), 0.5 ps on the unsafe side.
-
-Both ports reach their registers through two inverters and about 1 ns of wire (0.19 to 0.54 pF), and
-the timer that writes the models reads that wire 0.4 to 1.4 ps apart from the one that times the block.
-Both figures lie near zero, so the 0.5 ps floor of the tolerance is what they exceed. The fast corner
-and all 160 scan figures of each corner agree within the tolerance.
+does.
 
 The model's setup and hold checks already carry the block's 5% derates, and its delay arcs carry none, so
 the chip's own cell derate applies to the model's output arcs as it does to any cell.
@@ -201,7 +244,7 @@ Reserved Metal5 tracks
 ----------------------
 
 One Metal5 track in four belongs to the chip: the tracks at y = k x 1.68 um from the block's origin,
-k = 0 to 1,078, across the whole width. Metal5 runs horizontally at a 0.42 um pitch from the origin.
+k = 0 to 939, across the whole width. Metal5 runs horizontally at a 0.42 um pitch from the origin.
 A reserved track is free of every Metal5 shape of the block within 0.31 um of its centre line (half
 the 0.2 um minimum width plus the 0.21 um minimum spacing), partitions and SRAMs included. The chip may
 route minimum-width signal wires on them, such as its tuner buses, and nothing else: a wider wire or a
@@ -211,7 +254,7 @@ The abstract obstructs Metal1 to Metal4 and TopMetal1 over the whole outline and
 reserved bands. Each Metal5 obstruction carries ``DESIGNRULEWIDTH 0.2``, so that the router keeps the
 spacing of a minimum-width wire to it, as the block's own shapes do. ``scripts/check_abstract.tcl``
 compares the abstract's open Metal5 tracks with the free ones of the routed layout (the final DEF of the
-top with each partition's own DEF in place). In handoff-2 all 1,079 reserved tracks were free in the
+top with each partition's own DEF in place). In handoff-4 all 940 reserved tracks were free in the
 layout and open in the abstract over the whole outline, and no track was open in the abstract over the
 layout's metal (``check_abstract.txt``).
 
@@ -222,10 +265,10 @@ The supply pins ``VDD`` and ``VSS`` are the top's TopMetal2 straps, 3.0 um wide,
 across the whole die, each joined to every TopMetal1 strap that it crosses and through them to the
 partitions' grids. The chip connects them from above. The block uses nothing above TopMetal2.
 
-The static IR drop of 3% per rail is shared as 2.0% inside a partition and 1.0% in the top. Sign-off
-read 0.084% in a partition and 0.120% in the top in the release run (release-1, on the final
-layouts of route-8). The drop of the chip's own grid up to the block's pins is not part
-of that budget.
+The static IR drop of 3% per rail is shared as 2.0% inside a partition and 1.0% in the top. Sign-off on
+the layouts of route-9 read 0.086% (1.03 mV) in a partition and 0.131% (1.57 mV) in the top. The
+block draws 176.3 mW on the sign-off workload at the typical corner, 33.68 mW of it in each partition.
+The drop of the chip's own grid up to the block's pins is not part of that budget.
 
 Clocks and resets
 -----------------
@@ -245,11 +288,11 @@ order. A down-converter sample within 4 cycles of the core reset's release is dr
 Scan
 ----
 
-The block has 40 scan chains, 28,109 flops in all (handoff-2). Chains 0 to 31 are the partitions' own,
-eight for each of ``u_branch0`` to ``u_branch3`` in that order, 716 flops each. Chains 32 to 38 hold
-726 or 727 flops of the top on ``core_clk``, and chain 39 the top's 109 flops on ``ctrl_clk``. No chain
-is inverted. Each chain's ports, length and clock are in the scan description
-(``handoff/vfe_top_scan.csv``).
+The block has 40 scan chains, 22,585 flops in all (handoff-4). Chains 0 to 31 are the partitions' own,
+eight for each of ``u_branch0`` to ``u_branch3`` in that order, 4,505 flops a partition in seven chains
+of 564 and one of 557. Chains 32 to 38 hold 637 flops of the top on ``core_clk`` (634 in chain 38), and
+chain 39 the top's 109 flops on ``ctrl_clk``. No chain is inverted. Each chain's ports, length and
+clock are in the scan description (``handoff/vfe_top_scan.csv``).
 
 In the shift mode the tester drives one 25 MHz clock into both ``core_clk`` and ``ctrl_clk``, and
 ``scan_en`` and ``test_mode`` are high. ``scan_en`` selects the scan inputs of every flop, opens every
@@ -260,7 +303,7 @@ held low. The shift SDC gives every port 16 ns outside the block at the 40 ns pe
 The timing models give the scan ports as the functional mode times them (``scan_en`` free), because the
 writer takes one mode. Their scan arcs were compared with the block's own timing in the shift mode
 (``model_check.txt``, the comparisons named shift), and all 160 scan figures of each corner agree
-within 1% or 0.5 ps (handoff-2).
+within 1% or 0.5 ps (handoff-4).
 
 Configuration, status and registers
 -----------------------------------
@@ -268,9 +311,9 @@ Configuration, status and registers
 The block is configured and read through two 16-bit valid/ready links on ``ctrl_clk``: request packets
 on ``cfg_`` and two-word response packets on ``sts_``. The packet formats, the ordering and error rules
 and the register map of the top (target 0) and of each branch (targets 1 to 4) are specified in the
-interface specification (doc/interface.rst, sections Configuration and status links, Register bus,
-Top registers and Branch registers). The chip's host must follow one request with its response before
-it sends the next, since ``cfg_ready`` stays low until then.
+interface specification (sections Configuration and status links, Register bus, Top registers and
+Branch registers). The chip's host must follow one request with its response before it sends the next,
+since ``cfg_ready`` stays low until then.
 
 SRAMs and memory test
 ---------------------
@@ -290,9 +333,6 @@ cannot choose their data. How much of the arrays such a test covers has not been
 What is open
 ------------
 
-- Two figures differ between the model and the block by more than the tolerance (handoff-3), as
-  listed above, among them the typical corner's ``dc0_q[3]`` setup requirement, 0.5 ps smaller in the
-  model.
 - The views were not read by a chip-level flow, and the GDS was not streamed into one.
 - There is no structural test of the SRAM arrays, and the coverage of a functional memory test is
   unknown.
