@@ -365,6 +365,22 @@ The reference model is not compared in these runs. ``model/vfe.py`` runs at abou
 Nor do the field runs cover the phase error latency, the resets or the register map, which the sign-off
 runs check at the short length.
 
+Unit benches
+------------
+
+The units that the area recovery changed also have benches of their own, written from their
+chapters of the specification (``tests/unit``, with its README). Each drives one unit at its pins
+with vectors that the reference model's own unit gives, at every spacing that the interface allows
+(down-converter samples 4 to 8 cycles apart with 0 to 3 cycles of jitter, combined samples every 5 to
+7 cycles, weight requests in any cycle), and compares every output with the model at the latency the
+specification states. The six benches are the sine/cosine generator, the vectoring unit, the
+correlator's vectoring with ``CORR_WINDOW`` read-backs issued during the iterations (on two-path
+streams, so that a neighbour that is not held changes the result), the timing loop with its
+interpolator and Farrow weights, the phase tracker's grant and the shared weight unit. ``make
+unit-tests`` runs them, and ``make unit-negative`` runs each on a copy of its unit with a broken
+schedule and fails unless every bench fails. Both are part of CI. They do not cover the wiring
+between the units, which the top-level runs and the RTL assertions cover.
+
 Limits
 ------
 
