@@ -226,6 +226,41 @@ global route 6% less wire, while the whole top moved from 5,782 to 4,851 repair 
 +0.536 / +0.102 to +0.640 / -0.023 ns, within the spread above. The saving on the bus is too small
 for a new partition layout, and the pins stay.
 
+On release 1.1's netlists
+-------------------------
+
+The same comparison on the netlists of release 1.1 (strips at 30%, outline-top-1), both through the
+ECO stage with 8 threads and counted by ``scripts/size_table.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, release 1.1
+     - cells placed by the mean of every pin
+     - cells placed by their nets' middles (route-top-9)
+   * - repair buffers
+     - 5,015
+     - 5,553
+   * - logic rebuilt by repair
+     - 3,523
+     - 560
+   * - the top's cells as placed
+     - 40,341
+     - 39,686
+   * - ECO functional pass, setup / hold (ns)
+     - +0.392 / +0.103
+     - +0.312 / +0.101
+   * - sign-off setup / hold (ns)
+     - not run
+     - +0.382 / +0.090 (signoff-4)
+
+The fix saves 655 cells in all on the smaller top, 2,963 rebuilt gates less against 538 buffers
+more, and the down-converter port registers stay by their pins. The hand-off models now meet the
+tolerance on the ``dc0`` ports too, whose misfits in release 1.0 sat on about 1 ns of wire between
+the pins and their registers (handoff-3). The flow's setup figure is worse with the fix, but the
+flow's extraction differs from sign-off's (gap-top-1), and sign-off was run on the fixed layout
+only.
+
 What was not checked
 --------------------
 
