@@ -503,6 +503,24 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `signoff-4 <signoff-4.rst>`_
+     - both
+     - whole sign-off with ``--record`` on route-9: SIGNOFF PASS at both levels
+     - +0.337 / +0.382 (sign-off)
+     - 0.00
+     - +0.050 / +0.090 (sign-off)
+     - 0
+     - 0
+     - 1,137,469 / 6,365,104 (die)
+   * - `ci-2 <ci-2.rst>`_
+     - both
+     - ``.ci/run`` on a fresh clone of 1816a2f: passed in 34 minutes on 15 shared cores
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Pictures and path records
 -------------------------
