@@ -1,11 +1,102 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Carob-VFE is commit 6c0cfa5. It delivers ``vfe_top`` as a hard block for the chip, as
+release 1.0 did, on IHP SG13G2 at 7.742 ns, with the RTL of the area recovery (frozen at commit
+6d921cb) laid out again on outlines derived from its netlists. The function is bit-exact to release
+1.0's apart from the latencies that the specification states: the timing loop's step 10 cycles after
+the completing input (9 before), the T/2 output 8 cycles after it (6 before) and the window result 52
+cycles after lag 511's on-time sample (35 before). ``doc/integration.rst`` says what changed for the
+chip.
+
+Deliverables
+~~~~~~~~~~~~
+
+The same views as in release 1.0, written by ``make handoff`` from the layouts of release 1.1 (run
+handoff-4 in the integration notes) and committed under ``handoff/`` where they are small. The
+sign-off command holds every committed view to the one that the release build wrote.
+
+Figures against the requirements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requirement
+     - release 1.0
+     - release 1.1
+   * - 129.15 MHz, setup and hold met at every corner and mode
+     - branch +0.378 / +0.044 ns, top +0.251 / +0.066 ns; flat +0.118 / +0.051 ns
+     - branch +0.337 / +0.050 ns, top +0.382 / +0.090 ns; flat +0.228 / -0.002 ns
+   * - clock skew through the hierarchy at most 0.7 ns, insertion at most 5.1 ns
+     - 0.43 ns and 3.41 ns
+     - 0.665 ns and 3.31 ns (hold through the hierarchy missed by 2.4 ps at the fast corner, listed)
+   * - output rate at least 21.52 MS/s
+     - 21.526 MS/s
+     - 21.527 MS/s
+   * - static IR drop at most 2.0% (branch) and 1.0% (top)
+     - 0.084% and 0.120%
+     - 0.086% and 0.131%
+   * - DRC, LVS, manufacturability rules
+     - clean, every rule at zero
+     - clean, every rule at zero
+   * - die area at most 1,340,000 um2 (branch) and 6,950,000 um2 (top)
+     - 1,331,199 um2 and 6,890,935 um2
+     - 1,137,469 um2 and 6,365,104 um2
+   * - coverage at least 90% of lines and branches, mutants 26 of 30 and 14 of 20 in control logic
+     - top 97.4% and 97.6%, branch 97.9% and 98.0%; mutants 27 of 30 at both levels
+     - top 97.5% and 97.7%, branch 97.8% and 98.0%; mutants 27 of 30 at both levels, 17 and 15 of 20 in control logic
+   * - about 138,000 cells as placed, 12 SRAMs
+     - 195,844 cells (missed, listed)
+     - 163,322 cells, 139,749 as synthesized (missed, listed)
+   * - power on the workload, typical corner (reported)
+     - 216.2 mW
+     - 176.3 mW
+   * - CI time (aim 30 minutes)
+     - about 46 minutes
+     - 34 minutes on 15 shared cores (``runs/ci-2.rst``)
+
+Listed misses
+~~~~~~~~~~~~~
+
+All three stand in ``signoff/pending``. Flat timing through the hierarchy misses hold by 2.4 ps at
+the fast corner on ``eq1_q[2]`` and ``eq1_q[0]``, whose registers sit on an early leaf of the top's
+tree, while the top's own sign-off passes hold at +0.090 ns; an ECO of the top is the fix. The size is
+163,322 cells as placed against about 138,000; as
+synthesized the chip is within 1.3% of it, and the layout's repair, clock, tie and hold cells make the
+rest (specification, Size). The 313-segment run at +200 ppm (``field_fast``) misses on the same two
+blocks as in release 1.0, at 0.481 and 0.454 level rms against 0.45 (``runs/field-2.rst``). The timing
+models now agree with the block within the tolerance on every figure, so the hand-off's model check
+passes.
+
+What was run
+~~~~~~~~~~~~
+
+The layouts were built from an empty build folder in a fresh checkout, as ``make eco-branch
+views-branch eco-top`` with 8 threads on commit 07c94ef, whose layout inputs are the release commit's
+own. The checkout was then moved to the release commit and ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release`` ran there, which redid no layout stage (``runs/release-2.rst``). Both
+sign-off runs passed with the release bars and against the figures that signoff-4 recorded on the same
+layouts with ``--record``, which the command refuses in a release run. ``make handoff`` passed, with
+the model check within the tolerance on every figure. The rules, rail, floorplan, IR split, scan
+shift, four-state and equivalence checks passed. ``make signoff`` ended with exit 2 on flat timing's
+hold miss and ``field_fast``, both listed.
+
+Not run at the release: CI (``runs/ci-2.rst``, on commit 1816a2f), ``make records`` (records-3, on
+the same layouts), the reference model against the 313-segment runs, the field runs from random start
+states or on netlists, and a chip-level flow on the hand-off views.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Carob-VFE is commit 80c2c9f. It delivers ``vfe_top`` as a hard block for the chip,
 with the four ``vfe_branch`` partitions and their twelve SRAMs inside, on IHP SG13G2 at 7.742 ns.
 
 Deliverables
-------------
+~~~~~~~~~~~~
 
 The small views are committed under ``handoff/``, each with its generator named in its first line.
 The large ones are rebuilt by ``make handoff`` into ``build/handoff/`` and are never committed. The
@@ -54,7 +145,7 @@ The sign-off command holds every committed view to the one that the release buil
 block how to use them.
 
 Figures against the requirements
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +171,7 @@ Figures against the requirements
      - 195,844 cells, 12 SRAMs (missed, listed)
 
 Listed misses
--------------
+~~~~~~~~~~~~~
 
 Both stand in ``signoff/pending``.
 
@@ -97,7 +188,7 @@ and one setup figure (``dc0_q[3]`` at typical) is 0.5 ps optimistic. ``handoff/m
 lists every one.
 
 What was run
-------------
+~~~~~~~~~~~~
 
 The release commit was checked out fresh with ``build/`` empty. Its layout stages first ran as
 ``make eco-branch views-branch eco-top`` on commit 01cc661, whose layout inputs are the release

@@ -521,6 +521,16 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `release-2 <release-2.rst>`_
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--release`` on 6c0cfa5 over the route-9 layouts: SIGNOFF PASS at
+       both levels; flat hold misses by 2.4 ps on two ports and ``field_fast`` misses, both listed
+     - +0.337 / +0.382 (sign-off)
+     - 0.00
+     - +0.050 / +0.090 (sign-off)
+     - 0
+     - 0
+     - 1,137,469 / 6,365,104 (die)
 
 Pictures and path records
 -------------------------
