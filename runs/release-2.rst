@@ -22,8 +22,6 @@ shift check, the four-state check, the equivalence proofs of both ECO netlists a
     SCAN vfe_branch PASS 8 chains, longest 564, 692 cycles, 1 s
     SCAN vfe_top PASS 40 chains, longest 637, 765 cycles, 2 s
     XCHECK vfe_branch PASS
-    eqcheck-vfe_branch: PASS, the eco/results/6_final netlist equals the RTL
-    eqcheck-vfe_top: PASS, the eco/results/6_final netlist equals the RTL
     field_fast: FAIL, 12593676 cycles, 308 s of CPU
       BENCH ERROR 97283057.1 ns rx1: field 3 symbols 192000+: 0.481 of a level rms from the transmitted waveform
       BENCH ERROR 97283057.1 ns rx1: field 3 symbols 192256+: 0.454 of a level rms from the transmitted waveform
@@ -31,7 +29,9 @@ shift check, the four-state check, the equivalence proofs of both ECO netlists a
     field_dead: PASS, 12594570 cycles, 317 s of CPU
     make signoff rc 2 seconds 4779
 
-The rules, rail and floorplan checks and the IR split passed at both levels, and so did the
+The equivalence proofs (``make equivalence-branch equivalence-top``) found both ECO netlists
+(``eco/results/6_final``) equal to the RTL. The rules, rail and floorplan checks and the IR split
+passed at both levels, and so did the
 four-state check of the top (``XCHECK vfe_top PASS``). ``make signoff`` took 80 minutes and ended with
 exit 2 on its two listed misses, flat timing's hold and ``field_fast``, whose two blocks are the same
 as in field-2.
