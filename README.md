@@ -14,8 +14,9 @@ the function bit-exact and the latencies that changed stated in the specificatio
 frozen at commit 6d921cb. Both levels were laid out again on outlines derived from the new netlists
 and give SIGNOFF PASS with the release bars (`runs/release-2.rst`). The project's own checks pass on
 the same databases but two listed ones: flat timing misses hold by 2.4 ps on two output ports at the
-fast corner, and one field run misses by two waveform blocks. Release 1.0 (commit 80c2c9f, 
-`runs/release-1.rst`) stays buildable from its own commit. `doc/release.rst` lists the deliverables,
+fast corner, and one field run misses by two waveform blocks. Because those two of the project's own
+checks miss, the design is not fully signed off in the requirements' sense, which asks for SIGNOFF
+PASS at every level and every own check passing. Release 1.0 (commit 80c2c9f, `runs/release-1.rst`) stays buildable from its own commit. `doc/release.rst` lists the deliverables,
 the figures and what was run at each release.
 
 Three items stay open in `signoff/pending`: the size (about 163,300 cells as placed against about
