@@ -57,7 +57,7 @@ Figures against the requirements
      - 176.3 mW
    * - CI time (aim 30 minutes)
      - about 46 minutes
-     - 34 minutes on 15 shared cores (``runs/ci-2.rst``)
+     - 27 minutes on a quiet machine, 34 on 15 shared cores (``runs/ci-2.rst``)
 
 Listed misses
 ~~~~~~~~~~~~~

@@ -514,7 +514,8 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 1,137,469 / 6,365,104 (die)
    * - `ci-2 <ci-2.rst>`_
      - both
-     - ``.ci/run`` on a fresh clone of 1816a2f: passed in 34 minutes on 15 shared cores
+     - ``.ci/run`` on fresh clones: 34 minutes on 15 shared cores (1816a2f), 27 minutes on a quiet
+       machine (52b4380)
      - n/a
      - n/a
      - n/a

@@ -29,6 +29,10 @@ ended while the top was still being routed. Of the layout side, the top's flow i
 with its detailed route the longest single step.
 
 The machine was not quiet: a whole sign-off run of the top at 8 threads (signoff-4) and two other
-runs of 2 to 4 threads shared it for most of the run, so a quiet machine should take less. The aim of
-30 minutes is not shown to be met. The next step would be the function checks of both levels side by
-side, which does not shorten the layout side.
+runs of 2 to 4 threads shared it for most of the run.
+
+A second run on a fresh clone of commit 52b4380, whose CI-relevant files differ from 1816a2f only
+in the drop case of mutants-3, had the machine to itself and passed in 1,631 s (27 minutes). The
+top's function checks took about 760 s of mutants there and the branch's 641 s, and the layout side
+again ended last, a little after the function checks. On a quiet machine CI therefore meets the aim
+of 30 minutes, with the top's layout flow setting the time.

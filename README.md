@@ -34,7 +34,7 @@ run.
 | setup / hold slack, flat through the hierarchy (ns) | +0.118 / +0.051 | +0.228 / -0.002 (hold missed at the fast corner on two output ports, listed) |
 | power on the workload, typical corner | 216.2 mW (43.1 a partition) | 176.3 mW (33.7 a partition) |
 | static IR drop, branch / top | 0.084% / 0.120% | 0.086% / 0.131% |
-| CI time (`.ci/run` on a fresh clone) | about 46 min; 63.5 min in the CI run of the last landing | 34 min on 15 shared cores (ci-2) |
+| CI time (`.ci/run` on a fresh clone) | about 46 min; 63.5 min in the CI run of the last landing | 27 min on a quiet machine, 34 min on 15 shared cores (ci-2) |
 
 ![vfe_top routed, four partitions in two rows and the east strip](runs/vfe_top_route.png)
 
@@ -129,7 +129,7 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the project's own
 checks and their negative cases, and the layout flow at full size at both levels through detailed
 routing and the ECO stage, with the early sign-off of each placed level, the flow check, the
-equivalence proofs and the scan shift check, with the function checks beside the rest. It passed in 34 minutes on a fresh clone of commit 1816a2f on 15 shared cores, where the layout flow sets the time (`runs/ci-2.rst`).
+equivalence proofs and the scan shift check, with the function checks beside the rest. It passed in 27 minutes on a fresh clone of commit 52b4380 with the machine to itself, and in 34 minutes with it shared; the layout flow sets the time (`runs/ci-2.rst`).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, ECOs included, writes the hand-off
 views (`make handoff`), runs the whole sign-off at both levels and the project's own checks (rules,
