@@ -1,17 +1,21 @@
 #!/usr/bin/env python3
-"""Write the source list of a four-state simulation of one level."""
+"""Write the source list of a simulation of one level or unit: kit models, the RTL and the bench."""
 import json
 import os
 import sys
 
 arguments = sys.argv[1:]
 swaps = {}
-while arguments and arguments[0] == "--swap":
-    old, _, new = arguments[1].partition("=")
-    swaps[old] = new
+sram_model = None
+while arguments and arguments[0] in ("--swap", "--sram-model") and len(arguments) > 1:
+    if arguments[0] == "--swap":
+        old, _, new = arguments[1].partition("=")
+        swaps[old] = new
+    else:
+        sram_model = arguments[1]
     arguments = arguments[2:]
 if len(arguments) != 3:
-    sys.exit("usage: files.py [--swap RTL=STAND_IN]... DESIGN.json BENCH.sv OUT.f")
+    sys.exit("usage: files.py [--swap RTL=STAND_IN]... [--sram-model FILE] DESIGN.json BENCH.sv OUT.f")
 
 design_path, bench_path, out_path = arguments
 pdk = os.environ.get("PDK_ROOT")
@@ -26,11 +30,14 @@ cell_dir = os.path.join(kit, "sg13g2_stdcell", "verilog")
 sram_dir = os.path.join(kit, "sg13g2_sram", "verilog")
 
 # kit models: the standard cells for the clock gate, each SRAM and the shared SRAM core
+# --sram-model puts one file of SRAM models (the locked testbench's, for the unit benches) in place of the kit's
 models = [os.path.join(cell_dir, "sg13g2_udp.v"), os.path.join(cell_dir, "sg13g2_stdcell.v")]
 srams = [name for name in design.get("macros", []) if name.startswith("RM_IHPSG13_")]
-if srams:
+if sram_model:
+    models.append(sram_model)
+elif srams:
     models.append(os.path.join(sram_dir, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"))
-models += [os.path.join(sram_dir, name + ".v") for name in srams]
+    models += [os.path.join(sram_dir, name + ".v") for name in srams]
 
 # a swapped file stands in for one RTL file (the checks' negative cases)
 rtl = [swaps.pop(path, path) for path in design["files"]]
