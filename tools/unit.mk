@@ -40,7 +40,7 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	@mkdir -p $(UNIT_DIR)
 	@log=$(UNIT_DIR)/$*.log; \
 	{ python3 tests/unit/gen_vectors.py $* --seed $(UNIT_SEED) --low-gap $(UNIT_GAP_$*) --out $(UNIT_DIR)/$*.vec \
-	  && python3 tests/unit/files.py $(UNIT_SWAP_ARGS) design.json tests/unit/$*_tb.sv $(UNIT_DIR)/$*.f \
+	  && python3 tests/xcheck/files.py $(UNIT_SWAP_ARGS) --sram-model tb/sram_macros.sv design.json tests/unit/$*_tb.sv $(UNIT_DIR)/$*.f \
 	  && $(UNIT_SIM) -f $(UNIT_DIR)/$*.f --top $(UNIT_TOP_$*) +vectors=$(UNIT_DIR)/$*.vec; } > $$log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ] && grep -q "^UNIT [a-z_]* PASS" $$log; then \
