@@ -471,6 +471,121 @@ the signal level, so a signal 6 dB weaker halves both gains.
      - 0.019 symbol
      - +0.011 symbol
 
+Gear shifting
+-------------
+
+The gains above are wide enough to pull in a 200 ppm offset within 8 segments, but once the loop has
+pulled in they also pass more of the detector's noise than tracking needs. In release 1.1 that jitter
+(about 0.06 symbol rms at 28.8 to 32 units per level unit, and 0.077 at 48) left two waveform blocks
+of the ``field_fast`` run just over the testbench's bound (run field-3). From ECO 1 on, the filter
+therefore runs on two gain sets. The programmed gains of ``TIMING_GAIN`` serve acquisition, and the
+tracking gains follow from them by fixed offsets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gain set
+     - ``gain_p`` used
+     - ``gain_i`` used
+   * - acquisition
+     - ``gain_p``
+     - ``gain_i``
+   * - tracking
+     - ``gain_p`` + 1, at most 15
+     - ``gain_i`` + 3, at most 15
+
+Halving the proportional gain and dividing the integral gain by 8 lowers the natural frequency by a
+factor of 2.8 and raises the damping factor by a factor of 1.4, so the tracking loop settles without
+ringing. Neither ``TIMING_GAIN`` nor any other register changes. A read of ``TIMING_GAIN`` returns the
+programmed gains, and a write of the value it already holds changes nothing in the loop.
+
+The switch counts the detector errors that reach the filter. The acquisition gains hold, and the count
+is cleared, in every cycle in which the integrator is loaded (``~active | rate_load``) and in the cycle
+in which the correlator's lock falls (``lock_lost``, the branch's ``locked`` port register high while the
+correlator's lock is low). From there the filter takes 32 errors on the acquisition gains, 16 segments
+at two errors a segment, and the next error is the first on the tracking gains. Sixteen segments are
+about one natural period of the acquisition loop, by which time its transient has decayed to under 5%
+at the lowest level (e^-(zeta wn 16)).
+
+.. list-table:: Loop figures per segment, from the detector gain above (scaled by level)
+   :header-rows: 1
+
+   * - level at the down-converter (rotator)
+     - gain set
+     - natural frequency (radian a segment)
+     - damping factor
+     - noise bandwidth (a segment)
+     - jitter, rms symbol
+   * - 28 (56), lowest
+     - acquisition
+     - 0.45
+     - 0.43
+     - 0.23
+     - about 0.06 (field-2)
+   * - 28 (56)
+     - tracking
+     - 0.16
+     - 0.61
+     - 0.08
+     - about 0.036 (estimate)
+   * - 48 (96), highest
+     - acquisition
+     - 0.58
+     - 0.57
+     - 0.29
+     - 0.077 (field-3)
+   * - 48 (96)
+     - tracking
+     - 0.21
+     - 0.80
+     - 0.12
+     - about 0.048 (estimate)
+
+The noise bandwidth is wn (zeta + 1/(4 zeta)) / 2, and the tracking jitter estimate scales the measured
+acquisition jitter by the square root of the bandwidths' ratio (0.60 and 0.63). The field runs give the
+measured figures (Verification, Field runs).
+
+The filter takes a gain only when it forms its steps, in the cycle of ``err_valid``, and the steps are
+registered with it. A switch between two errors therefore changes neither the integrator nor the step
+and cannot move the phase by itself. The error that makes the count complete still uses the acquisition
+gains, and the switch takes effect with the next one.
+
+.. list-table:: Mode changes
+   :header-rows: 1
+
+   * - event
+     - gear
+   * - core reset, at start or in mid-field
+     - count cleared, acquisition gains. The loop acquires again from its next alignment
+   * - first alignment, loop closed
+     - counting starts with the first error. Tracking gains from the 33rd
+   * - dead antenna, never aligned
+     - the integrator is loaded in every cycle, so the loop never leaves acquisition
+   * - lock lost
+     - count cleared in the cycle in which the lock falls, acquisition gains. The loop keeps its
+       alignment and integrator, counts again from there, and is back on the tracking gains 16
+       segments later. Finding the lock again changes nothing
+   * - loop opened and closed again (``BR_CTRL[1]``)
+     - held while open (the integrator is loaded), then 32 errors on the acquisition gains, so a
+       pull-in after a re-close always runs on them
+   * - step load (write of ``TIMING_RATE_HI``)
+     - count cleared in the load's cycle, acquisition gains for the pull-in to the new step
+   * - write of ``TIMING_GAIN``
+     - gear unchanged. The new gains, with the offsets if tracking, apply from the next error
+   * - write of ``FIELD_SEGMENTS``, ``TIMING_RATE_LO``, ``PEAK_THRESHOLD`` or ``BR_CTRL[0]``
+     - gear unchanged
+   * - acquisition restart (``BR_CTRL[2]``, the testbench's acquire)
+     - as lock lost, if the branch was locked
+   * - scan shift
+     - the count and the gear flop are scan flops and shift with the chains. As for every other
+       register, a core reset follows before functional operation
+   * - programmed gains near the top (``gain_p`` 15, ``gain_i`` 13 to 15)
+     - the tracking gains saturate at 15
+
+The gear adds a 5-bit count, one flop and the gain selection ahead of the filter's shifters. The
+selection is settled from registers long before an error arrives, so neither latency changes: the step
+still follows the completing input by 10 cycles (limit 15), and the T/2 output leaves 8 cycles after it.
+
 Rate range and pull-in
 ----------------------
 
