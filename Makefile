@@ -328,9 +328,10 @@ signoff: eco-branch views-branch eco-top $(BRANCH)/3_6_place_repair.odb $(TOP)/3
 	run $(MAKE) field-runs; \
 	exit $$status
 
-# ECO 1 on release 1.1: the timing loop's gear shift comes as a patch (eco/eco1.patch) on a copy
-# of the RTL, the model and the unit benches in build/eco1/src, and rtl/ stays as release 1.1
-# froze it. The cases of the twelve bench runs are generated again from the patched model.
+# ECO 1 on release 1.1: the timing loop's gear shift comes as patches (eco/eco1*.patch, applied in
+# name order) on a copy of the RTL, the model and the unit benches in build/eco1/src, and rtl/ stays
+# as release 1.1 froze it. The cases of the twelve bench runs are generated again from the patched
+# model.
 ECO1 := build/eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_COPIED := $(shell find rtl model tests/unit -type f -not -path '*/__pycache__/*' | sort)
@@ -340,11 +341,13 @@ ECO1_JOBS ?= 6
 eco1-src: $(ECO1_SRC)/applied
 eco1-cases: $(ECO1)/cases/stamp
 
-$(ECO1)/src.stamp: eco/eco1.patch $(ECO1_COPIED)
+ECO1_PATCHES := $(sort $(wildcard eco/eco1*.patch))
+
+$(ECO1)/src.stamp: $(ECO1_PATCHES) $(ECO1_COPIED)
 $(ECO1_SRC)/applied: $(ECO1)/src.stamp
 	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
 	cp -r --parents $(ECO1_COPIED) $(ECO1_SRC)/
-	patch -p1 -s -d $(ECO1_SRC) --no-backup-if-mismatch < eco/eco1.patch
+	$(foreach patch,$(ECO1_PATCHES),patch -p1 -s -d $(ECO1_SRC) --no-backup-if-mismatch < $(patch) &&) true
 	touch $@
 
 $(ECO1)/cases.stamp: $(ECO1_SRC)/applied $(ECO1_SRC)/model/gen_cases.py
