@@ -77,10 +77,7 @@ runs and its abstract, rules and model checks read as in handoff-2. After them:
    * - four-state
      - PASS at both levels
    * - equivalence
-     - ::
-
-  eqcheck-vfe_branch: PASS, the eco/results/6_final netlist equals the RTL
-  eqcheck-vfe_top: PASS, the eco/results/6_final netlist equals the RTL
+     - PASS at both levels: each ECO netlist (``eco/results/6_final``) was proved equal to the RTL
    * - field runs
      - ``field_slow`` and ``field_dead`` pass, ``field_fast`` fails on the two listed waveform blocks (0.482 and 0.454 rms), with figures equal to field-1's to the last digit
 
@@ -91,12 +88,8 @@ The equivalence step of this run proved the placed netlist (``results/3_6_place_
 ECO's: the target picked the newest database by date, and ``make signoff`` had built the floorplan
 check's placement after the ECO in the fresh checkout. Both proofs said EQUIVALENT (exit 0) for that
 netlist. The target now takes the ECO's final database (commit ac1299c), and ``make
-equivalence-branch equivalence-top`` ran again on the release build at that commit:
-
-::
-
-  eqcheck-vfe_branch: PASS, the eco/results/6_final netlist equals the RTL
-  eqcheck-vfe_top: PASS, the eco/results/6_final netlist equals the RTL
+equivalence-branch equivalence-top`` ran again on the release build at that commit. Both targets
+passed, each proving its level's ECO netlist (``eco/results/6_final``) equal to the RTL.
 
 Not run at the release: CI, ``make records`` (its pictures, records-2, are of the same layouts), the
 reference model against the field runs, and any chip-level flow reading the hand-off views.
