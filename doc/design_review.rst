@@ -7,7 +7,8 @@ covers it. Rows R1 to R13 come from the first review, rows S1 to S4 from the sec
 work on the specification, and rows V1 to V8 from the review of the signed-off layouts of commit
 366d7f2. Rows A1 to A5 come from the review of the size section's plan for release 1.1, and rows B1 to
 B4 from the review of the detailed plan that followed it, which looked for faults between the changed
-units. Run names are the testbench runs of the verification page (``test=NAME``), and the unit benches
+units. Rows C1 to C5 come from the review of ECO 1's plan (the timing loop's gear shift and the ECOs
+that carry it), and rows D1 onwards from a second, independent review of the gear's plan. Run names are the testbench runs of the verification page (``test=NAME``), and the unit benches
 run with ``make unit-tests``.
 
 .. list-table::
@@ -264,3 +265,50 @@ run with ``make unit-tests``.
        runs windows whose refined peak is lc - 1 and lc + 1 apart.
      - ``correlator_tb``, seen to fail on a copy that reads lc + 1 or lc - 1 from its bank instead of
        holding it
+   * - C1
+     - The ``config`` run expects ``TIMING_GAIN`` to reset to 0x00B9 with a writable mask of 0x00FF and
+       reads 0x012, 0x0FF and 0x3FF as zero, and the ``drift`` run writes ``TIMING_GAIN`` and
+       ``FIELD_SEGMENTS`` back with their held values while the model sees nothing. A tracking gain in
+       ``TIMING_GAIN``, or a write that re-arms the gear, breaks both runs.
+     - critical
+     - ``TIMING_GAIN`` and every other register stay as they are. The tracking gains follow from the
+       programmed ones by fixed offsets (+1, +3), and no register write other than the step load and
+       the loop control touches the gear (timing loop chapter, Gear shifting).
+     - ``config`` and ``drift`` runs at both levels on the patched design; ``drift`` now has six fields,
+       so that every branch switches before the held values are written
+   * - C2
+     - A fresh synthesis of the patched RTL renumbers the partition's generated gate names, so that
+       loading it removes and adds nearly every cell.
+     - serious
+     - The partition's ECO is a scripted netlist edit on release 1.1's routed database, which adds the
+       gear's cells by name. The fresh synthesis serves only as the equivalence reference.
+     - sign-off's frozen check with cells_added and cells_moved goals; the ECO netlist's equivalence
+       proof against the patched RTL (``runs/eco1-branch-1.rst``)
+   * - C3
+     - Views of the ECO'd partition written over release 1.1's make release 1.1's top stages stale, so
+       that a clean build reruns the top on the new views and the top's ECO no longer starts from
+       release 1.1's routed top.
+     - serious
+     - The ECO has its own build and views folders at each level (``build/eco1``). Every consumer of the
+       partition's views that belongs to the shipped design moves to the ECO's outputs: the top's GDS
+       merge, the hand-off inputs and chain tracing, the rules check's partitions, the top
+       configuration's macro views, the IR split and flat timing.
+     - release run from an empty build (``runs/release-3.rst``)
+   * - C4
+     - The branch's lock is the wrong trigger to return to acquisition. A loop re-close (``BR_CTRL[1]`` 0
+       then 1) or a ``TIMING_RATE_HI`` write reloads the integrator with the nominal rate while lock
+       stays high, so at +200 ppm the pull-in would run on the tracking gains, an excursion of about
+       0.44 symbol.
+     - serious
+     - The acquisition gains hold, and the count is cleared, in every cycle in which the integrator is
+       loaded (``~active | rate_load``), on a reset and in the cycle in which the lock falls. The switch
+       counts again from there.
+     - the timing unit bench's re-close, rate-load and lock-loss sequences against the model; the RTL
+       assertion that a hold leaves the acquisition gains
+   * - C5
+     - With no gain control the loop gain scales with the level, so the tracking jitter is worst at 48
+       units per level unit (about 0.077 symbol rms with release 1.1's gains against 0.056 at 30).
+     - serious
+     - The tracking gains are sized on a +200 ppm field run at 48 units, and a run at the lowest level
+       checks the pull-in on the acquisition gains.
+     - field runs at 48 and 28 units per level unit beside the three (``runs/field-3.rst``)
