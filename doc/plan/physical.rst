@@ -372,3 +372,68 @@ its own SDC. Cells that stood before are locked during legalization, and only th
 resized or moved cells are routed again. A pass repeats for up to three rounds until the extracted
 layout is clean. The partition's views and the top's GDS merge are taken from the partition's ECO
 database.
+
+ECO 1 on release 1.1
+--------------------
+
+ECO 1 carries the timing loop's gear shift (timing loop chapter, Gear shifting) into release 1.1's
+routed partition, and balances the clock of the top's output-port registers. Both are changes of a
+routed database, so that every other cell, wire and figure of release 1.1 stays where it was.
+
+A fresh synthesis of the patched RTL would renumber the partition's generated gate names, and loading
+it would replace nearly every cell. The partition's ECO is therefore a netlist edit on release 1.1's
+final partition database. It adds the gear's registers under the names that synthesis gives them,
+their next-state logic and the gain selection, moves the filter shifters' gain inputs to the new
+nets, and places the new cells beside their loads with every old cell locked. The new flops are scan
+flops and join the shortest chain. The touched nets are routed again incrementally with the clock and
+Metal5 rules of the flow, the touched paths are repaired on sign-off's extraction, and the
+database is filled and written again. The fresh synthesis serves only as the reference of sign-off's
+equivalence check and of the ECO netlist's own proof.
+
+.. list-table:: Planned change list of the partition
+   :header-rows: 1
+
+   * - change
+     - cells
+   * - switch count (5 bits) and gear flop, scan flops with reset
+     - 6
+   * - count's increment, clear and compare, gear next state, hold (integrator load or lost lock)
+     - about 20
+   * - tracking gains (two saturating adds) and the selection of the filter's gains
+     - about 25
+   * - hold and setup repair of the touched paths
+     - a few
+   * - old cells moved or removed
+     - none
+
+At the top, flat timing through the hierarchy missed hold by 2.4 ps on two equalizer output ports of
+release 1.1, because their registers sit on an early leaf of the top's tree. The top's ECO balances
+the clock of those port registers to the hierarchy's mean arrival at the registers the ports count
+from, rather than padding the output paths, and keeps pins and outline.
+
+Each ECO has its own build folder (``build/eco1/vfe_branch``, ``build/eco1/vfe_top``), and the
+partition's ECO writes its own views (``build/eco1/vfe_branch/views``). Release 1.1's partition
+views stay where release 1.1's top stages read them, so a clean build still makes release 1.1's
+routed top, which is where the top's ECO starts. Every consumer of the partition's layout that
+belongs to the shipped design reads the ECO's outputs instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - consumer
+     - reads, from ECO 1 on
+   * - the top's GDS merge (the top's ECO stage)
+     - the partition's ECO GDS
+   * - the top's sign-off configuration, its partition macro (LEF, Liberty at three corners, GDS,
+       the partition's sign-off report)
+     - ``build/eco1/vfe_branch/views``, the ECO GDS and the ECO configuration's report
+   * - the hand-off views, their model check and the scan chain tracing
+     - both ECO databases and the ECO views
+   * - the rules check of the top with the partitions' routed DEF in place
+     - the partition's ECO DEF
+   * - the IR split between the levels
+     - both ECO configurations' reports
+   * - flat timing through the hierarchy
+     - both ECO netlists and their parasitics
+   * - the scan shift check, the four-state check and the equivalence proofs
+     - both ECO netlists, and the patched RTL
