@@ -6,6 +6,8 @@ XCHECK_DIR ?= build/checks/xcheck
 XCHECK_SEED ?= 1
 XCHECK_CYCLES_BRANCH ?= 4000
 XCHECK_CYCLES_TOP ?= 6000
+XCHECK_BRANCH_DESIGN ?= designs/vfe_branch.json
+XCHECK_TOP_DESIGN ?= design.json
 
 # kit models: FUNCTIONAL selects the SRAMs' behavioral model; timing checks are off
 XCHECK_SIM = $(POPPY) sim -DFUNCTIONAL -nospecify --threads 4 --seed $(XCHECK_SEED)
@@ -16,7 +18,7 @@ xcheck: xcheck-branch xcheck-top
 
 xcheck-branch:
 	@mkdir -p $(XCHECK_DIR)
-	python3 tests/xcheck/files.py designs/vfe_branch.json tests/xcheck/xcheck_branch_tb.sv $(XCHECK_DIR)/vfe_branch.f
+	python3 tests/xcheck/files.py $(XCHECK_BRANCH_DESIGN) tests/xcheck/xcheck_branch_tb.sv $(XCHECK_DIR)/vfe_branch.f
 	$(XCHECK_SIM) -f $(XCHECK_DIR)/vfe_branch.f --top xcheck_branch_tb +cycles=$(XCHECK_CYCLES_BRANCH) \
 	  > $(XCHECK_DIR)/vfe_branch.log 2>&1 || { tail -25 $(XCHECK_DIR)/vfe_branch.log; exit 1; }
 	@grep -q "^XCHECK vfe_branch PASS" $(XCHECK_DIR)/vfe_branch.log || { echo "xcheck-branch: no verdict"; exit 1; }
@@ -24,7 +26,7 @@ xcheck-branch:
 
 xcheck-top:
 	@mkdir -p $(XCHECK_DIR)
-	python3 tests/xcheck/files.py design.json tests/xcheck/xcheck_top_tb.sv $(XCHECK_DIR)/vfe_top.f
+	python3 tests/xcheck/files.py $(XCHECK_TOP_DESIGN) tests/xcheck/xcheck_top_tb.sv $(XCHECK_DIR)/vfe_top.f
 	$(XCHECK_SIM) -f $(XCHECK_DIR)/vfe_top.f --top xcheck_top_tb +cycles=$(XCHECK_CYCLES_TOP) \
 	  > $(XCHECK_DIR)/vfe_top.log 2>&1 || { tail -25 $(XCHECK_DIR)/vfe_top.log; exit 1; }
 	@grep -q "^XCHECK vfe_top PASS" $(XCHECK_DIR)/vfe_top.log || { echo "xcheck-top: no verdict"; exit 1; }
