@@ -33,6 +33,18 @@ sdc = ["constraints/vfe_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/vfe_top_shift.sdc"]
 
+# ECO 1 starts from release 1.1's routed top and adds clock buffers on the output-port registers'
+# leaves. The chip's floorplan holds the top's pins and outline, and the cells of release 1.1 keep
+# their places so that only the balanced leaves change.
+[frozen]
+start = "build/flow/vfe_top/eco/results/6_final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "a late fix on a released block: the chip keeps its pins and outline, and old cells stay put"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 # Scan ports in the functional mode, where scan_en holds them off the data paths; the
 # budget is the down-converter's, the tightest of the locked input budgets
 [[timing.port]]
