@@ -26,7 +26,7 @@ diff -ruN -x __pycache__ a/model/timing.py b/model/timing.py
  LOOP_LATENCY = 10
  ALIGN_READY = 3
  
-+# gear shift: errors on the programmed gains after a load or a lost lock, and the tracking offsets
++# gear shift: errors on the programmed gains after a load or a new pull-in, and the tracking offsets
 +SWITCH_ERRORS = 32
 +TRACK_OFFSET_P = 1
 +TRACK_OFFSET_I = 3
@@ -34,31 +34,39 @@ diff -ruN -x __pycache__ a/model/timing.py b/model/timing.py
  # synthetic signal
  LEVEL = 48
  PILOT = 1.25
-@@ -105,6 +110,9 @@
+@@ -105,6 +110,10 @@
          self.prop_step = 0
          self.integ_step = 0
          self.rate_updated = False
 +        # gear shift
++        self.pull_in_wait = False
 +        self.switch_count = 0
 +        self.tracking_gains = False
          # scheduled events
          self.cycle = 0
          self.emit = {}
-@@ -112,7 +120,7 @@
+@@ -112,7 +121,7 @@
  
      def clock(self, rot_valid=0, rot_i=0, rot_q=0, loop_closed=1, gain_p=RESET_GAIN_P,
                gain_i=RESET_GAIN_I, rate_load=0, rate_nominal=RATE_NOMINAL,
 -              field_segments=RESET_FIELD_SEGMENTS, align_valid=0, align_seq=0):
-+              field_segments=RESET_FIELD_SEGMENTS, align_valid=0, align_seq=0, lock_lost=0):
++              field_segments=RESET_FIELD_SEGMENTS, align_valid=0, align_seq=0, pull_in_start=0):
          t = self.cycle
          out = {"cycle": t, "rate_now": self.step, "rate_updated": self.rate_updated,
                 "t2": None, "error_start": False}
-@@ -129,6 +137,20 @@
+@@ -129,6 +138,27 @@
          active = self.aligned and bool(loop_closed)
          integ_load = (not active) or bool(rate_load)
  
-+        # gear shift: tracking gains from the error after the switch on
-+        if integ_load or lock_lost:
++        # gear shift: tracking gains from the error after the switch on; a window without a peak or
++        # a new acquisition holds the programmed gains until the next alignment
++        if pull_in_start:
++            next_pull_in_wait = True
++        elif align_valid:
++            next_pull_in_wait = False
++        else:
++            next_pull_in_wait = self.pull_in_wait
++        if integ_load or pull_in_start or self.pull_in_wait:
 +            next_switch_count = 0
 +            next_tracking_gains = False
 +        elif err is not None and not self.tracking_gains:
@@ -74,16 +82,17 @@ diff -ruN -x __pycache__ a/model/timing.py b/model/timing.py
          # filter and NCO step
          next_step_valid = err is not None
          if next_step_valid:
-@@ -190,6 +212,8 @@
+@@ -190,6 +220,9 @@
          self.out_value = next_out
          self.step = next_rate
          self.rate_updated = next_rate_updated
++        self.pull_in_wait = next_pull_in_wait
 +        self.switch_count = next_switch_count
 +        self.tracking_gains = next_tracking_gains
          self.cycle += 1
          return out
  
-@@ -407,9 +431,10 @@
+@@ -407,9 +440,10 @@
          print("no saturation at full scale")
      print(f"interpolator arithmetic: {'pass' if failures == 0 else 'FAIL'}")
  
@@ -99,12 +108,12 @@ diff -ruN -x __pycache__ a/model/timing.py b/model/timing.py
 diff -ruN -x __pycache__ a/model/vfe.py b/model/vfe.py
 --- a/model/vfe.py
 +++ b/model/vfe.py
-@@ -183,13 +183,16 @@
+@@ -183,13 +183,18 @@
          self.pulses.update(pulses)
          self.config = config
  
 -    def timing_idle(self, config):
-+    def timing_idle(self, config, lock_lost):
++    def timing_idle(self, config, pull_in_start):
          """True when a cycle without input changes nothing in the timing loop but its cycle count."""
          loop = self.timing
          t = loop.cycle
@@ -112,36 +121,48 @@ diff -ruN -x __pycache__ a/model/vfe.py b/model/vfe.py
              return False
 -        if loop.aligned and config["timing_closed"]:
 +        active = loop.aligned and config["timing_closed"]
-+        if (loop.switch_count or loop.tracking_gains) and (lock_lost or not active):
++        if pull_in_start and not loop.pull_in_wait:
++            return False
++        if (loop.switch_count or loop.tracking_gains) and not active:
 +            return False
 +        if active:
              return True
          nominal = config["rate_nominal"]
          return loop.integ == nominal and loop.out_value == nominal and loop.step == nominal
-@@ -214,10 +217,11 @@
+@@ -214,10 +219,12 @@
          corr = self.corr.outputs(cycle)
          result = corr["result"]
  
 -        # timing loop
-+        # timing loop; the lock register at the port is the correlator's lock a cycle late
++        # timing loop; a window without a peak or an acquisition start begins a new pull-in
          rot = self.rot.pop(cycle, None)
-+        lock_lost = int(pins["locked"] and not corr["locked"])
++        acquire = bool(acquire_pin or "acquire" in pulses)
++        pull_in_start = int(acquire or bool(corr["peak_valid"] and not result["found"]))
          if (rot is None and not corr["align_valid"] and "rate_load" not in pulses
 -                and self.timing_idle(config)):
-+                and self.timing_idle(config, lock_lost)):
++                and self.timing_idle(config, pull_in_start)):
              self.timing.cycle += 1
              timing = {"t2": None, "tracking": self.timing.tracking}
          else:
-@@ -226,7 +230,8 @@
+@@ -226,7 +233,8 @@
                  loop_closed=config["timing_closed"], gain_p=config["timing_gain_p"],
                  gain_i=config["timing_gain_i"], rate_load=int("rate_load" in pulses),
                  rate_nominal=config["rate_nominal"], field_segments=config["field_segments"],
 -                align_valid=corr["align_valid"], align_seq=result["seq"] if corr["align_valid"] else 0)
 +                align_valid=corr["align_valid"], align_seq=result["seq"] if corr["align_valid"] else 0,
-+                lock_lost=lock_lost)
++                pull_in_start=pull_in_start)
          t2 = timing["t2"]
  
          # markers with the on-time sample
+@@ -264,7 +272,7 @@
+         age = self.age.step(buffer["written_seq"], found, result["seq"] if found else 0)
+ 
+         # correlator's work at the end of the cycle
+-        self.corr.edge(cycle, acquire_pin or "acquire" in pulses, config["threshold"],
++        self.corr.edge(cycle, acquire, config["threshold"],
+                        config["field_segments"])
+ 
+         # output port registers, seen from the next cycle
 diff -ruN -x __pycache__ a/rtl/branch/timing_loop.sv b/rtl/branch/timing_loop.sv
 --- a/rtl/branch/timing_loop.sv
 +++ b/rtl/branch/timing_loop.sv
@@ -151,8 +172,8 @@ diff -ruN -x __pycache__ a/rtl/branch/timing_loop.sv b/rtl/branch/timing_loop.sv
  // counter labels the outputs, and the segment-sync detector's errors drive the step through the PI
 -// filter. Until the first alignment, and while the loop is open, the step is the nominal one.
 +// filter. Until the first alignment, and while the loop is open, the step is the nominal one. The
-+// filter runs on the programmed gains for the first errors after each load of its integrator or a
-+// lost lock, and on narrower tracking gains from then on.
++// filter runs on the programmed gains for the first errors after each load of its integrator or each
++// alignment that follows a lost field sync, and on narrower tracking gains from then on.
  module timing_loop (
    input  logic               core_clk,
    input  logic               core_rst_n,
@@ -160,7 +181,7 @@ diff -ruN -x __pycache__ a/rtl/branch/timing_loop.sv b/rtl/branch/timing_loop.sv
    input  logic [3:0]         gain_p,
    input  logic [3:0]         gain_i,
    input  logic               rate_load,
-+  input  logic               lock_lost,
++  input  logic               pull_in_start,
    input  logic [23:0]        rate_nominal,
    input  logic [9:0]         field_segments,
    input  logic               align_valid,
@@ -174,11 +195,12 @@ diff -ruN -x __pycache__ a/rtl/branch/timing_loop.sv b/rtl/branch/timing_loop.sv
  
    // NCO
    logic [23:0] acc;
-@@ -238,6 +244,36 @@
+@@ -238,6 +244,48 @@
  
    assign integ_load = ~active | rate_load;
  
 +  // gear shift
++  logic       pull_in_wait;
 +  logic       gear_hold;
 +  logic [4:0] switch_count;
 +  logic       tracking_gains;
@@ -187,7 +209,18 @@ diff -ruN -x __pycache__ a/rtl/branch/timing_loop.sv b/rtl/branch/timing_loop.sv
 +  logic [3:0] filter_gain_p;
 +  logic [3:0] filter_gain_i;
 +
-+  assign gear_hold = integ_load | lock_lost;
++  // A window without a peak or a new acquisition means the next alignment starts a new pull-in.
++  always_ff @(posedge core_clk or negedge core_rst_n) begin
++    if (!core_rst_n) begin
++      pull_in_wait <= 1'b0;
++    end else if (pull_in_start) begin
++      pull_in_wait <= 1'b1;
++    end else if (align_valid) begin
++      pull_in_wait <= 1'b0;
++    end
++  end
++
++  assign gear_hold = integ_load | pull_in_start | pull_in_wait;
 +
 +  always_ff @(posedge core_clk or negedge core_rst_n) begin
 +    if (!core_rst_n) begin
@@ -211,7 +244,7 @@ diff -ruN -x __pycache__ a/rtl/branch/timing_loop.sv b/rtl/branch/timing_loop.sv
    pi_filter #(
      .ERR_W(16),
      .OUT_W(25)
-@@ -246,8 +282,8 @@
+@@ -246,8 +294,8 @@
      .core_rst_n(core_rst_n),
      .err_valid(err_valid),
      .err(err),
@@ -222,7 +255,7 @@ diff -ruN -x __pycache__ a/rtl/branch/timing_loop.sv b/rtl/branch/timing_loop.sv
      .integ_load(integ_load),
      .integ_value({1'b0, rate_nominal}),
      .out_valid(filter_valid),
-@@ -290,6 +326,15 @@
+@@ -290,6 +338,15 @@
      rate_updated |-> $past(error_start, LOOP_LATENCY))
      else $error("timing_loop: step update without an error %0d cycles before", LOOP_LATENCY);
  
@@ -233,7 +266,7 @@ diff -ruN -x __pycache__ a/rtl/branch/timing_loop.sv b/rtl/branch/timing_loop.sv
 +
 +  assert property (@(posedge core_clk) disable iff (!core_rst_n)
 +    $past(gear_hold) |-> !tracking_gains && switch_count == '0)
-+    else $error("timing_loop: tracking gains kept through a load or a lost lock");
++    else $error("timing_loop: tracking gains kept through a load or a new pull-in");
 +
    if (LOOP_LATENCY > MAX_LOOP_LATENCY) begin : latency_bound
      $error("timing_loop: loop latency %0d above %0d cycles", LOOP_LATENCY, MAX_LOOP_LATENCY);
@@ -245,7 +278,7 @@ diff -ruN -x __pycache__ a/rtl/branch/vfe_branch.sv b/rtl/branch/vfe_branch.sv
      .gain_p(timing_gain_p),
      .gain_i(timing_gain_i),
      .rate_load(rate_load),
-+    .lock_lost(locked & ~corr_locked),
++    .pull_in_start((corr_peak_valid & ~corr_peak_found) | tb_acquire_reg | acquire_restart),
      .rate_nominal(rate_nominal),
      .field_segments(field_segments),
      .align_valid(align_valid),
