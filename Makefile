@@ -350,7 +350,7 @@ $(ECO1_SRC)/applied: $(ECO1)/src.stamp
 	$(foreach patch,$(ECO1_PATCHES),patch -p1 -s -d $(ECO1_SRC) --no-backup-if-mismatch < $(patch) &&) true
 	touch $@
 
-$(ECO1)/cases.stamp: $(ECO1_SRC)/applied $(ECO1_SRC)/model/gen_cases.py
+$(ECO1)/cases.stamp: $(ECO1_SRC)/applied $(ECO1_PATCHES) $(ECO1_COPIED)
 $(ECO1)/cases/stamp: $(ECO1)/cases.stamp
 	rm -rf $(ECO1)/cases && mkdir -p $(ECO1)/cases
 	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 python3 $(ECO1_SRC)/model/gen_cases.py --jobs $(ECO1_JOBS) \
