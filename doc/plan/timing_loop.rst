@@ -46,6 +46,11 @@ Ports
      - in
      - 1, 12
      - the symbol numbered ``align_seq`` was the first symbol of a field-sync segment
+   * - ``pull_in_start``
+     - in
+     - 1
+     - from ECO 1 on: a window result without a peak or an acquisition start, which holds the
+       acquisition gains until the next alignment (Gear shifting)
    * - ``t2_valid``, ``t2_i``, ``t2_q``
      - out
      - 1, 15, 15
@@ -500,12 +505,17 @@ ringing. Neither ``TIMING_GAIN`` nor any other register changes. A read of ``TIM
 programmed gains, and a write of the value it already holds changes nothing in the loop.
 
 The switch counts the detector errors that reach the filter. The acquisition gains hold, and the count
-is cleared, in every cycle in which the integrator is loaded (``~active | rate_load``) and in the cycle
-in which the correlator's lock falls (``lock_lost``, the branch's ``locked`` port register high while the
-correlator's lock is low). From there the filter takes 32 errors on the acquisition gains, 16 segments
-at two errors a segment, and the next error is the first on the tracking gains. Sixteen segments are
-about one natural period of the acquisition loop, by which time its transient has decayed to under 5%
-at the lowest level (e^-(zeta wn 16)).
+is cleared, in every cycle in which the integrator is loaded (``~active | rate_load``), and from every
+pull-in start until the next alignment. A pull-in starts with a window result without a peak or with
+an acquisition start (``BR_CTRL[2]`` or ``tb_acquire``), because the next field sync that the
+correlator finds realigns the labels, and the loop must pull in again from there. The correlator's
+alignment comes a field or more after such an event, so clearing the count only at the event would
+leave that pull-in on the tracking gains. From the alignment, or from the end of the load, the filter
+takes 32 errors on the acquisition gains, 16 segments at two errors a segment, and the next error is
+the first on the tracking gains. A clear wins over a count in the same cycle. Sixteen segments are
+about one natural period of the acquisition loop, by which time its transient has decayed to 4.6% at
+the lowest level (e^-(zeta wn 16)). The lock takes no part, because a reload or a re-close leaves it
+high.
 
 .. list-table:: Loop figures per segment, from the detector gain above (scaled by level)
    :header-rows: 1
@@ -518,37 +528,42 @@ at the lowest level (e^-(zeta wn 16)).
      - jitter, rms symbol
    * - 28 (56), lowest
      - acquisition
-     - 0.45
-     - 0.43
-     - 0.23
-     - about 0.06 (field-2)
+     - 0.44
+     - 0.44
+     - 0.22
+     - about 0.06 (field-1, at 28.8 to 32)
    * - 28 (56)
      - tracking
      - 0.16
-     - 0.61
+     - 0.62
      - 0.08
      - about 0.036 (estimate)
    * - 48 (96), highest
      - acquisition
      - 0.58
-     - 0.57
+     - 0.58
      - 0.29
      - 0.077 (field-3)
    * - 48 (96)
      - tracking
-     - 0.21
-     - 0.80
-     - 0.12
-     - about 0.048 (estimate)
+     - 0.20
+     - 0.81
+     - 0.11
+     - about 0.046 (estimate)
 
 The noise bandwidth is wn (zeta + 1/(4 zeta)) / 2, and the tracking jitter estimate scales the measured
-acquisition jitter by the square root of the bandwidths' ratio (0.60 and 0.63). The field runs give the
-measured figures (Verification, Field runs).
+acquisition jitter by the square root of the bandwidths' ratio, about 0.6 at both levels. A damping
+factor of 0.62 still overshoots by about 9%. The field runs give the measured figures (Verification,
+Field runs).
 
 The filter takes a gain only when it forms its steps, in the cycle of ``err_valid``, and the steps are
 registered with it. A switch between two errors therefore changes neither the integrator nor the step
 and cannot move the phase by itself. The error that makes the count complete still uses the acquisition
-gains, and the switch takes effect with the next one.
+gains, and the switch takes effect with the next one. The integrator then holds the frequency error
+that the acquisition noise left, and the slower loop lets it out as phase wander, which raises the
+jitter for about ten segments after the switch (to about 0.09 symbol at the lowest level in a
+Monte Carlo model of the loop). At the reset field length the switch falls 16 segments after the first
+alignment and two fields before the lock, so no output sees it.
 
 .. list-table:: Mode changes
    :header-rows: 1
@@ -561,21 +576,29 @@ gains, and the switch takes effect with the next one.
      - counting starts with the first error. Tracking gains from the 33rd
    * - dead antenna, never aligned
      - the integrator is loaded in every cycle, so the loop never leaves acquisition
-   * - lock lost
-     - count cleared in the cycle in which the lock falls, acquisition gains. The loop keeps its
-       alignment and integrator, counts again from there, and is back on the tracking gains 16
-       segments later. Finding the lock again changes nothing
+   * - window without a peak (a missed field sync, while locked or not), and so also every lock lost
+       after three misses
+     - held from the window result until the next found window aligns the labels, then 32 errors on
+       the acquisition gains. The loop keeps its alignment and integrator throughout
+   * - acquisition start (``BR_CTRL[2]``, or ``tb_acquire`` from the top's time base)
+     - held from the start until the first found window aligns the labels, then 32 errors on the
+       acquisition gains
+   * - lock found again, or a found window that moves nothing
+     - gear unchanged
    * - loop opened and closed again (``BR_CTRL[1]``)
      - held while open (the integrator is loaded), then 32 errors on the acquisition gains, so a
        pull-in after a re-close always runs on them
-   * - step load (write of ``TIMING_RATE_HI``)
-     - count cleared in the load's cycle, acquisition gains for the pull-in to the new step
+   * - step load (write of ``TIMING_RATE_HI``, also of the value it holds, which reloads the
+       integrator with the nominal step as in release 1.1)
+     - count cleared in the load's cycle, acquisition gains for the pull-in to the new step. A load
+       also cancels a filter output in flight (Loop filter and step)
    * - write of ``TIMING_GAIN``
      - gear unchanged. The new gains, with the offsets if tracking, apply from the next error
-   * - write of ``FIELD_SEGMENTS``, ``TIMING_RATE_LO``, ``PEAK_THRESHOLD`` or ``BR_CTRL[0]``
+   * - write of ``FIELD_SEGMENTS``, ``TIMING_RATE_LO``, ``PEAK_THRESHOLD``, ``PILOT_FREQ_LO``,
+       ``PILOT_FREQ_HI``, ``PILOT_GAIN`` or ``BR_CTRL[0]``
      - gear unchanged
-   * - acquisition restart (``BR_CTRL[2]``, the testbench's acquire)
-     - as lock lost, if the branch was locked
+   * - control-domain reset alone
+     - gear unchanged, since the branch runs in the core domain
    * - scan shift
      - the count and the gear flop are scan flops and shift with the chains. As for every other
        register, a core reset follows before functional operation
