@@ -312,3 +312,61 @@ run with ``make unit-tests``.
      - The tracking gains are sized on a +200 ppm field run at 48 units, and a run at the lowest level
        checks the pull-in on the acquisition gains.
      - field runs at 48 and 28 units per level unit beside the three (``runs/field-3.rst``)
+   * - D1
+     - Every pull-in after the first one ran on the tracking gains. The count was cleared at an
+       integrator load or at the lock's fall, but the correlator's next alignment, where the pull-in
+       really starts, comes a field or more later (a restart while locked or not, a missed window
+       before lock, a fade of more than three fields). On the tracking gains alone a 200 ppm offset
+       slips at the lowest level.
+     - critical
+     - A window result without a peak or an acquisition start holds the acquisition gains until the
+       next found window aligns the labels, and the count starts from there. The lock takes no part.
+     - the timing unit bench's missed-window and restart sequences against the model; ``lock_loss``
+       and ``dead_antenna`` runs on the patched design
+   * - D2
+     - During a re-acquisition the loop stays active on the old labels and its integrator random-walks
+       on data or noise (about 260 ppm over 32 acquisition errors at the lowest level), so a pull-in
+       after a restart or fade does not start from the nominal step that the rate range assumes.
+     - serious
+     - Not changed in ECO 1: release 1.1 has it too, and freezing or reloading the integrator on a
+       pull-in start changes the loop beyond the gear. It stays open and listed (release notes).
+     - not covered: no field run restarts acquisition or fades a signal
+   * - D3
+     - The interface page described ``TIMING_GAIN`` as the gains in use, the timing loop's port table
+       had no input for the gear, and no register shows the gear.
+     - serious
+     - The interface page and the port table describe the gear and its input. No status bit is
+       added, because the locked testbench checks ``BR_STATUS`` as release 1.1 defines it.
+     - the ``config`` run (register map unchanged); the timing unit bench checks the gains used
+   * - D4
+     - The switch raises the jitter for about ten segments, because the slower loop lets out the
+       frequency error that the acquisition noise left in the integrator.
+     - minor
+     - Stated in the plan. At the reset field length the switch falls two fields before the lock, so
+       no output sees it. A staged switch was not taken.
+     - field runs, whose checked fields lie after the switch
+   * - D5
+     - The plan did not state whether a clear or a count wins in one cycle, nor what a load does to a
+       filter output in flight.
+     - minor
+     - A clear wins. A load cancels the output in flight, as in release 1.1, asserted by the loop.
+     - the timing unit bench's step loads at random cycles; the loop's latency assertions
+   * - D6
+     - The loop figures differed in the last digit between tables, and the source of the lowest
+       level's jitter was misnamed.
+     - minor
+     - One set of figures throughout the chapter.
+     - review of the chapter
+   * - D7
+     - The mode table missed the pilot loop's writes, a control-domain reset alone, the time base's
+       acquire and a write of the held step, which reloads the integrator.
+     - minor
+     - Rows added. A write of ``TIMING_RATE_HI`` always reloads, as in release 1.1.
+     - the ``config`` and ``drift`` runs; the timing unit bench's step loads
+   * - D8
+     - The plan named no scan chain for the new flops, and the saturating adds sit in front of the
+       filter's shifters in one cycle.
+     - minor
+     - The ECO's record names the chain and its length. The adds read only registers and the path is
+       timed by sign-off like any other, so the gains are not registered.
+     - scan shift check and sign-off timing on the ECO's database (``runs/eco1-branch-1.rst``)
