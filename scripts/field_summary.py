@@ -81,6 +81,13 @@ def loop_figures(figures, stream, probes, symbol_cycles):
                 slips=sum(1 for e in errors[closed:] if abs(e) > SLIP_SYMBOLS), trace=mean[:40])
 
 
+def case_folder(cases, run):
+    """A variant BASE.NAME of a field case lies in the folder CASES-NAME beside the base cases."""
+    if "." in run:
+        return cases + "-" + run.split(".", 1)[1]
+    return cases
+
+
 def summarize(run, folder, cases, pull_in):
     log_path = os.path.join(folder, run + ".log")
     lines = []
@@ -119,8 +126,8 @@ def summarize(run, folder, cases, pull_in):
     # timing loop figures from the probe
     # The symbol period is taken from the case itself: the figure's 16 fraction bits would move the
     # symbol instants by about half a symbol over a run.
-    figures = read_figures(os.path.join(cases, run + ".figures.hex"))
-    symbol_cycles = 12.0 * (1 + gen_cases.FIELD_CASES[run]["rate_ppm"] * 1e-6)
+    figures = read_figures(os.path.join(case_folder(cases, run), gen_cases.field_base(run) + ".figures.hex"))
+    symbol_cycles = 12.0 * (1 + gen_cases.field_case(run)["rate_ppm"] * 1e-6)
     probes = {}
     for line in text:
         match = re.match(r"^PROBE \S*u_branch(\d)\S* (\d+) (\d+) (\d+) (\d+)$", line)
@@ -169,6 +176,10 @@ def main():
     args = parser.parse_args()
     status = 0
     for run in args.runs:
+        if run not in gen_cases.FIELD_CASES and run not in gen_cases.FIELD_VARIANTS:
+            print("%s: FAIL, no such field case or variant" % run)
+            status = 1
+            continue
         lines, failed = summarize(run, args.dir, args.cases, args.pull_in)
         print("\n".join(lines))
         status |= failed
