@@ -5,12 +5,21 @@ FIELD_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 FIELD_DIR ?= build/field
 FIELD_JOBS ?= 3
 FIELD_RUNS ?= field_fast field_slow field_dead
+FIELD_VARIANT_RUNS ?= field_fast.high field_fast.low
+FIELD_CASES ?= $(FIELD_DIR)/cases
+# extra bench files bound into the field build, such as tests/field/loop_probe.sv
+FIELD_PROBES ?=
+# a folder that stands in for rtl/ in the field build, for experiments on a copy of the RTL
+FIELD_RTL ?=
 FIELD_PERIOD_NS ?= 7.742
 FIELD_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 VERILATOR ?= verilator
 
 FIELD_SOURCES := $(shell python3 -c "import json; d = json.load(open('design.json')); \
 	print(' '.join(d['files'] + d['bench']['files']))")
+ifneq ($(FIELD_RTL),)
+FIELD_SOURCES := $(patsubst rtl/%,$(FIELD_RTL)/%,$(FIELD_SOURCES))
+endif
 
 # the kit's clock gate cell, and the SRAM macros' model that sign-off gives the bench
 FIELD_MODELS := -v $(FIELD_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -24,29 +33,52 @@ FIELD_BUILD = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno
 	-j $(FIELD_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	-GSTREAM_WORDS=4194304 -GFIELD_WORDS=260417 --top-module vfe_tb
 
-$(FIELD_DIR)/cases/stamp: model/gen_cases.py model/stimulus.py
-	@mkdir -p $(FIELD_DIR)/cases
+$(FIELD_CASES)/stamp: model/gen_cases.py model/stimulus.py
+	@mkdir -p $(FIELD_CASES)
 	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 python3 model/gen_cases.py --field --jobs $(FIELD_JOBS) \
-	  --out $(FIELD_DIR)/cases
+	  --out $(FIELD_CASES)
 	@touch $@
 
-$(FIELD_DIR)/obj/bench: $(FIELD_SOURCES) tb/sram_macros.sv tb/timing_probe.sv design.json
+$(FIELD_DIR)/obj/bench: $(FIELD_SOURCES) tb/sram_macros.sv tb/timing_probe.sv $(FIELD_PROBES) design.json
 	@mkdir -p $(FIELD_DIR)
 	$(FIELD_BUILD) -Mdir $(FIELD_DIR)/obj -o bench $(FIELD_MODELS) $(FIELD_SOURCES) tb/timing_probe.sv \
-	  > $(FIELD_DIR)/build.log 2>&1 || { tail -30 $(FIELD_DIR)/build.log; exit 1; }
+	  $(FIELD_PROBES) > $(FIELD_DIR)/build.log 2>&1 || { tail -30 $(FIELD_DIR)/build.log; exit 1; }
 
-.PHONY: field-runs field-bench field-cases
+.PHONY: field-runs field-bench field-cases field-variant-cases
 
-field-cases: $(FIELD_DIR)/cases/stamp
+field-cases: $(FIELD_CASES)/stamp
 field-bench: $(FIELD_DIR)/obj/bench
 
-# One run: its log and its CPU seconds. The verdict is read from the log by the summary.
-field-run-%: $(FIELD_DIR)/obj/bench $(FIELD_DIR)/cases/stamp
+# One run: its log and its CPU seconds. The verdict is read from the log by the summary. FIELD_ARGS
+# adds plusargs, such as +dump_field=3.
+field-run-%: $(FIELD_DIR)/obj/bench $(FIELD_CASES)/stamp
 	@rm -f $(FIELD_DIR)/$*.log $(FIELD_DIR)/$*.seconds
 	-/usr/bin/time -f "%U" -o $(FIELD_DIR)/$*.seconds $(FIELD_DIR)/obj/bench +test=$* \
-	  +cases=$(FIELD_DIR)/cases +period_ns=$(FIELD_PERIOD_NS) > $(FIELD_DIR)/$*.log 2>&1
+	  +cases=$(FIELD_CASES) +period_ns=$(FIELD_PERIOD_NS) $(FIELD_ARGS) > $(FIELD_DIR)/$*.log 2>&1
 
-field-runs: $(FIELD_DIR)/obj/bench $(FIELD_DIR)/cases/stamp
-	-$(MAKE) --no-print-directory -f $(FIELD_MAKEFILE) -j $(FIELD_JOBS) $(addprefix field-run-,$(FIELD_RUNS))
-	python3 scripts/field_summary.py --dir $(FIELD_DIR) --cases $(FIELD_DIR)/cases $(FIELD_RUNS) \
-	  > $(FIELD_DIR)/summary.txt; status=$$?; cat $(FIELD_DIR)/summary.txt; exit $$status
+# A variant BASE.NAME of a field case lies in $(FIELD_CASES)-NAME under its base's name, and runs
+# with the base's test name.
+define field_variant
+$(FIELD_CASES)-$(patsubst .%,%,$(suffix $(1)))/stamp: model/gen_cases.py model/stimulus.py
+	@mkdir -p $$(@D)
+	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 python3 model/gen_cases.py --field-variant $(1) --out $$(@D)
+	@touch $$@
+
+field-variant-cases: $(FIELD_CASES)-$(patsubst .%,%,$(suffix $(1)))/stamp
+
+field-run-$(1): $(FIELD_DIR)/obj/bench $(FIELD_CASES)-$(patsubst .%,%,$(suffix $(1)))/stamp
+	@rm -f $(FIELD_DIR)/$(1).log $(FIELD_DIR)/$(1).seconds
+	-/usr/bin/time -f "%U" -o $(FIELD_DIR)/$(1).seconds $(FIELD_DIR)/obj/bench +test=$(basename $(1)) \
+	  +cases=$(FIELD_CASES)-$(patsubst .%,%,$(suffix $(1))) +period_ns=$(FIELD_PERIOD_NS) $(FIELD_ARGS) \
+	  > $(FIELD_DIR)/$(1).log 2>&1
+endef
+
+FIELD_VARIANTS := $(shell python3 -c "import sys; sys.path.insert(0, 'model'); import gen_cases; \
+	print(' '.join(gen_cases.FIELD_VARIANTS))")
+$(foreach variant,$(FIELD_VARIANTS),$(eval $(call field_variant,$(variant))))
+
+field-runs: $(FIELD_DIR)/obj/bench $(FIELD_CASES)/stamp
+	-$(MAKE) --no-print-directory -f $(FIELD_MAKEFILE) -j $(FIELD_JOBS) \
+	  $(addprefix field-run-,$(FIELD_RUNS) $(FIELD_VARIANT_RUNS))
+	python3 scripts/field_summary.py --dir $(FIELD_DIR) --cases $(FIELD_CASES) $(FIELD_RUNS) \
+	  $(FIELD_VARIANT_RUNS) > $(FIELD_DIR)/summary.txt; status=$$?; cat $(FIELD_DIR)/summary.txt; exit $$status
