@@ -112,7 +112,8 @@ def summarize(run, folder, cases, pull_in):
             failures.append(line.strip())
             break
     errors = [line for line in text if line.startswith("BENCH ERROR")]
-    cycles = next((int(m.group(1)) for m in (re.match(r"^%s: (\d+) cycles" % run, line) for line in text)
+    cycles = next((int(m.group(1)) for m in (re.match(r"^%s: (\d+) cycles" % gen_cases.field_base(run), line)
+                                             for line in text)
                    if m), None)
     lines.append("%s: %s, %s cycles, %s s of CPU" % (
         run, "PASS" if not failures else "FAIL", cycles if cycles is not None else "?",
