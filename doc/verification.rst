@@ -342,6 +342,14 @@ runs the three side by side and writes ``build/field/summary.txt``. It fails unl
      - 12,595,000
      - 273
 
+Two variants of ``field_fast`` run beside them, ``field_fast.high`` and ``field_fast.low``, at the
+highest and the lowest specified level (48 and 28 input units per level unit, where the other runs have
+32). ``python3 model/gen_cases.py --field-variant NAME`` writes a variant ``BASE.NAME`` under its base's
+name into ``build/field/cases-NAME``, and the bench runs it with the base's test name. The summary
+reports the variants as it does the three. ``FIELD_PROBES=tests/field/loop_probe.sv`` binds a second
+probe into every timing loop, which logs every detector error with the filter's integrator and step
+and the loop's events, and ``scripts/field_probe.py`` reads it segment by segment (run field-3).
+
 The seconds are the simulator's CPU time for each run in run field-1. The whole target takes about 16
 minutes on three cores (the build 8, generating the cases 3.5, the runs 4.7 side by side), so it runs in
 ``make signoff`` and at a release, not in CI. ``field_slow`` and ``field_dead`` pass. ``field_fast``
