@@ -532,6 +532,18 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 0
      - 0
      - 1,137,469 / 6,365,104 (die)
+   * - `field-3 <field-3.rst>`_
+     - both
+     - the ``field_fast`` miss is loop noise from the detector's data noise, common to both antennas
+       (the same blocks fail at -200 ppm with the same draws and at 60 dB); offsets (1, 3) on the
+       timing filter's shifts bring field 3's worst block to 0.343 and both runs pass at 32 units,
+       48 units fails at any gains
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Pictures and path records
 -------------------------
