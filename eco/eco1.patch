@@ -54,7 +54,7 @@ diff -ruN -x __pycache__ a/model/timing.py b/model/timing.py
          t = self.cycle
          out = {"cycle": t, "rate_now": self.step, "rate_updated": self.rate_updated,
                 "t2": None, "error_start": False}
-@@ -129,6 +138,27 @@
+@@ -129,6 +138,28 @@
          active = self.aligned and bool(loop_closed)
          integ_load = (not active) or bool(rate_load)
  
@@ -66,7 +66,8 @@ diff -ruN -x __pycache__ a/model/timing.py b/model/timing.py
 +            next_pull_in_wait = False
 +        else:
 +            next_pull_in_wait = self.pull_in_wait
-+        if integ_load or pull_in_start or self.pull_in_wait:
++        hold = integ_load or pull_in_start or self.pull_in_wait
++        if hold:
 +            next_switch_count = 0
 +            next_tracking_gains = False
 +        elif err is not None and not self.tracking_gains:
@@ -75,14 +76,14 @@ diff -ruN -x __pycache__ a/model/timing.py b/model/timing.py
 +        else:
 +            next_switch_count = self.switch_count
 +            next_tracking_gains = self.tracking_gains
-+        if self.tracking_gains:
++        if self.tracking_gains and not hold:
 +            gain_p = min(15, gain_p + TRACK_OFFSET_P)
 +            gain_i = min(15, gain_i + TRACK_OFFSET_I)
 +
          # filter and NCO step
          next_step_valid = err is not None
          if next_step_valid:
-@@ -190,6 +220,9 @@
+@@ -190,6 +221,9 @@
          self.out_value = next_out
          self.step = next_rate
          self.rate_updated = next_rate_updated
@@ -92,7 +93,7 @@ diff -ruN -x __pycache__ a/model/timing.py b/model/timing.py
          self.cycle += 1
          return out
  
-@@ -407,9 +440,10 @@
+@@ -407,9 +441,10 @@
          print("no saturation at full scale")
      print(f"interpolator arithmetic: {'pass' if failures == 0 else 'FAIL'}")
  
@@ -195,7 +196,7 @@ diff -ruN -x __pycache__ a/rtl/branch/timing_loop.sv b/rtl/branch/timing_loop.sv
  
    // NCO
    logic [23:0] acc;
-@@ -238,6 +244,48 @@
+@@ -238,6 +244,51 @@
  
    assign integ_load = ~active | rate_load;
  
@@ -204,6 +205,7 @@ diff -ruN -x __pycache__ a/rtl/branch/timing_loop.sv b/rtl/branch/timing_loop.sv
 +  logic       gear_hold;
 +  logic [4:0] switch_count;
 +  logic       tracking_gains;
++  logic       tracking_now;
 +  logic [4:0] track_p_sum;
 +  logic [4:0] track_i_sum;
 +  logic [3:0] filter_gain_p;
@@ -238,13 +240,15 @@ diff -ruN -x __pycache__ a/rtl/branch/timing_loop.sv b/rtl/branch/timing_loop.sv
 +
 +  assign track_p_sum = {1'b0, gain_p} + TRACK_OFFSET_P;
 +  assign track_i_sum = {1'b0, gain_i} + TRACK_OFFSET_I;
-+  assign filter_gain_p = !tracking_gains ? gain_p : track_p_sum[4] ? 4'd15 : track_p_sum[3:0];
-+  assign filter_gain_i = !tracking_gains ? gain_i : track_i_sum[4] ? 4'd15 : track_i_sum[3:0];
++  // A hold takes effect on an error in its own cycle too.
++  assign tracking_now = tracking_gains & ~gear_hold;
++  assign filter_gain_p = !tracking_now ? gain_p : track_p_sum[4] ? 4'd15 : track_p_sum[3:0];
++  assign filter_gain_i = !tracking_now ? gain_i : track_i_sum[4] ? 4'd15 : track_i_sum[3:0];
 +
    pi_filter #(
      .ERR_W(16),
      .OUT_W(25)
-@@ -246,8 +294,8 @@
+@@ -246,8 +297,8 @@
      .core_rst_n(core_rst_n),
      .err_valid(err_valid),
      .err(err),
@@ -255,7 +259,7 @@ diff -ruN -x __pycache__ a/rtl/branch/timing_loop.sv b/rtl/branch/timing_loop.sv
      .integ_load(integ_load),
      .integ_value({1'b0, rate_nominal}),
      .out_valid(filter_valid),
-@@ -290,6 +338,15 @@
+@@ -290,6 +341,15 @@
      rate_updated |-> $past(error_start, LOOP_LATENCY))
      else $error("timing_loop: step update without an error %0d cycles before", LOOP_LATENCY);
  
