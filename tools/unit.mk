@@ -2,6 +2,8 @@
 # Include from the root Makefile, or run alone: make -f tools/unit.mk unit-tests
 
 POPPY ?= poppy
+UNIT_ROOT ?= .
+UNIT_DESIGN ?= design.json
 UNIT_DIR ?= build/unit
 UNIT_SEED ?= 1
 UNIT_TIMEOUT ?= 900
@@ -39,8 +41,8 @@ unit-tests:
 $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	@mkdir -p $(UNIT_DIR)
 	@log=$(UNIT_DIR)/$*.log; \
-	{ python3 tests/unit/gen_vectors.py $* --seed $(UNIT_SEED) --low-gap $(UNIT_GAP_$*) --out $(UNIT_DIR)/$*.vec \
-	  && python3 tests/xcheck/files.py $(UNIT_SWAP_ARGS) --sram-model tb/sram_macros.sv design.json tests/unit/$*_tb.sv $(UNIT_DIR)/$*.f \
+	{ python3 $(UNIT_ROOT)/tests/unit/gen_vectors.py $* --seed $(UNIT_SEED) --low-gap $(UNIT_GAP_$*) --out $(UNIT_DIR)/$*.vec \
+	  && python3 tests/xcheck/files.py $(UNIT_SWAP_ARGS) --sram-model tb/sram_macros.sv $(UNIT_DESIGN) $(UNIT_ROOT)/tests/unit/$*_tb.sv $(UNIT_DIR)/$*.f \
 	  && $(UNIT_SIM) -f $(UNIT_DIR)/$*.f --top $(UNIT_TOP_$*) +vectors=$(UNIT_DIR)/$*.vec; } > $$log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ] && grep -q "^UNIT [a-z_]* PASS" $$log; then \
@@ -53,4 +55,23 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 .PHONY: unit-negative
 unit-negative:
 	@command -v $(POPPY) > /dev/null || { echo "unit-negative: FAIL, $(POPPY) not found"; exit 1; }
-	python3 tests/unit/negative.py
+	UNIT_ROOT=$(UNIT_ROOT) UNIT_DESIGN=$(UNIT_DESIGN) UNIT_DIR=$(UNIT_DIR) python3 $(UNIT_ROOT)/tests/unit/negative.py
+
+# Every bench at each seed of UNIT_SEEDS, in a folder of its own
+UNIT_SEEDS ?= 1 2 3
+.PHONY: unit-seeds
+unit-seeds:
+	@status=0; \
+	for seed in $(UNIT_SEEDS); do \
+	  echo "seed $$seed"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) unit-tests UNIT_SEED=$$seed \
+	    UNIT_DIR=$(UNIT_DIR)/seed-$$seed || status=1; \
+	done; \
+	exit $$status
+
+# ECO 1: the benches from the patched copy of the RTL, model and benches (make eco1-src in the root
+# Makefile), every one of them, since the copy is the design that ships
+UNIT_ECO1 = UNIT_ROOT=build/eco1/src UNIT_DESIGN=designs/vfe_top_eco1.json UNIT_DIR=build/eco1/unit
+.PHONY: eco1-unit-tests eco1-unit-negative eco1-unit-seeds
+eco1-unit-tests eco1-unit-negative eco1-unit-seeds: eco1-%: eco1-src
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $* $(UNIT_ECO1)
