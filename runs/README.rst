@@ -532,6 +532,17 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 0
      - 0
      - 1,137,469 / 6,365,104 (die)
+   * - `eco1-unit-1 <eco1-unit-1.rst>`_
+     - both
+     - the unit benches on the RTL of ECO 1, the timing bench through every mode change of the gear:
+       every bench passes at seeds 1 to 3 and the timing bench at 4 and 5 (67 to 89 switches a seed);
+       every negative break caught, four of them in the gear
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Pictures and path records
 -------------------------
