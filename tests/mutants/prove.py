@@ -13,8 +13,10 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 # Each proof reads the RTL files, a copy of one of them with the edits applied, and a wrapper that
 # holds the assumptions and the assertion. The copy either holds the mutant as a module of another
 # name (the wrapper compares both) or keeps the original logic beside a shadow of the mutated
-# register. "bad" names the edits, of the wrapper or the copy, that break one assumption or add an
-# observable change, after which the proof must fail.
+# register. A proof with no copy shows a bound that another proof assumes, and "formal" lists the
+# modules that stand in for RTL with that bound as their assumption. "bad" names the edits, of the
+# wrapper or the copy, that break one assumption or add an observable change, after which the proof
+# must fail.
 PROOFS = {
     "ted_first": dict(
         survivor="top 26",
@@ -118,13 +120,44 @@ endmodule""")],
         wrapper="lost_reset_wrap.sv",
         bad=[("    if (core_rst_n) begin\n      assert (!shadow_differs);", "    if (1'b1) begin\n      assert (!shadow_differs);")],
     ),
+    "regbus_corr": dict(
+        survivor="top 105 (1)",
+        rtl=["rtl/common/vfe_pkg.sv", "rtl/common/vector_cordic.sv", "rtl/common/clock_gate.sv",
+             "rtl/common/sram_256x32.sv", "rtl/branch/corr_parity.sv", "rtl/branch/fs_correlator.sv",
+             "tests/mutants/chain_free.sv", "tests/mutants/macro_stubs.sv"],
+        wrapper="regbus_corr_wrap.sv",
+        bad=[("assume (!(ontime && recent != 7'd0));", "assume (!(ontime && recent[0]));")],
+    ),
+    "regbus_branch": dict(
+        survivor="top 105 (2)",
+        rtl=["rtl/common/vfe_pkg.sv", "rtl/common/clock_gate.sv", "rtl/common/pi_filter.sv",
+             "rtl/common/sincos_gen.sv", "rtl/common/sram_256x32.sv", "rtl/common/sram_512x64.sv",
+             "rtl/common/vector_cordic.sv", "rtl/branch/branch_regs.sv", "rtl/branch/corr_chain.sv",
+             "rtl/branch/corr_parity.sv", "rtl/branch/delay_buffer.sv", "rtl/branch/farrow_interpolator.sv",
+             "rtl/branch/farrow_weights.sv", "rtl/branch/pilot_loop.sv", "rtl/branch/pilot_rotator.sv",
+             "rtl/branch/symbol_counter.sv", "rtl/branch/ted_segment_sync.sv", "rtl/branch/timing_loop.sv",
+             "rtl/branch/timing_multiplier.sv", "rtl/branch/vfe_branch.sv", "tests/mutants/macro_stubs.sv"],
+        formal=["tests/mutants/corr_answer_bound.sv"],
+        wrapper="regbus_branch_wrap.sv",
+        bad=[("localparam int ANSWER_LIMIT = 28;", "localparam int ANSWER_LIMIT = 27;")],
+    ),
+    "regbus_master": dict(
+        survivor="top 105 (3)",
+        rtl=["rtl/common/sync_bit.sv", "rtl/top/top_regs.sv", "rtl/top/regbus_master.sv"],
+        copy="rtl/top/regbus_master.sv",
+        edits=[("module regbus_master (", "module regbus_master_mutant ("),
+               ("if (reply_valid || wait_count == LAST_WAIT) begin", "if (reply_valid) begin")],
+        wrapper="regbus_master_wrap.sv",
+        zero_start=True,
+        bad=[("localparam int BRANCH_LIMIT = 28;", "localparam int BRANCH_LIMIT = 66;")],
+    ),
 }
 
 
 def build(name, proof, folder, bad):
     os.makedirs(folder, exist_ok=True)
-    text = open(os.path.join(ROOT, proof["copy"])).read()
-    for old, new in proof["edits"]:
+    text = open(os.path.join(ROOT, proof["copy"])).read() if "copy" in proof else ""
+    for old, new in proof.get("edits", []):
         if old == "endmodule":
             at = text.rindex(old)
             text = text[:at] + new + text[at + len(old):]
@@ -140,19 +173,30 @@ def build(name, proof, folder, bad):
                 assert text.count(old) == 1, (name, old)
                 text = text.replace(old, new)
 
-    with open(os.path.join(folder, "copy.sv"), "w") as out:
-        out.write(text)
+    copies = []
+    if text:
+        copies = ["copy.sv"]
+        with open(os.path.join(folder, "copy.sv"), "w") as out:
+            out.write(text)
     with open(os.path.join(folder, "wrap.sv"), "w") as out:
         out.write(wrapper)
 
+    # Modules with assumptions of their own are read before the RTL, which instantiates them.
     names = []
     for path in proof["rtl"]:
         shutil.copy(os.path.join(ROOT, path), folder)
         names.append(os.path.basename(path))
-    lines = ["[options]", "mode prove", "", "[engines]", "abc pdr", "", "[script]",
-             "read_slang --ignore-assertions " + " ".join(names + ["copy.sv"]),
-             "read_verilog -sv -formal wrap.sv",
-             "prep -top wrap", "setundef -undriven -anyseq", "", "[files]"] + names + ["copy.sv", "wrap.sv"]
+    formal = []
+    for path in proof.get("formal", []):
+        shutil.copy(os.path.join(ROOT, path), folder)
+        formal.append(os.path.basename(path))
+    script = ["read_verilog -sv -formal " + name for name in formal]
+    script += ["read_slang --ignore-assertions " + " ".join(names + copies),
+               "read_verilog -sv -formal wrap.sv", "prep -top wrap", "setundef -undriven -anyseq"]
+    if proof.get("zero_start"):
+        script.append("setundef -init -zero")
+    lines = ["[options]", "mode prove", "", "[engines]", "abc pdr", "", "[script]"] + script + [
+        "", "[files]"] + formal + names + copies + ["wrap.sv"]
     with open(os.path.join(folder, "proof.sby"), "w") as out:
         out.write("\n".join(lines) + "\n")
 
