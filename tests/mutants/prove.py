@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -16,7 +17,9 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 # register. A proof with no copy shows a bound that another proof assumes, and "formal" lists the
 # modules that stand in for RTL with that bound as their assumption. "bad" names the edits, of the
 # wrapper or the copy, that break one assumption or add an observable change, after which the proof
-# must fail.
+# must fail. A "hierarchical" wrapper reads signals inside the copies and is read with the RTL, whose
+# concurrent assertions are dropped for it, and runs on a free clock so that the clock gates are
+# modelled. A "pending" proof has not finished yet and runs only when named.
 PROOFS = {
     "ted_first": dict(
         survivor="top 26",
@@ -151,7 +154,32 @@ endmodule""")],
         zero_start=True,
         bad=[("localparam int BRANCH_LIMIT = 28;", "localparam int BRANCH_LIMIT = 66;")],
     ),
+    "sram_readback": dict(
+        survivor="branch 107",
+        pending=True,
+        rtl=["rtl/common/vfe_pkg.sv", "rtl/common/vector_cordic.sv", "rtl/common/clock_gate.sv",
+             "rtl/common/sram_256x32.sv", "rtl/branch/corr_parity.sv", "rtl/branch/fs_correlator.sv",
+             "tests/mutants/chain_free.sv"],
+        formal=["tests/mutants/sram_formal.sv"],
+        copy="rtl/branch/fs_correlator.sv",
+        edits=[("module fs_correlator", "module fs_correlator_mutant"),
+               ("assign readback_here = readback_issue && readback_addr[1] == 1'(bank);",
+                "assign readback_here = readback_issue && (bank == 0 ? 1'b0 : readback_addr[1]) == 1'(bank);")],
+        wrapper="sram_readback_wrap.sv",
+        hierarchical=True,
+        zero_start=True,
+        bad=[("rd_data <= readback_addr[0] ? bank_rdata[readback_addr[1]][15:0] : bank_rdata[readback_addr[1]][31:16];",
+              "rd_data <= readback_addr[0] ? bank_rdata[0][15:0] : bank_rdata[0][31:16];")],
+    ),
 }
+
+
+def strip_assertions(path):
+    """Drop the RTL's concurrent assertions, which the front end cannot read with the wrapper's."""
+    text = open(path).read()
+    text = re.sub(r"\n\s*assert property \(.*?\n?\s*else \$error\([^;]*\);", "\n", text, flags=re.S)
+    with open(path, "w") as out:
+        out.write(text)
 
 
 def build(name, proof, folder, bad):
@@ -186,16 +214,25 @@ def build(name, proof, folder, bad):
     for path in proof["rtl"]:
         shutil.copy(os.path.join(ROOT, path), folder)
         names.append(os.path.basename(path))
+        if proof.get("hierarchical"):
+            strip_assertions(os.path.join(folder, names[-1]))
+    if proof.get("hierarchical") and copies:
+        strip_assertions(os.path.join(folder, "copy.sv"))
     formal = []
     for path in proof.get("formal", []):
         shutil.copy(os.path.join(ROOT, path), folder)
         formal.append(os.path.basename(path))
     script = ["read_verilog -sv -formal " + name for name in formal]
-    script += ["read_slang --ignore-assertions " + " ".join(names + copies),
-               "read_verilog -sv -formal wrap.sv", "prep -top wrap", "setundef -undriven -anyseq"]
+    if proof.get("hierarchical"):
+        script += ["read_slang --top wrap " + " ".join(names + copies + ["wrap.sv"])]
+    else:
+        script += ["read_slang --ignore-assertions " + " ".join(names + copies),
+                   "read_verilog -sv -formal wrap.sv"]
+    script += ["prep -top wrap", "setundef -undriven -anyseq"]
     if proof.get("zero_start"):
         script.append("setundef -init -zero")
-    lines = ["[options]", "mode prove", "", "[engines]", "abc pdr", "", "[script]"] + script + [
+    options = ["mode prove"] + (["multiclock on"] if proof.get("hierarchical") else [])
+    lines = ["[options]"] + options + ["", "[engines]", "abc pdr", "", "[script]"] + script + [
         "", "[files]"] + formal + names + copies + ["wrap.sv"]
     with open(os.path.join(folder, "proof.sby"), "w") as out:
         out.write("\n".join(lines) + "\n")
@@ -208,7 +245,7 @@ def main():
     parser.add_argument("--bad", action="store_true", help="apply the bad edits; every proof must fail")
     args = parser.parse_args()
     failed = []
-    for name in args.names or sorted(PROOFS):
+    for name in args.names or sorted(n for n in PROOFS if not PROOFS[n].get("pending")):
         proof = PROOFS[name]
         folder = os.path.join(args.out, name + ("_bad" if args.bad else ""))
         shutil.rmtree(folder, ignore_errors=True)
