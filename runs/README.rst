@@ -412,6 +412,17 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `mutants-4 <mutants-4.rst>`_
+     - both
+     - open survivors of release 1.1's draw: top 105 proved by parts (correlator within 24 cycles,
+       branch within 28, bus time-out never taken); SRAM read-timing model and a two-copy proof of
+       branch 107 set up but unfinished; five more stay open
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `retimed-1 <retimed-1.rst>`_
      - both
      - sign-off ``rtl`` check without ``[[retimed]]``, then with the entries narrowed to the 148 and 90
