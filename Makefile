@@ -354,6 +354,8 @@ $(ECO1)/cases/stamp: $(ECO1)/cases.stamp
 	  --out $(ECO1)/cases > $(ECO1)/cases.log 2>&1 || { tail -20 $(ECO1)/cases.log; exit 1; }
 	touch $@
 
+include tools/eco1_branch.mk
+
 clean-branch:
 	rm -rf $(BUILD)/vfe_branch
 
