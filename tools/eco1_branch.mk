@@ -12,7 +12,7 @@ eco1-synth-branch: $(ECO1_BRANCH)/results/synth.v
 
 $(ECO1_BRANCH)/results/synth.v.stamp: $(ECO1_SRC)/applied designs/vfe_branch_eco1.json $(ECO1_BRANCH_RTL) \
 	constraints/vfe_branch_func.sdc tools/synth.tcl
-$(ECO1_BRANCH)/results/synth.v: BUILD := $(ECO1)
+$(ECO1_BRANCH)/results/synth.v: private BUILD := $(ECO1)
 $(ECO1_BRANCH)/results/synth.v: $(ECO1_BRANCH)/results/synth.v.stamp
 	$(call synthesize,vfe_branch,$(ECO1_BRANCH_RTL),constraints/vfe_branch_func.sdc,$(SRAM_SLOW_LIBS),)
 
@@ -78,7 +78,7 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.gds.stamp
 	$(call eco1_repair,$(ECO1_RESULTS)/6_0_eco1_hold.odb,$(ECO1_RESULTS)/6_1_fill.odb,fast,shift,hold fill,$(ECO1_PARASITICS)/hold,$(ECO1_BRANCH)/logs/eco1_shift.log)
 	cp $(BUILD)/vfe_branch/eco/results/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
 	cp $(BUILD)/vfe_branch/eco/results/5_route.sdc $(ECO1_RESULTS)/6_1_fill.sdc
-	rm -f $(ECO1_RESULTS)/6_final.* $(ECO1_RESULTS)/6_1_merged.gds
+	rm -f $(addprefix $(ECO1_RESULTS)/6_final.,odb def v sdc spef gds) $(ECO1_RESULTS)/6_1_merged.gds
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/vfe_branch/config.mk \
 	  PROJECT_ROOT=$(CURDIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) $(ECO1_DIRS) \
 	  do-6_final.sdc do-6_report do-gds
@@ -94,3 +94,29 @@ endef
 
 eco1-report-branch:
 	$(foreach corner,slow fast,$(foreach mode,func shift,$(call eco1_report,$(corner),$(mode))))
+
+# The partition's abstract and timing views for the top, one corner a session, as views-branch
+# writes them for release 1.1, whose views stay as they are
+ECO1_VIEWS := $(ECO1_BRANCH)/views
+.PHONY: eco1-views-branch
+eco1-views-branch: $(ECO1_VIEWS)/vfe_branch.lef
+
+$(ECO1_VIEWS)/vfe_branch.lef.stamp: $(ECO1_RESULTS)/6_final.gds flow/scripts/write_views_routed.tcl \
+	flow/scripts/extract_corners.tcl constraints/vfe_branch_func.sdc
+$(ECO1_VIEWS)/vfe_branch.lef: private BUILD := $(ECO1)
+$(ECO1_VIEWS)/vfe_branch.lef: $(ECO1_VIEWS)/vfe_branch.lef.stamp
+	@mkdir -p $(ECO1_VIEWS)
+	grep -v '^set_driving_cell' constraints/vfe_branch_func.sdc > $(ECO1_VIEWS)/vfe_branch_views.sdc
+	$(call write_routed_views,vfe_branch,$(ECO1_RESULTS)/6_final.odb,$(ECO1_VIEWS)/vfe_branch_views.sdc)
+
+# Equivalence of the ECO's final netlist with the patched RTL, in the two steps of
+# tools/equivalence.mk: the RTL against a repeat of the fresh synthesis, then that netlist against
+# the edited layout's, with scan_en held at 0 and the scan outputs taken off both.
+.PHONY: eqcheck-eco1-branch equivalence-eco1-branch
+eqcheck-eco1-branch: private BUILD := $(ECO1)
+eqcheck-eco1-branch: private EQCHECK_DIR := build/eqcheck/eco1
+eqcheck-eco1-branch: private EQCHECK_STAGE := results/6_final
+eqcheck-eco1-branch:
+	$(call eqcheck_level,vfe_branch,$(ECO1_BRANCH_RTL),constraints/vfe_branch_func.sdc,$(SRAM_SLOW_LIBS),,'core_clk',)
+
+equivalence-eco1-branch: eqcheck-eco1-branch
