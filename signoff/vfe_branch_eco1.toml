@@ -70,5 +70,22 @@ reason = "scan chains are stitched in the layout; the RTL drives scan_out low"
 registers = ["u_pilot.sincos_valid", "u_pilot.read_slot", "u_pilot.u_rotator.step*", "u_pilot.u_rotator.product_step*", "u_pilot.u_rotator.hold_i*", "u_pilot.u_rotator.hold_q*", "u_pilot.u_rotator.hold_cos*", "u_pilot.u_rotator.hold_sin*", "u_pilot.u_rotator.operand_a*", "u_pilot.u_rotator.operand_b*"]
 reason = "synthesis merges registers that hold the same value from reset on; the equivalence proof covers them"
 
+# The ECO starts from release 1.1's routed partition. The top is built around the partition's
+# abstract, so the pins, their order and the outline must stay as they are, and every cell of the
+# release keeps its place, so that only the new cells and their wires differ.
+[frozen]
+start = "build/flow/vfe_branch/eco/results/6_final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+
+# 145 cells in the ECO's own build (94 of the edit, 51 of the repairs), with about 10% for the
+# buffers that another repair may choose
+[[goal]]
+figure = "cells_added"
+max = 160
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 [decks]
 extra_rules = false
