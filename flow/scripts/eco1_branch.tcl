@@ -94,7 +94,7 @@ proc register_output {base} {
   return [list [[$inst findITerm Q] getNet] $inverted]
 }
 
-# Repair
+# Layout settings
 # Fill cells leave, so that the new cells can be legalized, and incremental routing starts before
 # the netlist changes.
 source $::env(PROJECT_ROOT)/flow/scripts/padding.tcl
