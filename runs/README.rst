@@ -532,6 +532,16 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 0
      - 0
      - 1,137,469 / 6,365,104 (die)
+   * - `eco1-branch-1 <eco1-branch-1.rst>`_
+     - vfe_branch
+     - ECO 1 (the timing loop's gear shift) edited into release 1.1's routed branch: 145 cells added,
+       none moved; equal to the patched RTL
+     - +0.256 (sign-off)
+     - 0.00
+     - +0.050 (sign-off)
+     - n/a
+     - 0
+     - 1,137,469 (die)
 
 Pictures and path records
 -------------------------
