@@ -566,6 +566,16 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `eco1-branch-1 <eco1-branch-1.rst>`_
+     - vfe_branch
+     - ECO 1 (the timing loop's gear shift) edited into release 1.1's routed branch: 145 cells added,
+       none moved; equal to the patched RTL
+     - +0.256 (sign-off)
+     - 0.00
+     - +0.050 (sign-off)
+     - n/a
+     - 0
+     - 1,137,469 (die)
 
 Pictures and path records
 -------------------------
