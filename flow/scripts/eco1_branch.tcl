@@ -295,12 +295,23 @@ set count {}
 for {set bit 0} {$bit < $count_width} {incr bit} {
   lappend count [new_register "u_timing.switch_count\[$bit\]"]
 }
+set wait [new_register u_timing.pull_in_wait]
+set wait_flop [lindex $new_flops end]
 set tracking [new_register u_timing.tracking_gains]
 
-# Gear hold: an integrator load (loop open, not aligned or a rate load) or a lost lock
+# Pull-in wait: set by a window without a peak or an acquisition start, cleared by the next alignment
+set window_missed [gate and2_1 window_missed [list A [signal u_corr.peak_valid] B [signal u_corr.peak_found 1]]]
+set pull_in_start [gate or3_1 pull_in_start [list A $window_missed B [signal tb_acquire_reg] C [signal u_regs.acquire_restart]]]
+set wait_kept [gate and2_1 wait_kept [list A $wait B [signal u_corr.align_valid 1]]]
+set wait_next [gate or2_1 wait_next [list A $pull_in_start B $wait_kept]]
+[$wait_flop findITerm D] connect $wait_next
+
+# Gear hold: an integrator load (loop open, not aligned or a rate load), a pull-in start or its wait
 set loop_open [gate nand2_1 loop_open [list A [signal u_timing.u_counter.aligned] B [signal u_regs.timing_closed]]]
-set lock_lost [gate nor2b_1 lock_lost [list A [signal u_corr.locked] B_N [signal locked]]]
-set gear_run [gate nor3_1 gear_run [list A $loop_open B [signal u_regs.rate_load] C $lock_lost]]
+set gear_run [gate nor4_1 gear_run [list A $loop_open B [signal u_regs.rate_load] C $pull_in_start D $wait]]
+
+# The tracking gains apply only outside a hold
+set tracking_now [gate and2_1 tracking_now [list A $tracking B $gear_run]]
 
 # Count of errors while not tracking, cleared by the hold
 set count_up [gate nor2b_1 count_up [list A $tracking B_N [signal u_timing.u_detector.err_valid]]]
@@ -393,7 +404,7 @@ proc sum_of_products {ones} {
 }
 
 # literals: the gain bits, then the tracking flag
-set tracking_polarities [dict create 0 $tracking]
+set tracking_polarities [dict create 0 $tracking_now]
 proc literal {register first index complement} {
   global gain_width tracking_polarities
   if {$index < $gain_width} {
