@@ -1,0 +1,22 @@
+# The top's own timing at one corner and in one mode, as sign-off times it: the partitions by their
+# views, the wires by the extraction, and the port budgets' reference register picked once the
+# extraction is read. Run in OpenROAD, one corner and mode a session.
+foreach lib $::env(TIMING_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(TIMING_ODB)
+read_spef $::env(TIMING_SPEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+
+set tag "ECO1 TIMING $::env(TIMING_CORNER) $::env(TIMING_MODE)"
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "$tag reference [lindex [split $key ,] 0] [lindex [split $key ,] 1]"
+}
+puts "$tag setup [format %.4f [worst_slack -max]] [format %.4f [total_negative_slack -max]]"
+puts "$tag hold [format %.4f [worst_slack -min]] [format %.4f [total_negative_slack -min]]"
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
