@@ -30,6 +30,8 @@ set top_netlist [setting FLAT_TOP_NETLIST build/signoff/$top/layout/final.v]
 set block_netlist [setting FLAT_BLOCK_NETLIST build/signoff/$block/layout/final.v]
 set top_spef [setting FLAT_TOP_SPEF build/signoff/$top/parasitics/%s.spef]
 set block_spef [setting FLAT_BLOCK_SPEF build/signoff/$block/parasitics/%s.spef]
+set top_def [setting FLAT_TOP_DEF ""]
+set block_def [setting FLAT_BLOCK_DEF ""]
 set corners [setting FLAT_CORNERS "slow fast"]
 set modes [setting FLAT_MODES "func shift"]
 set jobs [expr {max(1, [setting FLAT_JOBS 4])}]
@@ -238,14 +240,21 @@ foreach corner $corners {
     }
   }
 
-  # Parasitics older than their netlist belong to an earlier layout.
-  foreach {level netlist pattern} [list $top $top_netlist $top_spef $block $block_netlist $block_spef] {
+  # Parasitics older than their netlist, or than the DEF that both were written from, belong to
+  # an earlier layout.
+  foreach {level netlist pattern def} [list $top $top_netlist $top_spef $top_def $block $block_netlist $block_spef $block_def] {
     set spef [corner_spef $pattern $corner]
     if {![file readable $spef]} {
       fail_to_run "cannot read $spef"
     }
     if {[file mtime $spef] < [file mtime $netlist]} {
       fail_to_run "$spef is older than $netlist"
+    }
+    if {$def ne "" && ![file readable $def]} {
+      fail_to_run "cannot read $def"
+    }
+    if {$def ne "" && [file mtime $spef] < [file mtime $def]} {
+      fail_to_run "$spef is older than $def"
     }
     set handle [open $spef]
     set head [read $handle 2000]
