@@ -498,3 +498,5 @@ handoff:
 	@if [ -s $(HANDOFF_WORK)/failed ]; then \
 	  echo "handoff: FAILED: $$(tr '\n' ' ' < $(HANDOFF_WORK)/failed)(reports in $(HANDOFF))"; exit 1; fi
 	@echo "handoff: PASS, the checks of the views read zero"
+
+include tools/eco1_top.mk
