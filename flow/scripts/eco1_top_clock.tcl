@@ -1,15 +1,15 @@
 # Clock ECO of the routed top: the registers that only drive output ports of core_clk, and sit on
 # leaves of the top's tree that arrive well before the mean arrival through the hierarchy, get a
-# delay cell on their leaf, so that they launch at the mean arrival that the port budgets count
-# from. Scan and data inputs of those registers whose hold the later clock would take below the
+# delay cell and a buffer on their leaf, so that they launch at the mean arrival that the port
+# budgets count from. Scan and data inputs of those registers whose hold the later clock would take below the
 # margin get a delay cell too. Only the new cells are legalized, and only their nets are routed.
 
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
+# The typical corner serves the clock-pin slew limit alone.
+define_corners slow typ fast
+foreach corner {slow typ fast} {
+  foreach lib $::env([string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
 }
 read_db $::env(ECO1_INPUT_ODB)
 set block [ord::get_db_block]
@@ -18,7 +18,7 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO1_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-set ::env(CORNERS) {slow fast}
+set ::env(CORNERS) {slow typ fast}
 source $::env(LAYER_RC_TCL)
 source $::env(PROJECT_ROOT)/flow/scripts/padding.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/routing_layers.tcl
@@ -84,14 +84,28 @@ remove_fillers
 global_route -start_incremental
 estimate_parasitics -placement
 
+proc clock_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    with_output_to_variable text [list report_slews -scenes typ -digits 4 $pin]
+    foreach value [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
+      set worst [expr {max($worst, $value)}]
+    }
+  }
+  return $worst
+}
+
 # Leaf delay cells
-# Each leaf's registers get one cell before their clock pins, the one of the candidates whose added
-# delay comes nearest the gap to the mean at both corners, judged on placement estimates. The
-# candidates' delay rises about 2.4 times from the fast to the slow corner and the gap about 1.9
-# times, so no cell closes both exactly.
-set clock_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# Each leaf's registers get two cells before their clock pins, a delay cell or buffer and a buffer
+# that drives the registers: a delay cell alone on eight clock pins leaves their slew above the
+# typical corner's limit of 0.15 ns. Of the pairs that keep the slew within it on placement
+# estimates, the one whose added delay comes nearest the gap to the mean at both corners is taken.
+# The cells' delay rises about 2.4 times from the fast to the slow corner and the gap about 1.9
+# times, so no pair closes both exactly.
+set delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set driver_cells {sg13g2_buf_2 sg13g2_buf_4}
+set slew_limit 0.15
 set shift [dict create]
-set counter 0
 dict for {leaf names} $groups {
   set pins [lmap name $names { get_pins $name/CLK }]
   set gap {}
@@ -101,28 +115,42 @@ dict for {leaf names} $groups {
       dict get $register($corner,$name) arrival }]]}]
     lappend base $corner [mean_of [lmap pin $pins { arrival $pin $corner }]]
   }
-  incr counter
-  set buffer [insert_buffer -buffer_cell [lindex $clock_cells 0] -load_pins $pins \
-    -buffer_name eco1_clock_$counter -net_name eco1_clock_$counter]
+  set delay [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pins \
+    -buffer_name eco1_clock -net_name eco1_clock]
+  set driver [insert_buffer -buffer_cell [lindex $driver_cells 0] -load_pins $pins \
+    -buffer_name eco1_clock -net_name eco1_clock]
   set best ""
-  foreach cell $clock_cells {
-    replace_cell $buffer $cell
-    estimate_parasitics -placement
-    set error 0
-    set added {}
-    foreach corner {slow fast} {
-      set delay [expr {([mean_of [lmap pin $pins { arrival $pin $corner }]] - [dict get $base $corner])}]
-      lappend added $corner $delay
-      set error [expr {$error + abs($delay - [dict get $gap $corner]) / [dict get $gap $corner]}]
-    }
-    if {$best eq "" || $error < [lindex $best 1]} {
-      set best [list $cell $error $added]
+  foreach first $delay_cells {
+    foreach second $driver_cells {
+      replace_cell $delay $first
+      replace_cell $driver $second
+      estimate_parasitics -placement
+      set slew [clock_slew $pins]
+      set error 0
+      set added {}
+      foreach corner {slow fast} {
+        set late [expr {[mean_of [lmap pin $pins { arrival $pin $corner }]] - [dict get $base $corner]}]
+        lappend added $corner $late
+        set error [expr {$error + abs($late - [dict get $gap $corner]) / [dict get $gap $corner]}]
+      }
+      # pairs over the slew limit rank after every other
+      if {$slew > $slew_limit} {
+        set error [expr {$error + 100}]
+      }
+      if {$best eq "" || $error < [lindex $best 1]} {
+        set best [list [list $first $second] $error $added $slew]
+      }
     }
   }
-  lassign $best cell error added
-  replace_cell $buffer $cell
-  puts [format "leaf %s: %d registers, gap %.3f / %.3f ns (slow / fast), %s adds %.3f / %.3f ns" $leaf \
-    [llength $names] [dict get $gap slow] [dict get $gap fast] $cell [dict get $added slow] [dict get $added fast]]
+  lassign $best cells error added slew
+  replace_cell $delay [lindex $cells 0]
+  replace_cell $driver [lindex $cells 1]
+  puts [format "leaf %s: %d registers, gap %.3f / %.3f ns (slow / fast), %s and %s add %.3f / %.3f ns, slew %.3f ns" \
+    $leaf [llength $names] [dict get $gap slow] [dict get $gap fast] {*}$cells \
+    [dict get $added slow] [dict get $added fast] $slew]
+  if {$slew > $slew_limit} {
+    puts "WARNING: no pair keeps the clock slew of $leaf within $slew_limit ns"
+  }
   foreach name $names {
     dict set shift $name [dict get $added fast]
   }
@@ -143,7 +171,7 @@ dict for {name moved} $shift {
     if {$expected >= $margin} continue
     incr padded
     set pad [insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $name/$input] \
-      -buffer_name eco1_hold_$padded -net_name eco1_hold_$padded]
+      -buffer_name eco1_hold -net_name eco1_hold]
     puts [format "%s/%s: hold %.3f ns less %.3f ns of clock, %s added" $name $input $hold \
       [expr {$moved - $launched}] [get_full_name $pad]]
   }
