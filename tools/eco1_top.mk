@@ -18,6 +18,7 @@ ECO1_RC_slow := slow_1p08V_125C
 ECO1_RC_fast := fast_1p32V_m40C
 ECO1_BRANCH_LIB_slow := $(ECO1_BRANCH_VIEWS)/vfe_branch_slow.lib
 ECO1_BRANCH_LIB_fast := $(ECO1_BRANCH_VIEWS)/vfe_branch_fast.lib
+ECO1_BRANCH_LIB_typ := $(ECO1_BRANCH_VIEWS)/vfe_branch_typ.lib
 ECO1_TOP_LEFS = $(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS) $(ECO1_BRANCH_VIEWS)/vfe_branch.lef
 ECO1_BRANCH_LEFS = $(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
@@ -45,19 +46,26 @@ ECO1_ARRIVALS := $(foreach corner,$(ECO1_CORNERS),$(ECO1_TOP)/reports/arrivals_$
 ECO1_FLAT_LIBS_slow := $(STDCELL_LIB_slow) $(SRAM_LIBS_slow)
 ECO1_FLAT_LIBS_fast := $(STDCELL_LIB_fast) $(SRAM_LIBS_fast)
 
+# $(call eco1_arrivals,FOLDER,NAME) writes reports/NAME_CORNER.txt from the top extracted in FOLDER
+define eco1_arrivals
+	@mkdir -p $(ECO1_TOP)/reports $(ECO1_TOP)/logs
+	@rm -f $(foreach corner,$(ECO1_CORNERS),$(ECO1_TOP)/reports/$(2)_$(corner).txt)
+	$(foreach corner,$(ECO1_CORNERS),ARRIVALS_CORNER=$(corner) ARRIVALS_LIBS="$(ECO1_FLAT_LIBS_$(corner))" \
+	  ARRIVALS_TOP_NETLIST=$(1)/final.v ARRIVALS_TOP_SPEF=$(1)/$(ECO1_RC_$(corner)).spef \
+	  ARRIVALS_BLOCK_NETLIST=$(ECO1_TOP)/partition/final.v \
+	  ARRIVALS_BLOCK_SPEF=$(ECO1_TOP)/partition/$(ECO1_RC_$(corner)).spef \
+	  ARRIVALS_SDC=constraints/vfe_top_func.sdc ARRIVALS_OUT=$(ECO1_TOP)/reports/$(2)_$(corner).txt \
+	  $(STA) -no_init -no_splash -threads 2 -exit flow/scripts/eco1_top_arrivals.tcl \
+	  > $(ECO1_TOP)/logs/$(2)_$(corner).log 2>&1 & ) wait
+	@for corner in $(ECO1_CORNERS); do grep -q '^mean' $(ECO1_TOP)/reports/$(2)_$$corner.txt 2>/dev/null \
+	  && ! grep -qi '^error' $(ECO1_TOP)/logs/$(2)_$$corner.log \
+	  || { tail -20 $(ECO1_TOP)/logs/$(2)_$$corner.log; echo "eco1: no arrivals at $$corner"; exit 1; }; done
+endef
+
 $(ECO1_TOP)/reports/arrivals.stamp: $(ECO1_TOP)/before/final.v $(ECO1_TOP)/partition/final.v \
 	flow/scripts/eco1_top_arrivals.tcl constraints/vfe_top_func.sdc
 $(ECO1_ARRIVALS) &: $(ECO1_TOP)/reports/arrivals.stamp
-	@mkdir -p $(ECO1_TOP)/reports $(ECO1_TOP)/logs
-	$(foreach corner,$(ECO1_CORNERS),ARRIVALS_CORNER=$(corner) ARRIVALS_LIBS="$(ECO1_FLAT_LIBS_$(corner))" \
-	  ARRIVALS_TOP_NETLIST=$(ECO1_TOP)/before/final.v ARRIVALS_TOP_SPEF=$(ECO1_TOP)/before/$(ECO1_RC_$(corner)).spef \
-	  ARRIVALS_BLOCK_NETLIST=$(ECO1_TOP)/partition/final.v \
-	  ARRIVALS_BLOCK_SPEF=$(ECO1_TOP)/partition/$(ECO1_RC_$(corner)).spef \
-	  ARRIVALS_SDC=constraints/vfe_top_func.sdc ARRIVALS_OUT=$(ECO1_TOP)/reports/arrivals_$(corner).txt \
-	  $(STA) -no_init -no_splash -threads 2 -exit flow/scripts/eco1_top_arrivals.tcl \
-	  > $(ECO1_TOP)/logs/arrivals_$(corner).log 2>&1 & ) wait
-	@for corner in $(ECO1_CORNERS); do grep -q '^mean' $(ECO1_TOP)/reports/arrivals_$$corner.txt 2>/dev/null \
-	  || { tail -20 $(ECO1_TOP)/logs/arrivals_$$corner.log; echo "eco1: no arrivals at $$corner"; exit 1; }; done
+	$(call eco1_arrivals,$(ECO1_TOP)/before,arrivals)
 
 # The ECO on the routed top, then the flow's final report and GDS on its result
 ECO1_DIRS = WORK_HOME=$(CURDIR)/$(ECO1_TOP) RESULTS_DIR=$(CURDIR)/$(ECO1_TOP)/results \
@@ -73,7 +81,8 @@ $(ECO1_TOP)/results/6_final.gds.stamp: $(ECO1_INPUT)/6_final.odb $(ECO1_INPUT)/5
 	flow/scripts/eco1_top_clock.tcl flow/vfe_top/config.mk constraints/vfe_top_func.sdc \
 	$(addprefix flow/scripts/,padding.tcl routing_layers.tcl route_detail.tcl route_clock_access.tcl route_clock.tcl \
 	top_route_markers.tcl top_layer_rc.tcl) \
-	$(ECO1_BRANCH_VIEWS)/vfe_branch.lef $(ECO1_BRANCH_LIB_slow) $(ECO1_BRANCH_LIB_fast) $(ECO1_BRANCH_FINAL)/6_final.gds
+	$(ECO1_BRANCH_VIEWS)/vfe_branch.lef $(ECO1_BRANCH_LIB_slow) $(ECO1_BRANCH_LIB_typ) $(ECO1_BRANCH_LIB_fast) \
+	$(ECO1_BRANCH_FINAL)/6_final.gds
 $(ECO1_TOP)/results/6_final.gds: $(ECO1_TOP)/results/6_final.gds.stamp
 	@mkdir -p $(ECO1_TOP)/results $(ECO1_TOP)/logs $(ECO1_TOP)/reports $(ECO1_TOP)/objects
 	cp $(ECO1_INPUT)/5_route.sdc $(ECO1_TOP)/results/5_route.sdc
@@ -82,7 +91,8 @@ $(ECO1_TOP)/results/6_final.gds: $(ECO1_TOP)/results/6_final.gds.stamp
 	ECO1_SDC=constraints/vfe_top_func.sdc FLOW_SCAN_EN_FREE=1 \
 	ECO1_ARRIVALS_SLOW=$(ECO1_TOP)/reports/arrivals_slow.txt ECO1_ARRIVALS_FAST=$(ECO1_TOP)/reports/arrivals_fast.txt \
 	PLATFORM_DIR=$(KIT_DIR) PROJECT_ROOT=$(CURDIR) REPORTS_DIR=$(ECO1_TOP)/reports \
-	SLOW_LIBS="$(STDCELL_LIB_slow) $(ECO1_BRANCH_LIB_slow)" FAST_LIBS="$(STDCELL_LIB_fast) $(ECO1_BRANCH_LIB_fast)" \
+	SLOW_LIBS="$(STDCELL_LIB_slow) $(ECO1_BRANCH_LIB_slow)" TYP_LIBS="$(STDCELL_LIB_typ) $(ECO1_BRANCH_LIB_typ)" \
+	FAST_LIBS="$(STDCELL_LIB_fast) $(ECO1_BRANCH_LIB_fast)" \
 	$(call eco_settings,vfe_top) \
 	  $(LAYPNR) -threads $(ECO1_THREADS) -exit flow/scripts/eco1_top_clock.tcl > $(ECO1_TOP)/logs/eco1_clock.log 2>&1 \
 	  || { tail -30 $(ECO1_TOP)/logs/eco1_clock.log; exit 1; }
@@ -120,7 +130,14 @@ $(ECO1_TOP)/reports/timing_summary.txt: $(ECO1_TOP)/reports/timing.stamp
 	$(call eco1_timing,$(ECO1_TOP)/before,before)
 	$(call eco1_timing,$(ECO1_TOP)/parasitics,timing)
 
-eco1-top: $(ECO1_TOP)/reports/timing_summary.txt
+# the same arrivals on the ECO's top, for the record
+ECO1_AFTER := $(foreach corner,$(ECO1_CORNERS),$(ECO1_TOP)/reports/after_$(corner).txt)
+$(ECO1_TOP)/reports/after.stamp: $(ECO1_TOP)/parasitics/final.v $(ECO1_TOP)/partition/final.v \
+	flow/scripts/eco1_top_arrivals.tcl constraints/vfe_top_func.sdc
+$(ECO1_AFTER) &: $(ECO1_TOP)/reports/after.stamp
+	$(call eco1_arrivals,$(ECO1_TOP)/parasitics,after)
+
+eco1-top: $(ECO1_TOP)/reports/timing_summary.txt $(ECO1_AFTER)
 	@cat $(ECO1_TOP)/reports/timing_summary.txt
 
 # Flat timing of the ECO's top with the partition's final layout, in a folder of its own
