@@ -1,6 +1,5 @@
-# The top's own timing at one corner and in one mode, as sign-off times it: the partitions by their
-# views, the wires by the extraction, and the port budgets' reference register picked once the
-# extraction is read. Run in OpenROAD, one corner and mode a session.
+# The top's own timing at one corner and in one mode, as sign-off times it: partitions by their
+# views, wires by the extraction, and the port budgets' reference picked after the extraction is read.
 foreach lib $::env(TIMING_LIBS) {
   read_liberty $lib
 }

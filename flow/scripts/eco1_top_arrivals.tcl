@@ -1,7 +1,5 @@
-# Clock arrivals through the hierarchy at one corner: the top and its partitions linked flat on
-# sign-off's parasitics, the port budgets' reference register picked after the extraction is read.
-# Writes, for the clock ECO of the top, the mean arrival and every output port's register with its
-# leaf net, arrival and slacks. Run in OpenSTA, one corner a session.
+# Clock arrivals through the hierarchy at one corner, flat on sign-off's parasitics, for the clock
+# ECO of the top: the mean arrival, and each output port's register with its leaf and input slacks.
 set corner $::env(ARRIVALS_CORNER)
 foreach lib $::env(ARRIVALS_LIBS) {
   read_liberty $lib

@@ -1,8 +1,5 @@
-# Clock ECO of the routed top: the registers that only drive output ports of core_clk, and sit on
-# leaves of the top's tree that arrive well before the mean arrival through the hierarchy, get a
-# delay cell and a buffer on their leaf, so that they launch at the mean arrival that the port
-# budgets count from. Scan and data inputs of those registers whose hold the later clock would take below the
-# margin get a delay cell too. Only the new cells are legalized, and only their nets are routed.
+# Clock ECO of the routed top: the output-port registers of core_clk on early leaves are clocked at
+# the mean arrival through the hierarchy, which the port budgets count from in the flat netlist.
 
 # The typical corner serves the clock-pin slew limit alone.
 define_corners slow typ fast
