@@ -532,6 +532,18 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 0
      - 0
      - 1,137,469 / 6,365,104 (die)
+   * - `flat-hold-1 <flat-hold-1.rst>`_
+     - vfe_top
+     - ECO 1 of the top (``make eco1-top``): the 54 equalizer port registers clocked at the mean
+       arrival through the hierarchy by 10 delay cells and buffers on their leaves, 6 hold cells;
+       flat timing passes (hold +0.034 ns at the fast corner, skew 0.665 ns); sign-off's timing and
+       layout checks pass
+     - +0.382 (sign-off), +0.228 (flat)
+     - 0.00
+     - +0.094 (sign-off), +0.034 (flat)
+     - n/a
+     - 0
+     - 6,365,104 (die)
 
 Pictures and path records
 -------------------------
