@@ -24,22 +24,22 @@ ECO1_BRANCH_LEFS = $(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
 .PHONY: eco1-top flat-timing-eco1
 
-# $(call eco1_extract,DEF,LEFS,FOLDER) writes the level's netlist and one SPEF a corner from its DEF
-define eco1_extract
+# $(call eco1_top_extract,DEF,LEFS,FOLDER) writes the level's netlist and one SPEF a corner from its DEF
+define eco1_top_extract
 	@mkdir -p $(3)
 	EXTRACT_LEFS="$(2)" EXTRACT_DEF=$(1) EXTRACT_FOLDER=$(3) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
-	  $(OPENROAD) -no_init -threads $(ECO1_THREADS) -exit flow/scripts/eco1_extract.tcl > $(3)/extract.log 2>&1 \
+	  $(OPENROAD) -no_init -threads $(ECO1_THREADS) -exit flow/scripts/eco1_top_extract.tcl > $(3)/extract.log 2>&1 \
 	  || { tail -20 $(3)/extract.log; exit 1; }
 endef
 
 # partition and top as they stand, extracted
-$(ECO1_TOP)/partition/final.v.stamp: $(ECO1_BRANCH_FINAL)/6_final.def flow/scripts/eco1_extract.tcl
+$(ECO1_TOP)/partition/final.v.stamp: $(ECO1_BRANCH_FINAL)/6_final.def flow/scripts/eco1_top_extract.tcl
 $(ECO1_TOP)/partition/final.v: $(ECO1_TOP)/partition/final.v.stamp
-	$(call eco1_extract,$(ECO1_BRANCH_FINAL)/6_final.def,$(ECO1_BRANCH_LEFS),$(ECO1_TOP)/partition)
+	$(call eco1_top_extract,$(ECO1_BRANCH_FINAL)/6_final.def,$(ECO1_BRANCH_LEFS),$(ECO1_TOP)/partition)
 
-$(ECO1_TOP)/before/final.v.stamp: $(ECO1_INPUT)/6_final.def $(ECO1_BRANCH_VIEWS)/vfe_branch.lef flow/scripts/eco1_extract.tcl
+$(ECO1_TOP)/before/final.v.stamp: $(ECO1_INPUT)/6_final.def $(ECO1_BRANCH_VIEWS)/vfe_branch.lef flow/scripts/eco1_top_extract.tcl
 $(ECO1_TOP)/before/final.v: $(ECO1_TOP)/before/final.v.stamp
-	$(call eco1_extract,$(ECO1_INPUT)/6_final.def,$(ECO1_TOP_LEFS),$(ECO1_TOP)/before)
+	$(call eco1_top_extract,$(ECO1_INPUT)/6_final.def,$(ECO1_TOP_LEFS),$(ECO1_TOP)/before)
 
 # Clock arrivals through the hierarchy, flat, one corner a session
 ECO1_ARRIVALS := $(foreach corner,$(ECO1_CORNERS),$(ECO1_TOP)/reports/arrivals_$(corner).txt)
@@ -107,9 +107,9 @@ ECO1_TIMING_LIBS_slow := $(STDCELL_LIB_slow) $(ECO1_BRANCH_LIB_slow)
 ECO1_TIMING_LIBS_fast := $(STDCELL_LIB_fast) $(ECO1_BRANCH_LIB_fast)
 
 $(ECO1_TOP)/parasitics/final.v.stamp: $(ECO1_TOP)/results/6_final.gds $(ECO1_BRANCH_VIEWS)/vfe_branch.lef \
-	flow/scripts/eco1_extract.tcl
+	flow/scripts/eco1_top_extract.tcl
 $(ECO1_TOP)/parasitics/final.v: $(ECO1_TOP)/parasitics/final.v.stamp
-	$(call eco1_extract,$(ECO1_TOP)/results/6_final.def,$(ECO1_TOP_LEFS),$(ECO1_TOP)/parasitics)
+	$(call eco1_top_extract,$(ECO1_TOP)/results/6_final.def,$(ECO1_TOP_LEFS),$(ECO1_TOP)/parasitics)
 
 # $(call eco1_timing,FOLDER,NAME) times the extracted top in FOLDER into reports/NAME_CORNER_MODE.txt
 define eco1_timing
