@@ -19,7 +19,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 # wrapper or the copy, that break one assumption or add an observable change, after which the proof
 # must fail. A "hierarchical" wrapper reads signals inside the copies and is read with the RTL, whose
 # concurrent assertions are dropped for it, and runs on a free clock so that the clock gates are
-# modelled. A "pending" proof has not finished yet and runs only when named.
+# modelled.
 PROOFS = {
     "ted_first": dict(
         survivor="top 26",
@@ -154,22 +154,27 @@ endmodule""")],
         zero_start=True,
         bad=[("localparam int BRANCH_LIMIT = 28;", "localparam int BRANCH_LIMIT = 66;")],
     ),
-    "sram_readback": dict(
+    "readback_bank": dict(
         survivor="branch 107",
-        pending=True,
         rtl=["rtl/common/vfe_pkg.sv", "rtl/common/vector_cordic.sv", "rtl/common/clock_gate.sv",
              "rtl/common/sram_256x32.sv", "rtl/branch/corr_parity.sv", "rtl/branch/fs_correlator.sv",
              "tests/mutants/chain_free.sv"],
         formal=["tests/mutants/sram_formal.sv"],
-        copy="rtl/branch/fs_correlator.sv",
-        edits=[("module fs_correlator", "module fs_correlator_mutant"),
-               ("assign readback_here = readback_issue && readback_addr[1] == 1'(bank);",
-                "assign readback_here = readback_issue && (bank == 0 ? 1'b0 : readback_addr[1]) == 1'(bank);")],
-        wrapper="sram_readback_wrap.sv",
+        wrapper="readback_bank_wrap.sv",
         hierarchical=True,
         zero_start=True,
-        bad=[("rd_data <= readback_addr[0] ? bank_rdata[readback_addr[1]][15:0] : bank_rdata[readback_addr[1]][31:16];",
-              "rd_data <= readback_addr[0] ? bank_rdata[0][15:0] : bank_rdata[0][31:16];")],
+        bad=[("|| (u_corr.readback_flight[3] && !u_corr.readback_addr[1]);", "|| u_corr.readback_flight[3];")],
+    ),
+    "write_capture": dict(
+        survivor="branch 102",
+        rtl=["rtl/common/vfe_pkg.sv", "rtl/common/vector_cordic.sv", "rtl/common/clock_gate.sv",
+             "rtl/common/sram_256x32.sv", "rtl/branch/corr_parity.sv", "rtl/branch/fs_correlator.sv",
+             "tests/mutants/chain_free.sv"],
+        formal=["tests/mutants/sram_formal.sv"],
+        wrapper="write_capture_wrap.sv",
+        hierarchical=True,
+        zero_start=True,
+        bad=[(".enable(shadow_capture_due)", ".enable(shadow_read_done)")],
     ),
 }
 
@@ -245,7 +250,7 @@ def main():
     parser.add_argument("--bad", action="store_true", help="apply the bad edits; every proof must fail")
     args = parser.parse_args()
     failed = []
-    for name in args.names or sorted(n for n in PROOFS if not PROOFS[n].get("pending")):
+    for name in args.names or sorted(PROOFS):
         proof = PROOFS[name]
         folder = os.path.join(args.out, name + ("_bad" if args.bad else ""))
         shutil.rmtree(folder, ignore_errors=True)

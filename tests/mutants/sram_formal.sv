@@ -1,6 +1,6 @@
 // SRAM macro and clock gate as the wrappers assume them. The word read at an edge is valid from the
 // next edge on and holds until the next read; until then the output takes any value. A write leaves
-// the output alone. The word itself is open, and the proof ties it between copies.
+// the output alone. The word itself is open.
 module RM_IHPSG13_1P_256x32_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
