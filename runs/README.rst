@@ -415,8 +415,8 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
    * - `mutants-4 <mutants-4.rst>`_
      - both
      - open survivors of release 1.1's draw: top 105 proved by parts (correlator within 24 cycles,
-       branch within 28, bus time-out never taken); SRAM read-timing model and a two-copy proof of
-       branch 107 set up but unfinished; five more stay open
+       branch within 28, bus time-out never taken); branch 107 and 102 proved on an SRAM read-timing
+       model with a shadow of the mutated bank; four more stay open, 97 out of the bench's reach
      - n/a
      - n/a
      - n/a

@@ -2,15 +2,15 @@ mutants-4: the open survivors of release 1.1's draw
 ===================================================
 
 Release 1.1's mutant draw left seven survivors with neither a case nor a proof (mutants-3). This
-record answers one of them, top 105, with a formal proof in three parts. It also gives a formal model
-of the SRAM macros' read timing and a two-copy set-up for branch 107, which has not finished. The
-other five stay open, and the reasons are given below. No case changed, so the locked bench runs,
-their time and the sign-off's counts are as mutants-3 gives them (top 27 of 30 and 17 of 20, branch
-27 of 30 and 15 of 20).
+record answers three of them with formal proofs. Top 105 is proved in three parts, and branch 107
+and 102 each with one correlator and a shadow of the mutated bank beside it, on a formal model of
+the SRAM macros' read timing. The other four stay open, and the reasons are given below. No case
+changed, so the locked bench runs, their time and the sign-off's counts are as mutants-3 gives them
+(top 27 of 30 and 17 of 20, branch 27 of 30 and 15 of 20).
 
 All proofs run with ``python3 tests/mutants/prove.py`` (sby, ``abc pdr``), from reset and with resets
-at any time after. ``prove.py --bad`` breaks one assumption or widens one bound in each, and each
-proof must then fail.
+at any time after. ``prove.py --bad`` breaks one assumption, widens one bound or adds a visible
+change in each, and each proof must then fail.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +23,11 @@ proof must then fail.
      - proved by parts (``regbus_corr``, ``regbus_branch``, ``regbus_master``)
    * - branch 107
      - open
-     - open, SRAM model and two-copy proof set up (``sram_readback``, pending)
-   * - top 100, branch 25, 90, 97, 102
+     - proved (``readback_bank``)
+   * - branch 102
+     - open
+     - proved (``write_capture``)
+   * - top 100, branch 25, 90, 97
      - open
      - open
 
@@ -73,8 +76,8 @@ and 21 had not closed after half an hour, so we kept 24. With the branch at 28, 
 the master as ``reply_valid`` by ``wait_count`` 29, far inside 65. The master proof starts both copies
 from zeros, as the sign-off's own proof does, since the bus and answer registers have no reset.
 
-Branch survivor 107 and the SRAM model
---------------------------------------
+Branch survivors 107 and 102 on the SRAM model
+----------------------------------------------
 
 ``tests/mutants/sram_formal.sv`` models the macro as the wrappers assume it. A read at one edge gives
 any value until the next edge, and the read word from then on until the next read. A write leaves
@@ -82,22 +85,56 @@ the output alone. The clock gate is a latch on the low phase, so the capture reg
 exactly when ``capture_due`` is high, and the proof runs on a free clock (``multiclock on``). The stub
 of the earlier proofs passes the clock, which would hide the 102 mutant altogether.
 
-``sram_readback`` runs the original correlator beside a copy with the 107 mutant. The word is left
-free in each copy, and the wrapper ties both copies' macro outputs where both copies read the same
-address at the same edge and the word has settled. That holds while the copies' writes are equal,
-which the wrapper checks with the outputs. The correlation chain is cut (``chain_free.sv``) and its
-output tied between the copies, whose chain inputs are checked equal too. The wrapper reads signals
-inside both copies, so it is read with the RTL, and prove.py drops the RTL's concurrent assertions
-from its copies for this proof.
+Both mutants change only when a bank's capture register loads, so each proof runs one correlator as
+written and builds the mutated bank beside it as a shadow. Every cycle in which the correlator takes
+that bank's read data must find the real and the shadow capture register equal. These cycles are
+``fetch[4]`` for the peak's bank, ``fetch[5]`` and ``fetch[6]`` for the neighbours' bank, and
+``readback_flight[3]`` for the bank that ``readback_addr[1]`` names, and nothing else reads
+``bank_rdata``. While the taken words are equal, the mutant's every other register follows the
+original's, so its outputs are equal too. The correlation chain is cut (``chain_free.sv``), and the
+input rules are the correlator's own assertions and those of top survivor 95 (on-time samples at
+least 8 cycles apart, one read at a time with its address held).
 
-The proof did not finish. ``abc pdr`` ran 15 minutes without an answer, and the bad variant, which
-takes read-back data from bank 0 in the mutant copy, gave no counterexample in 400 s either. A bounded
-check (``smtbmc`` with Yices) found no difference up to step 26, which covers the first read-back
-after reset. The entry is marked pending, so prove.py runs it only when named:
-``python3 tests/mutants/prove.py sram_readback``. Branch 102 is the same problem with the mutant in
-``sram_256x32`` of bank 1, and would take the same wrapper with that copy. Ways to make it finish are
-a single copy with a shadow of bank 0's port, which needs no tie between copies, or a
-k-induction engine with the copies' register equalities stated as assertions.
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - shadow
+     - also checked
+     - time
+     - bad variant
+   * - ``readback_bank`` (107)
+     - bank 0's port registers as the mutant drives them, its macro output and capture register. The
+       shadow output is the real macro's from the edge where a read that both ports made settles, and
+       any value after a read of the shadow's own.
+     - the real port's accesses are the shadow's, writes the same, and the shadow makes no access in
+       the cycle after a read
+     - 5 s
+     - read-back data taken from bank 0 at every read-back, fails at step 13
+   * - ``write_capture`` (102)
+     - bank 1's ``read_done``, ``capture_due`` and capture register as the mutant times them, with the
+       real macro output
+     - the mutant's bank 1 makes no access in the cycle after a write
+     - 6 s
+     - the shadow captures one edge early, fails at step 13
+
+For 107 the wrapper's assertion of no access in the cycle after a read is assumed for the
+original's bank 0. Without it, the equality of the taken words closed within a minute, but the same
+assertion for the shadow ran 7 minutes without an answer. Its proof most likely needs the field's
+position counters, which keep a new window from writing right after a neighbour's fetch. The RTL
+assertion states that, and the bench checks it. Helper invariants on the capture timing did not
+close it either. k-induction (``smtbmc`` with Yices, depth 12) failed its induction step, most likely
+because on a free clock a run of steps can hold no clock edge at all. With the assumption the proof
+closed in 5 s, and the helpers were dropped.
+
+The extra read of 107 lands in bank 0's capture register 4 cycles after the read-back is issued.
+A read-back is never issued while the sample pipeline or ``fetch[0]`` to ``fetch[3]`` runs, so that
+word is replaced by the fetch's own reads before ``fetch[4]`` takes it. The extra capture of 102 takes
+the macro output two edges after a write, which still holds the last read word that the register took
+already.
+
+The two-copy proof ``sram_readback`` did not finish in 15 minutes and is superseded, so it was
+removed with its wrapper and prove.py's pending entries.
 
 What stays open
 ---------------
@@ -111,18 +148,35 @@ What stays open
      - Not equivalent, and caught only by a peak whose parity sums lie near an axis, which mutants-3's
        search of the parity case did not find. No new case was tried here.
    * - branch 97
-     - Not equivalent, since ``tracking`` rises 3 cycles early after each reset and the status
-       register shows it, so no proof can answer it. The locked bench reads ``BR_STATUS`` once a
-       field, after the window result and over the control clock's crossing, while ``tracking``
-       rises at the alignment that the same result starts. We tried no case for it.
-   * - branch 102
-     - As branch 107 above.
-   * - branch 107
-     - Set up, not finished (above).
+     - Not equivalent, and not reached by the locked bench (below).
+
+Branch survivor 97
+~~~~~~~~~~~~~~~~~~
+
+The interpolator gives ``label_valid`` at stage 3 of a sample, ``label_load`` at stage 7 and
+``out_valid`` at stage 8. ``held_aligned`` loads at stage 3, and the mutant moves it into ``tracking``
+at stage 4 instead of stage 7, so ``tracking`` reads 1 three cycles early at the first aligned label
+after each reset, and is sticky from then on. The symbol markers are taken with ``out_valid``, where
+both versions agree, so only ``BR_STATUS`` can show the difference.
+
+The testbench reads ``BR_STATUS`` in two places. ``check_register_set`` (``tb/vfe_tb.sv`` lines
+1697 to 1712, called at 1951 to 1953) reads it at power-up, before any stream, where ``tracking`` is 0
+in both. ``check_branch`` (line 602) reads it once a field from ``sweep_field`` (lines 786 to 791),
+at ``sweep_time`` (lines 793 to 800), which is 720 symbols after the latest field sync of the field.
+A branch's alignment follows its window result, ``TAPS`` + 258 = 322 symbols after its own field
+sync, and no branch's sync comes after the latest one, so every read comes about 398 symbols
+(4,776 cycles) or more after the rise, and the field before's read lies most of a field earlier.
+After a core reset the first alignment again follows a window result, at the same distance. Register
+rewrites (line 1369) leave ``BR_STATUS`` out, and the reset checks read other registers. The read
+time is set by the locked bench relative to the field syncs, so whatever syncs a case in
+``model/gen_cases.py`` gives, the rise and the read move together. No case can therefore catch 97, and a proof cannot
+answer it because it is not equivalent.
 
 Checks run
 ----------
 
-``python3 tests/mutants/prove.py`` passed every proof that is not pending, the five earlier ones
-among them, and ``--bad`` failed each of the three new ones. The testbench, the cases, design.json
-and the sign-off files are unchanged, so the bench and mutant checks were not run again.
+``python3 tests/mutants/prove.py`` passed all ten proofs in 80 s, one after another, and ``--bad``
+failed each of them in 2 min 23 s. The testbench, the cases, design.json and the sign-off files are unchanged, so
+the bench and mutant checks were not run again. The bad variants of both new proofs fail through the
+read-back path. No bad variant reaches the fetch path, whose shortest run from reset holds a whole
+512-lag window, so the fetch cycles are covered only by the passing proofs.
