@@ -218,14 +218,21 @@ FIELD_CASES = {
 }
 
 # Variants of the field cases, each written under its base case's name into a folder of its own, so
-# that the bench runs it with the base's test name. level_unit replaces LEVEL_UNIT, snr_db every
-# antenna's ratio, rate_ppm with start_error moves the offset to the other side, and size_ppm sizes the
-# streams. The signal-to-noise ratio scales the same draws of the generator, so a quiet case keeps the
-# data and the delivery.
+# that the bench runs it with the base's test name. level_unit replaces LEVEL_UNIT, rail the input's
+# largest code (511, the 10-bit rail), snr_db every antenna's ratio, rate_ppm with start_error moves the
+# offset to the other side, and size_ppm sizes the streams. The signal-to-noise ratio scales the same
+# draws of the generator, so a quiet case keeps the data and the delivery.
 FIELD_VARIANTS = {
     # the highest and the lowest specified level (input units per level unit)
     "field_fast.high": dict(base="field_fast", level_unit=48.0),
     "field_fast.low": dict(base="field_fast", level_unit=28.0),
+    # levels in between, and 32 and 40 units with the rails where 48 units puts them (511 * level / 48),
+    # which clips the same share of the codes at a lower level
+    "field_fast.level36": dict(base="field_fast", level_unit=36.0),
+    "field_fast.level40": dict(base="field_fast", level_unit=40.0),
+    "field_fast.level44": dict(base="field_fast", level_unit=44.0),
+    "field_fast.rail32": dict(base="field_fast", rail=341),
+    "field_fast.rail40": dict(base="field_fast", level_unit=40.0, rail=426),
     # field_fast's channels with field_slow's seed, and field_slow's with field_fast's
     "field_fast.seed1202": dict(base="field_fast", seed=1202),
     "field_slow.seed1101": dict(base="field_slow", seed=1101),
@@ -248,7 +255,7 @@ def field_case(name):
         return FIELD_CASES[name]
     changes = FIELD_VARIANTS[name]
     case = copy.deepcopy(FIELD_CASES[changes["base"]])
-    for key in ("seed", "rate_ppm", "size_ppm", "level_unit"):
+    for key in ("seed", "rate_ppm", "size_ppm", "level_unit", "rail"):
         if key in changes:
             case[key] = changes[key]
     for rx in case["receivers"]:
@@ -383,7 +390,8 @@ def build(name, case, outdir):
                          for f in ant["outage_fields"]]
                 entry["outages"] = [tuple(int(np.searchsorted(cycles, c)) for c in edges)]
             streams.append(stimulus.antenna_stream(rng, pulse, tx.levels, cycles, entry, carrier,
-                                                   symbol_cycles, level_unit) + (entry["outages"],))
+                                                   symbol_cycles, level_unit, case.get("rail", 511))
+                           + (entry["outages"],))
 
     # the receivers as the bench sees them, with the file stream that feeds each stream
     if case["copy"] == "mirror":

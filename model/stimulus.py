@@ -182,8 +182,8 @@ def delivery_cycles(rng, samples, start, spacing, jitter=3, chance=0.03):
     return np.maximum.accumulate(grid + held - CYCLES_PER_SAMPLE * n) + CYCLES_PER_SAMPLE * n
 
 
-def antenna_stream(rng, pulse, levels, cycles, antenna, carrier, symbol_cycles, scale):
-    """10-bit I and Q of one antenna at the given arrival cycles.
+def antenna_stream(rng, pulse, levels, cycles, antenna, carrier, symbol_cycles, scale, rail=511):
+    """10-bit I and Q of one antenna at the given arrival cycles, clipped to -rail - 1 .. rail.
 
     antenna holds delay (symbols), phase (degrees), gain, snr_db, dead, and outages as (first, last)
     sample ranges in which only noise arrives. carrier holds the receiver's offset in turns per cycle
@@ -206,6 +206,6 @@ def antenna_stream(rng, pulse, levels, cycles, antenna, carrier, symbol_cycles, 
     signal = signal * antenna["gain"] * np.exp(2j * np.pi * turns)
     sigma = np.sqrt(21.0 / 10 ** (antenna["snr_db"] / 10) / 2)
     signal += sigma * (rng.standard_normal(cycles.size) + 1j * rng.standard_normal(cycles.size))
-    i = np.clip(np.rint(signal.real * scale), -512, 511).astype(np.int64)
-    q = np.clip(np.rint(signal.imag * scale), -512, 511).astype(np.int64)
+    i = np.clip(np.rint(signal.real * scale), -rail - 1, rail).astype(np.int64)
+    q = np.clip(np.rint(signal.imag * scale), -rail - 1, rail).astype(np.int64)
     return i, q
