@@ -544,6 +544,18 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `level48-1 <level48-1.rst>`_
+     - both
+     - the raised residual at 48 units is the pilot loop's turn, 3.3 degrees rms at 32 units and 4.7 at
+       48, since its gain follows the level; 48 units' clipping at 32 units changes nothing (0.238
+       against 0.230), no stage of the datapath saturates, and shifts (7, 14) leave only the two blocks
+       of the timing excursion at 48 units
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Pictures and path records
 -------------------------
