@@ -68,7 +68,7 @@ $(ECO1_ARRIVALS) &: $(ECO1_TOP)/reports/arrivals.stamp
 	$(call eco1_arrivals,$(ECO1_TOP)/before,arrivals)
 
 # The ECO on the routed top, then the flow's final report and GDS on its result
-ECO1_DIRS = WORK_HOME=$(CURDIR)/$(ECO1_TOP) RESULTS_DIR=$(CURDIR)/$(ECO1_TOP)/results \
+ECO1_TOP_DIRS = WORK_HOME=$(CURDIR)/$(ECO1_TOP) RESULTS_DIR=$(CURDIR)/$(ECO1_TOP)/results \
 	LOG_DIR=$(CURDIR)/$(ECO1_TOP)/logs REPORTS_DIR=$(CURDIR)/$(ECO1_TOP)/reports \
 	OBJECTS_DIR=$(CURDIR)/$(ECO1_TOP)/objects
 ECO1_PARTITION = ADDITIONAL_LEFS=$(abspath $(ECO1_BRANCH_VIEWS)/vfe_branch.lef) \
@@ -97,7 +97,7 @@ $(ECO1_TOP)/results/6_final.gds: $(ECO1_TOP)/results/6_final.gds.stamp
 	  $(LAYPNR) -threads $(ECO1_THREADS) -exit flow/scripts/eco1_top_clock.tcl > $(ECO1_TOP)/logs/eco1_clock.log 2>&1 \
 	  || { tail -30 $(ECO1_TOP)/logs/eco1_clock.log; exit 1; }
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/vfe_top/config.mk \
-	  PROJECT_ROOT=$(CURDIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(ECO1_THREADS) $(ECO1_DIRS) $(ECO1_PARTITION) \
+	  PROJECT_ROOT=$(CURDIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(ECO1_THREADS) $(ECO1_TOP_DIRS) $(ECO1_PARTITION) \
 	  do-6_final.sdc do-6_report do-gds
 
 # The result extracted as sign-off extracts it, and the top's own timing on it, one corner and
