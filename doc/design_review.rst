@@ -349,7 +349,9 @@ run with ``make unit-tests``.
      - The plan did not state whether a clear or a count wins in one cycle, nor what a load does to a
        filter output in flight.
      - minor
-     - A clear wins. A load cancels the output in flight, as in release 1.1, asserted by the loop.
+     - A clear wins. A load cancels the output in flight, as in release 1.1, asserted by the loop. An
+       error in a hold's own cycle still takes the gains of the cycle before (stated in the plan),
+       because the hold's logic in front of the shifters missed setup.
      - the timing unit bench's step loads at random cycles; the loop's latency assertions
    * - D6
      - The loop figures differed in the last digit between tables, and the source of the lowest

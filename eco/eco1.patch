@@ -76,7 +76,7 @@ diff -ruN -x __pycache__ a/model/timing.py b/model/timing.py
 +        else:
 +            next_switch_count = self.switch_count
 +            next_tracking_gains = self.tracking_gains
-+        if self.tracking_gains and not hold:
++        if self.tracking_gains:
 +            gain_p = min(15, gain_p + TRACK_OFFSET_P)
 +            gain_i = min(15, gain_i + TRACK_OFFSET_I)
 +
@@ -196,7 +196,7 @@ diff -ruN -x __pycache__ a/rtl/branch/timing_loop.sv b/rtl/branch/timing_loop.sv
  
    // NCO
    logic [23:0] acc;
-@@ -238,6 +244,51 @@
+@@ -238,6 +244,50 @@
  
    assign integ_load = ~active | rate_load;
  
@@ -205,7 +205,6 @@ diff -ruN -x __pycache__ a/rtl/branch/timing_loop.sv b/rtl/branch/timing_loop.sv
 +  logic       gear_hold;
 +  logic [4:0] switch_count;
 +  logic       tracking_gains;
-+  logic       tracking_now;
 +  logic [4:0] track_p_sum;
 +  logic [4:0] track_i_sum;
 +  logic [3:0] filter_gain_p;
@@ -240,15 +239,15 @@ diff -ruN -x __pycache__ a/rtl/branch/timing_loop.sv b/rtl/branch/timing_loop.sv
 +
 +  assign track_p_sum = {1'b0, gain_p} + TRACK_OFFSET_P;
 +  assign track_i_sum = {1'b0, gain_i} + TRACK_OFFSET_I;
-+  // A hold takes effect on an error in its own cycle too.
-+  assign tracking_now = tracking_gains & ~gear_hold;
-+  assign filter_gain_p = !tracking_now ? gain_p : track_p_sum[4] ? 4'd15 : track_p_sum[3:0];
-+  assign filter_gain_i = !tracking_now ? gain_i : track_i_sum[4] ? 4'd15 : track_i_sum[3:0];
++  // The gains follow the gear register alone, to keep the hold's logic off the shifters' path, so
++  // an error in a hold's own cycle still takes the gains of the cycle before.
++  assign filter_gain_p = !tracking_gains ? gain_p : track_p_sum[4] ? 4'd15 : track_p_sum[3:0];
++  assign filter_gain_i = !tracking_gains ? gain_i : track_i_sum[4] ? 4'd15 : track_i_sum[3:0];
 +
    pi_filter #(
      .ERR_W(16),
      .OUT_W(25)
-@@ -246,8 +297,8 @@
+@@ -246,8 +296,8 @@
      .core_rst_n(core_rst_n),
      .err_valid(err_valid),
      .err(err),
@@ -259,7 +258,7 @@ diff -ruN -x __pycache__ a/rtl/branch/timing_loop.sv b/rtl/branch/timing_loop.sv
      .integ_load(integ_load),
      .integ_value({1'b0, rate_nominal}),
      .out_valid(filter_valid),
-@@ -290,6 +341,15 @@
+@@ -290,6 +340,15 @@
      rate_updated |-> $past(error_start, LOOP_LATENCY))
      else $error("timing_loop: step update without an error %0d cycles before", LOOP_LATENCY);
  

@@ -512,7 +512,10 @@ correlator finds realigns the labels, and the loop must pull in again from there
 alignment comes a field or more after such an event, so clearing the count only at the event would
 leave that pull-in on the tracking gains. From the alignment, or from the end of the load, the filter
 takes 32 errors on the acquisition gains, 16 segments at two errors a segment, and the next error is
-the first on the tracking gains. A clear wins over a count in the same cycle. Sixteen segments are
+the first on the tracking gains. A clear wins over a count in the same cycle. The gains follow the
+gear register alone, so an error in the very cycle of a hold still takes the gains of the cycle
+before, and the hold acts from the next error on. Taking the hold itself into the selection put four
+more gates in front of the filter's shifters and missed setup by 1.5 ns in the ECO. Sixteen segments are
 about one natural period of the acquisition loop, by which time its transient has decayed to 4.6% at
 the lowest level (e^-(zeta wn 16)). The lock takes no part, because a reload or a re-close leaves it
 high.

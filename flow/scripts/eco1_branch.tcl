@@ -310,8 +310,6 @@ set wait_next [gate or2_1 wait_next [list A $pull_in_start B $wait_kept]]
 set loop_open [gate nand2_1 loop_open [list A [signal u_timing.u_counter.aligned] B [signal u_regs.timing_closed]]]
 set gear_run [gate nor4_1 gear_run [list A $loop_open B [signal u_regs.rate_load] C $pull_in_start D $wait]]
 
-# The tracking gains apply only outside a hold
-set tracking_now [gate and2_1 tracking_now [list A $tracking B $gear_run]]
 
 # Count of errors while not tracking, cleared by the hold
 set count_up [gate nor2b_1 count_up [list A $tracking B_N [signal u_timing.u_detector.err_valid]]]
@@ -404,7 +402,7 @@ proc sum_of_products {ones} {
 }
 
 # literals: the gain bits, then the tracking flag
-set tracking_polarities [dict create 0 $tracking_now]
+set tracking_polarities [dict create 0 $tracking]
 proc literal {register first index complement} {
   global gain_width tracking_polarities
   if {$index < $gain_width} {
