@@ -147,3 +147,14 @@ flat-timing-eco1: $(ECO1_TOP)/parasitics/final.v $(ECO1_TOP)/partition/final.v
 	  FLAT_TOP_DEF=$(ECO1_TOP)/results/6_final.def \
 	  FLAT_BLOCK_NETLIST=$(ECO1_TOP)/partition/final.v FLAT_BLOCK_SPEF=$(ECO1_TOP)/partition/%s.spef \
 	  FLAT_BLOCK_DEF=$(ECO1_BRANCH_FINAL)/6_final.def
+
+# Equivalence of the ECO's top with its RTL, in the two steps of tools/equivalence.mk, the partition
+# a black box compared at its pins through its ECO 1 view
+.PHONY: eqcheck-eco1-top equivalence-eco1-top
+eqcheck-eco1-top: private BUILD := build/eco1
+eqcheck-eco1-top: private EQCHECK_DIR := build/eqcheck/eco1
+eqcheck-eco1-top: private EQCHECK_STAGE := results/6_final
+eqcheck-eco1-top: $(ECO1_TOP)/results/6_final.gds
+	$(call eqcheck_level,vfe_top,$(TOP_RTL),constraints/vfe_top_func.sdc,$(SRAM_SLOW_LIBS) $(ECO1_BRANCH_LIB_slow),vfe_branch,'core_clk'$(comma) 'ctrl_clk',control_rule=off)
+
+equivalence-eco1-top: eqcheck-eco1-top
