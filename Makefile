@@ -4,6 +4,12 @@
 BUILD := build/flow
 NUM_CORES ?= 8
 
+# The four-state checks and the field runs take the RTL that ships, ECO 1's patched copy.
+XCHECK_BRANCH_DESIGN := designs/vfe_branch_eco1.json
+XCHECK_TOP_DESIGN := designs/vfe_top_eco1.json
+FIELD_RTL := build/eco1/src/rtl
+FIELD_DIR := build/field-eco1
+
 include tools/flow.mk
 include tools/xcheck.mk
 include tools/equivalence.mk
@@ -11,11 +17,11 @@ include tools/flat_timing.mk
 include tools/field_runs.mk
 include tools/unit.mk
 
-# The scan shift check reads each level's final layout, which the ECO stage writes.
-SCAN_BRANCH_NETLIST := $(BUILD)/vfe_branch/eco/results/6_final.v
-SCAN_BRANCH_DEF := $(BUILD)/vfe_branch/eco/results/6_final.def
-SCAN_TOP_NETLIST := $(BUILD)/vfe_top/eco/results/6_final.v
-SCAN_TOP_DEF := $(BUILD)/vfe_top/eco/results/6_final.def
+# The scan shift check reads each level's final layout, which ECO 1 writes.
+SCAN_BRANCH_NETLIST := build/eco1/vfe_branch/results/6_final.v
+SCAN_BRANCH_DEF := build/eco1/vfe_branch/results/6_final.def
+SCAN_TOP_NETLIST := build/eco1/vfe_top/results/6_final.v
+SCAN_TOP_DEF := build/eco1/vfe_top/results/6_final.def
 include tools/scan_shift.mk
 
 rtl_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
@@ -129,8 +135,8 @@ check-branch: $(BRANCH)/3_6_place_repair.odb
 	$(BRANCH_CHECK) $(OPENROAD) -exit scripts/check_rails.tcl
 
 # sign-off of the routed branch, with the project's rules and rail checks on its final layout
-BRANCH_FINAL_CHECK = RULES_LEFS="$(BRANCH_LEFS)" RULES_DEF=$(BRANCH_ECO)/6_final.def \
-	CHECK_LEFS="$(BRANCH_LEFS)" CHECK_DEF=$(BRANCH_ECO)/6_final.def
+BRANCH_FINAL_CHECK = RULES_LEFS="$(BRANCH_LEFS)" RULES_DEF=$(FINAL_BRANCH)/6_final.def \
+	CHECK_LEFS="$(BRANCH_LEFS)" CHECK_DEF=$(FINAL_BRANCH)/6_final.def
 
 signoff-branch: $(BRANCH_ECO)/6_final.gds
 	$(BRANCH_FINAL_CHECK) $(OPENROAD) -exit -no_init scripts/check_rules.tcl
@@ -241,6 +247,14 @@ $(TOP)/6_final.gds: $(TOP)/6_final.gds.stamp
 
 # ECO on the routed top, as on the branch
 TOP_ECO := $(BUILD)/vfe_top/eco/results
+$(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.def $(TOP_ECO)/5_route.sdc: $(TOP_ECO)/6_final.gds ;
+
+# The design ships as ECO 1 (release 1.2). Its final databases and the partition's views are what
+# the sign-off, the hand-off, the records and the own checks read. Release 1.1's databases are
+# where ECO 1 starts.
+FINAL_BRANCH := build/eco1/vfe_branch/results
+FINAL_TOP := build/eco1/vfe_top/results
+FINAL_VIEWS := build/eco1/vfe_branch/views
 eco-top: $(TOP_ECO)/6_final.gds
 
 $(TOP_ECO)/6_final.gds.stamp: $(TOP)/6_final.gds $(ECO_INPUTS) flow/vfe_top/config.mk flow/scripts/top_layer_rc.tcl \
@@ -251,10 +265,10 @@ $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.gds.stamp
 
 # pictures of both routed levels, from their ECO databases
 .PHONY: picture-final
-picture-final: $(BRANCH_ECO)/6_final.gds $(TOP_ECO)/6_final.gds
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(BRANCH_LEFS)" PICTURE_DEF=$(BRANCH_ECO)/6_final.def \
+picture-final: $(FINAL_BRANCH)/6_final.gds $(FINAL_TOP)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(BRANCH_LEFS)" PICTURE_DEF=$(FINAL_BRANCH)/6_final.def \
 	  PICTURE_RESOLUTION=3.5 PICTURE_PNG=runs/vfe_branch_route.png $(OPENROAD) -exit flow/scripts/save_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_FINAL_LEFS)" PICTURE_DEF=$(TOP_ECO)/6_final.def \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_FINAL_LEFS)" PICTURE_DEF=$(FINAL_TOP)/6_final.def \
 	  PICTURE_RESOLUTION=7 PICTURE_PNG=runs/vfe_top_route.png $(OPENROAD) -exit flow/scripts/save_picture.tcl
 
 # Run records of both routed levels: pictures and the ten worst setup and hold paths, into runs/.
@@ -262,9 +276,9 @@ picture-final: $(BRANCH_ECO)/6_final.gds $(TOP_ECO)/6_final.gds
 include tools/records.mk
 .PHONY: records
 RECORD_WIDTH ?= 1800
-RECORD_INPUTS = $(BRANCH_ECO)/6_final.odb $(BRANCH_ECO)/6_final.def $(BRANCH)/5_route.def \
-	$(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.def $(TOP)/5_route.def \
-	$(BRANCH_VIEWS)/vfe_branch.lef $(BRANCH_VIEWS)/vfe_branch_slow.lib $(BRANCH_VIEWS)/vfe_branch_fast.lib
+RECORD_INPUTS = $(FINAL_BRANCH)/6_final.odb $(FINAL_BRANCH)/6_final.def $(BRANCH)/5_route.def \
+	$(FINAL_TOP)/6_final.odb $(FINAL_TOP)/6_final.def $(TOP)/5_route.def \
+	$(FINAL_VIEWS)/vfe_branch.lef $(FINAL_VIEWS)/vfe_branch_slow.lib $(FINAL_VIEWS)/vfe_branch_fast.lib
 RECORD_PICTURES = $(foreach level,vfe_branch vfe_top,$(foreach view,layout detail density clock,runs/$(level)_$(view).png))
 RECORD_PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_FOLDER=runs PICTURE_WIDTH=$(RECORD_WIDTH) \
 	$(OPENROAD) -exit flow/scripts/record_pictures.tcl
@@ -273,11 +287,11 @@ records:
 	@for file in $(RECORD_INPUTS); do test -s $$file || { echo "records: $$file is missing"; exit 1; }; done
 	@mkdir -p build/records
 	rm -f $(RECORD_PICTURES) runs/vfe_branch_paths.txt runs/vfe_top_paths.txt
-	PICTURE_LEFS="$(BRANCH_LEFS)" PICTURE_DEF=$(BRANCH_ECO)/6_final.def RESERVED_DEF=$(BRANCH)/5_route.def \
+	PICTURE_LEFS="$(BRANCH_LEFS)" PICTURE_DEF=$(FINAL_BRANCH)/6_final.def RESERVED_DEF=$(BRANCH)/5_route.def \
 	  DETAIL_AREA="820 180 880 210" DENSITY_GRID=20 PICTURE_BLOCKS="u_corr u_timing u_pilot u_dbuf u_regs" \
 	  $(RECORD_PICTURE) > build/records/vfe_branch_pictures.log 2>&1
-	PICTURE_LEFS="$(TOP_FINAL_LEFS)" PICTURE_DEF=$(TOP_ECO)/6_final.def RESERVED_DEF=$(TOP)/5_route.def \
-	  PARTITION_DEF=$(BRANCH_ECO)/6_final.def DETAIL_AREA="3290 890 3350 920" DENSITY_GRID=40 \
+	PICTURE_LEFS="$(TOP_FINAL_LEFS)" PICTURE_DEF=$(FINAL_TOP)/6_final.def RESERVED_DEF=$(TOP)/5_route.def \
+	  PARTITION_DEF=$(FINAL_BRANCH)/6_final.def DETAIL_AREA="3290 890 3350 920" DENSITY_GRID=40 \
 	  PICTURE_BLOCKS="u_rx*_comb u_rx*_pt u_rx*_tb strip_ u_cfg" \
 	  $(RECORD_PICTURE) > build/records/vfe_top_pictures.log 2>&1
 	@for picture in $(RECORD_PICTURES); do \
@@ -286,9 +300,9 @@ records:
 	  if [ $$size -gt 2000000 ]; then echo "records: $$picture is $$size bytes, over 2 MB (lower RECORD_WIDTH)"; exit 1; fi; \
 	  echo "records: $$picture $$size bytes"; \
 	done
-	$(call record_paths,vfe_branch,$(BRANCH_ECO)/6_final.odb,$(SRAM_SLOW_LIBS),$(SRAM_FAST_LIBS),build/records/vfe_branch/paths.txt)
+	$(call record_paths,vfe_branch,$(FINAL_BRANCH)/6_final.odb,$(SRAM_SLOW_LIBS),$(SRAM_FAST_LIBS),build/records/vfe_branch/paths.txt)
 	python3 scripts/path_excerpt.py build/records/vfe_branch/paths.txt vfe_branch 10 runs/vfe_branch_paths.txt
-	$(call record_paths,vfe_top,$(TOP_ECO)/6_final.odb,$(BRANCH_VIEWS)/vfe_branch_slow.lib,$(BRANCH_VIEWS)/vfe_branch_fast.lib,build/records/vfe_top/paths.txt)
+	$(call record_paths,vfe_top,$(FINAL_TOP)/6_final.odb,$(FINAL_VIEWS)/vfe_branch_slow.lib,$(FINAL_VIEWS)/vfe_branch_fast.lib,build/records/vfe_top/paths.txt)
 	python3 scripts/path_excerpt.py build/records/vfe_top/paths.txt vfe_top 10 runs/vfe_top_paths.txt
 	@for level in vfe_branch vfe_top; do grep "^ 1\. " runs/$${level}_paths.txt | sed "s/^ 1\./$$level: worst/"; done
 
@@ -298,17 +312,17 @@ views-top:
 
 # Sign-off of both levels from their ECO databases: the sign-off command at each level, then the
 # project's own checks. Every step runs, and the target fails at the end if any of them failed.
-TOP_FINAL_LEFS := $(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS) $(BRANCH_VIEWS)/vfe_branch.lef
-TOP_FINAL_CHECK = RULES_LEFS="$(TOP_FINAL_LEFS)" RULES_DEF=$(TOP_ECO)/6_final.def \
-	RULES_PARTITIONS="vfe_branch=$(BRANCH_ECO)/6_final.def" \
-	CHECK_LEFS="$(TOP_FINAL_LEFS)" CHECK_DEF=$(TOP_ECO)/6_final.def
+TOP_FINAL_LEFS := $(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS) $(FINAL_VIEWS)/vfe_branch.lef
+TOP_FINAL_CHECK = RULES_LEFS="$(TOP_FINAL_LEFS)" RULES_DEF=$(FINAL_TOP)/6_final.def \
+	RULES_PARTITIONS="vfe_branch=$(FINAL_BRANCH)/6_final.def" \
+	CHECK_LEFS="$(TOP_FINAL_LEFS)" CHECK_DEF=$(FINAL_TOP)/6_final.def
 
 # SIGNOFF_FLAGS passes options to both whole runs: the release is
 # make signoff SIGNOFF_FLAGS=--release. The record is written by runs of its own, since
 # the sign-off command refuses --record in a release run.
 SIGNOFF_FLAGS ?=
 
-signoff: eco-branch views-branch eco-top $(BRANCH)/3_6_place_repair.odb $(TOP)/3_6_place_repair.odb
+signoff: eco1-cases eco1-branch eco1-views-branch eco1-top $(BRANCH)/3_6_place_repair.odb $(TOP)/3_6_place_repair.odb
 	@status=0; \
 	run() { echo "== $$*"; "$$@" || { echo "signoff: FAILED: $$*"; status=1; }; }; \
 	run env $(BRANCH_FINAL_CHECK) $(OPENROAD) -exit -no_init scripts/check_rules.tcl; \
@@ -317,14 +331,15 @@ signoff: eco-branch views-branch eco-top $(BRANCH)/3_6_place_repair.odb $(TOP)/3
 	run env $(TOP_FINAL_CHECK) $(OPENROAD) -exit scripts/check_rails.tcl; \
 	run env $(BRANCH_CHECK) $(OPENROAD) -exit scripts/check_floorplan.tcl; \
 	run env $(TOP_CHECK) $(OPENROAD) -exit scripts/check_floorplan.tcl; \
-	run signoff run signoff/vfe_branch.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); \
+	run signoff run signoff/vfe_branch_eco1.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); \
 	run $(MAKE) handoff; \
-	run signoff run signoff/vfe_top.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); \
-	run python3 scripts/check_ir_split.py build/signoff/vfe_branch/report.json build/signoff/vfe_top/report.json; \
-	run $(MAKE) flat-timing; \
+	run signoff run signoff/vfe_top_eco1.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); \
+	run python3 scripts/check_ir_split.py build/signoff/vfe_branch_eco1/report.json build/signoff/vfe_top_eco1/report.json; \
+	run $(MAKE) flat-timing-eco1; \
 	run $(MAKE) scan-shift; \
 	run $(MAKE) xcheck; \
-	run $(MAKE) equivalence-branch equivalence-top; \
+	run $(MAKE) equivalence-eco1-branch equivalence-eco1-top; \
+	run $(MAKE) eco1-unit-tests; \
 	run $(MAKE) field-runs; \
 	exit $$status
 
@@ -383,11 +398,11 @@ ci:
 ci-layout:
 	$(MAKE) -j 1 ci-checks ci-branch ci-top
 
-ci-function:
-	signoff run signoff/vfe_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_top.function
-	signoff run signoff/vfe_branch.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_branch.function
+ci-function: eco1-cases
+	signoff run signoff/vfe_top_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_top.function
+	signoff run signoff/vfe_branch_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_branch.function
 
-ci-checks: xcheck flat-timing-negative unit-tests unit-negative
+ci-checks: xcheck flat-timing-negative eco1-unit-tests eco1-unit-negative
 	python3 tests/sincos/run.py
 	bash tests/cases/checks/negative.sh
 	sh tests/cases/checks/flow/run.sh
@@ -403,15 +418,17 @@ flow-check-top:
 	  --slow-libs "$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(BRANCH_VIEWS)/vfe_branch_slow.lib" \
 	  --fast-libs "$(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS) $(BRANCH_VIEWS)/vfe_branch_fast.lib" --log build/checks/flow/vfe_top.log
 
-ci-branch: check-branch eco-branch
-	signoff run signoff/vfe_branch.toml --early $(BRANCH)/3_6_place_repair.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_branch.early
+# Both levels through release 1.1's flow and then ECO 1, which ships. The flow check reads release
+# 1.1's flow, where the estimates it compares are made.
+ci-branch: check-branch eco-branch eco1-branch eco1-views-branch
+	signoff run signoff/vfe_branch_eco1.toml --early $(BRANCH)/3_6_place_repair.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_branch.early
 	$(MAKE) flow-check-branch
-	$(MAKE) equivalence-branch
+	$(MAKE) equivalence-eco1-branch
 
-ci-top: check-top eco-top
-	signoff run signoff/vfe_top.toml --early $(TOP)/3_6_place_repair.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_top.early
+ci-top: check-top eco-top eco1-top
+	signoff run signoff/vfe_top_eco1.toml --early $(TOP)/3_6_place_repair.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_top.early
 	$(MAKE) flow-check-top
-	$(MAKE) equivalence-top
+	$(MAKE) equivalence-eco1-top
 	$(MAKE) scan-shift scan-shift-negative
 
 # Hand-off views of the top for the chip, written from the final databases of both levels as they
@@ -421,14 +438,14 @@ include tools/handoff.mk
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_SAYS = Generated by make handoff
-HANDOFF_INPUTS := $(addprefix $(TOP_ECO)/6_final.,odb def gds) $(addprefix $(BRANCH_ECO)/6_final.,def gds) \
-	$(BRANCH_VIEWS)/vfe_branch.lef $(foreach corner,slow typ fast,$(BRANCH_VIEWS)/vfe_branch_$(corner).lib)
+HANDOFF_INPUTS := $(addprefix $(FINAL_TOP)/6_final.,odb def gds) $(addprefix $(FINAL_BRANCH)/6_final.,def gds) \
+	$(FINAL_VIEWS)/vfe_branch.lef $(foreach corner,slow typ fast,$(FINAL_VIEWS)/vfe_branch_$(corner).lib)
 HANDOFF_SCAN_LEFS := $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
 # $(call handoff_corner,CORNER): the model, parasitics and, at the slow corner, netlist and abstract.
 # The committed views name their generator in their first line in place of the writer's own.
 define handoff_corner
-	$(call handoff_views,vfe_top,$(TOP_ECO)/6_final.odb,$(HANDOFF_WORK)/vfe_top_views.sdc,$(1),$(HANDOFF_WORK)/$(1),$(HANDOFF_WORK)/vfe_top_$(1).lib,$(BRANCH_VIEWS)/vfe_branch_$(1).lib,$(if $(filter slow,$(1)),HANDOFF_NETLIST=$(HANDOFF)/vfe_top.v HANDOFF_LEF=$(HANDOFF_WORK)/vfe_top_raw.lef))
+	$(call handoff_views,vfe_top,$(FINAL_TOP)/6_final.odb,$(HANDOFF_WORK)/vfe_top_views.sdc,$(1),$(HANDOFF_WORK)/$(1),$(HANDOFF_WORK)/vfe_top_$(1).lib,$(FINAL_VIEWS)/vfe_branch_$(1).lib,$(if $(filter slow,$(1)),HANDOFF_NETLIST=$(HANDOFF)/vfe_top.v HANDOFF_LEF=$(HANDOFF_WORK)/vfe_top_raw.lef))
 	mv $(HANDOFF_WORK)/$(1)/extracted_$(1).spef $(HANDOFF)/vfe_top_$(1).spef
 	{ echo '/* $(HANDOFF_SAYS) (scripts/handoff_views.tcl) from the final database of vfe_top, $(1) corner */'; \
 	  grep -v '^/\* generated-by:' $(HANDOFF_WORK)/vfe_top_$(1).lib; } > $(HANDOFF)/vfe_top_$(1).lib
@@ -437,13 +454,13 @@ endef
 
 # $(call handoff_mode,MODE): the mode's SDC with the budgets' reference registers named at the slow corner
 define handoff_mode
-	$(call handoff_sdc,$(TOP_ECO)/6_final.odb,$(HANDOFF)/vfe_top_slow.spef,constraints/vfe_top_$(1).sdc,$(HANDOFF)/vfe_top_$(1).sdc,$(HANDOFF_WORK)/vfe_top_$(1)_expanded.sdc,$(HANDOFF_SAYS) (scripts/handoff_sdc.tcl) from constraints/vfe_top_$(1).sdc and the final database of vfe_top,$(BRANCH_VIEWS)/vfe_branch_slow.lib)
+	$(call handoff_sdc,$(FINAL_TOP)/6_final.odb,$(HANDOFF)/vfe_top_slow.spef,constraints/vfe_top_$(1).sdc,$(HANDOFF)/vfe_top_$(1).sdc,$(HANDOFF_WORK)/vfe_top_$(1)_expanded.sdc,$(HANDOFF_SAYS) (scripts/handoff_sdc.tcl) from constraints/vfe_top_$(1).sdc and the final database of vfe_top,$(FINAL_VIEWS)/vfe_branch_slow.lib)
 
 endef
 
 # $(call handoff_corner_timing,CORNER): port figures of the block and of its model in the functional
 # mode, and of the scan ports in the shift mode, which the model can only give as the functional mode has them
-HANDOFF_BLOCK_LIBS = $(STDCELL_LIB_$(1)) $(SRAM_LIBS_$(1)) $(BRANCH_VIEWS)/vfe_branch_$(1).lib
+HANDOFF_BLOCK_LIBS = $(STDCELL_LIB_$(1)) $(SRAM_LIBS_$(1)) $(FINAL_VIEWS)/vfe_branch_$(1).lib
 define handoff_corner_timing
 	$(call handoff_timing,$(call HANDOFF_BLOCK_LIBS,$(1)),$(HANDOFF)/vfe_top.v,vfe_top,constraints/vfe_top_func.sdc,$(HANDOFF_WORK)/$(1)/block.txt,$(HANDOFF)/vfe_top_$(1).spef)
 	$(call handoff_timing,$(HANDOFF_WORK)/vfe_top_$(1).lib,$(HANDOFF_WORK)/wrapper.v,handoff_wrapper,constraints/vfe_top_func.sdc,$(HANDOFF_WORK)/$(1)/model.txt)
@@ -457,7 +474,7 @@ handoff:
 	@for file in $(HANDOFF_INPUTS); do \
 	  [ -f $$file ] || { echo "handoff: cannot run: missing $$file"; exit 2; }; done
 	@rm -rf $(HANDOFF_WORK) && mkdir -p $(HANDOFF_WORK)
-	ln -sf $(CURDIR)/$(TOP_ECO)/6_final.gds $(HANDOFF)/vfe_top.gds
+	ln -sf $(CURDIR)/$(FINAL_TOP)/6_final.gds $(HANDOFF)/vfe_top.gds
 
 	# timing models, parasitics, netlist and abstract, a session for each corner
 	# The models are written without the hold exception of the raw resets, so they carry the removal
@@ -498,8 +515,8 @@ handoff:
 	} > $(HANDOFF)/vfe_top_clocks.csv
 
 	# the abstract's open Metal5 tracks against the layout's free ones
-	ABSTRACT_LEF=$(HANDOFF)/vfe_top.lef CHECK_LEFS="$(TOP_FINAL_LEFS)" CHECK_DEF=$(TOP_ECO)/6_final.def \
-	  CHECK_PARTITIONS="vfe_branch=$(BRANCH_ECO)/6_final.def" \
+	ABSTRACT_LEF=$(HANDOFF)/vfe_top.lef CHECK_LEFS="$(TOP_FINAL_LEFS)" CHECK_DEF=$(FINAL_TOP)/6_final.def \
+	  CHECK_PARTITIONS="vfe_branch=$(FINAL_BRANCH)/6_final.def" \
 	  $(OPENROAD) -exit -no_init scripts/check_abstract.tcl > $(HANDOFF)/check_abstract.txt 2>&1 \
 	  || echo check_abstract >> $(HANDOFF_WORK)/failed
 	@grep "^check_abstract\|^RULE" $(HANDOFF)/check_abstract.txt
@@ -515,12 +532,12 @@ handoff:
 	@grep -h "^RULE\|^check_rules: [PF]" $(HANDOFF)/rules_vfe_branch.txt $(HANDOFF)/rules_vfe_top.txt
 
 	# pin table and scan description
-	python3 tests/scan/trace_chains.py --def $(BRANCH_ECO)/6_final.def $(addprefix --lef ,$(HANDOFF_SCAN_LEFS)) \
+	python3 tests/scan/trace_chains.py --def $(FINAL_BRANCH)/6_final.def $(addprefix --lef ,$(HANDOFF_SCAN_LEFS)) \
 	  --json $(HANDOFF_WORK)/chains_vfe_branch.json --package $(HANDOFF_WORK)/scan_vfe_branch.sv > $(HANDOFF_WORK)/chains_vfe_branch.log
-	python3 tests/scan/trace_chains.py --def $(TOP_ECO)/6_final.def $(addprefix --lef ,$(HANDOFF_SCAN_LEFS)) \
+	python3 tests/scan/trace_chains.py --def $(FINAL_TOP)/6_final.def $(addprefix --lef ,$(HANDOFF_SCAN_LEFS)) \
 	  --partition vfe_branch=$(HANDOFF_WORK)/chains_vfe_branch.json \
 	  --json $(HANDOFF_WORK)/chains_vfe_top.json --package $(HANDOFF_WORK)/scan_vfe_top.sv > $(HANDOFF_WORK)/chains_vfe_top.log
-	python3 scripts/handoff_tables.py --def $(TOP_ECO)/6_final.def --sdc $(HANDOFF_WORK)/vfe_top_func_expanded.sdc \
+	python3 scripts/handoff_tables.py --def $(FINAL_TOP)/6_final.def --sdc $(HANDOFF_WORK)/vfe_top_func_expanded.sdc \
 	  --chains $(HANDOFF_WORK)/chains_vfe_top.json --pins $(HANDOFF)/vfe_top_pins.csv --pins-rst $(HANDOFF)/vfe_top_pins.rst \
 	  --scan $(HANDOFF)/vfe_top_scan.csv --scan-rst $(HANDOFF)/vfe_top_scan.rst \
 	  --header "$(HANDOFF_SAYS) (scripts/handoff_tables.py) from the final DEF and SDC of vfe_top"
@@ -530,4 +547,12 @@ handoff:
 	  echo "handoff: FAILED: $$(tr '\n' ' ' < $(HANDOFF_WORK)/failed)(reports in $(HANDOFF))"; exit 1; fi
 	@echo "handoff: PASS, the checks of the views read zero"
 
+# ECO 1 of the top reads the partition's ECO 1 layout and views.
+ECO1_BRANCH_VIEWS := $(FINAL_VIEWS)
+ECO1_BRANCH_FINAL := $(FINAL_BRANCH)
+$(FINAL_BRANCH)/6_final.def $(FINAL_BRANCH)/6_final.odb $(FINAL_BRANCH)/6_final.v: $(FINAL_BRANCH)/6_final.gds ;
+$(foreach corner,slow typ fast,$(FINAL_VIEWS)/vfe_branch_$(corner).lib): $(FINAL_VIEWS)/vfe_branch.lef ;
+$(FINAL_TOP)/6_final.def $(FINAL_TOP)/6_final.odb $(FINAL_TOP)/6_final.v: $(FINAL_TOP)/6_final.gds ;
+xcheck-branch xcheck-top: $(ECO1_SRC)/applied
+$(FIELD_DIR)/obj/bench: $(ECO1_SRC)/applied
 include tools/eco1_top.mk
