@@ -19,7 +19,7 @@ diff -ruN -x __pycache__ a/tests/unit/README b/tests/unit/README
  What each bench covers
  
  sincos (sincos_gen against model/pilot.py sincos)
-@@ -23,14 +28,39 @@
+@@ -23,14 +28,46 @@
      exactly 14 cycles after it, and the magnitude must hold 11 and the angle 10 more cycles. A reset in
      mid-iteration must give no result.
  
@@ -34,66 +34,76 @@ diff -ruN -x __pycache__ a/tests/unit/README b/tests/unit/README
      and two resets. The model must have the stated latencies (output 8, step 10 cycles after the
      completing input), and every output must follow an input by exactly 8 cycles.
  
-+    Two longer closed-loop runs of 54 and 56 segments (2-segment fields, 100 to 200 ppm, one each way)
-+    take the gear through its mode changes on the stream: the first alignment and the switch, a lock
-+    lost before and after the switch with the stand-in silent for one field before it aligns again,
-+    writes of the held gains and of other gains on both gain sets, a reset while tracking, a step load
-+    and a re-close after 2,000 cycles open, each followed by a pull-in on the programmed gains, and
-+    programmed gains of (15, 13) and (9, 14) while tracking. Each tracking stretch lasts 6 to 13
-+    segments.
++    Two longer closed-loop runs of 80 and 74 segments (2-segment fields, 100 to 200 ppm, one each way)
++    take the gear through its mode changes on the stream. A pull-in start comes as a window without a
++    peak, which the stand-in reports in place of an alignment, or as an acquisition start at a random
++    cycle or in the cycle of an alignment. The runs cover the first alignment and the switch, missed
++    windows before the switch and two in a row after it, an acquisition start before the switch and
++    one after it with the stand-in silent for 10 fields, so that the wait holds over about 40 errors,
++    writes of the held gains and of other gains on both gain sets and during a wait, a reset while
++    tracking, a step load and a re-close after 2,000 cycles open, each followed by a pull-in on the
++    programmed gains, and programmed gains of (15, 13) and (9, 14) while tracking.
 +
 +    A denser section then names position 0 in an alignment every four symbols, so that an error comes
 +    every two symbols, and holds the gear at the n-th error after the previous hold: n is 0 to 40,
 +    mostly 30 to 34, and the hold falls in the error's own cycle, the cycle before it or up to 5 after.
-+    A hold is lock_lost for 1 to 3 cycles, a step load, the loop open for 1 to 40 cycles or a reset.
-+    Gain writes fall next to errors, with the held value, gain_p 15 and gain_i 12 to 15 among them.
-+    The file ends with a dead antenna (loop closed, never aligned) under lost locks, loads and gain
-+    writes.
++    A hold is a pull-in start, a step load, the loop open for 1 to 40 cycles or a reset. After a pull-in
++    start the wait stays open over 0 to 120 errors: every alignment in it comes with a pull-in start of
++    its own, further starts fall at random, loads and resets fall now and then, and the next alignment
++    without a start ends it. Gain writes fall next to errors, with the held value, gain_p 15 and gain_i
++    12 to 15 among them, and the field length and the nominal step change now and then. The file ends
++    with a dead antenna (loop closed, never aligned) under pull-in starts, loads and gain writes.
 +
-+    The bench also keeps its own count of the errors since the last hold (a cycle with the integrator
-+    loaded or lock_lost high, or a reset). The first 32 errors must take the programmed gains, and
-+    every later one gain_p + 1 and gain_i + 3, at most 15. An error in the cycle of a hold still takes
-+    the gear from before it, because the gear is a register. The bench fails unless the file reached
-+    at least 50 switches, 10 tracking gears cleared by a lost lock, 10 by a load and 3 by a reset, 20
-+    holds within one error of the switch, 20 errors on saturated tracking gains, an error in the cycle
-+    of a hold while tracking and a run of 16 errors on the tracking gains.
++    The bench also keeps its own count of the errors since the last hold, and its own copy of the wait
++    from pull_in_start and align_valid (set by a start, cleared by the next alignment, and a start in
++    the same cycle wins). A hold is a cycle with the integrator loaded, a pull-in start or an open wait,
++    and a reset clears both. The first 32 errors after a hold must take the programmed gains, every
++    later one gain_p + 1 and gain_i + 3, at most 15, and an error in a hold's own cycle the programmed
++    gains. The bench fails unless the file reached at least 50 switches, 10 tracking gears cleared by
++    a pull-in start, 10 by a load and 3 by a reset, 20 holds within one error of the switch, 5 errors
++    in a hold's cycle while tracking, 20 errors on saturated tracking gains, a run of 16 errors on the
++    tracking gains, 20 waits ended by an alignment, 10 starts in an open wait and 10 in the cycle of an
++    alignment, 5 waits over more than 32 errors and one over more than 32 errors after its last start.
 +
  tracker (phase_tracker against the PhaseTracker model)
      Combined samples every 6 cycles, 5 or 7 at a slip, in bursts with pauses, each 8 cycles after its
      read strobe, weight requests raised in any cycle and held until granted, errors in any cycle, the
-@@ -70,6 +100,17 @@
-                 window (no RTL assertion fired in either)
-     timing      m3 without its bypass, so at a spacing of 4 the next output reads the old m3: wrong
-                 samples from the first output
-+
-+On the RTL of ECO 1 the timing bench also failed on each of four breaks of the gear, by the model
+@@ -78,6 +115,18 @@
+ beats lc's, which no field-sync or noise window gave, so the correlator bench needed its two-path runs to
+ see an operand that was not held.
+ 
++On the RTL of ECO 1 the timing bench also failed on each of seven breaks of the gear, by the model
 +comparison and by its own count:
 +
-+    the count compared with 30       tracking gains from the 32nd error, first at the first switch
-+                                     of the stream (126 errors from the bench's own count)
-+    lock_lost ignored                tracking gains kept after the lock lost on the stream (2,352)
-+    a hold leaves the gear           the count cleared but the tracking gains kept (4,755, and the
-+                                     RTL assertion on the gear fired)
-+    gain_i + 3 not saturated         gain_i 13 wraps to 0 on the tracking gains, first at the
-+                                     programmed (15, 13) on the stream (91)
-     tracker     the grant looking only at the present cycle: grants next to combined samples, and wrong
-                 weight cosines and equalizer samples from the generator's collisions
-     weight      the tie given to the receiver served last: the request goes to the wrong tracker
-@@ -87,3 +128,10 @@
++    the count compared with 30       tracking gains from the 32nd error
++    pull_in_wait never set           the count runs from the pull-in start, so the switch comes early
++                                     after every wait that held over an error
++    align_valid does not end a wait  the gear stays on the programmed gains after the first start
++    an alignment wins over a start   a start in the cycle of an alignment opens no wait
++    a hold's own cycle not held      an error in the cycle of a start or load takes the tracking gains
++    a hold leaves the gear           the count cleared but the tracking gains kept
++    gain_i + 3 not saturated         gain_i 13 wraps to 0 on the tracking gains
++
+ What is not covered
+ 
+ The benches stop at each unit's pins. The wiring in the partition and the top (the read strobe reaching
+@@ -87,3 +136,12 @@
  read-backs during an open window. The weight bench's tracker stand-ins wait 0 to 3 cycles in a
  pattern of their own, not the trackers' one. The generator's stage claimants are seen only through wrong
  results here; the RTL's own assertions count them.
 +
-+The gear's lock_lost comes from the branch's lock register and the correlator's lock, which the unit
-+bench does not see, so a lost lock here may last more than a cycle and a found lock is only the next
-+alignment. A write of TIMING_GAIN reaches the unit as its gain inputs, so a write of the held value
-+shows as no change at all. Scan shift of the count and the gear flop is left to the scan checks.
-+Every reset in mid-stream is followed by 4 cycles without an input, because the assertion on m2 in
-+farrow_weights looks 3 cycles back, into the reset, and fires on an earlier input.
++The gear's pull_in_start comes from the correlator's window result and the acquisition starts, which
++the unit bench does not see, so here a window without a peak is a one-cycle pulse where the stand-in
++would have aligned, and the stand-in's fields are 2 segments long, so that a wait on the stream spans 4
++errors for each field it lasts. A write of TIMING_GAIN reaches the unit as its gain inputs, so a write
++of the held value shows as no change at all. Scan shift of the count, the wait and the gear flop is
++left to the scan checks. Every reset in mid-stream is followed by 4 cycles without an input, because
++the assertion on m2 in farrow_weights looks 3 cycles back, into the reset, and fires on an earlier
++input.
 diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
 --- a/tests/unit/gen_vectors.py
 +++ b/tests/unit/gen_vectors.py
-@@ -121,34 +121,80 @@
+@@ -121,34 +121,110 @@
                           f"{int(magnitude[index]):05x} {int(angle[index]):04x}\n")
  
  
@@ -102,12 +112,12 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
  
  TIMING_FIELDS = ("rot_valid", "rot_i", "rot_q", "loop_closed", "gain_p", "gain_i", "rate_load",
 -                 "rate_nominal", "field_segments", "align_valid", "align_seq")
-+                 "rate_nominal", "field_segments", "align_valid", "align_seq", "lock_lost")
++                 "rate_nominal", "field_segments", "align_valid", "align_seq", "pull_in_start")
  
  TIMING_DEFAULTS = dict(rot_valid=0, rot_i=0, rot_q=0, loop_closed=1, gain_p=timing.RESET_GAIN_P,
                         gain_i=timing.RESET_GAIN_I, rate_load=0, rate_nominal=timing.RATE_NOMINAL,
 -                       field_segments=timing.RESET_FIELD_SEGMENTS, align_valid=0, align_seq=0)
-+                       field_segments=timing.RESET_FIELD_SEGMENTS, align_valid=0, align_seq=0, lock_lost=0)
++                       field_segments=timing.RESET_FIELD_SEGMENTS, align_valid=0, align_seq=0, pull_in_start=0)
 +
 +# gear shift: errors on the programmed gains after a hold, and the tracking offsets
 +GEAR_SWITCH_ERRORS = 32
@@ -130,10 +140,21 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
          self.handle = handle
          self.loop = timing.TimingLoop()
          self.lines = 0
-+        # errors since the last hold of the gear, as the plan counts them
++        # errors since the last hold of the gear and the open wait, as the plan counts them
 +        self.count = 0
-+        self.reached = dict(switches=0, tracking_errors=0, lock_clears=0, load_clears=0, reset_clears=0,
-+                            saturated=0, hold_errors=0)
++        self.waiting = False
++        self.wait_errors = 0
++        self.since_start = 0
++        self.reached = dict(switches=0, tracking_errors=0, saturated=0, start_clears=0, load_clears=0,
++                            reset_clears=0, hold_errors=0, starts=0, starts_in_wait=0, starts_on_alignment=0,
++                            waits_ended=0, long_waits=0, longest_wait=0, most_after_start=0)
++
++    def end_wait(self):
++        reached = self.reached
++        reached["long_waits"] += self.wait_errors > GEAR_SWITCH_ERRORS
++        reached["longest_wait"] = max(reached["longest_wait"], self.wait_errors)
++        reached["most_after_start"] = max(reached["most_after_start"], self.since_start)
++        self.waiting = False
  
      def reset(self, cycles):
          for _ in range(cycles):
@@ -143,6 +164,8 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
              self.lines += 1
 +        if self.loop.tracking_gains:
 +            self.reached["reset_clears"] += 1
++        if self.waiting:
++            self.end_wait()
          self.loop = timing.TimingLoop()
 +        self.count = 0
  
@@ -150,37 +173,54 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
          inputs = dict(TIMING_DEFAULTS, **changes)
 -        out = self.loop.clock(**inputs)
 +        loop = self.loop
++        reached = self.reached
 +        error = loop.cycle in loop.errors
++        start = bool(inputs["pull_in_start"])
++        align = bool(inputs["align_valid"])
 +        load = not (loop.aligned and inputs["loop_closed"]) or bool(inputs["rate_load"])
-+        hold = load or bool(inputs["lock_lost"])
++        hold = load or start or self.waiting
 +        tracking = loop.tracking_gains
 +        gains = (inputs["gain_p"], inputs["gain_i"])
-+        if tracking:
++        if tracking and not hold:
 +            gains = tracking_gains(*gains)
 +        out = loop.clock(**inputs)
 +
-+        # the plan's count, beside the model's own
++        # the plan's count and wait, beside the model's own
 +        if error and tracking:
-+            self.reached["tracking_errors"] += 1
-+            if max(inputs["gain_p"] + GEAR_OFFSETS[0], inputs["gain_i"] + GEAR_OFFSETS[1]) > 15:
-+                self.reached["saturated"] += 1
 +            if hold:
-+                self.reached["hold_errors"] += 1
++                reached["hold_errors"] += 1
++            else:
++                reached["switches"] += self.count == GEAR_SWITCH_ERRORS
++                reached["tracking_errors"] += 1
++                if max(inputs["gain_p"] + GEAR_OFFSETS[0], inputs["gain_i"] + GEAR_OFFSETS[1]) > 15:
++                    reached["saturated"] += 1
 +        if hold:
 +            if tracking:
-+                self.reached["lock_clears" if not load else "load_clears"] += 1
++                reached["load_clears" if load else "start_clears"] += 1
 +            self.count = 0
 +        elif error:
 +            self.count += 1
-+        if loop.tracking_gains and not tracking:
-+            self.reached["switches"] += 1
-+        if loop.tracking_gains != (self.count >= GEAR_SWITCH_ERRORS):
++        if self.waiting and error:
++            self.wait_errors += 1
++            self.since_start += 1
++        if start:
++            reached["starts"] += 1
++            reached["starts_in_wait"] += self.waiting
++            reached["starts_on_alignment"] += align
++            if not self.waiting:
++                self.wait_errors = 0
++            self.waiting = True
++            self.since_start = 0
++        elif align and self.waiting:
++            reached["waits_ended"] += 1
++            self.end_wait()
++        if loop.tracking_gains != (self.count >= GEAR_SWITCH_ERRORS) or loop.pull_in_wait != self.waiting:
 +            raise SystemExit(f"gen_vectors: the model's gear differs from the plan's count at cycle {loop.cycle}")
 +
          values = [inputs[name] for name in TIMING_FIELDS]
          values[1] &= 0xFFF
          values[2] &= 0xFFF
-@@ -159,29 +205,41 @@
+@@ -159,29 +235,46 @@
              result = [1, record["i"] & 0x7FFF, record["q"] & 0x7FFF, record["ontime"], record["seq"],
                        record["pos"], record["seg"]]
          result += [int(out["tracking"]), out["rate_now"]]
@@ -197,8 +237,10 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
 -    stand-in, plus gain changes and loads of the step written in the middle of the run."""
 +    stand-in, plus gain changes and loads of the step written in the middle of the run. With events
 +    (segment: [(action, value, gear)]) these come at the given segments instead, and each checks that
-+    the gear is the one the schedule expects: gains (p, i), lock lost for value cycles with the
-+    stand-in silent for that many fields, a step load, the loop open for value cycles, or a reset."""
++    the gear is the one the schedule expects: gains (p, i), value windows without a peak in place of
++    the next alignments, an acquisition start at a random cycle of the segment or in the cycle of the
++    next alignment with the stand-in silent for value fields after it, a step load, the loop open for
++    value cycles, or a reset."""
      symbols = timing.vsb_symbols(segments + 1, field_segments, 1, nrng)
      symbols = np.concatenate([np.zeros(timing.PULSE_SPAN), symbols, np.zeros(timing.PULSE_SPAN)])
      rot_i, rot_q, symbol_time = timing.vsb_samples(symbols, ppm, rng.random(), 0.15, timing.LEVEL, nrng)
@@ -216,8 +258,11 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
      nearest = None
      align_at = None
      align_seq = 0
++    missed_at = None
++    misses = 0
 +    silent_fields = 0
-+    lock_left = 0
++    acquire = None
++    acquire_on_alignment = None
 +    open_left = 0
      cycle = 0
      sample = 0
@@ -226,7 +271,7 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
      while sample < count:
          wait -= 1
          valid = int(wait == 0)
-@@ -189,14 +247,39 @@
+@@ -189,14 +282,53 @@
          inputs = dict(settings, rot_valid=valid, rot_i=int(rot_i[sample]) if valid else 0,
                        rot_q=int(rot_q[sample]) if valid else 0, align_valid=align,
                        align_seq=align_seq if align else 0)
@@ -255,9 +300,12 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
 +            if action == "gains":
 +                settings["gain_p"], settings["gain_i"] = value
 +                inputs.update(gain_p=value[0], gain_i=value[1])
-+            elif action == "lock":
-+                lock_left = value
-+                silent_fields = value
++            elif action == "miss":
++                misses = value
++            elif action == "acquire":
++                acquire = (cycle + rng.randint(0, 3 * timing.SEGMENT * 4), value)
++            elif action == "acquire_aligned":
++                acquire_on_alignment = value
 +            elif action == "load":
 +                inputs["rate_load"] = 1
 +            elif action == "open":
@@ -265,16 +313,27 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
 +            elif action == "reset":
 +                run.reset(value)
 +                wait = max(wait, 5)
-+        if lock_left:
-+            inputs["lock_lost"] = 1
-+            lock_left -= 1
++
++        # pull-in starts: a window result without a peak, or an acquisition start
++        if missed_at == cycle:
++            inputs["pull_in_start"] = 1
++            missed_at = None
++        if acquire is not None and acquire[0] == cycle:
++            inputs["pull_in_start"] = 1
++            silent_fields = acquire[1]
++            acquire = None
++        if align and acquire_on_alignment is not None:
++            inputs["pull_in_start"] = 1
++            silent_fields = acquire_on_alignment
++            acquire_on_alignment = None
++
 +        if open_left:
 +            inputs["loop_closed"] = 0
 +            open_left -= 1
          out = run.clock(**inputs)
          if align:
              align_at = None
-@@ -204,18 +287,110 @@
+@@ -204,18 +336,139 @@
              sample += 1
              wait = gaps[sample]
          record = out["t2"]
@@ -299,7 +358,10 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
 +                if error < 0.75 and (nearest is None or error < nearest[1]):
 +                    nearest = (record["seq"], error)
 +                if position > start + 400 and nearest is not None:
-+                    if silent_fields:
++                    if misses:
++                        misses -= 1
++                        missed_at = cycle + 3
++                    elif silent_fields:
 +                        silent_fields -= 1
 +                    else:
 +                        align_at = cycle + 3
@@ -307,7 +369,7 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
 +                    nearest = None
 +                    next_field += 1
          cycle += 1
-+    if schedule:
++    if schedule or acquire is not None or acquire_on_alignment is not None:
 +        raise SystemExit("gen_vectors: the run ended before its last event")
 +    if errors:
 +        print(f"timing: {ppm:+.0f} ppm, on-time error on the tracking gains from the reset gains "
@@ -319,15 +381,19 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
 +    counter again whenever the transition sample after position 2 has been issued, naming the symbol
 +    after next as position 0, so that errors come two in four symbols. Each trial holds the gear at
 +    the n-th error since the last hold (n from 0 to 40, mostly about 32), in the error's cycle, the
-+    cycle before it or a few after, by a lost lock of 1 to 3 cycles, a step load, the loop open for
-+    1 to 40 cycles or a reset. Gain writes fall next to errors, with values that saturate. Without
-+    alignment (a dead antenna) the holds come at any time."""
-+    settings = dict(loop_closed=1, gain_p=timing.RESET_GAIN_P, gain_i=timing.RESET_GAIN_I)
++    cycle before it or a few after, by a pull-in start, a step load, the loop open for 1 to 40 cycles
++    or a reset. A pull-in start keeps the wait open over 0 to 120 errors, in which every alignment
++    comes with a pull-in start of its own and further starts fall at random, and the next alignment
++    alone ends it. Gain writes fall next to errors, with values that saturate, and the field length
++    and the nominal step change now and then. Without alignment (a dead antenna) the holds come at any
++    time and the wait never ends."""
++    settings = dict(loop_closed=1, gain_p=timing.RESET_GAIN_P, gain_i=timing.RESET_GAIN_I,
++                    field_segments=timing.RESET_FIELD_SEGMENTS, rate_nominal=timing.RATE_NOMINAL)
 +    plan = None
 +    due = None
 +    gain_due = None
-+    lock_left = 0
 +    open_left = 0
++    wait_left = None
 +    wait = 4
 +    for _ in range(cycles):
 +        loop = run.loop
@@ -335,12 +401,12 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
 +        scheduled = sorted(c for c in loop.errors if c >= t)
 +
 +        # the next hold
-+        if plan is None and not lock_left and not open_left:
++        if plan is None and wait_left is None and not open_left:
 +            wanted = rng.choice([0, 1, 2, 16, 30, 31, 31, 32, 32, 32, 32, 33, 33, 34, 40, rng.randint(0, 40)])
 +            if not aligned:
 +                wanted = 0
 +            plan = (wanted, rng.choice([-1, 0, 0, 1, 1, 2, 5]),
-+                    rng.choice(["lock", "lock", "lock", "lock", "load", "load", "open", "open", "reset"]))
++                    rng.choice(["start", "start", "start", "start", "load", "load", "open", "open", "reset"]))
 +            due = t + rng.randint(1, 40 if aligned else 400) if wanted == 0 else None
 +        if plan is not None and due is None:
 +            ahead = plan[0] - run.count
@@ -349,7 +415,7 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
 +            elif len(scheduled) >= ahead:
 +                due = max(t, scheduled[ahead - 1] + plan[1])
 +
-+        # gain writes next to an error
++        # gain writes next to an error, and other writes
 +        if gain_due is None and scheduled and rng.random() < 0.01:
 +            gain_due = max(t, scheduled[0] + rng.choice([-1, 0, 1]))
 +        elif gain_due is None and not aligned and rng.random() < 0.002:
@@ -361,6 +427,10 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
 +            settings["gain_p"], settings["gain_i"] = rng.choice([
 +                (settings["gain_p"], settings["gain_i"]), (low_p, low_i), (15, low_i), (low_p, 12), (low_p, 13),
 +                (low_p, 14), (low_p, 15), (14, 15), (15, 15)])
++        if rng.random() < 0.0005:
++            settings["field_segments"] = rng.choice([timing.RESET_FIELD_SEGMENTS, rng.randint(1, 12)])
++        if rng.random() < 0.0005:
++            settings["rate_nominal"] = int(timing.RATE_NOMINAL * (1.0 + rng.uniform(-200e-6, 200e-6)))
 +
 +        inputs = dict(settings)
 +        wait -= 1
@@ -370,6 +440,22 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
 +            inputs.update(rot_valid=1, rot_i=rng.randint(-level, level), rot_q=rng.randint(-level, level))
 +        if aligned and loop.target is None and (not loop.aligned or (loop.pos == 2 and loop.half == 0)):
 +            inputs.update(align_valid=1, align_seq=(loop.seq + 2) & timing.SEQ_MASK)
++            if wait_left is not None:
++                if wait_left > 0:
++                    inputs["pull_in_start"] = 1
++                else:
++                    wait_left = None
++        if wait_left is not None and rng.random() < 0.002:
++            inputs["pull_in_start"] = 1
++
++        # holds inside an open wait
++        if wait_left is not None and rng.random() < 0.0003:
++            inputs["rate_load"] = 1
++        if wait_left is not None and rng.random() < 0.0001:
++            wait_left = None
++            run.reset(rng.randint(1, 3))
++            wait = max(wait, 5)
++            continue
 +
 +        if due == t:
 +            kind = plan[2]
@@ -378,25 +464,27 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
 +            if kind == "reset":
 +                # The weights' assertion looks 3 cycles back, into the reset, so the next input waits.
 +                run.reset(rng.randint(1, 3))
++                wait_left = None
 +                wait = max(wait, 5)
 +                continue
-+            if kind == "lock":
-+                lock_left = rng.choice([1, 1, 1, 2, 3])
++            if kind == "start":
++                inputs["pull_in_start"] = 1
++                if aligned:
++                    wait_left = rng.choice([0, 0, 1, 2, 5, 16, 31, 32, 33, 40, 70, 100, rng.randint(0, 120)])
 +            elif kind == "load":
 +                inputs["rate_load"] = 1
 +            else:
 +                open_left = rng.choice([1, 2, 5, 40])
-+        if lock_left:
-+            inputs["lock_lost"] = 1
-+            lock_left -= 1
 +        if open_left:
 +            inputs["loop_closed"] = 0
 +            open_left -= 1
++        if wait_left and t in loop.errors:
++            wait_left -= 1
 +        run.clock(**inputs)
  
  
  def timing_open(run, rng, count, wide):
-@@ -242,6 +417,8 @@
+@@ -242,6 +495,8 @@
      if (timing.OUTPUT_LATENCY, timing.LOOP_LATENCY) != (TIMING_OUTPUT_LATENCY, TIMING_LOOP_LATENCY):
          raise SystemExit(f"gen_vectors: the model's timing loop latencies ({timing.OUTPUT_LATENCY}, "
                           f"{timing.LOOP_LATENCY}) differ from the stated ones")
@@ -405,37 +493,47 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
      rng = random.Random(seed)
      nrng = np.random.default_rng(seed)
      body = out + ".body"
-@@ -257,9 +434,39 @@
+@@ -257,9 +512,49 @@
          for _ in range(5):
              run.clock()
          timing_closed(run, rng, nrng, rng.uniform(-200, 200), 6, 2, 4)
 +
-+        # gear shift on a stream: lock lost before and after the switch and found a field later, gain
-+        # writes on both gear sets and a reset while tracking; then a step load and a re-close with
-+        # acquisition between them, and gains that saturate
++        # Gear shift on a stream, with 2-segment fields, so that an alignment comes every 4 errors.
++        # First a missed window and an acquisition start before the switch, gain writes on both gear
++        # sets and in a wait, then an acquisition start after the switch with the stand-in silent for
++        # 10 fields, so that the wait holds over about 40 errors, and a reset while tracking.
 +        ppm = rng.choice([-1, 1]) * rng.uniform(100, 200)
 +        held = (timing.RESET_GAIN_P, timing.RESET_GAIN_I)
 +        run.reset(3)
-+        timing_closed(run, rng, nrng, ppm, 54, 2, None, jitter=(4, 5, 1), events={
++        timing_closed(run, rng, nrng, ppm, 80, 2, None, jitter=(4, 5, 1), events={
 +            3: [("gains", held, False)],
-+            5: [("lock", 1, False)],
++            5: [("miss", 1, False)],
 +            7: [("gains", (8, 10), False)],
 +            9: [("gains", held, False)],
-+            25: [("gains", (8, 10), True)],
-+            27: [("gains", (8, 10), True)],
-+            29: [("gains", held, True)],
-+            33: [("lock", 1, True)],
-+            51: [("reset", 3, True)]})
++            11: [("acquire", 0, False)],
++            15: [("gains", held, False)],
++            31: [("gains", (8, 10), True)],
++            33: [("gains", (8, 10), True)],
++            35: [("gains", held, True)],
++            37: [("acquire", 10, True)],
++            45: [("gains", (8, 10), False)],
++            47: [("gains", held, False)],
++            77: [("reset", 3, True)]})
++
++        # a step load and a re-close, two missed windows while tracking, an acquisition start in the
++        # cycle of an alignment, and gains that saturate
 +        run.reset(2)
-+        timing_closed(run, rng, nrng, -ppm, 56, 2, 4, events={
++        timing_closed(run, rng, nrng, -ppm, 74, 2, 4, events={
 +            19: [("load", 1, True)],
 +            27: [("open", 2000, False)],
-+            50: [("gains", (15, 13), True)],
-+            52: [("gains", (timing.RESET_GAIN_P, 14), True)]})
++            45: [("miss", 2, True)],
++            51: [("acquire_aligned", 0, False)],
++            69: [("gains", (15, 13), True)],
++            71: [("gains", (timing.RESET_GAIN_P, 14), True)]})
 +
 +        # every count, and a dead antenna
 +        run.reset(2)
-+        timing_gear(run, rng, 60 * count)
++        timing_gear(run, rng, 120 * count)
 +        run.reset(2)
 +        timing_gear(run, rng, 5 * count, aligned=False)
          lines = run.lines
@@ -466,7 +564,7 @@ diff -ruN -x __pycache__ a/tests/unit/negative.py b/tests/unit/negative.py
  # bench, RTL file, text, its broken form, what the break does
  BREAKS = [
      ("sincos", "rtl/common/sincos_gen.sv",
-@@ -22,6 +28,19 @@
+@@ -22,6 +28,31 @@
      ("timing", "rtl/branch/farrow_weights.sv",
       "assign m3_new = cube_valid ? weight : m3;", "assign m3_new = m3;",
       "m3 read from its register only, which is loaded too late for the next input at a spacing of 4"),
@@ -474,8 +572,20 @@ diff -ruN -x __pycache__ a/tests/unit/negative.py b/tests/unit/negative.py
 +     "if (switch_count == 5'(SWITCH_ERRORS - 1))", "if (switch_count == 5'(SWITCH_ERRORS - 2))",
 +     "the count compared with 30, so the tracking gains start at the 32nd error"),
 +    ("timing", "rtl/branch/timing_loop.sv",
-+     "assign gear_hold = integ_load | lock_lost;", "assign gear_hold = integ_load;",
-+     "a lost lock ignored, so the gear holds only on integrator loads"),
++     "pull_in_wait <= 1'b1;", "pull_in_wait <= 1'b0;",
++     "pull_in_wait never set, so the count runs from the pull-in start and not from the next alignment"),
++    ("timing", "rtl/branch/timing_loop.sv",
++     "    end else if (align_valid) begin\n      pull_in_wait <= 1'b0;\n    end\n", "    end\n",
++     "align_valid does not end the wait, so the gear holds until the next reset"),
++    ("timing", "rtl/branch/timing_loop.sv",
++     "    end else if (pull_in_start) begin\n      pull_in_wait <= 1'b1;\n    end else if (align_valid) begin\n"
++     "      pull_in_wait <= 1'b0;\n",
++     "    end else if (align_valid) begin\n      pull_in_wait <= 1'b0;\n    end else if (pull_in_start) begin\n"
++     "      pull_in_wait <= 1'b1;\n",
++     "an alignment wins over a pull-in start in the same cycle, so that start opens no wait"),
++    ("timing", "rtl/branch/timing_loop.sv",
++     "assign tracking_now = tracking_gains & ~gear_hold;", "assign tracking_now = tracking_gains;",
++     "the tracking offsets kept on an error in the cycle of a hold"),
 +    ("timing", "rtl/branch/timing_loop.sv",
 +     "end else if (gear_hold) begin\n      switch_count <= '0;\n      tracking_gains <= 1'b0;\n",
 +     "end else if (gear_hold) begin\n      switch_count <= '0;\n",
@@ -486,7 +596,7 @@ diff -ruN -x __pycache__ a/tests/unit/negative.py b/tests/unit/negative.py
      ("tracker", "rtl/top/phase_tracker.sv",
       "assign cophase_grant = cophase_request & ~claimed;", "assign cophase_grant = cophase_request & ~comb_start;",
       "the grant looks only at the present cycle, as before the folded generator"),
-@@ -34,23 +53,27 @@
+@@ -34,23 +65,27 @@
  def main():
      only = sys.argv[1:]
      failures = 0
@@ -517,7 +627,7 @@ diff -ruN -x __pycache__ a/tests/unit/negative.py b/tests/unit/negative.py
          verdict = [line for line in run.stdout.splitlines() if line.startswith(f"unit {bench}:")]
          caught = run.returncode != 0 and verdict and "FAIL" in verdict[-1]
          # the bench's own verdict and first complaint, apart from the RTL's assertions
-@@ -59,8 +82,11 @@
+@@ -59,8 +94,11 @@
          verdict = next((line for line in lines if line.startswith("UNIT ")), "no bench verdict")
          first = next((line for line in lines if line.startswith(f"{bench}: cycle")), "")
          asserted = sum(1 for line in lines if line.startswith("ERROR"))
@@ -542,11 +652,11 @@ diff -ruN -x __pycache__ a/tests/unit/timing_tb.sv b/tests/unit/timing_tb.sv
    logic [3:0]         gain_p = '0;
    logic [3:0]         gain_i = '0;
    logic               rate_load = 1'b0;
-+  logic               lock_lost = 1'b0;
++  logic               pull_in_start = 1'b0;
    logic [23:0]        rate_nominal = '0;
    logic [9:0]         field_segments = '0;
    logic               align_valid = 1'b0;
-@@ -28,33 +29,61 @@
+@@ -28,33 +29,78 @@
  
    timing_loop dut (.*);
  
@@ -562,24 +672,41 @@ diff -ruN -x __pycache__ a/tests/unit/timing_tb.sv b/tests/unit/timing_tb.sv
    int     samples = 0;
    int     updates = 0;
  
-+  // gear seen by the bench alone: errors since the last hold, and what was reached
++  // gear seen by the bench alone: errors since the last hold, the open wait, and what was reached
 +  int     since_hold = 0;
++  logic   waiting = 1'b0;
++  int     wait_errors = 0;
++  int     after_start = 0;
 +  int     switches = 0;
 +  int     tracking_errors = 0;
 +  int     longest_tracking = 0;
 +  int     tracking_run = 0;
 +  int     saturated = 0;
-+  int     lock_clears = 0;
++  int     start_clears = 0;
 +  int     load_clears = 0;
 +  int     reset_clears = 0;
 +  int     near_switch_holds = 0;
 +  int     hold_cycle_errors = 0;
++  int     starts_in_wait = 0;
++  int     starts_on_alignment = 0;
++  int     waits_ended = 0;
++  int     long_waits = 0;
++  int     longest_wait = 0;
++  int     most_after_start = 0;
++  int     switch_errors = 0;
 +
    task automatic fail(input string text);
      errors++;
      if (errors <= 20) $display("timing: cycle %0d: %s", cycle, text);
    endtask
  
++  task automatic close_wait();
++    if (wait_errors > switch_errors) long_waits++;
++    if (wait_errors > longest_wait) longest_wait = wait_errors;
++    if (after_start > most_after_start) most_after_start = after_start;
++    waiting = 1'b0;
++  endtask
++
 +  function automatic logic [3:0] plus_saturated(input logic [3:0] gain, input int offset);
 +    return gain + offset > 15 ? 4'd15 : 4'(gain + offset);
 +  endfunction
@@ -596,11 +723,11 @@ diff -ruN -x __pycache__ a/tests/unit/timing_tb.sv b/tests/unit/timing_tb.sv
 +    int    want [13];
      logic [23:0] last_rate;
      int    latency;
-+    int    switch_errors;
      logic [31:0] inputs_before;
 +    logic [3:0]  gear_p;
 +    logic [3:0]  gear_i;
 +    logic        hold;
++    logic        on_tracking;
  
      if (!$value$plusargs("vectors=%s", path)) $fatal(1, "timing: no +vectors=FILE");
      file = $fopen(path, "r");
@@ -611,7 +738,7 @@ diff -ruN -x __pycache__ a/tests/unit/timing_tb.sv b/tests/unit/timing_tb.sv
  
      @(negedge core_clk);
      repeat (3) @(negedge core_clk);
-@@ -62,10 +91,11 @@
+@@ -62,10 +108,11 @@
      inputs_before = '0;
  
      for (int record = 0; record < count; record++) begin
@@ -626,15 +753,15 @@ diff -ruN -x __pycache__ a/tests/unit/timing_tb.sv b/tests/unit/timing_tb.sv
          $fatal(1, "timing: short vector file at record %0d", record);
        end
  
-@@ -82,6 +112,7 @@
+@@ -82,6 +129,7 @@
        field_segments = in_fields[8][9:0];
        align_valid = in_fields[9][0];
        align_seq = in_fields[10][11:0];
-+      lock_lost = in_fields[11][0];
++      pull_in_start = in_fields[11][0];
        #1;
  
        // this cycle's outputs
-@@ -109,14 +140,72 @@
+@@ -109,14 +157,95 @@
          last_rate = rate_now;
        end
  
@@ -653,39 +780,58 @@ diff -ruN -x __pycache__ a/tests/unit/timing_tb.sv b/tests/unit/timing_tb.sv
 +      end
 +
 +      // The gear on the bench's own count: the programmed gains for the first switch_errors errors
-+      // after a hold, the tracking gains from the next one. An error in the hold's own cycle still
-+      // takes the gear from before the hold, which is registered.
++      // after a hold, the tracking gains from the next one, and the programmed gains on every error in
++      // a hold's cycle. A hold is a cycle with the integrator loaded, a pull-in start or an open wait.
 +      if (kind == 1) begin
 +        if (since_hold >= switch_errors) reset_clears++;
++        if (waiting) close_wait();
 +        since_hold = 0;
 +        tracking_run = 0;
 +      end else if (!$isunknown({filter_err_valid, filter_load})) begin
-+        hold = filter_load | lock_lost;
++        hold = filter_load | pull_in_start | waiting;
 +        if (filter_err_valid) begin
-+          gear_p = since_hold >= switch_errors ? plus_saturated(gain_p, 1) : gain_p;
-+          gear_i = since_hold >= switch_errors ? plus_saturated(gain_i, 3) : gain_i;
++          on_tracking = !hold && since_hold >= switch_errors;
++          gear_p = on_tracking ? plus_saturated(gain_p, 1) : gain_p;
++          gear_i = on_tracking ? plus_saturated(gain_i, 3) : gain_i;
 +          if (filter_gain_p !== gear_p || filter_gain_i !== gear_i) begin
 +            gear_errors++;
-+            fail($sformatf("gear: error %0d after the last hold on gains %0d %0d, not %0d %0d", since_hold + 1,
-+                           filter_gain_p, filter_gain_i, gear_p, gear_i));
++            fail($sformatf("gear: error %0d after the last hold%s on gains %0d %0d, not %0d %0d", since_hold + 1,
++                           hold ? ", in a hold" : "", filter_gain_p, filter_gain_i, gear_p, gear_i));
 +          end
-+          if (since_hold == switch_errors) switches++;
-+          if (since_hold >= switch_errors) begin
++          if (on_tracking) begin
++            if (since_hold == switch_errors) switches++;
 +            tracking_errors++;
 +            tracking_run++;
 +            if (tracking_run > longest_tracking) longest_tracking = tracking_run;
 +            if (gain_p == 15 || gain_i >= 13) saturated++;
-+            if (hold) hold_cycle_errors++;
++          end else if (hold && since_hold >= switch_errors) begin
++            hold_cycle_errors++;
++          end
++          if (waiting) begin
++            wait_errors++;
++            after_start++;
 +          end
 +        end
 +        if (hold) begin
 +          if (since_hold >= switch_errors - 1 && since_hold <= switch_errors + 1) near_switch_holds++;
 +          if (since_hold >= switch_errors && filter_load) load_clears++;
-+          if (since_hold >= switch_errors && !filter_load) lock_clears++;
++          if (since_hold >= switch_errors && !filter_load) start_clears++;
 +          since_hold = 0;
 +          tracking_run = 0;
 +        end else if (filter_err_valid) begin
 +          since_hold++;
++        end
++
++        // the wait: opened by a pull-in start, closed by the next alignment, and a start wins
++        if (pull_in_start) begin
++          if (waiting) starts_in_wait++;
++          else wait_errors = 0;
++          if (align_valid) starts_on_alignment++;
++          waiting = 1'b1;
++          after_start = 0;
++        end else if (align_valid && waiting) begin
++          waits_ended++;
++          close_wait();
 +        end
 +      end
 +
@@ -697,14 +843,18 @@ diff -ruN -x __pycache__ a/tests/unit/timing_tb.sv b/tests/unit/timing_tb.sv
      if (samples == 0 || updates < 10) fail($sformatf("too little checked: %0d samples, %0d step changes", samples, updates));
 -    if (errors == 0) $display("UNIT timing_loop PASS %0d samples, %0d step changes", samples, updates);
 -    else $display("UNIT timing_loop FAIL %0d errors, %0d samples", errors, samples);
-+    if (switches < 50 || longest_tracking < 16 || saturated < 20 || lock_clears < 10 || load_clears < 10
-+        || reset_clears < 3 || near_switch_holds < 20 || hold_cycle_errors == 0)
-+      fail($sformatf("too little of the gear reached: %0d switches, %0d clears by a lost lock, %0d by a load, %0d by a reset, %0d holds next to the switch, %0d errors in a hold's cycle, %0d saturated errors, longest run on the tracking gains %0d errors",
-+                     switches, lock_clears, load_clears, reset_clears, near_switch_holds, hold_cycle_errors, saturated, longest_tracking));
++    if (switches < 50 || longest_tracking < 16 || saturated < 20 || start_clears < 10 || load_clears < 10
++        || reset_clears < 3 || near_switch_holds < 20 || hold_cycle_errors < 5 || waits_ended < 20
++        || starts_in_wait < 10 || starts_on_alignment < 10 || long_waits < 5 || most_after_start <= switch_errors)
++      fail($sformatf("too little of the gear reached: %0d switches, %0d clears by a pull-in start, %0d by a load, %0d by a reset, %0d holds next to the switch, %0d errors in a hold's cycle, %0d saturated errors, longest run on the tracking gains %0d errors, %0d waits ended by an alignment, %0d starts in a wait, %0d with an alignment, %0d waits over more than %0d errors, at most %0d errors after a wait's last start",
++                     switches, start_clears, load_clears, reset_clears, near_switch_holds, hold_cycle_errors, saturated,
++                     longest_tracking, waits_ended, starts_in_wait, starts_on_alignment, long_waits, switch_errors,
++                     most_after_start));
 +    if (errors == 0)
-+      $display("UNIT timing_loop PASS %0d samples, %0d step changes, %0d switches, %0d errors on the tracking gains (%0d saturated, longest run %0d), gear cleared by %0d lost locks, %0d loads, %0d resets, %0d holds next to the switch, %0d errors in a hold's cycle",
-+               samples, updates, switches, tracking_errors, saturated, longest_tracking, lock_clears, load_clears,
-+               reset_clears, near_switch_holds, hold_cycle_errors);
++      $display("UNIT timing_loop PASS %0d samples, %0d step changes, %0d switches, %0d errors on the tracking gains (%0d saturated, longest run %0d), gear cleared by %0d pull-in starts, %0d loads, %0d resets, %0d holds next to the switch, %0d errors in a hold's cycle, %0d waits ended (%0d over more than %0d errors, longest %0d, at most %0d after the last start), %0d starts in a wait, %0d with an alignment",
++               samples, updates, switches, tracking_errors, saturated, longest_tracking, start_clears, load_clears,
++               reset_clears, near_switch_holds, hold_cycle_errors, waits_ended, long_waits, switch_errors, longest_wait,
++               most_after_start, starts_in_wait, starts_on_alignment);
 +    else $display("UNIT timing_loop FAIL %0d errors (%0d from the gear count), %0d samples", errors, gear_errors, samples);
      $finish;
    end
