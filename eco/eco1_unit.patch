@@ -521,15 +521,15 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
 +            77: [("reset", 3, True)]})
 +
 +        # a step load and a re-close, two missed windows while tracking, an acquisition start in the
-+        # cycle of an alignment, and gains that saturate
++        # cycle of the alignment that would have ended their wait, and gains that saturate
 +        run.reset(2)
 +        timing_closed(run, rng, nrng, -ppm, 74, 2, 4, events={
 +            19: [("load", 1, True)],
 +            27: [("open", 2000, False)],
 +            45: [("miss", 2, True)],
-+            51: [("acquire_aligned", 0, False)],
-+            69: [("gains", (15, 13), True)],
-+            71: [("gains", (timing.RESET_GAIN_P, 14), True)]})
++            49: [("acquire_aligned", 0, False)],
++            70: [("gains", (15, 13), True)],
++            72: [("gains", (timing.RESET_GAIN_P, 14), True)]})
 +
 +        # every count, and a dead antenna
 +        run.reset(2)
