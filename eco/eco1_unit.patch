@@ -34,7 +34,7 @@ diff -ruN -x __pycache__ a/tests/unit/README b/tests/unit/README
      and two resets. The model must have the stated latencies (output 8, step 10 cycles after the
      completing input), and every output must follow an input by exactly 8 cycles.
  
-+    Two longer closed-loop runs of 80 and 74 segments (2-segment fields, 100 to 200 ppm, one each way)
++    Two longer closed-loop runs of 80 segments each (2-segment fields, 100 to 200 ppm, one each way)
 +    take the gear through its mode changes on the stream. A pull-in start comes as a window without a
 +    peak, which the stand-in reports in place of an alignment, or as an acquisition start at a random
 +    cycle or in the cycle of an alignment. The runs cover the first alignment and the switch, missed
@@ -523,7 +523,7 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
 +        # a step load and a re-close, two missed windows while tracking, an acquisition start in the
 +        # cycle of the alignment that would have ended their wait, and gains that saturate
 +        run.reset(2)
-+        timing_closed(run, rng, nrng, -ppm, 74, 2, 4, events={
++        timing_closed(run, rng, nrng, -ppm, 80, 2, 4, events={
 +            19: [("load", 1, True)],
 +            27: [("open", 2000, False)],
 +            45: [("miss", 2, True)],
@@ -761,7 +761,7 @@ diff -ruN -x __pycache__ a/tests/unit/timing_tb.sv b/tests/unit/timing_tb.sv
        #1;
  
        // this cycle's outputs
-@@ -109,14 +157,95 @@
+@@ -109,14 +157,96 @@
          last_rate = rate_now;
        end
  
@@ -795,8 +795,9 @@ diff -ruN -x __pycache__ a/tests/unit/timing_tb.sv b/tests/unit/timing_tb.sv
 +          gear_i = on_tracking ? plus_saturated(gain_i, 3) : gain_i;
 +          if (filter_gain_p !== gear_p || filter_gain_i !== gear_i) begin
 +            gear_errors++;
-+            fail($sformatf("gear: error %0d after the last hold%s on gains %0d %0d, not %0d %0d", since_hold + 1,
-+                           hold ? ", in a hold" : "", filter_gain_p, filter_gain_i, gear_p, gear_i));
++            fail($sformatf("gear: %s on gains %0d %0d, not %0d %0d",
++                           hold ? "error in a hold" : $sformatf("error %0d after the last hold", since_hold + 1),
++                           filter_gain_p, filter_gain_i, gear_p, gear_i));
 +          end
 +          if (on_tracking) begin
 +            if (since_hold == switch_errors) switches++;
