@@ -412,6 +412,17 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `mutants-4 <mutants-4.rst>`_
+     - both
+     - open survivors of release 1.1's draw: top 105 proved by parts (correlator within 24 cycles,
+       branch within 28, bus time-out never taken); branch 107 and 102 proved on an SRAM read-timing
+       model with a shadow of the mutated bank; four more stay open, 97 out of the bench's reach
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `retimed-1 <retimed-1.rst>`_
      - both
      - sign-off ``rtl`` check without ``[[retimed]]``, then with the entries narrowed to the 148 and 90
@@ -555,6 +566,40 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `level48-1 <level48-1.rst>`_
+     - both
+     - the raised residual at 48 units is the pilot loop's turn, 3.3 degrees rms at 32 units and 4.7 at
+       48, since its gain follows the level; 48 units' clipping at 32 units changes nothing (0.238
+       against 0.230), no stage of the datapath saturates, and shifts (7, 14) leave only the two blocks
+       of the timing excursion at 48 units
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `eco1-branch-1 <eco1-branch-1.rst>`_
+     - vfe_branch
+     - ECO 1 (the timing loop's gear shift) edited into release 1.1's routed branch: 145 cells added,
+       none moved; equal to the patched RTL
+     - +0.256 (sign-off)
+     - 0.00
+     - +0.050 (sign-off)
+     - n/a
+     - 0
+     - 1,137,469 (die)
+   * - `flat-hold-1 <flat-hold-1.rst>`_
+     - vfe_top
+     - ECO 1 of the top (``make eco1-top``): the 54 equalizer port registers clocked at the mean
+       arrival through the hierarchy by 10 delay cells and buffers on their leaves, 6 hold cells;
+       flat timing passes (hold +0.034 ns at the fast corner, skew 0.665 ns); sign-off's timing and
+       layout checks pass
+     - +0.382 (sign-off), +0.228 (flat)
+     - 0.00
+     - +0.094 (sign-off), +0.034 (flat)
+     - n/a
+     - 0
+     - 6,365,104 (die)
 
 Pictures and path records
 -------------------------

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -13,8 +14,12 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 # Each proof reads the RTL files, a copy of one of them with the edits applied, and a wrapper that
 # holds the assumptions and the assertion. The copy either holds the mutant as a module of another
 # name (the wrapper compares both) or keeps the original logic beside a shadow of the mutated
-# register. "bad" names the edits, of the wrapper or the copy, that break one assumption or add an
-# observable change, after which the proof must fail.
+# register. A proof with no copy shows a bound that another proof assumes, and "formal" lists the
+# modules that stand in for RTL with that bound as their assumption. "bad" names the edits, of the
+# wrapper or the copy, that break one assumption or add an observable change, after which the proof
+# must fail. A "hierarchical" wrapper reads signals inside the copies and is read with the RTL, whose
+# concurrent assertions are dropped for it, and runs on a free clock so that the clock gates are
+# modelled.
 PROOFS = {
     "ted_first": dict(
         survivor="top 26",
@@ -118,13 +123,74 @@ endmodule""")],
         wrapper="lost_reset_wrap.sv",
         bad=[("    if (core_rst_n) begin\n      assert (!shadow_differs);", "    if (1'b1) begin\n      assert (!shadow_differs);")],
     ),
+    "regbus_corr": dict(
+        survivor="top 105 (1)",
+        rtl=["rtl/common/vfe_pkg.sv", "rtl/common/vector_cordic.sv", "rtl/common/clock_gate.sv",
+             "rtl/common/sram_256x32.sv", "rtl/branch/corr_parity.sv", "rtl/branch/fs_correlator.sv",
+             "tests/mutants/chain_free.sv", "tests/mutants/macro_stubs.sv"],
+        wrapper="regbus_corr_wrap.sv",
+        bad=[("assume (!(ontime && recent != 7'd0));", "assume (!(ontime && recent[0]));")],
+    ),
+    "regbus_branch": dict(
+        survivor="top 105 (2)",
+        rtl=["rtl/common/vfe_pkg.sv", "rtl/common/clock_gate.sv", "rtl/common/pi_filter.sv",
+             "rtl/common/sincos_gen.sv", "rtl/common/sram_256x32.sv", "rtl/common/sram_512x64.sv",
+             "rtl/common/vector_cordic.sv", "rtl/branch/branch_regs.sv", "rtl/branch/corr_chain.sv",
+             "rtl/branch/corr_parity.sv", "rtl/branch/delay_buffer.sv", "rtl/branch/farrow_interpolator.sv",
+             "rtl/branch/farrow_weights.sv", "rtl/branch/pilot_loop.sv", "rtl/branch/pilot_rotator.sv",
+             "rtl/branch/symbol_counter.sv", "rtl/branch/ted_segment_sync.sv", "rtl/branch/timing_loop.sv",
+             "rtl/branch/timing_multiplier.sv", "rtl/branch/vfe_branch.sv", "tests/mutants/macro_stubs.sv"],
+        formal=["tests/mutants/corr_answer_bound.sv"],
+        wrapper="regbus_branch_wrap.sv",
+        bad=[("localparam int ANSWER_LIMIT = 28;", "localparam int ANSWER_LIMIT = 27;")],
+    ),
+    "regbus_master": dict(
+        survivor="top 105 (3)",
+        rtl=["rtl/common/sync_bit.sv", "rtl/top/top_regs.sv", "rtl/top/regbus_master.sv"],
+        copy="rtl/top/regbus_master.sv",
+        edits=[("module regbus_master (", "module regbus_master_mutant ("),
+               ("if (reply_valid || wait_count == LAST_WAIT) begin", "if (reply_valid) begin")],
+        wrapper="regbus_master_wrap.sv",
+        zero_start=True,
+        bad=[("localparam int BRANCH_LIMIT = 28;", "localparam int BRANCH_LIMIT = 66;")],
+    ),
+    "readback_bank": dict(
+        survivor="branch 107",
+        rtl=["rtl/common/vfe_pkg.sv", "rtl/common/vector_cordic.sv", "rtl/common/clock_gate.sv",
+             "rtl/common/sram_256x32.sv", "rtl/branch/corr_parity.sv", "rtl/branch/fs_correlator.sv",
+             "tests/mutants/chain_free.sv"],
+        formal=["tests/mutants/sram_formal.sv"],
+        wrapper="readback_bank_wrap.sv",
+        hierarchical=True,
+        zero_start=True,
+        bad=[("|| (u_corr.readback_flight[3] && !u_corr.readback_addr[1]);", "|| u_corr.readback_flight[3];")],
+    ),
+    "write_capture": dict(
+        survivor="branch 102",
+        rtl=["rtl/common/vfe_pkg.sv", "rtl/common/vector_cordic.sv", "rtl/common/clock_gate.sv",
+             "rtl/common/sram_256x32.sv", "rtl/branch/corr_parity.sv", "rtl/branch/fs_correlator.sv",
+             "tests/mutants/chain_free.sv"],
+        formal=["tests/mutants/sram_formal.sv"],
+        wrapper="write_capture_wrap.sv",
+        hierarchical=True,
+        zero_start=True,
+        bad=[(".enable(shadow_capture_due)", ".enable(shadow_read_done)")],
+    ),
 }
+
+
+def strip_assertions(path):
+    """Drop the RTL's concurrent assertions, which the front end cannot read with the wrapper's."""
+    text = open(path).read()
+    text = re.sub(r"\n\s*assert property \(.*?\n?\s*else \$error\([^;]*\);", "\n", text, flags=re.S)
+    with open(path, "w") as out:
+        out.write(text)
 
 
 def build(name, proof, folder, bad):
     os.makedirs(folder, exist_ok=True)
-    text = open(os.path.join(ROOT, proof["copy"])).read()
-    for old, new in proof["edits"]:
+    text = open(os.path.join(ROOT, proof["copy"])).read() if "copy" in proof else ""
+    for old, new in proof.get("edits", []):
         if old == "endmodule":
             at = text.rindex(old)
             text = text[:at] + new + text[at + len(old):]
@@ -140,19 +206,39 @@ def build(name, proof, folder, bad):
                 assert text.count(old) == 1, (name, old)
                 text = text.replace(old, new)
 
-    with open(os.path.join(folder, "copy.sv"), "w") as out:
-        out.write(text)
+    copies = []
+    if text:
+        copies = ["copy.sv"]
+        with open(os.path.join(folder, "copy.sv"), "w") as out:
+            out.write(text)
     with open(os.path.join(folder, "wrap.sv"), "w") as out:
         out.write(wrapper)
 
+    # Modules with assumptions of their own are read before the RTL, which instantiates them.
     names = []
     for path in proof["rtl"]:
         shutil.copy(os.path.join(ROOT, path), folder)
         names.append(os.path.basename(path))
-    lines = ["[options]", "mode prove", "", "[engines]", "abc pdr", "", "[script]",
-             "read_slang --ignore-assertions " + " ".join(names + ["copy.sv"]),
-             "read_verilog -sv -formal wrap.sv",
-             "prep -top wrap", "setundef -undriven -anyseq", "", "[files]"] + names + ["copy.sv", "wrap.sv"]
+        if proof.get("hierarchical"):
+            strip_assertions(os.path.join(folder, names[-1]))
+    if proof.get("hierarchical") and copies:
+        strip_assertions(os.path.join(folder, "copy.sv"))
+    formal = []
+    for path in proof.get("formal", []):
+        shutil.copy(os.path.join(ROOT, path), folder)
+        formal.append(os.path.basename(path))
+    script = ["read_verilog -sv -formal " + name for name in formal]
+    if proof.get("hierarchical"):
+        script += ["read_slang --top wrap " + " ".join(names + copies + ["wrap.sv"])]
+    else:
+        script += ["read_slang --ignore-assertions " + " ".join(names + copies),
+                   "read_verilog -sv -formal wrap.sv"]
+    script += ["prep -top wrap", "setundef -undriven -anyseq"]
+    if proof.get("zero_start"):
+        script.append("setundef -init -zero")
+    options = ["mode prove"] + (["multiclock on"] if proof.get("hierarchical") else [])
+    lines = ["[options]"] + options + ["", "[engines]", "abc pdr", "", "[script]"] + script + [
+        "", "[files]"] + formal + names + copies + ["wrap.sv"]
     with open(os.path.join(folder, "proof.sby"), "w") as out:
         out.write("\n".join(lines) + "\n")
 
