@@ -19,7 +19,7 @@ diff -ruN -x __pycache__ a/tests/unit/README b/tests/unit/README
  What each bench covers
  
  sincos (sincos_gen against model/pilot.py sincos)
-@@ -23,14 +28,46 @@
+@@ -23,14 +28,47 @@
      exactly 14 cycles after it, and the magnitude must hold 11 and the angle 10 more cycles. A reset in
      mid-iteration must give no result.
  
@@ -57,18 +57,19 @@ diff -ruN -x __pycache__ a/tests/unit/README b/tests/unit/README
 +    The bench also keeps its own count of the errors since the last hold, and its own copy of the wait
 +    from pull_in_start and align_valid (set by a start, cleared by the next alignment, and a start in
 +    the same cycle wins). A hold is a cycle with the integrator loaded, a pull-in start or an open wait,
-+    and a reset clears both. The first 32 errors after a hold must take the programmed gains, every
-+    later one gain_p + 1 and gain_i + 3, at most 15, and an error in a hold's own cycle the programmed
-+    gains. The bench fails unless the file reached at least 50 switches, 10 tracking gears cleared by
-+    a pull-in start, 10 by a load and 3 by a reset, 20 holds within one error of the switch, 5 errors
-+    in a hold's cycle while tracking, 20 errors on saturated tracking gains, a run of 16 errors on the
-+    tracking gains, 20 waits ended by an alignment, 10 starts in an open wait and 10 in the cycle of an
-+    alignment, 5 waits over more than 32 errors and one over more than 32 errors after its last start.
++    and a reset clears both. The first 32 errors after a hold must take the programmed gains, and
++    every later one gain_p + 1 and gain_i + 3, at most 15. An error in a hold's own cycle still takes
++    the gear from before it, because the gains follow the gear register alone. The bench fails unless
++    the file reached at least 50 switches, 10 tracking gears cleared by a pull-in start, 10 by a load
++    and 3 by a reset, 20 holds within one error of the switch, 5 errors in a hold's cycle while
++    tracking, 20 errors on saturated tracking gains, a run of 16 errors on the tracking gains, 20 waits
++    ended by an alignment, 10 starts in an open wait and 10 in the cycle of an alignment, 5 waits over
++    more than 32 errors and one over more than 32 errors after its last start.
 +
  tracker (phase_tracker against the PhaseTracker model)
      Combined samples every 6 cycles, 5 or 7 at a slip, in bursts with pauses, each 8 cycles after its
      read strobe, weight requests raised in any cycle and held until granted, errors in any cycle, the
-@@ -78,6 +115,18 @@
+@@ -78,6 +116,18 @@
  beats lc's, which no field-sync or noise window gave, so the correlator bench needed its two-path runs to
  see an operand that was not held.
  
@@ -80,14 +81,14 @@ diff -ruN -x __pycache__ a/tests/unit/README b/tests/unit/README
 +                                     after every wait that held over an error
 +    align_valid does not end a wait  the gear stays on the programmed gains after the first start
 +    an alignment wins over a start   a start in the cycle of an alignment opens no wait
-+    a hold's own cycle not held      an error in the cycle of a start or load takes the tracking gains
++    the hold in gain_p's selection   an error in a hold's own cycle takes the programmed gain_p
 +    a hold leaves the gear           the count cleared but the tracking gains kept
 +    gain_i + 3 not saturated         gain_i 13 wraps to 0 on the tracking gains
 +
  What is not covered
  
  The benches stop at each unit's pins. The wiring in the partition and the top (the read strobe reaching
-@@ -87,3 +136,12 @@
+@@ -87,3 +137,12 @@
  read-backs during an open window. The weight bench's tracker stand-ins wait 0 to 3 cycles in a
  pattern of their own, not the trackers' one. The generator's stage claimants are seen only through wrong
  results here; the RTL's own assertions count them.
@@ -103,7 +104,7 @@ diff -ruN -x __pycache__ a/tests/unit/README b/tests/unit/README
 diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
 --- a/tests/unit/gen_vectors.py
 +++ b/tests/unit/gen_vectors.py
-@@ -121,34 +121,110 @@
+@@ -121,34 +121,109 @@
                           f"{int(magnitude[index]):05x} {int(angle[index]):04x}\n")
  
  
@@ -181,19 +182,18 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
 +        hold = load or start or self.waiting
 +        tracking = loop.tracking_gains
 +        gains = (inputs["gain_p"], inputs["gain_i"])
-+        if tracking and not hold:
++        if tracking:
 +            gains = tracking_gains(*gains)
 +        out = loop.clock(**inputs)
 +
 +        # the plan's count and wait, beside the model's own
 +        if error and tracking:
++            reached["switches"] += self.count == GEAR_SWITCH_ERRORS
++            reached["tracking_errors"] += 1
++            if max(inputs["gain_p"] + GEAR_OFFSETS[0], inputs["gain_i"] + GEAR_OFFSETS[1]) > 15:
++                reached["saturated"] += 1
 +            if hold:
 +                reached["hold_errors"] += 1
-+            else:
-+                reached["switches"] += self.count == GEAR_SWITCH_ERRORS
-+                reached["tracking_errors"] += 1
-+                if max(inputs["gain_p"] + GEAR_OFFSETS[0], inputs["gain_i"] + GEAR_OFFSETS[1]) > 15:
-+                    reached["saturated"] += 1
 +        if hold:
 +            if tracking:
 +                reached["load_clears" if load else "start_clears"] += 1
@@ -220,7 +220,7 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
          values = [inputs[name] for name in TIMING_FIELDS]
          values[1] &= 0xFFF
          values[2] &= 0xFFF
-@@ -159,29 +235,46 @@
+@@ -159,29 +234,46 @@
              result = [1, record["i"] & 0x7FFF, record["q"] & 0x7FFF, record["ontime"], record["seq"],
                        record["pos"], record["seg"]]
          result += [int(out["tracking"]), out["rate_now"]]
@@ -271,7 +271,7 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
      while sample < count:
          wait -= 1
          valid = int(wait == 0)
-@@ -189,14 +282,53 @@
+@@ -189,14 +281,53 @@
          inputs = dict(settings, rot_valid=valid, rot_i=int(rot_i[sample]) if valid else 0,
                        rot_q=int(rot_q[sample]) if valid else 0, align_valid=align,
                        align_seq=align_seq if align else 0)
@@ -333,7 +333,7 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
          out = run.clock(**inputs)
          if align:
              align_at = None
-@@ -204,18 +336,139 @@
+@@ -204,18 +335,139 @@
              sample += 1
              wait = gaps[sample]
          record = out["t2"]
@@ -484,7 +484,7 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
  
  
  def timing_open(run, rng, count, wide):
-@@ -242,6 +495,8 @@
+@@ -242,6 +494,8 @@
      if (timing.OUTPUT_LATENCY, timing.LOOP_LATENCY) != (TIMING_OUTPUT_LATENCY, TIMING_LOOP_LATENCY):
          raise SystemExit(f"gen_vectors: the model's timing loop latencies ({timing.OUTPUT_LATENCY}, "
                           f"{timing.LOOP_LATENCY}) differ from the stated ones")
@@ -493,7 +493,7 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
      rng = random.Random(seed)
      nrng = np.random.default_rng(seed)
      body = out + ".body"
-@@ -257,9 +512,49 @@
+@@ -257,9 +511,49 @@
          for _ in range(5):
              run.clock()
          timing_closed(run, rng, nrng, rng.uniform(-200, 200), 6, 2, 4)
@@ -584,8 +584,8 @@ diff -ruN -x __pycache__ a/tests/unit/negative.py b/tests/unit/negative.py
 +     "      pull_in_wait <= 1'b1;\n",
 +     "an alignment wins over a pull-in start in the same cycle, so that start opens no wait"),
 +    ("timing", "rtl/branch/timing_loop.sv",
-+     "assign tracking_now = tracking_gains & ~gear_hold;", "assign tracking_now = tracking_gains;",
-+     "the tracking offsets kept on an error in the cycle of a hold"),
++     "assign filter_gain_p = !tracking_gains ? gain_p", "assign filter_gain_p = !(tracking_gains & ~gear_hold) ? gain_p",
++     "the hold taken into gain_p's selection, so an error in a hold's own cycle takes the programmed gain_p"),
 +    ("timing", "rtl/branch/timing_loop.sv",
 +     "end else if (gear_hold) begin\n      switch_count <= '0;\n      tracking_gains <= 1'b0;\n",
 +     "end else if (gear_hold) begin\n      switch_count <= '0;\n",
@@ -761,7 +761,7 @@ diff -ruN -x __pycache__ a/tests/unit/timing_tb.sv b/tests/unit/timing_tb.sv
        #1;
  
        // this cycle's outputs
-@@ -109,14 +157,96 @@
+@@ -109,14 +157,95 @@
          last_rate = rate_now;
        end
  
@@ -780,8 +780,9 @@ diff -ruN -x __pycache__ a/tests/unit/timing_tb.sv b/tests/unit/timing_tb.sv
 +      end
 +
 +      // The gear on the bench's own count: the programmed gains for the first switch_errors errors
-+      // after a hold, the tracking gains from the next one, and the programmed gains on every error in
-+      // a hold's cycle. A hold is a cycle with the integrator loaded, a pull-in start or an open wait.
++      // after a hold, the tracking gains from the next one. A hold is a cycle with the integrator
++      // loaded, a pull-in start or an open wait. An error in the hold's own cycle still takes the gear
++      // from before it, because the gains follow the gear register alone.
 +      if (kind == 1) begin
 +        if (since_hold >= switch_errors) reset_clears++;
 +        if (waiting) close_wait();
@@ -790,14 +791,13 @@ diff -ruN -x __pycache__ a/tests/unit/timing_tb.sv b/tests/unit/timing_tb.sv
 +      end else if (!$isunknown({filter_err_valid, filter_load})) begin
 +        hold = filter_load | pull_in_start | waiting;
 +        if (filter_err_valid) begin
-+          on_tracking = !hold && since_hold >= switch_errors;
++          on_tracking = since_hold >= switch_errors;
 +          gear_p = on_tracking ? plus_saturated(gain_p, 1) : gain_p;
 +          gear_i = on_tracking ? plus_saturated(gain_i, 3) : gain_i;
 +          if (filter_gain_p !== gear_p || filter_gain_i !== gear_i) begin
 +            gear_errors++;
-+            fail($sformatf("gear: %s on gains %0d %0d, not %0d %0d",
-+                           hold ? "error in a hold" : $sformatf("error %0d after the last hold", since_hold + 1),
-+                           filter_gain_p, filter_gain_i, gear_p, gear_i));
++            fail($sformatf("gear: error %0d after the last hold%s on gains %0d %0d, not %0d %0d", since_hold + 1,
++                           hold ? ", in a hold's cycle" : "", filter_gain_p, filter_gain_i, gear_p, gear_i));
 +          end
 +          if (on_tracking) begin
 +            if (since_hold == switch_errors) switches++;
@@ -805,8 +805,7 @@ diff -ruN -x __pycache__ a/tests/unit/timing_tb.sv b/tests/unit/timing_tb.sv
 +            tracking_run++;
 +            if (tracking_run > longest_tracking) longest_tracking = tracking_run;
 +            if (gain_p == 15 || gain_i >= 13) saturated++;
-+          end else if (hold && since_hold >= switch_errors) begin
-+            hold_cycle_errors++;
++            if (hold) hold_cycle_errors++;
 +          end
 +          if (waiting) begin
 +            wait_errors++;
