@@ -557,9 +557,10 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
    * - `eco1-unit-1 <eco1-unit-1.rst>`_
      - both
-     - the unit benches on the RTL of ECO 1, the timing bench through every mode change of the gear:
-       every bench passes at seeds 1 to 3 and the timing bench at 4 and 5 (67 to 89 switches a seed);
-       every negative break caught, four of them in the gear
+     - the unit benches on the RTL of ECO 1, the timing bench through every mode change of the gear
+       with pull-in starts and their waits: every bench passes at seeds 1 to 3 and the timing bench at
+       4 and 5 (87 to 110 switches and 161 to 186 waits a seed); every negative break caught, seven of
+       them in the gear
      - n/a
      - n/a
      - n/a
