@@ -158,8 +158,12 @@ every check but the record, which had no row for this configuration yet:
    SIGNOFF FAIL vfe_branch_eco1 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
 
 The bench ran on the cases generated from the patched model, the goals read 145 cells added (at
-most 160) and none moved, and power on the workload came to 33.7 mW against 33.7 mW before. A run
-with ``--record`` then wrote the configuration's rows into ``signoff.csv``.
+most 160) and none moved, and power on the workload came to 33.7 mW, as before. A second whole run
+with ``--record`` (20 minutes) wrote the configuration's 14 figures into ``signoff.csv`` and passed:
+
+::
+
+   SIGNOFF PASS vfe_branch_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Open
 ----
