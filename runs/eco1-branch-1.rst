@@ -159,7 +159,7 @@ every check but the record, which had no row for this configuration yet:
 
 The bench ran on the cases generated from the patched model, the goals read 145 cells added (at
 most 160) and none moved, and power on the workload came to 33.7 mW, as before. A second whole run
-with ``--record`` (20 minutes) wrote the configuration's 14 figures into ``signoff.csv`` and passed:
+with ``--record`` (17 minutes) wrote the configuration's 14 figures into ``signoff.csv`` and passed:
 
 ::
 
