@@ -600,6 +600,17 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - 0
      - 6,365,104 (die)
+   * - `pilot-gear-1 <pilot-gear-1.rst>`_
+     - both
+     - a pilot loop gear on ECO 1 (shifts +1/+1 after 2,048 detector errors): all six field runs pass,
+       48 units with a worst block of 0.348 against 65 errors, 40 units 0.274 against 3 errors; turn
+       4.5 to 2.7 degrees at 48 units; model lock at 20 kHz unchanged (2,419 symbols at 28 units)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Pictures and path records
 -------------------------
