@@ -546,3 +546,21 @@ Every run locks within 3,000 symbols, and none locks at 180 degrees. Above about
 input clips and the jitter grows. The mean phase is a small static offset caused by the data's
 quadrature component, which correlates with the loop's recent corrections. It is common to all branches,
 and the combiner and phase tracker remove it.
+
+Level and a gear for the next ECO
+---------------------------------
+
+The detector is not normalized to the level, so the loop's gains, bandwidth and jitter grow with it.
+At the top of the specified range the output turns by 4.7 degrees rms (48 units per level unit)
+against 3.3 at 32, and that turn is most of the waveform error that the field runs measure there
+(run level48-1). With ECO 1, the field run at 48 units still fails 65 waveform blocks and the one at
+the nominal 40 units fails 3 (run pilot-gear-1). Release 1.2 ships without a change here.
+
+The planned remedy is a gear like the timing loop's. The loop pulls in on the programmed shifts of
+``PILOT_GAIN`` and moves to shifts one higher in both terms after 2,048 detector errors (2,731
+symbols at 0.75 errors a symbol), counted from the last start frequency load, reset or re-close. The
+count lies 13% beyond the longest lock seen in the model at the lowest level and the specified 20 kHz
+offset, and within the 3,000 symbols that lock may take. A prototype on the RTL of ECO 1 passed all six
+field runs, 48 units with a worst block of 0.348, and lowered the turn to 2.7 degrees at 48 units. It
+was neither reviewed, laid out nor proved, and whether a lost lock should also clear its count is
+open.
