@@ -7,9 +7,39 @@ places it, routes to its edge pins, connects its supply pins on TopMetal2, and r
 over it on the reserved Metal5 tracks. These notes give what the engineer who places the block needs.
 
 Every figure below names its run. The hand-off views are written by ``make handoff`` from the final
-databases of both levels (the ECO results of ``vfe_branch`` and ``vfe_top``). The figures here come
-from its run on the layouts of release 1.1 (route-9, built from the layout inputs of commit 07c94ef),
-which is ``handoff-4``. The committed views under ``handoff/`` are that run's.
+databases of both levels, which from release 1.2 on are those of ECO 1 (``build/eco1``). Figures
+marked handoff-4 come from its run on the layouts of release 1.1 (route-9, built from the layout inputs
+of commit 07c94ef). The committed views under ``handoff/`` are those of handoff-5, the run on the
+layouts of ECO 1.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is ECO 1 on the routed databases of release 1.1. Each partition gains the timing loop's
+gear shift (149 cells, no cell of release 1.1 moved), and the top's equalizer output-port registers
+are clocked at the hierarchy's mean arrival (26 cells), which closes hold through the hierarchy at
+the fast corner (+0.034 ns, 2.4 ps short before). For the chip nothing changes at the pins. The
+abstract, the pin table and both SDC files are byte for byte those of release 1.1, and the outline,
+supply pins and reserved tracks stay. What changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change (handoff-5 against handoff-4)
+   * - timing models
+     - written again, within 1% or 0.5 ps of the block at every corner (``model_check.txt``); the mean
+       clock arrival at the port registers moves by 2 to 4 ps (``vfe_top_clocks.csv``)
+   * - scan
+     - chain 7 of each partition holds 564 flops in place of 557, so top chains 7, 15, 23 and 31 are
+       7 longer; every chain stays at most 800 and the ports are unchanged
+   * - power
+     - unchanged within 0.1 mW on the workload
+   * - rules reports
+     - every rule still at zero at both levels
+
+The equalizer ports' hold at the fast corner is now 0.124 ns or more through the hierarchy, so the
+chip's own margin on them grows.
 
 Changes from release 1.0
 ------------------------
