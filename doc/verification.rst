@@ -386,8 +386,16 @@ correlator's vectoring with ``CORR_WINDOW`` read-backs issued during the iterati
 streams, so that a neighbour that is not held changes the result), the timing loop with its
 interpolator and Farrow weights, the phase tracker's grant and the shared weight unit. ``make
 unit-tests`` runs them, and ``make unit-negative`` runs each on a copy of its unit with a broken
-schedule and fails unless every bench fails. Both are part of CI. They do not cover the wiring
-between the units, which the top-level runs and the RTL assertions cover.
+schedule and fails unless every bench fails. They do not cover the wiring between the units, which
+the top-level runs and the RTL assertions cover.
+
+From ECO 1 on, the timing bench also drives the gear through every mode change of the timing loop
+chapter's table: pull-in starts at random cycles, in an open wait and with an alignment, step loads,
+re-closes, resets and gain writes before and after the switch, including gains that saturate. Beside
+the comparison with the model, it counts the errors after each hold on its own and checks that the
+programmed gains hold through the 32nd and the tracking gains take the 33rd. ``make eco1-unit-tests``
+and ``make eco1-unit-negative`` run all six benches on the patched copy (``build/eco1/src``), and these
+are the ones in CI and in the release's own checks (run eco1-unit-1).
 
 Limits
 ------
