@@ -387,7 +387,7 @@ STDCELL_FAST_LIB := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 FLOW_CHECK = python3 scripts/check_flow.py --openroad $(OPENROAD) --rc $(KIT_DIR)/setRC.tcl \
 	--rcx-rules $(KIT_DIR)/rcx_patterns.rules --pending signoff/pending
 
-.PHONY: ci ci-layout ci-function ci-checks ci-branch ci-top flow-check-branch flow-check-top
+.PHONY: ci ci-layout ci-flows ci-function ci-checks ci-branch ci-top flow-check-branch flow-check-top
 
 # The function checks run beside the checks and the layout flow: on 15 cores, 6 sign-off jobs and
 # 8 layout threads keep the machine busy without oversubscribing it.
@@ -395,8 +395,12 @@ CI_FUNCTION_JOBS ?= 6
 ci:
 	$(MAKE) -j 2 ci-function ci-layout SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)
 
+# The checks run beside the layout flow, whose two levels follow each other.
 ci-layout:
-	$(MAKE) -j 1 ci-checks ci-branch ci-top
+	$(MAKE) -j 2 ci-checks ci-flows
+
+ci-flows:
+	$(MAKE) -j 1 ci-branch ci-top
 
 ci-function: eco1-cases
 	signoff run signoff/vfe_top_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_top.function
