@@ -107,6 +107,7 @@ $(BRANCH)/6_final.gds: $(BRANCH)/6_final.gds.stamp
 
 # ECO on the routed branch: the flow's last stage, on extracted parasitics
 BRANCH_ECO := $(BUILD)/vfe_branch/eco/results
+$(BRANCH_ECO)/6_final.odb $(BRANCH_ECO)/6_final.def $(BRANCH_ECO)/5_route.sdc: $(BRANCH_ECO)/6_final.gds ;
 ECO_INPUTS := $(addprefix flow/scripts/,eco_repair.tcl extract_corners.tcl padding.tcl routing_layers.tcl \
 	route_detail.tcl route_clock_access.tcl route_clock.tcl)
 .PHONY: eco-branch eco-top
