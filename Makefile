@@ -355,6 +355,9 @@ ECO1_JOBS ?= 6
 .PHONY: eco1-src eco1-cases
 
 eco1-src: $(ECO1_SRC)/applied
+
+# every file of the copy comes with the patched copy as a whole
+$(ECO1_SRC)/%: $(ECO1_SRC)/applied ;
 eco1-cases: $(ECO1)/cases/stamp
 
 ECO1_PATCHES := $(sort $(wildcard eco/eco1*.patch))
