@@ -634,25 +634,26 @@ top's partitions are abstracts, so their SRAMs are drawn in from the branch's ow
      - the placements of commit c8be0cd
    * - ``vfe_branch_route.png``, ``vfe_top_route.png``
      - routed layouts with every wire (``make picture-final``)
-     - route-9
+     - ECO 1's final databases (release 1.2)
    * - ``vfe_branch_layout.png``, ``vfe_top_layout.png``
      - cells, SRAMs, partitions and pins, with the registers of ``u_corr``, ``u_timing``,
        ``u_pilot``, ``u_dbuf`` and ``u_regs`` (branch) or of ``u_rx*_comb``, ``u_rx*_pt``,
        ``u_rx*_tb``, ``strip_*`` and ``u_cfg`` (top) in green, yellow, cyan, magenta and red
-     - records-3
+     - records-4
    * - ``vfe_branch_detail.png``, ``vfe_top_detail.png``
      - the corner of the delay buffer's SRAM (branch) and the edge of ``u_branch1`` at the strip
        (top), with Metal5 and its reserved tracks over the lower layers
-     - records-3
+     - records-4
    * - ``vfe_branch_density.png``, ``vfe_top_density.png``
      - placement density without fill cells, in bins of 20 um (branch) and 40 um (top)
-     - records-3
+     - records-4
    * - ``vfe_branch_clock.png``, ``vfe_top_clock.png``
      - the clock nets in cyan and their buffers and gates in red, over the registers and macros
-     - records-3
+     - records-4
 
-Run records-3 is ``make records`` on the layouts of release 1.1 (route-9), and replaces the pictures
-and excerpts of records-2. Run records-2 was ``make records`` on the final build of both levels from the layout inputs of
+Run records-4 is ``make records`` on ECO 1's final databases, the layouts of release 1.2, and replaces
+the pictures and excerpts of records-3, which was made on the layouts of release 1.1 (route-9).
+Records-3 replaced those of records-2. Run records-2 was ``make records`` on the final build of both levels from the layout inputs of
 commit 0bd9a08, whose ECO stages read the figures of size-2 (branch) and size-5 (top). It took
 75 seconds on two cores. Its pictures and excerpts replace those of records-1, which was made on the
 rebuilt databases of route-branch-6 and route-top-6. The readings of both runs are compared at the
