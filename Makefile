@@ -9,6 +9,7 @@ XCHECK_BRANCH_DESIGN := designs/vfe_branch_eco1.json
 XCHECK_TOP_DESIGN := designs/vfe_top_eco1.json
 FIELD_RTL := build/eco1/src/rtl
 FIELD_DIR := build/field-eco1
+export FIELD_RTL FIELD_DIR
 
 include tools/flow.mk
 include tools/xcheck.mk
