@@ -1,6 +1,86 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Carob-VFE is commit 7ba7a89. It is ECO 1 on the routed databases of release 1.1.
+Each partition's timing loop gains a gear shift, which pulls in on the programmed gains and tracks on
+narrower ones after 16 segments (timing loop chapter, Gear shifting), and the top's equalizer
+output-port registers are clocked at the hierarchy's mean arrival. The RTL stays frozen as release 1.1
+has it. The change comes as a patch (``eco/``) that make applies to a copy of the RTL, the model and
+the unit benches, and the layouts change by two scripted ECO stages on release 1.1's final databases,
+which make still builds from their own inputs. ``doc/integration.rst`` says what changed for the chip:
+nothing at the pins.
+
+Deliverables
+~~~~~~~~~~~~
+
+The same views as in release 1.1, written by ``make handoff`` from ECO 1's final databases (handoff-5)
+and committed under ``handoff/`` where they are small. The abstract, the pin table and both SDC files
+are unchanged, and the models, clock arrivals, scan description and rules reports are new.
+
+Figures against the requirements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requirement
+     - release 1.1
+     - release 1.2
+   * - 129.15 MHz, setup and hold met at every corner and mode
+     - branch +0.337 / +0.050 ns, top +0.382 / +0.090 ns; flat +0.228 / -0.002 ns
+     - branch +0.172 / +0.050 ns, top +0.382 / +0.094 ns; flat +0.172 / +0.034 ns
+   * - clock skew through the hierarchy at most 0.7 ns, insertion at most 5.1 ns
+     - 0.665 ns and 3.31 ns
+     - 0.665 ns and 3.31 ns
+   * - the timing loop's rate range at the reset field length (field runs, bound 0.45)
+     - ``field_fast`` missed (0.481)
+     - the three runs and the lowest level pass (worst 0.404); 48 units per level unit missed (0.660,
+       the pilot loop's level dependence, listed)
+   * - output rate at least 21.52 MS/s
+     - 21.527 MS/s
+     - 21.527 MS/s
+   * - static IR drop at most 2.0% (branch) and 1.0% (top)
+     - 0.086% and 0.131%
+     - 0.086% and 0.131%
+   * - DRC, LVS, manufacturability rules
+     - clean, every rule at zero
+     - clean, every rule at zero
+   * - die area at most 1,340,000 um2 (branch) and 6,950,000 um2 (top)
+     - 1,137,469 um2 and 6,365,104 um2
+     - unchanged
+   * - about 138,000 cells as placed, 12 SRAMs
+     - 163,322 cells (missed, listed)
+     - 163,944 cells, 139,949 as synthesized (missed, listed)
+   * - power on the workload, typical corner (reported)
+     - 176.3 mW
+     - 176.5 mW
+   * - CI time (aim 30 minutes)
+     - 27 minutes on a quiet machine
+     - 44 minutes on a shared machine (``runs/ci-3.rst``)
+
+Listed misses
+~~~~~~~~~~~~~
+
+Both stand in ``signoff/pending``: the size, and the field runs at 40 and 48 units per level unit,
+whose cause is the pilot loop's level dependence (run level48-1). A gear for the pilot loop passed all
+six field runs as a prototype (run pilot-gear-1) and is planned for the next ECO. Four mutant
+survivors of the draw have neither a case nor a proof (``runs/mutants-4.rst``), and the integrator's
+random walk during a re-acquisition (design review, row D2) is not changed.
+
+What was run
+~~~~~~~~~~~~
+
+The release commit was checked out fresh with ``build/`` empty, its layouts were built there, and
+``make signoff SIGNOFF_FLAGS=--release`` ran on them: SIGNOFF PASS at both levels (31 and 33 checks
+passed), and the rules, rails, floorplan, hand-off, IR split, flat timing, scan shift, four-state,
+equivalence and unit-bench checks passed. Its field runs built the bench from release 1.1's RTL, a
+fault of the release commit's make, so they ran again after the fix (commit adad17e) on the release's
+patched RTL, with the result in the table above (``runs/release-3.rst``). Not run at the release: CI
+(ci-3, on commit 6196268), ``make records`` (records-4 is of equal layouts) and any chip-level flow.
+
 Release 1.1
 -----------
 

@@ -612,6 +612,27 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `ci-3 <ci-3.rst>`_
+     - both
+     - ``.ci/run`` on a fresh clone of 6196268, the design with ECO 1: 44 minutes on a shared machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `release-3 <release-3.rst>`_
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--release`` on 7ba7a89 from an empty build: SIGNOFF PASS of both ECO 1
+       configurations and every own check but the field runs, which ran on release 1.1's RTL; run again
+       after the make fix (adad17e): the 48-unit run misses, listed. Hand-off views of this build are
+       handoff-5
+     - +0.172 / +0.382 (sign-off)
+     - 0.00
+     - +0.050 / +0.094 (sign-off)
+     - 0
+     - 0
+     - 1,137,469 / 6,365,104 (die)
 
 Pictures and path records
 -------------------------
