@@ -4,6 +4,13 @@
 BUILD := build/flow
 NUM_CORES ?= 8
 
+# The design ships as ECO 1 (release 1.2). Its final databases and the partition's views are what
+# the sign-off, the hand-off, the records and the own checks read. Release 1.1's databases are
+# where ECO 1 starts.
+FINAL_BRANCH := build/eco1/vfe_branch/results
+FINAL_TOP := build/eco1/vfe_top/results
+FINAL_VIEWS := build/eco1/vfe_branch/views
+
 # The four-state checks and the field runs take the RTL that ships, ECO 1's patched copy.
 XCHECK_BRANCH_DESIGN := designs/vfe_branch_eco1.json
 XCHECK_TOP_DESIGN := designs/vfe_top_eco1.json
@@ -140,10 +147,10 @@ check-branch: $(BRANCH)/3_6_place_repair.odb
 BRANCH_FINAL_CHECK = RULES_LEFS="$(BRANCH_LEFS)" RULES_DEF=$(FINAL_BRANCH)/6_final.def \
 	CHECK_LEFS="$(BRANCH_LEFS)" CHECK_DEF=$(FINAL_BRANCH)/6_final.def
 
-signoff-branch: $(BRANCH_ECO)/6_final.gds
+signoff-branch: $(FINAL_BRANCH)/6_final.gds
 	$(BRANCH_FINAL_CHECK) $(OPENROAD) -exit -no_init scripts/check_rules.tcl
 	$(BRANCH_FINAL_CHECK) $(OPENROAD) -exit scripts/check_rails.tcl
-	signoff run signoff/vfe_branch.toml -j $(NUM_CORES)
+	signoff run signoff/vfe_branch_eco1.toml -j $(NUM_CORES)
 
 # The top is built on the branch's abstract and timing views, written from the database of its ECO.
 # The SDC loses its port driving cell, which the model would otherwise count into every arc.
@@ -251,12 +258,6 @@ $(TOP)/6_final.gds: $(TOP)/6_final.gds.stamp
 TOP_ECO := $(BUILD)/vfe_top/eco/results
 $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.def $(TOP_ECO)/5_route.sdc: $(TOP_ECO)/6_final.gds ;
 
-# The design ships as ECO 1 (release 1.2). Its final databases and the partition's views are what
-# the sign-off, the hand-off, the records and the own checks read. Release 1.1's databases are
-# where ECO 1 starts.
-FINAL_BRANCH := build/eco1/vfe_branch/results
-FINAL_TOP := build/eco1/vfe_top/results
-FINAL_VIEWS := build/eco1/vfe_branch/views
 eco-top: $(TOP_ECO)/6_final.gds
 
 $(TOP_ECO)/6_final.gds.stamp: $(TOP)/6_final.gds $(ECO_INPUTS) flow/vfe_top/config.mk flow/scripts/top_layer_rc.tcl \
