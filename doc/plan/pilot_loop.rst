@@ -547,20 +547,115 @@ input clips and the jitter grows. The mean phase is a small static offset caused
 quadrature component, which correlates with the loop's recent corrections. It is common to all branches,
 and the combiner and phase tracker remove it.
 
-Level and a gear for the next ECO
----------------------------------
+Level and gear shifting
+-----------------------
 
 The detector is not normalized to the level, so the loop's gains, bandwidth and jitter grow with it.
 At the top of the specified range the output turns by 4.7 degrees rms (48 units per level unit)
 against 3.3 at 32, and that turn is most of the waveform error that the field runs measure there
-(run level48-1). With ECO 1, the field run at 48 units still fails 65 waveform blocks and the one at
-the nominal 40 units fails 3 (run pilot-gear-1). Release 1.2 ships without a change here.
+(run level48-1). With the timing loop's gear alone, the field run at 48 units fails 65 waveform
+blocks and the one at the nominal 40 units fails 3 (run pilot-gear-1). From release 1.3 on, ECO 1
+therefore gives the pilot loop a gear as well. The programmed shifts of ``PILOT_GAIN`` serve
+acquisition, and the tracking shifts follow from them by fixed offsets.
 
-The planned remedy is a gear like the timing loop's. The loop pulls in on the programmed shifts of
-``PILOT_GAIN`` and moves to shifts one higher in both terms after 2,048 detector errors (2,731
-symbols at 0.75 errors a symbol), counted from the last start frequency load, reset or re-close. The
-count lies 13% beyond the longest lock seen in the model at the lowest level and the specified 20 kHz
-offset, and within the 3,000 symbols that lock may take. A prototype on the RTL of ECO 1 passed all six
-field runs, 48 units with a worst block of 0.348, and lowered the turn to 2.7 degrees at 48 units. It
-was neither reviewed, laid out nor proved, and whether a lost lock should also clear its count is
-open.
+.. list-table::
+   :header-rows: 1
+
+   * - gain set
+     - ``gain_p`` used
+     - ``gain_i`` used
+   * - acquisition
+     - ``gain_p``
+     - ``gain_i``
+   * - tracking
+     - ``gain_p`` + 1, at most 15
+     - ``gain_i`` + 1, at most 15
+
+Neither ``PILOT_GAIN`` nor any other register changes, and a read returns the programmed shifts.
+
+The switch counts the detector errors that reach the filter. The count is cleared, and the
+acquisition gains hold, in every cycle of a start frequency load (a write of ``PILOT_FREQ_HI``) and
+while the loop is open (``BR_CTRL[0]`` low), and a core reset clears it too. After 2,048 errors the
+next error is the first on the tracking gains. The detector gives an error every four input samples,
+0.75 errors a symbol, so the switch falls 2,731 symbols after the load or re-close. The requirement
+lets lock take 3,000 symbols, and the model's worst lock over a sweep of 6,000 symbols a run is 2,419
+symbols at the lowest level (run pilot-gear-1), so every pull-in that the requirement covers ends on
+the acquisition gains. A clear wins
+over a count in the same cycle. As in the timing loop, the gains follow the gear register alone, so an
+error in the very cycle of a hold still takes the gains of the cycle before.
+
+.. list-table:: Linear loop at the two ends of the level range, from the figures above
+   :header-rows: 1
+
+   * - level (LSB per unit)
+     - gain set (shifts)
+     - natural frequency
+     - damping
+     - noise bandwidth
+     - jitter after lock in the model (degrees rms)
+   * - 28, lowest
+     - acquisition (6, 13)
+     - 9.3 kHz
+     - 0.46
+     - 29 kHz
+     - 3.0
+   * - 28
+     - tracking (7, 14)
+     - 6.6 kHz
+     - 0.33
+     - 23 kHz
+     - 1.7
+   * - 48, highest
+     - acquisition (6, 13)
+     - 12.2 kHz
+     - 0.61
+     - 39 kHz
+     - 4.8
+   * - 48
+     - tracking (7, 14)
+     - 8.6 kHz
+     - 0.43
+     - 27 kHz
+     - 2.6
+
+The jitter falls by more than the bandwidths' ratio because the narrower loop also passes less of the
+data's quadrature component, whose spectrum rises above about 20 kHz. The tracking damping of 0.33 at
+the lowest level rings on a step, which the gear avoids by switching only after the pull-in. The
+filter takes a gain only when it forms its steps, in the cycle of ``err_valid``, so a switch between
+two errors moves neither the integrator nor the NCO. On the tracking gains the model pulls in a
+carrier step of up to 8 kHz within 2,000 symbols at 28 units, and 12 kHz takes 3,456 symbols, so a
+larger step than that, such as a new channel, must come with a start frequency load or a re-close,
+as the start-up sequence already gives.
+
+.. list-table:: Mode changes
+   :header-rows: 1
+
+   * - event
+     - gear
+   * - core reset, at start or in mid-field
+     - count cleared, acquisition gains
+   * - start frequency load (``PILOT_FREQ_HI`` written, also with the value it holds)
+     - count cleared in the load's cycle, then 2,048 errors on the acquisition gains
+   * - loop opened and closed again (``BR_CTRL[0]``)
+     - held while open, where no error reaches the filter, then 2,048 errors on the acquisition gains
+   * - write of ``PILOT_GAIN``
+     - gear unchanged. The new shifts, with the offsets if tracking, apply from the next error
+   * - write of ``PILOT_FREQ_LO``, of any timing-loop register, ``BR_CTRL[1]`` or ``BR_CTRL[2]``
+     - gear unchanged
+   * - lock lost or found, window without a peak, acquisition start, dead antenna
+     - gear unchanged, because none of them changes the pilot loop's state. A dead antenna gives the
+       loop noise alone, and the integrator wanders on the tracking gains as it did on the
+       acquisition gains, only more slowly
+   * - control-domain reset alone
+     - gear unchanged, since the branch runs in the core domain
+   * - scan shift
+     - the count and the gear flop are scan flops and shift with the chains. A core reset follows
+       before functional operation
+   * - programmed shifts of 15
+     - the tracking shifts saturate at 15
+
+The gear adds an 11-bit count, one flop and the gain selection ahead of the filter's shifters. The
+selection settles from registers long before an error arrives, so the loop's update latency stays at
+3 cycles from the window's last rotated sample. The field runs give the measured figures (Verification,
+Field runs), and ECO 1 lays the gear out with the timing loop's (Physical design, ECO 1 on release
+1.1).
