@@ -8,8 +8,10 @@ work on the specification, and rows V1 to V8 from the review of the signed-off l
 366d7f2. Rows A1 to A5 come from the review of the size section's plan for release 1.1, and rows B1 to
 B4 from the review of the detailed plan that followed it, which looked for faults between the changed
 units. Rows C1 to C5 come from the review of ECO 1's plan (the timing loop's gear shift and the ECOs
-that carry it), and rows D1 onwards from a second, independent review of the gear's plan. Run names are the testbench runs of the verification page (``test=NAME``), and the unit benches
-run with ``make unit-tests``.
+that carry it), and rows D1 onwards from a second, independent review of the gear's plan. Rows E1 to E11 come from the
+review of the pilot loop's gear plan for release 1.3. Run names are the testbench runs of the
+verification page (``test=NAME``), and the unit benches run with ``make unit-tests`` (``make
+eco1-unit-tests`` for ECO 1).
 
 .. list-table::
    :header-rows: 1
@@ -372,3 +374,81 @@ run with ``make unit-tests``.
      - The ECO's record names the chain and its length. The adds read only registers and the path is
        timed by sign-off like any other, so the gains are not registered.
      - scan shift check and sign-off timing on the ECO's database (``runs/eco1-branch-1.rst``)
+   * - E1
+     - The plan timed the switch from the start frequency load. A load written before the tuner settles,
+       a dead antenna that comes back or an acquisition restart would then pull in 20 kHz on the
+       tracking gains, four times slower (about 9,600 symbols at 28 units against the 3,000 allowed).
+     - serious
+     - The count is also cleared while the correlator's lock is low, so it starts at the lock, which
+       needs found field syncs and so a pilot that is in. Every pull-in runs on the acquisition gains.
+     - the unit bench of the pilot loop (``make eco1-unit-tests``) with the lock driven, and the field
+       runs, where the switch falls after the lock (``runs/pilot-gear-2.rst``)
+   * - E2
+     - While an antenna is dead the integrator wanders on noise, possibly far outside 20 kHz, and no
+       register action reloads it on a lost lock.
+     - serious
+     - Not caused by the gear: release 1.1 has it too, and the gear now holds the acquisition gains
+       while the lock is low, as release 1.1 did throughout. Freezing the errors without a pilot
+       changes the loop beyond the gear. Stated in the plan and left open.
+     - not covered: no field run leaves an antenna dead for long before it comes back
+   * - E3
+     - The switch at 2,731 symbols after the load lies inside the 3,000 symbols that lock may take, and
+       the plan's two worst lock times (2,014 and 2,419 symbols) did not agree.
+     - serious
+     - With E1 the count starts at the lock, after the pull-in. The plan names the longer sweep as the
+       source of 2,419 symbols and of the jitter figures.
+     - as E1
+   * - E4
+     - The interface still described ``PILOT_GAIN`` as the shifts in use and the write semantics named
+       only the timing loop's offsets. No status bit shows the pilot gear.
+     - serious
+     - The interface page describes the pilot gear in the ``PILOT_GAIN`` row and in the write
+       semantics. No status bit is added, because the ECO changes no register and the gear needs no
+       software action. ``BR_STATUS[4]`` is the timing loop's label tracking, not its gear.
+     - the testbench's ``config`` run reads every register as before
+   * - E5
+     - The tracking offsets are fixed. A driver that writes its own narrower shifts after lock gets them
+       plus one more, and a saturated integral shift changes the damping ratio.
+     - minor
+     - The plan says that the written shifts are the acquisition shifts and what 0x00E7 gives. No
+       enable is added in the ECO.
+     - the unit bench writes shifts of 14 and 15 in mid-run
+   * - E6
+     - The tracking damping of 0.33 at 28 units gives 5.6 dB of peaking, and offsets of 1 and 2 would
+       keep the damping at 0.46.
+     - minor
+     - The plan states the margin and the alternative. Offsets of 1 and 1 are the ones the field runs
+       passed, and the model has no phase noise to choose between them. Left as a known choice.
+     - field runs at 28 and 48 units (``runs/pilot-gear-2.rst``)
+   * - E7
+     - The loop latency was said to be met only from the window's last sample.
+     - minor
+     - Does not apply. The requirement's 15 cycles run from the interpolator's input to the timing NCO,
+       in the timing loop. The pilot loop's latency is unchanged by the gear.
+     - the pilot loop's own update assertion, in every bench run
+   * - E8
+     - An error in the cycle of a start frequency load is formed with the gains in use before the load
+       and lands on the new integrator.
+     - minor
+     - Stated in the plan as the behaviour, the same as release 1.1's apart from which gains apply.
+     - the unit bench, with loads around an error
+   * - E9
+     - A control-domain reset during a write's crossing may or may not deliver the write.
+     - minor
+     - Not caused by the gear. A delivered ``PILOT_FREQ_HI`` write clears the gear as any load does.
+     - not covered
+   * - E10
+     - On the tracking gains the loop rides out a smaller carrier step without slipping (4.3 kHz
+       against 8.6 kHz at 28 units).
+     - minor
+     - The plan gives the tracking gains' pull-in of a step and requires a load or re-close for a new
+       channel.
+     - model figures in the plan
+   * - E11
+     - The plan called the 20 kHz offset and the 3,000 symbols the requirement's, and called the mean
+       phase common to all branches, although it differs by level.
+     - minor
+     - The figures are the specification's own limits from this chapter. The mean phase's difference
+       between antennas of one receiver costs under 0.001 dB in the combiner and is taken up with
+       the peak phase.
+     - none needed

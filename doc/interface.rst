@@ -372,7 +372,9 @@ Branch registers (targets 1 to 4)
      - ``PILOT_GAIN``
      - RW
      - see plan
-     - [3:0] proportional gain shift, [7:4] integral gain shift
+     - [3:0] proportional gain shift, [7:4] integral gain shift, the acquisition gains. From release
+       1.3 on, the loop tracks on these shifts plus 1 and plus 1 (at most 15) from 2,048 errors after
+       the lock (pilot loop chapter, Level and gear shifting); the register reads as written
    * - 0x005
      - ``TIMING_RATE_LO``
      - RW
@@ -449,9 +451,8 @@ Branch registers (targets 1 to 4)
      - correlation of lag (address - 0x400) / 2 in the window: even addresses its I, odd its Q (16 bits)
 
 Where a configuration write meets the datapath, the write takes effect in the cycle after the branch
-takes it. A gain or control bit is used from the next loop update on, with the timing loop's tracking
-offsets where its gear has switched. ``FIELD_SEGMENTS`` is taken at the
-next field boundary. A start frequency or nominal step replaces the loop's integrator in one cycle, so the
+takes it. A gain or control bit is used from the next loop update on, with the loop's tracking
+offsets where its gear has switched. ``FIELD_SEGMENTS`` is taken at the next field boundary. A start frequency or nominal step replaces the loop's integrator in one cycle, so the
 loop continues from the new value.
 
 A readback of ``CORR_WINDOW`` meets the correlator's own use of the same SRAM. The correlator's writes and

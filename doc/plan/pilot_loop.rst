@@ -544,8 +544,9 @@ level):
 
 Every run locks within 3,000 symbols, and none locks at 180 degrees. Above about 50 LSB per unit the
 input clips and the jitter grows. The mean phase is a small static offset caused by the data's
-quadrature component, which correlates with the loop's recent corrections. It is common to all branches,
-and the combiner and phase tracker remove it.
+quadrature component, which correlates with the loop's recent corrections. It differs between branches
+only with their levels (-2.0 degrees at 28 units against -3.2 at 48), and the correlator's peak phase
+takes it up, so it costs the combiner under 0.001 dB.
 
 Level and gear shifting
 -----------------------
@@ -571,18 +572,23 @@ acquisition, and the tracking shifts follow from them by fixed offsets.
      - ``gain_p`` + 1, at most 15
      - ``gain_i`` + 1, at most 15
 
-Neither ``PILOT_GAIN`` nor any other register changes, and a read returns the programmed shifts.
+Neither ``PILOT_GAIN`` nor any other register changes, and a read returns the programmed shifts. The
+shifts written are the acquisition shifts, so a driver must not add its own tracking step on top (a
+write of 0x00E7 tracks on shifts 8 and 15).
 
-The switch counts the detector errors that reach the filter. The count is cleared, and the
-acquisition gains hold, in every cycle of a start frequency load (a write of ``PILOT_FREQ_HI``) and
-while the loop is open (``BR_CTRL[0]`` low), and a core reset clears it too. After 2,048 errors the
-next error is the first on the tracking gains. The detector gives an error every four input samples,
-0.75 errors a symbol, so the switch falls 2,731 symbols after the load or re-close. The requirement
-lets lock take 3,000 symbols, and the model's worst lock over a sweep of 6,000 symbols a run is 2,419
-symbols at the lowest level (run pilot-gear-1), so every pull-in that the requirement covers ends on
-the acquisition gains. A clear wins
-over a count in the same cycle. As in the timing loop, the gains follow the gear register alone, so an
-error in the very cycle of a hold still takes the gains of the cycle before.
+The switch counts the detector errors that reach the filter while the branch is locked. The count is
+cleared, and the acquisition gains hold, in every cycle in which the correlator's lock is low, in every
+cycle of a start frequency load (a write of ``PILOT_FREQ_HI``) and while the loop is open
+(``BR_CTRL[0]`` low). A core reset clears it too. After 2,048 errors the next error is the first on the
+tracking gains. The detector gives an error every four input samples, 0.75 errors a symbol, so the
+switch falls 2,731 symbols after the lock rises. The correlator cannot find a field sync before the
+carrier is in, and the lock needs found field syncs, so every pull-in runs on the acquisition gains
+however long it takes: one that starts late because the tuner settles after the load, one after a
+dead antenna comes back, and one after an acquisition restart all fall while the lock is low. A clear
+wins over a count in the same cycle. As in the timing loop, the gains follow the gear register alone,
+so an error in the very cycle of a hold still takes the gains of the cycle before. An error in the
+cycle of a start frequency load therefore lands on the new integrator with the gains in use before the
+load, as it did in release 1.1 with the one gain set.
 
 .. list-table:: Linear loop at the two ends of the level range, from the figures above
    :header-rows: 1
@@ -618,14 +624,20 @@ error in the very cycle of a hold still takes the gains of the cycle before.
      - 27 kHz
      - 2.6
 
-The jitter falls by more than the bandwidths' ratio because the narrower loop also passes less of the
-data's quadrature component, whose spectrum rises above about 20 kHz. The tracking damping of 0.33 at
-the lowest level rings on a step, which the gear avoids by switching only after the pull-in. The
-filter takes a gain only when it forms its steps, in the cycle of ``err_valid``, so a switch between
-two errors moves neither the integrator nor the NCO. On the tracking gains the model pulls in a
-carrier step of up to 8 kHz within 2,000 symbols at 28 units, and 12 kHz takes 3,456 symbols, so a
-larger step than that, such as a new channel, must come with a start frequency load or a re-close,
-as the start-up sequence already gives.
+The jitter figures come from the longer sweep of run pilot-gear-1 (6,000 symbols a run), so they differ
+slightly from the table above. They fall by more than the bandwidths' ratio because the narrower loop
+also passes less of the data's quadrature component, whose spectrum rises above about 20 kHz. The
+tracking damping of 0.33 at the lowest level gives a phase margin of about 36 degrees and 5.6 dB of
+peaking in the closed loop. The gear switches only after the pull-in, and the model has no tuner phase
+noise, so the peaking shows neither in the model nor in the field runs. Offsets of 1 and 2 would keep
+the damping at 0.46, with the integral shift then at 15 from the reset value and no room left above
+it, and were not tried in the field runs. The filter takes a gain only when it forms its steps, in
+the cycle of ``err_valid``, so a switch between two errors moves neither the integrator nor the NCO.
+
+On the tracking gains the model pulls in a carrier step of up to 8 kHz within 2,000 symbols at 28
+units, and 12 kHz takes 3,456 symbols. A larger step, such as a new channel, must come with a start
+frequency load or a re-close, as the start-up sequence gives. Without one, the pull-in runs on the
+tracking gains until the correlator has missed three field syncs and drops the lock.
 
 .. list-table:: Mode changes
    :header-rows: 1
@@ -633,19 +645,19 @@ as the start-up sequence already gives.
    * - event
      - gear
    * - core reset, at start or in mid-field
-     - count cleared, acquisition gains
+     - count cleared, acquisition gains until the lock and 2,048 errors after it
+   * - lock rises
+     - counting starts with the next error
+   * - lock lost (three windows without a peak), acquisition start, dead antenna
+     - held while the lock is low, then 2,048 errors on the acquisition gains after the next lock
    * - start frequency load (``PILOT_FREQ_HI`` written, also with the value it holds)
-     - count cleared in the load's cycle, then 2,048 errors on the acquisition gains
+     - count cleared in the load's cycle, then 2,048 errors on the acquisition gains if still locked
    * - loop opened and closed again (``BR_CTRL[0]``)
      - held while open, where no error reaches the filter, then 2,048 errors on the acquisition gains
    * - write of ``PILOT_GAIN``
      - gear unchanged. The new shifts, with the offsets if tracking, apply from the next error
    * - write of ``PILOT_FREQ_LO``, of any timing-loop register, ``BR_CTRL[1]`` or ``BR_CTRL[2]``
-     - gear unchanged
-   * - lock lost or found, window without a peak, acquisition start, dead antenna
-     - gear unchanged, because none of them changes the pilot loop's state. A dead antenna gives the
-       loop noise alone, and the integrator wanders on the tracking gains as it did on the
-       acquisition gains, only more slowly
+     - gear unchanged (an acquisition start holds it through the lock, as above)
    * - control-domain reset alone
      - gear unchanged, since the branch runs in the core domain
    * - scan shift
@@ -654,8 +666,10 @@ as the start-up sequence already gives.
    * - programmed shifts of 15
      - the tracking shifts saturate at 15
 
-The gear adds an 11-bit count, one flop and the gain selection ahead of the filter's shifters. The
-selection settles from registers long before an error arrives, so the loop's update latency stays at
-3 cycles from the window's last rotated sample. The field runs give the measured figures (Verification,
-Field runs), and ECO 1 lays the gear out with the timing loop's (Physical design, ECO 1 on release
-1.1).
+While an antenna is dead the loop sees noise alone and its integrator wanders, as it did in release
+1.1, because the gear holds the acquisition gains there. How far it wanders depends on the noise and
+the time. The gear adds an 11-bit count, one flop and the gain selection ahead of the filter's
+shifters. The selection settles from registers long before an error arrives, so the loop's update
+latency stays at 3 cycles from the window's last rotated sample. The field runs give the measured
+figures (Verification, Field runs), and ECO 1 lays the gear out with the timing loop's (Physical
+design, ECO 1 on release 1.1).
