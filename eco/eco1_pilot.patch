@@ -418,17 +418,18 @@ diff -ruN -x __pycache__ a/rtl/branch/pilot_loop.sv b/rtl/branch/pilot_loop.sv
      .integ_load (freq_load),
      .integ_value(freq_start),
      .out_valid  (update_valid),
-@@ -157,4 +199,13 @@
+@@ -157,4 +199,14 @@
        && !$past(freq_load) |-> update_valid)
      else $error("pilot loop update late");
  
 +  // The gains change only between errors, so a switch never steps the frequency by itself.
++  // Written on the hold's own inputs, so that a term missing from gear_hold shows.
 +  assert property (@(posedge core_clk) disable iff (!core_rst_n)
-+    $rose(tracking_gains) |-> $past(err_valid) && !$past(gear_hold))
++    $rose(tracking_gains) |-> $past(err_valid) && !$past(freq_load) && $past(loop_closed) && $past(locked))
 +    else $error("pilot loop gear switched without an error");
 +
 +  assert property (@(posedge core_clk) disable iff (!core_rst_n)
-+    $past(gear_hold) |-> !tracking_gains && switch_count == '0)
++    $past(freq_load) || !$past(loop_closed) || !$past(locked) |-> !tracking_gains && switch_count == '0)
 +    else $error("pilot loop tracking gains kept through a load, an open loop or a lost lock");
 +
  endmodule

@@ -376,8 +376,9 @@ database.
 ECO 1 on release 1.1
 --------------------
 
-ECO 1 carries the timing loop's gear shift (timing loop chapter, Gear shifting) into release 1.1's
-routed partition, and balances the clock of the top's output-port registers. Both are changes of a
+ECO 1 carries the timing loop's gear shift (timing loop chapter, Gear shifting) and, from release 1.3
+on, the pilot loop's (pilot loop chapter, Level and gear shifting) into release 1.1's routed
+partition, and balances the clock of the top's output-port registers. Both are changes of a
 routed database, so that every other cell, wire and figure of release 1.1 stays where it was.
 
 A fresh synthesis of the patched RTL would renumber the partition's generated gate names, and loading
@@ -395,16 +396,28 @@ equivalence check and of the ECO netlist's own proof.
 
    * - change
      - cells
-   * - switch count (5 bits) and gear flop, scan flops with reset
-     - 6
-   * - count's increment, clear and compare, gear next state, hold (integrator load or lost lock)
+   * - timing loop: switch count (5 bits), pull-in wait and gear flop, scan flops with reset
+     - 7
+   * - timing loop: count's increment, clear and compare, gear next state, hold
      - about 20
-   * - tracking gains (two saturating adds) and the selection of the filter's gains
+   * - timing loop: tracking gains (two saturating adds) and the selection of the filter's gains
+     - about 25
+   * - pilot loop (release 1.3): switch count (11 bits) and gear flop
+     - 12
+   * - pilot loop: count's increment, clear and compare, gear next state, hold (load, open loop or
+       lock low)
+     - about 40
+   * - pilot loop: tracking gains and the selection of the filter's gains
      - about 25
    * - hold and setup repair of the touched paths
-     - a few
+     - a few tens
    * - old cells moved or removed
      - none
+
+Each gain bit that a filter reads is built from its truth table in the programmed bits and the gear
+flop as two levels of NAND gates, because an adder and a multiplexer ahead of the shifters missed
+setup by 0.4 ns in the first build. A product of five literals, which the pilot loop's integral gain
+needs, takes an AND gate ahead of its NAND.
 
 At the top, flat timing through the hierarchy missed hold by 2.4 ps on two equalizer output ports of
 release 1.1, because their registers sit on an early leaf of the top's tree. The top's ECO balances

@@ -653,7 +653,8 @@ tracking gains until the correlator has missed three field syncs and drops the l
    * - start frequency load (``PILOT_FREQ_HI`` written, also with the value it holds)
      - count cleared in the load's cycle, then 2,048 errors on the acquisition gains if still locked
    * - loop opened and closed again (``BR_CTRL[0]``)
-     - held while open, where no error reaches the filter, then 2,048 errors on the acquisition gains
+     - held while open, then 2,048 errors on the acquisition gains. The error of the first open cycle
+       still reaches the filter, as in release 1.1, with the gains in use before
    * - write of ``PILOT_GAIN``
      - gear unchanged. The new shifts, with the offsets if tracking, apply from the next error
    * - write of ``PILOT_FREQ_LO``, of any timing-loop register, ``BR_CTRL[1]`` or ``BR_CTRL[2]``
