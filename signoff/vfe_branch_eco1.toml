@@ -77,11 +77,11 @@ reason = "synthesis merges registers that hold the same value from reset on; the
 start = "build/flow/vfe_branch/eco/results/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 
-# 145 cells in the ECO's own build (94 of the edit, 51 of the repairs), with about 10% for the
-# buffers that another repair may choose
+# 266 cells in the ECO's own build with both gears (209 of the edit, 57 of the repairs), with about
+# 10% for the buffers that another repair may choose
 [[goal]]
 figure = "cells_added"
-max = 160
+max = 290
 
 [[goal]]
 figure = "cells_moved"

@@ -1,6 +1,6 @@
-# ECO 1 on the routed branch: the timing loop's gear shift, edited into release 1.1's database
-# The new registers and their logic are added by name, the filter's gain loads move to the new gain
-# nets, and only the new cells are placed and routed. Every old cell keeps its place and size.
+# ECO 1 on the routed branch: the gear shifts of the timing and pilot loops, edited into release 1.1's
+# database. The new registers and their logic are added by name, each filter's gain loads move to the
+# new gain nets, and only the new cells are placed and routed. Every old cell keeps its place and size.
 
 read_db $::env(ECO1_INPUT_ODB)
 set block [ord::get_db_block]
@@ -8,11 +8,8 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set prefix eco1_
 set fanout_limit 8
-set filter_prefix u_timing.u_filter.
 
 # Gear parameters
-# The count and the offsets are read from the patched RTL, so that a later change of them needs
-# no edit here. The gains are the two halves of the register timing_gain (gain_p low, gain_i high).
 proc read_text {path} {
   set file [open $path]
   set text [read $file]
@@ -41,22 +38,31 @@ proc rtl_width {text name} {
   return [expr {$top + 1}]
 }
 
-set loop_rtl [read_text $::env(ECO1_TIMING_RTL)]
-set switch_errors [rtl_constant $loop_rtl SWITCH_ERRORS]
-set count_width [rtl_width $loop_rtl switch_count]
-set gain_width [rtl_width $loop_rtl gain_p]
-set gains [list \
-  p [list u_regs.timing_gain 0 [rtl_constant $loop_rtl TRACK_OFFSET_P]] \
-  i [list u_regs.timing_gain $gain_width [rtl_constant $loop_rtl TRACK_OFFSET_I]]]
-if {$switch_errors < 1 || $switch_errors > (1 << $count_width)} {
-  error "eco1: SWITCH_ERRORS = $switch_errors does not fit the $count_width-bit count"
-}
-dict for {gain setting} $gains {
-  if {[lindex $setting 2] >= (1 << $gain_width)} {
-    error "eco1: the offset of gain_$gain is [lindex $setting 2], beyond a $gain_width-bit gain"
+# The count and the offsets of each gear are read from the patched RTL, so that a later change of
+# them needs no edit here. The gains are the two halves of the loop's gain register (gain_p low).
+proc gear_settings {name rtl_path register} {
+  set text [read_text $rtl_path]
+  set switch_errors [rtl_constant $text SWITCH_ERRORS]
+  set count_width [rtl_width $text switch_count]
+  set gain_width [rtl_width $text gain_p]
+  set gains [list \
+    p [list $register 0 [rtl_constant $text TRACK_OFFSET_P]] \
+    i [list $register $gain_width [rtl_constant $text TRACK_OFFSET_I]]]
+  if {$switch_errors < 1 || $switch_errors > (1 << $count_width)} {
+    error "eco1: $name SWITCH_ERRORS = $switch_errors does not fit the $count_width-bit count"
   }
+  dict for {gain setting} $gains {
+    if {[lindex $setting 2] >= (1 << $gain_width)} {
+      error "eco1: the $name offset of gain_$gain is [lindex $setting 2], beyond a $gain_width-bit gain"
+    }
+  }
+  puts "Gear of the $name loop: tracking gains after $switch_errors errors,\
+    offsets p +[lindex [dict get $gains p] 2], i +[lindex [dict get $gains i] 2]"
+  return [dict create switch_errors $switch_errors count_width $count_width gain_width $gain_width gains $gains]
 }
-puts "Gear: tracking gains after $switch_errors errors, offsets p +[lindex [dict get $gains p] 2], i +[lindex [dict get $gains i] 2]"
+
+set timing_gear [gear_settings timing $::env(ECO1_TIMING_RTL) u_regs.timing_gain]
+set pilot_gear [gear_settings pilot $::env(ECO1_PILOT_RTL) u_regs.pilot_gain]
 
 # Names of the new registers as the fresh synthesis writes them
 set synth [read_text $::env(ECO1_SYNTH)]
@@ -180,21 +186,30 @@ proc filter_loads {net inverted} {
   return $moves
 }
 
-set moves {}
-dict for {gain setting} $gains {
-  lassign $setting register first offset
-  if {$offset == 0} continue
-  for {set bit 0} {$bit < $gain_width} {incr bit} {
-    lassign [register_output "$register\[[expr {$first + $bit}]\]"] net inverted
-    foreach move [filter_loads $net $inverted] {
-      lappend moves [list $gain $bit {*}$move]
+proc gear_moves {name gear} {
+  set moves {}
+  set gain_width [dict get $gear gain_width]
+  dict for {gain setting} [dict get $gear gains] {
+    lassign $setting register first offset
+    if {$offset == 0} continue
+    for {set bit 0} {$bit < $gain_width} {incr bit} {
+      lassign [register_output "$register\[[expr {$first + $bit}]\]"] net inverted
+      foreach move [filter_loads $net $inverted] {
+        lappend moves [list $gain $bit {*}$move]
+      }
     }
   }
+  puts "Gain loads of the $name filter to move: [llength $moves]"
+  if {![llength $moves]} {
+    error "eco1: no load of the $name gain register feeds its filter"
+  }
+  return $moves
 }
-puts "Gain loads of the filter to move: [llength $moves]"
-if {![llength $moves]} {
-  error "eco1: no load of the gain registers feeds the filter"
-}
+
+set filter_prefix u_timing.u_filter.
+dict set timing_gear moves [gear_moves timing $timing_gear]
+set filter_prefix u_pilot.u_filter.
+dict set pilot_gear moves [gear_moves pilot $pilot_gear]
 
 # Cells and nets
 # Every new combinational cell and net takes the prefix, and each cell is named after its output.
@@ -291,51 +306,69 @@ proc new_register {base} {
   return $net
 }
 
-set count {}
-for {set bit 0} {$bit < $count_width} {incr bit} {
-  lappend count [new_register "u_timing.switch_count\[$bit\]"]
+# Count of errors while not tracking, cleared whenever the gear is not running, and the gear flop.
+# Returns the gear flop's output.
+proc gear_count {tag loop gear run err_valid} {
+  global new_flops
+  set count_width [dict get $gear count_width]
+  set switch_errors [dict get $gear switch_errors]
+  set count {}
+  set count_flops {}
+  for {set bit 0} {$bit < $count_width} {incr bit} {
+    lappend count [new_register "$loop.switch_count\[$bit\]"]
+    lappend count_flops [lindex $new_flops end]
+  }
+  set tracking [new_register $loop.tracking_gains]
+  set tracking_flop [lindex $new_flops end]
+
+  set count_up [gate nor2b_1 ${tag}count_up [list A $tracking B_N $err_valid]]
+  set carry $count_up
+  for {set bit 0} {$bit < $count_width} {incr bit} {
+    set sum [gate xor2_1 ${tag}count_sum_$bit [list A [lindex $count $bit] B $carry]]
+    if {$bit < $count_width - 1} {
+      set carry [gate and2_1 ${tag}count_carry_$bit [list A [lindex $count $bit] B $carry]]
+    }
+    set next [gate and2_1 ${tag}count_next_$bit [list A $sum B $run]]
+    [[lindex $count_flops $bit] findITerm D] connect $next
+  }
+
+  set literals {}
+  for {set bit 0} {$bit < $count_width} {incr bit} {
+    set net [lindex $count $bit]
+    if {!((($switch_errors - 1) >> $bit) & 1)} {
+      set net [gate inv_1 ${tag}count_${bit}_n [list A $net]]
+    }
+    lappend literals $net
+  }
+  set count_last [all_of ${tag}count_last $literals]
+  set switch [gate and2_1 ${tag}gear_switch [list A $count_up B $count_last]]
+  set tracking_held [gate or2_1 ${tag}tracking_held [list A $tracking B $switch]]
+  set tracking_next [gate and2_1 ${tag}tracking_next [list A $tracking_held B $run]]
+  [$tracking_flop findITerm D] connect $tracking_next
+  return $tracking
 }
+
+# Timing loop
+# The pull-in wait is set by a window without a peak or an acquisition start, and cleared by the
+# next alignment. The gear holds on an integrator load (loop open, not aligned or a rate load), a
+# pull-in start or its wait.
 set wait [new_register u_timing.pull_in_wait]
 set wait_flop [lindex $new_flops end]
-set tracking [new_register u_timing.tracking_gains]
-
-# Pull-in wait: set by a window without a peak or an acquisition start, cleared by the next alignment
 set window_missed [gate and2_1 window_missed [list A [signal u_corr.peak_valid] B [signal u_corr.peak_found 1]]]
 set pull_in_start [gate or3_1 pull_in_start [list A $window_missed B [signal tb_acquire_reg] C [signal u_regs.acquire_restart]]]
 set wait_kept [gate and2_1 wait_kept [list A $wait B [signal u_corr.align_valid 1]]]
 set wait_next [gate or2_1 wait_next [list A $pull_in_start B $wait_kept]]
 [$wait_flop findITerm D] connect $wait_next
 
-# Gear hold: an integrator load (loop open, not aligned or a rate load), a pull-in start or its wait
 set loop_open [gate nand2_1 loop_open [list A [signal u_timing.u_counter.aligned] B [signal u_regs.timing_closed]]]
 set gear_run [gate nor4_1 gear_run [list A $loop_open B [signal u_regs.rate_load] C $pull_in_start D $wait]]
+dict set timing_gear tracking [gear_count "" u_timing $timing_gear $gear_run [signal u_timing.u_detector.err_valid]]
 
-
-# Count of errors while not tracking, cleared by the hold
-set count_up [gate nor2b_1 count_up [list A $tracking B_N [signal u_timing.u_detector.err_valid]]]
-set carry $count_up
-for {set bit 0} {$bit < $count_width} {incr bit} {
-  set sum [gate xor2_1 count_sum_$bit [list A [lindex $count $bit] B $carry]]
-  if {$bit < $count_width - 1} {
-    set carry [gate and2_1 count_carry_$bit [list A [lindex $count $bit] B $carry]]
-  }
-  set next [gate and2_1 count_next_$bit [list A $sum B $gear_run]]
-  set flop [lindex $new_flops $bit]
-  [$flop findITerm D] connect $next
-}
-set literals {}
-for {set bit 0} {$bit < $count_width} {incr bit} {
-  set net [lindex $count $bit]
-  if {!((($switch_errors - 1) >> $bit) & 1)} {
-    set net [gate inv_1 count_${bit}_n [list A $net]]
-  }
-  lappend literals $net
-}
-set count_last [all_of count_last $literals]
-set switch [gate and2_1 gear_switch [list A $count_up B $count_last]]
-set tracking_held [gate or2_1 tracking_held [list A $tracking B $switch]]
-set tracking_next [gate and2_1 tracking_next [list A $tracking_held B $gear_run]]
-[[lindex $new_flops end] findITerm D] connect $tracking_next
+# Pilot loop
+# The gear holds on a start frequency load, while the loop is open and while the branch is not locked.
+set pilot_run [gate and3_1 pilot_gear_run [list A [signal u_regs.pilot_closed] B [signal u_corr.locked] \
+  C [signal u_regs.freq_load 1]]]
+dict set pilot_gear tracking [gear_count pilot_ u_pilot $pilot_gear $pilot_run [signal u_pilot.err_valid]]
 
 # Gain select
 # Each gain bit that the filter reads is a function of the programmed gain and the tracking flag:
@@ -401,20 +434,35 @@ proc sum_of_products {ones} {
   return $terms
 }
 
+proc and_inputs {nets} {
+  set inputs {}
+  foreach pin {A B C D} net $nets {
+    if {$net ne ""} { lappend inputs $pin $net }
+  }
+  return $inputs
+}
+
 # literals: the gain bits, then the tracking flag
-set tracking_polarities [dict create 0 $tracking]
-proc literal {register first index complement} {
+proc literal {tag register first index complement} {
   global gain_width tracking_polarities
   if {$index < $gain_width} {
     return [signal "$register\[[expr {$first + $index}]\]" $complement]
   }
   if {![dict exists $tracking_polarities $complement]} {
-    dict set tracking_polarities 1 [gate inv_1 tracking_n [list A [dict get $tracking_polarities 0]]]
+    dict set tracking_polarities 1 [gate inv_1 ${tag}tracking_n [list A [dict get $tracking_polarities 0]]]
   }
   return [dict get $tracking_polarities $complement]
 }
 
+# IHP's widest NAND has four inputs, so a longer product ANDs its first literals ahead of it.
 proc nand_of {label nets} {
+  if {[llength $nets] > 4} {
+    set head [lrange $nets 0 end-3]
+    if {[llength $head] > 4} {
+      error "eco1: $label has [llength $nets] literals, more than this build takes"
+    }
+    set nets [list [gate and[llength $head]_1 ${label}_head [and_inputs $head]] {*}[lrange $nets end-2 end]]
+  }
   set inputs {}
   foreach pin {A B C D} net $nets {
     if {$net ne ""} { lappend inputs $pin $net }
@@ -422,63 +470,72 @@ proc nand_of {label nets} {
   gate nand[llength $nets]_1 $label $inputs
 }
 
-set filter_gains {}
-set largest [expr {(1 << $gain_width) - 1}]
-dict for {gain setting} $gains {
-  lassign $setting register first offset
-  if {$offset == 0} continue
-  for {set bit 0} {$bit < $gain_width} {incr bit} {
-    lassign [register_output "$register\[[expr {$first + $bit}]\]"] output inverted
-    set ones {}
-    for {set input 0} {$input < (2 << $gain_width)} {incr input} {
-      set value [expr {$input & $largest}]
-      if {$input >> $gain_width} {
-        set value [expr {min($value + $offset, $largest)}]
+# The gain nets of one gear, and its filter's loads moved onto them, an inverter added where a load
+# reads the other polarity
+proc gear_select {tag gear} {
+  global gain_width tracking_polarities touched
+  set gain_width [dict get $gear gain_width]
+  set tracking_polarities [dict create 0 [dict get $gear tracking]]
+  set filter_gains {}
+  set largest [expr {(1 << $gain_width) - 1}]
+  dict for {gain setting} [dict get $gear gains] {
+    lassign $setting register first offset
+    if {$offset == 0} continue
+    for {set bit 0} {$bit < $gain_width} {incr bit} {
+      lassign [register_output "$register\[[expr {$first + $bit}]\]"] output inverted
+      set ones {}
+      for {set input 0} {$input < (2 << $gain_width)} {incr input} {
+        set value [expr {$input & $largest}]
+        if {$input >> $gain_width} {
+          set value [expr {min($value + $offset, $largest)}]
+        }
+        if {(($value >> $bit) & 1) != $inverted} {
+          lappend ones $input
+        }
       }
-      if {(($value >> $bit) & 1) != $inverted} {
-        lappend ones $input
+      set label ${tag}gain_${gain}_$bit[expr {$inverted ? "_n" : ""}]
+      set term_nets {}
+      foreach term [sum_of_products $ones] {
+        lassign $term value mask
+        set literals {}
+        for {set index 0} {$index <= $gain_width} {incr index} {
+          if {($mask >> $index) & 1} continue
+          lappend literals [list $index [expr {(($value >> $index) & 1) == 0}]]
+        }
+        if {[llength $literals] == 1} {
+          lassign [lindex $literals 0] index complement
+          lappend term_nets [literal $tag $register $first $index [expr {!$complement}]]
+        } else {
+          set nets [lmap entry $literals {literal $tag $register $first {*}$entry}]
+          lappend term_nets [nand_of ${label}_term[llength $term_nets] $nets]
+        }
       }
-    }
-    set label gain_${gain}_$bit[expr {$inverted ? "_n" : ""}]
-    set term_nets {}
-    foreach term [sum_of_products $ones] {
-      lassign $term value mask
-      set literals {}
-      for {set index 0} {$index <= $gain_width} {incr index} {
-        if {($mask >> $index) & 1} continue
-        lappend literals [list $index [expr {(($value >> $index) & 1) == 0}]]
+      if {[llength $term_nets] == 1} {
+        error "eco1: ${tag}gain_$gain bit $bit is a single product, which this build does not expect"
       }
-      if {[llength $literals] == 1} {
-        lassign [lindex $literals 0] index complement
-        lappend term_nets [literal $register $first $index [expr {!$complement}]]
-      } else {
-        set nets [lmap entry $literals {literal $register $first {*}$entry}]
-        lappend term_nets [nand_of ${label}_term[llength $term_nets] $nets]
+      if {[llength $term_nets] > 4} {
+        dict set filter_gains $gain $bit $inverted [gate inv_1 $label [list A [all_of ${label}_none $term_nets]]]
+        continue
       }
+      dict set filter_gains $gain $bit $inverted [nand_of $label $term_nets]
     }
-    if {[llength $term_nets] == 1} {
-      error "eco1: gain_$gain bit $bit is a single product, which this build does not expect"
+  }
+
+  foreach move [dict get $gear moves] {
+    lassign $move gain bit load inverted
+    if {![dict exists $filter_gains $gain $bit $inverted]} {
+      set other [dict get $filter_gains $gain $bit [expr {!$inverted}]]
+      set label ${tag}gain_${gain}_$bit[expr {$inverted ? "_n" : ""}]
+      dict set filter_gains $gain $bit $inverted [gate inv_1 $label [list A $other]]
     }
-    if {[llength $term_nets] > 4} {
-      dict set filter_gains $gain $bit $inverted [gate inv_1 $label [list A [all_of ${label}_none $term_nets]]]
-      continue
-    }
-    dict set filter_gains $gain $bit $inverted [nand_of $label $term_nets]
+    dict set touched [[$load getNet] getName] [$load getNet]
+    $load disconnect
+    $load connect [dict get $filter_gains $gain $bit $inverted]
   }
 }
 
-# Filter loads onto the new gains, an inverter added where a load reads the other polarity
-foreach move $moves {
-  lassign $move gain bit load inverted
-  if {![dict exists $filter_gains $gain $bit $inverted]} {
-    set other [dict get $filter_gains $gain $bit [expr {!$inverted}]]
-    set label gain_${gain}_$bit[expr {$inverted ? "_n" : ""}]
-    dict set filter_gains $gain $bit $inverted [gate inv_1 $label [list A $other]]
-  }
-  dict set touched [[$load getNet] getName] [$load getNet]
-  $load disconnect
-  $load connect [dict get $filter_gains $gain $bit $inverted]
-}
+gear_select "" $timing_gear
+gear_select pilot_ $pilot_gear
 puts "Gear: [llength $new_cells] cells, [llength $new_flops] of them registers"
 
 # Placement
