@@ -29,11 +29,12 @@ ECO1_ENV := PLATFORM_DIR=$(KIT_DIR) PROJECT_ROOT=$(CURDIR) REPORTS_DIR=$(ECO1_BR
 eco1-edit-branch: $(ECO1_RESULTS)/6_0_eco1_edit.odb
 
 $(ECO1_RESULTS)/6_0_eco1_edit.odb.stamp: $(ECO1_START) $(ECO1_RESULTS)/synth.v $(ECO1_SRC)/rtl/branch/timing_loop.sv \
-	flow/scripts/eco1_branch.tcl $(ECO_INPUTS) flow/vfe_branch/config.mk
+	$(ECO1_SRC)/rtl/branch/pilot_loop.sv flow/scripts/eco1_branch.tcl $(ECO_INPUTS) flow/vfe_branch/config.mk
 $(ECO1_RESULTS)/6_0_eco1_edit.odb: $(ECO1_RESULTS)/6_0_eco1_edit.odb.stamp
 	@mkdir -p $(ECO1_BRANCH)/logs $(ECO1_BRANCH)/reports
 	ECO1_INPUT_ODB=$(ECO1_START) ECO1_OUTPUT_ODB=$@ \
-	ECO1_SYNTH=$(ECO1_RESULTS)/synth.v ECO1_TIMING_RTL=$(ECO1_SRC)/rtl/branch/timing_loop.sv $(ECO1_ENV) \
+	ECO1_SYNTH=$(ECO1_RESULTS)/synth.v ECO1_TIMING_RTL=$(ECO1_SRC)/rtl/branch/timing_loop.sv \
+	ECO1_PILOT_RTL=$(ECO1_SRC)/rtl/branch/pilot_loop.sv $(ECO1_ENV) \
 	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/scripts/eco1_branch.tcl > $(ECO1_BRANCH)/logs/eco1_edit.log 2>&1 \
 	  || { tail -30 $(ECO1_BRANCH)/logs/eco1_edit.log; exit 1; }
 
