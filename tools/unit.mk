@@ -17,18 +17,23 @@ UNIT_TOP_timing := timing_tb
 UNIT_TOP_tracker := tracker_tb
 UNIT_TOP_weight := weight_tb
 UNIT_TOP_correlator := correlator_tb
+UNIT_TOP_pilot := pilot_tb
 UNIT_GAP_sincos ?= 2
 UNIT_GAP_vector ?= 12
 UNIT_GAP_timing ?= 4
 UNIT_GAP_tracker ?= 1
 UNIT_GAP_weight ?= 1
 UNIT_GAP_correlator ?= 1
+UNIT_GAP_pilot ?= 4
+
+# benches that only ECO 1's patched copy holds
+UNIT_ECO1_ONLY := pilot
 
 # UNIT_SWAP=rtl/FILE=COPY runs a bench on a patched copy of one RTL file (the negative runs)
 UNIT_SWAP ?=
 UNIT_SWAP_ARGS = $(foreach swap,$(UNIT_SWAP),--swap $(swap))
 
-.PHONY: unit-tests $(addprefix unit-,$(UNIT_BENCHES))
+.PHONY: unit-tests $(sort $(addprefix unit-,$(UNIT_BENCHES) $(UNIT_ECO1_ONLY)))
 
 unit-tests:
 	@command -v $(POPPY) > /dev/null || { echo "unit-tests: FAIL, $(POPPY) not found"; exit 1; }
@@ -38,7 +43,7 @@ unit-tests:
 	done; \
 	exit $$status
 
-$(addprefix unit-,$(UNIT_BENCHES)): unit-%:
+$(sort $(addprefix unit-,$(UNIT_BENCHES) $(UNIT_ECO1_ONLY))): unit-%:
 	@mkdir -p $(UNIT_DIR)
 	@log=$(UNIT_DIR)/$*.log; \
 	{ python3 $(UNIT_ROOT)/tests/unit/gen_vectors.py $* --seed $(UNIT_SEED) --low-gap $(UNIT_GAP_$*) --out $(UNIT_DIR)/$*.vec \
@@ -70,8 +75,10 @@ unit-seeds:
 	exit $$status
 
 # ECO 1: the benches from the patched copy of the RTL, model and benches (make eco1-src in the root
-# Makefile), every one of them, since the copy is the design that ships
-UNIT_ECO1 = UNIT_ROOT=build/eco1/src UNIT_DESIGN=designs/vfe_top_eco1.json UNIT_DIR=build/eco1/unit
+# Makefile), every one of them and those of the copy alone, since the copy is the design that ships
+UNIT_ECO1_BENCHES ?= $(UNIT_BENCHES) $(UNIT_ECO1_ONLY)
+UNIT_ECO1 = UNIT_ROOT=build/eco1/src UNIT_DESIGN=designs/vfe_top_eco1.json UNIT_DIR=build/eco1/unit \
+  UNIT_BENCHES="$(UNIT_ECO1_BENCHES)"
 .PHONY: eco1-unit-tests eco1-unit-negative eco1-unit-seeds
 eco1-unit-tests eco1-unit-negative eco1-unit-seeds: eco1-%: eco1-src
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $* $(UNIT_ECO1)
