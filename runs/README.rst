@@ -635,10 +635,12 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 1,137,469 / 6,365,104 (die)
    * - `eco1-unit-2 <eco1-unit-2.rst>`_
      - both
-     - a unit bench of the pilot loop's gear on ECO 1's patched copy, cycle by cycle against a stepper
-       of the pilot model that agrees with run_loop from reset: every bench passes at seeds 1 to 3 (7
-       switches and 3,850 to 4,074 tracking errors a seed); all eight breaks of the gear caught, and
-       every earlier break still caught
+     - a unit bench of the pilot loop's gear on ECO 1's patched copy with the correlator's lock
+       driven, cycle by cycle against a stepper that takes its gear from the pilot model's PilotLoop
+       and agrees with it over a run with the lock toggling: every bench passes at seeds 1 to 3 (14
+       switches, 4,738 to 5,029 tracking errors and 304 to 415 errors with the lock low a seed); all
+       ten breaks of the gear caught, the two new ones of the lock among them, and every earlier break
+       still caught
      - n/a
      - n/a
      - n/a
