@@ -5,7 +5,7 @@ FIELD_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 FIELD_DIR ?= build/field
 FIELD_JOBS ?= 3
 FIELD_RUNS ?= field_fast field_slow field_dead
-FIELD_VARIANT_RUNS ?= field_fast.high field_fast.low
+FIELD_VARIANT_RUNS ?= field_fast.high field_fast.low field_fast.level40
 FIELD_CASES ?= $(FIELD_DIR)/cases
 # extra bench files bound into the field build, such as tests/field/loop_probe.sv
 FIELD_PROBES ?=
