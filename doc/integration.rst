@@ -9,8 +9,37 @@ over it on the reserved Metal5 tracks. These notes give what the engineer who pl
 Every figure below names its run. The hand-off views are written by ``make handoff`` from the final
 databases of both levels, which from release 1.2 on are those of ECO 1 (``build/eco1``). Figures
 marked handoff-4 come from its run on the layouts of release 1.1 (route-9, built from the layout inputs
-of commit 07c94ef). The committed views under ``handoff/`` are those of handoff-5, the run on the
-layouts of ECO 1.
+of commit 07c94ef). The committed views under ``handoff/`` are those of handoff-6, the run on the
+layouts of ECO 1 with both gears (run pilot-gear-2).
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 adds the pilot loop's gear shift to ECO 1 (pilot loop chapter, Level and gear shifting).
+Each partition gains 117 more cells than in release 1.2 (266 against 149, no cell of release 1.1
+moved), and the top's own layout is that of release 1.2. For the chip nothing changes at the pins.
+The abstract, the pin table, both SDC files and the clock arrivals are those of release 1.2. What
+changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change (handoff-6 against handoff-5)
+   * - timing models
+     - written again, within 1% or 0.5 ps of the block at every corner (``model_check.txt``). The
+       setup of ``scan_en`` moves by up to 15 ps and the scan outputs by up to 3 ps
+   * - scan
+     - chain 7 of each partition holds 576 flops in place of 564, so top chains 7, 15, 23 and 31 are
+       12 longer. Every chain stays at most 800 and the ports are unchanged
+   * - power
+     - 0.3 mW more on the workload (176.8 mW)
+   * - rules reports
+     - every rule still at zero at both levels
+   * - software
+     - ``PILOT_GAIN`` holds the acquisition shifts, and the loop tracks on one more in each term from
+       2,048 errors after the lock. A driver that wrote its own narrower shifts after lock must stop
+       doing so (interface page)
 
 Changes in release 1.2
 ----------------------

@@ -352,10 +352,45 @@ and the loop's events, and ``scripts/field_probe.py`` reads it segment by segmen
 
 The seconds are the simulator's CPU time for each run in run field-1. The whole target takes about 16
 minutes on three cores (the build 8, generating the cases 3.5, the runs 4.7 side by side), so it runs in
-``make signoff`` and at a release, not in CI. ``field_slow`` and ``field_dead`` pass. ``field_fast``
-fails on two blocks of receiver 1's output field 3, which lie 0.482 and 0.454 of a level rms from the
-fit against the bound of 0.45, in a timing excursion of 0.16 to 0.18 symbol. The miss stands in
-``signoff/pending``.
+``make signoff`` and at a release, not in CI. From release 1.3 on, a third variant,
+``field_fast.level40`` at the nominal 40 units, runs beside them.
+
+On release 1.1's RTL ``field_fast`` failed on two blocks of receiver 1's output field 3, in a timing
+excursion (run field-3), and the run at 48 units failed 101 blocks on the pilot loop's jitter (run
+level48-1). With both gears of ECO 1 (release 1.3) every run passes. The worst block of output field
+3 over both receivers is the figure below, against the bound of 0.45 (run pilot-gear-2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - units per level unit
+     - release 1.2 (timing gear)
+     - release 1.3 (both gears)
+   * - ``field_fast``
+     - 32
+     - 0.404
+     - 0.233
+   * - ``field_slow``
+     - 32
+     - 0.381
+     - 0.263
+   * - ``field_dead``
+     - 32
+     - 0.365
+     - 0.224
+   * - ``field_fast.low``
+     - 28
+     - 0.348
+     - 0.209
+   * - ``field_fast.level40``
+     - 40
+     - 0.518 (3 blocks over)
+     - 0.274
+   * - ``field_fast.high``
+     - 48
+     - 0.660 (65 blocks over)
+     - 0.348
 
 Each run has five field syncs. A branch acquires on the first, aligns its counter and closes its timing
 loop at the second, whose window finds the peak off lag 256 by the drift of a whole field at the
@@ -393,9 +428,16 @@ From ECO 1 on, the timing bench also drives the gear through every mode change o
 chapter's table: pull-in starts at random cycles, in an open wait and with an alignment, step loads,
 re-closes, resets and gain writes before and after the switch, including gains that saturate. Beside
 the comparison with the model, it counts the errors after each hold on its own and checks that the
-programmed gains hold through the 32nd and the tracking gains take the 33rd. ``make eco1-unit-tests``
-and ``make eco1-unit-negative`` run all six benches on the patched copy (``build/eco1/src``), and these
-are the ones in CI and in the release's own checks (run eco1-unit-1).
+programmed gains hold through the 32nd and the tracking gains take the 33rd (run eco1-unit-1).
+
+From release 1.3 on, a seventh bench drives the pilot loop alone through its gear's mode changes:
+start frequency loads, open loops, resets and gain writes before and after the switch, the lock low
+from reset, rising and falling next to an error and for single cycles, and shifts that saturate. It
+compares the rotated samples, ``freq_now``, the filter's error strobe and the gains in every cycle
+with the model's ``PilotLoop``, counts the errors after each hold on its own, and fails unless each
+mode change was reached (run eco1-unit-2). ``make eco1-unit-tests`` and ``make eco1-unit-negative``
+run all seven benches on the patched copy (``build/eco1/src``), and these are the ones in CI and in
+the release's own checks. Release 1.1's ``make unit-tests`` keeps its six.
 
 Limits
 ------

@@ -647,6 +647,17 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `pilot-gear-2 <pilot-gear-2.rst>`_
+     - vfe_branch
+     - the pilot loop's gear in ECO 1, held while the lock is low (review E1): 266 cells added (209
+       edit, 57 repair), SIGNOFF PASS of ``vfe_branch_eco1``; all six field runs pass, 48 units with
+       a worst block of 0.348, 40 units 0.274; hand-off views handoff-6
+     - +0.215 (sign-off)
+     - 0.00
+     - +0.050 (sign-off)
+     - n/a
+     - 0
+     - 1,137,469 (die)
 
 Pictures and path records
 -------------------------
