@@ -536,7 +536,7 @@ diff -ruN -x __pycache__ a/tests/unit/gen_vectors.py b/tests/unit/gen_vectors.py
 diff -ruN -x __pycache__ a/tests/unit/negative.py b/tests/unit/negative.py
 --- a/tests/unit/negative.py
 +++ b/tests/unit/negative.py
-@@ -53,6 +53,39 @@
+@@ -53,6 +53,42 @@
      ("timing", "rtl/branch/timing_loop.sv",
       "track_i_sum[4] ? 4'd15 : track_i_sum[3:0]", "track_i_sum[3:0]",
       "the tracking integral gain not saturated, so gain_i 13 to 15 wraps to 0 to 2"),
@@ -573,6 +573,9 @@ diff -ruN -x __pycache__ a/tests/unit/negative.py b/tests/unit/negative.py
 +    ("pilot", "rtl/branch/pilot_loop.sv",
 +     "assign gear_hold = freq_load | ~loop_closed | ~locked;", "assign gear_hold = freq_load | ~loop_closed | locked;",
 +     "the lock's polarity inverted, so the count runs only while the branch is not locked"),
++    ("pilot", "rtl/branch/pilot_loop.sv",
++     "track_i_sum[4] ? 4'd15 : track_i_sum[3:0]", "track_i_sum[4] ? 4'd13 : track_i_sum[3:0]",
++     "the tracking integral gain held at 13 in place of 15, which the locked bench never reaches"),
      ("tracker", "rtl/top/phase_tracker.sv",
       "assign cophase_grant = cophase_request & ~claimed;", "assign cophase_grant = cophase_request & ~comb_start;",
       "the grant looks only at the present cycle, as before the folded generator"),

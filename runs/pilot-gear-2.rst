@@ -150,6 +150,24 @@ one error, and the bench compares their output bit for bit, so the model's lock 
 RTL's there. The pilot gear's mutants in the sign-off draw are caught. The unit bench of the pilot loop
 (run eco1-unit-2) drives the lock, loads, open loops and gain writes around the switch.
 
+Mutants
+-------
+
+The branch's draw is that of release 1.2, with the same verdicts (27 of 30 and 15 of 20 caught, the
+same survivors). The top's draw takes one mutant in the pilot gear, so its numbers from 5 on move up
+by one, and that mutant survives: number 5 sets the tracking integral shift's saturated value to 13 in
+place of 15. It is not equivalent, and the locked bench cannot reach it, because no run writes
+``PILOT_GAIN`` other than with the value it holds (0x00D6), whose tracking integral shift of 14 never
+saturates. The pilot gear's unit bench catches it (break ``pilot-22`` of ``make eco1-unit-negative``,
+at the 2,049th error after a hold with an integral shift of 15)::
+
+    negative pilot-22: caught (the tracking integral gain held at 13 in place of 15, which the locked bench never reaches)
+      UNIT pilot_loop FAIL 83988 errors (497 from the gear count), 181224 samples; first: pilot: cycle 395486: filter gains 15 13, model 15 15
+
+The top therefore catches 26 of 30 and 17 of 20 (27 of 30 in release 1.2). The other survivors are
+release 1.2's under their new numbers: 6, 16, 26, 95 and 106 have their proofs (mutants-4 and
+before), and 101 (100 before) has neither a case nor a proof.
+
 Not checked
 -----------
 
