@@ -14,7 +14,7 @@ vfe_branch,synth_cells,26734
 vfe_branch,timed_endpoints,23961
 vfe_branch,wire_length_um,1.15308e+06
 vfe_branch_eco1,bench_output_msps,21.527
-vfe_branch_eco1,cell_area_um2,539984
+vfe_branch_eco1,cell_area_um2,541560
 vfe_branch_eco1,core_area_um2,910038
 vfe_branch_eco1,die_area_um2,1.13747e+06
 vfe_branch_eco1,excepted_endpoints,256
@@ -22,11 +22,11 @@ vfe_branch_eco1,exceptions,4
 vfe_branch_eco1,hold_slack_ns,0.05011
 vfe_branch_eco1,multicycles,3
 vfe_branch_eco1,period_ns,7.742
-vfe_branch_eco1,power_mw,33.7223
-vfe_branch_eco1,setup_slack_ns,0.172454
-vfe_branch_eco1,synth_cells,26790
-vfe_branch_eco1,timed_endpoints,24003
-vfe_branch_eco1,wire_length_um,1.16044e+06
+vfe_branch_eco1,power_mw,33.7932
+vfe_branch_eco1,setup_slack_ns,0.214508
+vfe_branch_eco1,synth_cells,26774
+vfe_branch_eco1,timed_endpoints,24075
+vfe_branch_eco1,wire_length_um,1.16659e+06
 vfe_top,bench_output_msps,21.527
 vfe_top,cell_area_um2,633008
 vfe_top,core_area_um2,6.23719e+06
@@ -47,10 +47,10 @@ vfe_top_eco1,core_area_um2,6.23719e+06
 vfe_top_eco1,die_area_um2,6.3651e+06
 vfe_top_eco1,excepted_endpoints,189
 vfe_top_eco1,exceptions,12
-vfe_top_eco1,hold_slack_ns,0.093924
+vfe_top_eco1,hold_slack_ns,0.093872
 vfe_top_eco1,max_delays_ns,12.742
 vfe_top_eco1,period_ns,7.742
-vfe_top_eco1,power_mw,176.524
+vfe_top_eco1,power_mw,176.805
 vfe_top_eco1,setup_slack_ns,0.381758
 vfe_top_eco1,synth_cells,32813
 vfe_top_eco1,timed_endpoints,21878
