@@ -32,25 +32,26 @@
                       antenna(21, 40.0, 0.9, 30.0), "0000",
                       steps=((1, 1664, -255), (3, 1664, 255))),
              receiver(0.0, 30.0, 120, True,
-@@ -142,18 +149,21 @@
+@@ -142,18 +149,22 @@
          )),
      # carrier starting at 170 and 190 degrees, an even first window in receiver 0 and an odd one in 1;
      # the field syncs about half a symbol off the first on-time samples, where the exact magnitude
 -    # moves the peak to the lag before the approximate one in branches 1 and 2 and to the lag after
 -    # it in branch 0, and branch 0 with its pilot loop open, so that its correlation keeps the
 -    # carrier's phase (140 degrees)
-+    # moves the peak to the lag before the approximate one in branches 0, 1 and 2. Branches 0 and 2
-+    # run with their pilot loops open on carriers 24 and 18 kHz off, so that the middle PN63 turns by
-+    # about 50 and 38 degrees against the first. Branch 0's on-time first sum then lies at 42 degrees,
-+    # where its larger axis decides wrongly and the refined lag's sums decide right, and branch 2's
-+    # early first sum lies at 75 degrees, where the Q axis decides right and the I axis would not.
++    # moves the peak to the lag before the approximate one in branch 2 and to the lag after it in
++    # branch 0. Branches 0 and 2 run with their pilot loops open on carriers 26.3 and 18 kHz off,
++    # so that the middle PN63 turns by about 55 and 38 degrees against the first. Branch 0's on-time
++    # first sum then lies at 42 degrees, where its larger axis decides wrongly and the refined lag's
++    # sums decide right, and branch 2's early first sum lies at 75 degrees, where the Q axis decides
++    # right and the I axis would not.
      "parity": dict(
          seed=707, fields=2, tail=1000, rate_ppm=0.0, copy=None,
          receivers=(
 -            receiver(0.0, 170.0, 120, True,
 -                     antenna(2, -30.0, 1.0, 30.0, pilot_open=True, shift=0.5),
-+            receiver(24000.0, 170.0, 120, True,
-+                     antenna(2, 222.0, 1.0, 30.0, pilot_open=True, shift=0.54),
++            receiver(26300.0, 170.0, 120, True,
++                     antenna(2, 8.0, 1.0, 30.0, pilot_open=True, shift=0.54),
                       antenna(15, 20.0, 0.85, 30.0, shift=0.5),
                       "00"),
 -            receiver(0.0, 190.0, 120, False,
