@@ -398,15 +398,15 @@ and ``make eco1-unit-negative`` run all six benches on the patched copy (``build
 are the ones in CI and in the release's own checks (run eco1-unit-1).
 
 ECO 1's copy of the cases also differs in two runs (``eco/eco1_cases.patch``), so that the parity
-decision meets a middle PN63 turned against the first. In ``parity`` receiver 0's carrier is 26.3 kHz
-off and receiver 1's 18 kHz, and branch 2 runs with its pilot loop open as branch 0 does. Branch 0
-refines to the lag after and branch 2 to the lag before. Branch 0's on-time sums then decide wrongly
-on their own larger axis, and branch 2's early sums decide wrongly on the I axis, so only the refined
-offset and the first sum's axis choice give the right parity. In ``window_edge`` receiver 0's carrier
-is seven field rates off (22.6 kHz), and branch 0's on-time first sums lie just past the diagonal (46
-and 48 degrees). Both carriers of receiver 0 lie beyond the pilot loop's specified pull-in of 20 kHz,
-which only branch 1 has to manage with its loop closed. Run mutants-5 gives the sums and the mutants
-that they catch.
+decision meets a middle PN63 turned against the first. A case can give each antenna's down-converter
+an offset of its own (``offset_hz``), and here only branches with open pilot loops get one. In
+``parity`` branch 0's down-converter is 26.3 kHz off and branch 2's 18 kHz, and branch 2 runs with its
+pilot loop open as branch 0 does. Branch 0 refines to the lag after and branch 2 to the lag before.
+Branch 0's on-time sums then decide wrongly on their own larger axis, and branch 2's early sums decide
+wrongly on the I axis, so only the refined offset and the first sum's axis choice give the right
+parity. In ``window_edge`` branch 0's down-converter is seven field rates off (22.6 kHz), and its
+on-time first sums lie just past the diagonal (46 and 48 degrees). The other branches see the same
+streams as before. Run mutants-5 gives the sums and the mutants that they catch.
 
 Limits
 ------
