@@ -633,6 +633,18 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 0
      - 0
      - 1,137,469 / 6,365,104 (die)
+   * - `mutants-5 <mutants-5.rst>`_
+     - both
+     - the parity decision's survivors (branch 25 and 90, top 100, now 101) caught by ``parity`` and
+       ``window_edge``: branches 0 and 2 with open pilot loops behind down-converters 18 to 26.3 kHz
+       off, which turn the middle PN63 against the first; no caught mutant lost and every run passes
+       (branch 28 of 30 and 16 of 20, top 26 of 30 and 18 of 20)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Pictures and path records
 -------------------------
