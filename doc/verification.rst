@@ -439,6 +439,17 @@ mode change was reached (run eco1-unit-2). ``make eco1-unit-tests`` and ``make e
 run all seven benches on the patched copy (``build/eco1/src``), and these are the ones in CI and in
 the release's own checks. Release 1.1's ``make unit-tests`` keeps its six.
 
+ECO 1's copy of the cases also differs in two runs (``eco/eco1_cases.patch``), so that the parity
+decision meets a middle PN63 turned against the first. A case can give each antenna's down-converter
+an offset of its own (``offset_hz``), and here only branches with open pilot loops get one. In
+``parity`` branch 0's down-converter is 26.3 kHz off and branch 2's 18 kHz, and branch 2 runs with its
+pilot loop open as branch 0 does. Branch 0 refines to the lag after and branch 2 to the lag before.
+Branch 0's on-time sums then decide wrongly on their own larger axis, and branch 2's early sums decide
+wrongly on the I axis, so only the refined offset and the first sum's axis choice give the right
+parity. In ``window_edge`` branch 0's down-converter is seven field rates off (22.6 kHz), and its
+on-time first sums lie just past the diagonal (46 and 48 degrees). The other branches see the same
+streams as before. Run mutants-5 gives the sums and the mutants that they catch.
+
 Limits
 ------
 
