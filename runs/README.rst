@@ -670,6 +670,16 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - 0
      - 1,137,469 (die)
+   * - `ci-4 <ci-4.rst>`_
+     - both
+     - ``.ci/run`` on a fresh clone of 79b4c28, with both gears: 39 minutes beside one mutant run of
+       four jobs; the top's layout sets the time
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Pictures and path records
 -------------------------
