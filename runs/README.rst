@@ -702,25 +702,26 @@ top's partitions are abstracts, so their SRAMs are drawn in from the branch's ow
      - the placements of commit c8be0cd
    * - ``vfe_branch_route.png``, ``vfe_top_route.png``
      - routed layouts with every wire (``make picture-final``)
-     - ECO 1's final databases (release 1.2)
+     - ECO 1's final databases (release 1.3)
    * - ``vfe_branch_layout.png``, ``vfe_top_layout.png``
      - cells, SRAMs, partitions and pins, with the registers of ``u_corr``, ``u_timing``,
        ``u_pilot``, ``u_dbuf`` and ``u_regs`` (branch) or of ``u_rx*_comb``, ``u_rx*_pt``,
        ``u_rx*_tb``, ``strip_*`` and ``u_cfg`` (top) in green, yellow, cyan, magenta and red
-     - records-4
+     - records-5
    * - ``vfe_branch_detail.png``, ``vfe_top_detail.png``
      - the corner of the delay buffer's SRAM (branch) and the edge of ``u_branch1`` at the strip
        (top), with Metal5 and its reserved tracks over the lower layers
-     - records-4
+     - records-5
    * - ``vfe_branch_density.png``, ``vfe_top_density.png``
      - placement density without fill cells, in bins of 20 um (branch) and 40 um (top)
-     - records-4
+     - records-5
    * - ``vfe_branch_clock.png``, ``vfe_top_clock.png``
      - the clock nets in cyan and their buffers and gates in red, over the registers and macros
-     - records-4
+     - records-5
 
-Run records-4 is ``make records`` on ECO 1's final databases, the layouts of release 1.2, and replaces
-the pictures and excerpts of records-3, which was made on the layouts of release 1.1 (route-9).
+Run records-5 is ``make records`` on ECO 1's final databases with both gears, the layouts of release
+1.3, and replaces the pictures and excerpts of records-4, which was made on the layouts of release 1.2.
+Records-4 replaced those of records-3, which was made on the layouts of release 1.1 (route-9).
 Records-3 replaced those of records-2. Run records-2 was ``make records`` on the final build of both levels from the layout inputs of
 commit 0bd9a08, whose ECO stages read the figures of size-2 (branch) and size-5 (top). It took
 75 seconds on two cores. Its pictures and excerpts replace those of records-1, which was made on the
