@@ -1,6 +1,89 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Carob-VFE is commit ce897a0. It is ECO 1 on the routed databases of release 1.1, as
+release 1.2 was, with a second gear in each partition: the pilot loop pulls in on the programmed
+shifts of ``PILOT_GAIN`` and tracks on shifts one higher from 2,048 errors after the branch's lock
+(pilot loop chapter, Level and gear shifting). That closes the field runs at 40 and 48 units per
+level unit, which release 1.2 missed on the pilot loop's jitter. ECO 1's cases also change in two
+runs, so that the parity decision's three open mutants are caught. The RTL stays frozen as release
+1.1 has it, and the layouts change by the same two scripted ECO stages on release 1.1's final
+databases. ``doc/integration.rst`` says what changed for the chip: nothing at the pins.
+
+Deliverables
+~~~~~~~~~~~~
+
+The same views as in release 1.2, written by ``make handoff`` from ECO 1's final databases with both
+gears (handoff-6) and committed under ``handoff/`` where they are small. The abstract, the pin table,
+both SDC files and the clock arrivals are unchanged, and the models, scan description and rules
+reports are new.
+
+Figures against the requirements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requirement
+     - release 1.2
+     - release 1.3
+   * - 129.15 MHz, setup and hold met at every corner and mode
+     - branch +0.172 / +0.050 ns, top +0.382 / +0.094 ns; flat +0.172 / +0.034 ns
+     - branch +0.215 / +0.050 ns, top +0.382 / +0.094 ns; flat +0.215 / +0.034 ns
+   * - clock skew through the hierarchy at most 0.7 ns, insertion at most 5.1 ns
+     - 0.665 ns and 3.31 ns
+     - 0.676 ns and 3.32 ns
+   * - the timing loop's rate range at the reset field length (field runs, bound 0.45)
+     - the three runs and the lowest level pass (worst 0.404); 48 units per level unit missed (0.660)
+     - all six pass, 28 to 48 units per level unit (worst 0.348, at 48 units)
+   * - output rate at least 21.52 MS/s
+     - 21.527 MS/s
+     - 21.527 MS/s
+   * - static IR drop at most 2.0% (branch) and 1.0% (top)
+     - 0.086% and 0.131%
+     - 0.086% and 0.131%
+   * - DRC, LVS, manufacturability rules
+     - clean, every rule at zero
+     - clean, every rule at zero
+   * - die area at most 1,340,000 um2 (branch) and 6,950,000 um2 (top)
+     - 1,137,469 um2 and 6,365,104 um2
+     - unchanged
+   * - about 138,000 cells as placed, 12 SRAMs
+     - 163,944 cells, 139,949 as synthesized (missed, listed)
+     - 164,412 cells, 139,909 as synthesized (missed, listed)
+   * - power on the workload, typical corner (reported)
+     - 176.5 mW
+     - 176.8 mW
+   * - coverage and mutants (sign-off, patched RTL)
+     - top 97.5% and 97.7%, branch 97.8% and 97.9%; mutants top 27 of 30 and 17 of 20, branch 27 of
+       30 and 15 of 20
+     - top 97.5% and 97.5%, branch 97.9% and 97.6%; mutants top 26 of 30 and 18 of 20, branch 28 of
+       30 and 16 of 20
+   * - CI time (aim 30 minutes)
+     - 44 minutes on a shared machine (``runs/ci-3.rst``)
+     - 39 minutes beside one mutant run (``runs/ci-4.rst``, on 79b4c28)
+
+Listed misses
+~~~~~~~~~~~~~
+
+The size alone stands in ``signoff/pending``. Two mutant survivors are out of the locked bench's
+reach: branch 97 (``runs/mutants-4.rst``) and top 5, the pilot gear's saturated integral shift, which
+its unit bench catches. The integrators' random walk while a branch re-acquires (design review, rows
+D2 and E2) is not changed.
+
+What was run
+~~~~~~~~~~~~
+
+The release commit was checked out fresh with ``build/`` empty, its layouts were built there, and
+``make signoff SIGNOFF_FLAGS=--release`` ran on them: SIGNOFF PASS at both levels (31 and 33 checks
+passed), and the rules, rails, floorplan, hand-off, IR split, flat timing, scan shift, four-state,
+equivalence, unit-bench and field-run checks passed (``runs/release-4.rst``). Not run at the release:
+CI (ci-4, on commit 79b4c28, which lacks only the two changed cases), ``make records`` (records-5 is
+of equal layouts) and any chip-level flow.
+
 Release 1.2
 -----------
 

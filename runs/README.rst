@@ -680,6 +680,17 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `release-4 <release-4.rst>`_
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--release`` on ce897a0 from an empty build, ECO 1 with both gears:
+       SIGNOFF PASS of both ECO 1 configurations and every own check, the six field runs included
+       (worst block 0.348 at 48 units); hand-off views equal handoff-6
+     - +0.215 / +0.382 (sign-off)
+     - 0.00
+     - +0.050 / +0.094 (sign-off)
+     - 0
+     - 0
+     - 1,137,469 / 6,365,104 (die)
 
 Pictures and path records
 -------------------------

@@ -7,40 +7,40 @@ sync, aligns the streams in delay, phase and gain, combines them and hands 12-bi
 equalizer. One branch partition (`vfe_branch`) serves each antenna stream and is placed four times in the
 top (`vfe_top`).
 
-Release 1.2 is commit a942620. It is ECO 1 on the routed databases of release 1.1: the timing loop
-of each partition gains a gear shift (acquisition on the programmed gains, tracking on narrower ones
-after 16 segments), which closes the `field_fast` miss at its cause, the loop's noise (`runs/field-3.rst`),
-and the top's equalizer output-port registers are clocked at the hierarchy's mean arrival, which
-closes hold through the hierarchy. The RTL change comes as a patch (`eco/`) on a copy of release 1.1's
-frozen RTL, the model and the unit benches, and the layouts change by scripted ECO stages, with 149
-cells added in each partition and 26 in the top and no cell of release 1.1 moved. Both ECO
-configurations give SIGNOFF PASS with the release bars, from a clean checkout of the release commit
-with the layouts built there (`runs/release-3.rst`). Flat timing, the rules, scan shift, four-state,
-IR split, equivalence, hand-off and the unit benches pass there. The release commit's make ran the
-field runs on release 1.1's RTL, because it did not export their RTL folder to the field-run make;
-after the fix (commit adad17e) they ran on the release's patched RTL: the three field runs and the
-run at the lowest level pass, and the run at the top of the specified level range (48 units per
-level unit) still misses, on the pilot loop's level dependence (`runs/level48-1.rst`). The design is
-therefore not fully signed off in the requirements' sense. Release 1.1 (commit 6c0cfa5,
-`runs/release-2.rst`) and release 1.0 (commit 80c2c9f, `runs/release-1.rst`) stay buildable from their
-own commits. `doc/release.rst` lists the deliverables, the figures and what was run at each release.
+Release 1.3 is commit ce897a0. It is ECO 1 on the routed databases of release 1.1, now with two gear
+shifts in each partition. The timing loop pulls in on the programmed gains and tracks on narrower ones
+after 16 segments, which closes the `field_fast` miss at its cause, the loop's noise
+(`runs/field-3.rst`). The pilot loop tracks on narrower shifts from 2,048 errors after the branch's
+lock, which closes the field runs at 40 and 48 units per level unit, whose cause was the pilot loop's
+jitter growing with the level (`runs/level48-1.rst`, `runs/pilot-gear-2.rst`). The top's equalizer
+output-port registers are clocked at the hierarchy's mean arrival, which closes hold through the
+hierarchy. The RTL change comes as patches (`eco/`) on a copy of release 1.1's frozen RTL, the model
+and the unit benches, and the layouts change by scripted ECO stages, with 266 cells added in each
+partition and 26 in the top and no cell of release 1.1 moved. Both ECO configurations give SIGNOFF
+PASS with the release bars, from a clean checkout of the release commit with the layouts built there,
+and every project check passes there, the six field runs included (`runs/release-4.rst`). The size
+stays a listed miss, so the design is not signed off in the requirements' sense on that one target.
+Release 1.2 (commit 7ba7a89, `runs/release-3.rst`), release 1.1 (commit 6c0cfa5,
+`runs/release-2.rst`) and release 1.0 (commit 80c2c9f, `runs/release-1.rst`) stay buildable from
+their own commits. `doc/release.rst` lists the deliverables, the figures and what was run at each
+release.
 
-Two items stay open in `signoff/pending`: the size (about 163,900 cells as placed against about
-138,000, 139,949 as synthesized) and the field runs at 40 and 48 units per level unit.
+One item stays open in `signoff/pending`: the size (about 164,400 cells as placed against about
+138,000, 139,909 as synthesized).
 
-| figure | release 1.1 (6c0cfa5) | release 1.2 (a942620) |
-| --- | --- | --- |
-| cells, branch partition, as synthesized / as placed | 26,734 / 30,909 | 26,784 / 31,058 |
-| cells, top's own logic, as synthesized / as placed | 32,813 / 39,686 | 32,813 / 39,712 |
-| cells, chip, as placed | 163,322 | 163,944 |
-| die area, branch / top (um2) | 1,137,469 / 6,365,104 | 1,137,469 / 6,365,104 |
-| setup / hold slack, branch (ns) | +0.337 / +0.050 | +0.172 / +0.050 |
-| setup / hold slack, top (ns) | +0.382 / +0.090 | +0.382 / +0.094 |
-| flat timing through the hierarchy, setup / hold (ns); insertion, skew at the slow corner | +0.228 / -0.002 (missed, listed); 3.31, 0.665 | +0.172 / +0.034; 3.31, 0.665 |
-| power on the workload, typical corner | 176.3 mW (33.7 a partition) | 176.5 mW (33.7 a partition) |
-| static IR drop, branch / top | 0.086% / 0.131% | 0.086% / 0.131% |
-| field runs, worst waveform block (bound 0.45) | field_fast 0.481 (missed), field_slow 0.416, field_dead 0.396 | field_fast 0.404, field_slow 0.381, field_dead 0.365; 28 units 0.348; 48 units 0.660 and 65 blocks (missed, listed) |
-| CI time (`.ci/run` on a fresh clone) | 27 min on a quiet machine (ci-2) | 44 min on a shared machine (ci-3) |
+| figure | release 1.1 (6c0cfa5) | release 1.2 (7ba7a89) | release 1.3 (ce897a0) |
+| --- | --- | --- | --- |
+| cells, branch partition, as synthesized / as placed | 26,734 / 30,909 | 26,784 / 31,058 | 26,774 / 31,175 |
+| cells, top's own logic, as synthesized / as placed | 32,813 / 39,686 | 32,813 / 39,712 | 32,813 / 39,712 |
+| cells, chip, as placed | 163,322 | 163,944 | 164,412 |
+| die area, branch / top (um2) | 1,137,469 / 6,365,104 | 1,137,469 / 6,365,104 | 1,137,469 / 6,365,104 |
+| setup / hold slack, branch (ns) | +0.337 / +0.050 | +0.172 / +0.050 | +0.215 / +0.050 |
+| setup / hold slack, top (ns) | +0.382 / +0.090 | +0.382 / +0.094 | +0.382 / +0.094 |
+| flat timing through the hierarchy, setup / hold (ns); insertion, skew at the slow corner | +0.228 / -0.002 (missed, listed); 3.31, 0.665 | +0.172 / +0.034; 3.31, 0.665 | +0.215 / +0.034; 3.32, 0.676 |
+| power on the workload, typical corner | 176.3 mW (33.7 a partition) | 176.5 mW (33.7 a partition) | 176.8 mW (33.8 a partition) |
+| static IR drop, branch / top | 0.086% / 0.131% | 0.086% / 0.131% | 0.086% / 0.131% |
+| field runs, worst waveform block (bound 0.45) | field_fast 0.481 (missed), field_slow 0.416, field_dead 0.396 | field_fast 0.404, field_slow 0.381, field_dead 0.365; 28 units 0.348; 48 units 0.660 and 65 blocks (missed, listed) | field_fast 0.233, field_slow 0.263, field_dead 0.224; 28 units 0.209; 40 units 0.274; 48 units 0.348 |
+| CI time (`.ci/run` on a fresh clone) | 27 min on a quiet machine (ci-2) | 44 min on a shared machine (ci-3) | 39 min beside one mutant run (ci-4) |
 
 ![vfe_top routed, four partitions in two rows and the east strip](runs/vfe_top_route.png)
 
@@ -52,27 +52,27 @@ own.
 
 | target | goal | measured | run (commit) |
 | --- | --- | --- | --- |
-| core clock, branch | 7.742 ns, setup and hold slack >= 0 | +0.172 ns setup, +0.050 ns hold, both modes and every corner (sign-off) | release-3 (7ba7a89) |
-| core clock, top | 7.742 ns, setup and hold slack >= 0 | +0.382 ns setup, +0.094 ns hold, both modes and every corner (sign-off, partitions by their views) | release-3 (7ba7a89) |
-| flat timing through the hierarchy | slack >= 0 | +0.172 ns setup (slow), +0.034 ns hold (fast) (`make flat-timing-eco1`) | release-3 (7ba7a89) |
-| insertion delay, skew | <= 5.1 ns, <= 0.7 ns through the hierarchy | 3.31 ns and 0.665 ns at the slow corner (flat timing) | release-3 (7ba7a89) |
-| throughput | >= 21.52 MS/s | 21.527 MS/s (`FIGURE output_msps`, workload run) | release-3 (7ba7a89) |
-| timing loop rate range | the transmitter's rate, at the reset field length | +-200 ppm acquired and held, pull-in within 8 segments from a quarter symbol, at 28 to 48 units per level unit (`make field-runs`); the run at 48 units misses the waveform bound on the pilot loop's jitter (listed) | field-3, level48-1, release-3 (7ba7a89) |
-| size | about 138,000 cells, 12 SRAMs | **163,944** cells as placed (4 x 31,058 and 39,712), 139,949 as synthesized, 12 SRAMs | eco1-branch-1, flat-hold-1, release-3 (7ba7a89) |
-| die area | <= 1,340,000 um2 branch, <= 6,950,000 um2 top | 1,137,469 um2 and 6,365,104 um2 (sign-off goals) | release-3 (7ba7a89) |
+| core clock, branch | 7.742 ns, setup and hold slack >= 0 | +0.215 ns setup, +0.050 ns hold, both modes and every corner (sign-off) | release-4 (ce897a0) |
+| core clock, top | 7.742 ns, setup and hold slack >= 0 | +0.382 ns setup, +0.094 ns hold, both modes and every corner (sign-off, partitions by their views) | release-4 (ce897a0) |
+| flat timing through the hierarchy | slack >= 0 | +0.215 ns setup (slow), +0.034 ns hold (fast) (`make flat-timing-eco1`) | release-4 (ce897a0) |
+| insertion delay, skew | <= 5.1 ns, <= 0.7 ns through the hierarchy | 3.32 ns and 0.676 ns at the slow corner (flat timing) | release-4 (ce897a0) |
+| throughput | >= 21.52 MS/s | 21.527 MS/s (`FIGURE output_msps`, workload run) | release-4 (ce897a0) |
+| timing loop rate range | the transmitter's rate, at the reset field length | +-200 ppm acquired and held, pull-in within 8 segments from a quarter symbol, and the waveform bound met at 28, 32, 40 and 48 units per level unit (`make field-runs`, six runs) | field-3, pilot-gear-2, release-4 (ce897a0) |
+| size | about 138,000 cells, 12 SRAMs | **164,412** cells as placed (4 x 31,175 and 39,712), 139,909 as synthesized, 12 SRAMs | pilot-gear-2, release-4 (ce897a0) |
+| die area | <= 1,340,000 um2 branch, <= 6,950,000 um2 top | 1,137,469 um2 and 6,365,104 um2 (sign-off goals) | release-4 (ce897a0) |
 | correlator taps | 64 to 256, nearest to 29,000 cells a partition | 64 taps, 26,734 cells synthesized | route-9 |
 | starting utilization | 62% | 62.1% (branch); the top's strips at 30% of its own cells | route-9, outline-top-1 |
-| channels | <= 50 um | 9.6 um between columns, 10.08 um between rows (floorplan check) | release-3 (7ba7a89) |
-| static IR drop | 2.0% branch, 1.0% top | 0.086% branch, 0.131% top (sign-off) | release-3 (7ba7a89) |
-| power | reported | 176.5 mW on the workload at the typical corner, 33.7 mW a partition | release-3 (7ba7a89) |
-| scan | chains <= 800 flops, every chain shifts | branch 8 chains, the longest 564; top 40 chains, the longest 637 (`make scan-shift`) | release-3 (7ba7a89) |
-| manufacturability rules | 0 of each | branch 0, 0, 0; top 0, 0, 0 with the partitions' routed DEF in place, clock ports counted | release-3 (7ba7a89) |
-| DRC, LVS | clean | both levels clean (sign-off) | release-3 (7ba7a89) |
-| loop latencies | <= 15, <= 15, <= 10 cycles | timing loop 10, asserted exactly; the pilot loop's and the equalizer error's bounds asserted (RTL assertions, every bench run) | release-3 (7ba7a89) |
-| equivalence | equal | both ECO 1 netlists proved equal to the patched RTL (`make equivalence-eco1-branch`, `make equivalence-eco1-top`) | release-3 (7ba7a89) |
-| coverage | 90% of lines and branches | top 97.5% and 97.7%, branch 97.8% and 98.0% | release-2 (6c0cfa5) |
-| mutants | 26 of 30 and 14 of 20 in control logic caught | top 27 of 30 and 17 of 20, branch 27 of 30 and 15 of 20; six survivors proved equivalent (`runs/mutants-3.rst`) | release-2 (6c0cfa5) |
-| hand-off views | abstract, timing model, pins, rules report | `make handoff`: abstract with the 940 reserved tracks open, models at three corners within 1% or 0.5 ps of the block on all 558 figures, pin table, scan description, rules zero; held by `[[rebuilt]]` | release-2 (6c0cfa5) |
+| channels | <= 50 um | 9.6 um between columns, 10.08 um between rows (floorplan check) | release-4 (ce897a0) |
+| static IR drop | 2.0% branch, 1.0% top | 0.086% branch, 0.131% top (sign-off) | release-4 (ce897a0) |
+| power | reported | 176.8 mW on the workload at the typical corner, 33.8 mW a partition | release-4 (ce897a0) |
+| scan | chains <= 800 flops, every chain shifts | branch 8 chains, the longest 576; top 40 chains, the longest 637 (`make scan-shift`) | release-4 (ce897a0) |
+| manufacturability rules | 0 of each | branch 0, 0, 0; top 0, 0, 0 with the partitions' routed DEF in place, clock ports counted | release-4 (ce897a0) |
+| DRC, LVS | clean | both levels clean (sign-off) | release-4 (ce897a0) |
+| loop latencies | <= 15, <= 15, <= 10 cycles | timing loop 10, asserted exactly; the pilot loop's and the equalizer error's bounds asserted (RTL assertions, every bench run) | release-4 (ce897a0) |
+| equivalence | equal | both ECO 1 netlists proved equal to the patched RTL (`make equivalence-eco1-branch`, `make equivalence-eco1-top`) | release-4 (ce897a0) |
+| coverage | 90% of lines and branches | top 97.5% and 97.5%, branch 97.9% and 97.6% (sign-off, patched RTL) | release-4 (ce897a0) |
+| mutants | 26 of 30 and 14 of 20 in control logic caught | top 26 of 30 and 18 of 20, branch 28 of 30 and 16 of 20; the survivors proved (`runs/mutants-3.rst`, `runs/mutants-4.rst`) but branch 97 and top 5, which the locked bench cannot reach (top 5 caught by the pilot gear's unit bench) | release-4 (ce897a0), mutants-5, pilot-gear-2 |
+| hand-off views | abstract, timing model, pins, rules report | `make handoff`: abstract with the 940 reserved tracks open, models at three corners within 1% or 0.5 ps of the block on all 558 figures, pin table, scan description, rules zero; held by `[[rebuilt]]` (handoff-6) | release-4 (ce897a0) |
 
 
 ## What is closed and what is open
@@ -81,39 +81,37 @@ The specification (`doc/plan/`, `doc/interface.rst`), the bit-exact reference mo
 size and the self-checking testbench are in place. The testbench is locked, and release 1.1's RTL is
 frozen at commit 6d921cb and locked. ECO 1 changes the design by patches (`eco/`) that make applies
 to a copy of the RTL, the model and the unit benches (`make eco1-src`). Its plan is in the timing
-loop chapter (Gear shifting) and the physical chapter (ECO 1 on release 1.1). Two reviews of it found
-rows C1 to C5 and D1 to D8 of `doc/design_review.rst`, each with its fix and covering test. The gear
-has a unit bench through every mode change, seen to fail on seven broken switch conditions (`make
-eco1-unit-tests`, `make eco1-unit-negative`). Both levels go from the RTL to GDS through release 1.1's
-flow, and ECO 1 is a scripted stage on each routed database: a netlist edit by name in the
-partitions (`make eco1-branch`), a clock balance of the output-port registers at the top (`make
-eco1-top`), with no cell of release 1.1 moved. At the release every check of the sign-off command
-passes at both levels with the release bars, and the project's own checks pass on the same
-databases: the manufacturability rules with clock ports counted, the scan shift through every chain,
-the four-state check after reset, the equivalence proofs of both ECO netlists against the patched
-RTL, the hand-off views with their abstract and model checks, flat timing through the hierarchy at
-both corners, the unit benches, and the field runs but the one at 48 units per level unit.
+loop chapter (Gear shifting), the pilot loop chapter (Level and gear shifting) and the physical
+chapter (ECO 1 on release 1.1). Three reviews of it found rows C1 to C5, D1 to D8 and E1 to E11 of
+`doc/design_review.rst`, each with its fix and covering test. Each gear has a unit bench through
+every mode change, seen to fail on its broken switch conditions (`make eco1-unit-tests`, `make
+eco1-unit-negative`). Both levels go from the RTL to GDS through release 1.1's flow, and ECO 1 is a
+scripted stage on each routed database: a netlist edit by name in the partitions (`make
+eco1-branch`), a clock balance of the output-port registers at the top (`make eco1-top`), with no
+cell of release 1.1 moved. At the release every check of the sign-off command passes at both levels
+with the release bars, and the project's own checks pass on the same databases: the
+manufacturability rules with clock ports counted, the scan shift through every chain, the four-state
+check after reset, the equivalence proofs of both ECO netlists against the patched RTL, the hand-off
+views with their abstract and model checks, flat timing through the hierarchy at both corners, the
+unit benches, and the six field runs from 28 to 48 units per level unit.
 
 Open in `signoff/pending`:
 
-* size: 163,944 cells as placed against about 138,000 (139,949 as synthesized, within 1.5%). Three
+* size: 164,412 cells as placed against about 138,000 (139,909 as synthesized, within 1.4%). Three
   attempts were made: the layout recoveries of release 1.0 (runs size-1 to size-5), the RTL recovery
   of release 1.1, which gave the best figure (163,322), and planned buffer trees for `scan_en` and
   the reset, which setup repair rebuilt and which were not kept (`runs/repair-top-1.rst`). What
   limits it is the layout's own cells, about 4,300 a partition and 6,900 in the top, mostly repair
   buffers on `scan_en`, the core reset and the top's strips, on a netlist at the target as
-  synthesized. The specification's size section (`doc/plan/index.rst`) gives the per-unit tables;
-* `field_level`: the field run at 48 units per level unit, the top of the specified range, misses
-  the bench's waveform bound in 65 blocks, and the one at the nominal 40 units in 3, because the pilot
-  loop's jitter grows with the level (`runs/level48-1.rst`). A gear for the pilot loop passed all six
-  field runs as a prototype (`runs/pilot-gear-1.rst`) and is planned for the next ECO.
+  synthesized. The specification's size section (`doc/plan/index.rst`) gives the per-unit tables.
 
-Also open, outside the pending list: four mutant survivors of the draw, top 100 and branch 25, 90
-and 97, have neither a case nor a proof (`runs/mutants-4.rst`; 97 is out of the locked bench's reach);
-the integrator's random walk during a re-acquisition is unchanged (design review, row D2); the flow's
-extraction reads 2.4% more capacitance than sign-off's at the top (`runs/gap-top-1.rst`); and the
-repair buffers of the top were sorted by cause, but only the placement of cells left on the partitions
-was fixed at its cause.
+Also open, outside the pending list: two mutant survivors are out of the locked bench's reach and
+are not equivalent, branch 97 (`runs/mutants-4.rst`) and top 5, the pilot gear's saturated integral
+shift, which the pilot gear's unit bench catches (`runs/pilot-gear-2.rst`); the integrator's random
+walk during a re-acquisition is unchanged in both loops (design review, rows D2 and E2); the flow's
+extraction reads 2.4% more capacitance than sign-off's at the top (`runs/gap-top-1.rst`); the repair
+buffers of the top were sorted by cause, but only the placement of cells left on the partitions was
+fixed at its cause; and CI takes 39 minutes against the aim of 30 (`runs/ci-4.rst`).
 
 ## Layout of the repository
 
@@ -143,8 +141,8 @@ ships (ECO 1's configurations, on the patched RTL), the project's own checks and
 (the unit benches on the patched copy among them), and the layout flow at full size at both levels
 through release 1.1's stages and then ECO 1, with the early sign-off of each ECO configuration, the
 flow check, the equivalence proofs of both ECO netlists and the scan shift check, with the function
-checks beside the rest. It passed in 44 minutes on a fresh clone of commit 6196268 with the machine
-shared with sign-off runs; the top's layout flow sets the time (`runs/ci-3.rst`). Release 1.1's CI
+checks beside the rest. It passed in 39 minutes on a fresh clone of commit 79b4c28 beside one
+mutant run of four jobs; the top's layout flow sets the time (`runs/ci-4.rst`). Release 1.1's CI
 took 27 minutes on a quiet machine.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, release 1.1's stages and ECO 1
@@ -152,8 +150,8 @@ included, writes the hand-off views (`make handoff`), runs the whole sign-off of
 configurations and the project's own checks (rules, rails, floorplan, IR split, flat timing, scan
 shift, four-state, equivalence, the unit benches and the field runs). The release runs it as `make
 signoff SIGNOFF_FLAGS=--release`. `make field-runs` runs the testbench at the reset field length of
-313 segments on the patched RTL, five runs of about 12.6 million cycles (the three base cases and
-`field_fast` at 48 and 28 units per level unit), in about 12 minutes on five cores; it is part of
+313 segments on the patched RTL, six runs of about 12.6 million cycles (the three base cases and
+`field_fast` at 48, 40 and 28 units per level unit), in about 17 minutes on five cores; it is part of
 `make signoff`, not of CI (Verification, Field runs). `make records` draws the pictures and lists the
 worst paths in `runs/`. Each stage is redone only when the content of its inputs changes
 (`runs/stages-1.rst`). Release 1.1's own configurations (`signoff/vfe_branch.toml`,
