@@ -24,8 +24,8 @@ runs. ``make signoff`` ended with exit 2, on the field runs alone.
     flat_timing: PASS
     SCAN vfe_branch PASS (8 chains of 564), SCAN vfe_top PASS 40 chains, longest 637
     XCHECK vfe_branch PASS, XCHECK vfe_top PASS
-    eqcheck-vfe_branch: PASS, the results/6_final netlist equals the RTL
-    eqcheck-vfe_top: PASS, the results/6_final netlist equals the RTL
+    equivalence-eco1-branch: PASS, the ECO's final netlist equals the patched RTL
+    equivalence-eco1-top: PASS, the ECO's final netlist equals the patched RTL
     unit sincos, vector, timing, tracker, weight, correlator: PASS
 
 The field runs of this run were wrong. The field-run make runs on its own (``make -f

@@ -25,8 +25,8 @@ field runs. ``make signoff`` ended with exit 0 after 75 minutes.
     flat_timing: PASS (slow setup +0.2145, fast hold +0.0335, insertion 3.3229, skew 0.6755 <= 0.7)
     SCAN vfe_branch PASS 8 chains, longest 576, SCAN vfe_top PASS 40 chains, longest 637
     XCHECK vfe_branch PASS, XCHECK vfe_top PASS
-    eqcheck-vfe_branch: PASS, the results/6_final netlist equals the RTL
-    eqcheck-vfe_top: PASS, the results/6_final netlist equals the RTL
+    equivalence-eco1-branch: PASS, the ECO's final netlist equals the patched RTL
+    equivalence-eco1-top: PASS, the ECO's final netlist equals the patched RTL
     unit sincos, vector, timing, tracker, weight, correlator, pilot: PASS
     FIELD RUNS PASS (six runs)
 
