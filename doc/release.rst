@@ -64,7 +64,7 @@ Figures against the requirements
        30 and 16 of 20
    * - CI time (aim 30 minutes)
      - 44 minutes on a shared machine (``runs/ci-3.rst``)
-     - 39 minutes beside one mutant run (``runs/ci-4.rst``, on 79b4c28)
+     - 33 minutes on a quiet machine (``runs/ci-5.rst``, on the record commit d5fe5b5)
 
 Listed misses
 ~~~~~~~~~~~~~
@@ -80,9 +80,9 @@ What was run
 The release commit was checked out fresh with ``build/`` empty, its layouts were built there, and
 ``make signoff SIGNOFF_FLAGS=--release`` ran on them: SIGNOFF PASS at both levels (31 and 33 checks
 passed), and the rules, rails, floorplan, hand-off, IR split, flat timing, scan shift, four-state,
-equivalence, unit-bench and field-run checks passed (``runs/release-4.rst``). Not run at the release:
-CI (ci-4, on commit 79b4c28, which lacks only the two changed cases), ``make records`` (records-5 is
-of equal layouts) and any chip-level flow.
+equivalence, unit-bench and field-run checks passed (``runs/release-4.rst``). CI passed on the record
+commit that follows it (ci-5). Not run at the release: ``make records`` (records-5 is of equal
+layouts) and any chip-level flow.
 
 Release 1.2
 -----------

@@ -691,6 +691,16 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 0
      - 0
      - 1,137,469 / 6,365,104 (die)
+   * - `ci-5 <ci-5.rst>`_
+     - both
+     - ``.ci/run`` on a fresh clone of d5fe5b5, release 1.3's record: 33 minutes on a quiet machine;
+       the top's layout sets the time
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Pictures and path records
 -------------------------

@@ -98,5 +98,5 @@ the limit of 0.7. Mutants: the branch now catches 25 and 90 by the changed ``par
 5, the pilot gear's saturated integral shift, which the locked bench cannot reach and the pilot gear's
 unit bench catches (pilot-gear-2).
 
-Not run at the release: CI (ci-4 ran on 79b4c28, which differs only in two cases of the function
-checks), ``make records`` (records-5 is of equal layouts) and any chip-level flow.
+CI passed on the record commit d5fe5b5 in 33 minutes (ci-5). Not run at the release: ``make records``
+(records-5 is of equal layouts) and any chip-level flow.

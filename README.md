@@ -40,7 +40,7 @@ One item stays open in `signoff/pending`: the size (about 164,400 cells as place
 | power on the workload, typical corner | 176.3 mW (33.7 a partition) | 176.5 mW (33.7 a partition) | 176.8 mW (33.8 a partition) |
 | static IR drop, branch / top | 0.086% / 0.131% | 0.086% / 0.131% | 0.086% / 0.131% |
 | field runs, worst waveform block (bound 0.45) | field_fast 0.481 (missed), field_slow 0.416, field_dead 0.396 | field_fast 0.404, field_slow 0.381, field_dead 0.365; 28 units 0.348; 48 units 0.660 and 65 blocks (missed, listed) | field_fast 0.233, field_slow 0.263, field_dead 0.224; 28 units 0.209; 40 units 0.274; 48 units 0.348 |
-| CI time (`.ci/run` on a fresh clone) | 27 min on a quiet machine (ci-2) | 44 min on a shared machine (ci-3) | 39 min beside one mutant run (ci-4) |
+| CI time (`.ci/run` on a fresh clone) | 27 min on a quiet machine (ci-2) | 44 min on a shared machine (ci-3) | 33 min on a quiet machine (ci-5) |
 
 ![vfe_top routed, four partitions in two rows and the east strip](runs/vfe_top_route.png)
 
@@ -111,7 +111,7 @@ shift, which the pilot gear's unit bench catches (`runs/pilot-gear-2.rst`); the 
 walk during a re-acquisition is unchanged in both loops (design review, rows D2 and E2); the flow's
 extraction reads 2.4% more capacitance than sign-off's at the top (`runs/gap-top-1.rst`); the repair
 buffers of the top were sorted by cause, but only the placement of cells left on the partitions was
-fixed at its cause; and CI takes 39 minutes against the aim of 30 (`runs/ci-4.rst`).
+fixed at its cause; and CI takes 33 minutes against the aim of 30 (`runs/ci-5.rst`).
 
 ## Layout of the repository
 
@@ -141,9 +141,9 @@ ships (ECO 1's configurations, on the patched RTL), the project's own checks and
 (the unit benches on the patched copy among them), and the layout flow at full size at both levels
 through release 1.1's stages and then ECO 1, with the early sign-off of each ECO configuration, the
 flow check, the equivalence proofs of both ECO netlists and the scan shift check, with the function
-checks beside the rest. It passed in 39 minutes on a fresh clone of commit 79b4c28 beside one
-mutant run of four jobs; the top's layout flow sets the time (`runs/ci-4.rst`). Release 1.1's CI
-took 27 minutes on a quiet machine.
+checks beside the rest. It passed in 33 minutes on a quiet machine on a fresh clone of commit
+d5fe5b5, the record of release 1.3; the top's layout flow sets the time (`runs/ci-5.rst`). Release
+1.1's CI took 27 minutes.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, release 1.1's stages and ECO 1
 included, writes the hand-off views (`make handoff`), runs the whole sign-off of both ECO 1
