@@ -6,7 +6,8 @@ record answers three of them with formal proofs. Top 105 is proved in three part
 and 102 each with one correlator and a shadow of the mutated bank beside it, on a formal model of
 the SRAM macros' read timing. The other four stay open, and the reasons are given below. No case
 changed, so the locked bench runs, their time and the sign-off's counts are as mutants-3 gives them
-(top 27 of 30 and 17 of 20, branch 27 of 30 and 15 of 20).
+(top 27 of 30 and 17 of 20, branch 27 of 30 and 15 of 20). The top's numbers here are those of
+release 1.1's draw. From release 1.3 on the pilot gear adds a mutant, and mutants-5 maps the numbers.
 
 All proofs run with ``python3 tests/mutants/prove.py`` (sby, ``abc pdr``), from reset and with resets
 at any time after. ``prove.py --bad`` breaks one assumption, widens one bound or adds a visible
