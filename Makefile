@@ -7,14 +7,16 @@ NUM_CORES ?= 8
 # The design ships as ECO 1 (release 1.2). Its final databases and the partition's views are what
 # the sign-off, the hand-off, the records and the own checks read. Release 1.1's databases are
 # where ECO 1 starts.
-FINAL_BRANCH := build/eco1/vfe_branch/results
-FINAL_TOP := build/eco1/vfe_top/results
-FINAL_VIEWS := build/eco1/vfe_branch/views
+ECO1 := build/eco1
+ECO1_SRC := $(ECO1)/src
+FINAL_BRANCH := $(ECO1)/vfe_branch/results
+FINAL_TOP := $(ECO1)/vfe_top/results
+FINAL_VIEWS := $(ECO1)/vfe_branch/views
 
 # The four-state checks and the field runs take the RTL that ships, ECO 1's patched copy.
 XCHECK_BRANCH_DESIGN := designs/vfe_branch_eco1.json
 XCHECK_TOP_DESIGN := designs/vfe_top_eco1.json
-FIELD_RTL := build/eco1/src/rtl
+FIELD_RTL := $(ECO1_SRC)/rtl
 FIELD_DIR := build/field-eco1
 export FIELD_RTL FIELD_DIR
 
@@ -26,10 +28,10 @@ include tools/field_runs.mk
 include tools/unit.mk
 
 # The scan shift check reads each level's final layout, which ECO 1 writes.
-SCAN_BRANCH_NETLIST := build/eco1/vfe_branch/results/6_final.v
-SCAN_BRANCH_DEF := build/eco1/vfe_branch/results/6_final.def
-SCAN_TOP_NETLIST := build/eco1/vfe_top/results/6_final.v
-SCAN_TOP_DEF := build/eco1/vfe_top/results/6_final.def
+SCAN_BRANCH_NETLIST := $(FINAL_BRANCH)/6_final.v
+SCAN_BRANCH_DEF := $(FINAL_BRANCH)/6_final.def
+SCAN_TOP_NETLIST := $(FINAL_TOP)/6_final.v
+SCAN_TOP_DEF := $(FINAL_TOP)/6_final.def
 include tools/scan_shift.mk
 
 rtl_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
@@ -350,8 +352,6 @@ signoff: eco1-cases eco1-branch eco1-views-branch eco1-top $(BRANCH)/3_6_place_r
 # name order) on a copy of the RTL, the model and the unit benches in build/eco1/src, and rtl/ stays
 # as release 1.1 froze it. The cases of the twelve bench runs are generated again from the patched
 # model.
-ECO1 := build/eco1
-ECO1_SRC := $(ECO1)/src
 ECO1_COPIED := $(shell find rtl model tests/unit -type f -not -path '*/__pycache__/*' | sort)
 ECO1_JOBS ?= 6
 .PHONY: eco1-src eco1-cases
