@@ -6,7 +6,7 @@
 #   make flat-timing-eco1       flat timing on the stage's top and the partition's final layout
 # ECO1_BRANCH_VIEWS and ECO1_BRANCH_FINAL name the partition's views and final layout.
 
-ECO1_TOP := build/eco1/vfe_top
+ECO1_TOP := $(ECO1)/vfe_top
 ECO1_INPUT := $(BUILD)/vfe_top/eco/results
 ECO1_BRANCH_VIEWS ?= $(BUILD)/vfe_branch/views
 ECO1_BRANCH_FINAL ?= $(BUILD)/vfe_branch/eco/results
@@ -151,7 +151,7 @@ flat-timing-eco1: $(ECO1_TOP)/parasitics/final.v $(ECO1_TOP)/partition/final.v
 # Equivalence of the ECO's top with its RTL, in the two steps of tools/equivalence.mk, the partition
 # a black box compared at its pins through its ECO 1 view
 .PHONY: eqcheck-eco1-top equivalence-eco1-top
-eqcheck-eco1-top: private BUILD := build/eco1
+eqcheck-eco1-top: private BUILD := $(ECO1)
 eqcheck-eco1-top: private EQCHECK_DIR := build/eqcheck/eco1
 eqcheck-eco1-top: private EQCHECK_STAGE := results/6_final
 eqcheck-eco1-top: $(ECO1_TOP)/results/6_final.gds

@@ -77,7 +77,7 @@ unit-seeds:
 # ECO 1: the benches from the patched copy of the RTL, model and benches (make eco1-src in the root
 # Makefile), every one of them and those of the copy alone, since the copy is the design that ships
 UNIT_ECO1_BENCHES ?= $(UNIT_BENCHES) $(UNIT_ECO1_ONLY)
-UNIT_ECO1 = UNIT_ROOT=build/eco1/src UNIT_DESIGN=designs/vfe_top_eco1.json UNIT_DIR=build/eco1/unit \
+UNIT_ECO1 = UNIT_ROOT=$(ECO1_SRC) UNIT_DESIGN=designs/vfe_top_eco1.json UNIT_DIR=$(ECO1)/unit \
   UNIT_BENCHES="$(UNIT_ECO1_BENCHES)"
 .PHONY: eco1-unit-tests eco1-unit-negative eco1-unit-seeds
 eco1-unit-tests eco1-unit-negative eco1-unit-seeds: eco1-%: eco1-src
