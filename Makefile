@@ -380,6 +380,16 @@ $(ECO1)/cases/stamp: $(ECO1)/cases.stamp
 
 include tools/eco1_branch.mk
 
+# Carrier steps on the locked pilot loop of the patched model, on both gears and at three levels,
+# held to the pull-in figures that the pilot loop chapter states
+PILOT_STEPS_JOBS ?= 4
+.PHONY: pilot-steps
+
+pilot-steps: $(ECO1_SRC)/applied
+	@mkdir -p $(ECO1)
+	python3 tests/field/pilot_steps.py --model $(ECO1_SRC)/model --jobs $(PILOT_STEPS_JOBS) \
+	  > $(ECO1)/pilot_steps.txt 2>&1; status=$$?; cat $(ECO1)/pilot_steps.txt; exit $$status
+
 clean-branch:
 	rm -rf $(BUILD)/vfe_branch
 
