@@ -418,8 +418,10 @@ eco1-unit-tests`` for ECO 1).
        keep the damping at 0.46.
      - minor
      - The plan states the margin and the alternative. Offsets of 1 and 1 are the ones the field runs
-       passed, and the model has no phase noise to choose between them. Left as a known choice.
-     - field runs at 28 and 48 units (``runs/pilot-gear-2.rst``)
+       passed, and the model has no phase noise to choose between them. Offsets of 1 and 2 give the
+       same field runs and slower step pull-in on the tracking gains. Left as a known choice.
+     - field runs at 28 and 48 units (``runs/pilot-gear-2.rst``), and at 28 to 48 units with offsets
+       of 1 and 2 beside 1 and 1 (``runs/pilot-gear-3.rst``)
    * - E7
      - The loop latency was said to be met only from the window's last sample.
      - minor
@@ -442,8 +444,9 @@ eco1-unit-tests`` for ECO 1).
        against 8.6 kHz at 28 units).
      - minor
      - The plan gives the tracking gains' pull-in of a step and requires a load or re-close for a new
-       channel.
-     - model figures in the plan
+       channel. At 28 units the model rides out steps of up to 10 kHz on the tracking gains without a
+       slip, and up to 16 kHz on the acquisition gains.
+     - ``make pilot-steps``, which holds the model to the plan's figures (``runs/pilot-gear-3.rst``)
    * - E11
      - The plan called the 20 kHz offset and the 3,000 symbols the requirement's, and called the mean
        phase common to all branches, although it differs by level.

@@ -631,13 +631,20 @@ tracking damping of 0.33 at the lowest level gives a phase margin of about 36 de
 peaking in the closed loop. The gear switches only after the pull-in, and the model has no tuner phase
 noise, so the peaking shows neither in the model nor in the field runs. Offsets of 1 and 2 would keep
 the damping at 0.46, with the integral shift then at 15 from the reset value and no room left above
-it, and were not tried in the field runs. The filter takes a gain only when it forms its steps, in
-the cycle of ``err_valid``, so a switch between two errors moves neither the integrator nor the NCO.
+it. Run pilot-gear-3 tried them: the field runs at 28 to 48 units do not tell the two pairs apart,
+the model's jitter after lock falls to 1.4 degrees at 28 units and 2.3 at 48, and at 28 units a
+carrier step of 8 kHz on the tracking gains takes twice as long (1,973 symbols against 883) and one
+of 10 kHz already slips. The offsets stay at 1 and 1. The filter takes a gain only when it forms its
+steps, in the cycle of ``err_valid``, so a switch between two errors moves neither the integrator nor
+the NCO.
 
-On the tracking gains the model pulls in a carrier step of up to 8 kHz within 2,000 symbols at 28
-units, and 12 kHz takes 3,456 symbols. A larger step, such as a new channel, must come with a start
-frequency load or a re-close, as the start-up sequence gives. Without one, the pull-in runs on the
-tracking gains until the correlator has missed three field syncs and drops the lock.
+On the tracking gains the model pulls in a carrier step of up to 8 kHz within 900 symbols at 28
+units, and a step of 12 kHz takes up to 2,300 symbols and slips a cycle in 2 runs of 10 (run
+pilot-gear-3, ``make pilot-steps``). At 28 units no step of up to 10 kHz slips on the tracking gains,
+and none of up to 16 kHz on the acquisition gains. At 40 and 48 units the tracking gains ride out
+12 kHz without a slip. A larger step, such as a new channel, must come with a start frequency load
+or a re-close, as the start-up sequence gives. Without one, the pull-in runs on the tracking gains
+until the correlator has missed three field syncs and drops the lock.
 
 .. list-table:: Mode changes
    :header-rows: 1
