@@ -701,6 +701,19 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `pilot-gear-3 <pilot-gear-3.rst>`_
+     - both
+     - carrier steps on the pilot model's locked loop (``make pilot-steps``): at 28 units the tracking
+       gains pull in 8 kHz within 883 symbols and 12 kHz within 2,302 with 2 slips in 10, not 3,456 as
+       the chapter said, which now has the new figures; tracking offsets (1, 2) on a copy of the RTL:
+       field runs at 28 to 48 units as with (1, 1) within 0.003 (48 units 0.345), model jitter 1.4
+       and 2.3 degrees against 1.7 and 2.6, steps pulled in half as fast; (1, 1) kept
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Pictures and path records
 -------------------------
