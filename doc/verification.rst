@@ -408,6 +408,12 @@ The reference model is not compared in these runs. ``model/vfe.py`` runs at abou
 Nor do the field runs cover the phase error latency, the resets or the register map, which the sign-off
 runs check at the short length.
 
+The field cases keep the carrier within 1,150 Hz and never step it, so the pilot loop's pull-in of a
+carrier step is checked on the patched model alone. ``make pilot-steps`` steps the carrier of the
+model's locked loop by 2 to 20 kHz on either gear at 28, 40 and 48 units, ten runs a step, and fails
+when the pull-in at 28 units on the tracking gains misses the figures of the pilot loop chapter (Level
+and gear shifting) by more than 10%. It takes about half a minute on four cores (run pilot-gear-3).
+
 Unit benches
 ------------
 

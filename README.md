@@ -152,9 +152,10 @@ shift, four-state, equivalence, the unit benches and the field runs). The releas
 signoff SIGNOFF_FLAGS=--release`. `make field-runs` runs the testbench at the reset field length of
 313 segments on the patched RTL, six runs of about 12.6 million cycles (the three base cases and
 `field_fast` at 48, 40 and 28 units per level unit), in about 17 minutes on five cores; it is part of
-`make signoff`, not of CI (Verification, Field runs). `make records` draws the pictures and lists the
-worst paths in `runs/`. Each stage is redone only when the content of its inputs changes
-(`runs/stages-1.rst`). Release 1.1's own configurations (`signoff/vfe_branch.toml`,
+`make signoff`, not of CI (Verification, Field runs). `make pilot-steps` holds the pilot model's
+pull-in of a carrier step to the pilot loop chapter's figures in about half a minute. `make records`
+draws the pictures and lists the worst paths in `runs/`. Each stage is redone only when the content
+of its inputs changes (`runs/stages-1.rst`). Release 1.1's own configurations (`signoff/vfe_branch.toml`,
 `signoff/vfe_top.toml`) stay for its databases, from which ECO 1 starts; the hand-off views under
 `handoff/` are now ECO 1's.
 
