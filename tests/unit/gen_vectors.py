@@ -673,7 +673,62 @@ def weight(out, seed, count, low_gap):
         raise SystemExit("gen_vectors: the model broke the peak bound of the weight unit")
 
 
-UNITS = {"sincos": sincos, "vector": vector, "timing": timing_unit, "tracker": tracker, "correlator": correlator_unit, "weight": weight}
+# configuration crossing under resets
+
+CTRL_PERIOD = 20000
+CORE_PERIOD = 7742
+CROSSING_CTRL_OFFSETS = 36
+CROSSING_CORE_OFFSETS = 96
+CTRL_RESET_MIN = 2 * CTRL_PERIOD
+CORE_RESET_MIN = 3 * CTRL_PERIOD
+
+
+def crossing_request(rng, write=None, bad=False):
+    write = rng.random() < 0.6 if write is None else write
+    target = rng.randint(5, 7) if bad and rng.random() < 0.7 else rng.randint(0, 4)
+    reserved = 1 if bad and target <= 4 else 0
+    header = int(write) << 15 | target << 12 | reserved << 11 | rng.getrandbits(11)
+    return header, rng.getrandbits(16)
+
+
+def crossing_reset(rng, kind, offset):
+    """Time of the reset pin's fall after the request's last word, and how long it stays low, in ps."""
+    period = CTRL_PERIOD if kind == 1 else CORE_PERIOD
+    shortest = CTRL_RESET_MIN if kind == 1 else CORE_RESET_MIN
+    length = shortest if rng.random() < 0.5 else 2 * rng.randint(shortest // 2, shortest)
+    while True:
+        start = offset * period + 2 * rng.randint(1, period // 2 - 1)
+        # both ends off the control clock's edges, which fall on multiples of 10 ns
+        if start % (CTRL_PERIOD // 2) and (start + length) % (CTRL_PERIOD // 2):
+            return start, length
+
+
+def crossing(out, seed, count, low_gap):
+    rng = random.Random(seed)
+    repeats = max(1, count // 80)
+    trials = [(0, 0)] * (repeats * 24)
+    trials += [(1, offset) for offset in range(CROSSING_CTRL_OFFSETS) for _ in range(repeats)]
+    trials += [(2, offset) for offset in range(CROSSING_CORE_OFFSETS) for _ in range(repeats)]
+    rng.shuffle(trials)
+    # odd, so that no core_clk edge meets a ctrl_clk edge or a reset edge
+    phase = 2 * rng.randint(0, CORE_PERIOD // 2 - 1) + 1
+    with open(out, "w") as handle:
+        header(handle, "crossing", seed, phase, len(trials))
+        for kind, offset in trials:
+            start, length = crossing_reset(rng, kind, offset) if kind else (0, 0)
+            pause = 0 if rng.random() < 0.5 else rng.randint(1, 4)
+            follow_gap = 0 if kind != 2 or rng.random() < 0.4 else rng.randint(1, 5)
+            ready = rng.choice([100, 100, 70, 30])
+            words = [*crossing_request(rng, write=None if kind == 0 else rng.random() < 0.8,
+                                       bad=kind == 0 and rng.random() < 0.1),
+                     *crossing_request(rng), *crossing_request(rng)]
+            values = [kind, offset, start, length, pause, follow_gap, ready, *words]
+            handle.write(" ".join(f"{value:x}" for value in values) + "\n")
+    print(f"crossing: {len(trials)} trials, {repeats} at each reset offset")
+
+
+UNITS = {"sincos": sincos, "vector": vector, "timing": timing_unit, "tracker": tracker, "correlator": correlator_unit,
+         "weight": weight, "crossing": crossing}
 
 
 def main():
