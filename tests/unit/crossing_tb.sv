@@ -74,6 +74,7 @@ module crossing_tb;
     longint      taken;
     int          launches;
     longint      launched;
+    int          resets;
     longint      first_edge;
     longint      strobe_edge;
     bit          on_way;
@@ -95,6 +96,7 @@ module crossing_tb;
   int          requests = 0;
   int          current = -1;
   int          launched = -1;
+  int          launches = 0;
   int          core_resets = 0;
   longint      reset_at = 0;
   longint      released_at = 0;
@@ -118,6 +120,7 @@ module crossing_tb;
     bit up;
     book[index].launches++;
     book[index].launched = at;
+    book[index].resets = core_resets - (core_down === 1'b1);
     resets = core_resets;
     @(posedge core_clk);
     book[index].first_edge = $time;
@@ -145,6 +148,7 @@ module crossing_tb;
   endtask
 
   always @(negedge req_n) begin
+    launches++;
     launched = current;
     if (current < 0) begin
       fail("request raised before any request was taken");
@@ -153,6 +157,14 @@ module crossing_tb;
         follow(current, $time);
         watch_ack(current);
       join_none
+    end
+  end
+
+  // outside a control reset the request falls only after its answer was seen or a core reset, which may have
+  // begun before the launch
+  always @(posedge req_n) begin
+    if (ctrl_rst_n === 1'b1 && launched >= 0 && book[launched].acked == 0 && book[launched].resets == core_resets) begin
+      fail($sformatf("request %0d withdrawn before its acknowledge", launched));
     end
   end
 
@@ -191,6 +203,7 @@ module crossing_tb;
       fail($sformatf("request %0d reached the register bus twice", index));
       return;
     end
+    if (!book[index].on_way) fail($sformatf("request %0d served after its withdrawal", index));
     header = book[index].header;
     book[index].strobes++;
     book[index].strobed = $time;
@@ -242,9 +255,17 @@ module crossing_tb;
     end
   end
 
-  // status link receiver with random back-pressure
+  // status link receiver with random back-pressure, and the request data, which changes only at a launch
+  logic [30:0] request_data;
+  int          launches_before = 0;
+
   always @(posedge ctrl_clk) begin
     cycle++;
+    if ({req_write, req_target, req_addr, req_wdata} !== request_data && launches == launches_before) begin
+      fail("request data changed away from a launch");
+    end
+    request_data = {req_write, req_target, req_addr, req_wdata};
+    launches_before = launches;
     if (ctrl_rst_pin !== 1'b1 || ctrl_rst_n !== 1'b1) begin
       if (ctrl_rst_n === 1'b0 && (cfg_ready !== 1'b0 || sts_valid !== 1'b0)) fail("link handshake high in control reset");
     end else if ($isunknown({cfg_ready, sts_valid})) begin
@@ -266,7 +287,7 @@ module crossing_tb;
 
   // request link driver
   task automatic abort(input string text);
-    fail(text);
+    fail($sformatf("%s, with req_n %b, ack %b, idle %b", text, req_n, ack, idle));
     $display("UNIT crossing FAIL %0d errors, stopped in trial %0d", errors, trial);
     $finish;
   endtask
@@ -310,6 +331,7 @@ module crossing_tb;
     reset_at = $time;
     #1;
     if (kind == 1 && (cfg_ready !== 1'b0 || sts_valid !== 1'b0)) fail("link handshake high after the control reset");
+    if (kind == 1 && req_n !== 1'b1) fail("request not withdrawn by the control reset");
     #(length - 1);
     if (kind == 1) ctrl_rst_pin = 1'b1;
     else core_rst_pin = 1'b1;

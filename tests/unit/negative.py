@@ -28,6 +28,21 @@ BREAKS = [
     ("weight", "rtl/top/comb_weight.sv",
      "assign pick = due == 2'b11 ? ~owner : due[1];", "assign pick = due == 2'b11 ? owner : due[1];",
      "with both receivers due, the one served last goes first"),
+    ("crossing", "rtl/top/regbus_master.sv",
+     "      state <= WITHDRAW;\n      ack <= 1'b0;", "      state <= IDLE;\n      ack <= 1'b0;",
+     "the master idle straight after a core reset, without first seeing the request withdrawn"),
+    ("crossing", "rtl/top/cfg_handler.sv",
+     "      req_n <= 1'b1;\n    end else begin", "      req_n <= req_n === 1'b0 ? 1'b0 : 1'b1;\n    end else begin",
+     "a launched request held through the control reset rather than withdrawn"),
+    ("crossing", "rtl/top/cfg_handler.sv",
+     "end else if (state == REQUEST && state_next == STATUS) begin", "end else if (state == REQUEST) begin",
+     "the request withdrawn one cycle after the launch, without waiting for the acknowledge"),
+    ("crossing", "rtl/top/regbus_master.sv",
+     "        ANSWER: begin\n          if (req_n_sync) begin", "        ANSWER: begin\n          if (1'b1) begin",
+     "the acknowledge dropped after one cycle, without waiting to see the request withdrawn"),
+    ("crossing", "rtl/top/cfg_handler.sv",
+     "    if (launch) begin\n      req_write <= header[15];", "    if (1'b1) begin\n      req_write <= header[15];",
+     "the request data loaded in every cycle rather than at the launch"),
 ]
 
 
