@@ -673,7 +673,25 @@ def weight(out, seed, count, low_gap):
         raise SystemExit("gen_vectors: the model broke the peak bound of the weight unit")
 
 
+UNITS = {"sincos": sincos, "vector": vector, "timing": timing_unit, "tracker": tracker, "correlator": correlator_unit, "weight": weight}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("unit", choices=sorted(UNITS))
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--count", type=int, default=4000)
+    parser.add_argument("--low-gap", type=int, default=1, help="shortest input spacing the unit takes")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+    UNITS[args.unit](args.out, args.seed, args.count, args.low_gap)
+
+
 # configuration crossing under resets
+#
+# This section stands after main and joins UNITS on its own, so that the ECO 1 patches of this file, whose
+# context is the end of the weight section and the UNITS line, still apply.
 
 CTRL_PERIOD = 20000
 CORE_PERIOD = 7742
@@ -727,20 +745,7 @@ def crossing(out, seed, count, low_gap):
     print(f"crossing: {len(trials)} trials, {repeats} at each reset offset")
 
 
-UNITS = {"sincos": sincos, "vector": vector, "timing": timing_unit, "tracker": tracker, "correlator": correlator_unit,
-         "weight": weight, "crossing": crossing}
-
-
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("unit", choices=sorted(UNITS))
-    parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--count", type=int, default=4000)
-    parser.add_argument("--low-gap", type=int, default=1, help="shortest input spacing the unit takes")
-    parser.add_argument("--out", required=True)
-    args = parser.parse_args()
-    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
-    UNITS[args.unit](args.out, args.seed, args.count, args.low_gap)
+UNITS["crossing"] = crossing
 
 
 if __name__ == "__main__":
