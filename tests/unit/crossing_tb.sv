@@ -603,8 +603,8 @@ module crossing_tb;
       fail("too little checked: a reset kind without both delivered and lost writes");
     end
     if (errors == 0) begin
-      $display("UNIT crossing PASS %0d trials, %0d and %0d writes delivered under a control and a core reset, %0d and %0d lost",
-               count, in_count[1], in_count[2], out_count[1], out_count[2]);
+      $display("UNIT crossing PASS %0d trials in %0d ctrl_clk cycles, %0d and %0d writes delivered under a control and a core reset, %0d and %0d lost",
+               count, cycle, in_count[1], in_count[2], out_count[1], out_count[2]);
     end else begin
       $display("UNIT crossing FAIL %0d errors in %0d trials", errors, count);
     end
