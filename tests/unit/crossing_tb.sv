@@ -75,6 +75,7 @@ module crossing_tb;
     int          launches;
     longint      launched;
     int          resets;
+    bit          core_down_at_launch;
     longint      first_edge;
     longint      strobe_edge;
     bit          on_way;
@@ -116,12 +117,11 @@ module crossing_tb;
 
   // launches, the master's sampling edges and the handler's acknowledge edge
   task automatic follow(input int index, input longint at);
-    int resets;
     bit up;
     book[index].launches++;
     book[index].launched = at;
-    book[index].resets = core_resets - (core_down === 1'b1);
-    resets = core_resets;
+    book[index].resets = core_resets;
+    book[index].core_down_at_launch = core_down === 1'b1;
     @(posedge core_clk);
     book[index].first_edge = $time;
     book[index].on_way = req_n === 1'b0;
@@ -132,7 +132,7 @@ module crossing_tb;
     end
     // the target samples the strobe at the fourth core_clk edge after the launch
     book[index].strobe_edge = $time;
-    book[index].expected = book[index].on_way && up && core_resets == resets;
+    book[index].expected = book[index].on_way && up && core_resets == book[index].resets;
   endtask
 
   task automatic watch_ack(input int index);
@@ -160,10 +160,11 @@ module crossing_tb;
     end
   end
 
-  // outside a control reset the request falls only after its answer was seen or a core reset, which may have
-  // begun before the launch
+  // Outside a control reset the request falls only after its acknowledge or a core reset. The handler can
+  // launch into a core reset that began just before, while its synchronized idle is still high.
   always @(posedge req_n) begin
-    if (ctrl_rst_n === 1'b1 && launched >= 0 && book[launched].acked == 0 && book[launched].resets == core_resets) begin
+    if (ctrl_rst_n === 1'b1 && launched >= 0 && book[launched].acked == 0 && book[launched].resets == core_resets
+        && !book[launched].core_down_at_launch) begin
       fail($sformatf("request %0d withdrawn before its acknowledge", launched));
     end
   end
