@@ -701,6 +701,19 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `crossing-1 <crossing-1.rst>`_
+     - vfe_top
+     - a unit bench of the configuration crossing with a control or core reset at every offset from a
+       request's last word to past its answer (review E9): a write is delivered whole and once exactly
+       when the first ``core_clk`` edge after the launch comes before a control reset, or the fourth
+       before a core reset, and never otherwise; every answer good or an error as the reset rules
+       allow; seeds 1 to 3 pass (7,800 trials each) and all five breaks of the crossing are caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Pictures and path records
 -------------------------
