@@ -438,7 +438,10 @@ eco1-unit-tests`` for ECO 1).
      - A control-domain reset during a write's crossing may or may not deliver the write.
      - minor
      - Not caused by the gear. A delivered ``PILOT_FREQ_HI`` write clears the gear as any load does.
-     - not covered
+       The crossing delivers a write whole and once, or not at all: a control reset stops it only
+       before the first ``core_clk`` edge after the launch, and a core reset only before the fourth.
+     - the crossing's unit bench, with either reset at every offset across a request
+       (``runs/crossing-1.rst``)
    * - E10
      - On the tracking gains the loop rides out a smaller carrier step without slipping (4.3 kHz
        against 8.6 kHz at 28 units).
