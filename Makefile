@@ -345,6 +345,7 @@ signoff: eco1-cases eco1-branch eco1-views-branch eco1-top $(BRANCH)/3_6_place_r
 	run $(MAKE) xcheck; \
 	run $(MAKE) equivalence-eco1-branch equivalence-eco1-top; \
 	run $(MAKE) eco1-unit-tests; \
+	run $(MAKE) pilot-steps; \
 	run $(MAKE) field-runs; \
 	exit $$status
 
@@ -422,7 +423,7 @@ ci-function: eco1-cases
 	signoff run signoff/vfe_top_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_top.function
 	signoff run signoff/vfe_branch_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_branch.function
 
-ci-checks: xcheck flat-timing-negative eco1-unit-tests eco1-unit-negative
+ci-checks: xcheck flat-timing-negative eco1-unit-tests eco1-unit-negative pilot-steps
 	python3 tests/sincos/run.py
 	bash tests/cases/checks/negative.sh
 	sh tests/cases/checks/flow/run.sh
