@@ -217,11 +217,17 @@ FIELD_CASES = {
         )),
 }
 
+# outages of antennas A and B of one receiver, in field positions
+SHORT_FADE = (None, (2.5, 3.5))
+LONG_FADE = (None, (2.5, 5.5))
+
 # Variants of the field cases, each written under its base case's name into a folder of its own, so
 # that the bench runs it with the base's test name. level_unit replaces LEVEL_UNIT, rail the input's
 # largest code (511, the 10-bit rail), snr_db every antenna's ratio, rate_ppm with start_error moves the
 # offset to the other side, and size_ppm sizes the streams. The signal-to-noise ratio scales the same
-# draws of the generator, so a quiet case keeps the data and the delivery.
+# draws of the generator, so a quiet case keeps the data and the delivery. fields, outages (one pair
+# of antenna outages a receiver, in field positions) and modes (one string a receiver) replace those
+# of the base, and a case with more fields takes other draws.
 FIELD_VARIANTS = {
     # the highest and the lowest specified level (input units per level unit)
     "field_fast.high": dict(base="field_fast", level_unit=48.0),
@@ -241,6 +247,19 @@ FIELD_VARIANTS = {
     "field_fast.flip": dict(base="field_fast", rate_ppm=200.0, size_ppm=-200.0, start_error=-0.25),
     # field_fast with 60 dB at every antenna
     "field_fast.quiet": dict(base="field_fast", snr_db=60.0),
+    # Antenna B of both receivers fades to noise between field positions 2.5 and 3.5, so that its
+    # branch misses field sync 3 and keeps its lock. The output fields with noise in them are not
+    # checked, and both branches are combined again from field 4. At 40 and 28 units.
+    "field_fast.fade": dict(base="field_fast", level_unit=40.0, fields=6, outages=(SHORT_FADE,) * 2,
+                            modes=("000033",) * 2),
+    "field_fast.fade_low": dict(base="field_fast", level_unit=28.0, fields=6, outages=(SHORT_FADE,) * 2,
+                                modes=("000033",) * 2),
+    # The same antennas out over field syncs 3 to 5. The third missed window drops the branch's lock,
+    # antenna A carries the output alone from field 6, and the branch locks again on field sync 8.
+    "field_fast.long_fade": dict(base="field_fast", level_unit=40.0, fields=10, outages=(LONG_FADE,) * 2,
+                                 modes=("0000001113",) * 2),
+    "field_fast.long_fade_low": dict(base="field_fast", level_unit=28.0, fields=10,
+                                     outages=(LONG_FADE,) * 2, modes=("0000001113",) * 2),
 }
 
 
@@ -255,9 +274,15 @@ def field_case(name):
         return FIELD_CASES[name]
     changes = FIELD_VARIANTS[name]
     case = copy.deepcopy(FIELD_CASES[changes["base"]])
-    for key in ("seed", "rate_ppm", "size_ppm", "level_unit", "rail"):
+    for key in ("seed", "fields", "rate_ppm", "size_ppm", "level_unit", "rail"):
         if key in changes:
             case[key] = changes[key]
+    for rx, spans in zip(case["receivers"], changes.get("outages", ())):
+        for ant, span in zip(rx["antennas"], spans):
+            if span:
+                ant["outage_fields"] = span
+    for rx, modes in zip(case["receivers"], changes.get("modes", ())):
+        rx["modes"] = modes
     for rx in case["receivers"]:
         for ant in rx["antennas"]:
             if "snr_db" in changes:
