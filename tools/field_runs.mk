@@ -25,13 +25,13 @@ endif
 FIELD_MODELS := -v $(FIELD_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	-v $(FIELD_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v tb/sram_macros.sv
 
-# The bench's stream and field buffers are sized for five fields of 313 segments, and the probe is
-# bound into every timing loop.
+# The bench's stream buffer is sized for ten fields of 313 segments (8,388,608 samples, the long fade
+# takes 7.04 million), its field buffer for one, and the probe is bound into every timing loop.
 FIELD_BUILD = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL \
 	--x-initial unique --x-assign unique --output-groups $(FIELD_JOBS) --output-split-cfuncs 1000 \
 	-j $(FIELD_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-	-GSTREAM_WORDS=4194304 -GFIELD_WORDS=260417 --top-module vfe_tb
+	-GSTREAM_WORDS=8388608 -GFIELD_WORDS=260417 --top-module vfe_tb
 
 $(FIELD_CASES)/stamp: model/gen_cases.py model/stimulus.py
 	@mkdir -p $(FIELD_CASES)
