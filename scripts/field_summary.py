@@ -16,6 +16,8 @@ ST_START = 0
 ST_SLIP = 1
 ST_DELAY = 2
 ST_DEAD = 6
+ST_OUTAGE_FIRST = 7
+ST_OUTAGE_LAST = 8
 PROBES_PER_SEGMENT = 8
 
 # The timing loop chapter's figures: a segment's mean error within PULLED_SYMBOLS after at most
@@ -29,6 +31,7 @@ HOLD_SYMBOLS = 0.25
 STEP_PPM = 15.0
 STEP_SEGMENTS = 300
 SLIP_SYMBOLS = 0.45
+RETURN_SEGMENTS = 4
 
 
 def read_figures(path):
@@ -41,8 +44,8 @@ def read_figures(path):
     return values
 
 
-def timing_error(figures, stream, inputs, acc, symbol_cycles):
-    """Symbol position error of an on-time output, in symbols, late positive."""
+def symbol_position(figures, stream, inputs, acc, symbol_cycles):
+    """Transmitted symbol position of an on-time output."""
     base = STREAM_BASE + 16 * stream
     start = figures[base + ST_START]
     slip = figures[base + ST_SLIP]
@@ -50,12 +53,21 @@ def timing_error(figures, stream, inputs, acc, symbol_cycles):
     u = min(((1 << 24) - acc) % (1 << 24) >> 8, 0xC000)
     instant = inputs - 1 + 1.5 * u / 65536.0
     cycle = start + 4 * instant + (instant / slip if slip else 0.0)
-    position = (cycle - 12 * delay) / symbol_cycles
+    return (cycle - 12 * delay) / symbol_cycles
+
+
+def timing_error(figures, stream, inputs, acc, symbol_cycles):
+    """Symbol position error of an on-time output, in symbols, late positive."""
+    position = symbol_position(figures, stream, inputs, acc, symbol_cycles)
     return position - round(position)
 
 
 def loop_figures(figures, stream, probes, symbol_cycles):
-    """Pull-in and hold figures of one branch from its probe lines (on-time index, input, acc, step)."""
+    """Pull-in and hold figures of one branch from its probe lines (on-time index, input, acc, step).
+
+    While an antenna is out its branch's timing wanders on noise. Its samples from the outage's start
+    count neither for the hold nor as slips, until the branch pulls in again after the antenna's
+    return (for the slips) and HOLD_FROM segments after the return (for the hold)."""
     expected_step = (1 << 24) * 8 / symbol_cycles
     closed = next((j for j, p in enumerate(probes) if p[3] != RATE_NOMINAL), None)
     if closed is None or closed == 0:
@@ -70,15 +82,48 @@ def loop_figures(figures, stream, probes, symbol_cycles):
     if len(mean) <= STEP_SEGMENTS:
         return None
     pulled = next((j for j, m in enumerate(mean) if abs(m) <= PULLED_SYMBOLS), len(mean))
+
+    # the outage, and the pull-in after the antenna's return
+    outage_first = figures[STREAM_BASE + 16 * stream + ST_OUTAGE_FIRST]
+    outage_last = figures[STREAM_BASE + 16 * stream + ST_OUTAGE_LAST]
+    returned = None
+    slip_skip = hold_skip = range(0)
+    if outage_last > outage_first:
+        gone = next((j for j, p in enumerate(probes) if p[1] >= outage_first), len(probes))
+        back = next((j for j, p in enumerate(probes) if p[1] >= outage_last), len(probes))
+        # The branch is back from the first of RETURN_SEGMENTS segments in a row whose mean error is
+        # small and whose outputs keep pace with the transmitter, because the mean of a slipping
+        # phase is small too.
+        positions = [symbol_position(figures, stream, p[1], p[2], symbol_cycles) for p in probes]
+        starts = range(back, len(probes) - PROBES_PER_SEGMENT, PROBES_PER_SEGMENT)
+        returned = len(starts)
+        run = 0
+        for n, j in enumerate(starts):
+            block = errors[j:j + PROBES_PER_SEGMENT]
+            gained = (probes[j + PROBES_PER_SEGMENT][0] - probes[j][0]) - (positions[j + PROBES_PER_SEGMENT] - positions[j])
+            run = run + 1 if abs(sum(block) / len(block)) <= PULLED_SYMBOLS and abs(gained) < 0.5 else 0
+            if run == RETURN_SEGMENTS:
+                returned = n - RETURN_SEGMENTS + 1
+                break
+        slip_skip = range(gone, back + returned * PROBES_PER_SEGMENT)
+        hold_skip = range(gone, back + HOLD_FROM * PROBES_PER_SEGMENT)
+
     early = errors[closed:closed + 40 * PROBES_PER_SEGMENT]
-    held = errors[closed + HOLD_FROM * PROBES_PER_SEGMENT:]
+    held = [e for j, e in enumerate(errors) if j >= closed + HOLD_FROM * PROBES_PER_SEGMENT and j not in hold_skip]
+    held_means = {}
+    for j in range(closed, len(probes)):
+        segment = probes[j][0] // SEGMENT_SYMBOLS - first_segment
+        if segment >= HOLD_FROM:
+            held_means.setdefault(segment, []).append(None if j in hold_skip else errors[j])
+    hold_worst = max(abs(sum(v) / len(v)) for v in held_means.values() if None not in v)
     steps = [p[3] for p in probes[-STEP_SEGMENTS * PROBES_PER_SEGMENT:]]
     return dict(start=errors[closed - 1], peak=max(early, key=abs), pulled=pulled, segments=len(mean),
                 hold_mean=sum(held) / len(held), hold_rms=(sum(e * e for e in held) / len(held)) ** 0.5,
-                hold_worst=max(abs(m) for m in mean[HOLD_FROM:]),
+                hold_worst=hold_worst,
                 step_ppm=(sum(steps) / len(steps) / expected_step - 1.0) * 1e6,
                 rate_ppm=(expected_step / RATE_NOMINAL - 1.0) * 1e6,
-                slips=sum(1 for e in errors[closed:] if abs(e) > SLIP_SYMBOLS), trace=mean[:40])
+                slips=sum(1 for j, e in enumerate(errors) if j >= closed and j not in slip_skip and abs(e) > SLIP_SYMBOLS),
+                trace=mean[:40], returned=returned)
 
 
 def case_folder(cases, run):
@@ -150,6 +195,12 @@ def summarize(run, folder, cases, pull_in):
                          result["hold_rms"], result["hold_worst"], result["step_ppm"], result["slips"],
                          SLIP_SYMBOLS))
         lines.append("    segment means from the first error: " + " ".join("%+.2f" % m for m in result["trace"]))
+        if result["returned"] is not None:
+            lines.append("    after the antenna's outage: within %.2f without a slip from segment %d, for %d segments"
+                         % (PULLED_SYMBOLS, result["returned"], RETURN_SEGMENTS))
+            if result["returned"] > pull_in:
+                failures.append("branch %d pulls in after %d segments from the outage's end, more than %d" % (
+                    stream, result["returned"], pull_in))
         if result["pulled"] > pull_in:
             failures.append("branch %d pulls in after %d segments, more than %d" % (
                 stream, result["pulled"], pull_in))
