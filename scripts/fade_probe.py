@@ -27,8 +27,8 @@ RATE_NOMINAL = 0xAAAAAB
 # pilot NCO step per input sample, at the nominal four cycles a sample
 PILOT_HZ = 129.15e6 / 4 / (1 << 24)
 
-# pulled in: a segment's mean timing error within TIMING_PULLED symbol with no output gained or lost
-# on the transmitter (the mean of a slipping phase is small too), and the pilot's integrator
+# pulled in: a segment's mean timing error and the outputs that it gains on the transmitter within
+# TIMING_PULLED symbol (the mean of a slipping phase is small too), and the pilot's integrator
 # within the band that it kept over the AHEAD segments before the fade, each for SETTLED segments in a row
 TIMING_PULLED = 0.1
 AHEAD = 40
@@ -174,7 +174,7 @@ def report(branch, before, after):
                                      slip_at(branch.timing[-1]["time"])))
     lines.append("  timing error at the return %+.3f symbol" % (rows[0]["mean"] if 0 in rows else float("nan")))
     later = [s for s in segments if s >= 0]
-    timing_in = settled_after(rows, later, lambda r: abs(r["mean"]) <= TIMING_PULLED and abs(r["gained"]) < 0.5)
+    timing_in = settled_after(rows, later, lambda r: abs(r["mean"]) <= TIMING_PULLED and abs(r["gained"]) <= TIMING_PULLED)
     pilot_in = settled_after(rows, later, lambda r: abs(r["pilot_integ"] - steady_pilot) <= pilot_band)
     lines.append("  pulled in again: timing within %.2f symbol from segment %s, pilot within its band from segment %s "
                  "(%d segments in a row)" % (TIMING_PULLED, timing_in, pilot_in, SETTLED))

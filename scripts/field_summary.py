@@ -87,12 +87,13 @@ def loop_figures(figures, stream, probes, symbol_cycles):
     outage_first = figures[STREAM_BASE + 16 * stream + ST_OUTAGE_FIRST]
     outage_last = figures[STREAM_BASE + 16 * stream + ST_OUTAGE_LAST]
     returned = None
+    starts = range(0)
     slip_skip = hold_skip = range(0)
     if outage_last > outage_first:
         gone = next((j for j, p in enumerate(probes) if p[1] >= outage_first), len(probes))
         back = next((j for j, p in enumerate(probes) if p[1] >= outage_last), len(probes))
         # The branch is back from the first of RETURN_SEGMENTS segments in a row whose mean error is
-        # small and whose outputs keep pace with the transmitter, because the mean of a slipping
+        # small and whose outputs keep pace with the transmitter to that much, because the mean of a slipping
         # phase is small too.
         positions = [symbol_position(figures, stream, p[1], p[2], symbol_cycles) for p in probes]
         starts = range(back, len(probes) - PROBES_PER_SEGMENT, PROBES_PER_SEGMENT)
@@ -101,7 +102,7 @@ def loop_figures(figures, stream, probes, symbol_cycles):
         for n, j in enumerate(starts):
             block = errors[j:j + PROBES_PER_SEGMENT]
             gained = (probes[j + PROBES_PER_SEGMENT][0] - probes[j][0]) - (positions[j + PROBES_PER_SEGMENT] - positions[j])
-            run = run + 1 if abs(sum(block) / len(block)) <= PULLED_SYMBOLS and abs(gained) < 0.5 else 0
+            run = run + 1 if abs(sum(block) / len(block)) <= PULLED_SYMBOLS and abs(gained) <= PULLED_SYMBOLS else 0
             if run == RETURN_SEGMENTS:
                 returned = n - RETURN_SEGMENTS + 1
                 break
@@ -123,7 +124,7 @@ def loop_figures(figures, stream, probes, symbol_cycles):
                 step_ppm=(sum(steps) / len(steps) / expected_step - 1.0) * 1e6,
                 rate_ppm=(expected_step / RATE_NOMINAL - 1.0) * 1e6,
                 slips=sum(1 for j, e in enumerate(errors) if j >= closed and j not in slip_skip and abs(e) > SLIP_SYMBOLS),
-                trace=mean[:40], returned=returned)
+                trace=mean[:40], returned=returned, after_outage=len(starts))
 
 
 def case_folder(cases, run):
@@ -196,8 +197,12 @@ def summarize(run, folder, cases, pull_in):
                          SLIP_SYMBOLS))
         lines.append("    segment means from the first error: " + " ".join("%+.2f" % m for m in result["trace"]))
         if result["returned"] is not None:
-            lines.append("    after the antenna's outage: within %.2f without a slip from segment %d, for %d segments"
-                         % (PULLED_SYMBOLS, result["returned"], RETURN_SEGMENTS))
+            if result["returned"] < result["after_outage"]:
+                lines.append("    after the antenna's outage: within %.2f without a slip from segment %d, for %d segments"
+                             % (PULLED_SYMBOLS, result["returned"], RETURN_SEGMENTS))
+            else:
+                lines.append("    after the antenna's outage: not within %.2f without a slip in the %d segments left"
+                             % (PULLED_SYMBOLS, result["after_outage"]))
             if result["returned"] > pull_in:
                 failures.append("branch %d pulls in after %d segments from the outage's end, more than %d" % (
                     stream, result["returned"], pull_in))
