@@ -309,7 +309,7 @@ Field runs
 Three more runs keep ``FIELD_SEGMENTS`` at its reset value of 313 and never write it. They are not in
 the sign-off list, whose runs repeat under every mutant, and have a target of their own,
 ``make field-runs``. It writes the cases into ``build/field/cases``, builds the bench once in the
-simulator with its stream and field buffers sized for five such fields and a probe bound into every
+simulator with its stream buffer sized for ten such fields and a probe bound into every
 timing loop (``tb/timing_probe.sv``, which logs the sampling instant of every 104th on-time sample),
 runs the three side by side and writes ``build/field/summary.txt``. It fails unless every run ends in
 ``BENCH PASS`` and every live branch meets the pull-in and hold figures of the timing loop chapter
