@@ -701,6 +701,20 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `fade-1 <fade-1.rst>`_
+     - both
+     - ``field_fast`` with antenna B of both receivers out for one field and for three, at 40 and 28
+       units, on release 1.3's RTL: every run fails in receiver 1, whose branch B comes back on
+       slipped labels. After one field it is combined 20 symbols late while its lock holds (at 28
+       units it drifts on until the time base drops it), and after three its timing integrator walks
+       past -2,000 ppm and it never finds a field sync again. Receiver 0's output passes, and the
+       pilot loops come back within 2 to 31 segments from up to 44 kHz
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Pictures and path records
 -------------------------
