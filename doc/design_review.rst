@@ -332,7 +332,9 @@ eco1-unit-tests`` for ECO 1).
      - serious
      - Not changed in ECO 1: release 1.1 has it too, and freezing or reloading the integrator on a
        pull-in start changes the loop beyond the gear. It stays open and listed (release notes).
-     - not covered: no field run restarts acquisition or fades a signal
+     - the field runs ``field_fast.fade`` and ``field_fast.long_fade`` (``runs/fade-1.rst``), which fail:
+       a branch that comes back on slipped labels is combined late while its lock holds, or walks past
+       -2,000 ppm and never finds a field sync again
    * - D3
      - The interface page described ``TIMING_GAIN`` as the gains in use, the timing loop's port table
        had no input for the gear, and no register shows the gear.
@@ -390,7 +392,9 @@ eco1-unit-tests`` for ECO 1).
      - Not caused by the gear: release 1.1 has it too, and the gear now holds the acquisition gains
        while the lock is low, as release 1.1 did throughout. Freezing the errors without a pilot
        changes the loop beyond the gear. Stated in the plan and left open.
-     - not covered: no field run leaves an antenna dead for long before it comes back
+     - the field runs ``field_fast.fade`` and ``field_fast.long_fade`` (``runs/fade-1.rst``): the
+       integrator reaches 12 to 15 kHz in one field out and 41 to 44 kHz in three, and comes back within
+       2 to 31 segments
    * - E3
      - The switch at 2,731 symbols after the load lies inside the 3,000 symbols that lock may take, and
        the plan's two worst lock times (2,014 and 2,419 symbols) did not agree.
