@@ -71,7 +71,8 @@ field can be checked with both branches. The field build now sizes the stream bu
 words. The checkers' symbol buffers follow it at half that, the field buffer holds one field as
 before, and the figure tables hold 32 fields. Regenerated with the changed generator, ``tests/cases``,
 ``field_dead`` and ``field_fast.level40`` match their earlier files byte for byte, ECO 1's patches apply
-to it unchanged, and the patched RTL equals release 1.3's.
+to it unchanged, and the patched RTL equals release 1.3's. On the larger bench ``field_fast.level40``
+gives release 1.3's log line for line, apart from the probe's lines and the CPU time (254 s).
 
 What the bench checks
 ---------------------
