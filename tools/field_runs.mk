@@ -5,7 +5,9 @@ FIELD_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 FIELD_DIR ?= build/field
 FIELD_JOBS ?= 3
 FIELD_RUNS ?= field_fast field_slow field_dead
-FIELD_VARIANT_RUNS ?= field_fast.high field_fast.low field_fast.level40
+# the fade runs fail on release 1.3 and stay in as listed misses
+FIELD_VARIANT_RUNS ?= field_fast.high field_fast.low field_fast.level40 field_fast.fade \
+	field_fast.fade_low field_fast.long_fade field_fast.long_fade_low
 FIELD_CASES ?= $(FIELD_DIR)/cases
 # extra bench files bound into the field build, such as tests/field/loop_probe.sv
 FIELD_PROBES ?=
