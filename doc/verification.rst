@@ -392,6 +392,19 @@ level48-1). With both gears of ECO 1 (release 1.3) every run passes. The worst b
      - 0.660 (65 blocks over)
      - 0.348
 
+Four fade runs of ``field_fast`` also run in ``make field-runs``. Antenna B of both receivers carries
+noise alone from field position 2.5 to 3.5 (``field_fast.fade``, six fields, the lock holds) or to 5.5
+(``field_fast.long_fade``, ten fields, the lock drops and B acquires again), at 40 units and, as
+``fade_low`` and ``long_fade_low``, at 28. The outages begin and end half a field from any field sync,
+because the bench places them at four cycles a sample while the streams arrive slightly slower.
+Output fields that carry a faded antenna's noise are not checked. All four fail on release 1.3 in
+receiver 1, and they stay in the target as listed misses (run fade-1, ``signoff/pending``). A branch
+that slipped whole symbols while out comes back on labels that no longer fit the stream. After one
+field the correlator realigns it but the time base keeps the branch's read offset, so the receiver
+combines it 20 symbols late, and after three fields its timing integrator walks past -2,000 ppm and no
+field sync is found again. Receiver 0 passes every run, and the pilot loops come back within 31
+segments.
+
 Each run has five field syncs. A branch acquires on the first, aligns its counter and closes its timing
 loop at the second, whose window finds the peak off lag 256 by the drift of a whole field at the
 nominal step (52 symbols at 200 ppm), and locks on the third. The runs check what every run checks
