@@ -23,4 +23,5 @@ commands.
      - about 18:08
 
 As in ci-3 and ci-4, the top's layout sets the time. On a quiet machine CI is 3 minutes over the aim of
-30 minutes.
+30 minutes. The CI of the landed commit fa166c0, which changes only documents and records after
+d5fe5b5, passed in 1,764 s (29 minutes).

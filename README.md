@@ -19,14 +19,16 @@ and the unit benches, and the layouts change by scripted ECO stages, with 266 ce
 partition and 26 in the top and no cell of release 1.1 moved. Both ECO configurations give SIGNOFF
 PASS with the release bars, from a clean checkout of the release commit with the layouts built there,
 and every project check passes there, the six field runs included (`runs/release-4.rst`). The size
-stays a listed miss, so the design is not signed off in the requirements' sense on that one target.
+stays a listed miss, so the design is not signed off in the requirements' sense on that target. Field
+runs added after the release, in which one antenna of each receiver fades for one or three fields,
+fail on release 1.3 (`runs/fade-1.rst`) and are listed too.
 Release 1.2 (commit 7ba7a89, `runs/release-3.rst`), release 1.1 (commit 6c0cfa5,
 `runs/release-2.rst`) and release 1.0 (commit 80c2c9f, `runs/release-1.rst`) stay buildable from
 their own commits. `doc/release.rst` lists the deliverables, the figures and what was run at each
 release.
 
-One item stays open in `signoff/pending`: the size (about 164,400 cells as placed against about
-138,000, 139,909 as synthesized).
+Two items stay open in `signoff/pending`: the size (about 164,400 cells as placed against about
+138,000, 139,909 as synthesized) and the fade runs.
 
 | figure | release 1.1 (6c0cfa5) | release 1.2 (7ba7a89) | release 1.3 (ce897a0) |
 | --- | --- | --- | --- |
@@ -104,14 +106,21 @@ Open in `signoff/pending`:
   limits it is the layout's own cells, about 4,300 a partition and 6,900 in the top, mostly repair
   buffers on `scan_en`, the core reset and the top's strips, on a netlist at the target as
   synthesized. The specification's size section (`doc/plan/index.rst`) gives the per-unit tables.
+* fade runs: `field_fast` with antenna B of both receivers out for one field or for three, at 40 and
+  28 units, fails in receiver 1 (`runs/fade-1.rst`). A branch that slipped whole symbols while its
+  antenna was out comes back on labels that no longer fit the stream. After one field the correlator
+  realigns it, but the time base keeps its read offset while the branch stays requested, so the
+  receiver combines it 20 symbols late. After three fields the timing integrator walks past -2,000 ppm
+  and the branch never finds a field sync again. Receiver 0 and the pilot loops come back in every
+  run. The fix needs RTL changes in the branch and in the top's time base (design review, rows D2
+  and E2).
 
 Also open, outside the pending list: two mutant survivors are out of the locked bench's reach and
 are not equivalent, branch 97 (`runs/mutants-4.rst`) and top 5, the pilot gear's saturated integral
-shift, which the pilot gear's unit bench catches (`runs/pilot-gear-2.rst`); the integrator's random
-walk during a re-acquisition is unchanged in both loops (design review, rows D2 and E2); the flow's
+shift, which the pilot gear's unit bench catches (`runs/pilot-gear-2.rst`); the flow's
 extraction reads 2.4% more capacitance than sign-off's at the top (`runs/gap-top-1.rst`); the repair
 buffers of the top were sorted by cause, but only the placement of cells left on the partitions was
-fixed at its cause; and CI takes 33 minutes against the aim of 30 (`runs/ci-5.rst`).
+fixed at its cause; and CI takes 29 to 33 minutes against the aim of 30 (`runs/ci-5.rst`).
 
 ## Layout of the repository
 
