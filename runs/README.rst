@@ -701,6 +701,16 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `ci-6 <ci-6.rst>`_
+     - both
+     - ``.ci/run`` on a fresh clone of fa63e30, with the crossing bench and ``make pilot-steps``: 29
+       minutes beside field runs on five cores; the project checks and the top's layout set the time
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `pilot-gear-3 <pilot-gear-3.rst>`_
      - both
      - carrier steps on the pilot model's locked loop (``make pilot-steps``): at 28 units the tracking
