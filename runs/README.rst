@@ -768,6 +768,33 @@ top's partitions are abstracts, so their SRAMs are drawn in from the branch's ow
    * - picture
      - shows
      - run
+   * - `field-4 <field-4.rst>`_
+     - both
+     - ``make field-runs`` at f6d2b24 with the fade runs: the six runs of release 1.3 pass with release-4's
+       worst blocks, and the four fade runs fail as in fade-1 (listed misses); 28 minutes on five cores
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+Pictures and path records
+-------------------------
+
+``make records`` draws the pictures below and writes the worst-path excerpts of
+`paths.rst <paths.rst>`_ from both levels' final databases, without rebuilding them. The layout
+pictures leave the signal wires out, so the cells show. Registers are coloured by block, and the
+macros and partitions carry their names. The detail pictures show one corner with every wire and
+the reserved Metal5 tracks, which are one track in four and too fine to show on the whole die. The
+top's partitions are abstracts, so their SRAMs are drawn in from the branch's own DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - picture
+     - shows
+     - run
    * - ``vfe_branch_place.png``, ``vfe_top_place.png``
      - placed layouts (``make picture-branch``, ``make picture-top``)
      - the placements of commit c8be0cd
