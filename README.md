@@ -120,7 +120,7 @@ are not equivalent, branch 97 (`runs/mutants-4.rst`) and top 5, the pilot gear's
 shift, which the pilot gear's unit bench catches (`runs/pilot-gear-2.rst`); the flow's
 extraction reads 2.4% more capacitance than sign-off's at the top (`runs/gap-top-1.rst`); the repair
 buffers of the top were sorted by cause, but only the placement of cells left on the partitions was
-fixed at its cause; and CI takes 29 to 33 minutes against the aim of 30 (`runs/ci-5.rst`).
+fixed at its cause; and CI takes 29 to 33 minutes against the aim of 30 (`runs/ci-5.rst`, `runs/ci-6.rst`).
 
 ## Layout of the repository
 
@@ -160,7 +160,8 @@ configurations and the project's own checks (rules, rails, floorplan, IR split, 
 shift, four-state, equivalence, the unit benches and the field runs). The release runs it as `make
 signoff SIGNOFF_FLAGS=--release`. `make field-runs` runs the testbench at the reset field length of
 313 segments on the patched RTL, six runs of about 12.6 million cycles (the three base cases and
-`field_fast` at 48, 40 and 28 units per level unit), in about 17 minutes on five cores; it is part of
+`field_fast` at 48, 40 and 28 units per level unit) and the four fade runs, which fail as listed
+misses, in about 28 minutes on five cores (`runs/field-4.rst`); it is part of
 `make signoff`, not of CI (Verification, Field runs). `make pilot-steps` holds the pilot model's
 pull-in of a carrier step to the pilot loop chapter's figures in about half a minute. `make records`
 draws the pictures and lists the worst paths in `runs/`. Each stage is redone only when the content
