@@ -147,17 +147,20 @@ The test command, which CI runs, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on the design as it
 ships (ECO 1's configurations, on the patched RTL), the project's own checks and their negative cases
-(the unit benches on the patched copy among them), and the layout flow at full size at both levels
+(the unit benches on the patched copy among them, the configuration crossing's under resets, and
+the pilot model's carrier-step figures), and the layout flow at full size at both levels
 through release 1.1's stages and then ECO 1, with the early sign-off of each ECO configuration, the
 flow check, the equivalence proofs of both ECO netlists and the scan shift check, with the function
 checks beside the rest. It passed in 33 minutes on a quiet machine on a fresh clone of commit
-d5fe5b5, the record of release 1.3; the top's layout flow sets the time (`runs/ci-5.rst`). Release
-1.1's CI took 27 minutes.
+d5fe5b5, the record of release 1.3, where the top's layout flow set the time (`runs/ci-5.rst`), and
+in 29 minutes on fa63e30 beside other runs, where the project checks ended with the layout
+(`runs/ci-6.rst`). Release 1.1's CI took 27 minutes.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, release 1.1's stages and ECO 1
 included, writes the hand-off views (`make handoff`), runs the whole sign-off of both ECO 1
 configurations and the project's own checks (rules, rails, floorplan, IR split, flat timing, scan
-shift, four-state, equivalence, the unit benches and the field runs). The release runs it as `make
+shift, four-state, equivalence, the unit benches, the pilot step figures and the field runs). The
+release runs it as `make
 signoff SIGNOFF_FLAGS=--release`. `make field-runs` runs the testbench at the reset field length of
 313 segments on the patched RTL, six runs of about 12.6 million cycles (the three base cases and
 `field_fast` at 48, 40 and 28 units per level unit) and the four fade runs, which fail as listed
