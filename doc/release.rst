@@ -74,6 +74,20 @@ reach: branch 97 (``runs/mutants-4.rst``) and top 5, the pilot gear's saturated 
 its unit bench catches. The integrators' random walk while a branch re-acquires (design review, rows
 D2 and E2) is not changed.
 
+Found after the release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs added after ce897a0 cover the last review rows without a test. Field runs with antenna B of
+each receiver out for one field or for three fail on release 1.3 in receiver 1 (runs fade-1 and
+field-4, review rows D2 and E2). A branch that slipped whole symbols while its antenna was out is
+combined 20 symbols late after the short fade, because the time base keeps the read offset of a
+branch that stays requested, and after the long fade its timing integrator walks past -2,000 ppm and
+no field sync is found again until software reloads the loop. They are listed in ``signoff/pending``
+and need RTL changes in the branch and in the top's time base. The configuration crossing delivers a
+write whole and once, or not at all, under either reset (crossing-1, row E9). The pilot loop's step
+figures were corrected, and tracking offsets of 1 and 2 give the same field runs as the 1 and 1 that
+ship (pilot-gear-3, rows E6 and E10).
+
 What was run
 ~~~~~~~~~~~~
 
