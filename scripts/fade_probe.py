@@ -146,7 +146,11 @@ def report(branch, before, after):
     steady_pilot = sum(r["pilot_integ"] for r in ahead) / len(ahead)
     pilot_band = max(abs(r["pilot_integ"] - steady_pilot) for r in ahead)
     inside = [t for t in branch.timing if first <= t["inputs"] < last]
+    # A pilot loop that takes no error while the antenna is out logs no line there, and keeps the
+    # integrator of its last line before the fade.
     pilot_inside = [p for p in branch.pilot if first <= branch.inputs_at(p["time"]) < last]
+    if not pilot_inside:
+        pilot_inside = [p for p in branch.pilot if branch.inputs_at(p["time"]) < first][-1:]
 
     # Symbols that the branch's on-time outputs gained on the transmitter since the fade began, so
     # the shift of its buffer against the other branch's: before the next found window, at the end.
