@@ -15,8 +15,7 @@ own input level and coasts while there is no signal. Neither loop takes an error
 step runs on the integrator alone, so the labels keep pace with the transmitter through the fade.
 After a lost lock the detector also waits for the next alignment, as it does before the first one.
 Two guards handle a slip that still happens. The timing integrator is held within 366 ppm of the
-nominal step, and the time base drops and realigns a requested branch whose field sync moved. The
-rest of this record says which figure each change answers.
+nominal step, and the time base drops and realigns a requested branch whose field sync moved.
 
 The prototype
 -------------
@@ -25,9 +24,9 @@ Signal presence (``timing_loop``). We sum |I| + |Q| of the rotated input over bl
 compare the sum with 4,096, a mean of 64 a sample in the rotator's units (twice the input's). The
 weakest specified signal (28 units per level unit at antenna gain 0.7) gives a mean of about 300, and
 noise alone at 48 units and 28 dB about 20, so the flag has a margin of about 13 dB on the signal and
-10 dB on noise. The flag changes 64 to 128
-inputs (21 to 43 symbols) after the antenna goes or comes back. No other indication exists in the
-branch: the correlator's lock only falls after three missed windows, and its peak comes once a field.
+10 dB on noise. The flag changes 64 to 128 inputs (21 to 43 symbols) after the antenna goes or comes
+back. No other indication exists in the branch, because the correlator's lock only falls after three
+missed windows and its peak comes once a field.
 
 ::
 
@@ -71,9 +70,11 @@ keeps the carrier offset instead of wandering to 14 to 46 kHz::
 Integrator bounds (``pi_filter`` with ``BOUNDED``, used by the timing loop only). The integrator is
 held within 4,096 of ``TIMING_RATE``, 366 ppm of the nominal step. That is the specified 200 ppm with
 a margin above the largest value of a normal pull-in (258 ppm in ``field_fast.level40``). A branch that
-runs on data after a slip then drifts by at most 95 symbols a field, well inside the correlator's
-window of 512 lags, and the field-sync segment smears by less than a third of a symbol::
+runs on data after a slip then drifts against the transmitter by at most 566 ppm, when the stream is
+200 ppm off the other way. That is 147 symbols a field, inside the correlator's window of 512 lags, and
+the field-sync segment smears by less than half a symbol::
 
+  +  localparam logic signed [24:0] RATE_MARGIN = 25'sd4096;
   +  assign integ_low = $signed({1'b0, rate_nominal}) - RATE_MARGIN;
   +  assign integ_high = $signed({1'b0, rate_nominal}) + RATE_MARGIN;
   ...
@@ -208,8 +209,8 @@ taken while its loop still coasted. Every checked output field passes.
 
 The pilot loops, which reached 12 to 46 kHz in fade-1 and in steps 1 and 2, kept their integrators
 within about 200 Hz of their mean before the fade from step 3 on, and were back in their bands within
-1 to 7 segments. Their phase at the return is arbitrary, and its first errors still kick the timing loop, so
-branch 1 of ``fade`` takes 11 segments to pull in (9 in fade-1).
+1 to 7 segments. Their phase at the return is arbitrary, and the first errors after it still kick the
+timing loop, so branch 1 of ``fade`` takes 11 segments to pull in (9 in fade-1).
 
 The re-centring did not act in any run of steps 3 and 4, because no branch whose lock held came back
 slipped. It is there for a slip of a symbol or more after a short fade (the 0.45 symbol at which
@@ -280,6 +281,30 @@ in field 4). The flag is low for the first 64 inputs after reset, so the pilot l
 short fades takes 11 and 14 segments against 8 (fade-1: 9 and 13), and after the long fades the
 summary counts from the return while the loop waits for the window 470 segments later, so it reports
 the coasting drift as a slow pull-in and segments up to 0.5 symbol off. The summary was not changed.
+
+Locked bench
+------------
+
+We ran the sign-off command's bench check (``--only lock,design,bench``) on copies of the top's ECO 1
+configuration and design file that name the prototype's RTL (``build/signoff-proto*``). It fails. With
+the flag reset low (step 4 as run above) 2 of the 12 runs pass, and with the flag reset high 7 pass.
+The bench compares every output sample with release 1.3's model, and wherever a branch's input starts
+as noise (``workload``, ``dead_antenna``, ``delay_edge``, ``window_edge``) the prototype's pilot loop
+skips errors that the model takes, so samples differ by a unit from then on. These four fail the same
+way without step 4 (step 3 with the flag reset high, 8 of 12 pass), and need the pilot model to take
+the flag and the cases to be regenerated.
+
+``lock_loss`` fails on step 4 alone: the bench drops the lock while the signal is present, the loop
+then waits for the next alignment on an integrator that has not yet settled, and the windows of field
+sync 4 find branches 0 and 3 at lag 257 with 72% and 76% of the peak. The wait should therefore apply
+only to a branch whose flag fell since its last alignment.
+
+::
+
+  BENCH ERROR 1323629.0 ns lock_loss: field 4 branch 0: PEAK_LAG 257, expected 256
+  BENCH ERROR 1323629.0 ns lock_loss: field 4 branch 0: PEAK_GAIN 5162, expected about 7173
+  BENCH ERROR 1326709.0 ns lock_loss: field 4 branch 3: PEAK_LAG 257, expected 256
+  BENCH ERROR 1326709.0 ns lock_loss: field 4 branch 3: PEAK_GAIN 5447, expected about 7174
 
 Size
 ----
