@@ -9,11 +9,12 @@ the segment sync, and on the acquisition gains the loop walks on. After a short 
 realigns the labels, but the time base keeps reading the branch at its old offset because the branch
 is still requested. After a long fade the integrator walks past -2,000 ppm and the branch is lost.
 
-We prototyped a fix on a copy of ECO 1's patched RTL and model (``build/proto6/src``, from
+We prototyped a fix on a copy of ECO 1's patched RTL and model (``build/proto8/src``, from
 ``build/eco1/src``), and ran it in the field bench with the fade probe. The branch now measures its
 own input level and coasts while there is no signal. Neither loop takes an error, and the timing
 step runs on the integrator alone, so the labels keep pace with the transmitter through the fade.
-After a lost lock the detector also waits for the next alignment, as it does before the first one.
+When a branch that faded has lost its lock, its detector also waits for the next alignment, as it
+does before the first one.
 Two guards handle a slip that still happens. The timing integrator is held within 366 ppm of the
 nominal step, and the time base drops and realigns a requested branch whose field sync moved.
 
@@ -25,7 +26,7 @@ compare the sum with 4,096, a mean of 64 a sample in the rotator's units (twice 
 weakest specified signal (28 units per level unit at antenna gain 0.7) gives a mean of about 300, and
 noise alone at 48 units and 28 dB about 20, so the flag has a margin of about 13 dB on the signal and
 10 dB on noise. The flag changes 64 to 128 inputs (21 to 43 symbols) after the antenna goes or comes
-back. No other indication exists in the branch, because the correlator's lock only falls after three
+back, and it is set by reset. No other indication exists in the branch, because the correlator's lock only falls after three
 missed windows and its peak comes once a field.
 
 ::
@@ -47,11 +48,15 @@ missed windows and its peak comes once a field.
   +      end
   +    end
   +
-  +  // After a lost lock the labels may have slipped, so the detector waits for the next alignment, as
-  +  // it does before the first one.
+  +    end else if (align_valid) begin
+  +      faded <= 1'b0;
+  +    end else if (!signal_present) begin
+  +      faded <= 1'b1;
+  +    end
+  +
   -  assign label_detect = ~label_ontime & (label_pos == 10'd0 || label_pos == 10'd2) & active;
   +  assign label_detect = ~label_ontime & (label_pos == 10'd0 || label_pos == 10'd2) & active
-  +                        & signal_present & ~(pull_in_wait & ~locked);
+  +                        & signal_present & ~(pull_in_wait & ~locked & faded);
 
 Coasting on the integrator (``timing_loop``). The step holds the last filter output, which carries
 the proportional term of the last error. The flag falls only after that error may already have been
@@ -103,7 +108,7 @@ the bounds and the wait, ``receiver.py`` for the re-centring). The pilot model w
 What each change answers
 ------------------------
 
-We built the prototype in four steps and ran the four fade variants after each.
+We built the prototype in five steps and ran the fade variants after each.
 
 .. list-table:: Fade variants by step: bench errors, and the faded branches' symbols gained at the
    return and before the next found window
@@ -139,6 +144,11 @@ We built the prototype in four steps and ran the four fade variants after each.
      - PASS
      - 1; b1 -1/-2, b3 -6/-8
      - 4; b1 -1/-2, b3 -4/-6
+   * - 5: the wait only for a branch that faded since its last alignment, flag set by reset
+     - not run
+     - not run
+     - 1; b1 -1/-2, b3 -6/-8
+     - 4; b1 -1/-2, b3 -4/-6
 
 Step 1 held every integrator through the fade, but the step kept the proportional term of the last
 error taken before the flag fell, +64 ppm in branch 1 of ``fade``. Branch 1 gained 17 symbols in
@@ -166,6 +176,12 @@ field sync 8, and both receivers combine both branches in field 9 as predicted. 
 left are that window's own figures, which the bench takes against the unslipped stream (lag 256), and
 at 28 units the gain (79% of the expected peak, against a bound of 85%) and phase of branch 3's peak,
 taken while its loop still coasted. Every checked output field passes.
+
+Step 4's wait also held a branch whose lock the locked bench drops while the signal is present
+(below). Step 5 limits it to a branch whose flag fell since its last alignment, and sets the flag by
+reset so that the pilot loop takes its first errors as in release 1.3. The long fades give step 4's
+figures exactly. The short fades and the six standard runs were not run again on step 5, because
+neither change acts in them after the first 64 inputs.
 
 .. list-table:: ``field_fast.long_fade``, branch 3, segments from the return (``scripts/fade_probe.py``)
    :header-rows: 1
@@ -219,7 +235,7 @@ branch 3 of ``fade`` came back in step 2 is close to that) and for a delay chang
 Results
 -------
 
-The ten runs on the prototype of step 4, against release 1.3's figures (fade-1, and release-4 for the
+The ten runs on the prototype of step 4 (the long fades also on step 5), against release 1.3's figures (fade-1, and release-4 for the
 six standard runs). Pull-in is counted in segments. For a faded branch it runs from the antenna's
 return (or, after a long fade, from the window of field sync 7), for the standard runs from the
 first error, over the four branches.
@@ -286,20 +302,17 @@ Locked bench
 ------------
 
 We ran the sign-off command's bench check (``--only lock,design,bench``) on copies of the top's ECO 1
-configuration and design file that name the prototype's RTL (``build/signoff-proto*``). It fails. With
-the flag reset low (step 4 as run above) 2 of the 12 runs pass, and with the flag reset high 7 pass.
-The bench compares every output sample with release 1.3's model, and wherever a branch's input starts
-as noise (``workload``, ``dead_antenna``, ``delay_edge``, ``window_edge``) the prototype's pilot loop
-skips errors that the model takes, so samples differ by a unit from then on. These four fail the same
-way without step 4 (step 3 with the flag reset high, 8 of 12 pass), and need the pilot model to take
-the flag and the cases to be regenerated.
+configuration and design file that name the prototype's RTL (``build/signoff-proto*``). It fails on
+every step. On step 5, 8 of the 12 runs pass. The bench compares every output sample with release
+1.3's model, and wherever a branch's input starts as noise (``workload``, ``dead_antenna``,
+``delay_edge``, ``window_edge``) the prototype's pilot loop skips errors that the model takes, so
+samples differ by a unit from then on. These four need the pilot model to take the flag and the cases
+to be regenerated. On step 4 (flag reset low) only 2 runs passed, and with the flag set by reset 7.
 
-``lock_loss`` fails on step 4 alone: the bench drops the lock while the signal is present, the loop
-then waits for the next alignment on an integrator that has not yet settled, and the windows of field
-sync 4 find branches 0 and 3 at lag 257 with 72% and 76% of the peak. The wait should therefore apply
-only to a branch whose flag fell since its last alignment.
-
-::
+``lock_loss`` failed on step 4 and passes on step 5. The bench drops the lock while the signal is
+present, and step 4's loop then waited for the next alignment on an integrator that had not yet
+settled, so the windows of field sync 4 found branches 0 and 3 at lag 257 with 72% and 76% of the
+peak::
 
   BENCH ERROR 1323629.0 ns lock_loss: field 4 branch 0: PEAK_LAG 257, expected 256
   BENCH ERROR 1323629.0 ns lock_loss: field 4 branch 0: PEAK_GAIN 5162, expected about 7173
@@ -337,11 +350,11 @@ time bases.
      - 1,650
      - the re-centring, 34 cells (a 9-bit comparison)
 
-The wait after a lost lock adds one gate (9,101 cells for the timing loop of step 4, within the
-synthesis noise of 9,078). The timing loop still meets the clock in the trial synthesis of step 4 with
-0.09 ns to spare (0.06 for release 1.3). Without the wait, the bounded integrator update was the
-latest path, at 0.04 ns, so the bounds deserve a look in the branch's own synthesis. The branch grows
-by about 470 cells, 1.5% of its 30,800, and the top by about 70.
+The wait adds a flop and a few gates (9,145 cells and 1,218 flops for the timing loop of step 5,
+9,101 for step 4). In the trial syntheses of steps 3 and 5 the bounded integrator update is the timing
+loop's latest path, with 0.04 and 0.02 ns to spare (0.06 for release 1.3, whose latest path is the
+interpolator's multiplier), so the bounds need a look in the branch's own synthesis. The branch grows
+by about 510 cells, 1.7% of its 30,800, and the top by about 70.
 
 Run times
 ---------
@@ -360,8 +373,11 @@ once. The runs were made with::
     --cases build/field-eco1/cases-long_fade
 
 The cases are fade-1's. The logs, summaries (``summary.txt``, ``fade-summary.txt``) and probe tables
-(``field_fast.*.fade.txt``) of step 4 are in ``build/field-proto6``, those of steps 1, 2 and 3 in
-``build/field-proto``, ``build/field-proto2`` and ``build/field-proto5``. The fade probe script now
+(``field_fast.*.fade.txt``) of step 4 are in ``build/field-proto6`` (RTL in ``build/proto6/src``), those
+of step 5 in ``build/field-proto8`` (``build/proto8/src``), and those of steps 1, 2 and 3 in
+``build/field-proto``, ``build/field-proto2`` and ``build/field-proto5``. Step 5's long fades took 636
+and 619 s. The locked bench took 2.5 to 3 minutes a step on three to five jobs, with its logs in
+``build/signoff/vfe_top_proto*/bench``. The fade probe script now
 takes the last pilot line before the fade when the pilot loop logs none while the antenna is out.
 
 The copy's timing model passes its self-test (``python3 timing.py --selftest``) with release 1.3's
