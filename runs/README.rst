@@ -718,10 +718,11 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
    * - `fade-2 <fade-2.rst>`_
      - both
      - prototype for the next ECO on a copy of ECO 1's RTL: a faded branch coasts on its integrators
-       while its input level shows no signal, waits for the next alignment after a lost lock, keeps
-       its timing integrator within 366 ppm, and is re-centred when its field sync moves. Both short
-       fades pass, the long fades fail only on the window of field sync 7 (lag 254 to 256 after a slip
-       of 4 to 6 symbols), the six standard runs pass as before; about 470 cells a branch
+       while its input level shows no signal, waits for the next alignment once it has lost its lock,
+       keeps its timing integrator within 366 ppm, and is re-centred when its field sync moves. Both
+       short fades pass, the long fades fail only on the window of field sync 7 (lag 254 to 256 after
+       a slip of 4 to 6 symbols), the six standard runs pass as before; the locked bench fails 4 of 12
+       runs by a unit a sample until the pilot model takes the flag; about 510 cells a branch
      - n/a
      - n/a
      - n/a
