@@ -21,13 +21,13 @@ nominal step, and the time base drops and realigns a requested branch whose fiel
 The prototype
 -------------
 
-Signal presence (``timing_loop``). We sum |I| + |Q| of the rotated input over blocks of 64 inputs and
+Signal presence (``timing_loop``). We sum ``|I| + |Q|`` of the rotated input over blocks of 64 inputs and
 compare the sum with 4,096, a mean of 64 a sample in the rotator's units (twice the input's). The
 weakest specified signal (28 units per level unit at antenna gain 0.7) gives a mean of about 300, and
 noise alone at 48 units and 28 dB about 20, so the flag has a margin of about 13 dB on the signal and
 10 dB on noise. The flag changes 64 to 128 inputs (21 to 43 symbols) after the antenna goes or comes
-back, and it is set by reset. No other indication exists in the branch, because the correlator's lock only falls after three
-missed windows and its peak comes once a field.
+back, and it is set by reset. No other indication exists in the branch, because the correlator's lock
+only falls after three missed windows and its peak comes once a field.
 
 ::
 
@@ -235,10 +235,10 @@ branch 3 of ``fade`` came back in step 2 is close to that) and for a delay chang
 Results
 -------
 
-The ten runs on the prototype of step 4 (the long fades also on step 5), against release 1.3's figures (fade-1, and release-4 for the
-six standard runs). Pull-in is counted in segments. For a faded branch it runs from the antenna's
-return (or, after a long fade, from the window of field sync 7), for the standard runs from the
-first error, over the four branches.
+The ten runs on the prototype of step 4 (the long fades also on step 5), against release 1.3's
+figures (fade-1, and release-4 for the six standard runs). Pull-in is counted in segments. For a
+faded branch it runs from the antenna's return (or, after a long fade, from the window of field sync
+7), for the standard runs from the first error, over the four branches.
 
 .. list-table:: Field runs, release 1.3 and the prototype
    :header-rows: 1
