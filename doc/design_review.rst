@@ -331,7 +331,12 @@ eco1-unit-tests`` for ECO 1).
        after a restart or fade does not start from the nominal step that the rate range assumes.
      - serious
      - Not changed in ECO 1: release 1.1 has it too, and freezing or reloading the integrator on a
-       pull-in start changes the loop beyond the gear. It stays open and listed (release notes).
+       pull-in start changes the loop beyond the gear. It stays open and listed (release notes,
+       ``signoff/pending``). A prototype on a copy of the RTL (``runs/fade-2.rst``) lets a branch coast
+       on its integrators while its input level shows no signal, waits for the next alignment after a
+       lost lock, bounds the timing integrator to 366 ppm and re-centres a requested branch whose field
+       sync moved. Both short fades then pass and the long fades miss only one window's figures, at
+       about 510 cells a branch. It is a candidate for the next ECO, not part of release 1.3.
      - the field runs ``field_fast.fade`` and ``field_fast.long_fade`` (``runs/fade-1.rst``), which fail:
        a branch that comes back on slipped labels is combined late while its lock holds, or walks past
        -2,000 ppm and never finds a field sync again
@@ -391,7 +396,8 @@ eco1-unit-tests`` for ECO 1).
      - serious
      - Not caused by the gear: release 1.1 has it too, and the gear now holds the acquisition gains
        while the lock is low, as release 1.1 did throughout. Freezing the errors without a pilot
-       changes the loop beyond the gear. Stated in the plan and left open.
+       changes the loop beyond the gear. Stated in the plan and left open. The prototype of row D2
+       drops the pilot loop's errors while the input level shows no signal.
      - the field runs ``field_fast.fade`` and ``field_fast.long_fade`` (``runs/fade-1.rst``): the
        integrator reaches 12 to 15 kHz in one field out and 41 to 44 kHz in three, and comes back within
        2 to 31 segments

@@ -113,7 +113,9 @@ Open in `signoff/pending`:
   receiver combines it 20 symbols late. After three fields the timing integrator walks past -2,000 ppm
   and the branch never finds a field sync again. Receiver 0 and the pilot loops come back in every
   run. The fix needs RTL changes in the branch and in the top's time base (design review, rows D2
-  and E2).
+  and E2). A prototype on a copy of the RTL, which lets a branch coast while its input shows no
+  signal, bounds the timing integrator and re-centres a moved branch, passes both short fades and
+  misses only one window's figures in the long ones, at about 510 cells a branch (`runs/fade-2.rst`).
 
 Also open, outside the pending list: two mutant survivors are out of the locked bench's reach and
 are not equivalent, branch 97 (`runs/mutants-4.rst`) and top 5, the pilot gear's saturated integral
