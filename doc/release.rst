@@ -83,7 +83,9 @@ field-4, review rows D2 and E2). A branch that slipped whole symbols while its a
 combined 20 symbols late after the short fade, because the time base keeps the read offset of a
 branch that stays requested, and after the long fade its timing integrator walks past -2,000 ppm and
 no field sync is found again until software reloads the loop. They are listed in ``signoff/pending``
-and need RTL changes in the branch and in the top's time base. The configuration crossing delivers a
+and need RTL changes in the branch and in the top's time base. A prototype of those changes on a
+copy of the RTL passes both short fades and misses one window's figures in the long ones (fade-2). The
+configuration crossing delivers a
 write whole and once, or not at all, under either reset (crossing-1, row E9). The pilot loop's step
 figures were corrected, and tracking offsets of 1 and 2 give the same field runs as the 1 and 1 that
 ship (pilot-gear-3, rows E6 and E10).
