@@ -676,7 +676,8 @@ until the correlator has missed three field syncs and drops the lock.
 
 While an antenna is dead the loop sees noise alone and its integrator wanders, as it did in release
 1.1, because the gear holds the acquisition gains there. How far it wanders depends on the noise and
-the time. The gear adds an 11-bit count, one flop and the gain selection ahead of the filter's
+the time. In the fade runs it reached 12 to 15 kHz after one field of noise and 41 to 44 kHz after
+three, and came back within 31 segments of the signal's return (run fade-1). The gear adds an 11-bit count, one flop and the gain selection ahead of the filter's
 shifters. The selection settles from registers long before an error arrives, so the loop's update
 latency stays at 3 cycles from the window's last rotated sample. The field runs give the measured
 figures (Verification, Field runs), and ECO 1 lays the gear out with the timing loop's (Physical
