@@ -608,6 +608,14 @@ alignment and two fields before the lock, so no output sees it.
    * - programmed gains near the top (``gain_p`` 15, ``gain_i`` 13 to 15)
      - the tracking gains saturate at 15
 
+An antenna that fades while its branch is aligned is not handled well. The loop keeps taking the
+detector's errors, which are then noise, and the proportional path walks the sampling phase by a few
+whole symbols in a field even though the integrator stays within 100 ppm. Back on signal the labels no
+longer fit the stream. After a one-field fade the correlator realigns them, but the time base keeps the
+branch's read offset because the branch is still requested. After three fields the loop, held on its
+acquisition gains, walks on data to beyond 2,000 ppm, and only a step load, a re-close or a reset
+brings it back (run fade-1). A candidate fix is measured in run fade-2.
+
 The gear adds a 5-bit count, one flop and the gain selection ahead of the filter's shifters. The
 selection is settled from registers long before an error arrives, so neither latency changes: the step
 still follows the completing input by 10 cycles (limit 15), and the T/2 output leaves 8 cycles after it.
