@@ -711,6 +711,16 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `ci-7 <ci-7.rst>`_
+     - both
+     - ``.ci/run`` on a fresh clone of 22c57f0, with the fade cases in the generator: 29 minutes on a
+       quiet machine; the project checks end six minutes after the top's ECO
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `pilot-gear-3 <pilot-gear-3.rst>`_
      - both
      - carrier steps on the pilot model's locked loop (``make pilot-steps``): at 28 units the tracking

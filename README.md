@@ -122,7 +122,7 @@ are not equivalent, branch 97 (`runs/mutants-4.rst`) and top 5, the pilot gear's
 shift, which the pilot gear's unit bench catches (`runs/pilot-gear-2.rst`); the flow's
 extraction reads 2.4% more capacitance than sign-off's at the top (`runs/gap-top-1.rst`); the repair
 buffers of the top were sorted by cause, but only the placement of cells left on the partitions was
-fixed at its cause; and CI takes 29 to 33 minutes against the aim of 30 (`runs/ci-5.rst`, `runs/ci-6.rst`).
+fixed at its cause; and CI takes 29 to 33 minutes against the aim of 30 (`runs/ci-5.rst`, `runs/ci-7.rst`).
 
 ## Layout of the repository
 
@@ -155,8 +155,8 @@ through release 1.1's stages and then ECO 1, with the early sign-off of each ECO
 flow check, the equivalence proofs of both ECO netlists and the scan shift check, with the function
 checks beside the rest. It passed in 33 minutes on a quiet machine on a fresh clone of commit
 d5fe5b5, the record of release 1.3, where the top's layout flow set the time (`runs/ci-5.rst`), and
-in 29 minutes on fa63e30 beside other runs, where the project checks ended with the layout
-(`runs/ci-6.rst`). Release 1.1's CI took 27 minutes.
+in 29 minutes on fa63e30 beside other runs and on 22c57f0 on a quiet machine, where the project
+checks ended after the layout (`runs/ci-6.rst`, `runs/ci-7.rst`). Release 1.1's CI took 27 minutes.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, release 1.1's stages and ECO 1
 included, writes the hand-off views (`make handoff`), runs the whole sign-off of both ECO 1
