@@ -11,18 +11,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 import field_summary  # noqa: E402
 import gen_cases  # noqa: E402
+from field_summary import SEGMENT_SYMBOLS, STREAM_BASE, ST_OUTAGE_FIRST, ST_OUTAGE_LAST  # noqa: E402
 
-SEGMENT_SYMBOLS = 832
 FIELD_SYMBOLS = 313 * SEGMENT_SYMBOLS
-STREAM_BASE = 64
-ST_START = 0
-ST_SLIP = 1
-ST_DELAY = 2
-ST_OUTAGE_FIRST = 7
-ST_OUTAGE_LAST = 8
 RX_BASE = 16
 RX_LEAD = 7
-RATE_NOMINAL = 0xAAAAAB
 
 # pilot NCO step per input sample, at the nominal four cycles a sample
 PILOT_HZ = 129.15e6 / 4 / (1 << 24)
@@ -41,10 +34,8 @@ class Branch:
 
     def __init__(self, figures, case, stream):
         base = STREAM_BASE + 16 * stream
+        self.figures = figures
         self.stream = stream
-        self.start = figures[base + ST_START]
-        self.slip = figures[base + ST_SLIP]
-        self.delay = figures[base + ST_DELAY] / 65536.0
         self.outage = (figures[base + ST_OUTAGE_FIRST], figures[base + ST_OUTAGE_LAST])
         self.lead = figures[RX_BASE + 16 * (stream // 2) + RX_LEAD]
         self.symbol_cycles = 12.0 * (1 + case["rate_ppm"] * 1e-6)
@@ -53,13 +44,10 @@ class Branch:
         self.pilot = []
         self.events = []
         self.windows = []
+        self.timing_times = None
 
     def position(self, inputs, acc):
-        """Transmitted symbol position of an on-time output."""
-        u = min(((1 << 24) - acc) % (1 << 24) >> 8, 0xC000)
-        instant = inputs - 1 + 1.5 * u / 65536.0
-        cycle = self.start + 4 * instant + (instant / self.slip if self.slip else 0.0)
-        return (cycle - 12 * self.delay) / self.symbol_cycles
+        return field_summary.symbol_position(self.figures, self.stream, inputs, acc, self.symbol_cycles)
 
     def ppm(self, step):
         return (step / self.expected_step - 1.0) * 1e6
@@ -67,11 +55,14 @@ class Branch:
     def field_position(self, symbol):
         return (symbol - self.lead) / FIELD_SYMBOLS
 
+    def timing_at(self, time):
+        """The timing probe line nearest before a time (the first line for an earlier time)."""
+        if self.timing_times is None or len(self.timing_times) != len(self.timing):
+            self.timing_times = [t["time"] for t in self.timing]
+        return self.timing[max(bisect_right(self.timing_times, time) - 1, 0)]
+
     def inputs_at(self, time):
-        """The timing loop's input count at a time, from the nearest probe line before it."""
-        times = [t["time"] for t in self.timing]
-        j = bisect_right(times, time) - 1
-        return self.timing[max(j, 0)]["inputs"]
+        return self.timing_at(time)["inputs"]
 
 
 def read_run(log, figures, case):
@@ -158,7 +149,7 @@ def report(branch, before, after):
     found_after = [w["time"] for w in branch.windows if w["found"] and w["time"] > inside[-1]["time"]]
 
     def slip_at(time):
-        t = branch.timing[max(bisect_right([t["time"] for t in branch.timing], time) - 1, 0)]
+        t = branch.timing_at(time)
         return t["ontime"] - (round(t["symbol"]) - offset)
 
     lines = []
@@ -183,14 +174,12 @@ def report(branch, before, after):
     lines.append("  pulled in again: timing within %.2f symbol from segment %s, pilot within its band from segment %s "
                  "(%d segments in a row)" % (TIMING_PULLED, timing_in, pilot_in, SETTLED))
     for w in branch.windows:
-        position = branch.field_position(branch.timing[max(bisect_right([t["time"] for t in branch.timing],
-                                                                          w["time"]) - 1, 0)]["symbol"])
+        position = branch.field_position(branch.timing_at(w["time"])["symbol"])
         if position > 1.5:
             lines.append("  window at field position %.3f: %s, lag %d, lock %d" % (
                 position, "found" if w["found"] else "no peak", w["lag"], w["locked"]))
     for e in branch.events:
-        position = branch.field_position(branch.timing[max(bisect_right([t["time"] for t in branch.timing],
-                                                                          e["time"]) - 1, 0)]["symbol"])
+        position = branch.field_position(branch.timing_at(e["time"])["symbol"])
         lines.append("  pilot gear %d, lock %d from field position %.3f" % (e["gear"], e["locked"], position))
     lines.append("  segment  timing error  gained  detector mean  timing integ (ppm)  step (ppm)  gear  wait  "
                  "pilot freq (Hz)  pilot integ (Hz)  pilot gear  lock")
