@@ -31,7 +31,7 @@ BRANCH = re.compile(r"u_branch(\d)")
 class Run:
     """The lines of one run's log, by branch."""
 
-    def __init__(self, path, name, cases, period_ns):
+    def __init__(self, path, name, cases, period_ns, need_probe=True):
         self.name = name
         self.cases = cases
         self.period_ns = period_ns
@@ -50,7 +50,7 @@ class Run:
         with open(path, errors="replace") as log:
             for line in log:
                 self.take(line.rstrip("\n"))
-        if not any(self.errors.values()):
+        if need_probe and not any(self.errors.values()):
             raise SystemExit("%s: no LOOP ERR lines; was the bench built with the loop probe?" % path)
 
     def take(self, line):

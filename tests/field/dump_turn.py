@@ -11,30 +11,7 @@ ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import field_probe  # noqa: E402
-import field_summary  # noqa: E402
-import gen_cases  # noqa: E402
 import level_clip  # noqa: E402
-
-
-class DumpRun(field_probe.Run):
-    """A run's dumped output and field lines, which need no loop probe."""
-
-    def __init__(self, path, name, cases, period_ns):
-        self.name = name
-        self.cases = cases
-        self.period_ns = period_ns
-        self.figures = field_summary.read_figures(os.path.join(cases, gen_cases.field_base(name) + ".figures.hex"))
-        self.rate_ppm = gen_cases.field_case(name)["rate_ppm"]
-        self.symbol_cycles = 12.0 * (1 + self.rate_ppm * 1e-6)
-        self.errors = {b: [] for b in range(4)}
-        self.times = {b: [] for b in range(4)}
-        self.events = {b: [] for b in range(4)}
-        self.fields = {}
-        self.dumps = {0: {}, 1: {}}
-        self.verdict = None
-        with open(path, errors="replace") as log:
-            for line in log:
-                self.take(line.rstrip("\n"))
 
 
 def main():
@@ -52,7 +29,7 @@ def main():
         if not os.path.isfile(log):
             failed.append("%s: no log %s" % (name, log))
             continue
-        run = DumpRun(log, name, cases, args.period_ns)
+        run = field_probe.Run(log, name, cases, args.period_ns, need_probe=False)
         worst, over, turn = [], [], []
         for rx in range(2):
             blocks = field_probe.block_residuals(run, rx, args.field)
