@@ -111,12 +111,8 @@ def loop_figures(figures, stream, probes, symbol_cycles):
 
     early = errors[closed:closed + 40 * PROBES_PER_SEGMENT]
     held = [e for j, e in enumerate(errors) if j >= closed + HOLD_FROM * PROBES_PER_SEGMENT and j not in hold_skip]
-    held_means = {}
-    for j in range(closed, len(probes)):
-        segment = probes[j][0] // SEGMENT_SYMBOLS - first_segment
-        if segment >= HOLD_FROM:
-            held_means.setdefault(segment, []).append(None if j in hold_skip else errors[j])
-    hold_worst = max(abs(sum(v) / len(v)) for v in held_means.values() if None not in v)
+    skipped = {probes[j][0] // SEGMENT_SYMBOLS - first_segment for j in hold_skip if j >= closed}
+    hold_worst = max(abs(sum(means[s]) / len(means[s])) for s in segments if s >= HOLD_FROM and s not in skipped)
     steps = [p[3] for p in probes[-STEP_SEGMENTS * PROBES_PER_SEGMENT:]]
     return dict(start=errors[closed - 1], peak=max(early, key=abs), pulled=pulled, segments=len(mean),
                 hold_mean=sum(held) / len(held), hold_rms=(sum(e * e for e in held) / len(held)) ** 0.5,
