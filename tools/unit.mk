@@ -10,7 +10,7 @@ UNIT_TIMEOUT ?= 900
 UNIT_SIM = timeout $(UNIT_TIMEOUT) $(POPPY) sim --threads 1 --build-threads 2 --seed $(UNIT_SEED)
 
 # bench name, its top, the generator's unit and the shortest input spacing the unit takes
-UNIT_BENCHES := sincos vector timing tracker weight correlator crossing
+UNIT_BENCHES := sincos vector timing tracker weight correlator crossing pilot
 UNIT_TOP_sincos := sincos_tb
 UNIT_TOP_vector := vector_tb
 UNIT_TOP_timing := timing_tb
@@ -28,14 +28,11 @@ UNIT_GAP_correlator ?= 1
 UNIT_GAP_crossing ?= 1
 UNIT_GAP_pilot ?= 4
 
-# benches that only ECO 1's patched copy holds
-UNIT_ECO1_ONLY := pilot
-
 # UNIT_SWAP=rtl/FILE=COPY runs a bench on a patched copy of one RTL file (the negative runs)
 UNIT_SWAP ?=
 UNIT_SWAP_ARGS = $(foreach swap,$(UNIT_SWAP),--swap $(swap))
 
-.PHONY: unit-tests $(sort $(addprefix unit-,$(UNIT_BENCHES) $(UNIT_ECO1_ONLY)))
+.PHONY: unit-tests $(addprefix unit-,$(UNIT_BENCHES))
 
 unit-tests:
 	@command -v $(POPPY) > /dev/null || { echo "unit-tests: FAIL, $(POPPY) not found"; exit 1; }
@@ -45,7 +42,7 @@ unit-tests:
 	done; \
 	exit $$status
 
-$(sort $(addprefix unit-,$(UNIT_BENCHES) $(UNIT_ECO1_ONLY))): unit-%:
+$(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	@mkdir -p $(UNIT_DIR)
 	@log=$(UNIT_DIR)/$*.log; \
 	{ python3 $(UNIT_ROOT)/tests/unit/gen_vectors.py $* --seed $(UNIT_SEED) --low-gap $(UNIT_GAP_$*) --out $(UNIT_DIR)/$*.vec \
@@ -75,12 +72,3 @@ unit-seeds:
 	    UNIT_DIR=$(UNIT_DIR)/seed-$$seed || status=1; \
 	done; \
 	exit $$status
-
-# ECO 1: the benches from the patched copy of the RTL, model and benches (make eco1-src in the root
-# Makefile), every one of them and those of the copy alone, since the copy is the design that ships
-UNIT_ECO1_BENCHES ?= $(UNIT_BENCHES) $(UNIT_ECO1_ONLY)
-UNIT_ECO1 = UNIT_ROOT=$(ECO1_SRC) UNIT_DESIGN=designs/vfe_top_eco1.json UNIT_DIR=$(ECO1)/unit \
-  UNIT_BENCHES="$(UNIT_ECO1_BENCHES)"
-.PHONY: eco1-unit-tests eco1-unit-negative eco1-unit-seeds
-eco1-unit-tests eco1-unit-negative eco1-unit-seeds: eco1-%: eco1-src
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $* $(UNIT_ECO1)
