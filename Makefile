@@ -4,30 +4,22 @@
 BUILD := build/flow
 NUM_CORES ?= 8
 
-# The design ships as ECO 1 (release 1.2). Its final databases and the partition's views are what
-# the sign-off, the hand-off, the records and the own checks read. Release 1.1's databases are
-# where ECO 1 starts.
-ECO1 := build/eco1
-ECO1_SRC := $(ECO1)/src
-FINAL_BRANCH := $(ECO1)/vfe_branch/results
-FINAL_TOP := $(ECO1)/vfe_top/results
-FINAL_VIEWS := $(ECO1)/vfe_branch/views
-
-# The four-state checks and the field runs take the RTL that ships, ECO 1's patched copy.
-XCHECK_BRANCH_DESIGN := designs/vfe_branch_eco1.json
-XCHECK_TOP_DESIGN := designs/vfe_top_eco1.json
-FIELD_RTL := $(ECO1_SRC)/rtl
-FIELD_DIR := build/field-eco1
-export FIELD_RTL FIELD_DIR
+# The final databases are those of each level's ECO stage on its routed layout, and the partition's
+# views are written from its ECO database. The sign-off, the hand-off, the records and the own checks
+# read these.
+FINAL_BRANCH := $(BUILD)/vfe_branch/eco/results
+FINAL_TOP := $(BUILD)/vfe_top/eco/results
+FINAL_VIEWS := $(BUILD)/vfe_branch/views
 
 include tools/flow.mk
 include tools/xcheck.mk
 include tools/equivalence.mk
+include tools/fold_proof.mk
 include tools/flat_timing.mk
 include tools/field_runs.mk
 include tools/unit.mk
 
-# The scan shift check reads each level's final layout, which ECO 1 writes.
+# The scan shift check reads each level's final layout.
 SCAN_BRANCH_NETLIST := $(FINAL_BRANCH)/6_final.v
 SCAN_BRANCH_DEF := $(FINAL_BRANCH)/6_final.def
 SCAN_TOP_NETLIST := $(FINAL_TOP)/6_final.v
@@ -152,7 +144,7 @@ BRANCH_FINAL_CHECK = RULES_LEFS="$(BRANCH_LEFS)" RULES_DEF=$(FINAL_BRANCH)/6_fin
 signoff-branch: $(FINAL_BRANCH)/6_final.gds
 	$(BRANCH_FINAL_CHECK) $(OPENROAD) -exit -no_init scripts/check_rules.tcl
 	$(BRANCH_FINAL_CHECK) $(OPENROAD) -exit scripts/check_rails.tcl
-	signoff run signoff/vfe_branch_eco1.toml -j $(NUM_CORES)
+	signoff run signoff/vfe_branch.toml -j $(NUM_CORES)
 
 # The top is built on the branch's abstract and timing views, written from the database of its ECO.
 # The SDC loses its port driving cell, which the model would otherwise count into every arc.
@@ -327,7 +319,8 @@ TOP_FINAL_CHECK = RULES_LEFS="$(TOP_FINAL_LEFS)" RULES_DEF=$(FINAL_TOP)/6_final.
 # the sign-off command refuses --record in a release run.
 SIGNOFF_FLAGS ?=
 
-signoff: eco1-cases eco1-branch eco1-views-branch eco1-top $(BRANCH)/3_6_place_repair.odb $(TOP)/3_6_place_repair.odb
+signoff: $(FINAL_BRANCH)/6_final.gds $(FINAL_VIEWS)/vfe_branch.lef $(FINAL_TOP)/6_final.gds $(BRANCH)/3_6_place_repair.odb \
+	$(TOP)/3_6_place_repair.odb
 	@status=0; \
 	run() { echo "== $$*"; "$$@" || { echo "signoff: FAILED: $$*"; status=1; }; }; \
 	run env $(BRANCH_FINAL_CHECK) $(OPENROAD) -exit -no_init scripts/check_rules.tcl; \
@@ -336,60 +329,28 @@ signoff: eco1-cases eco1-branch eco1-views-branch eco1-top $(BRANCH)/3_6_place_r
 	run env $(TOP_FINAL_CHECK) $(OPENROAD) -exit scripts/check_rails.tcl; \
 	run env $(BRANCH_CHECK) $(OPENROAD) -exit scripts/check_floorplan.tcl; \
 	run env $(TOP_CHECK) $(OPENROAD) -exit scripts/check_floorplan.tcl; \
-	run signoff run signoff/vfe_branch_eco1.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); \
+	run signoff run signoff/vfe_branch.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); \
 	run $(MAKE) handoff; \
-	run signoff run signoff/vfe_top_eco1.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); \
-	run python3 scripts/check_ir_split.py build/signoff/vfe_branch_eco1/report.json build/signoff/vfe_top_eco1/report.json; \
-	run $(MAKE) flat-timing-eco1; \
+	run signoff run signoff/vfe_top.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); \
+	run python3 scripts/check_ir_split.py build/signoff/vfe_branch/report.json build/signoff/vfe_top/report.json; \
+	run $(MAKE) flat-timing; \
 	run $(MAKE) scan-shift; \
 	run $(MAKE) xcheck; \
-	run $(MAKE) equivalence-eco1-branch equivalence-eco1-top; \
-	run $(MAKE) eco1-unit-tests; \
+	run $(MAKE) equivalence-branch equivalence-top; \
+	run $(MAKE) unit-tests; \
 	run $(MAKE) pilot-steps; \
 	run $(MAKE) field-runs; \
 	exit $$status
 
-# ECO 1 on release 1.1: the timing loop's gear shift comes as patches (eco/eco1*.patch, applied in
-# name order) on a copy of the RTL, the model and the unit benches in build/eco1/src, and rtl/ stays
-# as release 1.1 froze it. The cases of the twelve bench runs are generated again from the patched
-# model.
-ECO1_COPIED := $(shell find rtl model tests/unit -type f -not -path '*/__pycache__/*' | sort)
-ECO1_JOBS ?= 6
-.PHONY: eco1-src eco1-cases
-
-eco1-src: $(ECO1_SRC)/applied
-
-# every file of the copy comes with the patched copy as a whole
-$(ECO1_SRC)/%: $(ECO1_SRC)/applied ;
-eco1-cases: $(ECO1)/cases/stamp
-
-ECO1_PATCHES := $(sort $(wildcard eco/eco1*.patch))
-
-$(ECO1)/src.stamp: $(ECO1_PATCHES) $(ECO1_COPIED)
-$(ECO1_SRC)/applied: $(ECO1)/src.stamp
-	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	cp -r --parents $(ECO1_COPIED) $(ECO1_SRC)/
-	$(foreach patch,$(ECO1_PATCHES),patch -p1 -s -d $(ECO1_SRC) --no-backup-if-mismatch < $(patch) &&) true
-	touch $@
-
-$(ECO1)/cases.stamp: $(ECO1_SRC)/applied $(ECO1_PATCHES) $(ECO1_COPIED)
-$(ECO1)/cases/stamp: $(ECO1)/cases.stamp
-	rm -rf $(ECO1)/cases && mkdir -p $(ECO1)/cases
-	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 python3 $(ECO1_SRC)/model/gen_cases.py --jobs $(ECO1_JOBS) \
-	  --out $(ECO1)/cases > $(ECO1)/cases.log 2>&1 || { tail -20 $(ECO1)/cases.log; exit 1; }
-	touch $@
-
-include tools/eco1_branch.mk
-
-# Carrier steps on the locked pilot loop of the patched model, on both gears and at three levels,
-# held to the pull-in figures that the pilot loop chapter states
+# Carrier steps on the locked pilot loop of the model, on both gears and at three levels, held to
+# the pull-in figures that the pilot loop chapter states
 PILOT_STEPS_JOBS ?= 4
 .PHONY: pilot-steps
 
-pilot-steps: $(ECO1_SRC)/applied
-	@mkdir -p $(ECO1)
-	python3 tests/field/pilot_steps.py --model $(ECO1_SRC)/model --jobs $(PILOT_STEPS_JOBS) \
-	  > $(ECO1)/pilot_steps.txt 2>&1; status=$$?; cat $(ECO1)/pilot_steps.txt; exit $$status
+pilot-steps:
+	@mkdir -p build/checks
+	python3 tests/field/pilot_steps.py --model model --jobs $(PILOT_STEPS_JOBS) \
+	  > build/checks/pilot_steps.txt 2>&1; status=$$?; cat build/checks/pilot_steps.txt; exit $$status
 
 clean-branch:
 	rm -rf $(BUILD)/vfe_branch
@@ -419,11 +380,11 @@ ci-layout:
 ci-flows:
 	$(MAKE) -j 1 ci-branch ci-top
 
-ci-function: eco1-cases
-	signoff run signoff/vfe_top_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_top.function
-	signoff run signoff/vfe_branch_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_branch.function
+ci-function:
+	signoff run signoff/vfe_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_top.function
+	signoff run signoff/vfe_branch.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_branch.function
 
-ci-checks: xcheck flat-timing-negative eco1-unit-tests eco1-unit-negative pilot-steps
+ci-checks: xcheck flat-timing-negative unit-tests unit-negative pilot-steps
 	python3 tests/sincos/run.py
 	bash tests/cases/checks/negative.sh
 	sh tests/cases/checks/flow/run.sh
@@ -439,17 +400,17 @@ flow-check-top:
 	  --slow-libs "$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(BRANCH_VIEWS)/vfe_branch_slow.lib" \
 	  --fast-libs "$(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS) $(BRANCH_VIEWS)/vfe_branch_fast.lib" --log build/checks/flow/vfe_top.log
 
-# Both levels through release 1.1's flow and then ECO 1, which ships. The flow check reads release
-# 1.1's flow, where the estimates it compares are made.
-ci-branch: check-branch eco-branch eco1-branch eco1-views-branch
-	signoff run signoff/vfe_branch_eco1.toml --early $(BRANCH)/3_6_place_repair.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_branch.early
+# Both levels through the flow to their ECO stage, with the early sign-off of the placed layout,
+# the flow check, the equivalence proof and, at the top, the scan shift.
+ci-branch: check-branch eco-branch views-branch
+	signoff run signoff/vfe_branch.toml --early $(BRANCH)/3_6_place_repair.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_branch.early
 	$(MAKE) flow-check-branch
-	$(MAKE) equivalence-eco1-branch
+	$(MAKE) equivalence-branch
 
-ci-top: check-top eco-top eco1-top
-	signoff run signoff/vfe_top_eco1.toml --early $(TOP)/3_6_place_repair.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_top.early
+ci-top: check-top eco-top
+	signoff run signoff/vfe_top.toml --early $(TOP)/3_6_place_repair.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_top.early
 	$(MAKE) flow-check-top
-	$(MAKE) equivalence-eco1-top
+	$(MAKE) equivalence-top
 	$(MAKE) scan-shift scan-shift-negative
 
 # Hand-off views of the top for the chip, written from the final databases of both levels as they
@@ -568,12 +529,6 @@ handoff:
 	  echo "handoff: FAILED: $$(tr '\n' ' ' < $(HANDOFF_WORK)/failed)(reports in $(HANDOFF))"; exit 1; fi
 	@echo "handoff: PASS, the checks of the views read zero"
 
-# ECO 1 of the top reads the partition's ECO 1 layout and views.
-ECO1_BRANCH_VIEWS := $(FINAL_VIEWS)
-ECO1_BRANCH_FINAL := $(FINAL_BRANCH)
-$(FINAL_BRANCH)/6_final.def $(FINAL_BRANCH)/6_final.odb $(FINAL_BRANCH)/6_final.v: $(FINAL_BRANCH)/6_final.gds ;
-$(foreach corner,slow typ fast,$(FINAL_VIEWS)/vfe_branch_$(corner).lib): $(FINAL_VIEWS)/vfe_branch.lef ;
-$(FINAL_TOP)/6_final.def $(FINAL_TOP)/6_final.odb $(FINAL_TOP)/6_final.v: $(FINAL_TOP)/6_final.gds ;
-xcheck-branch xcheck-top: $(ECO1_SRC)/applied
-$(FIELD_DIR)/obj/bench: $(ECO1_SRC)/applied
-include tools/eco1_top.mk
+$(FINAL_BRANCH)/6_final.v: $(FINAL_BRANCH)/6_final.gds ;
+$(FINAL_VIEWS)/vfe_branch_typ.lib: $(FINAL_VIEWS)/vfe_branch.lef ;
+$(FINAL_TOP)/6_final.v: $(FINAL_TOP)/6_final.gds ;

@@ -33,6 +33,11 @@ ERROR_LATENCY = 7
 LOOP_LATENCY = 10
 ALIGN_READY = 3
 
+# gear shift: errors on the programmed gains after a load or a new pull-in, and the tracking offsets
+SWITCH_ERRORS = 32
+TRACK_OFFSET_P = 1
+TRACK_OFFSET_I = 3
+
 # synthetic signal
 LEVEL = 48
 PILOT = 1.25
@@ -105,6 +110,10 @@ class TimingLoop:
         self.prop_step = 0
         self.integ_step = 0
         self.rate_updated = False
+        # gear shift
+        self.pull_in_wait = False
+        self.switch_count = 0
+        self.tracking_gains = False
         # scheduled events
         self.cycle = 0
         self.emit = {}
@@ -112,7 +121,7 @@ class TimingLoop:
 
     def clock(self, rot_valid=0, rot_i=0, rot_q=0, loop_closed=1, gain_p=RESET_GAIN_P,
               gain_i=RESET_GAIN_I, rate_load=0, rate_nominal=RATE_NOMINAL,
-              field_segments=RESET_FIELD_SEGMENTS, align_valid=0, align_seq=0):
+              field_segments=RESET_FIELD_SEGMENTS, align_valid=0, align_seq=0, pull_in_start=0):
         t = self.cycle
         out = {"cycle": t, "rate_now": self.step, "rate_updated": self.rate_updated,
                "t2": None, "error_start": False}
@@ -128,6 +137,28 @@ class TimingLoop:
 
         active = self.aligned and bool(loop_closed)
         integ_load = (not active) or bool(rate_load)
+
+        # gear shift: tracking gains from the error after the switch on; a window without a peak or
+        # a new acquisition holds the programmed gains until the next alignment
+        if pull_in_start:
+            next_pull_in_wait = True
+        elif align_valid:
+            next_pull_in_wait = False
+        else:
+            next_pull_in_wait = self.pull_in_wait
+        hold = integ_load or pull_in_start or self.pull_in_wait
+        if hold:
+            next_switch_count = 0
+            next_tracking_gains = False
+        elif err is not None and not self.tracking_gains:
+            next_switch_count = (self.switch_count + 1) % SWITCH_ERRORS
+            next_tracking_gains = self.switch_count == SWITCH_ERRORS - 1
+        else:
+            next_switch_count = self.switch_count
+            next_tracking_gains = self.tracking_gains
+        if self.tracking_gains:
+            gain_p = min(15, gain_p + TRACK_OFFSET_P)
+            gain_i = min(15, gain_i + TRACK_OFFSET_I)
 
         # filter and NCO step
         next_step_valid = err is not None
@@ -190,6 +221,9 @@ class TimingLoop:
         self.out_value = next_out
         self.step = next_rate
         self.rate_updated = next_rate_updated
+        self.pull_in_wait = next_pull_in_wait
+        self.switch_count = next_switch_count
+        self.tracking_gains = next_tracking_gains
         self.cycle += 1
         return out
 
@@ -407,9 +441,10 @@ def selftest():
         print("no saturation at full scale")
     print(f"interpolator arithmetic: {'pass' if failures == 0 else 'FAIL'}")
 
-    # closed loop
+    # closed loop; the tracking gains take about 12 segments to settle what the acquisition leaves,
+    # so the last 10 segments are read 24 segments after the switch
     for ppm in (100.0, -100.0):
-        if not check_lock(ppm, f"closed loop at {ppm:+.0f} ppm"):
+        if not check_lock(ppm, f"closed loop at {ppm:+.0f} ppm", segments=SWITCH_ERRORS // 2 + 40):
             failures += 1
 
     # a loop without gain must be seen not to lock

@@ -2,6 +2,7 @@
 """Cycle-based, bit-exact model of vfe_top in the core domain, chained from the unit models."""
 
 import argparse
+import bisect
 import collections
 import os
 import re
@@ -144,6 +145,10 @@ class Branch:
         self.dbuf = branch_model.DelayBuffer()
         self.age = branch_model.PeakAge()
         self.rot = {}
+        self.stream = None
+        self.pilot = None
+        self.unlocked = []
+        self.lock_cycle = 0
         self.pulses = set()
         self.config = config
         self.buffer_out = self.dbuf.outputs()
@@ -164,32 +169,62 @@ class Branch:
                 "peak_age": 0xFFF, "locked": 0}
 
     def load_stream(self, cycles, in_i, in_q):
-        """Run the pilot loop over the whole stream; cycles are those at the dcK pins."""
+        """Take the stream for the pilot loop; cycles are those at the dcK pins.
+
+        The loop runs a sample at a time as the cycles come, because its gear holds while the
+        correlator is not locked. A sample's rotated value is due PILOT_LATENCY cycles after its
+        arrival, and depends on errors whose gear decisions lie further back still."""
         config = self.regs.config()
         arrival = np.asarray(cycles, dtype=np.int64) + DC_PORT + BRANCH_IN
-        rot_i, rot_q, _, _, _ = pilot_model.run_loop(
-            np.asarray(in_i), np.asarray(in_q), cycles=arrival, gain_p=config["pilot_gain_p"],
-            gain_i=config["pilot_gain_i"], freq_start=config["freq_start"],
-            loop_closed=bool(config["pilot_closed"]))
-        self.rot = {int(c) + PILOT_LATENCY: (int(i), int(q)) for c, i, q in zip(arrival, rot_i, rot_q)}
+        self.stream = (arrival, np.asarray(in_i), np.asarray(in_q))
+        self.stream_next = 0
+        self.pilot = pilot_model.PilotLoop(
+            gain_p=config["pilot_gain_p"], gain_i=config["pilot_gain_i"], freq_start=config["freq_start"],
+            loop_closed=bool(config["pilot_closed"]), held=self.unlocked_between)
         if self.trace is not None:
-            self.trace["rot"] = sorted((c, i, q) for c, (i, q) in self.rot.items())
+            self.trace["rot"] = []
+
+    def unlocked_between(self, first, last):
+        """True if the correlator's lock was low in any cycle from first to last."""
+        if last >= self.lock_cycle:
+            raise ValueError(f"the pilot gear asks for the lock in cycle {last} before the model got there")
+        ranges = self.unlocked
+        index = bisect.bisect_right(ranges, [last, float("inf")]) - 1
+        return index >= 0 and ranges[index][1] >= first
+
+    def pilot_advance(self, cycle):
+        """Rotated samples of the stream that are due by this cycle."""
+        arrival, in_i, in_q = self.stream
+        while self.stream_next < len(arrival) and arrival[self.stream_next] + PILOT_LATENCY <= cycle:
+            n = self.stream_next
+            rot_i, rot_q, _, _ = self.pilot.sample(in_i[n], in_q[n], int(arrival[n]))
+            due = int(arrival[n]) + PILOT_LATENCY
+            self.rot[due] = (int(rot_i), int(rot_q))
+            if self.trace is not None:
+                self.trace["rot"].append((due, int(rot_i), int(rot_q)))
+            self.stream_next += 1
 
     def write(self, address, data):
         pulses = self.regs.write(address, data)
         config = self.regs.config()
-        if self.rot and (config["pilot_closed"] != self.config["pilot_closed"] or "freq_load" in pulses):
+        if self.stream is not None and (config["pilot_closed"] != self.config["pilot_closed"]
+                                        or "freq_load" in pulses):
             raise ValueError("the model takes the pilot loop's settings only before the streams")
         self.pulses.update(pulses)
         self.config = config
 
-    def timing_idle(self, config):
+    def timing_idle(self, config, pull_in_start):
         """True when a cycle without input changes nothing in the timing loop but its cycle count."""
         loop = self.timing
         t = loop.cycle
         if loop.step_valid or loop.out_valid or loop.rate_updated or t in loop.emit or t in loop.errors:
             return False
-        if loop.aligned and config["timing_closed"]:
+        active = loop.aligned and config["timing_closed"]
+        if pull_in_start and not loop.pull_in_wait:
+            return False
+        if (loop.switch_count or loop.tracking_gains) and not active:
+            return False
+        if active:
             return True
         nominal = config["rate_nominal"]
         return loop.integ == nominal and loop.out_value == nominal and loop.step == nominal
@@ -210,14 +245,24 @@ class Branch:
         strobe, load, addr, acquire_pin = self.tb_reg
         self.tb_reg = tb_pins
 
-        # correlator ports
+        # correlator ports, and the lock as the pilot loop's gear sees it
         corr = self.corr.outputs(cycle)
         result = corr["result"]
+        if not corr["locked"]:
+            if self.unlocked and self.unlocked[-1][1] == cycle - 1:
+                self.unlocked[-1][1] = cycle
+            else:
+                self.unlocked.append([cycle, cycle])
+        self.lock_cycle = cycle + 1
 
-        # timing loop
+        # timing loop; a window without a peak or an acquisition start begins a new pull-in
+        if self.stream is not None:
+            self.pilot_advance(cycle)
         rot = self.rot.pop(cycle, None)
+        acquire = bool(acquire_pin or "acquire" in pulses)
+        pull_in_start = int(acquire or bool(corr["peak_valid"] and not result["found"]))
         if (rot is None and not corr["align_valid"] and "rate_load" not in pulses
-                and self.timing_idle(config)):
+                and self.timing_idle(config, pull_in_start)):
             self.timing.cycle += 1
             timing = {"t2": None, "tracking": self.timing.tracking}
         else:
@@ -226,7 +271,8 @@ class Branch:
                 loop_closed=config["timing_closed"], gain_p=config["timing_gain_p"],
                 gain_i=config["timing_gain_i"], rate_load=int("rate_load" in pulses),
                 rate_nominal=config["rate_nominal"], field_segments=config["field_segments"],
-                align_valid=corr["align_valid"], align_seq=result["seq"] if corr["align_valid"] else 0)
+                align_valid=corr["align_valid"], align_seq=result["seq"] if corr["align_valid"] else 0,
+                pull_in_start=pull_in_start)
         t2 = timing["t2"]
 
         # markers with the on-time sample
@@ -264,7 +310,7 @@ class Branch:
         age = self.age.step(buffer["written_seq"], found, result["seq"] if found else 0)
 
         # correlator's work at the end of the cycle
-        self.corr.edge(cycle, acquire_pin or "acquire" in pulses, config["threshold"],
+        self.corr.edge(cycle, acquire, config["threshold"],
                        config["field_segments"])
 
         # output port registers, seen from the next cycle

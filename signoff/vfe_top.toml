@@ -80,8 +80,7 @@ modes = ["func"]
 reason = "raw resets, asserted at any time and released through the reset synchronizer of their own domain"
 
 # Hand-off views for the chip, committed under handoff/ and held to the ones that make handoff
-# writes from the final databases. From release 1.2 on, handoff/ holds ECO 1's views, so these
-# entries hold only at release 1.1's own commit (6c0cfa5).
+# writes from the final databases
 [[rebuilt]]
 committed = "handoff/vfe_top.lef"
 built = "build/handoff/vfe_top.lef"

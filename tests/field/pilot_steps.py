@@ -38,11 +38,11 @@ def load_model(folder):
     global pilot
     path = os.path.abspath(os.path.join(ROOT, folder))
     if not os.path.isfile(os.path.join(path, "pilot.py")):
-        raise SystemExit("pilot_steps: cannot run: no pilot.py in %s (make eco1-src)" % path)
+        raise SystemExit("pilot_steps: cannot run: no pilot.py in %s" % path)
     sys.path.insert(0, path)
     pilot = importlib.import_module("pilot")
     if not hasattr(pilot, "PilotLoop"):
-        raise SystemExit("pilot_steps: cannot run: %s has no PilotLoop, not ECO 1's model" % pilot.__file__)
+        raise SystemExit("pilot_steps: cannot run: %s has no PilotLoop, a model without the pilot loop's gear" % pilot.__file__)
     return pilot
 
 
@@ -114,8 +114,7 @@ def parse_claim(text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--model", default="build/eco1/src/model",
-                        help="folder of ECO 1's patched model (make eco1-src)")
+    parser.add_argument("--model", default="model", help="folder of the model")
     parser.add_argument("--levels", default=",".join(str(v) for v in LEVELS), help="input LSB per level unit")
     parser.add_argument("--steps", default=",".join("%g" % v for v in STEPS_HZ), help="step sizes in Hz")
     parser.add_argument("--seeds", type=int, default=SEEDS, help="draws of data, noise and phase a step and sign")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of ECO 1's patched RTL and model with other tracking offsets for the pilot loop's gear."""
+"""Copy of the RTL and model with other tracking offsets for the pilot loop's gear."""
 
 import argparse
 import os
@@ -19,7 +19,7 @@ EDITS = [
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--src", default="build/eco1/src", help="the patched copy (make eco1-src)")
+    parser.add_argument("--src", default=".", help="the folder whose rtl/ and model/ are copied")
     parser.add_argument("--out", required=True, help="folder of the new copy")
     parser.add_argument("--offsets", default="1,2", help="tracking offsets P,I")
     args = parser.parse_args()
@@ -27,12 +27,14 @@ def main():
     source = os.path.join(ROOT, args.src)
     target = os.path.join(ROOT, args.out)
     if not os.path.isfile(os.path.join(source, "rtl", "branch", "pilot_loop.sv")):
-        print("track_offsets: cannot run: no patched copy in %s (make eco1-src)" % source)
+        print("track_offsets: cannot run: no rtl/branch/pilot_loop.sv in %s" % source)
         return 2
 
     if os.path.isdir(target):
         shutil.rmtree(target)
-    shutil.copytree(source, target, ignore=shutil.ignore_patterns("__pycache__"))
+    for folder in ("rtl", "model"):
+        shutil.copytree(os.path.join(source, folder), os.path.join(target, folder),
+                        ignore=shutil.ignore_patterns("__pycache__"))
 
     for name, pattern, line in EDITS:
         path = os.path.join(target, name)

@@ -2,6 +2,8 @@
 """Stimulus and expected results of the unit benches, from the reference model."""
 
 import argparse
+import bisect
+import math
 import os
 import random
 import sys
@@ -121,34 +123,109 @@ def vector(out, seed, count, low_gap):
                          f"{int(magnitude[index]):05x} {int(angle[index]):04x}\n")
 
 
-# timing loop: weights, interpolator and loop latency, cycle by cycle against the model
+# timing loop: weights, interpolator, loop latency and gear shift, cycle by cycle against the model
 
 TIMING_FIELDS = ("rot_valid", "rot_i", "rot_q", "loop_closed", "gain_p", "gain_i", "rate_load",
-                 "rate_nominal", "field_segments", "align_valid", "align_seq")
+                 "rate_nominal", "field_segments", "align_valid", "align_seq", "pull_in_start")
 
 TIMING_DEFAULTS = dict(rot_valid=0, rot_i=0, rot_q=0, loop_closed=1, gain_p=timing.RESET_GAIN_P,
                        gain_i=timing.RESET_GAIN_I, rate_load=0, rate_nominal=timing.RATE_NOMINAL,
-                       field_segments=timing.RESET_FIELD_SEGMENTS, align_valid=0, align_seq=0)
+                       field_segments=timing.RESET_FIELD_SEGMENTS, align_valid=0, align_seq=0, pull_in_start=0)
+
+# gear shift: errors on the programmed gains after a hold, and the tracking offsets
+GEAR_SWITCH_ERRORS = 32
+GEAR_OFFSETS = (1, 3)
+
+
+TIMING_LINE = "0" + " %x" * (len(TIMING_FIELDS) + 13) + "\n"
+
+
+def tracking_gains(gain_p, gain_i):
+    return min(15, gain_p + GEAR_OFFSETS[0]), min(15, gain_i + GEAR_OFFSETS[1])
 
 
 class TimingRun:
-    """Drives the model a cycle at a time and writes each cycle's inputs and outputs."""
+    """Drives the model a cycle at a time and writes each cycle's inputs and outputs, with the loop
+    filter's inputs (error strobe, integrator load and the gains it takes) after them."""
 
     def __init__(self, handle):
         self.handle = handle
         self.loop = timing.TimingLoop()
         self.lines = 0
+        # errors since the last hold of the gear and the open wait, as the plan counts them
+        self.count = 0
+        self.waiting = False
+        self.wait_errors = 0
+        self.since_start = 0
+        self.reached = dict(switches=0, tracking_errors=0, saturated=0, start_clears=0, load_clears=0,
+                            reset_clears=0, hold_errors=0, starts=0, starts_in_wait=0, starts_on_alignment=0,
+                            waits_ended=0, long_waits=0, longest_wait=0, most_after_start=0)
+
+    def end_wait(self):
+        reached = self.reached
+        reached["long_waits"] += self.wait_errors > GEAR_SWITCH_ERRORS
+        reached["longest_wait"] = max(reached["longest_wait"], self.wait_errors)
+        reached["most_after_start"] = max(reached["most_after_start"], self.since_start)
+        self.waiting = False
 
     def reset(self, cycles):
         for _ in range(cycles):
             self.handle.write("1 " + " ".join("0" for _ in TIMING_FIELDS)
-                              + f" 0 0 0 0 0 0 0 0 {timing.RATE_NOMINAL:x}\n")
+                              + f" 0 0 0 0 0 0 0 0 {timing.RATE_NOMINAL:x} 0 0 0 0\n")
             self.lines += 1
+        if self.loop.tracking_gains:
+            self.reached["reset_clears"] += 1
+        if self.waiting:
+            self.end_wait()
         self.loop = timing.TimingLoop()
+        self.count = 0
 
     def clock(self, **changes):
         inputs = dict(TIMING_DEFAULTS, **changes)
-        out = self.loop.clock(**inputs)
+        loop = self.loop
+        reached = self.reached
+        error = loop.cycle in loop.errors
+        start = bool(inputs["pull_in_start"])
+        align = bool(inputs["align_valid"])
+        load = not (loop.aligned and inputs["loop_closed"]) or bool(inputs["rate_load"])
+        hold = load or start or self.waiting
+        tracking = loop.tracking_gains
+        gains = (inputs["gain_p"], inputs["gain_i"])
+        if tracking:
+            gains = tracking_gains(*gains)
+        out = loop.clock(**inputs)
+
+        # the plan's count and wait, beside the model's own
+        if error and tracking:
+            reached["switches"] += self.count == GEAR_SWITCH_ERRORS
+            reached["tracking_errors"] += 1
+            if max(inputs["gain_p"] + GEAR_OFFSETS[0], inputs["gain_i"] + GEAR_OFFSETS[1]) > 15:
+                reached["saturated"] += 1
+            if hold:
+                reached["hold_errors"] += 1
+        if hold:
+            if tracking:
+                reached["load_clears" if load else "start_clears"] += 1
+            self.count = 0
+        elif error:
+            self.count += 1
+        if self.waiting and error:
+            self.wait_errors += 1
+            self.since_start += 1
+        if start:
+            reached["starts"] += 1
+            reached["starts_in_wait"] += self.waiting
+            reached["starts_on_alignment"] += align
+            if not self.waiting:
+                self.wait_errors = 0
+            self.waiting = True
+            self.since_start = 0
+        elif align and self.waiting:
+            reached["waits_ended"] += 1
+            self.end_wait()
+        if loop.tracking_gains != (self.count >= GEAR_SWITCH_ERRORS) or loop.pull_in_wait != self.waiting:
+            raise SystemExit(f"gen_vectors: the model's gear differs from the plan's count at cycle {loop.cycle}")
+
         values = [inputs[name] for name in TIMING_FIELDS]
         values[1] &= 0xFFF
         values[2] &= 0xFFF
@@ -159,29 +236,46 @@ class TimingRun:
             result = [1, record["i"] & 0x7FFF, record["q"] & 0x7FFF, record["ontime"], record["seq"],
                       record["pos"], record["seg"]]
         result += [int(out["tracking"]), out["rate_now"]]
-        self.handle.write("0 " + " ".join(f"{value:x}" for value in values + result) + "\n")
+        result += [int(error), int(load)] + (list(gains) if error else [0, 0])
+        self.handle.write(TIMING_LINE % tuple(values + result))
         self.lines += 1
         return out
 
 
-def timing_closed(run, rng, nrng, ppm, segments, field_segments, spacing):
+def timing_closed(run, rng, nrng, ppm, segments, field_segments, spacing, events=None, jitter=(4, 8, 3)):
     """The model's closed-loop run with the down-converter's irregular spacing and a correlator
-    stand-in, plus gain changes and loads of the step written in the middle of the run."""
+    stand-in, plus gain changes and loads of the step written in the middle of the run. With events
+    (segment: [(action, value, gear)]) these come at the given segments instead, and each checks that
+    the gear is the one the schedule expects: gains (p, i), value windows without a peak in place of
+    the next alignments, an acquisition start at a random cycle of the segment or in the cycle of the
+    next alignment with the stand-in silent for value fields after it, a step load, the loop open for
+    value cycles, or a reset."""
     symbols = timing.vsb_symbols(segments + 1, field_segments, 1, nrng)
     symbols = np.concatenate([np.zeros(timing.PULSE_SPAN), symbols, np.zeros(timing.PULSE_SPAN)])
     rot_i, rot_q, symbol_time = timing.vsb_samples(symbols, ppm, rng.random(), 0.15, timing.LEVEL, nrng)
     count = min(len(rot_i), 3 * segments * timing.SEGMENT)
-    gaps = sample_gaps(rng, count + 1, 4, 8, 3) if spacing is None else [spacing] * (count + 1)
+    gaps = sample_gaps(rng, count + 1, *jitter) if spacing is None else [spacing] * (count + 1)
+    indices = np.arange(count)
     field_starts = [s * timing.SEGMENT for s in range(1, segments, field_segments)]
     settings = dict(loop_closed=1, gain_p=timing.RESET_GAIN_P, gain_i=timing.RESET_GAIN_I,
                     rate_nominal=timing.RATE_NOMINAL, field_segments=field_segments)
+    held = (timing.RESET_GAIN_P, timing.RESET_GAIN_I)
+    schedule = sorted((3 * timing.SEGMENT * segment, action) for segment, actions in (events or {}).items()
+                      for action in actions)
     next_field = 0
     nearest = None
     align_at = None
     align_seq = 0
+    missed_at = None
+    misses = 0
+    silent_fields = 0
+    acquire = None
+    acquire_on_alignment = None
+    open_left = 0
     cycle = 0
     sample = 0
     wait = gaps[0]
+    errors = []
     while sample < count:
         wait -= 1
         valid = int(wait == 0)
@@ -189,14 +283,53 @@ def timing_closed(run, rng, nrng, ppm, segments, field_segments, spacing):
         inputs = dict(settings, rot_valid=valid, rot_i=int(rot_i[sample]) if valid else 0,
                       rot_q=int(rot_q[sample]) if valid else 0, align_valid=align,
                       align_seq=align_seq if align else 0)
-        # configuration writes at any cycle, rarely, late in the run
-        if sample > count // 2 and rng.random() < 0.0004:
-            inputs["rate_load"] = 1
-        if sample > count // 2 and rng.random() < 0.0002:
-            settings["gain_p"] = rng.randint(7, 10)
-            settings["gain_i"] = rng.randint(10, 12)
-        if sample > count // 2 and rng.random() < 0.00005:
-            settings["loop_closed"] ^= 1
+        if events is None:
+            # configuration writes at any cycle, rarely, late in the run
+            if sample > count // 2 and rng.random() < 0.0004:
+                inputs["rate_load"] = 1
+            if sample > count // 2 and rng.random() < 0.0002:
+                settings["gain_p"] = rng.randint(7, 10)
+                settings["gain_i"] = rng.randint(10, 12)
+            if sample > count // 2 and rng.random() < 0.00005:
+                settings["loop_closed"] ^= 1
+        while schedule and sample >= schedule[0][0]:
+            action, value, gear = schedule.pop(0)[1]
+            if gear is not None and run.loop.tracking_gains != gear:
+                raise SystemExit(f"gen_vectors: the gear is not the expected one for {action} at segment "
+                                 f"{sample / (3 * timing.SEGMENT):.1f}")
+            if action == "gains":
+                settings["gain_p"], settings["gain_i"] = value
+                inputs.update(gain_p=value[0], gain_i=value[1])
+            elif action == "miss":
+                misses = value
+            elif action == "acquire":
+                acquire = (cycle + rng.randint(0, 3 * timing.SEGMENT * 4), value)
+            elif action == "acquire_aligned":
+                acquire_on_alignment = value
+            elif action == "load":
+                inputs["rate_load"] = 1
+            elif action == "open":
+                open_left = value
+            elif action == "reset":
+                run.reset(value)
+                wait = max(wait, 5)
+
+        # pull-in starts: a window result without a peak, or an acquisition start
+        if missed_at == cycle:
+            inputs["pull_in_start"] = 1
+            missed_at = None
+        if acquire is not None and acquire[0] == cycle:
+            inputs["pull_in_start"] = 1
+            silent_fields = acquire[1]
+            acquire = None
+        if align and acquire_on_alignment is not None:
+            inputs["pull_in_start"] = 1
+            silent_fields = acquire_on_alignment
+            acquire_on_alignment = None
+
+        if open_left:
+            inputs["loop_closed"] = 0
+            open_left -= 1
         out = run.clock(**inputs)
         if align:
             align_at = None
@@ -204,18 +337,139 @@ def timing_closed(run, rng, nrng, ppm, segments, field_segments, spacing):
             sample += 1
             wait = gaps[sample]
         record = out["t2"]
-        if record is not None and record["ontime"] and next_field < len(field_starts):
-            position = np.interp(record["instant"], np.arange(count), symbol_time[:count])
-            start = field_starts[next_field]
-            error = abs(position - start)
-            if error < 0.75 and (nearest is None or error < nearest[1]):
-                nearest = (record["seq"], error)
-            if position > start + 400 and nearest is not None:
-                align_at = cycle + 3
-                align_seq = nearest[0]
-                nearest = None
-                next_field += 1
+        if record is not None and record["ontime"]:
+            position = np.interp(record["instant"], indices, symbol_time[:count])
+            if run.loop.tracking_gains and (settings["gain_p"], settings["gain_i"]) == held:
+                errors.append(position - round(position))
+            if next_field < len(field_starts):
+                start = field_starts[next_field]
+                error = abs(position - start)
+                if error < 0.75 and (nearest is None or error < nearest[1]):
+                    nearest = (record["seq"], error)
+                if position > start + 400 and nearest is not None:
+                    if misses:
+                        misses -= 1
+                        missed_at = cycle + 3
+                    elif silent_fields:
+                        silent_fields -= 1
+                    else:
+                        align_at = cycle + 3
+                        align_seq = nearest[0]
+                    nearest = None
+                    next_field += 1
         cycle += 1
+    if schedule or acquire is not None or acquire_on_alignment is not None:
+        raise SystemExit("gen_vectors: the run ended before its last event")
+    if errors:
+        print(f"timing: {ppm:+.0f} ppm, on-time error on the tracking gains from the reset gains "
+              f"{np.sqrt(np.mean(np.square(errors))):.3f} symbol rms over {len(errors)} samples")
+
+
+def timing_gear(run, rng, cycles, aligned=True):
+    """Holds of the gear at and around every count, the switch among them. The stand-in aligns the
+    counter again whenever the transition sample after position 2 has been issued, naming the symbol
+    after next as position 0, so that errors come two in four symbols. Each trial holds the gear at
+    the n-th error since the last hold (n from 0 to 40, mostly about 32), in the error's cycle, the
+    cycle before it or a few after, by a pull-in start, a step load, the loop open for 1 to 40 cycles
+    or a reset. A pull-in start keeps the wait open over 0 to 120 errors, in which every alignment
+    comes with a pull-in start of its own and further starts fall at random, and the next alignment
+    alone ends it. Gain writes fall next to errors, with values that saturate, and the field length
+    and the nominal step change now and then. Without alignment (a dead antenna) the holds come at any
+    time and the wait never ends."""
+    settings = dict(loop_closed=1, gain_p=timing.RESET_GAIN_P, gain_i=timing.RESET_GAIN_I,
+                    field_segments=timing.RESET_FIELD_SEGMENTS, rate_nominal=timing.RATE_NOMINAL)
+    plan = None
+    due = None
+    gain_due = None
+    open_left = 0
+    wait_left = None
+    wait = 4
+    for _ in range(cycles):
+        loop = run.loop
+        t = loop.cycle
+        scheduled = sorted(c for c in loop.errors if c >= t)
+
+        # the next hold
+        if plan is None and wait_left is None and not open_left:
+            wanted = rng.choice([0, 1, 2, 16, 30, 31, 31, 32, 32, 32, 32, 33, 33, 34, 40, rng.randint(0, 40)])
+            if not aligned:
+                wanted = 0
+            plan = (wanted, rng.choice([-1, 0, 0, 1, 1, 2, 5]),
+                    rng.choice(["start", "start", "start", "start", "load", "load", "open", "open", "reset"]))
+            due = t + rng.randint(1, 40 if aligned else 400) if wanted == 0 else None
+        if plan is not None and due is None:
+            ahead = plan[0] - run.count
+            if ahead <= 0:
+                due = t
+            elif len(scheduled) >= ahead:
+                due = max(t, scheduled[ahead - 1] + plan[1])
+
+        # gain writes next to an error, and other writes
+        if gain_due is None and scheduled and rng.random() < 0.01:
+            gain_due = max(t, scheduled[0] + rng.choice([-1, 0, 1]))
+        elif gain_due is None and not aligned and rng.random() < 0.002:
+            gain_due = t
+        if gain_due == t:
+            gain_due = None
+            low_p = rng.randint(6, 10)
+            low_i = rng.randint(8, 12)
+            settings["gain_p"], settings["gain_i"] = rng.choice([
+                (settings["gain_p"], settings["gain_i"]), (low_p, low_i), (15, low_i), (low_p, 12), (low_p, 13),
+                (low_p, 14), (low_p, 15), (14, 15), (15, 15)])
+        if rng.random() < 0.0005:
+            settings["field_segments"] = rng.choice([timing.RESET_FIELD_SEGMENTS, rng.randint(1, 12)])
+        if rng.random() < 0.0005:
+            settings["rate_nominal"] = int(timing.RATE_NOMINAL * (1.0 + rng.uniform(-200e-6, 200e-6)))
+
+        inputs = dict(settings)
+        wait -= 1
+        if wait == 0:
+            wait = rng.choice([4, 4, 4, 5, 6, 8])
+            level = rng.choice([300, 300, 300, 2047])
+            inputs.update(rot_valid=1, rot_i=rng.randint(-level, level), rot_q=rng.randint(-level, level))
+        if aligned and loop.target is None and (not loop.aligned or (loop.pos == 2 and loop.half == 0)):
+            inputs.update(align_valid=1, align_seq=(loop.seq + 2) & timing.SEQ_MASK)
+            if wait_left is not None:
+                if wait_left > 0:
+                    inputs["pull_in_start"] = 1
+                else:
+                    wait_left = None
+        if wait_left is not None and rng.random() < 0.002:
+            inputs["pull_in_start"] = 1
+
+        # holds inside an open wait
+        if wait_left is not None and rng.random() < 0.0003:
+            inputs["rate_load"] = 1
+        if wait_left is not None and rng.random() < 0.0001:
+            wait_left = None
+            run.reset(rng.randint(1, 3))
+            wait = max(wait, 5)
+            continue
+
+        if due == t:
+            kind = plan[2]
+            plan = None
+            due = None
+            if kind == "reset":
+                # The weights' assertion looks 3 cycles back, into the reset, so the next input waits.
+                run.reset(rng.randint(1, 3))
+                wait_left = None
+                wait = max(wait, 5)
+                continue
+            if kind == "start":
+                inputs["pull_in_start"] = 1
+                if aligned:
+                    wait_left = rng.choice([0, 0, 1, 2, 5, 16, 31, 32, 33, 40, 70, 100, rng.randint(0, 120)])
+            elif kind == "load":
+                inputs["rate_load"] = 1
+            else:
+                open_left = rng.choice([1, 2, 5, 40])
+        if open_left:
+            inputs["loop_closed"] = 0
+            open_left -= 1
+        if wait_left and t in loop.errors:
+            wait_left -= 1
+        run.clock(**inputs)
 
 
 def timing_open(run, rng, count, wide):
@@ -242,6 +496,8 @@ def timing_unit(out, seed, count, low_gap):
     if (timing.OUTPUT_LATENCY, timing.LOOP_LATENCY) != (TIMING_OUTPUT_LATENCY, TIMING_LOOP_LATENCY):
         raise SystemExit(f"gen_vectors: the model's timing loop latencies ({timing.OUTPUT_LATENCY}, "
                          f"{timing.LOOP_LATENCY}) differ from the stated ones")
+    if (timing.SWITCH_ERRORS, timing.TRACK_OFFSET_P, timing.TRACK_OFFSET_I) != (GEAR_SWITCH_ERRORS, *GEAR_OFFSETS):
+        raise SystemExit("gen_vectors: the model's gear shift differs from the stated one")
     rng = random.Random(seed)
     nrng = np.random.default_rng(seed)
     body = out + ".body"
@@ -257,9 +513,49 @@ def timing_unit(out, seed, count, low_gap):
         for _ in range(5):
             run.clock()
         timing_closed(run, rng, nrng, rng.uniform(-200, 200), 6, 2, 4)
+
+        # Gear shift on a stream, with 2-segment fields, so that an alignment comes every 4 errors.
+        # First a missed window and an acquisition start before the switch, gain writes on both gear
+        # sets and in a wait, then an acquisition start after the switch with the stand-in silent for
+        # 10 fields, so that the wait holds over about 40 errors, and a reset while tracking.
+        ppm = rng.choice([-1, 1]) * rng.uniform(100, 200)
+        held = (timing.RESET_GAIN_P, timing.RESET_GAIN_I)
+        run.reset(3)
+        timing_closed(run, rng, nrng, ppm, 80, 2, None, jitter=(4, 5, 1), events={
+            3: [("gains", held, False)],
+            5: [("miss", 1, False)],
+            7: [("gains", (8, 10), False)],
+            9: [("gains", held, False)],
+            11: [("acquire", 0, False)],
+            15: [("gains", held, False)],
+            31: [("gains", (8, 10), True)],
+            33: [("gains", (8, 10), True)],
+            35: [("gains", held, True)],
+            37: [("acquire", 10, True)],
+            45: [("gains", (8, 10), False)],
+            47: [("gains", held, False)],
+            77: [("reset", 3, True)]})
+
+        # a step load and a re-close, two missed windows while tracking, an acquisition start in the
+        # cycle of the alignment that would have ended their wait, and gains that saturate
+        run.reset(2)
+        timing_closed(run, rng, nrng, -ppm, 80, 2, 4, events={
+            19: [("load", 1, True)],
+            27: [("open", 2000, False)],
+            45: [("miss", 2, True)],
+            49: [("acquire_aligned", 0, False)],
+            70: [("gains", (15, 13), True)],
+            72: [("gains", (timing.RESET_GAIN_P, 14), True)]})
+
+        # every count, and a dead antenna
+        run.reset(2)
+        timing_gear(run, rng, 120 * count)
+        run.reset(2)
+        timing_gear(run, rng, 5 * count, aligned=False)
         lines = run.lines
+    print("timing: gear " + ", ".join(f"{name.replace('_', ' ')} {value}" for name, value in run.reached.items()))
     with open(out, "w") as handle:
-        header(handle, "timing", seed, TIMING_OUTPUT_LATENCY, lines)
+        header(handle, "timing", seed, TIMING_OUTPUT_LATENCY, GEAR_SWITCH_ERRORS, lines)
         with open(body) as source:
             handle.write(source.read())
     os.remove(body)
@@ -673,7 +969,411 @@ def weight(out, seed, count, low_gap):
         raise SystemExit("gen_vectors: the model broke the peak bound of the weight unit")
 
 
-UNITS = {"sincos": sincos, "vector": vector, "timing": timing_unit, "tracker": tracker, "correlator": correlator_unit, "weight": weight}
+# pilot loop with its gear shift, cycle by cycle from the model's NCO table, rotator, filter and gear
+
+PILOT_FIELDS = ("in_valid", "in_i", "in_q", "loop_closed", "gain_p", "gain_i", "freq_load", "freq_start",
+                "locked")
+PILOT_LINE = "0" + " %x" * (len(PILOT_FIELDS) + 7) + "\n"
+PILOT_RESET_LINE = "1" + " 0" * (len(PILOT_FIELDS) + 7) + "\n"
+PILOT_DEFAULTS = dict(in_valid=0, in_i=0, in_q=0, loop_closed=1, gain_p=pilot.RESET_GAIN_P,
+                      gain_i=pilot.RESET_GAIN_I, freq_load=0, freq_start=0, locked=1)
+NCO_MASK = (1 << pilot.NCO_BITS) - 1
+FREQ_MASK = (1 << pilot.OUT_W) - 1
+
+# the error's cycle after the input that completes its window, and freq_now's after the error
+PILOT_ERROR_LATENCY = pilot.ROT_LATENCY + 1
+PILOT_STEP_LATENCY = pilot.UPDATE_LATENCY - 1
+
+
+def pilot_tracking_gains(gain_p, gain_i):
+    return min(15, gain_p + pilot.TRACK_OFFSET_P), min(15, gain_i + pilot.TRACK_OFFSET_I)
+
+
+class PilotRun:
+    """Steps the model's NCO, sincos table, rotate and PiFilter a cycle at a time with pilot_loop's
+    latencies. The gear is the model's own (PilotLoop.gear), told of every cycle with a load, the loop
+    open or the lock low. Each cycle's line holds the inputs, the outputs, and the filter's error
+    strobe with the gains it takes."""
+
+    def __init__(self, handle):
+        self.handle = handle
+        self.cycle = 0
+        self.samples = []
+        self.restart()
+
+    def restart(self):
+        self.filter = pilot.PiFilter()
+        self.phase = 0
+        self.rotated = {}
+        self.inputs = 0
+        self.window = 0
+        self.window_sum = 0
+        self.err_valid = False
+        self.err = 0
+        self.step = None
+        self.start_sample = len(self.samples)
+        # cycles of the coming errors, should the loop stay closed
+        self.error_cycles = []
+
+        # The model's gear only reports its gains, so it runs on the reset gains, whose tracking pair
+        # differs from them, and the programmed gains are applied here.
+        self.holds = []
+        self.gear = pilot.PilotLoop(held=self.held)
+
+    def held(self, first, last):
+        """True if any cycle from first to last had a load, the loop open or the lock low."""
+        index = bisect.bisect_right(self.holds, [last, math.inf]) - 1
+        return index >= 0 and self.holds[index][1] >= first
+
+    def reset(self, cycles):
+        for _ in range(cycles):
+            self.handle.write(PILOT_RESET_LINE)
+            self.cycle += 1
+        self.restart()
+
+    def clock(self, inputs):
+        t = self.cycle
+        rot = self.rotated.pop(t, None)
+        freq_now = self.filter.out
+        error = self.err_valid
+        err = self.err
+
+        # gear of this cycle's error, after recording whether the cycle holds
+        hold = bool(inputs["freq_load"]) or not inputs["loop_closed"] or not inputs["locked"]
+        if hold:
+            if self.holds and self.holds[-1][1] == t - 1:
+                self.holds[-1][1] = t
+            else:
+                self.holds.append([t, t])
+        gains = (inputs["gain_p"], inputs["gain_i"])
+        tracking = False
+        if error:
+            tracking = self.gear.gear(t) == self.gear.tracking_gains
+            if tracking:
+                gains = pilot_tracking_gains(*gains)
+
+        values = [inputs[name] for name in PILOT_FIELDS]
+        values[1] &= 0x3FF
+        values[2] &= 0x3FF
+        values[7] &= FREQ_MASK
+        result = [1, rot[0] & 0xFFF, rot[1] & 0xFFF] if rot is not None else [0, 0, 0]
+        result += [freq_now & FREQ_MASK, int(error)] + (list(gains) if error else [0, 0])
+        self.handle.write(PILOT_LINE % tuple(values + result))
+
+        # NCO, and the rotated sample 16 cycles later
+        if inputs["in_valid"]:
+            word = self.phase >> (pilot.NCO_BITS - 16)
+            self.rotated[t + pilot.ROT_LATENCY] = pilot.rotate(inputs["in_i"], inputs["in_q"],
+                                                               pilot.COS_TABLE[word], pilot.SIN_TABLE[word])
+            self.samples.append((t, inputs["in_i"], inputs["in_q"], freq_now))
+            self.phase = (self.phase + freq_now) & NCO_MASK
+            self.inputs += 1
+            if self.inputs % pilot.WINDOW == 0:
+                self.error_cycles.append(t + PILOT_ERROR_LATENCY)
+
+        # detector, whose error needs the loop closed in the window's last cycle
+        if not inputs["loop_closed"] and t + 1 in self.error_cycles:
+            self.error_cycles.remove(t + 1)
+        err_valid = False
+        if rot is not None:
+            total = self.window_sum + rot[1]
+            if self.window == pilot.WINDOW - 1:
+                err_valid = bool(inputs["loop_closed"])
+                self.err = total
+            self.window_sum = rot[1] if self.window == 0 else total
+            self.window = (self.window + 1) % pilot.WINDOW
+
+        # filter: the steps take the gains of the error's cycle, and a load wins over the update
+        if inputs["freq_load"]:
+            self.filter.load(inputs["freq_start"])
+        elif self.step is not None:
+            self.filter.update(*self.step)
+        self.step = (err, *gains) if error else None
+
+        self.err_valid = err_valid
+        while self.error_cycles and self.error_cycles[0] <= t:
+            self.error_cycles.pop(0)
+        self.cycle += 1
+        return error, tracking, hold
+
+
+def pilot_units(offset_hz):
+    return int(round(offset_hz * (1 << pilot.NCO_BITS) / pilot.SAMPLE_RATE_HZ))
+
+
+class PilotDriver:
+    """Runs trials on a PilotRun: a number of errors after the last hold, gain writes at given errors,
+    and a hold at the cycle of the next error or a few cycles from it. The driver keeps its own count
+    of the errors since the last hold, which must give the model's gear at every error."""
+
+    def __init__(self, run, rng, nrng, low_gap):
+        self.run = run
+        self.rng = rng
+        self.nrng = nrng
+        self.low_gap = low_gap
+        self.settings = dict(PILOT_DEFAULTS)
+        self.offset_hz = rng.choice([-1, 1]) * rng.uniform(3e3, 18e3)
+        self.since_hold = 0
+        self.wait = low_gap
+        self.sample = 0
+        self.reached = dict(switches=0, tracking_errors=0, holds=0, unlocked_errors=0)
+
+    def samples(self, count, source):
+        if source == "noise":
+            return self.nrng.integers(-512, 512, count), self.nrng.integers(-512, 512, count)
+        level = self.rng.uniform(28, 48)
+        in_i, in_q = pilot.vsb_signal(count // 3 + 2, self.offset_hz, self.rng.random(), self.rng.uniform(12, 25),
+                                      level, self.rng.getrandbits(31))
+        return in_i[:count], in_q[:count]
+
+    def new_start(self):
+        return pilot_units(self.offset_hz + self.rng.uniform(-4e3, 4e3))
+
+    @staticmethod
+    def hold_samples(hold):
+        if hold is None or hold[0] not in ("open", "unlock"):
+            return 0
+        if hold[0] == "unlock" and not isinstance(hold[1], int):
+            return pilot.WINDOW * (hold[1][1] + 2)
+        changes = hold[2] if len(hold) > 2 else ()
+        return max([hold[1]] + [cycle for cycle, _, _ in changes])
+
+    def trial(self, errors, hold=None, offset=0, writes=(), source="pilot", jitter=False, lead=None):
+        """hold: ("load", start or None for the held value, cycles), ("open", cycles), ("reset", cycles),
+        ("unlock", length, changes) or None to end the run after the errors. lead: an "unlock" hold at
+        the trial's start. writes: (error, offset, (gain_p, gain_i))."""
+        run = self.run
+        rng = self.rng
+        count = pilot.WINDOW * (errors + 8) + 64 + self.hold_samples(hold) + self.hold_samples(lead)
+        in_i, in_q = self.samples(count, source)
+        if jitter:
+            gaps = sample_gaps(rng, count, self.low_gap, self.low_gap + 4, 3)
+        else:
+            gaps = [self.low_gap] * count
+        self.sample = 0
+        if lead is not None:
+            self.unlock(lead, in_i, in_q, gaps)
+        pending = sorted(writes)
+        write_at = {}
+        target = None
+        if self.since_hold > errors:
+            raise SystemExit(f"gen_vectors: the pilot trial starts {self.since_hold} errors after its hold, "
+                             f"past its {errors}")
+        while True:
+            upcoming = run.error_cycles
+            if target is None and errors - self.since_hold < len(upcoming):
+                target = upcoming[errors - self.since_hold] + offset
+            for write in list(pending):
+                number, shift, gains = write
+                if number - 1 < self.since_hold:
+                    raise SystemExit(f"gen_vectors: the pilot gain write at error {number} came too late")
+                if number - 1 - self.since_hold < len(upcoming):
+                    write_at[upcoming[number - 1 - self.since_hold] + shift] = gains
+                    pending.remove(write)
+            t = run.cycle
+            if t in write_at:
+                self.settings["gain_p"], self.settings["gain_i"] = write_at.pop(t)
+            if target is not None and t >= target:
+                break
+            self.step(in_i, in_q, gaps)
+            if self.sample >= count:
+                raise SystemExit("gen_vectors: the pilot trial ran out of samples before its hold")
+        if pending or write_at:
+            raise SystemExit("gen_vectors: a gain write of the pilot trial fell after its hold")
+
+        # the hold, with the samples running on
+        self.reached["holds"] += 1
+        if hold is None:
+            for _ in range(40):
+                self.step(in_i, in_q, gaps)
+        elif hold[0] == "load":
+            if hold[1] is not None:
+                self.settings["freq_start"] = hold[1]
+            for _ in range(hold[2]):
+                self.step(in_i, in_q, gaps, load=True)
+        elif hold[0] == "open":
+            self.settings["loop_closed"] = 0
+            for _ in range(hold[1]):
+                self.step(in_i, in_q, gaps)
+            self.settings["loop_closed"] = 1
+        elif hold[0] == "unlock":
+            self.unlock(hold, in_i, in_q, gaps)
+        elif hold[0] == "reset":
+            run.reset(hold[1])
+            self.since_hold = 0
+        if self.sample >= count:
+            raise SystemExit("gen_vectors: the pilot trial ran out of samples in its hold")
+
+    def unlock(self, hold, in_i, in_q, gaps):
+        """The lock low for a number of cycles, or until a cycle next to the given error after its
+        fall (("error", number, offset), offset 0 raising it in that error's own cycle). changes:
+        (cycle from the fall, setting, value), also after the rise."""
+        run = self.run
+        length = hold[1]
+        changes = sorted(hold[2]) if len(hold) > 2 else []
+        last = max([cycle for cycle, _, _ in changes], default=-1)
+        rise = run.cycle + length if isinstance(length, int) else None
+        start = run.cycle
+        seen = 0
+        self.settings["locked"] = 0
+        while True:
+            t = run.cycle
+            if rise is None:
+                _, number, offset = length
+                if number - 1 - seen < len(run.error_cycles):
+                    rise = run.error_cycles[number - 1 - seen] + offset
+                    if rise <= start:
+                        raise SystemExit("gen_vectors: a pilot lock hold would end before it began")
+            if rise is not None and t >= rise:
+                self.settings["locked"] = 1
+                if t - start > last:
+                    break
+            for cycle, name, value in changes:
+                if t - start == cycle:
+                    self.settings[name] = value
+            seen += self.step(in_i, in_q, gaps)
+        if self.settings["freq_load"] or not self.settings["loop_closed"]:
+            raise SystemExit("gen_vectors: a pilot lock hold left a load or the loop open behind")
+
+    def step(self, in_i, in_q, gaps, load=False):
+        sample = self.sample
+        self.wait -= 1
+        inputs = dict(self.settings)
+        if load:
+            inputs["freq_load"] = 1
+        if self.wait == 0:
+            inputs.update(in_valid=1, in_i=int(in_i[sample]), in_q=int(in_q[sample]))
+            self.wait = gaps[sample]
+            self.sample = sample + 1
+        error, tracking, _ = self.run.clock(inputs)
+        hold = inputs["freq_load"] or not inputs["loop_closed"] or not inputs["locked"]
+        if error:
+            if tracking != (self.since_hold >= pilot.SWITCH_ERRORS):
+                raise SystemExit(f"gen_vectors: the pilot model's gear differs from the count at cycle "
+                                 f"{self.run.cycle - 1}, {self.since_hold} errors after the last hold")
+            if tracking:
+                self.reached["tracking_errors"] += 1
+                self.reached["switches"] += self.since_hold == pilot.SWITCH_ERRORS
+            if not inputs["locked"]:
+                self.reached["unlocked_errors"] += 1
+        if hold:
+            self.since_hold = 0
+        elif error:
+            self.since_hold += 1
+        return int(error)
+
+
+def pilot_check(run, first, last, holds):
+    """The stepper against the model's PilotLoop from a reset, on the reset gains and with no load
+    until last. holds: True to tell PilotLoop of the lock as the stepper saw it, False for run_loop,
+    which is locked throughout. Returns the errors compared."""
+    samples = run.samples[first:last]
+    cycles = np.array([entry[0] for entry in samples])
+    in_i = np.array([entry[1] for entry in samples])
+    in_q = np.array([entry[2] for entry in samples])
+    if holds:
+        loop = pilot.PilotLoop(held=run.held)
+        freq = np.array([loop.sample(i, q, int(cycle))[2] for i, q, cycle in zip(in_i, in_q, cycles)])
+        errors = loop.errors
+        name = "PilotLoop"
+    else:
+        _, _, freq, _, errors = pilot.run_loop(in_i, in_q, cycles - cycles[0])
+        name = "run_loop"
+    stepped = np.array([entry[3] for entry in samples])
+    if not np.array_equal(freq, stepped):
+        bad = int(np.argmax(freq != stepped))
+        raise SystemExit(f"gen_vectors: the pilot stepper differs from {name} at sample {bad}: freq_now "
+                         f"{stepped[bad]}, {name} {freq[bad]}")
+    return len(errors)
+
+
+def pilot_unit(out, seed, count, low_gap):
+    rng = random.Random(seed)
+    nrng = np.random.default_rng(seed)
+    switch = pilot.SWITCH_ERRORS
+    body = out + ".body"
+    with open(body, "w") as handle:
+        run = PilotRun(handle)
+        driver = PilotDriver(run, rng, nrng, low_gap)
+        low_p = rng.randint(5, 9)
+        low_i = rng.randint(10, 12)
+
+        # from reset on the reset gains with the lock low for a while, single cycles of the lock low
+        # before the switch and after it, and a long run on the tracking gains, checked against
+        # PilotLoop as the lock went; then a load of the held start frequency in an error's cycle
+        run.reset(4)
+        driver.trial(500 + rng.randint(0, 200), ("unlock", 1),
+                     lead=("unlock", ("error", rng.randint(100, 300), rng.choice([-1, 0, 1]))))
+        driver.trial(300 + rng.randint(0, 100), ("unlock", 1), offset=-1)
+        driver.trial(switch + 100, ("unlock", 1), offset=1)
+        driver.trial(switch + 1200 + rng.randint(0, 200), ("load", None, 1))
+        locked_checked = pilot_check(run, 0, len(run.samples) - 8, True)
+
+        # before the switch: gain writes with saturating values, then the loop open from an error's
+        # cycle for a few cycles, and then for 3,000 cycles after the switch
+        driver.trial(600 + rng.randint(0, 200), ("open", rng.randint(1, 40)),
+                     writes=[(100, -1, (15, 15)), (200, 0, (14, 14)), (300, 1, (low_p, low_i)),
+                             (400, 0, (pilot.RESET_GAIN_P, pilot.RESET_GAIN_I))])
+        driver.trial(switch + 200 + rng.randint(0, 200), ("open", 3000))
+
+        # holds at the switch: on the 2,048th error, on the 2,049th (the first on the tracking gains),
+        # the cycle before the 2,049th and the cycle after the 2,048th
+        driver.trial(switch - 1, ("load", None, 1))
+        driver.trial(switch, ("load", driver.new_start(), 1), jitter=True)
+        driver.trial(switch, ("open", 1), offset=-1)
+        driver.trial(switch - 1, ("load", None, 2), offset=1)
+
+        # resets before and after the switch, a run from reset locked throughout against run_loop, and
+        # gain writes on the tracking gains around the errors after the lock comes late, saturating
+        # ones among them
+        driver.trial(1000 + rng.randint(0, 400), ("reset", rng.randint(1, 4)), offset=rng.randint(-1, 3))
+        first = run.start_sample
+        driver.trial(switch + 300 + rng.randint(0, 200), ("reset", rng.randint(1, 4)), offset=rng.randint(-1, 3))
+        checked = pilot_check(run, first, run.start_sample - 8, False)
+        driver.trial(switch + 600, ("reset", rng.randint(1, 4)), offset=rng.randint(-1, 3),
+                     lead=("unlock", ("error", rng.randint(20, 60), rng.choice([-1, 0, 1]))),
+                     writes=[(switch - 1, 0, (14, 14)), (switch + 1, -1, (15, 15)), (switch + 100, 0, (15, 13)),
+                             (switch + 200, 1, (13, 15)), (switch + 300, 0, (14, rng.randint(9, 13))),
+                             (switch + 400, 0, (low_p, 14)),
+                             (switch + 500, -1, (pilot.RESET_GAIN_P, pilot.RESET_GAIN_I))])
+
+        # loads of a new start frequency before and after the switch, one of them two cycles long
+        driver.trial(1000 + rng.randint(0, 400), ("load", driver.new_start(), 1), offset=-1)
+        driver.trial(switch + 200 + rng.randint(0, 200), ("load", driver.new_start(), 2), offset=1, jitter=True)
+
+        # The lock falling while tracking in an error's cycle, the cycle before and the cycle after it,
+        # and rising in the same places, each followed by a switch that shows where the count began
+        for fall, rise in [(0, 1), (-1, 0), (1, -1)]:
+            driver.trial(switch + 100 + rng.randint(0, 50), ("unlock", ("error", rng.randint(1, 40), rise)),
+                         offset=fall, jitter=fall == 0)
+
+        # the lock low across a load and an open loop, and high for a single cycle in between; then
+        # low before the switch, and rising while the loop is still open
+        changes = [(20, "freq_start", driver.new_start()), (20, "freq_load", 1), (21, "freq_load", 0),
+                   (60, "locked", 1), (61, "locked", 0), (100, "loop_closed", 0), (200, "loop_closed", 1)]
+        driver.trial(switch + 100, ("unlock", 300, changes))
+        driver.trial(1000 + rng.randint(0, 400), ("unlock", rng.randint(2, 200)), offset=rng.randint(-1, 1))
+        driver.trial(switch + 100, ("unlock", 50, [(10, "loop_closed", 0), (80, "loop_closed", 1)]))
+
+        # random samples on the highest gains, the loop falling in an error's cycle, and a last run on
+        # the programmed gains
+        driver.trial(switch + 400, ("open", rng.randint(2, 40)), source="noise",
+                     writes=[(10, 0, (15, 15)), (switch + 300, 0, (low_p, low_i))])
+        driver.trial(switch + 800 + rng.randint(0, 200), None, jitter=True)
+    reached = driver.reached
+    print(f"pilot: {run.cycle} cycles, {len(run.samples)} samples, {reached['switches']} switches, "
+          f"{reached['tracking_errors']} errors on the tracking gains, {reached['unlocked_errors']} errors with "
+          f"the lock low, {reached['holds']} holds; PilotLoop agrees over the first {locked_checked} errors "
+          f"with the lock toggling, run_loop over {checked} errors locked throughout")
+    with open(out, "w") as handle:
+        header(handle, "pilot", seed, switch, pilot.TRACK_OFFSET_P, pilot.TRACK_OFFSET_I, run.cycle)
+        with open(body) as source:
+            handle.write(source.read())
+    os.remove(body)
+
+
+UNITS = {"sincos": sincos, "vector": vector, "timing": timing_unit, "tracker": tracker, "correlator": correlator_unit, "weight": weight,
+         "pilot": pilot_unit}
 
 
 def main():

@@ -45,4 +45,4 @@ foreach {corner scale} {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.8
 }
 file delete $folder/extracted.spef
 
-puts "eco1_extract: [llength [$block getInsts]] cells, [llength [$block getNets]] nets into $folder"
+puts "extract_final: [llength [$block getInsts]] cells, [llength [$block getNets]] nets into $folder"
