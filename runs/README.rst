@@ -775,6 +775,28 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `field-4 <field-4.rst>`_
+     - both
+     - ``make field-runs`` at f6d2b24 with the fade runs: the six runs of release 1.3 pass with release-4's
+       worst blocks, and the four fade runs fail as in fade-1 (listed misses); 28 minutes on five cores
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `fold-1 <fold-1.rst>`_
+     - both
+     - revision 2.0 starts from ECO 1 folded into ``rtl/``: the sources are byte-equal to release 1.3's
+       patched RTL, and ``make fold-proof`` proves the folded RTL equal to it at both levels (the top
+       with its four partitions) in under two minutes; the generator writes release 1.3's twelve cases
+       byte for byte, the eight unit benches and the top's bench pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Pictures and path records
 -------------------------
@@ -792,16 +814,6 @@ top's partitions are abstracts, so their SRAMs are drawn in from the branch's ow
    * - picture
      - shows
      - run
-   * - `field-4 <field-4.rst>`_
-     - both
-     - ``make field-runs`` at f6d2b24 with the fade runs: the six runs of release 1.3 pass with release-4's
-       worst blocks, and the four fade runs fail as in fade-1 (listed misses); 28 minutes on five cores
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
 
 Pictures and path records
 -------------------------

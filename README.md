@@ -22,6 +22,10 @@ and every project check passes there, the six field runs included (`runs/release
 stays a listed miss, so the design is not signed off in the requirements' sense on that target. Field
 runs added after the release, in which one antenna of each receiver fades for one or three fields,
 fail on release 1.3 (`runs/fade-1.rst`) and are listed too.
+Revision 2.0 is under way on the main line. ECO 1 is folded into `rtl/`, the model and the unit
+benches, proved equal to release 1.3's patched RTL at both levels (`runs/fold-1.rst`), and the
+antenna fade is being handled in the RTL. Until revision 2.0 is released, release 1.3 stays the
+release and the figures below are its own, built from its commit.
 Release 1.2 (commit 7ba7a89, `runs/release-3.rst`), release 1.1 (commit 6c0cfa5,
 `runs/release-2.rst`) and release 1.0 (commit 80c2c9f, `runs/release-1.rst`) stay buildable from
 their own commits. `doc/release.rst` lists the deliverables, the figures and what was run at each
@@ -147,32 +151,25 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks on the design as it
-ships (ECO 1's configurations, on the patched RTL), the project's own checks and their negative cases
-(the unit benches on the patched copy among them, the configuration crossing's under resets, and
-the pilot model's carrier-step figures), and the layout flow at full size at both levels
-through release 1.1's stages and then ECO 1, with the early sign-off of each ECO configuration, the
-flow check, the equivalence proofs of both ECO netlists and the scan shift check, with the function
-checks beside the rest. It passed in 33 minutes on a quiet machine on a fresh clone of commit
-d5fe5b5, the record of release 1.3, where the top's layout flow set the time (`runs/ci-5.rst`), and
-in 29 minutes on fa63e30 beside other runs and on 22c57f0 on a quiet machine, where the project
-checks ended after the layout (`runs/ci-6.rst`, `runs/ci-7.rst`). Release 1.1's CI took 27 minutes.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL, the
+project's own checks and their negative cases (the unit benches, the configuration crossing's under
+resets, and the pilot model's carrier-step figures), and the layout flow at full size at both levels
+through the ECO stage, with the early sign-off, the flow check, the equivalence proofs and the scan
+shift check, with the function checks beside the rest. Release 1.3's CI passed in 29 to 33 minutes
+(`runs/ci-5.rst`, `runs/ci-6.rst`, `runs/ci-7.rst`); revision 2.0's has not been timed yet.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, release 1.1's stages and ECO 1
-included, writes the hand-off views (`make handoff`), runs the whole sign-off of both ECO 1
-configurations and the project's own checks (rules, rails, floorplan, IR split, flat timing, scan
-shift, four-state, equivalence, the unit benches, the pilot step figures and the field runs). The
-release runs it as `make
-signoff SIGNOFF_FLAGS=--release`. `make field-runs` runs the testbench at the reset field length of
-313 segments on the patched RTL, six runs of about 12.6 million cycles (the three base cases and
-`field_fast` at 48, 40 and 28 units per level unit) and the four fade runs, which fail as listed
-misses, in about 28 minutes on five cores (`runs/field-4.rst`); it is part of
-`make signoff`, not of CI (Verification, Field runs). `make pilot-steps` holds the pilot model's
-pull-in of a carrier step to the pilot loop chapter's figures in about half a minute. `make records`
+`make signoff` rebuilds every level from a clean checkout to GDS, ECO stages included, writes the
+hand-off views (`make handoff`), runs the whole sign-off of both levels and the project's own checks
+(rules, rails, floorplan, IR split, flat timing, scan shift, four-state, equivalence, the unit
+benches, the pilot step figures and the field runs). The release runs it as `make signoff
+SIGNOFF_FLAGS=--release`. `make field-runs` runs the testbench at the reset field length of 313
+segments, the six runs of release 1.3 (the three base cases and `field_fast` at 48, 40 and 28 units
+per level unit) and the fade runs, in about 28 minutes on five cores (`runs/field-4.rst`); it is
+part of `make signoff`, not of CI (Verification, Field runs). `make pilot-steps` holds the pilot
+model's pull-in of a carrier step to the pilot loop chapter's figures in about half a minute. `make
+fold-proof` proves `rtl/` equal to release 1.3's patched RTL (`runs/fold-1.rst`). `make records`
 draws the pictures and lists the worst paths in `runs/`. Each stage is redone only when the content
-of its inputs changes (`runs/stages-1.rst`). Release 1.1's own configurations (`signoff/vfe_branch.toml`,
-`signoff/vfe_top.toml`) stay for its databases, from which ECO 1 starts; the hand-off views under
-`handoff/` are now ECO 1's.
+of its inputs changes (`runs/stages-1.rst`).
 
 The tools are the installed `signoff` command (the project's sign-off; only SIGNOFF PASS counts as
 signed off), OpenROAD-flow-scripts, OpenROAD, Verilator, KLayout and the synthesis, layout,
