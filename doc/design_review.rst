@@ -9,7 +9,9 @@ work on the specification, and rows V1 to V8 from the review of the signed-off l
 B4 from the review of the detailed plan that followed it, which looked for faults between the changed
 units. Rows C1 to C5 come from the review of ECO 1's plan (the timing loop's gear shift and the ECOs
 that carry it), and rows D1 onwards from a second, independent review of the gear's plan. Rows E1 to E11 come from the
-review of the pilot loop's gear plan for release 1.3. Run names are the testbench runs of the
+review of the pilot loop's gear plan for release 1.3, and rows F1 to F5 from the review of the fade plan
+for revision 2.0, which worked antenna fades through the timing loop, pilot loop and receiver chapters.
+Run names are the testbench runs of the
 verification page (``test=NAME``), and the unit benches run with ``make unit-tests`` (``make
 eco1-unit-tests`` for ECO 1).
 
@@ -468,3 +470,66 @@ eco1-unit-tests`` for ECO 1).
        between antennas of one receiver costs under 0.001 dB in the combiner and is taken up with
        the peak phase.
      - none needed
+   * - F1
+     - A returning branch can be taken back on a peak found before its loops settled. B of receiver 0
+       returns at lag 200 of field sync 4's window, its flag rises 21 to 43 symbols later, and by lag 256
+       the pilot loop has taken at most about 26 errors from the phase that the coast left. The peak is
+       found because its magnitude ignores the phase, so B would be combined from boundary 5 with a
+       phase error (scale -13% at 60 degrees, past the testbench's 8% from about 46 degrees).
+     - critical
+     - The correlator reports ``peak_settled`` with each result, high only when the window opened after
+       the branch's flag had been high, with its detector running, for a stated number of segments
+       (timing loop chapter). The weight unit ignores a found peak that is not settled and keeps the
+       peak from before the fade, and a fade clears the branch's ready bit, so the combiner takes the
+       branch back only at a field boundary after a settled peak's run (receiver chapter, Weight unit
+       and Antenna fades).
+     - ``field_fast.window_fade`` and a return just before a window in the timing unit bench; the
+       receiver self-test's two-field fade with an unsettled peak after the return
+   * - F2
+     - The wait after a lost lock misses fades that keep the lock. In a two-field fade over field syncs
+       3 and 4 the lock falls only on the third missed window, so the detector never waits. B returns
+       about 4 symbols off on the acquisition gains, the detector sees data and the integrator walks to
+       its 366 ppm bound, 566 ppm from a +200 ppm stream, beyond the 400 ppm at which the timing
+       chapter's model slips.
+     - serious
+     - The detector also waits for the next alignment when the branch faded since its last alignment
+       and a window was missed during the fade (timing loop chapter). The receiver re-centres the
+       branch on the peak that ends the wait, before it has weight again.
+     - ``field_fast.two_fade`` at +200 ppm; the timing unit bench's fade sequences
+   * - F3
+     - A fade of the reference drops the branch that did not fade. The reference A fades for two fields
+       and keeps its lock, its next found window moves its labels by 4 symbols or more, both ages are
+       fresh, and the re-centring rule stops requesting B, the only weighted branch, so for almost a field
+       no branch is weighted.
+     - serious
+     - When the reference's flag is low at the read point and the other branch is requested and
+       weighted, the other branch becomes the reference and keeps its read pointer. A branch whose flag
+       is low counts as not active in the rule that hands the reference back, so A is re-centred as the
+       other branch and becomes the reference again only once it is weighted (receiver chapter, Symbol
+       decision).
+     - ``field_fast.ref_fade``; the receiver self-test's fade of the reference
+   * - F4
+     - With both antennas of a receiver out, nothing restarts the output. Each weight returns only after
+       its own found peak at a field boundary, and at ``REF_GAP`` 256 a boundary precedes its field's
+       peak, so neither branch is weighted for about 1.5 fields after both are back.
+     - serious
+     - When no branch of a receiver has weight, a requested branch that is present and not ready, which
+       is a branch whose lock held through its fade, is taken back at its single-branch weight on its
+       first on-time sample with the flag high. The flag travels with the samples in bit 0 of the
+       delay-buffer word, so it is seen exactly where the antenna came back, not 256 to 508 symbols
+       early (receiver chapter, Combiner and Antenna fades).
+     - ``field_fast.both_fade``; the receiver self-test's fade of both antennas
+   * - F5
+     - The locked monitor judges whole fields by the case's mode digit and fails a field whose scale
+       moves by more than 4% or lies more than 8% from the mode's value. Dropping B in mid-field steps
+       the scale by +5.0% in receiver 0 and -5.5% in receiver 1 with ``field_fast``'s gains, so every
+       field in which a fade starts would fail however many edge blocks were exempt.
+     - moderate
+     - The modes judge whole fields: 0 for a field in which a fade starts or ends or no antenna is
+       weighted, 1 or 2 while one branch carries the output, 3 from the field where both are combined
+       again. The receiver chapter gives the rule from the outage positions, and the exempt blocks at
+       each edge with their reason, for the field runs' own check, which judges the edge fields block by
+       block. The scale is not normalized across a drop, because that needs a division in the sample
+       path (receiver chapter, Antenna fades).
+     - the own check of the field runs on every fade run, seen to fail once with an exempt block too
+       few; ``field_fast.fade``, ``field_fast.long_fade``, ``field_fast.fade48``

@@ -155,10 +155,12 @@ the reference buffer's fill drifts by one sample, so the output follows the tran
 is no back-pressure. The first sample of every symbol is the on-time sample and the second the midway
 sample. ``eqR_seg_sync`` is high with the on-time sample of the first segment-sync symbol of every
 segment, and ``eqR_field_sync`` is high together with it on the first segment of every field. Both markers
-stay low while the receiver has no locked branch.
+stay low while no branch of the receiver is weighted, which is before the first lock and while the
+antennas of every weighted branch are out.
 
 The output is the co-phased, weighted sum of the receiver's branches, shifted right by 3 and saturated to
-12 bits. At the single-branch scale an output unit equals two units of the down-converter input, so a
+12 bits. A branch whose antenna is out has weight zero, so the output scale steps by a few percent where
+a branch is dropped or taken back (receiver chapter, Antenna fades). At the single-branch scale an output unit equals two units of the down-converter input, so a
 10-bit input of amplitude X gives an output of amplitude 2X.
 
 ``eqR_phase_err`` is a signed phase error in units of 2^-12 turn, taken in each cycle in which
@@ -310,7 +312,10 @@ Top registers (target 0)
      - RO
      - 0
      - [0] receiver locked, [1] reference is branch B, [2] branch A weighted, [3] branch B weighted,
-       [4] field parity of the last field
+       [4] field parity of the last field, [5] branch A present, [6] branch B present. Bits 0, 2, 3, 5
+       and 6 describe the last on-time sample. A branch is present when the presence flag stored with
+       that sample was high, and never before the branch has written its whole delay buffer since
+       reset
    * - 0x011 + 0x10 R
      - ``RX_WEIGHT_A``
      - RO

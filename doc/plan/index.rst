@@ -96,7 +96,9 @@ symbols.
 
 In the top, the time base of each receiver reads both delay buffers of the receiver so that they deliver
 the same transmitted symbol in the same cycle. The combiner co-phases and weights the two samples, and the
-phase tracker removes the residual phase that the equalizer reports. The configuration handler parses
+phase tracker removes the residual phase that the equalizer reports. A branch whose antenna has faded
+gets weight zero, known from the presence flag that each delay-buffer word carries, and the receiver
+runs on the other antenna until it is back. The configuration handler parses
 packets on the ``cfg_`` link in ``ctrl_clk`` and serves every register through a four-phase handshake and
 a register bus master in ``core_clk``.
 

@@ -9,6 +9,11 @@ two samples and adds them, with weights that the shared weight unit computes fro
 The phase tracker turns the sum by the phase that the equalizer reports and hands the result to the
 ``eqR_`` port. The model ``model/receiver.py`` implements this chapter cycle by cycle and bit for bit.
 
+Each delay-buffer word carries the branch's signal-presence flag of the time it was written, so the
+combiner sees at the read point whether the antenna was there for exactly the samples it takes. A branch
+whose flag is low gets weight zero and the receiver runs on the other antenna alone. Section Antenna
+fades describes what the output does while antennas are out and how they come back.
+
 Cycles are counted at rising edges of ``core_clk``. A signal "in cycle t" is the value that a register
 samples at the end of cycle t. All inputs named below are the values at the module pins, after the
 registers that ``vfe_top`` adds (see Integration). Addresses are taken modulo 512 and fill readings
@@ -72,12 +77,18 @@ Example: ``REF_GAP`` is 256 and branch A writes its first symbol in cycle 40 and
 The decision after the count reaches 256, near cycle 3,100, enables reading, and the first on-time
 strobe reads the symbol written first.
 
+A branch is "filled" from the cycle after its 512th write since reset, when every address of its buffer
+has been written once (``a_filled``, ``b_filled``). The combiner reads a branch's presence marker only
+while the branch is filled and takes it as low before, because a word that was never written has no
+defined marker. A branch cannot lock before it is filled, so this never delays a branch that the time
+base requests.
+
 Symbol decision
 ~~~~~~~~~~~~~~~
 
 Every symbol the time base takes one snapshot, in the cycle after the midway tick (``tm + 1``), of both
-branches' ``buf_wr_addr``, ``peak_age`` and ``locked``, of the combiner's ``a_active`` and ``b_active``,
-and of ``combine_enable`` and ``ref_gap``. Its own pointer copies do not change until the outputs of the
+branches' ``buf_wr_addr``, ``peak_age`` and ``locked``, of the combiner's ``a_active``, ``b_active``,
+``a_present`` and ``b_present``, and of ``combine_enable`` and ``ref_gap``. Its own pointer copies do not change until the outputs of the
 decision. Every rule below uses only this snapshot, and the write counts in cycle ``tm + 2``, which count
 every change up to the snapshot's write pointers. The results (loads, acquisition strobes, the combine
 requests, the reference and the read enable) appear in cycle ``tm + 4``, and the next on-time tick comes
@@ -100,6 +111,10 @@ no earlier than ``tm + 5``, so a load always precedes the strobe that reads its 
      - ``gap_ref - (age_ref - age_other)``, signed, for the other branch
    * - lock
      - ``locked`` and not waiting (a branch waits from its ``tb_acquire`` until its ``locked`` is seen low)
+   * - present
+     - the branch's presence marker on the last on-time sample that the combiner took (Combiner)
+   * - moved
+     - ages fresh and ``g mod 512`` differs from ``gap_other``
 
 A load "at home" sets ``rd = (wr - home) mod 512``. An alignment load sets the other branch to
 ``rd_other = (wr_other - g) mod 512``. Both branches then read the same transmitted symbol, because
@@ -143,8 +158,11 @@ the markers low, once it has written its home gap.
      - stop requesting X (its weight is zero at once), and strobe ``tb_acquire`` of X if X has lock. Then
        the other branch Y becomes the reference: if Y is requested it keeps its pointer, else if Y has lock
        it is requested and loaded at home, else there is no reference
+   * - reference X
+     - X not present, and the other branch Y is requested and active
+     - reference Y, which keeps its pointer. X stays requested, so it is treated as the other branch
    * - reference B
-     - A has lock, is requested and ``a_active``
+     - A has lock, is requested, ``a_active`` and present
      - reference A (both branches are then combined and aligned)
 
 When the reference is unchanged, the other branch Y is treated by these rules.
@@ -161,6 +179,9 @@ When the reference is unchanged, the other branch Y is treated by these rules.
    * - yes
      - Y not in bounds
      - stop requesting Y, strobe ``tb_acquire`` of Y
+   * - yes
+     - Y moved
+     - stop requesting Y (it is aligned again by the next decision)
    * - no
      - Y has lock, ``combine_enable`` is 1 and ages fresh, with g in bounds
      - alignment load of Y, request Y
@@ -180,6 +201,17 @@ Example: REF_GAP is 256, A is read with ``gap_A = 256`` and locks first. B's fie
 symbols after A's, so ``age_A - age_B = 252`` and ``g = 4``. B is loaded and combined. At 253 symbols
 ``g = 3``, so B gets ``tb_acquire`` instead and stays at weight zero.
 
+A requested branch keeps its read pointer, so the time base has to notice when the field sync of the
+other branch moves against the reference's. That happens when the branch's labels slip by whole symbols
+(after a fade, for instance) or when its antenna's delay changes, as multipath does in a moving car.
+Every decision with fresh ages compares the alignment gap ``g`` with the present gap of the other
+branch, and a difference stops the request at once, so the branch's weight drops to zero. The next
+decision finds the branch not requested and aligns it again by the ordinary rule, and the combiner takes
+it back at the next field boundary. Example: B is combined at ``gap_B = 203`` and its antenna's delay
+grows by 3 symbols. B's next found peak is reported 3 symbols later against the stream, so
+``age_B`` is 3 smaller than before at the same read position and ``g = 200``. The decision that sees the
+new age stops requesting B, and the next one moves ``rd_B`` 3 addresses forward and requests B again.
+
 Combiner
 --------
 
@@ -192,22 +224,37 @@ third and every odd sample is an on-time sample. The marker bits come from the r
 (``reference_b`` selects B). A field boundary is an on-time sample with the reference's field-sync marker
 while the time base has a reference.
 
+The presence marker ``p_X`` of a sample is the branch's ``out_present`` while the branch is filled, and 0
+before. The weight unit tells for each branch whether the pending set holds weights from a settled peak
+taken since the branch last faded (``ready_X``, section Weight unit).
+
 Weights change only on on-time samples, so both samples of a symbol get the same weights. On an on-time
 sample the active flags become
 
-- at a field boundary: ``active_X = combine_X``,
-- otherwise: ``active_X = active_X and combine_X``,
+- at a field boundary: ``active_X = combine_X and p_X and (ready_X or active_X)``,
+- otherwise: ``active_X = active_X and combine_X and p_X``,
 
 and the weights of the sample and of the symbol follow from the new flags. A branch is thus added only at
-a field boundary, and dropped at once. On an on-time sample the combiner also takes the pass-through
-branch: B while the time base has reference B, else A. ``eqR_seg_sync`` and ``eqR_field_sync`` are the reference's
-markers on on-time samples while some branch is active, and 0 otherwise.
+a field boundary, and dropped at once, when the time base stops requesting it or on the first sample of
+its that was written while its antenna was out. If these rules leave no branch active, a restart takes
+a branch that is requested, present and not ready, which is a branch whose lock held through a fade:
+``active_X = combine_X and p_X and not ready_X``, and if both qualify only the reference (A without a
+reference). The restart does not wait for a field boundary, because the output has no weighted branch
+that a change in mid-field could disturb.
+
+On an on-time sample the combiner also takes the pass-through branch: B while the time base has
+reference B, else A, and it registers ``a_present = p_A`` and ``a_absent = filled_A and not
+out_present_A``, and the same for B. ``eqR_seg_sync`` and ``eqR_field_sync`` are the reference's markers on
+on-time samples while some branch is active, and 0 otherwise.
 
 Weights
 ~~~~~~~
 
-The weight unit keeps, per receiver and branch, the gain and phase of the last found peak (``peak_valid``
-and ``peak_found``). Each new peak marks its receiver as due, and the unit computes for that receiver
+The weight unit keeps, per receiver and branch, the gain and phase of the last found and settled peak
+(``peak_valid``, ``peak_found`` and ``peak_settled``). A found peak that is not settled comes from a window
+that opened too soon after the branch's antenna came back, while the branch's pilot loop may still be
+turning, so the unit ignores it and keeps the peak from before the fade. Each new peak marks its receiver
+as due, and the unit computes for that receiver
 
 - ``wA = floor(16384 * gA / (gA + gB))`` (8192 if both gains are 0) and ``wB = 16384 - wA``,
 - the cosine and sine of each phase from the receiver's own tracker generator (``cos_X``, ``sin_X``),
@@ -311,6 +358,36 @@ The unit has no configuration. A core reset returns it to idle with both receive
 pending sets zero, and ``tracker_enable``, ``combine_enable`` or a reference change in mid-run have no
 effect on the run, because the generator serves requests whether or not the tracker is on.
 
+Besides the weights, the unit tells the combiner whether a branch's weights can be trusted after a
+fade. It keeps one flag per receiver and branch, ``settled_X``, and one bit of the pending set,
+``ready_X``:
+
+.. list-table:: Ready bits of the weight unit, per receiver and branch
+   :header-rows: 1
+
+   * - event
+     - ``settled_X``
+     - ``ready_X``
+   * - core reset
+     - 0
+     - 0
+   * - the combiner's ``absent_X`` is high (an on-time sample of the filled branch written while its
+       antenna was out)
+     - 0, in every such cycle
+     - 0, in every such cycle
+   * - a found and settled peak of X, and ``absent_X`` low
+     - 1
+     - unchanged
+   * - the owner's pending set is written, and ``absent_X`` low
+     - unchanged
+     - ``settled_X`` latched at the run's start, and ``settled_X`` now
+
+A run latches both ``settled`` flags with the gains, so the pending set is ready for a branch only when
+the peak that its weights come from was settled and no fade was seen during the run. A fade clears
+``ready_X`` at once, and the combiner then keeps the branch out until a later settled peak has gone
+through a whole run. The first settled peak after reset makes a branch ready, since ``peak_settled`` is
+high from reset, so the start-up runs as before.
+
 The receiver select acts only on the start cycle's loads (gains, phases, ``gA + gB``), on the request
 and result of the owner's tracker, and on the write enable of the pending sets. The division's loop, from
 the remainder through the compare and subtract with ``gA + gB`` back to the remainder, reads only the
@@ -328,6 +405,151 @@ is 18 bits signed and cannot overflow. Because the weights are normalized and th
 within 2^-11 of the unit circle, its parts stay below 23,200 in magnitude, so the phase tracker takes
 them in 16 bits and asserts that they fit. Two multipliers of two stages each form the eight products over
 four cycles.
+
+Antenna fades
+-------------
+
+In a car the roof antennas fade often, and riding through the fade of one antenna is what the second
+antenna is for. The branch measures the level of its rotated input and lowers its presence flag 64 to
+128 inputs (21 to 43 symbols) after its antenna goes, and raises it again as long after the antenna
+comes back (timing loop chapter). The flag is stored with each sample in the delay buffer, so it reaches
+the combiner together with the samples it describes, whatever the gap. A separate partition output would
+run 256 to 508 symbols ahead of them. While the flag is low both loops of the branch coast, and its lock
+holds until the third field sync in a row is missed. The correlator's ``peak_settled`` tells whether a
+found peak came from a window that opened long enough after the flag rose for the branch's loops to have
+settled (timing loop chapter).
+
+Three rules of the receiver act on a fade:
+
+- a branch is dropped on its first on-time sample with the flag low and the other branch keeps its
+  single-branch weight of the present field (Combiner),
+- a returning branch is taken back at a field boundary, only once the pending set holds weights from a
+  settled peak taken since the fade (Weight unit), and
+- when no branch has weight, a branch whose lock held is taken back at once at its single-branch weight,
+  and the reference moves to a weighted branch when its own antenna goes (Symbol decision).
+
+What the output carries
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Output of a receiver during and after a fade
+   :header-rows: 1
+
+   * - antennas out
+     - output while out
+     - after the return
+   * - B, A weighted
+     - A alone at ``u_A`` from B's first sample with the flag low, reference A (``RX_STATUS`` 0x25 with
+       parity 0)
+     - A alone until B is ready and requested, then both from the next field boundary
+   * - A (the reference), B weighted
+     - B alone at ``u_B`` from A's first sample with the flag low. The next decision makes B the reference
+       and B keeps its read pointer (0x4B)
+     - B alone until A is ready and requested, then both from the next field boundary, and the decision
+       after it hands the reference back to A
+   * - both, or the only weighted one
+     - no branch weighted from the last flag that falls: the reference's samples pass through unweighted
+       with the markers low, and ``RX_STATUS`` [0] is 0
+     - the first branch back whose lock held is weighted at its single-branch weight from its first
+       sample with the flag high, and becomes the reference by the rule for a reference whose antenna
+       is out. The other follows at a field boundary once it is ready
+   * - both, and both locks fell
+     - as above
+     - the receiver starts as after reset: the first branch to lock again becomes the reference and is
+       weighted from the next field boundary
+
+A branch that comes back with its lock held stays requested. If its labels slipped while it was out, its
+next found peak moves its field sync against the reference's and the time base stops requesting it and
+aligns it again, which costs nothing because it has no weight yet. A branch that lost its lock
+acquires, locks and is aligned as after reset. Either way the pending set is ready for it only after a
+settled peak, so its first weights come from a window in which its pilot loop had settled. Until then
+the weight unit keeps the peak from before the fade, for the other branch's two-branch weights too.
+
+The combined scale steps where a branch is dropped or added, because the single-branch weight of the
+remaining branch replaces the two-branch ones. With ``field_fast``'s antenna gains the step is +5.0% in
+receiver 0 and -5.5% in receiver 1 when B is dropped. We keep the step rather than normalize it away.
+Keeping the scale would need the ratio of the two-branch sum to the remaining branch in the sample path,
+and a step of 5% is small beside the fading that the equalizer's gain control follows in any case.
+
+Example (``field_fast`` at 40 units, B of both receivers out from field position 2.5 to 3.5): both
+branches are weighted from field 3 in the fault-free run. B's flag falls about 130,000 symbols into
+field 2, and B is dropped in the same symbol at the read point. B misses field sync 3 and keeps its
+lock. It comes back in the middle of field 3, the window of field sync 4 opens 130,000 symbols later and
+gives a settled peak, and its weights reach the pending set 70 to 92 symbols after the boundary of
+field 4. B is weighted again from field 5. Fields 2 and 3 hold the fade's edges, A alone carries field 4, and
+both carry field 5.
+
+Blocks exempt at the edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output is judged in blocks of 256 symbols counted from each field's first symbol. Let t be the
+transmitted symbol at which an antenna goes or comes back, at that antenna. The flag travels with the
+samples, so the delay buffer, the combiner and the phase tracker add no exempt symbols, and the weight
+change takes effect on the very sample whose flag changed. What is left is the flag's own delay and the
+interpolator's reach of about one symbol before t.
+
+.. list-table:: Exempt blocks at each edge of a fade
+   :header-rows: 1
+
+   * - edge
+     - exempt symbols
+     - blocks
+     - why
+   * - an antenna goes while the other is weighted
+     - t - 1 to t + 44
+     - the blocks that hold them, 1 or 2
+     - up to 43 symbols of noise at two-branch weight before the flag falls, then the scale step
+   * - the last weighted antenna goes
+     - from t - 1 until a branch is weighted again
+     - every block
+     - no antenna is present, and the markers are low
+   * - an antenna comes back while the other is weighted
+     - none
+     - 0
+     - the branch has weight zero until a field boundary
+   * - an antenna comes back with no branch weighted, lock held
+     - t - 1 to t + 2,000
+     - the blocks that hold them, at most 9
+     - up to 43 symbols of pass-through before the flag rises, and the returning branch's pilot phase,
+       which coasted through the fade. On the tracking gains at 28 units (6.6 kHz, damping 0.33) a
+       phase error decays with a time constant of 785 symbols and falls from 180 to 15 degrees within
+       about 1,950 symbols
+   * - a branch is taken back at a field boundary
+     - none
+     - 0
+     - the weights change with the field's first sample
+   * - a weighted branch's antenna delay changes
+     - from the change to the decision that stops the request, at most ``TAPS`` + 260 symbols after
+       the next field sync
+     - the blocks that hold them
+     - the branch is read at its old gap until its next found peak moves its field sync
+
+Modes of the field runs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked testbench judges whole fields by the case's mode digit and checks the scale of every block
+against the first block of the field, so a field in which a branch is dropped can never pass. The modes
+therefore judge whole fields, and the field runs' own check judges the fields with edges block by block
+with the exempt blocks above. A case generator computes the mode of output field f of a receiver (the
+transmitted symbols from field sync f up to field sync f + 1) from the outages of both antennas:
+
+- 0 if an outage of either antenna begins or ends in field f, if any exempt symbol of an edge falls in
+  it, or if no branch is weighted at some symbol of it,
+- otherwise 3 if both branches are weighted through the whole field, and 1 or 2 if only A or only B is.
+
+A branch is weighted until its antenna goes. After it comes back it is weighted again
+
+- with the other branch weighted: from field k + 1, where k is the later of the first field sync after
+  the return whose window gives a found and settled peak and, if the lock fell, the field sync whose
+  window gives the lock back. The weights of field sync k reach the pending set ``TAPS`` + 258 to
+  ``TAPS`` + 284 symbols after it, and at ``REF_GAP`` 256 the boundary of field k comes 256 symbols
+  after it, so the weights wait for boundary k + 1,
+- with no branch weighted and its lock held: from t + 43, so the field of the return is 0,
+- with no branch weighted and its lock lost: from field j + 1, where j is the field sync whose window
+  gives the lock back.
+
+Which windows find the field sync, which are settled and when the lock falls follow from the timing loop
+and correlator chapters. A case should keep its edges clear of a window that the flag's 21 to 43
+symbols could move into or out of the settled state, since the mode cannot be predicted there.
 
 Phase tracker
 -------------
@@ -457,7 +679,7 @@ The weight unit's ports are packed arrays indexed by receiver R.
      - in
      - 1
      - branch ``locked``
-   * - ``a_active``, ``b_active``
+   * - ``a_active``, ``b_active``, ``a_present``, ``b_present``
      - in
      - 1
      - combiner
@@ -474,6 +696,10 @@ The weight unit's ports are packed arrays indexed by receiver R.
      - 1
      - branch ``tb_acquire``
    * - ``a_combine``, ``b_combine``, ``reference_valid``, ``reference_b``
+     - out
+     - 1
+     - combiner
+   * - ``a_filled``, ``b_filled``
      - out
      - 1
      - combiner
@@ -501,11 +727,11 @@ The weight unit's ports are packed arrays indexed by receiver R.
      - in
      - 1, 15, 15
      - branch ``out_valid``, ``out_i``, ``out_q``
-   * - ``a_out_seg_sync``, ``a_out_field_sync``, ``a_out_parity``, and likewise ``b_``
+   * - ``a_out_seg_sync``, ``a_out_field_sync``, ``a_out_parity``, ``a_out_present``, and likewise ``b_``
      - in
      - 1 each
      - branch markers
-   * - ``a_combine``, ``b_combine``, ``reference_valid``, ``reference_b``
+   * - ``a_combine``, ``b_combine``, ``reference_valid``, ``reference_b``, ``a_filled``, ``b_filled``
      - in
      - 1
      - time base
@@ -517,10 +743,22 @@ The weight unit's ports are packed arrays indexed by receiver R.
      - in
      - 15
      - the receiver's pending set in ``comb_weight``
+   * - ``pending_ready_a``, ``pending_ready_b``
+     - in
+     - 1
+     - the receiver's ready bits in ``comb_weight``
    * - ``a_active``, ``b_active``
      - out
      - 1
      - time base
+   * - ``a_present``, ``b_present``
+     - out
+     - 1
+     - time base, and ``RX_STATUS`` [5], [6]
+   * - ``a_absent``, ``b_absent``
+     - out
+     - 1
+     - ``comb_weight``, bit R
    * - ``comb_start``
      - out
      - 1
@@ -593,10 +831,18 @@ The weight unit's ports are packed arrays indexed by receiver R.
      - in
      - 2 (one bit per receiver)
      - peak results of branches 2R and 2R + 1
+   * - ``a_peak_settled``, and likewise ``b_``
+     - in
+     - 2
+     - ``peak_settled`` of branches 2R and 2R + 1
    * - ``a_peak_phase``, ``a_peak_gain``, and likewise ``b_``
      - in
      - 2 x 16
      - peak results of branches 2R and 2R + 1
+   * - ``a_absent``, ``b_absent``
+     - in
+     - 2
+     - combiner R
    * - ``cophase_request``
      - out
      - 2
@@ -620,6 +866,10 @@ The weight unit's ports are packed arrays indexed by receiver R.
    * - ``pending_weight_a``, ``pending_weight_b``
      - out
      - 2 x 15
+     - combiner R
+   * - ``pending_ready_a``, ``pending_ready_b``
+     - out
+     - 2
      - combiner R
 
 The time base does not use ``buf_rd_addr`` or ``buf_rd_half``, since it keeps its own copy of the read
@@ -653,6 +903,11 @@ Latencies
      - 3 to 9, at most 10
    * - midway strobe to the loads of its symbol decision
      - 4
+   * - on-time sample at the combiner to the weights that its presence marker sets
+     - 0, the sample itself
+
+The fade rules act only in the combiner's weight decision, the weight unit and the time base, so the
+phase tracker's loop is unchanged and an equalizer error still reaches the output within 10 cycles.
 
 Size
 ----
@@ -697,7 +952,8 @@ Integration
 The receiver relies on these properties of ``vfe_top``:
 
 - every branch output that the receiver uses passes exactly one register, and both branches of a
-  receiver are delayed alike, so ``a_out_valid`` and ``b_out_valid`` coincide;
+  receiver are delayed alike, so ``a_out_valid`` and ``b_out_valid`` coincide. This holds for
+  ``out_present`` with the other markers and for ``peak_settled`` with the other peak results;
 - the time base's outputs pass one register to each branch, the same for both;
 - ``eqR_phase_err`` and ``eqR_phase_valid`` pass exactly one port register before ``phase_tracker``;
 - ``eq_valid``, ``eq_i``, ``eq_q`` and the markers pass exactly one port register to the pins, which is the
@@ -750,6 +1006,19 @@ delay-buffer model, with the top's registers on both sides. It exits non-zero on
        287 at worst)
    * - every case
      - no grant within one cycle of a ``comb_start``
+   * - B's antenna out for two fields while combined, lock held, an unsettled peak after the return
+     - B is dropped on its first sample with the flag low and A keeps the single-branch scale on the
+       same sample; the unsettled peak changes no weight; B is weighted again at the first boundary
+       after a settled peak's run, and not before
+   * - A, the reference, out for two fields while B is combined, A's labels 4 symbols off at the return
+     - B becomes the reference on the next decision and keeps its read pointer; A is re-centred, taken
+       back after its settled peak and made the reference again
+   * - both antennas out, lock held, A back before B
+     - no branch weighted and the markers low while both are out; A weighted from its first sample with
+       the flag high; B taken back at a field boundary after its settled peak
+   * - B's antenna delay grows by 3 symbols while combined
+     - B is dropped on the decision after its next found peak, aligned again 3 symbols later and taken
+       back at the next field boundary
 
 The RTL assertions cover the error bound, the latency match of the combiner and ``sincos_gen``, the
 proportional step against ``pi_filter``, coinciding branch samples, loads that never meet a strobe or a
@@ -769,3 +1038,12 @@ two inputs claim the generator, at 356,244 ns.
 
 The locked testbench runs at the design's 64 taps and ``REF_GAP`` 256, so it cannot reach the ages of the
 widest setting, and the self-test covers the freshness limit there.
+
+The locked testbench has no fade. Only its dead antennas keep the presence flag low, and they never
+lock, so the fade rules change none of its outputs. The fades are covered by the field runs of the
+verification page: ``field_fast.fade`` and ``field_fast.long_fade`` (B of both receivers out for one and
+three fields), ``field_fast.ref_fade`` (the reference's antenna), ``field_fast.both_fade`` (both antennas
+of one receiver), ``field_fast.two_fade`` (two fields at +200 ppm), ``field_fast.fade48`` (48 units),
+``field_fast.window_fade`` (a fade that begins inside a correlator window) and ``field_fast.delay_step``
+(one antenna's delay steps by a few symbols while both are combined). Their modes follow section Modes
+of the field runs, and their own check judges the fields with edges block by block.
