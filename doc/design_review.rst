@@ -477,12 +477,13 @@ eco1-unit-tests`` for ECO 1).
        found because its magnitude ignores the phase, so B would be combined from boundary 5 with a
        phase error (scale -13% at 60 degrees, past the testbench's 8% from about 46 degrees).
      - critical
-     - The correlator reports ``peak_settled`` with each result, high only when the window opened after
-       the branch's flag had been high, with its detector running, for a stated number of segments
-       (timing loop chapter). The weight unit ignores a found peak that is not settled and keeps the
-       peak from before the fade, and a fade clears the branch's ready bit, so the combiner takes the
-       branch back only at a field boundary after a settled peak's run (receiver chapter, Weight unit
-       and Antenna fades).
+     - A 5-bit count of segments, cleared while the presence flag is low or the detector waits, makes
+       the timing loop settled after 16 segments, and the correlator reports ``peak_settled`` with each
+       result, high when the window opened with the loop settled and stayed so until the result (timing
+       loop chapter, Settling, and correlator chapter, Windows). The weight unit ignores a found peak
+       that is not settled and keeps the peak from before the fade, and a fade clears the branch's ready
+       bit, so the combiner takes the branch back only at a field boundary after a settled peak's run
+       (receiver chapter, Weight unit and Antenna fades).
      - ``field_fast.window_fade`` and a return just before a window in the timing unit bench; the
        receiver self-test's two-field fade with an unsettled peak after the return
    * - F2
@@ -492,9 +493,12 @@ eco1-unit-tests`` for ECO 1).
        its 366 ppm bound, 566 ppm from a +200 ppm stream, beyond the 400 ppm at which the timing
        chapter's model slips.
      - serious
-     - The detector also waits for the next alignment when the branch faded since its last alignment
-       and a window was missed during the fade (timing loop chapter). The receiver re-centres the
-       branch on the peak that ends the wait, before it has weight again.
+     - ``faded`` is set by the flag's fall and cleared by the next alignment. While it is set the
+       detector also waits for the next alignment if a window without a peak or an acquisition start
+       came since the last alignment, or after 1,024 blocks of 64 inputs in a row without signal
+       (2.0 ms), and the step coasts on the integrator meanwhile (timing loop chapter, Wait after a
+       fade). The receiver re-centres the branch on the peak that ends the wait, before it has weight
+       again.
      - ``field_fast.two_fade`` at +200 ppm; the timing unit bench's fade sequences
    * - F3
      - A fade of the reference drops the branch that did not fade. The reference A fades for two fields

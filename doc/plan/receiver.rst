@@ -159,7 +159,7 @@ the markers low, once it has written its home gap.
        the other branch Y becomes the reference: if Y is requested it keeps its pointer, else if Y has lock
        it is requested and loaded at home, else there is no reference
    * - reference X
-     - X not present, and the other branch Y is requested and active
+     - X not present, and the other branch Y is requested, active, in bounds and has lock
      - reference Y, which keeps its pointer. X stays requested, so it is treated as the other branch
    * - reference B
      - A has lock, is requested, ``a_active`` and present
@@ -473,10 +473,12 @@ and a step of 5% is small beside the fading that the equalizer's gain control fo
 Example (``field_fast`` at 40 units, B of both receivers out from field position 2.5 to 3.5): both
 branches are weighted from field 3 in the fault-free run. B's flag falls about 130,000 symbols into
 field 2, and B is dropped in the same symbol at the read point. B misses field sync 3 and keeps its
-lock. It comes back in the middle of field 3, the window of field sync 4 opens 130,000 symbols later and
-gives a settled peak, and its weights reach the pending set 70 to 92 symbols after the boundary of
-field 4. B is weighted again from field 5. Fields 2 and 3 hold the fade's edges, A alone carries field 4, and
-both carry field 5.
+lock, so its detector waits for the next alignment (timing loop chapter, Fades). Window 4 finds B's
+field sync up to 4 symbols off, which realigns B's labels, and the time base re-centres B on the same
+peak. That peak is not settled, because B's settling count of 16 segments starts at the alignment. The
+peak of window 5 is, and its weights reach the pending set 70 to 92 symbols after the boundary of field
+5. B is weighted again from field 6. Fields 2 and 3 hold the fade's edges, A alone carries fields 4 and
+5, and both carry field 6.
 
 Blocks exempt at the edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -507,12 +509,14 @@ interpolator's reach of about one symbol before t.
      - 0
      - the branch has weight zero until a field boundary
    * - an antenna comes back with no branch weighted, lock held
-     - t - 1 to t + 2,000
-     - the blocks that hold them, at most 9
-     - up to 43 symbols of pass-through before the flag rises, and the returning branch's pilot phase,
-       which coasted through the fade. On the tracking gains at 28 units (6.6 kHz, damping 0.33) a
-       phase error decays with a time constant of 785 symbols and falls from 180 to 15 degrees within
-       about 1,950 symbols
+     - t - 1 to t + 3,000, and if the fade covered a window, up to the first found window after the
+       return
+     - the blocks that hold them, 12 or 13, more if the fade covered a window
+     - up to 43 symbols of pass-through before the flag rises, then the returning branch's pilot phase,
+       which coasted through the fade and pulls in within 3,000 symbols from any phase at the worst
+       level. A fade that covered a window may have moved the branch's labels by the coasting drift,
+       up to 4 symbols a field and a half at 10 ppm, so the markers that the branch gives the output
+       can be that far off until the next found window realigns them
    * - a branch is taken back at a field boundary
      - none
      - 0
@@ -543,13 +547,16 @@ A branch is weighted until its antenna goes. After it comes back it is weighted 
   window gives the lock back. The weights of field sync k reach the pending set ``TAPS`` + 258 to
   ``TAPS`` + 284 symbols after it, and at ``REF_GAP`` 256 the boundary of field k comes 256 symbols
   after it, so the weights wait for boundary k + 1,
-- with no branch weighted and its lock held: from t + 43, so the field of the return is 0,
+- with no branch weighted and its lock held: from t + 43, so the field of the return is 0, and if the
+  fade covered a window, every field up to the one of the first found window after the return is 0,
 - with no branch weighted and its lock lost: from field j + 1, where j is the field sync whose window
   gives the lock back.
 
 Which windows find the field sync, which are settled and when the lock falls follow from the timing loop
-and correlator chapters. A case should keep its edges clear of a window that the flag's 21 to 43
-symbols could move into or out of the settled state, since the mode cannot be predicted there.
+chapter's table of the branch after a fade. A window gives a settled peak when it opens 16 segments or
+more after the return, or after the alignment that ends the detector's wait. A case should keep its
+edges clear of a window that the flag's 21 to 43 symbols could move into or out of the settled state,
+since the mode cannot be predicted there.
 
 Phase tracker
 -------------
