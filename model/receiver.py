@@ -2,6 +2,7 @@
 """Cycle-exact, bit-exact model of the receiver: time base, combiner and phase tracker."""
 
 import argparse
+import collections
 import math
 import os
 import random
@@ -54,6 +55,7 @@ class TimeBase:
         self.reading = 0
         self.prev_wr = [0, 0]
         self.written = [0, 0]
+        self.filled = [0, 0]
         self.hold_reads = True
         self.count = 0
         self.spacing = 6
@@ -84,12 +86,13 @@ class TimeBase:
             "b_rd_load": self.load[1], "b_rd_addr": self.addr[1], "b_acquire": self.acquire[1],
             "a_combine": self.combine[0], "b_combine": self.combine[1],
             "reference_valid": int(self.ref != NONE), "reference_b": int(self.ref == REF_B),
+            "a_filled": self.filled[0], "b_filled": self.filled[1],
             "status_reference_b": int(self.ref == REF_B),
             "status_delay": self.delay & MASK10,
             "status_fill": self.fill,
         }
 
-    def update(self, inp, active):
+    def update(self, inp, active, present):
         wr = [inp["a_buf_wr_addr"], inp["b_buf_wr_addr"]]
         age = [inp["a_peak_age"], inp["b_peak_age"]]
         lock = [inp["a_locked"], inp["b_locked"]]
@@ -99,6 +102,8 @@ class TimeBase:
         # writes since reset, counted as changes of the write pointers
         next_written = [min(self.written[x] + int(wr[x] != self.prev_wr[x]), WRITTEN_LIMIT) for x in range(2)]
         next_prev_wr = list(wr)
+        next_filled = [int(self.filled[x] or (wr[x] != self.prev_wr[x] and self.written[x] == WRITTEN_LIMIT))
+                       for x in range(2)]
 
         # cadence: a tick is a strobe while reading
         fire = self.count == self.spacing - 1
@@ -136,7 +141,7 @@ class TimeBase:
         next_snap = self.snap
         if self.mid_seen:
             next_snap = {
-                "wr": wr, "age": age, "lock": lock, "active": list(active),
+                "wr": wr, "age": age, "lock": lock, "active": list(active), "present": list(present),
                 "enable": inp["combine_enable"], "ref_gap": inp["ref_gap"],
             }
 
@@ -158,9 +163,11 @@ class TimeBase:
                 "fresh": snap["age"][0] < AGE_FRESH and snap["age"][1] < AGE_FRESH,
                 "aligned_inb": in_bounds(aligned),
                 "aligned_addr": (snap["wr"][other] - aligned) & MASK9,
+                "moved": (aligned & MASK9) != gap[other],
                 "lock": [int(snap["lock"][x] and not self.waiting[x]) for x in range(2)],
                 "lock_raw": list(snap["lock"]),
                 "active": snap["active"],
+                "present": snap["present"],
                 "enable": snap["enable"],
             }
 
@@ -198,7 +205,7 @@ class TimeBase:
 
         self.strobe, self.count, self.half, self.spacing = next_strobe, next_count, next_half, next_spacing
         self.tick, self.reading = next_tick, next_reading
-        self.written, self.prev_wr = next_written, next_prev_wr
+        self.written, self.prev_wr, self.filled = next_written, next_prev_wr, next_filled
         self.rd = next_rd
         self.reading_on, self.reading_mid = next_on, next_mid
         self.target, self.target_valid, self.fill = next_target, next_target_valid, next_fill
@@ -252,7 +259,11 @@ class TimeBase:
                     load[0] = st["home_addr"][0]
             return load, acquire, ref, combine, 1
 
-        if self.ref == REF_B and lock[0] and combine[0] and st["active"][0]:
+        if not st["present"][x] and combine[y] and lock[y] and inb[y] and st["active"][y]:
+            # the reference's antenna is out: the weighted other branch takes over with its pointer
+            return load, acquire, REF_A if y == 0 else REF_B, combine, 1
+
+        if self.ref == REF_B and lock[0] and combine[0] and st["active"][0] and st["present"][0]:
             return load, acquire, REF_A, combine, 1
 
         if combine[y]:
@@ -261,6 +272,9 @@ class TimeBase:
             elif not inb[y]:
                 combine[y] = 0
                 acquire[y] = 1
+            elif st["fresh"] and st["moved"]:
+                # field sync moved against the reference's: aligned again by the next decision
+                combine[y] = 0
         elif lock[y] and st["enable"] and st["fresh"]:
             if st["aligned_inb"]:
                 load[y] = st["aligned_addr"]
@@ -284,6 +298,9 @@ class WeightUnit:
         self.peak_gain = [[0, 0] for _ in range(receivers)]
         self.peak_phase = [[0, 0] for _ in range(receivers)]
         self.due = [0] * receivers
+        self.settled = [[0, 0] for _ in range(receivers)]
+        self.ready = [[0, 0] for _ in range(receivers)]
+        self.work_settled = [0, 0]
         self.pending = [empty_set() for _ in range(receivers)]
         self.gain = [0, 0]
         self.phase = [0, 0]
@@ -316,13 +333,22 @@ class WeightUnit:
         next_gain = [list(g) for g in self.peak_gain]
         next_phase = [list(ph) for ph in self.peak_phase]
         next_due = list(self.due)
+        next_settled = [list(f) for f in self.settled]
+        next_ready = [list(f) for f in self.ready]
+        absent = [[0, 0] for _ in range(self.receivers)]
         captured = [0] * self.receivers
         for r, (inp, _) in pins.items():
             for x, name in enumerate("ab"):
-                if inp[name + "_peak_valid"] and inp[name + "_peak_found"]:
+                absent[r][x] = inp[name + "_absent"]
+                take = inp[name + "_peak_valid"] and inp[name + "_peak_found"] and inp[name + "_peak_settled"]
+                if take:
                     next_gain[r][x] = inp[name + "_peak_gain"]
                     next_phase[r][x] = inp[name + "_peak_phase"]
                     captured[r] = 1
+                if absent[r][x]:
+                    next_settled[r][x] = 0
+                elif take:
+                    next_settled[r][x] = 1
         tracker = pins[self.owner][1]
         grant, valid = tracker["cophase_grant"], tracker["cophase_valid"]
         cos, sin = tracker["cophase_cos"], tracker["cophase_sin"]
@@ -337,6 +363,7 @@ class WeightUnit:
             if pick is not None:
                 gains = self.peak_gain[pick]
                 self.owner = pick
+                self.work_settled = list(self.settled[pick])
                 self.gain = list(gains)
                 self.phase = list(self.peak_phase[pick])
                 self.total = gains[0] + gains[1]
@@ -397,8 +424,16 @@ class WeightUnit:
             self.pending[self.owner] = {
                 "single": list(self.single), "double": list(self.double), "weight": list(self.weight),
             }
+            for x in range(2):
+                next_ready[self.owner][x] = int(self.work_settled[x] and self.settled[self.owner][x])
             self.select = 0
             self.state = W_IDLE
+
+        # a fade seen at the read point clears the ready bit in any cycle
+        for r in range(self.receivers):
+            for x in range(2):
+                if absent[r][x]:
+                    next_ready[r][x] = 0
 
         for r in range(self.receivers):
             if captured[r]:
@@ -406,6 +441,7 @@ class WeightUnit:
             elif pick == r:
                 next_due[r] = 0
         self.peak_gain, self.peak_phase, self.due = next_gain, next_phase, next_due
+        self.settled, self.ready = next_settled, next_ready
 
 
 def empty_set():
@@ -421,6 +457,8 @@ class Combiner:
         self.in_due = 0
         self.in_ontime = 0
         self.active = [0, 0]
+        self.present = [0, 0]
+        self.absent = [0, 0]
         self.pass_b = 0
         self.sample_weighted = (0, 0)
         self.weighted_a = 0
@@ -442,6 +480,8 @@ class Combiner:
     def outputs(self, inp):
         out = {
             "a_active": self.active[0], "b_active": self.active[1],
+            "a_present": self.present[0], "b_present": self.present[1],
+            "a_absent": self.absent[0], "b_absent": self.absent[1],
             "comb_start": inp["a_out_valid"],
             "comb_valid": self.out_valid,
             "comb_i": self.acc[0] >> 14, "comb_q": self.acc[1] >> 14,
@@ -450,10 +490,11 @@ class Combiner:
             "status_a_weighted": self.weighted_a, "status_b_weighted": self.weighted_b,
             "status_parity": self.parity,
             "status_weight_a": self.status_weight[0], "status_weight_b": self.status_weight[1],
+            "status_present_a": self.present[0], "status_present_b": self.present[1],
         }
         return out
 
-    def update(self, inp, tb, pending):
+    def update(self, inp, tb, pending, ready):
         # input stage
         next_sample, next_toggle, next_in_ontime = self.sample, self.toggle, self.in_ontime
         if inp["a_out_valid"]:
@@ -461,6 +502,7 @@ class Combiner:
                 "s": (inp["a_out_i"], inp["a_out_q"], inp["b_out_i"], inp["b_out_q"]),
                 "marks": [(inp["a_out_seg_sync"], inp["a_out_field_sync"], inp["a_out_parity"]),
                           (inp["b_out_seg_sync"], inp["b_out_field_sync"], inp["b_out_parity"])],
+                "present": (inp["a_out_present"], inp["b_out_present"]),
             }
             next_in_ontime = 1 - self.toggle
             next_toggle = 1 - self.toggle
@@ -474,18 +516,32 @@ class Combiner:
         next_pass_b = self.pass_b
         next_sample_weighted = self.sample_weighted
         next_parity, next_status_weight = self.parity, list(self.status_weight)
+        next_present, next_absent = self.present, self.absent
         if self.in_due:
             ref = 1 if tb["reference_b"] else 0
             seg, field, par = self.sample["marks"][ref]
             ontime = self.in_ontime
             boundary = ontime and tb["reference_valid"] and field
             combine = [tb["a_combine"], tb["b_combine"]]
+            filled = [tb["a_filled"], tb["b_filled"]]
+            marks = self.sample["present"]
+            present = [int(filled[x] and marks[x]) for x in range(2)]
             if ontime:
                 if boundary:
-                    next_active = list(combine)
+                    next_active = [int(combine[x] and present[x] and (ready[x] or self.active[x]))
+                                   for x in range(2)]
                 else:
-                    next_active = [self.active[x] & combine[x] for x in range(2)]
+                    next_active = [int(self.active[x] and combine[x] and present[x]) for x in range(2)]
+                if not any(next_active):
+                    # restart of an unweighted receiver by a branch whose lock held, the reference first
+                    restart = [int(combine[x] and present[x] and not ready[x]) for x in range(2)]
+                    if all(restart):
+                        b_first = int(tb["reference_valid"] and tb["reference_b"])
+                        restart = [1 - b_first, b_first]
+                    next_active = restart
                 next_pass_b = int(tb["reference_valid"] and tb["reference_b"])
+                next_present = present
+                next_absent = [int(filled[x] and not marks[x]) for x in range(2)]
             weight_set = pending if boundary else self.field
             if boundary:
                 next_field = pending
@@ -542,6 +598,7 @@ class Combiner:
         self.weighted_a, self.weighted_b, self.locked = next_weighted_a, next_weighted_b, next_locked
         self.parity, self.pass_b, self.sample_weighted = next_parity, next_pass_b, next_sample_weighted
         self.status_weight = next_status_weight
+        self.present, self.absent = next_present, next_absent
         self.out_valid = self.phase[5]
         self.phase = [self.in_due] + self.phase[:-1]
         self.in_due = inp["a_out_valid"]
@@ -703,10 +760,12 @@ class Receiver:
         out.update(tb_out)
         out.update(comb_out)
         out.update(pt_out)
-        self.tb.update(inp, (comb_out["a_active"], comb_out["b_active"]))
-        self.comb.update(inp, tb_out, self.weights.pending[self.port])
+        self.tb.update(inp, (comb_out["a_active"], comb_out["b_active"]),
+                       (comb_out["a_present"], comb_out["b_present"]))
+        self.comb.update(inp, tb_out, self.weights.pending[self.port], self.weights.ready[self.port])
         self.pt.update(inp, comb_out, pt_out, tb_out["tb_rd_strobe"])
-        self.weights.collect(self.port, inp, pt_out)
+        pins = dict(inp, a_absent=comb_out["a_absent"], b_absent=comb_out["b_absent"])
+        self.weights.collect(self.port, pins, pt_out)
         return out
 
 
@@ -728,7 +787,7 @@ class StandInBranch:
     about (n + delay) * period cycles after the start, on the 4-cycle input grid."""
 
     def __init__(self, delay=0, period=12.0, phase=0, gain=3000, field=4 * SEGMENT, lock_after=2,
-                 dead=False, report_lag=300, start=40):
+                 dead=False, report_lag=300, start=40, flag_delay=32, settle=1000):
         self.delay = delay
         self.period = period
         self.phase = phase
@@ -753,6 +812,27 @@ class StandInBranch:
         self.peak_out = (0, 0, 0, 0)
         self.read_log = {}
         self.port_in = None
+        # fades: outages in written symbols, the flag's delay, and the symbols of signal that a window
+        # needs before its field sync to count as settled; skip moves the transmitted symbols against
+        # the writes, as slipped labels or a delay change do
+        self.outages = []
+        self.flag_delay = flag_delay
+        self.settle = settle
+        self.skip = 0
+        self.all_settled = False
+        self.all_present = False
+        self.truth = []
+        self.peak_settled = True
+        self.read_addresses = collections.deque()
+
+    def out_at(self, symbol):
+        return any(first <= symbol < last for first, last in self.outages)
+
+    def flag_at(self, symbol):
+        return not self.out_at(symbol - self.flag_delay)
+
+    def settled_at(self, symbol):
+        return all(self.flag_at(n) for n in range(max(0, symbol - self.settle), symbol + 1, 8))
 
     def sample_time(self, k):
         symbol = k // 2 + self.delay
@@ -763,9 +843,9 @@ class StandInBranch:
         return self.from_branch[1] if self.from_branch[1] is not None else self.idle()
 
     def idle(self):
-        return {"out_valid": 0, "out_i": 0, "out_q": 0, "seg": 0, "field": 0, "parity": 0,
-                "wr": 0, "age": 0xFFF, "locked": 0, "peak_valid": 0, "peak_found": 0,
-                "peak_phase": 0, "peak_gain": 0, "tx": None, "unwritten": 0}
+        return {"out_valid": 0, "out_i": 0, "out_q": 0, "seg": 0, "field": 0, "parity": 0, "present": 0,
+                "wr": 0, "age": 0xFFF, "locked": 0, "peak_valid": 0, "peak_found": 0, "peak_settled": 1,
+                "peak_phase": 0, "peak_gain": 0, "tx": None, "unwritten": 0, "out": 0}
 
     def step(self, tb):
         """tb: the receiver's outputs for this branch in this cycle."""
@@ -777,31 +857,37 @@ class StandInBranch:
         in_i = in_q = in_seq = in_markers = 0
         if not self.dead and not self.stop_writing and self.sample_time(self.sample) == self.cycle:
             k = self.sample
-            symbol = k // 2
+            written = k // 2
+            symbol = written + self.skip
             half = k % 2
-            value = pattern(symbol, half)
+            out = self.out_at(written)
+            value = 0 if out else pattern(symbol, half)
             angle = 2 * math.pi * self.phase / 65536.0
             in_i = int(round(value * math.cos(angle)))
             in_q = int(round(value * math.sin(angle)))
             in_valid = 1
             in_ontime = 1 - half
-            seq = (symbol + self.delay + 100) & 0xFFF
+            seq = (written + self.delay + 100) & 0xFFF
             in_seq = seq
             markers = 0
             if symbol % SEGMENT == 0:
                 markers |= 8
             if symbol % self.field == 0:
                 markers |= 4
-                if half == 0:
-                    self.pending_reports.append((self.cycle + self.report_lag * 12, seq))
+                if half == 0 and not out:
+                    truth = self.settled_at(written)
+                    self.pending_reports.append((self.cycle + self.report_lag * 12, seq,
+                                                 self.all_settled or truth, truth))
             if (symbol // self.field) & 1:
                 markers |= 2
-            if self.locked:
+            if self.all_present or self.flag_at(written):
                 markers |= 1
             in_markers = markers
-            self.seq_of[seq & MASK9] = symbol
+            self.seq_of[seq & MASK9] = (symbol, int(not self.flag_at(written)))
             self.sample += 1
 
+        if port["tb_rd_strobe"]:
+            self.read_addresses.append(port["tb_rd_addr"] if port["tb_rd_load"] else self.buffer.pointer)
         out = self.buffer.step(in_valid, in_ontime, in_i, in_q, in_seq, in_markers,
                                port["tb_rd_strobe"], port["tb_rd_load"], port["tb_rd_addr"])
 
@@ -810,7 +896,8 @@ class StandInBranch:
         peak_seq = 0
         peak_valid = 0
         if self.pending_reports and self.pending_reports[0][0] == self.cycle:
-            _, peak_seq = self.pending_reports.pop(0)
+            _, peak_seq, self.peak_settled, truth = self.pending_reports.pop(0)
+            self.truth.append((self.cycle, truth))
             peak_valid = 1
             peak_set = 1
             self.found += 1
@@ -828,14 +915,16 @@ class StandInBranch:
             "seg": 0, "field": 0, "parity": 0,
             "wr": out["wr_pointer"], "age": age, "locked": self.locked,
             "peak_valid": peak_valid, "peak_found": 1, "peak_phase": self.phase, "peak_gain": self.gain,
-            "tx": None, "unwritten": int(bool(out["out_valid"]) and out["out_i"] is None),
+            "peak_settled": int(self.peak_settled), "present": 0,
+            "tx": None, "out": 0, "unwritten": int(bool(out["out_valid"]) and out["out_i"] is None),
         }
         if out["out_markers"] is not None:
             word["seg"] = (out["out_markers"] >> 3) & 1
             word["field"] = (out["out_markers"] >> 2) & 1
             word["parity"] = (out["out_markers"] >> 1) & 1
+            word["present"] = out["out_markers"] & 1
         if out["out_valid"]:
-            word["tx"] = self.seq_of.get(out["rd_pointer"], None)
+            word["tx"], word["out"] = self.seq_of.get(self.read_addresses.popleft(), (None, 0))
 
         # branch output register and the top's register
         self.from_branch = [word, self.from_branch[0]]
@@ -853,11 +942,13 @@ def receiver_inputs(a, b, enable=1, tracker=1, gain_p=4, gain_i=8, ref_gap=256, 
         inp[name + "_out_seg_sync"] = w["seg"]
         inp[name + "_out_field_sync"] = w["field"]
         inp[name + "_out_parity"] = w["parity"]
+        inp[name + "_out_present"] = w["present"]
         inp[name + "_buf_wr_addr"] = w["wr"]
         inp[name + "_peak_age"] = w["age"]
         inp[name + "_locked"] = w["locked"]
         inp[name + "_peak_valid"] = w["peak_valid"]
         inp[name + "_peak_found"] = w["peak_found"]
+        inp[name + "_peak_settled"] = w["peak_settled"]
         inp[name + "_peak_phase"] = w["peak_phase"]
         inp[name + "_peak_gain"] = w["peak_gain"]
     if err is not None:
@@ -895,6 +986,10 @@ class Scenario:
         self.grants = []
         self.starts = set()
         self.align_ages = []
+        self.fade_due = None
+        self.words = collections.deque(maxlen=8)
+        self.present_log = [[], []]
+        self.changes = []
 
     def fail(self, text):
         if len(self.failures) < 10:
@@ -929,6 +1024,18 @@ class Scenario:
                     self.unwritten_used += 1
                     self.fail("a word not written since reset is weighted (A %d, B %d)" % (ua, ub))
             self.unwritten_due = (wa["unwritten"], wb["unwritten"]) if wa["out_valid"] else None
+            # a word written while its antenna was out, past the flag's delay, never gets weight
+            if self.fade_due is not None:
+                for x in range(2):
+                    if self.fade_due[x] and comb.active[x]:
+                        self.fail("branch %s weighted on a word written with its antenna out" % "AB"[x])
+            self.fade_due = (wa["out"], wb["out"]) if wa["out_valid"] else None
+            if wa["out_valid"]:
+                self.words.append((self.cycle, wa, wb))
+                for x, w in enumerate((wa, wb)):
+                    log = self.present_log[x]
+                    if not log or log[-1][1] != w["present"]:
+                        log.append((self.cycle, w["present"]))
             if out["eq_valid"] and self.first_output is None:
                 self.first_output = self.cycle
             if err is not None:
@@ -950,6 +1057,12 @@ class Scenario:
             if out["eq_valid"]:
                 self.outputs.append((self.cycle, out, final))
             self.active_log.append((out["a_active"], out["b_active"]))
+            # an active change shows two cycles after its sample reached the combiner
+            if self.last_out is not None and (out["a_active"], out["b_active"]) != (
+                    self.last_out["a_active"], self.last_out["b_active"]):
+                sample = [(wa, wb) for c, wa, wb in self.words if c == self.cycle - 2]
+                self.changes.append((self.cycle, (out["a_active"], out["b_active"]),
+                                     sample[0] if sample else None, self.rx.tb.ref))
             self.a.step({"tb_rd_strobe": out["tb_rd_strobe"], "tb_rd_load": out["a_rd_load"],
                          "tb_rd_addr": out["a_rd_addr"], "tb_acquire": out["a_acquire"]})
             self.b.step({"tb_rd_strobe": out["tb_rd_strobe"], "tb_rd_load": out["b_rd_load"],
@@ -1067,7 +1180,8 @@ def shared_weights(break_select=False, cycles=40000, seed=5):
         start_now = unit.state == W_IDLE and any(unit.due)
         for r in range(2):
             inp = {"a_peak_valid": 0, "a_peak_found": 0, "a_peak_gain": 0, "a_peak_phase": 0,
-                   "b_peak_valid": 0, "b_peak_found": 0, "b_peak_gain": 0, "b_peak_phase": 0}
+                   "b_peak_valid": 0, "b_peak_found": 0, "b_peak_gain": 0, "b_peak_phase": 0,
+                   "a_peak_settled": 1, "b_peak_settled": 1, "a_absent": 0, "b_absent": 0}
             branches = peaks.get(cycle, {}).get(r, [])
             if not forced and start_now and unit.due[1 - r] and unit.due[r] and r == (1 - unit.owner):
                 branches, forced = [0], True
@@ -1124,6 +1238,184 @@ def shared_weights(break_select=False, cycles=40000, seed=5):
     if len(first) != 2 or first[0] > 102 or first[1] > 203:
         failures.append("peaks in the same cycle written after %s cycles" % first)
     return failures, worst, first
+
+
+FIELD = 4 * SEGMENT
+
+
+def next_field_sync(branch):
+    """Written symbol of the next field sync of a stand-in whose labels have not moved."""
+    return (branch.sample // 2 // FIELD + 1) * FIELD
+
+
+def fade_pair(inject, **kw):
+    """Two stand-ins combined and weighted alike, the fade breakages of --inject applied."""
+    a = StandInBranch(delay=0, phase=1000, gain=2000)
+    b = StandInBranch(delay=30, phase=20000, gain=2000, lock_after=3)
+    for branch in (a, b):
+        branch.all_present = inject == "present"
+        branch.all_settled = inject == "settled"
+    sc = Scenario(a, b, **kw)
+    sc.run(200000)
+    if sc.rx.comb.active != [1, 1]:
+        sc.fail("both branches not combined before the fade")
+    if inject in ("handover", "recentre"):
+        decide = sc.rx.tb.decide
+
+        def broken(st):
+            st = dict(st)
+            if inject == "handover":
+                st["present"] = [1, 1]
+            else:
+                st["moved"] = False
+            return decide(st)
+        sc.rx.tb.decide = broken
+    if inject == "restart":
+        update = sc.rx.comb.update
+        sc.rx.comb.update = lambda inp, tb, pending, ready: update(inp, tb, pending, [1, 1])
+    return sc
+
+
+def at_return(branch, last, action):
+    """Hook that runs action once, when the stand-in writes its first symbol after an outage."""
+    done = []
+
+    def hook(sc):
+        if not done and branch.sample // 2 >= last:
+            done.append(sc.cycle)
+            action()
+    return hook, done
+
+
+def truly_settled(branch, after):
+    """Cycles of the stand-in's reports after a cycle whose window had settled."""
+    return [c for c, settled in branch.truth if c > after and settled]
+
+
+def first_change(sc, x, value, after):
+    for c, act, words, ref in sc.changes:
+        if c > after and act[x] == value:
+            return c, words, ref
+    return None, None, None
+
+
+def fade_cases(inject, report):
+    """The fade rules of the receiver on stand-ins: a fade of B, of the reference and of both, and a
+    delay step of B while combined."""
+    # B out for two fields, back 600 symbols before a field sync, so that the first peak after the
+    # return is not settled and the next one is; B's gain is lower after the return
+    sc = fade_pair(inject)
+    f0 = next_field_sync(sc.b)
+    first, last = f0 + 1600, f0 + 2 * FIELD + 2728
+    sc.b.outages = [(first, last)]
+    start = sc.cycle
+    weights = []
+    sc.hooks.append(lambda s: weights.append((s.cycle, list(s.rx.weights.pending[0]["weight"])))
+                    if not weights or weights[-1][1] != s.rx.weights.pending[0]["weight"] else None)
+    hook, returned = at_return(sc.b, last, lambda: setattr(sc.b, "gain", 1000))
+    sc.hooks.append(hook)
+    sc.run((5 * FIELD + 2000) * 12)
+    drop, _, _ = first_change(sc, 1, 0, start)
+    settled = truly_settled(sc.b, returned[0] if returned else sc.cycle)
+    back, words, _ = first_change(sc, 1, 1, drop or sc.cycle)
+    if drop is None:
+        sc.fail("B never dropped")
+    else:
+        levels = [abs(((n * 7) % 15 - 7) * 700) / 8.0 for n in range(15)]
+        after = [out for c, out, _ in sc.outputs if drop + 30 < c < drop + 600]
+        off = [o for o in after if min(abs(math.hypot(o["eq_i"], o["eq_q"]) - lv) for lv in levels) > 3]
+        if off:
+            sc.fail("%d output samples off A's single-branch scale after the drop" % len(off))
+    unsettled = [c for c, ok in sc.b.truth if returned and c > returned[0] and not ok]
+    if not unsettled or not settled or unsettled[0] > settled[0]:
+        sc.fail("the case lost its unsettled peak before a settled one (%s, %s)" % (unsettled, settled[:1]))
+    elif [w for c, w in weights if start < c < settled[0]]:
+        sc.fail("weights changed before the settled peak: %s" % weights[-3:])
+    elif not [w for c, w in weights if c > settled[0] and w == [10922, 5462]]:
+        sc.fail("the settled peak's weights never came: %s" % weights[-3:])
+    if back is None:
+        sc.fail("B never weighted again")
+    elif settled and back < settled[0]:
+        sc.fail("B weighted again in cycle %d, before its settled peak in %d" % (back, settled[0]))
+    elif words is None or not words[0]["field"]:
+        sc.fail("B taken back in cycle %d, not at a field boundary" % back)
+    report("fade of B", sc, "(dropped %s, settled peak %s, back %s)" % (drop, settled[:1], back))
+
+    # A, the reference, out for two fields with its labels 4 symbols off at the return
+    sc = fade_pair(inject)
+    f0 = next_field_sync(sc.a)
+    first, last = f0 + 1600, f0 + 2 * FIELD + 2728
+    sc.a.outages = [(first, last)]
+    start = sc.cycle
+    loads_b = len(sc.loads[1])
+    hook, returned = at_return(sc.a, last, lambda: setattr(sc.a, "skip", 4))
+    sc.hooks.append(hook)
+    refs = []
+    sc.hooks.append(lambda s: refs.append((s.cycle, s.rx.tb.ref)) if not refs or refs[-1][1] != s.rx.tb.ref
+                    else None)
+    sc.run((6 * FIELD + 2000) * 12)
+    drop, _, _ = first_change(sc, 0, 0, start)
+    handed = [c for c, ref in refs if c > (drop or sc.cycle) and ref == REF_B]
+    if drop is None or not handed or handed[0] > drop + 60:
+        sc.fail("B not the reference within 60 cycles of A's drop (%s, %s)" % (drop, refs[-3:]))
+    if len(sc.loads[1]) != loads_b:
+        sc.fail("B's read pointer loaded during A's fade")
+    settled = truly_settled(sc.a, returned[0] if returned else sc.cycle)
+    back, _, _ = first_change(sc, 0, 1, drop or sc.cycle)
+    if not [c for c in sc.loads[0] if returned and c > returned[0]]:
+        sc.fail("A not re-centred after its return")
+    if back is None or not settled or back < settled[0]:
+        sc.fail("A back in cycle %s, its settled peak in %s" % (back, settled[:1]))
+    elif not [c for c, ref in refs if back < c < back + 60 and ref == REF_A]:
+        sc.fail("the reference not handed back to A within 60 cycles of cycle %d" % back)
+    sc.check_alignment()
+    report("fade of the reference", sc, "(handed over %s, back %s)" % (handed[:1], back))
+
+    # both antennas out, A back first
+    sc = fade_pair(inject)
+    f0 = next_field_sync(sc.a)
+    sc.a.outages = [(f0 + 1600, f0 + 2 * FIELD + 2728)]
+    sc.b.outages = [(f0 + 2000, f0 + 3 * FIELD + 1400)]
+    start = sc.cycle
+    sc.run((6 * FIELD + 2000) * 12)
+    b_drop, _, _ = first_change(sc, 1, 0, start)
+    a_rise = [c for c, p in sc.present_log[0] if c > (b_drop or sc.cycle) and p]
+    a_back, _, ref = first_change(sc, 0, 1, b_drop or sc.cycle)
+    if b_drop is None or a_back is None or not a_rise:
+        sc.fail("no restart seen (B dropped %s, A's flag %s, A back %s)" % (b_drop, a_rise[:1], a_back))
+    else:
+        marked = [c for c, out, _ in sc.outputs if b_drop + 20 < c < a_back and out["eq_seg_sync"]]
+        if marked or [a for c, a, _, _ in sc.changes if b_drop < c < a_back]:
+            sc.fail("a branch weighted or a marker while both antennas were out")
+        if not 2 <= a_back - a_rise[0] <= 16:
+            sc.fail("A weighted %d cycles after its flag came back" % (a_back - a_rise[0]))
+        if sc.rx.tb.ref != REF_A:
+            sc.fail("A is not the reference at the end")
+    settled = truly_settled(sc.b, a_back or sc.cycle)
+    b_back, words, _ = first_change(sc, 1, 1, a_back or sc.cycle)
+    if b_back is None or not settled or b_back < settled[0] or words is None or not words[0]["field"]:
+        sc.fail("B back in cycle %s, its settled peak in %s" % (b_back, settled[:1]))
+    report("fade of both", sc, "(A back %s after its flag, B back %s)"
+           % (a_back - a_rise[0] if a_back and a_rise else None, b_back))
+
+    # B's antenna delay grows by 3 symbols while combined
+    sc = fade_pair(inject)
+    start = sc.cycle
+    sc.b.skip -= 3
+    reports = len(sc.b.truth)
+    sc.run(2 * FIELD * 12)
+    report_cycle = sc.b.truth[reports][0] if len(sc.b.truth) > reports else None
+    drop, _, _ = first_change(sc, 1, 0, start)
+    if drop is None or report_cycle is None or not report_cycle < drop < report_cycle + 60:
+        sc.fail("B dropped in cycle %s, its next peak in %s" % (drop, report_cycle))
+    else:
+        if not [c for c in sc.loads[1] if c > report_cycle]:
+            sc.fail("B not aligned again after the drop")
+        sc.misaligned = 0
+        sc.both_samples = 0
+        sc.run(FIELD * 12)
+        sc.check_alignment()
+    report("delay step of B", sc, "(peak %s, dropped %s)" % (report_cycle, drop))
 
 
 def selftest(inject=None):
@@ -1291,6 +1583,8 @@ def selftest(inject=None):
         sc.fail("ages at the aligning decision %s, not A's between 1024 and 2047" % ages)
     report("widest gap d=504", sc, "(ages %s, %d combined samples)" % (ages, sc.both_samples))
 
+    fade_cases(inject, report)
+
     # one weight unit for two receivers: peaks at once, during runs and in a run's start cycle
     failures, worst, first = shared_weights(inject == "share")
     print("%-28s %s (peaks in one cycle written after %s cycles, longest %d)"
@@ -1307,7 +1601,8 @@ def selftest(inject=None):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--selftest", action="store_true", help="run the self-test")
-    parser.add_argument("--inject", help="break one check on purpose: align, edge, rate, bound, unwritten, grant, fresh, share")
+    parser.add_argument("--inject", help="break one check on purpose: align, edge, rate, bound, unwritten, grant, fresh, share, "
+                        "present, settled, handover, restart, recentre")
     args = parser.parse_args()
     if args.selftest:
         return selftest(args.inject)
