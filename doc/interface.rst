@@ -146,6 +146,14 @@ The pilot lies near 0 Hz. The nominal level is 40 input units per 8-VSB level un
 specified for 28 to 48 units per level unit. A sample that arrives while the core domain is in reset, or within 4 cycles after the
 core reset is released, is dropped.
 
+Each branch tells a faded antenna from a present one by the absolute level of its stream (timing loop
+chapter, Fades). The down-converter's gain must therefore not follow a fade. While an antenna is out,
+its stream must carry noise of at most 20 input units rms in each of I and Q (a mean ``|I| + |Q|`` under
+32 units), 19 dB under the data at the nominal level. A gain control ahead of the block may raise its
+gain in a fade by no more than 6 dB where the noise lies 28 dB under the signal at 48 units per level
+unit. A down-converter whose gain control brings noise up to the nominal level keeps every branch
+present through a fade, and the branches then ride it out as release 1.3 did.
+
 Equalizer streams
 ~~~~~~~~~~~~~~~~~
 
@@ -385,7 +393,8 @@ Branch registers (targets 1 to 4)
      - ``TIMING_RATE_HI``
      - RW
      - 0x00AA
-     - [7:0] its bits 23:16. Writing this register loads the nominal step into the loop
+     - [7:0] its bits 23:16. Writing this register loads the nominal step into the loop and sets the
+       integrator's bounds 4,096 (366 ppm) either side of it
    * - 0x007
      - ``TIMING_GAIN``
      - RW
@@ -444,6 +453,13 @@ Branch registers (targets 1 to 4)
      - RO
      - 0xAAAA
      - bits 23:8 of the timing loop's present step
+   * - 0x013
+     - ``FADE_STATUS``
+     - RO
+     - 0x0009
+     - [0] signal present, [1] faded since the last alignment, [2] timing detector waiting for the next
+       alignment, [3] loops settled, so that the next window's result will count as settled (timing
+       loop chapter, Fades)
    * - 0x400 to 0x7FF
      - ``CORR_WINDOW``
      - RO
@@ -453,7 +469,7 @@ Branch registers (targets 1 to 4)
 Where a configuration write meets the datapath, the write takes effect in the cycle after the branch
 takes it. A gain or control bit is used from the next loop update on, with the loop's tracking
 offsets where its gear has switched. ``FIELD_SEGMENTS`` is taken at the next field boundary. A start frequency or nominal step replaces the loop's integrator in one cycle, so the
-loop continues from the new value.
+loop continues from the new value. Address 0x012 stays unused and reads 0.
 
 A readback of ``CORR_WINDOW`` meets the correlator's own use of the same SRAM. The correlator's writes and
 its peak read-back always go first. A readback waits for a free SRAM cycle and then returns the SRAM's
@@ -507,7 +523,7 @@ registered inside the partition next to its pin.
      - out
      - 1, 15, 15
      - T/2 sample read from the delay buffer, a fixed number of cycles after its strobe (given in the plan), the same in every branch
-   * - ``out_seg_sync``, ``out_field_sync``, ``out_parity``, ``out_locked``
+   * - ``out_seg_sync``, ``out_field_sync``, ``out_parity``, ``out_present``
      - out
      - 1 each
      - the symbol's markers, high with both samples of the marked symbol
@@ -525,6 +541,11 @@ registered inside the partition next to its pin.
      - out
      - 1, 9, 16, 16
      - the last window's result, held until the next ``peak_valid``
+   * - ``peak_settled``
+     - out
+     - 1
+     - the last window opened after the branch's loops had run on signal for 16 segments since its last
+       fade, and nothing cleared that before the result; held with the result, 1 after reset
    * - ``peak_age``
      - out
      - 12
@@ -537,7 +558,9 @@ registered inside the partition next to its pin.
 
 The markers in a delay-buffer word are: segment sync (the symbol is the first of the 4 segment-sync
 symbols, at the branch's own segment counter), field sync (the symbol is the first of a field-sync segment),
-field parity (parity of the field that the symbol belongs to) and locked. One down-converter input unit
+field parity (parity of the field that the symbol belongs to) and signal present (the branch's
+presence flag as the symbol was written). Up to release 1.3 the last marker was ``out_locked``, the
+lock, which the top did not use. One down-converter input unit
 is 16 units of ``out_i`` and ``out_q``, a factor of 2 in the rotator and 8 in the interpolator, whose
 response is otherwise 1 at DC.
 

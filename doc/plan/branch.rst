@@ -30,7 +30,8 @@ Data flow
    * - ``u_timing``
      - ``timing_loop``
      - rotated samples, alignments from the correlator
-     - T/2 samples with ``sym_seq``, ``sym_pos``, ``seg_pos`` and ``tracking``
+     - T/2 samples with ``sym_seq``, ``sym_pos``, ``seg_pos`` and ``tracking``, the presence flag for
+       both loops, the settling state for the correlator
    * - ``u_corr``
      - ``fs_correlator``
      - on-time samples and their ``sym_seq``
@@ -58,8 +59,8 @@ markers are high only together with ``out_valid``. ``scan_out`` is driven low in
 are stitched in the layout.
 
 The window result passes one more register than the correlator's other outputs. The correlator's
-``peak_valid`` is delayed by one cycle, and ``peak_found``, ``peak_lag``, ``peak_phase`` and
-``peak_gain`` are captured with it, so all of them and ``peak_age`` change at the pins in the same cycle
+``peak_valid`` is delayed by one cycle, and ``peak_found``, ``peak_lag``, ``peak_phase``,
+``peak_gain`` and ``peak_settled`` are captured with it, so all of them and ``peak_age`` change at the pins in the same cycle
 as ``peak_valid``.
 
 Delay buffer
@@ -82,7 +83,7 @@ A 512x64 SRAM holds 512 symbols, one word per symbol at address ``sym_seq[8:0]``
    * - 61
      - field parity
    * - 60
-     - branch locked
+     - signal present
    * - 59:45
      - on-time I
    * - 44:30
@@ -94,9 +95,16 @@ A 512x64 SRAM holds 512 symbols, one word per symbol at address ``sym_seq[8:0]``
 
 The markers are taken with the on-time sample. Segment sync is set when ``sym_pos`` is 0, and field sync
 when ``sym_pos`` and ``seg_pos`` are both 0 and the timing loop is tracking. Field parity is the
-``parity`` of the correlator's last ``parity_valid`` (0 after reset), and locked is the correlator's
-``locked``. Note that the parity of a field is decided during its field-sync segment, so the first
-symbols of a field still carry the parity of the field before.
+``parity`` of the correlator's last ``parity_valid`` (0 after reset), and signal present is the timing
+loop's ``signal_present`` (timing loop chapter, Fades). Note that the parity of a field is decided
+during its field-sync segment, so the first symbols of a field still carry the parity of the field
+before.
+
+Up to release 1.3 bit 60 held the correlator's ``locked``, which the top never used. From revision 2.0
+on it holds the presence flag, so that the flag reaches the top's read point with the symbol that it
+was measured on, 256 to 508 symbols after the write, where the top needs it to weight the sample. A
+separate port would run that far ahead of the samples. The flag lags the antenna by 21 to 43 symbols
+(one or two blocks of 64 inputs), so the samples of a fade's first symbols still carry a high flag.
 
 Writing
 ~~~~~~~
@@ -217,6 +225,8 @@ those chosen in the loop and correlator chapters.
      - the correlator's ``field_count``
    * - ``PILOT_FREQ_NOW``, ``TIMING_RATE_NOW``
      - bits 23:8 of ``freq_now`` and ``rate_now``
+   * - ``FADE_STATUS`` [0], [1], [2], [3]
+     - the timing loop's ``signal_present``, ``faded``, ``waiting`` and ``settled``, as they are
 
 A ``CORR_WINDOW`` read raises ``rd_req`` for one cycle with ``rd_addr`` = ``rb_addr[9:0]``, which holds
 until the answer because the bus holds its address. The correlator answers within 17 cycles, and the

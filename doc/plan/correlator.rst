@@ -140,12 +140,22 @@ before the timing loop tracks. The window's result is
    * - ``peak_seq``
      - ``sym_seq`` of lag ``lp``'s symbol minus T + 3, modulo 4096: the sequence number of the first symbol
        of that field-sync segment
+   * - ``peak_settled``
+     - 1 when the window opened with the timing loop's ``settled`` high and it stayed high until the
+       result
 
 A peak at lag 0 or 511 has a neighbour outside the window and counts as not found. Every window reports
 once, found or not. ``align_valid`` pulses together with a found result, with ``align_seq`` equal to
 ``peak_seq``. A found result moves the position counter back by ``lp - 256``, so the next window is centred
 on the peak one field later. A result that is not found keeps the prediction. ``field_count`` counts found
 results and wraps at 2^16.
+
+``peak_settled`` qualifies a result for the top's weight unit, which takes a branch back after a fade
+only on a settled peak (timing loop chapter, Fades). A register takes ``settled`` on the symbol that
+opens the window and is cleared in any later cycle in which ``settled`` is low, and the result carries
+it. The register is 1 after reset and is not touched by ``acquire``, so a branch that never faded
+reports every result as settled, as release 1.3 would. A fade that begins inside a window marks its
+result as not settled, because the flag's fall clears the count.
 
 Lock
 ----

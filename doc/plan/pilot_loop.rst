@@ -405,9 +405,13 @@ Phase detector and loop filter
 ------------------------------
 
 The detector counts ``rot_valid`` from reset in windows of four samples and sums their ``rot_q``
-(14 bits, no overflow). With the loop closed, the sum of every complete window goes to ``pi_filter`` in
-the cycle after its last sample. With ``loop_closed`` low no sum goes to the filter, so the NCO holds
-its frequency, which is the start frequency if one was loaded while the loop was open.
+(14 bits, no overflow). With the loop closed and the timing loop's presence flag ``signal_present``
+high, the sum of every complete window goes to ``pi_filter`` in the cycle after its last sample. With
+``loop_closed`` low no sum goes to the filter, so the NCO holds its frequency, which is the start
+frequency if one was loaded while the loop was open. With the flag low no sum goes either, so the
+integrator holds through a fade and the NCO keeps its last frequency (timing loop chapter, Fades). The
+flag is taken as it stands in the cycle of the window's last ``rot_valid``, before that sample's own
+block ends, and the windows of four fall exactly into the flag's blocks of 64.
 
 ``pi_filter`` has parameters ``ERR_W`` and ``OUT_W`` (at least ``ERR_W``). For an error e and a gain
 shift g it forms the step
@@ -657,6 +661,9 @@ until the correlator has missed three field syncs and drops the lock.
      - counting starts with the next error
    * - lock lost (three windows without a peak), acquisition start, dead antenna
      - held while the lock is low, then 2,048 errors on the acquisition gains after the next lock
+   * - presence flag low (a fade, or a dead antenna)
+     - unchanged, since no error reaches the filter. A fade that drops the lock holds the gear as
+       above
    * - start frequency load (``PILOT_FREQ_HI`` written, also with the value it holds)
      - count cleared in the load's cycle, then 2,048 errors on the acquisition gains if still locked
    * - loop opened and closed again (``BR_CTRL[0]``)
@@ -674,10 +681,19 @@ until the correlator has missed three field syncs and drops the lock.
    * - programmed shifts of 15
      - the tracking shifts saturate at 15
 
-While an antenna is dead the loop sees noise alone and its integrator wanders, as it did in release
-1.1, because the gear holds the acquisition gains there. How far it wanders depends on the noise and
-the time. In the fade runs it reached 12 to 15 kHz after one field of noise and 41 to 44 kHz after
-three, and came back within 31 segments of the signal's return (run fade-1). The gear adds an 11-bit count, one flop and the gain selection ahead of the filter's
+Up to release 1.3 the integrator wandered on noise while an antenna was dead or out. In the fade runs
+it reached 12 to 15 kHz after one field of noise and 41 to 44 kHz after three, well outside the 20 kHz
+of the pull-in range, and came back within 31 segments of the signal's return (run fade-1). From
+revision 2.0 on the presence flag keeps the errors of noise out of the filter, so the integrator holds
+the pilot's frequency through a fade and only the phase pulls in after it. In the prototype the
+integrators stayed within about 200 Hz of their mean before the fade and were back in their bands
+within 1 to 7 segments (run fade-2). The return's arbitrary phase is pulled in on the acquisition gains
+within 3,000 symbols at any level, and on the tracking gains, where a fade that keeps the lock leaves
+it, the phase transient decays with a time constant of about 800 symbols at 28 units (1 / (zeta wn) at
+6.6 kHz and 0.33). The timing loop's settling count (timing loop chapter, Fades) waits 16 segments,
+17 such time constants, before a window's peak counts as settled.
+
+The gear adds an 11-bit count, one flop and the gain selection ahead of the filter's
 shifters. The selection settles from registers long before an error arrives, so the loop's update
 latency stays at 3 cycles from the window's last rotated sample. The field runs give the measured
 figures (Verification, Field runs), and ECO 1 lays the gear out with the timing loop's (Physical

@@ -7,7 +7,9 @@ carry out of it places one output sample between the two previous inputs. A cubi
 (four-tap Lagrange) computes that sample on I and Q. A symbol counter labels every output with its symbol
 number and its position in the segment and field, and the segment-sync error detector measures the
 timing error on the two sign changes of every segment sync. A PI filter turns each error into a new NCO
-step. The model ``model/timing.py`` follows this chapter bit for bit and cycle for cycle.
+step. A presence flag on the rotated input stops the detector while the antenna is out, so that the
+loop coasts through a fade on its integrator (Fades). The model ``model/timing.py`` follows this
+chapter bit for bit and cycle for cycle.
 
 Cycles are counted from c0, the cycle in which ``rot_valid`` carries the input sample that completes an
 output (the newest of its four taps). "Visible in cycle c" means held in a register during cycle c.
@@ -37,7 +39,8 @@ Ports
    * - ``rate_load``, ``rate_nominal``
      - in
      - 1, 24
-     - nominal step (``TIMING_RATE``), loaded into the integrator and the step when ``rate_load`` is 1
+     - nominal step (``TIMING_RATE``), loaded into the integrator and the step when ``rate_load`` is 1,
+       and into the integrator's bounds with ``rate_load`` alone
    * - ``field_segments``
      - in
      - 10
@@ -67,6 +70,18 @@ Ports
      - out
      - 24
      - the present NCO step
+   * - ``signal_present``
+     - out
+     - 1
+     - the last block of 64 rotated inputs carried a signal (Fades), 1 after reset
+   * - ``faded``, ``waiting``
+     - out
+     - 1, 1
+     - the flag fell since the last alignment, and the detector waits for the next alignment
+   * - ``settled``
+     - out
+     - 1
+     - the loops have run on signal for 16 segments since the last fade, 1 after reset
 
 Timing NCO
 ----------
@@ -397,7 +412,8 @@ that a late sample gives a positive error:
 The error is signed 16 bits. The bias is signed 16 bits, resets to 0 and changes only after the second
 sample. The error is registered in c0 + 6 and is the filter's ``err_valid`` in c0 + 7. The detector runs
 only while the counter is aligned and ``loop_closed`` is 1. Whether a sample is a detector sample is
-decided when it is issued, in c0, and an error started then always reaches the filter.
+decided when it is issued, in c0, and an error started then always reaches the filter. From
+revision 2.0 on it also needs the presence flag high and no wait after a fade (Fades).
 
 Loop filter and step
 --------------------
@@ -410,8 +426,19 @@ sums saturate to 25 bits. The filter's output is visible two cycles after ``err_
 The loop is active while the counter is aligned and ``loop_closed`` is 1. In every cycle in which it is
 not active, or in which ``rate_load`` is 1, the integrator and the step are loaded with
 ``rate_nominal``. Otherwise the step register takes the filter's output, with negative values limited to
-0, in the cycle after the output becomes visible. The step resets to 0xAAAAAB, the reset value of
-``TIMING_RATE``, and ``rate_now`` is the step register.
+0, in the cycle after the output becomes visible. While the loop coasts (the flag low, or the detector
+waiting after a fade) and no output is due, the step register takes the integrator instead, so the step
+carries no proportional term of an error taken before the fade was seen. The step resets to 0xAAAAAB,
+the reset value of ``TIMING_RATE``, and ``rate_now`` is the step register.
+
+An integrator update is limited to the range from ``rate_low`` to ``rate_high``, 4,096 units (366 ppm)
+either side of the nominal step. Both bounds are registers, loaded with ``rate_nominal`` - 4,096 and
+``rate_nominal`` + 4,096 at reset and in the cycle of ``rate_load``, which a write of
+``TIMING_RATE_HI`` raises. The comparison therefore reads two registers and no adder, and a lone
+``TIMING_RATE_LO`` write moves neither the step nor the window until ``TIMING_RATE_HI`` is written. A
+load of the integrator is not limited: an open loop loads the present ``rate_nominal``, and the next
+update brings the integrator into the window. The proportional output is not bounded, since it holds
+for one segment at most.
 
 Latency
 -------
@@ -586,6 +613,10 @@ alignment and two fields before the lock, so no output sees it.
    * - acquisition start (``BR_CTRL[2]``, or ``tb_acquire`` from the top's time base)
      - held from the start until the first found window aligns the labels, then 32 errors on the
        acquisition gains
+   * - presence flag low (Fades)
+     - unchanged, since no error reaches the filter
+   * - detector waiting after a fade
+     - held until the alignment that ends the wait, then 32 errors on the acquisition gains
    * - lock found again, or a found window that moves nothing
      - gear unchanged
    * - loop opened and closed again (``BR_CTRL[1]``)
@@ -608,13 +639,8 @@ alignment and two fields before the lock, so no output sees it.
    * - programmed gains near the top (``gain_p`` 15, ``gain_i`` 13 to 15)
      - the tracking gains saturate at 15
 
-An antenna that fades while its branch is aligned is not handled well. The loop keeps taking the
-detector's errors, which are then noise, and the proportional path walks the sampling phase by a few
-whole symbols in a field even though the integrator stays within 100 ppm. Back on signal the labels no
-longer fit the stream. After a one-field fade the correlator realigns them, but the time base keeps the
-branch's read offset because the branch is still requested. After three fields the loop, held on its
-acquisition gains, walks on data to beyond 2,000 ppm, and only a step load, a re-close or a reset
-brings it back (run fade-1). A candidate fix is measured in run fade-2.
+The wait after a fade (Fades) holds the acquisition gains as a pull-in start does, so the loop pulls in
+on them from the alignment that ends the wait. A fade without a wait leaves the gear as it was.
 
 The gear adds a 5-bit count, one flop and the gain selection ahead of the filter's shifters. The
 selection is settled from registers long before an error arrives, so neither latency changes: the step
@@ -716,6 +742,224 @@ The error then stays within 0.25 symbol in every segment. Its rms of about 0.06 
 jitter at these levels, which the detector's noise from the data around the sync sets. The pull-in is
 quicker than the natural period (about 14 segments) suggests, because the proportional path alone takes
 up 0.40 to 0.44 of the error each segment at these levels.
+
+Fades
+-----
+
+While an antenna is out, its branch sees noise. In release 1.3 both loops kept running on it. The
+timing loop's proportional path walked the labels by whole symbols in a field, the pilot integrator
+reached 41 kHz in three fields, and a branch that had lost its lock walked on data past 2,000 ppm and
+never found a field sync again (run fade-1). From revision 2.0 on, the branch measures whether its
+rotated input carries a signal, both loops coast while it does not, and the detector waits for the
+correlator after a fade that may have moved the labels. The prototype of run fade-2 measured the
+flag, the coasting and the wait on a copy of the RTL.
+
+Signal presence
+~~~~~~~~~~~~~~~
+
+The timing loop sums ``|I| + |Q|`` of the rotated inputs over blocks of 64 inputs, counted from reset, and
+compares the sum with 4,096, a mean of 64 a sample (32 units of the down-converter input). A negative
+value is taken as its ones' complement, one unit low, so the sum needs no carry-in. The sum is 12 bits
+with a sticky flag for 4,096 and above. At the end of each block ``signal_present`` takes the
+comparison, so a fade is seen 64 to 128 inputs (21 to 43 symbols) after it begins, and a return as
+quickly. The flag is 1 after reset, so the first errors are taken as in release 1.3 unless the first
+block already shows no signal.
+
+.. list-table:: Mean of ``|I| + |Q|`` a rotated sample, and the lowest or highest block of 64
+   :header-rows: 1
+
+   * - input
+     - level (input units per level unit), antenna gain
+     - mean
+     - block
+   * - signal, 28 dB above the noise
+     - 28, 0.7
+     - 299
+     - 181 lowest
+   * - signal
+     - 28, 1.0
+     - 427
+     - 261 lowest
+   * - signal
+     - 48, 1.0
+     - 732
+     - 446 lowest
+   * - noise alone, as it arrives 28 dB under the signal
+     - 28
+     - 11.5
+     - 14.6 highest
+   * - noise alone
+     - 48
+     - 19.7
+     - 25.2 highest
+   * - noise alone, 20 dB under the signal
+     - 48
+     - 49.6
+     - 60.2 highest
+
+The figures come from the case generator's antenna model, 18,000 symbols of 8-level data and noise a
+row (``python3 model/timing.py --presence``). The weakest signal's lowest block lies 9 dB above the
+threshold, and noise alone at the highest level lies 8 dB under it at 28 dB and 0.5 dB under it at
+20 dB. A fade is seen once the signal drops by 13 dB at the weakest level (28 units, antenna gain
+0.7) and by 21 dB at the highest. A shallower fade keeps the flag high, and the loops run on what is
+left of the signal as they did in release 1.3.
+
+The flag measures the absolute level, so it needs a down-converter whose gain does not follow the
+fade. The noise that arrives while an antenna is out must stay under a mean ``|I| + |Q|`` of 32 input
+units, about 20 units rms in each of I and Q, which is 19 dB under the data at the nominal level. A
+gain control ahead of the branch may therefore raise its gain in a fade by no more than the margin of
+its noise under that figure, 6 dB for noise 28 dB under the signal at 48 units (8 dB less 2 dB kept
+for the highest block). A down-converter whose gain control brings noise up to the nominal level
+defeats the flag, and the branch then behaves as in release 1.3, with the integrator's bounds as its
+only guard. The interface page states the requirement for the down-converter.
+
+Coasting
+~~~~~~~~
+
+While the flag is low neither loop takes an error. The detector starts no sample, the pilot loop's
+detector passes no sum to its filter (pilot loop chapter, Phase detector and loop filter), and both
+integrators hold. The timing step is the integrator, so the sampling phase moves against the stream
+only by the difference between the integrator and the stream's rate. The pilot NCO keeps turning at its
+last frequency, and its phase at the return is arbitrary.
+
+The tracking integrator stood within 7.1 ppm of the stream's rate when the antennas went in the fade
+runs (fade-2). We take 10 ppm for the design, which moves the labels by 2.6 symbols a field
+(313 segments, 260,416 symbols) while the loop coasts. Errors taken on noise before the flag falls,
+at most one pair in 64 inputs, move the integrator by well under 1 ppm on the tracking gains.
+
+Integrator bounds
+~~~~~~~~~~~~~~~~~
+
+The integrator stays within 4,096 units (366 ppm) of the nominal step, 1.8 times the specified range
+of 200 ppm. Against a stream 200 ppm the other way, a loop at its bound gains 566 ppm, 147 symbols a
+field, which is inside the correlator's window of 255 symbols either side. A branch whose loop walked
+on data to the bound is therefore still found at the next window, realigned and pulled in. Without the
+bounds the loop walked past 2,000 ppm in fade-1 and was never found again.
+
+The bounds are loaded with the nominal step (Loop filter and step). Formed from the live
+``TIMING_RATE`` register they put two 25-bit adders ahead of the comparison on the integrator's update
+path, which was the timing loop's latest path in the prototype's trial synthesis with 0.02 to 0.04 ns
+to spare. As registers they leave a comparison with a register on that path.
+
+Wait after a fade
+~~~~~~~~~~~~~~~~~
+
+``faded`` is set by the flag's fall and cleared by the next alignment. While it is set, the detector
+also stops (``waiting``) if, since the last alignment, either of the following came:
+
+- a window without a peak or an acquisition start (``pull_in_wait`` of the gear, Gear shifting);
+- 1,024 blocks of 64 inputs in a row with the flag low (a fade of 2.0 ms, 21,845 symbols).
+
+Coasting for a field or more moves the labels by a few symbols at 10 ppm. Back on signal the detector
+would then see data instead of the segment sync, and the loop would walk, on the acquisition gains
+after a missed window, to its bound. The first condition covers a branch that lost its lock in the
+fade, since the lock falls only on the third missed window, and a fade over one or two field syncs that
+keeps the lock. The second covers a fade between two windows, which misses none. A fade shorter than
+1,024 blocks moves the labels by at most 0.22 symbol at 10 ppm, which the detector takes up, so the
+loop runs again from the return unless the fade covered a window.
+
+While the detector waits, the step coasts on the integrator as during the fade, and the gear holds the
+acquisition gains. The wait ends with the next found window, whose alignment puts the labels back on
+the stream, exactly as the first alignment after reset does, and the loop pulls in from there. The
+correlator finds that window because the labels moved by the coasting drift alone. Before the first
+alignment the detector does not run anyway, so a branch whose stream starts with noise acquires as in
+release 1.3. A branch that loses its lock while its signal is present does not wait.
+
+Settling
+~~~~~~~~
+
+A branch that comes back must not be combined on a peak found before its loops settled. The peak's
+magnitude ignores the carrier phase, so a window that opens right after the return still finds the
+field sync while the pilot loop is far from its phase. ``settled`` tells the correlator, which gives
+each window result a qualifier ``peak_settled`` (correlator chapter, Windows).
+
+A 5-bit count, 16 after reset, counts segments (on-time outputs labelled with position 0) up to 16.
+It is cleared in every cycle in which the counter is aligned and either the flag is low or the
+detector waits, and ``settled`` is 1 while it holds 16. The count thus runs from the return, or from
+the alignment that ends a wait, and a branch without a fade keeps it full. Sixteen segments cover
+both loops' pull-in after a fade with margin:
+
+- the timing loop pulls in within 8 segments from a quarter symbol on the acquisition gains (Rate
+  range and pull-in), and a wait puts it on them. After a fade without a wait its start error is at
+  most 0.22 symbol and the rate is already held, so the tracking gains, whose transient falls to 20%
+  in 16 segments at the lowest level, bring it under 0.05 symbol;
+- the pilot loop keeps its integrator, so only the phase pulls in, within 3,000 symbols (4 segments)
+  from any phase at the worst level (pilot loop chapter, Loop design and reset gains);
+- after the fades of run fade-2 the timing loop was back within 2 to 14 segments and the pilot loop
+  within 1 to 7.
+
+Sixteen segments are also the gear's acquisition span of 32 errors. A window opens 256 symbols before
+its predicted field sync, so a branch that returns within about 16.3 segments of a field sync gives
+that window's result with ``peak_settled`` low, and the next window's high.
+
+Peak lag and labels after a fade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The correlator measures the lag against its prediction, which counts on-time samples from the last
+found window, so the first window after a wait finds the field sync at 256 plus the coasting drift
+since that window's reference, and its alignment puts the labels right. The table gives the figures
+for antenna B faded from field position 2.5 in a locked branch, with the drift at 10 ppm (2.6 symbols
+a field).
+
+.. list-table:: The branch after a fade
+   :header-rows: 1
+
+   * - fade
+     - windows missed, lock
+     - detector
+     - first found window, lag
+     - labels, settled
+   * - under 2.0 ms, between two windows
+     - none, held
+     - runs from the return
+     - the next, 256
+     - off by at most 0.22 symbol until the loop has pulled in; settled 16 segments after the
+       return
+   * - one field (2.5 to 3.5)
+     - window 3, held
+     - waits from window 3 to window 4
+     - 4, 256 +- 4 (1.5 fields of drift)
+     - off by the drift until window 4 aligns them; settled at window 5
+   * - two fields, the lock held (2.5 to 4.5)
+     - windows 3 and 4, held
+     - waits to window 5
+     - 5, 256 +- 7 (2.5 fields)
+     - off until window 5; settled at window 6
+   * - two fields, the lock falling (from inside window 3 to inside window 5)
+     - windows 3 to 5, falls at 5
+     - waits to window 7
+     - 7, 256 +- 3 (1 field, from the search on field sync 6)
+     - off until window 7; locked and settled at window 8
+   * - three fields (2.5 to 5.5)
+     - windows 3 to 5, falls at 5
+     - waits to window 7
+     - 7, 256 +- 3 (1 field, from the search on field sync 6)
+     - off by up to 12 symbols (4.5 fields) until window 7; locked and settled at window 8
+
+After the lock falls, the correlator searches again and predicts the next field sync from the first
+one it finds after the return, so only the drift of the field between that search and the next window
+shows in the lag. While the lock holds, the prediction still counts from window 2, and the drift of
+the whole time since the fade began shows. Every lag in the table lies well inside the window, and the
+alignment of that window ends the wait. The peak of that window is found while the timing loop coasts,
+so its gain can be up to about a third low and its phase a few degrees off, and ``peak_settled`` is low
+on it.
+
+The field runs of release 1.3 expect lag 256 on that window (field sync 4 after the short fade, 7 after
+the long one). From revision 2.0 on it is 256 plus the coasting drift, which depends on where the
+integrator stood when the antenna went. The expectation follows this section: the reference model
+gives the exact lag for the locked bench's cases, and for the field runs the lag of the first window
+after a wait is 256 +- 4, +- 7 or +- 3 by the rows above, with gain and phase taken as coasting.
+
+Status and cost
+~~~~~~~~~~~~~~~
+
+``signal_present``, ``faded``, ``waiting`` and ``settled`` are read in ``FADE_STATUS`` (interface page).
+The flag rides with every symbol in the delay buffer word, where the lock was stored, so the top sees it
+at the read point with its samples (branch chapter, Delay buffer).
+
+The measurement, the wait, the count and the bounds add about 80 flops. None of them lies on the loop's
+path from the completing input to the step, so the step still follows that input by 10 cycles (limit
+15), and the detector's added conditions are settled from registers when a sample is issued.
 
 Verification
 ------------
