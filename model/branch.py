@@ -10,7 +10,7 @@ PORT_READ_LATENCY = READ_LATENCY + 2
 MARKER_SEGMENT = 8
 MARKER_FIELD = 4
 MARKER_PARITY = 2
-MARKER_LOCKED = 1
+MARKER_PRESENT = 1
 
 
 def pack_word(markers, ontime_i, ontime_q, midway_i, midway_q):
@@ -160,7 +160,7 @@ class PeakAge:
         return out
 
 
-def marker_bits(sym_pos, seg_pos, tracking, parity, locked):
+def marker_bits(sym_pos, seg_pos, tracking, parity, present):
     """Marker nibble written with a symbol, from the timing loop's counters at its on-time sample."""
     markers = 0
     if sym_pos == 0:
@@ -169,8 +169,8 @@ def marker_bits(sym_pos, seg_pos, tracking, parity, locked):
             markers |= MARKER_FIELD
     if parity:
         markers |= MARKER_PARITY
-    if locked:
-        markers |= MARKER_LOCKED
+    if present:
+        markers |= MARKER_PRESENT
     return markers
 
 

@@ -621,7 +621,7 @@ def write_model(name, outdir):
     for k, b in enumerate(model.branches):
         arrivals = [int(figures[ARRIVAL_BASE + 32 * k + f]) for f in range(fields)]
         corr = b.corr.model
-        for (cycle, found, lag, phase, gain, _), report in zip(model.trace["peak"][k], corr.reports):
+        for (cycle, found, lag, phase, gain, _, _), report in zip(model.trace["peak"][k], corr.reports):
             cycle -= shift
             f = field_of(arrivals, cycle)
             if f < 0:

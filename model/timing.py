@@ -33,6 +33,10 @@ ERROR_LATENCY = 7
 LOOP_LATENCY = 10
 ALIGN_READY = 3
 
+# signal presence: |I| + |Q| of a block of inputs against a sum that marks a signal
+PRESENCE_BLOCK = 64
+PRESENCE_SUM = 1 << 12
+
 # gear shift: errors on the programmed gains after a load or a new pull-in, and the tracking offsets
 SWITCH_ERRORS = 32
 TRACK_OFFSET_P = 1
@@ -77,6 +81,31 @@ def pi_step(err, gain):
     return ((aligned >> gain) + 1) >> 1
 
 
+class Presence:
+    """Presence flag: the sum of |I| + |Q| over a block, negative values in ones' complement."""
+
+    def __init__(self):
+        self.count = 0
+        self.total = 0
+        self.full = False
+        self.present = True
+
+    def take(self, rot_i, rot_q):
+        """One rotated input; returns whether it ended a block and whether that block reached the sum."""
+        level = self.total + (rot_i if rot_i >= 0 else ~rot_i) + (rot_q if rot_q >= 0 else ~rot_q)
+        reached = self.full or level >= PRESENCE_SUM
+        last = self.count == PRESENCE_BLOCK - 1
+        if last:
+            self.present = reached
+            self.total = 0
+            self.full = False
+        else:
+            self.total = level & (PRESENCE_SUM - 1)
+            self.full = reached
+        self.count = (self.count + 1) % PRESENCE_BLOCK
+        return last, reached
+
+
 class TimingLoop:
     """Register-transfer model: clock() takes one cycle's inputs and returns what is visible in it."""
 
@@ -110,6 +139,8 @@ class TimingLoop:
         self.prop_step = 0
         self.integ_step = 0
         self.rate_updated = False
+        # signal presence
+        self.presence = Presence()
         # gear shift
         self.pull_in_wait = False
         self.switch_count = 0
@@ -124,7 +155,7 @@ class TimingLoop:
               field_segments=RESET_FIELD_SEGMENTS, align_valid=0, align_seq=0, pull_in_start=0):
         t = self.cycle
         out = {"cycle": t, "rate_now": self.step, "rate_updated": self.rate_updated,
-               "t2": None, "error_start": False}
+               "t2": None, "error_start": False, "signal_present": self.presence.present}
 
         # outputs of earlier samples
         record = self.emit.pop(t, None)
@@ -204,6 +235,7 @@ class TimingLoop:
                 self.w = weights(self.acc)
             self.pending = carry
             self.acc = total & NCO_MASK
+            self.presence.take(rot_i, rot_q)
             self.taps_i = [rot_i] + self.taps_i[:2]
             self.taps_q = [rot_q] + self.taps_q[:2]
             self.inputs += 1

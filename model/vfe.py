@@ -39,9 +39,9 @@ LEVEL_STAGE = 7        # on-time sample on t2_ to the correlator's level_valid
 REPORT_EDGE = 44       # level_valid of lag 511 to the edge of report_event
 
 # branch pins in the order of the traces
-PIN_NAMES = ("out_valid", "out_i", "out_q", "out_seg_sync", "out_field_sync", "out_parity", "out_locked",
+PIN_NAMES = ("out_valid", "out_i", "out_q", "out_seg_sync", "out_field_sync", "out_parity", "out_present",
              "buf_wr_addr", "buf_rd_addr", "buf_rd_half", "peak_valid", "peak_found", "peak_lag",
-             "peak_phase", "peak_gain", "peak_age", "locked")
+             "peak_phase", "peak_gain", "peak_age", "peak_settled", "locked")
 
 # top register addresses
 TOP_CTRL = 0x001
@@ -123,7 +123,7 @@ class BranchCorrelator:
             model.acquire()
             self.report = None
         elif self.report is not None and self.report[0] == cycle:
-            result = self.report[1]
+            result = dict(self.report[1], settled=1)
             self.report = None
             parities = len(model.parities)
             model._report(result)
@@ -157,16 +157,16 @@ class Branch:
         self.tb_reg = (0, 0, 0, 0)
 
         # held window result and output port registers
-        self.held = {"valid": 0, "found": 0, "lag": 0, "phase": 0, "gain": 0}
+        self.held = {"valid": 0, "found": 0, "lag": 0, "phase": 0, "gain": 0, "settled": 1}
         self.pins = self.reset_pins()
         self.trace = None
 
     @staticmethod
     def reset_pins():
         return {"out_valid": 0, "out_i": 0, "out_q": 0, "out_seg_sync": 0, "out_field_sync": 0,
-                "out_parity": 0, "out_locked": 0, "buf_wr_addr": 0, "buf_rd_addr": 0, "buf_rd_half": 0,
+                "out_parity": 0, "out_present": 0, "buf_wr_addr": 0, "buf_rd_addr": 0, "buf_rd_half": 0,
                 "peak_valid": 0, "peak_found": 0, "peak_lag": 0, "peak_phase": 0, "peak_gain": 0,
-                "peak_age": 0xFFF, "locked": 0}
+                "peak_age": 0xFFF, "peak_settled": 1, "locked": 0}
 
     def load_stream(self, cycles, in_i, in_q):
         """Take the stream for the pilot loop; cycles are those at the dcK pins.
@@ -264,7 +264,8 @@ class Branch:
         if (rot is None and not corr["align_valid"] and "rate_load" not in pulses
                 and self.timing_idle(config, pull_in_start)):
             self.timing.cycle += 1
-            timing = {"t2": None, "tracking": self.timing.tracking}
+            timing = {"t2": None, "tracking": self.timing.tracking,
+                      "signal_present": self.timing.presence.present}
         else:
             timing = self.timing.clock(
                 rot_valid=int(rot is not None), rot_i=rot[0] if rot else 0, rot_q=rot[1] if rot else 0,
@@ -284,8 +285,8 @@ class Branch:
                     markers |= branch_model.MARKER_FIELD
             if corr["field_parity"]:
                 markers |= branch_model.MARKER_PARITY
-            if corr["locked"]:
-                markers |= branch_model.MARKER_LOCKED
+            if timing["signal_present"]:
+                markers |= branch_model.MARKER_PRESENT
             if t2["ontime"]:
                 self.corr.ontime(cycle, t2["i"], t2["q"], t2["seq"])
             if self.trace is not None:
@@ -324,7 +325,7 @@ class Branch:
             "out_seg_sync": int(valid and marks & 8 != 0),
             "out_field_sync": int(valid and marks & 4 != 0),
             "out_parity": int(valid and marks & 2 != 0),
-            "out_locked": int(valid and marks & 1 != 0),
+            "out_present": int(valid and marks & 1 != 0),
             "buf_wr_addr": buffer["wr_pointer"],
             "buf_rd_addr": buffer["rd_pointer"],
             "buf_rd_half": buffer["rd_half"],
@@ -334,6 +335,7 @@ class Branch:
             "peak_phase": held["phase"],
             "peak_gain": held["gain"],
             "peak_age": age,
+            "peak_settled": held["settled"],
             "locked": corr["locked"],
         }
         if held["valid"] != corr["peak_valid"]:
@@ -343,7 +345,7 @@ class Branch:
         if result is not None:
             next_held = dict(next_held)
             next_held.update(found=int(result["found"]), lag=result["lag"], phase=result["phase"],
-                             gain=result["gain"])
+                             gain=result["gain"], settled=int(result["settled"]))
         self.held = next_held
         self.pins = pins if next_pins == pins else next_pins
         return pins
@@ -417,8 +419,8 @@ class Vfe:
         for name, k in (("a", 2 * r), ("b", 2 * r + 1)):
             s = self.strip[k]
             for port in ("out_valid", "out_i", "out_q", "out_seg_sync", "out_field_sync", "out_parity",
-                         "buf_wr_addr", "peak_age", "locked", "peak_valid", "peak_found", "peak_phase",
-                         "peak_gain"):
+                         "out_present", "buf_wr_addr", "peak_age", "locked", "peak_valid", "peak_found",
+                         "peak_phase", "peak_gain", "peak_settled"):
                 inp[name + "_" + port] = s[port]
         self.inputs_cache[r] = (a, b, phase, self.top_version, inp)
         return inp
@@ -471,7 +473,7 @@ class Vfe:
         for k, p in enumerate(pins):
             if p["peak_valid"]:
                 trace["peak"][k].append((cycle, p["peak_found"], p["peak_lag"], p["peak_phase"], p["peak_gain"],
-                                         p["peak_age"]))
+                                         p["peak_age"], p["peak_settled"]))
             lock = trace["lock"][k]
             if (lock[-1][1] if lock else 0) != p["locked"]:
                 lock.append((cycle, p["locked"]))
@@ -481,7 +483,7 @@ class Vfe:
                 trace["pins"][k].append((cycle, values))
             if p["out_valid"]:
                 trace["branch_out"][k].append((cycle, p["out_i"], p["out_q"], p["out_seg_sync"],
-                                               p["out_field_sync"], p["out_parity"], p["out_locked"]))
+                                               p["out_field_sync"], p["out_parity"], p["out_present"]))
             strobe, load, addr, acquire = self.to_branch[k]
             if strobe or load or acquire:
                 trace["tb"][k].append((cycle, strobe, load, addr if load else 0, acquire))
@@ -576,7 +578,7 @@ def write_outputs(vfe, outdir):
             for row in trace["eq"][r]:
                 f.write("%d %s\n" % (r, " ".join(str(v) for v in row)))
     with open(os.path.join(outdir, "peaks.txt"), "w") as f:
-        f.write("# generated by model/vfe.py: branch cycle found lag phase gain age at the branch pins\n")
+        f.write("# generated by model/vfe.py: branch cycle found lag phase gain age settled at the branch pins\n")
         for k in range(STREAMS):
             for row in trace["peak"][k]:
                 f.write("%d %s\n" % (k, " ".join(str(v) for v in row)))

@@ -30,9 +30,9 @@ module wrap (
   end
 
   vfe_branch_pair u_pair (.*, .scan_out(), .rb_ack(), .rb_rdata(), .out_valid(), .out_i(), .out_q(),
-                          .out_seg_sync(), .out_field_sync(), .out_parity(), .out_locked(),
+                          .out_seg_sync(), .out_field_sync(), .out_parity(), .out_present(),
                           .buf_wr_addr(), .buf_rd_addr(), .buf_rd_half(), .peak_valid(), .peak_found(),
-                          .peak_lag(), .peak_phase(), .peak_gain(), .peak_age(), .locked(),
+                          .peak_lag(), .peak_phase(), .peak_gain(), .peak_age(), .peak_settled(), .locked(),
                           .shadow_differs(shadow_differs));
 
   always_comb begin

@@ -44,9 +44,9 @@ module wrap (
   vfe_branch u_branch (.core_clk, .core_rst_n, .scan_en(1'b0), .scan_in('0), .scan_out(), .in_i, .in_q,
                        .in_valid, .rb_req, .rb_we, .rb_addr, .rb_wdata, .rb_ack(rb_ack), .rb_rdata(),
                        .tb_rd_strobe, .tb_rd_load, .tb_rd_addr, .tb_acquire, .out_valid(), .out_i(), .out_q(),
-                       .out_seg_sync(), .out_field_sync(), .out_parity(), .out_locked(), .buf_wr_addr(),
+                       .out_seg_sync(), .out_field_sync(), .out_parity(), .out_present(), .buf_wr_addr(),
                        .buf_rd_addr(), .buf_rd_half(), .peak_valid(), .peak_found(), .peak_lag(),
-                       .peak_phase(), .peak_gain(), .peak_age(), .locked());
+                       .peak_phase(), .peak_gain(), .peak_age(), .peak_settled(), .locked());
 
   always_comb begin
     if (core_rst_n) begin

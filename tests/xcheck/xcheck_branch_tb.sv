@@ -36,7 +36,7 @@ module xcheck_branch_tb;
   logic out_seg_sync;
   logic out_field_sync;
   logic out_parity;
-  logic out_locked;
+  logic out_present;
   logic [8:0] buf_wr_addr;
   logic [8:0] buf_rd_addr;
   logic buf_rd_half;
@@ -46,6 +46,7 @@ module xcheck_branch_tb;
   logic [15:0] peak_phase;
   logic [15:0] peak_gain;
   logic [11:0] peak_age;
+  logic peak_settled;
   logic locked;
 
   vfe_branch dut (.*);
@@ -83,7 +84,7 @@ module xcheck_branch_tb;
       if (out_valid === 1'b1) begin
         samples++;
         if ($isunknown({out_i, out_q})) unknown("out_i/out_q with out_valid");
-        if ($isunknown({out_seg_sync, out_field_sync, out_parity, out_locked})) unknown("markers with out_valid");
+        if ($isunknown({out_seg_sync, out_field_sync, out_parity, out_present})) unknown("markers with out_valid");
       end
       // A correlation word reads as unknown until the correlator has first written
       // its lag, since the SRAM model starts unknown, so only register reads count.

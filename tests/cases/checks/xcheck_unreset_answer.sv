@@ -26,7 +26,7 @@ module vfe_branch
   output logic out_seg_sync,
   output logic out_field_sync,
   output logic out_parity,
-  output logic out_locked,
+  output logic out_present,
   output logic [8:0] buf_wr_addr,
   output logic [8:0] buf_rd_addr,
   output logic buf_rd_half,
@@ -36,6 +36,7 @@ module vfe_branch
   output logic [15:0] peak_phase,
   output logic [15:0] peak_gain,
   output logic [11:0] peak_age,
+  output logic peak_settled,
   output logic locked
 );
 
@@ -62,12 +63,13 @@ module vfe_branch
   assign rb_ack = answer_toggle ^ answer_seen;
   assign rb_rdata = '0;
   assign scan_out = '0;
-  assign {out_i, out_q, out_seg_sync, out_field_sync, out_parity, out_locked} = '0;
+  assign {out_i, out_q, out_seg_sync, out_field_sync, out_parity, out_present} = '0;
   assign buf_wr_addr = write_count[9:1];
   assign buf_rd_addr = '0;
   assign buf_rd_half = 1'b0;
   assign {peak_valid, peak_found, peak_lag, peak_phase, peak_gain} = '0;
   assign peak_age = 12'hFFF;
+  assign peak_settled = 1'b1;
   assign locked = 1'b0;
 
 endmodule
