@@ -192,6 +192,7 @@ PEAK_ADDR = 0x00E
 FIELD_COUNT = 0x00F
 PILOT_FREQ_NOW = 0x010
 TIMING_RATE_NOW = 0x011
+FADE_STATUS = 0x013
 CORR_WINDOW = 0x400
 
 # reset values of the gain and threshold registers, from the loop and correlator chapters
@@ -234,6 +235,7 @@ class BranchRegs:
             "locked": 0, "peak_found": 0, "parity": 0, "acquiring": 0, "tracking": 0,
             "peak_lag": 0, "peak_phase": 0, "peak_gain": 0, "peak_addr": 0, "field_count": 0,
             "freq_now": 0, "rate_now": 0xAAAAAB,
+            "present": 1, "faded": 0, "waiting": 0, "settled": 1,
         }
         self.events = []
 
@@ -298,4 +300,6 @@ class BranchRegs:
             return (st["freq_now"] >> 8) & 0xFFFF
         if address == TIMING_RATE_NOW:
             return (st["rate_now"] >> 8) & 0xFFFF
+        if address == FADE_STATUS:
+            return st["present"] | st["faded"] << 1 | st["waiting"] << 2 | st["settled"] << 3
         return 0

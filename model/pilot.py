@@ -8,6 +8,8 @@ import sys
 
 import numpy as np
 
+from timing import Presence
+
 # sincos_gen
 SINCOS_STAGES = 7
 SINCOS_ITERATIONS = 2 * SINCOS_STAGES
@@ -102,7 +104,9 @@ class PilotLoop:
 
     The gear holds in every cycle for which held(first, last) reports a hold between first and last,
     which the branch model answers from the correlator's lock as it goes. A start frequency load,
-    an open loop and a reset only come before the stream here, where they leave the count at 0."""
+    an open loop and a reset only come before the stream here, where they leave the count at 0. The
+    timing loop's presence flag is measured here again on the rotated samples, and a window that
+    ends while it is low passes no error."""
 
     def __init__(self, gain_p=RESET_GAIN_P, gain_i=RESET_GAIN_I, freq_start=0, loop_closed=True,
                  window=WINDOW, err_w=ERR_W, switch_errors=SWITCH_ERRORS, held=None):
@@ -114,6 +118,7 @@ class PilotLoop:
         self.held = held
         self.pi = PiFilter(err_w)
         self.pi.load(freq_start)
+        self.presence = Presence()
         self.phase = 0
         self.pending = collections.deque()
         self.window_sum = 0
@@ -159,10 +164,12 @@ class PilotLoop:
         # rotator
         rot_i, rot_q = rotate(in_i, in_q, COS_TABLE[word], SIN_TABLE[word])
 
-        # detector window
+        # detector window, with the flag as it stands before this sample's block ends
+        present = self.presence.present
+        self.presence.take(int(rot_i), int(rot_q))
         self.window_sum += int(rot_q)
         if self.samples % self.window == self.window - 1:
-            if self.loop_closed:
+            if self.loop_closed and present:
                 due = cycle + ROT_LATENCY + UPDATE_LATENCY
                 self.pending.append((due, self.window_sum))
                 self.errors.append((due, self.window_sum))

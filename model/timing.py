@@ -33,9 +33,15 @@ ERROR_LATENCY = 7
 LOOP_LATENCY = 10
 ALIGN_READY = 3
 
-# signal presence: |I| + |Q| of a block of inputs against a sum that marks a signal
+# signal presence: |I| + |Q| of a block of inputs against a sum that marks a signal, and the blocks
+# in a row without one after which the detector waits for an alignment
 PRESENCE_BLOCK = 64
 PRESENCE_SUM = 1 << 12
+LONG_FADE_BLOCKS = 1024
+
+# integrator bounds around the nominal step (366 ppm), and the segments that settle the loops
+RATE_MARGIN = 4096
+SETTLE_SEGMENTS = 16
 
 # gear shift: errors on the programmed gains after a load or a new pull-in, and the tracking offsets
 SWITCH_ERRORS = 32
@@ -139,8 +145,14 @@ class TimingLoop:
         self.prop_step = 0
         self.integ_step = 0
         self.rate_updated = False
-        # signal presence
+        # signal presence, fades and settling
         self.presence = Presence()
+        self.quiet_blocks = 0
+        self.faded = False
+        self.long_fade = False
+        self.settle_count = SETTLE_SEGMENTS
+        self.rate_low = RATE_NOMINAL - RATE_MARGIN
+        self.rate_high = RATE_NOMINAL + RATE_MARGIN
         # gear shift
         self.pull_in_wait = False
         self.switch_count = 0
@@ -154,8 +166,11 @@ class TimingLoop:
               gain_i=RESET_GAIN_I, rate_load=0, rate_nominal=RATE_NOMINAL,
               field_segments=RESET_FIELD_SEGMENTS, align_valid=0, align_seq=0, pull_in_start=0):
         t = self.cycle
+        present = self.presence.present
+        waiting = self.faded and (self.pull_in_wait or self.long_fade)
         out = {"cycle": t, "rate_now": self.step, "rate_updated": self.rate_updated,
-               "t2": None, "error_start": False, "signal_present": self.presence.present}
+               "t2": None, "error_start": False, "signal_present": present, "faded": self.faded,
+               "waiting": waiting, "settled": self.settle_count == SETTLE_SEGMENTS}
 
         # outputs of earlier samples
         record = self.emit.pop(t, None)
@@ -177,7 +192,7 @@ class TimingLoop:
             next_pull_in_wait = False
         else:
             next_pull_in_wait = self.pull_in_wait
-        hold = integ_load or pull_in_start or self.pull_in_wait
+        hold = integ_load or pull_in_start or self.pull_in_wait or waiting
         if hold:
             next_switch_count = 0
             next_tracking_gains = False
@@ -202,6 +217,7 @@ class TimingLoop:
             next_out = rate_nominal
         elif self.step_valid:
             next_integ = saturate(self.integ + self.integ_step, OUT_W)
+            next_integ = min(max(next_integ, self.rate_low), self.rate_high)
             next_out = saturate(self.integ + self.prop_step, OUT_W)
         else:
             next_integ = self.integ
@@ -210,9 +226,23 @@ class TimingLoop:
             next_rate = rate_nominal
         elif self.out_valid:
             next_rate = max(0, self.out_value) & NCO_MASK
+        elif not present or waiting:
+            next_rate = max(0, self.integ) & NCO_MASK
         else:
             next_rate = self.step
         next_rate_updated = self.out_valid and not integ_load
+        if rate_load:
+            next_bounds = (rate_nominal - RATE_MARGIN, rate_nominal + RATE_MARGIN)
+        else:
+            next_bounds = (self.rate_low, self.rate_high)
+
+        # fade since the last alignment, and the settling count
+        if align_valid:
+            next_faded = False
+        else:
+            next_faded = self.faded or not present
+        next_long_fade = self.long_fade and not align_valid
+        clear_settle = self.aligned and (not present or waiting)
 
         # alignment request, position of the symbol after the next one
         if align_valid:
@@ -226,16 +256,29 @@ class TimingLoop:
             new_target = None
 
         # input sample
+        next_settle = self.settle_count
         if rot_valid:
             total = self.acc + self.step
             carry = total > NCO_MASK
             if self.pending:
-                out["error_start"] = self.issue(t, rot_i, rot_q, active, field_segments)
+                ontime = self.half == 0
+                detect = active and present and not waiting
+                out["error_start"] = self.issue(t, rot_i, rot_q, detect, field_segments)
+                if ontime and self.pos == 0 and next_settle != SETTLE_SEGMENTS:
+                    next_settle += 1
             if carry:
                 self.w = weights(self.acc)
             self.pending = carry
             self.acc = total & NCO_MASK
-            self.presence.take(rot_i, rot_q)
+            last, reached = self.presence.take(rot_i, rot_q)
+            if last:
+                quiet = self.quiet_blocks
+                if reached:
+                    self.quiet_blocks = 0
+                elif quiet != LONG_FADE_BLOCKS - 1:
+                    self.quiet_blocks = quiet + 1
+                if not reached and quiet == LONG_FADE_BLOCKS - 1 and not align_valid:
+                    next_long_fade = True
             self.taps_i = [rot_i] + self.taps_i[:2]
             self.taps_q = [rot_q] + self.taps_q[:2]
             self.inputs += 1
@@ -254,6 +297,10 @@ class TimingLoop:
         self.step = next_rate
         self.rate_updated = next_rate_updated
         self.pull_in_wait = next_pull_in_wait
+        self.faded = next_faded
+        self.long_fade = next_long_fade
+        self.settle_count = 0 if clear_settle else next_settle
+        self.rate_low, self.rate_high = next_bounds
         self.switch_count = next_switch_count
         self.tracking_gains = next_tracking_gains
         self.cycle += 1
@@ -488,6 +535,41 @@ def selftest():
     return failures == 0
 
 
+def presence_margins(symbols=18000, seed=5):
+    """Mean |I| + |Q| a rotated sample and the extreme block of 64, for signals and noise alone.
+
+    The streams come from the case generator's antenna model (model/stimulus.py) without a carrier,
+    so the rotated sample is twice the input."""
+    import stimulus
+    rng = np.random.default_rng(seed)
+    pulse = stimulus.Pulse()
+    levels = rng.choice(np.array([-7, -5, -3, -1, 1, 3, 5, 7]), size=symbols + 2000)
+    cycles = np.arange(3 * (symbols + 1000)) * stimulus.CYCLES_PER_SAMPLE
+    carrier = dict(offset=0.0, phase=0.0)
+    rows = (("signal", 28, 0.7, 28.0), ("signal", 28, 1.0, 28.0), ("signal", 48, 1.0, 28.0),
+            ("noise alone", 28, 1.0, 28.0), ("noise alone", 48, 1.0, 28.0), ("noise alone", 48, 1.0, 20.0))
+    print("input, level, gain, dB, mean, extreme block of 64 (lowest for a signal, highest for noise)")
+    for kind, level, gain, snr_db in rows:
+        antenna = dict(delay=10, phase=0.0, gain=gain, snr_db=snr_db, dead=kind != "signal")
+        in_i, in_q = stimulus.antenna_stream(rng, pulse, levels, cycles, antenna, carrier,
+                                             stimulus.CYCLES_PER_SYMBOL, float(level))
+        rot_i = 2 * in_i[6000:6000 + 3 * symbols]
+        rot_q = 2 * in_q[6000:6000 + 3 * symbols]
+        flag = Presence()
+        sums = []
+        total = 0
+        for x, y in zip(rot_i.tolist(), rot_q.tolist()):
+            total += (x if x >= 0 else ~x) + (y if y >= 0 else ~y)
+            last, _ = flag.take(x, y)
+            if last:
+                sums.append(total / PRESENCE_BLOCK)
+                total = 0
+        mean = float(np.mean(np.abs(rot_i) + np.abs(rot_q)))
+        extreme = min(sums) if kind == "signal" else max(sums)
+        print(f"{kind}, {level}, {gain}, {snr_db:.0f}, {mean:.1f}, {extreme:.1f}")
+    print(f"threshold {PRESENCE_SUM / PRESENCE_BLOCK:.0f}")
+
+
 def write_case(path, ppm, **kwargs):
     """Cycle-by-cycle stimulus for the testbench, from the closed-loop run."""
     stimulus = []
@@ -538,9 +620,13 @@ def main():
     parser.add_argument("--ppm", type=float, default=100.0)
     parser.add_argument("--segments", type=int, default=40)
     parser.add_argument("--run", nargs=2, metavar=("CASE", "EXPECT"))
+    parser.add_argument("--presence", action="store_true", help="the presence flag's margins")
     args = parser.parse_args()
     if args.selftest:
         return 0 if selftest() else 1
+    if args.presence:
+        presence_margins()
+        return 0
     if args.write_case:
         write_case(args.write_case, args.ppm, segments=args.segments)
     if args.run:

@@ -73,10 +73,15 @@ class BranchCorrelator:
     where the RTL's search, running maximum and parity step take it. The window result that the model
     would give five symbols later is taken from it at once and reported at the edge of report_event,
     44 cycles after the level stage of lag 511, and an acquire at the same edge or earlier drops it.
+    A result is settled when the timing loop's settled was high in every cycle from the one in which
+    its window opened (the cycle after the opening symbol's on-time sample) to the one before the
+    report; unsettled(first, last) tells whether it was low in any cycle of that span.
     """
 
-    def __init__(self, taps, threshold, field_segments):
+    def __init__(self, taps, threshold, field_segments, unsettled=None):
         self.model = correlator_model.Correlator(taps, threshold, field_segments)
+        self.unsettled = unsettled
+        self.open_cycle = None
         self.queue = collections.deque()
         self.report = None
         self.parity = 0
@@ -111,6 +116,8 @@ class BranchCorrelator:
             done_before = model.parity_done
             parities = len(model.parities)
             model.symbol(t2_i, t2_q, seq)
+            if model.window_open and model.lag == 0:
+                self.open_cycle = cycle - LEVEL_STAGE + 1
             if model.pending is not None:
                 self.report = (cycle + REPORT_EDGE, model.pending[1])
                 model.pending = None
@@ -123,7 +130,8 @@ class BranchCorrelator:
             model.acquire()
             self.report = None
         elif self.report is not None and self.report[0] == cycle:
-            result = dict(self.report[1], settled=1)
+            settled = self.unsettled is None or not self.unsettled(self.open_cycle, cycle - 1)
+            result = dict(self.report[1], settled=int(settled))
             self.report = None
             parities = len(model.parities)
             model._report(result)
@@ -141,7 +149,8 @@ class Branch:
         self.regs = branch_model.BranchRegs()
         config = self.regs.config()
         self.timing = timing_model.TimingLoop()
-        self.corr = BranchCorrelator(taps, config["threshold"], config["field_segments"])
+        self.corr = BranchCorrelator(taps, config["threshold"], config["field_segments"],
+                                     unsettled=self.unsettled_between)
         self.dbuf = branch_model.DelayBuffer()
         self.age = branch_model.PeakAge()
         self.rot = {}
@@ -149,6 +158,7 @@ class Branch:
         self.pilot = None
         self.unlocked = []
         self.lock_cycle = 0
+        self.unsettled_ranges = []
         self.pulses = set()
         self.config = config
         self.buffer_out = self.dbuf.outputs()
@@ -192,6 +202,20 @@ class Branch:
         index = bisect.bisect_right(ranges, [last, float("inf")]) - 1
         return index >= 0 and ranges[index][1] >= first
 
+    @staticmethod
+    def mark(ranges, cycle):
+        """Add a cycle to a list of [first, last] ranges of consecutive cycles."""
+        if ranges and ranges[-1][1] == cycle - 1:
+            ranges[-1][1] = cycle
+        else:
+            ranges.append([cycle, cycle])
+
+    def unsettled_between(self, first, last):
+        """True if the timing loop's settled was low in any cycle from first to last."""
+        ranges = self.unsettled_ranges
+        index = bisect.bisect_right(ranges, [last, float("inf")]) - 1
+        return index >= 0 and ranges[index][1] >= first
+
     def pilot_advance(self, cycle):
         """Rotated samples of the stream that are due by this cycle."""
         arrival, in_i, in_q = self.stream
@@ -224,6 +248,16 @@ class Branch:
             return False
         if (loop.switch_count or loop.tracking_gains) and not active:
             return False
+        present = loop.presence.present
+        coasting = not present or (loop.faded and (loop.pull_in_wait or loop.long_fade))
+        if not present and not loop.faded:
+            return False
+        if coasting and (loop.switch_count or loop.tracking_gains):
+            return False
+        if coasting and loop.aligned and loop.settle_count:
+            return False
+        if active and coasting and loop.step != max(0, loop.integ) & timing_model.NCO_MASK:
+            return False
         if active:
             return True
         nominal = config["rate_nominal"]
@@ -249,10 +283,7 @@ class Branch:
         corr = self.corr.outputs(cycle)
         result = corr["result"]
         if not corr["locked"]:
-            if self.unlocked and self.unlocked[-1][1] == cycle - 1:
-                self.unlocked[-1][1] = cycle
-            else:
-                self.unlocked.append([cycle, cycle])
+            self.mark(self.unlocked, cycle)
         self.lock_cycle = cycle + 1
 
         # timing loop; a window without a peak or an acquisition start begins a new pull-in
@@ -264,8 +295,9 @@ class Branch:
         if (rot is None and not corr["align_valid"] and "rate_load" not in pulses
                 and self.timing_idle(config, pull_in_start)):
             self.timing.cycle += 1
-            timing = {"t2": None, "tracking": self.timing.tracking,
-                      "signal_present": self.timing.presence.present}
+            loop = self.timing
+            timing = {"t2": None, "tracking": loop.tracking, "signal_present": loop.presence.present,
+                      "settled": loop.settle_count == timing_model.SETTLE_SEGMENTS}
         else:
             timing = self.timing.clock(
                 rot_valid=int(rot is not None), rot_i=rot[0] if rot else 0, rot_q=rot[1] if rot else 0,
@@ -275,6 +307,8 @@ class Branch:
                 align_valid=corr["align_valid"], align_seq=result["seq"] if corr["align_valid"] else 0,
                 pull_in_start=pull_in_start)
         t2 = timing["t2"]
+        if not timing["settled"]:
+            self.mark(self.unsettled_ranges, cycle)
 
         # markers with the on-time sample
         markers = 0
