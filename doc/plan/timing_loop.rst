@@ -775,32 +775,32 @@ block already shows no signal.
    * - signal, 28 dB above the noise
      - 28, 0.7
      - 299
-     - 181 lowest
+     - 183 lowest
    * - signal
      - 28, 1.0
      - 427
-     - 261 lowest
+     - 265 lowest
    * - signal
      - 48, 1.0
-     - 732
-     - 446 lowest
+     - 731
+     - 451 lowest
    * - noise alone, as it arrives 28 dB under the signal
      - 28
      - 11.5
-     - 14.6 highest
+     - 13.4 highest
    * - noise alone
      - 48
-     - 19.7
-     - 25.2 highest
+     - 19.8
+     - 23.1 highest
    * - noise alone, 20 dB under the signal
      - 48
-     - 49.6
-     - 60.2 highest
+     - 49.7
+     - 58.7 highest
 
 The figures come from the case generator's antenna model, 18,000 symbols of 8-level data and noise a
-row (``python3 model/timing.py --presence``). The weakest signal's lowest block lies 9 dB above the
-threshold, and noise alone at the highest level lies 8 dB under it at 28 dB and 0.5 dB under it at
-20 dB. A fade is seen once the signal drops by 13 dB at the weakest level (28 units, antenna gain
+row, without a carrier (``python3 model/timing.py --presence``). The weakest signal's lowest block lies
+9 dB above the threshold, and noise alone at the highest level lies 9 dB under it at 28 dB and 0.8 dB
+under it at 20 dB. A fade is seen once the signal drops by 13 dB at the weakest level (28 units, antenna gain
 0.7) and by 21 dB at the highest. A shallower fade keeps the flag high, and the loops run on what is
 left of the signal as they did in release 1.3.
 
@@ -808,8 +808,8 @@ The flag measures the absolute level, so it needs a down-converter whose gain do
 fade. The noise that arrives while an antenna is out must stay under a mean ``|I| + |Q|`` of 32 input
 units, about 20 units rms in each of I and Q, which is 19 dB under the data at the nominal level. A
 gain control ahead of the branch may therefore raise its gain in a fade by no more than the margin of
-its noise under that figure, 6 dB for noise 28 dB under the signal at 48 units (8 dB less 2 dB kept
-for the highest block). A down-converter whose gain control brings noise up to the nominal level
+its noise under that figure, 6 dB for noise 28 dB under the signal at 48 units (the highest block's
+9 dB less 3 dB kept). A down-converter whose gain control brings noise up to the nominal level
 defeats the flag, and the branch then behaves as in release 1.3, with the integrator's bounds as its
 only guard. The interface page states the requirement for the down-converter.
 
