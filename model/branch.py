@@ -10,7 +10,7 @@ PORT_READ_LATENCY = READ_LATENCY + 2
 MARKER_SEGMENT = 8
 MARKER_FIELD = 4
 MARKER_PARITY = 2
-MARKER_LOCKED = 1
+MARKER_PRESENT = 1
 
 
 def pack_word(markers, ontime_i, ontime_q, midway_i, midway_q):
@@ -160,7 +160,7 @@ class PeakAge:
         return out
 
 
-def marker_bits(sym_pos, seg_pos, tracking, parity, locked):
+def marker_bits(sym_pos, seg_pos, tracking, parity, present):
     """Marker nibble written with a symbol, from the timing loop's counters at its on-time sample."""
     markers = 0
     if sym_pos == 0:
@@ -169,8 +169,8 @@ def marker_bits(sym_pos, seg_pos, tracking, parity, locked):
             markers |= MARKER_FIELD
     if parity:
         markers |= MARKER_PARITY
-    if locked:
-        markers |= MARKER_LOCKED
+    if present:
+        markers |= MARKER_PRESENT
     return markers
 
 
@@ -192,6 +192,7 @@ PEAK_ADDR = 0x00E
 FIELD_COUNT = 0x00F
 PILOT_FREQ_NOW = 0x010
 TIMING_RATE_NOW = 0x011
+FADE_STATUS = 0x013
 CORR_WINDOW = 0x400
 
 # reset values of the gain and threshold registers, from the loop and correlator chapters
@@ -234,6 +235,7 @@ class BranchRegs:
             "locked": 0, "peak_found": 0, "parity": 0, "acquiring": 0, "tracking": 0,
             "peak_lag": 0, "peak_phase": 0, "peak_gain": 0, "peak_addr": 0, "field_count": 0,
             "freq_now": 0, "rate_now": 0xAAAAAB,
+            "present": 1, "faded": 0, "waiting": 0, "settled": 1,
         }
         self.events = []
 
@@ -298,4 +300,6 @@ class BranchRegs:
             return (st["freq_now"] >> 8) & 0xFFFF
         if address == TIMING_RATE_NOW:
             return (st["rate_now"] >> 8) & 0xFFFF
+        if address == FADE_STATUS:
+            return st["present"] | st["faded"] << 1 | st["waiting"] << 2 | st["settled"] << 3
         return 0
