@@ -953,6 +953,34 @@ On both netlists, timed by OpenSTA at the slow corner without wires, the divisio
 remainder arrives in 4.40 ns against 4.60 ns before, and the start's select reaches ``gA + gB`` in 4.46 ns,
 still below the division.
 
+The fade rules add 6 flops to each time base (the snapshot's presence flags and the filled flags), 6 to
+each combiner (the sample's presence markers and the present and absent flags) and 10 to the weight unit
+(the settled and ready bits and the run's two latched flags). Trial syntheses of the units alone at the
+slow corner, with a 7.742 ns clock and no port constraints, and of the top's own logic with the branch
+as a black box, give (run fade-4):
+
+.. list-table:: Cells as synthesized, before and after the fade rules
+   :header-rows: 1
+
+   * - unit
+     - before
+     - with the fade rules
+   * - ``time_base``
+     - 1,609 (273 flops)
+     - 1,652 (279 flops)
+   * - ``combiner``
+     - 4,373 (562 flops)
+     - 4,435 (568 flops)
+   * - ``comb_weight``
+     - 3,104 (769 flops)
+     - 3,125 (779 flops)
+   * - top, own cells
+     - 32,589 (4,565 flops)
+     - 32,816 (4,607 flops)
+
+The new logic lies off the units' latest paths, which remain the alignment gap in the time base, the
+product sums in the combiner and the division in the weight unit.
+
 Integration
 -----------
 
