@@ -944,6 +944,11 @@ alignment of that window ends the wait. The peak of that window is found while t
 so its gain can be up to about a third low and its phase a few degrees off, and ``peak_settled`` is low
 on it.
 
+That alignment moves the branch's field sync in its delay buffer by the drift, so the top must align
+the branch's read pointer again before it combines the branch (receiver chapter). In the one-field fade
+of ``field_fast.fade`` on release 1.3's top, which does not, the faded branches came back one symbol
+off (lag 255) and were combined so through field 4 (run fade-3).
+
 The field runs of release 1.3 expect lag 256 on that window (field sync 4 after the short fade, 7 after
 the long one). From revision 2.0 on it is 256 plus the coasting drift, which depends on where the
 integrator stood when the antenna went. The expectation follows this section: the reference model
@@ -957,9 +962,14 @@ Status and cost
 The flag rides with every symbol in the delay buffer word, where the lock was stored, so the top sees it
 at the read point with its samples (branch chapter, Delay buffer).
 
-The measurement, the wait, the count and the bounds add about 80 flops. None of them lies on the loop's
-path from the completing input to the step, so the step still follows that input by 10 cycles (limit
-15), and the detector's added conditions are settled from registers when a sample is issued.
+The measurement, the wait, the count and the bounds add 87 flops and about 750 cells to the timing loop
+(9,100 cells with 1,253 flops before, 9,854 with 1,340 after, in a trial synthesis of the unit alone,
+run fade-3). None of them lies on the loop's path from the completing input to the step, so the step
+still follows that input by 10 cycles (limit 15), and the detector's added conditions are settled
+from registers when a sample is issued. In the same trial synthesis the integrator's update is no
+longer among the unit's four latest paths, which end in the interpolator's multipliers and the
+filter's proportional step with 0.10 to 0.15 ns to spare, while the prototype's bounds from the live
+register put it second (0.16 ns).
 
 Verification
 ------------
@@ -972,7 +982,9 @@ starts. The test fails unless the loop settles within 20 segments, the last 10 s
 below 0.02 and an rms error below 0.06 symbol, the step is within 15 ppm of the offset, and every on-time
 sample carries its true position. It also runs the loop with the gains at 15 and fails if that counts as
 locked. ``--write-case`` writes a cycle-by-cycle stimulus, and ``--run`` writes the outputs that the
-testbench compares with the RTL.
+testbench compares with the RTL. With ``--fade FIRST LAST`` the stimulus carries noise alone from input
+FIRST to input LAST, and ``--run`` also writes the presence flag, ``faded``, ``waiting`` and ``settled``
+whenever one of them changes.
 
 The RTL is checked against the model on the same stimulus file, output for output and cycle for cycle
 (every T/2 sample with its labels and ``tracking``, every change of ``rate_now``, and the cycle of every
