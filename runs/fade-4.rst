@@ -20,7 +20,9 @@ takes the presence flag into the rule that hands it back, and realigns a request
 sync moved (the prototype's re-centring). ``RX_STATUS`` [5] and [6] show the presence of A and B.
 
 The work was done on branch ``fadet`` and merged with the branch side (``fadeb``, up to da41982).
-Everything below ran on the merge, d583d9d, and its successor with the plan's size figures.
+Everything below ran on the merge, d583d9d, unless a line says otherwise. After the branch side's
+later commits were merged as well (307fdb1, up to 2b43325), the locked bench passed again, 16 of 16
+items in 169 s (``build/st-2``), and the twelve cases regenerated unchanged.
 
 Checks
 ------
@@ -142,7 +144,9 @@ Not run
 -------
 
 The field runs, and with them the own check of the fade fields and their modes, are not part of this
-record. The unit bench of the weight unit connects its ports by name and does not build until it
-drives the new settled, absent and ready ports. Coverage, mutants, equivalence and the flow were not
+record. The unit bench of the weight unit fails (``make -f tools/unit.mk unit-weight``): its vector
+generator drives the weight unit's model without the new settled and absent pins, and its testbench
+connects the unit's ports by name, so both must take the new ports. The tracker's unit bench passes
+(6,565 samples, 5,344 weight requests). Coverage, mutants, equivalence and the flow were not
 run. The loop latency from an equalizer error to the output is unchanged, because the phase tracker
 is, and it was not measured again beyond the locked bench's assertions.
