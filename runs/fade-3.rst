@@ -103,7 +103,10 @@ skips errors: the ``eq`` samples of ``dead_antenna``, ``delay_edge``, ``lock_los
      - ``build/st-2``
 
 The interface commit alone (ports renamed, flag in the marker, ``peak_settled`` held high) passed the
-same way (``build/sb-1``, ``build/st-1``) with the cases unchanged.
+same way (``build/sb-1``, ``build/st-1``) with the cases unchanged. After the last RTL commit (2b43325,
+a renamed constant and comments) both levels passed again with ``-j 4`` (15 of 15 in 154 s,
+``build/sb-3``; 16 of 16 in 172 s, ``build/st-3``), and the generator run there wrote all 50 case files
+byte for byte as committed.
 
 Fades against the model
 -----------------------
