@@ -148,11 +148,11 @@ core reset is released, is dropped.
 
 Each branch tells a faded antenna from a present one by the absolute level of its stream (timing loop
 chapter, Fades). The down-converter's gain must therefore not follow a fade. While an antenna is out,
-its stream must carry noise of at most 20 input units rms in each of I and Q (a mean ``|I| + |Q|`` under
-32 units), 19 dB under the data at the nominal level. A gain control ahead of the block may raise its
-gain in a fade by no more than 6 dB where the noise lies 28 dB under the signal at 48 units per level
-unit. A down-converter whose gain control brings noise up to the nominal level keeps every branch
-present through a fade, and the branches then ride it out as release 1.3 did.
+its stream must carry noise of at most 13 input units rms in each of I and Q (a mean ``|I| + |Q|`` of
+at most 21 units), 23 dB under the data at the nominal level. A gain control ahead of the block may
+raise its gain in a fade by no more than 6 dB where the noise lies 28 dB under the signal at 48 units
+per level unit. A down-converter whose gain control brings the noise up to the nominal level is not
+supported, because every branch would then stay present through a fade and be combined on noise.
 
 Equalizer streams
 ~~~~~~~~~~~~~~~~~

@@ -346,8 +346,8 @@ delayed.
      - the handler's own link registers
 
 These are exactly the counts that the receiver chapter assumes, so its 10-cycle bound on the phase error
-holds. The branch outputs that the receiver does not use (``out_locked``, ``buf_rd_addr``,
-``buf_rd_half`` and ``peak_lag``) are left at the partition pins, where the testbench can read them.
+holds. The branch outputs that the receiver does not use (``buf_rd_addr``, ``buf_rd_half`` and
+``peak_lag``) are left at the partition pins, where the testbench can read them.
 Registers that carry strobes, markers, pointers and lock flags are reset, while the sample and peak data
 registers are not.
 

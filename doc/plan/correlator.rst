@@ -146,7 +146,8 @@ before the timing loop tracks. The window's result is
 
 A peak at lag 0 or 511 has a neighbour outside the window and counts as not found. Every window reports
 once, found or not. ``align_valid`` pulses together with a found result, with ``align_seq`` equal to
-``peak_seq``. A found result moves the position counter back by ``lp - 256``, so the next window is centred
+``peak_seq`` and ``align_moved`` high when ``lp`` is not 256. The timing loop takes a moved alignment
+as the start of a new pull-in (timing loop chapter, Fades). A found result moves the position counter back by ``lp - 256``, so the next window is centred
 on the peak one field later. A result that is not found keeps the prediction. ``field_count`` counts found
 results and wraps at 2^16.
 

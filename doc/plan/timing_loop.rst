@@ -49,6 +49,10 @@ Ports
      - in
      - 1, 12
      - the symbol numbered ``align_seq`` was the first symbol of a field-sync segment
+   * - ``align_moved``
+     - in
+     - 1
+     - with ``align_valid``: the window's peak lay away from lag 256, so the alignment moves the labels
    * - ``pull_in_start``
      - in
      - 1
@@ -77,7 +81,8 @@ Ports
    * - ``faded``, ``waiting``
      - out
      - 1, 1
-     - the flag fell since the last alignment, and the detector waits for the next alignment
+     - the flag fell since the last alignment that followed 32 blocks with the flag high, and the
+       detector waits for the next alignment
    * - ``settled``
      - out
      - 1
@@ -434,8 +439,12 @@ the reset value of ``TIMING_RATE``, and ``rate_now`` is the step register.
 An integrator update is limited to the range from ``rate_low`` to ``rate_high``, 4,096 units (366 ppm)
 either side of the nominal step. Both bounds are registers, loaded with ``rate_nominal`` - 4,096 and
 ``rate_nominal`` + 4,096 at reset and in the cycle of ``rate_load``, which a write of
-``TIMING_RATE_HI`` raises. The comparison therefore reads two registers and no adder, and a lone
-``TIMING_RATE_LO`` write moves neither the step nor the window until ``TIMING_RATE_HI`` is written. A
+``TIMING_RATE_HI`` raises, so a lone ``TIMING_RATE_LO`` write moves neither the step nor the window
+until ``TIMING_RATE_HI`` is written. The limit is applied one cycle after the update. The update
+stores the saturated sum, and in the next cycle an integrator outside the window is set to the bound
+it passed. We clamp a cycle late to keep the 25-bit comparison off the adder's path. Nothing reads the
+unclamped value: the next update comes with the next error, at least 20 cycles later, the output uses
+the integrator from before the update, and the coasting step takes the filter's output in that cycle. A
 load of the integrator is not limited: an open loop loads the present ``rate_nominal``, and the next
 update brings the integrator into the window. The proportional output is not bounded, since it holds
 for one segment at most.
@@ -532,8 +541,8 @@ ringing. Neither ``TIMING_GAIN`` nor any other register changes. A read of ``TIM
 programmed gains, and a write of the value it already holds changes nothing in the loop.
 
 The switch counts the detector errors that reach the filter. The acquisition gains hold, and the count
-is cleared, in every cycle in which the integrator is loaded (``~active | rate_load``), and from every
-pull-in start until the next alignment. A pull-in starts with a window result without a peak or with
+is cleared, in every cycle in which the integrator is loaded (``~active | rate_load``), from every
+pull-in start until the next alignment, and in the cycle of an alignment that moves the labels (Fades). A pull-in starts with a window result without a peak or with
 an acquisition start (``BR_CTRL[2]`` or ``tb_acquire``), because the next field sync that the
 correlator finds realigns the labels, and the loop must pull in again from there. The correlator's
 alignment comes a field or more after such an event, so clearing the count only at the event would
@@ -805,13 +814,16 @@ under it at 20 dB. A fade is seen once the signal drops by 13 dB at the weakest 
 left of the signal as they did in release 1.3.
 
 The flag measures the absolute level, so it needs a down-converter whose gain does not follow the
-fade. The noise that arrives while an antenna is out must stay under a mean ``|I| + |Q|`` of 32 input
-units, about 20 units rms in each of I and Q, which is 19 dB under the data at the nominal level. A
-gain control ahead of the branch may therefore raise its gain in a fade by no more than the margin of
-its noise under that figure, 6 dB for noise 28 dB under the signal at 48 units (the highest block's
-9 dB less 3 dB kept). A down-converter whose gain control brings noise up to the nominal level
-defeats the flag, and the branch then behaves as in release 1.3, with the integrator's bounds as its
-only guard. The interface page states the requirement for the down-converter.
+fade. The noise that arrives while an antenna is out must stay at or under 13 input units rms in each
+of I and Q (a mean ``|I| + |Q|`` of 21 input units, 42 rotated), about 23 dB under the data at the
+nominal level. In the noise rows of the table the highest block lies 1.18 times above the mean, so
+such noise keeps its highest block 2 dB under the threshold and the flag stays low through the fade.
+Noise of 20 units rms would put its mean on the threshold itself. About half its blocks would then
+raise the flag, the loops would take errors on noise in those blocks, and the count of quiet blocks
+that starts a wait would never complete. A gain control ahead of the branch may raise its gain in a
+fade by no more than 6 dB for noise 28 dB under the signal at 48 units (its highest block of 23.1
+rotated units lies 6.8 dB under the 50.8 that 13 units rms give). A down-converter whose gain control
+brings the noise up to the nominal level is not supported. The interface page states the requirement.
 
 Coasting
 ~~~~~~~~
@@ -822,10 +834,17 @@ integrators hold. The timing step is the integrator, so the sampling phase moves
 only by the difference between the integrator and the stream's rate. The pilot NCO keeps turning at its
 last frequency, and its phase at the return is arbitrary.
 
-The tracking integrator stood within 7.1 ppm of the stream's rate when the antennas went in the fade
-runs (fade-2). We take 10 ppm for the design, which moves the labels by 2.6 symbols a field
-(313 segments, 260,416 symbols) while the loop coasts. Errors taken on noise before the flag falls,
-at most one pair in 64 inputs, move the integrator by well under 1 ppm on the tracking gains.
+The drift while the loop coasts is the integrator's distance from the stream's rate when the antenna
+goes. In steady tracking at 48 units, where the detector's data noise is largest, the model's
+integrator stayed within 6.5 ppm of the stream (2.0 to 2.7 ppm rms over 66 errors in each of three
+closed-loop runs of 110 segments at +-100 ppm, run fade-5). Three runs are no bound, and the 7.1 ppm
+that the fade runs of fade-2 measured is a sample of a few fades, so we take 25 ppm for the design,
+about four times the largest value seen. That moves the labels by 6.5 symbols a field (313 segments,
+260,416 symbols). During a pull-in, and for a while after the switch to the tracking gains, the
+integrator is further off. The same runs gave 16 to 31 ppm at the switch, 9 to 20 ppm eight segments
+later and under 2.5 ppm from 16 segments on, so a fade in that span waits for the next alignment
+(Wait after a fade). Errors taken on noise before the flag falls, at most
+one pair in 64 inputs, move the integrator by well under 1 ppm on the tracking gains.
 
 Integrator bounds
 ~~~~~~~~~~~~~~~~~
@@ -836,27 +855,46 @@ field, which is inside the correlator's window of 255 symbols either side. A bra
 on data to the bound is therefore still found at the next window, realigned and pulled in. Without the
 bounds the loop walked past 2,000 ppm in fade-1 and was never found again.
 
-The bounds are loaded with the nominal step (Loop filter and step). Formed from the live
-``TIMING_RATE`` register they put two 25-bit adders ahead of the comparison on the integrator's update
-path, which was the timing loop's latest path in the prototype's trial synthesis with 0.02 to 0.04 ns
-to spare. As registers they leave a comparison with a register on that path.
+The bounds are loaded with the nominal step and applied a cycle after the update (Loop filter and
+step). In the prototype the update, a 25-bit saturating add, fed a 25-bit comparison with bounds formed
+from the live ``TIMING_RATE`` register and the select into the integrator, the timing loop's latest
+path in its trial synthesis with 0.02 to 0.04 ns to spare. Registered bounds alone do not shorten that
+chain, since the bound adders ran beside the update's own adder. With the clamp a cycle late, the
+update path ends at the saturation, and the comparison runs from the integrator register to its select
+(run fade-5 gives the slack).
 
 Wait after a fade
 ~~~~~~~~~~~~~~~~~
 
-``faded`` is set by the flag's fall and cleared by the next alignment. While it is set, the detector
-also stops (``waiting``) if, since the last alignment, either of the following came:
+``faded`` is set by the flag's fall. It is cleared by an alignment that comes with the flag high
+through the last 32 blocks (2,048 inputs, 683 symbols), which covers a window from its opening to its
+result (about 516 symbols) and the flag's delay. Such a window opened after the antenna came back. Any
+other alignment leaves ``faded`` set. For example, a fade that begins at lag 300 of a window comes after
+the peak at lag 256 was found at full gain, and the window's alignment follows at about lag 516, in the
+fade. Had that alignment cleared ``faded``, a fade over the next window would bring the branch back on
+data with no wait.
+
+While ``faded`` is set, the detector also stops (``waiting``) if, since the last alignment, any of the
+following came:
 
 - a window without a peak or an acquisition start (``pull_in_wait`` of the gear, Gear shifting);
-- 1,024 blocks of 64 inputs in a row with the flag low (a fade of 2.0 ms, 21,845 symbols).
+- 384 blocks of 64 inputs in a row with the flag low (a fade of 0.75 ms, 8,192 symbols);
+- a block with the flag low while the integrator is not yet trusted, which is while the gear holds
+  the acquisition gains and until 64 errors (32 segments) have reached the filter on the tracking
+  gains.
 
-Coasting for a field or more moves the labels by a few symbols at 10 ppm. Back on signal the detector
-would then see data instead of the segment sync, and the loop would walk, on the acquisition gains
-after a missed window, to its bound. The first condition covers a branch that lost its lock in the
-fade, since the lock falls only on the third missed window, and a fade over one or two field syncs that
-keeps the lock. The second covers a fade between two windows, which misses none. A fade shorter than
-1,024 blocks moves the labels by at most 0.22 symbol at 10 ppm, which the detector takes up, so the
-loop runs again from the return unless the fade covered a window.
+Coasting for a field or more moves the labels by several symbols at 25 ppm. Back on signal the
+detector would then see data instead of the segment sync, and the loop would walk, on the acquisition
+gains after a missed window, to its bound. The first condition covers a branch that lost its lock in
+the fade, since the lock falls only on the third missed window, and a fade over one or two field syncs
+that keeps the lock. The second covers a fade between two windows, which misses none. A fade shorter
+than 384 blocks moves the labels by at most 0.2 symbol at 25 ppm, which the detector takes up, so the
+loop runs again from the return unless the fade covered a window. The third covers a fade during or
+right after a pull-in, when the integrator can still be tens of ppm off. It also covers a write of
+``TIMING_RATE_HI`` or a re-close of the loop during a fade. Both load the integrator with the nominal
+step, up to 200 ppm from the stream, and put the gear on the acquisition gains, so the branch waits
+for the next alignment instead of coasting on the nominal step. Every alignment ends a wait, because
+its peak puts the labels back on the stream.
 
 While the detector waits, the step coasts on the integrator as during the fade, and the gear holds the
 acquisition gains. The wait ends with the next found window, whose alignment puts the labels back on
@@ -876,12 +914,22 @@ each window result a qualifier ``peak_settled`` (correlator chapter, Windows).
 A 5-bit count, 16 after reset, counts segments (on-time outputs labelled with position 0) up to 16.
 It is cleared in every cycle in which the counter is aligned and either the flag is low or the
 detector waits, and ``settled`` is 1 while it holds 16. The count thus runs from the return, or from
-the alignment that ends a wait, and a branch without a fade keeps it full. Sixteen segments cover
-both loops' pull-in after a fade with margin:
+the alignment that ends a wait, and a branch without a fade keeps it full.
+
+An alignment that moves the labels (a found window whose peak lies away from lag 256) also clears the
+count and holds the gear on the acquisition gains for the next 32 errors, unless a pull-in was already
+pending. A step in the antenna's delay of a symbol or more, with the flag high throughout, is such a
+case. Until the next window the detector runs on data and the loop can walk, and that window's peak
+was found on a loop at an arbitrary sampling phase. Its result stays unsettled, the loop pulls in from
+the corrected labels on the wide gains, and the first window 16 segments after the alignment is the
+first settled one. The first alignment after reset is not counted as a move, so a first acquisition
+reports as in release 1.3.
+
+Sixteen segments cover both loops' pull-in after a fade with margin:
 
 - the timing loop pulls in within 8 segments from a quarter symbol on the acquisition gains (Rate
   range and pull-in), and a wait puts it on them. After a fade without a wait its start error is at
-  most 0.22 symbol and the rate is already held, so the tracking gains, whose transient falls to 20%
+  most 0.2 symbol and the rate is already held, so the tracking gains, whose transient falls to 20%
   in 16 segments at the lowest level, bring it under 0.05 symbol;
 - the pilot loop keeps its integrator, so only the phase pulls in, within 3,000 symbols (4 segments)
   from any phase at the worst level (pilot loop chapter, Loop design and reset gains);
@@ -898,7 +946,7 @@ Peak lag and labels after a fade
 The correlator measures the lag against its prediction, which counts on-time samples from the last
 found window, so the first window after a wait finds the field sync at 256 plus the coasting drift
 since that window's reference, and its alignment puts the labels right. The table gives the figures
-for antenna B faded from field position 2.5 in a locked branch, with the drift at 10 ppm (2.6 symbols
+for antenna B faded from field position 2.5 in a locked branch, with the drift at 25 ppm (6.5 symbols
 a field).
 
 .. list-table:: The branch after a fade
@@ -909,32 +957,32 @@ a field).
      - detector
      - first found window, lag
      - labels, settled
-   * - under 2.0 ms, between two windows
+   * - under 0.75 ms, between two windows
      - none, held
      - runs from the return
      - the next, 256
-     - off by at most 0.22 symbol until the loop has pulled in; settled 16 segments after the
+     - off by at most 0.2 symbol until the loop has pulled in; settled 16 segments after the
        return
    * - one field (2.5 to 3.5)
      - window 3, held
      - waits from window 3 to window 4
-     - 4, 256 +- 4 (1.5 fields of drift)
+     - 4, 256 +- 10 (1.5 fields of drift)
      - off by the drift until window 4 aligns them; settled at window 5
    * - two fields, the lock held (2.5 to 4.5)
      - windows 3 and 4, held
      - waits to window 5
-     - 5, 256 +- 7 (2.5 fields)
+     - 5, 256 +- 17 (2.5 fields)
      - off until window 5; settled at window 6
    * - two fields, the lock falling (from inside window 3 to inside window 5)
      - windows 3 to 5, falls at 5
      - waits to window 7
-     - 7, 256 +- 3 (1 field, from the search on field sync 6)
+     - 7, 256 +- 7 (1 field, from the search on field sync 6)
      - off until window 7; locked and settled at window 8
    * - three fields (2.5 to 5.5)
      - windows 3 to 5, falls at 5
      - waits to window 7
-     - 7, 256 +- 3 (1 field, from the search on field sync 6)
-     - off by up to 12 symbols (4.5 fields) until window 7; locked and settled at window 8
+     - 7, 256 +- 7 (1 field, from the search on field sync 6)
+     - off by up to 29 symbols (4.5 fields) until window 7; locked and settled at window 8
 
 After the lock falls, the correlator searches again and predicts the next field sync from the first
 one it finds after the return, so only the drift of the field between that search and the next window
@@ -953,7 +1001,7 @@ The field runs of release 1.3 expect lag 256 on that window (field sync 4 after 
 the long one). From revision 2.0 on it is 256 plus the coasting drift, which depends on where the
 integrator stood when the antenna went. The expectation follows this section: the reference model
 gives the exact lag for the locked bench's cases, and for the field runs the lag of the first window
-after a wait is 256 +- 4, +- 7 or +- 3 by the rows above, with gain and phase taken as coasting.
+after a wait is 256 +- 10, +- 17 or +- 7 by the rows above, with gain and phase taken as coasting.
 
 Status and cost
 ~~~~~~~~~~~~~~~
