@@ -33,18 +33,22 @@ ERROR_LATENCY = 7
 LOOP_LATENCY = 10
 ALIGN_READY = 3
 
-# signal presence: |I| + |Q| of a block of inputs against a sum that marks a signal, and the blocks
-# in a row without one after which the detector waits for an alignment
+# signal presence: |I| + |Q| of a block of inputs against a sum that marks a signal, the blocks in a
+# row without one after which the detector waits for an alignment, and the blocks in a row with one
+# that let an alignment end a fade
 PRESENCE_BLOCK = 64
 PRESENCE_SUM = 1 << 12
-LONG_FADE_BLOCKS = 1024
+LONG_FADE_BLOCKS = 384
+STEADY_BLOCKS = 32
 
 # integrator bounds around the nominal step (366 ppm), and the segments that settle the loops
 RATE_MARGIN = 4096
 SETTLE_SEGMENTS = 16
 
-# gear shift: errors on the programmed gains after a load or a new pull-in, and the tracking offsets
+# gear shift: errors on the programmed gains after a load or a new pull-in, the tracking offsets, and
+# the errors on the tracking gains before a fade may coast without a wait
 SWITCH_ERRORS = 32
+TRUST_ERRORS = 64
 TRACK_OFFSET_P = 1
 TRACK_OFFSET_I = 3
 
@@ -148,8 +152,11 @@ class TimingLoop:
         # signal presence, fades and settling
         self.presence = Presence()
         self.quiet_blocks = 0
+        self.steady_blocks = 0
         self.faded = False
         self.long_fade = False
+        self.untrusted_fade = False
+        self.trust_count = 0
         self.settle_count = SETTLE_SEGMENTS
         self.rate_low = RATE_NOMINAL - RATE_MARGIN
         self.rate_high = RATE_NOMINAL + RATE_MARGIN
@@ -164,10 +171,11 @@ class TimingLoop:
 
     def clock(self, rot_valid=0, rot_i=0, rot_q=0, loop_closed=1, gain_p=RESET_GAIN_P,
               gain_i=RESET_GAIN_I, rate_load=0, rate_nominal=RATE_NOMINAL,
-              field_segments=RESET_FIELD_SEGMENTS, align_valid=0, align_seq=0, pull_in_start=0):
+              field_segments=RESET_FIELD_SEGMENTS, align_valid=0, align_seq=0, pull_in_start=0,
+              align_moved=0):
         t = self.cycle
         present = self.presence.present
-        waiting = self.faded and (self.pull_in_wait or self.long_fade)
+        waiting = self.faded and (self.pull_in_wait or self.long_fade or self.untrusted_fade)
         out = {"cycle": t, "rate_now": self.step, "rate_updated": self.rate_updated,
                "t2": None, "error_start": False, "signal_present": present, "faded": self.faded,
                "waiting": waiting, "settled": self.settle_count == SETTLE_SEGMENTS}
@@ -183,6 +191,7 @@ class TimingLoop:
 
         active = self.aligned and bool(loop_closed)
         integ_load = (not active) or bool(rate_load)
+        moved = bool(align_valid and align_moved) and self.aligned and not self.pull_in_wait
 
         # gear shift: tracking gains from the error after the switch on; a window without a peak or
         # a new acquisition holds the programmed gains until the next alignment
@@ -192,7 +201,7 @@ class TimingLoop:
             next_pull_in_wait = False
         else:
             next_pull_in_wait = self.pull_in_wait
-        hold = integ_load or pull_in_start or self.pull_in_wait or waiting
+        hold = integ_load or pull_in_start or self.pull_in_wait or waiting or moved
         if hold:
             next_switch_count = 0
             next_tracking_gains = False
@@ -202,6 +211,13 @@ class TimingLoop:
         else:
             next_switch_count = self.switch_count
             next_tracking_gains = self.tracking_gains
+        if not self.tracking_gains:
+            next_trust = 0
+        elif err is not None and self.trust_count != TRUST_ERRORS:
+            next_trust = self.trust_count + 1
+        else:
+            next_trust = self.trust_count
+        trusted = self.trust_count == TRUST_ERRORS
         if self.tracking_gains:
             gain_p = min(15, gain_p + TRACK_OFFSET_P)
             gain_i = min(15, gain_i + TRACK_OFFSET_I)
@@ -216,9 +232,12 @@ class TimingLoop:
             next_integ = rate_nominal
             next_out = rate_nominal
         elif self.step_valid:
+            # the bounds apply in the next cycle, as in the RTL
             next_integ = saturate(self.integ + self.integ_step, OUT_W)
-            next_integ = min(max(next_integ, self.rate_low), self.rate_high)
             next_out = saturate(self.integ + self.prop_step, OUT_W)
+        elif self.out_valid:
+            next_integ = min(max(self.integ, self.rate_low), self.rate_high)
+            next_out = self.out_value
         else:
             next_integ = self.integ
             next_out = self.out_value
@@ -236,13 +255,17 @@ class TimingLoop:
         else:
             next_bounds = (self.rate_low, self.rate_high)
 
-        # fade since the last alignment, and the settling count
-        if align_valid:
+        # fade since the last alignment on a steady signal, and the settling count
+        if align_valid and self.steady_blocks == STEADY_BLOCKS:
             next_faded = False
         else:
             next_faded = self.faded or not present
         next_long_fade = self.long_fade and not align_valid
-        clear_settle = self.aligned and (not present or waiting)
+        if align_valid:
+            next_untrusted = False
+        else:
+            next_untrusted = self.untrusted_fade or (self.aligned and not present and not trusted)
+        clear_settle = (self.aligned and (not present or waiting)) or moved
 
         # alignment request, position of the symbol after the next one
         if align_valid:
@@ -279,6 +302,10 @@ class TimingLoop:
                     self.quiet_blocks = quiet + 1
                 if not reached and quiet == LONG_FADE_BLOCKS - 1 and not align_valid:
                     next_long_fade = True
+                if not reached:
+                    self.steady_blocks = 0
+                elif self.steady_blocks != STEADY_BLOCKS:
+                    self.steady_blocks += 1
             self.taps_i = [rot_i] + self.taps_i[:2]
             self.taps_q = [rot_q] + self.taps_q[:2]
             self.inputs += 1
@@ -299,6 +326,8 @@ class TimingLoop:
         self.pull_in_wait = next_pull_in_wait
         self.faded = next_faded
         self.long_fade = next_long_fade
+        self.untrusted_fade = next_untrusted
+        self.trust_count = next_trust
         self.settle_count = 0 if clear_settle else next_settle
         self.rate_low, self.rate_high = next_bounds
         self.switch_count = next_switch_count

@@ -249,8 +249,14 @@ class Branch:
         if (loop.switch_count or loop.tracking_gains) and not active:
             return False
         present = loop.presence.present
-        coasting = not present or (loop.faded and (loop.pull_in_wait or loop.long_fade))
+        coasting = not present or (loop.faded and (loop.pull_in_wait or loop.long_fade
+                                                    or loop.untrusted_fade))
         if not present and not loop.faded:
+            return False
+        if loop.trust_count and not loop.tracking_gains:
+            return False
+        trusted = loop.trust_count == timing_model.TRUST_ERRORS
+        if loop.aligned and not present and not trusted and not loop.untrusted_fade:
             return False
         if coasting and (loop.switch_count or loop.tracking_gains):
             return False
@@ -305,6 +311,7 @@ class Branch:
                 gain_i=config["timing_gain_i"], rate_load=int("rate_load" in pulses),
                 rate_nominal=config["rate_nominal"], field_segments=config["field_segments"],
                 align_valid=corr["align_valid"], align_seq=result["seq"] if corr["align_valid"] else 0,
+                align_moved=int(bool(corr["align_valid"]) and result["lag"] != 256),
                 pull_in_start=pull_in_start)
         t2 = timing["t2"]
         if not timing["settled"]:
