@@ -1019,6 +1019,11 @@ longer among the unit's four latest paths, which end in the interpolator's multi
 filter's proportional step with 0.10 to 0.15 ns to spare, while the prototype's bounds from the live
 register put it second (0.16 ns).
 
+The rules of the review (the steady count, the trust count, the untrusted fade and the moved
+alignment) add 15 flops, and the clamp a cycle late moves no flop. In the partition's trial synthesis
+of run fade-5 the integrator's latest input arrives at 5.06 ns with ideal clocks and wires (5.36 ns
+in run fade-3), 2.47 ns before it is needed at the slow corner.
+
 Verification
 ------------
 
