@@ -462,9 +462,9 @@ Branch registers (targets 1 to 4)
      - ``FADE_STATUS``
      - RO
      - 0x0009
-     - [0] signal present, [1] faded since the last alignment that followed 32 blocks of signal, [2]
-       timing detector waiting for the next alignment, [3] loops settled, so that the next window's result will count as settled (timing
-       loop chapter, Fades)
+     - [0] signal present, [1] faded since the last alignment that followed 32 blocks of signal,
+       [2] timing detector waiting for the next alignment, [3] loops settled, so that the next
+       window's result will count as settled (timing loop chapter, Fades)
    * - 0x400 to 0x7FF
      - ``CORR_WINDOW``
      - RO
