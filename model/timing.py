@@ -33,8 +33,22 @@ ERROR_LATENCY = 7
 LOOP_LATENCY = 10
 ALIGN_READY = 3
 
-# gear shift: errors on the programmed gains after a load or a new pull-in, and the tracking offsets
+# signal presence: |I| + |Q| of a block of inputs against a sum that marks a signal, the blocks in a
+# row without one after which the detector waits for an alignment, and the blocks in a row with one
+# that let an alignment end a fade
+PRESENCE_BLOCK = 64
+PRESENCE_SUM = 1 << 12
+LONG_FADE_BLOCKS = 384
+STEADY_BLOCKS = 32
+
+# integrator bounds around the nominal step (366 ppm), and the segments that settle the loops
+RATE_MARGIN = 4096
+SETTLE_SEGMENTS = 16
+
+# gear shift: errors on the programmed gains after a load or a new pull-in, the tracking offsets, and
+# the errors on the tracking gains before a fade may coast without a wait
 SWITCH_ERRORS = 32
+TRUST_ERRORS = 64
 TRACK_OFFSET_P = 1
 TRACK_OFFSET_I = 3
 
@@ -77,6 +91,31 @@ def pi_step(err, gain):
     return ((aligned >> gain) + 1) >> 1
 
 
+class Presence:
+    """Presence flag: the sum of |I| + |Q| over a block, negative values in ones' complement."""
+
+    def __init__(self):
+        self.count = 0
+        self.total = 0
+        self.full = False
+        self.present = True
+
+    def take(self, rot_i, rot_q):
+        """One rotated input; returns whether it ended a block and whether that block reached the sum."""
+        level = self.total + (rot_i if rot_i >= 0 else ~rot_i) + (rot_q if rot_q >= 0 else ~rot_q)
+        reached = self.full or level >= PRESENCE_SUM
+        last = self.count == PRESENCE_BLOCK - 1
+        if last:
+            self.present = reached
+            self.total = 0
+            self.full = False
+        else:
+            self.total = level & (PRESENCE_SUM - 1)
+            self.full = reached
+        self.count = (self.count + 1) % PRESENCE_BLOCK
+        return last, reached
+
+
 class TimingLoop:
     """Register-transfer model: clock() takes one cycle's inputs and returns what is visible in it."""
 
@@ -110,6 +149,17 @@ class TimingLoop:
         self.prop_step = 0
         self.integ_step = 0
         self.rate_updated = False
+        # signal presence, fades and settling
+        self.presence = Presence()
+        self.quiet_blocks = 0
+        self.steady_blocks = 0
+        self.faded = False
+        self.long_fade = False
+        self.untrusted_fade = False
+        self.trust_count = 0
+        self.settle_count = SETTLE_SEGMENTS
+        self.rate_low = RATE_NOMINAL - RATE_MARGIN
+        self.rate_high = RATE_NOMINAL + RATE_MARGIN
         # gear shift
         self.pull_in_wait = False
         self.switch_count = 0
@@ -121,10 +171,14 @@ class TimingLoop:
 
     def clock(self, rot_valid=0, rot_i=0, rot_q=0, loop_closed=1, gain_p=RESET_GAIN_P,
               gain_i=RESET_GAIN_I, rate_load=0, rate_nominal=RATE_NOMINAL,
-              field_segments=RESET_FIELD_SEGMENTS, align_valid=0, align_seq=0, pull_in_start=0):
+              field_segments=RESET_FIELD_SEGMENTS, align_valid=0, align_seq=0, pull_in_start=0,
+              align_moved=0):
         t = self.cycle
+        present = self.presence.present
+        waiting = self.faded and (self.pull_in_wait or self.long_fade or self.untrusted_fade)
         out = {"cycle": t, "rate_now": self.step, "rate_updated": self.rate_updated,
-               "t2": None, "error_start": False}
+               "t2": None, "error_start": False, "signal_present": present, "faded": self.faded,
+               "waiting": waiting, "settled": self.settle_count == SETTLE_SEGMENTS}
 
         # outputs of earlier samples
         record = self.emit.pop(t, None)
@@ -137,6 +191,7 @@ class TimingLoop:
 
         active = self.aligned and bool(loop_closed)
         integ_load = (not active) or bool(rate_load)
+        moved = bool(align_valid and align_moved) and self.aligned and not self.pull_in_wait
 
         # gear shift: tracking gains from the error after the switch on; a window without a peak or
         # a new acquisition holds the programmed gains until the next alignment
@@ -146,7 +201,7 @@ class TimingLoop:
             next_pull_in_wait = False
         else:
             next_pull_in_wait = self.pull_in_wait
-        hold = integ_load or pull_in_start or self.pull_in_wait
+        hold = integ_load or pull_in_start or self.pull_in_wait or waiting or moved
         if hold:
             next_switch_count = 0
             next_tracking_gains = False
@@ -156,6 +211,13 @@ class TimingLoop:
         else:
             next_switch_count = self.switch_count
             next_tracking_gains = self.tracking_gains
+        if not self.tracking_gains:
+            next_trust = 0
+        elif err is not None and self.trust_count != TRUST_ERRORS:
+            next_trust = self.trust_count + 1
+        else:
+            next_trust = self.trust_count
+        trusted = self.trust_count == TRUST_ERRORS
         if self.tracking_gains:
             gain_p = min(15, gain_p + TRACK_OFFSET_P)
             gain_i = min(15, gain_i + TRACK_OFFSET_I)
@@ -170,8 +232,12 @@ class TimingLoop:
             next_integ = rate_nominal
             next_out = rate_nominal
         elif self.step_valid:
+            # the bounds apply in the next cycle, as in the RTL
             next_integ = saturate(self.integ + self.integ_step, OUT_W)
             next_out = saturate(self.integ + self.prop_step, OUT_W)
+        elif self.out_valid:
+            next_integ = min(max(self.integ, self.rate_low), self.rate_high)
+            next_out = self.out_value
         else:
             next_integ = self.integ
             next_out = self.out_value
@@ -179,9 +245,27 @@ class TimingLoop:
             next_rate = rate_nominal
         elif self.out_valid:
             next_rate = max(0, self.out_value) & NCO_MASK
+        elif not present or waiting:
+            next_rate = max(0, self.integ) & NCO_MASK
         else:
             next_rate = self.step
         next_rate_updated = self.out_valid and not integ_load
+        if rate_load:
+            next_bounds = (rate_nominal - RATE_MARGIN, rate_nominal + RATE_MARGIN)
+        else:
+            next_bounds = (self.rate_low, self.rate_high)
+
+        # fade since the last alignment on a steady signal, and the settling count
+        if align_valid and self.steady_blocks == STEADY_BLOCKS:
+            next_faded = False
+        else:
+            next_faded = self.faded or not present
+        next_long_fade = self.long_fade and not align_valid
+        if align_valid:
+            next_untrusted = False
+        else:
+            next_untrusted = self.untrusted_fade or (self.aligned and not present and not trusted)
+        clear_settle = (self.aligned and (not present or waiting)) or moved
 
         # alignment request, position of the symbol after the next one
         if align_valid:
@@ -195,15 +279,33 @@ class TimingLoop:
             new_target = None
 
         # input sample
+        next_settle = self.settle_count
         if rot_valid:
             total = self.acc + self.step
             carry = total > NCO_MASK
             if self.pending:
-                out["error_start"] = self.issue(t, rot_i, rot_q, active, field_segments)
+                ontime = self.half == 0
+                detect = active and present and not waiting
+                out["error_start"] = self.issue(t, rot_i, rot_q, detect, field_segments)
+                if ontime and self.pos == 0 and next_settle != SETTLE_SEGMENTS:
+                    next_settle += 1
             if carry:
                 self.w = weights(self.acc)
             self.pending = carry
             self.acc = total & NCO_MASK
+            last, reached = self.presence.take(rot_i, rot_q)
+            if last:
+                quiet = self.quiet_blocks
+                if reached:
+                    self.quiet_blocks = 0
+                elif quiet != LONG_FADE_BLOCKS - 1:
+                    self.quiet_blocks = quiet + 1
+                if not reached and quiet == LONG_FADE_BLOCKS - 1 and not align_valid:
+                    next_long_fade = True
+                if not reached:
+                    self.steady_blocks = 0
+                elif self.steady_blocks != STEADY_BLOCKS:
+                    self.steady_blocks += 1
             self.taps_i = [rot_i] + self.taps_i[:2]
             self.taps_q = [rot_q] + self.taps_q[:2]
             self.inputs += 1
@@ -222,6 +324,12 @@ class TimingLoop:
         self.step = next_rate
         self.rate_updated = next_rate_updated
         self.pull_in_wait = next_pull_in_wait
+        self.faded = next_faded
+        self.long_fade = next_long_fade
+        self.untrusted_fade = next_untrusted
+        self.trust_count = next_trust
+        self.settle_count = 0 if clear_settle else next_settle
+        self.rate_low, self.rate_high = next_bounds
         self.switch_count = next_switch_count
         self.tracking_gains = next_tracking_gains
         self.cycle += 1
@@ -329,14 +437,19 @@ def vsb_samples(symbols, ppm, phase, noise, level, rng):
 
 
 def run_closed_loop(ppm, segments=40, field_segments=8, first_field_sync=2, noise=0.15, level=LEVEL,
-                    phase=0.37, seed=1, gain_p=RESET_GAIN_P, gain_i=RESET_GAIN_I, stimulus=None):
+                    phase=0.37, seed=1, gain_p=RESET_GAIN_P, gain_i=RESET_GAIN_I, stimulus=None, fade=None):
     """Run the model on a synthetic stream. A correlator stand-in gives align_valid 400 symbols after
-    each field-sync segment starts, naming the on-time sample nearest to its first symbol."""
+    each field-sync segment starts, naming the on-time sample nearest to its first symbol. fade is a
+    pair of input samples, from the first to before the last of which only the noise arrives."""
     rng = np.random.default_rng(seed)
     symbols = vsb_symbols(segments + 1, field_segments, first_field_sync, rng)
     symbols = np.concatenate([np.zeros(PULSE_SPAN), symbols, np.zeros(PULSE_SPAN)])
     rot_i, rot_q, symbol_time = vsb_samples(symbols, ppm, phase, noise, level, rng)
     count = min(len(rot_i), 3 * segments * SEGMENT)
+    if fade is not None:
+        first, last = fade
+        rot_i[first:last] = np.round(rng.normal(0.0, noise, last - first) * level).astype(int)
+        rot_q[first:last] = np.round(rng.normal(0.0, noise, last - first) * level).astype(int)
 
     loop = TimingLoop()
     ontime = []
@@ -456,12 +569,49 @@ def selftest():
     return failures == 0
 
 
+def presence_margins(symbols=18000, seed=5):
+    """Mean |I| + |Q| a rotated sample and the extreme block of 64, for signals and noise alone.
+
+    The streams come from the case generator's antenna model (model/stimulus.py) without a carrier,
+    so the rotated sample is twice the input."""
+    import stimulus
+    rng = np.random.default_rng(seed)
+    pulse = stimulus.Pulse()
+    levels = rng.choice(np.array([-7, -5, -3, -1, 1, 3, 5, 7]), size=symbols + 2000)
+    cycles = np.arange(3 * (symbols + 1000)) * stimulus.CYCLES_PER_SAMPLE
+    carrier = dict(offset=0.0, phase=0.0)
+    rows = (("signal", 28, 0.7, 28.0), ("signal", 28, 1.0, 28.0), ("signal", 48, 1.0, 28.0),
+            ("noise alone", 28, 1.0, 28.0), ("noise alone", 48, 1.0, 28.0), ("noise alone", 48, 1.0, 20.0))
+    print("input, level, gain, dB, mean, extreme block of 64 (lowest for a signal, highest for noise)")
+    for kind, level, gain, snr_db in rows:
+        antenna = dict(delay=10, phase=0.0, gain=gain, snr_db=snr_db, dead=kind != "signal")
+        in_i, in_q = stimulus.antenna_stream(rng, pulse, levels, cycles, antenna, carrier,
+                                             stimulus.CYCLES_PER_SYMBOL, float(level))
+        rot_i = 2 * in_i[6000:6000 + 3 * symbols]
+        rot_q = 2 * in_q[6000:6000 + 3 * symbols]
+        flag = Presence()
+        sums = []
+        total = 0
+        for x, y in zip(rot_i.tolist(), rot_q.tolist()):
+            total += (x if x >= 0 else ~x) + (y if y >= 0 else ~y)
+            last, _ = flag.take(x, y)
+            if last:
+                sums.append(total / PRESENCE_BLOCK)
+                total = 0
+        mean = float(np.mean(np.abs(rot_i) + np.abs(rot_q)))
+        extreme = min(sums) if kind == "signal" else max(sums)
+        print(f"{kind}, {level}, {gain}, {snr_db:.0f}, {mean:.1f}, {extreme:.1f}")
+    print(f"threshold {PRESENCE_SUM / PRESENCE_BLOCK:.0f}")
+
+
 def write_case(path, ppm, **kwargs):
     """Cycle-by-cycle stimulus for the testbench, from the closed-loop run."""
     stimulus = []
     run_closed_loop(ppm, stimulus=stimulus, **kwargs)
     with open(path, "w") as f:
-        f.write(f"# generated by model/timing.py --write-case, {ppm:+.0f} ppm\n")
+        fade = kwargs.get("fade")
+        span = f", noise alone from input {fade[0]} to {fade[1]}" if fade else ""
+        f.write(f"# generated by model/timing.py --write-case, {ppm:+.0f} ppm{span}\n")
         f.write("# rot_valid rot_i rot_q loop_closed gain_p gain_i rate_load rate_nominal "
                 "field_segments align_valid align_seq\n")
         for s in stimulus:
@@ -485,9 +635,14 @@ def run_case(case, expect):
              "rate_nominal", "field_segments", "align_valid", "align_seq")
     loop = TimingLoop()
     rate = None
+    fade = None
     with open(expect, "w") as f:
         for row in read_case(case):
             out = loop.clock(**dict(zip(names, row)))
+            state = tuple(int(out[name]) for name in ("signal_present", "faded", "waiting", "settled"))
+            if state != fade:
+                fade = state
+                f.write(f"fade {out['cycle']} {' '.join(str(v) for v in state)}\n")
             record = out["t2"]
             if record is not None:
                 f.write(f"t2 {out['cycle']} {record['i']} {record['q']} {record['ontime']} "
@@ -505,12 +660,18 @@ def main():
     parser.add_argument("--write-case", metavar="FILE")
     parser.add_argument("--ppm", type=float, default=100.0)
     parser.add_argument("--segments", type=int, default=40)
+    parser.add_argument("--fade", type=int, nargs=2, metavar=("FIRST", "LAST"),
+                        help="with --write-case, input samples that carry noise alone")
     parser.add_argument("--run", nargs=2, metavar=("CASE", "EXPECT"))
+    parser.add_argument("--presence", action="store_true", help="the presence flag's margins")
     args = parser.parse_args()
     if args.selftest:
         return 0 if selftest() else 1
+    if args.presence:
+        presence_margins()
+        return 0
     if args.write_case:
-        write_case(args.write_case, args.ppm, segments=args.segments)
+        write_case(args.write_case, args.ppm, segments=args.segments, fade=args.fade)
     if args.run:
         run_case(*args.run)
     return 0

@@ -39,9 +39,9 @@ LEVEL_STAGE = 7        # on-time sample on t2_ to the correlator's level_valid
 REPORT_EDGE = 44       # level_valid of lag 511 to the edge of report_event
 
 # branch pins in the order of the traces
-PIN_NAMES = ("out_valid", "out_i", "out_q", "out_seg_sync", "out_field_sync", "out_parity", "out_locked",
+PIN_NAMES = ("out_valid", "out_i", "out_q", "out_seg_sync", "out_field_sync", "out_parity", "out_present",
              "buf_wr_addr", "buf_rd_addr", "buf_rd_half", "peak_valid", "peak_found", "peak_lag",
-             "peak_phase", "peak_gain", "peak_age", "locked")
+             "peak_phase", "peak_gain", "peak_age", "peak_settled", "locked")
 
 # top register addresses
 TOP_CTRL = 0x001
@@ -73,10 +73,15 @@ class BranchCorrelator:
     where the RTL's search, running maximum and parity step take it. The window result that the model
     would give five symbols later is taken from it at once and reported at the edge of report_event,
     44 cycles after the level stage of lag 511, and an acquire at the same edge or earlier drops it.
+    A result is settled when the timing loop's settled was high in every cycle from the one in which
+    its window opened (the cycle after the opening symbol's on-time sample) to the one before the
+    report; unsettled(first, last) tells whether it was low in any cycle of that span.
     """
 
-    def __init__(self, taps, threshold, field_segments):
+    def __init__(self, taps, threshold, field_segments, unsettled=None):
         self.model = correlator_model.Correlator(taps, threshold, field_segments)
+        self.unsettled = unsettled
+        self.open_cycle = None
         self.queue = collections.deque()
         self.report = None
         self.parity = 0
@@ -111,6 +116,8 @@ class BranchCorrelator:
             done_before = model.parity_done
             parities = len(model.parities)
             model.symbol(t2_i, t2_q, seq)
+            if model.window_open and model.lag == 0:
+                self.open_cycle = cycle - LEVEL_STAGE + 1
             if model.pending is not None:
                 self.report = (cycle + REPORT_EDGE, model.pending[1])
                 model.pending = None
@@ -123,7 +130,8 @@ class BranchCorrelator:
             model.acquire()
             self.report = None
         elif self.report is not None and self.report[0] == cycle:
-            result = self.report[1]
+            settled = self.unsettled is None or not self.unsettled(self.open_cycle, cycle - 1)
+            result = dict(self.report[1], settled=int(settled))
             self.report = None
             parities = len(model.parities)
             model._report(result)
@@ -141,7 +149,8 @@ class Branch:
         self.regs = branch_model.BranchRegs()
         config = self.regs.config()
         self.timing = timing_model.TimingLoop()
-        self.corr = BranchCorrelator(taps, config["threshold"], config["field_segments"])
+        self.corr = BranchCorrelator(taps, config["threshold"], config["field_segments"],
+                                     unsettled=self.unsettled_between)
         self.dbuf = branch_model.DelayBuffer()
         self.age = branch_model.PeakAge()
         self.rot = {}
@@ -149,6 +158,7 @@ class Branch:
         self.pilot = None
         self.unlocked = []
         self.lock_cycle = 0
+        self.unsettled_ranges = []
         self.pulses = set()
         self.config = config
         self.buffer_out = self.dbuf.outputs()
@@ -157,16 +167,16 @@ class Branch:
         self.tb_reg = (0, 0, 0, 0)
 
         # held window result and output port registers
-        self.held = {"valid": 0, "found": 0, "lag": 0, "phase": 0, "gain": 0}
+        self.held = {"valid": 0, "found": 0, "lag": 0, "phase": 0, "gain": 0, "settled": 1}
         self.pins = self.reset_pins()
         self.trace = None
 
     @staticmethod
     def reset_pins():
         return {"out_valid": 0, "out_i": 0, "out_q": 0, "out_seg_sync": 0, "out_field_sync": 0,
-                "out_parity": 0, "out_locked": 0, "buf_wr_addr": 0, "buf_rd_addr": 0, "buf_rd_half": 0,
+                "out_parity": 0, "out_present": 0, "buf_wr_addr": 0, "buf_rd_addr": 0, "buf_rd_half": 0,
                 "peak_valid": 0, "peak_found": 0, "peak_lag": 0, "peak_phase": 0, "peak_gain": 0,
-                "peak_age": 0xFFF, "locked": 0}
+                "peak_age": 0xFFF, "peak_settled": 1, "locked": 0}
 
     def load_stream(self, cycles, in_i, in_q):
         """Take the stream for the pilot loop; cycles are those at the dcK pins.
@@ -189,6 +199,20 @@ class Branch:
         if last >= self.lock_cycle:
             raise ValueError(f"the pilot gear asks for the lock in cycle {last} before the model got there")
         ranges = self.unlocked
+        index = bisect.bisect_right(ranges, [last, float("inf")]) - 1
+        return index >= 0 and ranges[index][1] >= first
+
+    @staticmethod
+    def mark(ranges, cycle):
+        """Add a cycle to a list of [first, last] ranges of consecutive cycles."""
+        if ranges and ranges[-1][1] == cycle - 1:
+            ranges[-1][1] = cycle
+        else:
+            ranges.append([cycle, cycle])
+
+    def unsettled_between(self, first, last):
+        """True if the timing loop's settled was low in any cycle from first to last."""
+        ranges = self.unsettled_ranges
         index = bisect.bisect_right(ranges, [last, float("inf")]) - 1
         return index >= 0 and ranges[index][1] >= first
 
@@ -224,6 +248,22 @@ class Branch:
             return False
         if (loop.switch_count or loop.tracking_gains) and not active:
             return False
+        present = loop.presence.present
+        coasting = not present or (loop.faded and (loop.pull_in_wait or loop.long_fade
+                                                    or loop.untrusted_fade))
+        if not present and not loop.faded:
+            return False
+        if loop.trust_count and not loop.tracking_gains:
+            return False
+        trusted = loop.trust_count == timing_model.TRUST_ERRORS
+        if loop.aligned and not present and not trusted and not loop.untrusted_fade:
+            return False
+        if coasting and (loop.switch_count or loop.tracking_gains):
+            return False
+        if coasting and loop.aligned and loop.settle_count:
+            return False
+        if active and coasting and loop.step != max(0, loop.integ) & timing_model.NCO_MASK:
+            return False
         if active:
             return True
         nominal = config["rate_nominal"]
@@ -249,10 +289,7 @@ class Branch:
         corr = self.corr.outputs(cycle)
         result = corr["result"]
         if not corr["locked"]:
-            if self.unlocked and self.unlocked[-1][1] == cycle - 1:
-                self.unlocked[-1][1] = cycle
-            else:
-                self.unlocked.append([cycle, cycle])
+            self.mark(self.unlocked, cycle)
         self.lock_cycle = cycle + 1
 
         # timing loop; a window without a peak or an acquisition start begins a new pull-in
@@ -264,7 +301,9 @@ class Branch:
         if (rot is None and not corr["align_valid"] and "rate_load" not in pulses
                 and self.timing_idle(config, pull_in_start)):
             self.timing.cycle += 1
-            timing = {"t2": None, "tracking": self.timing.tracking}
+            loop = self.timing
+            timing = {"t2": None, "tracking": loop.tracking, "signal_present": loop.presence.present,
+                      "settled": loop.settle_count == timing_model.SETTLE_SEGMENTS}
         else:
             timing = self.timing.clock(
                 rot_valid=int(rot is not None), rot_i=rot[0] if rot else 0, rot_q=rot[1] if rot else 0,
@@ -272,8 +311,11 @@ class Branch:
                 gain_i=config["timing_gain_i"], rate_load=int("rate_load" in pulses),
                 rate_nominal=config["rate_nominal"], field_segments=config["field_segments"],
                 align_valid=corr["align_valid"], align_seq=result["seq"] if corr["align_valid"] else 0,
+                align_moved=int(bool(corr["align_valid"]) and result["lag"] != 256),
                 pull_in_start=pull_in_start)
         t2 = timing["t2"]
+        if not timing["settled"]:
+            self.mark(self.unsettled_ranges, cycle)
 
         # markers with the on-time sample
         markers = 0
@@ -284,8 +326,8 @@ class Branch:
                     markers |= branch_model.MARKER_FIELD
             if corr["field_parity"]:
                 markers |= branch_model.MARKER_PARITY
-            if corr["locked"]:
-                markers |= branch_model.MARKER_LOCKED
+            if timing["signal_present"]:
+                markers |= branch_model.MARKER_PRESENT
             if t2["ontime"]:
                 self.corr.ontime(cycle, t2["i"], t2["q"], t2["seq"])
             if self.trace is not None:
@@ -324,7 +366,7 @@ class Branch:
             "out_seg_sync": int(valid and marks & 8 != 0),
             "out_field_sync": int(valid and marks & 4 != 0),
             "out_parity": int(valid and marks & 2 != 0),
-            "out_locked": int(valid and marks & 1 != 0),
+            "out_present": int(valid and marks & 1 != 0),
             "buf_wr_addr": buffer["wr_pointer"],
             "buf_rd_addr": buffer["rd_pointer"],
             "buf_rd_half": buffer["rd_half"],
@@ -334,6 +376,7 @@ class Branch:
             "peak_phase": held["phase"],
             "peak_gain": held["gain"],
             "peak_age": age,
+            "peak_settled": held["settled"],
             "locked": corr["locked"],
         }
         if held["valid"] != corr["peak_valid"]:
@@ -343,7 +386,7 @@ class Branch:
         if result is not None:
             next_held = dict(next_held)
             next_held.update(found=int(result["found"]), lag=result["lag"], phase=result["phase"],
-                             gain=result["gain"])
+                             gain=result["gain"], settled=int(result["settled"]))
         self.held = next_held
         self.pins = pins if next_pins == pins else next_pins
         return pins
@@ -417,8 +460,8 @@ class Vfe:
         for name, k in (("a", 2 * r), ("b", 2 * r + 1)):
             s = self.strip[k]
             for port in ("out_valid", "out_i", "out_q", "out_seg_sync", "out_field_sync", "out_parity",
-                         "buf_wr_addr", "peak_age", "locked", "peak_valid", "peak_found", "peak_phase",
-                         "peak_gain"):
+                         "out_present", "buf_wr_addr", "peak_age", "locked", "peak_valid", "peak_found",
+                         "peak_phase", "peak_gain", "peak_settled"):
                 inp[name + "_" + port] = s[port]
         self.inputs_cache[r] = (a, b, phase, self.top_version, inp)
         return inp
@@ -471,7 +514,7 @@ class Vfe:
         for k, p in enumerate(pins):
             if p["peak_valid"]:
                 trace["peak"][k].append((cycle, p["peak_found"], p["peak_lag"], p["peak_phase"], p["peak_gain"],
-                                         p["peak_age"]))
+                                         p["peak_age"], p["peak_settled"]))
             lock = trace["lock"][k]
             if (lock[-1][1] if lock else 0) != p["locked"]:
                 lock.append((cycle, p["locked"]))
@@ -481,7 +524,7 @@ class Vfe:
                 trace["pins"][k].append((cycle, values))
             if p["out_valid"]:
                 trace["branch_out"][k].append((cycle, p["out_i"], p["out_q"], p["out_seg_sync"],
-                                               p["out_field_sync"], p["out_parity"], p["out_locked"]))
+                                               p["out_field_sync"], p["out_parity"], p["out_present"]))
             strobe, load, addr, acquire = self.to_branch[k]
             if strobe or load or acquire:
                 trace["tb"][k].append((cycle, strobe, load, addr if load else 0, acquire))
@@ -576,7 +619,7 @@ def write_outputs(vfe, outdir):
             for row in trace["eq"][r]:
                 f.write("%d %s\n" % (r, " ".join(str(v) for v in row)))
     with open(os.path.join(outdir, "peaks.txt"), "w") as f:
-        f.write("# generated by model/vfe.py: branch cycle found lag phase gain age at the branch pins\n")
+        f.write("# generated by model/vfe.py: branch cycle found lag phase gain age settled at the branch pins\n")
         for k in range(STREAMS):
             for row in trace["peak"][k]:
                 f.write("%d %s\n" % (k, " ".join(str(v) for v in row)))
