@@ -236,11 +236,20 @@ sample the active flags become
 
 and the weights of the sample and of the symbol follow from the new flags. A branch is thus added only at
 a field boundary, and dropped at once, when the time base stops requesting it or on the first sample of
-its that was written while its antenna was out. If these rules leave no branch active, a restart takes
-a branch that is requested, present and not ready, which is a branch whose lock held through a fade:
-``active_X = combine_X and p_X and not ready_X``, and if both qualify only the reference (A without a
-reference). The restart does not wait for a field boundary, because the output has no weighted branch
-that a change in mid-field could disturb.
+its that was written while its antenna was out.
+
+If these rules leave no branch active, a restart takes a branch that is requested, present and held:
+``active_X = combine_X and p_X and held_X``, and if both qualify only the reference (A without a
+reference). ``held_X`` says that the branch's weights can be used at once. It is set on an on-time
+sample at which X is active, or requested and ready while the other branch is active, and it is cleared
+in every cycle in which the branch's ``locked`` pin is low. A branch whose lock held through a fade thus
+restarts the output on its first present sample, and so does a branch that is ready and waits for its
+field boundary when the only weighted branch goes. A restarted branch that is ready takes the pending
+set, which is copied to the field set on the same sample as at a boundary. A restarted branch that is
+not ready keeps the field set, whose single-branch weight is from before its fade. The restart does not
+wait for a field boundary, because the output has no weighted branch that a change in mid-field could
+disturb. Branches that never had weight since they locked are not held, so after reset, and after a
+fade in which both locks fell, the first branch is weighted at a field boundary.
 
 On an on-time sample the combiner also takes the pass-through branch: B while the time base has
 reference B, else A, and it registers ``a_present = p_A`` and ``a_absent = filled_A and not
@@ -300,8 +309,9 @@ stays 0. A branch of weight zero enters the products as a zero sample, because i
 words that were never written. The status bits and
 weights change with the on-time sample that takes the new weights, and read 0 from reset until the
 first sample. At a field boundary the
-weights come from the pending set, and otherwise from the field set, so a drop within a field gives the
-remaining branch its single-branch weight of the present field on the same sample.
+weights come from the pending set, and otherwise from the field set (but for the restart of a ready
+branch), so a drop within a field gives the remaining branch its single-branch weight of the present
+field on the same sample.
 
 Weight unit
 ~~~~~~~~~~~
@@ -476,8 +486,10 @@ field 2, and B is dropped in the same symbol at the read point. B misses field s
 lock, so its detector waits for the next alignment (timing loop chapter, Fades). Window 4 finds B's
 field sync up to 4 symbols off, which realigns B's labels, and the time base re-centres B on the same
 peak. That peak is not settled, because B's settling count of 16 segments starts at the alignment. The
-peak of window 5 is, and its weights reach the pending set 70 to 92 symbols after the boundary of field
-5. B is weighted again from field 6. Fields 2 and 3 hold the fade's edges, A alone carries fields 4 and
+peak of window 5 is, and its weights reach the pending set after the boundary of field 5 (66 to 92
+symbols after it if both antennas' field syncs came together, 119 to 145 in receiver 0, where B is 53
+symbols later than A, and 39 to 65 in receiver 1, where B is 27 earlier). B is weighted again from field
+6. Fields 2 and 3 hold the fade's edges, A alone carries fields 4 and
 5, and both carry field 6.
 
 Blocks exempt at the edges
@@ -508,15 +520,20 @@ interpolator's reach of about one symbol before t.
      - none
      - 0
      - the branch has weight zero until a field boundary
+   * - the only weighted antenna goes, the other branch held and present
+     - t - 1 to t + 44
+     - the blocks that hold them, 1 or 2
+     - as for the first row, and the other branch then runs on its own settled weights
    * - an antenna comes back with no branch weighted, lock held
-     - t - 1 to t + 3,000, and if the fade covered a window, up to the first found window after the
+     - t - 1 to t + 3,543, and if the fade covered a window, up to the first found window after the
        return
-     - the blocks that hold them, 12 or 13, more if the fade covered a window
+     - the blocks that hold them, 14 or 15, more if the fade covered a window
      - up to 43 symbols of pass-through before the flag rises, then the returning branch's pilot phase,
-       which coasted through the fade and pulls in within 3,000 symbols from any phase at the worst
-       level. A fade that covered a window may have moved the branch's labels by the coasting drift,
-       up to 4 symbols a field and a half at 10 ppm, so the markers that the branch gives the output
-       can be that far off until the next found window realigns them
+       which coasted through the fade. The pilot gear stays on the tracking gains while the flag is
+       low, and on them the model pulls in from a phase step of 160 to 180 degrees at 28 units within
+       3,119 symbols (worst of 160 steps), so we allow 3,500 after the flag's rise. A fade that covered
+       a window may have moved the branch's labels by the coasting drift, so the markers that the
+       branch gives the output can be off until the next found window realigns them
    * - a branch is taken back at a field boundary
      - none
      - 0
@@ -540,17 +557,40 @@ transmitted symbols from field sync f up to field sync f + 1) from the outages o
   it, or if no branch is weighted at some symbol of it,
 - otherwise 3 if both branches are weighted through the whole field, and 1 or 2 if only A or only B is.
 
-A branch is weighted until its antenna goes. After it comes back it is weighted again
+A branch is weighted until its antenna goes. If it was the only weighted branch and the other branch is
+held and present, the other branch is weighted from the same symbol, so the field holds only the edge's
+exempt blocks. A branch is held from the first symbol at which it is weighted, or at which its weights
+from a settled peak have landed (below) while it is requested and the other branch is weighted, until
+the window at which its lock falls.
 
-- with the other branch weighted: from field k + 1, where k is the later of the first field sync after
-  the return whose window gives a found and settled peak and, if the lock fell, the field sync whose
-  window gives the lock back. The weights of field sync k reach the pending set ``TAPS`` + 258 to
-  ``TAPS`` + 284 symbols after it, and at ``REF_GAP`` 256 the boundary of field k comes 256 symbols
-  after it, so the weights wait for boundary k + 1,
-- with no branch weighted and its lock held: from t + 43, so the field of the return is 0, and if the
-  fade covered a window, every field up to the one of the first found window after the return is 0,
+After its antenna comes back a branch is weighted again
+
+- with the other branch weighted: from field k or k + 1 by the landing rule below, where k is the later
+  of the first field sync after the return whose window gives a found and settled peak and, if the lock
+  fell, the field sync whose window gives the lock back,
+- with no branch weighted and the branch held (its lock held through the fade): from t + 43, so the
+  field of the return is 0, and if the fade covered a window, every field up to the one of the first
+  found window after the return is 0,
 - with no branch weighted and its lock lost: from field j + 1, where j is the field sync whose window
   gives the lock back.
+
+The landing rule compares the time at which the weights of field sync k reach the pending set with the
+reference's boundary of field k at the read point. Both are counted in transmitted symbols from field
+sync k. Let ``d_X`` be the returning branch's antenna delay in symbols and ``d_H`` that of the home
+branch, the one whose read pointer the time base loaded at home when the receiver last had no reference
+(A, unless B locked first). Both branches are read at the home branch's delay plus ``REF_GAP``, so
+
+- the weights land from ``d_X + TAPS + 258`` to ``d_X + TAPS + 284``,
+- boundary k comes at ``d_H + REF_GAP``,
+- the branch is weighted from field k if ``d_X + TAPS + 284 < d_H + REF_GAP``,
+- it is weighted from field k + 1 if ``d_X + TAPS + 258 > d_H + REF_GAP``,
+- and otherwise field k is 0 and the branch is weighted from field k + 1.
+
+The 26 symbols of spread are the weight unit's run and its wait for the other receiver. With ``TAPS``
+64, ``REF_GAP`` 256 and both delays equal the weights land 66 to 92 symbols after boundary k, so k + 1
+holds. A branch that leads the home branch by 66 to 92 symbols lands on the boundary, and one that leads
+it by more than 92 is weighted from field k. A case generator needs the antennas' delays for this, with
+each antenna's fractional start rounded up for ``d_X`` and down for ``d_H``.
 
 Which windows find the field sync, which are settled and when the lock falls follow from the timing loop
 chapter's table of the branch after a fade. A window gives a settled peak when it opens 16 segments or
@@ -742,6 +782,10 @@ The weight unit's ports are packed arrays indexed by receiver R.
      - in
      - 1
      - time base
+   * - ``a_locked``, ``b_locked``
+     - in
+     - 1
+     - the branches' ``locked``, as registered for the time base (clears ``held_X``)
    * - ``pending_single_a_re``, ``pending_single_a_im``, and likewise ``single_b``, ``double_a``, ``double_b``
      - in
      - 16 each, signed
@@ -1054,6 +1098,12 @@ delay-buffer model, with the top's registers on both sides. It exits non-zero on
    * - B's antenna delay grows by 3 symbols while combined
      - B is dropped on the decision after its next found peak, aligned again 3 symbols later and taken
        back at the next field boundary
+   * - B out for a field, then A, the only weighted branch, out while B is ready and waits for its
+       boundary
+     - B is weighted on A's first sample with the flag low, on the pending set, and becomes the
+       reference on the next decision
+   * - both antennas out until both locks fall, A back before B
+     - no branch weighted until A is ready, then A from a field boundary, never in mid-field
 
 The RTL assertions cover the error bound, the latency match of the combiner and ``sincos_gen``, the
 proportional step against ``pi_filter``, coinciding branch samples, loads that never meet a strobe or a
