@@ -457,6 +457,7 @@ class Combiner:
         self.in_due = 0
         self.in_ontime = 0
         self.active = [0, 0]
+        self.held = [0, 0]
         self.present = [0, 0]
         self.absent = [0, 0]
         self.pass_b = 0
@@ -495,6 +496,8 @@ class Combiner:
         return out
 
     def update(self, inp, tb, pending, ready):
+        lock = (inp["a_locked"], inp["b_locked"])
+
         # input stage
         next_sample, next_toggle, next_in_ontime = self.sample, self.toggle, self.in_ontime
         if inp["a_out_valid"]:
@@ -517,11 +520,13 @@ class Combiner:
         next_sample_weighted = self.sample_weighted
         next_parity, next_status_weight = self.parity, list(self.status_weight)
         next_present, next_absent = self.present, self.absent
+        next_held = list(self.held)
         if self.in_due:
             ref = 1 if tb["reference_b"] else 0
             seg, field, par = self.sample["marks"][ref]
             ontime = self.in_ontime
             boundary = ontime and tb["reference_valid"] and field
+            boundary_set = False
             combine = [tb["a_combine"], tb["b_combine"]]
             filled = [tb["a_filled"], tb["b_filled"]]
             marks = self.sample["present"]
@@ -533,17 +538,24 @@ class Combiner:
                 else:
                     next_active = [int(self.active[x] and combine[x] and present[x]) for x in range(2)]
                 if not any(next_active):
-                    # restart of an unweighted receiver by a branch whose lock held, the reference first
-                    restart = [int(combine[x] and present[x] and not ready[x]) for x in range(2)]
+                    # restart of an unweighted receiver by a held branch, the reference first
+                    restart = [int(combine[x] and present[x] and self.held[x]) for x in range(2)]
                     if all(restart):
                         b_first = int(tb["reference_valid"] and tb["reference_b"])
                         restart = [1 - b_first, b_first]
                     next_active = restart
+                    # a ready branch restarts on the pending set
+                    if any(restart[x] and ready[x] for x in range(2)):
+                        boundary_set = True
+                for x in range(2):
+                    if next_active[x] or (combine[x] and ready[x] and next_active[1 - x]):
+                        next_held[x] = 1
                 next_pass_b = int(tb["reference_valid"] and tb["reference_b"])
                 next_present = present
                 next_absent = [int(filled[x] and not marks[x]) for x in range(2)]
-            weight_set = pending if boundary else self.field
-            if boundary:
+            take_pending = boundary or boundary_set
+            weight_set = pending if take_pending else self.field
+            if take_pending:
                 next_field = pending
             any_active = next_active[0] or next_active[1]
             if next_active[0] and next_active[1]:
@@ -599,6 +611,8 @@ class Combiner:
         self.parity, self.pass_b, self.sample_weighted = next_parity, next_pass_b, next_sample_weighted
         self.status_weight = next_status_weight
         self.present, self.absent = next_present, next_absent
+        # held is lost in any cycle with the branch's lock low
+        self.held = [int(next_held[x] and lock[x]) for x in range(2)]
         self.out_valid = self.phase[5]
         self.phase = [self.in_due] + self.phase[:-1]
         self.in_due = inp["a_out_valid"]
@@ -1270,9 +1284,15 @@ def fade_pair(inject, **kw):
                 st["moved"] = False
             return decide(st)
         sc.rx.tb.decide = broken
-    if inject == "restart":
-        update = sc.rx.comb.update
-        sc.rx.comb.update = lambda inp, tb, pending, ready: update(inp, tb, pending, [1, 1])
+    if inject in ("restart", "held"):
+        comb = sc.rx.comb
+        update = comb.update
+        forced = [0, 0] if inject == "restart" else [1, 1]
+
+        def broken_update(inp, tb, pending, ready):
+            update(inp, tb, pending, ready)
+            comb.held = list(forced)
+        comb.update = broken_update
     return sc
 
 
@@ -1416,6 +1436,59 @@ def fade_cases(inject, report):
         sc.run(FIELD * 12)
         sc.check_alignment()
     report("delay step of B", sc, "(peak %s, dropped %s)" % (report_cycle, drop))
+
+    # B out for a field and back at a lower gain; A, the only weighted branch, goes while B is ready
+    # and waits for its boundary
+    sc = fade_pair(inject)
+    f0 = next_field_sync(sc.b)
+    sc.b.outages = [(f0 + 1600, f0 + FIELD + 2728)]
+    hook, returned = at_return(sc.b, f0 + FIELD + 2728, lambda: setattr(sc.b, "gain", 1000))
+    sc.hooks.append(hook)
+    a_fade = []
+
+    def fade_a(s):
+        if not a_fade and returned and s.rx.weights.ready[0][1] and not s.rx.comb.active[1]:
+            written = s.a.sample // 2
+            s.a.outages = [(written + 40, written + 40 + FIELD)]
+            a_fade.append(s.cycle)
+    sc.hooks.append(fade_a)
+    fields = []
+    sc.hooks.append(lambda s: fields.append((s.cycle, list(s.rx.comb.field["weight"])))
+                    if not fields or fields[-1][1] != s.rx.comb.field["weight"] else None)
+    sc.run((4 * FIELD + 2000) * 12)
+    a_drop, _, _ = first_change(sc, 0, 0, a_fade[0] if a_fade else sc.cycle)
+    b_back, words, _ = first_change(sc, 1, 1, a_fade[0] if a_fade else sc.cycle)
+    if not a_fade or a_drop is None:
+        sc.fail("the case never reached B ready and waiting (%s) or A never dropped" % a_fade)
+    elif b_back is None or b_back != a_drop:
+        sc.fail("B weighted in cycle %s, A dropped in %s" % (b_back, a_drop))
+    else:
+        if sc.rx.tb.ref != REF_B:
+            sc.fail("B is not the reference at the end")
+        taken = [w for c, w in fields if c <= b_back + 2]
+        if not taken or taken[-1] != [10922, 5462]:
+            sc.fail("B restarted on the field set %s, not on its settled peak's" % taken[-1:])
+    report("fade of A, B waiting", sc, "(A dropped %s, B weighted %s)" % (a_drop, b_back))
+
+    # both antennas out until both locks fall, A back first: A waits for a field boundary
+    sc = fade_pair(inject)
+    f0 = next_field_sync(sc.a)
+    sc.a.outages = [(f0 + 1600, f0 + 2 * FIELD + 2728)]
+    sc.b.outages = [(f0 + 2000, f0 + 3 * FIELD + 1400)]
+    start = sc.cycle
+    sc.run(FIELD * 12)
+    sc.a.force_unlock = sc.b.force_unlock = True
+    sc.run(12 * 20)
+    sc.a.force_unlock = sc.b.force_unlock = False
+    sc.run((5 * FIELD + 2000) * 12)
+    a_rise = [c for c, p in sc.present_log[0] if c > start + FIELD * 12 and p]
+    a_back, words, _ = first_change(sc, 0, 1, start + FIELD * 12)
+    if a_back is None or not a_rise:
+        sc.fail("A never weighted again (flag back %s)" % a_rise[:1])
+    elif words is None or not words[0]["field"]:
+        sc.fail("A weighted in cycle %d, %d cycles after its flag, not at a field boundary"
+                % (a_back, a_back - a_rise[0]))
+    report("fade of both, locks lost", sc, "(A's flag %s, A back %s)" % (a_rise[:1], a_back))
 
 
 def selftest(inject=None):
@@ -1602,7 +1675,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--selftest", action="store_true", help="run the self-test")
     parser.add_argument("--inject", help="break one check on purpose: align, edge, rate, bound, unwritten, grant, fresh, share, "
-                        "present, settled, handover, restart, recentre")
+                        "present, settled, handover, restart, held, recentre")
     args = parser.parse_args()
     if args.selftest:
         return selftest(args.inject)
