@@ -862,8 +862,15 @@ WEIGHT_PEAK_BOUND = 303
 
 def weight_peak(rng):
     found = rng.random() < 0.85
+    settled = rng.random() < 0.75
     gain = rng.choice([0, rng.getrandbits(16), rng.getrandbits(8), 0xFFFF])
-    return (1, int(found), rng.getrandbits(16), gain)
+    return (1, int(found), int(settled), rng.getrandbits(16), gain)
+
+
+# events of the ready bits, each of which a run must reach
+WEIGHT_EVENTS = ("reset", "absent clears ready", "settled peak taken", "unsettled peak ignored",
+                 "settled peak in an absent cycle", "commit, peak settled and still", "commit, fade in the run",
+                 "commit, unsettled peak", "commit in an absent cycle")
 
 
 def weight(out, seed, count, low_gap):
@@ -876,6 +883,8 @@ def weight(out, seed, count, low_gap):
     started = None
     worst = 0
     runs = 0
+    events = dict.fromkeys(WEIGHT_EVENTS, 0)
+    fade = [[0, 0], [0, 0]]
     with open(out, "w") as handle:
         header(handle, "weight", seed, WEIGHT_GRANT_WAIT, cycles)
         for cycle in range(cycles):
@@ -885,11 +894,13 @@ def weight(out, seed, count, low_gap):
                 answers = [[], []]
                 latest = [[], []]
                 started = None
-                handle.write("1" + " 0" * 26 + "\n")
+                fade = [[0, 0], [0, 0]]
+                events["reset"] += 1
+                handle.write("1" + " 0" * 35 + "\n")
                 continue
 
             # peaks at random, both receivers at once now and then, and in the start cycle of a run
-            peaks = [[(0, 0, 0, 0), (0, 0, 0, 0)], [(0, 0, 0, 0), (0, 0, 0, 0)]]
+            peaks = [[(0, 0, 0, 0, 0), (0, 0, 0, 0, 0)], [(0, 0, 0, 0, 0), (0, 0, 0, 0, 0)]]
             for r in range(2):
                 for x in range(2):
                     if rng.random() < 0.004:
@@ -901,9 +912,25 @@ def weight(out, seed, count, low_gap):
             if starting and rng.random() < 0.3:
                 peaks[rng.randint(0, 1)][rng.randint(0, 1)] = weight_peak(rng)
 
+            # fades at the read point: long ones, short ones around a peak, and ones over a commit
+            for r in range(2):
+                for x in range(2):
+                    if fade[r][x] == 0 and rng.random() < 0.0007:
+                        fade[r][x] = rng.randint(20, 600)
+                    if peaks[r][x][0] and fade[r][x] == 0 and rng.random() < 0.08:
+                        fade[r][x] = rng.randint(1, 3)
+            if unit.state == receiver.W_COMMIT and rng.random() < 0.15:
+                x = rng.randint(0, 1)
+                fade[unit.owner][x] = max(1, fade[unit.owner][x])
+            absent = [[int(fade[r][x] > 0) for x in range(2)] for r in range(2)]
+            for r in range(2):
+                for x in range(2):
+                    fade[r][x] = max(0, fade[r][x] - 1)
+
             request = [unit.outputs(r)["cophase_request"] for r in range(2)]
             angle = unit.outputs(0)["cophase_angle"]
             pending = [unit.pending[r] for r in range(2)]
+            ready = [list(unit.ready[r]) for r in range(2)]
 
             # tracker stand-ins: grant after 0 to 3 cycles, the answer 8 cycles after the grant
             grant = [0, 0]
@@ -930,15 +957,36 @@ def weight(out, seed, count, low_gap):
             for r in range(2):
                 inp = {}
                 for x, name in enumerate("ab"):
-                    peak_valid, found, phase, gain = peaks[r][x]
+                    peak_valid, found, settled, phase, gain = peaks[r][x]
                     inp.update({name + "_peak_valid": peak_valid, name + "_peak_found": found,
-                                name + "_peak_phase": phase, name + "_peak_gain": gain})
-                    if peak_valid and found:
+                                name + "_peak_settled": settled, name + "_peak_phase": phase,
+                                name + "_peak_gain": gain, name + "_absent": absent[r][x]})
+                    if peak_valid and found and settled:
                         latest[r].append(cycle)
+                    if peak_valid and found:
+                        if not settled:
+                            events["unsettled peak ignored"] += 1
+                        elif absent[r][x]:
+                            events["settled peak in an absent cycle"] += 1
+                        else:
+                            events["settled peak taken"] += 1
+                    if absent[r][x] and ready[r][x]:
+                        events["absent clears ready"] += 1
                 pins[r] = (inp, {"cophase_grant": grant[r], "cophase_valid": valid[r],
                                  "cophase_cos": cos[r], "cophase_sin": sin[r]})
             committing = unit.state == receiver.W_COMMIT
             owner = unit.owner
+            if committing:
+                for x in range(2):
+                    latched, now = unit.work_settled[x], unit.settled[owner][x]
+                    if absent[owner][x]:
+                        events["commit in an absent cycle"] += 1
+                    elif latched and now:
+                        events["commit, peak settled and still"] += 1
+                    elif latched:
+                        events["commit, fade in the run"] += 1
+                    else:
+                        events["commit, unsettled peak"] += 1
             unit.update(pins)
             if starting:
                 started = cycle
@@ -951,7 +999,7 @@ def weight(out, seed, count, low_gap):
             values = [0]
             for x in range(2):
                 for r in range(2):
-                    values += list(peaks[r][x])
+                    values += list(peaks[r][x]) + [absent[r][x]]
             values += [grant[0] | grant[1] << 1, valid[0] | valid[1] << 1, cos[0] & 0xFFFF, cos[1] & 0xFFFF,
                        sin[0] & 0xFFFF, sin[1] & 0xFFFF, request[0] | request[1] << 1, angle]
             for r in range(2):
@@ -963,10 +1011,15 @@ def weight(out, seed, count, low_gap):
                 packed = (packed << 15) | pending[r]["weight"][0]
                 packed = (packed << 15) | pending[r]["weight"][1]
                 values.append(packed)
+            values.append(ready[0][0] | ready[1][0] << 1 | ready[0][1] << 2 | ready[1][1] << 3)
             handle.write(" ".join(f"{value:x}" for value in values) + "\n")
     print(f"weight: {runs} runs, longest peak to pending set {worst} cycles (bound {WEIGHT_PEAK_BOUND})")
+    print("weight: ready events " + ", ".join(f"{name} {number}" for name, number in events.items()))
     if worst > WEIGHT_PEAK_BOUND:
         raise SystemExit("gen_vectors: the model broke the peak bound of the weight unit")
+    missed = [name for name, number in events.items() if number == 0]
+    if missed:
+        raise SystemExit("gen_vectors: the weight vectors never reach: " + ", ".join(missed))
 
 
 # pilot loop with its gear shift, cycle by cycle from the model's NCO table, rotator, filter and gear

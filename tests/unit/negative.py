@@ -95,6 +95,15 @@ BREAKS = [
     ("weight", "rtl/top/comb_weight.sv",
      "assign pick = due == 2'b11 ? ~owner : due[1];", "assign pick = due == 2'b11 ? owner : due[1];",
      "with both receivers due, the one served last goes first"),
+    ("weight", "rtl/top/comb_weight.sv",
+     "pending_ready_a[r] <= work_settled_a & settled_a[r];", "pending_ready_a[r] <= work_settled_a;",
+     "A's ready bit from the flag latched at the run's start alone, so a fade during the run is missed"),
+    ("weight", "rtl/top/comb_weight.sv",
+     "        if (b_absent[r]) begin\n          settled_b[r] <= 1'b0;\n        end else if (take_b[r]) begin\n"
+     "          settled_b[r] <= 1'b1;",
+     "        if (take_b[r]) begin\n          settled_b[r] <= 1'b1;\n        end else if (b_absent[r]) begin\n"
+     "          settled_b[r] <= 1'b0;",
+     "a settled peak of B wins over a fade seen in the same cycle, so its run can make B ready"),
     ("crossing", "rtl/top/regbus_master.sv",
      "      state <= WITHDRAW;\n      ack <= 1'b0;", "      state <= IDLE;\n      ack <= 1'b0;",
      "the master idle straight after a core reset, without first seeing the request withdrawn"),
