@@ -234,6 +234,18 @@ FIELD_CASES = {
 # outages of antennas A and B of one receiver, in field positions
 SHORT_FADE = (None, (2.5, 3.5))
 LONG_FADE = (None, (2.5, 5.5))
+TWO_FIELD_FADE = (None, (2.5, 4.5))
+REFERENCE_FADE = ((3.5, 5.5), None)
+BOTH_FADE = ((3.5, 4.5), (3.5, 4.6))
+NO_FADE = (None, None)
+FIELD_RUN_SYMBOLS = 313 * stimulus.SEGMENT_SYMBOLS
+
+
+def window_position(field, lag):
+    """Field position at which lag of field sync field's correlator window arrives (lag 256 is the
+    field sync itself)."""
+    return field + (lag - 256) / FIELD_RUN_SYMBOLS
+
 
 # Variants of the field cases, each written under its base case's name into a folder of its own, so
 # that the bench runs it with the base's test name. level_unit replaces LEVEL_UNIT, rail the input's
@@ -241,7 +253,8 @@ LONG_FADE = (None, (2.5, 5.5))
 # offset to the other side, and size_ppm sizes the streams. The signal-to-noise ratio scales the same
 # draws of the generator, so a quiet case keeps the data and the delivery. fields, outages (one pair
 # of antenna outages a receiver, in field positions) and modes (one string a receiver) replace those
-# of the base, and a case with more fields takes other draws.
+# of the base, and a case with more fields takes other draws. delay_steps gives one pair a receiver
+# of (field position, symbols) by which an antenna's delay steps.
 FIELD_VARIANTS = {
     # the highest and the lowest specified level (input units per level unit)
     "field_fast.high": dict(base="field_fast", level_unit=48.0),
@@ -262,18 +275,34 @@ FIELD_VARIANTS = {
     # field_fast with 60 dB at every antenna
     "field_fast.quiet": dict(base="field_fast", snr_db=60.0),
     # Antenna B of both receivers fades to noise between field positions 2.5 and 3.5, so that its
-    # branch misses field sync 3 and keeps its lock. The output fields with noise in them are not
-    # checked, and both branches are combined again from field 4. At 40 and 28 units.
-    "field_fast.fade": dict(base="field_fast", level_unit=40.0, fields=6, outages=(SHORT_FADE,) * 2,
-                            modes=("000033",) * 2),
-    "field_fast.fade_low": dict(base="field_fast", level_unit=28.0, fields=6, outages=(SHORT_FADE,) * 2,
-                                modes=("000033",) * 2),
+    # branch misses field sync 3 and keeps its lock. A carries the output alone until B is weighted
+    # again from field 6. At 40 and 28 units. The modes of the fade variants follow the receiver
+    # chapter's rule (output_modes).
+    "field_fast.fade": dict(base="field_fast", level_unit=40.0, fields=7, outages=(SHORT_FADE,) * 2),
+    "field_fast.fade_low": dict(base="field_fast", level_unit=28.0, fields=7, outages=(SHORT_FADE,) * 2),
     # The same antennas out over field syncs 3 to 5. The third missed window drops the branch's lock,
-    # antenna A carries the output alone from field 6, and the branch locks again on field sync 8.
-    "field_fast.long_fade": dict(base="field_fast", level_unit=40.0, fields=10, outages=(LONG_FADE,) * 2,
-                                 modes=("0000001113",) * 2),
-    "field_fast.long_fade_low": dict(base="field_fast", level_unit=28.0, fields=10,
-                                     outages=(LONG_FADE,) * 2, modes=("0000001113",) * 2),
+    # and the branch locks again on field sync 8.
+    "field_fast.long_fade": dict(base="field_fast", level_unit=40.0, fields=10, outages=(LONG_FADE,) * 2),
+    "field_fast.long_fade_low": dict(base="field_fast", level_unit=28.0, fields=10, outages=(LONG_FADE,) * 2),
+    # Antenna A, the reference, out over field syncs 4 and 5 in both receivers, from output field 3
+    # on, where both branches are combined. B carries the output and takes over the reference.
+    "field_fast.ref_fade": dict(base="field_fast", level_unit=40.0, fields=9, outages=(REFERENCE_FADE,) * 2),
+    # both antennas of receiver 0 out over field sync 4, A back first, receiver 1 untouched
+    "field_fast.both_fade": dict(base="field_fast", level_unit=40.0, fields=8, outages=(BOTH_FADE, NO_FADE)),
+    # antenna B out over field syncs 3 and 4, where its lock holds, with the transmitter 200 ppm fast
+    "field_fast.two_fade": dict(base="field_fast", level_unit=40.0, fields=8, outages=(TWO_FIELD_FADE,) * 2),
+    # the short fade at the highest specified level
+    "field_fast.fade48": dict(base="field_fast", level_unit=48.0, fields=7, outages=(SHORT_FADE,) * 2),
+    # Antenna B out from field position 3.5 until lag 200 of field sync 4's window in receiver 0, and
+    # until 100 symbols before that window opens in receiver 1, so that the window finds the field
+    # sync while the returning branch's loops have barely started again.
+    "field_fast.window_fade": dict(base="field_fast", level_unit=40.0, fields=8,
+                                   outages=((None, (3.5, window_position(4, 200))),
+                                            (None, (3.5, window_position(4, -100))))),
+    # antenna B's delay steps by 4 symbols at field position 3.5 in receiver 0 and by -4 in receiver 1,
+    # while both branches are combined
+    "field_fast.delay_step": dict(base="field_fast", level_unit=40.0, fields=7,
+                                  delay_steps=((None, (3.5, 4)), (None, (3.5, -4)))),
 }
 
 
@@ -295,8 +324,17 @@ def field_case(name):
         for ant, span in zip(rx["antennas"], spans):
             if span:
                 ant["outage_fields"] = span
+    for rx, steps in zip(case["receivers"], changes.get("delay_steps", ())):
+        for ant, step in zip(rx["antennas"], steps):
+            if step:
+                ant["delay_steps"] = (step,)
     for rx, modes in zip(case["receivers"], changes.get("modes", ())):
         rx["modes"] = modes
+    if "outages" in changes or "delay_steps" in changes:
+        assert case["copy"] is None
+        modes = [output_modes(case, r) for r in range(len(case["receivers"]))]
+        for rx, digits in zip(case["receivers"], modes):
+            rx["modes"] = digits
     for rx in case["receivers"]:
         for ant in rx["antennas"]:
             if "snr_db" in changes:
@@ -304,6 +342,175 @@ def field_case(name):
             if "start_error" in changes and "start_error" in ant:
                 ant["start_error"] = changes["start_error"]
     return case
+
+
+# What a receiver's output carries through a fade (receiver chapter, Antenna fades, and timing loop
+# chapter, Fades). Positions are output symbols counted from the receiver's first field sync, so that
+# field f starts at f times the field's length. The figures below are the chapters'.
+FIRST_OUTPUT_FIELD = 3     # branches lock on their third field sync, and combine from the next boundary
+BLOCK_SYMBOLS = 256
+FLAG_SYMBOLS = 43          # the presence flag follows the antenna within 21 to 43 symbols
+DROP_EXEMPT = (1, 44)      # an antenna goes while the other is weighted: t - 1 to t + 44
+RESTART_EXEMPT = (1, 3000) # the first branch back with none weighted: t - 1 to t + 3,000
+RECENTRE_SYMBOLS = TAPS + 260  # after a field sync, the decision that stops a moved branch
+WAIT_SYMBOLS = 21845       # 1,024 blocks of 64 inputs with the flag low start the detector's wait
+SETTLE_SYMBOLS = 16 * stimulus.SEGMENT_SYMBOLS
+WINDOW_LEAD = 256          # a window opens this long before its field sync
+LOCK_MISSES = 3
+DRIFT_PER_FIELD = 2.6      # symbols a field of coasting at 10 ppm
+
+
+def branch_after_fade(ant, fields, size):
+    """Per field sync of a faded antenna's branch: whether its window finds the field sync and whether
+    the branch is locked after it, the first found window after the return and the window that gives
+    its first settled peak and lock after the fade, with the lag bound of the first (timing loop chapter,
+    Peak lag and labels after a fade)."""
+    outage = ant.get("outage_fields")
+    present = [not ant.get("dead", False) and not (outage and outage[0] <= f <= outage[1])
+               for f in range(fields)]
+    locked = []
+    state, found, missed = "acquire", 0, 0
+    fell = None
+    for f in range(fields):
+        if state == "acquire":
+            state, found = ("windows", 0) if present[f] else ("acquire", 0)
+        elif present[f]:
+            found, missed = found + 1, 0
+            if state == "windows" and found >= 2:
+                state = "locked"
+        else:
+            found, missed = 0, missed + 1
+            if state == "windows" or missed >= LOCK_MISSES:
+                if state == "locked":
+                    fell = f
+                state = "acquire"
+        locked.append(state == "locked")
+    result = dict(present=present, locked=locked, back=None)
+    if not outage:
+        return result
+    gone, back = outage[0] * size, outage[1] * size
+    after = [f for f in range(fields) if f * size > back and present[f]]
+    covered = any(not present[f] for f in range(fields) if gone <= f * size <= back)
+    waits = covered or back - gone >= WAIT_SYMBOLS
+    if fell is not None:
+        # the lock fell: a search on the first field sync back, then the first window
+        align = after[1] if len(after) > 1 else None
+        drift_from = after[0] if after else None
+    else:
+        align = after[0] if after else None
+        drift_from = outage[0]
+    if waits:
+        settled = align + 1 if align is not None and align + 1 < fields else None
+    else:
+        settled = next((f for f in after if f * size - WINDOW_LEAD >= back + FLAG_SYMBOLS + SETTLE_SYMBOLS), None)
+    relocked = next((f for f in range(fields) if f * size > back and locked[f]), None)
+    weighted = None
+    if settled is not None and relocked is not None:
+        weighted = max(settled, relocked)
+    bound = None
+    if waits and align is not None:
+        bound = int(-(-DRIFT_PER_FIELD * (align - drift_from) // 1))
+    result.update(back=round(back), gone=round(gone), waits=waits, covered=covered, align=align,
+                  ready=weighted, lag_bound=bound, lock_held=fell is None)
+    return result
+
+
+def output_weighting(case, r):
+    """Receiver r's output as the bench sees it: the weighting changes (position, weighting), with 1 A
+    alone, 2 B alone, 3 both and 0 none, the exempt (first, end) ranges, whose blocks are not judged,
+    and the positions at which an outage begins or ends."""
+    rx = case_views(case)[r]
+    fields = case["fields"]
+    size = case.get("field_segments", FIELD_SEGMENTS) * stimulus.SEGMENT_SYMBOLS
+    first = FIRST_OUTPUT_FIELD * size
+    branches = [branch_after_fade(ant, fields, size) for ant in rx["antennas"]]
+    edges = sorted(round(p * size) for ant in rx["antennas"] for p in ant.get("outage_fields", ()))
+
+    # each branch weighted from the first boundary if locked and present there, until its antenna goes,
+    # and again from the boundary after its first settled peak with lock
+    spans = []
+    for k, ant in enumerate(rx["antennas"]):
+        own = []
+        b = branches[k]
+        start = first if b["locked"][FIRST_OUTPUT_FIELD - 1] and not ant.get("dead", False) else None
+        if b["back"] is not None:
+            if start is not None and b["gone"] <= start:
+                start = None
+            if start is not None:
+                own.append((start, b["gone"]))
+            start = (b["ready"] + 1) * size if b["ready"] is not None and b["ready"] + 1 < fields else None
+        if start is not None:
+            own.append((start, fields * size))
+        spans.append(own)
+
+    def weighted(k, p):
+        return any(low <= p < high for low, high in spans[k])
+
+    # with no branch weighted, the first one back whose lock held is taken at once
+    exempt = []
+    for k in sorted(range(2), key=lambda k: branches[k]["back"] if branches[k]["back"] is not None else size * fields):
+        b = branches[k]
+        restart = b["back"] + FLAG_SYMBOLS if b["back"] is not None else None
+        if restart is None or not b["lock_held"] or weighted(1 - k, restart) or weighted(k, b["back"]):
+            continue
+        spans[k] = [(low, high) for low, high in spans[k] if low <= restart] + [(restart, fields * size)]
+        end = b["back"] + RESTART_EXEMPT[1]
+        if b["covered"] and b["align"] is not None:
+            end = max(end, b["align"] * size + RECENTRE_SYMBOLS)
+        exempt.append((b["back"] - RESTART_EXEMPT[0], end))
+
+    # an antenna that goes while the other is weighted, and a delay step of a weighted branch
+    for k in range(2):
+        b = branches[k]
+        if b["back"] is not None and weighted(k, b["gone"] - 1) and weighted(1 - k, b["gone"]):
+            exempt.append((b["gone"] - DROP_EXEMPT[0], b["gone"] + DROP_EXEMPT[1]))
+    for k, ant in enumerate(rx["antennas"]):
+        for at, _ in ant.get("delay_steps", ()):
+            step = round(at * size)
+            if weighted(k, step):
+                window = -(-step // size)
+                exempt.append((step, window * size + RECENTRE_SYMBOLS))
+                for n, (low, high) in enumerate(spans[k]):
+                    if low <= step < high:
+                        spans[k][n:n + 1] = [(low, window * size + RECENTRE_SYMBOLS)] + \
+                            ([((window + 1) * size, high)] if (window + 1) * size < high else [])
+                        break
+
+    points = sorted({0, first} | {p for own in spans for span in own for p in span if p < fields * size})
+    timeline = []
+    for p in points:
+        weighting = sum(1 << k for k in range(2) if weighted(k, p)) if p >= first else 0
+        if not timeline or timeline[-1][1] != weighting:
+            timeline.append((p, weighting))
+    return timeline, sorted(exempt), edges
+
+
+def output_modes(case, r):
+    """Mode digits by the receiver chapter's rule (Modes of the field runs): 0 where an outage begins or
+    ends, an exempt symbol falls or no branch is weighted, else the weighting of the whole field."""
+    timeline, exempt, edges = output_weighting(case, r)
+    size = case.get("field_segments", FIELD_SEGMENTS) * stimulus.SEGMENT_SYMBOLS
+    modes = ""
+    for f in range(case["fields"]):
+        low, high = f * size, (f + 1) * size
+        inside = [p for p in edges if low <= p < high] + [a for a, b in exempt if a < high and low < b]
+        inside += [p for p, _ in timeline if low < p < high]
+        weighting = [w for p, w in timeline if p <= low][-1]
+        modes += "0" if inside or weighting == 0 else str(weighting)
+    return modes
+
+
+def coasting_windows(case):
+    """The first found window after a detector's wait, per stream and field sync, with its lag bound:
+    its lag is 256 plus the coasting drift, and its gain and phase those of a coasting branch."""
+    windows = {}
+    size = case.get("field_segments", FIELD_SEGMENTS) * stimulus.SEGMENT_SYMBOLS
+    for r, rx in enumerate(case_views(case)):
+        for k, ant in enumerate(rx["antennas"]):
+            b = branch_after_fade(ant, case["fields"], size)
+            if b["back"] is not None and b["waits"] and b["align"] is not None:
+                windows[(2 * r + k, b["align"])] = b["lag_bound"]
+    return windows
 
 
 # the timing loop's step after reset (TIMING_RATE), and its on-time samples while it runs at that step
@@ -423,6 +630,8 @@ def build(name, case, outdir):
             delay = np.full(samples, ant["delay"])
             for field, before, delta in rx["steps"]:
                 delay = delay + np.where(position >= tx.field_start[field] - before, delta, 0)
+            for at, delta in ant.get("delay_steps", ()):
+                delay = delay + np.where(position >= rx["lead"] + at * field_symbols, delta, 0)
             entry = dict(ant)
             entry["delay"] = delay
             entry["outages"] = []
@@ -473,8 +682,11 @@ def build(name, case, outdir):
             gap_a, gap_b = REF_GAP, REF_GAP - round(b["delay"] - a["delay"])
         else:
             gap_a, gap_b = REF_GAP - round(a["delay"] - b["delay"]), REF_GAP
+        # the delay difference once a step of either antenna is taken in
+        stepped = sum(delta for _, delta in b.get("delay_steps", ())) - \
+            sum(delta for _, delta in a.get("delay_steps", ()))
         values = [round(2.0 * per_input / symbol_cycles * (1 << 24)), rx["reference"],
-                  round(256 * (b["delay"] - a["delay"])) & 0xFFFFFFFF,
+                  round(256 * (b["delay"] - a["delay"] + stepped)) & 0xFFFFFFFF,
                   round(2 * level_unit * combined * 256),
                   tx.levels.size, inverted, t, rx["lead"], weight_a, gap_a & 0xFFFFFFFF,
                   gap_b & 0xFFFFFFFF]
@@ -487,6 +699,7 @@ def build(name, case, outdir):
         for k, ant in enumerate(rx["antennas"]):
             stream = 2 * r + k
             outages = streams[feed[k]][2]
+            moves = steps + [(rx["lead"] + at * field_symbols, delta) for at, delta in ant.get("delay_steps", ())]
 
             # each stream's own delivery, as extra cycles beyond 4 before each sample
             delivered = None
@@ -519,7 +732,7 @@ def build(name, case, outdir):
             for f in range(fields + 1):
                 # one field beyond the last field sync: where the branch's own count places it
                 start = tx.field_start[f] if f < fields else tx.field_start[0] + f * field_symbols
-                extra = sum(delta for s, delta in steps if s <= start)
+                extra = sum(delta for s, delta in moves if s <= start)
                 arrival = start * symbol_cycles + (ant["delay"] + extra) * 12
                 if delivered is not None:
                     position = (arrival - rx["start"][k]) / stimulus.CYCLES_PER_SAMPLE
