@@ -7,10 +7,14 @@ FIELD_JOBS ?= 3
 FIELD_RUNS ?= field_fast field_slow field_dead
 # the fade runs fail on release 1.3 and stay in as listed misses
 FIELD_VARIANT_RUNS ?= field_fast.high field_fast.low field_fast.level40 field_fast.fade \
-	field_fast.fade_low field_fast.long_fade field_fast.long_fade_low
+	field_fast.fade_low field_fast.long_fade field_fast.long_fade_low field_fast.ref_fade \
+	field_fast.both_fade field_fast.two_fade field_fast.fade48 field_fast.window_fade \
+	field_fast.delay_step
 FIELD_CASES ?= $(FIELD_DIR)/cases
 # extra bench files bound into the field build, such as tests/field/loop_probe.sv
 FIELD_PROBES ?=
+# every run writes its receivers' on-time output to RUN.rx0.txt and RUN.rx1.txt for the block check
+FIELD_OUTPUT_PROBE := tests/field/output_probe.sv
 # a folder that stands in for rtl/ in the field build, for experiments on a copy of the RTL
 FIELD_RTL ?=
 FIELD_PERIOD_NS ?= 7.742
@@ -41,10 +45,11 @@ $(FIELD_CASES)/stamp: model/gen_cases.py model/stimulus.py
 	  --out $(FIELD_CASES)
 	@touch $@
 
-$(FIELD_DIR)/obj/bench: $(FIELD_SOURCES) tb/sram_macros.sv tb/timing_probe.sv $(FIELD_PROBES) design.json
+$(FIELD_DIR)/obj/bench: $(FIELD_SOURCES) tb/sram_macros.sv tb/timing_probe.sv $(FIELD_OUTPUT_PROBE) \
+	  $(FIELD_PROBES) design.json
 	@mkdir -p $(FIELD_DIR)
 	$(FIELD_BUILD) -Mdir $(FIELD_DIR)/obj -o bench $(FIELD_MODELS) $(FIELD_SOURCES) tb/timing_probe.sv \
-	  $(FIELD_PROBES) > $(FIELD_DIR)/build.log 2>&1 || { tail -30 $(FIELD_DIR)/build.log; exit 1; }
+	  $(FIELD_OUTPUT_PROBE) $(FIELD_PROBES) > $(FIELD_DIR)/build.log 2>&1 || { tail -30 $(FIELD_DIR)/build.log; exit 1; }
 
 .PHONY: field-runs field-bench field-cases field-variant-cases
 
@@ -54,9 +59,10 @@ field-bench: $(FIELD_DIR)/obj/bench
 # One run: its log and its CPU seconds. The verdict is read from the log by the summary. FIELD_ARGS
 # adds plusargs, such as +dump_field=3.
 field-run-%: $(FIELD_DIR)/obj/bench $(FIELD_CASES)/stamp
-	@rm -f $(FIELD_DIR)/$*.log $(FIELD_DIR)/$*.seconds
+	@rm -f $(FIELD_DIR)/$*.log $(FIELD_DIR)/$*.seconds $(FIELD_DIR)/$*.rx0.txt $(FIELD_DIR)/$*.rx1.txt
 	-/usr/bin/time -f "%U" -o $(FIELD_DIR)/$*.seconds $(FIELD_DIR)/obj/bench +test=$* \
-	  +cases=$(FIELD_CASES) +period_ns=$(FIELD_PERIOD_NS) $(FIELD_ARGS) > $(FIELD_DIR)/$*.log 2>&1
+	  +cases=$(FIELD_CASES) +period_ns=$(FIELD_PERIOD_NS) +output_log=$(FIELD_DIR)/$* $(FIELD_ARGS) \
+	  > $(FIELD_DIR)/$*.log 2>&1
 
 # A variant BASE.NAME of a field case lies in $(FIELD_CASES)-NAME under its base's name, and runs
 # with the base's test name.
@@ -69,10 +75,10 @@ $(FIELD_CASES)-$(patsubst .%,%,$(suffix $(1)))/stamp: model/gen_cases.py model/s
 field-variant-cases: $(FIELD_CASES)-$(patsubst .%,%,$(suffix $(1)))/stamp
 
 field-run-$(1): $(FIELD_DIR)/obj/bench $(FIELD_CASES)-$(patsubst .%,%,$(suffix $(1)))/stamp
-	@rm -f $(FIELD_DIR)/$(1).log $(FIELD_DIR)/$(1).seconds
+	@rm -f $(FIELD_DIR)/$(1).log $(FIELD_DIR)/$(1).seconds $(FIELD_DIR)/$(1).rx0.txt $(FIELD_DIR)/$(1).rx1.txt
 	-/usr/bin/time -f "%U" -o $(FIELD_DIR)/$(1).seconds $(FIELD_DIR)/obj/bench +test=$(basename $(1)) \
-	  +cases=$(FIELD_CASES)-$(patsubst .%,%,$(suffix $(1))) +period_ns=$(FIELD_PERIOD_NS) $(FIELD_ARGS) \
-	  > $(FIELD_DIR)/$(1).log 2>&1
+	  +cases=$(FIELD_CASES)-$(patsubst .%,%,$(suffix $(1))) +period_ns=$(FIELD_PERIOD_NS) \
+	  +output_log=$(FIELD_DIR)/$(1) $(FIELD_ARGS) > $(FIELD_DIR)/$(1).log 2>&1
 endef
 
 FIELD_VARIANTS := $(shell python3 -c "import sys; sys.path.insert(0, 'model'); import gen_cases; \
