@@ -111,8 +111,8 @@ def loop_figures(figures, stream, probes, symbol_cycles, interruption=None):
             if run == RETURN_SEGMENTS:
                 returned = n - RETURN_SEGMENTS + 1
                 break
-        slip_skip = range(gone, back + returned * PROBES_PER_SEGMENT)
-        hold_skip = range(gone, back + HOLD_FROM * PROBES_PER_SEGMENT)
+        slip_skip = range(gone, min(back + returned * PROBES_PER_SEGMENT, len(probes)))
+        hold_skip = range(gone, min(back + HOLD_FROM * PROBES_PER_SEGMENT, len(probes)))
 
     early = errors[closed:closed + 40 * PROBES_PER_SEGMENT]
     held = [e for j, e in enumerate(errors) if j >= closed + HOLD_FROM * PROBES_PER_SEGMENT and j not in hold_skip]
@@ -261,7 +261,9 @@ def summarize(run, folder, cases, pull_in, fewer_exempt=0):
             else:
                 lines.append("    after the interruption: not within %.2f without a slip in the %d segments left"
                              % (PULLED_SYMBOLS, result["after_outage"]))
-            if result["returned"] > pull_in:
+            if result["returned"] >= result["after_outage"]:
+                failures.append("branch %d is not back within the run after the interruption" % stream)
+            elif result["returned"] > pull_in:
                 failures.append("branch %d pulls in after %d segments from the interruption's end, more than %d" % (
                     stream, result["returned"], pull_in))
         if result["pulled"] > pull_in:
