@@ -312,8 +312,9 @@ the sign-off list, whose runs repeat under every mutant, and have a target of th
 simulator with its stream buffer sized for ten such fields and a probe bound into every
 timing loop (``tb/timing_probe.sv``, which logs the sampling instant of every 104th on-time sample),
 runs the three side by side and writes ``build/field/summary.txt``. It fails unless every run ends in
-``BENCH PASS`` and every live branch meets the pull-in and hold figures of the timing loop chapter
-(Rate range and pull-in), which ``scripts/field_summary.py`` works out from the probe and the case.
+``BENCH PASS``, every live branch meets the pull-in and hold figures of the timing loop chapter
+(Rate range and pull-in), which ``scripts/field_summary.py`` works out from the probe and the case, and
+every output field passes the block check of the fade runs (below).
 
 .. list-table::
    :header-rows: 1
@@ -392,19 +393,6 @@ level48-1). With both gears of ECO 1 (release 1.3) every run passes. The worst b
      - 0.660 (65 blocks over)
      - 0.348
 
-Four fade runs of ``field_fast`` also run in ``make field-runs``. Antenna B of both receivers carries
-noise alone from field position 2.5 to 3.5 (``field_fast.fade``, six fields, the lock holds) or to 5.5
-(``field_fast.long_fade``, ten fields, the lock drops and B acquires again), at 40 units and, as
-``fade_low`` and ``long_fade_low``, at 28. The outages begin and end half a field from any field sync,
-because the bench places them at four cycles a sample while the streams arrive slightly slower.
-Output fields that carry a faded antenna's noise are not checked. All four fail on release 1.3 in
-receiver 1, and they stay in the target as listed misses (run fade-1, ``signoff/pending``). A branch
-that slipped whole symbols while out comes back on labels that no longer fit the stream. After one
-field the correlator realigns it but the time base keeps the branch's read offset, so the receiver
-combines it 20 symbols late, and after three fields its timing integrator walks past -2,000 ppm and no
-field sync is found again. Receiver 0 passes every run, and the pilot loops come back within 31
-segments.
-
 Each run has five field syncs. A branch acquires on the first, aligns its counter and closes its timing
 loop at the second, whose window finds the peak off lag 256 by the drift of a whole field at the
 nominal step (52 symbols at 200 ppm), and locks on the third. The runs check what every run checks
@@ -426,6 +414,118 @@ carrier step is checked on the patched model alone. ``make pilot-steps`` steps t
 model's locked loop by 2 to 20 kHz on either gear at 28, 40 and 48 units, ten runs a step, and fails
 when the pull-in at 28 units on the tracking gains misses the figures of the pilot loop chapter (Level
 and gear shifting) by more than 10%. It takes about half a minute on four cores (run pilot-gear-3).
+
+Fade runs
+~~~~~~~~~
+
+Ten more variants of ``field_fast`` take antennas out while the receivers run, or move one antenna's
+delay. An antenna that is out delivers its own noise alone, at the level that it has beside the signal.
+Its outage runs between two field positions, where position p is the transmitted symbol p field lengths
+after the first field sync, as it arrives at that antenna (``outages`` in the generator, one pair of
+spans a receiver). A delay step (``delay_steps``) moves every later sample of the antenna by whole
+symbols. The bench takes an outage's edges at four cycles a sample while the streams arrive 0.5%
+slower, so its edges lie up to 7,200 symbols early at field position 5.5. The outages therefore begin
+and end well away from a field sync, except in ``window_fade``, whose returns lie just before field
+sync 4 and which the bench, with its early edge, also counts as present there.
+
+.. list-table:: Fade runs, in both receivers unless the row says otherwise (40 units per level unit)
+   :header-rows: 1
+   :widths: 16 30 6 14 34
+
+   * - run
+     - out, or stepped (field positions)
+     - fields
+     - modes
+     - shows
+   * - ``field_fast.fade``
+     - B from 2.5 to 3.5
+     - 7
+     - ``0000113``
+     - a fade over one field sync with the lock held. B's detector waits for window 4, whose peak is not
+       settled, and B is weighted again from field 6 (review row F5's example)
+   * - ``field_fast.fade_low``, ``field_fast.fade48``
+     - as ``fade``, at 28 and at 48 units
+     - 7
+     - ``0000113``
+     - the same at the lowest and the highest level
+   * - ``field_fast.long_fade``, ``field_fast.long_fade_low``
+     - B from 2.5 to 5.5, at 40 and 28 units
+     - 10
+     - ``0001101113``
+     - the lock falls on window 5, B acquires on field sync 6, is realigned by window 7 and locks and
+       settles on window 8, and is weighted from field 9
+   * - ``field_fast.two_fade``
+     - B from 2.5 to 4.5
+     - 8
+     - ``00010113``
+     - two missed windows with the lock held, at the transmitter's +200 ppm: the detector waits for
+       window 5 instead of walking to its bound (F2)
+   * - ``field_fast.ref_fade``
+     - A, the reference, from 3.5 to 5.5
+     - 9
+     - ``000020223``
+     - A dropped while both are combined. B carries the output as the reference, A is weighted again
+       from field 8 and takes the reference back (F3)
+   * - ``field_fast.both_fade``
+     - receiver 0: A from 3.5 to 4.5, B from 3.5 to 4.6. Receiver 1: none
+     - 8
+     - ``00000013``, ``00033333``
+     - no branch weighted in receiver 0. A restarts the output on its return, B joins from field 7, and
+       receiver 1 runs undisturbed (F4)
+   * - ``field_fast.window_fade``
+     - B from 3.5 to lag 200 of window 4 (receiver 0), and to 100 symbols before window 4 opens
+       (receiver 1)
+     - 8
+     - ``00001133``
+     - window 4 finds B's field sync before its loops settled, its peak changes no weight, and B is
+       weighted from field 6 on window 5's settled peak (F1)
+   * - ``field_fast.delay_step``
+     - B's delay steps by +4 symbols (receiver 0) and -4 (receiver 1) at 3.5
+     - 7
+     - ``0000033``
+     - the re-centring. B is combined at its old gap until window 4 moves its field sync, dropped, and
+       combined again from field 5 at the new ``RX_DELAY``
+
+The generator computes the modes from the outages and steps by the receiver chapter's rule (Antenna
+fades, Modes of the field runs), together with the weighting of every output symbol and the exempt
+blocks at each edge. A field is 0 where an outage begins or ends, where an exempt symbol falls or where
+no branch is weighted, and otherwise 1, 2 or 3 by the branches weighted through the whole field. The
+locked monitor judges the fields of modes 1 to 3 as in every run.
+
+The fields of mode 0 after the first combined field are judged by the field runs' own check. A probe
+(``tests/field/output_probe.sv``, bound into both monitors) writes every on-time output sample with its
+markers to ``RUN.rx0.txt`` and ``RUN.rx1.txt``. ``scripts/field_blocks.py`` places each sample at its
+transmitted symbol, counting back from the next field marker, so that a marker left off by a fade that
+moved the labels moves no judged block, and fits every block of 256 symbols to the transmitted waveform
+exactly as the monitor does. Each block that no exempt range touches is judged against the weighting in
+force at its end: within 0.45 of a level rms, the timing offset inside the table and moving at most 0.1
+symbol, the turn within 15 degrees of the offset's, the scale within 8% of the weighting's expected
+scale and within 4% of the first block of the same weighting. The exempt ranges are the receiver
+chapter's (Blocks exempt at the edges): from t - 1 to t + 44 where an antenna goes while the other is
+weighted, from t - 1 to t + 3,000 where the first branch comes back with none weighted (and up to window
+g + 260 symbols after field sync g, the first found window after the return, when the fade covered a
+window), and from a delay step to ``TAPS`` + 260 symbols after the next field sync. While no branch is
+weighted nothing is judged, and where a branch is weighted every block must have output. The check also
+judges the fields of modes 1 to 3 and fails where its worst block differs from the monitor's by more
+than 0.0015, which ties the probe's samples to the monitor's. A run fails on every fault that the check
+finds, and ``--fewer-exempt N`` of the summary judges the last N blocks of every exempt range as well.
+
+The locked bench compares ``PEAK_LAG`` exactly and every found peak's gain within 15% and phase within
+14 degrees. The timing loop chapter (Fades, Peak lag and labels after a fade) gives the first found
+window after a detector's wait the lag 256 plus the coasting drift, at 2.6 symbols a field from the
+fade's start (from the search after a lost lock), and a gain up to about a third low. The summary
+therefore takes the bench's ``PEAK_LAG`` and ``PEAK_GAIN`` errors on that window of a faded branch, and
+no other errors, against those bounds (a lag within 256 plus or minus the drift rounded up, and a gain
+of at least 0.6 of the ideal peak), and only when the bench printed every error that it counted. A
+phase error on that window is not taken.
+
+The timing loop's figures leave out a branch's samples from the fade's start, or from a delay step, to
+the window that ends its detector's wait (the antenna's return where the detector does not wait). Its
+pull-in is then counted from there, and a branch that is not back within the run fails.
+
+On release 1.3 every fade run fails, as runs fade-1 and field-5 record. The new runs were added with
+revision 2.0's plan, and run field-5 gives their results on release 1.3's RTL and on the RTL of
+revision 2.0.
 
 Unit benches
 ------------

@@ -267,7 +267,7 @@ def judge_receiver(path, figures, cases, base, rx, timeline, exempt, monitor):
             first = start + block["first"]
             end = min(first + BLOCK, start + count)
             weighting = weighting_at(timeline, end - 1)
-            if any(low < end and first < high for low, high in exempt) or not weighting:
+            if any(low < end and first < high for low, high in exempt if low < high) or not weighting:
                 skipped += 1
                 continue
             if np.isnan(values[block["first"]:end - start]).any():
