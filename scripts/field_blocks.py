@@ -111,15 +111,17 @@ def fit_blocks(samples, levels, start, pulse):
     take = levels[max(low, 0):min(low + padded.size, levels.size)]
     padded[max(-low, 0):max(-low, 0) + take.size] = take
     sizes = np.array([min(BLOCK, count - first) for first in firsts], dtype=np.float64)
-    edges = np.array(firsts + [count])
+    # the samples after the last judged block stay out of its sums
+    end = firsts[-1] + int(sizes[-1])
+    edges = np.array(firsts)
     best = None
     for o in range(PULSE_OFFSETS):
-        x_i = np.convolve(padded, pulse[0][o], "valid")
-        x_q = np.convolve(padded, pulse[1][o], "valid")
-        y = samples
+        x_i = np.convolve(padded, pulse[0][o], "valid")[:end]
+        x_q = np.convolve(padded, pulse[1][o], "valid")[:end]
+        y = samples[:end]
 
         def block_sum(values):
-            return np.add.reduceat(values, edges[:-1])[:len(firsts)]
+            return np.add.reduceat(values, edges)
 
         m11 = block_sum(x_i * x_i)
         m12 = block_sum(x_i * x_q)
