@@ -155,10 +155,11 @@ def fit_blocks(samples, levels, start, pulse):
             for j, first in enumerate(firsts)]
 
 
-def judge_span(blocks, expected, field, label):
+def judge_span(blocks, expected, field, label, turn_checked=True):
     """The monitor's block checks over a run of blocks with one weighting: the waveform bound, the
     timing table and its steps, the turn, the scale against the expected one and against the span's
-    first block."""
+    first block. The turn is checked only where the monitor's phase detector drives the equalizer
+    port, which it does in the fields of modes 1 to 3 alone."""
     faults = []
     previous = None
     first_amplitude = None
@@ -171,7 +172,7 @@ def judge_span(blocks, expected, field, label):
         if previous is not None and abs(block["offset"] - previous) > JUMP_BOUND:
             faults.append("%s: timing jumps from %.2f to %.2f symbol" % (where, previous, block["offset"]))
         turn = -90.0 * block["offset"]
-        if block["phase"] > max(turn, 0.0) + TURN_BOUND or block["phase"] < min(turn, 0.0) - TURN_BOUND:
+        if turn_checked and (block["phase"] > max(turn, 0.0) + TURN_BOUND or block["phase"] < min(turn, 0.0) - TURN_BOUND):
             faults.append("%s: output turned by %.1f degrees at %.2f symbol" % (where, block["phase"], block["offset"]))
         if abs(block["amplitude"] - expected) > SCALE_BOUND * expected:
             faults.append("%s: scale %.2f, expected %.2f" % (where, block["amplitude"], expected))
@@ -285,8 +286,12 @@ def judge_receiver(path, figures, cases, base, rx, timeline, exempt, monitor):
             spans[-1][1].append(block)
         judged = [block for _, span in spans for block in span]
         field_worst = max((block["rms"] for block in judged), default=None)
+        # In a field of mode 0 the monitor feeds no phase error back, so the phase tracker holds its
+        # phase and frequency and the turn drifts; the turn is then left unjudged.
+        tracked = figures[MODE_BASE + 32 * rx + field] != 0
         for weighting, span in spans:
-            faults += ["rx%d %s" % (rx, text) for text in judge_span(span, scales[weighting], field, NAMES[weighting])]
+            faults += ["rx%d %s" % (rx, text)
+                       for text in judge_span(span, scales[weighting], field, NAMES[weighting], tracked)]
         parts = ["%d blocks" % len(blocks)]
         parts += ["%s %d" % (NAMES[w], len(span)) for w, span in spans]
         if skipped:

@@ -34,6 +34,9 @@ STEP_PPM = 15.0
 STEP_SEGMENTS = 300
 SLIP_SYMBOLS = 0.45
 RETURN_SEGMENTS = 4
+# After a fade or a step the loop starts up to half a symbol off, and the timing loop chapter (Fades,
+# Settling) gives it the settling count of 16 segments from the window that ends its wait.
+RETURN_PULL_IN = 16
 # a window found while the timing loop coasts gives up to about a third less than the ideal peak
 COASTING_GAIN = 0.6
 # symbols from a field sync's arrival to its window's result, beyond the taps
@@ -263,9 +266,9 @@ def summarize(run, folder, cases, pull_in, fewer_exempt=0):
                              % (PULLED_SYMBOLS, result["after_outage"]))
             if result["returned"] >= result["after_outage"]:
                 failures.append("branch %d is not back within the run after the interruption" % stream)
-            elif result["returned"] > pull_in:
+            elif result["returned"] > RETURN_PULL_IN:
                 failures.append("branch %d pulls in after %d segments from the interruption's end, more than %d" % (
-                    stream, result["returned"], pull_in))
+                    stream, result["returned"], RETURN_PULL_IN))
         if result["pulled"] > pull_in:
             failures.append("branch %d pulls in after %d segments, more than %d" % (
                 stream, result["pulled"], pull_in))
