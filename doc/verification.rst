@@ -351,9 +351,9 @@ reports the variants as it does the three. ``FIELD_PROBES=tests/field/loop_probe
 probe into every timing loop, which logs every detector error with the filter's integrator and step
 and the loop's events, and ``scripts/field_probe.py`` reads it segment by segment (run field-3).
 
-The seconds are the simulator's CPU time for each run in run field-1. The whole target takes about 16
-minutes on three cores (the build 8, generating the cases 3.5, the runs 4.7 side by side), so it runs in
-``make signoff`` and at a release, not in CI. From release 1.3 on, a third variant,
+The seconds are the simulator's CPU time for each run in run field-1. With these three runs alone the
+target took about 16 minutes on three cores (the build 8, generating the cases 3.5, the runs 4.7 side by
+side). It runs in ``make signoff`` and at a release, not in CI. From release 1.3 on, a third variant,
 ``field_fast.level40`` at the nominal 40 units, runs beside them.
 
 On release 1.1's RTL ``field_fast`` failed on two blocks of receiver 1's output field 3, in a timing
@@ -499,13 +499,30 @@ transmitted symbol, counting back from the next field marker, so that a marker l
 moved the labels moves no judged block, and fits every block of 256 symbols to the transmitted waveform
 exactly as the monitor does. Each block that no exempt range touches is judged against the weighting in
 force at its end: within 0.45 of a level rms, the timing offset inside the table and moving at most 0.1
-symbol, the turn within 15 degrees of the offset's, the scale within 8% of the weighting's expected
-scale and within 4% of the first block of the same weighting. The exempt ranges are the receiver
-chapter's (Blocks exempt at the edges): from t - 1 to t + 44 where an antenna goes while the other is
-weighted, from t - 1 to t + 3,000 where the first branch comes back with none weighted (and up to window
-g + 260 symbols after field sync g, the first found window after the return, when the fade covered a
-window), and from a delay step to ``TAPS`` + 260 symbols after the next field sync. While no branch is
-weighted nothing is judged, and where a branch is weighted every block must have output. The check also
+symbol, the scale within 8% of the weighting's expected scale and within 4% of the first block of the
+same weighting, and the turn within 15 degrees of the offset's. The turn is judged in the fields of modes
+1 to 3 only, because in a field of mode 0 the monitor's phase detector feeds the equalizer port no error,
+so the phase tracker holds its phase and frequency and the output turns slowly (by up to 16 degrees in a
+field in run field-5).
+
+The exempt ranges are the receiver chapter's (Blocks exempt at the edges), for an antenna that goes or
+comes back at transmitted symbol t:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - exempt symbols
+   * - an antenna goes while the other branch is weighted
+     - t - 1 to t + 44
+   * - the first branch comes back while none is weighted
+     - t - 1 to t + 3,000, and if the fade covered a window, to ``TAPS`` + 260 symbols after the field
+       sync of the first found window after the return
+   * - a weighted branch's delay steps
+     - from the step to ``TAPS`` + 260 symbols after the next field sync
+
+While no branch is weighted nothing is judged, and where a branch is weighted every block must have
+output. The check also
 judges the fields of modes 1 to 3 and fails where its worst block differs from the monitor's by more
 than 0.0015, which ties the probe's samples to the monitor's. A run fails on every fault that the check
 finds, and ``--fewer-exempt N`` of the summary judges the last N blocks of every exempt range as well.
@@ -521,11 +538,18 @@ phase error on that window is not taken.
 
 The timing loop's figures leave out a branch's samples from the fade's start, or from a delay step, to
 the window that ends its detector's wait (the antenna's return where the detector does not wait). Its
-pull-in is then counted from there, and a branch that is not back within the run fails.
+pull-in is counted from there and must end within the settling count of 16 segments (timing loop
+chapter, Settling), since the loop then starts up to half a symbol off rather than the quarter symbol
+of the first pull-in. A branch that is not back within the run fails.
 
-On release 1.3 every fade run fails, as runs fade-1 and field-5 record. The new runs were added with
-revision 2.0's plan, and run field-5 gives their results on release 1.3's RTL and on the RTL of
-revision 2.0.
+Every fade run fails on release 1.3, where a faded branch keeps its weight (runs fade-1 and field-5).
+On revision 2.0's RTL at d583d9d (run field-5) ``long_fade`` passes, and in six more runs every output
+field passes and only the bench's phase check of the first window after a wait fails, 16 to 27 degrees
+off after a coast and up to 156 degrees in ``window_fade``, against the chapter's "a few degrees".
+``ref_fade`` also fails one block after a field of mode 0, ``both_fade`` the blocks after its realigning
+window and the field marker after it, and ``delay_step`` the scale of the field after the re-centring.
+They stay in the target as listed misses. With the sixteen runs the whole target takes about 75
+minutes on three cores from an empty build folder (the cases 22, the build 7 to 10, the runs 43).
 
 Unit benches
 ------------
