@@ -13,6 +13,7 @@ module correlator_tb;
   logic [15:0]        threshold = '0;
   logic [9:0]         field_segments = '0;
   logic               acquire = 1'b0;
+  logic               settled = 1'b1;
   logic               rd_req = 1'b0;
   logic [9:0]         rd_addr = '0;
   logic               rd_ack;
@@ -25,6 +26,7 @@ module correlator_tb;
   logic [15:0]        peak_phase;
   logic [15:0]        peak_gain;
   logic [11:0]        peak_seq;
+  logic               peak_settled;
   logic               locked;
   logic               acquiring;
   logic               parity_valid;
@@ -162,6 +164,8 @@ module correlator_tb;
                            want_report[0][43:28], want_report[0][27:12], want_report[0][11:0]));
           end
           if (cycle != want_due[0]) fail($sformatf("report %0d cycles from its due cycle", cycle - want_due[0]));
+          // The timing loop's settled is held high here, as in a branch that never faded.
+          if (peak_settled !== 1'b1) fail($sformatf("report with peak_settled %b while settled was high", peak_settled));
           void'(want_report.pop_front());
           void'(want_due.pop_front());
           reports++;

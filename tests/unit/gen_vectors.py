@@ -3,6 +3,8 @@
 
 import argparse
 import bisect
+import glob
+import hashlib
 import math
 import os
 import random
@@ -137,20 +139,83 @@ GEAR_SWITCH_ERRORS = 32
 GEAR_OFFSETS = (1, 3)
 
 
-TIMING_LINE = "0" + " %x" * (len(TIMING_FIELDS) + 13) + "\n"
+# fade handling: blocks of rotated inputs against the sum that marks a signal, the blocks in a row
+# without one that make a long fade, the integrator's margin around the nominal step and the segments
+# that settle the loops
+FADE_BLOCK = 64
+FADE_SUM = 4096
+FADE_LONG_BLOCKS = 1024
+FADE_MARGIN = 4096
+FADE_SETTLE = 16
+
+TIMING_OUTPUTS = 18
+TIMING_LINE = "0" + " %x" * (len(TIMING_FIELDS) + TIMING_OUTPUTS) + "\n"
+INTEG_MASK = (1 << timing.OUT_W) - 1
 
 
 def tracking_gains(gain_p, gain_i):
     return min(15, gain_p + GEAR_OFFSETS[0]), min(15, gain_i + GEAR_OFFSETS[1])
 
 
+class FadePlan:
+    """The presence flag, the fade, the wait after it, the settling count and the integrator's bounds
+    as the plan words them, kept beside the model's own."""
+
+    def __init__(self):
+        self.count = 0
+        self.total = 0
+        self.present = True
+        self.quiet = 0
+        self.faded = False
+        self.long_fade = False
+        self.pull_in = False
+        self.settle = FADE_SETTLE
+        self.low = timing.RATE_NOMINAL - FADE_MARGIN
+        self.high = timing.RATE_NOMINAL + FADE_MARGIN
+
+    def waiting(self):
+        return self.faded and (self.pull_in or self.long_fade)
+
+    def clock(self, inputs, aligned, segment):
+        """One cycle: aligned is the counter's state in it, segment whether it issued position 0."""
+        waiting = self.waiting()
+        align = bool(inputs["align_valid"])
+        if aligned and (not self.present or waiting):
+            self.settle = 0
+        elif segment and self.settle < FADE_SETTLE:
+            self.settle += 1
+        faded = False if align else self.faded or not self.present
+        long_fade = False if align else self.long_fade
+        if inputs["rot_valid"]:
+            for value in (inputs["rot_i"], inputs["rot_q"]):
+                self.total += value if value >= 0 else ~value
+            self.count += 1
+            if self.count == FADE_BLOCK:
+                self.present = self.total >= FADE_SUM
+                self.quiet = 0 if self.present else self.quiet + 1
+                long_fade = long_fade or (self.quiet >= FADE_LONG_BLOCKS and not align)
+                self.count = 0
+                self.total = 0
+        self.faded = faded
+        self.long_fade = long_fade
+        if inputs["pull_in_start"]:
+            self.pull_in = True
+        elif align:
+            self.pull_in = False
+        if inputs["rate_load"]:
+            self.low = inputs["rate_nominal"] - FADE_MARGIN
+            self.high = inputs["rate_nominal"] + FADE_MARGIN
+
+
 class TimingRun:
     """Drives the model a cycle at a time and writes each cycle's inputs and outputs, with the loop
-    filter's inputs (error strobe, integrator load and the gains it takes) after them."""
+    filter's inputs (error strobe, integrator load and the gains it takes) and its integrator after
+    them."""
 
     def __init__(self, handle):
         self.handle = handle
         self.loop = timing.TimingLoop()
+        self.fade = FadePlan()
         self.lines = 0
         # errors since the last hold of the gear and the open wait, as the plan counts them
         self.count = 0
@@ -171,13 +236,14 @@ class TimingRun:
     def reset(self, cycles):
         for _ in range(cycles):
             self.handle.write("1 " + " ".join("0" for _ in TIMING_FIELDS)
-                              + f" 0 0 0 0 0 0 0 0 {timing.RATE_NOMINAL:x} 0 0 0 0\n")
+                              + f" 0 0 0 0 0 0 0 0 {timing.RATE_NOMINAL:x}" + " 0" * (TIMING_OUTPUTS - 9) + "\n")
             self.lines += 1
         if self.loop.tracking_gains:
             self.reached["reset_clears"] += 1
         if self.waiting:
             self.end_wait()
         self.loop = timing.TimingLoop()
+        self.fade = FadePlan()
         self.count = 0
 
     def clock(self, **changes):
@@ -188,12 +254,31 @@ class TimingRun:
         start = bool(inputs["pull_in_start"])
         align = bool(inputs["align_valid"])
         load = not (loop.aligned and inputs["loop_closed"]) or bool(inputs["rate_load"])
-        hold = load or start or self.waiting
+        hold = load or start or self.waiting or self.fade.waiting()
         tracking = loop.tracking_gains
         gains = (inputs["gain_p"], inputs["gain_i"])
         if tracking:
             gains = tracking_gains(*gains)
+        integ = loop.integ
+        aligned = loop.aligned
+        due = loop.cycle + timing.OUTPUT_LATENCY
         out = loop.clock(**inputs)
+        issued = loop.emit.get(due) if inputs["rot_valid"] else None
+        segment = issued is not None and issued["ontime"] and issued["pos"] == 0
+
+        # the plan's fade state beside the model's
+        fade = self.fade
+        state = [out.get(name) for name in ("signal_present", "faded", "waiting", "settled")]
+        if None in state:
+            raise SystemExit("gen_vectors: the timing model gives no presence flag, fade, wait or settling state")
+        planned = [fade.present, fade.faded, fade.waiting(), fade.settle == FADE_SETTLE]
+        if [bool(value) for value in state] != planned:
+            raise SystemExit(f"gen_vectors: the model's fade state (flag, faded, waiting, settled) {state} differs "
+                             f"from the plan's {planned} at cycle {loop.cycle - 1}")
+        if not load and loop.integ != integ and not fade.low <= loop.integ <= fade.high:
+            raise SystemExit(f"gen_vectors: the model's integrator {loop.integ:#x} left the bounds "
+                             f"{fade.low:#x} to {fade.high:#x} at cycle {loop.cycle - 1}")
+        fade.clock(inputs, aligned, segment)
 
         # the plan's count and wait, beside the model's own
         if error and tracking:
@@ -237,6 +322,7 @@ class TimingRun:
                       record["pos"], record["seg"]]
         result += [int(out["tracking"]), out["rate_now"]]
         result += [int(error), int(load)] + (list(gains) if error else [0, 0])
+        result += [int(bool(value)) for value in state] + [integ & INTEG_MASK]
         self.handle.write(TIMING_LINE % tuple(values + result))
         self.lines += 1
         return out
@@ -260,8 +346,21 @@ def timing_closed(run, rng, nrng, ppm, segments, field_segments, spacing, events
     settings = dict(loop_closed=1, gain_p=timing.RESET_GAIN_P, gain_i=timing.RESET_GAIN_I,
                     rate_nominal=timing.RATE_NOMINAL, field_segments=field_segments)
     held = (timing.RESET_GAIN_P, timing.RESET_GAIN_I)
+
+    # The antenna fades to noise from a random point of the segment for value[0] samples, and the
+    # stand-in misses (value[1] "miss") or skips ("silent") every window whose field-sync segment
+    # the fade touches.
+    fades = []
+    for segment, actions in (events or {}).items():
+        for action, value, _ in actions:
+            if action == "fade":
+                first = 3 * timing.SEGMENT * segment + rng.randint(0, 3 * timing.SEGMENT)
+                last = min(first + value[0], len(rot_i))
+                rot_i[first:last] = np.round(nrng.normal(0.0, 8.0, last - first)).astype(int)
+                rot_q[first:last] = np.round(nrng.normal(0.0, 8.0, last - first)).astype(int)
+                fades.append((first, last, value[1]))
     schedule = sorted((3 * timing.SEGMENT * segment, action) for segment, actions in (events or {}).items()
-                      for action in actions)
+                      for action in actions if action[0] != "fade")
     next_field = 0
     nearest = None
     align_at = None
@@ -347,7 +446,13 @@ def timing_closed(run, rng, nrng, ppm, segments, field_segments, spacing, events
                 if error < 0.75 and (nearest is None or error < nearest[1]):
                     nearest = (record["seq"], error)
                 if position > start + 400 and nearest is not None:
-                    if misses:
+                    faded = next((mode for first, last, mode in fades
+                                  if first < 3 * (start + timing.SEGMENT) and last > 3 * start - 100), None)
+                    if faded == "miss":
+                        missed_at = cycle + 3
+                    elif faded == "silent":
+                        pass
+                    elif misses:
                         misses -= 1
                         missed_at = cycle + 3
                     elif silent_fields:
@@ -472,6 +577,159 @@ def timing_gear(run, rng, cycles, aligned=True):
         run.clock(**inputs)
 
 
+def exact_block(rng, target):
+    """A block of rotated inputs whose |I| + |Q|, negatives in ones' complement, sums to target."""
+    parts = [target // (2 * FADE_BLOCK)] * (2 * FADE_BLOCK)
+    for index in range(target % (2 * FADE_BLOCK)):
+        parts[index] += 1
+    for _ in range(400):
+        giver = rng.randrange(len(parts))
+        taker = rng.randrange(len(parts))
+        moved = rng.randint(0, parts[giver])
+        if parts[taker] + moved <= 2047:
+            parts[giver] -= moved
+            parts[taker] += moved
+    values = [part if rng.random() < 0.5 else -part - 1 for part in parts]
+    return [(values[2 * k], values[2 * k + 1]) for k in range(FADE_BLOCK)]
+
+
+class FadeSource:
+    """Rotated inputs that go from signal to noise and back: fades shorter than a block, of a few
+    blocks, of a few thousand inputs and longer than 1,024 blocks, beginning at a block's first input
+    or inside a block, and blocks whose sum lies exactly at the threshold or one unit from it. The
+    counts of what was given go into the vector file's header."""
+
+    def __init__(self, run, rng):
+        self.run = run
+        self.rng = rng
+        self.noise = False
+        self.left = 200
+        self.level = 300
+        self.exact = []
+        self.edge = False
+        self.long_kind = None
+        self.longs = []
+        self.fades = 0
+        self.since_return = 0
+        self.given = dict(edge_fades=0, mid_fades=0, short_fades=0, repeated_fades=0, long_fades=0,
+                          exact_low=0, exact_at=0, exact_high=0)
+
+    def start_fade(self, length, edge):
+        self.noise = True
+        self.left = length
+        self.fades += 1
+        self.level = self.rng.choice([0, 6, 20, 30])
+        given = self.given
+        given["edge_fades" if edge else "mid_fades"] += 1
+        given["short_fades"] += length < FADE_BLOCK
+        given["repeated_fades"] += self.since_return < 4 * FADE_BLOCK
+        given["long_fades"] += length >= FADE_BLOCK * FADE_LONG_BLOCKS
+
+    def sample(self):
+        rng = self.rng
+        count = self.run.fade.count
+        if self.exact:
+            return self.exact.pop(0)
+        if not self.noise and self.left <= 0 and self.edge and count:
+            self.left = 1
+        if self.left <= 0:
+            if self.noise:
+                self.noise = False
+                self.long_kind = None
+                self.since_return = 0
+                self.left = rng.choice([20, 100, 300, 1000, 3000, 8000])
+                self.level = rng.choice([300, 300, 2047])
+                self.edge = rng.random() < 0.4
+            elif self.longs and self.longs[0][0] <= self.fades:
+                self.long_kind = self.longs.pop(0)[1]
+                self.start_fade(FADE_BLOCK * FADE_LONG_BLOCKS + rng.randint(0, 3000), count == 0)
+            else:
+                length = rng.choice([rng.randint(1, 63), rng.randint(1, 63), rng.randint(64, 400),
+                                     rng.randint(64, 400), rng.randint(400, 6000)])
+                self.start_fade(length, count == 0)
+        elif not self.noise and count == 0 and rng.random() < 0.03:
+            target = rng.choice([FADE_SUM - 1, FADE_SUM, FADE_SUM, FADE_SUM + 1])
+            self.given[{FADE_SUM - 1: "exact_low", FADE_SUM: "exact_at", FADE_SUM + 1: "exact_high"}[target]] += 1
+            self.exact = exact_block(rng, target)
+            return self.exact.pop(0)
+        self.left -= 1
+        self.since_return += not self.noise
+        return rng.randint(-self.level, self.level), rng.randint(-self.level, self.level)
+
+
+def timing_fade(run, rng, source, cycles):
+    """Fades on random inputs. A correlator stand-in reports a window every 6 to 40 on-time samples,
+    which names the symbol after next as position 0 when found, so that segments and errors come
+    often; during a fade most windows are missed (a pull-in start) or silent, and some found. Around
+    them fall acquisition starts, step loads with a new nominal step or the held one, lone changes of
+    the nominal step, gain writes down to gain_i 2 (so that the integrator reaches its bounds), the
+    loop open for 1 to 40 cycles, and resets. A long fade either passes silent windows alone, so that
+    only its length makes the wait, or has its windows missed or found."""
+    settings = dict(loop_closed=1, gain_p=timing.RESET_GAIN_P, gain_i=timing.RESET_GAIN_I,
+                    field_segments=timing.RESET_FIELD_SEGMENTS, rate_nominal=timing.RATE_NOMINAL)
+    wait = 4
+    ontime = 0
+    period = rng.randint(6, 40)
+    open_left = 0
+    for _ in range(cycles):
+        loop = run.loop
+        t = loop.cycle
+        inputs = dict(settings)
+        wait -= 1
+        if wait == 0:
+            wait = rng.choice([4, 4, 4, 5, 6, 8])
+            in_i, in_q = source.sample()
+            inputs.update(rot_valid=1, rot_i=in_i, rot_q=in_q)
+
+        # windows of the stand-in
+        if t in loop.emit and loop.emit[t]["ontime"]:
+            ontime += 1
+        fading = source.noise or not run.fade.present
+        if ontime >= period and loop.target is None:
+            ontime = 0
+            period = rng.randint(6, 40)
+            if not loop.aligned:
+                found, missed = True, False
+            elif source.long_kind == "silent":
+                found, missed = False, False
+            else:
+                draw = rng.random()
+                found = draw < (0.1 if fading else 0.85)
+                missed = not found and draw < (0.7 if fading else 0.95)
+            if found:
+                inputs.update(align_valid=1, align_seq=(loop.seq + 2) & timing.SEQ_MASK)
+                inputs["pull_in_start"] = int(rng.random() < 0.03)
+            elif missed:
+                inputs["pull_in_start"] = 1
+        if rng.random() < 0.00005 and source.long_kind != "silent":
+            inputs["pull_in_start"] = 1
+
+        # writes
+        if rng.random() < 0.0002:
+            if rng.random() < 0.7:
+                settings["rate_nominal"] = int(timing.RATE_NOMINAL * (1.0 + rng.uniform(-200e-6, 200e-6)))
+            inputs.update(rate_load=1, rate_nominal=settings["rate_nominal"])
+        elif rng.random() < 0.0002:
+            settings["rate_nominal"] = (settings["rate_nominal"] & 0xFF0000) | rng.getrandbits(16)
+            inputs["rate_nominal"] = settings["rate_nominal"]
+        if rng.random() < 0.0005:
+            settings["gain_p"] = rng.randint(6, 12)
+            settings["gain_i"] = rng.choice([2, 4, 6, 8, 9, 10, 11, 12])
+            inputs.update(gain_p=settings["gain_p"], gain_i=settings["gain_i"])
+        if not open_left and rng.random() < 0.0001:
+            open_left = rng.choice([1, 2, 5, 40])
+        if open_left:
+            inputs["loop_closed"] = 0
+            open_left -= 1
+
+        # resets, never in a silent long fade, whose wait must come from its length
+        if source.long_kind != "silent" and rng.random() < 0.00004:
+            run.reset(rng.randint(1, 3))
+            wait = max(wait, 5)
+            continue
+        run.clock(**inputs)
+
+
 def timing_open(run, rng, count, wide):
     """Loop open: full-scale random inputs at every spacing. The step stays within the rate range, or
     with wide it takes any value, up to a carry at every input."""
@@ -547,6 +805,27 @@ def timing_unit(out, seed, count, low_gap):
             70: [("gains", (15, 13), True)],
             72: [("gains", (timing.RESET_GAIN_P, 14), True)]})
 
+        # Fades on the stream at the rate range's end, with 2-segment fields: shorter than a block,
+        # between two windows, over one window, over two (the lock held) and over three (the lock
+        # lost), one whose windows the stand-in skips, and one of over 1,024 blocks that skips them
+        run.reset(2)
+        timing_closed(run, rng, nrng, rng.choice([-200, 200]), 96, 2, None, jitter=(4, 5, 1), events={
+            8: [("fade", (40, "miss"), None)],
+            10: [("fade", (300, "miss"), None)],
+            14: [("fade", (5000, "miss"), None)],
+            22: [("fade", (10000, "miss"), None)],
+            32: [("fade", (15000, "miss"), None)],
+            44: [("fade", (8000, "silent"), None)],
+            54: [("fade", (FADE_BLOCK * FADE_LONG_BLOCKS + 3000, "silent"), None)]})
+
+        # fades on random inputs, three of them longer than 1,024 blocks
+        run.reset(2)
+        source = FadeSource(run, rng)
+        source.longs = [(10, "silent"), (25, "missed"), (40, "silent")]
+        timing_fade(run, rng, source, 450 * count)
+        if source.longs:
+            raise SystemExit("gen_vectors: the fade section ended before its long fades")
+
         # every count, and a dead antenna
         run.reset(2)
         timing_gear(run, rng, 120 * count)
@@ -554,8 +833,10 @@ def timing_unit(out, seed, count, low_gap):
         timing_gear(run, rng, 5 * count, aligned=False)
         lines = run.lines
     print("timing: gear " + ", ".join(f"{name.replace('_', ' ')} {value}" for name, value in run.reached.items()))
+    print("timing: fades given " + ", ".join(f"{name.replace('_', ' ')} {value}" for name, value in source.given.items()))
     with open(out, "w") as handle:
-        header(handle, "timing", seed, TIMING_OUTPUT_LATENCY, GEAR_SWITCH_ERRORS, lines)
+        header(handle, "timing", seed, TIMING_OUTPUT_LATENCY, GEAR_SWITCH_ERRORS, lines, FADE_SUM, FADE_LONG_BLOCKS,
+               FADE_MARGIN, FADE_SETTLE, *source.given.values())
         with open(body) as source:
             handle.write(source.read())
     os.remove(body)
@@ -972,11 +1253,11 @@ def weight(out, seed, count, low_gap):
 # pilot loop with its gear shift, cycle by cycle from the model's NCO table, rotator, filter and gear
 
 PILOT_FIELDS = ("in_valid", "in_i", "in_q", "loop_closed", "gain_p", "gain_i", "freq_load", "freq_start",
-                "locked")
+                "locked", "signal_present")
 PILOT_LINE = "0" + " %x" * (len(PILOT_FIELDS) + 7) + "\n"
 PILOT_RESET_LINE = "1" + " 0" * (len(PILOT_FIELDS) + 7) + "\n"
 PILOT_DEFAULTS = dict(in_valid=0, in_i=0, in_q=0, loop_closed=1, gain_p=pilot.RESET_GAIN_P,
-                      gain_i=pilot.RESET_GAIN_I, freq_load=0, freq_start=0, locked=1)
+                      gain_i=pilot.RESET_GAIN_I, freq_load=0, freq_start=0, locked=1, signal_present=None)
 NCO_MASK = (1 << pilot.NCO_BITS) - 1
 FREQ_MASK = (1 << pilot.OUT_W) - 1
 
@@ -992,8 +1273,10 @@ def pilot_tracking_gains(gain_p, gain_i):
 class PilotRun:
     """Steps the model's NCO, sincos table, rotate and PiFilter a cycle at a time with pilot_loop's
     latencies. The gear is the model's own (PilotLoop.gear), told of every cycle with a load, the loop
-    open or the lock low. Each cycle's line holds the inputs, the outputs, and the filter's error
-    strobe with the gains it takes."""
+    open or the lock low. The presence flag is the timing loop's, measured on the rotated samples and
+    changed in the cycle after a block's last one, unless the driver forces it for a cycle. Each
+    cycle's line holds the inputs, the outputs, and the filter's error strobe with the gains it
+    takes."""
 
     def __init__(self, handle):
         self.handle = handle
@@ -1012,6 +1295,7 @@ class PilotRun:
         self.err = 0
         self.step = None
         self.start_sample = len(self.samples)
+        self.presence = timing.Presence()
         # cycles of the coming errors, should the loop stay closed
         self.error_cycles = []
 
@@ -1035,6 +1319,8 @@ class PilotRun:
         t = self.cycle
         rot = self.rotated.pop(t, None)
         freq_now = self.filter.out
+        if inputs["signal_present"] is None:
+            inputs = dict(inputs, signal_present=int(self.presence.present))
         error = self.err_valid
         err = self.err
 
@@ -1071,14 +1357,15 @@ class PilotRun:
             if self.inputs % pilot.WINDOW == 0:
                 self.error_cycles.append(t + PILOT_ERROR_LATENCY)
 
-        # detector, whose error needs the loop closed in the window's last cycle
-        if not inputs["loop_closed"] and t + 1 in self.error_cycles:
+        # detector, whose error needs the loop closed and the flag high in the window's last cycle
+        if not (inputs["loop_closed"] and inputs["signal_present"]) and t + 1 in self.error_cycles:
             self.error_cycles.remove(t + 1)
         err_valid = False
         if rot is not None:
+            self.presence.take(int(rot[0]), int(rot[1]))
             total = self.window_sum + rot[1]
             if self.window == pilot.WINDOW - 1:
-                err_valid = bool(inputs["loop_closed"])
+                err_valid = bool(inputs["loop_closed"] and inputs["signal_present"])
                 self.err = total
             self.window_sum = rot[1] if self.window == 0 else total
             self.window = (self.window + 1) % pilot.WINDOW
@@ -1116,7 +1403,11 @@ class PilotDriver:
         self.since_hold = 0
         self.wait = low_gap
         self.sample = 0
-        self.reached = dict(switches=0, tracking_errors=0, holds=0, unlocked_errors=0)
+        self.reached = dict(switches=0, tracking_errors=0, holds=0, unlocked_errors=0, fades=0, pulses=0)
+        # the flag forced for single cycles at a window's last rotated sample or next to it
+        self.pulses = False
+        self.forced = {}
+        self.pulsed = set()
 
     def samples(self, count, source):
         if source == "noise":
@@ -1124,7 +1415,22 @@ class PilotDriver:
         level = self.rng.uniform(28, 48)
         in_i, in_q = pilot.vsb_signal(count // 3 + 2, self.offset_hz, self.rng.random(), self.rng.uniform(12, 25),
                                       level, self.rng.getrandbits(31))
-        return in_i[:count], in_q[:count]
+        in_i = np.array(in_i[:count])
+        in_q = np.array(in_q[:count])
+        if source == "fade":
+            # the antenna out for stretches shorter than a block, of a few blocks and of up to 3,000
+            # samples, with the noise at most 8 input units
+            place = self.rng.randint(100, 2000)
+            while place < count:
+                length = self.rng.choice([self.rng.randint(10, 63), self.rng.randint(64, 300),
+                                          self.rng.randint(300, 3000)])
+                noise = self.rng.choice([0, 3, 8])
+                last = min(place + length, count)
+                in_i[place:last] = self.nrng.integers(-noise, noise + 1, last - place)
+                in_q[place:last] = self.nrng.integers(-noise, noise + 1, last - place)
+                self.reached["fades"] += 1
+                place = last + self.rng.randint(200, 3000)
+        return in_i, in_q
 
     def new_start(self):
         return pilot_units(self.offset_hz + self.rng.uniform(-4e3, 4e3))
@@ -1138,13 +1444,16 @@ class PilotDriver:
         changes = hold[2] if len(hold) > 2 else ()
         return max([hold[1]] + [cycle for cycle, _, _ in changes])
 
-    def trial(self, errors, hold=None, offset=0, writes=(), source="pilot", jitter=False, lead=None):
+    def trial(self, errors, hold=None, offset=0, writes=(), source="pilot", jitter=False, lead=None, in_fade=False):
         """hold: ("load", start or None for the held value, cycles), ("open", cycles), ("reset", cycles),
         ("unlock", length, changes) or None to end the run after the errors. lead: an "unlock" hold at
-        the trial's start. writes: (error, offset, (gain_p, gain_i))."""
+        the trial's start. writes: (error, offset, (gain_p, gain_i)). in_fade: the hold waits for the
+        flag to be low."""
         run = self.run
         rng = self.rng
         count = pilot.WINDOW * (errors + 8) + 64 + self.hold_samples(hold) + self.hold_samples(lead)
+        if source == "fade":
+            count = 3 * count
         in_i, in_q = self.samples(count, source)
         if jitter:
             gaps = sample_gaps(rng, count, self.low_gap, self.low_gap + 4, 3)
@@ -1180,6 +1489,12 @@ class PilotDriver:
                 raise SystemExit("gen_vectors: the pilot trial ran out of samples before its hold")
         if pending or write_at:
             raise SystemExit("gen_vectors: a gain write of the pilot trial fell after its hold")
+        if in_fade:
+            while run.presence.present:
+                self.step(in_i, in_q, gaps)
+                if self.sample >= count:
+                    raise SystemExit("gen_vectors: the pilot trial ran out of samples before a fade")
+            self.step(in_i, in_q, gaps)
 
         # the hold, with the samples running on
         self.reached["holds"] += 1
@@ -1241,6 +1556,16 @@ class PilotDriver:
         inputs = dict(self.settings)
         if load:
             inputs["freq_load"] = 1
+        t = self.run.cycle
+        if self.pulses:
+            for due in self.run.error_cycles:
+                if due not in self.pulsed:
+                    self.pulsed.add(due)
+                    if self.rng.random() < 0.05:
+                        self.forced[due - 1 + self.rng.choice([-1, 0, 0, 1])] = int(self.rng.random() < 0.2)
+                        self.reached["pulses"] += 1
+        if t in self.forced:
+            inputs["signal_present"] = self.forced.pop(t)
         if self.wait == 0:
             inputs.update(in_valid=1, in_i=int(in_i[sample]), in_q=int(in_q[sample]))
             self.wait = gaps[sample]
@@ -1355,6 +1680,23 @@ def pilot_unit(out, seed, count, low_gap):
         driver.trial(1000 + rng.randint(0, 400), ("unlock", rng.randint(2, 200)), offset=rng.randint(-1, 1))
         driver.trial(switch + 100, ("unlock", 50, [(10, "loop_closed", 0), (80, "loop_closed", 1)]))
 
+        # Fades from reset, the lock high throughout, across the switch and long on the tracking gains,
+        # checked against PilotLoop's own flag; then fades with the flag also forced for single cycles
+        # at a window's last sample and next to it, with the lock falling in a fade, a load and the loop
+        # open in one, and a reset
+        run.reset(3)
+        driver.since_hold = 0
+        first = run.start_sample
+        driver.trial(switch + 1500 + rng.randint(0, 300), ("reset", rng.randint(1, 4)), source="fade")
+        faded_checked = pilot_check(run, first, run.start_sample - 8, True)
+        driver.pulses = True
+        driver.trial(switch + 1000, ("unlock", rng.randint(300, 3000)), source="fade", jitter=True, in_fade=True)
+        driver.trial(switch + 400, ("load", driver.new_start(), 1), source="fade", in_fade=True)
+        driver.trial(600, ("open", rng.randint(1, 40)), source="fade", in_fade=True)
+        driver.trial(switch + 300, ("reset", rng.randint(1, 4)), source="fade", in_fade=True)
+        driver.trial(switch + 300, ("open", 200), source="fade")
+        driver.pulses = False
+
         # random samples on the highest gains, the loop falling in an error's cycle, and a last run on
         # the programmed gains
         driver.trial(switch + 400, ("open", rng.randint(2, 40)), source="noise",
@@ -1363,8 +1705,9 @@ def pilot_unit(out, seed, count, low_gap):
     reached = driver.reached
     print(f"pilot: {run.cycle} cycles, {len(run.samples)} samples, {reached['switches']} switches, "
           f"{reached['tracking_errors']} errors on the tracking gains, {reached['unlocked_errors']} errors with "
-          f"the lock low, {reached['holds']} holds; PilotLoop agrees over the first {locked_checked} errors "
-          f"with the lock toggling, run_loop over {checked} errors locked throughout")
+          f"the lock low, {reached['holds']} holds, {reached['fades']} fades, {reached['pulses']} forced flag cycles; "
+          f"PilotLoop agrees over the first {locked_checked} errors with the lock toggling, over {faded_checked} "
+          f"with fades, and run_loop over {checked} errors locked throughout")
     with open(out, "w") as handle:
         header(handle, "pilot", seed, switch, pilot.TRACK_OFFSET_P, pilot.TRACK_OFFSET_I, run.cycle)
         with open(body) as source:
@@ -1385,7 +1728,27 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
-    UNITS[args.unit](args.out, args.seed, args.count, args.low_gap)
+
+    # UNIT_VECTOR_CACHE keeps each file under a digest of this generator, the model and the arguments,
+    # so that the negative runs of one bench write its vectors once and link to them
+    cache = os.environ.get("UNIT_VECTOR_CACHE")
+    if not cache:
+        UNITS[args.unit](args.out, args.seed, args.count, args.low_gap)
+        return
+    digest = hashlib.sha256(repr((args.unit, args.seed, args.count, args.low_gap)).encode())
+    for path in [os.path.abspath(__file__)] + sorted(glob.glob(os.path.join(ROOT, "model", "*.py"))):
+        with open(path, "rb") as handle:
+            digest.update(handle.read())
+    os.makedirs(cache, exist_ok=True)
+    kept = os.path.join(cache, f"{args.unit}-{digest.hexdigest()[:16]}.vec")
+    if not os.path.exists(kept):
+        UNITS[args.unit](kept + ".part", args.seed, args.count, args.low_gap)
+        os.replace(kept + ".part", kept)
+    else:
+        print(f"gen_vectors: {args.unit} vectors taken from {kept}")
+    if os.path.lexists(args.out):
+        os.remove(args.out)
+    os.link(kept, args.out)
 
 
 # configuration crossing under resets

@@ -16,6 +16,7 @@ module pilot_tb;
   logic               freq_load = 1'b0;
   logic signed [23:0] freq_start = '0;
   logic               locked = 1'b0;
+  logic               signal_present = 1'b1;
   logic               rot_valid;
   logic signed [11:0] rot_i;
   logic signed [11:0] rot_q;
@@ -87,10 +88,50 @@ module pilot_tb;
   int     unlocked_opens = 0;
   int     rises_while_open = 0;
 
+  // the presence flag as the vectors drove it, and the windows of four rotated samples
+  logic   present_before = 1'b1;
+  logic   present_two_before = 1'b1;
+  logic [1:0] window_samples = '0;
+  logic   window_end_before = 1'b0;
+  logic   window_end_two_before = 1'b0;
+  logic [1:0] errors_before = '0;
+  logic   load_before = 1'b0;
+  logic [23:0] freq_before = '0;
+  logic   fade_since_hold = 1'b0;
+  logic   tracking_at_fade = 1'b0;
+  int     flag_falls = 0;
+  int     flag_rises = 0;
+  int     blocked_windows = 0;
+  int     pulse_at_end [3] = '{0, 0, 0};
+  int     high_pulses = 0;
+  int     tracking_fades = 0;
+  int     kept_after_fade = 0;
+  int     switches_over_fade = 0;
+  int     unlocked_fades = 0;
+  int     open_fades = 0;
+  int     load_fades = 0;
+  int     fade_resets = 0;
+
   task automatic fail(input string text);
     errors++;
     if (errors <= 20) $display("pilot: cycle %0d: %s", cycle, text);
   endtask
+
+  logic   core_rst_n_before = 1'b0;
+
+  function automatic logic hold_now();
+    return freq_load | ~loop_closed | ~locked;
+  endfunction
+
+  function automatic string fade_counts();
+    return $sformatf({"%0d flag falls and %0d rises, %0d windows ended with the flag low, the flag low only in a window's ",
+                      "last cycle %0d, the cycle before %0d, after %0d, high only in it %0d, %0d fades while tracking, ",
+                      "%0d of them kept the tracking gains, %0d switches with a fade since the hold, fades with the lock ",
+                      "low %0d, the loop open %0d, a load in a fade %0d, resets in a fade %0d"},
+                     flag_falls, flag_rises, blocked_windows, pulse_at_end[1], pulse_at_end[0], pulse_at_end[2],
+                     high_pulses, tracking_fades, kept_after_fade, switches_over_fade, unlocked_fades, open_fades,
+                     load_fades, fade_resets);
+  endfunction
 
   function automatic logic [3:0] plus_saturated(input logic [3:0] gain, input int offset);
     return gain + offset > 15 ? 4'd15 : 4'(gain + offset);
@@ -105,7 +146,7 @@ module pilot_tb;
     int    header_switch;
     int    header_p;
     int    header_i;
-    int    in_fields [9];
+    int    in_fields [10];
     int    want [7];
     logic [3:0] gear_p;
     logic [3:0] gear_i;
@@ -126,10 +167,10 @@ module pilot_tb;
     repeat (3) @(negedge core_clk);
 
     for (int record = 0; record < count; record++) begin
-      if ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n", kind,
+      if ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n", kind,
                   in_fields[0], in_fields[1], in_fields[2], in_fields[3], in_fields[4], in_fields[5],
-                  in_fields[6], in_fields[7], in_fields[8],
-                  want[0], want[1], want[2], want[3], want[4], want[5], want[6]) != 17) begin
+                  in_fields[6], in_fields[7], in_fields[8], in_fields[9],
+                  want[0], want[1], want[2], want[3], want[4], want[5], want[6]) != 18) begin
         $fatal(1, "pilot: short vector file at record %0d", record);
       end
 
@@ -143,6 +184,7 @@ module pilot_tb;
       freq_load = in_fields[6][0];
       freq_start = in_fields[7][23:0];
       locked = in_fields[8][0];
+      signal_present = in_fields[9][0];
       #1;
 
       // this cycle's outputs
@@ -163,10 +205,40 @@ module pilot_tb;
       if (kind == 0 && in_valid) samples++;
       if (kind == 0 && filter_err_valid) updates++;
 
+      // The presence flag on the bench's own reading of the plan: a window's error needs the flag
+      // high in the cycle of its last rotated sample, and freq_now moves only 2 cycles after an error
+      // or after a load, so the integrator holds while the flag keeps the errors out.
+      if (kind == 0 && !$isunknown({filter_err_valid, freq_now})) begin
+        if (filter_err_valid && !present_before) fail("fade: an error from a window that ended with the flag low");
+        if (freq_now !== freq_before && !errors_before[1] && !load_before)
+          fail($sformatf("fade: freq_now moved from %0d to %0d without an error or a load", freq_before, freq_now));
+        if (window_end_before && closed_before && !present_before) blocked_windows++;
+        if (window_end_before && !present_before && present_two_before && signal_present) pulse_at_end[1]++;
+        if (window_end_two_before && present_two_before && !present_before && signal_present) pulse_at_end[2]++;
+        if (window_end_before && present_before && !present_two_before && signal_present) pulse_at_end[0]++;
+        if (window_end_before && present_before && !present_two_before && !signal_present) high_pulses++;
+        if (present_before && !signal_present) begin
+          flag_falls++;
+          tracking_at_fade = since_hold >= SWITCH_ERRORS;
+          if (tracking_at_fade) tracking_fades++;
+          fade_since_hold = 1'b1;
+        end
+        if (!signal_present && !locked && locked_before) unlocked_fades++;
+        if (!signal_present && !loop_closed && closed_before) open_fades++;
+        if (!present_before && signal_present) flag_rises++;
+        if (!signal_present && freq_load) load_fades++;
+        if (filter_err_valid && tracking_at_fade && since_hold >= SWITCH_ERRORS && !hold_now()) begin
+          kept_after_fade++;
+          tracking_at_fade = 1'b0;
+        end
+        if (filter_err_valid && fade_since_hold && since_hold == SWITCH_ERRORS - 1 && !hold_now()) switches_over_fade++;
+      end
+
       // The gear on the bench's own count: the programmed gains for the first SWITCH_ERRORS errors
       // after a hold (a load, the loop open, the lock low or a reset), the tracking gains from the
       // next one. An error in a hold's own cycle still takes the gear from before it.
       if (kind == 1) begin
+        if (!present_before && core_rst_n_before) fade_resets++;
         if (since_hold >= SWITCH_ERRORS) reset_clears++;
         else if (since_hold > 0) early_resets++;
         since_hold = 0;
@@ -244,6 +316,7 @@ module pilot_tb;
         end
         if (loop_closed && open_before) closes++;
         if (hold) begin
+          fade_since_hold = 1'b0;
           if (since_hold >= SWITCH_ERRORS - 1 && since_hold <= SWITCH_ERRORS) near_switch_holds++;
           if (since_hold >= SWITCH_ERRORS) begin
             if (freq_load) load_clears++;
@@ -264,6 +337,29 @@ module pilot_tb;
         locked_two_before = locked_before;
         locked_before = locked;
       end
+
+      // the flag and the windows for the next cycle
+      if (kind == 1) begin
+        window_samples = '0;
+        window_end_before = 1'b0;
+        window_end_two_before = 1'b0;
+        errors_before = '0;
+        load_before = 1'b0;
+        present_before = 1'b1;
+        present_two_before = 1'b1;
+        fade_since_hold = 1'b0;
+        tracking_at_fade = 1'b0;
+      end else begin
+        window_end_two_before = window_end_before;
+        window_end_before = rot_valid === 1'b1 && window_samples == 2'd3;
+        if (rot_valid === 1'b1) window_samples++;
+        errors_before = {errors_before[0], filter_err_valid === 1'b1};
+        load_before = freq_load;
+        present_two_before = present_before;
+        present_before = signal_present;
+      end
+      freq_before = freq_now;
+      core_rst_n_before = core_rst_n;
 
       @(negedge core_clk);
       cycle++;
@@ -286,12 +382,16 @@ module pilot_tb;
                      lock_clears, early_unlocks, reset_lows, unlocked_errors, rises_at_error[0], rises_at_error[1],
                      rises_at_error[2], falls_at_error[0], falls_at_error[1], falls_at_error[2], single_lows,
                      single_highs, unlocked_loads, unlocked_opens, rises_while_open));
+    if (flag_falls < 50 || flag_rises < 50 || blocked_windows < 1000 || pulse_at_end[0] < 3 || pulse_at_end[1] < 3
+        || pulse_at_end[2] < 3 || high_pulses < 1 || tracking_fades < 5 || kept_after_fade < 5 || switches_over_fade < 1
+        || unlocked_fades < 1 || open_fades < 1 || load_fades < 1 || fade_resets < 1)
+      fail($sformatf("too little of the fade handling reached: %s", fade_counts()));
     if (errors == 0) begin
-      $display("UNIT pilot_loop PASS %0d samples, %0d errors, %0d switches, %0d errors on the tracking gains (longest run %0d, gain_p 14 and 15 %0d %0d, gain_i 14 and 15 %0d %0d), tracking cleared by %0d loads, %0d opens, %0d resets, count cleared by %0d loads, %0d opens, %0d resets, %0d holds at the switch, tracking errors in a load's cycle %0d and the loop's fall %0d, %0d held loads, %0d re-closes, %0d gain writes tracking, %0d acquiring, %0d in an error's cycle",
+      $display("UNIT pilot_loop PASS %0d samples, %0d errors, %0d switches, %0d errors on the tracking gains (longest run %0d, gain_p 14 and 15 %0d %0d, gain_i 14 and 15 %0d %0d), tracking cleared by %0d loads, %0d opens, %0d resets, count cleared by %0d loads, %0d opens, %0d resets, %0d holds at the switch, tracking errors in a load's cycle %0d and the loop's fall %0d, %0d held loads, %0d re-closes, %0d gain writes tracking, %0d acquiring, %0d in an error's cycle; fades: %s",
                samples, updates, switches, tracking_errors, longest_tracking, top_p, saturated_p, top_i, saturated_i,
                load_clears, open_clears, reset_clears, early_loads, early_opens, early_resets, near_switch_holds,
                load_cycle_errors, fall_cycle_errors, held_loads, closes, tracking_writes, acquisition_writes,
-               error_cycle_writes);
+               error_cycle_writes, fade_counts());
       $display("pilot: lock: tracking cleared by %0d falls, count cleared by %0d, %0d lows from reset over errors, %0d errors with the lock low, rises a cycle before, in and a cycle after an error's cycle %0d %0d %0d, falls while tracking %0d %0d %0d, %0d single low cycles, %0d single high, %0d loads and %0d opens with the lock low, %0d rises with the loop open",
                lock_clears, early_unlocks, reset_lows, unlocked_errors, rises_at_error[0], rises_at_error[1],
                rises_at_error[2], falls_at_error[0], falls_at_error[1], falls_at_error[2], single_lows,

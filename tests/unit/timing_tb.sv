@@ -24,6 +24,10 @@ module timing_tb;
   logic [9:0]         seg_pos;
   logic               tracking;
   logic [23:0]        rate_now;
+  logic               signal_present;
+  logic               faded;
+  logic               waiting;
+  logic               settled;
 
   always #5 core_clk = ~core_clk;
 
@@ -34,6 +38,8 @@ module timing_tb;
   wire       filter_load = dut.u_filter.integ_load;
   wire [3:0] filter_gain_p = dut.u_filter.gain_p;
   wire [3:0] filter_gain_i = dut.u_filter.gain_i;
+  wire       filter_out_valid = dut.u_filter.out_valid;
+  wire signed [24:0] filter_integ = dut.u_filter.integ;
 
   longint cycle = 0;
   int     errors = 0;
@@ -43,7 +49,7 @@ module timing_tb;
 
   // gear seen by the bench alone: errors since the last hold, the open wait, and what was reached
   int     since_hold = 0;
-  logic   waiting = 1'b0;
+  logic   gear_wait = 1'b0;
   int     wait_errors = 0;
   int     after_start = 0;
   int     switches = 0;
@@ -64,6 +70,63 @@ module timing_tb;
   int     most_after_start = 0;
   int     switch_errors = 0;
 
+  // fade state seen by the bench alone: the flag from the inputs, the fade, the long fade, the wait and
+  // the integrator's bounds, and the detector's permission a cycle at a time for the errors 7 cycles on
+  int     presence_sum = 0;
+  int     long_fade_blocks = 0;
+  int     margin = 0;
+  int     settle_segments = 0;
+  int     block_inputs = 0;
+  int     block_sum = 0;
+  logic   own_present = 1'b1;
+  int     quiet_blocks = 0;
+  logic   own_faded = 1'b0;
+  logic   own_long = 1'b0;
+  logic   own_waiting;
+  logic [23:0] bound_nominal = 24'hAAAAAB;
+  logic [23:0] bound_before = 24'hAAAAAB;
+  logic [23:0] nominal_before = 24'hAAAAAB;
+  logic [6:0]  detect_allowed = '1;
+  logic   coast_before = 1'b0;
+  logic   out_valid_before = 1'b0;
+  logic   load_before = 1'b1;
+  logic   align_before = 1'b0;
+  logic signed [24:0] integ_before = '0;
+  logic   present_seen = 1'b1;
+  logic   waiting_seen = 1'b0;
+  logic   settled_seen = 1'b1;
+  int     low_blocks = 0;
+  int     lows_ended = 0;
+  logic [23:0] rate_before = 24'hAAAAAB;
+  logic   reset_seen = 1'b0;
+  int     fade_starts = 0;
+
+  // fade handling reached
+  int     given [8];
+  int     flag_falls = 0;
+  int     flag_rises = 0;
+  int     one_block_lows = 0;
+  int     long_lows = 0;
+  int     aligned_in_fade = 0;
+  int     waits_in_fade = 0;
+  int     waits_after_return = 0;
+  int     waits_long = 0;
+  int     lost_lock_waits = 0;
+  int     waits_aligned = 0;
+  int     coast_steps = 0;
+  int     high_hits = 0;
+  int     low_hits = 0;
+  int     latched_hits = 0;
+  int     bound_moves = 0;
+  int     lone_writes = 0;
+  int     settled_falls = 0;
+  int     settled_rises = 0;
+  int     unsettled_fades = 0;
+  int     fade_resets = 0;
+  int     wait_resets = 0;
+  int     settling_resets = 0;
+  int     bound_resets = 0;
+
   task automatic fail(input string text);
     errors++;
     if (errors <= 20) $display("timing: cycle %0d: %s", cycle, text);
@@ -73,11 +136,31 @@ module timing_tb;
     if (wait_errors > switch_errors) long_waits++;
     if (wait_errors > longest_wait) longest_wait = wait_errors;
     if (after_start > most_after_start) most_after_start = after_start;
-    waiting = 1'b0;
+    gear_wait = 1'b0;
   endtask
+
+  function automatic int level(input logic signed [11:0] value);
+    return value < 0 ? int'(~value) : int'(value);
+  endfunction
 
   function automatic logic [3:0] plus_saturated(input logic [3:0] gain, input int offset);
     return gain + offset > 15 ? 4'd15 : 4'(gain + offset);
+  endfunction
+
+  function automatic string fade_counts();
+    return $sformatf({"%0d flag falls and %0d rises (%0d after one block, %0d long fades), fades given %0d at a block's start, ",
+                      "%0d inside a block, %0d shorter than a block, %0d within 4 blocks of a return, blocks at the threshold ",
+                      "-1, 0, +1: %0d %0d %0d, %0d alignments with the flag low, waits %0d on a window missed in the fade, ",
+                      "%0d on one missed after the return, %0d on the fade's length, %0d with 3 misses in the fade, ",
+                      "%0d ended by an alignment, %0d coasting steps, integrator at the high bound %0d, at the low %0d, ",
+                      "%0d at a bound kept over a lone write, %0d loads moving the bounds, %0d lone writes, settled ",
+                      "%0d falls %0d rises, %0d fades before settling, resets in a fade %0d, a wait %0d, settling %0d, ",
+                      "at a bound %0d"},
+                     flag_falls, flag_rises, one_block_lows, long_lows, given[0], given[1], given[2], given[3], given[5],
+                     given[6], given[7], aligned_in_fade, waits_in_fade, waits_after_return, waits_long, lost_lock_waits,
+                     waits_aligned, coast_steps, high_hits, low_hits, latched_hits, bound_moves, lone_writes,
+                     settled_falls, settled_rises, unsettled_fades, fade_resets, wait_resets, settling_resets,
+                     bound_resets);
   endfunction
 
   initial begin
@@ -87,7 +170,7 @@ module timing_tb;
     int    count;
     int    kind;
     int    in_fields [12];
-    int    want [13];
+    int    want [18];
     logic [23:0] last_rate;
     int    latency;
     logic [31:0] inputs_before;
@@ -100,7 +183,10 @@ module timing_tb;
     file = $fopen(path, "r");
     if (file == 0) $fatal(1, "timing: cannot open %s", path);
     void'($fgets(line, file));
-    if ($fscanf(file, "%h %h %h\n", latency, switch_errors, count) != 3) $fatal(1, "timing: bad header in %s", path);
+    if ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n", latency, switch_errors, count, presence_sum,
+                long_fade_blocks, margin, settle_segments, given[0], given[1], given[2], given[3], given[4], given[5],
+                given[6], given[7]) != 15)
+      $fatal(1, "timing: bad header in %s", path);
 
     @(negedge core_clk);
     repeat (3) @(negedge core_clk);
@@ -108,11 +194,12 @@ module timing_tb;
     inputs_before = '0;
 
     for (int record = 0; record < count; record++) begin
-      if ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n", kind,
-                  in_fields[0], in_fields[1], in_fields[2], in_fields[3], in_fields[4], in_fields[5],
+      if ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+                  kind, in_fields[0], in_fields[1], in_fields[2], in_fields[3], in_fields[4], in_fields[5],
                   in_fields[6], in_fields[7], in_fields[8], in_fields[9], in_fields[10], in_fields[11],
                   want[0], want[1], want[2], want[3], want[4], want[5], want[6], want[7], want[8],
-                  want[9], want[10], want[11], want[12]) != 26) begin
+                  want[9], want[10], want[11], want[12], want[13], want[14], want[15], want[16],
+                  want[17]) != 31) begin
         $fatal(1, "timing: short vector file at record %0d", record);
       end
 
@@ -171,17 +258,83 @@ module timing_tb;
         end
       end
 
+      // the fade state and the integrator against the model
+      own_waiting = own_faded & (gear_wait | own_long);
+      if (kind == 0) begin
+        if ($isunknown({signal_present, faded, waiting, settled, filter_integ})) begin
+          fail("unknown fade state or integrator");
+        end else begin
+          if ({signal_present, faded, waiting, settled} !== {want[13][0], want[14][0], want[15][0], want[16][0]})
+            fail($sformatf("flag %b faded %b waiting %b settled %b, model %b %b %b %b", signal_present, faded,
+                           waiting, settled, want[13][0], want[14][0], want[15][0], want[16][0]));
+          if (filter_integ !== want[17][24:0])
+            fail($sformatf("integrator %h, model %h", filter_integ, want[17][24:0]));
+        end
+      end
+
+      // The fade on the bench's own reading of the plan: the flag from the inputs' blocks, the fade
+      // from the flag and the alignments, the wait from the fade, the pull-in wait and the long fade.
+      // No error may reach the filter from a sample issued with the flag low or the detector
+      // waiting, an update must leave the integrator within the bounds of the last step load, and
+      // while the loop coasts with no filter output due the step must take the integrator.
+      if (kind == 0) begin
+        if (signal_present !== own_present || faded !== own_faded || waiting !== own_waiting)
+          fail($sformatf("fade: flag %b faded %b waiting %b, the plan's %b %b %b", signal_present, faded, waiting,
+                         own_present, own_faded, own_waiting));
+        if (filter_err_valid === 1'b1 && !detect_allowed[6])
+          fail("fade: an error from a sample issued with the flag low or the detector waiting");
+        if (filter_integ !== integ_before && !load_before) begin
+          if (filter_integ > $signed({1'b0, bound_before}) + margin || filter_integ < $signed({1'b0, bound_before}) - margin)
+            fail($sformatf("fade: integrator %h outside %h +- %0d", filter_integ, bound_before, margin));
+          if (filter_integ == $signed({1'b0, bound_before}) + margin) high_hits++;
+          if (filter_integ == $signed({1'b0, bound_before}) - margin) low_hits++;
+          if ((filter_integ == $signed({1'b0, bound_before}) + margin || filter_integ == $signed({1'b0, bound_before}) - margin)
+              && bound_before != nominal_before)
+            latched_hits++;
+        end
+        if (coast_before && !out_valid_before && !load_before) begin
+          if (rate_now !== (integ_before < 0 ? 24'd0 : integ_before[23:0]))
+            fail($sformatf("fade: coasting step %h, not the integrator %h", rate_now, integ_before));
+          else if (rate_now !== rate_before)
+            coast_steps++;
+        end
+
+        // what was reached
+        if (present_seen && !signal_present) begin
+          flag_falls++;
+          if (!settled) unsettled_fades++;
+        end
+        if (!present_seen && signal_present) begin
+          flag_rises++;
+          if (lows_ended == 1) one_block_lows++;
+        end
+        if (!waiting_seen && own_waiting) begin
+          if (!gear_wait) waits_long++;
+          else if (own_present) waits_after_return++;
+          else waits_in_fade++;
+        end
+        if (waiting_seen && !own_waiting && align_before) waits_aligned++;
+        if (settled_seen && !settled) settled_falls++;
+        if (!settled_seen && settled) settled_rises++;
+        if (align_valid && !own_present) aligned_in_fade++;
+        if (rate_load && rate_nominal != bound_nominal) bound_moves++;
+        if (!rate_load && rate_nominal != nominal_before && !load_before) lone_writes++;
+        present_seen = signal_present;
+        waiting_seen = own_waiting;
+        settled_seen = settled;
+      end
+
       // The gear on the bench's own count: the programmed gains for the first switch_errors errors
       // after a hold, the tracking gains from the next one. A hold is a cycle with the integrator
       // loaded, a pull-in start or an open wait. An error in the hold's own cycle still takes the gear
       // from before it, because the gains follow the gear register alone.
       if (kind == 1) begin
         if (since_hold >= switch_errors) reset_clears++;
-        if (waiting) close_wait();
+        if (gear_wait) close_wait();
         since_hold = 0;
         tracking_run = 0;
       end else if (!$isunknown({filter_err_valid, filter_load})) begin
-        hold = filter_load | pull_in_start | waiting;
+        hold = filter_load | pull_in_start | gear_wait | own_waiting;
         if (filter_err_valid) begin
           on_tracking = since_hold >= switch_errors;
           gear_p = on_tracking ? plus_saturated(gain_p, 1) : gain_p;
@@ -199,7 +352,7 @@ module timing_tb;
             if (gain_p == 15 || gain_i >= 13) saturated++;
             if (hold) hold_cycle_errors++;
           end
-          if (waiting) begin
+          if (gear_wait) begin
             wait_errors++;
             after_start++;
           end
@@ -216,17 +369,78 @@ module timing_tb;
 
         // the wait: opened by a pull-in start, closed by the next alignment, and a start wins
         if (pull_in_start) begin
-          if (waiting) starts_in_wait++;
+          if (gear_wait) starts_in_wait++;
           else wait_errors = 0;
           if (align_valid) starts_on_alignment++;
-          waiting = 1'b1;
+          gear_wait = 1'b1;
           after_start = 0;
-        end else if (align_valid && waiting) begin
+        end else if (align_valid && gear_wait) begin
           waits_ended++;
           close_wait();
         end
       end
 
+      // the bench's fade state for the next cycle
+      if (kind == 1) begin
+        if (!reset_seen) begin
+          if (!own_present) fade_resets++;
+          if (own_waiting) wait_resets++;
+          if (!settled_seen) settling_resets++;
+          if (integ_before == $signed({1'b0, bound_before}) + margin || integ_before == $signed({1'b0, bound_before}) - margin)
+            bound_resets++;
+        end
+        block_inputs = 0;
+        block_sum = 0;
+        own_present = 1'b1;
+        quiet_blocks = 0;
+        low_blocks = 0;
+        own_faded = 1'b0;
+        own_long = 1'b0;
+        fade_starts = 0;
+        bound_nominal = 24'hAAAAAB;
+        detect_allowed = '1;
+        coast_before = 1'b0;
+        load_before = 1'b1;
+        align_before = 1'b0;
+        present_seen = 1'b1;
+        waiting_seen = 1'b0;
+        settled_seen = 1'b1;
+        nominal_before = 24'hAAAAAB;
+      end else begin
+        detect_allowed = {detect_allowed[5:0], own_present & ~own_waiting};
+        coast_before = ~own_present | own_waiting;
+        out_valid_before = filter_out_valid;
+        load_before = filter_load;
+        integ_before = filter_integ;
+        rate_before = rate_now;
+        bound_before = bound_nominal;
+        nominal_before = rate_nominal;
+        align_before = align_valid;
+        if (pull_in_start && own_faded) begin
+          fade_starts++;
+          if (fade_starts == 3) lost_lock_waits++;
+        end
+        if (align_valid) fade_starts = 0;
+        own_faded = align_valid ? 1'b0 : own_faded | ~own_present;
+        own_long = align_valid ? 1'b0 : own_long;
+        if (rot_valid) begin
+          block_sum += level(rot_i) + level(rot_q);
+          block_inputs++;
+          if (block_inputs == 64) begin
+            own_present = block_sum >= presence_sum;
+            quiet_blocks = own_present ? 0 : quiet_blocks + 1;
+            if (own_present && low_blocks > 0) lows_ended = low_blocks;
+            low_blocks = own_present ? 0 : low_blocks + 1;
+            if (quiet_blocks == long_fade_blocks) long_lows++;
+            if (quiet_blocks >= long_fade_blocks && !align_valid) own_long = 1'b1;
+            block_inputs = 0;
+            block_sum = 0;
+          end
+        end
+        if (rate_load) bound_nominal = rate_nominal;
+      end
+
+      reset_seen = kind == 1;
       inputs_before = {inputs_before[30:0], rot_valid && core_rst_n};
       @(negedge core_clk);
       cycle++;
@@ -240,11 +454,18 @@ module timing_tb;
                      switches, start_clears, load_clears, reset_clears, near_switch_holds, hold_cycle_errors, saturated,
                      longest_tracking, waits_ended, starts_in_wait, starts_on_alignment, long_waits, switch_errors,
                      most_after_start));
+    if (flag_falls < 50 || flag_rises < 50 || one_block_lows < 5 || long_lows < 2 || aligned_in_fade < 1 || waits_in_fade < 3
+        || waits_after_return < 1 || waits_long < 2 || lost_lock_waits < 1 || waits_aligned < 5 || coast_steps < 20
+        || high_hits < 10 || low_hits < 10 || latched_hits < 2 || bound_moves < 3 || lone_writes < 3 || settled_falls < 10
+        || settled_rises < 5 || unsettled_fades < 3 || fade_resets < 1 || wait_resets < 1 || settling_resets < 1
+        || bound_resets < 1 || given[0] < 1 || given[1] < 1 || given[2] < 1 || given[3] < 1 || given[4] < 2 || given[5] < 1
+        || given[6] < 1 || given[7] < 1)
+      fail($sformatf("too little of the fade handling reached: %s", fade_counts()));
     if (errors == 0)
-      $display("UNIT timing_loop PASS %0d samples, %0d step changes, %0d switches, %0d errors on the tracking gains (%0d saturated, longest run %0d), gear cleared by %0d pull-in starts, %0d loads, %0d resets, %0d holds next to the switch, %0d errors in a hold's cycle, %0d waits ended (%0d over more than %0d errors, longest %0d, at most %0d after the last start), %0d starts in a wait, %0d with an alignment",
+      $display("UNIT timing_loop PASS %0d samples, %0d step changes, %0d switches, %0d errors on the tracking gains (%0d saturated, longest run %0d), gear cleared by %0d pull-in starts, %0d loads, %0d resets, %0d holds next to the switch, %0d errors in a hold's cycle, %0d waits ended (%0d over more than %0d errors, longest %0d, at most %0d after the last start), %0d starts in a wait, %0d with an alignment; fades: %s",
                samples, updates, switches, tracking_errors, saturated, longest_tracking, start_clears, load_clears,
                reset_clears, near_switch_holds, hold_cycle_errors, waits_ended, long_waits, switch_errors, longest_wait,
-               most_after_start, starts_in_wait, starts_on_alignment);
+               most_after_start, starts_in_wait, starts_on_alignment, fade_counts());
     else $display("UNIT timing_loop FAIL %0d errors (%0d from the gear count), %0d samples", errors, gear_errors, samples);
     $finish;
   end
