@@ -52,6 +52,9 @@ module correlator_tb;
 
   // expected reports in order, with the cycle each is due
   logic [53:0] want_report [$];
+  logic        want_settled [$];
+  int          settled_reports = 0;
+  int          unsettled_reports = 0;
   longint      want_due [$];
 
   // read-backs waiting to be issued, and the one in flight
@@ -73,8 +76,8 @@ module correlator_tb;
     int    kind;
     int    value_threshold;
     int    value_segments;
-    int    fields [8];
-    int    report [6];
+    int    fields [9];
+    int    report [7];
 
     if (!$value$plusargs("vectors=%s", path)) $fatal(1, "correlator: no +vectors=FILE");
     file = $fopen(path, "r");
@@ -84,11 +87,13 @@ module correlator_tb;
       $fatal(1, "correlator: bad header in %s", path);
     end
     for (int index = 0; index < report_count; index++) begin
-      if ($fscanf(file, "%h %h %h %h %h %h\n", report[0], report[1], report[2], report[3], report[4], report[5]) != 6) begin
+      if ($fscanf(file, "%h %h %h %h %h %h %h\n", report[0], report[1], report[2], report[3], report[4], report[5],
+                  report[6]) != 7) begin
         $fatal(1, "correlator: short report list");
       end
       want_report.push_back({report[0][0], report[1][8:0], report[2][15:0], report[3][15:0], report[4][11:0]});
       want_due.push_back(report[5]);
+      want_settled.push_back(report[6][0]);
     end
 
     threshold = value_threshold[15:0];
@@ -97,8 +102,8 @@ module correlator_tb;
     repeat (3) @(negedge core_clk);
 
     for (int record = 0; record < count; record++) begin
-      if ($fscanf(file, "%h %h %h %h %h %h %h %h %h\n", kind, fields[0], fields[1], fields[2], fields[3],
-                  fields[4], fields[5], fields[6], fields[7]) != 9) begin
+      if ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h\n", kind, fields[0], fields[1], fields[2], fields[3],
+                  fields[4], fields[5], fields[6], fields[7], fields[8]) != 10) begin
         $fatal(1, "correlator: short vector file at record %0d", record);
       end
 
@@ -115,6 +120,7 @@ module correlator_tb;
       t2_i = fields[2][14:0];
       t2_q = fields[3][14:0];
       sym_seq = fields[4][11:0];
+      settled = fields[8][0];
       if (fields[5][0]) begin
         read_addr.push_back(fields[6][9:0]);
         read_value.push_back(fields[7][15:0]);
@@ -164,8 +170,10 @@ module correlator_tb;
                            want_report[0][43:28], want_report[0][27:12], want_report[0][11:0]));
           end
           if (cycle != want_due[0]) fail($sformatf("report %0d cycles from its due cycle", cycle - want_due[0]));
-          // The timing loop's settled is held high here, as in a branch that never faded.
-          if (peak_settled !== 1'b1) fail($sformatf("report with peak_settled %b while settled was high", peak_settled));
+          if (peak_settled !== want_settled[0]) fail($sformatf("peak_settled %b, expected %b", peak_settled, want_settled[0]));
+          if (want_settled[0]) settled_reports++;
+          else unsettled_reports++;
+          void'(want_settled.pop_front());
           void'(want_report.pop_front());
           void'(want_due.pop_front());
           reports++;
@@ -179,8 +187,10 @@ module correlator_tb;
     if (want_report.size() != 0) fail($sformatf("%0d reports missing", want_report.size()));
     if (read_addr.size() != 0 || in_flight) fail("read-backs left unanswered");
     if (reports == 0 || reads == 0) fail("nothing checked");
-    if (errors == 0) $display("UNIT fs_correlator PASS %0d reports, %0d read-backs answered in %0d to %0d cycles",
-                              reports, reads, shortest_wait, longest_wait);
+    if (settled_reports < 5 || unsettled_reports < 5)
+      fail($sformatf("too few reports each way: %0d settled, %0d not", settled_reports, unsettled_reports));
+    if (errors == 0) $display("UNIT fs_correlator PASS %0d reports (%0d settled, %0d not), %0d read-backs answered in %0d to %0d cycles",
+                              reports, settled_reports, unsettled_reports, reads, shortest_wait, longest_wait);
     else $display("UNIT fs_correlator FAIL %0d errors, %0d reports", errors, reports);
     $finish;
   end

@@ -671,10 +671,18 @@ def timing_fade(run, rng, source, cycles):
     ontime = 0
     period = rng.randint(6, 40)
     open_left = 0
+    present = True
+    silent_left = 0
     for _ in range(cycles):
         loop = run.loop
         t = loop.cycle
         inputs = dict(settings)
+
+        # After some returns into a wait the stand-in stays silent for 1,000 to 4,000 on-time samples,
+        # so that segments pass while the detector waits with the flag high.
+        if run.fade.present and not present and run.fade.waiting() and rng.random() < 0.3:
+            silent_left = rng.randint(1000, 4000)
+        present = run.fade.present
         wait -= 1
         if wait == 0:
             wait = rng.choice([4, 4, 4, 5, 6, 8])
@@ -684,13 +692,14 @@ def timing_fade(run, rng, source, cycles):
         # windows of the stand-in
         if t in loop.emit and loop.emit[t]["ontime"]:
             ontime += 1
+            silent_left = max(0, silent_left - 1)
         fading = source.noise or not run.fade.present
         if ontime >= period and loop.target is None:
             ontime = 0
             period = rng.randint(6, 40)
             if not loop.aligned:
                 found, missed = True, False
-            elif source.long_kind == "silent":
+            elif source.long_kind == "silent" or silent_left:
                 found, missed = False, False
             else:
                 draw = rng.random()
@@ -1006,6 +1015,8 @@ def correlator_part(handle, rng, symbols, threshold, stream, windows, first_line
     times = t2_times(rng, 2 * symbols)
     events = {}
     closes = []
+    opens = []
+    opening = None
     symbol = 0
     ontime = rng.randint(0, 1)
     for index, time in enumerate(times):
@@ -1018,8 +1029,11 @@ def correlator_part(handle, rng, symbols, threshold, stream, windows, first_line
         events[time] = (1, 1, int(t2_i[symbol]), int(t2_q[symbol]), seq)
         before = len(model.windows)
         model.symbol(t2_i[symbol], t2_q[symbol], seq)
+        if model.window_open and model.lag == 0:
+            opening = time
         if len(model.windows) > before:
             closes.append(time)
+            opens.append(opening)
             sram = model.windows[-1]["sram"]
             lag = model.candidate_lag
             offset = CORRELATOR_READ_OFFSETS[windows % len(CORRELATOR_READ_OFFSETS)]
@@ -1035,9 +1049,25 @@ def correlator_part(handle, rng, symbols, threshold, stream, windows, first_line
                 events[cycle] = events.get(cycle, (0, 0, 0, 0, 0))[:5] + (1, read_lag * 2 + half, value)
             windows += 1
         symbol += 1
+    # The timing loop's settled falls for single cycles next to each window's opening sample and its
+    # result, inside the window and between windows, and for longer stretches now and then. A result
+    # is settled if settled stayed high from the cycle after the opening sample to the cycle two before
+    # the result's (the register that the result takes from is loaded in the cycle before).
+    lows = set()
+    for opened, close in zip(opens, closes):
+        due = close + CORRELATOR_REPORT_LATENCY
+        place = rng.choice(["none", "none", "open", "after_open", "second", "before_result", "last",
+                            "result", "inside", "before_open"])
+        CORRELATOR_SETTLED_PLACES[place] += 1
+        lows |= {"none": set(), "open": {opened}, "after_open": {opened + 1}, "second": {opened + 2},
+                 "before_result": {due - 2}, "last": {due - 1}, "result": {due},
+                 "inside": set(range(close - 40, close - 40 + rng.randint(1, 30))),
+                 "before_open": set(range(opened - 30, opened))}[place]
     reports = []
-    for report, close in zip(model.reports, closes):
-        reports.append(dict(report, due=first_line + close + CORRELATOR_REPORT_LATENCY))
+    for report, opened, close in zip(model.reports, opens, closes):
+        due = close + CORRELATOR_REPORT_LATENCY
+        settled = not any(cycle in lows for cycle in range(opened + 1, due - 1))
+        reports.append(dict(report, due=first_line + due, settled=int(settled)))
     lines = max(events) + 200
     if cut is not None:
         lines = closes[-1] + cut
@@ -1048,7 +1078,7 @@ def correlator_part(handle, rng, symbols, threshold, stream, windows, first_line
             event = event + (0, 0, 0)
         valid, is_ontime, value_i, value_q, seq, read, address, value = event
         handle.write(f"0 {valid:x} {is_ontime:x} {value_i & 0x7FFF:x} {value_q & 0x7FFF:x} {seq:x} "
-                     f"{read:x} {address:x} {value:x}\n")
+                     f"{read:x} {address:x} {value:x} {int(cycle not in lows):x}\n")
     return reports, lines, windows
 
 
@@ -1086,6 +1116,10 @@ def echo_stream(nrng, symbols, start, early):
             np.clip(np.round(received.imag), -16384, 16383).astype(np.int64))
 
 
+CORRELATOR_SETTLED_PLACES = dict(none=0, open=0, after_open=0, second=0, before_result=0, last=0, result=0,
+                                 inside=0, before_open=0)
+
+
 def correlator_unit(out, seed, count, low_gap):
     rng = random.Random(seed)
     nrng = np.random.default_rng(seed)
@@ -1102,7 +1136,7 @@ def correlator_unit(out, seed, count, low_gap):
         reports, lines, windows = correlator_part(handle, rng, symbols, threshold, stream, 0, 0,
                                                   rng.randint(14, CORRELATOR_REPORT_LATENCY - 1))
         for _ in range(3):
-            handle.write("1 0 0 0 0 0 0 0 0\n")
+            handle.write("1 0 0 0 0 0 0 0 0 1\n")
         lines += 3
 
         # noise alone at a threshold of 0: windows at random lags, the edges among them
@@ -1116,7 +1150,7 @@ def correlator_unit(out, seed, count, low_gap):
         # two paths: the window result is a neighbour, so an operand that is not held shows
         for early in (False, True):
             for _ in range(3):
-                handle.write(f"1 0 0 0 0 0 0 0 {threshold:x}\n")
+                handle.write(f"1 0 0 0 0 0 0 0 {threshold:x} 1\n")
             lines += 3
             stream = echo_stream(nrng, symbols // 2, rng.randint(0, field), early)
             part, part_lines, windows = correlator_part(handle, rng, symbols // 2, threshold, stream, windows,
@@ -1125,11 +1159,15 @@ def correlator_unit(out, seed, count, low_gap):
                 raise SystemExit("gen_vectors: the two-path windows do not depend on the neighbours")
             reports += part
             lines += part_lines
+    print("correlator: settled low " + ", ".join(f"{name.replace('_', ' ')} {value}"
+                                                for name, value in CORRELATOR_SETTLED_PLACES.items()))
+    if min(CORRELATOR_SETTLED_PLACES.values()) == 0:
+        raise SystemExit("gen_vectors: a place of settled's fall next to a window was never given")
     with open(out, "w") as handle:
         header(handle, "correlator", seed, threshold, CORRELATOR_FIELD_SEGMENTS, len(reports), lines)
         for report in reports:
             handle.write(f"{int(report['found']):x} {report['lag']:x} {report['phase']:x} {report['gain']:x} "
-                         f"{report['seq']:x} {report['due']:x}\n")
+                         f"{report['seq']:x} {report['due']:x} {report['settled']:x}\n")
         with open(body) as source:
             handle.write(source.read())
     os.remove(body)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Run each unit bench on a copy of its RTL with a broken schedule; every bench must fail."""
 
+import concurrent.futures
 import json
 import os
 import subprocess
@@ -10,6 +11,8 @@ import sys
 ROOT = os.path.relpath(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 DESIGN = os.environ.get("UNIT_DESIGN", "design.json")
 UNIT_DIR = os.environ.get("UNIT_DIR", "build/unit")
+CACHE = os.path.join(UNIT_DIR, "broken", "vectors")
+JOBS = int(os.environ.get("UNIT_JOBS", "1"))
 
 # bench, RTL file, text, its broken form, what the break does
 BREAKS = [
@@ -25,6 +28,14 @@ BREAKS = [
     ("correlator", "rtl/branch/fs_correlator.sv",
      "before_held ? before_operand : after_operand;", "before_held ? bank_operand[!peak_bank] : after_operand;",
      "lc - 1 not held but read from its bank, which lc + 1 has replaced, when the unit takes it"),
+    ("correlator", "rtl/branch/fs_correlator.sv",
+     "window_settled <= (window_settled | (sample_valid & opens & ~acquire)) & settled;",
+     "window_settled <= sample_valid & opens & ~acquire ? settled : window_settled;",
+     "settled taken at the window's opening alone, so a fall inside the window leaves the result settled"),
+    ("correlator", "rtl/branch/fs_correlator.sv",
+     "window_settled <= (window_settled | (sample_valid & opens & ~acquire)) & settled;",
+     "window_settled <= window_settled & settled;",
+     "the qualifier not set again at a window's opening, so one fall marks every later result as not settled"),
     ("timing", "rtl/branch/farrow_weights.sv",
      "assign m3_new = cube_valid ? weight : m3;", "assign m3_new = m3;",
      "m3 read from its register only, which is loaded too late for the next input at a spacing of 4"),
@@ -53,6 +64,70 @@ BREAKS = [
     ("timing", "rtl/branch/timing_loop.sv",
      "track_i_sum[4] ? 4'd15 : track_i_sum[3:0]", "track_i_sum[3:0]",
      "the tracking integral gain not saturated, so gain_i 13 to 15 wraps to 0 to 2"),
+    ("timing", "rtl/branch/timing_loop.sv",
+     "& active\n                      & signal_present & ~waiting;", "& active\n                      & ~waiting;",
+     "the flag left out of the detector's gate, so errors are taken on noise"),
+    ("timing", "rtl/branch/timing_loop.sv",
+     "& active\n                      & signal_present & ~waiting;", "& active\n                      & signal_present;",
+     "the wait left out of the detector's gate, so the detector runs on labels the fade may have moved"),
+    ("timing", "rtl/branch/timing_loop.sv",
+     "rate_now <= filter_integ[24] ? '0 : filter_integ[23:0];", "rate_now <= filter_value[24] ? '0 : filter_value[23:0];",
+     "the coasting step taken from the filter output, with its proportional term, not from the integrator"),
+    ("timing", "rtl/branch/timing_loop.sv",
+     "end else if (!signal_present || waiting) begin", "end else if (1'b0) begin",
+     "no coasting: the step keeps the last filter output through the fade"),
+    ("timing", "rtl/branch/timing_loop.sv",
+     "    end else if (rate_load) begin\n      rate_low <=", "    end else begin\n      rate_low <=",
+     "the bounds follow the live nominal step, so a lone low write moves them"),
+    ("timing", "rtl/branch/timing_loop.sv",
+     "rate_low <= $signed({1'b0, rate_nominal}) - RATE_MARGIN;",
+     "rate_low <= $signed({1'b0, rate_nominal}) - RATE_MARGIN + 25'sd1;",
+     "the low bound one unit high after a step load"),
+    ("timing", "rtl/branch/timing_loop.sv",
+     ".BOUNDED(1'b1)", ".BOUNDED(1'b0)",
+     "the integrator left unbounded"),
+    ("timing", "rtl/branch/timing_loop.sv",
+     "assign waiting = faded & (pull_in_wait | long_fade);", "assign waiting = faded & long_fade;",
+     "no wait after a fade that missed a window, only after a long one"),
+    ("timing", "rtl/branch/timing_loop.sv",
+     "assign waiting = faded & (pull_in_wait | long_fade);", "assign waiting = faded & pull_in_wait;",
+     "no wait after a fade of 1,024 blocks that missed no window"),
+    ("timing", "rtl/branch/timing_loop.sv",
+     "localparam logic [9:0] LONG_FADE_BLOCKS = 10'd1023;", "localparam logic [9:0] LONG_FADE_BLOCKS = 10'd1022;",
+     "the long fade one block short, after 1,023 blocks"),
+    ("timing", "rtl/branch/timing_loop.sv",
+     "    end else if (align_valid) begin\n      faded <= 1'b0;", "    end else if (align_valid) begin\n      faded <= faded;",
+     "the fade not cleared by the alignment, so the next miss makes a wait without a fade"),
+    ("timing", "rtl/branch/timing_loop.sv",
+     "assign gear_hold = integ_load | pull_in_start | pull_in_wait | waiting;",
+     "assign gear_hold = integ_load | pull_in_start | pull_in_wait;",
+     "the wait left out of the gear's hold, so a long fade's wait keeps the tracking gains"),
+    ("timing", "rtl/branch/timing_loop.sv",
+     "settle_count <= '0;", "settle_count <= 5'd1;",
+     "the settling count one segment short, cleared to 1"),
+    ("timing", "rtl/branch/timing_loop.sv",
+     "end else if (aligned & (~signal_present | waiting)) begin", "end else if (aligned & ~signal_present) begin",
+     "the settling count not held by the wait, so it runs from the return rather than the alignment"),
+    ("timing", "rtl/branch/timing_loop.sv",
+     "assign level_reached = level_full | level_next[12];", "assign level_reached = level_full | level_next > 13'd4096;",
+     "the flag's threshold compared with > rather than >=, so a block summing to exactly 4,096 shows no signal"),
+    ("timing", "rtl/branch/timing_loop.sv",
+     "assign level_i = rot_i[11] ? ~rot_i[10:0] : rot_i[10:0];",
+     "assign level_i = rot_i[11] ? ~rot_i[10:0] + 11'd1 : rot_i[10:0];",
+     "a negative I taken as its full magnitude rather than its ones' complement"),
+    ("timing", "rtl/branch/timing_loop.sv",
+     "      signal_present <= 1'b1;\n      quiet_blocks", "      signal_present <= 1'b0;\n      quiet_blocks",
+     "the flag low after reset"),
+    ("pilot", "rtl/branch/pilot_loop.sv",
+     "err_valid <= window_last & loop_closed & signal_present;", "err_valid <= window_last & loop_closed;",
+     "the flag ignored, so the filter takes the windows of noise"),
+    ("pilot", "rtl/branch/pilot_loop.sv",
+     "err_valid <= window_last & loop_closed & signal_present;", "err_valid <= window_last & loop_closed & ~signal_present;",
+     "the flag's polarity inverted"),
+    ("pilot", "rtl/branch/pilot_loop.sv",
+     "assign gear_hold = freq_load | ~loop_closed | ~locked;",
+     "assign gear_hold = freq_load | ~loop_closed | ~locked | ~signal_present;",
+     "the flag taken into the gear's hold, so a fade while tracking drops the tracking gains"),
     ("pilot", "rtl/branch/pilot_loop.sv",
      "if (switch_count == 11'(SWITCH_ERRORS - 1))", "if (switch_count == 11'(SWITCH_ERRORS - 2))",
      "the count compared with 2,046, so the tracking gains start at the 2,048th error"),
@@ -113,45 +188,64 @@ BREAKS = [
 ]
 
 
+def run_break(number, bench, path, text, broken, what):
+    """One broken copy under its own folder; returns the lines to print and whether the bench failed."""
+    name = f"{bench}-{number}"
+    with open(path) as handle:
+        source = handle.read()
+    if source.count(text) != 1:
+        return [f"negative {name}: cannot run, the text to break is not in {path} exactly once"], False
+    folder = os.path.join(UNIT_DIR, "broken", name)
+    os.makedirs(folder, exist_ok=True)
+    copy = os.path.join(folder, os.path.basename(path))
+    with open(copy, "w") as handle:
+        handle.write(source.replace(text, broken))
+    run = subprocess.run(["make", "--no-print-directory", f"unit-{bench}", f"UNIT_ROOT={ROOT}",
+                          f"UNIT_DESIGN={DESIGN}", f"UNIT_DIR={folder}", f"UNIT_SWAP={path}={copy}"],
+                         capture_output=True, text=True, env=dict(os.environ, UNIT_VECTOR_CACHE=CACHE))
+    verdict = [line for line in run.stdout.splitlines() if line.startswith(f"unit {bench}:")]
+    caught = run.returncode != 0 and bool(verdict) and "FAIL" in verdict[-1]
+    # the bench's own verdict and first complaint, apart from the RTL's assertions
+    log = os.path.join(folder, f"{bench}.log")
+    lines = open(log).read().splitlines() if os.path.exists(log) else []
+    verdict = next((line for line in lines if line.startswith("UNIT ")), "no bench verdict")
+    first = next((line for line in lines if line.startswith(f"{bench}: cycle")), "")
+    asserted = sum(1 for line in lines if line.startswith("ERROR"))
+    own = next((line for line in lines if line.startswith(f"{bench}: cycle")
+                and (": gear:" in line or ": fade:" in line)), None)
+    report = [f"negative {name}: {'caught' if caught else 'NOT CAUGHT'} ({what})",
+              f"  {verdict}; first: {first}; RTL assertion messages: {asserted}"]
+    if own:
+        report.append(f"  first of the bench's own checks: {own}")
+    return report, caught
+
+
 def main():
     only = sys.argv[1:]
-    failures = 0
     with open(DESIGN) as handle:
         files = json.load(handle)["files"]
+    chosen = []
     for number, (bench, path, text, broken, what) in enumerate(BREAKS):
-        name = f"{bench}-{number}"
-        if only and bench not in only and name not in only:
+        if only and bench not in only and f"{bench}-{number}" not in only:
             continue
         path = next((entry for entry in files if entry == path or entry.endswith("/" + path)), path)
-        with open(path) as handle:
-            source = handle.read()
-        if source.count(text) != 1:
-            print(f"negative {name}: cannot run, the text to break is not in {path} exactly once")
-            failures += 1
-            continue
-        folder = os.path.join(UNIT_DIR, "broken", name)
-        os.makedirs(folder, exist_ok=True)
-        copy = os.path.join(folder, os.path.basename(path))
-        with open(copy, "w") as handle:
-            handle.write(source.replace(text, broken))
-        run = subprocess.run(["make", "--no-print-directory", f"unit-{bench}", f"UNIT_ROOT={ROOT}",
-                              f"UNIT_DESIGN={DESIGN}", f"UNIT_DIR={folder}", f"UNIT_SWAP={path}={copy}"],
-                             capture_output=True, text=True)
-        verdict = [line for line in run.stdout.splitlines() if line.startswith(f"unit {bench}:")]
-        caught = run.returncode != 0 and verdict and "FAIL" in verdict[-1]
-        # the bench's own verdict and first complaint, apart from the RTL's assertions
-        log = os.path.join(folder, f"{bench}.log")
-        lines = open(log).read().splitlines() if os.path.exists(log) else []
-        verdict = next((line for line in lines if line.startswith("UNIT ")), "no bench verdict")
-        first = next((line for line in lines if line.startswith(f"{bench}: cycle")), "")
-        asserted = sum(1 for line in lines if line.startswith("ERROR"))
-        gear = next((line for line in lines if line.startswith(f"{bench}: cycle") and ": gear:" in line), None)
-        print(f"negative {name}: {'caught' if caught else 'NOT CAUGHT'} ({what})")
-        print(f"  {verdict}; first: {first}; RTL assertion messages: {asserted}")
-        if gear:
-            print(f"  first of the gear count: {gear}")
-        if not caught:
-            failures += 1
+        chosen.append((number, bench, path, text, broken, what))
+
+    # The first break of each bench runs alone and writes its vectors to the cache, the rest follow
+    # JOBS at a time.
+    firsts = [next(entry for entry in chosen if entry[1] == bench) for bench in dict.fromkeys(e[1] for e in chosen)]
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(JOBS) as pool:
+        for entry, result in zip(firsts, pool.map(lambda entry: run_break(*entry), firsts)):
+            results[entry[0]] = result
+        rest = [entry for entry in chosen if entry[0] not in results]
+        for entry, result in zip(rest, pool.map(lambda entry: run_break(*entry), rest)):
+            results[entry[0]] = result
+    failures = 0
+    for number in sorted(results):
+        report, caught = results[number]
+        print("\n".join(report))
+        failures += not caught
     return 1 if failures else 0
 
 

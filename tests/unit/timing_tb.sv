@@ -122,6 +122,7 @@ module timing_tb;
   int     settled_falls = 0;
   int     settled_rises = 0;
   int     unsettled_fades = 0;
+  int     wait_segments = 0;
   int     fade_resets = 0;
   int     wait_resets = 0;
   int     settling_resets = 0;
@@ -154,12 +155,12 @@ module timing_tb;
                       "%0d on one missed after the return, %0d on the fade's length, %0d with 3 misses in the fade, ",
                       "%0d ended by an alignment, %0d coasting steps, integrator at the high bound %0d, at the low %0d, ",
                       "%0d at a bound kept over a lone write, %0d loads moving the bounds, %0d lone writes, settled ",
-                      "%0d falls %0d rises, %0d fades before settling, resets in a fade %0d, a wait %0d, settling %0d, ",
+                      "%0d falls %0d rises, %0d fades before settling, %0d segments in a wait with the flag high, resets in a fade %0d, a wait %0d, settling %0d, ",
                       "at a bound %0d"},
                      flag_falls, flag_rises, one_block_lows, long_lows, given[0], given[1], given[2], given[3], given[5],
                      given[6], given[7], aligned_in_fade, waits_in_fade, waits_after_return, waits_long, lost_lock_waits,
                      waits_aligned, coast_steps, high_hits, low_hits, latched_hits, bound_moves, lone_writes,
-                     settled_falls, settled_rises, unsettled_fades, fade_resets, wait_resets, settling_resets,
+                     settled_falls, settled_rises, unsettled_fades, wait_segments, fade_resets, wait_resets, settling_resets,
                      bound_resets);
   endfunction
 
@@ -317,6 +318,7 @@ module timing_tb;
         if (settled_seen && !settled) settled_falls++;
         if (!settled_seen && settled) settled_rises++;
         if (align_valid && !own_present) aligned_in_fade++;
+        if (t2_valid && t2_ontime && sym_pos == 10'd0 && own_waiting && own_present) wait_segments++;
         if (rate_load && rate_nominal != bound_nominal) bound_moves++;
         if (!rate_load && rate_nominal != nominal_before && !load_before) lone_writes++;
         present_seen = signal_present;
@@ -457,7 +459,7 @@ module timing_tb;
     if (flag_falls < 50 || flag_rises < 50 || one_block_lows < 5 || long_lows < 2 || aligned_in_fade < 1 || waits_in_fade < 3
         || waits_after_return < 1 || waits_long < 2 || lost_lock_waits < 1 || waits_aligned < 5 || coast_steps < 20
         || high_hits < 10 || low_hits < 10 || latched_hits < 2 || bound_moves < 3 || lone_writes < 3 || settled_falls < 10
-        || settled_rises < 5 || unsettled_fades < 3 || fade_resets < 1 || wait_resets < 1 || settling_resets < 1
+        || settled_rises < 5 || unsettled_fades < 3 || wait_segments < 3 || fade_resets < 1 || wait_resets < 1 || settling_resets < 1
         || bound_resets < 1 || given[0] < 1 || given[1] < 1 || given[2] < 1 || given[3] < 1 || given[4] < 2 || given[5] < 1
         || given[6] < 1 || given[7] < 1)
       fail($sformatf("too little of the fade handling reached: %s", fade_counts()));
