@@ -673,15 +673,19 @@ def timing_fade(run, rng, source, cycles):
     open_left = 0
     present = True
     silent_left = 0
+    miss_next = False
     for _ in range(cycles):
         loop = run.loop
         t = loop.cycle
         inputs = dict(settings)
 
         # After some returns into a wait the stand-in stays silent for 1,000 to 4,000 on-time samples,
-        # so that segments pass while the detector waits with the flag high.
-        if run.fade.present and not present and run.fade.waiting() and rng.random() < 0.3:
-            silent_left = rng.randint(1000, 4000)
+        # so that segments pass while the detector waits with the flag high, and after some returns
+        # without a wait it misses the next window.
+        if run.fade.present and not present:
+            if run.fade.waiting() and rng.random() < 0.3:
+                silent_left = rng.randint(1000, 4000)
+            miss_next = not run.fade.waiting() and rng.random() < 0.3
         present = run.fade.present
         wait -= 1
         if wait == 0:
@@ -699,12 +703,18 @@ def timing_fade(run, rng, source, cycles):
             period = rng.randint(6, 40)
             if not loop.aligned:
                 found, missed = True, False
+            elif source.long_kind == "silent" and run.fade.present and run.fade.pull_in:
+                # a window found before the flag falls, so that only the fade's length makes the wait
+                found, missed = True, False
             elif source.long_kind == "silent" or silent_left:
                 found, missed = False, False
+            elif miss_next:
+                found, missed = False, True
             else:
                 draw = rng.random()
                 found = draw < (0.1 if fading else 0.85)
                 missed = not found and draw < (0.7 if fading else 0.95)
+            miss_next = False
             if found:
                 inputs.update(align_valid=1, align_seq=(loop.seq + 2) & timing.SEQ_MASK)
                 inputs["pull_in_start"] = int(rng.random() < 0.03)
@@ -827,11 +837,11 @@ def timing_unit(out, seed, count, low_gap):
             44: [("fade", (8000, "silent"), None)],
             54: [("fade", (FADE_BLOCK * FADE_LONG_BLOCKS + 3000, "silent"), None)]})
 
-        # fades on random inputs, three of them longer than 1,024 blocks
+        # fades on random inputs, four of them longer than 1,024 blocks
         run.reset(2)
         source = FadeSource(run, rng)
-        source.longs = [(10, "silent"), (25, "missed"), (40, "silent")]
-        timing_fade(run, rng, source, 450 * count)
+        source.longs = [(8, "silent"), (20, "missed"), (32, "silent"), (44, "silent")]
+        timing_fade(run, rng, source, 500 * count)
         if source.longs:
             raise SystemExit("gen_vectors: the fade section ended before its long fades")
 
@@ -1491,7 +1501,7 @@ class PilotDriver:
         rng = self.rng
         count = pilot.WINDOW * (errors + 8) + 64 + self.hold_samples(hold) + self.hold_samples(lead)
         if source == "fade":
-            count = 3 * count
+            count = 3 * count + (6000 if in_fade else 0)
         in_i, in_q = self.samples(count, source)
         if jitter:
             gaps = sample_gaps(rng, count, self.low_gap, self.low_gap + 4, 3)

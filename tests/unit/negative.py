@@ -93,7 +93,7 @@ BREAKS = [
      "assign waiting = faded & (pull_in_wait | long_fade);", "assign waiting = faded & pull_in_wait;",
      "no wait after a fade of 1,024 blocks that missed no window"),
     ("timing", "rtl/branch/timing_loop.sv",
-     "localparam logic [9:0] LONG_FADE_BLOCKS = 10'd1023;", "localparam logic [9:0] LONG_FADE_BLOCKS = 10'd1022;",
+     "localparam logic [9:0] QUIET_MAX = 10'd1023;", "localparam logic [9:0] QUIET_MAX = 10'd1022;",
      "the long fade one block short, after 1,023 blocks"),
     ("timing", "rtl/branch/timing_loop.sv",
      "    end else if (align_valid) begin\n      faded <= 1'b0;", "    end else if (align_valid) begin\n      faded <= faded;",

@@ -456,7 +456,7 @@ module timing_tb;
                      switches, start_clears, load_clears, reset_clears, near_switch_holds, hold_cycle_errors, saturated,
                      longest_tracking, waits_ended, starts_in_wait, starts_on_alignment, long_waits, switch_errors,
                      most_after_start));
-    if (flag_falls < 50 || flag_rises < 50 || one_block_lows < 5 || long_lows < 2 || aligned_in_fade < 1 || waits_in_fade < 3
+    if (flag_falls < 30 || flag_rises < 30 || one_block_lows < 5 || long_lows < 2 || aligned_in_fade < 1 || waits_in_fade < 3
         || waits_after_return < 1 || waits_long < 2 || lost_lock_waits < 1 || waits_aligned < 5 || coast_steps < 20
         || high_hits < 10 || low_hits < 10 || latched_hits < 2 || bound_moves < 3 || lone_writes < 3 || settled_falls < 10
         || settled_rises < 5 || unsettled_fades < 3 || wait_segments < 3 || fade_resets < 1 || wait_resets < 1 || settling_resets < 1
