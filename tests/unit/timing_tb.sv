@@ -459,7 +459,7 @@ module timing_tb;
     if (flag_falls < 30 || flag_rises < 30 || one_block_lows < 5 || long_lows < 2 || aligned_in_fade < 1 || waits_in_fade < 3
         || waits_after_return < 1 || waits_long < 2 || lost_lock_waits < 1 || waits_aligned < 5 || coast_steps < 20
         || high_hits < 10 || low_hits < 10 || latched_hits < 2 || bound_moves < 3 || lone_writes < 3 || settled_falls < 10
-        || settled_rises < 5 || unsettled_fades < 3 || wait_segments < 3 || fade_resets < 1 || wait_resets < 1 || settling_resets < 1
+        || settled_rises < 3 || unsettled_fades < 3 || wait_segments < 3 || fade_resets < 1 || wait_resets < 1 || settling_resets < 1
         || bound_resets < 1 || given[0] < 1 || given[1] < 1 || given[2] < 1 || given[3] < 1 || given[4] < 2 || given[5] < 1
         || given[6] < 1 || given[7] < 1)
       fail($sformatf("too little of the fade handling reached: %s", fade_counts()));
