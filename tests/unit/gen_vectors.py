@@ -826,9 +826,12 @@ def timing_unit(out, seed, count, low_gap):
 
         # Fades on the stream at the rate range's end, with 2-segment fields: shorter than a block,
         # between two windows, over one window, over two (the lock held) and over three (the lock
-        # lost), one whose windows the stand-in skips, and one of over 1,024 blocks that skips them
+        # lost), one whose windows the stand-in skips, one of over 1,024 blocks that skips them, and
+        # two between windows once the loop tracks again
         run.reset(2)
-        timing_closed(run, rng, nrng, rng.choice([-200, 200]), 96, 2, None, jitter=(4, 5, 1), events={
+        timing_closed(run, rng, nrng, rng.choice([-200, 200]), 112, 2, None, jitter=(4, 5, 1), events={
+            104: [("fade", (300, "miss"), None)],
+            108: [("fade", (300, "miss"), None)],
             8: [("fade", (40, "miss"), None)],
             10: [("fade", (300, "miss"), None)],
             14: [("fade", (5000, "miss"), None)],

@@ -123,6 +123,8 @@ module timing_tb;
   int     settled_rises = 0;
   int     unsettled_fades = 0;
   int     wait_segments = 0;
+  logic   kept_pending = 1'b0;
+  int     kept_over_fades = 0;
   int     fade_resets = 0;
   int     wait_resets = 0;
   int     settling_resets = 0;
@@ -155,12 +157,12 @@ module timing_tb;
                       "%0d on one missed after the return, %0d on the fade's length, %0d with 3 misses in the fade, ",
                       "%0d ended by an alignment, %0d coasting steps, integrator at the high bound %0d, at the low %0d, ",
                       "%0d at a bound kept over a lone write, %0d loads moving the bounds, %0d lone writes, settled ",
-                      "%0d falls %0d rises, %0d fades before settling, %0d segments in a wait with the flag high, resets in a fade %0d, a wait %0d, settling %0d, ",
+                      "%0d falls %0d rises, %0d fades before settling, %0d segments in a wait with the flag high, %0d fades without a wait kept the tracking gains, resets in a fade %0d, a wait %0d, settling %0d, ",
                       "at a bound %0d"},
                      flag_falls, flag_rises, one_block_lows, long_lows, given[0], given[1], given[2], given[3], given[5],
                      given[6], given[7], aligned_in_fade, waits_in_fade, waits_after_return, waits_long, lost_lock_waits,
                      waits_aligned, coast_steps, high_hits, low_hits, latched_hits, bound_moves, lone_writes,
-                     settled_falls, settled_rises, unsettled_fades, wait_segments, fade_resets, wait_resets, settling_resets,
+                     settled_falls, settled_rises, unsettled_fades, wait_segments, kept_over_fades, fade_resets, wait_resets, settling_resets,
                      bound_resets);
   endfunction
 
@@ -307,6 +309,7 @@ module timing_tb;
         end
         if (!present_seen && signal_present) begin
           flag_rises++;
+          kept_pending = since_hold >= switch_errors && !own_waiting;
           if (lows_ended == 1) one_block_lows++;
         end
         if (!waiting_seen && own_waiting) begin
@@ -346,6 +349,8 @@ module timing_tb;
             fail($sformatf("gear: error %0d after the last hold%s on gains %0d %0d, not %0d %0d", since_hold + 1,
                            hold ? ", in a hold's cycle" : "", filter_gain_p, filter_gain_i, gear_p, gear_i));
           end
+          if (kept_pending && on_tracking && !hold) kept_over_fades++;
+          kept_pending = 1'b0;
           if (on_tracking) begin
             if (since_hold == switch_errors) switches++;
             tracking_errors++;
@@ -360,6 +365,7 @@ module timing_tb;
           end
         end
         if (hold) begin
+          kept_pending = 1'b0;
           if (since_hold >= switch_errors - 1 && since_hold <= switch_errors + 1) near_switch_holds++;
           if (since_hold >= switch_errors && filter_load) load_clears++;
           if (since_hold >= switch_errors && !filter_load) start_clears++;
@@ -398,6 +404,7 @@ module timing_tb;
         low_blocks = 0;
         own_faded = 1'b0;
         own_long = 1'b0;
+        kept_pending = 1'b0;
         fade_starts = 0;
         bound_nominal = 24'hAAAAAB;
         detect_allowed = '1;
@@ -459,7 +466,7 @@ module timing_tb;
     if (flag_falls < 30 || flag_rises < 30 || one_block_lows < 5 || long_lows < 2 || aligned_in_fade < 1 || waits_in_fade < 3
         || waits_after_return < 1 || waits_long < 2 || lost_lock_waits < 1 || waits_aligned < 5 || coast_steps < 20
         || high_hits < 10 || low_hits < 10 || latched_hits < 2 || bound_moves < 3 || lone_writes < 3 || settled_falls < 10
-        || settled_rises < 3 || unsettled_fades < 3 || wait_segments < 3 || fade_resets < 1 || wait_resets < 1 || settling_resets < 1
+        || settled_rises < 3 || unsettled_fades < 3 || wait_segments < 3 || kept_over_fades < 1 || fade_resets < 1 || wait_resets < 1 || settling_resets < 1
         || bound_resets < 1 || given[0] < 1 || given[1] < 1 || given[2] < 1 || given[3] < 1 || given[4] < 2 || given[5] < 1
         || given[6] < 1 || given[7] < 1)
       fail($sformatf("too little of the fade handling reached: %s", fade_counts()));
