@@ -148,11 +148,11 @@ core reset is released, is dropped.
 
 Each branch tells a faded antenna from a present one by the absolute level of its stream (timing loop
 chapter, Fades). The down-converter's gain must therefore not follow a fade. While an antenna is out,
-its stream must carry noise of at most 20 input units rms in each of I and Q (a mean ``|I| + |Q|`` under
-32 units), 19 dB under the data at the nominal level. A gain control ahead of the block may raise its
-gain in a fade by no more than 6 dB where the noise lies 28 dB under the signal at 48 units per level
-unit. A down-converter whose gain control brings noise up to the nominal level keeps every branch
-present through a fade, and the branches then ride it out as release 1.3 did.
+its stream must carry noise of at most 13 input units rms in each of I and Q (a mean ``|I| + |Q|`` of
+at most 21 units), 23 dB under the data at the nominal level. A gain control ahead of the block may
+raise its gain in a fade by no more than 6 dB where the noise lies 28 dB under the signal at 48 units
+per level unit. A down-converter whose gain control brings the noise up to the nominal level is not
+supported, because every branch would then stay present through a fade and be combined on noise.
 
 Equalizer streams
 ~~~~~~~~~~~~~~~~~
@@ -163,10 +163,12 @@ the reference buffer's fill drifts by one sample, so the output follows the tran
 is no back-pressure. The first sample of every symbol is the on-time sample and the second the midway
 sample. ``eqR_seg_sync`` is high with the on-time sample of the first segment-sync symbol of every
 segment, and ``eqR_field_sync`` is high together with it on the first segment of every field. Both markers
-stay low while the receiver has no locked branch.
+stay low while no branch of the receiver is weighted, which is before the first lock and while the
+antennas of every weighted branch are out.
 
 The output is the co-phased, weighted sum of the receiver's branches, shifted right by 3 and saturated to
-12 bits. At the single-branch scale an output unit equals two units of the down-converter input, so a
+12 bits. A branch whose antenna is out has weight zero, so the output scale steps by a few percent where
+a branch is dropped or taken back (receiver chapter, Antenna fades). At the single-branch scale an output unit equals two units of the down-converter input, so a
 10-bit input of amplitude X gives an output of amplitude 2X.
 
 ``eqR_phase_err`` is a signed phase error in units of 2^-12 turn, taken in each cycle in which
@@ -318,7 +320,10 @@ Top registers (target 0)
      - RO
      - 0
      - [0] receiver locked, [1] reference is branch B, [2] branch A weighted, [3] branch B weighted,
-       [4] field parity of the last field
+       [4] field parity of the last field, [5] branch A present, [6] branch B present. Bits 0, 2, 3, 5
+       and 6 describe the last on-time sample. A branch is present when the presence flag stored with
+       that sample was high, and never before the branch has written its whole delay buffer since
+       reset
    * - 0x011 + 0x10 R
      - ``RX_WEIGHT_A``
      - RO
@@ -457,9 +462,9 @@ Branch registers (targets 1 to 4)
      - ``FADE_STATUS``
      - RO
      - 0x0009
-     - [0] signal present, [1] faded since the last alignment, [2] timing detector waiting for the next
-       alignment, [3] loops settled, so that the next window's result will count as settled (timing
-       loop chapter, Fades)
+     - [0] signal present, [1] faded since the last alignment that followed 32 blocks of signal,
+       [2] timing detector waiting for the next alignment, [3] loops settled, so that the next
+       window's result will count as settled (timing loop chapter, Fades)
    * - 0x400 to 0x7FF
      - ``CORR_WINDOW``
      - RO
