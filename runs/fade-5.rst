@@ -154,7 +154,44 @@ for the span (``eq_exact`` cleared). The offline comparison of fade-4 compared t
 The angle between the two grows from 1.1 to 24.9 degrees across the span while the magnitudes agree
 within 0.5%, as the trackers' integrators take the pulses, and the samples are equal again from the
 tracker restart on. Nothing was changed for it. An offline comparison has to leave out the span from
-the first ``PE`` line to the restart, as the bench does.
+the first ``PE`` line to the restart, as the bench does. The same variant, generated again with the
+model of commit 9861181 and run on a field build of the bench from that commit, differs from the model
+in the same 202 and 198 samples only (``build/x20/xfade-drift-1.log``), so the new rules agree with
+the model through both fades of that case as well.
+
+Field runs
+----------
+
+The two fade runs of 40 units ran on a field build of the bench from commit 9861181 (the top's fade
+rules included), on the field cases of run fade-3, which the generator writes without the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - run fade-3 (release 1.3's top)
+     - now
+   * - ``field_fast.fade``
+     - FAIL, 7,593 errors; field 4 combined one symbol off (167,436 symbol errors in rx0)
+     - FAIL, 16 errors; fields 4 and 5 carried by A alone (202 and 209 symbol errors, worst blocks
+       0.284 and 0.271)
+   * - ``field_fast.long_fade``
+     - FAIL, 1 error (lag 254 on field sync 7)
+     - FAIL, 1 error (the same)
+
+Every error of ``field_fast.fade`` is an expectation that predates the plan. The faded branches are
+found at lag 255 on field sync 4, inside the plan's 256 +- 10, and that window's gain and phase are
+those of a coasting loop, which ``peak_settled`` marks. The six others are the modes: the case expects
+both branches in fields 4 and 5 (``000033``), while the receiver's rules take B back only after a
+settled peak, from field 6, past the end of this 6-field case::
+
+  BENCH ERROR 97330258.1 ns field_fast: field 4 branch 1: PEAK_LAG 255, expected 256
+  BENCH ERROR 97333298.1 ns field_fast: field 4 rx0: weights 16384 0, expected about 8192 8192
+  rx0 field 4: 260416 symbols, 202 errors, slicer rms 0.228, waveform rms 0.284 at most, ...
+
+``field_fast.long_fade`` passes every output field (worst blocks 0.259 to 0.280) and fails only on lag
+254, inside the plan's 256 +- 7. The runs took 407 s and 740 s of CPU, and their logs are in
+``build/field-x20b/runs``.
 
 Size and timing
 ---------------
@@ -197,6 +234,7 @@ Not run, and open
   with ``align_moved`` as well. The replays above stand in for them from the build folder and are not
   project benches. The stand-in correlator of ``tests/mutants/corr_answer_bound.sv`` lacks
   ``peak_settled`` and ``align_moved``.
-- No field run. The field runs' lag expectations after a fade still read 256 exactly from the case
-  generator, against the wider ranges of the plan.
+- The field runs' lag expectations after a fade still read 256 exactly from the case generator, and
+  ``field_fast.fade``'s modes predate the receiver's rules, so both fade runs stay listed misses. The
+  runs at 28 units, at 48 units and the new fade runs of the plan were not run.
 - No locked case reaches G1, G4, G5 or G7's rules, so only the replays show them working.
