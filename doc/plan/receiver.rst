@@ -571,8 +571,9 @@ After its antenna comes back a branch is weighted again
 - with no branch weighted and the branch held (its lock held through the fade): from t + 43, so the
   field of the return is 0, and if the fade covered a window, every field up to the one of the first
   found window after the return is 0,
-- with no branch weighted and its lock lost: from field j + 1, where j is the field sync whose window
-  gives the lock back.
+- with no branch weighted and its lock lost: from field j or j + 1 by the landing rule, where j is the
+  later of the field sync whose window gives the lock back and the first one whose window gives a
+  settled peak after the return. The branch is not held, so it is never weighted in mid-field.
 
 The landing rule compares the time at which the weights of field sync k reach the pending set with the
 reference's boundary of field k at the read point. Both are counted in transmitted symbols from field
