@@ -85,7 +85,7 @@ module weight_tb;
 
     for (int record = 0; record < count; record++) begin
       if ($fscanf(file, {"%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h ",
-                         "%h %h %h %h %h %h %h %h %h %h %h %h\n"},
+                         "%h %h %h %h %h %h %h %h %h %h %h\n"},
                   kind, peak[0][0][0], peak[0][0][1], peak[0][0][2], peak[0][0][3], peak[0][0][4], peak[0][0][5],
                   peak[1][0][0], peak[1][0][1], peak[1][0][2], peak[1][0][3], peak[1][0][4], peak[1][0][5],
                   peak[0][1][0], peak[0][1][1], peak[0][1][2], peak[0][1][3], peak[0][1][4], peak[0][1][5],
