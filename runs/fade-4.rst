@@ -150,3 +150,94 @@ connects the unit's ports by name, so both must take the new ports. The tracker'
 (6,565 samples, 5,344 weight requests). Coverage, mutants, equivalence and the flow were not
 run. The loop latency from an equalizer error to the output is unchanged, because the phase tracker
 is, and it was not measured again beyond the locked bench's assertions.
+
+After the review of the fade plan
+---------------------------------
+
+The review of the plan found four faults on the receiver's side. The restart skipped a branch that
+was ready and waited for its field boundary, so when the only weighted antenna went in that field
+the output passed noise through, with the markers low, until the boundary. The same restart took a
+branch whose lock had fallen as soon as it was requested, in mid-field and on weights from before the
+fade, where the plan's table says it waits for a boundary. The field runs' landing rule counted the
+returning branch's weights from its own field sync but the boundary from the reference's. And the
+restart's exempt span used the pilot's pull-in on the acquisition gains, although a branch whose lock
+held stays on the tracking gains.
+
+Everything in this part ran on the tree after the branch side's fade-3 record (cf19033) was merged,
+which changes no RTL or model file. We now keep a held flag per branch in the combiner. It is set on an on-time sample at which the branch
+is weighted, or requested and ready while the other branch is weighted, and cleared in every cycle with
+the branch's ``locked`` low. With no branch active, a requested, present and held branch restarts the
+output, and a ready one takes the pending set on that sample. The two faults of the restart go with
+it, and start-up is unchanged because no branch is held before its first weighting. The landing rule
+now compares ``d_X + TAPS + 258`` to ``d_X + TAPS + 284`` with ``d_H + REF_GAP`` (receiver chapter,
+Modes of the field runs). The exempt span after a restart is t - 1 to t + 3,543: phase steps of 160 to
+180 degrees on the model's pilot loop, on the tracking gains at 28 units with the carrier-step test's
+signal at 20 dB, pulled in within 3,119 symbols at worst (160 steps, 40 per angle with both signs). At
+48 units the worst of 48 steps from 90 to 180 degrees took 1,818 symbols. The script ran in the build folder
+on ``tests/field/pilot_steps.py``'s signal and loop (``build/pull``).
+
+.. list-table:: The restart before and after, model of a fade variant of ``workload`` (18 fields of
+   4 segments, receiver 0 with B out 3.3 to 3.9 and A out 8.4 to 9.6, receiver 1 with A out 4.5 to
+   7.2 and B out 4.5 to 7.6)
+   :header-rows: 1
+
+   * - receiver (positions of the output)
+     - before
+     - after
+   * - 0, A goes at 8.53 while B is ready (since 8.15) and waits
+     - no branch weighted from 8.53 to the boundary at 9.12 (23,508 cycles of pass-through)
+     - B weighted on A's first absent sample (cycle 341,115), reference B 12 cycles later
+   * - 1, both locks fell at 7.14, B locks again at 10.14
+     - B weighted at once in mid-field (cycle 405,672), on its weights from before the fade
+     - no branch weighted until the boundary at 15.12, where both come back, ready since 14.15
+
+The model's self-test gains both cases, and its ``restart`` break now keeps every held flag low
+(``held`` keeps them high):
+
+.. list-table:: Self-test of the fade cases under the restart breaks
+   :header-rows: 1
+
+   * - ``--inject``
+     - cases that fail
+   * - none
+     - none, 19 of 19 pass (``build/logs/selftest-3.log``)
+   * - ``restart``
+     - fade of both (A weighted 86,690 cycles after its flag), fade of A while B waits (B weighted at
+       the boundary, 35,016 cycles after A's drop)
+   * - ``held``
+     - fade of both with the locks lost (A weighted 7,346 cycles after its flag, not at a boundary)
+
+.. list-table:: Checks after the review
+   :header-rows: 1
+
+   * - check
+     - result
+     - log
+   * - locked bench, ``signoff run signoff/vfe_top.toml --only lock,design,bench -j 4``
+     - PASS, 16 of 16 items, 208 s; 21.527 MS/s
+     - ``build/st-3``
+   * - case regeneration into the build folder
+     - all 50 files equal to ``tests/cases``, so none is committed again
+     - ``build/logs/gen-3.log``
+   * - weight unit bench, ``make -f tools/unit.mk unit-weight``, seeds 1 to 3
+     - PASS, 723 to 725 pending sets and 204 to 216 ready rises a seed, every event of the ready table
+       reached
+     - ``build/unit``
+   * - ``tests/unit/negative.py weight``
+     - all three breaks caught, the two new ones on the ready bits (3,149 and 5,285 errors)
+     - ``build/unit/broken``
+   * - RTL against the model on fade variants (field build of the bench, ``+trace_eq``)
+     - ``workload`` 88,870 samples a receiver equal; ``drift`` 202 and 198 differences in cycles 8,439
+       to 9,651 as before; the variant above 115,495 and 115,494 samples equal
+     - ``build/logs/xfade3-*.cmp``, ``build/logs/xfade3-*.log``
+
+The two variants of this record gave the same model outputs as before, because neither has a ready
+branch waiting when the weighted antenna goes, nor a branch that locks again with no branch weighted.
+The new variant has both, and the model's outputs before and after differ in 3,918 cycles of
+receiver 0 and 33,137 of receiver 1, all inside the spans in the table.
+
+The weight unit's bench, which failed in the first part of this record, passes on the new ports.
+Not run after the review: trial synthesis of the held flags (two flops and a few gates a receiver), the
+four-state check, coverage, mutants and the field runs. The field runs' generator still uses the old
+restart span and the landing rule without delays, so it must take both before its fade runs are
+judged.
