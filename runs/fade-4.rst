@@ -236,6 +236,37 @@ branch waiting when the weighted antenna goes, nor a branch that locks again wit
 The new variant has both, and the model's outputs before and after differ in 3,918 cycles of
 receiver 0 and 33,137 of receiver 1, all inside the spans in the table.
 
+The branch side's fixes after the same review were merged next (f3b1e9c, up to dcede16), and the
+checks were run again on the merge:
+
+.. list-table:: Checks on the merge with the branch side's fixes
+   :header-rows: 1
+
+   * - check
+     - result
+     - log
+   * - locked bench
+     - PASS, 16 of 16 items, 204 s
+     - ``build/st-4``
+   * - case regeneration
+     - all 50 files equal to ``tests/cases``
+     - ``build/logs/gen-4.log``
+   * - ``python3 model/receiver.py --selftest``
+     - 19 of 19 passed
+     - ``build/logs/selftest-4.log``
+   * - RTL against the model on the fade variants
+     - ``workload`` 88,870 samples a receiver equal; ``drift`` the same 202 and 198 differences in cycles
+       8,439 to 9,651, which run fade-5 traces to the bench's latency trials; the 18-field variant
+       115,495 and 115,494 samples equal
+     - ``build/logs/xfade4-*.cmp``
+
+On the merge, B's settled peak in receiver 0 of the 18-field variant comes a field later (9.15) under
+the branch's new trust rules, so A's fade at 8.53 now restarts the output with B held but not yet
+ready, on the field set, in the same cycle as before. A second variant moves A's fade to 9.4 to 10.6,
+so that it meets B ready and waiting again: B is weighted on A's first absent sample (cycle 381,051,
+position 9.53) and becomes the reference 12 cycles later, and the RTL gives the same 115,495 and
+115,494 samples as the model (``build/logs/xfade4-w4.cmp``).
+
 The weight unit's bench, which failed in the first part of this record, passes on the new ports.
 Not run after the review: trial synthesis of the held flags (two flops and a few gates a receiver), the
 four-state check, coverage, mutants and the field runs. The field runs' generator still uses the old
