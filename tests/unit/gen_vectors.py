@@ -128,11 +128,12 @@ def vector(out, seed, count, low_gap):
 # timing loop: weights, interpolator, loop latency and gear shift, cycle by cycle against the model
 
 TIMING_FIELDS = ("rot_valid", "rot_i", "rot_q", "loop_closed", "gain_p", "gain_i", "rate_load",
-                 "rate_nominal", "field_segments", "align_valid", "align_seq", "pull_in_start")
+                 "rate_nominal", "field_segments", "align_valid", "align_seq", "pull_in_start", "align_moved")
 
 TIMING_DEFAULTS = dict(rot_valid=0, rot_i=0, rot_q=0, loop_closed=1, gain_p=timing.RESET_GAIN_P,
                        gain_i=timing.RESET_GAIN_I, rate_load=0, rate_nominal=timing.RATE_NOMINAL,
-                       field_segments=timing.RESET_FIELD_SEGMENTS, align_valid=0, align_seq=0, pull_in_start=0)
+                       field_segments=timing.RESET_FIELD_SEGMENTS, align_valid=0, align_seq=0, pull_in_start=0,
+                       align_moved=0)
 
 # gear shift: errors on the programmed gains after a hold, and the tracking offsets
 GEAR_SWITCH_ERRORS = 32
@@ -140,13 +141,16 @@ GEAR_OFFSETS = (1, 3)
 
 
 # fade handling: blocks of rotated inputs against the sum that marks a signal, the blocks in a row
-# without one that make a long fade, the integrator's margin around the nominal step and the segments
-# that settle the loops
+# without one that make a long fade, the blocks in a row with one before an alignment ends a fade, the
+# integrator's margin around the nominal step, the segments that settle the loops and the errors on the
+# tracking gains that make the integrator trusted
 FADE_BLOCK = 64
 FADE_SUM = 4096
-FADE_LONG_BLOCKS = 1024
+FADE_LONG_BLOCKS = 384
+FADE_STEADY_BLOCKS = 32
 FADE_MARGIN = 4096
 FADE_SETTLE = 16
+FADE_TRUST_ERRORS = 64
 
 TIMING_OUTPUTS = 18
 TIMING_LINE = "0" + " %x" * (len(TIMING_FIELDS) + TIMING_OUTPUTS) + "\n"
@@ -166,25 +170,39 @@ class FadePlan:
         self.total = 0
         self.present = True
         self.quiet = 0
+        self.steady = 0
         self.faded = False
         self.long_fade = False
+        self.untrusted = False
+        self.trust = 0
         self.pull_in = False
         self.settle = FADE_SETTLE
         self.low = timing.RATE_NOMINAL - FADE_MARGIN
         self.high = timing.RATE_NOMINAL + FADE_MARGIN
 
     def waiting(self):
-        return self.faded and (self.pull_in or self.long_fade)
+        return self.faded and (self.pull_in or self.long_fade or self.untrusted)
 
-    def clock(self, inputs, aligned, segment):
-        """One cycle: aligned is the counter's state in it, segment whether it issued position 0."""
+    def moved(self, inputs, aligned):
+        """An alignment that moves the labels, once aligned and with no pull-in pending."""
+        return bool(inputs["align_valid"] and inputs["align_moved"]) and aligned and not self.pull_in
+
+    def clock(self, inputs, aligned, segment, tracking, error):
+        """One cycle: aligned is the counter's state in it, segment whether it issued position 0,
+        tracking the gear's state and error whether an error reached the filter."""
         waiting = self.waiting()
         align = bool(inputs["align_valid"])
-        if aligned and (not self.present or waiting):
+        if (aligned and (not self.present or waiting)) or self.moved(inputs, aligned):
             self.settle = 0
         elif segment and self.settle < FADE_SETTLE:
             self.settle += 1
-        faded = False if align else self.faded or not self.present
+        trusted = self.trust == FADE_TRUST_ERRORS
+        untrusted = False if align else self.untrusted or (aligned and not self.present and not trusted)
+        if not tracking:
+            self.trust = 0
+        elif error and not trusted:
+            self.trust += 1
+        faded = False if align and self.steady == FADE_STEADY_BLOCKS else self.faded or not self.present
         long_fade = False if align else self.long_fade
         if inputs["rot_valid"]:
             for value in (inputs["rot_i"], inputs["rot_q"]):
@@ -193,11 +211,13 @@ class FadePlan:
             if self.count == FADE_BLOCK:
                 self.present = self.total >= FADE_SUM
                 self.quiet = 0 if self.present else self.quiet + 1
+                self.steady = min(self.steady + 1, FADE_STEADY_BLOCKS) if self.present else 0
                 long_fade = long_fade or (self.quiet >= FADE_LONG_BLOCKS and not align)
                 self.count = 0
                 self.total = 0
         self.faded = faded
         self.long_fade = long_fade
+        self.untrusted = untrusted
         if inputs["pull_in_start"]:
             self.pull_in = True
         elif align:
@@ -254,13 +274,14 @@ class TimingRun:
         start = bool(inputs["pull_in_start"])
         align = bool(inputs["align_valid"])
         load = not (loop.aligned and inputs["loop_closed"]) or bool(inputs["rate_load"])
-        hold = load or start or self.waiting or self.fade.waiting()
+        hold = load or start or self.waiting or self.fade.waiting() or self.fade.moved(inputs, loop.aligned)
         tracking = loop.tracking_gains
         gains = (inputs["gain_p"], inputs["gain_i"])
         if tracking:
             gains = tracking_gains(*gains)
         integ = loop.integ
         aligned = loop.aligned
+        clamped = loop.out_valid
         due = loop.cycle + timing.OUTPUT_LATENCY
         out = loop.clock(**inputs)
         issued = loop.emit.get(due) if inputs["rot_valid"] else None
@@ -275,10 +296,10 @@ class TimingRun:
         if [bool(value) for value in state] != planned:
             raise SystemExit(f"gen_vectors: the model's fade state (flag, faded, waiting, settled) {state} differs "
                              f"from the plan's {planned} at cycle {loop.cycle - 1}")
-        if not load and loop.integ != integ and not fade.low <= loop.integ <= fade.high:
+        if clamped and not load and not fade.low <= loop.integ <= fade.high:
             raise SystemExit(f"gen_vectors: the model's integrator {loop.integ:#x} left the bounds "
                              f"{fade.low:#x} to {fade.high:#x} at cycle {loop.cycle - 1}")
-        fade.clock(inputs, aligned, segment)
+        fade.clock(inputs, aligned, segment, tracking, error)
 
         # the plan's count and wait, beside the model's own
         if error and tracking:
@@ -328,14 +349,16 @@ class TimingRun:
         return out
 
 
-def timing_closed(run, rng, nrng, ppm, segments, field_segments, spacing, events=None, jitter=(4, 8, 3)):
+def timing_closed(run, rng, nrng, ppm, segments, field_segments, spacing, events=None, jitter=(4, 8, 3),
+                  trusted_fades=(), moves=False):
     """The model's closed-loop run with the down-converter's irregular spacing and a correlator
     stand-in, plus gain changes and loads of the step written in the middle of the run. With events
     (segment: [(action, value, gear)]) these come at the given segments instead, and each checks that
     the gear is the one the schedule expects: gains (p, i), value windows without a peak in place of
     the next alignments, an acquisition start at a random cycle of the segment or in the cycle of the
     next alignment with the stand-in silent for value fields after it, a step load, the loop open for
-    value cycles, or a reset."""
+    value cycles, or a reset. Fades are set up before the run (see below) or, with trusted_fades, once
+    the integrator is trusted. With moves the stand-in flags an alignment that moves the labels."""
     symbols = timing.vsb_symbols(segments + 1, field_segments, 1, nrng)
     symbols = np.concatenate([np.zeros(timing.PULSE_SPAN), symbols, np.zeros(timing.PULSE_SPAN)])
     rot_i, rot_q, symbol_time = timing.vsb_samples(symbols, ppm, rng.random(), 0.15, timing.LEVEL, nrng)
@@ -365,6 +388,7 @@ def timing_closed(run, rng, nrng, ppm, segments, field_segments, spacing, events
     nearest = None
     align_at = None
     align_seq = 0
+    align_moved = 0
     missed_at = None
     misses = 0
     silent_fields = 0
@@ -381,7 +405,7 @@ def timing_closed(run, rng, nrng, ppm, segments, field_segments, spacing, events
         align = int(align_at is not None and cycle == align_at)
         inputs = dict(settings, rot_valid=valid, rot_i=int(rot_i[sample]) if valid else 0,
                       rot_q=int(rot_q[sample]) if valid else 0, align_valid=align,
-                      align_seq=align_seq if align else 0)
+                      align_seq=align_seq if align else 0, align_moved=align_moved if align else 0)
         if events is None:
             # configuration writes at any cycle, rarely, late in the run
             if sample > count // 2 and rng.random() < 0.0004:
@@ -432,6 +456,17 @@ def timing_closed(run, rng, nrng, ppm, segments, field_segments, spacing, events
         out = run.clock(**inputs)
         if align:
             align_at = None
+
+            # Once the integrator is trusted, the next fade of trusted_fades begins 300 to 1,500 samples
+            # after an alignment, so that it lies between two windows.
+            if trusted_fades and run.fade.trust == FADE_TRUST_ERRORS and run.fade.present \
+                    and not (fades and fades[-1][1] > sample):
+                length, mode = trusted_fades.pop(0)
+                first = sample + rng.randint(300, 1500)
+                last = min(first + length, len(rot_i))
+                rot_i[first:last] = np.round(nrng.normal(0.0, 8.0, last - first)).astype(int)
+                rot_q[first:last] = np.round(nrng.normal(0.0, 8.0, last - first)).astype(int)
+                fades.append((first, last, mode))
         if valid:
             sample += 1
             wait = gaps[sample]
@@ -444,7 +479,8 @@ def timing_closed(run, rng, nrng, ppm, segments, field_segments, spacing, events
                 start = field_starts[next_field]
                 error = abs(position - start)
                 if error < 0.75 and (nearest is None or error < nearest[1]):
-                    nearest = (record["seq"], error)
+                    # the window's peak lies away from lag 256 unless the labels already name it
+                    nearest = (record["seq"], error, int(record["pos"] != 0 or record["seg"] != 0))
                 if position > start + 400 and nearest is not None:
                     faded = next((mode for first, last, mode in fades
                                   if first < 3 * (start + timing.SEGMENT) and last > 3 * start - 100), None)
@@ -460,10 +496,11 @@ def timing_closed(run, rng, nrng, ppm, segments, field_segments, spacing, events
                     else:
                         align_at = cycle + 3
                         align_seq = nearest[0]
+                        align_moved = nearest[2] if moves else 0
                     nearest = None
                     next_field += 1
         cycle += 1
-    if schedule or acquire is not None or acquire_on_alignment is not None:
+    if schedule or acquire is not None or acquire_on_alignment is not None or trusted_fades:
         raise SystemExit("gen_vectors: the run ended before its last event")
     if errors:
         print(f"timing: {ppm:+.0f} ppm, on-time error on the tracking gains from the reset gains "
@@ -595,7 +632,7 @@ def exact_block(rng, target):
 
 class FadeSource:
     """Rotated inputs that go from signal to noise and back: fades shorter than a block, of a few
-    blocks, of a few thousand inputs and longer than 1,024 blocks, beginning at a block's first input
+    blocks, of a few thousand inputs and longer than 384 blocks, beginning at a block's first input
     or inside a block, and blocks whose sum lies exactly at the threshold or one unit from it. The
     counts of what was given go into the vector file's header."""
 
@@ -716,7 +753,8 @@ def timing_fade(run, rng, source, cycles):
                 missed = not found and draw < (0.7 if fading else 0.95)
             miss_next = False
             if found:
-                inputs.update(align_valid=1, align_seq=(loop.seq + 2) & timing.SEQ_MASK)
+                inputs.update(align_valid=1, align_seq=(loop.seq + 2) & timing.SEQ_MASK,
+                              align_moved=int(rng.random() < 0.05))
                 inputs["pull_in_start"] = int(rng.random() < 0.03)
             elif missed:
                 inputs["pull_in_start"] = 1
@@ -826,21 +864,19 @@ def timing_unit(out, seed, count, low_gap):
 
         # Fades on the stream at the rate range's end, with 2-segment fields: shorter than a block,
         # between two windows, over one window, over two (the lock held) and over three (the lock
-        # lost), one whose windows the stand-in skips, one of over 1,024 blocks that skips them, and
-        # two between windows once the loop tracks again
+        # lost) while the integrator is not yet trusted, and once it is, two between windows and one of
+        # over 384 blocks whose windows the stand-in skips
         run.reset(2)
-        timing_closed(run, rng, nrng, rng.choice([-200, 200]), 112, 2, None, jitter=(4, 5, 1), events={
-            104: [("fade", (300, "miss"), None)],
-            108: [("fade", (300, "miss"), None)],
+        timing_closed(run, rng, nrng, rng.choice([-200, 200]), 132, 2, None, jitter=(4, 5, 1), events={
             8: [("fade", (40, "miss"), None)],
             10: [("fade", (300, "miss"), None)],
             14: [("fade", (5000, "miss"), None)],
             22: [("fade", (10000, "miss"), None)],
-            32: [("fade", (15000, "miss"), None)],
-            44: [("fade", (8000, "silent"), None)],
-            54: [("fade", (FADE_BLOCK * FADE_LONG_BLOCKS + 3000, "silent"), None)]})
+            32: [("fade", (15000, "miss"), None)]},
+            trusted_fades=[(300, "miss"), (300, "miss"), (FADE_BLOCK * FADE_LONG_BLOCKS + 3000, "silent")],
+            moves=True)
 
-        # fades on random inputs, four of them longer than 1,024 blocks
+        # fades on random inputs, four of them longer than 384 blocks
         run.reset(2)
         source = FadeSource(run, rng)
         source.longs = [(8, "silent"), (20, "missed"), (32, "silent"), (44, "silent")]
@@ -858,7 +894,7 @@ def timing_unit(out, seed, count, low_gap):
     print("timing: fades given " + ", ".join(f"{name.replace('_', ' ')} {value}" for name, value in source.given.items()))
     with open(out, "w") as handle:
         header(handle, "timing", seed, TIMING_OUTPUT_LATENCY, GEAR_SWITCH_ERRORS, lines, FADE_SUM, FADE_LONG_BLOCKS,
-               FADE_MARGIN, FADE_SETTLE, *source.given.values())
+               FADE_MARGIN, FADE_SETTLE, FADE_STEADY_BLOCKS, FADE_TRUST_ERRORS, *source.given.values())
         with open(body) as source:
             handle.write(source.read())
     os.remove(body)
@@ -1208,6 +1244,8 @@ def weight(out, seed, count, low_gap):
     started = None
     worst = 0
     runs = 0
+    # a branch's presence marker low at the read point, now and then for a while
+    absent = [[0, 0], [0, 0]]
     with open(out, "w") as handle:
         header(handle, "weight", seed, WEIGHT_GRANT_WAIT, cycles)
         for cycle in range(cycles):
@@ -1217,7 +1255,8 @@ def weight(out, seed, count, low_gap):
                 answers = [[], []]
                 latest = [[], []]
                 started = None
-                handle.write("1" + " 0" * 26 + "\n")
+                absent = [[0, 0], [0, 0]]
+                handle.write("1" + " 0" * 32 + "\n")
                 continue
 
             # peaks at random, both receivers at once now and then, and in the start cycle of a run
@@ -1236,6 +1275,12 @@ def weight(out, seed, count, low_gap):
             request = [unit.outputs(r)["cophase_request"] for r in range(2)]
             angle = unit.outputs(0)["cophase_angle"]
             pending = [unit.pending[r] for r in range(2)]
+            ready = [list(unit.ready[r]) for r in range(2)]
+            for r in range(2):
+                for x in range(2):
+                    if rng.random() < 0.0005:
+                        absent[r][x] ^= 1
+            settled = [[int(rng.random() < 0.8) for _ in range(2)] for _ in range(2)]
 
             # tracker stand-ins: grant after 0 to 3 cycles, the answer 8 cycles after the grant
             grant = [0, 0]
@@ -1264,8 +1309,9 @@ def weight(out, seed, count, low_gap):
                 for x, name in enumerate("ab"):
                     peak_valid, found, phase, gain = peaks[r][x]
                     inp.update({name + "_peak_valid": peak_valid, name + "_peak_found": found,
-                                name + "_peak_phase": phase, name + "_peak_gain": gain})
-                    if peak_valid and found:
+                                name + "_peak_phase": phase, name + "_peak_gain": gain,
+                                name + "_peak_settled": settled[r][x], name + "_absent": absent[r][x]})
+                    if peak_valid and found and settled[r][x]:
                         latest[r].append(cycle)
                 pins[r] = (inp, {"cophase_grant": grant[r], "cophase_valid": valid[r],
                                  "cophase_cos": cos[r], "cophase_sin": sin[r]})
@@ -1286,6 +1332,9 @@ def weight(out, seed, count, low_gap):
                     values += list(peaks[r][x])
             values += [grant[0] | grant[1] << 1, valid[0] | valid[1] << 1, cos[0] & 0xFFFF, cos[1] & 0xFFFF,
                        sin[0] & 0xFFFF, sin[1] & 0xFFFF, request[0] | request[1] << 1, angle]
+            values += [settled[0][x] | settled[1][x] << 1 for x in range(2)]
+            values += [absent[0][x] | absent[1][x] << 1 for x in range(2)]
+            values += [ready[0][x] | ready[1][x] << 1 for x in range(2)]
             for r in range(2):
                 packed = 0
                 parts = [*pending[r]["single"][0], *pending[r]["single"][1], *pending[r]["double"][0],

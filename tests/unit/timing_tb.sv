@@ -15,6 +15,7 @@ module timing_tb;
   logic [9:0]         field_segments = '0;
   logic               align_valid = 1'b0;
   logic [11:0]        align_seq = '0;
+  logic               align_moved = 1'b0;
   logic               t2_valid;
   logic signed [14:0] t2_i;
   logic signed [14:0] t2_q;
@@ -40,6 +41,7 @@ module timing_tb;
   wire [3:0] filter_gain_i = dut.u_filter.gain_i;
   wire       filter_out_valid = dut.u_filter.out_valid;
   wire signed [24:0] filter_integ = dut.u_filter.integ;
+  wire       counter_aligned = dut.u_counter.aligned;
 
   longint cycle = 0;
   int     errors = 0;
@@ -76,6 +78,17 @@ module timing_tb;
   int     long_fade_blocks = 0;
   int     margin = 0;
   int     settle_segments = 0;
+  int     steady_needed = 0;
+  int     trust_errors = 0;
+  int     steady_blocks = 0;
+  int     own_trust = 0;
+  logic   own_untrusted = 1'b0;
+  logic   gear_tracking = 1'b0;
+  logic   own_moved = 1'b0;
+  int     moved_aligns = 0;
+  int     waits_untrusted = 0;
+  int     faded_kept = 0;
+  int     faded_cleared = 0;
   int     block_inputs = 0;
   int     block_sum = 0;
   logic   own_present = 1'b1;
@@ -154,13 +167,16 @@ module timing_tb;
     return $sformatf({"%0d flag falls and %0d rises (%0d after one block, %0d long fades), fades given %0d at a block's start, ",
                       "%0d inside a block, %0d shorter than a block, %0d within 4 blocks of a return, blocks at the threshold ",
                       "-1, 0, +1: %0d %0d %0d, %0d alignments with the flag low, waits %0d on a window missed in the fade, ",
-                      "%0d on one missed after the return, %0d on the fade's length, %0d with 3 misses in the fade, ",
+                      "%0d on one missed after the return, %0d on the fade's length, %0d on a fade before the integrator was ",
+                      "trusted, %0d with 3 misses in the fade, %0d alignments that moved the labels, %0d that left the fade ",
+                      "set and %0d that ended it, ",
                       "%0d ended by an alignment, %0d coasting steps, integrator at the high bound %0d, at the low %0d, ",
                       "%0d at a bound kept over a lone write, %0d loads moving the bounds, %0d lone writes, settled ",
                       "%0d falls %0d rises, %0d fades before settling, %0d segments in a wait with the flag high, %0d fades without a wait kept the tracking gains, resets in a fade %0d, a wait %0d, settling %0d, ",
                       "at a bound %0d"},
                      flag_falls, flag_rises, one_block_lows, long_lows, given[0], given[1], given[2], given[3], given[5],
-                     given[6], given[7], aligned_in_fade, waits_in_fade, waits_after_return, waits_long, lost_lock_waits,
+                     given[6], given[7], aligned_in_fade, waits_in_fade, waits_after_return, waits_long, waits_untrusted, lost_lock_waits,
+                     moved_aligns, faded_kept, faded_cleared,
                      waits_aligned, coast_steps, high_hits, low_hits, latched_hits, bound_moves, lone_writes,
                      settled_falls, settled_rises, unsettled_fades, wait_segments, kept_over_fades, fade_resets, wait_resets, settling_resets,
                      bound_resets);
@@ -172,7 +188,7 @@ module timing_tb;
     int    file;
     int    count;
     int    kind;
-    int    in_fields [12];
+    int    in_fields [13];
     int    want [18];
     logic [23:0] last_rate;
     int    latency;
@@ -186,9 +202,9 @@ module timing_tb;
     file = $fopen(path, "r");
     if (file == 0) $fatal(1, "timing: cannot open %s", path);
     void'($fgets(line, file));
-    if ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n", latency, switch_errors, count, presence_sum,
-                long_fade_blocks, margin, settle_segments, given[0], given[1], given[2], given[3], given[4], given[5],
-                given[6], given[7]) != 15)
+    if ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n", latency, switch_errors, count,
+                presence_sum, long_fade_blocks, margin, settle_segments, steady_needed, trust_errors, given[0], given[1],
+                given[2], given[3], given[4], given[5], given[6], given[7]) != 17)
       $fatal(1, "timing: bad header in %s", path);
 
     @(negedge core_clk);
@@ -197,12 +213,12 @@ module timing_tb;
     inputs_before = '0;
 
     for (int record = 0; record < count; record++) begin
-      if ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+      if ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
                   kind, in_fields[0], in_fields[1], in_fields[2], in_fields[3], in_fields[4], in_fields[5],
                   in_fields[6], in_fields[7], in_fields[8], in_fields[9], in_fields[10], in_fields[11],
-                  want[0], want[1], want[2], want[3], want[4], want[5], want[6], want[7], want[8],
+                  in_fields[12], want[0], want[1], want[2], want[3], want[4], want[5], want[6], want[7], want[8],
                   want[9], want[10], want[11], want[12], want[13], want[14], want[15], want[16],
-                  want[17]) != 31) begin
+                  want[17]) != 32) begin
         $fatal(1, "timing: short vector file at record %0d", record);
       end
 
@@ -220,6 +236,7 @@ module timing_tb;
       align_valid = in_fields[9][0];
       align_seq = in_fields[10][11:0];
       pull_in_start = in_fields[11][0];
+      align_moved = in_fields[12][0];
       #1;
 
       // this cycle's outputs
@@ -262,7 +279,9 @@ module timing_tb;
       end
 
       // the fade state and the integrator against the model
-      own_waiting = own_faded & (gear_wait | own_long);
+      own_waiting = own_faded & (gear_wait | own_long | own_untrusted);
+      own_moved = align_valid & align_moved & counter_aligned & ~gear_wait;
+      gear_tracking = since_hold >= switch_errors;
       if (kind == 0) begin
         if ($isunknown({signal_present, faded, waiting, settled, filter_integ})) begin
           fail("unknown fade state or integrator");
@@ -276,19 +295,20 @@ module timing_tb;
       end
 
       // The fade on the bench's own reading of the plan: the flag from the inputs' blocks, the fade
-      // from the flag and the alignments, the wait from the fade, the pull-in wait and the long fade.
-      // No error may reach the filter from a sample issued with the flag low or the detector
-      // waiting, an update must leave the integrator within the bounds of the last step load, and
-      // while the loop coasts with no filter output due the step must take the integrator.
+      // from the flag and the alignments after 32 blocks with it, the wait from the fade, the pull-in
+      // wait, the long fade and a fade before 64 errors on the tracking gains. No error may reach the
+      // filter from a sample issued with the flag low or the detector waiting, the cycle after an
+      // update must clamp the integrator to the bounds of the last step load, and while the loop
+      // coasts with no filter output due the step must take the integrator.
       if (kind == 0) begin
         if (signal_present !== own_present || faded !== own_faded || waiting !== own_waiting)
           fail($sformatf("fade: flag %b faded %b waiting %b, the plan's %b %b %b", signal_present, faded, waiting,
                          own_present, own_faded, own_waiting));
         if (filter_err_valid === 1'b1 && !detect_allowed[6])
           fail("fade: an error from a sample issued with the flag low or the detector waiting");
-        if (filter_integ !== integ_before && !load_before) begin
+        if (out_valid_before && !load_before) begin
           if (filter_integ > $signed({1'b0, bound_before}) + margin || filter_integ < $signed({1'b0, bound_before}) - margin)
-            fail($sformatf("fade: integrator %h outside %h +- %0d", filter_integ, bound_before, margin));
+            fail($sformatf("fade: integrator %h outside %h +- %0d after its clamp", filter_integ, bound_before, margin));
           if (filter_integ == $signed({1'b0, bound_before}) + margin) high_hits++;
           if (filter_integ == $signed({1'b0, bound_before}) - margin) low_hits++;
           if ((filter_integ == $signed({1'b0, bound_before}) + margin || filter_integ == $signed({1'b0, bound_before}) - margin)
@@ -313,7 +333,8 @@ module timing_tb;
           if (lows_ended == 1) one_block_lows++;
         end
         if (!waiting_seen && own_waiting) begin
-          if (!gear_wait) waits_long++;
+          if (!gear_wait && own_long) waits_long++;
+          else if (!gear_wait) waits_untrusted++;
           else if (own_present) waits_after_return++;
           else waits_in_fade++;
         end
@@ -321,6 +342,9 @@ module timing_tb;
         if (settled_seen && !settled) settled_falls++;
         if (!settled_seen && settled) settled_rises++;
         if (align_valid && !own_present) aligned_in_fade++;
+        if (own_moved) moved_aligns++;
+        if (align_valid && own_faded && steady_blocks < steady_needed) faded_kept++;
+        if (align_valid && own_faded && steady_blocks == steady_needed) faded_cleared++;
         if (t2_valid && t2_ontime && sym_pos == 10'd0 && own_waiting && own_present) wait_segments++;
         if (rate_load && rate_nominal != bound_nominal) bound_moves++;
         if (!rate_load && rate_nominal != nominal_before && !load_before) lone_writes++;
@@ -339,7 +363,7 @@ module timing_tb;
         since_hold = 0;
         tracking_run = 0;
       end else if (!$isunknown({filter_err_valid, filter_load})) begin
-        hold = filter_load | pull_in_start | gear_wait | own_waiting;
+        hold = filter_load | pull_in_start | gear_wait | own_waiting | own_moved;
         if (filter_err_valid) begin
           on_tracking = since_hold >= switch_errors;
           gear_p = on_tracking ? plus_saturated(gain_p, 1) : gain_p;
@@ -404,6 +428,9 @@ module timing_tb;
         low_blocks = 0;
         own_faded = 1'b0;
         own_long = 1'b0;
+        own_untrusted = 1'b0;
+        own_trust = 0;
+        steady_blocks = 0;
         kept_pending = 1'b0;
         fade_starts = 0;
         bound_nominal = 24'hAAAAAB;
@@ -430,13 +457,17 @@ module timing_tb;
           if (fade_starts == 3) lost_lock_waits++;
         end
         if (align_valid) fade_starts = 0;
-        own_faded = align_valid ? 1'b0 : own_faded | ~own_present;
+        own_untrusted = align_valid ? 1'b0 : own_untrusted | counter_aligned & ~own_present & own_trust != trust_errors;
+        if (!gear_tracking) own_trust = 0;
+        else if (filter_err_valid === 1'b1 && own_trust != trust_errors) own_trust++;
+        own_faded = align_valid && steady_blocks == steady_needed ? 1'b0 : own_faded | ~own_present;
         own_long = align_valid ? 1'b0 : own_long;
         if (rot_valid) begin
           block_sum += level(rot_i) + level(rot_q);
           block_inputs++;
           if (block_inputs == 64) begin
             own_present = block_sum >= presence_sum;
+            steady_blocks = !own_present ? 0 : steady_blocks == steady_needed ? steady_blocks : steady_blocks + 1;
             quiet_blocks = own_present ? 0 : quiet_blocks + 1;
             if (own_present && low_blocks > 0) lows_ended = low_blocks;
             low_blocks = own_present ? 0 : low_blocks + 1;
@@ -464,7 +495,8 @@ module timing_tb;
                      longest_tracking, waits_ended, starts_in_wait, starts_on_alignment, long_waits, switch_errors,
                      most_after_start));
     if (flag_falls < 30 || flag_rises < 30 || one_block_lows < 5 || long_lows < 2 || aligned_in_fade < 1 || waits_in_fade < 3
-        || waits_after_return < 1 || waits_long < 2 || lost_lock_waits < 1 || waits_aligned < 5 || coast_steps < 20
+        || waits_after_return < 1 || waits_long < 1 || waits_untrusted < 3 || moved_aligns < 5 || faded_kept < 5
+        || faded_cleared < 5 || lost_lock_waits < 1 || waits_aligned < 5 || coast_steps < 20
         || high_hits < 10 || low_hits < 10 || latched_hits < 2 || bound_moves < 3 || lone_writes < 3 || settled_falls < 10
         || settled_rises < 3 || unsettled_fades < 3 || wait_segments < 3 || kept_over_fades < 1 || fade_resets < 1 || wait_resets < 1 || settling_resets < 1
         || bound_resets < 1 || given[0] < 1 || given[1] < 1 || given[2] < 1 || given[3] < 1 || given[4] < 2 || given[5] < 1

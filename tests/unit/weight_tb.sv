@@ -5,10 +5,14 @@ module weight_tb;
   logic                   core_rst_n = 1'b0;
   logic [1:0]             a_peak_valid = '0;
   logic [1:0]             a_peak_found = '0;
+  logic [1:0]             a_peak_settled = '0;
+  logic [1:0]             a_absent = '0;
   logic [1:0][15:0]       a_peak_phase = '0;
   logic [1:0][15:0]       a_peak_gain = '0;
   logic [1:0]             b_peak_valid = '0;
   logic [1:0]             b_peak_found = '0;
+  logic [1:0]             b_peak_settled = '0;
+  logic [1:0]             b_absent = '0;
   logic [1:0][15:0]       b_peak_phase = '0;
   logic [1:0][15:0]       b_peak_gain = '0;
   logic [1:0]             cophase_grant = '0;
@@ -27,6 +31,8 @@ module weight_tb;
   logic [1:0][15:0]       pending_double_b_im;
   logic [1:0][14:0]       pending_weight_a;
   logic [1:0][14:0]       pending_weight_b;
+  logic [1:0]             pending_ready_a;
+  logic [1:0]             pending_ready_b;
 
   always #5 core_clk = ~core_clk;
 
@@ -36,6 +42,9 @@ module weight_tb;
   int     errors = 0;
   int     runs = 0;
   int     requests = 0;
+  int     unsettled_peaks = 0;
+  int     absences = 0;
+  int     ready_changes = 0;
 
   task automatic fail(input string text);
     errors++;
@@ -56,9 +65,11 @@ module weight_tb;
     int         grant_wait;
     int         kind;
     int         peak [2][2][4];
-    int         fields [8];
+    int         fields [14];
     logic [157:0] want_pending [2];
     logic [157:0] last_pending [2];
+    logic [3:0]   last_ready = '0;
+    logic [3:0]   last_absent = '0;
 
     if (!$value$plusargs("vectors=%s", path)) $fatal(1, "weight: no +vectors=FILE");
     file = $fopen(path, "r");
@@ -72,13 +83,14 @@ module weight_tb;
     last_pending[1] = '0;
 
     for (int record = 0; record < count; record++) begin
-      if ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+      if ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
                   kind, peak[0][0][0], peak[0][0][1], peak[0][0][2], peak[0][0][3],
                   peak[1][0][0], peak[1][0][1], peak[1][0][2], peak[1][0][3],
                   peak[0][1][0], peak[0][1][1], peak[0][1][2], peak[0][1][3],
                   peak[1][1][0], peak[1][1][1], peak[1][1][2], peak[1][1][3],
                   fields[0], fields[1], fields[2], fields[3], fields[4], fields[5], fields[6], fields[7],
-                  want_pending[0], want_pending[1]) != 27) begin
+                  fields[8], fields[9], fields[10], fields[11], fields[12], fields[13],
+                  want_pending[0], want_pending[1]) != 33) begin
         $fatal(1, "weight: short vector file at record %0d", record);
       end
 
@@ -100,6 +112,10 @@ module weight_tb;
       cophase_cos[1] = fields[3][15:0];
       cophase_sin[0] = fields[4][15:0];
       cophase_sin[1] = fields[5][15:0];
+      a_peak_settled = fields[8][1:0];
+      b_peak_settled = fields[9][1:0];
+      a_absent = fields[10][1:0];
+      b_absent = fields[11][1:0];
       #1;
 
       // this cycle's outputs
@@ -113,6 +129,15 @@ module weight_tb;
         if (cophase_request != 2'b00 && cophase_angle !== fields[7][15:0]) begin
           fail($sformatf("cophase_angle %h, model %h", cophase_angle, fields[7][15:0]));
         end
+        if ({pending_ready_a, pending_ready_b} !== {fields[12][1:0], fields[13][1:0]})
+          fail($sformatf("pending ready a %b b %b, model %b %b", pending_ready_a, pending_ready_b, fields[12][1:0],
+                         fields[13][1:0]));
+        if ({pending_ready_a, pending_ready_b} !== last_ready) ready_changes++;
+        last_ready = {pending_ready_a, pending_ready_b};
+        unsettled_peaks += $countones((a_peak_valid & a_peak_found & ~a_peak_settled)
+                                      | (b_peak_valid & b_peak_found & ~b_peak_settled));
+        if ({a_absent, b_absent} != last_absent) absences++;
+        last_absent = {a_absent, b_absent};
         for (int r = 0; r < 2; r++) begin
           if (cophase_request[r] && cophase_grant[r]) requests++;
           if (pending_of(r) !== want_pending[r]) begin
@@ -127,8 +152,11 @@ module weight_tb;
       cycle++;
     end
 
-    if (runs < 10 || requests == 0) fail($sformatf("too little checked: %0d pending sets", runs));
-    if (errors == 0) $display("UNIT comb_weight PASS %0d pending sets, %0d requests", runs, requests);
+    if (runs < 10 || requests == 0 || unsettled_peaks < 10 || absences < 4 || ready_changes < 10)
+      fail($sformatf("too little checked: %0d pending sets, %0d unsettled peaks, %0d changes of absence, %0d of ready",
+                     runs, unsettled_peaks, absences, ready_changes));
+    if (errors == 0) $display("UNIT comb_weight PASS %0d pending sets, %0d requests, %0d unsettled peaks, %0d changes of absence, %0d of ready",
+                              runs, requests, unsettled_peaks, absences, ready_changes);
     else $display("UNIT comb_weight FAIL %0d errors, %0d pending sets", errors, runs);
     $finish;
   end
