@@ -20,6 +20,7 @@ module correlator_tb;
   logic [15:0]        rd_data;
   logic               align_valid;
   logic [11:0]        align_seq;
+  logic               align_moved;
   logic               peak_valid;
   logic               peak_found;
   logic [8:0]         peak_lag;
@@ -55,6 +56,8 @@ module correlator_tb;
   logic        want_settled [$];
   int          settled_reports = 0;
   int          unsettled_reports = 0;
+  int          moved_aligns = 0;
+  int          kept_aligns = 0;
   longint      want_due [$];
 
   // read-backs waiting to be issued, and the one in flight
@@ -171,6 +174,13 @@ module correlator_tb;
           end
           if (cycle != want_due[0]) fail($sformatf("report %0d cycles from its due cycle", cycle - want_due[0]));
           if (peak_settled !== want_settled[0]) fail($sformatf("peak_settled %b, expected %b", peak_settled, want_settled[0]));
+          // an alignment moves the labels when its peak lies away from lag 256
+          if (align_valid !== want_report[0][53]) fail($sformatf("align_valid %b with a report found %b", align_valid,
+                                                                  want_report[0][53]));
+          if (align_valid && align_moved !== (want_report[0][52:44] != 9'd256))
+            fail($sformatf("align_moved %b at lag %0d", align_moved, want_report[0][52:44]));
+          if (align_valid && want_report[0][52:44] != 9'd256) moved_aligns++;
+          if (align_valid && want_report[0][52:44] == 9'd256) kept_aligns++;
           if (want_settled[0]) settled_reports++;
           else unsettled_reports++;
           void'(want_settled.pop_front());
@@ -187,10 +197,12 @@ module correlator_tb;
     if (want_report.size() != 0) fail($sformatf("%0d reports missing", want_report.size()));
     if (read_addr.size() != 0 || in_flight) fail("read-backs left unanswered");
     if (reports == 0 || reads == 0) fail("nothing checked");
-    if (settled_reports < 5 || unsettled_reports < 5)
-      fail($sformatf("too few reports each way: %0d settled, %0d not", settled_reports, unsettled_reports));
-    if (errors == 0) $display("UNIT fs_correlator PASS %0d reports (%0d settled, %0d not), %0d read-backs answered in %0d to %0d cycles",
-                              reports, settled_reports, unsettled_reports, reads, shortest_wait, longest_wait);
+    if (settled_reports < 5 || unsettled_reports < 5 || moved_aligns < 5 || kept_aligns < 5)
+      fail($sformatf("too few reports each way: %0d settled, %0d not, %0d alignments moving the labels, %0d not",
+                     settled_reports, unsettled_reports, moved_aligns, kept_aligns));
+    if (errors == 0) $display("UNIT fs_correlator PASS %0d reports (%0d settled, %0d not, %0d alignments moving the labels, %0d not), %0d read-backs answered in %0d to %0d cycles",
+                              reports, settled_reports, unsettled_reports, moved_aligns, kept_aligns, reads, shortest_wait,
+                              longest_wait);
     else $display("UNIT fs_correlator FAIL %0d errors, %0d reports", errors, reports);
     $finish;
   end
