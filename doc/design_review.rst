@@ -11,9 +11,10 @@ units. Rows C1 to C5 come from the review of ECO 1's plan (the timing loop's gea
 that carry it), and rows D1 onwards from a second, independent review of the gear's plan. Rows E1 to E11 come from the
 review of the pilot loop's gear plan for release 1.3, and rows F1 to F5 from the review of the fade plan
 for revision 2.0, which worked antenna fades through the timing loop, pilot loop and receiver chapters.
-Run names are the testbench runs of the
-verification page (``test=NAME``), and the unit benches run with ``make unit-tests`` (``make
-eco1-unit-tests`` for ECO 1).
+Rows G1 to G10 come from a second review of the fade plan, given only the requirements and the plan
+with F1 to F5 fixed. Run names are the testbench runs of the verification page (``test=NAME``), field
+runs are named ``field_fast.NAME`` (``make field-runs``), and the unit benches run with ``make
+unit-tests``.
 
 .. list-table::
    :header-rows: 1
@@ -517,9 +518,9 @@ eco1-unit-tests`` for ECO 1).
        its own found peak at a field boundary, and at ``REF_GAP`` 256 a boundary precedes its field's
        peak, so neither branch is weighted for about 1.5 fields after both are back.
      - serious
-     - When no branch of a receiver has weight, a requested branch that is present and not ready, which
-       is a branch whose lock held through its fade, is taken back at its single-branch weight on its
-       first on-time sample with the flag high. The flag travels with the samples in bit 0 of the
+     - When no branch of a receiver has weight, a held branch (one whose lock held through its fade,
+       row G2) that is requested and present is taken back at its single-branch weight on its first
+       on-time sample with the flag high. The flag travels with the samples in marker bit 60 of the
        delay-buffer word, so it is seen exactly where the antenna came back, not 256 to 508 symbols
        early (receiver chapter, Combiner and Antenna fades).
      - ``field_fast.both_fade``; the receiver self-test's fade of both antennas
@@ -537,3 +538,93 @@ eco1-unit-tests`` for ECO 1).
        path (receiver chapter, Antenna fades).
      - the own check of the field runs on every fade run, seen to fail once with an exempt block too
        few; ``field_fast.fade``, ``field_fast.long_fade``, ``field_fast.fade48``
+   * - G1
+     - A fade that starts after a window's peak (lags 240 to 470) gets that window's alignment during the
+       fade, which cleared ``faded``. A window missed afterwards then started no wait, so the branch came
+       back on data, walked, and was taken back on a peak that counted as settled.
+     - serious
+     - An alignment clears ``faded`` only after 32 blocks in a row with the flag high (683 symbols, longer
+       than a window and the flag's delay). Every alignment still ends a wait (timing loop chapter, Wait
+       after a fade).
+     - the timing unit bench (fades with alignments inside them); ``field_fast.window_fade``
+   * - G2
+     - B is ready and waits for its field boundary, after its own fade or a realignment, when A, the only
+       weighted branch, fades. The restart took only a branch that was not ready and the reference
+       handover only a weighted one, so A's noise passed with the markers low for up to a field while B
+       was fine.
+     - serious
+     - A branch is held from its first weighted sample, or from when it is requested and ready while the
+       other is weighted, until its lock falls. With no branch active, a requested, present and held
+       branch restarts the output at once, a ready one on the pending set, and the next decision makes
+       it the reference (receiver chapter, Combiner).
+     - the receiver self-test's fade of A while B waits; ``field_fast.fade_burst``
+   * - G3
+     - The down-converter's noise limit (20 units rms) lay on the presence threshold, so about half the
+       blocks of a fade raised the flag. The loops then took errors on noise and the quiet-block count
+       never completed.
+     - serious
+     - The limit is 13 units rms in each of I and Q (a mean ``|I| + |Q|`` of at most 21 units), 2 dB
+       under the threshold at the highest block. A gain control that lifts noise to the nominal level in
+       a fade is not supported (interface page, down-converter streams).
+     - ``python3 model/timing.py --presence`` (ratio of highest block to mean 1.18); the interface
+       requirement
+   * - G4
+     - The 10 ppm coasting drift was not a bound. Right after a pull-in the integrator is 16 to 31 ppm off
+       (model at 48 units), so a fade under 2 ms between windows could come back a symbol or more off with
+       no wait.
+     - serious
+     - The design drift is 25 ppm, and the no-window wait starts after 384 blocks (0.2 symbol). A block
+       with the flag low while the integrator is not yet trusted (acquisition gains, or under 64 errors on
+       the tracking gains) makes the detector wait. The lag ranges after a fade are 256 +- 10, +- 17 and
+       +- 7 (timing loop chapter, Peak lag and labels after a fade).
+     - the timing unit bench (fades on the acquisition gains and of 384 blocks); ``field_fast.fade48``
+   * - G5
+     - A ``TIMING_RATE_HI`` write or a loop re-close during a fade loads the nominal step, up to 200 ppm
+       from the stream, and the branch coasted on it with no wait.
+     - moderate
+     - Both put the gear on the acquisition gains, so row G4's rule makes the branch wait for the next
+       alignment.
+     - the timing unit bench (a rate write in a fade); ``field_fast.two_fade``
+   * - G6
+     - The field runs' mode rule counted the landing of a returning branch's weights from its own field
+       sync and the boundary from the reference's. With B leading by more than 92 symbols, B is weighted
+       from field k and the rule predicted k + 1.
+     - moderate
+     - The landing rule compares ``d_X + TAPS + 258`` to ``d_X + TAPS + 284`` with the reference's
+       boundary at ``d_H + 256``: weighted from field k if wholly before, from k + 1 if wholly after, and
+       field k of mode 0 in between (receiver chapter, Modes of the field runs).
+     - ``field_fast.fade``, ``field_fast.fade_low`` (B 53 symbols later and 27 earlier);
+       ``field_fast.fade_lead`` (B 100 symbols earlier)
+   * - G7
+     - After a delay step the detector ran on data for up to a field, and the window that found the moved
+       field sync counted as settled, so the branch was taken back on that peak while it pulled in on the
+       tracking gains.
+     - moderate
+     - The correlator flags each alignment whose peak lies away from lag 256 (``align_moved``). The timing
+       loop takes it as a new pull-in, 32 errors on the acquisition gains with the settling count
+       cleared, unless a pull-in is already pending. The first alignment after reset does not count
+       (timing loop chapter, Settling; correlator chapter, Windows).
+     - the timing and correlator unit benches (moved alignments); ``field_fast.delay_step``
+   * - G8
+     - The restart's exempt span used the acquisition gains' pull-in of 3,000 symbols from the return.
+       A branch whose lock held pulls in on the tracking gains, from the flag's rise.
+     - minor
+     - The span is the return minus 1 to plus 3,543 symbols (14 or 15 blocks), from the tracking gains'
+       worst pull-in of a 160 to 180 degree phase step at 28 units (3,119 symbols in the pilot model) and
+       the flag's delay of 43 symbols (receiver chapter, exempt blocks).
+     - ``field_fast.both_fade``, ``field_fast.both_fade_low``
+   * - G9
+     - After both locks fell, the relocked branch counted as not ready and restarted the output in
+       mid-field on weights from before the fade, against the plan's own table.
+     - minor
+     - Loss of lock clears a branch's held flag, so such a branch is weighted only at the first field
+       boundary at which it is ready (receiver chapter, Combiner).
+     - the receiver self-test's fade of both antennas with the locks lost; ``field_fast.both_long_fade``
+   * - G10
+     - Registering the integrator's bounds left its add, saturate, compare and select in one cycle, with
+       the prototype's 0.02 to 0.04 ns to spare.
+     - moderate
+     - The clamp acts in the cycle after the update. The update path ends at the saturation, and no
+       reader takes the unclamped value (timing loop chapter, Integrator bounds).
+     - trial synthesis (run fade-5: the integrator's input at 5.06 ns, 2.47 ns to spare); the bounds
+       assertion, seen to fail with the clamp removed; the layout's timing

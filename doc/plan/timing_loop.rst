@@ -988,9 +988,9 @@ After the lock falls, the correlator searches again and predicts the next field 
 one it finds after the return, so only the drift of the field between that search and the next window
 shows in the lag. While the lock holds, the prediction still counts from window 2, and the drift of
 the whole time since the fade began shows. Every lag in the table lies well inside the window, and the
-alignment of that window ends the wait. The peak of that window is found while the timing loop coasts,
-so its gain can be up to about a third low and its phase a few degrees off, and ``peak_settled`` is low
-on it.
+alignment of that window ends the wait. The peak of that window is found while both loops coast,
+so its gain can be up to about a third low and its phase is arbitrary (16 to 156 degrees off in the
+field runs of run field-5), and ``peak_settled`` is low on it. No weight is taken from it.
 
 That alignment moves the branch's field sync in its delay buffer by the drift, so the top must align
 the branch's read pointer again before it combines the branch (receiver chapter). In the one-field fade
