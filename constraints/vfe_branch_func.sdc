@@ -12,8 +12,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # scan enable
-# Held at 0 because this mode times the function. The layout flow sets FLOW_SCAN_EN_FREE so
-# that the shift paths into the scan inputs of the flops also get hold repair.
+# Held at 0 because this mode times the function; the flow repairs the shift paths in the shift
+# mode. The partition's timing views are written with FLOW_SCAN_EN_FREE set, so that they keep
+# the arcs of the scan inputs for the top's shift mode.
 if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }

@@ -12,7 +12,11 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Shift mode: every flop takes its scan input, every clock gate is open and no SRAM is enabled.
-set_case_analysis 1 [get_ports scan_en]
+# The flow's shift passes set FLOW_SCAN_EN_FREE and leave scan_en free, so that it is timed
+# against the scan clock like the other inputs and its tree is built for 40 ns, not for core_clk.
+if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # drivers and loads at the partition edge
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -19,8 +19,9 @@ set_timing_derate -late -net_delay 1.05
 # test inputs
 # test_mode at 0 puts the reset synchronizers back in the reset paths, as in normal operation.
 set_case_analysis 0 [get_ports test_mode]
-# scan_en is held at 0 because this mode times the function. The layout flow sets FLOW_SCAN_EN_FREE
-# so that the shift paths into the scan inputs of the flops also get hold repair.
+# scan_en is held at 0 because this mode times the function; the flow repairs the shift paths in
+# the shift mode. The hand-off views are written with FLOW_SCAN_EN_FREE set, so that they keep the
+# arcs of the scan ports.
 if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }

@@ -13,8 +13,12 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Shift mode: every flop takes its scan input, every clock gate is open, no SRAM is enabled and
-# the raw resets reach the flops around the synchronizers.
-set_case_analysis 1 [get_ports scan_en]
+# the raw resets reach the flops around the synchronizers. The flow's shift passes set
+# FLOW_SCAN_EN_FREE and leave scan_en free, so that it is timed against the scan clock like the
+# other inputs and its tree is built for 40 ns, not for core_clk.
+if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
+  set_case_analysis 1 [get_ports scan_en]
+}
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads at the die edge

@@ -4,7 +4,6 @@ define_corners slow fast
 foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(STAGE_ODB)
-set ::env(FLOW_SCAN_EN_FREE) 1
 read_sdc $::env(STAGE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(LAYER_RC)]} {

@@ -7,9 +7,6 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/branch/vfe_branch.sv
 export SDC_FILE = $(PROJECT_ROOT)/constraints/vfe_branch_func.sdc
 FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 
-# The flow times scan_en as a core input, so that shift paths get hold repair too.
-export FLOW_SCAN_EN_FREE = 1
-
 # libraries: standard cells at the slow and fast corners, and the SRAMs
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist

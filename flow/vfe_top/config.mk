@@ -7,9 +7,6 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/top/vfe_top.sv
 export SDC_FILE = $(PROJECT_ROOT)/constraints/vfe_top_func.sdc
 FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 
-# The flow times scan_en as a core input, so that shift paths get hold repair too.
-export FLOW_SCAN_EN_FREE = 1
-
 # the partition's abstract and timing views, written from its layout
 BUILD ?= build/flow
 BRANCH_VIEWS = $(PROJECT_ROOT)/$(BUILD)/vfe_branch/views
