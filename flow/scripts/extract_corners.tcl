@@ -1,6 +1,8 @@
-# Extraction as sign-off makes it: 20 ohm a cut on Via1 to Via4, the kit's extraction rules, and
-# capacitance 12% above typical at the slow corner and 12% below at the fast one. The kit's own
-# via figures are a tenth of that, which hid about 3 ns on the top's long strip nets.
+# Extraction with sign-off's settings in the session's own extractor: 22 ohm a contact, 20 ohm a
+# cut on Via1 to Via4, the kit's extraction rules, and capacitance 12% above typical at the slow
+# corner and 12% below at the fast one. The kit's own via figures are a tenth of that, which hid
+# about 3 ns on the top's long strip nets. The layout flow itself extracts in OpenROAD
+# (extract_layout.tcl), whose extractor is sign-off's.
 # extract_corners FOLDER CORNERS: one SPEF a corner in FOLDER, each read for its corner. With a single
 # corner and no corners defined, it is read for the session's only one.
 # The SPEF writer keeps nets without a pin, whose empty connection list the SPEF reader refuses.
@@ -29,7 +31,7 @@ proc drop_unconnected_nets {text} {
 
 proc extract_corners {folder corners} {
   set tech [[ord::get_db] getTech]
-  foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [$tech findLayer $layer] setResistance $ohms
   }
   if {![info exists ::extraction_corner_defined]} {

@@ -14,12 +14,16 @@ set layer_fit {
 set via_fit {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set corner_scale {slow 1.12 fast 0.88}
 
-# Units: kohm and pF per um, kohm a cut
+# Units: kohm and pF per um, kohm a cut. A session of one corner names it in ECO_CORNER.
 set rc_corners {}
 if {[info exists ::env(CORNERS)]} {
   set rc_corners $::env(CORNERS)
 }
-foreach corner [expr {[llength $rc_corners] ? $rc_corners : {slow}}] {
+set one_corner slow
+if {[info exists ::env(ECO_CORNER)]} {
+  set one_corner $::env(ECO_CORNER)
+}
+foreach corner [expr {[llength $rc_corners] ? $rc_corners : $one_corner}] {
   set scale [expr {[dict exists $corner_scale $corner] ? [dict get $corner_scale $corner] : 1.0}]
   set corner_args [expr {[llength $rc_corners] ? [list -corner $corner] : {}}]
   foreach {layer cap res} $layer_fit {

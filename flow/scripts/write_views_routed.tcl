@@ -1,17 +1,24 @@
 # A partition's timing view for one corner, and its abstract, from its routed database.
-# One corner per session, so that the view carries that corner's own delays, on extracted wires
-# and the built tree, from an SDC without the driving cell of the ports. The wires are extracted as
-# sign-off extracts them at that corner.
+# One corner per session, so that the view carries that corner's own delays, on sign-off's
+# extraction and the built tree, from an SDC without the driving cell of the ports. The parasitics
+# are read before the SDC, so that the port budgets count from this corner's own reference.
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(STAGE_ODB)
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(PROJECT_ROOT)/flow/scripts/extract_corners.tcl
-extract_corners [file dirname $::env(VIEW_LIB)] $::env(VIEW_CORNER)
+
+# Clock sinks and their mean latency from the clock pin, for the top's balance of its port
+# registers against the hierarchy
+set sinks [::clock_arrival::sinks core_clk]
+set clocks [open $::env(VIEW_CLOCKS) w]
+dict for {corner pins} $sinks {
+  puts $clocks [format "core_clk %s %d %.4f" $::env(VIEW_CORNER) [dict size $pins] [::clock_arrival::mean $pins]]
+}
+close $clocks
 
 # The top adds its own tree to the clock pin, so the view counts from the pin.
 set_clock_latency -source 0 [all_clocks]

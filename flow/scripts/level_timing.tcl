@@ -1,5 +1,6 @@
-# The top's own timing at one corner and in one mode, as sign-off times it: partitions by their
-# views, wires by the extraction, and the port budgets' reference picked after the extraction is read.
+# A level's timing at one corner and in one mode, as sign-off times it: partitions and SRAMs by
+# their Liberty, wires by sign-off's extraction, and the port budgets' reference registers picked
+# after the parasitics are read. Run in OpenROAD.
 foreach lib $::env(TIMING_LIBS) {
   read_liberty $lib
 }
@@ -10,12 +11,14 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
-set tag "ECO1 TIMING $::env(TIMING_CORNER) $::env(TIMING_MODE)"
+set tag "TIMING $::env(TIMING_CORNER) $::env(TIMING_MODE)"
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   puts "$tag reference [lindex [split $key ,] 0] [lindex [split $key ,] 1]"
 }
 puts "$tag setup [format %.4f [worst_slack -max]] [format %.4f [total_negative_slack -max]]"
 puts "$tag hold [format %.4f [worst_slack -min]] [format %.4f [total_negative_slack -min]]"
+# The fanout count crashes this timer, so fanout is judged in the repair sessions and at sign-off.
+puts "$tag design [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_check_types -max_slew -max_capacitance -violators

@@ -1,5 +1,5 @@
-# A level's netlist and parasitics from its final DEF, written as sign-off writes them, so that both
-# name the same cells and the parasitics read as sign-off's do. Run in OpenROAD.
+# A level's parasitics from its DEF as sign-off extracts them, one SPEF a corner under the corner's
+# Liberty name, with the netlist and database that name the same cells. Run in OpenROAD.
 foreach lef $::env(EXTRACT_LEFS) {
   read_lef $lef
 }
@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 set folder $::env(EXTRACT_FOLDER)
 file mkdir $folder
 
-# The netlist first, so that the parasitics are the newer files, as sign-off writes them. Cells
-# without a signal pin (fill, taps) stay out of it; antenna diodes stay in.
+# The netlist and database first, so that the parasitics are the newer files, as sign-off writes
+# them. Cells without a signal pin (fill, taps) stay out of the netlist; antenna diodes stay in.
 set physical {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -34,7 +34,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $folder/extracted.spef
 
-# One SPEF a corner, the capacitance scaled as sign-off scales it, under the corner's Liberty name
+# capacitance scaled by corner, as sign-off scales it
 set source [open $folder/extracted.spef]
 set text [read $source]
 close $source
@@ -45,4 +45,4 @@ foreach {corner scale} {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.8
 }
 file delete $folder/extracted.spef
 
-puts "extract_final: [llength [$block getInsts]] cells, [llength [$block getNets]] nets into $folder"
+puts "extract_layout: [llength [$block getInsts]] cells, [llength [$block getNets]] nets into $folder"
