@@ -55,6 +55,9 @@ estimate_parasitics -placement
 if {[info exists ::env(PARTITION_CLOCK_DELAY_TCL)]} {
   source $::env(PARTITION_CLOCK_DELAY_TCL)
 }
+if {[info exists ::env(PORT_CLOCK_TCL)]} {
+  source $::env(PORT_CLOCK_TCL)
+}
 
 # tree figures before repair
 report_clock_skew

@@ -62,10 +62,14 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export LEVEL_SDC = $(SDC_FILE)
 export CLOCK_PORTS = core_clk ctrl_clk
 
-# From the tree on, the top's wires are timed with parasitics fitted to its extraction, and each
-# partition's clock pin is delayed to the top's registers once its port buffers stand.
+# From the tree on, the top's wires are timed with parasitics fitted to its extraction, each
+# partition's clock pin is delayed to the top's registers once its port buffers stand, and the
+# equalizer port registers are delayed to the mean arrival through the hierarchy, which the
+# partition's views give with its flops' count and mean latency.
 export LAYER_RC_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
 export PARTITION_CLOCK_DELAY_TCL = $(FLOW_SCRIPTS)/top_clock_pin_delay.tcl
+export PORT_CLOCK_TCL = $(FLOW_SCRIPTS)/top_port_clock.tcl
+export PARTITION_CLOCKS = $(BRANCH_VIEWS)/vfe_branch_clock
 
 # routing
 # Global routing takes the padding and the routing layers again, so that repairs legalize around
