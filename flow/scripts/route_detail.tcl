@@ -9,11 +9,13 @@ source $::env(PROJECT_ROOT)/flow/scripts/route_clock.tcl
 # The Metal2 jogs of the rail via stacks cover about 1 um of the row above or below their rail.
 # The repairs at global routing size and place cells without regard to them, so a pin can end up
 # wholly under a jog, where no Via1 fits (DRT-0073). Such a cell is moved off the jog by a
-# placement blockage over it, and the nets of the moved cells are routed again.
+# placement blockage over it, and the nets of the moved cells are routed again. A pin that reaches
+# less than 0.5 um past a jog is shut too, since the Metal2 pad of a via on it cannot keep its
+# spacing to the jog.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set metal2 [[[ord::get_db] getTech] findLayer Metal2]
-set reach [expr {round(0.37 * $dbu)}]
+set reach [expr {round(0.5 * $dbu)}]
 set bucket [expr {10 * $dbu}]
 
 set jogs {}

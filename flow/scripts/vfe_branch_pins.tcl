@@ -34,6 +34,14 @@ set west [ports_of {in_valid in_i[*] in_q[*]}]
 set middle [concat [ports_of {core_clk core_rst_n}] [ports_of {rb_*}] [ports_of {scan_en scan_in[*] scan_out[*]}]]
 set east [concat [ports_of {tb_*}] [ports_of {buf_*}] [ports_of {out_*}] [ports_of {peak_* locked}]]
 
+# A port that no group names would be left where the placer puts it, so the flow stops on it.
+set grouped [concat $west $middle $east]
+foreach port [get_ports *] {
+  if {[lsearch -exact $grouped [get_full_name $port]] < 0} {
+    error "pin [get_full_name $port] belongs to no pin group"
+  }
+}
+
 set middle_span [expr {([llength $middle] - 1) * $pin_pitch}]
 set east_span [expr {([llength $east] - 1) * $pin_pitch}]
 set middle_start [expr {round(($die_width - $middle_span) / 2.0 / $track) * $track}]
