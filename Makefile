@@ -15,6 +15,13 @@ include tools/flow.mk
 include tools/xcheck.mk
 include tools/equivalence.mk
 include tools/fold_proof.mk
+# Flat timing reads each level's final layout as the ECO stage extracts it, with sign-off's settings.
+FLAT_TOP_NETLIST := $(BUILD)/vfe_top/eco/parasitics/final/final.v
+FLAT_BLOCK_NETLIST := $(BUILD)/vfe_branch/eco/parasitics/final/final.v
+FLAT_TOP_SPEF := $(BUILD)/vfe_top/eco/parasitics/final/%s.spef
+FLAT_BLOCK_SPEF := $(BUILD)/vfe_branch/eco/parasitics/final/%s.spef
+FLAT_TOP_DEF := $(FINAL_TOP)/6_final.def
+FLAT_BLOCK_DEF := $(FINAL_BRANCH)/6_final.def
 include tools/flat_timing.mk
 include tools/field_runs.mk
 include tools/unit.mk
@@ -77,13 +84,15 @@ $(BRANCH)/3_6_place_repair.odb: $(BRANCH)/3_6_place_repair.odb.stamp
 	$(call repair_placed,vfe_branch,$(SRAM_SLOW_LIBS),$(SRAM_FAST_LIBS))
 
 # clock tree, with setup and hold repaired against the tree's own arrivals
-BRANCH_CTS_INPUTS := flow/vfe_branch/config.mk constraints/vfe_branch_func.sdc flow/scripts/post_cts.tcl
+BRANCH_CTS_INPUTS := flow/vfe_branch/config.mk constraints/vfe_branch_func.sdc constraints/vfe_branch_shift.sdc \
+	flow/scripts/post_cts.tcl flow/scripts/repair_shift.tcl
 .PHONY: cts-branch signoff-branch
 cts-branch: $(BRANCH)/4_cts.odb
 
 $(BRANCH)/4_cts.odb.stamp: $(BRANCH)/3_place.odb $(BRANCH_CTS_INPUTS)
 $(BRANCH)/4_cts.odb: $(BRANCH)/4_cts.odb.stamp
 	$(call flow,vfe_branch,clean_cts cts)
+	$(call repair_shift,vfe_branch,$(SRAM_SLOW_LIBS),$(SRAM_FAST_LIBS))
 	$(call write_def,vfe_branch,4_cts)
 
 # Global routing is judged on its own (overflow and timing) before the detailed route starts.
@@ -110,15 +119,15 @@ $(BRANCH)/6_final.gds: $(BRANCH)/6_final.gds.stamp
 # ECO on the routed branch: the flow's last stage, on extracted parasitics
 BRANCH_ECO := $(BUILD)/vfe_branch/eco/results
 $(BRANCH_ECO)/6_final.odb $(BRANCH_ECO)/6_final.def $(BRANCH_ECO)/5_route.sdc: $(BRANCH_ECO)/6_final.gds ;
-ECO_INPUTS := $(addprefix flow/scripts/,eco_repair.tcl extract_corners.tcl padding.tcl routing_layers.tcl \
-	route_detail.tcl route_clock_access.tcl route_clock.tcl)
+ECO_INPUTS := $(addprefix flow/scripts/,eco_repair.tcl extract_layout.tcl level_timing.tcl padding.tcl \
+	routing_layers.tcl route_detail.tcl route_clock_access.tcl route_clock.tcl)
 .PHONY: eco-branch eco-top
 eco-branch: $(BRANCH_ECO)/6_final.gds
 
 $(BRANCH_ECO)/6_final.gds.stamp: $(BRANCH)/6_final.gds $(ECO_INPUTS) flow/vfe_branch/config.mk \
 	constraints/vfe_branch_func.sdc constraints/vfe_branch_shift.sdc
 $(BRANCH_ECO)/6_final.gds: $(BRANCH_ECO)/6_final.gds.stamp
-	$(call eco,vfe_branch,$(SRAM_SLOW_LIBS),$(SRAM_FAST_LIBS))
+	$(call eco,vfe_branch,$(SRAM_SLOW_LIBS),$(SRAM_FAST_LIBS),$(BRANCH_LEFS))
 
 # reports and checks of the placed branch
 BRANCH_LEFS := $(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
@@ -151,11 +160,11 @@ signoff-branch: $(FINAL_BRANCH)/6_final.gds
 views-branch: $(BRANCH_VIEWS)/vfe_branch.lef
 
 $(BRANCH_VIEWS)/vfe_branch.lef.stamp: $(BRANCH_ECO)/6_final.gds flow/scripts/write_views_routed.tcl \
-	flow/scripts/extract_corners.tcl constraints/vfe_branch_func.sdc
+	constraints/vfe_branch_func.sdc
 $(BRANCH_VIEWS)/vfe_branch.lef: $(BRANCH_VIEWS)/vfe_branch.lef.stamp
 	@mkdir -p $(BRANCH_VIEWS)
 	grep -v '^set_driving_cell' constraints/vfe_branch_func.sdc > $(BRANCH_VIEWS)/vfe_branch_views.sdc
-	$(call write_routed_views,vfe_branch,$(BRANCH_ECO)/6_final.odb,$(BRANCH_VIEWS)/vfe_branch_views.sdc)
+	$(call write_routed_views,vfe_branch,$(BRANCH_ECO)/6_final.odb,$(BRANCH_VIEWS)/vfe_branch_views.sdc,$(BUILD)/vfe_branch/eco/parasitics/final)
 
 # top, built on the branch's abstract
 synth-top: $(BUILD)/vfe_top/results/synth.v
@@ -163,6 +172,7 @@ synth-top: $(BUILD)/vfe_top/results/synth.v
 # The top's stages read the partition's abstract and timing views, which are written with its abstract.
 BRANCH_VIEW_FILES := $(BRANCH_VIEWS)/vfe_branch.lef $(BRANCH_VIEWS)/vfe_branch_slow.lib $(BRANCH_VIEWS)/vfe_branch_fast.lib
 $(BRANCH_VIEWS)/vfe_branch_slow.lib $(BRANCH_VIEWS)/vfe_branch_fast.lib: $(BRANCH_VIEWS)/vfe_branch.lef ;
+$(BRANCH_VIEWS)/vfe_branch_clock_slow.txt $(BRANCH_VIEWS)/vfe_branch_clock_fast.txt: $(BRANCH_VIEWS)/vfe_branch.lef ;
 
 $(BUILD)/vfe_top/results/synth.v.stamp: design.json $(TOP_RTL) constraints/vfe_top_func.sdc tools/synth.tcl \
 	$(BRANCH_VIEW_FILES)
@@ -214,14 +224,16 @@ check-top: $(TOP)/3_6_place_repair.odb
 
 # clock tree of the top, balanced against the partitions' insertion delay, with setup and hold
 # repaired against the tree's own arrivals
-TOP_CTS_INPUTS := flow/vfe_top/config.mk constraints/vfe_top_func.sdc $(BRANCH_VIEW_FILES) \
-	$(addprefix flow/scripts/,post_cts.tcl top_layer_rc.tcl top_clock_pin_delay.tcl)
+TOP_CTS_INPUTS := flow/vfe_top/config.mk constraints/vfe_top_func.sdc constraints/vfe_top_shift.sdc \
+	$(BRANCH_VIEW_FILES) $(BRANCH_VIEWS)/vfe_branch_clock_slow.txt $(BRANCH_VIEWS)/vfe_branch_clock_fast.txt \
+	$(addprefix flow/scripts/,post_cts.tcl top_layer_rc.tcl top_clock_pin_delay.tcl top_port_clock.tcl repair_shift.tcl)
 .PHONY: cts-top grt-top
 cts-top: $(TOP)/4_cts.odb
 
 $(TOP)/4_cts.odb.stamp: $(TOP)/3_place.odb $(TOP_CTS_INPUTS)
 $(TOP)/4_cts.odb: $(TOP)/4_cts.odb.stamp
 	$(call flow,vfe_top,clean_cts cts)
+	$(call repair_shift,vfe_top,$(BRANCH_VIEWS)/vfe_branch_slow.lib,$(BRANCH_VIEWS)/vfe_branch_fast.lib,flow/scripts/top_layer_rc.tcl)
 	$(call write_def,vfe_top,4_cts)
 
 # Global routing is judged on its own (overflow and timing) before the detailed route starts.
@@ -258,7 +270,7 @@ $(TOP_ECO)/6_final.gds.stamp: $(TOP)/6_final.gds $(ECO_INPUTS) flow/vfe_top/conf
 	flow/scripts/top_route_markers.tcl constraints/vfe_top_func.sdc constraints/vfe_top_shift.sdc \
 	$(BRANCH_VIEW_FILES) $(BRANCH_ECO)/6_final.gds
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.gds.stamp
-	$(call eco,vfe_top,$(BRANCH_VIEWS)/vfe_branch_slow.lib,$(BRANCH_VIEWS)/vfe_branch_fast.lib)
+	$(call eco,vfe_top,$(BRANCH_VIEWS)/vfe_branch_slow.lib,$(BRANCH_VIEWS)/vfe_branch_fast.lib,$(TOP_LEFS))
 
 # pictures of both routed levels, from their ECO databases
 .PHONY: picture-final
