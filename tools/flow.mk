@@ -6,6 +6,7 @@ LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+comma := ,
 
 KIT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -90,24 +91,67 @@ define repair_placed
 	$(call write_def,$(1),3_6_place_repair)
 endef
 
-# $(call write_routed_views,LEVEL,DATABASE,SDC) writes the abstract and one timing view per corner
-# from a routed database, each corner in a session of its own
+# $(call repair_shift,LEVEL,SLOW LIBS,FAST LIBS[,LAYER RC]) repairs hold of the shift mode on the
+# clock tree stage's database, in place, with scan_en free
+define repair_shift
+	FLOW_SCAN_EN_FREE=1 STAGE_ODB=$(BUILD)/$(1)/results/4_cts.odb REPAIRED_ODB=$(BUILD)/$(1)/results/4_cts.odb \
+	STAGE_SDC=constraints/$(1)_shift.sdc PLATFORM_DIR=$(KIT_DIR) PROJECT_ROOT=$(CURDIR) $(if $(4),LAYER_RC=$(4)) \
+	HOLD_SLACK_MARGIN=$(call config_setting,$(1),HOLD_SLACK_MARGIN) \
+	SLOW_LIBS="$(STDCELL_LIB_slow) $(2)" FAST_LIBS="$(STDCELL_LIB_fast) $(3)" \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/scripts/repair_shift.tcl > $(BUILD)/$(1)/logs/4_2_shift_hold.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/4_2_shift_hold.log; exit 1; }
+	@grep -A2 "^== shift" $(BUILD)/$(1)/logs/4_2_shift_hold.log
+endef
+
+# $(call write_routed_views,LEVEL,DATABASE,SDC,PARASITICS) writes the abstract and one timing view per
+# corner from a routed database and its extraction in PARASITICS, each corner in a session of its own
 define write_routed_views
 	@mkdir -p $(BUILD)/$(1)/views
 	$(foreach corner,slow typ fast,FLOW_SCAN_EN_FREE=1 STAGE_ODB=$(2) \
 	  STAGE_SDC=$(3) PLATFORM_DIR=$(KIT_DIR) PROJECT_ROOT=$(CURDIR) VIEW_CELL=$(1) VIEW_CORNER=$(corner) \
-	  RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	  VIEW_SPEF=$(4)/$(RC_NAME_$(corner)).spef VIEW_CLOCKS=$(BUILD)/$(1)/views/$(1)_clock_$(corner).txt \
 	  VIEW_LIBS="$(STDCELL_LIB_$(corner)) $(SRAM_LIBS_$(corner))" VIEW_LIB=$(BUILD)/$(1)/views/$(1)_$(corner).lib \
 	  $(if $(filter slow,$(corner)),VIEW_LEF=$(BUILD)/$(1)/views/$(1).lef) \
 	  $(LAYPNR) -exit flow/scripts/write_views_routed.tcl > $(BUILD)/$(1)/logs/views_routed_$(corner).log 2>&1 &&) true
 endef
 
-# $(call eco,LEVEL,SLOW LIBS,FAST LIBS) repairs the routed level against extracted parasitics
-# (flow/scripts/eco_repair.tcl) in the folder eco/ beside the level's own, in a pass for each mode,
-# and runs the flow's final report and GDS there. The level's hooks around detailed routing are run
-# around the ECO's route too, with the settings from its config.mk that they read.
-# laypnr's hold repair also pads ends that meet the margin narrowly, which cost about 350 delay
-# cells in the branch for no gain in slack; -hold_missed_only leaves those ends alone.
+# $(call extract_layout,DEF,LEFS,FOLDER) runs sign-off's extraction on a DEF in OpenROAD: the
+# netlist, database and one SPEF a corner in FOLDER (flow/scripts/extract_layout.tcl)
+extract_layout = mkdir -p $(3) && EXTRACT_LEFS="$(2)" EXTRACT_DEF=$(1) EXTRACT_FOLDER=$(3) \
+	RCX_RULES=$(KIT_DIR)/rcx_patterns.rules $(OPENROAD) -no_init -exit flow/scripts/extract_layout.tcl \
+	> $(3)/extract.log 2>&1 || { tail -20 $(3)/extract.log; exit 1; }
+
+# $(call level_timing,LEVEL,FOLDER,MACRO SLOW LIBS,MACRO FAST LIBS,CORNERS MODES,REPORTS) times the layout
+# extracted in FOLDER at each corner and mode in OpenROAD sessions of their own, side by side, and
+# gathers their TIMING lines
+RC_NAME_slow := slow_1p08V_125C
+RC_NAME_typ := typ_1p20V_25C
+RC_NAME_fast := fast_1p32V_m40C
+level_timing = mkdir -p $(6) && for check in $(5); do \
+	  corner=$${check%%,*}; mode=$${check\#*,}; \
+	  case $$corner in slow) libs="$(STDCELL_LIB_slow) $(3)"; rc=$(RC_NAME_slow);; \
+	    *) libs="$(STDCELL_LIB_fast) $(4)"; rc=$(RC_NAME_fast);; esac; \
+	  TIMING_CORNER=$$corner TIMING_MODE=$$mode TIMING_LIBS="$$libs" TIMING_ODB=$(2)/final.odb \
+	  TIMING_SPEF=$(2)/$$rc.spef TIMING_SDC=constraints/$(1)_$$mode.sdc \
+	    $(OPENROAD) -no_init -threads 1 -exit flow/scripts/level_timing.tcl > $(6)/timing_$${corner}_$$mode.txt 2>&1 & \
+	done; wait; \
+	for check in $(5); do corner=$${check%%,*}; mode=$${check\#*,}; \
+	  grep -h '^TIMING ' $(6)/timing_$${corner}_$$mode.txt | grep -v reference \
+	  || { echo "no timing in $(6)/timing_$${corner}_$$mode.txt"; exit 1; }; \
+	done > $(6)/timing_summary.txt
+
+# Setup and design-rule misses at the slow corner, hold misses at the fast one, in a timing summary
+timing_clean = awk '$$4 == "setup" && $$5 < 0 {bad=1} $$4 == "hold" && $$5 < 0 {bad=1} \
+	$$4 == "design" && $$5 + $$6 > 0 {bad=1} END {exit bad}' $(1)
+
+# $(call eco,LEVEL,SLOW LIBS,FAST LIBS,LEFS) repairs the routed level against sign-off's extraction
+# in the folder eco/ beside the level's own, and runs the flow's final report and GDS there. Each
+# pass is a session in one mode (flow/scripts/eco_repair.tcl): the design rules at both corners,
+# setup at the slow corner, hold at the fast corner in the functional mode, then hold at the fast
+# corner in the shift mode. A pass that changes cells has the layout extracted again for the next one.
+# After each round the layout is timed as sign-off times it, and the round repeats, three times at
+# most, while anything misses. The level's hooks around detailed routing run around the ECO's
+# routes too, with the settings from its config.mk that they read.
 ECO_SETTINGS := HOLD_SLACK_MARGIN FILL_CELLS CLOCK_PORTS ROUTE_SIGNAL_LAYERS LAYER_RC_TCL ROUTE_MARKERS_TCL \
 	SKIP_ANTENNA_REPAIR_POST_DRT PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL
 config_setting = $(shell sed -n 's|^export $(2) = ||p' flow/$(1)/config.mk | sed 's|$$(FLOW_SCRIPTS)|flow/scripts|g')
@@ -116,21 +160,44 @@ eco_settings = $(foreach name,$(ECO_SETTINGS),$(call setting_pair,$(name),$(call
 eco_dirs = WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/eco RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/eco/results \
 	LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/eco/logs REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/eco/reports \
 	OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/eco/objects
+ECO_PASSES := both,func,design slow,func,setup fast,func,hold fast,shift,hold
+ECO_CHECKS := slow,func fast,func fast,shift
 define eco
 	@mkdir -p $(BUILD)/$(1)/eco/results $(BUILD)/$(1)/eco/logs $(BUILD)/$(1)/eco/reports $(BUILD)/$(1)/eco/objects
+	rm -rf $(BUILD)/$(1)/eco/parasitics $(BUILD)/$(1)/eco/results/6_0_eco_*
 	cp $(BUILD)/$(1)/results/5_route.sdc $(BUILD)/$(1)/eco/results/5_route.sdc
 	cp $(BUILD)/$(1)/results/5_route.sdc $(BUILD)/$(1)/eco/results/6_1_fill.sdc
-	$(foreach pass,func shift,ECO_INPUT_ODB=$(BUILD)/$(1)/$(if $(filter func,$(pass)),results/6_final.odb,eco/results/6_0_eco_func.odb) \
-	ECO_OUTPUT_ODB=$(BUILD)/$(1)/eco/results/$(if $(filter func,$(pass)),6_0_eco_func.odb,6_1_fill.odb) \
-	ECO_SDC=constraints/$(1)_$(pass).sdc $(if $(filter shift,$(pass)),ECO_STEPS=hold) \
-	ECO_HOLD_OPTIONS=-hold_missed_only \
-	PLATFORM_DIR=$(KIT_DIR) PROJECT_ROOT=$(CURDIR) \
-	RCX_RULES=$(KIT_DIR)/rcx_patterns.rules REPORTS_DIR=$(BUILD)/$(1)/eco/reports FLOW_SCAN_EN_FREE=1 \
-	SLOW_LIBS="$(STDCELL_LIB_slow) $(2)" FAST_LIBS="$(STDCELL_LIB_fast) $(3)" $(call eco_settings,$(1)) \
-	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/scripts/eco_repair.tcl > $(BUILD)/$(1)/eco/logs/eco_$(pass).log 2>&1 \
-	  || { tail -30 $(BUILD)/$(1)/eco/logs/eco_$(pass).log; exit 1; }
-	)
+	eco=$(BUILD)/$(1)/eco; input=$(BUILD)/$(1)/results/6_final; parasitics=; \
+	for round in 1 2 3; do \
+	  for pass in $(ECO_PASSES); do \
+	    corner=$${pass%%,*}; mode=$${pass#*,}; mode=$${mode%%,*}; steps=$$(echo $${pass##*,} | tr + ' '); \
+	    if [ -z "$$parasitics" ]; then parasitics=$$eco/parasitics/$$(basename $$input); \
+	      $(call extract_layout,$$input.def,$(4),$$parasitics); fi; \
+	    scan=; [ $$mode = shift ] && scan=FLOW_SCAN_EN_FREE=1; \
+	    output=$$eco/results/6_0_eco_$${round}_$${corner}_$$mode; log=$$eco/logs/eco_$${round}_$${corner}_$$mode.log; \
+	    env $$scan ECO_INPUT_ODB=$$input.odb ECO_OUTPUT_ODB=$$output.odb ECO_CORNER=$$corner \
+	      ECO_SDC=constraints/$(1)_$$mode.sdc ECO_STEPS="$$steps" ECO_PARASITICS=$$parasitics \
+	      ECO_LIBS_slow="$(STDCELL_LIB_slow) $(2)" ECO_LIBS_fast="$(STDCELL_LIB_fast) $(3)" \
+	      PLATFORM_DIR=$(KIT_DIR) PROJECT_ROOT=$(CURDIR) REPORTS_DIR=$$eco/reports $(call eco_settings,$(1)) \
+	      $(LAYPNR) -threads $(NUM_CORES) -exit flow/scripts/eco_repair.tcl > $$log 2>&1 \
+	      || { tail -30 $$log; exit 1; }; \
+	    grep -h "^ECO .*cells added" $$log; \
+	    grep -q "^ECO CHANGED 0$$" $$log || parasitics=; \
+	    input=$$output; \
+	  done; \
+	  if [ -z "$$parasitics" ]; then parasitics=$$eco/parasitics/$$(basename $$input); \
+	    $(call extract_layout,$$input.def,$(4),$$parasitics); fi; \
+	  $(call level_timing,$(1),$$parasitics,$(2),$(3),$(ECO_CHECKS),$$eco/reports/round_$$round); \
+	  cat $$eco/reports/round_$$round/timing_summary.txt; \
+	  $(call timing_clean,$$eco/reports/round_$$round/timing_summary.txt) && break; \
+	done; \
+	cp $$input.odb $$eco/results/6_1_fill.odb
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	  PROJECT_ROOT=$(CURDIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) $(call eco_dirs,$(1)) \
 	  do-6_final.sdc do-6_report do-gds
+
+	# the final layout extracted and timed as sign-off does it, at every corner and mode
+	$(call extract_layout,$(BUILD)/$(1)/eco/results/6_final.def,$(4),$(BUILD)/$(1)/eco/parasitics/final)
+	$(call level_timing,$(1),$(BUILD)/$(1)/eco/parasitics/final,$(2),$(3),slow$(comma)func fast$(comma)func slow$(comma)shift fast$(comma)shift,$(BUILD)/$(1)/eco/reports/final)
+	cat $(BUILD)/$(1)/eco/reports/final/timing_summary.txt
 endef
