@@ -63,7 +63,38 @@ if {[info exists ::env(PORT_CLOCK_TCL)]} {
 report_clock_skew
 report_clock_latency
 
+# scan_en tree held through the repair
+# With scan_en held at 0 no timed path runs through its tree of buffers and inverters, and setup
+# repair still took out and put back about 300 of its cells at the top and 180 in the partition.
+# The tree's nets and cells are held while timing is repaired; its slew and load stay with the
+# electrical repairs before and after.
+set scan_tree {}
+set queue {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] eq "scan_en" && [$bterm getNet] ne "NULL"} {
+    lappend queue [$bterm getNet]
+  }
+}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  $net setDoNotTouch 1
+  lappend scan_tree $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set output [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? "X" :
+      [string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : ""}]
+    if {![$iterm isInputSignal] || $output eq ""} continue
+    $inst setDoNotTouch 1
+    lappend scan_tree $inst
+    lappend queue [[$inst findITerm $output] getNet]
+  }
+}
+puts "scan_en tree held: [llength $scan_tree] nets and buffers"
+
 repair_timing_helper
+foreach object $scan_tree {
+  $object setDoNotTouch 0
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
