@@ -152,6 +152,7 @@ if {[info exists ::env(FLAT_RUN)]} {
       set early {}
       set memories {}
       set flops {}
+      set by_level {}
       set unreached 0
       foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
         set vertex [lindex [$pin vertices] 0]
@@ -186,6 +187,11 @@ if {[info exists ::env(FLAT_RUN)]} {
         }
         lappend late [list [dict get $found max] [get_full_name $pin]]
         lappend early [list [dict get $found min] [get_full_name $pin]]
+        set level [lindex [split [get_full_name $pin] /] 0]
+        if {$level ni $instances} {
+          set level $top
+        }
+        dict lappend by_level $level [dict get $found max]
         if {[get_property [$pin instance] is_memory]} {
           lappend memories [dict get $found max]
         } else {
@@ -203,6 +209,12 @@ if {[info exists ::env(FLAT_RUN)]} {
         if {[llength $times]} {
           puts "$tag late $name $kind [ns [tcl::mathfunc::min {*}$times]] [ns [tcl::mathfunc::max {*}$times]]"
         }
+      }
+      # for the clock budget only: the spread of each level, the top's own registers and each partition's
+      dict for {level times} $by_level {
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts "$tag level $name $level [llength $times] [ns [tcl::mathfunc::min {*}$times]]\
+          [ns $mean] [ns [tcl::mathfunc::max {*}$times]]"
       }
     }
 
@@ -383,6 +395,10 @@ foreach pair $pairs {
         puts [format "%s %s: %s late arrival at the %s %.3f to %.3f ns" $corner $mode $clock \
           [expr {$kind eq "flops" ? "flops" : "SRAMs"}] $low $high]
       }
+    }
+    foreach {-> level count low mean high} [regexp -all -line -inline "^$tag level $clock (\\S+) (\\d+) (\\S+) (\\S+) (\\S+)" $text] {
+      puts [format "%s %s: %s late arrival in %s, %d pins: %.3f to %.3f ns, mean %.3f ns (not judged)" \
+        $corner $mode $clock $level $count $low $high $mean]
     }
     if {[regexp -line "^$tag report_clock_skew $clock (\\S+)" $text -> reported]} {
       puts "$corner $mode: $clock report_clock_skew reads $reported ns (clock gate pins and uncertainty included, not judged)"
