@@ -326,8 +326,53 @@ hierarchy is shared as follows.
      - 1.2 ns
 
 The top's own registers in the east strip are delayed by its tree to the partitions' mean arrival, so
-that the port budgets above hold at both ends of a path. The skew limit of 0.7 ns through the
-hierarchy applies to the flat timing of the placed partitions in the top.
+that the port budgets above hold at both ends of a path.
+
+The skew limit of 0.7 ns applies to the flat timing of the hierarchy, at every register of both
+levels. Each level's clock arrivals span a window: the top's own registers from the leaves by the
+clock port in the east strip to the far leaves at the west ends of the strips, and each partition's
+flops over its own tree, shifted by the arrival at its clock pin. The flat skew is therefore the top's
+window, widened by however far a partition's window reaches past either of its edges. The slow
+corner is the widest, so the budget is set there.
+
+.. list-table:: Flat skew at the slow corner, late arrivals (ns)
+   :header-rows: 1
+
+   * - window
+     - plan
+     - release 1.3 (release-4)
+     - revision 2.0 flow (flow20-2)
+   * - top's own registers
+     - 0.55
+     - 0.517 (2.647 to 3.164)
+     - 0.478 (2.921 to 3.399)
+   * - a partition's flops over its own tree
+     - 0.25
+     - 0.250
+     - 0.236
+   * - partitions' windows: the earliest and latest flop of the four
+     - inside the top's window
+     - 2.791 to 3.323
+     - 3.024 to 3.376
+   * - past the top's window
+     - 0
+     - 0.159 late (``u_branch3``)
+     - 0
+   * - flat skew, against 0.7
+     - 0.55
+     - 0.676
+     - 0.479
+
+The tree builder bounds each level's skew on estimated wires (0.15 ns at the top, 0.2 ns in the
+partition), and routing and extraction widen that to the figures above. The partition's window fits
+inside the top's when its middle lies within half the difference of the two, 0.15 ns on the plan's
+figures, of the top's middle. The top's tree stage delays each partition's clock pin by buffers of
+about 0.1 ns each until the partition's flops, at the pin's arrival and the middle of the view's
+insertion range, reach the top's median arrival less 0.06 ns on estimated wires
+(``flow/scripts/top_clock_pin_delay.tcl``). That places the partitions' middles 0.02 ns before to
+0.10 ns after the top's middle in flow20-2. In release 1.3 ``u_branch3`` ended 0.29 ns after it, and
+its last flops set the skew. The plan keeps 0.15 ns of the limit in hand, and the revision 2.0 flow
+keeps 0.22 ns.
 
 Manufacturing rules in the flow
 -------------------------------
@@ -365,88 +410,75 @@ Metal4 are blocked over them after the grid is built. Nets between the north and
 then run through the east strip, where repair can buffer them. Without the blockage one such net
 took 5.2 mm of wire through the column channel and missed the slew limit.
 
-Every level ends with an ECO stage on its routed database (``flow/scripts/eco_repair.tcl``). It
-extracts the layout as sign-off does, repairs slew, capacitance, fanout, setup and hold in the
-functional mode and then hold and removal in the shift mode, each mode in a pass of its own with
-its own SDC. Cells that stood before are locked during legalization, and only the nets of new,
-resized or moved cells are routed again. A pass repeats for up to three rounds until the extracted
-layout is clean. The partition's views and the top's GDS merge are taken from the partition's ECO
-database.
+Every level ends with an ECO stage on its routed database (``flow/scripts/eco_repair.tcl``). Each
+pass extracts the layout with sign-off's own extractor and settings (a DEF of the database read into
+OpenROAD, 22 ohm a contact, 20 ohm a cut, the kit's rules, capacitance scaled by 1.12 and 0.88 for
+the slow and fast corners) and reads the parasitics before the SDC. The passes are the design rules
+at both corners, setup at the slow corner and hold at the fast corner in the functional mode, and
+hold at the fast corner in the shift mode. Cells that stood before are locked during legalization,
+and only the nets of new, resized or moved cells are routed again. After each round the layout is
+timed as sign-off times it, one corner and mode a session, and the round repeats, three times at
+most, while anything misses. The last extraction serves the partition's timing views, the top's
+flat timing and the stage's own report (``eco/reports/final``). The partition's views and the
+top's GDS merge are taken from the partition's ECO database.
 
-ECO 1 on release 1.1
---------------------
+Timing in the flow and at sign-off
+----------------------------------
 
-ECO 1 carries the timing loop's gear shift (timing loop chapter, Gear shifting) and, from release 1.3
-on, the pilot loop's (pilot loop chapter, Level and gear shifting) into release 1.1's routed
-partition, and balances the clock of the top's output-port registers. Both are changes of a
-routed database, so that every other cell, wire and figure of release 1.1 stays where it was.
+The flow reads the same constraint files as sign-off, and differs from it in one switch,
+``FLOW_SCAN_EN_FREE``, which leaves ``scan_en`` free where a session sets it.
 
-A fresh synthesis of the patched RTL would renumber the partition's generated gate names, and loading
-it would replace nearly every cell. The partition's ECO is therefore a netlist edit on release 1.1's
-final partition database. It adds the gear's registers under the names that synthesis gives them,
-their next-state logic and the gain selection, moves the filter shifters' gain inputs to the new
-nets, and places the new cells beside their loads with every old cell locked. The new flops are scan
-flops and join the shortest chain. The touched nets are routed again incrementally with the clock and
-Metal5 rules of the flow, the touched paths are repaired on sign-off's extraction, and the
-database is filled and written again. The fresh synthesis serves only as the reference of sign-off's
-equivalence check and of the ECO netlist's own proof.
-
-.. list-table:: Planned change list of the partition
+.. list-table::
    :header-rows: 1
 
-   * - change
-     - cells
-   * - timing loop: switch count (5 bits), pull-in wait and gear flop, scan flops with reset
-     - 7
-   * - timing loop: count's increment, clear and compare, gear next state, hold
-     - about 20
-   * - timing loop: tracking gains (two saturating adds) and the selection of the filter's gains
-     - about 25
-   * - pilot loop (release 1.3): switch count (11 bits) and gear flop
-     - 12
-   * - pilot loop: count's increment, clear and compare, gear next state, hold (load, open loop or
-       lock low)
-     - about 40
-   * - pilot loop: tracking gains and the selection of the filter's gains
-     - about 25
-   * - hold and setup repair of the touched paths
-     - a few tens
-   * - old cells moved or removed
-     - none
+   * - session
+     - functional mode
+     - shift mode
+   * - sign-off, the flow's stages and the ECO's functional passes
+     - ``scan_en`` at 0
+     - ``scan_en`` at 1
+   * - hold repair after the tree and the ECO's shift pass
+     - not run
+     - ``scan_en`` free, timed against the 40 ns scan clock
+   * - the partition's timing views and the hand-off views
+     - ``scan_en`` free, so that the models keep the scan ports' arcs
+     - not written
 
-Each gain bit that a filter reads is built from its truth table in the programmed bits and the gear
-flop as two levels of NAND gates, because an adder and a multiplexer ahead of the shifters missed
-setup by 0.4 ns in the first build. A product of five literals, which the pilot loop's integral gain
-needs, takes an AND gate ahead of its NAND.
+Up to release 1.3 the flow timed ``scan_en`` as a core input with 1.0 ns of input delay in the
+functional mode, so that the shift paths got hold repair there, and setup repair rebuilt its tree
+of 4,900 loads at every stage for a path that sign-off never times (run repair-top-1). The chains'
+links are now repaired for hold in a shift-mode session after the tree stage, and ``scan_en`` meets
+the scan clock with 12 ns or more to spare at both levels (run flow20-1). With ``scan_en`` at 0 no timed path runs through its
+tree, and the repair after the tree still took out and put back about 300 of its cells, so its nets
+and cells are held through that repair.
 
-At the top, flat timing through the hierarchy missed hold by 2.4 ps on two equalizer output ports of
-release 1.1, because their registers sit on an early leaf of the top's tree. The top's ECO balances
-the clock of those port registers to the hierarchy's mean arrival at the registers the ports count
-from, rather than padding the output paths, and keeps pins and outline.
+The port budgets count from the register whose clock arrival is nearest the mean. Sign-off picks
+it for each corner on the extracted tree, and so do the ECO's passes, which run one corner a session
+and read the extraction before the SDC. The stages before the ECO time both corners in one session
+on estimated wires, where one register serves both corners. The ECO's reading of setup and hold
+equals sign-off's to the picosecond on both levels (run flow20-1).
 
-Each ECO has its own build folder (``build/eco1/vfe_branch``, ``build/eco1/vfe_top``), and the
-partition's ECO writes its own views (``build/eco1/vfe_branch/views``). Release 1.1's partition
-views stay where release 1.1's top stages read them, so a clean build still makes release 1.1's
-routed top, which is where the top's ECO starts. Every consumer of the partition's layout that
-belongs to the shipped design reads the ECO's outputs instead:
+The top's registers that drive the equalizer outputs, and nothing else but scan inputs, sit on leaves
+of the top's own tree, while the chip counts their port budgets from the mean arrival over every
+register of the hierarchy, the partitions' flops included. The top's tree stage therefore delays
+each such leaf that arrives more than 0.05 ns before that mean at the fast corner by a delay cell and
+a driver (``flow/scripts/top_port_clock.tcl``), ahead of timing repair, so that the hold repair
+that follows sees the later clock. The mean through the hierarchy is taken from the top's tree and
+from the sink count and mean latency that the partition's views give (``vfe_branch_clock_*.txt``).
+Release 1.3 made the same change as an ECO on the routed top (flat-hold-1), when a flat hold miss of
+2.4 ps showed the need.
+
+Every consumer of the partition's layout reads the final databases of the two ECO stages, so a
+clean build makes the shipped layouts in one pass:
 
 .. list-table::
    :header-rows: 1
 
    * - consumer
-     - reads, from ECO 1 on
-   * - the top's GDS merge (the top's ECO stage)
-     - the partition's ECO GDS
-   * - the top's sign-off configuration, its partition macro (LEF, Liberty at three corners, GDS,
-       the partition's sign-off report)
-     - ``build/eco1/vfe_branch/views``, the ECO GDS and the ECO configuration's report
-   * - the hand-off views, their model check and the scan chain tracing
-     - both ECO databases and the ECO views
-   * - the rules check of the top with the partitions' routed DEF in place
-     - the partition's ECO DEF
-   * - the IR split between the levels
-     - both ECO configurations' reports
+     - reads
+   * - the top's stages and its GDS merge
+     - the partition's views and GDS, written from its ECO database
+   * - sign-off of both levels, the hand-off views, the rules check and the scan check
+     - both ECO databases and the partition's views
    * - flat timing through the hierarchy
-     - both ECO netlists and their parasitics
-   * - the scan shift check, the four-state check and the equivalence proofs
-     - both ECO netlists, and the patched RTL
+     - both levels' final extraction by the ECO stage (``eco/parasitics/final``)
