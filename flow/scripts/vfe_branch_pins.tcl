@@ -36,9 +36,10 @@ set east [concat [ports_of {tb_*}] [ports_of {buf_*}] [ports_of {out_*}] [ports_
 
 # A port that no group names would be left where the placer puts it, so the flow stops on it.
 set grouped [concat $west $middle $east]
-foreach port [get_ports *] {
-  if {[lsearch -exact $grouped [get_full_name $port]] < 0} {
-    error "pin [get_full_name $port] belongs to no pin group"
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[lsearch -exact $grouped [$bterm getName]] < 0} {
+    error "pin [$bterm getName] belongs to no pin group"
   }
 }
 
