@@ -775,6 +775,29 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `flow20-1 <flow20-1.rst>`_
+     - both
+     - the folded RTL through the ECO stage with ``scan_en`` held at 0 in the functional mode, shift
+       hold repaired after the tree, and the ECO on sign-off's extraction one corner a session; the
+       top's repair buffers on ``scan_en`` from 1,125 to 855, none from setup repair; the ECO's
+       reading equals sign-off's at both levels (f74ac0f)
+     - +0.384 / +0.848 (sign-off)
+     - 0.00
+     - +0.051 / +0.101 (sign-off)
+     - 1 / 1 track
+     - 0
+     - 1,145,772 / 6,396,631 (die)
+   * - `flow20-2 <flow20-2.rst>`_
+     - both
+     - flat timing of flow20-1's layouts: PASS, skew 0.479 ns at the slow corner, set by the top's own
+       window with every partition inside it (release 1.3: 0.676, ``u_branch3`` 0.159 past the top);
+       the equalizer port registers balanced in the top's tree stage, flat hold of the ports +0.147
+     - +0.0505 (flat)
+     - 0.00
+     - +0.0506 (flat)
+     - n/a
+     - n/a
+     - n/a
 
 Pictures and path records
 -------------------------
