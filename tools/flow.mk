@@ -151,7 +151,8 @@ timing_clean = awk '$$4 == "setup" && $$5 < 0 {bad=1} $$4 == "hold" && $$5 < 0 {
 # corner in the shift mode. A pass that changes cells has the layout extracted again for the next one.
 # After each round the layout is timed as sign-off times it, and the round repeats, three times at
 # most, while anything misses. The level's hooks around detailed routing run around the ECO's
-# routes too, with the settings from its config.mk that they read.
+# routes too, with the settings from its config.mk that they read. The router's report starts as
+# the routed level's own, so that it stands for the layout when no pass routes again.
 ECO_SETTINGS := HOLD_SLACK_MARGIN FILL_CELLS CLOCK_PORTS ROUTE_SIGNAL_LAYERS LAYER_RC_TCL ROUTE_MARKERS_TCL \
 	SKIP_ANTENNA_REPAIR_POST_DRT PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL
 config_setting = $(shell sed -n 's|^export $(2) = ||p' flow/$(1)/config.mk | sed 's|$$(FLOW_SCRIPTS)|flow/scripts|g')
@@ -165,6 +166,7 @@ ECO_CHECKS := slow,func fast,func fast,shift
 define eco
 	@mkdir -p $(BUILD)/$(1)/eco/results $(BUILD)/$(1)/eco/logs $(BUILD)/$(1)/eco/reports $(BUILD)/$(1)/eco/objects
 	rm -rf $(BUILD)/$(1)/eco/parasitics $(BUILD)/$(1)/eco/results/6_0_eco_*
+	cp $(BUILD)/$(1)/reports/5_route_drc.rpt $(BUILD)/$(1)/eco/reports/5_route_drc.rpt
 	cp $(BUILD)/$(1)/results/5_route.sdc $(BUILD)/$(1)/eco/results/5_route.sdc
 	cp $(BUILD)/$(1)/results/5_route.sdc $(BUILD)/$(1)/eco/results/6_1_fill.sdc
 	eco=$(BUILD)/$(1)/eco; input=$(BUILD)/$(1)/results/6_final; parasitics=; \
