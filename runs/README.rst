@@ -798,6 +798,17 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `flow20-3 <flow20-3.rst>`_
+     - both
+     - CI's flow path (``ci-branch``, ``ci-top``) on a fresh copy of da506bf at 6 threads on a busy
+       machine: every step passed in 2,002 s, the top's detailed route 756 s of it; final DEF files
+       equal flow20-1's
+     - +0.384 / +0.848 (flow)
+     - 0.00
+     - +0.051 / +0.101 (flow)
+     - 1 / 1 track
+     - 0
+     - 1,145,772 / 6,396,631 (die)
 
 Pictures and path records
 -------------------------
