@@ -329,9 +329,9 @@ The top's own registers in the east strip are delayed by its tree to the partiti
 that the port budgets above hold at both ends of a path.
 
 The skew limit of 0.7 ns applies to the flat timing of the hierarchy, at every register of both
-levels. Each level's clock arrivals span a window: the top's own registers from the leaves by the
-clock port in the east strip to the far leaves at the west ends of the strips, and each partition's
-flops over its own tree, shifted by the arrival at its clock pin. The flat skew is therefore the top's
+levels. Each level's clock arrivals span a window: the top's own registers over its tree, whose
+leaves lie from the clock port to the west ends of the edge strips, and each partition's flops over
+its own tree, shifted by the arrival at its clock pin. The flat skew is therefore the top's
 window, widened by however far a partition's window reaches past either of its edges. The slow
 corner is the widest, so the budget is set there.
 
@@ -370,8 +370,8 @@ figures, of the top's middle. The top's tree stage delays each partition's clock
 about 0.1 ns each until the partition's flops, at the pin's arrival and the middle of the view's
 insertion range, reach the top's median arrival less 0.06 ns on estimated wires
 (``flow/scripts/top_clock_pin_delay.tcl``). That places the partitions' middles 0.02 ns before to
-0.10 ns after the top's middle in flow20-2. In release 1.3 ``u_branch3`` ended 0.29 ns after it, and
-its last flops set the skew. The plan keeps 0.15 ns of the limit in hand, and the revision 2.0 flow
+0.10 ns after the top's middle in flow20-2. In release 1.3 the middle of ``u_branch3``'s window lay
+0.29 ns after the top's, and its last flops set the skew. The plan keeps 0.15 ns of the limit in hand, and the revision 2.0 flow
 keeps 0.22 ns.
 
 Manufacturing rules in the flow
