@@ -309,9 +309,9 @@ records:
 	  if [ $$size -gt 2000000 ]; then echo "records: $$picture is $$size bytes, over 2 MB (lower RECORD_WIDTH)"; exit 1; fi; \
 	  echo "records: $$picture $$size bytes"; \
 	done
-	$(call record_paths,vfe_branch,$(FINAL_BRANCH)/6_final.odb,$(SRAM_SLOW_LIBS),$(SRAM_FAST_LIBS),build/records/vfe_branch/paths.txt)
+	$(call record_paths,vfe_branch,$(FINAL_BRANCH)/6_final.odb,$(SRAM_SLOW_LIBS),$(SRAM_FAST_LIBS),build/records/vfe_branch/paths.txt,$(BUILD)/vfe_branch/eco/parasitics/final)
 	python3 scripts/path_excerpt.py build/records/vfe_branch/paths.txt vfe_branch 10 runs/vfe_branch_paths.txt
-	$(call record_paths,vfe_top,$(FINAL_TOP)/6_final.odb,$(FINAL_VIEWS)/vfe_branch_slow.lib,$(FINAL_VIEWS)/vfe_branch_fast.lib,build/records/vfe_top/paths.txt)
+	$(call record_paths,vfe_top,$(FINAL_TOP)/6_final.odb,$(FINAL_VIEWS)/vfe_branch_slow.lib,$(FINAL_VIEWS)/vfe_branch_fast.lib,build/records/vfe_top/paths.txt,$(BUILD)/vfe_top/eco/parasitics/final)
 	python3 scripts/path_excerpt.py build/records/vfe_top/paths.txt vfe_top 10 runs/vfe_top_paths.txt
 	@for level in vfe_branch vfe_top; do grep "^ 1\. " runs/$${level}_paths.txt | sed "s/^ 1\./$$level: worst/"; done
 

@@ -6,16 +6,14 @@ foreach lib $::env(RECORD_LIBS) {
 read_db $::env(STAGE_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# One corner a session, with the parasitics read before the SDC and again after it, as sign-off
+# One corner a session, on the ECO stage's final extraction, read before the SDC, as sign-off
 # times a corner. The SDC's port delays count from the registers' mean clock arrival, which it
 # measures as it is read, so that arrival must already see the extracted wires.
-source $::env(PROJECT_ROOT)/flow/scripts/extract_corners.tcl
 set corner $::env(RECORD_CORNER)
-extract_corners $::env(RECORD_DIR) $corner
+read_spef $::env(RECORD_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(RECORD_DIR)/extracted_$corner.spef
 
 set check [dict get {slow {setup max} fast {hold min}} $corner]
 puts "== [lindex $check 0], $corner corner"
