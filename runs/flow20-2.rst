@@ -102,10 +102,20 @@ The flat setup figure, +0.0505 ns, is the delay buffer's SRAM read (``u_branch0/
 partition's two-cycle exception on SRAM data; the partition's own timing reads that path with a
 cycle to spare.
 
+Sign-off's clock check
+----------------------
+
+``signoff run signoff/LEVEL.toml --only clocks -j 4`` passed on both layouts:
+
+::
+
+    vfe_top     PASS  clocks  16 of 16 items passed, 233 s
+                clock_latency_ns=2.913 clock_skew_ns=0.456 port_skew_ns=0.324 clock_slew_ps=57.4
+    vfe_branch  PASS  clocks  10 of 10 items passed, 155 s
+                clock_latency_ns=1.496 clock_skew_ns=0.123 port_skew_ns=0.054 clock_slew_ps=54.1
+
 Not checked
 -----------
 
 The top's window was not narrowed: the tree's bound of 0.15 ns was left as it was, and no trial of a
-tighter bound or of balancing the partitions to the middle of the top's window was run. The clock
-check of sign-off (port registers within 0.3 ns of the mean, clock-pin slew) was not run on these
-layouts.
+tighter bound or of balancing the partitions to the middle of the top's window was run.
