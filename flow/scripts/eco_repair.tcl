@@ -4,8 +4,8 @@
 # (design, setup, hold). Only the nets of new, resized or moved cells are routed again, and the
 # layout is filled again before it is written.
 # The design rules are repaired with both corners loaded (ECO_CORNER both), as in the flow's own
-# stages: with the slow corner alone, the repair buffered 6,000 nets of the top into the
-# partitions for edges that no limit asks for.
+# stages: with the slow corner alone, the repair buffered about 4,900 of the top's nets for sharper
+# edges into the partitions, which no limit asks for.
 set corners [expr {$::env(ECO_CORNER) eq "both" ? {slow fast} : $::env(ECO_CORNER)}]
 set spef_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
 if {[llength $corners] > 1} {
@@ -36,17 +36,11 @@ source $::env(PROJECT_ROOT)/flow/scripts/routing_layers.tcl
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock Metal4-Metal5
 
 set label "[join $corners " and "] corner, [file rootname [file tail $::env(ECO_SDC)]]"
-proc report_state {label} {
-  puts "== $label"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-report_state "$label, before"
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-  puts "port budgets of [lindex [split $key ,] 0] from [lindex [split $key ,] 1]"
-}
+puts "== $label, before"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 set before [dict create]
 foreach inst [$block getInsts] {
