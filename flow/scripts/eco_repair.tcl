@@ -1,8 +1,5 @@
-# ECO pass on a routed level, a session for each corner and mode. The corner's Liberty and the
-# layout's parasitics from sign-off's extraction are read before the SDC, so that the port budgets
-# take this corner's own reference register, as sign-off's sessions do. ECO_STEPS names the repairs
-# (design, setup, hold). Only the nets of new, resized or moved cells are routed again, and the
-# layout is filled again before it is written.
+# ECO pass on a routed level, one mode and corner a session
+
 # The design rules are repaired with both corners loaded (ECO_CORNER both), as in the flow's own
 # stages: with the slow corner alone, the repair buffered about 4,900 of the top's nets for sharper
 # edges into the partitions, which no limit asks for.
@@ -18,6 +15,9 @@ foreach corner $corners {
 }
 read_db $::env(ECO_INPUT_ODB)
 set block [ord::get_db_block]
+
+# Sign-off's extraction is read before the SDC, so that the port budgets take this corner's own
+# reference register, as sign-off's sessions do.
 foreach corner $corners {
   set spef $::env(ECO_PARASITICS)/[dict get $spef_names $corner].spef
   read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $spef

@@ -1,5 +1,4 @@
-# A level's parasitics from its DEF as sign-off extracts them, one SPEF a corner under the corner's
-# Liberty name, with the netlist and database that name the same cells. Run in OpenROAD.
+# Sign-off's extraction of a level's DEF, in OpenROAD
 foreach lef $::env(EXTRACT_LEFS) {
   read_lef $lef
 }

@@ -1,10 +1,10 @@
-# A level's timing at one corner and in one mode, as sign-off times it: partitions and SRAMs by
-# their Liberty, wires by sign-off's extraction, and the port budgets' reference registers picked
-# after the parasitics are read. Run in OpenROAD.
+# A level's timing at one corner and mode as sign-off times it, in OpenROAD
 foreach lib $::env(TIMING_LIBS) {
   read_liberty $lib
 }
 read_db $::env(TIMING_ODB)
+
+# The parasitics come first, so that the port budgets' reference register is picked on them.
 read_spef $::env(TIMING_SPEF)
 
 set ::clock_tree_built 1

@@ -1,5 +1,4 @@
-# Hold of the shift mode on the built tree, after the functional repair of the clock tree stage:
-# the links of the scan chains, and scan_en timed against the scan clock.
+# Shift-mode hold on the built tree: the chains' links, and scan_en against the scan clock
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }

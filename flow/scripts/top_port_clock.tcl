@@ -1,9 +1,4 @@
 # Equalizer port registers against the hierarchy's mean clock arrival, after the tree
-# The port budgets of the chip count from the mean clock arrival over every register of the
-# hierarchy, the partitions' flops included, which comes later than the top's own mean. Registers
-# that drive an equalizer output, and nothing else but scan inputs, would then launch early enough
-# to miss hold at the chip (flat-hold-1). Each leaf of such registers gets a delay cell and a
-# driver ahead of their clock pins, sized so that the leaf comes near that mean at both corners.
 set block [ord::get_db_block]
 
 proc clock_arrival_at {pin corner} {
@@ -86,6 +81,10 @@ proc other_loads {register} {
   return $other
 }
 
+# Registers to move
+# The chip counts the port budgets from the mean arrival over every register of the hierarchy,
+# which comes later than the top's own mean. Registers that drive an equalizer output, and nothing
+# else but scan inputs, would launch early enough to miss hold at the chip (flat-hold-1).
 set groups [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^eq[0-9]_} [$bterm getName]]} continue

@@ -1,11 +1,13 @@
-# A partition's timing view for one corner, and its abstract, from its routed database.
-# One corner per session, so that the view carries that corner's own delays, on sign-off's
-# extraction and the built tree, from an SDC without the driving cell of the ports. The parasitics
-# are read before the SDC, so that the port budgets count from this corner's own reference.
+# A partition's timing view for one corner, and its abstract, from its routed database
+# One corner per session, so that the view carries that corner's own delays, from an SDC without
+# the driving cell of the ports.
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(STAGE_ODB)
+
+# sign-off's extraction, read before the SDC so that the port budgets count from this corner's
+# own reference
 read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
