@@ -141,6 +141,10 @@ partition's ``scan_en`` meets the scan clock by 13.79 ns at the slow corner and 
 the fast one (``u_dbuf.u_sram.u_capture_gate`` and ``rb_wdata_reg[0]``), and the top's by 12.49 ns
 (``u_branch2/scan_en``) and 0.249 ns (``u_rx0_pt.u_sincos.z_next_step[21]``).
 
+The flow's scripts were then reworded without changing a command (commit a6334b2), and ``make eco-top``
+rebuilt both levels' tree stages and ECO stages from that commit, ending with final DEF files equal
+to these below their header.
+
 What failed on the way
 ----------------------
 
