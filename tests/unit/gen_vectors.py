@@ -3,7 +3,9 @@
 
 import argparse
 import bisect
+import copy
 import glob
+import io
 import hashlib
 import math
 import os
@@ -787,6 +789,95 @@ def timing_fade(run, rng, source, cycles):
         run.clock(**inputs)
 
 
+def timing_trust(run, rng, climbs):
+    """The flag's fall at the last error before the integrator is trusted. The stand-in aligns every
+    four symbols as in timing_gear, so that errors come two in four symbols, and every block of inputs
+    sums to exactly 4,096. Each climb starts with a step load, which holds the gear; at every block's
+    first input a copy of the run tries that block at 4,095, and the block goes in only if the flag
+    then falls with 63 errors on the tracking gains, one short of trusted. A fall after such a block
+    and a reset end the climb. Returns the falls placed there."""
+    settings = dict(loop_closed=1, gain_p=timing.RESET_GAIN_P, gain_i=timing.RESET_GAIN_I,
+                    field_segments=timing.RESET_FIELD_SEGMENTS, rate_nominal=timing.RATE_NOMINAL)
+    placed = 0
+
+    def block(target):
+        return exact_block(rng, target)
+
+    def step(trial, inputs_of, cycles):
+        """Clocks the run for cycles, taking inputs from inputs_of(loop); returns the plan's trust at
+        the cycle in which the flag fell, or None."""
+        fell = None
+        for _ in range(cycles):
+            loop = trial.loop
+            inputs = inputs_of(loop)
+            before = trial.fade.present
+            trial.clock(**inputs)
+            if before and not trial.fade.present and fell is None:
+                fell = trial.fade.trust
+        return fell
+
+    for _ in range(climbs):
+        run.clock(**dict(settings, rate_load=1))
+        pending = []
+        gaps = []
+        for _ in range(60):
+            if run.fade.count == 0:
+                # try this block at 4,095 on a copy of the run
+                values = block(FADE_SUM - 1)
+                gaps = [rng.choice([4, 4, 5, 6]) for _ in range(FADE_BLOCK)]
+                handle = run.handle
+                run.handle = io.StringIO()
+                trial = copy.deepcopy(run)
+                run.handle = handle
+                trial.handle = io.StringIO()
+                schedule = []
+                for value, gap in zip(values, gaps):
+                    schedule += [None] * (gap - 1) + [value]
+                schedule += [None] * 2
+                feed = iter(schedule)
+
+                def inputs_of(loop, feed=feed):
+                    value = next(feed)
+                    inputs = dict(settings)
+                    if value is not None:
+                        inputs.update(rot_valid=1, rot_i=value[0], rot_q=value[1])
+                    if loop.target is None and (not loop.aligned or (loop.pos == 2 and loop.half == 0)):
+                        inputs.update(align_valid=1, align_seq=(loop.seq + 2) & timing.SEQ_MASK)
+                    return inputs
+                fell = step(trial, inputs_of, len(schedule))
+                if fell == FADE_TRUST_ERRORS - 1:
+                    chosen = values
+                    placed += 1
+                else:
+                    chosen = block(FADE_SUM)
+                schedule = []
+                for value, gap in zip(chosen, gaps):
+                    schedule += [None] * (gap - 1) + [value]
+                feed = iter(schedule)
+
+                def inputs_of(loop, feed=feed):
+                    value = next(feed)
+                    inputs = dict(settings)
+                    if value is not None:
+                        inputs.update(rot_valid=1, rot_i=value[0], rot_q=value[1])
+                    if loop.target is None and (not loop.aligned or (loop.pos == 2 and loop.half == 0)):
+                        inputs.update(align_valid=1, align_seq=(loop.seq + 2) & timing.SEQ_MASK)
+                    return inputs
+                step(run, inputs_of, len(schedule))
+                if chosen is values:
+                    for _ in range(40):
+                        run.clock(**settings)
+                    break
+                if run.fade.trust == FADE_TRUST_ERRORS:
+                    break
+            else:
+                run.clock(**settings)
+        run.reset(2)
+        for _ in range(5):
+            run.clock()
+    return placed
+
+
 def timing_open(run, rng, count, wide):
     """Loop open: full-scale random inputs at every spacing. The step stays within the rate range, or
     with wide it takes any value, up to a carry at every input."""
@@ -883,6 +974,15 @@ def timing_unit(out, seed, count, low_gap):
         timing_fade(run, rng, source, 500 * count)
         if source.longs:
             raise SystemExit("gen_vectors: the fade section ended before its long fades")
+
+        # the flag's fall one error before the integrator is trusted
+        run.reset(2)
+        for _ in range(5):
+            run.clock()
+        placed = timing_trust(run, rng, 10)
+        print(f"timing: {placed} falls of the flag placed at the last error before the integrator is trusted")
+        if placed < 2:
+            raise SystemExit("gen_vectors: fewer than two falls at the last untrusted error")
 
         # every count, and a dead antenna
         run.reset(2)

@@ -89,6 +89,7 @@ module timing_tb;
   int     waits_untrusted = 0;
   int     faded_kept = 0;
   int     faded_cleared = 0;
+  int     last_untrusted_falls = 0;
   int     block_inputs = 0;
   int     block_sum = 0;
   logic   own_present = 1'b1;
@@ -169,14 +170,14 @@ module timing_tb;
                       "-1, 0, +1: %0d %0d %0d, %0d alignments with the flag low, waits %0d on a window missed in the fade, ",
                       "%0d on one missed after the return, %0d on the fade's length, %0d on a fade before the integrator was ",
                       "trusted, %0d with 3 misses in the fade, %0d alignments that moved the labels, %0d that left the fade ",
-                      "set and %0d that ended it, ",
+                      "set and %0d that ended it, %0d falls one error before the integrator was trusted, ",
                       "%0d ended by an alignment, %0d coasting steps, integrator at the high bound %0d, at the low %0d, ",
                       "%0d at a bound kept over a lone write, %0d loads moving the bounds, %0d lone writes, settled ",
                       "%0d falls %0d rises, %0d fades before settling, %0d segments in a wait with the flag high, %0d fades without a wait kept the tracking gains, resets in a fade %0d, a wait %0d, settling %0d, ",
                       "at a bound %0d"},
                      flag_falls, flag_rises, one_block_lows, long_lows, given[0], given[1], given[2], given[3], given[5],
                      given[6], given[7], aligned_in_fade, waits_in_fade, waits_after_return, waits_long, waits_untrusted, lost_lock_waits,
-                     moved_aligns, faded_kept, faded_cleared,
+                     moved_aligns, faded_kept, faded_cleared, last_untrusted_falls,
                      waits_aligned, coast_steps, high_hits, low_hits, latched_hits, bound_moves, lone_writes,
                      settled_falls, settled_rises, unsettled_fades, wait_segments, kept_over_fades, fade_resets, wait_resets, settling_resets,
                      bound_resets);
@@ -325,6 +326,7 @@ module timing_tb;
         // what was reached
         if (present_seen && !signal_present) begin
           flag_falls++;
+          if (counter_aligned && gear_tracking && own_trust == trust_errors - 1) last_untrusted_falls++;
           if (!settled) unsettled_fades++;
         end
         if (!present_seen && signal_present) begin
@@ -496,7 +498,7 @@ module timing_tb;
                      most_after_start));
     if (flag_falls < 30 || flag_rises < 30 || one_block_lows < 5 || long_lows < 2 || aligned_in_fade < 1 || waits_in_fade < 3
         || waits_after_return < 1 || waits_long < 1 || waits_untrusted < 3 || moved_aligns < 5 || faded_kept < 5
-        || faded_cleared < 5 || lost_lock_waits < 1 || waits_aligned < 5 || coast_steps < 20
+        || faded_cleared < 5 || last_untrusted_falls < 2 || lost_lock_waits < 1 || waits_aligned < 5 || coast_steps < 20
         || high_hits < 10 || low_hits < 10 || latched_hits < 2 || bound_moves < 3 || lone_writes < 3 || settled_falls < 10
         || settled_rises < 3 || unsettled_fades < 3 || wait_segments < 3 || kept_over_fades < 1 || fade_resets < 1 || wait_resets < 1 || settling_resets < 1
         || bound_resets < 1 || given[0] < 1 || given[1] < 1 || given[2] < 1 || given[3] < 1 || given[4] < 2 || given[5] < 1
