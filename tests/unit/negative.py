@@ -218,6 +218,12 @@ BREAKS = [
      "        if (take_b[r]) begin\n          settled_b[r] <= 1'b1;\n        end else if (b_absent[r]) begin\n"
      "          settled_b[r] <= 1'b0;",
      "a settled peak of B wins over a fade seen in the same cycle, so its run can make B ready"),
+    ("weight", "rtl/top/comb_weight.sv",
+     "assign take_a = a_peak_valid & a_peak_found & a_peak_settled;", "assign take_a = a_peak_valid & a_peak_found;",
+     "branch A's peaks taken whether settled or not"),
+    ("weight", "rtl/top/comb_weight.sv",
+     "          pending_ready_b[r] <= work_settled_b & settled_b[r];", "          pending_ready_b[r] <= work_settled_b;",
+     "branch B's ready bit kept over an absence seen during the run"),
     ("crossing", "rtl/top/regbus_master.sv",
      "      state <= WITHDRAW;\n      ack <= 1'b0;", "      state <= IDLE;\n      ack <= 1'b0;",
      "the master idle straight after a core reset, without first seeing the request withdrawn"),
