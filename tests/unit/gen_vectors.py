@@ -1493,11 +1493,11 @@ def weight(out, seed, count, low_gap):
 # pilot loop with its gear shift, cycle by cycle from the model's NCO table, rotator, filter and gear
 
 PILOT_FIELDS = ("in_valid", "in_i", "in_q", "loop_closed", "gain_p", "gain_i", "freq_load", "freq_start",
-                "locked")
+                "locked", "signal_present")
 PILOT_LINE = "0" + " %x" * (len(PILOT_FIELDS) + 7) + "\n"
 PILOT_RESET_LINE = "1" + " 0" * (len(PILOT_FIELDS) + 7) + "\n"
 PILOT_DEFAULTS = dict(in_valid=0, in_i=0, in_q=0, loop_closed=1, gain_p=pilot.RESET_GAIN_P,
-                      gain_i=pilot.RESET_GAIN_I, freq_load=0, freq_start=0, locked=1)
+                      gain_i=pilot.RESET_GAIN_I, freq_load=0, freq_start=0, locked=1, signal_present=None)
 NCO_MASK = (1 << pilot.NCO_BITS) - 1
 FREQ_MASK = (1 << pilot.OUT_W) - 1
 
