@@ -831,6 +831,54 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 1 / 1 track
      - 0
      - 1,145,772 / 6,396,631 (die)
+   * - `fade-3 <fade-3.rst>`_
+     - vfe_branch
+     - revision 2.0's branch fade handling, from the prototype of fade-2: the presence flag stored with
+       each sample (``out_present``), bounds loaded by a ``TIMING_RATE_HI`` write, the wait after a fade
+       that missed a window, and the settling count behind ``peak_settled``; the locked bench passes at
+       both levels and the RTL equals the model on short-field fade cases; 27,717 cells synthesized
+       (+940)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `fade-4 <fade-4.rst>`_
+     - vfe_top
+     - the receiver's fade rules: a branch with its marker low gets zero weight, a returning branch is
+       taken back on a settled peak at a field boundary, the reference moves to a weighted branch, a held
+       branch restarts an unweighted receiver, and a moved branch is re-centred; the locked bench passes
+       and the RTL equals the model on 14- and 18-field fade variants of ``workload``; +227 cells
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `fade-5 <fade-5.rst>`_
+     - vfe_branch
+     - the branch after the second review of the fade plan (rows G1, G3, G4, G5, G7, G10): ``faded``
+       cleared only after 32 blocks with the flag high, waits on an untrusted integrator and after 384
+       quiet blocks, ``align_moved`` starts a new pull-in, the clamp a cycle after the update (integrator
+       input at 5.06 ns in trial synthesis); the locked bench passes at both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `unit-fade-1 <unit-fade-1.rst>`_
+     - both
+     - the timing, pilot, correlator and weight unit benches through every mode change of the fade
+       handling, compared with the model in every cycle; all eight benches pass at seeds 1 to 3, and all
+       64 breaks fail them, 34 in the fade handling
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Pictures and path records
 -------------------------

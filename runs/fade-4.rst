@@ -10,7 +10,7 @@ reference fade that drops the branch that did not fade, and a receiver that stay
 1.5 fields after both of its antennas come back.
 
 The fix follows the receiver chapter, section Antenna fades. The branch now stores its presence flag
-in bit 0 of each delay-buffer word (``out_present``), so the combiner sees it with exactly the samples
+in marker bit 0 (bit 60) of each delay-buffer word (``out_present``), so the combiner sees it with exactly the samples
 it describes. A branch whose marker is low is dropped on that on-time sample. The weight unit takes
 only settled peaks and keeps a ready bit per branch, which a fade clears and the run of a later
 settled peak sets again, and the combiner takes a branch back at a field boundary only when it is
