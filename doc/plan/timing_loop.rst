@@ -7,7 +7,9 @@ carry out of it places one output sample between the two previous inputs. A cubi
 (four-tap Lagrange) computes that sample on I and Q. A symbol counter labels every output with its symbol
 number and its position in the segment and field, and the segment-sync error detector measures the
 timing error on the two sign changes of every segment sync. A PI filter turns each error into a new NCO
-step. The model ``model/timing.py`` follows this chapter bit for bit and cycle for cycle.
+step. A presence flag on the rotated input stops the detector while the antenna is out, so that the
+loop coasts through a fade on its integrator (Fades). The model ``model/timing.py`` follows this
+chapter bit for bit and cycle for cycle.
 
 Cycles are counted from c0, the cycle in which ``rot_valid`` carries the input sample that completes an
 output (the newest of its four taps). "Visible in cycle c" means held in a register during cycle c.
@@ -37,7 +39,8 @@ Ports
    * - ``rate_load``, ``rate_nominal``
      - in
      - 1, 24
-     - nominal step (``TIMING_RATE``), loaded into the integrator and the step when ``rate_load`` is 1
+     - nominal step (``TIMING_RATE``), loaded into the integrator and the step when ``rate_load`` is 1,
+       and into the integrator's bounds with ``rate_load`` alone
    * - ``field_segments``
      - in
      - 10
@@ -46,6 +49,10 @@ Ports
      - in
      - 1, 12
      - the symbol numbered ``align_seq`` was the first symbol of a field-sync segment
+   * - ``align_moved``
+     - in
+     - 1
+     - with ``align_valid``: the window's peak lay away from lag 256, so the alignment moves the labels
    * - ``pull_in_start``
      - in
      - 1
@@ -67,6 +74,19 @@ Ports
      - out
      - 24
      - the present NCO step
+   * - ``signal_present``
+     - out
+     - 1
+     - the last block of 64 rotated inputs carried a signal (Fades), 1 after reset
+   * - ``faded``, ``waiting``
+     - out
+     - 1, 1
+     - the flag fell since the last alignment that followed 32 blocks with the flag high, and the
+       detector waits for the next alignment
+   * - ``settled``
+     - out
+     - 1
+     - the loops have run on signal for 16 segments since the last fade, 1 after reset
 
 Timing NCO
 ----------
@@ -397,7 +417,8 @@ that a late sample gives a positive error:
 The error is signed 16 bits. The bias is signed 16 bits, resets to 0 and changes only after the second
 sample. The error is registered in c0 + 6 and is the filter's ``err_valid`` in c0 + 7. The detector runs
 only while the counter is aligned and ``loop_closed`` is 1. Whether a sample is a detector sample is
-decided when it is issued, in c0, and an error started then always reaches the filter.
+decided when it is issued, in c0, and an error started then always reaches the filter. From
+revision 2.0 on it also needs the presence flag high and no wait after a fade (Fades).
 
 Loop filter and step
 --------------------
@@ -410,8 +431,23 @@ sums saturate to 25 bits. The filter's output is visible two cycles after ``err_
 The loop is active while the counter is aligned and ``loop_closed`` is 1. In every cycle in which it is
 not active, or in which ``rate_load`` is 1, the integrator and the step are loaded with
 ``rate_nominal``. Otherwise the step register takes the filter's output, with negative values limited to
-0, in the cycle after the output becomes visible. The step resets to 0xAAAAAB, the reset value of
-``TIMING_RATE``, and ``rate_now`` is the step register.
+0, in the cycle after the output becomes visible. While the loop coasts (the flag low, or the detector
+waiting after a fade) and no output is due, the step register takes the integrator instead, so the step
+carries no proportional term of an error taken before the fade was seen. The step resets to 0xAAAAAB,
+the reset value of ``TIMING_RATE``, and ``rate_now`` is the step register.
+
+An integrator update is limited to the range from ``rate_low`` to ``rate_high``, 4,096 units (366 ppm)
+either side of the nominal step. Both bounds are registers, loaded with ``rate_nominal`` - 4,096 and
+``rate_nominal`` + 4,096 at reset and in the cycle of ``rate_load``, which a write of
+``TIMING_RATE_HI`` raises, so a lone ``TIMING_RATE_LO`` write moves neither the step nor the window
+until ``TIMING_RATE_HI`` is written. The limit is applied one cycle after the update. The update
+stores the saturated sum, and in the next cycle an integrator outside the window is set to the bound
+it passed. We clamp a cycle late to keep the 25-bit comparison off the adder's path. Nothing reads the
+unclamped value: the next update comes with the next error, at least 20 cycles later, the output uses
+the integrator from before the update, and the coasting step takes the filter's output in that cycle. A
+load of the integrator is not limited: an open loop loads the present ``rate_nominal``, and the next
+update brings the integrator into the window. The proportional output is not bounded, since it holds
+for one segment at most.
 
 Latency
 -------
@@ -505,8 +541,8 @@ ringing. Neither ``TIMING_GAIN`` nor any other register changes. A read of ``TIM
 programmed gains, and a write of the value it already holds changes nothing in the loop.
 
 The switch counts the detector errors that reach the filter. The acquisition gains hold, and the count
-is cleared, in every cycle in which the integrator is loaded (``~active | rate_load``), and from every
-pull-in start until the next alignment. A pull-in starts with a window result without a peak or with
+is cleared, in every cycle in which the integrator is loaded (``~active | rate_load``), from every
+pull-in start until the next alignment, and in the cycle of an alignment that moves the labels (Fades). A pull-in starts with a window result without a peak or with
 an acquisition start (``BR_CTRL[2]`` or ``tb_acquire``), because the next field sync that the
 correlator finds realigns the labels, and the loop must pull in again from there. The correlator's
 alignment comes a field or more after such an event, so clearing the count only at the event would
@@ -586,6 +622,10 @@ alignment and two fields before the lock, so no output sees it.
    * - acquisition start (``BR_CTRL[2]``, or ``tb_acquire`` from the top's time base)
      - held from the start until the first found window aligns the labels, then 32 errors on the
        acquisition gains
+   * - presence flag low (Fades)
+     - unchanged, since no error reaches the filter
+   * - detector waiting after a fade
+     - held until the alignment that ends the wait, then 32 errors on the acquisition gains
    * - lock found again, or a found window that moves nothing
      - gear unchanged
    * - loop opened and closed again (``BR_CTRL[1]``)
@@ -608,13 +648,8 @@ alignment and two fields before the lock, so no output sees it.
    * - programmed gains near the top (``gain_p`` 15, ``gain_i`` 13 to 15)
      - the tracking gains saturate at 15
 
-An antenna that fades while its branch is aligned is not handled well. The loop keeps taking the
-detector's errors, which are then noise, and the proportional path walks the sampling phase by a few
-whole symbols in a field even though the integrator stays within 100 ppm. Back on signal the labels no
-longer fit the stream. After a one-field fade the correlator realigns them, but the time base keeps the
-branch's read offset because the branch is still requested. After three fields the loop, held on its
-acquisition gains, walks on data to beyond 2,000 ppm, and only a step load, a re-close or a reset
-brings it back (run fade-1). A candidate fix is measured in run fade-2.
+The wait after a fade (Fades) holds the acquisition gains as a pull-in start does, so the loop pulls in
+on them from the alignment that ends the wait. A fade without a wait leaves the gear as it was.
 
 The gear adds a 5-bit count, one flop and the gain selection ahead of the filter's shifters. The
 selection is settled from registers long before an error arrives, so neither latency changes: the step
@@ -717,6 +752,278 @@ jitter at these levels, which the detector's noise from the data around the sync
 quicker than the natural period (about 14 segments) suggests, because the proportional path alone takes
 up 0.40 to 0.44 of the error each segment at these levels.
 
+Fades
+-----
+
+While an antenna is out, its branch sees noise. In release 1.3 both loops kept running on it. The
+timing loop's proportional path walked the labels by whole symbols in a field, the pilot integrator
+reached 41 kHz in three fields, and a branch that had lost its lock walked on data past 2,000 ppm and
+never found a field sync again (run fade-1). From revision 2.0 on, the branch measures whether its
+rotated input carries a signal, both loops coast while it does not, and the detector waits for the
+correlator after a fade that may have moved the labels. The prototype of run fade-2 measured the
+flag, the coasting and the wait on a copy of the RTL.
+
+Signal presence
+~~~~~~~~~~~~~~~
+
+The timing loop sums ``|I| + |Q|`` of the rotated inputs over blocks of 64 inputs, counted from reset, and
+compares the sum with 4,096, a mean of 64 a sample (32 units of the down-converter input). A negative
+value is taken as its ones' complement, one unit low, so the sum needs no carry-in. The sum is 12 bits
+with a sticky flag for 4,096 and above. At the end of each block ``signal_present`` takes the
+comparison, so a fade is seen 64 to 128 inputs (21 to 43 symbols) after it begins, and a return as
+quickly. The flag is 1 after reset, so the first errors are taken as in release 1.3 unless the first
+block already shows no signal.
+
+.. list-table:: Mean of ``|I| + |Q|`` a rotated sample, and the lowest or highest block of 64
+   :header-rows: 1
+
+   * - input
+     - level (input units per level unit), antenna gain
+     - mean
+     - block
+   * - signal, 28 dB above the noise
+     - 28, 0.7
+     - 299
+     - 183 lowest
+   * - signal
+     - 28, 1.0
+     - 427
+     - 265 lowest
+   * - signal
+     - 48, 1.0
+     - 731
+     - 451 lowest
+   * - noise alone, as it arrives 28 dB under the signal
+     - 28
+     - 11.5
+     - 13.4 highest
+   * - noise alone
+     - 48
+     - 19.8
+     - 23.1 highest
+   * - noise alone, 20 dB under the signal
+     - 48
+     - 49.7
+     - 58.7 highest
+
+The figures come from the case generator's antenna model, 18,000 symbols of 8-level data and noise a
+row, without a carrier (``python3 model/timing.py --presence``). The weakest signal's lowest block lies
+9 dB above the threshold, and noise alone at the highest level lies 9 dB under it at 28 dB and 0.8 dB
+under it at 20 dB. A fade is seen once the signal drops by 13 dB at the weakest level (28 units, antenna gain
+0.7) and by 21 dB at the highest. A shallower fade keeps the flag high, and the loops run on what is
+left of the signal as they did in release 1.3.
+
+The flag measures the absolute level, so it needs a down-converter whose gain does not follow the
+fade. The noise that arrives while an antenna is out must stay at or under 13 input units rms in each
+of I and Q (a mean ``|I| + |Q|`` of 21 input units, 42 rotated), about 23 dB under the data at the
+nominal level. In the noise rows of the table the highest block lies 1.18 times above the mean, so
+such noise keeps its highest block 2 dB under the threshold and the flag stays low through the fade.
+Noise of 20 units rms would put its mean on the threshold itself. About half its blocks would then
+raise the flag, the loops would take errors on noise in those blocks, and the count of quiet blocks
+that starts a wait would never complete. A gain control ahead of the branch may raise its gain in a
+fade by no more than 6 dB for noise 28 dB under the signal at 48 units (its highest block of 23.1
+rotated units lies 6.8 dB under the 50.8 that 13 units rms give). A down-converter whose gain control
+brings the noise up to the nominal level is not supported. The interface page states the requirement.
+
+Coasting
+~~~~~~~~
+
+While the flag is low neither loop takes an error. The detector starts no sample, the pilot loop's
+detector passes no sum to its filter (pilot loop chapter, Phase detector and loop filter), and both
+integrators hold. The timing step is the integrator, so the sampling phase moves against the stream
+only by the difference between the integrator and the stream's rate. The pilot NCO keeps turning at its
+last frequency, and its phase at the return is arbitrary.
+
+The drift while the loop coasts is the integrator's distance from the stream's rate when the antenna
+goes. In steady tracking at 48 units, where the detector's data noise is largest, the model's
+integrator stayed within 6.5 ppm of the stream (2.0 to 2.7 ppm rms over 66 errors in each of three
+closed-loop runs of 110 segments at +-100 ppm, run fade-5). Three runs are no bound, and the 7.1 ppm
+that the fade runs of fade-2 measured is a sample of a few fades, so we take 25 ppm for the design,
+about four times the largest value seen. That moves the labels by 6.5 symbols a field (313 segments,
+260,416 symbols). During a pull-in, and for a while after the switch to the tracking gains, the
+integrator is further off. The same runs gave 16 to 31 ppm at the switch, 9 to 20 ppm eight segments
+later and under 2.5 ppm from 16 segments on, so a fade in that span waits for the next alignment
+(Wait after a fade). Errors taken on noise before the flag falls, at most
+one pair in 64 inputs, move the integrator by well under 1 ppm on the tracking gains.
+
+Integrator bounds
+~~~~~~~~~~~~~~~~~
+
+The integrator stays within 4,096 units (366 ppm) of the nominal step, 1.8 times the specified range
+of 200 ppm. Against a stream 200 ppm the other way, a loop at its bound gains 566 ppm, 147 symbols a
+field, which is inside the correlator's window of 255 symbols either side. A branch whose loop walked
+on data to the bound is therefore still found at the next window, realigned and pulled in. Without the
+bounds the loop walked past 2,000 ppm in fade-1 and was never found again.
+
+The bounds are loaded with the nominal step and applied a cycle after the update (Loop filter and
+step). In the prototype the update, a 25-bit saturating add, fed a 25-bit comparison with bounds formed
+from the live ``TIMING_RATE`` register and the select into the integrator, the timing loop's latest
+path in its trial synthesis with 0.02 to 0.04 ns to spare. Registered bounds alone do not shorten that
+chain, since the bound adders ran beside the update's own adder. With the clamp a cycle late, the
+update path ends at the saturation, and the comparison runs from the integrator register to its select
+(run fade-5 gives the slack).
+
+Wait after a fade
+~~~~~~~~~~~~~~~~~
+
+``faded`` is set by the flag's fall. It is cleared by an alignment that comes with the flag high
+through the last 32 blocks (2,048 inputs, 683 symbols), which covers a window from its opening to its
+result (about 516 symbols) and the flag's delay. Such a window opened after the antenna came back. Any
+other alignment leaves ``faded`` set. For example, a fade that begins at lag 300 of a window comes after
+the peak at lag 256 was found at full gain, and the window's alignment follows at about lag 516, in the
+fade. Had that alignment cleared ``faded``, a fade over the next window would bring the branch back on
+data with no wait.
+
+While ``faded`` is set, the detector also stops (``waiting``) if, since the last alignment, any of the
+following came:
+
+- a window without a peak or an acquisition start (``pull_in_wait`` of the gear, Gear shifting);
+- 384 blocks of 64 inputs in a row with the flag low (a fade of 0.75 ms, 8,192 symbols);
+- a block with the flag low while the integrator is not yet trusted, which is while the gear holds
+  the acquisition gains and until 64 errors (32 segments) have reached the filter on the tracking
+  gains.
+
+Coasting for a field or more moves the labels by several symbols at 25 ppm. Back on signal the
+detector would then see data instead of the segment sync, and the loop would walk, on the acquisition
+gains after a missed window, to its bound. The first condition covers a branch that lost its lock in
+the fade, since the lock falls only on the third missed window, and a fade over one or two field syncs
+that keeps the lock. The second covers a fade between two windows, which misses none. A fade shorter
+than 384 blocks moves the labels by at most 0.2 symbol at 25 ppm, which the detector takes up, so the
+loop runs again from the return unless the fade covered a window. The third covers a fade during or
+right after a pull-in, when the integrator can still be tens of ppm off. It also covers a write of
+``TIMING_RATE_HI`` or a re-close of the loop during a fade. Both load the integrator with the nominal
+step, up to 200 ppm from the stream, and put the gear on the acquisition gains, so the branch waits
+for the next alignment instead of coasting on the nominal step. Every alignment ends a wait, because
+its peak puts the labels back on the stream.
+
+While the detector waits, the step coasts on the integrator as during the fade, and the gear holds the
+acquisition gains. The wait ends with the next found window, whose alignment puts the labels back on
+the stream, exactly as the first alignment after reset does, and the loop pulls in from there. The
+correlator finds that window because the labels moved by the coasting drift alone. Before the first
+alignment the detector does not run anyway, so a branch whose stream starts with noise acquires as in
+release 1.3. A branch that loses its lock while its signal is present does not wait.
+
+Settling
+~~~~~~~~
+
+A branch that comes back must not be combined on a peak found before its loops settled. The peak's
+magnitude ignores the carrier phase, so a window that opens right after the return still finds the
+field sync while the pilot loop is far from its phase. ``settled`` tells the correlator, which gives
+each window result a qualifier ``peak_settled`` (correlator chapter, Windows).
+
+A 5-bit count, 16 after reset, counts segments (on-time outputs labelled with position 0) up to 16.
+It is cleared in every cycle in which the counter is aligned and either the flag is low or the
+detector waits, and ``settled`` is 1 while it holds 16. The count thus runs from the return, or from
+the alignment that ends a wait, and a branch without a fade keeps it full.
+
+An alignment that moves the labels (a found window whose peak lies away from lag 256) also clears the
+count and holds the gear on the acquisition gains for the next 32 errors, unless a pull-in was already
+pending. A step in the antenna's delay of a symbol or more, with the flag high throughout, is such a
+case. Until the next window the detector runs on data and the loop can walk, and that window's peak
+was found on a loop at an arbitrary sampling phase. Its result stays unsettled, the loop pulls in from
+the corrected labels on the wide gains, and the first window 16 segments after the alignment is the
+first settled one. The first alignment after reset is not counted as a move, so a first acquisition
+reports as in release 1.3.
+
+Sixteen segments cover both loops' pull-in after a fade with margin:
+
+- the timing loop pulls in within 8 segments from a quarter symbol on the acquisition gains (Rate
+  range and pull-in), and a wait puts it on them. After a fade without a wait its start error is at
+  most 0.2 symbol and the rate is already held, so the tracking gains, whose transient falls to 20%
+  in 16 segments at the lowest level, bring it under 0.05 symbol;
+- the pilot loop keeps its integrator, so only the phase pulls in, within 3,000 symbols (4 segments)
+  from any phase at the worst level (pilot loop chapter, Loop design and reset gains);
+- after the fades of run fade-2 the timing loop was back within 2 to 14 segments and the pilot loop
+  within 1 to 7.
+
+Sixteen segments are also the gear's acquisition span of 32 errors. A window opens 256 symbols before
+its predicted field sync, so a branch that returns within about 16.3 segments of a field sync gives
+that window's result with ``peak_settled`` low, and the next window's high.
+
+Peak lag and labels after a fade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The correlator measures the lag against its prediction, which counts on-time samples from the last
+found window, so the first window after a wait finds the field sync at 256 plus the coasting drift
+since that window's reference, and its alignment puts the labels right. The table gives the figures
+for antenna B faded from field position 2.5 in a locked branch, with the drift at 25 ppm (6.5 symbols
+a field).
+
+.. list-table:: The branch after a fade
+   :header-rows: 1
+
+   * - fade
+     - windows missed, lock
+     - detector
+     - first found window, lag
+     - labels, settled
+   * - under 0.75 ms, between two windows
+     - none, held
+     - runs from the return
+     - the next, 256
+     - off by at most 0.2 symbol until the loop has pulled in; settled 16 segments after the
+       return
+   * - one field (2.5 to 3.5)
+     - window 3, held
+     - waits from window 3 to window 4
+     - 4, 256 +- 10 (1.5 fields of drift)
+     - off by the drift until window 4 aligns them; settled at window 5
+   * - two fields, the lock held (2.5 to 4.5)
+     - windows 3 and 4, held
+     - waits to window 5
+     - 5, 256 +- 17 (2.5 fields)
+     - off until window 5; settled at window 6
+   * - two fields, the lock falling (from inside window 3 to inside window 5)
+     - windows 3 to 5, falls at 5
+     - waits to window 7
+     - 7, 256 +- 7 (1 field, from the search on field sync 6)
+     - off until window 7; locked and settled at window 8
+   * - three fields (2.5 to 5.5)
+     - windows 3 to 5, falls at 5
+     - waits to window 7
+     - 7, 256 +- 7 (1 field, from the search on field sync 6)
+     - off by up to 29 symbols (4.5 fields) until window 7; locked and settled at window 8
+
+After the lock falls, the correlator searches again and predicts the next field sync from the first
+one it finds after the return, so only the drift of the field between that search and the next window
+shows in the lag. While the lock holds, the prediction still counts from window 2, and the drift of
+the whole time since the fade began shows. Every lag in the table lies well inside the window, and the
+alignment of that window ends the wait. The peak of that window is found while the timing loop coasts,
+so its gain can be up to about a third low and its phase a few degrees off, and ``peak_settled`` is low
+on it.
+
+That alignment moves the branch's field sync in its delay buffer by the drift, so the top must align
+the branch's read pointer again before it combines the branch (receiver chapter). In the one-field fade
+of ``field_fast.fade`` on release 1.3's top, which does not, the faded branches came back one symbol
+off (lag 255) and were combined so through field 4 (run fade-3).
+
+The field runs of release 1.3 expect lag 256 on that window (field sync 4 after the short fade, 7 after
+the long one). From revision 2.0 on it is 256 plus the coasting drift, which depends on where the
+integrator stood when the antenna went. The expectation follows this section: the reference model
+gives the exact lag for the locked bench's cases, and for the field runs the lag of the first window
+after a wait is 256 +- 10, +- 17 or +- 7 by the rows above, with gain and phase taken as coasting.
+
+Status and cost
+~~~~~~~~~~~~~~~
+
+``signal_present``, ``faded``, ``waiting`` and ``settled`` are read in ``FADE_STATUS`` (interface page).
+The flag rides with every symbol in the delay buffer word, where the lock was stored, so the top sees it
+at the read point with its samples (branch chapter, Delay buffer).
+
+The measurement, the wait, the count and the bounds add 87 flops and about 750 cells to the timing loop
+(9,100 cells with 1,253 flops before, 9,854 with 1,340 after, in a trial synthesis of the unit alone,
+run fade-3). None of them lies on the loop's path from the completing input to the step, so the step
+still follows that input by 10 cycles (limit 15), and the detector's added conditions are settled
+from registers when a sample is issued. In the same trial synthesis the integrator's update is no
+longer among the unit's four latest paths, which end in the interpolator's multipliers and the
+filter's proportional step with 0.10 to 0.15 ns to spare, while the prototype's bounds from the live
+register put it second (0.16 ns).
+
+The rules of the review (the steady count, the trust count, the untrusted fade and the moved
+alignment) add 15 flops, and the clamp a cycle late moves no flop. In the partition's trial synthesis
+of run fade-5 the integrator's latest input arrives at 5.06 ns with ideal clocks and wires (5.36 ns
+in run fade-3), 2.47 ns before it is needed at the slow corner.
+
 Verification
 ------------
 
@@ -728,7 +1035,9 @@ starts. The test fails unless the loop settles within 20 segments, the last 10 s
 below 0.02 and an rms error below 0.06 symbol, the step is within 15 ppm of the offset, and every on-time
 sample carries its true position. It also runs the loop with the gains at 15 and fails if that counts as
 locked. ``--write-case`` writes a cycle-by-cycle stimulus, and ``--run`` writes the outputs that the
-testbench compares with the RTL.
+testbench compares with the RTL. With ``--fade FIRST LAST`` the stimulus carries noise alone from input
+FIRST to input LAST, and ``--run`` also writes the presence flag, ``faded``, ``waiting`` and ``settled``
+whenever one of them changes.
 
 The RTL is checked against the model on the same stimulus file, output for output and cycle for cycle
 (every T/2 sample with its labels and ``tracking``, every change of ``rate_now``, and the cycle of every
