@@ -237,6 +237,8 @@ LONG_FADE = (None, (2.5, 5.5))
 TWO_FIELD_FADE = (None, (2.5, 4.5))
 REFERENCE_FADE = ((3.5, 5.5), None)
 BOTH_FADE = ((3.5, 4.5), (3.5, 4.6))
+BOTH_LONG_FADE = ((2.5, 5.5), (2.5, 5.6))
+BURST_FADE = ((5.3, 6.1), (2.5, 3.5))
 NO_FADE = (None, None)
 FIELD_RUN_SYMBOLS = 313 * stimulus.SEGMENT_SYMBOLS
 
@@ -253,8 +255,9 @@ def window_position(field, lag):
 # offset to the other side, and size_ppm sizes the streams. The signal-to-noise ratio scales the same
 # draws of the generator, so a quiet case keeps the data and the delivery. fields, outages (one pair
 # of antenna outages a receiver, in field positions) and modes (one string a receiver) replace those
-# of the base, and a case with more fields takes other draws. delay_steps gives one pair a receiver
-# of (field position, symbols) by which an antenna's delay steps.
+# of the base, and a case with more fields takes other draws. delays replaces the antennas' whole
+# symbols of delay (one pair a receiver), and delay_steps gives one pair a receiver of (field position,
+# symbols) by which an antenna's delay steps.
 FIELD_VARIANTS = {
     # the highest and the lowest specified level (input units per level unit)
     "field_fast.high": dict(base="field_fast", level_unit=48.0),
@@ -299,6 +302,20 @@ FIELD_VARIANTS = {
     "field_fast.window_fade": dict(base="field_fast", level_unit=40.0, fields=8,
                                    outages=((None, (3.5, window_position(4, 200))),
                                             (None, (3.5, window_position(4, -100))))),
+    # Receiver 0 only: B out from 2.5 to 3.5 as in fade, then A, the only weighted antenna, from 5.3 to
+    # 6.1 while B waits for its boundary, so that B, held and ready, carries the output from A's first
+    # absent sample
+    "field_fast.fade_burst": dict(base="field_fast", level_unit=40.0, fields=10,
+                                  outages=(BURST_FADE, NO_FADE)),
+    # B 100 symbols ahead of A in both receivers, and the one-field fade of B
+    "field_fast.fade_lead": dict(base="field_fast", level_unit=40.0, fields=7, delays=((104, 4), (106, 6)),
+                                 outages=(SHORT_FADE,) * 2),
+    # both_fade at the lowest specified level
+    "field_fast.both_fade_low": dict(base="field_fast", level_unit=28.0, fields=8, outages=(BOTH_FADE, NO_FADE)),
+    # both antennas of receiver 0 out over field syncs 3 to 5, so that both locks fall, B back a tenth of
+    # a field after A; both lock again on field sync 8
+    "field_fast.both_long_fade": dict(base="field_fast", level_unit=40.0, fields=10,
+                                      outages=(BOTH_LONG_FADE, NO_FADE)),
     # antenna B's delay steps by 4 symbols at field position 3.5 in receiver 0 and by -4 in receiver 1,
     # while both branches are combined
     "field_fast.delay_step": dict(base="field_fast", level_unit=40.0, fields=7,
@@ -324,6 +341,9 @@ def field_case(name):
         for ant, span in zip(rx["antennas"], spans):
             if span:
                 ant["outage_fields"] = span
+    for rx, delays in zip(case["receivers"], changes.get("delays", ())):
+        for ant, delay in zip(rx["antennas"], delays):
+            ant["delay"] = delay
     for rx, steps in zip(case["receivers"], changes.get("delay_steps", ())):
         for ant, step in zip(rx["antennas"], steps):
             if step:
@@ -350,21 +370,29 @@ def field_case(name):
 FIRST_OUTPUT_FIELD = 3     # branches lock on their third field sync, and combine from the next boundary
 BLOCK_SYMBOLS = 256
 FLAG_SYMBOLS = 43          # the presence flag follows the antenna within 21 to 43 symbols
-DROP_EXEMPT = (1, 44)      # an antenna goes while the other is weighted: t - 1 to t + 44
-RESTART_EXEMPT = (1, 3000) # the first branch back with none weighted: t - 1 to t + 3,000
-RECENTRE_SYMBOLS = TAPS + 260  # after a field sync, the decision that stops a moved branch
-WAIT_SYMBOLS = 21845       # 1,024 blocks of 64 inputs with the flag low start the detector's wait
+PILOT_PULL_IN = 3500       # the pilot phase on the tracking gains after the flag rises, at 28 units
+DROP_EXEMPT = (1, FLAG_SYMBOLS + 1)
+RESTART_EXEMPT = (1, FLAG_SYMBOLS + PILOT_PULL_IN)
+WINDOW_RESULT = 260        # a window's result and alignment, after its field sync
+RECENTRE_SYMBOLS = TAPS + WINDOW_RESULT  # the decision that stops a moved branch
+LANDING = (TAPS + 258, TAPS + 284)       # a settled peak's weights in the pending set, after its field sync
+WAIT_SYMBOLS = 384 * 64 // 3             # blocks of 64 inputs with the flag low that start the wait
 SETTLE_SYMBOLS = 16 * stimulus.SEGMENT_SYMBOLS
 WINDOW_LEAD = 256          # a window opens this long before its field sync
 LOCK_MISSES = 3
-DRIFT_PER_FIELD = 2.6      # symbols a field of coasting at 10 ppm
+COAST_PPM = 25.0           # the integrator's largest distance from the stream while it coasts
+
+
+def drift_per_field(size):
+    """Symbols by which coasting moves the labels in a field of size symbols."""
+    return COAST_PPM * 1e-6 * size
 
 
 def branch_after_fade(ant, fields, size):
     """Per field sync of a faded antenna's branch: whether its window finds the field sync and whether
     the branch is locked after it, the first found window after the return and the window that gives
-    its first settled peak and lock after the fade, with the lag bound of the first (timing loop chapter,
-    Peak lag and labels after a fade)."""
+    its first settled peak, the field sync whose window gives the lock back, and the lag bound of the
+    first found window (timing loop chapter, Peak lag and labels after a fade)."""
     outage = ant.get("outage_fields")
     present = [not ant.get("dead", False) and not (outage and outage[0] <= f <= outage[1])
                for f in range(fields)]
@@ -385,7 +413,7 @@ def branch_after_fade(ant, fields, size):
                     fell = f
                 state = "acquire"
         locked.append(state == "locked")
-    result = dict(present=present, locked=locked, back=None)
+    result = dict(present=present, locked=locked, back=None, size=size)
     if not outage:
         return result
     gone, back = outage[0] * size, outage[1] * size
@@ -404,15 +432,29 @@ def branch_after_fade(ant, fields, size):
     else:
         settled = next((f for f in after if f * size - WINDOW_LEAD >= back + FLAG_SYMBOLS + SETTLE_SYMBOLS), None)
     relocked = next((f for f in range(fields) if f * size > back and locked[f]), None)
-    weighted = None
+    ready = None
     if settled is not None and relocked is not None:
-        weighted = max(settled, relocked)
+        ready = max(settled, relocked)
     bound = None
     if waits and align is not None:
-        bound = int(-(-DRIFT_PER_FIELD * (align - drift_from) // 1))
+        bound = int(np.ceil(drift_per_field(size) * (align - drift_from)))
     result.update(back=round(back), gone=round(gone), waits=waits, covered=covered, align=align,
-                  ready=weighted, lag_bound=bound, lock_held=fell is None)
+                  ready=ready, relock=relocked, lag_bound=bound, lock_held=fell is None, fell=fell)
     return result
+
+
+def landing(returning, home, k):
+    """Field from which a branch is weighted whose settled peak of field sync k has landed, and the field
+    that the landing makes 0 when it may fall on either side of boundary k (receiver chapter, Modes of
+    the field runs). Delays are whole symbols, rounded up for the returning branch and down for the
+    home branch, whose fractional starts lie within a symbol of them."""
+    early, late = returning + 1 + LANDING[0], returning + 1 + LANDING[1]
+    boundary = home - 1 + REF_GAP
+    if late < boundary:
+        return k, None
+    if early > boundary:
+        return k + 1, None
+    return k + 1, k
 
 
 def output_weighting(case, r):
@@ -422,67 +464,134 @@ def output_weighting(case, r):
     rx = case_views(case)[r]
     fields = case["fields"]
     size = case.get("field_segments", FIELD_SEGMENTS) * stimulus.SEGMENT_SYMBOLS
+    end = fields * size
     first = FIRST_OUTPUT_FIELD * size
-    branches = [branch_after_fade(ant, fields, size) for ant in rx["antennas"]]
-    edges = sorted(round(p * size) for ant in rx["antennas"] for p in ant.get("outage_fields", ()))
+    antennas = rx["antennas"]
+    branches = [branch_after_fade(ant, fields, size) for ant in antennas]
+    edges = sorted(round(p * size) for ant in antennas for p in ant.get("outage_fields", ()))
+    delays = [int(ant["delay"]) for ant in antennas]
+    exempt = []
 
-    # each branch weighted from the first boundary if locked and present there, until its antenna goes,
-    # and again from the boundary after its first settled peak with lock
-    spans = []
-    for k, ant in enumerate(rx["antennas"]):
-        own = []
+    # the home branch locks first, and again after both locks fell
+    def home_of(window):
+        candidates = [k for k in range(2) if branches[k]["locked"][window] and not antennas[k].get("dead", False)]
+        if not candidates:
+            return None
+        return min(candidates, key=lambda k: delays[k])
+
+    home = home_of(FIRST_OUTPUT_FIELD - 1)
+    falls = [b.get("fell") for b in branches]
+    if all(f is not None for f in falls):
+        relocks = [b["relock"] for b in branches]
+        if any(f is not None for f in relocks):
+            window = min(f for f in relocks if f is not None)
+            home = home_of(window)
+
+    def come_back(k, field):
+        """Weighted again by the landing rule from the settled peak of field sync field."""
+        if field is None:
+            return None
+        start, unsure = landing(delays[k], delays[home if home is not None else k], field)
+        if unsure is not None:
+            exempt.append((unsure * size, (unsure + 1) * size))
+        return start * size if start < fields else None
+
+    # each branch weighted from the first boundary if locked and present there, until its antenna goes
+    spans = [[], []]
+    for k, ant in enumerate(antennas):
         b = branches[k]
-        start = first if b["locked"][FIRST_OUTPUT_FIELD - 1] and not ant.get("dead", False) else None
-        if b["back"] is not None:
-            if start is not None and b["gone"] <= start:
-                start = None
-            if start is not None:
-                own.append((start, b["gone"]))
-            start = (b["ready"] + 1) * size if b["ready"] is not None and b["ready"] + 1 < fields else None
-        if start is not None:
-            own.append((start, fields * size))
-        spans.append(own)
+        stop = b["gone"] if b["back"] is not None else end
+        if b["locked"][FIRST_OUTPUT_FIELD - 1] and not ant.get("dead", False) and stop > first:
+            spans[k].append([first, stop])
 
     def weighted(k, p):
         return any(low <= p < high for low, high in spans[k])
 
-    # with no branch weighted, the first one back whose lock held is taken at once
-    exempt = []
-    for k in sorted(range(2), key=lambda k: branches[k]["back"] if branches[k]["back"] is not None else size * fields):
+    def present(k, p):
         b = branches[k]
-        restart = b["back"] + FLAG_SYMBOLS if b["back"] is not None else None
-        if restart is None or not b["lock_held"] or weighted(1 - k, restart) or weighted(k, b["back"]):
+        return not antennas[k].get("dead", False) and (b["back"] is None or not b["gone"] <= p < b["back"] + FLAG_SYMBOLS)
+
+    def landed(k):
+        b = branches[k]
+        if b["back"] is None or b["ready"] is None or home is None:
+            return None
+        at = b["ready"] * size + delays[k] + 1 + LANDING[1]
+        return at if weighted(1 - k, at) else None
+
+    def weigh(k, start):
+        b = branches[k]
+        stop = b["gone"] if b["back"] is not None and b["gone"] > start else end
+        spans[k].append([start, stop])
+
+    # Outage edges in time. A branch whose antenna goes while it is the only weighted one hands the
+    # output to the other if that is held and present. A returning branch comes back at a boundary by
+    # the landing rule while the other is weighted, at once if none is and its lock held, and by the
+    # landing rule from its relock if the lock fell.
+    events = sorted([(b["gone"], 0, k) for k, b in enumerate(branches) if b["back"] is not None] +
+                    [(b["back"], 1, k) for k, b in enumerate(branches) if b["back"] is not None])
+    for at, returning, k in events:
+        b = branches[k]
+        other = 1 - k
+        if not returning:
+            if weighted(k, at - 1) and weighted(other, at):
+                exempt.append((at - DROP_EXEMPT[0], at + DROP_EXEMPT[1]))
+            elif weighted(k, at - 1) and held(other, at, branches, spans, landed(other)) and present(other, at):
+                weigh(other, at)
+                exempt.append((at - DROP_EXEMPT[0], at + DROP_EXEMPT[1]))
             continue
-        spans[k] = [(low, high) for low, high in spans[k] if low <= restart] + [(restart, fields * size)]
-        end = b["back"] + RESTART_EXEMPT[1]
-        if b["covered"] and b["align"] is not None:
-            end = max(end, b["align"] * size + RECENTRE_SYMBOLS)
-        exempt.append((b["back"] - RESTART_EXEMPT[0], end))
+        restart = at + FLAG_SYMBOLS
+        if weighted(other, restart) or not b["lock_held"]:
+            start = come_back(k, b["ready"])
+        else:
+            start = restart
+            last = at + RESTART_EXEMPT[1]
+            if b["covered"] and b["align"] is not None:
+                last = max(last, b["align"] * size + RECENTRE_SYMBOLS)
+            exempt.append((at - RESTART_EXEMPT[0], last))
+        if start is not None:
+            weigh(k, start)
 
-    # an antenna that goes while the other is weighted, and a delay step of a weighted branch
-    for k in range(2):
-        b = branches[k]
-        if b["back"] is not None and weighted(k, b["gone"] - 1) and weighted(1 - k, b["gone"]):
-            exempt.append((b["gone"] - DROP_EXEMPT[0], b["gone"] + DROP_EXEMPT[1]))
-    for k, ant in enumerate(rx["antennas"]):
-        for at, _ in ant.get("delay_steps", ()):
+    # a delay step of a weighted branch: it is read at its old gap until the decision after its next
+    # window, which moves its labels, so its first settled peak is the window after that one. A step of
+    # the home branch moves the other branch's field sync against it instead, and that one is aligned
+    # again at the same decision while the home branch keeps its weight.
+    for k, ant in enumerate(antennas):
+        for at, delta in ant.get("delay_steps", ()):
             step = round(at * size)
-            if weighted(k, step):
-                window = -(-step // size)
-                exempt.append((step, window * size + RECENTRE_SYMBOLS))
-                for n, (low, high) in enumerate(spans[k]):
-                    if low <= step < high:
-                        spans[k][n:n + 1] = [(low, window * size + RECENTRE_SYMBOLS)] + \
-                            ([((window + 1) * size, high)] if (window + 1) * size < high else [])
-                        break
+            if not weighted(k, step):
+                continue
+            window = -(-step // size)
+            decision = window * size + RECENTRE_SYMBOLS
+            exempt.append((step, decision))
+            if k == home:
+                continue
+            for span in spans[k]:
+                if span[0] <= step < span[1]:
+                    resume, unsure = landing(delays[k] + delta, delays[home], window + 1)
+                    if unsure is not None:
+                        exempt.append((unsure * size, (unsure + 1) * size))
+                    tail = span[1]
+                    span[1] = decision
+                    if resume * size < tail:
+                        spans[k].append([resume * size, tail])
+                    break
 
-    points = sorted({0, first} | {p for own in spans for span in own for p in span if p < fields * size})
+    points = sorted({0, first} | {p for own in spans for span in own for p in span if p < end})
     timeline = []
     for p in points:
         weighting = sum(1 << k for k in range(2) if weighted(k, p)) if p >= first else 0
         if not timeline or timeline[-1][1] != weighting:
             timeline.append((p, weighting))
     return timeline, sorted(exempt), edges
+
+
+def held(k, p, branches, spans, landed):
+    """Whether branch k is held at position p: weighted before p, or with its weights landed before p
+    while the other branch was weighted, and its lock not fallen since."""
+    fell = branches[k].get("fell")
+    fell_at = None if fell is None else fell * branches[k]["size"] + WINDOW_RESULT
+    since = [low for low, _ in spans[k] if low < p] + ([landed] if landed is not None and landed < p else [])
+    return any(fell_at is None or not start < fell_at <= p for start in since)
 
 
 def output_modes(case, r):
