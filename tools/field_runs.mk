@@ -9,7 +9,8 @@ FIELD_RUNS ?= field_fast field_slow field_dead
 FIELD_VARIANT_RUNS ?= field_fast.high field_fast.low field_fast.level40 field_fast.fade \
 	field_fast.fade_low field_fast.long_fade field_fast.long_fade_low field_fast.ref_fade \
 	field_fast.both_fade field_fast.two_fade field_fast.fade48 field_fast.window_fade \
-	field_fast.delay_step
+	field_fast.delay_step field_fast.fade_burst field_fast.fade_lead field_fast.both_fade_low \
+	field_fast.both_long_fade
 FIELD_CASES ?= $(FIELD_DIR)/cases
 # extra bench files bound into the field build, such as tests/field/loop_probe.sv
 FIELD_PROBES ?=
