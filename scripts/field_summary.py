@@ -37,8 +37,9 @@ RETURN_SEGMENTS = 4
 # After a fade or a step the loop starts up to half a symbol off, and the timing loop chapter (Fades,
 # Settling) gives it the settling count of 16 segments from the window that ends its wait.
 RETURN_PULL_IN = 16
-# a window found while the timing loop coasts gives up to about a third less than the ideal peak
-COASTING_GAIN = 0.6
+# a window found while the timing loop coasts gives up to about a third less than the ideal peak, at
+# an arbitrary phase
+COASTING_GAIN = 2 / 3
 # symbols from a field sync's arrival to its window's result, beyond the taps
 WINDOW_RESULT = 258
 
@@ -157,16 +158,19 @@ def interruption(case, figures, stream, symbol_cycles):
 
 
 def coasting_error(line, windows):
-    """Whether a bench error is a lag or gain of the first found window after a wait (stream, field)
-    within the timing loop chapter's bounds: 256 plus at most the coasting drift, and the gain at
-    least COASTING_GAIN of the ideal peak."""
-    match = re.search(r"field (\d+) branch (\d): PEAK_(LAG|GAIN) (\d+), expected (?:about )?(\d+)$", line)
+    """Whether a bench error is a lag, gain or phase of the first found window after a wait (stream,
+    field) within the timing loop chapter's bounds: 256 plus at most the coasting drift, the gain at
+    least COASTING_GAIN of the ideal peak, and any phase."""
+    match = re.search(r"field (\d+) branch (\d): PEAK_(LAG|GAIN|PHASE) ([0-9a-f]+), expected (?:about )?([0-9a-f]+)$",
+                      line)
     if not match:
         return False
     field, stream, kind, value, expected = match.groups()
     bound = windows.get((int(stream), int(field)))
     if bound is None:
         return False
+    if kind == "PHASE":
+        return True
     if kind == "LAG":
         return int(expected) == 256 and abs(int(value) - 256) <= bound
     return COASTING_GAIN * int(expected) <= int(value) <= int(expected)
