@@ -313,8 +313,8 @@ FIELD_VARIANTS = {
     # both_fade at the lowest specified level
     "field_fast.both_fade_low": dict(base="field_fast", level_unit=28.0, fields=8, outages=(BOTH_FADE, NO_FADE)),
     # both antennas of receiver 0 out over field syncs 3 to 5, so that both locks fall, B back a tenth of
-    # a field after A; both lock again on field sync 8
-    "field_fast.both_long_fade": dict(base="field_fast", level_unit=40.0, fields=10,
+    # a field after A; both lock again on field sync 8, and field 9 is the first one combined again
+    "field_fast.both_long_fade": dict(base="field_fast", level_unit=40.0, fields=11,
                                       outages=(BOTH_LONG_FADE, NO_FADE)),
     # antenna B's delay steps by 4 symbols at field position 3.5 in receiver 0 and by -4 in receiver 1,
     # while both branches are combined
