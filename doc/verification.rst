@@ -418,13 +418,14 @@ and gear shifting) by more than 10%. It takes about half a minute on four cores 
 Fade runs
 ~~~~~~~~~
 
-Ten more variants of ``field_fast`` take antennas out while the receivers run, or move one antenna's
-delay. An antenna that is out delivers its own noise alone, at the level that it has beside the signal.
-Its outage runs between two field positions, where position p is the transmitted symbol p field lengths
-after the first field sync, as it arrives at that antenna (``outages`` in the generator, one pair of
-spans a receiver). A delay step (``delay_steps``) moves every later sample of the antenna by whole
-symbols. The bench takes an outage's edges at four cycles a sample while the streams arrive 0.5%
-slower, so its edges lie up to 7,200 symbols early at field position 5.5. The outages therefore begin
+Fourteen more variants of ``field_fast`` take antennas out while the receivers run, or move one
+antenna's delay. An antenna that is out delivers its own noise alone, at the level that it has beside
+the signal. Its outage runs between two field positions, where position p is the transmitted symbol p
+field lengths after the first field sync, as it arrives at that antenna (``outages`` in the generator,
+one pair of spans a receiver). A delay step (``delay_steps``) moves every later sample of the antenna by
+whole symbols, and ``delays`` replaces the antennas' whole symbols of delay. The bench takes an outage's
+edges at four cycles a sample while the streams arrive 0.5% slower, so its edges lie up to 7,200 symbols
+early at field position 5.5. The outages therefore begin
 and end well away from a field sync, except in ``window_fade``, whose returns lie just before field
 sync 4 and which the bench, with its early edge, also counts as present there.
 
@@ -472,6 +473,29 @@ sync 4 and which the bench, with its early edge, also counts as present there.
      - ``00000013``, ``00033333``
      - no branch weighted in receiver 0. A restarts the output on its return, B joins from field 7, and
        receiver 1 runs undisturbed (F4)
+   * - ``field_fast.both_fade_low``
+     - as ``both_fade``, at 28 units
+     - 8
+     - ``00000013``, ``00033333``
+     - the restart at the lowest level
+   * - ``field_fast.both_long_fade``
+     - receiver 0: A from 2.5 to 5.5, B from 2.5 to 5.6. Receiver 1: none
+     - 11
+     - ``00000000033``, ``00033333333``
+     - both locks fall on window 5, so nothing restarts the output. Both branches lock again on window 8
+       and are weighted from field 9
+   * - ``field_fast.fade_burst``
+     - receiver 0: B from 2.5 to 3.5, then A from 5.3 to 6.1. Receiver 1: none
+     - 10
+     - ``0000100223``, ``0003333333``
+     - A, the only weighted antenna, goes while B is ready and waits for its boundary. B is held and
+       takes the output on A's first absent sample, and A is weighted again from field 9
+   * - ``field_fast.fade_lead``
+     - B 100 symbols ahead of A, B from 2.5 to 3.5
+     - 7
+     - ``0000113``
+     - the landing rule with unequal delays. B is the earlier antenna and so the home branch, and lands
+       after boundary 5 as with equal delays
    * - ``field_fast.window_fade``
      - B from 3.5 to lag 200 of window 4 (receiver 0), and to 100 symbols before window 4 opens
        (receiver 1)
@@ -482,14 +506,20 @@ sync 4 and which the bench, with its early edge, also counts as present there.
    * - ``field_fast.delay_step``
      - B's delay steps by +4 symbols (receiver 0) and -4 (receiver 1) at 3.5
      - 7
-     - ``0000033``
-     - the re-centring. B is combined at its old gap until window 4 moves its field sync, dropped, and
-       combined again from field 5 at the new ``RX_DELAY``
+     - ``0000013``, ``0000033``
+     - the re-centring. B is combined at its old gap until window 4 moves its field sync. The moved
+       window's peak is not settled, so in receiver 0 B is dropped and weighted again from field 6 on
+       window 5's peak. In receiver 1 B is the home branch and keeps its weight
 
-The generator computes the modes from the outages and steps by the receiver chapter's rule (Antenna
-fades, Modes of the field runs), together with the weighting of every output symbol and the exempt
-blocks at each edge. A field is 0 where an outage begins or ends, where an exempt symbol falls or where
-no branch is weighted, and otherwise 1, 2 or 3 by the branches weighted through the whole field. The
+The generator computes the modes from the outages, steps and antenna delays by the receiver chapter's
+rule (Antenna fades, Modes of the field runs), together with the weighting of every output symbol and
+the exempt blocks at each edge. A branch that comes back while the other is weighted lands from field k
+or k + 1, where k is its first settled window with lock. It is field k when its weights reach the
+pending set (``TAPS`` + 258 to ``TAPS`` + 284 symbols after its own field sync) wholly before the home
+branch's boundary (``REF_GAP`` after the home branch's field sync), k + 1 when wholly after, and
+otherwise field k is 0. The home branch is the one that locked first, which is the earlier antenna. A
+field is 0 where an outage begins or ends, where an exempt symbol falls or where no branch is weighted,
+and otherwise 1, 2 or 3 by the branches weighted through the whole field. The
 locked monitor judges the fields of modes 1 to 3 as in every run.
 
 The fields of mode 0 after the first combined field are judged by the field runs' own check. A probe
@@ -513,11 +543,13 @@ comes back at transmitted symbol t:
 
    * - edge
      - exempt symbols
-   * - an antenna goes while the other branch is weighted
+   * - an antenna goes while the other branch is weighted, or while the other is held and present
+       and takes the output
      - t - 1 to t + 44
-   * - the first branch comes back while none is weighted
-     - t - 1 to t + 3,000, and if the fade covered a window, to ``TAPS`` + 260 symbols after the field
-       sync of the first found window after the return
+   * - the first branch comes back while none is weighted, its lock held
+     - t - 1 to t + 3,543 (the flag's 43 symbols and the pilot's 3,500 on the tracking gains), and if
+       the fade covered a window, to ``TAPS`` + 260 symbols after the field sync of the first found
+       window after the return
    * - a weighted branch's delay steps
      - from the step to ``TAPS`` + 260 symbols after the next field sync
 
@@ -529,12 +561,12 @@ finds, and ``--fewer-exempt N`` of the summary judges the last N blocks of every
 
 The locked bench compares ``PEAK_LAG`` exactly and every found peak's gain within 15% and phase within
 14 degrees. The timing loop chapter (Fades, Peak lag and labels after a fade) gives the first found
-window after a detector's wait the lag 256 plus the coasting drift, at 2.6 symbols a field from the
-fade's start (from the search after a lost lock), and a gain up to about a third low. The summary
-therefore takes the bench's ``PEAK_LAG`` and ``PEAK_GAIN`` errors on that window of a faded branch, and
-no other errors, against those bounds (a lag within 256 plus or minus the drift rounded up, and a gain
-of at least 0.6 of the ideal peak), and only when the bench printed every error that it counted. A
-phase error on that window is not taken.
+window after a detector's wait the lag 256 plus the coasting drift, at 25 ppm or 6.5 symbols a field
+from the fade's start (from the search after a lost lock), a gain up to about a third low and an
+arbitrary phase. The summary therefore takes the bench's ``PEAK_LAG``, ``PEAK_GAIN`` and ``PEAK_PHASE``
+errors on that window of a faded branch, and no other errors, against those bounds (a lag within 256
+plus or minus the drift rounded up, a gain of at least two thirds of the ideal peak, any phase), and
+only when the bench printed every error that it counted.
 
 The timing loop's figures leave out a branch's samples from the fade's start, or from a delay step, to
 the window that ends its detector's wait (the antenna's return where the detector does not wait). Its
@@ -543,13 +575,14 @@ chapter, Settling), since the loop then starts up to half a symbol off rather th
 of the first pull-in. A branch that is not back within the run fails.
 
 Every fade run fails on release 1.3, where a faded branch keeps its weight (runs fade-1 and field-5).
-On revision 2.0's RTL at d583d9d (run field-5) ``long_fade`` passes, and in six more runs every output
-field passes and only the bench's phase check of the first window after a wait fails, 16 to 27 degrees
-off after a coast and up to 156 degrees in ``window_fade``, against the chapter's "a few degrees".
-``ref_fade`` also fails one block after a field of mode 0, ``both_fade`` the blocks after its realigning
-window and the field marker after it, and ``delay_step`` the scale of the field after the re-centring.
-They stay in the target as listed misses. With the sixteen runs the whole target takes about 75
-minutes on three cores from an empty build folder (the cases 22, the build 7 to 10, the runs 43).
+On revision 2.0 after the fade review (run field-6) sixteen of the twenty runs pass. ``ref_fade`` fails
+one block of receiver 1 at symbol 512 of the field after a field of mode 0, where the phase tracker
+pulls in once the monitor's phase detector starts, and its output count after two handovers of the
+reference. ``both_fade`` and ``both_fade_low`` fail because the restart's exemption ends before the
+timing pull-in after the realigning window, and because that window moves the output's markers by a
+symbol. ``delay_step`` fails because the window that moves the labels reports a settled peak. They stay
+in the target as listed misses. With the twenty runs the target takes about 36 minutes on six cores
+with the bench built (8,631 s of CPU for the runs).
 
 Unit benches
 ------------
