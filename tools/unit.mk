@@ -57,9 +57,11 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 
 # Each bench on a copy of its unit with a broken schedule (tests/unit/negative.py) must fail.
 .PHONY: unit-negative
+UNIT_JOBS ?= 1
 unit-negative:
 	@command -v $(POPPY) > /dev/null || { echo "unit-negative: FAIL, $(POPPY) not found"; exit 1; }
-	UNIT_ROOT=$(UNIT_ROOT) UNIT_DESIGN=$(UNIT_DESIGN) UNIT_DIR=$(UNIT_DIR) python3 $(UNIT_ROOT)/tests/unit/negative.py
+	UNIT_ROOT=$(UNIT_ROOT) UNIT_DESIGN=$(UNIT_DESIGN) UNIT_DIR=$(UNIT_DIR) UNIT_JOBS=$(UNIT_JOBS) \
+	  python3 $(UNIT_ROOT)/tests/unit/negative.py
 
 # Every bench at each seed of UNIT_SEEDS, in a folder of its own
 UNIT_SEEDS ?= 1 2 3
