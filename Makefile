@@ -396,6 +396,8 @@ ci-function:
 	signoff run signoff/vfe_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_top.function
 	signoff run signoff/vfe_branch.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/vfe_branch.function
 
+# The breaks of the unit benches run three at a time, so that the checks end within the layout flow.
+ci-checks: UNIT_JOBS = 3
 ci-checks: xcheck flat-timing-negative unit-tests unit-negative pilot-steps
 	python3 tests/sincos/run.py
 	bash tests/cases/checks/negative.sh
