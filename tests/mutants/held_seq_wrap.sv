@@ -10,10 +10,12 @@ module wrap (
   input logic [3:0]         gain_p,
   input logic [3:0]         gain_i,
   input logic               rate_load,
+  input logic               pull_in_start,
   input logic [23:0]        rate_nominal,
   input logic [9:0]         field_segments,
   input logic               align_valid,
-  input logic [11:0]        align_seq
+  input logic [11:0]        align_seq,
+  input logic               align_moved
 );
 
   logic init = 1'b1;
@@ -35,7 +37,8 @@ module wrap (
   logic [11:0] shadow_sym;
 
   timing_loop_pair u_pair (.*, .t2_valid(), .t2_i(), .t2_q(), .t2_ontime(), .sym_pos(), .seg_pos(),
-                           .tracking(), .rate_now(), .sym_seq(sym_seq), .shadow_sym(shadow_sym));
+                           .tracking(), .rate_now(), .signal_present(), .faded(), .waiting(), .settled(),
+                           .sym_seq(sym_seq), .shadow_sym(shadow_sym));
 
   always_comb begin
     if (core_rst_n) begin

@@ -20,6 +20,10 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 # must fail. A "hierarchical" wrapper reads signals inside the copies and is read with the RTL, whose
 # concurrent assertions are dropped for it, and runs on a free clock so that the clock gates are
 # modelled.
+TIMING_RTL = ["rtl/common/vfe_pkg.sv", "rtl/common/pi_filter.sv", "rtl/branch/farrow_weights.sv",
+             "rtl/branch/farrow_interpolator.sv", "rtl/branch/symbol_counter.sv",
+             "rtl/branch/ted_segment_sync.sv", "rtl/branch/timing_multiplier.sv"]
+
 PROOFS = {
     "ted_first": dict(
         survivor="top 26",
@@ -38,8 +42,8 @@ PROOFS = {
              "rtl/branch/ted_segment_sync.sv", "rtl/branch/timing_multiplier.sv"],
         copy="rtl/branch/timing_loop.sv",
         edits=[("module timing_loop (", "module timing_loop_pair ("),
-               ("  output logic [23:0]        rate_now\n);",
-                "  output logic [23:0]        rate_now,\n  output logic [11:0]        shadow_sym\n);"),
+               ("  output logic               settled\n);",
+                "  output logic               settled,\n  output logic [11:0]        shadow_sym\n);"),
                ("endmodule", """  logic [11:0] shadow_held;
   logic [11:0] shadow_seen;
 
@@ -175,6 +179,79 @@ endmodule""")],
         hierarchical=True,
         zero_start=True,
         bad=[(".enable(shadow_capture_due)", ".enable(shadow_read_done)")],
+    ),
+    "steady_bound": dict(
+        survivor="branch 30",
+        rtl=TIMING_RTL,
+        copy="rtl/branch/timing_loop.sv",
+        edits=[("module timing_loop (", "module timing_loop_pair ("),
+               ("  output logic               settled\n);",
+                "  output logic               settled,\n  output logic               steady_differs\n);"),
+               ("endmodule", """  assign steady_differs = ({steady_blocks[5:4], 1'b0, steady_blocks[2:0]} != STEADY_BLOCKS)
+                        != (steady_blocks != STEADY_BLOCKS);
+
+endmodule""")],
+        wrapper="steady_bound_wrap.sv",
+        bad=[("      steady_blocks <= '0;\n    end else if (rot_valid) begin",
+              "      steady_blocks <= 6'd40;\n    end else if (rot_valid) begin")],
+    ),
+    "tracking_early": dict(
+        survivor="branch 99",
+        rtl=TIMING_RTL,
+        copy="rtl/branch/timing_loop.sv",
+        edits=[("module timing_loop (", "module timing_loop_pair ("),
+               ("  output logic               settled\n);",
+                "  output logic               settled,\n  output logic               shadow_tracking\n);"),
+               ("endmodule", """  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      shadow_tracking <= 1'b0;
+    end else if (!label_load) begin
+      shadow_tracking <= shadow_tracking | held_aligned;
+    end
+  end
+
+endmodule""")],
+        wrapper="tracking_early_wrap.sv",
+        bad=[("assert (early <= 3'd3);", "assert (early <= 3'd2);")],
+    ),
+    "rate_low": dict(
+        survivor="branch 90",
+        rtl=TIMING_RTL,
+        copy="rtl/branch/timing_loop.sv",
+        edits=[("module timing_loop (", "module timing_loop_pair ("),
+               ("  output logic               settled\n);",
+                "  output logic               settled,\n  output logic               bound_differs\n);"),
+               ("endmodule", """  logic signed [24:0] shadow_low;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      shadow_low <= $signed({1'b0, RESET_RATE}) - RATE_MARGIN;
+    end else if (!rate_load) begin
+      shadow_low <= $signed({1'b0, rate_nominal}) - RATE_MARGIN;
+    end
+  end
+
+  assign bound_differs = shadow_low != rate_low;
+
+endmodule""")],
+        wrapper="rate_low_wrap.sv",
+        bad=[("if (core_rst_n && !load_before && nominal_before == loaded) begin",
+              "if (core_rst_n && nominal_before == loaded) begin")],
+    ),
+    "pilot_shift": dict(
+        survivor="top 7",
+        rtl=["rtl/common/vfe_pkg.sv", "rtl/common/pi_filter.sv", "rtl/common/sincos_gen.sv",
+             "rtl/branch/pilot_rotator.sv"],
+        copy="rtl/branch/pilot_loop.sv",
+        edits=[("module pilot_loop (", "module pilot_loop_pair ("),
+               ("  output logic signed [23:0] freq_now\n);",
+                "  output logic signed [23:0] freq_now,\n  output logic               gain_differs\n);"),
+               ("endmodule", """  assign gain_differs = filter_gain_i != (!tracking_gains ? gain_i : track_i_sum[4] ? 4'd13 : track_i_sum[3:0]);
+
+endmodule""")],
+        wrapper="pilot_shift_wrap.sv",
+        bad=[("assume (gain_i != 4'd15);", "assume (1'b1);"),
+             ("SWITCH_ERRORS = 2048;", "SWITCH_ERRORS = 2;")],
     ),
 }
 

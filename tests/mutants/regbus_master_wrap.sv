@@ -18,6 +18,8 @@ module wrap (
   input logic [1:0]       rx_weighted_a,
   input logic [1:0]       rx_weighted_b,
   input logic [1:0]       rx_parity,
+  input logic [1:0]       rx_present_a,
+  input logic [1:0]       rx_present_b,
   input logic [1:0][15:0] rx_weight_a,
   input logic [1:0][15:0] rx_weight_b,
   input logic [1:0][15:0] rx_delay,
@@ -51,8 +53,8 @@ module wrap (
   top_regs u_top_regs (.core_clk, .core_rst_n, .rb_req(top_req[0]), .rb_we(rb_we[0]), .rb_addr(rb_addr[0]),
                        .rb_wdata(rb_wdata[0]), .rb_ack(top_ack), .rb_rdata(top_rdata), .combine_enable(),
                        .track_enable(), .pt_gain_p(), .pt_gain_i(), .ref_gap(), .rx_locked, .rx_reference_b,
-                       .rx_weighted_a, .rx_weighted_b, .rx_parity, .rx_weight_a, .rx_weight_b, .rx_delay,
-                       .rx_phase, .rx_fill);
+                       .rx_weighted_a, .rx_weighted_b, .rx_parity, .rx_present_a, .rx_present_b,
+                       .rx_weight_a, .rx_weight_b, .rx_delay, .rx_phase, .rx_fill);
 
   always_ff @(posedge core_clk) begin
     init <= 1'b0;

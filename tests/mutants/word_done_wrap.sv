@@ -11,10 +11,12 @@ module wrap (
   input logic [3:0]         gain_p,
   input logic [3:0]         gain_i,
   input logic               rate_load,
+  input logic               pull_in_start,
   input logic [23:0]        rate_nominal,
   input logic [9:0]         field_segments,
   input logic               align_valid,
-  input logic [11:0]        align_seq
+  input logic [11:0]        align_seq,
+  input logic               align_moved
 );
 
   logic init = 1'b1;
@@ -41,7 +43,7 @@ module wrap (
   end
 
   timing_loop_copy u_loop (.*, .t2_i(), .t2_q(), .sym_seq(), .sym_pos(), .seg_pos(), .tracking(),
-                           .rate_now());
+                           .rate_now(), .signal_present(), .faded(), .waiting(), .settled());
 
   always_comb begin
     if (core_rst_n) begin

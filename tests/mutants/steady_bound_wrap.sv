@@ -1,0 +1,48 @@
+// Branch survivor 30: bit 3 of the steady block count stuck at 0 where it is compared with 32. The
+// count stops at 32, so the mutated compare can only differ at 40, which the count never reaches.
+module wrap (
+  input logic               core_clk,
+  input logic               rst_in,
+  input logic               rot_valid,
+  input logic signed [11:0] rot_i,
+  input logic signed [11:0] rot_q,
+  input logic               loop_closed,
+  input logic [3:0]         gain_p,
+  input logic [3:0]         gain_i,
+  input logic               rate_load,
+  input logic               pull_in_start,
+  input logic [23:0]        rate_nominal,
+  input logic [9:0]         field_segments,
+  input logic               align_valid,
+  input logic [11:0]        align_seq,
+  input logic               align_moved
+);
+
+  logic init = 1'b1;
+  logic [2:0] recent = '0;
+  logic core_rst_n;
+
+  assign core_rst_n = rst_in && !init;
+
+  always_ff @(posedge core_clk) begin
+    init <= 1'b0;
+    recent <= {recent[1:0], rot_valid};
+  end
+
+  always_comb begin
+    assume (!(rot_valid && recent != 3'b000));
+  end
+
+  logic steady_differs;
+
+  timing_loop_pair u_pair (.*, .t2_valid(), .t2_i(), .t2_q(), .t2_ontime(), .sym_seq(), .sym_pos(),
+                           .seg_pos(), .rate_now(), .signal_present(), .faded(), .waiting(), .settled(), .tracking(),
+                           .steady_differs(steady_differs));
+
+  always_comb begin
+    if (core_rst_n) begin
+      assert (!steady_differs);
+    end
+  end
+
+endmodule
