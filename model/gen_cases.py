@@ -170,13 +170,16 @@ CASES = {
         )),
     # stream 1 one cycle after stream 0 and one cycle later again every 2,500 samples. Six fields
     # take every branch past the timing loop's switch to its tracking gains, 16 segments after its
-    # first alignment, and through the writes of the held gains and field length after it
+    # first alignment, and through the writes of the held gains and field length after it. Antenna B
+    # fades to noise from field position 3.5 to 4.25, over field sync 4, so that its branch coasts,
+    # misses a window with its lock held, waits and aligns again on field sync 5. A carries the
+    # output alone from the fade on, and the modes follow the receiver chapter's rule (output_modes).
     "drift": dict(
         seed=808, fields=6, tail=1300, rate_ppm=0.0, copy="mirror",
         receivers=(
             receiver(-1000.0, 0.0, 120, False,
-                     antenna(3, 0.0, 1.0, 30.0), antenna(7, 110.0, 0.9, 30.0), "000333",
-                     start=(0, 1), slip=(0, 2500)),
+                     antenna(3, 0.0, 1.0, 30.0), antenna(7, 110.0, 0.9, 30.0, outage_fields=(3.5, 4.25)),
+                     "000001", start=(0, 1), slip=(0, 2500)),
         )),
     # equal gains, so that the scale stays put when one branch is dropped. At 40 dB the peak gains
     # of field 2 come out 6956 and 6957, a pair whose division needs bit 3 of their sum to decide
