@@ -246,7 +246,8 @@ endmodule""")],
         edits=[("module pilot_loop (", "module pilot_loop_pair ("),
                ("  output logic signed [23:0] freq_now\n);",
                 "  output logic signed [23:0] freq_now,\n  output logic               gain_differs\n);"),
-               ("endmodule", """  assign gain_differs = filter_gain_i != (!tracking_gains ? gain_i : track_i_sum[4] ? 4'd13 : track_i_sum[3:0]);
+               ("endmodule", """  assign gain_differs = filter_gain_i
+                        != (!tracking_gains ? gain_i : track_i_sum[4] ? 4'd13 : track_i_sum[3:0]);
 
 endmodule""")],
         wrapper="pilot_shift_wrap.sv",

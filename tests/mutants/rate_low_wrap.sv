@@ -50,7 +50,8 @@ module wrap (
   end
 
   timing_loop_pair u_pair (.*, .t2_valid(), .t2_i(), .t2_q(), .t2_ontime(), .sym_seq(), .sym_pos(),
-                           .seg_pos(), .rate_now(), .signal_present(), .faded(), .waiting(), .settled(), .tracking(),
+                           .seg_pos(), .rate_now(), .signal_present(), .faded(), .waiting(), .settled(),
+                           .tracking(),
                            .bound_differs(bound_differs));
 
   always_comb begin

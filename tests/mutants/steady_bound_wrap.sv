@@ -36,7 +36,8 @@ module wrap (
   logic steady_differs;
 
   timing_loop_pair u_pair (.*, .t2_valid(), .t2_i(), .t2_q(), .t2_ontime(), .sym_seq(), .sym_pos(),
-                           .seg_pos(), .rate_now(), .signal_present(), .faded(), .waiting(), .settled(), .tracking(),
+                           .seg_pos(), .rate_now(), .signal_present(), .faded(), .waiting(), .settled(),
+                           .tracking(),
                            .steady_differs(steady_differs));
 
   always_comb begin

@@ -47,7 +47,8 @@ module wrap (
   end
 
   timing_loop_pair u_pair (.*, .t2_valid(), .t2_i(), .t2_q(), .t2_ontime(), .sym_seq(), .sym_pos(),
-                           .seg_pos(), .rate_now(), .signal_present(), .faded(), .waiting(), .settled(), .tracking(tracking),
+                           .seg_pos(), .rate_now(), .signal_present(), .faded(), .waiting(), .settled(),
+                           .tracking(tracking),
                            .shadow_tracking(shadow_tracking));
 
   always_comb begin
