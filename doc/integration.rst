@@ -12,6 +12,32 @@ marked handoff-4 come from its run on the layouts of release 1.1 (route-9, built
 of commit 07c94ef). The committed views under ``handoff/`` are those of handoff-6, the run on the
 layouts of ECO 1 with both gears (run pilot-gear-2).
 
+Changes in revision 2.0
+-----------------------
+
+Revision 2.0 handles the fade of a roof antenna in the RTL (timing loop, pilot loop and receiver
+chapters, Fades and Antenna fades), and both levels are laid out again from synthesis. The block's
+ports, their sides and their budgets stay as in release 1.3. What the chip sees change:
+
+- The down-converter's gain must not follow a fade. While an antenna is out, its stream must carry
+  noise of at most 13 input units rms in each of I and Q, and a gain control ahead of the block may
+  raise its gain in a fade by no more than 6 dB (interface page, down-converter streams). A
+  down-converter that brings the noise up to the nominal level in a fade is not supported.
+- While one antenna of a receiver is out, the receiver runs on the other alone at its single-branch
+  weight, and the output's scale steps by the ratio of the weights (+5.0% and -5.5% with
+  ``field_fast``'s antenna gains). The equalizer should expect such a step at a fade edge. While both
+  antennas of a receiver are out, the markers stay low until a branch is weighted again.
+- ``RX_STATUS`` gains bits 5 and 6 (branch A and B present), and each branch gains ``FADE_STATUS`` at
+  0x013 (interface page, registers).
+- The partition's output ``out_locked`` is now ``out_present``, and the partition gains
+  ``peak_settled``. Both are inside the block.
+
+The layouts of revision 2.0 are not final yet. In the trial layouts of run layout20-1 (the flow of
+flow20-1 on the fade RTL), each partition holds 31,870 cells as placed
+(27,660 as synthesized) on a die of 1,647.36 x 705.6 um, and the top 40,758 (32,718) on a die of
+4,024.32 x 1,607.76 um, against 4,034.88 x 1,577.52 um in release 1.3. The outline, the pin table and
+the clock arrivals of the hand-off views change with the new layouts and are given at the release.
+
 Changes in release 1.3
 ----------------------
 

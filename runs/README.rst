@@ -879,6 +879,17 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `layout20-1 <layout20-1.rst>`_
+     - both
+     - the flow of flow20 on the fade RTL, from synthesis through the ECO stage in 12 minutes: branch
+       31,870 cells placed, +0.462 / +0.066 ns at sign-off, every check but record passing; top 40,758
+       cells, +0.507 / +0.101 ns, 24 sign-off checks passing before the disk filled
+     - +0.462 (branch)
+     - 0
+     - +0.066 (branch)
+     - 1 track
+     - 0
+     - 1,162,377 (branch die)
 
 Pictures and path records
 -------------------------
