@@ -129,10 +129,16 @@ class Correlator:
         self.window_open = False
         self.pending = None
         self.parity_wait = False
+        self.realign = True
+
+    def keeps_settled(self, result):
+        """False for a result that moves the labels while tracking, which is never settled."""
+        return self.realign or (result["lag"] & 0x1FF) == 256
 
     def _report(self, result):
         found = result["found"]
-        self.reports.append(dict(result, symbol=self.symbol_index))
+        self.reports.append(dict(result, symbol=self.symbol_index, moves=not self.keeps_settled(result)))
+        self.realign = not found
         if found:
             self.field_count = (self.field_count + 1) & 0xFFFF
             self.position_symbol -= result["lag"] - 256

@@ -131,6 +131,7 @@ class BranchCorrelator:
             self.report = None
         elif self.report is not None and self.report[0] == cycle:
             settled = self.unsettled is None or not self.unsettled(self.open_cycle, cycle - 1)
+            settled = settled and model.keeps_settled(self.report[1])
             result = dict(self.report[1], settled=int(settled))
             self.report = None
             parities = len(model.parities)

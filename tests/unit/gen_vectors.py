@@ -1215,7 +1215,7 @@ def correlator_part(handle, rng, symbols, threshold, stream, windows, first_line
     reports = []
     for report, opened, close in zip(model.reports, opens, closes):
         due = close + CORRELATOR_REPORT_LATENCY
-        settled = not any(cycle in lows for cycle in range(opened + 1, due - 1))
+        settled = not report["moves"] and not any(cycle in lows for cycle in range(opened + 1, due - 1))
         reports.append(dict(report, due=first_line + due, settled=int(settled)))
     lines = max(events) + 200
     if cut is not None:
