@@ -375,6 +375,7 @@ DROP_EXEMPT = (1, FLAG_SYMBOLS + 1)
 RESTART_EXEMPT = (1, FLAG_SYMBOLS + PILOT_PULL_IN)
 WINDOW_RESULT = 260        # a window's result and alignment, after its field sync
 RECENTRE_SYMBOLS = TAPS + WINDOW_RESULT  # the decision that stops a moved branch
+REALIGN_PULL_IN = 8 * stimulus.SEGMENT_SYMBOLS  # the timing pull-in after a window that moves the labels
 LANDING = (TAPS + 258, TAPS + 284)       # a settled peak's weights in the pending set, after its field sync
 WAIT_SYMBOLS = 384 * 64 // 3             # blocks of 64 inputs with the flag low that start the wait
 SETTLE_SYMBOLS = 16 * stimulus.SEGMENT_SYMBOLS
@@ -546,7 +547,10 @@ def output_weighting(case, r):
             start = restart
             last = at + RESTART_EXEMPT[1]
             if b["covered"] and b["align"] is not None:
-                last = max(last, b["align"] * size + RECENTRE_SYMBOLS)
+                # The window that ends the wait may move the restarted branch's labels, and the output's
+                # markers with them, so its pull-in is exempt and the field after it is of mode 0.
+                last = max(last, b["align"] * size + RECENTRE_SYMBOLS + REALIGN_PULL_IN)
+                edges.append((b["align"] + 1) * size)
             exempt.append((at - RESTART_EXEMPT[0], last))
         if start is not None:
             weigh(k, start)
@@ -582,7 +586,7 @@ def output_weighting(case, r):
         weighting = sum(1 << k for k in range(2) if weighted(k, p)) if p >= first else 0
         if not timeline or timeline[-1][1] != weighting:
             timeline.append((p, weighting))
-    return timeline, sorted(exempt), edges
+    return timeline, sorted(exempt), sorted(edges)
 
 
 def held(k, p, branches, spans, landed):

@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+import numpy as np
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 import field_blocks  # noqa: E402
@@ -37,9 +39,15 @@ RETURN_SEGMENTS = 4
 # After a fade or a step the loop starts up to half a symbol off, and the timing loop chapter (Fades,
 # Settling) gives it the settling count of 16 segments from the window that ends its wait.
 RETURN_PULL_IN = 16
+# A delay step puts the loop on the acquisition gains from up to half a symbol, twice the quarter symbol
+# that they pull in from in 8 segments, so 16 segments plus 8 of margin. The next window opens about
+# 312 segments after the moved one, so the settling count of 16 does not bound this pull-in.
+MOVED_PULL_IN = 24
 # a window found while the timing loop coasts gives up to about a third less than the ideal peak, at
 # an arbitrary phase
 COASTING_GAIN = 2 / 3
+# the integrator's bound around the nominal step, which limits the walk on data after a delay step
+INTEGRATOR_PPM = 366
 # symbols from a field sync's arrival to its window's result, beyond the taps
 WINDOW_RESULT = 258
 
@@ -176,6 +184,56 @@ def coasting_error(line, windows):
     return COASTING_GAIN * int(expected) <= int(value) <= int(expected)
 
 
+def moved_windows(case):
+    """The window that finds a stepped antenna's field sync, per (stream, field), with its lag bound: the
+    walk of a loop held inside the integrator's bound while the detector ran on data for a field."""
+    windows = {}
+    size = case["field_segments"] * SEGMENT_SYMBOLS
+    walk = int(np.ceil((INTEGRATOR_PPM + abs(case["rate_ppm"])) * 1e-6 * size))
+    for r, rx in enumerate(gen_cases.case_views(case)):
+        for k, ant in enumerate(rx["antennas"]):
+            for at, _ in ant.get("delay_steps", ()):
+                windows[(2 * r + k, int(-(-at // 1)))] = walk
+    return windows
+
+
+def moved_error(line, windows):
+    """Whether a bench error is a lag, gain or phase of a window that moves a stepped branch's labels,
+    within the timing loop chapter's bounds for it: the expected lag plus at most the walk, the gain at
+    least COASTING_GAIN of the ideal peak, and any phase."""
+    match = re.search(r"field (\d+) branch (\d): PEAK_(LAG|GAIN|PHASE) ([0-9a-f]+), expected (?:about )?([0-9a-f]+)$",
+                      line)
+    if not match:
+        return False
+    field, stream, kind, value, expected = match.groups()
+    bound = windows.get((int(stream), int(field)))
+    if bound is None:
+        return False
+    if kind == "PHASE":
+        return True
+    if kind == "LAG":
+        return abs(int(value) - int(expected)) <= bound
+    return COASTING_GAIN * int(expected) <= int(value) <= int(expected)
+
+
+def tracker_error(line, modes):
+    """Whether a bench error is the waveform of block 512 in the first judged field after a field of
+    mode 0, where the phase tracker pulls in after a field without phase errors (receiver chapter,
+    Modes of the field runs)."""
+    match = re.search(r"rx(\d): field (\d+) symbols 512\+: [0-9.]+ of a level rms from the transmitted waveform$",
+                      line)
+    if not match:
+        return False
+    rx, field = int(match.group(1)), int(match.group(2))
+    return 0 < field < len(modes[rx]) and modes[rx][field - 1] == "0" and modes[rx][field] != "0"
+
+
+def return_bound(case, stream):
+    """Segments within which a branch must pull in after its interruption."""
+    ant = gen_cases.case_views(case)[stream // 2]["antennas"][stream % 2]
+    return MOVED_PULL_IN if ant.get("delay_steps") else RETURN_PULL_IN
+
+
 def case_folder(cases, run):
     """A variant BASE.NAME of a field case lies in the folder CASES-NAME beside the base cases."""
     if "." in run:
@@ -204,7 +262,10 @@ def summarize(run, folder, cases, pull_in, fewer_exempt=0):
     # the bench printed every error that it counted.
     case = gen_cases.field_case(run)
     errors = [line for line in text if line.startswith("BENCH ERROR")]
-    allowed = [line for line in errors if coasting_error(line, gen_cases.coasting_windows(case))]
+    modes = [gen_cases.output_modes(case, rx) for rx in range(2)]
+    allowed = [line for line in errors
+               if coasting_error(line, gen_cases.coasting_windows(case)) or tracker_error(line, modes)
+               or moved_error(line, moved_windows(case))]
     counted = next((int(m.group(1)) for m in (re.match(r"^BENCH FAIL \((\d+) errors\)", line) for line in text) if m),
                    None)
     passed = any(line.strip() == "BENCH PASS" for line in text)
@@ -228,8 +289,14 @@ def summarize(run, folder, cases, pull_in, fewer_exempt=0):
     for line in errors[:10]:
         lines.append("  " + line)
     for line in lines_allowed:
-        lines.append("  within the timing loop chapter's bounds for the first window after a wait: " +
-                     line.split(": ", 1)[1])
+        if tracker_error(line, modes):
+            lines.append("  the phase tracker's pull-in after a field of mode 0, exempt: " + line.split(": ", 1)[1])
+        elif moved_error(line, moved_windows(case)):
+            lines.append("  within the timing loop chapter's bounds for a window after a delay step: " +
+                         line.split(": ", 1)[1])
+        else:
+            lines.append("  within the timing loop chapter's bounds for the first window after a wait: " +
+                         line.split(": ", 1)[1])
     for line in text:
         if re.match(r"^rx\d (field \d+:|: \d+ fields checked)", line):
             lines.append("  " + line)
@@ -270,9 +337,9 @@ def summarize(run, folder, cases, pull_in, fewer_exempt=0):
                              % (PULLED_SYMBOLS, result["after_outage"]))
             if result["returned"] >= result["after_outage"]:
                 failures.append("branch %d is not back within the run after the interruption" % stream)
-            elif result["returned"] > RETURN_PULL_IN:
+            elif result["returned"] > return_bound(case, stream):
                 failures.append("branch %d pulls in after %d segments from the interruption's end, more than %d" % (
-                    stream, result["returned"], RETURN_PULL_IN))
+                    stream, result["returned"], return_bound(case, stream)))
         if result["pulled"] > pull_in:
             failures.append("branch %d pulls in after %d segments, more than %d" % (
                 stream, result["pulled"], pull_in))
