@@ -603,7 +603,9 @@ unit-tests``.
      - The correlator flags each alignment whose peak lies away from lag 256 (``align_moved``). The timing
        loop takes it as a new pull-in, 32 errors on the acquisition gains with the settling count
        cleared, unless a pull-in is already pending. The first alignment after reset does not count
-       (timing loop chapter, Settling; correlator chapter, Windows).
+       (timing loop chapter, Settling; correlator chapter, Windows). The correlator reports that
+       alignment's own result as unsettled, from its copy of the loop's pull-in state, so the weight
+       unit takes no weights from it (run field-7).
      - the timing and correlator unit benches (moved alignments); ``field_fast.delay_step``
    * - G8
      - The restart's exempt span used the acquisition gains' pull-in of 3,000 symbols from the return.

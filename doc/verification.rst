@@ -568,11 +568,19 @@ errors on that window of a faded branch, and no other errors, against those boun
 plus or minus the drift rounded up, a gain of at least two thirds of the ideal peak, any phase), and
 only when the bench printed every error that it counted.
 
+The window that finds a stepped antenna's field sync is taken the same way, with a lag within the
+expected one plus the walk of a loop held inside the integrator's bound of 366 ppm for a field (148
+symbols in a stream 200 ppm off), a gain of at least two thirds of the ideal peak and any phase. The summary also
+takes the bench's waveform error on the block at symbol 512 of the first judged field after a field of
+mode 0. The bench feeds the phase tracker no error in a field of mode 0, so the tracker pulls in there
+(receiver chapter, Modes of the field runs).
+
 The timing loop's figures leave out a branch's samples from the fade's start, or from a delay step, to
 the window that ends its detector's wait (the antenna's return where the detector does not wait). Its
 pull-in is counted from there and must end within the settling count of 16 segments (timing loop
 chapter, Settling), since the loop then starts up to half a symbol off rather than the quarter symbol
-of the first pull-in. A branch that is not back within the run fails.
+of the first pull-in. After a delay step the bound is 24 segments, as that chapter derives. A branch
+that is not back within the run fails.
 
 Every fade run fails on release 1.3, where a faded branch keeps its weight (runs fade-1 and field-5).
 On revision 2.0 after the fade review (run field-6) sixteen of the twenty runs pass. ``ref_fade`` fails

@@ -142,7 +142,7 @@ before the timing loop tracks. The window's result is
        of that field-sync segment
    * - ``peak_settled``
      - 1 when the window opened with the timing loop's ``settled`` high and it stayed high until the
-       result
+       result, and the result does not move the labels while the branch tracks
 
 A peak at lag 0 or 511 has a neighbour outside the window and counts as not found. Every window reports
 once, found or not. ``align_valid`` pulses together with a found result, with ``align_seq`` equal to
@@ -157,6 +157,14 @@ opens the window and is cleared in any later cycle in which ``settled`` is low, 
 it. The register is 1 after reset and is not touched by ``acquire``, so a branch that never faded
 reports every result as settled, as release 1.3 would. A fade that begins inside a window marks its
 result as not settled, because the flag's fall clears the count.
+
+A result whose ``lp`` is not 256 is not settled either, unless it ends a pull-in. The timing loop
+clears its count only when it takes that alignment, which is after the result was qualified, so the
+correlator keeps a copy of the loop's pull-in state. A register ``realign`` is set by reset, by
+``acquire`` and by a window without a peak, and cleared by a found result. While it is set, the next
+found result ends a pull-in and keeps the window's qualifier, which leaves a first acquisition as in
+release 1.3. While it is clear, a result away from lag 256 (a step in the antenna's delay, say) reports
+``peak_settled`` low, so the weight unit keeps the peak from before the step.
 
 Lock
 ----

@@ -525,15 +525,17 @@ interpolator's reach of about one symbol before t.
      - the blocks that hold them, 1 or 2
      - as for the first row, and the other branch then runs on its own settled weights
    * - an antenna comes back with no branch weighted, lock held
-     - t - 1 to t + 3,543, and if the fade covered a window, up to the first found window after the
-       return
+     - t - 1 to t + 3,543, and if the fade covered a window, up to ``TAPS`` + 260 + 6,656 symbols after
+       the field sync of the first found window after the return
      - the blocks that hold them, 14 or 15, more if the fade covered a window
      - up to 43 symbols of pass-through before the flag rises, then the returning branch's pilot phase,
        which coasted through the fade. The pilot gear stays on the tracking gains while the flag is
        low, and on them the model pulls in from a phase step of 160 to 180 degrees at 28 units within
        3,119 symbols (worst of 160 steps), so we allow 3,500 after the flag's rise. A fade that covered
        a window may have moved the branch's labels by the coasting drift, so the markers that the
-       branch gives the output can be off until the next found window realigns them
+       branch gives the output can be off until the next found window realigns them. That window
+       moves the labels and the markers again, by a symbol in run field-6, and the branch then pulls
+       in on the acquisition gains for up to 8 segments (6,656 symbols)
    * - a branch is taken back at a field boundary
      - none
      - 0
@@ -569,8 +571,8 @@ After its antenna comes back a branch is weighted again
   of the first field sync after the return whose window gives a found and settled peak and, if the lock
   fell, the field sync whose window gives the lock back,
 - with no branch weighted and the branch held (its lock held through the fade): from t + 43, so the
-  field of the return is 0, and if the fade covered a window, every field up to the one of the first
-  found window after the return is 0,
+  field of the return is 0, and if the fade covered a window, every field up to the one after the
+  first found window after the return is 0,
 - with no branch weighted and its lock lost: from field j or j + 1 by the landing rule, where j is the
   later of the field sync whose window gives the lock back and the first one whose window gives a
   settled peak after the return. The branch is not held, so it is never weighted in mid-field.
@@ -592,6 +594,18 @@ The 26 symbols of spread are the weight unit's run and its wait for the other re
 holds. A branch that leads the home branch by 66 to 92 symbols lands on the boundary, and one that leads
 it by more than 92 is weighted from field k. A case generator needs the antennas' delays for this, with
 each antenna's fractional start rounded up for ``d_X`` and down for ``d_H``.
+
+The field after that first found window is 0 even when its blocks are clean, because the window can
+move the output's field marker by a symbol, and the locked testbench expects the marker of a judged
+field one field after the marker before it. It counts from the marker again after a field of mode 0.
+
+The locked testbench feeds the equalizer port no phase error in a field of mode 0, so the phase
+tracker holds its frequency for that field and turns, and it pulls in once the testbench's phase
+detector starts at symbol 515 of the next judged field. The equalizer of the chip keeps sending
+errors, so this is a property of the testbench, not of the receiver. The block of symbols 512 to 767
+of the first judged field after a field of mode 0 is therefore exempt, and the field runs take the
+testbench's waveform error on that block alone. Run field-6 saw a step of 17 degrees there (0.481 of
+a level rms), with the blocks on either side at 0.20.
 
 Which windows find the field sync, which are settled and when the lock falls follow from the timing loop
 chapter's table of the branch after a fade. A window gives a settled peak when it opens 16 segments or

@@ -920,10 +920,26 @@ An alignment that moves the labels (a found window whose peak lies away from lag
 count and holds the gear on the acquisition gains for the next 32 errors, unless a pull-in was already
 pending. A step in the antenna's delay of a symbol or more, with the flag high throughout, is such a
 case. Until the next window the detector runs on data and the loop can walk, and that window's peak
-was found on a loop at an arbitrary sampling phase. Its result stays unsettled, the loop pulls in from
-the corrected labels on the wide gains, and the first window 16 segments after the alignment is the
-first settled one. The first alignment after reset is not counted as a move, so a first acquisition
-reports as in release 1.3.
+was found on a loop at an arbitrary sampling phase. Its result stays unsettled (the correlator clears
+its qualifier itself, correlator chapter, Windows), the loop pulls in from the corrected labels on the
+wide gains, and the first window 16 segments after the alignment is the first settled one. The first
+alignment after reset is not counted as a move, so a first acquisition reports as in release 1.3.
+
+That window's lag is 256 plus the step plus what the loop walked while the detector ran on data for
+up to a field. The integrator stays within 366 ppm of the nominal step, so against a stream 200 ppm
+off the walk is at most 566 ppm of a field, 148 symbols, and the window holds a step of up to 107
+symbols. The peak is taken at whatever sampling phase the walk left, so its gain can be low by up to a
+third, as for the first window after a wait, and its phase is arbitrary. Run field-6 saw lag 268
+where the step gives 260, with 0.70 of the ideal gain, and lag 251 where it gives 252, with 0.83. The
+result is never used for weights, so these bounds only decide that it is found.
+
+The 16 segments hold after a fade, where the loop starts within a quarter symbol. After a moved
+alignment it can start up to half a symbol off, because the detector ran on data. Run field-6 saw
+branch 3 of receiver 1 within 0.1 symbol only 18 segments after such a window. We keep the count at
+16, because after a moved alignment it guards no window. The moved window's own result is already
+unsettled, and the next window opens about 312 segments later, long after any pull-in. The field
+runs bound the pull-in after a delay step at 24 segments instead: the acquisition gains take 8
+segments from a quarter symbol, so about 16 from half a symbol, and 8 more are margin.
 
 Sixteen segments cover both loops' pull-in after a fade with margin:
 
