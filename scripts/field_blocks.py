@@ -266,12 +266,15 @@ def judge_receiver(path, figures, cases, base, rx, timeline, exempt, monitor):
         # blocks by the weighting in force over them, the exempt ones and those without output left out
         spans = []
         skipped = 0
+        exempt_rms = []
         for block in blocks:
             first = start + block["first"]
             end = min(first + BLOCK, start + count)
             weighting = weighting_at(timeline, end - 1)
             if any(low < end and first < high for low, high in exempt if low < high) or not weighting:
                 skipped += 1
+                if weighting and not np.isnan(values[block["first"]:end - start]).any():
+                    exempt_rms.append(block["rms"])
                 continue
             if np.isnan(values[block["first"]:end - start]).any():
                 faults.append("rx%d field %d symbols %d+: no output to judge" % (rx, field, block["first"]))
@@ -302,8 +305,9 @@ def judge_receiver(path, figures, cases, base, rx, timeline, exempt, monitor):
             worst = field_worst if worst is None else max(worst, field_worst)
         lines.append(text)
 
-        # where the monitor judged the field, both fits must agree
-        if field in monitor and (field_worst is None or abs(field_worst - monitor[field]) > 0.0015):
+        # where the monitor judged the field, both fits must agree, with the exempt blocks that it judged
+        seen_worst = max([field_worst] + exempt_rms) if field_worst is not None else None
+        if field in monitor and (seen_worst is None or abs(seen_worst - monitor[field]) > 0.0015):
             faults.append("rx%d field %d: worst block %s here, %.3f in the monitor" % (
                 rx, field, "none" if field_worst is None else "%.3f" % field_worst, monitor[field]))
     for field in sorted(set(monitor) - set(marked)):

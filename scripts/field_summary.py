@@ -216,6 +216,10 @@ def moved_error(line, windows):
     return COASTING_GAIN * int(expected) <= int(value) <= int(expected)
 
 
+# the block in which the phase tracker pulls in after a field of mode 0
+TRACKER_BLOCK = 512
+
+
 def tracker_error(line, modes):
     """Whether a bench error is the waveform of block 512 in the first judged field after a field of
     mode 0, where the phase tracker pulls in after a field without phase errors (receiver chapter,
@@ -361,8 +365,10 @@ def summarize(run, folder, cases, pull_in, fewer_exempt=0):
         if modes != gen_cases.output_modes(case, rx):
             failures.append("rx%d: the case's modes %s, the rule gives %s" % (rx, modes, gen_cases.output_modes(case, rx)))
         timeline, exempt, _ = gen_cases.output_weighting(case, rx)
-        exempt = [field_blocks.shorten(low, high, fewer_exempt, case["field_segments"] * SEGMENT_SYMBOLS)
-                  for low, high in exempt]
+        size = case["field_segments"] * SEGMENT_SYMBOLS
+        exempt = [field_blocks.shorten(low, high, fewer_exempt, size) for low, high in exempt]
+        exempt += [(f * size + TRACKER_BLOCK, f * size + TRACKER_BLOCK + 256) for f in range(1, case["fields"])
+                   if modes[f - 1] == "0" and modes[f] != "0"]
         block_lines, block_faults, worst = field_blocks.judge_receiver(
             os.path.join(folder, "%s.rx%d.txt" % (run, rx)), figures, case_folder(cases, run),
             gen_cases.field_base(run), rx, timeline, exempt, monitor.get(rx, {}))
