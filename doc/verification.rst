@@ -588,8 +588,11 @@ one block of receiver 1 at symbol 512 of the field after a field of mode 0, wher
 pulls in once the monitor's phase detector starts, and its output count after two handovers of the
 reference. ``both_fade`` and ``both_fade_low`` fail because the restart's exemption ends before the
 timing pull-in after the realigning window, and because that window moves the output's markers by a
-symbol. ``delay_step`` fails because the window that moves the labels reports a settled peak. They stay
-in the target as listed misses. With the twenty runs the target takes about 36 minutes on six cores
+symbol. ``delay_step`` fails because the window that moves the labels reports a settled peak. In run
+field-7 that window reports unsettled and both ``both_fade`` runs pass with the longer exemption.
+``ref_fade`` still fails on its output count, and ``delay_step`` because the weight unit keeps the
+stepped branch's ready bit, so the branch returns on its old weights. They stay in the target as listed
+misses. With the twenty runs the target takes about 36 minutes on six cores
 with the bench built (8,631 s of CPU for the runs).
 
 Unit benches
