@@ -568,11 +568,19 @@ errors on that window of a faded branch, and no other errors, against those boun
 plus or minus the drift rounded up, a gain of at least two thirds of the ideal peak, any phase), and
 only when the bench printed every error that it counted.
 
+The window that finds a stepped antenna's field sync is taken the same way, with a lag within the
+expected one plus the walk of a loop held inside the integrator's bound of 366 ppm for a field (148
+symbols in a stream 200 ppm off), a gain of at least two thirds of the ideal peak and any phase. The summary also
+takes the bench's waveform error on the block at symbol 512 of the first judged field after a field of
+mode 0. The bench feeds the phase tracker no error in a field of mode 0, so the tracker pulls in there
+(receiver chapter, Modes of the field runs).
+
 The timing loop's figures leave out a branch's samples from the fade's start, or from a delay step, to
 the window that ends its detector's wait (the antenna's return where the detector does not wait). Its
 pull-in is counted from there and must end within the settling count of 16 segments (timing loop
 chapter, Settling), since the loop then starts up to half a symbol off rather than the quarter symbol
-of the first pull-in. A branch that is not back within the run fails.
+of the first pull-in. After a delay step the bound is 24 segments, as that chapter derives. A branch
+that is not back within the run fails.
 
 Every fade run fails on release 1.3, where a faded branch keeps its weight (runs fade-1 and field-5).
 On revision 2.0 after the fade review (run field-6) sixteen of the twenty runs pass. ``ref_fade`` fails
@@ -580,8 +588,11 @@ one block of receiver 1 at symbol 512 of the field after a field of mode 0, wher
 pulls in once the monitor's phase detector starts, and its output count after two handovers of the
 reference. ``both_fade`` and ``both_fade_low`` fail because the restart's exemption ends before the
 timing pull-in after the realigning window, and because that window moves the output's markers by a
-symbol. ``delay_step`` fails because the window that moves the labels reports a settled peak. They stay
-in the target as listed misses. With the twenty runs the target takes about 36 minutes on six cores
+symbol. ``delay_step`` fails because the window that moves the labels reports a settled peak. In run
+field-7 that window reports unsettled and both ``both_fade`` runs pass with the longer exemption.
+``ref_fade`` still fails on its output count, and ``delay_step`` because the weight unit keeps the
+stepped branch's ready bit, so the branch returns on its old weights. They stay in the target as listed
+misses. With the twenty runs the target takes about 36 minutes on six cores
 with the bench built (8,631 s of CPU for the runs).
 
 Unit benches
