@@ -22,10 +22,21 @@ and every project check passes there, the six field runs included (`runs/release
 stays a listed miss, so the design is not signed off in the requirements' sense on that target. Field
 runs added after the release, in which one antenna of each receiver fades for one or three fields,
 fail on release 1.3 (`runs/fade-1.rst`) and are listed too.
-Revision 2.0 is under way on the main line. ECO 1 is folded into `rtl/`, the model and the unit
-benches, proved equal to release 1.3's patched RTL at both levels (`runs/fold-1.rst`), and the
-antenna fade is being handled in the RTL. Until revision 2.0 is released, release 1.3 stays the
-release and the figures below are its own, built from its commit.
+Revision 2.0 is under way on the main line, and release 1.3 stays the release until it lands; the
+figures below are release 1.3's own, built from its commit. Revision 2.0 folds ECO 1 into `rtl/`,
+proved equal to release 1.3's patched RTL at both levels (`runs/fold-1.rst`), and handles the fade of
+an antenna in the RTL. A branch measures the level of its input, coasts while its antenna is out, and
+waits for the next alignment and a settled peak before the receiver weights it again, and a receiver
+runs on its other antenna alone meanwhile (timing loop chapter, Fades; receiver chapter, Antenna
+fades). Two reviews of that plan gave rows F1 to F5 and G1 to G10 of the design review. On the
+integration tree the locked bench, coverage and mutants pass at both levels (`runs/mutants-6.rst`),
+the eight unit benches pass and all 66 of their breaks are caught (`runs/unit-fade-1.rst`), and 18 of
+the 20 field runs pass (`runs/field-6.rst`, `runs/field-7.rst`). The flow now holds `scan_en` as
+sign-off does, extracts as sign-off does in its ECO stage and balances the equalizer port registers in
+the top's own clock stage (`runs/flow20-1.rst` to `runs/flow20-3.rst`). The fade RTL's trial layouts
+give +0.462 ns setup and +0.066 ns hold at the branch's sign-off, where every check but the record
+passes, and 168,238 cells as placed (`runs/layout20-1.rst`). The RTL is not frozen yet, and release
+2.0 has not been built.
 Release 1.2 (commit 7ba7a89, `runs/release-3.rst`), release 1.1 (commit 6c0cfa5,
 `runs/release-2.rst`) and release 1.0 (commit 80c2c9f, `runs/release-1.rst`) stay buildable from
 their own commits. `doc/release.rst` lists the deliverables, the figures and what was run at each
@@ -84,49 +95,51 @@ own.
 ## What is closed and what is open
 
 The specification (`doc/plan/`, `doc/interface.rst`), the bit-exact reference model, the RTL at full
-size and the self-checking testbench are in place. The testbench is locked, and release 1.1's RTL is
-frozen at commit 6d921cb and locked. ECO 1 changes the design by patches (`eco/`) that make applies
-to a copy of the RTL, the model and the unit benches (`make eco1-src`). Its plan is in the timing
-loop chapter (Gear shifting), the pilot loop chapter (Level and gear shifting) and the physical
-chapter (ECO 1 on release 1.1). Three reviews of it found rows C1 to C5, D1 to D8 and E1 to E11 of
-`doc/design_review.rst`, each with its fix and covering test. Each gear has a unit bench through
-every mode change, seen to fail on its broken switch conditions (`make eco1-unit-tests`, `make
-eco1-unit-negative`). Both levels go from the RTL to GDS through release 1.1's flow, and ECO 1 is a
-scripted stage on each routed database: a netlist edit by name in the partitions (`make
-eco1-branch`), a clock balance of the output-port registers at the top (`make eco1-top`), with no
-cell of release 1.1 moved. At the release every check of the sign-off command passes at both levels
-with the release bars, and the project's own checks pass on the same databases: the
-manufacturability rules with clock ports counted, the scan shift through every chain, the four-state
-check after reset, the equivalence proofs of both ECO netlists against the patched RTL, the hand-off
-views with their abstract and model checks, flat timing through the hierarchy at both corners, the
-unit benches, and the six field runs from 28 to 48 units per level unit.
+size and the self-checking testbench are in place, and the testbench is locked. Release 1.3 (commit
+ce897a0) gives SIGNOFF PASS at both levels with the release bars, with every project check passing
+there (`runs/release-4.rst`); it is ECO 1 on release 1.1's routed databases, and its configurations,
+patches and stages stay at its commit.
+
+Revision 2.0 builds both levels from `rtl/` again. What stands on the main line now:
+
+* ECO 1 folded into `rtl/`, the model, the unit benches and the case generator, and `make
+  fold-proof` proves the result equal to release 1.3's patched RTL at both levels (`runs/fold-1.rst`).
+* The fade plan in the timing loop, pilot loop, correlator and receiver chapters and on the interface
+  page, with review rows F1 to F5 and G1 to G10, each with its fix and its test or run.
+* The fade RTL and model of both levels, bit-exact to each other. The locked bench's twelve runs pass
+  at both levels, one of them (`drift`) with antenna B of both receivers out over a field sync; branch
+  coverage 98.0% of lines and 97.6% of branches, top 97.4% and 97.4%; mutants 28 of 30 and 15 of 20
+  at the branch, 27 of 30 and 18 of 20 at the top (`runs/mutants-6.rst`).
+* The unit benches of the timing, pilot, correlator and weight units through every mode change of
+  the fade handling, with 66 breaks, each caught (`make unit-tests`, `make unit-negative`).
+* Twenty field runs with a block-by-block check of the fields around each fade edge
+  (`make field-runs`, Verification, Field runs).
+* The flow of revision 2.0 and a trial layout of the fade RTL at both levels (`runs/layout20-1.rst`).
 
 Open in `signoff/pending`:
 
-* size: 164,412 cells as placed against about 138,000 (139,909 as synthesized, within 1.4%). Three
-  attempts were made: the layout recoveries of release 1.0 (runs size-1 to size-5), the RTL recovery
-  of release 1.1, which gave the best figure (163,322), and planned buffer trees for `scan_en` and
-  the reset, which setup repair rebuilt and which were not kept (`runs/repair-top-1.rst`). What
-  limits it is the layout's own cells, about 4,300 a partition and 6,900 in the top, mostly repair
-  buffers on `scan_en`, the core reset and the top's strips, on a netlist at the target as
-  synthesized. The specification's size section (`doc/plan/index.rst`) gives the per-unit tables.
-* fade runs: `field_fast` with antenna B of both receivers out for one field or for three, at 40 and
-  28 units, fails in receiver 1 (`runs/fade-1.rst`). A branch that slipped whole symbols while its
-  antenna was out comes back on labels that no longer fit the stream. After one field the correlator
-  realigns it, but the time base keeps its read offset while the branch stays requested, so the
-  receiver combines it 20 symbols late. After three fields the timing integrator walks past -2,000 ppm
-  and the branch never finds a field sync again. Receiver 0 and the pilot loops come back in every
-  run. The fix needs RTL changes in the branch and in the top's time base (design review, rows D2
-  and E2). A prototype on a copy of the RTL, which lets a branch coast while its input shows no
-  signal, bounds the timing integrator and re-centres a moved branch, passes both short fades and
-  misses only one window's figures in the long ones, at about 510 cells a branch (`runs/fade-2.rst`).
+* size: about 168,200 cells as placed in the trial layouts of revision 2.0 (4 x 31,870 and 40,758;
+  143,358 as synthesized), 164,412 in release 1.3, against about 138,000. Three attempts were made:
+  the layout recoveries of release 1.0 (runs size-1 to size-5), the RTL recovery of release 1.1, which
+  gave the best figure (163,322), and planned buffer trees for `scan_en` and the reset, which setup
+  repair rebuilt (`runs/repair-top-1.rst`). What limits it is the layout's own cells, mostly repair
+  buffers, on a netlist near the target as synthesized; the fade handling adds about 900 cells a
+  partition.
+* fade runs: two of the twenty field runs fail on the integration tree (`runs/field-7.rst`).
+  `field_fast.delay_step` fails because the weight unit keeps a stepped branch's ready bit, so the
+  receiver takes it back at the next boundary on its weights from before the step. The fix, clearing
+  the ready bit of a branch that the time base re-centres, is not made yet. `field_fast.ref_fade` fails
+  only on receiver 1's output count (2,087,980 samples against 2,087,977.58, bound 1.67), which is not
+  traced yet; each handover of the reference reloads the fill target, and the run hands over twice.
+  On release 1.3 every fade run fails (`runs/fade-1.rst`).
 
-Also open, outside the pending list: two mutant survivors are out of the locked bench's reach and
-are not equivalent, branch 97 (`runs/mutants-4.rst`) and top 5, the pilot gear's saturated integral
-shift, which the pilot gear's unit bench catches (`runs/pilot-gear-2.rst`); the flow's
-extraction reads 2.4% more capacitance than sign-off's at the top (`runs/gap-top-1.rst`); the repair
-buffers of the top were sorted by cause, but only the placement of cells left on the partitions was
-fixed at its cause; and CI takes 29 to 33 minutes against the aim of 30 (`runs/ci-5.rst`, `runs/ci-7.rst`).
+Also open, outside the pending list: the mutant survivors branch 106 (the integrator's clamp, which
+no locked case drives to its bound) and top 5 (`b_filled` never reset, readable only in the first 512
+writes after a core reset) have neither a case nor a proof; branch 99 and top 7 (release 1.3's 97 and
+5) have proofs that bound what they change (`runs/mutants-6.rst`). The RTL is not frozen, the
+hand-off views, flat timing and scan shift have not been run on the fade RTL's layouts, and release
+2.0's layouts and sign-off have not been built. CI of the integration tree took about 35 minutes on a
+shared machine (`runs/ci-8.rst`).
 
 ## Layout of the repository
 
