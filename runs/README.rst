@@ -890,6 +890,64 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 1 track
      - 0
      - 1,162,377 (branch die)
+   * - `field-5 <field-5.rst>`_
+     - both
+     - the field runs with revision 2.0's first fade runs and the block check of the fields around each
+       fade edge: on release 1.3 every fade run fails and the six standard runs pass; on the first fade
+       RTL the six standard runs and long_fade pass, the rest fail on the first window after a wait,
+       ref_fade, both_fade and delay_step
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `field-6 <field-6.rst>`_
+     - both
+     - twenty field runs after the second review of the fade plan, with modes, exempt spans and lag
+       bounds computed by the plan's rules and four new runs: sixteen pass; delay_step fails on the RTL
+       (a moved peak taken as settled), both_fade and both_fade_low on the exempt span after a restart,
+       ref_fade on receiver 1's output count
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `field-7 <field-7.rst>`_
+     - both
+     - the four failing runs of field-6 after the correlator reports a moved peak as unsettled and the
+       restart's exemption runs through the pull-in after the first found window: both_fade and
+       both_fade_low pass, delay_step still fails (the weight unit keeps the stepped branch's ready
+       bit), ref_fade fails on its output count alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `mutants-6 <mutants-6.rst>`_
+     - both
+     - the locked drift case fades antenna B of both receivers over a field sync, so the twelve runs
+       reach the fade logic; branch coverage 97.2% to 98.0% of lines; survivors unchanged (branch 28 of
+       30 and 15 of 20, top 27 of 30 and 18 of 20); four new proofs, among them bounds of what branch
+       99 and top 7 change; branch 106 and top 5 stay open
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `ci-8 <ci-8.rst>`_
+     - both
+     - ``.ci/run`` on a fresh clone of cd2920e, the integration of revision 2.0: passed in 27 minutes
+       beside field runs and a mutant check; the layout flow sets the time
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Pictures and path records
 -------------------------

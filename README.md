@@ -138,7 +138,7 @@ no locked case drives to its bound) and top 5 (`b_filled` never reset, readable 
 writes after a core reset) have neither a case nor a proof; branch 99 and top 7 (release 1.3's 97 and
 5) have proofs that bound what they change (`runs/mutants-6.rst`). The RTL is not frozen, the
 hand-off views, flat timing and scan shift have not been run on the fade RTL's layouts, and release
-2.0's layouts and sign-off have not been built. CI of the integration tree took about 35 minutes on a
+2.0's layouts and sign-off have not been built. CI of the integration tree passed in 27 minutes on a
 shared machine (`runs/ci-8.rst`).
 
 ## Layout of the repository
