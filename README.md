@@ -168,16 +168,17 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 project's own checks and their negative cases (the unit benches, the configuration crossing's under
 resets, and the pilot model's carrier-step figures), and the layout flow at full size at both levels
 through the ECO stage, with the early sign-off, the flow check, the equivalence proofs and the scan
-shift check, with the function checks beside the rest. Release 1.3's CI passed in 29 to 33 minutes
-(`runs/ci-5.rst`, `runs/ci-6.rst`, `runs/ci-7.rst`); revision 2.0's has not been timed yet.
+shift check, with the function checks beside the rest. It passed in 27 minutes on a fresh clone of the
+integration of revision 2.0 on a shared machine, where the layout flow set the time (`runs/ci-8.rst`);
+release 1.3's CI took 29 to 33 minutes (`runs/ci-5.rst`, `runs/ci-7.rst`).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, ECO stages included, writes the
 hand-off views (`make handoff`), runs the whole sign-off of both levels and the project's own checks
 (rules, rails, floorplan, IR split, flat timing, scan shift, four-state, equivalence, the unit
 benches, the pilot step figures and the field runs). The release runs it as `make signoff
 SIGNOFF_FLAGS=--release`. `make field-runs` runs the testbench at the reset field length of 313
-segments, the six runs of release 1.3 (the three base cases and `field_fast` at 48, 40 and 28 units
-per level unit) and the fade runs, in about 28 minutes on five cores (`runs/field-4.rst`); it is
+segments: the six runs of release 1.3 (the three base cases and `field_fast` at 48, 40 and 28 units
+per level unit) and fourteen fade runs, in about 36 minutes on six cores (`runs/field-6.rst`). It is
 part of `make signoff`, not of CI (Verification, Field runs). `make pilot-steps` holds the pilot
 model's pull-in of a carrier step to the pilot loop chapter's figures in about half a minute. `make
 fold-proof` proves `rtl/` equal to release 1.3's patched RTL (`runs/fold-1.rst`). `make records`
