@@ -71,7 +71,7 @@ own.
 | --- | --- | --- | --- |
 | core clock, branch | 7.742 ns, setup and hold slack >= 0 | +0.215 ns setup, +0.050 ns hold, both modes and every corner (sign-off) | release-4 (ce897a0) |
 | core clock, top | 7.742 ns, setup and hold slack >= 0 | +0.382 ns setup, +0.094 ns hold, both modes and every corner (sign-off, partitions by their views) | release-4 (ce897a0) |
-| flat timing through the hierarchy | slack >= 0 | +0.215 ns setup (slow), +0.034 ns hold (fast) (`make flat-timing-eco1`) | release-4 (ce897a0) |
+| flat timing through the hierarchy | slack >= 0 | +0.215 ns setup (slow), +0.034 ns hold (fast) (`make flat-timing-eco1` at its commit) | release-4 (ce897a0) |
 | insertion delay, skew | <= 5.1 ns, <= 0.7 ns through the hierarchy | 3.32 ns and 0.676 ns at the slow corner (flat timing) | release-4 (ce897a0) |
 | throughput | >= 21.52 MS/s | 21.527 MS/s (`FIGURE output_msps`, workload run) | release-4 (ce897a0) |
 | timing loop rate range | the transmitter's rate, at the reset field length | +-200 ppm acquired and held, pull-in within 8 segments from a quarter symbol, and the waveform bound met at 28, 32, 40 and 48 units per level unit (`make field-runs`, six runs) | field-3, pilot-gear-2, release-4 (ce897a0) |
@@ -86,7 +86,7 @@ own.
 | manufacturability rules | 0 of each | branch 0, 0, 0; top 0, 0, 0 with the partitions' routed DEF in place, clock ports counted | release-4 (ce897a0) |
 | DRC, LVS | clean | both levels clean (sign-off) | release-4 (ce897a0) |
 | loop latencies | <= 15, <= 15, <= 10 cycles | timing loop 10, asserted exactly; the pilot loop's and the equalizer error's bounds asserted (RTL assertions, every bench run) | release-4 (ce897a0) |
-| equivalence | equal | both ECO 1 netlists proved equal to the patched RTL (`make equivalence-eco1-branch`, `make equivalence-eco1-top`) | release-4 (ce897a0) |
+| equivalence | equal | both ECO 1 netlists proved equal to the patched RTL (`make equivalence-eco1-branch`, `make equivalence-eco1-top` at its commit) | release-4 (ce897a0) |
 | coverage | 90% of lines and branches | top 97.5% and 97.5%, branch 97.9% and 97.6% (sign-off, patched RTL) | release-4 (ce897a0) |
 | mutants | 26 of 30 and 14 of 20 in control logic caught | top 26 of 30 and 18 of 20, branch 28 of 30 and 16 of 20; the survivors proved (`runs/mutants-3.rst`, `runs/mutants-4.rst`) but branch 97 and top 5, which the locked bench cannot reach (top 5 caught by the pilot gear's unit bench) | release-4 (ce897a0), mutants-5, pilot-gear-2 |
 | hand-off views | abstract, timing model, pins, rules report | `make handoff`: abstract with the 940 reserved tracks open, models at three corners within 1% or 0.5 ps of the block on all 558 figures, pin table, scan description, rules zero; held by `[[rebuilt]]` (handoff-6) | release-4 (ce897a0) |
