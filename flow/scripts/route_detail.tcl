@@ -69,4 +69,42 @@ for {set round 1} {$round <= 3} {incr round} {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# The legalizer pulls a tie cell back towards the macro pin that it drives, under the same jog, so a
+# cell still shut after the rounds is stepped along its row, a site at a time, until no pin of it lies
+# under a jog. The tie cells are held while the rest is legalized around it.
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+for {set round 1} {$round <= 3} {incr round} {
+  set shut [shut_pins $block $jogs $bucket]
+  if {![llength $shut]} break
+  set stepped {}
+  foreach entry $shut {
+    set inst [lindex $entry 0]
+    if {[lsearch -exact $stepped $inst] >= 0} continue
+    lassign [$inst getLocation] x y
+    foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12 16 -16} {
+      $inst setLocation [expr {$x + $step * $site}] $y
+      set still 0
+      foreach other [shut_pins $block $jogs $bucket] {
+        if {[lindex $other 0] eq $inst} {
+          set still 1
+        }
+      }
+      if {!$still} break
+    }
+    lappend stepped $inst
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo} && ![$inst isFixed]} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "Pins under rail jogs, stepping round $round: [llength $stepped] cells stepped, [llength [shut_pins $block $jogs $bucket]] pins still shut"
+}
 global_route -end_incremental
