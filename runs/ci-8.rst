@@ -18,3 +18,16 @@ It passed in 1,601 s (27 minutes). Each part passed:
 
 A first attempt on the same commit stopped when the disk filled, and is not counted. The layout flow
 ended last, as in ci-7, so it sets the time.
+
+The same check on fa33509, which adds the correlator's unsettled moved peaks of field-7, stopped in
+the branch's detailed route::
+
+  Pins under rail jogs, round 3: 1
+  [ERROR DRT-0073] No access point for u_corr.port\[0\].u_sram.u_macro_42/L_LO (sg13g2_tielo).
+
+The few new cells moved the placement, and the legalizer pulled an SRAM's tie cell back towards the
+macro pin that it drives, under the same rail jog, in every round of the route hook. The hook now
+steps a cell that is still shut after its rounds along its row until no pin lies under a jog, and
+holds the tie cells while the rest is legalized. On that build the branch then routed with no
+violation (``Pins under rail jogs, stepping round 1: 1 cells stepped, 0 pins still shut``). CI was
+started again on c7aa8d2 (ci-9 below).
