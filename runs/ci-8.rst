@@ -29,5 +29,7 @@ The few new cells moved the placement, and the legalizer pulled an SRAM's tie ce
 macro pin that it drives, under the same rail jog, in every round of the route hook. The hook now
 steps a cell that is still shut after its rounds along its row until no pin lies under a jog, and
 holds the tie cells while the rest is legalized. On that build the branch then routed with no
-violation (``Pins under rail jogs, stepping round 1: 1 cells stepped, 0 pins still shut``). CI was
-started again on c7aa8d2 (ci-9 below).
+violation (``Pins under rail jogs, stepping round 1: 1 cells stepped, 0 pins still shut``).
+
+``.ci/run`` on a fresh clone of c7aa8d2, with the hook's fix, then passed in 1,616 s (27 minutes),
+beside no other run. Later commits of this record change documents only.
