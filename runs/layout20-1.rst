@@ -64,3 +64,11 @@ judged in this run; the mutant check of the top passed on the same RTL in run mu
 
 What was not run: the hand-off views, flat timing, the scan shift and the field runs on these
 layouts. The record figures are renewed at the release.
+
+Pictures of the final layouts, drawn by ``make picture-final`` from this run's databases:
+
+.. image:: layout20-1_vfe_top.png
+   :alt: vfe_top of layout20-1, four partitions in two rows and the east strip
+
+.. image:: layout20-1_vfe_branch.png
+   :alt: vfe_branch of layout20-1
