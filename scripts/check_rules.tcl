@@ -231,18 +231,45 @@ if {[catch {
 
   # Rule 1: clock nets above the leaf level on Metal4 and Metal5
   #
-  # The clock network starts at the clock ports and passes buffers and inverters on their A pin
-  # and clock gates on their CLK pin. A clock net with any other load (a register, latch, SRAM or
-  # partition clock pin) is a leaf net and is exempt. On every other clock net each wire must lie
-  # on Metal4 or Metal5 and each via must join those two. The level's own clock ports are clock
-  # shapes too, so each of their pin shapes must lie on Metal4 or Metal5. Pin access at a cell is
-  # the exception: a wire or via on a lower level is accepted when it lies wholly inside one of the
-  # net's cell pins grown by one site (0.48 um) on every side, which holds the via stack down to the
-  # pin and the router's short jog beside it, and nothing longer. A port gets no such window.
+  # The clock network starts at the clock ports and passes every single-input buffering cell
+  # (one signal input and one signal output in its LEF: buffers, inverters and delay cells) and
+  # clock gates on their CLK pin. Antenna diodes are no load. A clock net is a leaf net, and
+  # exempt, only when a sink hangs on it (a register, latch, SRAM or partition clock pin, any
+  # load that the tree does not pass). On every other clock net each wire must lie on Metal4 or
+  # Metal5 and each via must join those two. The level's own clock ports are clock shapes too, so
+  # each of their pin shapes must lie on Metal4 or Metal5. Pin access at a cell is the exception:
+  # a wire or via on a lower level is accepted when it lies wholly inside one of the net's cell
+  # pins grown by one site (0.48 um) on every side, which holds the via stack down to the pin and
+  # the router's short jog beside it, and nothing longer. A port gets no such window.
   set clock_ports [setting RULES_CLOCK_PORTS "core_clk ctrl_clk"]
-  set through_cells [setting RULES_CLOCK_CELLS "sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* sg13g2_lgcp_*"]
-  set through_pins {A CLK}
+  set clock_gates [setting RULES_CLOCK_GATES "sg13g2_slgcp_* sg13g2_lgcp_*"]
   set access [um 0.48]
+
+  # masters by their signal pins
+  proc clock_role {master pin} {
+    if {[$master getType] eq "CORE_ANTENNACELL"} {
+      return none
+    }
+    if {[$master isBlock]} {
+      return sink
+    }
+    foreach pattern $::clock_gates {
+      if {[string match $pattern [$master getName]]} {
+        return [expr {$pin eq "CLK" ? "through" : "sink"}]
+      }
+    }
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      switch [$mterm getIoType] {
+        INPUT { incr inputs }
+        OUTPUT { incr outputs }
+        default { return sink }
+      }
+    }
+    return [expr {$inputs == 1 && $outputs == 1 ? "through" : "sink"}]
+  }
 
   set queue {}
   foreach port $clock_ports {
@@ -258,6 +285,7 @@ if {[catch {
   set seen [dict create]
   set upper_nets {}
   set leaf_nets 0
+  set passed [dict create]
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -267,19 +295,15 @@ if {[catch {
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "OUTPUT"} continue
       set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      set through 0
-      if {[[$iterm getMTerm] getName] in $through_pins} {
-        foreach pattern $through_cells {
-          if {[string match $pattern $master_name]} {
-            set through 1
-          }
+      set master [$inst getMaster]
+      switch [clock_role $master [[$iterm getMTerm] getName]] {
+        none continue
+        sink {
+          set leaf 1
+          continue
         }
       }
-      if {!$through} {
-        set leaf 1
-        continue
-      }
+      dict incr passed [$master getName]
       foreach output [$inst getITerms] {
         if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
           lappend queue [$output getNet]
@@ -292,6 +316,9 @@ if {[catch {
       lappend upper_nets $net
     }
   }
+  puts "check_rules: clock cells passed: [join [lmap name [lsort [dict keys $passed]] {
+    format "%s %d" $name [dict get $passed $name]
+  }] {, }]"
 
   set clock_violations 0
   foreach port $clock_ports {

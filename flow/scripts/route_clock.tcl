@@ -1,7 +1,31 @@
-# Clock nets above the leaf level, from each of the level's clock ports through the tree's buffers,
-# inverters and clock gates, get Metal4 and Metal5 by name. A net with any other load (a register,
-# an SRAM or a partition clock pin) is a leaf net and keeps the signal layers. Antenna diodes on a
-# clock net are no load.
+# Clock nets above the leaf level get Metal4 and Metal5 by name. The walk starts at each of the
+# level's clock ports and passes every cell with one signal input and one signal output in its LEF
+# (buffers, inverters, delay cells) and clock gates on their CLK pin. Antenna diodes are no load.
+# A net is a leaf, and keeps the signal layers, only when a sink (a register, latch, SRAM or
+# partition clock pin) hangs on it.
+proc clock_role {master pin} {
+  if {[$master getType] eq "CORE_ANTENNACELL"} {
+    return none
+  }
+  if {[$master isBlock]} {
+    return sink
+  }
+  if {[string match sg13g2_*lgcp_* [$master getName]]} {
+    return [expr {$pin eq "CLK" ? "through" : "sink"}]
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    switch [$mterm getIoType] {
+      INPUT { incr inputs }
+      OUTPUT { incr outputs }
+      default { return sink }
+    }
+  }
+  expr {$inputs == 1 && $outputs == 1 ? "through" : "sink"}
+}
+
 set block [ord::get_db_block]
 set queue {}
 foreach port $::env(CLOCK_PORTS) {
@@ -18,13 +42,12 @@ while {[llength $queue]} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {$master eq "sg13g2_antennanp"} continue
-    if {!([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
-          ([string match sg13g2_*lgcp_* $master] && $pin eq "CLK"))} {
-      set leaf 1
-      continue
+    switch [clock_role [$inst getMaster] [[$iterm getMTerm] getName]] {
+      none continue
+      sink {
+        set leaf 1
+        continue
+      }
     }
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
