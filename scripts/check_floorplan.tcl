@@ -2,7 +2,7 @@
 # utilization, keep-outs, pin sides, macro orientation, channels, routing layers, reserved Metal5
 # tracks, placement padding and scan chains.
 # Run: openroad -exit scripts/check_floorplan.tcl, with CHECK_LEVEL (vfe_branch or vfe_top),
-# CHECK_LEFS, CHECK_DEF and CHECK_NETLIST (the synthesized netlist) in the environment.
+# CHECK_LEFS, CHECK_DEF, CHECK_NETLIST (the synthesized netlist) and PROJECT_ROOT in the environment.
 # Prints one line per rule and exits 1 if any fails.
 set level $::env(CHECK_LEVEL)
 foreach lef $::env(CHECK_LEFS) {
@@ -58,15 +58,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# starting utilization: synthesized cells and macros over the core
-set synth_area 0.0
+# starting utilization: the synthesized cells with every flop at its scan twin, as placement starts,
+# and the macros, over the core
+source $::env(PROJECT_ROOT)/flow/scripts/scan_twins.tcl
+set start_area 0.0
 set unknown {}
 set netlist [open $::env(CHECK_NETLIST)]
 while {[gets $netlist line] >= 0} {
   if {[regexp {^\s*(\S+)\s+\\?\S+\s*\($} $line -> cell]} {
+    if {[dict exists $scan_twin $cell]} {
+      set cell [dict get $scan_twin $cell]
+    }
     set master [$db findMaster $cell]
     if {$master ne "NULL"} {
-      set synth_area [expr {$synth_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     } elseif {$cell ni {module input output wire assign}} {
       dict set unknown $cell 1
     }
@@ -74,12 +79,13 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 set core_area [expr {[um [expr {$core_x1 - $core_x0}]] * [um [expr {$core_y1 - $core_y0}]]}]
-set utilization [expr {100.0 * $synth_area / $core_area}]
+set utilization [expr {100.0 * $start_area / $core_area}]
 if {$level eq "vfe_branch"} {
   verdict utilization [expr {abs($utilization - 62.0) <= 1.0 && ![dict size $unknown]}] \
-    [format "starting utilization %.1f%% (goal 62%%), core %.0f um2" $utilization $core_area]
+    [format "starting utilization %.1f%% with scan flops (goal 62%%), core %.0f um2" $utilization $core_area]
 } else {
-  verdict utilization [expr {![dict size $unknown]}] [format "starting utilization %.1f%%, core %.0f um2" $utilization $core_area]
+  verdict utilization [expr {![dict size $unknown]}] \
+    [format "starting utilization %.1f%% with scan flops, core %.0f um2" $utilization $core_area]
 }
 
 # macros: orientation, strip and channels

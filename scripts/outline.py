@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Outlines of the branch partition and the top from their synthesized cell area."""
+"""Outlines of the branch partition and the top from their cell area with every flop at its scan twin's size."""
 
 import argparse
 import math
+import os
 import re
 import sys
 
@@ -29,30 +30,13 @@ MARGIN_Y = 11.34
 LEAST_EAST_STRIP = 200.0
 
 
-def up(value, step):
-    return math.ceil(value / step - EPSILON) * step
+def scan_twins():
+    """Flop and scan twin pairs, as the floorplan's scan swap reads them."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "scripts", "scan_twins.tcl")
+    return dict(re.findall(r"^\s*(sg13g2_\w+)\s+(sg13g2_\w+)\s*$", open(path).read(), re.M))
 
 
-def report_area(path, partition=None):
-    """Cell area of a synthesis report, less the partitions it places."""
-    total = None
-    partitions = 0.0
-    with open(path) as report:
-        for line in report:
-            words = line.split()
-            if len(words) >= 3 and words[2] == "cells" and total is None:
-                total = float(words[1])
-            elif len(words) == 2 and words[0] == "area":
-                total = float(words[1])
-            elif partition and len(words) == 3 and words[2] == partition:
-                partitions += float(words[1])
-    if total is None:
-        sys.exit("no cell area in " + path)
-    return total - partitions
-
-
-def netlist_area(path, lefs, partition=None):
-    """Cell area of a netlist counted from the LEF sizes, as the flow's outline step counts it."""
+def lef_sizes(lefs):
     sizes = {}
     for lef in lefs:
         macro = None
@@ -63,11 +47,51 @@ def netlist_area(path, lefs, partition=None):
                     macro = words[1]
                 elif macro and words[:1] == ["SIZE"]:
                     sizes[macro] = float(words[1]) * float(words[3])
+    return sizes
+
+
+def up(value, step):
+    return math.ceil(value / step - EPSILON) * step
+
+
+def report_area(path, lefs, partition=None):
+    """Cell area of a synthesis report, less the partitions it places, with each flop grown by
+    the LEF difference to its scan twin."""
+    twins = scan_twins()
+    sizes = lef_sizes(lefs)
+    total = None
+    partitions = 0.0
+    scan = 0.0
+    with open(path) as report:
+        for line in report:
+            words = line.split()
+            if len(words) >= 3 and words[2] == "cells" and total is None:
+                total = float(words[1])
+            elif len(words) == 2 and words[0] == "area":
+                total = float(words[1])
+            elif partition and len(words) == 3 and words[2] == partition:
+                partitions += float(words[1])
+            elif len(words) == 3 and words[2] in twins:
+                flop, twin = words[2], twins[words[2]]
+                if flop not in sizes or twin not in sizes:
+                    sys.exit("no LEF size for %s or %s (give --lef)" % (flop, twin))
+                scan += int(words[0]) * (sizes[twin] - sizes[flop])
+    if total is None:
+        sys.exit("no cell area in " + path)
+    return total - partitions + scan
+
+
+def netlist_area(path, lefs, partition=None):
+    """Cell area of a netlist counted from the LEF sizes with each flop at its scan twin, as the
+    flow's outline step counts it."""
+    twins = scan_twins()
+    sizes = lef_sizes(lefs)
     area = 0.0
     missing = set()
     for master in re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", open(path).read(), re.M):
         if master in ("module", "input", "output", "wire", "assign", "inout") or master == partition:
             continue
+        master = twins.get(master, master)
         if master in sizes:
             area += sizes[master]
         else:
@@ -137,13 +161,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--branch-report", help="synthesis cell report of vfe_branch")
     parser.add_argument("--branch-netlist", help="synthesized netlist of vfe_branch, counted with --lef")
-    parser.add_argument("--branch-area", type=float, help="cell and SRAM area of vfe_branch, um2")
+    parser.add_argument("--branch-area", type=float, help="cell and SRAM area of vfe_branch with scan flops, um2")
     parser.add_argument("--top-report", help="synthesis cell report of vfe_top")
     parser.add_argument("--top-netlist", help="synthesized netlist of vfe_top, counted with --lef")
-    parser.add_argument("--top-area", type=float, help="the top's own cell area, partitions aside, um2")
+    parser.add_argument("--top-area", type=float, help="the top's own cell area with scan flops, partitions aside, um2")
     parser.add_argument("--lef", nargs="*", default=[], help="cell and SRAM LEFs for the netlists")
     parser.add_argument("--utilization", type=float, default=0.62, help="starting utilization of the partition")
-    parser.add_argument("--strip-density", type=float, default=0.3, help="the top's cells over its three strips")
+    parser.add_argument("--strip-density", type=float, default=0.34, help="the top's cells over its three strips")
     args = parser.parse_args()
 
     if args.branch_area:
@@ -151,7 +175,7 @@ def main():
     elif args.branch_netlist:
         branch_area = netlist_area(args.branch_netlist, args.lef)
     elif args.branch_report:
-        branch_area = report_area(args.branch_report)
+        branch_area = report_area(args.branch_report, args.lef)
     else:
         sys.exit("give the branch's area, netlist or report")
     branch = branch_outline(branch_area, args.utilization)
@@ -161,7 +185,7 @@ def main():
     if top_area is None and args.top_netlist:
         top_area = netlist_area(args.top_netlist, args.lef, "vfe_branch")
     elif top_area is None and args.top_report:
-        top_area = report_area(args.top_report, "vfe_branch")
+        top_area = report_area(args.top_report, args.lef, "vfe_branch")
     if top_area is not None:
         partition = (branch["die"][2], branch["die"][3])
         show("vfe_top", top_area, top_outline(top_area, partition, args.strip_density))

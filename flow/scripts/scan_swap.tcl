@@ -2,12 +2,7 @@
 # stay open until the chains are stitched by location after global placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set scan_twin {
-  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
-  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-}
+source $::env(PROJECT_ROOT)/flow/scripts/scan_twins.tcl
 set scan_en [[$block findBTerm scan_en] getNet]
 
 set swapped 0
