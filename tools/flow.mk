@@ -144,13 +144,33 @@ level_timing = mkdir -p $(6) && for check in $(5); do \
 timing_clean = awk '$$4 == "setup" && $$5 < 0 {bad=1} $$4 == "hold" && $$5 < 0 {bad=1} \
 	$$4 == "design" && $$5 + $$6 > 0 {bad=1} END {exit bad}' $(1)
 
+# $(call timing_judged,LEVEL,SUMMARY) holds a summary of all four corner and mode pairs to the open
+# items. A miss is named LEVEL_eco_CORNER_MODE_CHECK (vfe_top_eco_fast_shift_hold) and fails unless
+# a row of signoff/pending matches it ('*' matches any text). A summary that lacks one of the twelve
+# figures cannot be judged and fails too.
+timing_judged = awk -v level=$(1) 'FILENAME == "signoff/pending" { sub(/\#.*/, ""); if (NF) { key = $$1; \
+	  gsub(/[.+?^$$()|[\]{}]/, "\\\\&", key); gsub(/\*/, ".*", key); rows[count++] = "^" key "$$" } next } \
+	$$1 != "TIMING" { next } \
+	{ figures[$$2 " " $$3 " " $$4] = 1; \
+	  miss = ($$4 == "setup" || $$4 == "hold") ? $$5 < 0 : $$4 == "design" && $$5 + $$6 > 0; if (!miss) next; \
+	  name = level "_eco_" $$2 "_" $$3 "_" $$4; listed = 0; \
+	  for (row = 0; row < count; row++) if (name ~ rows[row]) listed = 1; \
+	  print "ECO MISS " name " " $$5 " " $$6 (listed ? " PENDING" : " FAIL"); if (!listed) failed = 1 } \
+	END { for (pair = 1; pair <= 4; pair++) { split(pair == 1 ? "slow func" : pair == 2 ? "fast func" : \
+	    pair == 3 ? "slow shift" : "fast shift", at, " "); \
+	    for (check = 1; check <= 3; check++) { what = at[1] " " at[2] " " (check == 1 ? "setup" : check == 2 ? "hold" : "design"); \
+	      if (!(what in figures)) { print "ECO no figure for " what; failed = 1 } } } \
+	  print "ECO final timing of " level ": " (failed ? "FAIL" : "PASS"); exit failed }' signoff/pending $(2)
+
 # $(call eco,LEVEL,SLOW LIBS,FAST LIBS,LEFS) repairs the routed level against sign-off's extraction
 # in the folder eco/ beside the level's own, and runs the flow's final report and GDS there. Each
 # pass is a session in one mode (flow/scripts/eco_repair.tcl): the design rules at both corners,
 # setup at the slow corner, hold at the fast corner in the functional mode, then hold at the fast
 # corner in the shift mode. A pass that changes cells has the layout extracted again for the next one.
 # After each round the layout is timed as sign-off times it, and the round repeats, three times at
-# most, while anything misses. The level's hooks around detailed routing run around the ECO's
+# most, while anything misses. The final layout is timed at both corners in both modes and held to
+# signoff/pending (timing_judged); on a miss that is not listed the stage fails and its GDS is
+# removed, so that the next make runs it again. The level's hooks around detailed routing run around the ECO's
 # routes too, with the settings from its config.mk that they read. The router's report starts as
 # the routed level's own, so that it stands for the layout when no pass routes again.
 ECO_SETTINGS := HOLD_SLACK_MARGIN FILL_CELLS CLOCK_PORTS ROUTE_SIGNAL_LAYERS LAYER_RC_TCL ROUTE_MARKERS_TCL \
@@ -202,4 +222,6 @@ define eco
 	$(call extract_layout,$(BUILD)/$(1)/eco/results/6_final.def,$(4),$(BUILD)/$(1)/eco/parasitics/final)
 	$(call level_timing,$(1),$(BUILD)/$(1)/eco/parasitics/final,$(2),$(3),slow$(comma)func fast$(comma)func slow$(comma)shift fast$(comma)shift,$(BUILD)/$(1)/eco/reports/final)
 	cat $(BUILD)/$(1)/eco/reports/final/timing_summary.txt
+	$(call timing_judged,$(1),$(BUILD)/$(1)/eco/reports/final/timing_summary.txt) \
+	  || { rm -f $(BUILD)/$(1)/eco/results/6_final.gds; exit 1; }
 endef
