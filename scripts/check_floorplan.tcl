@@ -2,7 +2,8 @@
 # utilization, keep-outs, pin sides, macro orientation, channels, routing layers, reserved Metal5
 # tracks, placement padding and scan chains.
 # Run: openroad -exit scripts/check_floorplan.tcl, with CHECK_LEVEL (vfe_branch or vfe_top),
-# CHECK_LEFS, CHECK_DEF, CHECK_NETLIST (the synthesized netlist) and PROJECT_ROOT in the environment.
+# CHECK_LEFS, CHECK_DEF and PROJECT_ROOT in the environment. The starting utilization is read from
+# CHECK_START_DEF, by default the floorplan's 2_floorplan.def beside CHECK_DEF.
 # Prints one line per rule and exits 1 if any fails.
 set level $::env(CHECK_LEVEL)
 foreach lef $::env(CHECK_LEFS) {
@@ -58,34 +59,39 @@ foreach inst [$block getInsts] {
   }
 }
 
-# starting utilization: the synthesized cells with every flop at its scan twin, as placement starts,
-# and the macros, over the core
-source $::env(PROJECT_ROOT)/flow/scripts/scan_twins.tcl
-set start_area 0.0
-set unknown {}
-set netlist [open $::env(CHECK_NETLIST)]
-while {[gets $netlist line] >= 0} {
-  if {[regexp {^\s*(\S+)\s+\\?\S+\s*\($} $line -> cell]} {
-    if {[dict exists $scan_twin $cell]} {
-      set cell [dict get $scan_twin $cell]
-    }
-    set master [$db findMaster $cell]
-    if {$master ne "NULL"} {
-      set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    } elseif {$cell ni {module input output wire assign}} {
-      dict set unknown $cell 1
+# starting utilization: the floorplan's cells and macros, as placement starts from them (scan flops
+# and split tie cells in), over the core
+set start_def [file join [file dirname $::env(CHECK_DEF)] 2_floorplan.def]
+if {[info exists ::env(CHECK_START_DEF)]} {
+  set start_def $::env(CHECK_START_DEF)
+}
+set start_area -1.0
+if {[file readable $start_def]} {
+  set start_db [odb::dbDatabase_create]
+  foreach lef $::env(CHECK_LEFS) {
+    odb::read_lef $start_db $lef
+  }
+  set start_chip [odb::read_def [$start_db getTech] $start_def]
+  if {$start_chip ne "NULL"} {
+    set start_block [$start_chip getBlock]
+    set start_dbu [$start_block getDbUnitsPerMicron]
+    set start_area 0.0
+    foreach inst [$start_block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} continue
+      set start_area [expr {$start_area + [$master getWidth] * [$master getHeight] / double($start_dbu * $start_dbu)}]
     }
   }
 }
-close $netlist
 set core_area [expr {[um [expr {$core_x1 - $core_x0}]] * [um [expr {$core_y1 - $core_y0}]]}]
 set utilization [expr {100.0 * $start_area / $core_area}]
-if {$level eq "vfe_branch"} {
-  verdict utilization [expr {abs($utilization - 62.0) <= 1.0 && ![dict size $unknown]}] \
-    [format "starting utilization %.1f%% with scan flops (goal 62%%), core %.0f um2" $utilization $core_area]
+if {$start_area < 0} {
+  verdict utilization 0 "cannot read the floorplan $start_def"
+} elseif {$level eq "vfe_branch"} {
+  verdict utilization [expr {abs($utilization - 62.0) <= 0.5}] \
+    [format "starting utilization %.1f%% (goal 62%%), core %.0f um2, from %s" $utilization $core_area $start_def]
 } else {
-  verdict utilization [expr {![dict size $unknown]}] \
-    [format "starting utilization %.1f%% with scan flops, core %.0f um2" $utilization $core_area]
+  verdict utilization 1 [format "starting utilization %.1f%%, core %.0f um2, from %s" $utilization $core_area $start_def]
 }
 
 # macros: orientation, strip and channels

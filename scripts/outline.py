@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Outlines of the branch partition and the top from their cell area with every flop at its scan twin's size."""
+"""Outlines of the branch partition and the top from the cell area that placement starts from."""
 
 import argparse
 import math
@@ -36,18 +36,36 @@ def scan_twins():
     return dict(re.findall(r"^\s*(sg13g2_\w+)\s+(sg13g2_\w+)\s*$", open(path).read(), re.M))
 
 
-def lef_sizes(lefs):
+def lef_cells(lefs):
+    """Area of each LEF macro, and the macros with a signal output and no signal input (tie cells)."""
     sizes = {}
+    ties = set()
     for lef in lefs:
-        macro = None
+        macro = pin = None
+        directions = set()
         with open(lef) as text:
             for line in text:
-                words = line.split()
+                words = line.replace(";", " ").split()
                 if words[:1] == ["MACRO"]:
                     macro = words[1]
+                    directions = set()
                 elif macro and words[:1] == ["SIZE"]:
                     sizes[macro] = float(words[1]) * float(words[3])
-    return sizes
+                elif macro and words[:1] == ["PIN"]:
+                    pin, direction, supply = words[1], None, False
+                elif pin and words[:1] == ["DIRECTION"]:
+                    direction = words[1]
+                elif pin and words[:1] == ["USE"]:
+                    supply = words[1] in ("POWER", "GROUND")
+                elif pin and words == ["END", pin]:
+                    if not supply:
+                        directions.add(direction)
+                    pin = None
+                elif macro and words == ["END", macro]:
+                    if directions == {"OUTPUT"}:
+                        ties.add(macro)
+                    macro = None
+    return sizes, ties
 
 
 def up(value, step):
@@ -58,7 +76,7 @@ def report_area(path, lefs, partition=None):
     """Cell area of a synthesis report, less the partitions it places, with each flop grown by
     the LEF difference to its scan twin."""
     twins = scan_twins()
-    sizes = lef_sizes(lefs)
+    sizes, _ = lef_cells(lefs)
     total = None
     partitions = 0.0
     scan = 0.0
@@ -82,18 +100,25 @@ def report_area(path, lefs, partition=None):
 
 
 def netlist_area(path, lefs, partition=None):
-    """Cell area of a netlist counted from the LEF sizes with each flop at its scan twin, as the
-    flow's outline step counts it."""
+    """Cell area of a netlist counted from the LEF sizes as placement starts from it, as the flow's
+    outline step counts it: each flop at its scan twin, and one tie cell for each load of a tie."""
     twins = scan_twins()
-    sizes = lef_sizes(lefs)
+    sizes, ties = lef_cells(lefs)
+    instances = re.findall(r"^\s*(\w+)\s+\\?\S+\s*\((.*?)\);", open(path).read(), re.M | re.S)
+    connections = "\n".join(body for _, body in instances)
     area = 0.0
     missing = set()
-    for master in re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", open(path).read(), re.M):
+    for master, body in instances:
         if master in ("module", "input", "output", "wire", "assign", "inout") or master == partition:
             continue
+        copies = 1
+        if master in ties:
+            copies = 0
+            for net in re.findall(r"\.\w+\(\s*(\S+?)\s*\)", body):
+                copies += len(re.findall(r"(?<![\w$\\])" + re.escape(net) + r"(?![\w$])", connections)) - 1
         master = twins.get(master, master)
         if master in sizes:
-            area += sizes[master]
+            area += copies * sizes[master]
         else:
             missing.add(master)
     if missing:
@@ -167,7 +192,7 @@ def main():
     parser.add_argument("--top-area", type=float, help="the top's own cell area with scan flops, partitions aside, um2")
     parser.add_argument("--lef", nargs="*", default=[], help="cell and SRAM LEFs for the netlists")
     parser.add_argument("--utilization", type=float, default=0.62, help="starting utilization of the partition")
-    parser.add_argument("--strip-density", type=float, default=0.34, help="the top's cells over its three strips")
+    parser.add_argument("--strip-density", type=float, default=0.355, help="the top's cells over its three strips")
     args = parser.parse_args()
 
     if args.branch_area:

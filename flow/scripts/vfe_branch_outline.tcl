@@ -1,12 +1,10 @@
-# Branch outline: the SRAM strip sets the width, 62% starting utilization the height. The
-# utilization counts every flop at its scan twin's size, since the floorplan swaps them before
-# placement starts.
+# Branch outline: the SRAM strip sets the width, 62% starting utilization the height, counted on
+# the cells that placement starts from.
 # The die keeps the 1.68 um Metal5 pattern at its origin and at its top edge, so that an MX copy
 # lands on the same pattern as an R0 copy.
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-source $::env(PROJECT_ROOT)/flow/scripts/scan_twins.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/start_area.tcl
 
 set utilization 0.62
 set row_height 3.78
@@ -18,19 +16,15 @@ set bottom_margin 7.56
 set top_margin 6.0
 
 set synthesized_area 0.0
-set cell_area 0.0
+set cell_area [start_cell_area $block]
 set strip_width 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set width [expr {[$master getWidth] / double($dbu)}]
   set height [expr {[$master getHeight] / double($dbu)}]
   set synthesized_area [expr {$synthesized_area + $width * $height}]
-  if {[dict exists $scan_twin [$master getName]]} {
-    set twin [$db findMaster [dict get $scan_twin [$master getName]]]
-    set width [expr {[$twin getWidth] / double($dbu)}]
-  }
-  set cell_area [expr {$cell_area + $width * $height}]
   if {[$master isBlock]} {
+    set cell_area [expr {$cell_area + $width * $height}]
     set strip_width [expr {$strip_width + $width}]
   }
 }
@@ -47,6 +41,6 @@ set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $core_y1]
-puts [format "Outline: cells and SRAMs %.0f um2 with scan flops (%.0f um2 as synthesized), core %.2f x %.2f um (%d rows), die %.2f x %.2f um, starting utilization %.1f%%" \
+puts [format "Outline: cells and SRAMs %.0f um2 as placement starts (%.0f um2 as synthesized), core %.2f x %.2f um (%d rows), die %.2f x %.2f um, starting utilization %.1f%%" \
   $cell_area $synthesized_area $core_width $core_height $rows $die_width $die_height \
   [expr {100.0 * $cell_area / ($core_width * $core_height)}]]

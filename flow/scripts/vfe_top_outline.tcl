@@ -1,16 +1,15 @@
 # Top outline from the partitions: two rows of two, a narrow channel between them, edge strips
 # along the north and south and the top's own logic in an east strip. The strips are sized so that
-# the top's cells, every flop at its scan twin's size as placement starts, fill 34% of them, which
-# leaves room for repair and the routes that the strips carry. Release 1.1's top got an east strip
-# of 447 um at 45% (40% before the scan swap), and the south strip's routes to it overflowed global
-# routing where the two meet (741 gcell edges). At 34% (30% before the scan swap) the east strip is
-# 710 um and 22 edges are left, which detailed routing absorbs.
+# the top's cells, as placement starts from them, fill 35.5% of them, which is 30% of the cells as
+# synthesized and leaves room for repair and the routes that the strips carry. At 40% of the
+# synthesized cells the smaller top of release 1.1 got an east strip of 447 um, and the south
+# strip's routes to it overflowed global routing where the two meet (741 gcell edges); at 30% the
+# east strip was 710 um and 22 edges were left, which detailed routing absorbs.
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-source $::env(PROJECT_ROOT)/flow/scripts/scan_twins.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/start_area.tcl
 
-set strip_density 0.34
+set strip_density 0.355
 set edge_strip 80.64
 set row_channel 10.08
 set column_channel 9.6
@@ -21,7 +20,7 @@ set site 0.48
 set row_height 3.78
 
 set synthesized_cells 0.0
-set top_cells 0.0
+set top_cells [start_cell_area $block]
 set partition ""
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -29,10 +28,6 @@ foreach inst [$block getInsts] {
     set partition $master
   } else {
     set synthesized_cells [expr {$synthesized_cells + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    if {[dict exists $scan_twin [$master getName]]} {
-      set master [$db findMaster [dict get $scan_twin [$master getName]]]
-    }
-    set top_cells [expr {$top_cells + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
 set width [expr {[$partition getWidth] / double($dbu)}]
@@ -54,5 +49,5 @@ set die_width [expr {ceil((2 * $margin_x + $columns + $east_width) / $site) * $s
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$die_width - $margin_x}] $core_top]
 set ::vfe_top_rows [list $south_row $north_row]
-puts [format "Outline: top cells %.0f um2 with scan flops (%.0f um2 as synthesized), partitions %.2f x %.2f um, east strip %.2f um, die %.2f x %.2f um, rows at %.2f and %.2f um" \
+puts [format "Outline: top cells %.0f um2 as placement starts (%.0f um2 as synthesized), partitions %.2f x %.2f um, east strip %.2f um, die %.2f x %.2f um, rows at %.2f and %.2f um" \
   $top_cells $synthesized_cells $width $height $east_width $die_width $die_height $south_row $north_row]
