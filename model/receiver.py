@@ -22,6 +22,8 @@ NONE, REF_A, REF_B = 0, 1, 2
 
 GAP_LOW = 4
 GAP_HIGH = 508
+KEEP_LOW = 2
+KEEP_HIGH = 510
 WRITTEN_LIMIT = 511
 AGE_FRESH = 2048
 ONE = 16384
@@ -43,6 +45,10 @@ def signed(value, width):
 
 
 def in_bounds(gap):
+    return KEEP_LOW <= gap <= KEEP_HIGH
+
+
+def alignable(gap):
     return GAP_LOW <= gap <= GAP_HIGH
 
 
@@ -77,6 +83,7 @@ class TimeBase:
         self.load = [0, 0]
         self.addr = [0, 0]
         self.acquire = [0, 0]
+        self.recentre = [0, 0]
         self.delay = 0
 
     def outputs(self):
@@ -84,6 +91,7 @@ class TimeBase:
             "tb_rd_strobe": self.strobe,
             "a_rd_load": self.load[0], "a_rd_addr": self.addr[0], "a_acquire": self.acquire[0],
             "b_rd_load": self.load[1], "b_rd_addr": self.addr[1], "b_acquire": self.acquire[1],
+            "a_recentre": self.recentre[0], "b_recentre": self.recentre[1],
             "a_combine": self.combine[0], "b_combine": self.combine[1],
             "reference_valid": int(self.ref != NONE), "reference_b": int(self.ref == REF_B),
             "a_filled": self.filled[0], "b_filled": self.filled[1],
@@ -152,7 +160,8 @@ class TimeBase:
             gap = [(snap["wr"][x] - self.rd[x]) & MASK9 for x in range(2)]
             home = min(max(snap["ref_gap"], GAP_LOW), GAP_HIGH)
             other = 1 - ref_index
-            aligned = gap[ref_index] - (snap["age"][ref_index] - snap["age"][other])
+            difference = snap["age"][ref_index] - snap["age"][other]
+            aligned = gap[ref_index] - difference
             next_stage = {
                 "gap": gap,
                 "filled_home": [self.written[x] >= home for x in range(2)],
@@ -161,7 +170,7 @@ class TimeBase:
                 "at_home_a": gap[0] == home,
                 "home_addr": [(snap["wr"][x] - home) & MASK9 for x in range(2)],
                 "fresh": snap["age"][0] < AGE_FRESH and snap["age"][1] < AGE_FRESH,
-                "aligned_inb": in_bounds(aligned),
+                "aligned_inb": alignable(home - difference) and in_bounds(aligned),
                 "aligned_addr": (snap["wr"][other] - aligned) & MASK9,
                 "moved": (aligned & MASK9) != gap[other],
                 "lock": [int(snap["lock"][x] and not self.waiting[x]) for x in range(2)],
@@ -174,6 +183,7 @@ class TimeBase:
         # stage 2: decision
         next_load = [0, 0]
         next_acquire = [0, 0]
+        next_recentre = [0, 0]
         next_addr = list(self.addr)
         next_ref = self.ref
         next_combine = list(self.combine)
@@ -181,7 +191,7 @@ class TimeBase:
         next_delay = self.delay
         if self.stage2_due:
             st = self.stage
-            load, acquire, next_ref, next_combine, clear = self.decide(st)
+            load, acquire, next_ref, next_combine, clear, next_recentre = self.decide(st)
             for x in range(2):
                 if load[x] is not None:
                     next_load[x] = 1
@@ -214,6 +224,7 @@ class TimeBase:
         self.mid_seen = int(mid_now)
         self.snap, self.stage = next_snap, next_stage
         self.load, self.acquire, self.addr = next_load, next_acquire, next_addr
+        self.recentre = next_recentre
         self.ref, self.combine, self.waiting, self.delay = next_ref, next_combine, next_waiting, next_delay
 
     def decide(self, st):
@@ -221,6 +232,7 @@ class TimeBase:
         lock, inb, combine = st["lock"], st["inb"], list(self.combine)
         load = [None, None]
         acquire = [0, 0]
+        recentre = [0, 0]
         ref = self.ref
         clear = 0
         if self.ref == NONE:
@@ -236,7 +248,7 @@ class TimeBase:
             if ref != REF_B and not inb[1]:
                 load[1] = st["home_addr"][1]
             clear = int(ref != self.ref)
-            return load, acquire, ref, combine, clear
+            return load, acquire, ref, combine, clear, recentre
 
         x = 1 if self.ref == REF_B else 0
         y = 1 - x
@@ -257,14 +269,14 @@ class TimeBase:
                 combine[y] = 0
                 if not inb[0] and load[0] is None:
                     load[0] = st["home_addr"][0]
-            return load, acquire, ref, combine, 1
+            return load, acquire, ref, combine, 1, recentre
 
         if not st["present"][x] and combine[y] and lock[y] and inb[y] and st["active"][y]:
             # the reference's antenna is out: the weighted other branch takes over with its pointer
-            return load, acquire, REF_A if y == 0 else REF_B, combine, 1
+            return load, acquire, REF_A if y == 0 else REF_B, combine, 1, recentre
 
         if self.ref == REF_B and lock[0] and combine[0] and st["active"][0] and st["present"][0]:
-            return load, acquire, REF_A, combine, 1
+            return load, acquire, REF_A, combine, 1, recentre
 
         if combine[y]:
             if not lock[y] or not st["enable"]:
@@ -273,8 +285,10 @@ class TimeBase:
                 combine[y] = 0
                 acquire[y] = 1
             elif st["fresh"] and st["moved"]:
-                # field sync moved against the reference's: aligned again by the next decision
+                # field sync moved against the reference's: aligned again by the next decision, and
+                # the weight unit drops its pending weights unless they come from its latest window
                 combine[y] = 0
+                recentre[y] = 1
         elif lock[y] and st["enable"] and st["fresh"]:
             if st["aligned_inb"]:
                 load[y] = st["aligned_addr"]
@@ -283,7 +297,7 @@ class TimeBase:
                 acquire[y] = 1
         elif not inb[y]:
             load[y] = st["home_addr"][y]
-        return load, acquire, ref, combine, clear
+        return load, acquire, ref, combine, clear, recentre
 
 
 class WeightUnit:
@@ -299,6 +313,7 @@ class WeightUnit:
         self.peak_phase = [[0, 0] for _ in range(receivers)]
         self.due = [0] * receivers
         self.settled = [[0, 0] for _ in range(receivers)]
+        self.latest = [[0, 0] for _ in range(receivers)]
         self.ready = [[0, 0] for _ in range(receivers)]
         self.work_settled = [0, 0]
         self.pending = [empty_set() for _ in range(receivers)]
@@ -335,17 +350,22 @@ class WeightUnit:
         next_due = list(self.due)
         next_settled = [list(f) for f in self.settled]
         next_ready = [list(f) for f in self.ready]
-        absent = [[0, 0] for _ in range(self.receivers)]
+        next_latest = [list(f) for f in self.latest]
+        drop = [[0, 0] for _ in range(self.receivers)]
         captured = [0] * self.receivers
         for r, (inp, _) in pins.items():
             for x, name in enumerate("ab"):
-                absent[r][x] = inp[name + "_absent"]
-                take = inp[name + "_peak_valid"] and inp[name + "_peak_found"] and inp[name + "_peak_settled"]
+                # a re-centred branch keeps its weights only if they come from its latest found peak
+                drop[r][x] = inp[name + "_absent"] or (inp[name + "_recentre"] and not self.latest[r][x])
+                found = inp[name + "_peak_valid"] and inp[name + "_peak_found"]
+                if found:
+                    next_latest[r][x] = int(bool(inp[name + "_peak_settled"]))
+                take = found and inp[name + "_peak_settled"]
                 if take:
                     next_gain[r][x] = inp[name + "_peak_gain"]
                     next_phase[r][x] = inp[name + "_peak_phase"]
                     captured[r] = 1
-                if absent[r][x]:
+                if drop[r][x]:
                     next_settled[r][x] = 0
                 elif take:
                     next_settled[r][x] = 1
@@ -429,10 +449,10 @@ class WeightUnit:
             self.select = 0
             self.state = W_IDLE
 
-        # a fade seen at the read point clears the ready bit in any cycle
+        # a fade seen at the read point, or a re-centring, clears the ready bit in any cycle
         for r in range(self.receivers):
             for x in range(2):
-                if absent[r][x]:
+                if drop[r][x]:
                     next_ready[r][x] = 0
 
         for r in range(self.receivers):
@@ -441,7 +461,7 @@ class WeightUnit:
             elif pick == r:
                 next_due[r] = 0
         self.peak_gain, self.peak_phase, self.due = next_gain, next_phase, next_due
-        self.settled, self.ready = next_settled, next_ready
+        self.settled, self.ready, self.latest = next_settled, next_ready, next_latest
 
 
 def empty_set():
@@ -778,7 +798,8 @@ class Receiver:
                        (comb_out["a_present"], comb_out["b_present"]))
         self.comb.update(inp, tb_out, self.weights.pending[self.port], self.weights.ready[self.port])
         self.pt.update(inp, comb_out, pt_out, tb_out["tb_rd_strobe"])
-        pins = dict(inp, a_absent=comb_out["a_absent"], b_absent=comb_out["b_absent"])
+        pins = dict(inp, a_absent=comb_out["a_absent"], b_absent=comb_out["b_absent"],
+                    a_recentre=tb_out["a_recentre"], b_recentre=tb_out["b_recentre"])
         self.weights.collect(self.port, pins, pt_out)
         return out
 
@@ -798,10 +819,14 @@ class StandInBranch:
     """Delay buffer and peak reports of one branch, with the top's registers on both sides.
 
     The stream is the transmitter delayed by `delay` symbols. Symbol n of the transmitter is written
-    about (n + delay) * period cycles after the start, on the 4-cycle input grid."""
+    about (n + delay) * period cycles after the start, on the 4-cycle input grid. With a spacing, the
+    inputs come on a grid of that mean spacing instead, each held back by 1 to 3 cycles with the
+    chance `late` and the ones after it at least 4 cycles apart, as the interface allows, and the
+    symbol period is three spacings."""
 
     def __init__(self, delay=0, period=12.0, phase=0, gain=3000, field=4 * SEGMENT, lock_after=2,
-                 dead=False, report_lag=300, start=40, flag_delay=32, settle=1000):
+                 dead=False, report_lag=300, start=40, flag_delay=32, settle=1000, spacing=None,
+                 late=0.0, seed=0):
         self.delay = delay
         self.period = period
         self.phase = phase
@@ -838,6 +863,13 @@ class StandInBranch:
         self.truth = []
         self.peak_settled = True
         self.read_addresses = collections.deque()
+        # unsettled: the next reports of a found window that come out unsettled, as after a move
+        self.unsettled = 0
+        self.spacing = spacing
+        self.late = late
+        self.random = random.Random(seed)
+        self.arrivals = []
+        self.times = {}
 
     def out_at(self, symbol):
         return any(first <= symbol < last for first, last in self.outages)
@@ -850,7 +882,23 @@ class StandInBranch:
 
     def sample_time(self, k):
         symbol = k // 2 + self.delay
-        return self.start + int(math.ceil((symbol * self.period + (k % 2) * self.period / 2) / 4.0)) * 4
+        if self.spacing is None:
+            return self.start + int(math.ceil((symbol * self.period + (k % 2) * self.period / 2) / 4.0)) * 4
+        if k not in self.times:
+            ideal = self.start + (symbol + (k % 2) / 2.0) * 3 * self.spacing
+            n = max(0, int((ideal - self.start - 4) / self.spacing) - 1)
+            while self.arrival(n) < ideal or (k - 1 in self.times and self.arrival(n) <= self.times[k - 1]):
+                n += 1
+            self.times[k] = self.arrival(n)
+        return self.times[k]
+
+    def arrival(self, n):
+        while len(self.arrivals) <= n:
+            grid = self.start + int(math.floor(len(self.arrivals) * self.spacing))
+            held = self.random.randint(1, 3) if self.random.random() < self.late else 0
+            after = self.arrivals[-1] + 4 if self.arrivals else 0
+            self.arrivals.append(max(grid + held, after))
+        return self.arrivals[n]
 
     def outputs(self):
         """Values at the receiver's inputs in this cycle."""
@@ -911,6 +959,9 @@ class StandInBranch:
         peak_valid = 0
         if self.pending_reports and self.pending_reports[0][0] == self.cycle:
             _, peak_seq, self.peak_settled, truth = self.pending_reports.pop(0)
+            if self.unsettled:
+                self.unsettled -= 1
+                self.peak_settled = truth = False
             self.truth.append((self.cycle, truth))
             peak_valid = 1
             peak_set = 1
@@ -920,7 +971,7 @@ class StandInBranch:
         if port["tb_acquire"] or self.force_unlock:
             self.locked = 0
             self.found = 0
-        age = self.age.step(self.buffer.written_seq, peak_set, peak_seq)
+        age = self.age.step(out["written_seq"], peak_set, peak_seq)
         if peak_valid:
             self.peak_out = (1, self.phase, self.gain, 1)
 
@@ -1195,7 +1246,8 @@ def shared_weights(break_select=False, cycles=40000, seed=5):
         for r in range(2):
             inp = {"a_peak_valid": 0, "a_peak_found": 0, "a_peak_gain": 0, "a_peak_phase": 0,
                    "b_peak_valid": 0, "b_peak_found": 0, "b_peak_gain": 0, "b_peak_phase": 0,
-                   "a_peak_settled": 1, "b_peak_settled": 1, "a_absent": 0, "b_absent": 0}
+                   "a_peak_settled": 1, "b_peak_settled": 1, "a_absent": 0, "b_absent": 0,
+                   "a_recentre": 0, "b_recentre": 0}
             branches = peaks.get(cycle, {}).get(r, [])
             if not forced and start_now and unit.due[1 - r] and unit.due[r] and r == (1 - unit.owner):
                 branches, forced = [0], True
@@ -1418,24 +1470,61 @@ def fade_cases(inject, report):
     report("fade of both", sc, "(A back %s after its flag, B back %s)"
            % (a_back - a_rise[0] if a_back and a_rise else None, b_back))
 
-    # B's antenna delay grows by 3 symbols while combined
+    # B's antenna delay grows by 3 symbols while combined. The window that finds the moved field sync
+    # is not settled, so B comes back only after the settled peak of the window after it.
     sc = fade_pair(inject)
     start = sc.cycle
     sc.b.skip -= 3
+    sc.b.unsettled = 1
     reports = len(sc.b.truth)
-    sc.run(2 * FIELD * 12)
+    sc.run(4 * FIELD * 12)
     report_cycle = sc.b.truth[reports][0] if len(sc.b.truth) > reports else None
     drop, _, _ = first_change(sc, 1, 0, start)
+    settled = truly_settled(sc.b, drop or sc.cycle)
+    back, words, _ = first_change(sc, 1, 1, drop or sc.cycle)
     if drop is None or report_cycle is None or not report_cycle < drop < report_cycle + 60:
         sc.fail("B dropped in cycle %s, its next peak in %s" % (drop, report_cycle))
     else:
         if not [c for c in sc.loads[1] if c > report_cycle]:
             sc.fail("B not aligned again after the drop")
+        if back is None or not settled or back < settled[0]:
+            sc.fail("B back in cycle %s, the first settled peak after the move in %s" % (back, settled[:1]))
+        elif words is None or not words[0]["field"]:
+            sc.fail("B taken back in cycle %d, not at a field boundary" % back)
         sc.misaligned = 0
         sc.both_samples = 0
         sc.run(FIELD * 12)
         sc.check_alignment()
-    report("delay step of B", sc, "(peak %s, dropped %s)" % (report_cycle, drop))
+    report("delay step of B", sc, "(peak %s, dropped %s, settled peak %s, back %s)"
+           % (report_cycle, drop, settled[:1], back))
+
+    # A's antenna delay grows by 3 symbols while both are combined. A keeps its weight, and B, which
+    # the time base aligns again, keeps the weights of its own latest window, settled after the move.
+    sc = fade_pair(inject)
+    start = sc.cycle
+    sc.a.skip -= 3
+    sc.a.unsettled = 1
+    reports = len(sc.a.truth)
+    sc.run(2 * FIELD * 12)
+    report_cycle = sc.a.truth[reports][0] if len(sc.a.truth) > reports else None
+    drop, _, _ = first_change(sc, 1, 0, start)
+    back, words, _ = first_change(sc, 1, 1, drop or sc.cycle)
+    a_drop, _, _ = first_change(sc, 0, 0, start)
+    boundary = report_cycle is not None and report_cycle - 300 * 12 + 256 * 12 + FIELD * 12
+    if a_drop is not None:
+        sc.fail("A dropped in cycle %d after its own delay step" % a_drop)
+    if drop is None or report_cycle is None or not report_cycle < drop < report_cycle + 60 * 12:
+        sc.fail("B dropped in cycle %s, A's next peak in %s" % (drop, report_cycle))
+    elif back is None or back > boundary + 60:
+        sc.fail("B back in cycle %s, not at the first field boundary after its alignment (%d)" % (back, boundary))
+    elif words is None or not words[0]["field"]:
+        sc.fail("B taken back in cycle %d, not at a field boundary" % back)
+    else:
+        sc.misaligned = 0
+        sc.both_samples = 0
+        sc.run(FIELD * 12)
+        sc.check_alignment()
+    report("delay step of A", sc, "(peak %s, B dropped %s, back %s)" % (report_cycle, drop, back))
 
     # B out for a field and back at a lower gain; A, the only weighted branch, goes while B is ready
     # and waits for its boundary
@@ -1552,6 +1641,34 @@ def selftest(inject=None):
         elif not sc.acquires[1]:
             sc.fail("B not sent back to acquisition at d = %d" % delay)
         report("gap edge d=%d" % delay, sc, "(acquire %d)" % len(sc.acquires[1]))
+
+    # gaps on their bounds with late samples (a grid of 4.02 cycles, samples held back by up to 3):
+    # REF_GAP 4 and 508 with both antennas at one delay, and B 252 symbols either side of A at REF_GAP
+    # 256, at start phases where the reference reads its home gap one symbol off. Once combined, no
+    # branch is dropped or sent back to acquisition. At 253 symbols B is never combined.
+    for ref_gap, delay, starts in ((4, 0, (43, 44)), (508, 0, (46, 48)), (256, 252, (46,)),
+                                   (256, -252, (46,)), (256, 253, (46,)), (256, -253, (46,))):
+        for start in starts:
+            a = StandInBranch(delay=0, phase=9000, gain=3000, start=start, spacing=4.02, late=0.03, seed=1)
+            b = StandInBranch(delay=delay, phase=40000, gain=1000, lock_after=3, start=start, spacing=4.02,
+                              late=0.03, seed=101)
+            global KEEP_LOW, KEEP_HIGH
+            kept = KEEP_LOW, KEEP_HIGH
+            if inject == "bounds":
+                KEEP_LOW, KEEP_HIGH = GAP_LOW, GAP_HIGH
+            sc = settle(a, b, 200000, ref_gap=ref_gap)
+            KEEP_LOW, KEEP_HIGH = kept
+            combined = [c for c, act, _, _ in sc.changes if act == (1, 1)]
+            if abs(delay) < 253:
+                sc.check_alignment()
+                later = [c for c, act, _, _ in sc.changes if combined and c > combined[0]]
+                if not combined or later or sc.acquires != [[], []]:
+                    sc.fail("combined from %s, then %d changes of the active flags and acquisitions %s"
+                            % (combined[:1], len(later), [len(x) for x in sc.acquires]))
+            elif combined or not sc.acquires[1]:
+                sc.fail("B combined at d = %d (from %s) or not sent back to acquisition" % (delay, combined[:1]))
+            report("late samples %d d=%d s%d" % (ref_gap, delay, start), sc,
+                   "(combined from %s, acquire %s)" % (combined[:1], [len(x) for x in sc.acquires]))
 
     # drop mid-field: B loses lock, then A gets the single weight on the same sample
     sc = Scenario(StandInBranch(delay=0, phase=1000, gain=2000),
@@ -1675,7 +1792,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--selftest", action="store_true", help="run the self-test")
     parser.add_argument("--inject", help="break one check on purpose: align, edge, rate, bound, unwritten, grant, fresh, share, "
-                        "present, settled, handover, restart, held, recentre")
+                        "present, settled, handover, restart, held, recentre, bounds")
     args = parser.parse_args()
     if args.selftest:
         return selftest(args.inject)

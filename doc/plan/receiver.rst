@@ -102,13 +102,16 @@ no earlier than ``tm + 5``, so a load always precedes the strobe that reads its 
    * - ``gap_X``
      - ``(wr_X - rd_X) mod 512``, for X = A, B
    * - in bounds
-     - ``4 <= gap <= 508``
+     - ``2 <= gap <= 510``
    * - ``home``
      - ``ref_gap`` limited to 4 to 508
    * - ages fresh
      - ``peak_age`` of the reference and of the other branch both below 2048
    * - ``g``
      - ``gap_ref - (age_ref - age_other)``, signed, for the other branch
+   * - ``g_home``
+     - ``home - (age_ref - age_other)``, signed, the gap that the other branch would have with the
+       reference read exactly at home
    * - lock
      - ``locked`` and not waiting (a branch waits from its ``tb_acquire`` until its ``locked`` is seen low)
    * - present
@@ -183,10 +186,10 @@ When the reference is unchanged, the other branch Y is treated by these rules.
      - Y moved
      - stop requesting Y (it is aligned again by the next decision)
    * - no
-     - Y has lock, ``combine_enable`` is 1 and ages fresh, with g in bounds
+     - Y has lock, ``combine_enable`` is 1 and ages fresh, with ``4 <= g_home <= 508`` and g in bounds
      - alignment load of Y, request Y
    * - no
-     - Y has lock, ``combine_enable`` is 1 and ages fresh, with g not in bounds
+     - Y has lock, ``combine_enable`` is 1 and ages fresh, otherwise
      - strobe ``tb_acquire`` of Y
    * - no
      - otherwise, Y not in bounds
@@ -197,20 +200,46 @@ whenever it locks first, unless its writes moved in the last symbol. A new refer
 reference clears the fill target. ``RX_DELAY`` is ``gap_A - gap_B`` (B later than A is positive), taken at
 each decision at which both ``a_active`` and ``b_active`` are 1, and held otherwise.
 
+Home and the alignment place a branch at 4 to 508, and a placed branch is kept at 2 to 510. The margin
+is needed because a gap read at the snapshot depends on the timing of the branch's write against cycle
+``tm + 1``. A write that falls just after the snapshot rather than before it leaves ``wr`` one lower,
+and samples may arrive up to 3 cycles late. A branch therefore reads one symbol off the gap it was
+placed at whenever its write moves across the snapshot, and it may settle one symbol off for good if
+the snapshot of its load caught its write on the unusual side. The alignment is judged on ``g_home``
+for the same reason, since the reference's own reading would otherwise move the bounds of the other
+branch. Example: ``REF_GAP`` is 508 and A was loaded at home while its write came after the snapshot.
+A then reads 509 from the next symbol on, and B at A's delay reads 509 as well, with ``g_home = 508``.
+B is aligned at 509, and both stay requested when late samples make them read 510.
+
+The range of 2 to 510 is safe for the 512-word buffer. A gap of at least 1 at the snapshot means
+that the next word to be read is written. The snapshot counts the writes issued up to 3 cycles
+before it, and the next on-time strobe reaches the SRAM at most 9 cycles after it (a strobe in
+``tm + 7`` at the latest, two register stages and the slot). Writes issued in those 10 cycles are not
+counted. Words leave the timing loop at least 8 cycles apart and the write register holds one for at
+most 2 cycles, so at most two writes fall in that window. At a gap of 510 the word is therefore read
+before the writer comes back to its address, which would take a third write.
+
 Example: REF_GAP is 256, A is read with ``gap_A = 256`` and locks first. B's field sync arrives 252
-symbols after A's, so ``age_A - age_B = 252`` and ``g = 4``. B is loaded and combined. At 253 symbols
-``g = 3``, so B gets ``tb_acquire`` instead and stays at weight zero.
+symbols after A's, so ``age_A - age_B = 252`` and ``g = g_home = 4``. B is loaded and combined. At 253
+symbols ``g_home = 3``, so B gets ``tb_acquire`` instead and stays at weight zero.
 
 A requested branch keeps its read pointer, so the time base has to notice when the field sync of the
 other branch moves against the reference's. That happens when the branch's labels slip by whole symbols
 (after a fade, for instance) or when its antenna's delay changes, as multipath does in a moving car.
 Every decision with fresh ages compares the alignment gap ``g`` with the present gap of the other
 branch, and a difference stops the request at once, so the branch's weight drops to zero. The next
-decision finds the branch not requested and aligns it again by the ordinary rule, and the combiner takes
-it back at the next field boundary. Example: B is combined at ``gap_B = 203`` and its antenna's delay
+decision finds the branch not requested and aligns it again by the ordinary rule. The withdrawal also
+strobes ``recentre_X``, on which the weight unit clears the branch's settled and ready bits, as on a
+fade, unless its pending weights come from its latest found window (section Weight unit). The combiner
+takes it back at a field boundary once a settled peak taken after the move has gone through a run.
+Example: B is combined at ``gap_B = 203`` and its antenna's delay
 grows by 3 symbols. B's next found peak is reported 3 symbols later against the stream, so
 ``age_B`` is 3 smaller than before at the same read position and ``g = 200``. The decision that sees the
 new age stops requesting B, and the next one moves ``rd_B`` 3 addresses forward and requests B again.
+The window that found the moved field sync is not settled, so B is weighted again only from a
+boundary after its next settled window. When the reference's delay changes, the other branch is the one
+aligned again. Its latest window then came after the move and was settled, so it keeps its weights and
+returns at the next field boundary.
 
 Combiner
 --------
@@ -385,6 +414,9 @@ fade. It keeps one flag per receiver and branch, ``settled_X``, and one bit of t
        antenna was out)
      - 0, in every such cycle
      - 0, in every such cycle
+   * - the time base's ``recentre_X`` is high and X's latest found peak was not settled
+     - 0
+     - 0
    * - a found and settled peak of X, and ``absent_X`` low
      - 1
      - unchanged
@@ -757,6 +789,10 @@ The weight unit's ports are packed arrays indexed by receiver R.
      - out
      - 1
      - branch ``tb_acquire``
+   * - ``a_recentre``, ``b_recentre``
+     - out
+     - 1
+     - weight unit, for one cycle when the moved rule stops requesting the branch
    * - ``a_combine``, ``b_combine``, ``reference_valid``, ``reference_b``
      - out
      - 1
@@ -909,6 +945,10 @@ The weight unit's ports are packed arrays indexed by receiver R.
      - in
      - 2
      - combiner R
+   * - ``a_recentre``, ``b_recentre``
+     - in
+     - 2
+     - time base R
    * - ``cophase_request``
      - out
      - 2
