@@ -368,7 +368,8 @@ rises, so the chip needs no synchronizer of its own. Both clocks must run during
 lengths and the behaviour of one domain's reset alone are in the control chapter of the specification
 (Configuration path, resets and top integration, section Resets): ``core_rst_n`` low for at least 3
 ``ctrl_clk`` periods (60 ns) and ``ctrl_rst_n`` for at least 2 (40 ns). The resets may be released in any
-order. A down-converter sample within 4 cycles of the core reset's release is dropped.
+order. The first down-converter sample taken after a core reset is given on the interface page
+(Down-converter streams).
 
 Scan
 ----

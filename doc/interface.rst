@@ -130,7 +130,7 @@ cycle, so the samples may arrive irregularly within these limits:
    * - jitter
      - every sample arrives 0 to 3 cycles after its place on a regular grid at the stream's mean spacing
    * - long-term rate
-     - a mean spacing of 4 cycles or more, and three samples per transmitted symbol within the timing
+     - a mean spacing of 4 to 4.3 cycles, and three samples per transmitted symbol within the timing
        loop's range (timing loop chapter, Rate range and pull-in)
 
 Because no spacing may be shorter than 4 cycles, a stream whose mean spacing is exactly 4 cycles has no
@@ -143,8 +143,10 @@ stretches one output spacing to 7 cycles about every 17 symbols.
 
 The pilot lies near 0 Hz. The nominal level is 40 input units per 8-VSB level unit, so the symbol levels
 +-1, 3, 5 and 7 lie at +-40, 120, 200 and 280 and the pilot at 50. The loops and the correlator are
-specified for 28 to 48 units per level unit. A sample that arrives while the core domain is in reset, or within 4 cycles after the
-core reset is released, is dropped.
+specified for 28 to 48 units per level unit.
+
+A sample that arrives while the core domain is in reset is dropped. From the first ``core_clk`` edge after
+the reset synchronizer's release, the third after ``core_rst_n`` rises, every sample is taken.
 
 Each branch tells a faded antenna from a present one by the absolute level of its stream (timing loop
 chapter, Fades). The down-converter's gain must therefore not follow a fade. While an antenna is out,
@@ -314,7 +316,10 @@ Top registers (target 0)
      - RW
      - 256
      - [8:0] gap in symbols between write and read pointer given to a reference branch when it is first
-       read
+       read. The other branch is combined while its field sync arrives between 508 - REF_GAP symbols
+       before and REF_GAP - 4 symbols after the reference's. With no reference the first branch to lock
+       becomes the reference (A if both lock at once), so only 256 gives the same range, 252 symbols
+       either way, whichever antenna locks first
    * - 0x010 + 0x10 R
      - ``RX_STATUS``
      - RO

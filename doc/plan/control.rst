@@ -296,8 +296,8 @@ The control reset needs no time to let the handshake settle, because the handler
 periods of the withdrawal, so it is already seen as busy. The minimum of 2 periods makes sure that at
 least one ``ctrl_clk`` edge falls inside the reset at any phase.
 
-The branches ask for no more. A down-converter sample within 4 cycles of the core reset's release is
-dropped by the branch itself.
+The branches ask for no more. Which down-converter samples are taken around a core reset is stated on
+the interface page (Down-converter streams).
 
 Top integration
 ---------------

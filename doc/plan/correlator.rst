@@ -110,8 +110,9 @@ Windows
 A position counter (symbol 0 to 831 within a segment, and a segment counter) runs on every symbol. The
 predicted peak has position (segment 0, symbol 0), so the reference gets that position at the end of
 acquisition. The segment counter returns to 0 after segment ``FIELD_SEGMENTS`` - 1 (or any higher segment,
-should the register shrink). The window opens on the symbol at symbol 576 of the last segment and covers
-512 symbols, lags 0 to 511, so lag 256 is the prediction.
+should the register shrink). The window opens on the symbol at symbol 576 of the last segment, the one
+after which the counter returns to 0, and covers 512 symbols, lags 0 to 511, so lag 256 is the
+prediction.
 
 During a window, the correlation of lag l is written to SRAM ``l[0]`` (even lags in the first, odd lags in
 the second) at address ``l[8:1]``. The running maximum starts with lag 0 and takes a lag whose ``a`` is

@@ -156,8 +156,10 @@ the markers low, once it has written its home gap.
    * - reference X
      - X has no lock or is not in bounds
      - stop requesting X (its weight is zero at once), and strobe ``tb_acquire`` of X if X has lock. Then
-       the other branch Y becomes the reference: if Y is requested it keeps its pointer, else if Y has lock
-       it is requested and loaded at home, else there is no reference
+       the other branch Y becomes the reference if it is requested, has lock and is in bounds (it keeps
+       its pointer), or if it is not requested and has lock (it is requested and loaded at home).
+       Otherwise there is no reference, Y is no longer requested and gets ``tb_acquire`` if it has lock,
+       and A is loaded at home in the same decision if it is not in bounds
    * - reference X
      - X not present, and the other branch Y is requested, active, in bounds and has lock
      - reference Y, which keeps its pointer. X stays requested, so it is treated as the other branch
@@ -642,7 +644,8 @@ Rotation
 The main rotation asks ``sincos_gen`` for the angle ``theta[23:8]`` in the cycle in which the combiner
 takes the branch samples (``comb_start``), so the result arrives with the combined sample
 ``SINCOS_LATENCY`` cycles later. That angle is the sample's ``theta_used``. With the tracker off the
-rotation uses (16384, 0). The rotated sample is
+rotation uses (16384, 0). A change of ``tracker_enable`` acts on a sample's rotation from its
+``comb_valid`` cycle and on D from the cycle before its final stage. The rotated sample is
 
 ``z = floor((y_i * cos + y_q * sin) / 16384) + j floor((y_q * cos - y_i * sin) / 16384)``
 

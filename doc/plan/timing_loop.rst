@@ -747,7 +747,8 @@ sample past 0.45 symbol.
      - 0.059, 0.18 symbol
      - within 0.1 ppm
 
-The error then stays within 0.25 symbol in every segment. Its rms of about 0.06 symbol is the loop's
+The error then stays within 0.25 symbol in every segment. These are the field runs' figures at their
+levels, not a bound at every level and offset of the specified range. Its rms of about 0.06 symbol is the loop's
 jitter at these levels, which the detector's noise from the data around the sync sets. The pull-in is
 quicker than the natural period (about 14 segments) suggests, because the proportional path alone takes
 up 0.40 to 0.44 of the error each segment at these levels.
@@ -882,6 +883,8 @@ following came:
 - a block with the flag low while the integrator is not yet trusted, which is while the gear holds
   the acquisition gains and until 64 errors (32 segments) have reached the filter on the tracking
   gains.
+
+The first two count from reset, the third only once the counter has been aligned.
 
 Coasting for a field or more moves the labels by several symbols at 25 ppm. Back on signal the
 detector would then see data instead of the segment sync, and the loop would walk, on the acquisition
