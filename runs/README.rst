@@ -948,6 +948,29 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `flow26-1 <flow26-1.rst>`_
+     - both
+     - both levels through the ECO stage with the outlines sized on the cells that placement starts
+       from (scan flops and split tie cells): branch 61.9% at the floorplan, die 1,295,220 um2; top
+       7,003,700 um2, over its 6,950,000 (listed); rules zero at both levels; the ECO stage's final
+       judgement seen to fail on a shift-mode hold miss
+     - +0.278 (top)
+     - 0
+     - +0.051 (branch)
+     - n/a
+     - 0
+     - 7,003,700 (top die)
+   * - `flow26-2 <flow26-2.rst>`_
+     - both
+     - release 1.3 built from ce897a0 and read by the mended checks: the top's clock layers read 48
+       shapes on 15 nets behind its port-clock delay cells (0 before), the branch's starting
+       utilization 69.3% (62.1% before)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,365,104 (top die)
 
 Pictures and path records
 -------------------------

@@ -5,11 +5,11 @@ Both levels are laid out on IHP SG13G2 with the stock OpenROAD flow and the proj
 grid, scan and padding scripts (``flow/``). The branch partition is hardened once and placed four
 times in the top, in two rows that face each other with their SRAM strips. This chapter derives the
 outlines, the channels, the pin groups, the port budgets between the levels, the power grid and the
-clock latency budget. The outlines follow from the synthesized cell area by the rules below, which
+clock latency budget. The outlines follow from the synthesized netlist by the rules below, which
 the floorplan scripts apply at every floorplan and ``scripts/outline.py`` applies to a netlist or a
-synthesis report ahead of the flow. Outline figures are those of release 1.0 (run route-8); the
-other figures are from the first synthesis at 64 taps (run synth-branch-2) and move with the
-netlist.
+synthesis report ahead of the flow. Outline figures are those of the trial layouts of run
+flow26-1; the other figures are from the first synthesis at 64 taps (run synth-branch-2) and move
+with the netlist.
 
 Branch partition
 ----------------
@@ -21,9 +21,16 @@ The SRAM strip sets the width. The three SRAMs stand side by side along the inne
 so the core is their widths plus 10 um at each end, 784.48 + 2 x 416.64 + 2 x 10 = 1,637.76 um, on
 the 0.48 um site grid (3,412 sites). What the width leaves beside the SRAMs is shared out as two
 equal gaps on the site grid (9.6 um). The height follows from a starting utilization of 62%, counted
-as the synthesized cells and the SRAMs over the core:
+as the cells that placement starts from and the SRAMs over the core:
 
     rows = round(area / 0.62 / 1,637.76 um / 3.78 um)
+
+Placement starts from the floorplan, not from the synthesized netlist. The floorplan swaps every
+flop for its scan twin (``sg13g2_sdfrbpq_1`` is 16.80 um wide against 12.96 um, 14.5 um2 more a
+flop) and gives each load of a tie cell a tie cell of its own, so the outline counts both. In
+flow26-1 the synthesized cells and SRAMs take 700,990 um2, the 4,631 scan flops add 67,220 um2 and
+the 2,188 tie cells 15,865 um2. Sized on the synthesized netlist alone, the same core would start
+placement at 69% (release 1.3 reads 69.3%).
 
 The core is that many rows of 3.78 um. The die adds 4.8 um at each side, 7.56 um below the core
 and at least 6.0 um above it, and its height is rounded up to a whole number of 1.68 um steps.
@@ -32,17 +39,17 @@ and at least 6.0 um above it, and its height is rounded up to a whole number of 
    :header-rows: 1
 
    * - figure
-     - release 1.0
-   * - synthesized cells and SRAMs
-     - 806,118 um2 (SRAMs 249,080 um2)
+     - flow26-1
+   * - cells and SRAMs as placement starts
+     - 784,075 um2 (SRAMs 249,079 um2)
    * - core
-     - 1,637.76 x 793.80 um (210 rows of 3.78 um)
+     - 1,637.76 x 771.12 um (204 rows of 3.78 um)
    * - starting utilization
-     - 62.0%
+     - 62.1% (floorplan check)
    * - die
-     - 1,647.36 x 808.08 um
+     - 1,647.36 x 786.24 um (1,295,220 um2)
    * - core margins
-     - 4.8 um at the sides, 7.56 um at the inner edge, 6.72 um at the outer edge
+     - 4.8 um at the sides, 7.56 um at the inner edge, 7.56 um at the outer edge
    * - SRAMs, lower left corners (MX)
      - x = 4.80, 431.04 and 857.28 um, y = 7.56 um
 
@@ -50,7 +57,7 @@ A smaller netlist keeps the width, which the SRAMs set, and loses height. At 700
 example, the core has 182 rows and the die is 1,647.36 x 702.24 um (``scripts/outline.py
 --branch-area 700000``).
 
-The die height is a whole number of 1.68 um steps (481), and the die origin lies on a reserved
+The die height is a whole number of 1.68 um steps (468), and the die origin lies on a reserved
 Metal5 track. An R0 copy and an MX copy placed on the same pattern in the top therefore both keep
 every reserved track of the partition on a reserved track of the top. The core starts on the row
 grid of the die (7.56 um) so that the rows, the 0.42 um Metal5 tracks and the pattern stay in step.
@@ -135,40 +142,43 @@ pins on the south side, so the SRAM strips of both rows face each other across t
      - 80.64 um above and below the rows
      - the edge-strip registers and about 300 wires of each row's traffic
    * - east strip
-     - 710.40 um wide, full height
+     - 634.56 um wide, full height
      - the top's own logic: time bases, combiners, phase trackers, handler, bus master
    * - die
-     - 4,034.88 x 1,577.52 um
-     -
+     - 3,959.04 x 1,769.04 um (7,003,700 um2)
+     - over the specification's 6,950,000 um2 by 0.8%, listed in ``signoff/pending``
 
 The rows and strips set the height. The south row sits on the first 1.68 um step above the core
 margin (11.34 um) and the south strip, at 92.40 um, and the north row one partition height and the
-row channel above it, at 792.96 um. The core ends on the row grid at least a strip above the north
+row channel above it, at 888.72 um. The core ends on the row grid at least a strip above the north
 row, and the die on the next 1.68 um step above the margin. The columns take twice the
 partition width and the column channel, 3,304.32 um, from x = 10.08 um. The east strip is what the
-top's own cells need at 30% over the three strips together, and never less than 200 um:
+top's own cells, as placement starts from them, need at 35.5% over the three strips together, and
+never less than 200 um:
 
-    east strip = (top cells / 0.3 - 2 x 80.64 um x 3,304.32 um) / core height
+    east strip = (top cells / 0.355 - 2 x 80.64 um x 3,304.32 um) / core height
 
-rounded up to the site grid. For release 1.1 the top's own synthesized cells take 490,955 um2, which
-gives 710.40 um, and the die is 4,034.88 x 1,577.52 um. Release 1.0 filled the strips to 40%, which
-gave 480.48 um for its 556,498 um2. With the smaller top of release 1.1, 40% gave an east strip of
-447 um, and the south strip's routes overflowed global routing on 741 gcell edges where they turn into
-the east strip (the router counted 408 nets across 423 tracks there). At 30% global routing leaves 22
+rounded up to the site grid. The cells are counted as for the partition, with the scan flops and
+the split tie cells in. In flow26-1 they take 582,508 um2 (492,550 um2 as synthesized), which gives
+634.56 um, and the die is 3,959.04 x 1,769.04 um. The routing trials that set the density counted
+synthesized cells, and 30% of those is 35.5% of the starting cells. Release 1.0 filled the strips to
+40% of its synthesized cells. With the smaller top of release 1.1, 40% gave an east strip of 447 um, and the south strip's routes
+overflowed global routing on 741 gcell edges where they turn into the east strip (the router counted
+408 nets across 423 tracks there). At 30% global routing leaves 22
 edges, which detailed routing clears. With the strips half full, legalization
 moved cells up to 870 um and broke the repaired nets (run place-top-1). A placement blockage covers
 both partition rows and their channels, and the few cells that global placement still leaves on the
 partitions (gates that join pins of both rows, and some port and edge-strip registers) go before
 repair to the strip nearest the middle of their nets. Each net counts once there and nets of more
 than 32 pins not at all, since a flop's ``scan_en`` alone would otherwise send it to the east strip
-(run repair-top-1). Partition rows sit on the 1.68 um pattern (92.40 and 910.56 um) and columns on
+(run repair-top-1). Partition rows sit on the 1.68 um pattern (92.40 and 888.72 um) and columns on
 the 0.48 um track grid (10.08 and 1,667.04 um).
 
-``scripts/outline.py`` gives the same outlines and places from the release 1.0 netlists, with
-``--strip-density 0.4``, when it counts the cells by their LEF sizes, as the floorplan does (``--branch-netlist``, ``--top-netlist``
-and ``--lef``). From the synthesis reports (``--branch-report``, ``--top-report``), whose Liberty
-areas are 805,989 and 556,334 um2, the branch comes out the same and the top's east strip one site
-narrower (480.00 um, die 3,804.48 um wide). The partition's height moves with its own netlist and
+``scripts/outline.py`` gives the same outlines and places from the synthesized netlists when it
+counts the cells by their LEF sizes, as the floorplan does (``--branch-netlist``, ``--top-netlist``
+and ``--lef``): for flow26-1 it gives 784,075 and 582,508 um2 and the dies above. A synthesis
+report (``--branch-report``, ``--top-report``) gives the scan flops but not the split tie cells, so
+its outlines come out short (200 rows in place of 204 for flow26-1). The partition's height moves with its own netlist and
 the top's height with the partition, while the top's width moves with the top's own cells.
 
 Pins
@@ -385,7 +395,11 @@ Manufacturing rules in the flow
    * - clock nets above the leaf level on Metal4 and Metal5
      - clock ports on Metal4 or Metal5, ``set_routing_layers -clock Metal4-Metal5`` and the upper
        clock nets held to those layers by name at both levels, and clock cells moved after detailed
-       routing where the router still leaves such a net on a lower layer
+       routing where the router still leaves such a net on a lower layer. The upper nets are found
+       from the clock ports through every cell with one signal input and one signal output
+       (buffers, inverters and delay cells) and the clock gates' clock pins. Antenna diodes are no
+       load, and a net is a leaf only when a register, latch, SRAM or partition clock pin hangs on
+       it. The rules check walks the tree the same way
    * - one site of padding beside every cell with five or more signal pins
      - the cells are found in the libraries by their signal pins and padded before every legalization;
        the scan flops, ``dfrbp``, ``mux4``, ``a221oi``, ``a22oi`` and the four-input gates qualify
@@ -393,7 +407,8 @@ Manufacturing rules in the flow
      - blockages on the reserved tracks, power shapes in the free bands, rail jogs
 
 ``scripts/check_floorplan.tcl`` holds a placed level to these settings and to the floorplan above
-(utilization, keep-outs, pin sides, macro orientation, channels, reserved tracks, padding and scan
+(the starting utilization, read from the level's floorplan and within 0.5 points of 62% in the
+partition, keep-outs, pin sides, macro orientation, channels, reserved tracks, padding and scan
 chains of at most 800 flops in one clock domain).
 
 Wire parasitics and the ECO stage
@@ -418,7 +433,10 @@ at both corners, setup at the slow corner and hold at the fast corner in the fun
 hold at the fast corner in the shift mode. Cells that stood before are locked during legalization,
 and only the nets of new, resized or moved cells are routed again. After each round the layout is
 timed as sign-off times it, one corner and mode a session, and the round repeats, three times at
-most, while anything misses. The last extraction serves the partition's timing views, the top's
+most, while anything misses. The final layout is timed at both corners in both modes, and the stage
+fails on any negative setup or hold slack or design-rule violation there that ``signoff/pending``
+does not list. Such a row is named ``LEVEL_eco_CORNER_MODE_CHECK``, for example
+``vfe_top_eco_fast_shift_hold``. The last extraction serves the partition's timing views, the top's
 flat timing and the stage's own report (``eco/reports/final``). The partition's views and the
 top's GDS merge are taken from the partition's ECO database.
 
