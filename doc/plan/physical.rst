@@ -45,7 +45,7 @@ and at least 6.0 um above it, and its height is rounded up to a whole number of 
    * - core
      - 1,637.76 x 771.12 um (204 rows of 3.78 um)
    * - starting utilization
-     - 62.1% (floorplan check)
+     - 61.9% by the floorplan check, 62.1% as the outline counts it
    * - die
      - 1,647.36 x 786.24 um (1,295,220 um2)
    * - core margins
@@ -162,9 +162,9 @@ rounded up to the site grid. The cells are counted as for the partition, with th
 the split tie cells in. In flow26-1 they take 582,508 um2 (492,550 um2 as synthesized), which gives
 634.56 um, and the die is 3,959.04 x 1,769.04 um. The routing trials that set the density counted
 synthesized cells, and 30% of those is 35.5% of the starting cells. Release 1.0 filled the strips to
-40% of its synthesized cells. With the smaller top of release 1.1, 40% gave an east strip of 447 um, and the south strip's routes
-overflowed global routing on 741 gcell edges where they turn into the east strip (the router counted
-408 nets across 423 tracks there). At 30% global routing leaves 22
+40% of its synthesized cells. With the smaller top of release 1.1, 40% gave an east strip of 447 um,
+and the south strip's routes overflowed global routing on 741 gcell edges where they turn into the
+east strip (the router counted 408 nets across 423 tracks there). At 30% global routing leaves 22
 edges, which detailed routing clears. With the strips half full, legalization
 moved cells up to 870 um and broke the repaired nets (run place-top-1). A placement blockage covers
 both partition rows and their channels, and the few cells that global placement still leaves on the
@@ -178,8 +178,9 @@ the 0.48 um track grid (10.08 and 1,667.04 um).
 counts the cells by their LEF sizes, as the floorplan does (``--branch-netlist``, ``--top-netlist``
 and ``--lef``): for flow26-1 it gives 784,075 and 582,508 um2 and the dies above. A synthesis
 report (``--branch-report``, ``--top-report``) gives the scan flops but not the split tie cells, so
-its outlines come out short (200 rows in place of 204 for flow26-1). The partition's height moves with its own netlist and
-the top's height with the partition, while the top's width moves with the top's own cells.
+its outlines come out short (200 rows in place of 204 for flow26-1). The partition's height moves
+with its own netlist and the top's height with the partition, while the top's width moves with the
+top's own cells.
 
 Pins
 ~~~~
