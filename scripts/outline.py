@@ -192,7 +192,7 @@ def main():
     parser.add_argument("--top-area", type=float, help="the top's own cell area with scan flops, partitions aside, um2")
     parser.add_argument("--lef", nargs="*", default=[], help="cell and SRAM LEFs for the netlists")
     parser.add_argument("--utilization", type=float, default=0.62, help="starting utilization of the partition")
-    parser.add_argument("--strip-density", type=float, default=0.355, help="the top's cells over its three strips")
+    parser.add_argument("--strip-density", type=float, default=0.38, help="the top's cells over its three strips")
     args = parser.parse_args()
 
     if args.branch_area:

@@ -1,15 +1,16 @@
 # Top outline from the partitions: two rows of two, a narrow channel between them, edge strips
 # along the north and south and the top's own logic in an east strip. The strips are sized so that
-# the top's cells, as placement starts from them, fill 35.5% of them, which is 30% of the cells as
-# synthesized and leaves room for repair and the routes that the strips carry. At 40% of the
-# synthesized cells the smaller top of release 1.1 got an east strip of 447 um, and the south
-# strip's routes to it overflowed global routing where the two meet (741 gcell edges); at 30% the
-# east strip was 710 um and 22 edges were left, which detailed routing absorbs.
+# the top's cells, as placement starts from them, fill 38% of them (32% of the cells as
+# synthesized), which keeps the die within the specification's 6,950,000 um2 now that the
+# partitions start at 62% with their scan flops in. At 40% of the synthesized cells the smaller top
+# of release 1.1 got an east strip of 447 um, and the south strip's routes to it overflowed global
+# routing where the two meet (741 gcell edges); at 30% the east strip was 710 um and 22 edges were
+# left, which detailed routing absorbs.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(PROJECT_ROOT)/flow/scripts/start_area.tcl
 
-set strip_density 0.355
+set strip_density 0.38
 set edge_strip 80.64
 set row_channel 10.08
 set column_channel 9.6
