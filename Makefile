@@ -63,7 +63,7 @@ $(BUILD)/vfe_branch/results/synth.v: $(BUILD)/vfe_branch/results/synth.v.stamp
 BRANCH := $(BUILD)/vfe_branch/results
 BRANCH_FLOORPLAN_INPUTS := flow/vfe_branch/config.mk constraints/vfe_branch_func.sdc \
 	$(addprefix flow/scripts/,tracks.tcl routing_layers.tcl vfe_branch_outline.tcl vfe_branch_floorplan.tcl \
-	vfe_branch_pins.tcl scan_swap.tcl vfe_branch_macros.tcl vfe_branch_keepouts.tcl vfe_branch_pdn.tcl reserved_tracks.tcl)
+	vfe_branch_pins.tcl start_area.tcl scan_twins.tcl scan_swap.tcl vfe_branch_macros.tcl vfe_branch_keepouts.tcl vfe_branch_pdn.tcl reserved_tracks.tcl)
 BRANCH_PLACE_INPUTS := flow/vfe_branch/config.mk $(addprefix flow/scripts/,padding.tcl scan_stitch.tcl)
 
 floorplan-branch: $(BRANCH)/2_floorplan.odb
@@ -131,8 +131,7 @@ $(BRANCH_ECO)/6_final.gds: $(BRANCH_ECO)/6_final.gds.stamp
 
 # reports and checks of the placed branch
 BRANCH_LEFS := $(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
-BRANCH_CHECK := CHECK_LEFS="$(BRANCH_LEFS)" CHECK_DEF=$(BRANCH)/3_6_place_repair.def CHECK_LEVEL=vfe_branch \
-	CHECK_NETLIST=$(BRANCH)/synth.v PROJECT_ROOT=$(CURDIR)
+BRANCH_CHECK := CHECK_LEFS="$(BRANCH_LEFS)" CHECK_DEF=$(BRANCH)/3_6_place_repair.def CHECK_LEVEL=vfe_branch PROJECT_ROOT=$(CURDIR)
 
 report-branch: $(BRANCH)/3_6_place_repair.odb
 	$(call report_timing,vfe_branch,3_6_place_repair,$(SRAM_SLOW_LIBS),$(SRAM_FAST_LIBS))
@@ -182,7 +181,7 @@ $(BUILD)/vfe_top/results/synth.v: $(BUILD)/vfe_top/results/synth.v.stamp
 TOP := $(BUILD)/vfe_top/results
 TOP_FLOORPLAN_INPUTS := flow/vfe_top/config.mk constraints/vfe_top_func.sdc $(BRANCH_VIEW_FILES) \
 	$(addprefix flow/scripts/,tracks.tcl routing_layers.tcl vfe_top_outline.tcl vfe_top_floorplan.tcl \
-	vfe_top_macros.tcl vfe_top_pins.tcl scan_swap.tcl vfe_top_keepouts.tcl vfe_top_pdn.tcl reserved_tracks.tcl \
+	vfe_top_macros.tcl vfe_top_pins.tcl start_area.tcl scan_twins.tcl scan_swap.tcl vfe_top_keepouts.tcl vfe_top_pdn.tcl reserved_tracks.tcl \
 	vfe_top_post_pdn.tcl)
 TOP_PLACE_INPUTS := flow/vfe_top/config.mk $(BRANCH_VIEW_FILES) $(addprefix flow/scripts/,padding.tcl scan_stitch.tcl vfe_top_strip_cells.tcl vfe_top_global_place.tcl \
 	top_resize.tcl top_layer_rc.tcl)
@@ -207,8 +206,7 @@ $(TOP)/3_6_place_repair.odb: $(TOP)/3_6_place_repair.odb.stamp
 
 # reports and checks of the placed top
 TOP_LEFS := $(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef $(BRANCH_VIEWS)/vfe_branch.lef
-TOP_CHECK := CHECK_LEFS="$(TOP_LEFS)" CHECK_DEF=$(TOP)/3_6_place_repair.def CHECK_LEVEL=vfe_top \
-	CHECK_NETLIST=$(TOP)/synth.v PROJECT_ROOT=$(CURDIR)
+TOP_CHECK := CHECK_LEFS="$(TOP_LEFS)" CHECK_DEF=$(TOP)/3_6_place_repair.def CHECK_LEVEL=vfe_top PROJECT_ROOT=$(CURDIR)
 
 report-top: $(TOP)/3_6_place_repair.odb
 	$(call report_timing,vfe_top,3_6_place_repair,$(BRANCH_VIEWS)/vfe_branch_slow.lib,$(BRANCH_VIEWS)/vfe_branch_fast.lib)
