@@ -10,7 +10,7 @@ UNIT_TIMEOUT ?= 900
 UNIT_SIM = timeout $(UNIT_TIMEOUT) $(POPPY) sim --threads 1 --build-threads 2 --seed $(UNIT_SEED)
 
 # bench name, its top, the generator's unit and the shortest input spacing the unit takes
-UNIT_BENCHES := sincos vector timing tracker weight correlator crossing pilot
+UNIT_BENCHES := sincos vector timing tracker weight correlator crossing pilot timebase
 UNIT_TOP_sincos := sincos_tb
 UNIT_TOP_vector := vector_tb
 UNIT_TOP_timing := timing_tb
@@ -19,6 +19,7 @@ UNIT_TOP_weight := weight_tb
 UNIT_TOP_correlator := correlator_tb
 UNIT_TOP_crossing := crossing_tb
 UNIT_TOP_pilot := pilot_tb
+UNIT_TOP_timebase := timebase_tb
 UNIT_GAP_sincos ?= 2
 UNIT_GAP_vector ?= 12
 UNIT_GAP_timing ?= 4
@@ -27,6 +28,7 @@ UNIT_GAP_weight ?= 1
 UNIT_GAP_correlator ?= 1
 UNIT_GAP_crossing ?= 1
 UNIT_GAP_pilot ?= 4
+UNIT_GAP_timebase ?= 4
 
 # UNIT_SWAP=rtl/FILE=COPY runs a bench on a patched copy of one RTL file (the negative runs)
 UNIT_SWAP ?=
