@@ -1338,7 +1338,9 @@ def weight_peak(rng):
 # events of the ready bits, each of which a run must reach
 WEIGHT_EVENTS = ("reset", "absent clears ready", "settled peak taken", "unsettled peak ignored",
                  "settled peak in an absent cycle", "commit, peak settled and still", "commit, fade in the run",
-                 "commit, unsettled peak", "commit in an absent cycle")
+                 "commit, unsettled peak", "commit in an absent cycle", "re-centring after an unsettled window",
+                 "re-centring after a settled window", "re-centring clears ready", "re-centring in a commit",
+                 "re-centring with a peak")
 
 
 def weight(out, seed, count, low_gap):
@@ -1353,6 +1355,7 @@ def weight(out, seed, count, low_gap):
     runs = 0
     events = dict.fromkeys(WEIGHT_EVENTS, 0)
     fade = [[0, 0], [0, 0]]
+    after_peak = [[0, 0], [0, 0]]
     with open(out, "w") as handle:
         header(handle, "weight", seed, WEIGHT_GRANT_WAIT, cycles)
         for cycle in range(cycles):
@@ -1363,8 +1366,9 @@ def weight(out, seed, count, low_gap):
                 latest = [[], []]
                 started = None
                 fade = [[0, 0], [0, 0]]
+                after_peak = [[0, 0], [0, 0]]
                 events["reset"] += 1
-                handle.write("1" + " 0" * 35 + "\n")
+                handle.write("1" + " 0" * 39 + "\n")
                 continue
 
             # peaks at random, both receivers at once now and then, and in the start cycle of a run
@@ -1394,6 +1398,21 @@ def weight(out, seed, count, low_gap):
             for r in range(2):
                 for x in range(2):
                     fade[r][x] = max(0, fade[r][x] - 1)
+
+            # re-centring strobes of the time bases: a few decisions after a found window, in a commit,
+            # with a peak and at random
+            recentre = [[0, 0], [0, 0]]
+            for r in range(2):
+                for x in range(2):
+                    if after_peak[r][x]:
+                        after_peak[r][x] -= 1
+                        recentre[r][x] = int(after_peak[r][x] == 0)
+                    if peaks[r][x][0] and peaks[r][x][1] and rng.random() < 0.3:
+                        after_peak[r][x] = rng.randint(1, 60)
+                    if rng.random() < 0.0005 or (peaks[r][x][0] and rng.random() < 0.05):
+                        recentre[r][x] = 1
+            if unit.state == receiver.W_COMMIT and rng.random() < 0.1:
+                recentre[unit.owner][rng.randint(0, 1)] = 1
 
             request = [unit.outputs(r)["cophase_request"] for r in range(2)]
             angle = unit.outputs(0)["cophase_angle"]
@@ -1428,7 +1447,17 @@ def weight(out, seed, count, low_gap):
                     peak_valid, found, settled, phase, gain = peaks[r][x]
                     inp.update({name + "_peak_valid": peak_valid, name + "_peak_found": found,
                                 name + "_peak_settled": settled, name + "_peak_phase": phase,
-                                name + "_peak_gain": gain, name + "_absent": absent[r][x]})
+                                name + "_peak_gain": gain, name + "_absent": absent[r][x],
+                                name + "_recentre": recentre[r][x]})
+                    if recentre[r][x] and not absent[r][x]:
+                        events["re-centring after a settled window" if unit.latest[r][x]
+                               else "re-centring after an unsettled window"] += 1
+                        if ready[r][x] and not unit.latest[r][x]:
+                            events["re-centring clears ready"] += 1
+                        if peak_valid:
+                            events["re-centring with a peak"] += 1
+                        if unit.state == receiver.W_COMMIT and unit.owner == r:
+                            events["re-centring in a commit"] += 1
                     if peak_valid and found and settled:
                         latest[r].append(cycle)
                     if peak_valid and found:
@@ -1467,7 +1496,7 @@ def weight(out, seed, count, low_gap):
             values = [0]
             for x in range(2):
                 for r in range(2):
-                    values += list(peaks[r][x]) + [absent[r][x]]
+                    values += list(peaks[r][x]) + [absent[r][x], recentre[r][x]]
             values += [grant[0] | grant[1] << 1, valid[0] | valid[1] << 1, cos[0] & 0xFFFF, cos[1] & 0xFFFF,
                        sin[0] & 0xFFFF, sin[1] & 0xFFFF, request[0] | request[1] << 1, angle]
             for r in range(2):
@@ -1488,6 +1517,82 @@ def weight(out, seed, count, low_gap):
     missed = [name for name, number in events.items() if number == 0]
     if missed:
         raise SystemExit("gen_vectors: the weight vectors never reach: " + ", ".join(missed))
+
+
+# time base of one receiver, on stand-in branches with late samples
+
+TIMEBASE_INPUTS = ("combine_enable", "ref_gap", "a_buf_wr_addr", "b_buf_wr_addr", "a_peak_age", "b_peak_age",
+                   "a_locked", "b_locked")
+TIMEBASE_OUTPUTS = ("tb_rd_strobe", "a_rd_load", "a_rd_addr", "a_acquire", "a_recentre", "b_rd_load", "b_rd_addr",
+                    "b_acquire", "b_recentre", "a_combine", "b_combine", "reference_valid", "reference_b",
+                    "a_filled", "b_filled", "status_reference_b", "status_delay", "status_fill")
+
+# REF_GAP, B's delay, start cycle and cycles of each run. The start phases are ones at which the
+# reference reads its home gap one symbol off. The last run steps B's delay by 3 symbols once combined,
+# with an unsettled window after the step.
+TIMEBASE_RUNS = ((4, 0, 43, 190000), (508, 0, 46, 190000), (256, 252, 46, 190000), (256, 253, 46, 170000),
+                 (256, -252, 46, 240000))
+TIMEBASE_STEP = 190000
+
+
+def timebase(out, seed, count, low_gap):
+    lines = 0
+    recentres = 0
+    with open(out, "w") as handle:
+        header(handle, "timebase", seed, len(TIMEBASE_INPUTS) + 4, len(TIMEBASE_OUTPUTS))
+        body = io.StringIO()
+        for ref_gap, delay, start, cycles in TIMEBASE_RUNS:
+            late_seed = seed
+            a = receiver.StandInBranch(delay=0, phase=9000, gain=3000, start=start, spacing=4.02, late=0.03,
+                                       seed=late_seed)
+            b = receiver.StandInBranch(delay=delay, phase=40000, gain=1000, lock_after=3, start=start,
+                                       spacing=4.02, late=0.03, seed=late_seed + 100)
+            sc = receiver.Scenario(a, b, ref_gap=ref_gap)
+            tb = sc.rx.tb
+            update = tb.update
+            run = []
+
+            def record(inp, active, present, update=update, tb=tb, run=run):
+                values = [inp[name] for name in TIMEBASE_INPUTS] + list(active) + list(present)
+                outputs = tb.outputs()
+                values += [outputs[name] for name in TIMEBASE_OUTPUTS]
+                if run and run[-1][1] == values:
+                    run[-1][0] += 1
+                else:
+                    run.append([1, values])
+                update(inp, active, present)
+            tb.update = record
+            if delay == -252:
+                sc.run(TIMEBASE_STEP)
+                b.skip -= 3
+                b.unsettled = 1
+                sc.run(cycles - TIMEBASE_STEP)
+            else:
+                sc.run(cycles)
+
+            # the model must keep a branch combined once it is, short of the step, and never
+            # combine 253 symbols
+            combined = [c for c, act, _, _ in sc.changes if act == (1, 1)]
+            later = [c for c, act, _, _ in sc.changes if combined and combined[0] < c < TIMEBASE_STEP]
+            if abs(delay) == 253:
+                if combined or not sc.acquires[1]:
+                    raise SystemExit("gen_vectors: the model combined B at %d symbols" % delay)
+            elif not combined or later or sc.acquires != [[], []]:
+                raise SystemExit("gen_vectors: the model dropped a branch at REF_GAP %d, d = %d" % (ref_gap, delay))
+            recentre = len(TIMEBASE_INPUTS) + 4 + TIMEBASE_OUTPUTS.index("b_recentre")
+            recentres += sum(1 for _, values in run if values[recentre])
+            body.write("1 1" + " 0" * (len(TIMEBASE_INPUTS) + 4 + len(TIMEBASE_OUTPUTS)) + "\n")
+            for repeat, values in run:
+                body.write("0 %x " % repeat + " ".join("%x" % v for v in values) + "\n")
+            lines += len(run) + 1
+            print("timebase: REF_GAP %d, d = %d, start %d: %d cycles, combined from %s, loads %s, acquisitions %s"
+                  % (ref_gap, delay, start, cycles, combined[:1], [len(x) for x in sc.loads],
+                     [len(x) for x in sc.acquires]))
+        handle.write("%x\n" % lines)
+        handle.write(body.getvalue())
+    if not recentres:
+        raise SystemExit("gen_vectors: the time base vectors never re-centre a branch")
+    print("timebase: %d lines, %d re-centring strobes" % (lines, recentres))
 
 
 # pilot loop with its gear shift, cycle by cycle from the model's NCO table, rotator, filter and gear
@@ -1955,7 +2060,7 @@ def pilot_unit(out, seed, count, low_gap):
     os.remove(body)
 
 
-UNITS = {"sincos": sincos, "vector": vector, "timing": timing_unit, "tracker": tracker, "correlator": correlator_unit, "weight": weight,
+UNITS = {"sincos": sincos, "vector": vector, "timing": timing_unit, "tracker": tracker, "correlator": correlator_unit, "weight": weight, "timebase": timebase,
          "pilot": pilot_unit}
 
 

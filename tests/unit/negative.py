@@ -213,9 +213,9 @@ BREAKS = [
      "pending_ready_a[r] <= work_settled_a & settled_a[r];", "pending_ready_a[r] <= work_settled_a;",
      "A's ready bit from the flag latched at the run's start alone, so a fade during the run is missed"),
     ("weight", "rtl/top/comb_weight.sv",
-     "        if (b_absent[r]) begin\n          settled_b[r] <= 1'b0;\n        end else if (take_b[r]) begin\n"
+     "        if (drop_b[r]) begin\n          settled_b[r] <= 1'b0;\n        end else if (take_b[r]) begin\n"
      "          settled_b[r] <= 1'b1;",
-     "        if (take_b[r]) begin\n          settled_b[r] <= 1'b1;\n        end else if (b_absent[r]) begin\n"
+     "        if (take_b[r]) begin\n          settled_b[r] <= 1'b1;\n        end else if (drop_b[r]) begin\n"
      "          settled_b[r] <= 1'b0;",
      "a settled peak of B wins over a fade seen in the same cycle, so its run can make B ready"),
     ("weight", "rtl/top/comb_weight.sv",
@@ -224,6 +224,26 @@ BREAKS = [
     ("weight", "rtl/top/comb_weight.sv",
      "          pending_ready_b[r] <= work_settled_b & settled_b[r];", "          pending_ready_b[r] <= work_settled_b;",
      "branch B's ready bit kept over an absence seen during the run"),
+    ("weight", "rtl/top/comb_weight.sv",
+     "assign drop_a = a_absent | (a_recentre & ~latest_a);", "assign drop_a = a_absent;",
+     "a re-centring of A ignored, so A comes back on its weights from before the move"),
+    ("weight", "rtl/top/comb_weight.sv",
+     "assign drop_b = b_absent | (b_recentre & ~latest_b);", "assign drop_b = b_absent | b_recentre;",
+     "B's weights dropped at every re-centring, also when they come from its latest window"),
+    ("timebase", "rtl/top/time_base.sv",
+     "localparam logic [8:0] KEEP_LOW = 9'd2;", "localparam logic [8:0] KEEP_LOW = 9'd4;",
+     "a placed branch dropped when its gap reads 3, with no margin below home's bound"),
+    ("timebase", "rtl/top/time_base.sv",
+     "localparam logic [8:0] KEEP_HIGH = 9'd510;", "localparam logic [8:0] KEEP_HIGH = 9'd508;",
+     "a placed branch dropped when its gap reads 509, with no margin above home's bound"),
+    ("timebase", "rtl/top/time_base.sv",
+     "  assign aligned_inb = aligned_home >= 14'sd4 && aligned_home <= 14'sd508\n"
+     "                       && aligned >= 14'sd2 && aligned <= 14'sd510;",
+     "  assign aligned_inb = aligned >= 14'sd4 && aligned <= 14'sd508;",
+     "the alignment judged on g, so a reference read one symbol off home moves the other branch's bounds"),
+    ("timebase", "rtl/top/time_base.sv",
+     "          other_combine = 1'b0;\n          other_recentre = 1'b1;", "          other_combine = 1'b0;",
+     "no re-centring strobe when the moved rule stops requesting a branch"),
     ("crossing", "rtl/top/regbus_master.sv",
      "      state <= WITHDRAW;\n      ack <= 1'b0;", "      state <= IDLE;\n      ack <= 1'b0;",
      "the master idle straight after a core reset, without first seeing the request withdrawn"),

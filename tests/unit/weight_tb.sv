@@ -15,6 +15,8 @@ module weight_tb;
   logic [1:0][15:0]       b_peak_gain = '0;
   logic [1:0]             a_absent = '0;
   logic [1:0]             b_absent = '0;
+  logic [1:0]             a_recentre = '0;
+  logic [1:0]             b_recentre = '0;
   logic [1:0]             cophase_grant = '0;
   logic [1:0]             cophase_valid = '0;
   logic [1:0][15:0]       cophase_cos = '0;
@@ -63,7 +65,7 @@ module weight_tb;
     int         count;
     int         grant_wait;
     int         kind;
-    int         peak [2][2][6];
+    int         peak [2][2][7];
     int         want_ready;
     logic [3:0] ready;
     logic [3:0] last_ready;
@@ -84,14 +86,15 @@ module weight_tb;
     last_ready = '0;
 
     for (int record = 0; record < count; record++) begin
-      if ($fscanf(file, {"%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h ",
+      if ($fscanf(file, {"%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h ",
                          "%h %h %h %h %h %h %h %h %h %h %h\n"},
                   kind, peak[0][0][0], peak[0][0][1], peak[0][0][2], peak[0][0][3], peak[0][0][4], peak[0][0][5],
-                  peak[1][0][0], peak[1][0][1], peak[1][0][2], peak[1][0][3], peak[1][0][4], peak[1][0][5],
-                  peak[0][1][0], peak[0][1][1], peak[0][1][2], peak[0][1][3], peak[0][1][4], peak[0][1][5],
-                  peak[1][1][0], peak[1][1][1], peak[1][1][2], peak[1][1][3], peak[1][1][4], peak[1][1][5],
+                  peak[0][0][6], peak[1][0][0], peak[1][0][1], peak[1][0][2], peak[1][0][3], peak[1][0][4],
+                  peak[1][0][5], peak[1][0][6], peak[0][1][0], peak[0][1][1], peak[0][1][2], peak[0][1][3],
+                  peak[0][1][4], peak[0][1][5], peak[0][1][6], peak[1][1][0], peak[1][1][1], peak[1][1][2],
+                  peak[1][1][3], peak[1][1][4], peak[1][1][5], peak[1][1][6],
                   fields[0], fields[1], fields[2], fields[3], fields[4], fields[5], fields[6], fields[7],
-                  want_pending[0], want_pending[1], want_ready) != 36) begin
+                  want_pending[0], want_pending[1], want_ready) != 40) begin
         $fatal(1, "weight: short vector file at record %0d", record);
       end
 
@@ -104,12 +107,14 @@ module weight_tb;
         a_peak_phase[r] = peak[r][0][3][15:0];
         a_peak_gain[r] = peak[r][0][4][15:0];
         a_absent[r] = peak[r][0][5][0];
+        a_recentre[r] = peak[r][0][6][0];
         b_peak_valid[r] = peak[r][1][0][0];
         b_peak_found[r] = peak[r][1][1][0];
         b_peak_settled[r] = peak[r][1][2][0];
         b_peak_phase[r] = peak[r][1][3][15:0];
         b_peak_gain[r] = peak[r][1][4][15:0];
         b_absent[r] = peak[r][1][5][0];
+        b_recentre[r] = peak[r][1][6][0];
       end
       cophase_grant = fields[0][1:0];
       cophase_valid = fields[1][1:0];
