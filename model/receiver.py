@@ -863,7 +863,7 @@ class StandInBranch:
         self.truth = []
         self.peak_settled = True
         self.read_addresses = collections.deque()
-        # unsettled: the next reports of a found window that come out unsettled, as after a move
+        # unsettled: the next windows to find a field sync that report it unsettled, as after a move
         self.unsettled = 0
         self.spacing = spacing
         self.late = late
@@ -938,6 +938,9 @@ class StandInBranch:
                 markers |= 4
                 if half == 0 and not out:
                     truth = self.settled_at(written)
+                    if self.unsettled:
+                        self.unsettled -= 1
+                        truth = False
                     self.pending_reports.append((self.cycle + self.report_lag * 12, seq,
                                                  self.all_settled or truth, truth))
             if (symbol // self.field) & 1:
@@ -959,9 +962,6 @@ class StandInBranch:
         peak_valid = 0
         if self.pending_reports and self.pending_reports[0][0] == self.cycle:
             _, peak_seq, self.peak_settled, truth = self.pending_reports.pop(0)
-            if self.unsettled:
-                self.unsettled -= 1
-                self.peak_settled = truth = False
             self.truth.append((self.cycle, truth))
             peak_valid = 1
             peak_set = 1
@@ -1336,6 +1336,14 @@ def fade_pair(inject, **kw):
                 st["moved"] = False
             return decide(st)
         sc.rx.tb.decide = broken
+    if inject == "keep":
+        outputs = sc.rx.tb.outputs
+
+        def kept():
+            out = outputs()
+            out["a_recentre"] = out["b_recentre"] = 0
+            return out
+        sc.rx.tb.outputs = kept
     if inject in ("restart", "held"):
         comb = sc.rx.comb
         update = comb.update
@@ -1476,9 +1484,8 @@ def fade_cases(inject, report):
     start = sc.cycle
     sc.b.skip -= 3
     sc.b.unsettled = 1
-    reports = len(sc.b.truth)
     sc.run(4 * FIELD * 12)
-    report_cycle = sc.b.truth[reports][0] if len(sc.b.truth) > reports else None
+    report_cycle = ([c for c, ok in sc.b.truth if c > start and not ok] or [None])[0]
     drop, _, _ = first_change(sc, 1, 0, start)
     settled = truly_settled(sc.b, drop or sc.cycle)
     back, words, _ = first_change(sc, 1, 1, drop or sc.cycle)
@@ -1504,9 +1511,8 @@ def fade_cases(inject, report):
     start = sc.cycle
     sc.a.skip -= 3
     sc.a.unsettled = 1
-    reports = len(sc.a.truth)
-    sc.run(2 * FIELD * 12)
-    report_cycle = sc.a.truth[reports][0] if len(sc.a.truth) > reports else None
+    sc.run(3 * FIELD * 12)
+    report_cycle = ([c for c, ok in sc.a.truth if c > start and not ok] or [None])[0]
     drop, _, _ = first_change(sc, 1, 0, start)
     back, words, _ = first_change(sc, 1, 1, drop or sc.cycle)
     a_drop, _, _ = first_change(sc, 0, 0, start)
@@ -1792,7 +1798,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--selftest", action="store_true", help="run the self-test")
     parser.add_argument("--inject", help="break one check on purpose: align, edge, rate, bound, unwritten, grant, fresh, share, "
-                        "present, settled, handover, restart, held, recentre, bounds")
+                        "present, settled, handover, restart, held, recentre, bounds, keep")
     args = parser.parse_args()
     if args.selftest:
         return selftest(args.inject)
