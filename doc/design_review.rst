@@ -75,8 +75,8 @@ unit-tests``.
      - A delay difference at the buffer's edge combines symbols 512 apart, and a peak at lag 0 reads lag
        511 as its neighbour.
      - major
-     - Combine only where both gaps stay within 4 to 508 symbols (see S3), and a peak at lag 0 or 511
-       counts as not found.
+     - Combine only where both gaps stay within 2 to 510 symbols after being placed within 4 to 508 (see
+       S3 and W2), and a peak at lag 0 or 511 counts as not found.
      - ``test=delay_edge``, ``test=window_edge``
    * - R9
      - A gated correlator chain leaves stale sums in lags 0 to TAPS-2.
@@ -126,8 +126,8 @@ unit-tests``.
        to 508, so a live read pointer would have to jump.
      - major
      - The reference gap is 256 at first lock and a live read pointer never jumps. The other branch is
-       combined only while its gap stays within 4 to 508, which covers differences of up to 252 symbols
-       either way. The requirements ask for no wider range.
+       aligned only where its gap against the reference at home lies within 4 to 508, which covers
+       differences of up to 252 symbols either way. The requirements ask for no wider range.
      - ``test=delay_edge``
    * - S4
      - Dropping one branch at once leaves the other at half weight until the next field boundary, a 6 dB
@@ -143,6 +143,23 @@ unit-tests``.
      - major
      - The detector subtracts a running estimate of the transitions' mean, updated once per segment.
      - timing loop model self-test at +-100 ppm; ``test=workload``
+   * - W2
+     - A gap read at the snapshot moves by one symbol with the timing of the branch's write, and a branch
+       can settle one symbol off the gap it was placed at. A reference at ``REF_GAP`` 4 or 508, or a
+       branch aligned 252 symbols either way, was dropped and sent back to acquisition while healthy.
+     - major
+     - Home and the alignment place a branch within 4 to 508, and it is kept within 2 to 510, which is
+       safe for the buffer. The alignment is judged on the gap against home, so the reference's own
+       reading does not move the other branch's bounds (receiver chapter, Symbol decision).
+     - the timebase unit bench; the receiver self-test's late-sample runs
+   * - W3
+     - The time base's withdrawal of a branch whose field sync moved did not reach the weight unit, so
+       the branch came back at the next field boundary on weights from before the move.
+     - major
+     - The withdrawal strobes ``recentre_X``, which clears the branch's settled and ready bits unless its
+       latest found window was settled (receiver chapter, Symbol decision and Weight unit).
+     - the weight and timebase unit benches; the receiver self-test's delay steps;
+       ``field_fast.delay_step``
    * - V1
      - ``core_clk`` of ``vfe_top`` was a Metal3 pin, so the chip's clock reached the block on Metal3
        against the rule that clock nets above the leaf level use only Metal4 and Metal5. The rules check

@@ -611,6 +611,13 @@ unit-tests`` runs them, and ``make unit-negative`` runs each on a copy of its un
 schedule and fails unless every bench fails. They do not cover the wiring between the units, which
 the top-level runs and the RTL assertions cover.
 
+The time base has a bench of its own as well (``timebase``). It runs one receiver's time base against
+the model's on the receiver model's stand-in branches, whose samples come on a grid of 4.02 cycles and
+are held back by up to 3 cycles, at start phases at which the reference reads its home gap one symbol
+off: ``REF_GAP`` 4 and 508 with both antennas at one delay, B 252 and 253 symbols after A and 252
+before it at ``REF_GAP`` 256, and a step of B's delay while combined. The weight bench drives the time
+bases' re-centring strobes. Run tb-gap-1 gives both benches' failures on the RTL before the fix.
+
 From ECO 1 on, the timing bench also drives the gear through every mode change of the timing loop
 chapter's table: pull-in starts at random cycles, in an open wait and with an alignment, step loads,
 re-closes, resets and gain writes before and after the switch, including gains that saturate. Beside
