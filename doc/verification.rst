@@ -506,10 +506,11 @@ sync 4 and which the bench, with its early edge, also counts as present there.
    * - ``field_fast.delay_step``
      - B's delay steps by +4 symbols (receiver 0) and -4 (receiver 1) at 3.5
      - 7
-     - ``0000013``, ``0000033``
+     - ``0000013``, ``0000013``
      - the re-centring. B is combined at its old gap until window 4 moves its field sync. The moved
-       window's peak is not settled, so in receiver 0 B is dropped and weighted again from field 6 on
-       window 5's peak. In receiver 1 B is the home branch and keeps its weight
+       window's peak is not settled, so B is dropped and weighted again from field 6 on window 5's
+       peak. In receiver 1 B is the home branch, but A is the reference once both are combined, so
+       there too it is B that the time base aligns again
 
 The generator computes the modes from the outages, steps and antenna delays by the receiver chapter's
 rule (Antenna fades, Modes of the field runs), together with the weighting of every output symbol and

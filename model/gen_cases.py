@@ -559,9 +559,11 @@ def output_weighting(case, r):
             weigh(k, start)
 
     # a delay step of a weighted branch: it is read at its old gap until the decision after its next
-    # window, which moves its labels, so its first settled peak is the window after that one. A step of
-    # the home branch moves the other branch's field sync against it instead, and that one is aligned
-    # again at the same decision while the home branch keeps its weight.
+    # window, which moves its labels. With both branches weighted A is the reference, so that decision
+    # stops requesting B and the next one aligns B again, whichever antenna stepped. After a step of B
+    # its latest window is not settled, so B is weighted again by the landing rule from the window after
+    # it. After a step of A, B keeps the settled weights of its own latest window and is back at the
+    # next field boundary.
     for k, ant in enumerate(antennas):
         for at, delta in ant.get("delay_steps", ()):
             step = round(at * size)
@@ -570,17 +572,19 @@ def output_weighting(case, r):
             window = -(-step // size)
             decision = window * size + RECENTRE_SYMBOLS
             exempt.append((step, decision))
-            if k == home:
+            if not (weighted(0, step) and weighted(1, step)):
                 continue
-            for span in spans[k]:
+            for span in spans[1]:
                 if span[0] <= step < span[1]:
-                    resume, unsure = landing(delays[k] + delta, delays[home], window + 1)
-                    if unsure is not None:
-                        exempt.append((unsure * size, (unsure + 1) * size))
+                    resume = window + 1
+                    if k == 1:
+                        resume, unsure = landing(delays[1] + delta, delays[home], window + 1)
+                        if unsure is not None:
+                            exempt.append((unsure * size, (unsure + 1) * size))
                     tail = span[1]
                     span[1] = decision
                     if resume * size < tail:
-                        spans[k].append([resume * size, tail])
+                        spans[1].append([resume * size, tail])
                     break
 
     points = sorted({0, first} | {p for own in spans for span in own for p in span if p < end})

@@ -1150,9 +1150,18 @@ delay-buffer model, with the top's registers on both sides. It exits non-zero on
    * - both antennas out, lock held, A back before B
      - no branch weighted and the markers low while both are out; A weighted from its first sample with
        the flag high; B taken back at a field boundary after its settled peak
-   * - B's antenna delay grows by 3 symbols while combined
-     - B is dropped on the decision after its next found peak, aligned again 3 symbols later and taken
-       back at the next field boundary
+   * - B's antenna delay grows by 3 symbols while combined, the window that finds the moved field sync
+       unsettled
+     - B is dropped on the decision after that window's peak, aligned again 3 symbols later and taken
+       back at a field boundary after the next window's settled peak, and not before
+   * - A's antenna delay grows by 3 symbols while both are combined, A's moved window unsettled
+     - A keeps its weight; B is aligned again and taken back at the next field boundary on the weights
+       of its own settled window
+   * - samples on a grid of 4.02 cycles, held back by up to 3 cycles: ``REF_GAP`` 4 and 508 with B at
+       A's delay, and d = 252, -252, 253, -253 at ``REF_GAP`` 256, at start phases at which the reference
+       reads its home gap one symbol off
+     - once both branches are combined neither is dropped or sent back to acquisition; B is never
+       combined at plus and minus 253
    * - B out for a field, then A, the only weighted branch, out while B is ready and waits for its
        boundary
      - B is weighted on A's first sample with the flag low, on the pending set, and becomes the
@@ -1173,6 +1182,9 @@ The new checks were seen to fail the same way. With ``--inject grant`` (the gran
 looks only at the present cycle) 12 of the 13 self-test cases report a grant next to a combined sample,
 with ``--inject fresh`` (the limit at 1024) B is never combined at the widest gap, and with
 ``--inject share`` (the owner's select broken at the commit) the shared unit's pending sets no longer match.
+With ``--inject bounds`` (a placed branch kept only within 4 to 508) five of the eight late-sample cases
+fail, and with ``--inject keep`` (the re-centring hidden from the weight unit) B's delay step fails, with
+B taken back before its first settled peak after the move.
 With the release 1.0 grant in the RTL, the testbench's workload run stops on the tracker's assertion that
 two inputs claim the generator, at 356,244 ns.
 
