@@ -255,7 +255,7 @@ while the time base has a reference.
 
 The presence marker ``p_X`` of a sample is the branch's ``out_present`` while the branch is filled, and 0
 before. The weight unit tells for each branch whether the pending set holds weights from a settled peak
-taken since the branch last faded (``ready_X``, section Weight unit).
+taken since the branch last faded or was re-centred (``ready_X``, section Weight unit).
 
 Weights change only on on-time samples, so both samples of a symbol get the same weights. On an on-time
 sample the active flags become
