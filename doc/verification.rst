@@ -506,10 +506,11 @@ sync 4 and which the bench, with its early edge, also counts as present there.
    * - ``field_fast.delay_step``
      - B's delay steps by +4 symbols (receiver 0) and -4 (receiver 1) at 3.5
      - 7
-     - ``0000013``, ``0000033``
+     - ``0000013``, ``0000013``
      - the re-centring. B is combined at its old gap until window 4 moves its field sync. The moved
-       window's peak is not settled, so in receiver 0 B is dropped and weighted again from field 6 on
-       window 5's peak. In receiver 1 B is the home branch and keeps its weight
+       window's peak is not settled, so B is dropped and weighted again from field 6 on window 5's
+       peak. In receiver 1 B is the home branch, but A is the reference once both are combined, so
+       there too it is B that the time base aligns again
 
 The generator computes the modes from the outages, steps and antenna delays by the receiver chapter's
 rule (Antenna fades, Modes of the field runs), together with the weighting of every output symbol and
@@ -610,6 +611,13 @@ interpolator and Farrow weights, the phase tracker's grant and the shared weight
 unit-tests`` runs them, and ``make unit-negative`` runs each on a copy of its unit with a broken
 schedule and fails unless every bench fails. They do not cover the wiring between the units, which
 the top-level runs and the RTL assertions cover.
+
+The time base has a bench of its own as well (``timebase``). It runs one receiver's time base against
+the model's on the receiver model's stand-in branches, whose samples come on a grid of 4.02 cycles and
+are held back by up to 3 cycles, at start phases at which the reference reads its home gap one symbol
+off: ``REF_GAP`` 4 and 508 with both antennas at one delay, B 252 and 253 symbols after A and 252
+before it at ``REF_GAP`` 256, and a step of B's delay while combined. The weight bench drives the time
+bases' re-centring strobes. Run tb-gap-1 gives both benches' failures on the RTL before the fix.
 
 From ECO 1 on, the timing bench also drives the gear through every mode change of the timing loop
 chapter's table: pull-in starts at random cycles, in an open wait and with an alignment, step loads,

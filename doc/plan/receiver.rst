@@ -212,6 +212,11 @@ for the same reason, since the reference's own reading would otherwise move the 
 branch. Example: ``REF_GAP`` is 508 and A was loaded at home while its write came after the snapshot.
 A then reads 509 from the next symbol on, and B at A's delay reads 509 as well, with ``g_home = 508``.
 B is aligned at 509, and both stay requested when late samples make them read 510.
+The difference of the ages is still read at the snapshot. A branch whose writes trail the reference's
+by part of a symbol, so that the snapshot falls between the two, reads one symbol more of difference,
+and at a true difference of 252 symbols it is then sent back to acquisition instead of aligned. On the
+self-test's stand-ins at exactly 4 cycles a sample, with B's writes 1 to 3 cycles after A's, this
+happens at 1 to 3 of 12 start phases.
 
 The range of 2 to 510 is safe for the 512-word buffer. A gap of at least 1 at the snapshot means
 that the next word to be read is written. The snapshot counts the writes issued up to 3 cycles
@@ -257,7 +262,7 @@ while the time base has a reference.
 
 The presence marker ``p_X`` of a sample is the branch's ``out_present`` while the branch is filled, and 0
 before. The weight unit tells for each branch whether the pending set holds weights from a settled peak
-taken since the branch last faded (``ready_X``, section Weight unit).
+taken since the branch last faded or was re-centred (``ready_X``, section Weight unit).
 
 Weights change only on on-time samples, so both samples of a symbol get the same weights. On an on-time
 sample the active flags become
@@ -1153,9 +1158,18 @@ delay-buffer model, with the top's registers on both sides. It exits non-zero on
    * - both antennas out, lock held, A back before B
      - no branch weighted and the markers low while both are out; A weighted from its first sample with
        the flag high; B taken back at a field boundary after its settled peak
-   * - B's antenna delay grows by 3 symbols while combined
-     - B is dropped on the decision after its next found peak, aligned again 3 symbols later and taken
-       back at the next field boundary
+   * - B's antenna delay grows by 3 symbols while combined, the window that finds the moved field sync
+       unsettled
+     - B is dropped on the decision after that window's peak, aligned again 3 symbols later and taken
+       back at a field boundary after the next window's settled peak, and not before
+   * - A's antenna delay grows by 3 symbols while both are combined, A's moved window unsettled
+     - A keeps its weight; B is aligned again and taken back at the next field boundary on the weights
+       of its own settled window
+   * - samples on a grid of 4.02 cycles, held back by up to 3 cycles: ``REF_GAP`` 4 and 508 with B at
+       A's delay, and d = 252, -252, 253, -253 at ``REF_GAP`` 256, at start phases at which the reference
+       reads its home gap one symbol off
+     - once both branches are combined neither is dropped or sent back to acquisition; B is never
+       combined at plus and minus 253
    * - B out for a field, then A, the only weighted branch, out while B is ready and waits for its
        boundary
      - B is weighted on A's first sample with the flag low, on the pending set, and becomes the
@@ -1176,6 +1190,9 @@ The new checks were seen to fail the same way. With ``--inject grant`` (the gran
 looks only at the present cycle) 12 of the 13 self-test cases report a grant next to a combined sample,
 with ``--inject fresh`` (the limit at 1024) B is never combined at the widest gap, and with
 ``--inject share`` (the owner's select broken at the commit) the shared unit's pending sets no longer match.
+With ``--inject bounds`` (a placed branch kept only within 4 to 508) five of the eight late-sample cases
+fail, and with ``--inject keep`` (the re-centring hidden from the weight unit) B's delay step fails, with
+B taken back before its first settled peak after the move.
 With the release 1.0 grant in the RTL, the testbench's workload run stops on the tracker's assertion that
 two inputs claim the generator, at 356,244 ns.
 
