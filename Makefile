@@ -69,8 +69,11 @@ BRANCH_PLACE_INPUTS := flow/vfe_branch/config.mk $(addprefix flow/scripts/,paddi
 floorplan-branch: $(BRANCH)/2_floorplan.odb
 place-branch: $(BRANCH)/3_6_place_repair.odb
 
+# The floorplan run also clears the placement, whose stamp goes with it, so that placement is redone
+# even when the new floorplan equals the old one.
 $(BRANCH)/2_floorplan.odb.stamp: $(BRANCH)/synth.v $(BRANCH_FLOORPLAN_INPUTS)
 $(BRANCH)/2_floorplan.odb: $(BRANCH)/2_floorplan.odb.stamp
+	rm -f $(BRANCH)/3_place.odb.stamp
 	$(call flow,vfe_branch,clean_floorplan clean_place floorplan)
 	$(call write_def,vfe_branch,2_floorplan)
 
@@ -191,6 +194,7 @@ place-top: $(TOP)/3_6_place_repair.odb
 
 $(TOP)/2_floorplan.odb.stamp: $(TOP)/synth.v $(TOP_FLOORPLAN_INPUTS)
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.odb.stamp
+	rm -f $(TOP)/3_place.odb.stamp
 	$(call flow,vfe_top,clean_floorplan clean_place floorplan)
 	$(call write_def,vfe_top,2_floorplan)
 
