@@ -591,10 +591,10 @@ reference. ``both_fade`` and ``both_fade_low`` fail because the restart's exempt
 timing pull-in after the realigning window, and because that window moves the output's markers by a
 symbol. ``delay_step`` fails because the window that moves the labels reports a settled peak. In run
 field-7 that window reports unsettled and both ``both_fade`` runs pass with the longer exemption.
-``ref_fade`` still fails on its output count, and ``delay_step`` because the weight unit keeps the
-stepped branch's ready bit, so the branch returns on its old weights. They stay in the target as listed
-misses. With the twenty runs the target takes about 36 minutes on six cores
-with the bench built (8,631 s of CPU for the runs).
+``ref_fade`` still fails on its output count and stays in the target as a listed miss. ``delay_step``
+passes once a re-centring clears the branch's ready bit (run tb-gap-1), so nineteen of the twenty runs
+pass. With the twenty runs the target takes about 27 minutes on six cores with the bench built and the
+cases written (4,870 s of CPU for the runs).
 
 Unit benches
 ------------

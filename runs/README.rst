@@ -948,6 +948,19 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `tb-gap-1 <tb-gap-1.rst>`_
+     - vfe_top
+     - the time base keeps a placed branch within 2 to 510 and aligns on the gap against home, and a
+       re-centring clears the branch's ready bit unless its latest window was settled: the new timebase
+       bench and the weight bench fail before and pass after, nine unit benches pass and 72 breaks are
+       caught, the locked bench passes at both levels, top mutants 27 of 30 and 18 of 20,
+       19 of the 20 field runs pass, ``ref_fade`` failing on its output count as before
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Pictures and path records
 -------------------------

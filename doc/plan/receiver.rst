@@ -213,8 +213,8 @@ B is aligned at 509, and both stay requested when late samples make them read 51
 The difference of the ages is still read at the snapshot. A branch whose writes trail the reference's
 by part of a symbol, so that the snapshot falls between the two, reads one symbol more of difference,
 and at a true difference of 252 symbols it is then sent back to acquisition instead of aligned. On the
-self-test's stand-ins at exactly 4 cycles a sample, with B's writes 1 to 3 cycles after A's, this
-happens at 1 to 3 of 12 start phases.
+receiver model's stand-ins at exactly 4 cycles a sample, with B's writes 1 to 3 cycles after A's, this
+happens at 1 to 3 of 12 start phases (run tb-gap-1).
 
 The range of 2 to 510 is safe for the 512-word buffer. A gap of at least 1 at the snapshot means
 that the next word to be read is written. The snapshot counts the writes issued up to 3 cycles
