@@ -21,9 +21,9 @@ reference's own reading no longer moves the other branch's bounds. The receiver 
 to 510 is safe for the 512-word buffer: at most two writes go uncounted between the snapshot and the
 SRAM read, so a gap of 510 still reads its word before a third write would reach it.
 
-The issue's trial (2 to 510 kept, 3 to 509 aligned) was not taken, since an alignment at 3 would
-combine the locked bench's ``delay_edge`` receiver 1 (253 symbols, ``g = 3``), which the locked bench
-expects to be sent back to acquisition at each lock.
+A margin on the alignment as well (2 to 510 kept, 3 to 509 aligned) was not taken, since an alignment
+at 3 would combine the locked bench's ``delay_edge`` receiver 1 (253 symbols, ``g = 3``), which the
+locked bench expects to be sent back to acquisition at each lock.
 
 Re-centred branch. The moved rule stopped requesting the branch, but nothing reached the weight unit,
 so the combiner took the branch back at the next boundary on weights from before the move (run
@@ -57,8 +57,8 @@ B 252 symbols after A and its writes 1 cycle after A's, B was sent back to acqui
 samples and B's writes in step with A's, none of the twelve phases failed for ``REF_GAP`` 4 and 508
 at one delay and for 252 symbols either way, and 253 symbols either way was never combined. A
 reading of the ages away from the writes would remove this, but the locked bench's 253-symbol edge
-leaves no room for a margin on the alignment. The issue's own field cases (313-segment fields at
-``REF_GAP`` 4 and 508, and 252.00 to 252.07 symbols) were not rebuilt here.
+leaves no room for a margin on the alignment. No field case at ``REF_GAP`` 4 or 508, or with B 252.00
+to 252.07 symbols from A, was built or run here.
 
 Tests
 -----
