@@ -20,8 +20,9 @@ set_timing_derate -late -net_delay 1.05
 # test inputs
 # test_mode at 0 puts the reset synchronizers back in the reset paths, as in normal operation.
 set_case_analysis 0 [get_ports test_mode]
-# scan_en is held at 0 because this mode times the function. The layout flow sets FLOW_SCAN_EN_FREE
-# so that the shift paths into the scan inputs of the flops also get hold repair.
+# scan_en is held at 0 because this mode times the function; the flow repairs the shift paths in
+# the shift mode. The hand-off views are written with FLOW_SCAN_EN_FREE set, so that they keep the
+# arcs of the scan ports.
 if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -30,8 +31,8 @@ if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 
-set core_ref [list -clock core_clk -reference_pin [get_pins {strip_peak_phase[0][4]$_DFF_P_/CLK}]]
-set ctrl_ref [list -clock ctrl_clk -reference_pin [get_pins {u_cfg.req_target[1]$_DFFE_PP_/CLK}]]
+set core_ref [list -clock core_clk -reference_pin [get_pins {u_rx1_comb.status_weight_b[13]$_DFFE_PP0P_/CLK}]]
+set ctrl_ref [list -clock ctrl_clk -reference_pin [get_pins {u_cfg.req_addr[6]$_DFFE_PP_/CLK}]]
 
 # down-converter streams
 set dc_in [get_ports {dc*}]

@@ -14,16 +14,20 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Shift mode: every flop takes its scan input, every clock gate is open, no SRAM is enabled and
-# the raw resets reach the flops around the synchronizers.
-set_case_analysis 1 [get_ports scan_en]
+# the raw resets reach the flops around the synchronizers. The flow's shift passes set
+# FLOW_SCAN_EN_FREE and leave scan_en free, so that it is timed against the scan clock like the
+# other inputs and its tree is built for 40 ns, not for core_clk.
+if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
+  set_case_analysis 1 [get_ports scan_en]
+}
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads at the die edge
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 
-set core_ref [list -clock core_clk -reference_pin [get_pins {strip_peak_phase[0][4]$_DFF_P_/CLK}]]
-set ctrl_ref [list -clock ctrl_clk -reference_pin [get_pins {u_cfg.req_target[1]$_DFFE_PP_/CLK}]]
+set core_ref [list -clock core_clk -reference_pin [get_pins {u_rx1_comb.status_weight_b[13]$_DFFE_PP0P_/CLK}]]
+set ctrl_ref [list -clock ctrl_clk -reference_pin [get_pins {u_cfg.req_addr[6]$_DFFE_PP_/CLK}]]
 
 # The last chain holds the flops of the control domain.
 set chains [llength [get_ports {scan_in[*]}]]
