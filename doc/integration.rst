@@ -7,10 +7,10 @@ places it, routes to its edge pins, connects its supply pins on TopMetal2, and r
 over it on the reserved Metal5 tracks. These notes give what the engineer who places the block needs.
 
 Every figure below names its run. The hand-off views are written by ``make handoff`` from the final
-databases of both levels, which from release 1.2 on are those of ECO 1 (``build/eco1``). Figures
-marked handoff-4 come from its run on the layouts of release 1.1 (route-9, built from the layout inputs
-of commit 07c94ef). The committed views under ``handoff/`` are those of handoff-6, the run on the
-layouts of ECO 1 with both gears (run pilot-gear-2).
+databases of both levels, the results of each level's ECO stage (``build/flow/vfe_branch/eco`` and
+``build/flow/vfe_top/eco``). The committed views under ``handoff/`` are those of handoff-7, the run on
+the layouts of revision 2.0 (run layout26-1). The sections on earlier releases keep the figures of the
+hand-off runs that described them, handoff-2 to handoff-6.
 
 Changes in revision 2.0
 -----------------------
@@ -32,11 +32,15 @@ ports, their sides and their budgets stay as in release 1.3. What the chip sees 
 - The partition's output ``out_locked`` is now ``out_present``, and the partition gains
   ``peak_settled``. Both are inside the block.
 
-The layouts of revision 2.0 are not final yet. In the trial layouts of run layout20-1 (the flow of
-flow20-1 on the fade RTL), each partition holds 31,870 cells as placed
-(27,660 as synthesized) on a die of 1,647.36 x 705.6 um, and the top 40,758 (32,718) on a die of
-4,024.32 x 1,607.76 um, against 4,034.88 x 1,577.52 um in release 1.3. The outline, the pin table and
-the clock arrivals of the hand-off views change with the new layouts and are given at the release.
+Both levels of revision 2.0 are laid out from synthesis in run layout26-1. Each partition's die is
+1,647.36 x 786.24 um. The block is 3,907.68 x 1,769.04 um (6,912,842 um2), against
+4,034.88 x 1,577.52 um in release 1.3, so it is 127.20 um narrower and 191.52 um taller. Every pin
+keeps its side, layer and width but has moved with the outline. The reserved tracks and the supply
+straps follow the new height, and the clock arrivals, the scan chains and the timing models are new.
+The sections below give the new figures. Through the hierarchy the layouts have +0.0552 ns of setup
+slack at the slow corner and +0.0508 ns of hold slack at the fast corner in the functional mode
+(layout26-1). Note that ``scan_en`` now has a setup in the models longer than a ``core_clk`` period
+(Scan, below).
 
 Changes in release 1.3
 ----------------------
@@ -163,63 +167,67 @@ committed.
 
    * - view
      - file
-     - size in handoff-4
-   * - GDS, the four partitions and the SRAMs merged, fill included (a link to the ECO result that sign-off passes)
+     - size in handoff-7
+   * - GDS, the four partitions and the SRAMs merged, fill included (a link to the final GDS of the top's ECO stage)
      - ``vfe_top.gds``
-     - 88,000,484 bytes
+     - 91,291,104 bytes
    * - abstract
      - ``vfe_top.lef``
-     - 182 kB
+     - 186 kB
    * - timing model, one a corner
      - ``vfe_top_slow.lib``, ``vfe_top_typ.lib``, ``vfe_top_fast.lib``
-     - 0.97, 0.98 and 0.97 MB
+     - 0.96, 0.97 and 0.96 MB
    * - netlist, antenna diodes included, fill and decap cells left out
      - ``vfe_top.v``
-     - 4.8 MB
+     - 4.9 MB
    * - extracted parasitics, one a corner
      - ``vfe_top_slow.spef``, ``vfe_top_typ.spef``, ``vfe_top_fast.spef``
-     - 66 MB each
+     - 71 MB each
    * - SDC of each mode
      - ``vfe_top_func.sdc``, ``vfe_top_shift.sdc``
-     - 4.5 kB, 3.0 kB
+     - 4.5 kB, 3.3 kB
    * - pin table, scan description, insertion delay
      - ``vfe_top_pins.csv`` and ``.rst``, ``vfe_top_scan.csv`` and ``.rst``, ``vfe_top_clocks.csv``
      - 21 kB and 41 kB, 2.6 kB and 4.7 kB, 0.2 kB
    * - reports: rules check of both levels, abstract check, model check
      - ``rules_vfe_branch.txt``, ``rules_vfe_top.txt``, ``check_abstract.txt``, ``model_check.txt``
-     - 1.6 kB, 2.8 kB, 3.0 kB, 3.6 kB
+     - 1.8 kB, 3.0 kB, 3.0 kB, 3.6 kB
 
-The sizes of a run are listed in ``build/handoff/sizes.txt``.
+The sizes of a run are listed in ``build/handoff/sizes.txt``. In handoff-7 the rules check reads zero
+on every rule at both levels, the abstract and model checks pass, and the target ends with
+``handoff: PASS, the checks of the views read zero``.
 
 The SDC files are the committed constraints of each mode with the helper that finds the budgets'
 reference register replaced by the register it found at the slow corner, so they stand without it.
-Each timing model is written in a session of its own at its corner, on the parasitics extracted as
-sign-off extracts them, from the functional SDC without its ``set_driving_cell`` lines. The model
-counts from the clock ports, since the chip adds its own tree in front of them.
+Both hold ``scan_en`` constant, at 0 in the functional mode and at 1 in the shift mode, unless the
+session that reads them sets ``FLOW_SCAN_EN_FREE`` in its environment (Scan, below). Each timing
+model is written in a session of its own at its corner, on the parasitics extracted as sign-off
+extracts them, from the functional SDC without its ``set_driving_cell`` lines. The model counts from
+the clock ports, since the chip adds its own tree in front of them.
 
 Outline and orientation
 -----------------------
 
-The block is a rectangle of 4,034.88 x 1,577.52 um (handoff-4) with its origin at the lower left. It
-is meant to be placed R0 or MX. Its height is a whole number of 1.68 um steps and its origin lies on a
-reserved Metal5 track, so either orientation keeps the reserved tracks on the chip's pattern when the
-block's origin is placed on a reserved track of the chip. MX turns north into south: the pin sides below
-are for R0.
+The block is a rectangle of 3,907.68 x 1,769.04 um (handoff-7) with its origin at the lower left. It
+is meant to be placed R0 or MX. Its height is a whole number of 1.68 um steps (1,053), and its origin
+lies on a reserved Metal5 track, so either orientation keeps the reserved tracks on the chip's pattern
+when the block's origin is placed on a reserved track of the chip. MX turns north into south, and the
+pin sides below are for R0.
 
 Pins
 ----
 
 Signal pins lie on the edges, 0.2 um wide, on Metal3 on the west and east edges and on Metal4 on the
 north and south edges. ``core_clk`` is the one exception. It is a Metal5 pin in the middle of the east
-edge, centred at y = 787.08 um, 0.84 um above reserved track 468 and so halfway to the next one
-(handoff-4), because every clock net above the leaf level keeps to Metal4 and Metal5. ``ctrl_clk`` is a
+edge, centred at y = 882.84 um, 0.84 um above reserved track 525 and so halfway to the next one
+(handoff-7), because every clock net above the leaf level keeps to Metal4 and Metal5. ``ctrl_clk`` is a
 Metal4 pin on the north edge like its neighbours.
 
 .. list-table::
    :header-rows: 1
 
    * - side
-     - ports (handoff-4)
+     - ports (handoff-7)
    * - west, 84 pins
      - ``dc0_*`` and ``dc1_*`` beside the north strip, ``dc2_*`` and ``dc3_*`` beside the south strip
    * - east, 78 pins
@@ -258,9 +266,9 @@ names by a reference register. The figure is the time outside the block, given a
    * - ``scan_in``, ``scan_out`` in the functional mode (the last chain on ``ctrl_clk``)
      - ``core_clk``
      - 3.1 ns
-   * - ``scan_en``
+   * - ``scan_en`` (held at 0 in the functional mode, see Scan)
      - ``core_clk``
-     - 1.0 ns
+     - 1.0 ns, not timed
    * - ``core_rst_n``, ``ctrl_rst_n``
      - none (asynchronous)
      - 5.0 ns of wire to the reset synchronizers, no hold
@@ -276,23 +284,26 @@ port registers, which the budgets count from:
      - typical (1.2 V, 25 C)
      - fast (1.32 V, -40 C)
    * - ``core_clk``, mean arrival at the port registers
-     - 2.661 ns
-     - 1.749 ns
-     - 1.229 ns
+     - 2.997 ns
+     - 1.970 ns
+     - 1.381 ns
    * - ``ctrl_clk``, mean arrival at the port registers
-     - 0.361 ns
-     - 0.255 ns
-     - 0.194 ns
+     - 0.506 ns
+     - 0.331 ns
+     - 0.230 ns
 
-These are from handoff-4 (``handoff/vfe_top_clocks.csv``), with the block's 5% OCV derates. The timing
-models carry the whole insertion delay in their arcs, which count from the clock port.
+These are from handoff-7 (``handoff/vfe_top_clocks.csv``), with the block's 5% OCV derates. The timing
+models carry the whole insertion delay in their arcs, which count from the clock port. Over every
+flop and SRAM of the hierarchy, ``core_clk`` arrives at most 3.5947 ns after its port at the slow
+corner with a skew of 0.6281 ns, and ``ctrl_clk`` at most 0.7432 ns with a skew of 0.0239 ns
+(layout26-1).
 
 The models were checked against the block's own timing at each corner, port by port, with each clock
 ideal at its port, every other port at 0 ns from the clock and no uncertainty (``model_check.txt``).
 A figure that differs by more than 1% or 0.5 ps, the tolerance that sign-off applies to rebuilt
-Liberty, fails ``make handoff``. In handoff-4 every figure agrees at every corner, and the largest
-difference is 8.9 ps, on the latest output of ``scan_out[29]`` at the slow corner (4.670 ns in the
-block). The worst figures of handoff-4:
+Liberty, fails ``make handoff``. In handoff-7 all 558 figures of each corner agree, and the largest
+difference is 9.1 ps, on the latest output of ``scan_out[8]`` at the slow corner (5.1133 ns in the
+block, 5.1224 ns in the model). The worst figures of handoff-7:
 
 .. list-table::
    :header-rows: 1
@@ -303,20 +314,20 @@ block). The worst figures of handoff-4:
      - model
    * - port to register, setup (``scan_en``, ``core_clk``)
      - slow / typ / fast
-     - 3.0905 / 1.9539 / 1.2523 ns
-     - 3.0903 / 1.9542 / 1.2524 ns
-   * - port to register, hold (``dc1_q[4]``, ``dc1_q[4]``, ``dc3_q[9]``, ``core_clk``)
+     - 9.2536 / 5.4137 / 3.1772 ns
+     - 9.2535 / 5.4137 / 3.1774 ns
+   * - port to register, hold (``dc3_q[9]``, ``core_clk``)
      - slow / typ / fast
-     - 2.3667 / 1.5007 / 1.0410 ns
-     - 2.3675 / 1.5007 / 1.0411 ns
-   * - register to port, latest (``scan_out[27]``, ``core_clk``)
+     - 2.7852 / 1.7633 / 1.1944 ns
+     - 2.7864 / 1.7639 / 1.1947 ns
+   * - register to port, latest (``scan_out[8]``, ``core_clk``)
      - slow / typ / fast
-     - 4.7952 / 3.1069 / 2.1438 ns
-     - 4.8034 / 3.1091 / 2.1455 ns
-   * - register to port, earliest (``sts_data[12]``, ``ctrl_clk``)
+     - 5.1133 / 3.2784 / 2.2530 ns
+     - 5.1224 / 3.2809 / 2.2548 ns
+   * - register to port, earliest (``sts_data[12]``, ``sts_data[12]``, ``sts_data[15]``, ``ctrl_clk``)
      - slow / typ / fast
-     - 1.2626 / 0.7803 / 0.5221 ns
-     - 1.2620 / 0.7797 / 0.5222 ns
+     - 1.7959 / 1.0726 / 0.6928 ns
+     - 1.7945 / 1.0723 / 0.6926 ns
 
 The models carry the removal checks of both raw resets, because they are written without the SDC's
 hold exception on them. The chip must waive these checks in its own constraints, as the hand-off SDC
@@ -329,7 +340,7 @@ Reserved Metal5 tracks
 ----------------------
 
 One Metal5 track in four belongs to the chip: the tracks at y = k x 1.68 um from the block's origin,
-k = 0 to 939, across the whole width. Metal5 runs horizontally at a 0.42 um pitch from the origin.
+k = 0 to 1,053, across the whole width. Metal5 runs horizontally at a 0.42 um pitch from the origin.
 A reserved track is free of every Metal5 shape of the block within 0.31 um of its centre line (half
 the 0.2 um minimum width plus the 0.21 um minimum spacing), partitions and SRAMs included. The chip may
 route minimum-width signal wires on them, such as its tuner buses, and nothing else: a wider wire or a
@@ -339,7 +350,7 @@ The abstract obstructs Metal1 to Metal4 and TopMetal1 over the whole outline and
 reserved bands. Each Metal5 obstruction carries ``DESIGNRULEWIDTH 0.2``, so that the router keeps the
 spacing of a minimum-width wire to it, as the block's own shapes do. ``scripts/check_abstract.tcl``
 compares the abstract's open Metal5 tracks with the free ones of the routed layout (the final DEF of the
-top with each partition's own DEF in place). In handoff-4 all 940 reserved tracks were free in the
+top with each partition's own DEF in place). In handoff-7 all 1,054 reserved tracks were free in the
 layout and open in the abstract over the whole outline, and no track was open in the abstract over the
 layout's metal (``check_abstract.txt``).
 
@@ -350,10 +361,11 @@ The supply pins ``VDD`` and ``VSS`` are the top's TopMetal2 straps, 3.0 um wide,
 across the whole die, each joined to every TopMetal1 strap that it crosses and through them to the
 partitions' grids. The chip connects them from above. The block uses nothing above TopMetal2.
 
-The static IR drop of 3% per rail is shared as 2.0% inside a partition and 1.0% in the top. Sign-off on
-the layouts of route-9 read 0.086% (1.03 mV) in a partition and 0.131% (1.57 mV) in the top. The
-block draws 176.3 mW on the sign-off workload at the typical corner, 33.68 mW of it in each partition.
-The drop of the chip's own grid up to the block's pins is not part of that budget.
+The static IR drop of 3% per rail is shared as 2.0% inside a partition and 1.0% in the top. The drop of
+the chip's own grid up to the block's pins is not part of that budget. The drop and the block's power
+were not re-measured on the layouts of revision 2.0. Sign-off on the layouts of release 1.1 (route-9)
+read 0.086% (1.03 mV) in a partition and 0.131% (1.57 mV) in the top, and release 1.3 drew 176.8 mW
+on the sign-off workload at the typical corner.
 
 Clocks and resets
 -----------------
@@ -374,9 +386,9 @@ order. The first down-converter sample taken after a core reset is given on the 
 Scan
 ----
 
-The block has 40 scan chains, 22,585 flops in all (handoff-4). Chains 0 to 31 are the partitions' own,
-eight for each of ``u_branch0`` to ``u_branch3`` in that order, 4,505 flops a partition in seven chains
-of 564 and one of 557. Chains 32 to 38 hold 637 flops of the top on ``core_clk`` (634 in chain 38), and
+The block has 40 scan chains, 23,171 flops in all (handoff-7). Chains 0 to 31 are the partitions' own,
+eight for each of ``u_branch0`` to ``u_branch3`` in that order, 4,631 flops a partition in seven chains
+of 579 and one of 578. Chains 32 to 38 hold 649 flops of the top on ``core_clk`` (644 in chain 38), and
 chain 39 the top's 109 flops on ``ctrl_clk``. No chain is inverted. Each chain's ports, length and
 clock are in the scan description (``handoff/vfe_top_scan.csv``).
 
@@ -388,8 +400,16 @@ held low. The shift SDC gives every port 16 ns outside the block at the 40 ns pe
 
 The timing models give the scan ports as the functional mode times them (``scan_en`` free), because the
 writer takes one mode. Their scan arcs were compared with the block's own timing in the shift mode
-(``model_check.txt``, the comparisons named shift), and all 160 scan figures of each corner agree
-within 1% or 0.5 ps (handoff-4).
+(``model_check.txt``, the comparisons named shift), and all 162 scan figures of each corner, those of
+``scan_en`` included, agree within 1% or 0.5 ps (handoff-7).
+
+``scan_en`` is static in the functional mode, and its tree is built for the 40 ns scan clock. Its setup
+in the models is therefore 9.2536 ns at the slow corner (5.4137 ns typical, 3.1772 ns fast), longer
+than a ``core_clk`` period, where release 1.3's was 3.1054 ns (handoff-6). The chip must hold
+``scan_en`` low in the functional mode and must not time it against ``core_clk``. Both hand-off SDC
+files hold it constant, as sign-off does. To time its tree in the shift mode, read the shift SDC with
+``FLOW_SCAN_EN_FREE`` set, which leaves ``scan_en`` free with 16 ns outside the block like the other
+ports.
 
 Configuration, status and registers
 -----------------------------------
@@ -423,6 +443,7 @@ What is open
 - There is no structural test of the SRAM arrays, and the coverage of a functional memory test is
   unknown.
 - The drop of the chip's grid up to the block's supply pins is the chip's to bound.
+- Power and static IR drop were not re-measured on the layouts of revision 2.0.
 
 Pin table
 ---------

@@ -984,6 +984,17 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `handoff-7 <handoff-7.rst>`_
+     - vfe_top
+     - hand-off views from the layouts of layout26-1 (``make handoff``): outline 3,907.68 x 1,769.04 um,
+       1,054 reserved tracks open, rules zero at both levels, every model figure within 1% or 0.5 ps
+       (largest 9.1 ps), ``scan_en``'s setup in the models 9.2536 ns at the slow corner, views committed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Pictures and path records
 -------------------------
