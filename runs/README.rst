@@ -995,23 +995,17 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
-
-Pictures and path records
--------------------------
-
-``make records`` draws the pictures below and writes the worst-path excerpts of
-`paths.rst <paths.rst>`_ from both levels' final databases, without rebuilding them. The layout
-pictures leave the signal wires out, so the cells show. Registers are coloured by block, and the
-macros and partitions carry their names. The detail pictures show one corner with every wire and
-the reserved Metal5 tracks, which are one track in four and too fine to show on the whole die. The
-top's partitions are abstracts, so their SRAMs are drawn in from the branch's own DEF.
-
-.. list-table::
-   :header-rows: 1
-
-   * - picture
-     - shows
-     - run
+   * - `layout26-1 <layout26-1.rst>`_
+     - both
+     - both levels laid out again from the RTL of tb-gap-1 with the flow of flow26-1 and the top's
+       strips at 38%; SIGNOFF PASS at both levels, flat timing, rules, scan shift, four-state and
+       equivalence passing; 167,796 cells as placed
+     - +0.057 (top)
+     - 0
+     - +0.051 (branch)
+     - 0
+     - 0
+     - 6,912,842 (top die)
 
 Pictures and path records
 -------------------------
@@ -1034,24 +1028,25 @@ top's partitions are abstracts, so their SRAMs are drawn in from the branch's ow
      - the placements of commit c8be0cd
    * - ``vfe_branch_route.png``, ``vfe_top_route.png``
      - routed layouts with every wire (``make picture-final``)
-     - ECO 1's final databases (release 1.3)
+     - the final databases of layout26-1
    * - ``vfe_branch_layout.png``, ``vfe_top_layout.png``
      - cells, SRAMs, partitions and pins, with the registers of ``u_corr``, ``u_timing``,
        ``u_pilot``, ``u_dbuf`` and ``u_regs`` (branch) or of ``u_rx*_comb``, ``u_rx*_pt``,
        ``u_rx*_tb``, ``strip_*`` and ``u_cfg`` (top) in green, yellow, cyan, magenta and red
-     - records-5
+     - records-6
    * - ``vfe_branch_detail.png``, ``vfe_top_detail.png``
      - the corner of the delay buffer's SRAM (branch) and the edge of ``u_branch1`` at the strip
        (top), with Metal5 and its reserved tracks over the lower layers
-     - records-5
+     - records-6
    * - ``vfe_branch_density.png``, ``vfe_top_density.png``
      - placement density without fill cells, in bins of 20 um (branch) and 40 um (top)
-     - records-5
+     - records-6
    * - ``vfe_branch_clock.png``, ``vfe_top_clock.png``
      - the clock nets in cyan and their buffers and gates in red, over the registers and macros
-     - records-5
+     - records-6
 
-Run records-5 is ``make records`` on ECO 1's final databases with both gears, the layouts of release
+Run records-6 is ``make records`` on the final databases of layout26-1, and replaces the pictures
+and excerpts of records-5. Records-5 is ``make records`` on ECO 1's final databases with both gears, the layouts of release
 1.3, and replaces the pictures and excerpts of records-4, which was made on the layouts of release 1.2.
 Records-4 replaced those of records-3, which was made on the layouts of release 1.1 (route-9).
 Records-3 replaced those of records-2. Run records-2 was ``make records`` on the final build of both levels from the layout inputs of
