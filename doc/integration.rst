@@ -362,10 +362,9 @@ across the whole die, each joined to every TopMetal1 strap that it crosses and t
 partitions' grids. The chip connects them from above. The block uses nothing above TopMetal2.
 
 The static IR drop of 3% per rail is shared as 2.0% inside a partition and 1.0% in the top. The drop of
-the chip's own grid up to the block's pins is not part of that budget. The drop and the block's power
-were not re-measured on the layouts of revision 2.0. Sign-off on the layouts of release 1.1 (route-9)
-read 0.086% (1.03 mV) in a partition and 0.131% (1.57 mV) in the top, and release 1.3 drew 176.8 mW
-on the sign-off workload at the typical corner.
+the chip's own grid up to the block's pins is not part of that budget. Sign-off on the layouts of
+layout26-1 read 0.093% (1.11 mV) in a partition and 0.118% (1.42 mV) in the top, and the block drew
+182.2 mW on the sign-off workload at the typical corner, 35.1 mW of it in each partition.
 
 Clocks and resets
 -----------------
@@ -443,7 +442,6 @@ What is open
 - There is no structural test of the SRAM arrays, and the coverage of a functional memory test is
   unknown.
 - The drop of the chip's grid up to the block's supply pins is the chip's to bound.
-- Power and static IR drop were not re-measured on the layouts of revision 2.0.
 
 Pin table
 ---------
