@@ -3,7 +3,9 @@
 
 import argparse
 import collections
+import functools
 import math
+import multiprocessing
 import os
 import random
 import sys
@@ -26,6 +28,8 @@ KEEP_LOW = 2
 KEEP_HIGH = 510
 WRITTEN_LIMIT = 511
 AGE_FRESH = 2048
+SINCE_LIMIT = 15
+SKEW_HALF = 6
 ONE = 16384
 COMB_LATENCY = 8
 STROBE_LEAD = 8
@@ -61,6 +65,7 @@ class TimeBase:
         self.reading = 0
         self.prev_wr = [0, 0]
         self.written = [0, 0]
+        self.since = [SINCE_LIMIT, SINCE_LIMIT]
         self.filled = [0, 0]
         self.hold_reads = True
         self.count = 0
@@ -110,6 +115,8 @@ class TimeBase:
         # writes since reset, counted as changes of the write pointers
         next_written = [min(self.written[x] + int(wr[x] != self.prev_wr[x]), WRITTEN_LIMIT) for x in range(2)]
         next_prev_wr = list(wr)
+        changed = [wr[x] != self.prev_wr[x] for x in range(2)]
+        next_since = [1 if changed[x] else min(self.since[x] + 1, SINCE_LIMIT) for x in range(2)]
         next_filled = [int(self.filled[x] or (wr[x] != self.prev_wr[x] and self.written[x] == WRITTEN_LIMIT))
                        for x in range(2)]
 
@@ -151,6 +158,7 @@ class TimeBase:
             next_snap = {
                 "wr": wr, "age": age, "lock": lock, "active": list(active), "present": list(present),
                 "enable": inp["combine_enable"], "ref_gap": inp["ref_gap"],
+                "since": [0 if changed[x] else self.since[x] for x in range(2)],
             }
 
         # stage 1: gaps and alignment
@@ -162,6 +170,9 @@ class TimeBase:
             other = 1 - ref_index
             difference = snap["age"][ref_index] - snap["age"][other]
             aligned = gap[ref_index] - difference
+            # the difference rounded to the writes' own timing, for the alignment's bounds
+            skew = snap["since"][other] - snap["since"][ref_index]
+            rounded = difference - int(skew >= SKEW_HALF) + int(skew <= -SKEW_HALF)
             next_stage = {
                 "gap": gap,
                 "filled_home": [self.written[x] >= home for x in range(2)],
@@ -170,7 +181,7 @@ class TimeBase:
                 "at_home_a": gap[0] == home,
                 "home_addr": [(snap["wr"][x] - home) & MASK9 for x in range(2)],
                 "fresh": snap["age"][0] < AGE_FRESH and snap["age"][1] < AGE_FRESH,
-                "aligned_inb": alignable(home - difference) and in_bounds(aligned),
+                "aligned_inb": alignable(home - rounded) and in_bounds(aligned),
                 "aligned_addr": (snap["wr"][other] - aligned) & MASK9,
                 "moved": (aligned & MASK9) != gap[other],
                 "lock": [int(snap["lock"][x] and not self.waiting[x]) for x in range(2)],
@@ -216,6 +227,7 @@ class TimeBase:
         self.strobe, self.count, self.half, self.spacing = next_strobe, next_count, next_half, next_spacing
         self.tick, self.reading = next_tick, next_reading
         self.written, self.prev_wr, self.filled = next_written, next_prev_wr, next_filled
+        self.since = next_since
         self.rd = next_rd
         self.reading_on, self.reading_mid = next_on, next_mid
         self.target, self.target_valid, self.fill = next_target, next_target_valid, next_fill
@@ -1207,6 +1219,35 @@ def scenario_align(delay_b, cycles=260000, **kw):
     return settle(a, b, cycles, **kw)
 
 
+# B 252 symbols after and before A at exactly 4 cycles a sample, with B's writes 1 to 3 cycles after
+# A's, at every start phase of the 12-cycle symbol, and the cycles that each run needs to align B
+WRITE_LAG_CASES = [(delay, start, lag, cycles) for delay, cycles in ((252, 135000), (-252, 175000))
+                   for lag in (1, 2, 3) for start in range(40, 52)]
+
+
+def write_lag_scenario(delay, start, lag):
+    a = StandInBranch(delay=0, phase=9000, gain=3000, start=start)
+    b = StandInBranch(delay=delay, phase=40000, gain=1000, lock_after=3, start=start + lag)
+    return Scenario(a, b)
+
+
+def write_lag_run(case, skew_half=None):
+    """One run of WRITE_LAG_CASES. B must be aligned once and then stay combined."""
+    global SKEW_HALF
+    delay, start, lag, cycles = case
+    if skew_half is not None:
+        SKEW_HALF = skew_half
+    sc = write_lag_scenario(delay, start, lag)
+    sc.run(cycles)
+    sc.check_alignment()
+    combined = [c for c, act, _, _ in sc.changes if act == (1, 1)]
+    later = [c for c, act, _, _ in sc.changes if combined and c > combined[0]]
+    if not combined or later or sc.acquires != [[], []]:
+        sc.fail("combined from %s, then %d changes of the active flags and acquisitions %s"
+                % (combined[:1], len(later), sc.acquires))
+    return case, sc.failures, combined[:1]
+
+
 def weights_of(gains, phases):
     """Pending set of a peak pair, from the formulas of the specification."""
     total = gains[0] + gains[1]
@@ -1586,7 +1627,7 @@ def fade_cases(inject, report):
     report("fade of both, locks lost", sc, "(A's flag %s, A back %s)" % (a_rise[:1], a_back))
 
 
-def selftest(inject=None):
+def selftest(inject=None, jobs=1):
     results = []
     if inject == "grant":
         # the grant of release 1.0, which looks only at the present cycle
@@ -1675,6 +1716,23 @@ def selftest(inject=None):
                 sc.fail("B combined at d = %d (from %s) or not sent back to acquisition" % (delay, combined[:1]))
             report("late samples %d d=%d s%d" % (ref_gap, delay, start), sc,
                    "(combined from %s, acquire %s)" % (combined[:1], [len(x) for x in sc.acquires]))
+
+    # B 252 symbols from A with its writes trailing A's, at every start phase: the snapshot falls
+    # between the two writes at some phases, and the rounded difference must still align B
+    skew_half = 99 if inject == "skew" else None
+    with multiprocessing.Pool(jobs) as pool:
+        lag_runs = pool.map(functools.partial(write_lag_run, skew_half=skew_half), WRITE_LAG_CASES)
+    for delay in (252, -252):
+        runs = [(case, failures, combined) for case, failures, combined in lag_runs if case[0] == delay]
+        missed = [(case[1], case[2]) for case, failures, _ in runs if failures]
+        aligned = [combined[0] for _, _, combined in runs if combined]
+        results.append(("write lag d=%d" % delay, not missed))
+        print("%-28s %s (%d runs, B combined in cycles %s to %s, missed at start and lag %s)"
+              % ("write lag d=%d" % delay, "FAIL" if missed else "pass", len(runs), min(aligned, default=None),
+                 max(aligned, default=None), missed))
+        for case, failures, _ in runs:
+            for f in failures[:2]:
+                print("    start %d lag %d: %s" % (case[1], case[2], f))
 
     # drop mid-field: B loses lock, then A gets the single weight on the same sample
     sc = Scenario(StandInBranch(delay=0, phase=1000, gain=2000),
@@ -1798,10 +1856,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--selftest", action="store_true", help="run the self-test")
     parser.add_argument("--inject", help="break one check on purpose: align, edge, rate, bound, unwritten, grant, fresh, share, "
-                        "present, settled, handover, restart, held, recentre, bounds, keep")
+                        "present, settled, handover, restart, held, recentre, bounds, keep, skew")
+    parser.add_argument("--jobs", type=int, default=1, help="processes for the write-lag runs")
     args = parser.parse_args()
     if args.selftest:
-        return selftest(args.inject)
+        return selftest(args.inject, args.jobs)
     parser.print_help()
     return 0
 
