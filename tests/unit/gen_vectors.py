@@ -3,6 +3,7 @@
 
 import argparse
 import bisect
+import concurrent.futures
 import copy
 import glob
 import io
@@ -1535,64 +1536,92 @@ TIMEBASE_RUNS = ((4, 0, 43, 190000), (508, 0, 46, 190000), (256, 252, 46, 190000
 TIMEBASE_STEP = 190000
 
 
+def timebase_late_run(seed, ref_gap, delay, start, cycles):
+    a = receiver.StandInBranch(delay=0, phase=9000, gain=3000, start=start, spacing=4.02, late=0.03, seed=seed)
+    b = receiver.StandInBranch(delay=delay, phase=40000, gain=1000, lock_after=3, start=start, spacing=4.02,
+                               late=0.03, seed=seed + 100)
+    sc = receiver.Scenario(a, b, ref_gap=ref_gap)
+    run = timebase_record(sc)
+    if delay == -252:
+        sc.run(TIMEBASE_STEP)
+        b.skip -= 3
+        b.unsettled = 1
+        sc.run(cycles - TIMEBASE_STEP)
+    else:
+        sc.run(cycles)
+
+    # the model must keep a branch combined once it is, short of the step, and never combine 253 symbols
+    combined = [c for c, act, _, _ in sc.changes if act == (1, 1)]
+    later = [c for c, act, _, _ in sc.changes if combined and combined[0] < c < TIMEBASE_STEP]
+    if abs(delay) == 253:
+        if combined or not sc.acquires[1]:
+            raise SystemExit("gen_vectors: the model combined B at %d symbols" % delay)
+    elif not combined or later or sc.acquires != [[], []]:
+        raise SystemExit("gen_vectors: the model dropped a branch at REF_GAP %d, d = %d" % (ref_gap, delay))
+    text = "timebase: REF_GAP %d, d = %d, start %d: %d cycles, combined from %s, loads %s, acquisitions %s" % (
+        ref_gap, delay, start, cycles, combined[:1], [len(x) for x in sc.loads], [len(x) for x in sc.acquires])
+    return run, text
+
+
+def timebase_lag_run(case):
+    delay, start, lag, cycles = case
+    sc = receiver.write_lag_scenario(delay, start, lag)
+    run = timebase_record(sc)
+    sc.run(cycles)
+    combined = [c for c, act, _, _ in sc.changes if act == (1, 1)]
+    later = [c for c, act, _, _ in sc.changes if combined and combined[0] < c]
+    if not combined or later or sc.acquires != [[], []]:
+        raise SystemExit("gen_vectors: the model did not keep B combined at d = %d, start %d, lag %d"
+                         % (delay, start, lag))
+    text = "timebase: exact 4, d = %d, start %d, lag %d: %d cycles, combined from %s" % (
+        delay, start, lag, cycles, combined[0])
+    return run, text
+
+
+def timebase_record(sc):
+    """Log the time base's inputs and outputs of every cycle, repeats counted."""
+    tb = sc.rx.tb
+    update = tb.update
+    run = []
+
+    def record(inp, active, present):
+        values = [inp[name] for name in TIMEBASE_INPUTS] + list(active) + list(present)
+        outputs = tb.outputs()
+        values += [outputs[name] for name in TIMEBASE_OUTPUTS]
+        if run and run[-1][1] == values:
+            run[-1][0] += 1
+        else:
+            run.append([1, values])
+        update(inp, active, present)
+    tb.update = record
+    return run
+
+
+def timebase_job(job):
+    return timebase_late_run(*job[1:]) if job[0] == "late" else timebase_lag_run(job[1])
+
+
 def timebase(out, seed, count, low_gap):
+    jobs = [("late", seed) + tuple(entry) for entry in TIMEBASE_RUNS]
+    jobs += [("lag", case) for case in receiver.WRITE_LAG_CASES]
+    with concurrent.futures.ProcessPoolExecutor(int(os.environ.get("UNIT_JOBS", "1"))) as pool:
+        results = list(pool.map(timebase_job, jobs))
     lines = 0
     recentres = 0
+    recentre = len(TIMEBASE_INPUTS) + 4 + TIMEBASE_OUTPUTS.index("b_recentre")
     with open(out, "w") as handle:
         header(handle, "timebase", seed, len(TIMEBASE_INPUTS) + 4, len(TIMEBASE_OUTPUTS))
-        body = io.StringIO()
-        for ref_gap, delay, start, cycles in TIMEBASE_RUNS:
-            late_seed = seed
-            a = receiver.StandInBranch(delay=0, phase=9000, gain=3000, start=start, spacing=4.02, late=0.03,
-                                       seed=late_seed)
-            b = receiver.StandInBranch(delay=delay, phase=40000, gain=1000, lock_after=3, start=start,
-                                       spacing=4.02, late=0.03, seed=late_seed + 100)
-            sc = receiver.Scenario(a, b, ref_gap=ref_gap)
-            tb = sc.rx.tb
-            update = tb.update
-            run = []
-
-            def record(inp, active, present, update=update, tb=tb, run=run):
-                values = [inp[name] for name in TIMEBASE_INPUTS] + list(active) + list(present)
-                outputs = tb.outputs()
-                values += [outputs[name] for name in TIMEBASE_OUTPUTS]
-                if run and run[-1][1] == values:
-                    run[-1][0] += 1
-                else:
-                    run.append([1, values])
-                update(inp, active, present)
-            tb.update = record
-            if delay == -252:
-                sc.run(TIMEBASE_STEP)
-                b.skip -= 3
-                b.unsettled = 1
-                sc.run(cycles - TIMEBASE_STEP)
-            else:
-                sc.run(cycles)
-
-            # the model must keep a branch combined once it is, short of the step, and never
-            # combine 253 symbols
-            combined = [c for c, act, _, _ in sc.changes if act == (1, 1)]
-            later = [c for c, act, _, _ in sc.changes if combined and combined[0] < c < TIMEBASE_STEP]
-            if abs(delay) == 253:
-                if combined or not sc.acquires[1]:
-                    raise SystemExit("gen_vectors: the model combined B at %d symbols" % delay)
-            elif not combined or later or sc.acquires != [[], []]:
-                raise SystemExit("gen_vectors: the model dropped a branch at REF_GAP %d, d = %d" % (ref_gap, delay))
-            recentre = len(TIMEBASE_INPUTS) + 4 + TIMEBASE_OUTPUTS.index("b_recentre")
+        handle.write("%x\n" % sum(len(run) + 1 for run, _ in results))
+        for run, text in results:
             recentres += sum(1 for _, values in run if values[recentre])
-            body.write("1 1" + " 0" * (len(TIMEBASE_INPUTS) + 4 + len(TIMEBASE_OUTPUTS)) + "\n")
+            handle.write("1 1" + " 0" * (len(TIMEBASE_INPUTS) + 4 + len(TIMEBASE_OUTPUTS)) + "\n")
             for repeat, values in run:
-                body.write("0 %x " % repeat + " ".join("%x" % v for v in values) + "\n")
+                handle.write("0 %x " % repeat + " ".join("%x" % v for v in values) + "\n")
             lines += len(run) + 1
-            print("timebase: REF_GAP %d, d = %d, start %d: %d cycles, combined from %s, loads %s, acquisitions %s"
-                  % (ref_gap, delay, start, cycles, combined[:1], [len(x) for x in sc.loads],
-                     [len(x) for x in sc.acquires]))
-        handle.write("%x\n" % lines)
-        handle.write(body.getvalue())
+            print(text)
     if not recentres:
         raise SystemExit("gen_vectors: the time base vectors never re-centre a branch")
-    print("timebase: %d lines, %d re-centring strobes" % (lines, recentres))
+    print("timebase: %d runs, %d lines, %d re-centring strobes" % (len(results), lines, recentres))
 
 
 # pilot loop with its gear shift, cycle by cycle from the model's NCO table, rotator, filter and gear

@@ -123,7 +123,7 @@ module timebase_tb;
       end
     end
 
-    if (runs < 5 || loads < 10 || acquires == 0 || recentres == 0) begin
+    if (runs < 77 || loads < 10 || acquires == 0 || recentres == 0) begin
       fail($sformatf("too little checked: %0d runs, %0d loads, %0d acquisitions, %0d re-centrings", runs, loads,
                      acquires, recentres));
     end
