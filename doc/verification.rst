@@ -616,8 +616,11 @@ The time base has a bench of its own as well (``timebase``). It runs one receive
 the model's on the receiver model's stand-in branches, whose samples come on a grid of 4.02 cycles and
 are held back by up to 3 cycles, at start phases at which the reference reads its home gap one symbol
 off: ``REF_GAP`` 4 and 508 with both antennas at one delay, B 252 and 253 symbols after A and 252
-before it at ``REF_GAP`` 256, and a step of B's delay while combined. The weight bench drives the time
-bases' re-centring strobes. Run tb-gap-1 gives both benches' failures on the RTL before the fix.
+before it at ``REF_GAP`` 256, and a step of B's delay while combined. It also runs B 252 symbols after
+and before A at exactly 4 cycles a sample, with B's writes 1 to 3 cycles after A's, at each of the 12
+start phases of a symbol, where the snapshot of the ages falls between the two branches' writes at some
+phases. The weight bench drives the time bases' re-centring strobes. Runs tb-gap-1 and tb-gap-2 give
+the benches' failures on the RTL before each fix.
 
 From ECO 1 on, the timing bench also drives the gear through every mode change of the timing loop
 chapter's table: pull-in starts at random cycles, in an open wait and with an alignment, step loads,

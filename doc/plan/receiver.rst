@@ -109,9 +109,16 @@ no earlier than ``tm + 5``, so a load always precedes the strobe that reads its 
      - ``peak_age`` of the reference and of the other branch both below 2048
    * - ``g``
      - ``gap_ref - (age_ref - age_other)``, signed, for the other branch
+   * - ``since_X``
+     - cycles since branch X's last write, 0 in the cycle of the write and saturating at 15, taken with
+       the snapshot
+   * - ``skew``
+     - ``since_other - since_ref``, signed
+   * - ``delta``
+     - ``age_ref - age_other``, less 1 if ``skew >= 6``, plus 1 if ``skew <= -6``
    * - ``g_home``
-     - ``home - (age_ref - age_other)``, signed, the gap that the other branch would have with the
-       reference read exactly at home
+     - ``home - delta``, signed, the gap that the other branch would have with the reference read
+       exactly at home
    * - lock
      - ``locked`` and not waiting (a branch waits from its ``tb_acquire`` until its ``locked`` is seen low)
    * - present
@@ -212,11 +219,19 @@ for the same reason, since the reference's own reading would otherwise move the 
 branch. Example: ``REF_GAP`` is 508 and A was loaded at home while its write came after the snapshot.
 A then reads 509 from the next symbol on, and B at A's delay reads 509 as well, with ``g_home = 508``.
 B is aligned at 509, and both stay requested when late samples make them read 510.
-The difference of the ages is still read at the snapshot. A branch whose writes trail the reference's
-by part of a symbol, so that the snapshot falls between the two, reads one symbol more of difference,
-and at a true difference of 252 symbols it is then sent back to acquisition instead of aligned. On the
-receiver model's stand-ins at exactly 4 cycles a sample, with B's writes 1 to 3 cycles after A's, this
-happens at 1 to 3 of 12 start phases (run tb-gap-1).
+
+The bounds of the alignment cannot take such a margin, because 253 symbols must never be combined, so
+``g_home`` uses the difference of the ages rounded to the timing of the two writes. An age moves with
+its branch's write, so when the snapshot falls between the reference's write of a symbol and the
+other branch's, the raw difference is one symbol off. The cycles since each write tell which way.
+The symbol period is 12 to 12.9 cycles, so a skew of 6 cycles or more means that the other branch's
+latest write is a symbol older than the reference's, and its age one short. Example: B is 252 symbols
+after A and writes 2 cycles after it. A snapshot 1 cycle after A's write reads ``age_A - age_B = 253``
+with ``since_A = 1`` and ``since_B = 11``, so ``skew = 10``, ``delta = 252`` and ``g_home = 4``. With a
+fractional delay under a quarter of a symbol (3 cycles) and samples up to 3 cycles late, the two
+writes of a symbol are less than 6 cycles apart, so ``delta`` is always the rounded delay. The alignment's address
+and the moved rule need no such rounding, because in both the other branch's write pointer cancels
+against its age.
 
 The range of 2 to 510 is safe for the 512-word buffer. A gap of at least 1 at the snapshot means
 that the next word to be read is written. The snapshot counts the writes issued up to 3 cycles
@@ -1170,6 +1185,9 @@ delay-buffer model, with the top's registers on both sides. It exits non-zero on
        reads its home gap one symbol off
      - once both branches are combined neither is dropped or sent back to acquisition; B is never
        combined at plus and minus 253
+   * - samples at exactly 4 cycles, B 252 symbols after and before A with its writes 1 to 3 cycles
+       after A's, at each of the 12 start phases of a symbol
+     - B is aligned and combined in all 72 runs and never dropped or sent back to acquisition
    * - B out for a field, then A, the only weighted branch, out while B is ready and waits for its
        boundary
      - B is weighted on A's first sample with the flag low, on the pending set, and becomes the
