@@ -229,9 +229,9 @@ latest write is a symbol older than the reference's, and its age one short. Exam
 after A and writes 2 cycles after it. A snapshot 1 cycle after A's write reads ``age_A - age_B = 253``
 with ``since_A = 1`` and ``since_B = 11``, so ``skew = 10``, ``delta = 252`` and ``g_home = 4``. With a
 fractional delay under a quarter of a symbol (3 cycles) and samples up to 3 cycles late, the two
-writes of a symbol are less than 6 cycles apart, so ``delta`` is always the rounded delay. The alignment's address
-and the moved rule need no such rounding, because in both the other branch's write pointer cancels
-against its age.
+writes of a symbol are less than 6 cycles apart, so ``delta`` is always the rounded delay. The
+alignment's address and the moved rule need no such rounding, because in both the other branch's write
+pointer cancels against its age.
 
 The range of 2 to 510 is safe for the 512-word buffer. A gap of at least 1 at the snapshot means
 that the next word to be read is written. The snapshot counts the writes issued up to 3 cycles
