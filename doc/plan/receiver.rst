@@ -1210,7 +1210,8 @@ with ``--inject fresh`` (the limit at 1024) B is never combined at the widest ga
 ``--inject share`` (the owner's select broken at the commit) the shared unit's pending sets no longer match.
 With ``--inject bounds`` (a placed branch kept only within 4 to 508) five of the eight late-sample cases
 fail, and with ``--inject keep`` (the re-centring hidden from the weight unit) B's delay step fails, with
-B taken back before its first settled peak after the move.
+B taken back before its first settled peak after the move. With ``--inject skew`` (the age difference
+not rounded) B 252 symbols after A is sent back to acquisition in 6 of the 36 write-lag runs.
 With the release 1.0 grant in the RTL, the testbench's workload run stops on the tracker's assertion that
 two inputs claim the generator, at 356,244 ns.
 
