@@ -984,6 +984,18 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `tb-gap-2 <tb-gap-2.rst>`_
+     - vfe_top
+     - the alignment's bounds test home less the age difference rounded to the timing of the two
+       writes: B 252 symbols from A with its writes 1 to 3 cycles after A's is aligned at every start
+       phase, the timebase bench fails before and passes after, the locked bench passes, top
+       mutants 27 of 30 and 18 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Pictures and path records
 -------------------------
