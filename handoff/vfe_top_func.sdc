@@ -31,8 +31,8 @@ if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 
-set core_ref [list -clock core_clk -reference_pin [get_pins {u_rx1_comb.status_weight_b[13]$_DFFE_PP0P_/CLK}]]
-set ctrl_ref [list -clock ctrl_clk -reference_pin [get_pins {u_cfg.req_addr[6]$_DFFE_PP_/CLK}]]
+set core_ref [list -clock core_clk -reference_pin [get_pins {dc_i_port[0][6]$_DFF_P_/CLK}]]
+set ctrl_ref [list -clock ctrl_clk -reference_pin [get_pins {u_cfg.wdata[9]$_DFFE_PP_/CLK}]]
 
 # down-converter streams
 set dc_in [get_ports {dc*}]

@@ -26,8 +26,8 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 
-set core_ref [list -clock core_clk -reference_pin [get_pins {u_rx1_comb.status_weight_b[13]$_DFFE_PP0P_/CLK}]]
-set ctrl_ref [list -clock ctrl_clk -reference_pin [get_pins {u_cfg.req_addr[6]$_DFFE_PP_/CLK}]]
+set core_ref [list -clock core_clk -reference_pin [get_pins {dc_i_port[0][6]$_DFF_P_/CLK}]]
+set ctrl_ref [list -clock ctrl_clk -reference_pin [get_pins {u_cfg.wdata[9]$_DFFE_PP_/CLK}]]
 
 # The last chain holds the flops of the control domain.
 set chains [llength [get_ports {scan_in[*]}]]
