@@ -8,9 +8,10 @@ over it on the reserved Metal5 tracks. These notes give what the engineer who pl
 
 Every figure below names its run. The hand-off views are written by ``make handoff`` from the final
 databases of both levels, the results of each level's ECO stage (``build/flow/vfe_branch/eco`` and
-``build/flow/vfe_top/eco``). The committed views under ``handoff/`` are those of handoff-7, the run on
-the layouts of revision 2.0 (run layout26-1). The sections on earlier releases keep the figures of the
-hand-off runs that described them, handoff-2 to handoff-6.
+``build/flow/vfe_top/eco``). The committed views under ``handoff/`` are those of handoff-8, the run on
+the layouts of revision 2.0 (the partition of run layout26-1 and the top of run layout26-2). The
+sections on earlier releases keep the figures of the hand-off runs that described them, handoff-2 to
+handoff-6.
 
 Changes in revision 2.0
 -----------------------
@@ -32,15 +33,17 @@ ports, their sides and their budgets stay as in release 1.3. What the chip sees 
 - The partition's output ``out_locked`` is now ``out_present``, and the partition gains
   ``peak_settled``. Both are inside the block.
 
-Both levels of revision 2.0 are laid out from synthesis in run layout26-1. Each partition's die is
-1,647.36 x 786.24 um. The block is 3,907.68 x 1,769.04 um (6,912,842 um2), against
-4,034.88 x 1,577.52 um in release 1.3, so it is 127.20 um narrower and 191.52 um taller. Every pin
-keeps its side, layer and width but has moved with the outline. The reserved tracks and the supply
-straps follow the new height, and the clock arrivals, the scan chains and the timing models are new.
-The sections below give the new figures. Through the hierarchy the layouts have +0.0552 ns of setup
-slack at the slow corner and +0.0508 ns of hold slack at the fast corner in the functional mode
-(layout26-1). Note that ``scan_en`` now has a setup in the models longer than a ``core_clk`` period
-(Scan, below).
+Both levels of revision 2.0 are laid out from synthesis. The partition comes from run layout26-1,
+on a die of 1,647.36 x 786.24 um. The top was laid out again in run layout26-2, after a small change
+of the time base inside the block (run tb-gap-2) that the chip does not see at the pins. The block
+is 3,912.00 x 1,769.04 um (6,920,484 um2), against 4,034.88 x 1,577.52 um in release 1.3, so it is
+122.88 um narrower and 191.52 um taller. Every pin keeps its side, layer and width but has moved with
+the outline. The reserved tracks and the supply straps follow the new height, and the clock arrivals,
+the scan chains and the timing models are new. The sections below give the new figures. Through the
+hierarchy the layouts have +0.0844 ns of setup slack at the slow corner and +0.0508 ns of hold slack
+at the fast corner in the functional mode (layout26-2). Note that ``scan_en`` now has a setup in the
+models longer than a ``core_clk`` period (Scan, below), and that one figure of the typical model
+misses the model check (Port budgets and clocks, below).
 
 Changes in release 1.3
 ----------------------
@@ -167,16 +170,16 @@ committed.
 
    * - view
      - file
-     - size in handoff-7
+     - size in handoff-8
    * - GDS, the four partitions and the SRAMs merged, fill included (a link to the final GDS of the top's ECO stage)
      - ``vfe_top.gds``
-     - 91,291,104 bytes
+     - 91,299,766 bytes
    * - abstract
      - ``vfe_top.lef``
-     - 186 kB
+     - 183 kB
    * - timing model, one a corner
      - ``vfe_top_slow.lib``, ``vfe_top_typ.lib``, ``vfe_top_fast.lib``
-     - 0.96, 0.97 and 0.96 MB
+     - 0.97 MB each
    * - netlist, antenna diodes included, fill and decap cells left out
      - ``vfe_top.v``
      - 4.9 MB
@@ -185,17 +188,19 @@ committed.
      - 71 MB each
    * - SDC of each mode
      - ``vfe_top_func.sdc``, ``vfe_top_shift.sdc``
-     - 4.5 kB, 3.3 kB
+     - 4.5 kB, 3.2 kB
    * - pin table, scan description, insertion delay
      - ``vfe_top_pins.csv`` and ``.rst``, ``vfe_top_scan.csv`` and ``.rst``, ``vfe_top_clocks.csv``
      - 21 kB and 41 kB, 2.6 kB and 4.7 kB, 0.2 kB
    * - reports: rules check of both levels, abstract check, model check
      - ``rules_vfe_branch.txt``, ``rules_vfe_top.txt``, ``check_abstract.txt``, ``model_check.txt``
-     - 1.8 kB, 3.0 kB, 3.0 kB, 3.6 kB
+     - 1.8 kB, 3.0 kB, 3.0 kB, 3.8 kB
 
-The sizes of a run are listed in ``build/handoff/sizes.txt``. In handoff-7 the rules check reads zero
-on every rule at both levels, the abstract and model checks pass, and the target ends with
-``handoff: PASS, the checks of the views read zero``.
+The sizes of a run are listed in ``build/handoff/sizes.txt``. A check that fails stops the target
+only once every view is written. In handoff-8 the rules check reads zero on every rule at both levels
+and the abstract check passes, but the model check misses one figure at the typical corner (Port
+budgets and clocks, below), so the target ends with ``handoff: FAILED: model_check``. The views
+committed under ``handoff/`` are those of that run, as it wrote them.
 
 The SDC files are the committed constraints of each mode with the helper that finds the budgets'
 reference register replaced by the register it found at the slow corner, so they stand without it.
@@ -208,7 +213,7 @@ the clock ports, since the chip adds its own tree in front of them.
 Outline and orientation
 -----------------------
 
-The block is a rectangle of 3,907.68 x 1,769.04 um (handoff-7) with its origin at the lower left. It
+The block is a rectangle of 3,912.00 x 1,769.04 um (handoff-8) with its origin at the lower left. It
 is meant to be placed R0 or MX. Its height is a whole number of 1.68 um steps (1,053), and its origin
 lies on a reserved Metal5 track, so either orientation keeps the reserved tracks on the chip's pattern
 when the block's origin is placed on a reserved track of the chip. MX turns north into south, and the
@@ -220,14 +225,14 @@ Pins
 Signal pins lie on the edges, 0.2 um wide, on Metal3 on the west and east edges and on Metal4 on the
 north and south edges. ``core_clk`` is the one exception. It is a Metal5 pin in the middle of the east
 edge, centred at y = 882.84 um, 0.84 um above reserved track 525 and so halfway to the next one
-(handoff-7), because every clock net above the leaf level keeps to Metal4 and Metal5. ``ctrl_clk`` is a
+(handoff-8), because every clock net above the leaf level keeps to Metal4 and Metal5. ``ctrl_clk`` is a
 Metal4 pin on the north edge like its neighbours.
 
 .. list-table::
    :header-rows: 1
 
    * - side
-     - ports (handoff-7)
+     - ports (handoff-8)
    * - west, 84 pins
      - ``dc0_*`` and ``dc1_*`` beside the north strip, ``dc2_*`` and ``dc3_*`` beside the south strip
    * - east, 78 pins
@@ -284,26 +289,33 @@ port registers, which the budgets count from:
      - typical (1.2 V, 25 C)
      - fast (1.32 V, -40 C)
    * - ``core_clk``, mean arrival at the port registers
-     - 2.997 ns
-     - 1.970 ns
-     - 1.381 ns
+     - 2.679 ns
+     - 1.757 ns
+     - 1.224 ns
    * - ``ctrl_clk``, mean arrival at the port registers
-     - 0.506 ns
-     - 0.331 ns
-     - 0.230 ns
+     - 0.369 ns
+     - 0.254 ns
+     - 0.190 ns
 
-These are from handoff-7 (``handoff/vfe_top_clocks.csv``), with the block's 5% OCV derates. The timing
+These are from handoff-8 (``handoff/vfe_top_clocks.csv``), with the block's 5% OCV derates. The timing
 models carry the whole insertion delay in their arcs, which count from the clock port. Over every
-flop and SRAM of the hierarchy, ``core_clk`` arrives at most 3.5947 ns after its port at the slow
-corner with a skew of 0.6281 ns, and ``ctrl_clk`` at most 0.7432 ns with a skew of 0.0239 ns
-(layout26-1).
+flop and SRAM of the hierarchy, ``core_clk`` arrives at most 3.4190 ns after its port at the slow
+corner with a skew of 0.6206 ns, and ``ctrl_clk`` at most 0.6132 ns with a skew of 0.0338 ns
+(layout26-2).
 
 The models were checked against the block's own timing at each corner, port by port, with each clock
 ideal at its port, every other port at 0 ns from the clock and no uncertainty (``model_check.txt``).
 A figure that differs by more than 1% or 0.5 ps, the tolerance that sign-off applies to rebuilt
-Liberty, fails ``make handoff``. In handoff-7 all 558 figures of each corner agree, and the largest
-difference is 9.1 ps, on the latest output of ``scan_out[8]`` at the slow corner (5.1133 ns in the
-block, 5.1224 ns in the model). The worst figures of handoff-7:
+Liberty, fails ``make handoff``. In handoff-8 one figure misses, the setup of ``dc1_q[6]`` at the
+typical corner. The block needs -0.0282 ns there and the model asks -0.0291 ns, so the model is
+0.9 ps optimistic where 0.5 ps is allowed. The cause has not been traced. The same figure agrees at
+the slow corner (-0.1660 ns in the block, -0.1675 ns in the model, within 1% though on the same
+side) and at the fast corner (0.0306 and 0.0305 ns). Until the miss is mended, a chip that times
+``dc1_q[6]`` with the typical model should keep 1 ps more setup margin on it than the model shows.
+
+Every other figure agrees at all three corners. The largest difference is 6.1 ps, on the setup
+of ``sts_ready`` at the slow corner (2.2853 ns in the block, 2.2914 ns in the model), within 1% of it.
+The worst figures of handoff-8:
 
 .. list-table::
    :header-rows: 1
@@ -314,20 +326,20 @@ block, 5.1224 ns in the model). The worst figures of handoff-7:
      - model
    * - port to register, setup (``scan_en``, ``core_clk``)
      - slow / typ / fast
-     - 9.2536 / 5.4137 / 3.1772 ns
-     - 9.2535 / 5.4137 / 3.1774 ns
-   * - port to register, hold (``dc3_q[9]``, ``core_clk``)
+     - 8.7567 / 5.1193 / 3.0268 ns
+     - 8.7591 / 5.1197 / 3.0266 ns
+   * - port to register, hold (``dc3_q[8]``, ``core_clk``)
      - slow / typ / fast
-     - 2.7852 / 1.7633 / 1.1944 ns
-     - 2.7864 / 1.7639 / 1.1947 ns
-   * - register to port, latest (``scan_out[8]``, ``core_clk``)
+     - 2.4059 / 1.5683 / 1.0705 ns
+     - 2.4065 / 1.5689 / 1.0707 ns
+   * - register to port, latest (``scan_out[27]``, ``scan_out[27]``, ``scan_out[28]``, ``core_clk``)
      - slow / typ / fast
-     - 5.1133 / 3.2784 / 2.2530 ns
-     - 5.1224 / 3.2809 / 2.2548 ns
-   * - register to port, earliest (``sts_data[12]``, ``sts_data[12]``, ``sts_data[15]``, ``ctrl_clk``)
+     - 4.5141 / 2.8985 / 1.9983 ns
+     - 4.5195 / 2.9018 / 2.0005 ns
+   * - register to port, earliest (``sts_valid``, ``sts_valid``, ``scan_out[39]``, ``ctrl_clk``)
      - slow / typ / fast
-     - 1.7959 / 1.0726 / 0.6928 ns
-     - 1.7945 / 1.0723 / 0.6926 ns
+     - 1.5954 / 0.9821 / 0.6451 ns
+     - 1.5955 / 0.9828 / 0.6452 ns
 
 The models carry the removal checks of both raw resets, because they are written without the SDC's
 hold exception on them. The chip must waive these checks in its own constraints, as the hand-off SDC
@@ -350,7 +362,7 @@ The abstract obstructs Metal1 to Metal4 and TopMetal1 over the whole outline and
 reserved bands. Each Metal5 obstruction carries ``DESIGNRULEWIDTH 0.2``, so that the router keeps the
 spacing of a minimum-width wire to it, as the block's own shapes do. ``scripts/check_abstract.tcl``
 compares the abstract's open Metal5 tracks with the free ones of the routed layout (the final DEF of the
-top with each partition's own DEF in place). In handoff-7 all 1,054 reserved tracks were free in the
+top with each partition's own DEF in place). In handoff-8 all 1,054 reserved tracks were free in the
 layout and open in the abstract over the whole outline, and no track was open in the abstract over the
 layout's metal (``check_abstract.txt``).
 
@@ -385,9 +397,9 @@ order. The first down-converter sample taken after a core reset is given on the 
 Scan
 ----
 
-The block has 40 scan chains, 23,171 flops in all (handoff-7). Chains 0 to 31 are the partitions' own,
+The block has 40 scan chains, 23,203 flops in all (handoff-8). Chains 0 to 31 are the partitions' own,
 eight for each of ``u_branch0`` to ``u_branch3`` in that order, 4,631 flops a partition in seven chains
-of 579 and one of 578. Chains 32 to 38 hold 649 flops of the top on ``core_clk`` (644 in chain 38), and
+of 579 and one of 578. Chains 32 to 38 hold 653 flops of the top on ``core_clk`` (652 in chain 38), and
 chain 39 the top's 109 flops on ``ctrl_clk``. No chain is inverted. Each chain's ports, length and
 clock are in the scan description (``handoff/vfe_top_scan.csv``).
 
@@ -400,10 +412,10 @@ held low. The shift SDC gives every port 16 ns outside the block at the 40 ns pe
 The timing models give the scan ports as the functional mode times them (``scan_en`` free), because the
 writer takes one mode. Their scan arcs were compared with the block's own timing in the shift mode
 (``model_check.txt``, the comparisons named shift), and all 162 scan figures of each corner, those of
-``scan_en`` included, agree within 1% or 0.5 ps (handoff-7).
+``scan_en`` included, agree within 1% or 0.5 ps (handoff-8).
 
 ``scan_en`` is static in the functional mode, and its tree is built for the 40 ns scan clock. Its setup
-in the models is therefore 9.2536 ns at the slow corner (5.4137 ns typical, 3.1772 ns fast), longer
+in the models is therefore 8.7591 ns at the slow corner (5.1197 ns typical, 3.0266 ns fast), longer
 than a ``core_clk`` period, where release 1.3's was 3.1054 ns (handoff-6). The chip must hold
 ``scan_en`` low in the functional mode and must not time it against ``core_clk``. Both hand-off SDC
 files hold it constant, as sign-off does. To time its tree in the shift mode, read the shift SDC with
@@ -438,6 +450,9 @@ cannot choose their data. How much of the arrays such a test covers has not been
 What is open
 ------------
 
+- The timing model of the typical corner misses the model check on one figure, the setup of
+  ``dc1_q[6]``, which it gives 0.9 ps optimistic (handoff-8). The cause has not been traced, and
+  ``make handoff`` fails until it is mended.
 - The views were not read by a chip-level flow, and the GDS was not streamed into one.
 - There is no structural test of the SRAM arrays, and the coverage of a functional memory test is
   unknown.

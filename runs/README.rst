@@ -1007,6 +1007,18 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - n/a
      - n/a
      - n/a
+   * - `handoff-8 <handoff-8.rst>`_
+     - vfe_top
+     - hand-off views from the partition of layout26-1 and the top of layout26-2 (``make handoff``),
+       FAILED on one model figure, the typical setup of ``dc1_q[6]`` 0.9 ps optimistic (0.5 ps
+       allowed, not traced). Outline 3,912.00 x 1,769.04 um, 1,054 reserved tracks open, rules zero at
+       both levels, every other figure within 1% or 0.5 ps (largest 6.1 ps), views committed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `layout26-1 <layout26-1.rst>`_
      - both
      - both levels laid out again from the RTL of tb-gap-1 with the flow of flow26-1 and the top's
