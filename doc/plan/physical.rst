@@ -142,10 +142,10 @@ pins on the south side, so the SRAM strips of both rows face each other across t
      - 80.64 um above and below the rows
      - the edge-strip registers and about 300 wires of each row's traffic
    * - east strip
-     - 583.20 um wide, full height
+     - 587.52 um wide, full height
      - the top's own logic: time bases, combiners, phase trackers, handler, bus master
    * - die
-     - 3,907.68 x 1,769.04 um (6,912,842 um2)
+     - 3,912.00 x 1,769.04 um (6,920,484 um2)
      - within the specification's 6,950,000 um2
 
 The rows and strips set the height. The south row sits on the first 1.68 um step above the core
@@ -159,14 +159,13 @@ never less than 200 um:
     east strip = (top cells / 0.38 - 2 x 80.64 um x 3,304.32 um) / core height
 
 rounded up to the site grid. The cells are counted as for the partition, with the scan flops and
-the split tie cells in. In layout26-1 they take 589,228 um2 (498,545 um2 as synthesized), which gives
-583.20 um, and the die is 3,907.68 x 1,769.04 um. The routing trials of release 1.1 counted
-synthesized cells and settled on 30% of them, which is 35.5% of the starting cells. Since the
-partitions are sized with their scan flops in, 35.5% gives a die of 7,023,192 um2, over the
-specification's 6,950,000, so the strips are filled to 38% (32% of the synthesized cells). At 38%
-global routing found 1,292 overflowing gcell edges before its reroute against 1,683 at 35.5%, both
-tops routed with no violation, and the top's setup slack after the ECO stage fell from +0.595 to
-+0.057 ns, on a long write-data route of the register bus to a partition (layout26-1). Release 1.0 filled the strips to
+the split tie cells in. In layout26-2 they take 592,200 um2 (500,936 um2 as synthesized), which gives
+587.52 um, and the die is 3,912.00 x 1,769.04 um. The routing trials of release 1.1 counted
+synthesized cells and settled on 30% of them, which is 35.5% of the starting cells. With the
+partitions sized on their scan flops, 35.5% gives a die over the specification's 6,950,000 um2
+(7,023,192 um2 in layout26-1), so the strips are filled to 38% (32% of the synthesized cells). Both
+tops at 38% routed with no violation, with 1,292 and 1,588 overflowing gcell edges before global
+routing's reroute (layout26-1, layout26-2) against 1,683 at 35.5%. Release 1.0 filled the strips to
 40% of its synthesized cells. With the smaller top of release 1.1, 40% gave an east strip of 447 um,
 and the south strip's routes overflowed global routing on 741 gcell edges where they turn into the
 east strip (the router counted 408 nets across 423 tracks there). At 30% global routing leaves 22
@@ -181,7 +180,7 @@ the 0.48 um track grid (10.08 and 1,667.04 um).
 
 ``scripts/outline.py`` gives the same outlines and places from the synthesized netlists when it
 counts the cells by their LEF sizes, as the floorplan does (``--branch-netlist``, ``--top-netlist``
-and ``--lef``): for layout26-1 it gives 784,075 and 589,228 um2 and the dies above. A synthesis
+and ``--lef``): for layout26-2 it gives 784,075 and 592,200 um2 and the dies above. A synthesis
 report (``--branch-report``, ``--top-report``) gives the scan flops but not the split tie cells, so
 its outlines come out short (200 rows in place of 204 for flow26-1). The partition's height moves
 with its own netlist and the top's height with the partition, while the top's width moves with the
