@@ -28,19 +28,19 @@ vfe_branch_eco1,synth_cells,26774
 vfe_branch_eco1,timed_endpoints,24075
 vfe_branch_eco1,wire_length_um,1.16659e+06
 vfe_top,bench_output_msps,21.527
-vfe_top,cell_area_um2,641311
-vfe_top,core_area_um2,6.78901e+06
-vfe_top,die_area_um2,6.91284e+06
+vfe_top,cell_area_um2,657121
+vfe_top,core_area_um2,6.79655e+06
+vfe_top,die_area_um2,6.92048e+06
 vfe_top,excepted_endpoints,189
 vfe_top,exceptions,12
-vfe_top,hold_slack_ns,0.10067
+vfe_top,hold_slack_ns,0.100618
 vfe_top,max_delays_ns,12.742
 vfe_top,period_ns,7.742
-vfe_top,power_mw,182.203
-vfe_top,setup_slack_ns,0.056695
-vfe_top,synth_cells,33197
-vfe_top,timed_endpoints,22286
-vfe_top,wire_length_um,2.91943e+06
+vfe_top,power_mw,182.466
+vfe_top,setup_slack_ns,0.37979
+vfe_top,synth_cells,33442
+vfe_top,timed_endpoints,22446
+vfe_top,wire_length_um,2.89996e+06
 vfe_top_eco1,bench_output_msps,21.527
 vfe_top_eco1,cell_area_um2,633363
 vfe_top_eco1,core_area_um2,6.23719e+06
