@@ -1030,6 +1030,28 @@ the record says otherwise. Synthesis figures are the synthesis tool's estimate o
      - 0
      - 0
      - 6,912,842 (top die)
+   * - `layout26-2 <layout26-2.rst>`_
+     - vfe_top
+     - the top laid out again with the rounded alignment of tb-gap-2, the branch kept from layout26-1;
+       SIGNOFF PASS at both levels after the branch's run was repeated for the changed RTL, flat
+       timing, rules, scan shift, four-state and equivalence passing, 19 of 20 field runs; 168,474
+       cells as placed
+     - +0.380 (top)
+     - 0
+     - +0.101 (top)
+     - 0
+     - 0
+     - 6,920,484 (top die)
+   * - `ci-9 <ci-9.rst>`_
+     - both
+     - ``.ci/run`` on fresh clones: f1ce6f7 passed in 18 minutes, 3e5ca2e in 24 minutes beside both
+       levels' sign-off; the layouts reproduced the signed-off slack
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Pictures and path records
 -------------------------
@@ -1052,7 +1074,7 @@ top's partitions are abstracts, so their SRAMs are drawn in from the branch's ow
      - the placements of commit c8be0cd
    * - ``vfe_branch_route.png``, ``vfe_top_route.png``
      - routed layouts with every wire (``make picture-final``)
-     - the final databases of layout26-1
+     - the final databases of layout26-1 (branch) and layout26-2 (top)
    * - ``vfe_branch_layout.png``, ``vfe_top_layout.png``
      - cells, SRAMs, partitions and pins, with the registers of ``u_corr``, ``u_timing``,
        ``u_pilot``, ``u_dbuf`` and ``u_regs`` (branch) or of ``u_rx*_comb``, ``u_rx*_pt``,
@@ -1069,8 +1091,8 @@ top's partitions are abstracts, so their SRAMs are drawn in from the branch's ow
      - the clock nets in cyan and their buffers and gates in red, over the registers and macros
      - records-6
 
-Run records-6 is ``make records`` on the final databases of layout26-1, and replaces the pictures
-and excerpts of records-5. Records-5 is ``make records`` on ECO 1's final databases with both gears, the layouts of release
+Run records-6 is ``make records`` on the final databases of layout26-1 (branch) and layout26-2
+(top), and replaces the pictures and excerpts of records-5. Records-5 is ``make records`` on ECO 1's final databases with both gears, the layouts of release
 1.3, and replaces the pictures and excerpts of records-4, which was made on the layouts of release 1.2.
 Records-4 replaced those of records-3, which was made on the layouts of release 1.1 (route-9).
 Records-3 replaced those of records-2. Run records-2 was ``make records`` on the final build of both levels from the layout inputs of
