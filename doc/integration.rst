@@ -374,9 +374,9 @@ across the whole die, each joined to every TopMetal1 strap that it crosses and t
 partitions' grids. The chip connects them from above. The block uses nothing above TopMetal2.
 
 The static IR drop of 3% per rail is shared as 2.0% inside a partition and 1.0% in the top. The drop of
-the chip's own grid up to the block's pins is not part of that budget. Sign-off on the layouts of
-layout26-1 read 0.093% (1.11 mV) in a partition and 0.118% (1.42 mV) in the top, and the block drew
-182.2 mW on the sign-off workload at the typical corner, 35.1 mW of it in each partition.
+the chip's own grid up to the block's pins is not part of that budget. Sign-off read 0.093% (1.11 mV)
+in a partition (layout26-1) and 0.138% (1.66 mV) in the top (layout26-2), and the block drew 182.5 mW
+on the sign-off workload at the typical corner, 35.1 mW of it in each partition.
 
 Clocks and resets
 -----------------
