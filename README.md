@@ -127,7 +127,7 @@ Revision 2.0 builds both levels from `rtl/` again. What stands on the main line 
 
 Open in `signoff/pending`:
 
-* size: 167,796 cells as placed in revision 2.0 (4 x 31,576 and 41,492; 143,785 as synthesized),
+* size: 168,474 cells as placed in revision 2.0 (4 x 31,576 and 42,170; 144,030 as synthesized),
   164,412 in release 1.3, against about 138,000. Three attempts were made: the layout recoveries of
   release 1.0 (runs size-1 to size-5), the RTL recovery of release 1.1, which gave the best figure
   (163,322), and planned buffer trees for `scan_en` and the reset, which setup repair rebuilt
@@ -135,8 +135,12 @@ Open in `signoff/pending`:
   netlist near the target as synthesized; the fade handling adds about 900 cells a partition.
 * fade runs: `field_fast.ref_fade` fails only on receiver 1's output count (2,087,980 samples against
   2,087,977.58, bound 1.67), which is not traced yet; each handover of the reference reloads the fill
-  target, and the run hands over twice. The other nineteen pass (`runs/tb-gap-1.rst`). On release
-  1.3 every fade run fails (`runs/fade-1.rst`).
+  target, and the run hands over twice. The other nineteen pass (`runs/tb-gap-1.rst`,
+  `runs/layout26-2.rst`). On release 1.3 every fade run fails (`runs/fade-1.rst`).
+* hand-off model: `make handoff` fails on one figure of its model check. At the typical corner the
+  timing model gives `dc1_q[6]` an input setup 0.9 ps more optimistic than the block's, against a
+  tolerance of 0.5 ps, and every other figure agrees (`runs/handoff-8.rst`). The cause is not
+  traced.
 
 Also open, outside the pending list: the mutant survivors branch 106 (the integrator's clamp, which
 no locked case drives to its bound) and top 5 (`b_filled` never reset, readable only in the first 512
