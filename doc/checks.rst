@@ -49,7 +49,7 @@ cannot run counts as failed.
      - the port figures of the block on its extracted parasitics and of its model, at each corner
      - port figures that differ by more than 1% or 0.5 ps, the tolerance of the sign-off command for
        rebuilt Liberty
-     - listed in ``handoff/model_check.txt``, not a failure
+     - 0; each is listed in ``handoff/model_check.txt``, and one fails ``make handoff``
 
 Unknown values
 --------------
