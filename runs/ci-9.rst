@@ -6,7 +6,9 @@ ci-9: CI of the new layouts
 On f1ce6f7, the integration with the gap margins and the re-centring of tb-gap-1, the flow of
 flow26-1 and the top's strips at 38%, it passed in 1,089 s (18 minutes) beside no other run. On
 3e5ca2e, which adds the rounded alignment of tb-gap-2 and the timebase bench's write-lag runs, it
-passed in 1,430 s (24 minutes) beside the whole sign-off runs of both levels at eight jobs.
+passed in 1,430 s (24 minutes) beside the whole sign-off runs of both levels at eight jobs. On
+38993f0, which adds the records and documents of those layouts, it passed in 1,331 s (22 minutes)
+beside no other run.
 
 Both builds reproduced the layouts that were signed off: the ECO stage's final summary read the
 same slack as the layouts of layout26-1 and layout26-2 (branch +0.3545 ns, top +0.0567 ns on
