@@ -42,5 +42,23 @@ check bad_drc good.def good.sdc bad_drc pending 1 "FLOW router_drc 3 FAIL"
 check listed_drc good.def good.sdc bad_drc pending_drc 0 "FLOW router_drc 3 PENDING"
 check missing absent.def good.sdc routed pending 2 "cannot run"
 
+# eco NAME SUMMARY PENDING STATUS LINE: the ECO stage's judgement of its final timing summary
+eco() {
+  name=$1 summary=$2 pending=$3 want=$4 pattern=$5
+  python3 scripts/check_eco_timing.py --level flow_case --pending $cases/$pending $cases/$summary > $out/$name.log 2>&1
+  got=$?
+  if [ $got -ne $want ] || ! grep -q -- "$pattern" $out/$name.log; then
+    echo "flow cases: $name exited $got (want $want) or lacks '$pattern', see $out/$name.log"
+    failures=$((failures + 1))
+  else
+    echo "flow cases: $name exited $got as it must ($pattern)"
+  fi
+}
+
+eco eco_good eco_good.txt pending 0 "ECO final timing of flow_case: PASS"
+eco eco_shift_hold eco_shift_hold.txt pending 1 "ECO MISS flow_case_eco_fast_shift_hold -0.0150 -0.4210 FAIL"
+eco eco_listed eco_shift_hold.txt pending_eco 0 "ECO MISS flow_case_eco_fast_shift_hold -0.0150 -0.4210 PENDING"
+eco eco_short eco_short.txt pending 1 "ECO no figure for slow shift setup"
+
 [ $failures -eq 0 ] || { echo "flow cases: $failures wrong"; exit 1; }
 echo "flow cases: all as stated"
