@@ -145,22 +145,8 @@ timing_clean = awk '$$4 == "setup" && $$5 < 0 {bad=1} $$4 == "hold" && $$5 < 0 {
 	$$4 == "design" && $$5 + $$6 > 0 {bad=1} END {exit bad}' $(1)
 
 # $(call timing_judged,LEVEL,SUMMARY) holds a summary of all four corner and mode pairs to the open
-# items. A miss is named LEVEL_eco_CORNER_MODE_CHECK (vfe_top_eco_fast_shift_hold) and fails unless
-# a row of signoff/pending matches it ('*' matches any text). A summary that lacks one of the twelve
-# figures cannot be judged and fails too.
-timing_judged = awk -v level=$(1) 'FILENAME == "signoff/pending" { sub(/\#.*/, ""); if (NF) { key = $$1; \
-	  gsub(/[.+?^$$()|[\]{}]/, "\\\\&", key); gsub(/\*/, ".*", key); rows[count++] = "^" key "$$" } next } \
-	$$1 != "TIMING" { next } \
-	{ figures[$$2 " " $$3 " " $$4] = 1; \
-	  miss = ($$4 == "setup" || $$4 == "hold") ? $$5 < 0 : $$4 == "design" && $$5 + $$6 > 0; if (!miss) next; \
-	  name = level "_eco_" $$2 "_" $$3 "_" $$4; listed = 0; \
-	  for (row = 0; row < count; row++) if (name ~ rows[row]) listed = 1; \
-	  print "ECO MISS " name " " $$5 " " $$6 (listed ? " PENDING" : " FAIL"); if (!listed) failed = 1 } \
-	END { for (pair = 1; pair <= 4; pair++) { split(pair == 1 ? "slow func" : pair == 2 ? "fast func" : \
-	    pair == 3 ? "slow shift" : "fast shift", at, " "); \
-	    for (check = 1; check <= 3; check++) { what = at[1] " " at[2] " " (check == 1 ? "setup" : check == 2 ? "hold" : "design"); \
-	      if (!(what in figures)) { print "ECO no figure for " what; failed = 1 } } } \
-	  print "ECO final timing of " level ": " (failed ? "FAIL" : "PASS"); exit failed }' signoff/pending $(2)
+# items of signoff/pending (scripts/check_eco_timing.py).
+timing_judged = python3 scripts/check_eco_timing.py --level $(1) $(2)
 
 # $(call eco,LEVEL,SLOW LIBS,FAST LIBS,LEFS) repairs the routed level against sign-off's extraction
 # in the folder eco/ beside the level's own, and runs the flow's final report and GDS there. Each
