@@ -440,8 +440,8 @@ and only the nets of new, resized or moved cells are routed again. After each ro
 timed as sign-off times it, one corner and mode a session, and the round repeats, three times at
 most, while anything misses. The final layout is timed at both corners in both modes, and the stage
 fails on any negative setup or hold slack or design-rule violation there that ``signoff/pending``
-does not list. Such a row is named ``LEVEL_eco_CORNER_MODE_CHECK``, for example
-``vfe_top_eco_fast_shift_hold``. The last extraction serves the partition's timing views, the top's
+does not list (``scripts/check_eco_timing.py``, which matches the rows as the flow check does). Such
+a row is named ``LEVEL_eco_CORNER_MODE_CHECK``, for example ``vfe_top_eco_fast_shift_hold``. The last extraction serves the partition's timing views, the top's
 flat timing and the stage's own report (``eco/reports/final``). The partition's views and the
 top's GDS merge are taken from the partition's ECO database.
 
