@@ -5,6 +5,9 @@ ci-9: CI of the new layouts
 
 On f1ce6f7, the integration with the gap margins and the re-centring of tb-gap-1, the flow of
 flow26-1 and the top's strips at 38%, it passed in 1,089 s (18 minutes) beside no other run. On
+a2aa44c, where the ECO stage's judgement is ``scripts/check_eco_timing.py`` in place of an awk copy
+of the flow check's open-item matching, it passed in 1,438 s (24 minutes), with the same figures and
+the four new ECO cases of the flow check ending as stated. On
 3e5ca2e, which adds the rounded alignment of tb-gap-2 and the timebase bench's write-lag runs, it
 passed in 1,430 s (24 minutes) beside the whole sign-off runs of both levels at eight jobs. On
 38993f0, which adds the records and documents of those layouts, it passed in 1,331 s (22 minutes)
